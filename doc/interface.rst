@@ -1,0 +1,459 @@
+Monkfish-RING interface
+=======================
+
+Monkfish-RING moves 256-bit work records between the eight shader engines of one compute chiplet. Each
+engine talks to its own ring stop through two AXI4-Stream ports, one into the ring and one out of it. The
+stops pass records around a unidirectional slotted ring, one hop per slot. A record that its destination
+stop cannot deliver is spilled to that stop's queue in an SRAM bank on the spine and refilled later. The
+block also has an AHB-Lite register block on the fabric clock and an IEEE 1149.1 TAP that runs the memory
+BIST.
+
+This document gives what is seen at the ports and registers of both levels, ``monkfish_ring`` (the block)
+and ``ring_tile`` (one ring stop, hardened and placed eight times). The plan and its derivations are in
+the Monkfish-RING plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - period
+     - reset of the domain
+   * - ``ring_clk``
+     - 0.943 ns (1.06 GHz)
+     - ``ring_rst_n``, active low, asserted asynchronously, released through a synchronizer
+   * - ``fab_clk``
+     - 2.5 ns (400 MHz)
+     - ``fab_rst_n``, active low, likewise
+   * - ``tck``
+     - 20 ns (50 MHz)
+     - ``trst_n``, active low, asynchronous, acts with ``tck`` stopped
+
+The three clocks are asynchronous to each other. In scan shift, ``ring_clk`` and ``fab_clk`` both come
+from the tester at 10 ns and are timed as one synchronous pair.
+
+Block ports
+-----------
+
+``<e>`` is the engine and stop number, 0 to 7. All engine ports are on ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``eng<e>_in_tdata``
+     - in
+     - 256
+     - record from engine ``e`` (header and payload below)
+   * - ``eng<e>_in_tvalid``
+     - in
+     - 1
+     - AXI4-Stream valid
+   * - ``eng<e>_in_tready``
+     - out
+     - 1
+     - AXI4-Stream ready, driven from a register
+   * - ``eng<e>_out_tdata``
+     - out
+     - 256
+     - record for engine ``e``
+   * - ``eng<e>_out_tvalid``
+     - out
+     - 1
+     - AXI4-Stream valid, driven from a register
+   * - ``eng<e>_out_tready``
+     - in
+     - 1
+     - AXI4-Stream ready; it acts in the same cycle (it is not registered)
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - AHB-Lite slave inputs, on ``fab_clk``
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     -
+     - AHB-Lite slave outputs, on ``fab_clk``
+   * - ``tap_tms``, ``tap_tdi``
+     - in
+     - 1
+     - TAP inputs, sampled on the rising edge of ``tck``
+   * - ``tap_tdo``, ``tap_tdo_en``
+     - out
+     - 1
+     - TAP data out and its enable, both changed on the falling edge of ``tck``
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``, ``scan_en``
+     - in, out, in
+     -
+     - scan chains; ``scan_out`` is driven low in the RTL and connected by scan insertion
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 in every test mode; bypasses the reset synchronizers to the pins
+
+Records and slots
+-----------------
+
+A slot on the ring is 272 bits: a 256-bit record and a 16-bit token sideband. The top byte of a record is
+the ring header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - written by
+   * - 255
+     - ``valid``
+     - the inserting stop sets it; a consuming stop clears it
+   * - 254:252
+     - ``dest``, destination stop
+     - the engine
+   * - 251:249
+     - ``source``, source stop
+     - the inserting stop; in an empty reserved slot, the stop that freed it
+   * - 248
+     - ``reserve``
+     - a starving stop, or the stop that frees a marked slot; the inserting stop clears it
+   * - 247:0
+     - payload
+     - the engine
+
+At ingress the stop keeps ``eng_in_tdata[254:252]`` and ``[247:0]`` and overwrites ``valid`` with 1,
+``source`` with its own number and ``reserve`` with 0. An engine may address its own stop; such a record
+goes once round the ring. A record delivered on ``eng<e>_out_tdata`` carries ``dest``, ``source`` and the
+payload as inserted, and bits 255 and 248 read 0. The payload of an empty slot is undefined.
+
+Tokens and classes
+------------------
+
+Token field ``d`` (bits ``2d+1:2d`` of the sideband) is rewritten by stop ``d`` in every slot that leaves
+it, with its own occupancy class. Other stops pass the field unchanged, so a field is at most one revolution
+(24 cycles) old. A stop's fill is the number of its records that have been spilled and whose refill has not
+yet reached the stop, so staged spills and refills in flight count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - when
+     - admits
+   * - 0
+     - fill is 0
+     - every record
+   * - 1
+     - fill is 1 or more
+     - every record
+   * - 2
+     - fill is at least ``CLASS2_FILL``
+     - aged records only
+   * - 3
+     - fill is 102 or more (fewer than 26 of 128 entries free), or the stop is draining
+     - none
+
+The highest class whose condition holds applies. A stop is draining from the first cycle in which its
+engine takes a record (``eng_out_tvalid`` and ``eng_out_tready`` both high) while its fill is above 0,
+until its fill is 0 again. Draining stops new records for the stop after a stall, so its queue empties at
+the refill rate and direct delivery resumes.
+
+Ring stop rules
+---------------
+
+A passing record goes through three registers in a stop (link-in, decision and link-out), so it takes
+exactly 3 cycles per stop and a revolution takes 24 cycles. In each cycle a stop decides what leaves in the
+slot at its decision stage, by these rules.
+
+#. A valid record for this stop is consumed. It goes to the egress buffer when the buffer has room
+   (counting refills in flight) and the stop's fill is 0. Otherwise it is spilled when the stop may spill
+   (below). Only when neither is possible does it pass unchanged and go round once more.
+#. A valid record for another stop passes.
+#. A free slot (one that arrived empty, or whose record was just consumed) takes the oldest eligible waiting
+   record. A waiting record is eligible when no older waiting record has the same destination and the
+   destination's class, read from the token field of the slot at the decision stage, admits it. The
+   inserted record leaves with ``reserve`` 0.
+#. Records age from ingress, one count per cycle. A record is aged when its age is at least ``AGE_LIMIT``.
+#. A stop is starving in a cycle when its oldest eligible record is aged and the slot at its decision stage
+   is not free for that record. While starving, it sets ``reserve`` in every valid record that passes it.
+#. A stop that consumes a record with ``reserve`` set has freed a marked slot. If it has an aged eligible
+   record and is not holding off, it inserts that record. Otherwise the slot leaves empty with ``reserve``
+   1 and ``source`` set to the freeing stop. That slot is reserved.
+#. A reserved slot may be taken only by an aged eligible record of a stop that is not holding off. A stop
+   that takes a reserved slot, or inserts into a marked slot that it freed, then holds off: it lets the next
+   seven reserved slots that reach its decision stage pass untaken.
+#. A reserved slot that comes back to the stop named in its ``source`` field has gone a revolution
+   untaken. That stop clears the reservation and treats it as an ordinary free slot.
+
+Records for one destination leave a stop in the order in which they entered it. The injection queue takes
+one record per cycle while it has room. Its head either leaves at the first decision opportunity or moves
+to the slot buffer. Up to ``SLOT_DEPTH`` records waiting on their destinations therefore do not block the
+records behind them. With the slot buffer full and the head unable to leave, the injection queue fills and
+``eng_in_tready`` falls. This is the designed back-pressure towards a stalled destination.
+
+Spill and refill
+----------------
+
+Only records for the stop itself are spilled. A stop may spill when it holds a staging credit and its fill
+is below 128. It starts with 2 credits after reset. Each spill takes one, and each ``spill_credit`` pulse
+from the top returns one and says that the oldest outstanding spill is written to the SRAM. Only then does
+the stop count that record as refillable, so no read meets an unwritten row.
+
+While the stop has refillable records, fewer than 2 refills in flight and room in its egress buffer
+(counting refills in flight), it requests the oldest with ``refill_req``. Refills come back in request
+order. The record is in the stop's refill register, at the input of the delivery leg, at most 6 cycles
+after the cycle in which ``refill_req`` was high, SRAM read included. Arrivals for the stop are spilled
+while its fill is above 0, so a stop delivers its records in the order in which they reached it.
+
+Ordering and bounds
+-------------------
+
+- No record is lost or duplicated, and a stop's queue never holds more than 128 records.
+- Records from one source to one destination arrive in order, unless one of them went round again under
+  rule 1.
+- A record waiting at a stop whose destination admits it leaves within the bound derived in the plan.
+- A passing record takes 3 cycles per stop, and a refill at most 6 cycles from its request.
+- The egress delivers one record per cycle and the ingress takes one per cycle. Traffic from each stop to
+  the next, with every engine ready, sustains one record per cycle at every stop. Other patterns are bound
+  by the ring's 8 record-hops per cycle; the bounds are in the plan.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - two stops of one bank read in the same cycle
+     - the bank's arbiter serves them in turn; the refill bound holds for both
+   * - a refill read and a spill write in one bank
+     - the read goes first; the write waits in its stop's 2-entry staging FIFO
+   * - a consume and a refill into one egress
+     - cannot meet: records are consumed directly only while the fill is 0, and a refill in flight counts
+       in the fill
+   * - a free slot and several eligible records
+     - the oldest eligible record wins
+   * - a reserved slot and several aged stops
+     - the first stop along the ring that is not holding off takes it
+   * - MBIST started during traffic
+     - the session holds the tiles and bank controllers in reset; every record in the ring, its stops and
+       the queues is discarded, and the ring restarts empty when the session ends
+   * - an AHB access to a ring-domain register during a ring reset
+     - ERROR response
+   * - two AHB writes to configuration in quick succession
+     - the ring domain may see only the last value; a configuration value reaches the ring within 16
+       ``fab_clk`` cycles of its write
+   * - a counter read during traffic
+     - returns the count of some cycle between the address phase and the response
+
+Resets
+------
+
+``ring_rst_n`` resets the ring stops, the bank controllers, the MBIST sequencer and the ring-domain
+counters. While it is active, ``eng<e>_in_tready`` and ``eng<e>_out_tvalid`` are 0, no transfer is
+accepted, and all records in flight are discarded. Fabric registers keep their values, and AHB accesses to
+ring-domain registers end with ERROR. When the ring leaves reset, the register block sends its whole
+configuration again. The ring leaves reset on one ``ring_clk`` cycle in every tile. The minimum length of
+``ring_rst_n`` is 32 ``ring_clk`` cycles, which covers the synchronizers into both other domains.
+
+``fab_rst_n`` resets the AHB slave and the configuration registers to their reset values. Traffic goes on,
+and the ring keeps its copy of the configuration until the register block sends its reset values, once it
+leaves reset. Its minimum length is 4 ``fab_clk`` cycles.
+
+``trst_n`` resets the TAP controller to Test-Logic-Reset with IDCODE selected, whether or not ``tck``
+runs. A running MBIST session goes on, and its result can be read after the reset. Its minimum length is
+10 ns.
+
+Each reset is synchronized into the other domains, and both halves of each crossing are held in reset
+while either side is. An access in the first cycle after a reset ends is served normally: the engine ports
+accept a transfer in the first cycle in which ``tready`` is 1, and the AHB slave answers an access in the
+first ``fab_clk`` cycle after ``fab_rst_n`` is released.
+
+Register block
+--------------
+
+Word accesses only (``ahb_hsize`` 2, ``ahb_haddr[1:0]`` 0). Other sizes and unmapped addresses end with an
+ERROR response. Writes to read-only registers are ignored with an OKAY response. Fabric registers answer
+with no wait state. Ring-domain registers (from 0x100) answer after the read crosses into the ring domain
+and back, in at most 16 ``fab_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D4B_5201
+     - block identifier and revision
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - [0] ``COUNT_ENABLE``; [1] ``COUNT_CLEAR``, write 1 to clear every counter, reads 0
+   * - 0x008
+     - ``AGE_LIMIT``
+     - RW
+     - 32
+     - [7:0] cycles after ingress at which a record is aged
+   * - 0x00C
+     - ``CLASS2_FILL``
+     - RW
+     - 64
+     - [7:0] fill at which a stop's class becomes 2
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - 
+     - [0] ``RING_RESET``, ring domain in reset; [1] ``CONFIG_BUSY``, configuration crossing in progress;
+       [2] ``MBIST_BUSY``
+   * - 0x100 + 16 s
+     - ``DELIVERED`` s
+     - RO, ring
+     - 0
+     - records delivered to engine s
+   * - 0x104 + 16 s
+     - ``SPILLED`` s
+     - RO, ring
+     - 0
+     - records spilled by stop s
+   * - 0x108 + 16 s
+     - ``REFILLED`` s
+     - RO, ring
+     - 0
+     - records refilled into stop s
+   * - 0x10C + 16 s
+     - ``STOP_STATE`` s
+     - RO, ring
+     - 0
+     - [7:0] fill; [9:8] class; [16] starving; [17] draining
+
+Counters are 32 bits, wrap, and count only while ``COUNT_ENABLE`` is 1.
+
+TAP and memory BIST
+-------------------
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. Update-IR loads the instruction,
+Capture-IR loads 0b0001, and Test-Logic-Reset selects IDCODE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - ``IDCODE``
+     - 0b0001
+     - 32 bits, 0x14D5_2001 (version 1, part 0x4D52, manufacturer field 0x000 to be set at integration)
+   * - ``MBIST_CTRL``
+     - 0b1000
+     - 1 bit; Update-DR with 1 starts a session, with 0 does nothing
+   * - ``MBIST_STATUS``
+     - 0b1001
+     - 74 bits, captured in Capture-DR, bit 0 shifted out first
+   * - ``BYPASS``
+     - 0b1111 and every other code
+     - 1 bit, captures 0
+
+``MBIST_STATUS`` holds [0] busy, [1] done, [9:2] pass flag of macros 7 to 0, and at [10 + 8 m +: 8] the
+first failing address of macro m. Macro 2b holds record bits 127:0 of bank b, and macro 2b+1 bits 255:128.
+Bank b serves upper stop b in rows 0 to 127 and lower stop 7-b in rows 128 to 255.
+
+A session runs March C- (10 operations per address, 2,560 per macro) on all eight macros at once at ring
+speed, with solid all-zero and all-one backgrounds. It holds the tiles and bank controllers in reset from
+its start to its end, so every queued record is discarded. A start while a session runs, or while the
+ring is in reset, is ignored. A ring reset ends a session, clears done and leaves busy 0. Started through
+the TAP at 50 MHz, a whole session with its status read takes about 4,000 ``ring_clk`` cycles.
+
+Tile ports
+----------
+
+``ring_tile`` has a parameter ``SLOT_DEPTH`` (slot-buffer entries, default 6, legal 4 to 7). Every port is
+registered inside the tile, except ``eng_out_tready`` (which drives the egress pop directly), the clock and
+the resets. The tile has no asynchronous input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - port
+     - dir
+     - width
+     - meaning
+   * - west
+     - ``ring_in_slot``, ``ring_in_token``
+     - in
+     - 256, 16
+     - slot from the upstream stop
+   * - east
+     - ``ring_out_slot``, ``ring_out_token``
+     - out
+     - 256, 16
+     - slot to the downstream stop, from the link-out register
+   * - north
+     - ``eng_in_tdata``, ``eng_in_tvalid``, ``eng_in_tready``
+     - in, in, out
+     - 256, 1, 1
+     - from the engine
+   * - north
+     - ``eng_out_tdata``, ``eng_out_tvalid``, ``eng_out_tready``
+     - out, out, in
+     - 256, 1, 1
+     - to the engine
+   * - south
+     - ``spill_valid``, ``spill_data``
+     - out
+     - 1, 256
+     - record to the stop's queue
+   * - south
+     - ``spill_credit``
+     - in
+     - 1
+     - one-cycle pulse: a staged spill is written, and its credit returns
+   * - south
+     - ``refill_req``
+     - out
+     - 1
+     - one-cycle pulse per record requested
+   * - south
+     - ``refill_valid``, ``refill_data``
+     - in
+     - 1, 256
+     - refilled record, in request order
+   * - south
+     - ``cfg_age_limit``, ``cfg_class2_fill``
+     - in
+     - 8, 8
+     - configuration from the register block's ring-domain copy
+   * - south
+     - ``stat_delivered``, ``stat_spilled``, ``stat_refilled``
+     - out
+     - 1 each
+     - one-cycle event pulses for the counters
+   * - south
+     - ``stat_fill``, ``stat_class``, ``stat_starving``, ``stat_draining``
+     - out
+     - 8, 2, 1, 1
+     - stop state
+   * - south
+     - ``stop_id``
+     - in
+     - 3
+     - stop number, tied at the top
+   * - south
+     - ``ring_clk``, ``ring_rst``, ``ring_rst_early``
+     - in
+     - 1 each
+     - clock; synchronous reset, active high; the same reset one cycle earlier
+   * - south
+     - ``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``, ``test_mode``
+     - in, out, in, in
+     - 
+     - scan chains of the tile
