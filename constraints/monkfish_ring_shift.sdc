@@ -1,0 +1,25 @@
+set block_mode shift
+
+# RING_CLK
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# FAB_CLK
+# The tester drives fab_clk with ring_clk, so the two are timed as one synchronous pair.
+create_clock -name fab_clk -period 10000 [get_ports fab_clk]
+set_clock_uncertainty -setup 30 [get_clocks fab_clk]
+set_clock_uncertainty -hold 8 [get_clocks fab_clk]
+
+# TCK
+create_clock -name tck -period 20000 [get_ports tck]
+set_clock_uncertainty -setup 30 [get_clocks tck]
+set_clock_uncertainty -hold 8 [get_clocks tck]
+
+# Shift runs in test mode. scan_en is left free, so that its paths are timed.
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND PORT BUDGETS
+set block_constraints [file dirname [info script]]
+source [file join $block_constraints monkfish_ring_drivers.sdc]
+source [file join $block_constraints monkfish_ring_ports.sdc]

@@ -1,0 +1,236 @@
+Timing constraints
+==================
+
+The constraints stand in ``constraints/``, one file for each level and mode, with the drivers and the
+port budgets in files that the mode files source. Times are in ps and loads in fF, the units of the ASAP7
+Liberty files. Every clock has 30 ps of setup and 8 ps of hold uncertainty, and cells and nets carry a
+derate of 5% early and late (10% on the SRAM macros, whose view is typical only). Inputs are driven by
+``BUFx4_ASAP7_75t_R``, clocks included, and outputs carry 5 fF, or 10 fF on the AHB, TAP and scan ports.
+
+Port budgets count from the mean clock arrival at the registers (``at_mean_arrival``). The top's tree
+balances at the flops, and the top's registers sit behind a delay trunk that brings them to the same
+arrival, so a tile port and the top register at its other end count from the same edge.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - levels
+     - clocks (ps)
+     - held
+   * - ``func``
+     - block, tile
+     - ``ring_clk`` 943, ``fab_clk`` 2500, ``tck`` 20000
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``shift``
+     - block, tile
+     - ``ring_clk`` and ``fab_clk`` 10000 as one synchronous pair, ``tck`` 20000
+     - ``test_mode`` 1, ``scan_en`` free
+   * - ``capture``
+     - block, tile
+     - as ``func``
+     - ``test_mode`` 1, ``scan_en`` 0
+   * - ``mbist``
+     - block
+     - as ``func``
+     - ``test_mode`` 0, ``scan_en`` 0
+
+The sequencer reaches the macros through the bank controllers' own paths, whose select is a register, so
+``mbist`` times the same paths as ``func``. It stands as a mode of its own so that the MBIST session is
+signed off by name.
+
+Block ports
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, min and max
+     - output delay, min and max
+   * - ``eng<e>_*``
+     - ``ring_clk``
+     - 0 and 380
+     - 0 and 380
+   * - ``ahb_*``
+     - ``fab_clk``
+     - 0 and 1250
+     - 0 and 1250
+   * - ``tap_*``
+     - ``tck``
+     - 0 and 9000 (45%)
+     - 0 and 9000 (45%)
+   * - ``scan_in``, ``scan_en`` in ``shift``
+     - ``ring_clk``
+     - 0 and 4500 (45%)
+     -
+   * - ``scan_out`` in ``shift``
+     - ``ring_clk``
+     -
+     - 0 and 4500 (45%)
+
+TDO and its enable leave on the falling edge of ``tck`` and are sampled on the next rising edge, so their
+9000 ps count from the rising edge. Outside ``shift`` the tester reads ``scan_out`` only in the next
+shift, and we give it the whole period (an output delay of 0). ``scan_in`` gets 45% of the ring period
+there.
+
+The reset pins assert asynchronously and, in the test modes, reach the registers through the
+synchronizers' bypass. Each is bounded by ``set_max_delay 943 -ignore_clock_latency`` with
+``set_false_path -hold``, one period of the fastest clock that it reaches. The crossings between
+``fab_clk`` and ``ring_clk`` (configuration and status handshakes) and between ``tck`` and ``ring_clk``
+(MBIST start and results) are bounded the same way in both directions, so that qualified data settles
+before its synchronized toggle. In ``shift`` the fabric pair is synchronous and has no exception. No
+clock groups are used.
+
+Tile ports
+----------
+
+Each tile budget splits one path between the tile and the top. For an input, the delay is what the top
+and the driving tile use before the pin. For an output, it is what the top and the receiving register
+need after the pin. The tile keeps the rest of the period less the 30 ps of uncertainty.
+
+Engine
+~~~~~~
+
+The engine is adjacent to the block's north and south edges, and its ports keep 380 ps at the block pin.
+Between the block pin and the tile pin the top adds its port buffer and a short wire, for which we allow
+40 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - block budget
+     - top wire and buffer
+     - tile delay, max
+     - tile keeps
+   * - ``eng_in_tdata``, ``eng_in_tvalid``
+     - 380
+     - 40
+     - 420
+     - 493 from pin to register
+   * - ``eng_out_tready``
+     - 380
+     - 40
+     - 420
+     - 493 to the egress pop and the output register's load
+   * - ``eng_in_tready``, ``eng_out_tdata``, ``eng_out_tvalid``
+     - 380
+     - 40
+     - 420
+     - 493 from clock to pin
+
+``eng_out_tready`` is the one data input that is not registered in the tile. It drives the egress pop and
+the load of all 257 output-register bits in the same cycle, so its 493 ps must cover a buffer tree to
+those enables as well as the pop logic. The minimum delays are 0, as at the block.
+
+Ring links
+~~~~~~~~~~
+
+A slot leaves the link-out register of stop s and enters the link-in register of stop s+1. The period
+less uncertainty, 913 ps, is shared between the driving tile's clock-to-pin time A, the top's wire W and
+the receiving tile's pin-to-register time B. Neighbours in a row face each other across a 12 um channel,
+but the two end turns (stop 3 to 4 and stop 7 to 0) run down the 12 um channel outside the end column,
+past the spine. A bit that leaves at height h on the tile's east edge arrives at height h from the top of
+the rotated tile below, so a turn wire is about 124 + 2h um long, up to about 340 um. With repeaters on
+M5 and M7 it takes about 150 ps. The tile is one layout for all eight stops, so it takes the turn's
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ps
+   * - driving tile, clock to east pin (A)
+     - 353
+   * - top wire, end turn with repeaters (W)
+     - 167
+   * - receiving tile, west pin to register with setup (B)
+     - 393
+   * - uncertainty
+     - 30
+   * - period
+     - 943
+
+The tile's constraints follow: ``ring_in_*`` arrive at A + W = 520 ps, and ``ring_out_*`` must leave
+W + B = 560 ps before the edge. The top places a repeater within 25 um of each ``ring_out`` pin, so the
+tile's output sees the 5 fF of the port load. For hold, the driving tile guarantees a clock-to-pin time
+of at least 20 ps, so ``ring_in_*`` have a minimum input delay of 20 and ``ring_out_*`` a minimum output
+delay of -20.
+
+Spine ports
+~~~~~~~~~~~
+
+The spill, refill, configuration and status ports meet registers of the top on the spine: the bank's
+staging FIFO and read-data register, the register block's ring-domain copy of the configuration, the
+counters, and the last stage of the ring reset. The spine is about 100 um high, and a bank's logic lies
+between its two macros under the tile's column, so a tile pin is at most about 100 um from the register
+at its other end. We give the top 350 ps from its register's clock to the tile pin (450 ps for the
+configuration, which comes from the spine centre), and keep the tile's own clock-to-pin time at 350 ps
+on outputs, as on the ring links.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - tile delay, min and max
+     - tile keeps
+   * - ``spill_credit``, ``refill_valid``, ``refill_data``
+     - in
+     - 20 and 350
+     - 563 from pin to register
+   * - ``ring_rst``, ``ring_rst_early``
+     - in
+     - 20 and 350
+     - 563, for the reset's buffer tree to every register
+   * - ``cfg_age_limit``, ``cfg_class2_fill``, ``stop_id``
+     - in
+     - 20 and 450
+     - 463
+   * - ``spill_valid``, ``spill_data``, ``refill_req``, ``stat_*``
+     - out
+     - -20 and 563
+     - 350 from clock to pin
+
+``stop_id`` is tied at the top, and timing it as a ring input costs nothing, so it needs no exception.
+
+Scan
+~~~~
+
+In ``shift`` a tile's chain starts at a lockup latch of the top, which opens on the falling edge of
+``ring_clk``, and ends at the block's ``scan_out`` pin. ``scan_en`` comes from the block pin through the
+top's buffer tree. We allow the top 300 ps for its tree, the latch and the wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - mode
+     - tile delay, min and max
+   * - ``scan_en``
+     - ``shift``
+     - 0 and 4800 (4500 at the block, 300 in the top)
+   * - ``scan_in``
+     - ``shift``
+     - 5000 and 5200 (the falling edge, then 200 for the latch and the wire)
+   * - ``scan_out``
+     - ``shift``
+     - 0 and 4800 (4500 at the block, 300 in the top)
+   * - ``scan_in``
+     - ``func``, ``capture``
+     - 472 and 672 (the falling edge at 943 ps, then 200)
+   * - ``scan_out``
+     - ``func``, ``capture``
+     - 0 and 0, read in the next shift only
+
+Timing views
+------------
+
+``ring_tile_drivers.sdc`` holds the only ``set_driving_cell`` of the tile, and the mode files source it.
+The tile's timing views are written from ``ring_tile_views.sdc``, the functional mode without it, because
+a driving cell on the clock port would be counted into every arc of a view.
