@@ -1,0 +1,107 @@
+ifndef FLOW_TILE_DIR
+include flow/flow.mk
+endif
+
+TOP_DIR = $(FLOW_BUILD)/monkfish_ring
+TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv)) rtl/lib/clock_gate.sv rtl/lib/reset_synchronizer.sv \
+	rtl/lib/synchronizer.sv rtl/lib/sram_256x128.sv
+TOP_SETTINGS = flow/top_settings.tcl
+TOP_MODES = func shift capture mbist
+TOP_SDC_FILES = $(sort $(wildcard constraints/monkfish_ring_*.sdc))
+TOP_SRAM_LEF = $(FLOW_PLATFORM_DIR)/lef/fakeram_256x128.lef
+TOP_SRAM_LIB = $(FLOW_PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# The tile's views are written from its placed database until it is routed.
+TOP_TILE_STAGE ?= place
+TOP_TILE_VIEWS = $(TOP_DIR)/tile
+TOP_TILE_LEF = $(TOP_TILE_VIEWS)/ring_tile.lef
+TOP_TILE_LIB = $(TOP_TILE_VIEWS)/ring_tile_ss.lib
+
+TOP_LEFS = $(FLOW_CELL_LEFS) $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
+TOP_LIBS = $(FLOW_LIBS_SS) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)
+TOP_ENV = FLOW_DIR=flow FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) FLOW_LEVEL=monkfish_ring \
+	FLOW_LEVEL_DIR=$(TOP_DIR) FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_CELL_LEFS="$(TOP_LEFS)" \
+	FLOW_LIBS="$(TOP_LIBS)" FLOW_NETLIST=$(TOP_DIR)/synth/monkfish_ring.v FLOW_SDC=constraints/monkfish_ring_func.sdc
+TOP_LAYOUT_SCRIPTS = flow/setup.tcl flow/tracks.tcl $(TOP_SETTINGS) $(TOP_SDC_FILES)
+
+.PRECIOUS: $(TOP_DIR)/%.inputs $(TOP_DIR)/report_%.inputs $(TOP_DIR)/%.odb
+
+# TILE VIEWS
+$(TOP_TILE_VIEWS)/views.inputs: $(FLOW_TILE_DIR)/$(TOP_TILE_STAGE).odb flow-force
+	$(call FLOW_STAMP,$(FLOW_TILE_DIR)/$(TOP_TILE_STAGE).odb flow/top_tile_views.tcl $(FLOW_LAYOUT_SCRIPTS),$(FLOW_LIBS_SS))
+
+$(TOP_TILE_LIB): $(TOP_TILE_VIEWS)/views.inputs | $(FLOW_LIBS_SS)
+	@echo "flow: views of the placed ring_tile for monkfish_ring"
+	@$(FLOW_TILE_ENV) FLOW_STAGE=$(TOP_TILE_STAGE) TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
+		$(TOOLS_PNR) flow/top_tile_views.tcl > $(TOP_TILE_VIEWS)/views.log 2>&1 \
+		|| { tail -20 $(TOP_TILE_VIEWS)/views.log; exit 1; }
+	@grep -h "SIZE" $(TOP_TILE_LEF)
+
+$(TOP_TILE_LEF): $(TOP_TILE_LIB)
+
+# SYNTHESIS
+# The tiles and the SRAM macros are cells of their own views. The TAP and the reset synchronizers need
+# the kit's asynchronous-reset flop.
+$(TOP_DIR)/synth.inputs: $(TOP_TILE_LIB) flow-force
+	$(call FLOW_STAMP,$(TOP_RTL) tools/synth.tcl $(TOP_SDC_FILES) $(TOP_TILE_LIB),$(FLOW_LIBS_SS) $(TOOLS_SYNTH_ENV))
+
+$(TOP_DIR)/synth/monkfish_ring.v: $(TOP_DIR)/synth.inputs | $(FLOW_LIBS_SS)
+	@echo "flow: synthesis of monkfish_ring"
+	@rm -rf $(TOP_DIR)/synth
+	@$(TOOLS_SYNTH_ENV) SYNTH_TOP=monkfish_ring SYNTH_OUT=$(TOP_DIR)/synth SYNTH_RTL="$(TOP_RTL)" \
+		SYNTH_PARAMETERS="" SYNTH_SDC=constraints/monkfish_ring_func.sdc SYNTH_ASYNC_FLOPS=1 \
+		SYNTH_LIBS="$(FLOW_LIBS_SS)" SYNTH_MACRO_LIBS="$(TOP_SRAM_LIB) $(TOP_TILE_LIB)" \
+		SYNTH_TECH_LEF=$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SYNTH_CELL_LEFS="$(FLOW_CELL_LEFS)" \
+		$(TOOLS_SYNTH) > $(TOP_DIR)/synth.log 2>&1 || { tail -20 $(TOP_DIR)/synth.log; exit 1; }
+	@grep -h "cells" $(TOP_DIR)/synth/cells.txt | head -1
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and writes its own, with a DEF. The power grid stage
+# also writes the bumps as power sources (monkfish_ring.bumps.toml).
+TOP_STAGE_INPUT_floorplan = $(TOP_DIR)/synth/monkfish_ring.v $(TOP_TILE_LEF)
+TOP_STAGE_INPUT_pdn = $(TOP_DIR)/floorplan.odb flow/top_bumps.tcl
+TOP_STAGE_INPUT_place = $(TOP_DIR)/pdn.odb flow/top_scan.tcl
+
+$(TOP_DIR)/%.inputs: $$(TOP_STAGE_INPUT_$$*) flow-force
+	$(call FLOW_STAMP,$(TOP_STAGE_INPUT_$*) flow/top_$*.tcl $(TOP_LAYOUT_SCRIPTS),$(TOP_LIBS))
+
+$(TOP_DIR)/%.odb: $(TOP_DIR)/%.inputs | $(FLOW_LIBS_SS)
+	@echo "flow: $* of monkfish_ring"
+	@$(TOP_ENV) $(TOOLS_PNR) flow/top_$*.tcl > $(TOP_DIR)/$*.log 2>&1 || { tail -20 $(TOP_DIR)/$*.log; exit 1; }
+	@grep -h "^outline\|^bumps:\|^scan: [^c]\|Utilization: " $(TOP_DIR)/$*.log || true
+
+# TIMING BY MODE
+$(TOP_DIR)/report_%.inputs: $(TOP_DIR)/place.odb flow-force
+	$(call FLOW_STAMP,$(TOP_DIR)/place.odb flow/report.tcl $(TOP_LAYOUT_SCRIPTS),$*)
+
+$(TOP_DIR)/report_%.txt: $(TOP_DIR)/report_%.inputs
+	@echo "flow: timing of monkfish_ring in mode $*"
+	@$(TOP_ENV) FLOW_STAGE=place FLOW_MODE=$* FLOW_SDC=constraints/monkfish_ring_$*.sdc \
+		$(TOOLS_PNR) flow/report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@grep "^timing:\|^path:" $@.log > $@
+	@cat $@
+
+# CHECKS
+$(TOP_DIR)/ci_%.txt: $(TOP_DIR)/place.odb flow/ci.tcl $(TOP_LAYOUT_SCRIPTS)
+	@echo "flow: checks of monkfish_ring in mode $*"
+	@$(TOP_ENV) FLOW_STAGE=place FLOW_MODE=$* FLOW_SDC=constraints/monkfish_ring_$*.sdc \
+		$(TOOLS_PNR) flow/ci.tcl > $@.log 2>&1 || { grep "^ci:" -A20 $@.log; exit 1; }
+	@grep "^ci:" $@.log > $@
+	@cat $@
+
+# PICTURE
+$(TOP_DIR)/monkfish_ring.png: $(TOP_DIR)/place.odb flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP_DIR)/place.def FLOW_OUT=$@ \
+		FLOW_LEFS="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS)" \
+		$(TOOLS_OPENROAD) flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+# TARGETS
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-report top-ci top-picture
+top-views: $(TOP_TILE_LIB)
+top-synth: $(TOP_DIR)/synth/monkfish_ring.v
+top-floorplan: $(TOP_DIR)/floorplan.odb
+top-pdn: $(TOP_DIR)/pdn.odb
+top-place: $(TOP_DIR)/place.odb
+top-report: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/report_$(mode).txt)
+top-ci: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/ci_$(mode).txt)
+top-picture: $(TOP_DIR)/monkfish_ring.png

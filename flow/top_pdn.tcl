@@ -1,0 +1,82 @@
+source $env(FLOW_DIR)/setup.tcl
+load_stage floorplan
+set block [ord::get_db_block]
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The platform gives M8 and M9 no resistance, which stops the grid analysis; these are the extraction
+# rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# BLOCK GRID
+# Each rail's bumps stand on a 50 um pitch through the block centre, the two rails half a pitch apart in x
+# and y. The M9 and M8 straps of each rail repeat every 10 um through the bump centres, so every bump
+# lands on a strap of its own rail. M7 straps carry the mesh down to the tiles' M6 straps and to the
+# spine's M6 and M5 straps. A tile draws its whole current through the M7 straps over it, so these
+# repeat twice as often as the mesh above.
+set die [$block getDieArea]
+set centre_x [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set centre_y [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
+set half_pitch [expr {$grid_mesh_pitch / 2}]
+proc first_strap {centre} {
+    global half_pitch grid_mesh_width
+    set offset [expr {fmod($centre, $half_pitch)}]
+    set rail [expr {int(round(($centre - $offset) / $half_pitch)) % 2 ? "GROUND" : "POWER"}]
+    list [expr {$offset - $grid_mesh_width / 2}] $rail
+}
+lassign [first_strap $centre_x] mesh_x mesh_x_rail
+lassign [first_strap $centre_y] mesh_y mesh_y_rail
+set m7_width [dict get $grid_strap(M7) width]
+set m7_pitch [dict get $grid_strap(M7) pitch]
+set m7_x [expr {fmod($centre_x + $m7_pitch / 4, $m7_pitch) - $m7_width / 2}]
+
+define_pdn_grid -name block -voltage_domains CORE -starts_with POWER -pins $grid_pin_layer
+foreach layer $grid_rail_layers {
+    add_pdn_stripe -grid block -layer $layer -width 0.018 -followpins
+}
+foreach layer {M5 M6} {
+    set strap $grid_strap($layer)
+    add_pdn_stripe -grid block -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+        -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+add_pdn_stripe -grid block -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+    -pitch $m7_pitch -offset $m7_x
+add_pdn_stripe -grid block -layer M8 -width $grid_mesh_width -spacing [expr {$half_pitch - $grid_mesh_width}] \
+    -pitch $grid_mesh_pitch -offset $mesh_y -starts_with $mesh_y_rail
+add_pdn_stripe -grid block -layer M9 -width $grid_mesh_width -spacing [expr {$half_pitch - $grid_mesh_width}] \
+    -pitch $grid_mesh_pitch -offset $mesh_x -starts_with $mesh_x_rail
+add_pdn_connect -grid block -layers {M1 M2}
+add_pdn_connect -grid block -layers {M2 M5}
+add_pdn_connect -grid block -layers {M5 M6}
+# The default via arrays break the cut spacing of V6 and V8.
+add_pdn_connect -grid block -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid block -layers {M7 M8}
+add_pdn_connect -grid block -layers {M8 M9} -cut_pitch 0.114
+
+# TILE GRID
+# A tile's supply pins are its M6 straps. The block's M7 straps cross them and drop a via at each crossing.
+define_pdn_grid -macro -cells ring_tile -name tile -voltage_domains CORE
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SRAM GRID
+# The macros' supply rails run along M4. M5 straps cross them, clear of both long edges so that no via
+# lands beside the pins, and the spine's M6 straps join them above.
+define_pdn_grid -macro -cells fakeram_256x128 -name sram -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.70
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage pdn
+
+# BUMPS
+source $env(FLOW_DIR)/top_bumps.tcl

@@ -1,0 +1,45 @@
+# FLOORPLAN
+set placement_site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tile_channel 10.0           ;# between tiles, and between a tile row and the spine
+set turn_channel 12.0           ;# outside each end column, for the ring turns and their repeaters
+set spine_height 100.0
+set edge_margin 2.0             ;# tile row to the north or south block edge
+set centre_width 30.0           ;# TAP, register block and MBIST sequencer
+set macro_halo 2.0
+
+# PINS
+set pin_layers(west) {M4 M6}
+set pin_layers(east) {M4 M6}
+set pin_layers(north) {M3 M5}
+set pin_layers(south) {M3 M5}
+set pins(west) {ahb_* tap_* fab_clk tck ring_rst_n fab_rst_n trst_n scan_en test_mode}
+set pin_spine_keepout 4.0       ;# west and east pins stay this far inside the spine's height
+
+# POWER GRID
+set grid_rail_layers {M1 M2}
+set grid_strap(M5) {width 0.12 spacing 0.072 pitch 2.16 offset 1.50}
+set grid_strap(M6) {width 0.288 spacing 0.096 pitch 4.32 offset 1.504}
+set grid_strap(M7) {width 0.544 pitch 5.0}
+set grid_mesh_pitch 10.0        ;# each rail's M8 and M9 straps
+set grid_mesh_width 2.0         ;# the widest that M8 and M9 allow
+set grid_pin_layer M9
+set bump_pitch 50.0
+set bump_pad 16.0
+set grid_ir_budget_pct 1.8
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# SCAN
+set scan_chains 32
+set tile_chains 4
+set lockup_cell DLLx1_ASAP7_75t_R
+set scan_band 2.7               ;# rows of flops that one chain sweeps at a time
+
+# PLACEMENT
+set centre_units {u_tap u_registers u_mbist}
+set placement_density 0.60
+set placement_max_utilization 0.75
