@@ -254,12 +254,17 @@ Resets
 
 ``ring_rst_n`` resets the ring stops, the bank controllers, the MBIST sequencer and the ring-domain
 counters. While it is active, ``eng<e>_in_tready`` and ``eng<e>_out_tvalid`` are 0, no transfer is
-accepted, and all records in flight are discarded. Fabric registers keep their values, and AHB accesses to
-ring-domain registers end with ERROR. When the ring leaves reset, the register block sends its whole
-configuration again. The ring leaves reset on one ``ring_clk`` cycle in every tile. The minimum length of
+accepted, and all records in flight are discarded. The ring's copy of the configuration returns to its
+reset values. Fabric registers keep their values, and AHB accesses to ring-domain registers end with
+ERROR. When the ring leaves reset, the register block sends its whole configuration again, and the ring
+runs on the reset values until it arrives. The ring leaves reset on one ``ring_clk`` cycle in every tile. The minimum length of
 ``ring_rst_n`` is 32 ``ring_clk`` cycles, which covers the synchronizers into both other domains.
 
-``fab_rst_n`` resets the AHB slave and the configuration registers to their reset values. Traffic goes on,
+``fab_rst_n`` resets the AHB slave and the configuration registers to their reset values. The slave
+holds ``ahb_hreadyout`` at 0 while it is in reset, including the two ``fab_clk`` cycles of its reset
+synchronizer after release, so no transfer is accepted in reset. This departs from the AHB-Lite habit of
+a high HREADYOUT in reset, because no port of the block may accept a transfer while the logic behind it
+is in reset. Traffic goes on,
 and the ring keeps its copy of the configuration until the register block sends its reset values, once it
 leaves reset. Its minimum length is 4 ``fab_clk`` cycles.
 
@@ -270,7 +275,7 @@ runs. A running MBIST session goes on, and its result can be read after the rese
 Each reset is synchronized into the other domains, and both halves of each crossing are held in reset
 while either side is. An access in the first cycle after a reset ends is served normally: the engine ports
 accept a transfer in the first cycle in which ``tready`` is 1, and the AHB slave answers an access in the
-first ``fab_clk`` cycle after ``fab_rst_n`` is released.
+first ``fab_clk`` cycle after ``fab_rst_n`` is released once its wait states end.
 
 Register block
 --------------
@@ -369,8 +374,10 @@ Bank b serves upper stop b in rows 0 to 127 and lower stop 7-b in rows 128 to 25
 A session runs March C- (10 operations per address, 2,560 per macro) on all eight macros at once at ring
 speed, with solid all-zero and all-one backgrounds. It holds the tiles and bank controllers in reset from
 its start to its end, so every queued record is discarded. A start while a session runs, or while the
-ring is in reset, is ignored. A ring reset ends a session, clears done and leaves busy 0. Started through
-the TAP at 50 MHz, a whole session with its status read takes about 4,000 ``ring_clk`` cycles.
+ring is in reset, is ignored. A ring reset ends a session, clears done and leaves busy 0.
+``MBIST_STATUS`` follows the sequencer within about 4 ``tck`` cycles, so a poll waits for busy 0 and done
+1. Started through the TAP at 50 MHz, a whole session with its status read takes about 4,900
+``ring_clk`` cycles (the plan derives the figure).
 
 Tile ports
 ----------
@@ -456,4 +463,4 @@ the resets. The tile has no asynchronous input.
      - ``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``, ``test_mode``
      - in, out, in, in
      - 
-     - scan chains of the tile
+     - scan chains of the tile; tile s takes block ``scan_in[4s+3:4s]`` through the top's segments
