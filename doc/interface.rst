@@ -133,8 +133,9 @@ Tokens and classes
 
 Token field ``d`` (bits ``2d+1:2d`` of the sideband) is rewritten by stop ``d`` in every slot that leaves
 it, with its own occupancy class. Other stops pass the field unchanged, so a field is at most one revolution
-(24 cycles) old. A stop's fill is the number of its records that have been spilled and whose refill has not
-yet reached the stop, so staged spills and refills in flight count.
+(24 cycles) old. A stop's fill is the number of its records that have been spilled and have not yet
+entered its egress buffer, so staged spills, refills in flight and a record in the refill register count.
+The class written at link-out is that of the fill registered at the start of the cycle.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +153,7 @@ yet reached the stop, so staged spills and refills in flight count.
      - fill is at least ``CLASS2_FILL``
      - aged records only
    * - 3
-     - fill is 102 or more (fewer than 26 of 128 entries free), or the stop is draining
+     - fill is 102 or more (26 or fewer of 128 entries free), or the stop is draining
      - none
 
 The highest class whose condition holds applies. A stop is draining from the first cycle in which its
@@ -168,22 +169,26 @@ exactly 3 cycles per stop and a revolution takes 24 cycles. In each cycle a stop
 slot at its decision stage, by these rules.
 
 #. A valid record for this stop is consumed. It goes to the egress buffer when the buffer has room
-   (counting refills in flight) and the stop's fill is 0. Otherwise it is spilled when the stop may spill
+   (its registered fill before this cycle's pop, plus refills in flight) and the stop's fill is 0. Otherwise it is spilled when the stop may spill
    (below). Only when neither is possible does it pass unchanged and go round once more.
 #. A valid record for another stop passes.
-#. A free slot (one that arrived empty, or whose record was just consumed) takes the oldest eligible waiting
-   record. A waiting record is eligible when no older waiting record has the same destination and the
+#. A free slot (one that arrived empty and unreserved, one whose unmarked record was just consumed, or one
+   whose reservation the stop has just cleared under rule 8) takes the oldest eligible waiting record. A waiting record is eligible when no older waiting record has the same destination and the
    destination's class, read from the token field of the slot at the decision stage, admits it. The
    inserted record leaves with ``reserve`` 0.
-#. Records age from ingress, one count per cycle. A record is aged when its age is at least ``AGE_LIMIT``.
+#. Records age by one each cycle from the cycle after ingress, also in the injection queue, and saturate at
+   ``AGE_LIMIT``. A record is aged when its age is at least ``AGE_LIMIT``.
 #. A stop is starving in a cycle when its oldest eligible record is aged and the slot at its decision stage
-   is not free for that record. While starving, it sets ``reserve`` in every valid record that passes it.
+   is not free for that record. The slot is also not free for it when it is reserved, or is a marked slot
+   that the stop freed, while the stop holds off. While starving, the stop sets ``reserve`` in every valid
+   record that passes it.
 #. A stop that consumes a record with ``reserve`` set has freed a marked slot. If it has an aged eligible
    record and is not holding off, it inserts that record. Otherwise the slot leaves empty with ``reserve``
    1 and ``source`` set to the freeing stop. That slot is reserved.
 #. A reserved slot may be taken only by an aged eligible record of a stop that is not holding off. A stop
-   that takes a reserved slot, or inserts into a marked slot that it freed, then holds off: it lets the next
-   seven reserved slots that reach its decision stage pass untaken.
+   that takes a reserved slot, or inserts into a marked slot that it freed, then holds off. Its hold-off
+   count is loaded with 7 and falls by one for each reserved slot that passes its decision stage untaken,
+   and it holds off while the count is above 0. A reservation cleared under rule 8 does not count.
 #. A reserved slot that comes back to the stop named in its ``source`` field has gone a revolution
    untaken. That stop clears the reservation and treats it as an ordinary free slot.
 
@@ -199,13 +204,19 @@ Spill and refill
 Only records for the stop itself are spilled. A stop may spill when it holds a staging credit and its fill
 is below 128. It starts with 2 credits after reset. Each spill takes one, and each ``spill_credit`` pulse
 from the top returns one and says that the oldest outstanding spill is written to the SRAM. Only then does
-the stop count that record as refillable, so no read meets an unwritten row.
+the stop count that record as refillable, so no read meets an unwritten row. ``spill_credit`` acts at the
+edge that samples it, so a credit comes back at the earliest 4 cycles after its spill, and a stop spills at
+most 2 records in 4 cycles.
 
 While the stop has refillable records, fewer than 2 refills in flight and room in its egress buffer
 (counting refills in flight), it requests the oldest with ``refill_req``. Refills come back in request
 order. The record is in the stop's refill register, at the input of the delivery leg, at most 6 cycles
-after the cycle in which ``refill_req`` was high, SRAM read included. Arrivals for the stop are spilled
-while its fill is above 0, so a stop delivers its records in the order in which they reached it.
+after the cycle in which ``refill_req`` was high, SRAM read included: ``refill_req`` in cycle 0, the bank's
+request register in cycle 1, the macro read in cycle 2 + w, the top's read-data register with
+``refill_valid`` in cycle 3 + w and the refill register in cycle 4 + w, where the wait w for the other
+stop's reads is at most 2. Arrivals for the stop are spilled while its fill is above 0, so spilled records
+are delivered in the order in which they were spilled. While the fill is above 0 and no credit is held,
+arrivals go round under rule 1.
 
 Ordering and bounds
 -------------------
@@ -213,7 +224,9 @@ Ordering and bounds
 - No record is lost or duplicated, and a stop's queue never holds more than 128 records.
 - Records from one source to one destination arrive in order, unless one of them went round again under
   rule 1.
-- A record waiting at a stop whose destination admits it leaves within the bound derived in the plan.
+- A record waiting at a stop leaves within ``AGE_LIMIT`` + (``SLOT_DEPTH`` + 1) x 24 x 8 cycles in which it
+  is eligible (1,376 cycles at ``SLOT_DEPTH`` 6 and ``AGE_LIMIT`` 32), while the destinations of the records
+  that pass its stop hold a spill credit and are below class 3. The protocol models note derives it.
 - A passing record takes 3 cycles per stop, and a refill at most 6 cycles from its request.
 - The egress delivers one record per cycle and the ingress takes one per cycle. Traffic from each stop to
   the next, with every engine ready, sustains one record per cycle at every stop. Other patterns are bound
@@ -228,12 +241,14 @@ Where requests meet
    * - requests
      - outcome
    * - two stops of one bank read in the same cycle
-     - the bank's arbiter serves them in turn; the refill bound holds for both
+     - the upper stop is served first; a read waits at most 2 cycles, so the refill bound holds for both
+   * - two staged writes in one bank, with no read
+     - the stops take turns
    * - a refill read and a spill write in one bank
      - the read goes first; the write waits in its stop's 2-entry staging FIFO
    * - a consume and a refill into one egress
-     - cannot meet: records are consumed directly only while the fill is 0, and a refill in flight counts
-       in the fill
+     - cannot meet: records are consumed directly only while the fill is 0, and a refill counts in the fill
+       until it enters the egress buffer
    * - a free slot and several eligible records
      - the oldest eligible record wins
    * - a reserved slot and several aged stops
