@@ -1,0 +1,148 @@
+// Egress buffer to the engine, fed by the delivery leg, with tready acting in its own cycle.
+module ring_egress_buffer #(
+  parameter int RECORD_WIDTH = 254,
+  parameter int GATE_WIDTH   = 64
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     rst_early,
+  input  logic                     scan_en,
+
+  // CLAIMS
+  input  logic                     claim_deliver,
+  input  logic                     claim_refill,
+  output logic                     room,
+
+  // DELIVERY LEG
+  input  logic                     deliver,
+  input  logic [RECORD_WIDTH-1:0]  decision_record,  // dest, source and payload
+  input  logic                     refill_valid,
+  input  logic [RECORD_WIDTH-1:0]  refill_record,
+
+  // ENGINE
+  output logic [255:0]             eng_out_tdata,
+  output logic                     eng_out_tvalid,
+  input  logic                     eng_out_tready,
+  output logic                     transfer,
+  output logic                     stat_delivered
+);
+
+  // The output register is one of the four entries, and the FIFO behind it holds the other three.
+  localparam int ENTRIES = 4;
+  localparam int FIFO_DEPTH = ENTRIES - 1;
+
+  logic                                    write;
+  logic [RECORD_WIDTH-1:0]                 write_record;
+  logic [FIFO_DEPTH-1:0]                   write_position;
+  logic [FIFO_DEPTH-1:0]                   read_position;
+  logic [FIFO_DEPTH-1:0]                   fifo_write;
+  logic [FIFO_DEPTH-1:0][RECORD_WIDTH-1:0] fifo_entry;
+  logic [FIFO_DEPTH-1:0]                   fifo_valid;
+  logic                                    fifo_ready;
+  logic [RECORD_WIDTH-1:0]                 fifo_head;
+  logic                                    output_load;
+  logic                                    valid_q;
+  logic [RECORD_WIDTH-1:0]                 output_record;
+  logic [2:0]                              claimed;
+  logic [2:0]                              claimed_kept;
+  logic [2:0]                              claimed_next;
+
+  // CLAIMS
+  // A record counts from the decision to deliver it, or from its refill request, until the engine
+  // takes it, so a refill never finds the buffer full. eng_out_tready only chooses between two counts
+  // that are formed ahead.
+  assign claimed_kept = claimed + 3'(claim_deliver) + 3'(claim_refill);
+  assign claimed_next = transfer ? claimed_kept - 3'd1 : claimed_kept;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      claimed <= 3'd0;
+      room <= 1'b1;
+    end else begin
+      claimed <= claimed_next;
+      room <= transfer ? claimed_kept <= 3'(ENTRIES) : claimed_kept < 3'(ENTRIES);
+    end
+
+  // DELIVERY LEG
+  // Bits 255 and 248 are not stored, and the engine reads them as 0.
+  assign write = deliver | refill_valid;
+  assign write_record = deliver ? decision_record : refill_record;
+  assign fifo_write = write_position & {FIFO_DEPTH{write}};
+
+  // FIFO
+  for (genvar k = 0; k < FIFO_DEPTH; k++) begin : g_entry
+    ring_gated_register #(
+      .WIDTH      (RECORD_WIDTH),
+      .GATE_WIDTH (GATE_WIDTH)
+    ) u_entry (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (fifo_write[k]),
+      .d       (write_record),
+      .q       (fifo_entry[k])
+    );
+  end
+
+  assign fifo_ready = |(fifo_valid & read_position);
+
+  always_comb begin
+    fifo_head = '0;
+    for (int k = 0; k < FIFO_DEPTH; k++)
+      fifo_head = fifo_head | (fifo_entry[k] & {RECORD_WIDTH{read_position[k]}});
+  end
+
+  // OUTPUT REGISTER
+  // eng_out_tready is not registered. It completes the transfer and loads the next record in the
+  // same cycle, as AXI4-Stream requires.
+  assign transfer = eng_out_tvalid & eng_out_tready;
+  assign output_load = fifo_ready & (~eng_out_tvalid | eng_out_tready);
+
+  ring_gated_register #(
+    .WIDTH      (RECORD_WIDTH),
+    .GATE_WIDTH (GATE_WIDTH)
+  ) u_output (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (output_load),
+    .d       (fifo_head),
+    .q       (output_record)
+  );
+
+  assign eng_out_tdata = {1'b0, output_record[253:248], 1'b0, output_record[247:0]};
+
+  // CONTROL
+  always_ff @(posedge clk)
+    if (rst | rst_early)
+      valid_q <= 1'b0;
+    else
+      valid_q <= fifo_ready | (eng_out_tvalid & ~eng_out_tready);
+
+  // The ring reset asserts without a clock, so valid falls with it at once
+  assign eng_out_tvalid = valid_q & ~rst_early;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      write_position <= FIFO_DEPTH'(1);
+      read_position <= FIFO_DEPTH'(1);
+      fifo_valid <= '0;
+      stat_delivered <= 1'b0;
+    end else begin
+      if (write)
+        write_position <= {write_position[FIFO_DEPTH-2:0], write_position[FIFO_DEPTH-1]};
+      if (output_load)
+        read_position <= {read_position[FIFO_DEPTH-2:0], read_position[FIFO_DEPTH-1]};
+      fifo_valid <= (fifo_valid & ~(read_position & {FIFO_DEPTH{output_load}})) | fifo_write;
+      stat_delivered <= transfer;
+    end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  assert property (@(posedge clk) disable iff (rst) claimed <= 3'(ENTRIES))
+    else $error("egress buffer claimed beyond its entries");
+  assert property (@(posedge clk) disable iff (rst) !(deliver && refill_valid))
+    else $error("consume and refill met on the delivery leg");
+  assert property (@(posedge clk) disable iff (rst) (fifo_write & fifo_valid) == '0)
+    else $error("egress FIFO entry written while full");
+`endif
+
+endmodule
