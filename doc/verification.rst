@@ -1,0 +1,381 @@
+Verification
+============
+
+We verify the block at its ports with one self-checking testbench of ``monkfish_ring`` (instance
+``dut``), written from the Monkfish-RING interface and the Monkfish-RING plan without reference to the
+RTL. It drives the eight engines as AXI4-Stream masters and slaves, the register block as the only master
+of its AHB-Lite bus, and the TAP. A record-level reference model, ``ring_model_pkg``, keeps every record
+that an engine has handed over and judges every record that an engine takes. One run is selected by
+``+test=NAME``, and each run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+
+Testbench
+---------
+
+The clocks run at the specified periods: ``ring_clk`` 0.943 ns (or ``+period_ns``), ``fab_clk`` 2.5 ns
+and ``tck`` 20 ns, with start offsets that keep the three asynchronous. ``tck`` can be stopped at either
+level. Resets are asserted before the first clock edge and again at random phases of their clocks.
+
+- Each engine offers records from its own settings (offer rate, destination list, a budget, one record at
+  a time, or a script from a case file) and holds ``tvalid`` and ``tdata`` until the transfer. The header
+  bits that the stop overwrites (valid, source, reserve) are random at ingress.
+- Each engine's ``eng_out_tready`` follows a ready percentage and stall windows. The bench checks the
+  AXI4-Stream rule on the egress: once ``tvalid`` is high, ``tvalid`` and ``tdata`` hold until the
+  transfer.
+- The AHB master issues single transfers and back-to-back ones, changes its inputs on the falling edge
+  of ``fab_clk``, and checks the two-cycle ERROR response and the wait states.
+- The TAP master changes TMS and TDI on the falling edge of ``tck``. A copy of the TAP state machine in
+  the bench checks that ``tap_tdo_en`` is high exactly in Shift-IR and Shift-DR.
+- In every run, once the first reset is over, no control output (``eng_in_tready``,
+  ``eng_out_tvalid``, ``ahb_hreadyout``, ``ahb_hresp``, ``tap_tdo_en``) may be unknown. In the
+  four-state simulator this is the X check after reset.
+
+The clock gate cell is simulated with the kit's own sequential cell models, which both simulators take
+as they are. The SRAM macros use the project's behavioural model. The bench does not override
+parameters, so it runs at ``SLOT_DEPTH`` 6.
+
+Scoreboard rules
+----------------
+
+Every record carries a serial number and its source engine in payload bits 34:0, and random bits in the
+rest. The model applies these rules to every transfer.
+
+- A delivered record must have been accepted, and must not have been delivered before.
+- It must reach the engine named in its ``dest`` field, with ``source`` set to the accepting stop, bits
+  255 and 248 at 0, and every other bit as the engine gave it.
+- Every accepted record must be delivered by the end of the run, unless a ring reset or a memory test
+  discarded it.
+- Records from one source to one destination must arrive in order where a go-round is impossible. A
+  record goes round again only when its stop can neither deliver nor spill it, which needs a stalled
+  egress, so runs and phases with every engine always ready check strict order. With stalls the model
+  checks exactly-once delivery only.
+- A reset or memory test discards what is in flight. Records accepted before the ring goes down may be
+  delivered until it is down, and none of them may appear after it runs again.
+- Within a measurement window, the records that entered and left in the window may cross each link at
+  most once per cycle, and no engine may give or take more than one record per cycle.
+- The capacity bound of a traffic pattern is computed from its destination shares as the scale at which
+  the most loaded link, egress or ingress reaches one record per cycle, per source stop.
+- The wait of a record to enter the ring is its latency less 3 cycles per hop and the idle pipeline
+  (measured once per run over one hop). It is judged only for records whose engine took them at once.
+  Where every engine is always ready (``workload``, the patterns of ``random_tready`` and
+  ``starve_ring``), every wait must be within the plan's waiting bound,
+  ``AGE_LIMIT`` + (``SLOT_DEPTH`` + 1) x 124 cycles. Every run prints its largest wait as ``FIGURE
+  wait_max``.
+
+The ring state seen at the ports is tracked through resets and memory tests. After ``ring_rst_n`` falls
+the ports must be idle (every ``eng_in_tready`` and ``eng_out_tvalid`` at 0) within the bench's
+allowance, stay idle while the pin is low, and all eight ``eng_in_tready`` must rise on one cycle. A
+memory test must hold the ports idle for at least the 2,560 cycles of March C-.
+
+Bench allowances
+----------------
+
+The specification gives no figure for these, so the bench chooses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - allowance
+     - value
+     - reason
+   * - ``ring_rst_n`` low to idle ports
+     - 4 ring cycles
+     - the reset synchronizer and the stages to the tiles
+   * - ``ring_rst_n`` high to ``eng_in_tready``
+     - 10 ring cycles
+     - the synchronizer's release and the same stages
+   * - Update-DR of ``MBIST_CTRL`` to idle ports
+     - 72 ring cycles
+     - half a TCK cycle to Update-DR, up to a TCK cycle to act, the synchronizer and reset stages
+   * - ports held by one memory test
+     - at most 4,000 ring cycles
+     - the plan's session of 2,572 cycles with room for the crossing
+   * - neighbour streams during a stall of engine 5
+     - at least 97% of a record per cycle
+     - one record going round for good takes 1/24 of every link
+   * - refill rate of one draining stop
+     - at most 2.5 cycles per record, plus 5%
+     - two refills per five cycles, from the plan's refill latency
+   * - refill rate of two draining stops of a bank
+     - at most 3.5 cycles per record each, plus 5%
+     - two refills in flight, each back within 6 cycles
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 16 26
+
+   * - run
+     - what it checks
+     - covers
+     - pass criterion
+   * - ``workload``
+     - Traffic from stop s to s + 1, every engine ready (the plan's ``neighbour``), 500 cycles of warm-up
+       and a 4,000-cycle window. Then engine 4 stalls for 10 cycles (``short_stall``) and a second
+       window follows.
+     - R10, C1
+     - ``FIGURE throughput_pct`` at least 99 in both windows, strict order, every wait in bound
+   * - ``random_tready``
+     - Six phases of random traffic (every stop, own stop included) with a random ready percentage on
+       every egress (0, 15, 50, 90 or 100), then the plan's patterns ``uniform``, ``uniform_self``,
+       ``all_to_one`` and ``hot_spot`` (p = 0.5 at stop 4) with every engine ready. Run twice, with
+       seeds 1 and 2.
+     - R2
+     - exact scoreboard, AXI4-Stream hold rule, link capacity, pattern figures printed beside their
+       bounds
+   * - ``blocked_engine``
+     - Engine 3 stalled for the whole run while stop 2 sends to 3, 4, 4, 4 in turn and the others send
+       to their neighbours. Then engine 5 stalls for 2,000 cycles (``stall_one``).
+     - R5, R9
+     - stop 3 at class 3 with a fill of 102 to 128, stop 2's ingress stalled with 7 to 16 records for
+       engine 3 outside the queue, records for 4 not held behind them, streams 6, 7 and 0 at 97% or
+       more during the stall, stop 5 drained after it
+   * - ``starve_ring``
+     - Streams 7 to 1 and s to s + 1 (the R4 pattern) while stop 0 sends to 4, first one record at a
+       time, then continuously, then one at a time at ``AGE_LIMIT`` 8. Then engines 1 to 7 send to stop
+       0 while 0 sends to 1 (``reserve_fairness``), then neighbour traffic (``reserve_release``).
+     - R4, C2, C3
+     - each lone record waits at most ``AGE_LIMIT`` + 124 cycles, stop 0 keeps sending, every stop
+       sends under all-to-one, every wait within the plan's bound, neighbour traffic back at 99%
+   * - ``bank_collision``
+     - Stops 0 and 7 (bank 0) with 30% ready while the others send to them, so both spill and refill
+       at once. Then both fill and are released in one cycle, then stop 7 fills and drains alone.
+     - R1
+     - exact scoreboard, refill rates as above, ``SPILLED`` equal to ``REFILLED`` and ``DELIVERED``
+       equal to the scoreboard's count
+   * - ``reset``
+     - Each reset alone in mid-traffic. ``ring_rst_n`` for 40 cycles with ring-domain accesses during
+       it; ``fab_rst_n`` with an ID read whose address phase is on the pins at the first ``fab_clk``
+       edge after the release; ``trst_n`` with IDCODE shifted from the first TCK edge after it.
+     - R3
+     - ports idle in the ring reset, a transfer in the first ready cycle, ERROR for ring registers and
+       ``STATUS.RING_RESET`` during it, configuration resent (class seen at ``CLASS2_FILL`` 2), traffic
+       unbroken by the fabric and TAP resets, ``hreadyout`` high during the fabric reset, the first
+       access answered with no wait state, reset values afterwards
+   * - ``reset_sweep``
+     - The three resets at their minimum lengths (32 ring cycles, 4 fabric cycles, 10 ns) alone and
+       together, from random traffic at random offsets. Then a ring reset swept over each ring cycle of
+       a ``CLASS2_FILL`` write and of a ring-domain read (49 positions each), and a fabric reset swept
+       over each fabric cycle of both (19 positions each).
+     - R3
+     - no hang, the first transfer after each reset, the written value kept by a ring reset and the
+       reset value after a fabric reset, both in the register and in the ring's copy, no ERROR once the
+       ring runs, ``CONFIG_BUSY`` clearing
+   * - ``registers``
+     - Reset values, read and write, writes to read-only registers, ERROR for byte, halfword and
+       doubleword sizes, misaligned and unmapped addresses and ring registers during a ring reset,
+       back-to-back transfers with a read in the data phase of a write, counters against the
+       scoreboard, ``COUNT_ENABLE`` and ``COUNT_CLEAR``, ``STOP_STATE`` of a stalled stop, and a
+       configuration value in the ring within 16 ``fab_clk`` cycles.
+     - interface, register block
+     - every value as specified, fabric registers with no wait state, ring registers within 16
+   * - ``trst``
+     - Six random TAP walks, each followed by a 10 ns TRST pulse with TCK stopped at a random level and
+       IDCODE from the first TCK edge. Then register lengths (IDCODE 32, MBIST_STATUS 74, MBIST_CTRL 1),
+       Capture-IR 0001, BYPASS for five other codes, and Test-Logic-Reset by TMS.
+     - R8
+     - IDCODE 0x14D52001 every time, every length and capture as specified, ``tap_tdo_en`` only in
+       the shift states, no session from an update with 0
+   * - ``mbist_traffic``
+     - A memory test started through the TAP in mid-traffic, a second start during it, the status read
+       through the TAP. Then new traffic, a ring reset during a session, and a start during a ring
+       reset.
+     - R6
+     - ports idle for the whole session, every macro passing, done and not busy after it, ``FIGURE
+       mbist_cycles`` under 20,000, nothing from before delivered after it, busy and done 0 after a
+       reset ends a session or a start meets a reset
+   * - ``cases``
+     - Every file in tests/cases, each after a ring reset, with its injections and stalls.
+     - protocol model counterexamples
+     - exact scoreboard, strict order for cases without stalls, every wait within the case's
+       ``expect_wait_max``; no case file is a failure
+
+Running the bench
+-----------------
+
+``make bench-verilator`` builds the bench with Verilator (``--binary --timing``, one simulation thread,
+three build jobs) and runs every run, and ``make bench-sim`` runs the same runs in the four-state
+simulator, whose command line comes from ``TB_SIM`` in the tools' make include. Both print one line per
+run with its verdict and wall time, then ``N passed, N failed``. A run passes when it exits with 0,
+prints no ``BENCH FAIL`` and its last ``BENCH`` line is ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - meaning
+   * - ``TB_BUILD``
+     - ``build/tb``
+     - build and log folder
+   * - ``TB_START``
+     - ``+verilator+rand+reset+2`` and the seed
+     - Verilator's start state; empty starts every flop at 0
+   * - ``TB_SEED``
+     - 1
+     - seed of the start state and of the simulator
+   * - ``TB_PERIOD_NS``
+     - 0.943
+     - ``ring_clk`` period, passed as ``+period_ns``
+   * - ``TB_RUNS``
+     - the twelve runs
+     - each run's plusargs joined by ``+``
+
+The case run replays every ``*.txt`` file in tests/cases, listed in ``+cases`` with commas. Each file
+starts after a ring reset, and its cycles count from the first cycle in which ``eng_in_tready`` is 1.
+A case without stalls is checked in strict order.
+
+The figures that the runs print are ``throughput_pct`` and ``short_stall_pct`` (``workload``), the
+window's start and end in ns for the power analysis (``window_start_ns``, ``window_end_ns``), each
+pattern's rate and bound in percent (``random_tready``), the neighbour streams (``blocked_engine``),
+the waits and rates of ``starve_ring``, the refill rates in cycles per record (``bank_collision``),
+``mbist_cycles`` (``mbist_traffic``, from the start's Update-DR to the end of the status scan) and
+``wait_max`` in every run. In ``blocked_engine`` the largest wait includes the records for engine 4
+that wait behind the blocked head, as designed.
+
+Results
+-------
+
+These results come from the RTL as it stood when the bench was brought up, in Verilator with one thread,
+every flop starting at 0 and the design's own assertions switched off (``--no-assert``), because with
+them on each run stops in its first cycle (see below). The twelve runs took 19.9 s of wall time together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 8 64
+
+   * - run
+     - verdict
+     - wall (s)
+     - figures
+   * - ``workload``
+     - pass
+     - 1.2
+     - ``throughput_pct`` 100.00, ``short_stall_pct`` 100.00, ``wait_max`` 103
+   * - ``random_tready``
+     - pass
+     - 1.8
+     - uniform 11.30% (bound 25), uniform with the own stop 10.60% (22.22), all to one 4.30%
+       (14.29), hot spot 8.70% (25), ``wait_max`` 336
+   * - ``random_tready`` seed 2
+     - pass
+     - 1.7
+     - uniform 11.40%, uniform with the own stop 10.60%, all to one 4.30%, hot spot 11.10%
+   * - ``blocked_engine``
+     - pass
+     - 0.9
+     - stop 3 at fill 104 and class 3 with 11 records held at stop 2, neighbours 100% before and during
+       the stall of engine 5 (fill 118), its backlog drained in 395 cycles
+   * - ``starve_ring``
+     - pass
+     - 1.7
+     - lone-record wait 56 cycles (32 at ``AGE_LIMIT`` 8), stop 0 at 6.23% with the streams at 44 to
+       50%, all-to-one wait at most 254 with stops 2 to 7 at 8.25 to 4.25%, neighbour traffic back at
+       100%
+   * - ``bank_collision``
+     - fail
+     - 0.9
+     - 3.02 cycles per refilled record on both stops together and on one stop alone, against 2.5
+   * - ``reset``
+     - fail
+     - 0.4
+     - ``hreadyout`` low during the fabric reset and for two cycles after it
+   * - ``reset_sweep``
+     - pass
+     - 3.7
+     - 136 reset positions
+   * - ``registers``
+     - pass
+     - 0.6
+     -
+   * - ``trst``
+     - pass
+     - 2.6
+     -
+   * - ``mbist_traffic``
+     - pass
+     - 2.0
+     - ``mbist_cycles`` 4,841, ports held for 2,624 cycles
+   * - ``cases``
+     - pass
+     - 2.3
+     - four files; the R4 case waited at most 101 cycles against its 1,376
+
+The runs find three faults of the design against the specification:
+
+- The fabric reset holds ``ahb_hreadyout`` low while ``fab_rst_n`` is low and for two ``fab_clk``
+  cycles after its release, so an ID read presented in the first cycle ends after two wait states. The
+  Monkfish-RING interface (Resets) has the slave answer an access in the first ``fab_clk`` cycle after
+  the release, and fabric registers answer with no wait state (Register block). AHB-Lite also wants
+  ``HREADYOUT`` high in reset.
+- A draining stop refills one record per 3.02 cycles, alone or beside the other stop of its bank. The
+  Monkfish-RING plan (Refill latency) derives two records per five cycles for one stop.
+- The design's assertions judge the tiles before the reset has reached them. One fails at time 0 from
+  a start of zeros in Verilator, and every tile assertion fails at the first two ``ring_clk`` edges in
+  the four-state simulator and from Verilator's random start. Each such run ends with an error,
+  although its ports behave and its last line is ``BENCH PASS``.
+
+No control output was unknown after reset in any four-state run. The patterns other than neighbour
+traffic reach 30 to 45% of their bounds, for which the specification sets no minimum.
+
+Checks seen to fail
+-------------------
+
+Each check was seen to fail once on a bad design. The faults were put at the ports of a copy of the
+design, built outside the repository with the design's assertions off, and each row names the run that
+caught it and its first message.
+A behavioural stand-in without a ring, used before the RTL existed, also failed the link capacity check
+(one link carried 1,982 records in 1,500 cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run
+     - first message
+   * - ``eng3_out_tready`` seen a cycle late (the registered ready of R2)
+     - ``random_tready``
+     - record delivered twice
+   * - payload bit 7 flipped on engine 5's output when bit 40 is set
+     - ``workload``
+     - unknown record
+   * - ``eng2_in_tready`` held high while ``ring_rst_n`` is low
+     - ``reset``
+     - ports not idle 4 cycles after ``ring_rst_n`` fell
+   * - every ERROR response turned into OKAY
+     - ``registers``
+     - back-to-back transfer to 0x014 ended OKAY
+   * - ``tap_tdo_en`` stuck at 1
+     - ``trst``
+     - ``tap_tdo_en`` is 1 in Test-Logic-Reset
+   * - one transfer of engine 1 hidden from the engine
+     - ``workload``
+     - record never delivered
+   * - ``eng4_in_tready`` low to the engine every 50th cycle while the design takes the record
+     - ``workload``
+     - record delivered twice
+   * - ``tap_tdo`` inverted
+     - ``trst``
+     - IDCODE after TRST reads 0xEB2ADFFE
+   * - ``eng6_in_tready`` unknown from cycle 200
+     - ``registers``, four-state
+     - unknown control output
+   * - ``ahb_hresp`` unknown
+     - ``registers``, four-state
+     - unknown AHB control output
+
+Limits of the bench
+-------------------
+
+- The bench sees only the ports. The 6-cycle refill bound and the staging credits are asserted inside
+  the tile, and the bench checks the refill rate that follows from them. The wait to enter the ring is
+  estimated from the delivery latency, because the insertion cycle cannot be seen.
+- It runs at ``SLOT_DEPTH`` 6 only. The throughput at 4 and 7 is measured by the throughput script.
+- ``scan_en`` and ``test_mode`` stay at 0. The chains are checked by the scan shift simulation.
+- A failing macro cannot be made from the ports, so the pass flags are checked only at 1 and the
+  failing addresses are not checked.
+- The AHB master issues no SEQ or BUSY transfers, and ``ahb_hready`` always follows the slave. The
+  32-bit counters are not run to their wrap.
+- The allowances above are the bench's own choice where the specification gives no figure.
+- Verilator's random start reaches the design's flops and memories; the four-state run starts from X.
