@@ -57,16 +57,24 @@ if {$block_mode eq "shift"} {
 # The reset pins assert asynchronously into every domain's synchronizer, and in test modes they reach
 # the registers through the bypass. The pins change only while the clocks are held or slow.
 set reset_pins [get_ports {ring_rst_n fab_rst_n trst_n}]
-if {$block_mode in {shift capture}} {
-    # In the test modes the tester moves the reset pins only between shift cycles at 10 ns, and the
-    # bypass takes them to every register of the domain, so they are bounded by the shift period.
-    set_max_delay 10000 -ignore_clock_latency -from $reset_pins
+if {$block_mode eq "shift"} {
+    # The tester holds TRST asserted through scan, so that the TAP, which has no scan chain, stays in
+    # Test-Logic-Reset and its crossings stay in reset.
+    set_case_analysis 0 [get_ports trst_n]
+    # It drives the other reset pins in step with the shift clock, as it does scan_en, and the bypass
+    # takes them to every register of their domains.
+    set_input_delay {*}$ring_outside -max 4500 [get_ports {ring_rst_n fab_rst_n}]
+    set_input_delay {*}$ring_outside -min 0 [get_ports {ring_rst_n fab_rst_n}]
+} elseif {$block_mode eq "capture"} {
+    # The tester holds the reset pins released from the last shift to the next, so the at-speed capture
+    # cycles see them constant.
+    set_case_analysis 1 $reset_pins
 } else {
     # Asynchronous reset pins are bounded by one ring_clk period, the fastest clock that they reach.
     set_max_delay 943 -ignore_clock_latency -from $reset_pins
+    # Asynchronous reset pins have no hold check.
+    set_false_path -hold -from $reset_pins
 }
-# Asynchronous reset pins have no hold check.
-set_false_path -hold -from $reset_pins
 
 # CROSSINGS
 # Configuration and status cross between fab_clk and ring_clk by toggle handshakes with qualified data,
@@ -91,3 +99,10 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks ring_clk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks tck]
 # The same crossing has no hold check between asynchronous clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks tck]
+
+# TILE CONSTANT OUTPUTS
+# A tile drives bits 255 and 248 of its delivered and spilled records as 0, so its timing view has no arc
+# to those pins. Case analysis carries the constant to the block ports and the staging registers that
+# they feed, which would otherwise be unconstrained endpoints.
+# The constant bits of the tiles' records, as above.
+set_case_analysis 0 [get_pins {u_tile*/eng_out_tdata[255] u_tile*/eng_out_tdata[248] u_tile*/spill_data[255] u_tile*/spill_data[248]}]

@@ -69,7 +69,7 @@ proc port_bits {pattern} {
 }
 
 proc place_group {edge layers groups from to} {
-    global die_width die_height pin_length
+    global die_width die_height pin_length pin_width
     set names {}
     foreach group $groups {
         lappend names {*}[port_bits $group]

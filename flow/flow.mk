@@ -125,7 +125,7 @@ flow-ci-bad: $(FLOW_TILE_DIR)/place.odb
 
 # PICTURE
 $(FLOW_TILE_DIR)/ring_tile.png: $(FLOW_TILE_DIR)/place.odb flow/picture.tcl
-	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_TILE_DIR)/place.def FLOW_OUT=$@ \
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_TILE_DIR)/place.def FLOW_OUT=$@ FLOW_WIDTH=360 \
 		FLOW_LEFS="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS)" \
 		$(TOOLS_OPENROAD) flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 

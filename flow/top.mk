@@ -62,6 +62,7 @@ TOP_STAGE_INPUT_floorplan = $(TOP_DIR)/synth/monkfish_ring.v $(TOP_TILE_LEF)
 TOP_STAGE_INPUT_pdn = $(TOP_DIR)/floorplan.odb flow/top_bumps.tcl
 TOP_STAGE_INPUT_place = $(TOP_DIR)/pdn.odb flow/top_scan.tcl
 
+.SECONDEXPANSION:
 $(TOP_DIR)/%.inputs: $$(TOP_STAGE_INPUT_$$*) flow-force
 	$(call FLOW_STAMP,$(TOP_STAGE_INPUT_$*) flow/top_$*.tcl $(TOP_LAYOUT_SCRIPTS),$(TOP_LIBS))
 
@@ -91,7 +92,7 @@ $(TOP_DIR)/ci_%.txt: $(TOP_DIR)/place.odb flow/ci.tcl $(TOP_LAYOUT_SCRIPTS)
 
 # PICTURE
 $(TOP_DIR)/monkfish_ring.png: $(TOP_DIR)/place.odb flow/picture.tcl
-	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP_DIR)/place.def FLOW_OUT=$@ \
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP_DIR)/place.def FLOW_OUT=$@ FLOW_WIDTH=800 \
 		FLOW_LEFS="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS)" \
 		$(TOOLS_OPENROAD) flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 

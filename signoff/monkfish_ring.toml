@@ -1,0 +1,29 @@
+include = "signoff/monkfish_ring.limits.toml"
+design = "designs/monkfish_ring.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/monkfish_ring_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/monkfish_ring_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/monkfish_ring_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/monkfish_ring_mbist.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/lib/sim/fakeram_256x128.sv"]
+
+# RESET PINS IN SHIFT
+# The tester drives them in step with the shift clock, as it does the scan ports.
+[[timing.port]]
+name = "*_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
