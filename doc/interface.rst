@@ -209,7 +209,8 @@ edge that samples it, so a credit comes back at the earliest 4 cycles after its 
 most 2 records in 4 cycles.
 
 While the stop has refillable records, fewer than 2 refills in flight and room in its egress buffer
-(counting refills in flight), it requests the oldest with ``refill_req``. Refills come back in request
+(counting refills in flight), it requests the oldest with ``refill_req``. A refill is in flight from the
+cycle of its request until it enters the egress buffer, so a stop refills at most 2 records in 6 cycles. Refills come back in request
 order. The record is in the stop's refill register, at the input of the delivery leg, at most 6 cycles
 after the cycle in which ``refill_req`` was high, SRAM read included: ``refill_req`` in cycle 0, the bank's
 request register in cycle 1, the macro read in cycle 2 + w, the top's read-data register with
@@ -268,8 +269,9 @@ Resets
 ------
 
 ``ring_rst_n`` resets the ring stops, the bank controllers, the MBIST sequencer and the ring-domain
-counters. While it is active, ``eng<e>_in_tready`` and ``eng<e>_out_tvalid`` are 0, no transfer is
-accepted, and all records in flight are discarded. The ring's copy of the configuration returns to its
+counters. It asserts without a clock edge through the reset synchronizer and its distribution stages, so
+``eng<e>_in_tready`` and ``eng<e>_out_tvalid`` fall as soon as the pin falls, also at power-up. While it
+is active they stay 0, no transfer is accepted, and all records in flight are discarded. The ring's copy of the configuration returns to its
 reset values. Fabric registers keep their values, and AHB accesses to ring-domain registers end with
 ERROR. When the ring leaves reset, the register block sends its whole configuration again, and the ring
 runs on the reset values until it arrives. The ring leaves reset on one ``ring_clk`` cycle in every tile. The minimum length of
@@ -397,9 +399,11 @@ ring is in reset, is ignored. A ring reset ends a session, clears done and leave
 Tile ports
 ----------
 
-``ring_tile`` has a parameter ``SLOT_DEPTH`` (slot-buffer entries, default 6, legal 4 to 7). Every port is
-registered inside the tile, except ``eng_out_tready`` (which drives the egress pop directly), the clock and
-the resets. The tile has no asynchronous input.
+``ring_tile`` has a parameter ``SLOT_DEPTH`` (slot-buffer entries, legal 4 to 7). Its default is 7, the
+depth that comes nearest the planned tile size (the plan gives the figures). Every port is registered
+inside the tile, except ``eng_out_tready`` (which drives the egress pop directly), the clock and the
+resets. ``eng_in_tready`` and ``eng_out_tvalid`` leave registers and are gated by ``ring_rst_early``, so
+that they fall as soon as the ring reset asserts. The tile has no asynchronous input.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,93 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the SS corner with 30 ps of setup uncertainty and
+5% derates; before the clock tree the clocks are ideal and the wires are estimated from placement, so the
+hold column shows only what a tree and hold repair still have to mend. Overflow and DRC need routing,
+which no run has reached yet. The record of each run gives its paths and its cause and fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - tile-synth-1
+     - ring_tile
+     - synthesis, ``SLOT_DEPTH`` 4, 6, 7
+     -
+     -
+     -
+     -
+     -
+     - 1,883 / 2,105 / 2,207
+     - `tile-synth-1 <tile-synth-1.rst>`_
+   * - tile-place-1
+     - ring_tile
+     - placement, outline from the area before scan
+     - +82.2 (func)
+     - 0
+     - -5.4
+     - not routed
+     - not routed
+     - 2,520
+     - `tile-place-1 <tile-place-1.rst>`_
+   * - top-place-1
+     - monkfish_ring
+     - placement, with a tile on shifted tracks
+     - -554.2 (func)
+     - -554.2
+     - -4.9
+     - not routed
+     - not routed
+     -
+     - `top-place-1 <top-place-1.rst>`_
+   * - place-2
+     - ring_tile
+     - placement, ``SLOT_DEPTH`` 7
+     - +31.0 (func, capture), +4,229.9 (shift)
+     - 0
+     - -5.5
+     - not routed
+     - not routed
+     - 2,670
+     - `place-2 <place-2.rst>`_
+   * - place-2
+     - monkfish_ring
+     - placement, with the placed tile's views
+     - +63.7 (func, capture, mbist), +543.6 (shift)
+     - 0
+     - -5.0
+     - not routed
+     - not routed
+     - 50,296 fixed (tiles and macros)
+     - `place-2 <place-2.rst>`_
+   * - bench-1
+     - monkfish_ring
+     - testbench on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench-1 <bench-1.rst>`_
+   * - model-1
+     - protocol
+     - both Murphi models
+     -
+     -
+     -
+     -
+     -
+     -
+     - the protocol models note
+
+Pictures of the placed levels from place-2 are in ``pictures/``.
