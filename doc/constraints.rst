@@ -133,10 +133,10 @@ Ring links
 
 A slot leaves the link-out register of stop s and enters the link-in register of stop s+1. The period
 less uncertainty, 913 ps, is shared between the driving tile's clock-to-pin time A, the top's wire W and
-the receiving tile's pin-to-register time B. Neighbours in a row face each other across a 12 um channel,
+the receiving tile's pin-to-register time B. Neighbours in a row face each other across a 10 um channel,
 but the two end turns (stop 3 to 4 and stop 7 to 0) run down the 12 um channel outside the end column,
 past the spine. A bit that leaves at height h on the tile's east edge arrives at height h from the top of
-the rotated tile below, so a turn wire is about 124 + 2h um long, up to about 340 um. With repeaters on
+the rotated tile below, so a turn wire is about 120 + 2h um long, up to about 290 um. With repeaters on
 M5 and M7 it takes about 150 ps. The tile is one layout for all eight stops, so it takes the turn's
 figure.
 

@@ -4,17 +4,18 @@ Monkfish-RING design review
 Each row is a fault of the plan, shown by working one concrete case through it. The Monkfish-RING plan
 and the Monkfish-RING interface carry every fix. No target was relaxed. Rows R1 to R12 come from the
 first revision of the plan, and rows C1 to C3 from the reserve and spill rules of the second, where the
-cases were worked on paper and nothing was run.
+cases were worked on paper. Rows D1 to D4 were found since by the testbench, the protocol models and the
+first placements, and each names the run that found it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 7 30 24
+   :widths: 5 30 7 27 31
 
    * - 
      - failing case
      - severity
      - fix
-     - covered by
+     - covered by, and its state
    * - R1
      - Stop 2 spills a record and asks for it back while stop 5 has two reads queued in the same bank.
        Reads go before writes, so the read finds the row unwritten, and the record is lost or
@@ -22,14 +23,17 @@ cases were worked on paper and nothing was run.
      - high
      - A spill credit returns only when the write is done, and only then is the record refillable. At
        most two refills are in flight per stop, and a refill lands within 6 cycles.
-     - pipeline protocol model; bench run ``bank_collision`` with the 6-cycle assertion
+     - Pipeline model (``make model``, model-1): no error. ``bank_collision`` (bench-1): failed on its
+       refill-rate allowance, 3.02 cycles per record against the 2.5 of the first plan. The interface
+       now gives 2 records in 6 cycles, and the run has not been repeated against it.
    * - R2
      - With ``eng_out_tready`` registered, the tile sees a transfer a cycle late and either drops or
        repeats a record, or halves the egress rate.
      - high
-     - ``eng_out_tready`` drives the egress pop and output load directly, with about 500 ps inside the
+     - ``eng_out_tready`` drives the egress pop and output load directly, with 493 ps inside the
        tile.
-     - bench run ``random_tready``; the tile's port budget in sign-off timing
+     - ``random_tready`` (bench-1): pass with seeds 1 and 2. Tile port budgets: every placed path has
+       at least +31.0 ps in func with ideal clocks (place-2). Sign-off timing not run.
    * - R3
      - A fabric reset alone changes the ring's copy of the configuration by the parity of earlier
        writes, a ring reset leaves AHB reads of ring registers hanging, and a tile accepts and drops a
@@ -38,65 +42,79 @@ cases were worked on paper and nothing was run.
      - Each reset is synchronized into the other domains, both halves of a handshake are reset
        together, configuration is resent, ring registers answer ERROR during a ring reset, and
        ``ring_rst_early`` drops ``tready``.
-     - bench run ``reset``
+     - ``reset`` (bench-1): failed, because the bench expected ``ahb_hreadyout`` high in the fabric
+       reset. The interface now holds it low, and the bench follows. No passing run is recorded yet.
+       ``reset_sweep`` (bench-1): pass at 136 reset positions. ``registers`` (bench-1): pass.
    * - R4
      - Streams 6 to 7, 7 to 1, 1 to 2 and so on keep every slot at stop 0 full. Displacing records into
        stop 0's queue adds no capacity, so engine 0 is blocked for good with 130 records stranded.
      - high
      - A starving stop marks passing records, and their destinations free the slots as reserved
        (ring stop rules 5 to 8). Displacement is dropped.
-     - message model; bench run ``starve_ring`` against the waiting bound
+     - Message model (model-1): no error, largest wait 18 against its bound of 20. ``starve_ring``
+       (bench-1): pass, a lone record waited 56 cycles. ``cases`` (bench-1): the R4 case waited at most
+       101 cycles.
    * - R5
      - Engine 0 stalls, six records for it fill the slot buffer, and the injection-queue head for
        engine 6 never ages, so it waits as long as upstream traffic lasts.
      - high
      - Records age from ingress, and an aged head may take a reserved slot. Beyond ``SLOT_DEPTH`` such
        records the ingress stalls, as designed back-pressure.
-     - message model; bench run ``blocked_engine``
+     - Message model (model-1): no error with an engine stalled for good. ``blocked_engine`` (bench-1):
+       pass, stop 3 at class 3 with a fill of 104 and 11 records held at stop 2.
    * - R6
      - MBIST started with 10 records queued at stop 2 rewrites the rows while the pointers still count
        10, so records vanish or false ones appear at stop 7.
      - high
      - The session holds the tiles and bank controllers in reset and ends through that reset, so the
        queues are discarded.
-     - bench run ``mbist_traffic``
+     - ``mbist_traffic`` (bench-1): pass, ports held for 2,624 cycles, every macro passing, 4,841
+       cycles with the status read.
    * - R7
      - One tree balanced at its sinks clocks the top's registers about 300 ps before the tile flops, so
        about 2,100 refill bits need 100 ps of hold padding each.
      - high
      - The tree is balanced at the flops, and a delay trunk brings the top's registers and macro clock
        pins to the tile flops' arrival.
-     - flat timing; hold-buffer area check
+     - Flat timing and the hold-buffer area check: not run, because no clock tree or routing exists
+       yet.
    * - R8
      - TRST with TCK held low leaves a synchronously reset TAP in its power-up state, and TDO has no
        enable.
      - medium
      - The ``tck`` registers use asynchronous-reset flops on ``trst_n``, and ``tap_tdo_en`` is added.
-     - bench run ``trst``
+     - ``trst`` (bench-1): pass.
    * - R9
      - Refills re-entered the ring without a class check, so a stalled engine's records circulated and
        took about 40% of every link.
      - medium
      - Only a stop's own records are spilled, and refills enter its delivery leg.
-     - bench run ``stall_one``
+     - ``blocked_engine``, its ``stall_one`` phase (bench-1): pass, neighbour streams at 100% during
+       the 2,000-cycle stall of engine 5, its backlog drained in 395 cycles.
    * - R10
      - No workload reached one record per cycle, because uniform traffic is bounded at 0.25.
      - medium
      - Neighbour traffic is the sustained workload, and the plan bounds each pattern.
-     - bench run ``neighbour`` at ``SLOT_DEPTH`` 6, 4 and 7 (``FIGURE throughput_pct`` at least 99)
+     - ``workload`` (bench-1): pass, ``throughput_pct`` 100.00 at ``SLOT_DEPTH`` 6. Depths 7 and 4
+       not run yet.
    * - R11
      - At 63 x 95 um, 5,400 scan flops leave 0.079 um2 for each other cell, less than a NAND2x1, so the
        tile starts near 70% instead of 58%.
      - medium
-     - The tile is sized from the first synthesized area at 58%, now 70.20 x 105.30 um by estimate.
-     - floorplan check script; the README's size table
+     - The tile is sized from its synthesized area at 58%. Sized before scan it still ended at 70.7%
+       (tile-place-1), so each flop now counts at its scan twin's area, and the core is 54.810 x
+       82.350 um.
+     - place-2: 57.9% at the floorplan and 59.8% after placement. Floorplan check script: runs on the
+       tile, no result in runs/ yet.
    * - R12
      - The 272 turn wires cannot cross a tile and need about 7.5 um of M5 and M7 beside it, and the
        280 x 300 um outline was below its own sum.
      - medium
-     - Turn channels of 12 um outside the end columns, west macro MY and east macro R0, outline 334.7 x
-       331.0 um.
-     - global route of the top with no overflow; floorplan check script
+     - Turn channels of 12 um outside the end columns, west macro MY and east macro R0. With the real
+       tile the outline is 281.880 x 293.220 um (place-2).
+     - Global route of the block with no overflow: not run. Flow CI checks (constraints, macro
+       placement and orientation): clean in every mode (place-2). Floorplan check script: not run on
+       the block.
    * - C1
      - Neighbour traffic with engine 4 stalled for ten cycles. Stop 4 must spill every arrival until
        its queue is empty, but each arrival is spilled before the record ahead of it is read back, so
@@ -105,28 +123,69 @@ cases were worked on paper and nothing was run.
        cycle, or 0.25 if stop 3 spills too, with no way back.
      - high
      - The draining rule: class 3 from the first delivery while the fill is above 0, until it is 0.
-     - bench run ``short_stall`` on its tests/cases pattern
+     - Message model (model-1): the fill returns to 0 within 17 cycles, and never without the draining
+       rule. ``workload``, its ``short_stall`` phase (bench-1): pass at 100.00%. ``cases``,
+       ``neighbour_stall`` (bench-1): pass.
    * - C2
      - Reserved slots were never released, so after congestion all 24 slots could stay reserved, and
        with ``AGE_LIMIT`` 64 each stop sent about 10 records per 64 cycles.
      - high
      - The inserting stop clears the reserve bit, and a freed reserved slot carries its freeing stop's
        number and is released when it comes back untaken (ring stop rules 6 and 8).
-     - bench run ``reserve_release`` on its tests/cases pattern
+     - Message model (model-1): no error. ``starve_ring``, its ``reserve_release`` phase (bench-1):
+       pass, neighbour traffic back at 100%.
    * - C3
      - Engines 1 to 7 send to stop 0 with ``AGE_LIMIT`` 32. Reserved slots go to the first aged stop,
        so stops 1 to 3 take 94% of them, stops 5 to 7 get none, and stop 0 cannot send.
      - high
      - The freeing stop may use a marked slot for its own aged record, and a stop that takes a
        reserved slot lets the next seven pass (ring stop rules 6 and 7).
-     - bench run ``reserve_fairness`` on its tests/cases pattern, against the waiting bound
+     - ``starve_ring``, its ``reserve_fairness`` phase (bench-1): pass, waits at most 254 cycles, stops
+       2 to 7 sending at 8.25 to 4.25%.
+   * - D1
+     - The ring reset reached the tiles through three clocked distribution stages with no reset of
+       their own, so the tiles ran from their power-up state until it arrived, with ready outputs that
+       could be 1 while ``ring_rst_n`` was low (bench-1).
+     - high
+     - The distribution stages assert with the reset synchronizer, without a clock, and release one
+       cycle apart. The tile gates ``eng_in_tready`` and ``eng_out_tvalid`` with ``ring_rst_early``.
+     - Every testbench run with the design's assertions on, ``reset`` and ``reset_sweep`` in
+       particular: not repeated since the fix, no result in runs/ yet.
+   * - D2
+     - With the fill counted only until a refill reached the stop, a record could reach the decision
+       stage with fill 0 while the last refill sat in the refill register, and both needed the
+       delivery leg in one cycle (pipeline model).
+     - high
+     - The refill register counts in the fill.
+     - Pipeline model (model-1): no error, and the old count fails. ``cases``,
+       ``refill_register_fill`` (bench-1): pass.
+   * - D3
+     - The lower row is turned, so a pin at u lands at x + W - u. With the kit's stock track offsets
+       the two layers of one edge could not both meet the block's tracks, and the macro placer refused
+       the tiles (top-place-1).
+     - high
+     - One track set for both levels, with M5 at an x offset of 0.015 um and M6 at a y offset of
+       0.020 um.
+     - top-place-1: after the fix the placer put every tile on the tracks. place-2: flow CI checks
+       clean. Pin access needs routing, not run.
+   * - D4
+     - ``STATUS.RING_RESET`` was read straight from a reset synchronizer, and synthesis merged its
+       test-mode bypass into the read multiplexer, where case analysis could not cut it. A path ran
+       from ``fab_rst_n`` through 6 gates to ``ahb_hrdata[0]`` with -554.2 ps (top-place-1).
+     - high
+     - ``STATUS.RING_RESET`` is read through a register.
+     - place-2: the block has +63.7 ps in func and +543.6 ps in shift with ideal clocks. Sign-off
+       timing not run.
 
 A high fault loses or corrupts records, breaks a port protocol, blocks a stop or misses a sign-off
 target. A medium fault costs throughput, area or test access without losing data.
 
-The covering runs are planned, and none had been run when this table was written. Their results go into
-runs/, and a run that fails stays listed there as a miss.
+The states above come from the run records and Monkfish-RING verification. The testbench results of
+bench-1 are from the RTL as it stood then, with the design's own assertions off, and no run since the
+fixes of D1 and of the fabric reset's ``ahb_hreadyout`` has been recorded. Flat timing, the hold-buffer
+area check and IR need a clock tree and routing, and none has been run.
 
-The waiting bound in the plan was derived by hand and assumes that a record is consumed on its first
-arrival at its destination. It is checked by the message model at its small size and measured in every
-bench run. A record that passes its destination for want of a spill credit is not covered by it.
+The waiting bound is the one that the protocol models note derives, ``AGE_LIMIT`` + (``SLOT_DEPTH`` + 1)
+x 24 x 8 cycles, 1,568 at ``SLOT_DEPTH`` 7. It is an argument, confirmed by the message model at its
+small size and measured in every bench run. A record that passes its destination for want of a spill
+credit is not covered by it.

@@ -7,40 +7,45 @@ bank controllers with their eight ``fakeram_256x128`` macros, the refill arbiter
 TAP and the register block. The ports, records and ring rules are given in the Monkfish-RING interface.
 Here we derive the sizes, budgets and bounds behind them.
 
-All figures in this note come from estimates and from the kit's LEF and Liberty files. No
-synthesis, layout or simulation had been run when it was written. Where a figure is to be replaced by a
-measurement, the table says so, and the measured value goes into runs/ with the run that made it.
+The tile and block outlines come from synthesis and placement (tile-synth-1, place-2), the refill rate,
+throughput and MBIST figures from the testbench on the RTL (bench-1), and the waiting bound from the
+protocol models (model-1). No clock tree, routing, extraction or FF-corner analysis has been run. The
+clock insertion delays and skews, the IR drops and every figure that depends on a step after placement
+are therefore still estimates or budgets, and they are marked as such below.
 
 Tile size
 ---------
 
-The tile's area is set by its flops. Its 5,400 flops are all scan flops (``SDFHx1``, 0.3645 um2 in the
-Liberty file), and the other cells are taken at 0.11 to 0.13 um2 each, which is what ASAP7 blocks of this
-kind average.
+The slot-buffer depth sizes the tile. We synthesized it at three depths (tile-synth-1):
 
-===============================  ==========  ===============================================
-item                             cells       area (um2)
-===============================  ==========  ===============================================
-scan flops                       5,400       1,968
-other cells                      19,000      2,090 to 2,470
-total, estimate                  24,400      4,058 to 4,438 (about 4,300)
-total, measured                  see runs/   measured at first synthesis: see runs/
-===============================  ==========  ===============================================
+=============  ======  =========  ==========
+SLOT_DEPTH     cells   registers  area (um2)
+=============  ======  =========  ==========
+4              10,242  4,712      1,883
+6              11,294  5,277      2,105
+7              11,708  5,561      2,206.9
+=============  ======  =========  ==========
 
-The first synthesis replaces the estimate, and the outline below is redone from the measured area before
-the RTL is frozen.
+Depth 7 comes nearest the estimate of 24,000 cells, so it is the RTL's default. The register count is as
+estimated (5,561 against 5,400), but the other cells came out at 6,147 instead of 19,000, mainly because
+the wide registers load through clock gates and need no hold multiplexers (tile-synth-1). We neither pad
+the tile nor cut its function.
 
-At 58% starting utilization, 4,300 um2 of cells needs 7,410 um2. A width to height ratio of 1:1.5 then
-gives a width of sqrt(7,410 / 1.5) = 70.3 um and a height of 105.4 um. We round to the placement grid of
-the kit's LEF (site ``asap7sc7p5t``, 0.054 um wide and 0.270 um high):
+Scan insertion replaces every flop with its scan twin, which is larger. Sized from the area before scan,
+the first placement ended at 70.7% (tile-place-1), so the floorplan counts each flop at the area of its
+scan twin. At depth 7 that gives 2,612.3 um2 (place-2), and the outline follows from it:
 
-- width 1,300 sites = 70.20 um;
-- height 390 rows = 105.30 um, an even number of rows.
+- at 58%, the cells need 2,612.3 / 0.58 = 4,503.9 um2 of core;
+- at 1:1.5 the width is sqrt(4,503.9 / 1.5) = 54.80 um, rounded to 1,015 sites of 0.054 um, 54.810 um;
+- the height is 1.5 x 54.81 = 82.22 um, rounded to 305 rows of 0.270 um, 82.350 um.
 
-The outline is 70.20 x 105.30 um (7,392 um2, ratio exactly 1.5). The estimate gives 55% to 60%
-utilization at these figures. The row count is kept even because the lower row of tiles is turned 180
-degrees. With an even count, the first and last rows both have VSS at the outer edge, so the turned tile
-shows the same rails at its edges as an upright one.
+The core is 54.810 x 82.350 um (4,513.6 um2, ratio 1.502), so the cells fill 57.9% of it at the
+floorplan. A margin of 1.08 um (20 sites, 4 rows) on every side makes the die 56.97 x 84.51 um. After
+placement the tile holds 12,158 cells of 2,670.4 um2 at 59.8% (place-2).
+
+The core has an odd number of rows, so its south and north edges end in different rails, which swap when
+the tile is turned. This does not matter to the block, which reaches the tile's supply through the tile's
+M6 straps.
 
 Tile pins
 ---------
@@ -58,27 +63,34 @@ W     M4, M6      272    ``ring_in_slot``, ``ring_in_token``
 E     M4, M6      272    ``ring_out_slot``, ``ring_out_token``
 ====  ==========  =====  ===================================================================
 
-The kit's tech LEF gives the pitches: M3 0.036 um, M4 0.048 um, M5 0.048 um and M6 0.064 um.
+The pins of an edge are spread evenly over it, bits in order, alternating between its two layers, and
+stay 2 um from each corner for the top's turns. The clock pin sits in the middle of the south edge, and
+the rest of that edge is split in two halves of 25.49 um: the spill, credit, configuration, stop number
+and reset pins to the west, and the refill, status, scan and test pins to the east. The pitches are
+0.036 um on M3, 0.048 um on M4 and M5 and 0.064 um on M6.
 
-====  ==========  =================  ==============  ============
-edge  length      tracks, two        pins per um     tracks used
-      (um)        layers
-====  ==========  =================  ==============  ============
-N     70.20       1,950 + 1,462      7.4             15%
-S     70.20       1,950 + 1,462      8.0             17%
-W, E  105.30      2,193 + 1,645      2.6             7%
-====  ==========  =================  ==============  ============
+=============  ===========  ===========  =====  ===========  =========================  ===========  ======
+edge           length (um)  span (um)    pins   pins per um  one layer's pin spacing    tracks in    tracks
+                                                                                        span         used
+=============  ===========  ===========  =====  ===========  =========================  ===========  ======
+N              56.97        52.97        516    9.7          0.205 um (5.7 M3 or 4.3    1,471 +      20%
+                                                             M5 pitches)                1,103
+S, west half   56.97        25.49        279    10.9         0.183 um (5.1 or 3.8)      707 + 530    23%
+S, east half                25.49        283    11.1         0.180 um (5.0 or 3.75)     707 + 530    23%
+W, E           84.51        80.51        272    3.4          0.592 um (12.3 M4 or 9.3   1,677 +      9%
+                                                             M6 pitches)                1,257
+=============  ===========  ===========  =====  ===========  =========================  ===========  ======
 
-The south edge is the densest. Its pins alternate between M3 and M5, so each layer carries a pin about
-every 0.25 um, which is seven M3 pitches or five M5 pitches. That leaves free tracks between pins for pin
-access and for the tile's own M5 power straps. The clock pin sits in the middle of the south edge.
+The south edge is the densest. Its M3 pins are five tracks apart and its M5 pins three or four, which
+leaves free tracks between them for pin access. Routing has not been run, so pin access is not yet shown.
 
 Bit i of ``ring_in_slot`` and bit i of ``ring_out_slot`` are placed at the same height, so a link runs
 straight across the channel between two tiles of a row. Because the tile is turned as a whole, this holds
-in the lower row too. The platform sets its M3 to M6 tracks a quarter pitch from the origin. As a result,
-no position of a turned tile puts both layers of one edge on the top's tracks. We place the upright tiles
-with both layers on track, and the router's pin access reaches the pins of the turned tiles that lie off
-the top's tracks. The channels leave room for that.
+in the lower row too. A turned tile's pin at offset u from its edge lands at x + W - u, and with the kit's
+stock track offsets the two layers of one edge could not both meet the block's tracks after the turn
+(top-place-1). Both levels therefore read one track set, with M5 at an x offset of 0.015 um and M6 at a y
+offset of 0.020 um, against 0.009 um on M3 and 0.012 um on M4. The placer then moves every tile, upright
+or turned, by less than a track pitch onto the tracks (top-place-1).
 
 Block floorplan
 ---------------
@@ -91,49 +103,60 @@ to stop 4), runs west along the lower row, and turns up outside the west column 
 The turns cannot cross a tile, because pin access blocks M1 to M6 over it. Each turn carries 272 wires on
 M5 and M7 in a channel outside its end column. M5 and M7 together give 1/0.048 + 1/0.064 = 36.5 tracks per
 um, so the wires need 7.5 um. We give each turn channel 12 um, which leaves about 40% of its tracks for
-the turn's repeaters and the power straps. The longest turn wire is about 330 um.
+the turn's repeaters and the power straps. A bit that leaves stop 3 at height h arrives at stop 4 at the
+same height from the top of the turned tile, so a turn wire is about 120 + 2h um long, at most about
+290 um.
 
-Under each column stands its bank. The two macros are upright and 16.72 x 84 um. All their signal pins lie
-on M4 at the west edge of the LEF, so the west macro is mirrored (MY) and the east one is upright (R0).
-Both pin edges then face the bank logic between them, which is 36.7 um wide. The spine is 99.9 um high,
-that is, the macros' 84 um plus about 8 um above and below for the bank's request, staging and read-data
-registers. The TAP, the register block and the MBIST sequencer sit at the middle of the spine, under the
-channel between columns 1 and 2, where the clock trunk arrives.
+Each bank stands under its column and serves the two stops of that column. Its two macros are
+16.72 x 84 um, with all their signal pins on M4 at the west edge of the LEF, so the west macro is mirrored
+(MY) and the east one is upright (R0). Both pin edges then face the bank logic between them. The spine is
+100 um high (96.51 to 196.51 um), the macros' 84 um plus 8 um above and below for the bank's request,
+staging and read-data registers. Its middle 30 um holds the TAP, the register block and the MBIST
+sequencer, under the channel between columns 1 and 2, where the clock trunk arrives. Banks 0 and 1 fill
+the spine west of it and banks 2 and 3 east of it, each 56.97 um wide with 23.53 um between its two
+macros (place-2). The centre block is 20 um wider than the channel above it, so banks 1 and 2 lie 10 um
+outward of their columns.
 
 The channels between tiles in a row carry only the straight ring links and the clock trunk, and the
-channels between the tile rows and the spine carry the spine's clock and control branches. Both are well
-under the 12 um limit. The outline follows from the tile:
+channels between the tile rows and the spine carry the spill and refill wires and the spine's clock and
+control branches. We give both 10 um. The outline follows from the tile of place-2:
 
-======================  =========================================  ===============
+======================  =========================================  ===============================
 direction               sum                                        size (um)
-======================  =========================================  ===============
-width                   2 turn channels of 11.988,                 334.746
-                        4 tiles of 70.20, 3 channels of 9.990      (6,199 sites)
-height                  2 pin margins of 2.16, 2 tiles of 105.30,  331.02
-                        2 channels of 8.10, spine of 99.90         (1,226 rows)
-======================  =========================================  ===============
+======================  =========================================  ===============================
+width                   2 turn channels of 12,                     281.880 (5,220 sites)
+                        4 tiles of 56.97, 3 channels of 10
+height                  2 edge margins of 2, 2 tiles of 84.51,     293.02, rounded up to 293.220
+                        2 channels of 10, spine of 100             (1,086 rows)
+======================  =========================================  ===============================
 
-The block is therefore 334.7 x 331.0 um, a whole number of sites and rows. The table gives the nominal
-origins. The floorplan script moves each tile by less than 0.1 um, to the nearest point at which its pins
-meet the top's tracks (both layers for an upright tile, one layer for a turned one), which changes no
-channel by more than 0.2 um.
+The block is 281.880 x 293.220 um (place-2), and the rounding leaves 2.20 um above the upper row. The
+plan's estimate of 334.7 x 331.0 um was built on a tile of 70.20 x 105.30 um that assumed 19,000 other
+cells. The real tile is 13.23 um narrower and 20.79 um lower, which takes 52.92 um off the width and
+41.58 um off the height. The channels beside the spine are each 1.9 um wider than in the estimate and
+give 3.8 um of the height back.
 
-========================  ==================  =====================
-object                    x (um)              y (um)
-========================  ==================  =====================
-column b tiles            11.988 + 80.19 b    2.16 (lower row),
-                                              223.56 (upper row)
-bank b, west macro (MY)   11.988 + 80.19 b    123.12
-bank b, east macro (R0)   65.448 + 80.19 b    123.12
-========================  ==================  =====================
+==========================  ====================================  ==========  ===========
+object                      x (um)                                y (um)      orientation
+==========================  ====================================  ==========  ===========
+column c, upper (stop c)    12 + 66.97 c                          206.51      R0
+column c, lower (stop 7-c)  12 + 66.97 c                          2.00        R180
+bank b, west macro          12 + 56.97 b (banks 0 and 1),         104.51      MY
+                            155.94 + 56.97 (b - 2) (banks 2, 3)
+bank b, east macro          west macro + 40.25                    104.51      R0
+centre block                125.94 to 155.94                      spine
+==========================  ====================================  ==========  ===========
 
-The macros' origins lie on a multiple of 0.048 um, so that their M4 pins are on the top's M4 tracks. The
-block's engine pins lie on the north and south edges, over the tile pins they feed, 2.16 um away. The
-``fab_clk``, ``tck``, AHB, TAP, scan and reset pins lie on the west edge at spine height, and ``ring_clk``
-enters on the north edge at x = 167.4 um, the middle of the channel between columns 1 and 2.
+These are the nominal origins, from which the placer moves each tile onto the tracks. The block's engine
+pins lie on the north and south edges straight across from the tile pins they feed, on the same layer,
+2.20 um (north) and 2.00 um (south) away. ``ring_clk`` enters on the north edge at x = 140.94 um, the
+middle of the channel between columns 1 and 2. The ``fab_clk``, ``tck``, AHB, TAP, reset and test pins
+lie on the west edge at spine height, and each scan chain's pins on the edge nearer its tile (stops 0, 1,
+6 and 7 on the west, stops 2 to 5 on the east).
 
-The tiles take 59,136 um2 and the macros 11,236 um2 of the 110,808 um2 outline. The top's own 17,000 cells
-(estimate) take about 3,600 um2, so the top is limited by its wiring, not by its area.
+The tiles take 38,516 um2 and the macros 11,236 um2 of the 82,653 um2 outline. The top's own logic came
+out at 17,583 cells (tile-synth-1), and after placement it fills 67.3% of the rows left between the tiles
+and macros (place-2).
 
 Clocks
 ------
@@ -161,16 +184,31 @@ the difference of their pins, and 100 - 80 leaves 20 ps for the pins. The top's 
 pins must arrive inside the window that the tile flops span. Because the engines are built to the same
 latency, the engine ports are timed against this same arrival.
 
+These are budgets. No clock tree has been built at either level, so no insertion delay or skew has been
+measured, and the timing of place-2 uses ideal clocks.
+
 ``fab_clk`` and ``tck`` enter on the west edge and feed only the middle of the spine. They are
 asynchronous to ``ring_clk`` in every mode except shift.
+
+Ring reset
+----------
+
+``ring_rst_n`` goes through the reset synchronizer and three distribution stages. The first stage takes
+the MBIST hold, the second drives each tile's and bank's ``ring_rst_early``, and the third its
+``ring_rst``. The stages belong to the synchronizer: they assert with it without a clock edge and release
+one cycle apart, so the whole ring leaves reset on one ``ring_clk`` cycle. Each tile gates
+``eng_in_tready`` and ``eng_out_tvalid`` with ``ring_rst_early``, so both fall as soon as the pin falls,
+also at power-up (Monkfish-RING interface, Resets). With clocked stages the tiles ran from their power-up
+state until the reset reached them (bench-1, design review D1).
 
 Power
 -----
 
-Each rail's bumps lie on a 50 um grid over the whole block, about 7 x 7 per rail, so no point is more than
-35 um from a bump of each rail, and each tile lies under about three of each. The bumps feed an M9 and M8
-mesh. Via stacks reach the tiles' M6 straps and the spine's M5 and M6 grid, which crosses the macros' M4
-rails. Each macro is counted at 4 mW.
+Each rail's bumps lie on a 50 um grid, the VSS grid moved by half a pitch from the VDD grid, and the chip's
+array runs on past the block's edges. Within that array no point is more than about 35 um from a bump of
+each rail. The block's outline holds 5 x 5 VDD and 6 x 6 VSS bumps, and each tile lies under about two of
+each. The bumps feed an M9 and M8 mesh. Via stacks reach the tiles' M6 straps and the spine's M5 and M6
+grid, which crosses the macros' M4 rails. Each macro is counted at 4 mW.
 
 Static IR drop scales with current. The 3% limit at 1.25 times saturated-ring power is therefore 2.4% at
 that power, and it is shared between the levels, because their drops add:
@@ -188,36 +226,34 @@ Scan shift runs at 100 MHz, a tenth of the ring clock. Even with every flop togg
 against about half of the datapath in the saturated ring, shift power is estimated at no more than a fifth
 of saturated-ring power, which puts its drop near 0.5%. The sign-off command does not judge shift, so
 our own IR check runs the static analysis with the activity of the scan shift simulation and holds the
-sum over both levels to 3%.
+sum over both levels to 3%. No IR analysis has been run yet, so every drop in this section is an estimate.
 
 Refill latency
 --------------
 
-Cycle 0 is the cycle in which ``refill_req`` is high at the tile pin.
+Cycle 0 is the cycle in which ``refill_req`` is high at the tile pin. The stages are those of the
+interface (Spill and refill):
 
 =======  ===================================================================================
 cycle    stage
 =======  ===================================================================================
 0        the tile's request register drives ``refill_req``
-1        the bank's request register holds the request; the arbiter picks the oldest pending
-         read and drives the macros' ``addr_in`` and ``ce_in``, and the macros read at the
-         end of the cycle
-2        ``rd_out`` is valid, and the top's read-data register takes it
-3        the read-data register drives ``refill_valid`` and ``refill_data``
-4        the record is in the tile's refill register, at the input of the delivery leg
+1        the bank's request register holds the request
+2 + w    the arbiter drives the macros' ``addr_in`` and ``ce_in``, and the macros read
+3 + w    the macros' output register, which is the top's read-data register, drives
+         ``refill_valid`` and ``refill_data``
+4 + w    the record is in the tile's refill register, at the input of the delivery leg
 =======  ===================================================================================
 
-A read that waits k cycles in the arbiter lands in cycle 4 + k. The arbiter serves one read per cycle,
-oldest first, and reads go before writes. Each stop has at most two reads in flight, from its request
-until the record is in its refill register, so a bank has at most four. For a read to wait three cycles,
-three reads would have to be pending ahead of it when it arrives. At most two requests arrive in one
-cycle (one per stop), so at least two of those three would have been pending in the cycle before, and the
-arbiter would then have served a fifth read that is still in flight. That is more than four, so a read
-waits at most two cycles and lands by cycle 6, which is the interface's bound.
+The arbiter serves one read per cycle, reads before writes, and the upper stop's read first when both
+stops of the bank have one waiting. Each stop has at most two refills in flight. An upper read therefore
+never waits, and a lower read waits at most for the upper stop's two, so w is at most 2 and the record
+lands by cycle 6, the interface's bound. The pipeline model checks the bound (model-1).
 
-The worst case is reached when both stops of a bank request in two consecutive cycles. The refill rate of
-one stop is two records per five cycles (0.4 a cycle), since a new request follows each landing. A
-draining stop empties a full queue of 128 records in about 320 cycles.
+A refill is in flight from its request until it enters the egress buffer, so a stop refills at most 2
+records in 6 cycles. The testbench measured 3.02 cycles per record for one draining stop and for both
+stops of a bank together (bench-1). A draining stop therefore empties a full queue of 128 records in about
+390 cycles. In bench-1 stop 5 drained a fill of 118 in 395 cycles.
 
 Ring capacity and throughput
 ----------------------------
@@ -229,100 +265,94 @@ egress, both at one record per cycle, and by each stop's ingress at one record p
 
 A stop at class 3 can still receive every record that was admitted before the other stops saw its class.
 A token field is at most one revolution old, so that is at most 24 records, plus 2 staged spills. This is
-why class 3 starts with fewer than 26 of the 128 entries free.
+why class 3 starts at a fill of 102, with 26 of the 128 entries free.
 
-The bench runs below measure each pattern. The bound is per source stop, in records per cycle.
+The bound is per source stop, in records per cycle, and the measured rates are in percent of a record per
+cycle (bench-1, seed 1, with seed 2 in parentheses where it differs).
 
-================  ============================================  ===============================
-bench run         traffic                                       bound
-================  ============================================  ===============================
-``neighbour``     stop s to s + 1, every engine ready           1 (each link carries one flow)
-``uniform``       uniform over the seven other stops            0.25 (each link carries 28/7
-                                                                = 4 times the rate)
-``all_to_one``    engines 1 to 7 to stop 0                      1/7 = 0.143 (stop 0's egress and
-                                                                the link into it)
-``hot_spot``      fraction p to stop h, the rest to s + 1       1 / (1 + 6 p), 0.25 at p = 0.5
-                                                                (the link into h)
-``stall_one``     neighbour, engine e stalled for 2,000         1 for the seven other flows;
-                  cycles                                        flow e - 1 to e stops at class 3
-``short_stall``   neighbour, engine 4 stalled for 10 cycles     1 again at every stop once stop
-                                                                4 has drained
-================  ============================================  ===============================
+================  ===================  =================================  ===========  ===========================
+pattern           testbench run        traffic                            bound        measured (bench-1)
+================  ===================  =================================  ===========  ===========================
+``neighbour``     ``workload``         stop s to s + 1, every engine      1            100.00%
+                                       ready
+``uniform``       ``random_tready``    uniform over the seven other       0.25         11.3% (11.4%)
+                                       stops
+``uniform_self``  ``random_tready``    uniform over all eight stops       2/9 = 0.22   10.6%
+``all_to_one``    ``random_tready``    engines 1 to 7 to stop 0           1/7 = 0.143  4.3%
+``hot_spot``      ``random_tready``    half to stop 4, the rest to        0.25         8.7% (11.1%)
+                                       s + 1
+``stall_one``     ``blocked_engine``   neighbour, engine 5 stalled for    1 for the    100% on the other streams
+                                       2,000 cycles                       other flows
+``short_stall``   ``workload``         neighbour, engine 4 stalled for    1 again at   100.00%
+                                       10 cycles                          every stop
+================  ===================  =================================  ===========  ===========================
+
+In ``uniform`` each link carries 28/7 = 4 times the rate, and with the own stop, whose records go once
+round the ring, 36/8 = 4.5 times. In ``hot_spot`` with fraction p to stop h the link into h bounds the
+rate at 1 / (1 + 6 p). The patterns other than neighbour traffic reached 30 to 45% of their bounds, for
+which the interface sets no minimum.
 
 ``neighbour`` is the sustained workload and the saturated ring for power. It prints ``FIGURE
-throughput_pct``, the lowest stop's delivered records per cycle in percent, which must be at least 99. It
-also runs at ``SLOT_DEPTH`` 4 and 7 with the same goal.
+throughput_pct``, the lowest stop's delivered records per cycle in percent, which must be at least 99.
+bench-1 ran at ``SLOT_DEPTH`` 6 (Monkfish-RING verification, Testbench). The default depth 7 and depth 4
+have not been measured yet.
 
 In ``stall_one``, stop e spills every arrival until its fill reaches class 3. Stop e - 1 then keeps
 records for e in its slot buffer, and when that is full its ingress stalls. This is the designed
 back-pressure, and it affects only engine e - 1. When the stall ends, stop e drains at the refill rate
 with class 3, and then takes records directly again. ``short_stall`` is the same case at its smallest,
-and it must return to one record per cycle at every stop. If ``uniform`` also addresses the own stop,
-whose records go once round the ring, each link carries 36/8 = 4.5 times the rate and the bound is 2/9 =
-0.22.
+and it must return to one record per cycle at every stop.
 
 Waiting bound
 -------------
 
-A record r waits at stop s, and its destination admits it throughout. We derived the bound by hand from
-ring stop rules 3 to 8 of the interface. It assumes that every record is consumed when it first reaches
-its destination. A record that passes for want of a spill credit goes round again, and the bound does not
-cover that.
+A record waiting at a stop leaves within ``AGE_LIMIT`` + (``SLOT_DEPTH`` + 1) x 24 x 8 cycles in which it
+is eligible, while the destinations of the records that pass its stop hold a spill credit and are below
+class 3. The protocol models note derives it (Wait bound). A starving stop marks every passing record, and
+a stop that takes a reserved slot lets the next 7 pass, so the starving stop gets a slot within 24 x 8
+cycles. Each record ahead of it in its stop takes one such turn, and the ageing adds ``AGE_LIMIT``.
 
-The derivation rests on one fact. A slot that leaves s comes back to s exactly 24 cycles later. While s is
-starving it marks every record that passes it. Each such record is consumed at its destination, and its
-slot then either carries an aged record of the freeing stop or travels on reserved until a stop takes it
-or it reaches s. So a slot that s marked comes back reserved unless another stop took it on the way.
+The bound is 1,568 cycles at ``SLOT_DEPTH`` 7 and ``AGE_LIMIT`` 32, and 1,791 cycles at the largest
+``AGE_LIMIT`` of 255. It is an argument, not a proof. The message model confirms it at its own size, where
+the bound is 20 cycles and the largest wait found is 18 (model-1). The largest waits in the testbench were
+103 cycles in ``workload``, 336 in ``random_tready``, 254 under all-to-one traffic in ``starve_ring``
+and 101 in the case of review finding R4, at ``SLOT_DEPTH`` 6, where the bound is 1,376 (bench-1). Each
+case in tests/cases states its own ``expect_wait_max``, at most this bound.
 
-- Without hold-off. A reserved slot that passed s earlier is taken, or back at its own source and
-  released there, within 24 cycles. After that, another stop x can take at most one reserved slot before s does. To
-  take a second, x must first let seven reserved slots pass. Each of those goes on towards s and is taken
-  by a stop between x and s, or else reaches s. By induction from the stop just before s, each stop
-  between takes at most one, and there are at most six of them. Of the next eight slots that s marks, at
-  least one therefore comes back reserved, so s is served within 24 + 8 + 24 - 1 = 55 cycles.
-- Hold-off. After a take, s must let seven reserved slots pass. The same induction, allowing for the at
-  most six reserved slots that pass s meanwhile, lets the other stops take at most 15. Of 22 slots that s
-  marks after the first revolution, at least seven come back reserved, so the hold-off ends within 24 +
-  22 + 24 - 1 = 69 cycles.
-- Order. Records leave a stop oldest eligible first, so at most ``SLOT_DEPTH`` records are served ahead
-  of r, each taking at most 69 + 55 = 124 cycles once it is aged.
-
-The wait of an admissible record from ingress is therefore at most ``AGE_LIMIT`` + (``SLOT_DEPTH`` + 1) x
-124 cycles. This is 900 cycles at the reset values (``AGE_LIMIT`` 32, ``SLOT_DEPTH`` 6) and 1,247 cycles
-at the largest settings (255 and 7). The bound is loose. Each case in tests/cases states its own
-``expect_wait_max``, which is at most this bound, and the bench reports the largest wait of every run.
-
-The bound holds whether or not a reserved slot that a stop sends out counts towards that stop's own
-hold-off, because such a slot goes on downstream exactly like one that has passed the stop.
+The bound does not cover a record that passes its destination for want of a spill credit and goes round
+again.
 
 Port budgets
 ------------
 
 The block's budgets are the specification's: 380 ps each way on the engine ports, 1.25 ns on AHB-Lite,
-and 45% of the period on the TAP and scan ports. The tile's budgets follow from them. The full set is in
-Monkfish-RING constraints.
+and 45% of the period on the TAP and scan ports. The tile's budgets follow from them and are derived in
+Monkfish-RING constraints (Tile ports).
 
 =====================  =================================================================
 tile ports             tile budget
 =====================  =================================================================
-engine ports           380 ps outside the tile on ``eng_in_*`` and ``eng_out_*``, as at
-                       the block, because the block pin is 2 um away and the path has no
-                       cell
-``eng_out_tready``     about 500 ps inside the tile to the egress pop and the output
-                       register (943 - 30 - 380 ps, less setup)
-ring links             300 ps inside each tile on ``ring_in_*`` and ``ring_out_*``, which
-                       leaves 313 ps of the 913 ps for the wire between, turns included
-spine ports            300 ps inside the tile on the spill, refill, configuration, status
-                       and reset ports, the rest for the top
-``scan_in``,           45% of 10 ns outside the tile, as at the block
-``scan_out``
-``scan_en``            5 ns outside the tile (4.5 ns at the block pin and 0.5 ns for its
-                       distribution)
-``stop_id``,           constant, not timed
-``test_mode``
+engine ports           420 ps outside the tile (380 ps at the block pin and 40 ps for the
+                       top's buffer and wire), 493 ps inside
+``eng_out_tready``     493 ps inside the tile to the egress pop and the output register's
+                       load
+ring links             353 ps from the clock to the east pin, 393 ps from the west pin to
+                       the register, 167 ps for the top's wire, an end turn included
+spine ports            350 ps for the top (450 ps for the configuration), 563 ps inside
+                       the tile from the pin (463 ps for the configuration) and 350 ps
+                       from the clock to an output pin
+``scan_en``            4.8 ns outside the tile in shift (4.5 ns at the block pin and
+                       0.3 ns for its distribution)
+``scan_in``            from the top's lockup latch, the falling edge of the 10 ns shift
+                       clock plus 200 ps
+``scan_out``           4.8 ns outside the tile in shift (4.5 ns at the block pin and
+                       0.3 ns in the top)
+``stop_id``            tied at the top and timed as a configuration input
 =====================  =================================================================
 
-The AHB-Lite and TAP ports end in the top, so the tile has no budget for them.
+The AHB-Lite and TAP ports end in the top, so the tile has no budget for them. The tile's worst placed
+path runs from ``ring_rst_early`` to ``eng_out_tvalid`` and pays both port budgets, 350 ps in and 420 ps
+out, with 31.0 ps of slack at SS with ideal clocks (place-2).
 
 Modes
 -----
@@ -352,16 +382,18 @@ The chains are ordered by placement.
 ==============================  ==============================================================
 item                            figure
 ==============================  ==============================================================
-tile chain                      5,400 / 4 = 1,350 flops (estimate), the same in all eight tiles
+tile chain                      1,390 or 1,391 of the tile's 5,561 flops (place-2), the same in
+                                all eight tiles
 top segment                     about 6,300 / 32 = 197 flops (estimate)
-chain length                    about 1,547 flops, all within 2% (31 flops)
+chain length                    about 1,588 flops, all within 2% (31 flops)
 lockup latches                  32 at tile entry, plus one at each clock-domain change in a
                                 top segment
 ==============================  ==============================================================
 
 The tile's four chains differ by at most one flop, and every tile is the same, so the balance is set in
 the top. Its segments are cut so that every chain is within 31 flops of every other. A segment that holds
-``fab_clk`` flops puts them first, followed by a lockup latch, then its ``ring_clk`` flops.
+``fab_clk`` flops puts them first, followed by a lockup latch, then its ``ring_clk`` flops. The top's
+chains have not been reported yet, so the segment length is still an estimate.
 
 The lockup latch (``DLLx1``, open while its clock is low) stands in the top, beside the tile's
 ``scan_in`` pin, on the clock of the flop that drives it. It holds the data for half a shift period, so
@@ -374,8 +406,8 @@ Two groups of registers are left out of the chains:
 - The ``tck`` registers of the TAP. They use the kit's asynchronous-reset flop on ``trst_n`` so that TRST
   acts without TCK, and that flop has no scan version. Keeping them out also leaves the TAP usable while
   the chains are loaded.
-- The reset synchronizers. They assert asynchronously, so they too need the asynchronous-reset flop, and
-  in ``test_mode`` they are bypassed to the pins, so their outputs drive nothing that a test could see.
+- The reset synchronizers and the ring reset's distribution stages. They assert asynchronously, so they
+  too need the asynchronous-reset flop, and in ``test_mode`` the synchronizers are bypassed to the pins.
 
 The clock gates are ``ICGx1`` cells whose SE pin is ``scan_en``, so gated flops shift. The macros are
 outside the chains and are tested by MBIST.
@@ -384,53 +416,55 @@ Memory BIST
 -----------
 
 March C- makes 10 operations per address, 2,560 per macro, on all eight macros at once, one operation per
-ring cycle. The session also takes the start across to ``ring_clk`` (3 cycles), puts the tiles and bank
-controllers in reset (2 cycles), drains the compare stage and releases the reset (7 cycles), so it lasts
-2,572 cycles. A TCK cycle is 20 / 0.943 = 21.2 ring cycles. An instruction scan from Run-Test/Idle takes 6
-TCK cycles plus one per bit, and a data scan 5 plus one per bit.
+ring cycle. Around it the session takes the start across to ``ring_clk``, holds the tiles and bank
+controllers in reset, and drains the compare stage before it releases the reset. We estimated the session
+at 2,572 cycles, and the testbench saw the ports held for 2,624 (bench-1). A TCK cycle is 20 / 0.943 =
+21.2 ring cycles. An instruction scan from Run-Test/Idle takes 6 TCK cycles plus one per bit, and a data
+scan 5 plus one per bit.
 
 ==============================================  ==========  ===============
 step                                            TCK         ring cycles
 ==============================================  ==========  ===============
-Test-Logic-Reset (TMS high) and Run-Test/Idle   6           127
 instruction ``MBIST_CTRL`` (4 bits)             10          212
 data 1 into ``MBIST_CTRL``, start on Update-DR  6           127
-MBIST session                                   122         2,572
-instruction ``MBIST_STATUS``, during session    10          overlapped
-done crossing back to ``tck``                   3           64
+MBIST session, ports held (bench-1)                         2,624
+instruction ``MBIST_STATUS`` after the session  10          212
 data scan of ``MBIST_STATUS`` (74 bits)         79          1,676
-total                                           226         about 4,800
+sum                                                         about 4,850
 ==============================================  ==========  ===============
 
-With the ring's 32-cycle reset before it, the netlist simulation takes about 4,830 cycles against the
-20,000 allowed. A bench that polls the status with full scans instead of waiting needs up to two more
-scans, about 5,700 cycles, which is still within the limit.
+The testbench measured 4,841 ring cycles from the instruction scan to the end of the status read, with
+every macro passing (bench-1), against the 20,000 allowed. A netlist run that starts from power-up adds
+the ring's 32-cycle reset and the TAP's reset, about 160 cycles. bench-1 ran on the RTL, and the
+final-netlist simulation that the requirement names has not been run yet.
 
 Checks outside the sign-off command
 -----------------------------------
 
-===============================  ===============================================================
-check                            what it holds
-===============================  ===============================================================
-flat timing                      clock insertion and skew above, hold across the levels, with
-                                 each level's routed netlist and parasitics
-floorplan check script           utilization, outline and aspect, channels, keep-outs, pin
-                                 sides, macro orientation, routing layers, chains
-shift IR                         static drop in scan shift, both levels together, within 3%
-chain lengths                    32 chains within 2% of each other
-scan shift simulation            a pattern through every chain
-four-state reset simulation      no control output unknown after reset
-MBIST netlist run                the sequence above on the final netlist, every macro passing
-SLVT share, hold-buffer area     at most 32% of cells, under 8% of cell area
-===============================  ===============================================================
+===========================  ==============================================  ==============================
+check                        what it holds                                   state
+===========================  ==============================================  ==============================
+flat timing                  clock insertion and skew above, hold across     not run, needs routed
+                             the levels, from each level's routed netlist    netlists
+                             and parasitics
+floorplan check script       utilization, outline and aspect, channels,      written for the tile, no
+                             keep-outs, pin sides, macro orientation,        result in runs/ yet
+                             routing layers, chains
+shift IR                     static drop in scan shift, both levels          not run
+                             together, within 3%
+chain lengths                32 chains within 2% of each other               tile chains 1,390 and 1,391
+                                                                             (place-2), the block's not
+                                                                             reported
+scan shift simulation        a pattern through every chain                   not run
+four-state reset simulation  no control output unknown after reset           none unknown in the
+                                                                             testbench's four-state runs
+                                                                             on the RTL
+MBIST netlist run            the sequence above on the final netlist,        not run, 4,841 cycles on the
+                             every macro passing                             RTL (bench-1)
+SLVT and hold buffers        SLVT at most 32% of cells, hold buffers under   SLVT 0% in the placed tile
+                             8% of cell area                                 (place-2), hold buffers not
+                                                                             run
+===========================  ==============================================  ==============================
 
-The testbench also has directed runs beyond the traffic patterns above: ``bank_collision`` (spill and
-refill on both stops of a bank at once, with the 6-cycle assertion), ``random_tready`` (random
-``eng_out_tready`` on every egress), ``reset`` (each reset alone in mid-traffic, the first access after
-each reset, minimum lengths alone and together from a random start and in each cycle of a handshake),
-``blocked_engine`` (an engine stalled for good), ``starve_ring`` (streams 6 to 7, 7 to 1, 1 to 2 and so
-on), ``reserve_release`` (all to one stop until every source is aged, then neighbour traffic, which must
-return to one record per cycle), ``reserve_fairness`` (engines 1 to 7 to stop 0 at ``AGE_LIMIT`` 32
-while engine 0 sends to stop 1, every wait within the bound), ``mbist_traffic`` (MBIST started in
-mid-traffic) and ``trst`` (TRST with TCK stopped, then IDCODE).
-The counterexamples of the protocol models and the cases in tests/cases run through the same bench.
+The testbench's runs and what each covers are listed in Monkfish-RING verification. The counterexamples
+of the protocol models and the cases in tests/cases run through the same bench.

@@ -173,9 +173,12 @@ These choices were open in the plan and are fixed by the models.
   ``eng_out_tready``, so that tready stays out of the 272-bit select. The message model takes the
   count after the pop, which only admits more direct consumes.
 - The fill counts a refilled record until it enters the egress, so the refill register counts.
-- The arbiter serves reads before writes. When both stops have a read waiting, a priority bit
-  picks one and flips. Writes go only in a cycle without a read, with a second priority bit for a
-  tie. A read then waits at most 2 cycles, so the refill bound of 6 holds with no margin.
+- The arbiter serves reads before writes. When both stops have a read waiting, the model lets a
+  priority bit pick one and flip. Writes go only in a cycle without a read, with a second priority
+  bit for a tie. A read then waits at most 2 cycles, so the refill bound of 6 holds with no margin.
+  The RTL serves the upper stop first instead. With at most two reads in flight per stop that also
+  waits at most 2 cycles, which the bank controller's own assertion checks in simulation; this model
+  was not run with the fixed order.
 - The macro's own output register is the top's read-data register. An extra register there makes
   the worst case 7 cycles.
 - The spill-credit and written-record counters take ``spill_credit`` directly, as the registers
