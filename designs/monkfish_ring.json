@@ -84,7 +84,8 @@
   "spec": "doc/interface.rst",
   "model": "model/ring_model_pkg.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "ring_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -12,8 +12,16 @@ Testbench
 ---------
 
 The clocks run at the specified periods: ``ring_clk`` 0.943 ns (or ``+period_ns``), ``fab_clk`` 2.5 ns
-and ``tck`` 20 ns, with start offsets that keep the three asynchronous. ``tck`` can be stopped at either
-level. Resets are asserted before the first clock edge and again at random phases of their clocks.
+and ``tck`` 20 ns, with start offsets that keep the three asynchronous. Every clock starts low, and
+``tck`` can be stopped at either level. ``test_mode`` and ``scan_en`` are 0 from time 0.
+
+Every run starts with a power-on reset. ``ring_rst_n``, ``fab_rst_n`` and ``trst_n`` are 1 at time 0
+and fall together at 0.1 ns, before the first clock edge, so that the asynchronous assertion sees an
+edge from any start state in both simulators. They are held for about 50 ns, above the minimum lengths
+of 32 ``ring_clk`` cycles, 4 ``fab_clk`` cycles and 10 ns. Later resets fall at random phases of their
+clocks. The ring and fabric logic resets synchronously at its first clock edge in reset, so the
+design's own assertions are switched off at time 0 (``$assertoff``) and on again just after the first
+``ring_clk`` and ``fab_clk`` edges (1.15 ns). Nothing before the reset has acted is judged.
 
 - Each engine offers records from its own settings (offer rate, destination list, a budget, one record at
   a time, or a script from a case file) and holds ``tvalid`` and ``tdata`` until the transfer. The header
@@ -57,14 +65,28 @@ rest. The model applies these rules to every transfer.
 - The wait of a record to enter the ring is its latency less 3 cycles per hop and the idle pipeline
   (measured once per run over one hop). It is judged only for records whose engine took them at once.
   Where every engine is always ready (``workload``, the patterns of ``random_tready`` and
-  ``starve_ring``), every wait must be within the plan's waiting bound,
-  ``AGE_LIMIT`` + (``SLOT_DEPTH`` + 1) x 124 cycles. Every run prints its largest wait as ``FIGURE
-  wait_max``.
+  ``starve_ring``), every wait must be within the specified waiting bound,
+  ``AGE_LIMIT`` + (``SLOT_DEPTH`` + 1) x 24 x 8 cycles (1,376 at ``AGE_LIMIT`` 32). A lone record,
+  with nothing ahead of it in its stop, must leave within ``AGE_LIMIT`` + 24 x 8 cycles, the one turn
+  per record of the bound's derivation in the protocol models note. Every run prints its largest wait
+  as ``FIGURE wait_max``.
 
-The ring state seen at the ports is tracked through resets and memory tests. After ``ring_rst_n`` falls
-the ports must be idle (every ``eng_in_tready`` and ``eng_out_tvalid`` at 0) within the bench's
-allowance, stay idle while the pin is low, and all eight ``eng_in_tready`` must rise on one cycle. A
-memory test must hold the ports idle for at least the 2,560 cycles of March C-.
+The ring state seen at the ports is tracked through resets and memory tests. The ring reset asserts
+without a clock edge, so the ports must be idle (every ``eng_in_tready`` and ``eng_out_tvalid`` at 0)
+10 ps after ``ring_rst_n`` falls, also at power-up, and at every ``ring_clk`` edge while the pin is
+low. All eight ``eng_in_tready`` must rise on one cycle. A memory test must hold the ports idle for at
+least the 2,560 cycles of March C-.
+
+The AHB slave must hold ``ahb_hreadyout`` at 0 at every ``fab_clk`` edge while ``fab_rst_n`` is low,
+power-up included, and at the two edges after its release, which its reset synchronizer takes. An
+access presented in the first cycle after the release must be taken at the third edge and answered
+with no further wait state.
+
+Refill rates follow from the specification. A refill is in flight from its request until it enters
+the egress buffer, at most 2 are in flight, and with the read wait w a refill is in flight for 6 + w
+cycles. A stop alone (w = 0) therefore refills 2 records in 6 cycles, 3.0 cycles per record. Beside
+the other stop of its bank (w at most 2) it takes at most 4.0 cycles per record, and never fewer than
+3.0. Measured rates are held to these figures within 5%.
 
 Bench allowances
 ----------------
@@ -77,9 +99,6 @@ The specification gives no figure for these, so the bench chooses them.
    * - allowance
      - value
      - reason
-   * - ``ring_rst_n`` low to idle ports
-     - 4 ring cycles
-     - the reset synchronizer and the stages to the tiles
    * - ``ring_rst_n`` high to ``eng_in_tready``
      - 10 ring cycles
      - the synchronizer's release and the same stages
@@ -92,12 +111,9 @@ The specification gives no figure for these, so the bench chooses them.
    * - neighbour streams during a stall of engine 5
      - at least 97% of a record per cycle
      - one record going round for good takes 1/24 of every link
-   * - refill rate of one draining stop
-     - at most 2.5 cycles per record, plus 5%
-     - two refills per five cycles, from the plan's refill latency
-   * - refill rate of two draining stops of a bank
-     - at most 3.5 cycles per record each, plus 5%
-     - two refills in flight, each back within 6 cycles
+   * - measured refill rate against its figure
+     - 5%
+     - the first and last records of the window fall at any point of the refill rhythm
 
 Runs
 ----
@@ -136,23 +152,24 @@ Runs
        time, then continuously, then one at a time at ``AGE_LIMIT`` 8. Then engines 1 to 7 send to stop
        0 while 0 sends to 1 (``reserve_fairness``), then neighbour traffic (``reserve_release``).
      - R4, C2, C3
-     - each lone record waits at most ``AGE_LIMIT`` + 124 cycles, stop 0 keeps sending, every stop
-       sends under all-to-one, every wait within the plan's bound, neighbour traffic back at 99%
+     - each lone record waits at most ``AGE_LIMIT`` + 192 cycles, stop 0 keeps sending, every stop
+       sends under all-to-one, every wait within the specified bound, neighbour traffic back at 99%
    * - ``bank_collision``
      - Stops 0 and 7 (bank 0) with 30% ready while the others send to them, so both spill and refill
        at once. Then both fill and are released in one cycle, then stop 7 fills and drains alone.
      - R1
-     - exact scoreboard, refill rates as above, ``SPILLED`` equal to ``REFILLED`` and ``DELIVERED``
-       equal to the scoreboard's count
+     - exact scoreboard, 3.0 to 4.0 cycles per record for the pair and 3.0 for the lone stop,
+       ``SPILLED`` equal to ``REFILLED`` and ``DELIVERED`` equal to the scoreboard's count
    * - ``reset``
      - Each reset alone in mid-traffic. ``ring_rst_n`` for 40 cycles with ring-domain accesses during
        it; ``fab_rst_n`` with an ID read whose address phase is on the pins at the first ``fab_clk``
        edge after the release; ``trst_n`` with IDCODE shifted from the first TCK edge after it.
      - R3
-     - ports idle in the ring reset, a transfer in the first ready cycle, ERROR for ring registers and
-       ``STATUS.RING_RESET`` during it, configuration resent (class seen at ``CLASS2_FILL`` 2), traffic
-       unbroken by the fabric and TAP resets, ``hreadyout`` high during the fabric reset, the first
-       access answered with no wait state, reset values afterwards
+     - ports idle as the ring reset falls, a transfer in the first ready cycle, ERROR for ring
+       registers and ``STATUS.RING_RESET`` during it, configuration resent (class seen at
+       ``CLASS2_FILL`` 2), traffic unbroken by the fabric and TAP resets, ``hreadyout`` low during the
+       fabric reset and two cycles after it, the first access taken after those two wait states,
+       reset values afterwards
    * - ``reset_sweep``
      - The three resets at their minimum lengths (32 ring cycles, 4 fabric cycles, 10 ns) alone and
        together, from random traffic at random offsets. Then a ring reset swept over each ring cycle of
@@ -234,12 +251,34 @@ the waits and rates of ``starve_ring``, the refill rates in cycles per record (`
 ``wait_max`` in every run. In ``blocked_engine`` the largest wait includes the records for engine 4
 that wait behind the blocked head, as designed.
 
+Changes for the current interface
+---------------------------------
+
+The bench was brought in line with the current Monkfish-RING interface as follows.
+
+- Every run starts with the power-on reset described under Testbench. Before, the resets fell at
+  0.05 ns while the design's assertions were already on, and they judged the power-up state.
+- The ring reset asserts without a clock edge, so the ports must be idle 10 ps after the pin falls.
+  The bench's allowance of 4 ring cycles is gone.
+- The AHB slave now holds ``ahb_hreadyout`` at 0 in reset and for the two cycles of its reset
+  synchronizer, and the first access after the release is served after those wait states. The bench
+  had wanted ``ahb_hreadyout`` high in reset and no wait state.
+- The refill figures come from the specification's 2 records in 6 cycles. The bench had taken 2 in 5
+  cycles from an earlier derivation, and 3.5 cycles per record for a bank pair, which it now derives as
+  at most 4.0. A stop that refills faster than 2 in 6 cycles now fails.
+- The waiting bound uses the specified 24 x 8 cycles per record in place of the earlier 124.
+
+The fill (with the record in the refill register), class 3 at a fill of 102 and the reworded ring stop
+rules change no expectation of the bench or of the model. The bench reads the fill and class only
+through ``STOP_STATE``, and checks them against the queue's records and the class table.
+
 Results
 -------
 
-These results come from the RTL as it stood when the bench was brought up, in Verilator with one thread,
-every flop starting at 0 and the design's own assertions switched off (``--no-assert``), because with
-them on each run stops in its first cycle (see below). The twelve runs took 19.9 s of wall time together.
+The sign-off figures come from ``signoff run signoff/monkfish_ring.toml --only bench -j 4 --out
+build/signoff/bench_update``, which builds the bench in Verilator and runs it from an all-zero start.
+It gave 14 of 17 items, with three runs failing, twice. The wall times below are the simulator's own
+from the first of the two, 15.9 s for the twelve runs together (17.7 s in the second).
 
 .. list-table::
    :header-rows: 1
@@ -251,43 +290,45 @@ them on each run stops in its first cycle (see below). The twelve runs took 19.9
      - figures
    * - ``workload``
      - pass
-     - 1.2
-     - ``throughput_pct`` 100.00, ``short_stall_pct`` 100.00, ``wait_max`` 103
+     - 0.9
+     - ``throughput_pct`` 100.00, ``short_stall_pct`` 100.00, ``wait_max`` 95
    * - ``random_tready``
      - pass
-     - 1.8
-     - uniform 11.30% (bound 25), uniform with the own stop 10.60% (22.22), all to one 4.30%
-       (14.29), hot spot 8.70% (25), ``wait_max`` 336
+     - 1.4
+     - uniform 11.20% (bound 25), uniform with the own stop 10.60% (22.22), all to one 4.20%
+       (14.29), hot spot 8.30% (25), ``wait_max`` 396
    * - ``random_tready`` seed 2
      - pass
-     - 1.7
-     - uniform 11.40%, uniform with the own stop 10.60%, all to one 4.30%, hot spot 11.10%
+     - 1.4
+     - uniform 11.60%, uniform with the own stop 10.70%, all to one 4.20%, hot spot 9.00%,
+       ``wait_max`` 359
    * - ``blocked_engine``
      - pass
-     - 0.9
-     - stop 3 at fill 104 and class 3 with 11 records held at stop 2, neighbours 100% before and during
-       the stall of engine 5 (fill 118), its backlog drained in 395 cycles
+     - 0.8
+     - stop 3 at fill 105 and class 3 with 12 records held at stop 2, neighbours 100% before and during
+       the stall of engine 5 (fill 119), its backlog drained in 401 cycles
    * - ``starve_ring``
-     - pass
-     - 1.7
-     - lone-record wait 56 cycles (32 at ``AGE_LIMIT`` 8), stop 0 at 6.23% with the streams at 44 to
-       50%, all-to-one wait at most 254 with stops 2 to 7 at 8.25 to 4.25%, neighbour traffic back at
-       100%
-   * - ``bank_collision``
      - fail
-     - 0.9
-     - 3.02 cycles per refilled record on both stops together and on one stop alone, against 2.5
+     - 1.5
+     - lone-record wait 56 cycles at ``AGE_LIMIT`` 32, but 269 at ``AGE_LIMIT`` 8 against 200; stop 0
+       at 6.23% with the streams at 40 to 50%, all-to-one wait at most 295 with stops 2 to 7 at 8.05
+       to 4.15%, neighbour traffic back at 100%
+   * - ``bank_collision``
+     - pass
+     - 0.6
+     - 3.02 and 3.00 cycles per refilled record for stops 0 and 7 together, 3.00 for stop 7 alone
    * - ``reset``
      - fail
      - 0.4
-     - ``hreadyout`` low during the fabric reset and for two cycles after it
+     - ``hreadyout`` 1 at the first ``fab_clk`` edge of the fabric reset, and 3 wait states for the
+       first access after it
    * - ``reset_sweep``
-     - pass
-     - 3.7
-     - 136 reset positions
+     - fail
+     - 3.0
+     - ``hreadyout`` 1 at the first ``fab_clk`` edge of every fabric reset (39 errors)
    * - ``registers``
      - pass
-     - 0.6
+     - 0.4
      -
    * - ``trst``
      - pass
@@ -295,29 +336,43 @@ them on each run stops in its first cycle (see below). The twelve runs took 19.9
      -
    * - ``mbist_traffic``
      - pass
-     - 2.0
+     - 1.5
      - ``mbist_cycles`` 4,841, ports held for 2,624 cycles
    * - ``cases``
      - pass
-     - 2.3
+     - 1.4
      - four files; the R4 case waited at most 101 cycles against its 1,376
 
-The runs find three faults of the design against the specification:
+``make bench-verilator`` (random start from seed 1) took 24.6 s for all runs. Every run failed there
+on the ring ports at power-up, besides the three failures above. ``make bench-sim TB_SIM='poppy sim
+--threads 4 --build-threads 4'`` (four-state, from X) took 21.6 s. Every run failed there on
+``ahb_hreadyout`` at power-up, besides the same three. No control output was unknown once the resets
+had acted, and no assertion of the design failed in either simulator.
 
-- The fabric reset holds ``ahb_hreadyout`` low while ``fab_rst_n`` is low and for two ``fab_clk``
-  cycles after its release, so an ID read presented in the first cycle ends after two wait states. The
-  Monkfish-RING interface (Resets) has the slave answer an access in the first ``fab_clk`` cycle after
-  the release, and fabric registers answer with no wait state (Register block). AHB-Lite also wants
-  ``HREADYOUT`` high in reset.
-- A draining stop refills one record per 3.02 cycles, alone or beside the other stop of its bank. The
-  Monkfish-RING plan (Refill latency) derives two records per five cycles for one stop.
-- The design's assertions judge the tiles before the reset has reached them. One fails at time 0 from
-  a start of zeros in Verilator, and every tile assertion fails at the first two ``ring_clk`` edges in
-  the four-state simulator and from Verilator's random start. Each such run ends with an error,
-  although its ports behave and its last line is ``BENCH PASS``.
+The runs find these faults of the design against the specification:
 
-No control output was unknown after reset in any four-state run. The patterns other than neighbour
-traffic reach 30 to 45% of their bounds, for which the specification sets no minimum.
+- ``ahb_hreadyout`` is 1 at the first ``fab_clk`` edge after ``fab_rst_n`` falls in mid-traffic
+  (``reset`` at 1,231.1 ns, and every fabric reset of ``reset_sweep``, the first at 601.1 ns), and
+  unknown at the first edge of the power-on reset in the four-state run (1.1 ns). The fabric reset is
+  asserted asynchronously, and the slave must hold ``ahb_hreadyout`` at 0 while it is in reset, so
+  that no transfer is accepted (Monkfish-RING interface, Clocks and resets and Resets).
+- An ID read presented in the first ``fab_clk`` cycle after the release of ``fab_rst_n`` is held for 3
+  wait states (``reset``, 1,251.1 ns). The interface gives the two cycles of the reset synchronizer.
+- From a random start, ``eng2_in_tready`` stays 1 after ``ring_rst_n`` falls at 0.1 ns until the
+  first ``ring_clk`` edge (``make bench-verilator``, seed 1; from seed 7 ``eng0_out_tvalid`` and
+  ``eng4_out_tvalid`` instead). The ports must fall as soon as the pin falls, also at power-up
+  (Resets). In mid-traffic resets and from the all-zero and four-state starts they did.
+- In ``starve_ring`` at ``AGE_LIMIT`` 8, a lone record from stop 0 to stop 4 (serial 18040, delivered
+  at ring cycle 5,161 after 285 cycles) waited about 269 cycles in which it was eligible. The bound's
+  derivation in the protocol models note gives each record one turn of 24 x 8 cycles after ageing,
+  so 200 cycles for a record with nothing ahead of it. The total bound of the interface, 1,352 cycles
+  at ``AGE_LIMIT`` 8, holds. Either the reservation logic or the derivation is at fault, and the
+  ports alone cannot tell which.
+
+From the all-zero start, the design's assertion "fill or credit flags out of step with the counts"
+(in the tile's spill port) fails at the first ``ring_clk`` edge, 0.2 ns after ``ring_rst_n`` has
+fallen, because it judges the state from before the tile's synchronous reset. The bench holds the
+design's assertions off until just after that edge.
 
 Checks seen to fail
 -------------------
@@ -326,7 +381,8 @@ Each check was seen to fail once on a bad design. The faults were put at the por
 design, built outside the repository with the design's assertions off, and each row names the run that
 caught it and its first message.
 A behavioural stand-in without a ring, used before the RTL existed, also failed the link capacity check
-(one link carried 1,982 records in 1,500 cycles).
+(one link carried 1,982 records in 1,500 cycles). The checks added for the current interface were seen
+to fail on the design itself, in the runs of the Results section (the last three rows).
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +398,7 @@ A behavioural stand-in without a ring, used before the RTL existed, also failed 
      - unknown record
    * - ``eng2_in_tready`` held high while ``ring_rst_n`` is low
      - ``reset``
-     - ports not idle 4 cycles after ``ring_rst_n`` fell
+     - ports not idle 4 cycles after ``ring_rst_n`` fell (the earlier allowance)
    * - every ERROR response turned into OKAY
      - ``registers``
      - back-to-back transfer to 0x014 ended OKAY
@@ -364,6 +420,15 @@ A behavioural stand-in without a ring, used before the RTL existed, also failed 
    * - ``ahb_hresp`` unknown
      - ``registers``, four-state
      - unknown AHB control output
+   * - the design, ``eng2_in_tready`` 1 after the power-on fall of ``ring_rst_n``, random start
+     - every run
+     - ports not idle as ``ring_rst_n`` falls
+   * - the design, ``ahb_hreadyout`` 1 at the first edge of a fabric reset
+     - ``reset``
+     - hreadyout 1 while ``fab_rst_n`` is low
+   * - the design, three wait states after the fabric reset
+     - ``reset``
+     - read of ID in the first cycle after the fabric reset held for 3 cycles, expected 2
 
 Limits of the bench
 -------------------
@@ -378,4 +443,12 @@ Limits of the bench
 - The AHB master issues no SEQ or BUSY transfers, and ``ahb_hready`` always follows the slave. The
   32-bit counters are not run to their wrap.
 - The allowances above are the bench's own choice where the specification gives no figure.
+- The check that no stop refills faster than 2 records in 6 cycles has not been seen to fail, because
+  no faulty copy of the design was built for it.
+- The ring's copy of the configuration returns to its reset values during a ring reset, which the
+  ports cannot show: the copy is seen only through a stop's class, and the reset empties every stop.
+  The bench checks that the written value is back after the reset.
+- The design's assertions are off until 1.15 ns, after the first edge of each clock in reset.
+- Sign-off runs the bench from an all-zero start, where the power-up fault of the ring ports does not
+  show. ``make bench-verilator`` starts from random values and finds it.
 - Verilator's random start reaches the design's flops and memories; the four-state run starts from X.

@@ -1,6 +1,9 @@
 include = "signoff/monkfish_ring.limits.toml"
 design = "designs/monkfish_ring.json"
 
+[vars]
+build = "build"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/monkfish_ring_func.sdc"]
@@ -16,6 +19,12 @@ sdc = ["constraints/monkfish_ring_capture.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/monkfish_ring_mbist.sdc"]
+
+# The tile's abstract comes from its own flow, written from its placed database until it is routed. Its
+# timing views follow with routing, one a corner.
+[[macro]]
+name = "ring_tile"
+lef = "$build/monkfish_ring/tile/ring_tile.lef"
 
 [[macro]]
 name = "fakeram_256x128"

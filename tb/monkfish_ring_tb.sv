@@ -18,19 +18,22 @@ module monkfish_ring_tb;
   localparam int     MBIST_CYCLES_MAX = 20000;
   localparam int     AGE_LIMIT_RESET = 32;
   localparam int     CLASS2_FILL_RESET = 64;
+  localparam int     FAB_RESET_SYNC_CYCLES = 2;   // hreadyout low after the fabric reset's release
+  localparam int     HOLD_OFF_SLOTS = 7;
+  localparam int     WAIT_PER_RECORD = REVOLUTION * (HOLD_OFF_SLOTS + 1);
+  localparam int     REFILL_IN_FLIGHT = 2;
+  localparam int     REFILL_STOP_CYCLES = 6;      // request to egress buffer, a stop alone
+  localparam int     REFILL_WAIT_MAX = 2;         // read held for the other stop of the bank
   localparam logic [31:0] ID_VALUE = 32'h4D4B_5201;
   localparam logic [31:0] IDCODE_VALUE = 32'h14D5_2001;
 
   // BENCH ALLOWANCES
-  // The specification gives no latency from a reset pin to the ports, so the bench allows these.
-  localparam int     RING_DOWN_GRACE = 4;       // ring cycles from ring_rst_n low to idle ports
+  // The specification gives no latency from a reset's release or a memory test start to the ports.
   localparam int     RING_UP_MAX = 10;          // ring cycles from ring_rst_n high to tready
   localparam int     MBIST_DOWN_GRACE = 72;     // ring cycles from the Update-DR step to idle ports
   localparam int     MBIST_SESSION_MAX = 4000;  // ring cycles of the held ring in one session
-  localparam int     PLAN_WAIT_PER_RECORD = 124;  // waiting bound of the plan, per record once aged
-  localparam int     REFILL_PAIR_CYCLES = 7;    // two refills in flight, each back within 6 cycles
-  localparam int     REFILL_STOP_CYCLES = 5;    // two refills a stop, each landing in cycle 4
   localparam real    NEIGHBOUR_RATE_MIN = 0.97; // one record going round for good takes 1/24 of each link
+  localparam real    RATE_MARGIN = 0.05;        // measured refill rates against their figures
 
   // REGISTER MAP
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -368,7 +371,7 @@ module monkfish_ring_tb;
     // engine took them at once
     if (latency_base >= 0 && last_stall_cycle[e] < ingress) begin
       int wait_cycles = latency - HOP_CYCLES * hop_count - latency_base;
-      int wait_bound = age_limit_now + (SLOT_DEPTH + 1) * PLAN_WAIT_PER_RECORD;
+      int wait_bound = age_limit_now + (SLOT_DEPTH + 1) * WAIT_PER_RECORD;
       if (wait_cycles > wait_largest)
         wait_largest = wait_cycles;
       if (wait_check && wait_cycles > wait_bound)
@@ -402,17 +405,16 @@ module monkfish_ring_tb;
     automatic int     dest;
     ring_cycle <= ring_cycle + 1;
 
-    // ring reset pin
+    // ring reset pin, which idles the ports at once
     if (ring_rst_n !== 1'b1 && !ring_pin_low_seen) begin
       ring_pin_low_seen = 1'b1;
-      if (ring_state == RING_RUNNING || ring_state == RING_GOING_DOWN) begin
-        if (ring_state == RING_RUNNING)
-          model.discard_in_flight();
-        ring_state = RING_GOING_DOWN;
-        going_down_cycle = cycle;
-        down_grace = RING_DOWN_GRACE;
-      end
+      if (ring_state == RING_RUNNING)
+        model.discard_in_flight();
+      if (ring_state != RING_DOWN)
+        down_cycle = cycle;
+      ring_state = RING_DOWN;
       down_reason = DOWN_RESET;
+      x_check_ring = 1'b1;
     end
     if (ring_rst_n === 1'b1 && ring_pin_low_seen) begin
       ring_pin_low_seen = 1'b0;
@@ -433,15 +435,6 @@ module monkfish_ring_tb;
 
     // ring state
     case (ring_state)
-      RING_BOOT: begin
-        if (ring_rst_n === 1'b1 && !$isunknown(in_tready) && in_tready != 8'h00) begin
-          if (in_tready !== 8'hFF)
-            fail($sformatf("tiles left the first reset on different cycles (tready %b)", in_tready));
-          ring_state = RING_RUNNING;
-          ring_up_cycle = cycle;
-          x_check_ring = 1'b1;
-        end
-      end
       RING_GOING_DOWN: begin
         if (cycle - going_down_cycle >= down_grace) begin
           if (in_tready !== 8'h00 || out_tvalid !== 8'h00)
@@ -457,6 +450,8 @@ module monkfish_ring_tb;
         if (in_tready !== 8'h00) begin
           if (ring_rst_n !== 1'b1)
             fail($sformatf("eng_in_tready %b while ring_rst_n is low", in_tready));
+          else if ($isunknown(in_tready))
+            fail($sformatf("eng_in_tready %b after ring_rst_n rose", in_tready));
           else if (in_tready !== 8'hFF)
             fail($sformatf("tiles left reset on different cycles (tready %b)", in_tready));
           if (down_reason == DOWN_MBIST && cycle - down_cycle < MARCH_CYCLES)
@@ -519,13 +514,33 @@ module monkfish_ring_tb;
     end
   end
 
+  // The ring reset asserts without a clock edge, so the ports are idle just after the pin falls, whatever
+  // the phase of ring_clk.
+  always @(negedge ring_rst_n) begin
+    #0.01;
+    if (ring_rst_n === 1'b0 && (in_tready !== 8'h00 || out_tvalid !== 8'h00))
+      fail($sformatf("ports not idle as ring_rst_n falls (tready %b, tvalid %b)", in_tready, out_tvalid));
+  end
+
   // FABRIC AND TAP MONITORS
   int fab_reset_events = 0;
+  int fab_edges_after_release = FAB_RESET_SYNC_CYCLES;
 
   always @(negedge fab_rst_n)
     fab_reset_events++;
 
+  // No transfer is taken in the fabric reset, nor in the synchronizer's cycles after its release.
   always @(posedge fab_clk) begin
+    if (fab_rst_n !== 1'b1) begin
+      fab_edges_after_release = 0;
+      if (ahb_hreadyout !== 1'b0)
+        fail($sformatf("hreadyout %b while fab_rst_n is low", ahb_hreadyout));
+    end else if (fab_edges_after_release < FAB_RESET_SYNC_CYCLES) begin
+      fab_edges_after_release++;
+      if (ahb_hreadyout !== 1'b0)
+        fail($sformatf("hreadyout %b at fab_clk edge %0d after fab_rst_n rose", ahb_hreadyout,
+                       fab_edges_after_release));
+    end
     if (x_check_fab && ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp)))
       fail($sformatf("unknown AHB control output: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
   end
@@ -935,12 +950,24 @@ module monkfish_ring_tb;
   endtask
 
   // BOOT
-  // The resets fall before the first clock edge, so that the asynchronous assertion acts at once.
+  // The resets start high and fall at 0.1 ns, before the first clock edge, so that the asynchronous
+  // assertion sees an edge from any start state, in two states and in four. The ring and fabric logic
+  // resets synchronously at the first clock edge in reset, so the design's own assertions are held off
+  // until both clocks have had that edge.
+  initial
+    $assertoff;
+
   task automatic boot();
-    #0.05;
+    #0.1;
     ring_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     trst_n = 1'b0;
+    fork
+      @(posedge ring_clk);
+      @(posedge fab_clk);
+    join
+    #0.05;
+    $asserton;
     #(RING_RESET_MIN_CYCLES * ring_period_ns + 20.0);
     trst_n = 1'b1;
     #(1.3);
@@ -1280,7 +1307,7 @@ module monkfish_ring_tb;
     ring_cycles(200);
 
     // one record at a time from the starved stop, with nothing ahead of it
-    latency_bound[0][4] = latency_base + HOP_CYCLES * 4 + AGE_LIMIT_RESET + PLAN_WAIT_PER_RECORD;
+    latency_bound[0][4] = latency_base + HOP_CYCLES * 4 + AGE_LIMIT_RESET + WAIT_PER_RECORD;
     set_source(0, 100, '{4});
     one_at_a_time[0] = 1'b1;
     gap_after_delivery[0] = 20;
@@ -1291,7 +1318,7 @@ module monkfish_ring_tb;
       fail($sformatf("starved stop 0 delivered %0d of 12 records", model.pair_delivered[0][4]));
     figure("starve_wait_max", $sformatf("%0d", latency_max[0][4] - latency_base - HOP_CYCLES * 4));
 
-    // continuous records from the starved stop, each served within the plan's bound once aged
+    // continuous records from the starved stop, each served within one record's share of the waiting bound
     latency_bound[0][4] = 0;
     set_source(0, 100, '{4});
     ring_cycles(200);
@@ -1300,7 +1327,7 @@ module monkfish_ring_tb;
     close_window();
     rate = real'(window_pair[0][4]) / real'(window_end - window_start);
     figure("starved_stop_pct", percent_text(rate));
-    if (window_pair[0][4] * PLAN_WAIT_PER_RECORD < window_end - window_start - AGE_LIMIT_RESET - PLAN_WAIT_PER_RECORD)
+    if (window_pair[0][4] * WAIT_PER_RECORD < window_end - window_start - AGE_LIMIT_RESET - WAIT_PER_RECORD)
       fail($sformatf("starved stop 0 delivered %0d records in %0d cycles", window_pair[0][4],
                      window_end - window_start));
     for (int s = 1; s < 8; s++) begin
@@ -1319,7 +1346,7 @@ module monkfish_ring_tb;
     offer_budget[0] = 8;
     ring_cycles(300);
     latency_max[0][4] = 0;
-    latency_bound[0][4] = latency_base + HOP_CYCLES * 4 + 8 + PLAN_WAIT_PER_RECORD;
+    latency_bound[0][4] = latency_base + HOP_CYCLES * 4 + 8 + WAIT_PER_RECORD;
     delivered = model.pair_delivered[0][4];
     for (int i = 0; i < 8 * 400 && model.pair_delivered[0][4] < delivered + 8; i++)
       @(posedge ring_clk);
@@ -1367,8 +1394,10 @@ module monkfish_ring_tb;
   endtask
 
   // After the release the egress's few records leave first and the queue follows, so deliveries 8 to fill
-  // are refills alone, and their spacing is the refill rate.
+  // are refills alone, and their spacing is the refill rate. A refill is in flight from its request until
+  // it enters the egress buffer, so with 2 in flight no stop may beat 2 records in 6 cycles.
   task automatic measure_drain(int stops [$], int fills [$], real limit, string name);
+    real    fastest = real'(REFILL_STOP_CYCLES) / real'(REFILL_IN_FLIGHT);
     int     start [$];
     longint first [$];
     longint last [$];
@@ -1400,7 +1429,10 @@ module monkfish_ring_tb;
       end
       cycles_per_record = real'(last[i] - first[i]) / real'(fills[i] - 8);
       figure($sformatf("%s_%0d_cycles_per_record", name, stops[i]), $sformatf("%0.2f", cycles_per_record));
-      if (cycles_per_record > limit * 1.05)
+      if (cycles_per_record < fastest * (1.0 - RATE_MARGIN))
+        fail($sformatf("%s: stop %0d refilled %0d records at %0.2f cycles each, faster than 2 in %0d cycles", name,
+                       stops[i], fills[i] - 8, cycles_per_record, REFILL_STOP_CYCLES));
+      if (cycles_per_record > limit * (1.0 + RATE_MARGIN))
         fail($sformatf("%s: stop %0d refilled %0d records at %0.2f cycles each, expected at most %0.2f", name,
                        stops[i], fills[i] - 8, cycles_per_record, limit));
     end
@@ -1447,10 +1479,10 @@ module monkfish_ring_tb;
     @(posedge ring_clk);
     ready_pct[0] = 100;
     ready_pct[7] = 100;
-    measure_drain(stops, fill, REFILL_PAIR_CYCLES / 2.0, "bank_drain");
+    measure_drain(stops, fill, real'(REFILL_STOP_CYCLES + REFILL_WAIT_MAX) / real'(REFILL_IN_FLIGHT), "bank_drain");
     wait_drained(4000, "spill drain");
 
-    // one stop alone drains at the plan's refill rate of two records per five cycles
+    // one stop alone drains at 2 records in 6 cycles, since no read of the other stop holds it
     stall_engine(7, ring_cycle + 1, ring_cycle + 100000);
     for (int e = 1; e < 7; e++)
       set_source(e, 100, '{7});
@@ -1462,7 +1494,7 @@ module monkfish_ring_tb;
     @(posedge ring_clk);
     stall_from[7].delete();
     stall_to[7].delete();
-    measure_drain('{7}, '{single_fill}, REFILL_STOP_CYCLES / 2.0, "single_drain");
+    measure_drain('{7}, '{single_fill}, real'(REFILL_STOP_CYCLES) / real'(REFILL_IN_FLIGHT), "single_drain");
     wait_drained(4000, "single drain");
 
     // counters agree with the scoreboard
@@ -1538,10 +1570,12 @@ module monkfish_ring_tb;
     wait_drained(4000, "reset drain");
   endtask
 
-  // The address phase is on the pins before the first fab_clk edge after the release.
+  // The address phase is on the pins before the first fab_clk edge after the release. The slave holds it
+  // through the synchronizer's cycles, then answers with no further wait state.
   task automatic fab_reset_alone_first_access();
     logic [31:0] data;
     bit          error;
+    int          address_waits;
     int          waits;
     while (ahb_busy)
       @(posedge fab_clk);
@@ -1551,13 +1585,8 @@ module monkfish_ring_tb;
     fab_rst_n = 1'b0;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
-
-    // AHB-Lite slaves hold HREADYOUT high in reset
-    for (int i = 0; i < FAB_RESET_MIN_CYCLES; i++) begin
+    for (int i = 0; i < FAB_RESET_MIN_CYCLES; i++)
       @(posedge fab_clk);
-      if (i > 0 && ahb_hreadyout !== 1'b1)
-        fail($sformatf("hreadyout %b in fab_clk cycle %0d of the fabric reset", ahb_hreadyout, i));
-    end
     #($urandom_range(1000, 100) / 1000.0);
     fab_rst_n = 1'b1;
     ahb_hsel = 1'b1;
@@ -1565,9 +1594,13 @@ module monkfish_ring_tb;
     ahb_haddr = ADDRESS_ID;
     ahb_hwrite = 1'b0;
     ahb_hsize = 3'd2;
-    @(posedge fab_clk);
-    if (ahb_hreadyout !== 1'b1)
-      fail("hreadyout low in the first fab_clk cycle after the fabric reset");
+    address_waits = 0;
+    forever begin
+      @(posedge fab_clk);
+      if (ahb_hreadyout === 1'b1 || address_waits > 32)
+        break;
+      address_waits++;
+    end
     @(negedge fab_clk);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
@@ -1581,9 +1614,12 @@ module monkfish_ring_tb;
     data = ahb_hrdata;
     error = ahb_hresp === 1'b1;
     ahb_busy = 1'b0;
+    if (address_waits != FAB_RESET_SYNC_CYCLES)
+      fail($sformatf("read of ID in the first cycle after the fabric reset held for %0d cycles, expected %0d",
+                     address_waits, FAB_RESET_SYNC_CYCLES));
     if (error || waits != 0 || data !== ID_VALUE)
-      fail($sformatf("read of ID in the first cycle after the fabric reset: 0x%08h, %0d waits, %s", data, waits,
-                     error ? "ERROR" : "OKAY"));
+      fail($sformatf("read of ID in the first cycle after the fabric reset: 0x%08h, %0d data-phase waits, %s", data,
+                     waits, error ? "ERROR" : "OKAY"));
   endtask
 
   // TRST pulse, with TCK stopped when asked, and IDCODE shifted from the first TCK edge after the release.

@@ -154,21 +154,23 @@ module monkfish_ring (
   // Every tile (0 to 7) and bank (8 to 11) gets the ring reset through the
   // same three stages, so the whole ring leaves reset on one cycle. The
   // MBIST hold enters at the first stage.
-  // The stages belong to the reset synchronizer: they assert with it, without
+  // The stages belong to the reset synchronizer: the pin sets them without
   // a clock, so that no tile runs from its power-up state while the pin is
-  // low, and they release one cycle apart.
+  // low, and they release one cycle apart behind the synchronizer. Their
+  // set is released while their input still holds 1, so the release cannot
+  // leave them in between.
   logic        ring_hold;
   logic        reset_hold_q;
   logic [11:0] reset_early_q;
   logic [11:0] reset_final_q;
 
-  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
-    if (!ring_reset_n) begin
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       reset_hold_q  <= 1'b1;
       reset_early_q <= '1;
       reset_final_q <= '1;
     end else begin
-      reset_hold_q  <= ring_hold;
+      reset_hold_q  <= !ring_reset_n || ring_hold;
       reset_early_q <= {12{reset_hold_q}};
       reset_final_q <= reset_early_q;
     end

@@ -94,7 +94,7 @@ module register_block (
       write_q     <= 1'b0;
       ring_q      <= 1'b0;
       index_q     <= 3'd0;
-      ready_q     <= 1'b0;
+      ready_q     <= 1'b1;
       resp_q      <= 1'b0;
     end else if (ahb_hready) begin
       write_q <= access && ahb_hwrite && fabric_hit && !access_error;
@@ -139,7 +139,9 @@ module register_block (
     end
   end
 
-  assign ahb_hreadyout = ready_q;
+  // The fabric reset asserts without a clock, so the slave stops taking
+  // transfers at once and resumes on the first edge after its release.
+  assign ahb_hreadyout = ready_q && !reset;
   assign ahb_hresp     = resp_q;
 
   // CONFIGURATION REGISTERS

@@ -1,0 +1,43 @@
+BUILD ?= build
+export BUILD
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/top.mk
+include tb/tb.mk
+include protocol/protocol.mk
+
+.DEFAULT_GOAL := help
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT = $(BUILD)/signoff
+
+.PHONY: help
+help:
+	@echo "model           protocol models (outside CI)"
+	@echo "bench           testbench runs in Verilator"
+	@echo "flow-place      ring_tile through placement; top-place for the block"
+	@echo "ci              what CI runs on every landing"
+
+.PHONY: bench
+bench: bench-verilator
+
+# SIGN-OFF, PARTIAL RUNS
+# Each partial run has its own folder, since a run empties the folder that it writes.
+.PHONY: signoff-function signoff-early-tile signoff-early-top
+signoff-function:
+	signoff run signoff/monkfish_ring.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+		--out $(SIGNOFF_OUT)/function_monkfish_ring
+	signoff run signoff/ring_tile.toml --only lock,design -j $(SIGNOFF_JOBS) \
+		--out $(SIGNOFF_OUT)/function_ring_tile
+
+signoff-early-tile: $(FLOW_TILE_DIR)/place.odb
+	signoff run signoff/ring_tile.toml --early $(FLOW_TILE_DIR)/place.def -j $(SIGNOFF_JOBS) \
+		--out $(SIGNOFF_OUT)/early_ring_tile
+
+signoff-early-top: $(TOP_DIR)/place.odb
+	signoff run signoff/monkfish_ring.toml --early $(TOP_DIR)/place.def -j $(SIGNOFF_JOBS) \
+		--out $(SIGNOFF_OUT)/early_monkfish_ring
+
+# CI
+.PHONY: ci
+ci: signoff-function flow-ci eqcheck-tile signoff-early-tile signoff-early-top
