@@ -40,4 +40,4 @@ signoff-early-top: $(TOP_DIR)/place.odb
 
 # CI
 .PHONY: ci
-ci: signoff-function flow-ci eqcheck-tile signoff-early-tile signoff-early-top
+ci: signoff-function flow-ci top-check top-check-bad eqcheck-tile signoff-early-tile signoff-early-top

@@ -46,10 +46,10 @@ if {$block_mode eq "shift"} {
     set_output_delay {*}$ring_outside -max 4500 [get_ports scan_out*]
     set_output_delay {*}$ring_outside -min 0 [get_ports scan_out*]
 } else {
-    # The tester reads scan_out only in the shift that follows a capture.
+    # The scan ports keep 45% of the ring period at speed as well.
     set_input_delay {*}$ring_outside -max 424 [get_ports scan_in*]
     set_input_delay {*}$ring_outside -min 0 [get_ports scan_in*]
-    set_output_delay {*}$ring_outside -max 0 [get_ports scan_out*]
+    set_output_delay {*}$ring_outside -max 424 [get_ports scan_out*]
     set_output_delay {*}$ring_outside -min 0 [get_ports scan_out*]
 }
 

@@ -74,13 +74,17 @@ Block ports
      - 0 and 4500 (45%)
 
 TDO and its enable leave on the falling edge of ``tck`` and are sampled on the next rising edge, so their
-9000 ps count from the rising edge. Outside ``shift`` the tester reads ``scan_out`` only in the next
-shift, and we give it the whole period (an output delay of 0). ``scan_in`` gets 45% of the ring period
-there.
+9000 ps count from the rising edge. Outside ``shift`` the scan ports keep 45% of the ring period (424
+ps), and in ``shift`` the engine and AHB ports keep their functional budgets. The locked limits name
+neither case, so the sign-off configuration adds them.
 
-The reset pins assert asynchronously and, in the test modes, reach the registers through the
-synchronizers' bypass. Each is bounded by ``set_max_delay 943 -ignore_clock_latency`` with
-``set_false_path -hold``, one period of the fastest clock that it reaches. The crossings between
+The reset pins are asynchronous in ``func`` and ``mbist`` and bounded there by one ring period. In
+``capture`` the tester holds them released, so they are constant. In ``shift`` it holds ``trst_n``
+asserted, which keeps the TAP (not scanned) in Test-Logic-Reset, and drives the other two in step with
+the shift clock, with 45% of its period.
+
+In ``func`` and ``mbist`` each reset pin is bounded by ``set_max_delay 943 -ignore_clock_latency``
+with ``set_false_path -hold``, one period of the fastest clock that it reaches. The crossings between
 ``fab_clk`` and ``ring_clk`` (configuration and status handshakes) and between ``tck`` and ``ring_clk``
 (MBIST start and results) are bounded the same way in both directions, so that qualified data settles
 before its synchronized toggle. In ``shift`` the fabric pair is synchronous and has no exception. No

@@ -7,10 +7,13 @@ FLOW_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_LIB_DIR = $(FLOW_BUILD)/lib
 
 # LIBRARIES
-# The kit's Liberty files are unpacked into the build folder, SS for synthesis and placement.
+# The kit's Liberty files are unpacked into the build folder, SS for synthesis and placement, and FF and TT
+# for the clock tree, routing and the timing views.
 FLOW_VTS ?= RVT LVT
 FLOW_LIB_GROUPS = AO INVBUF OA SIMPLE SEQ
 FLOW_LIBS_SS = $(foreach vt,$(FLOW_VTS),$(foreach group,$(FLOW_LIB_GROUPS),$(FLOW_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS.lib))
+FLOW_LIBS_TT = $(foreach vt,$(FLOW_VTS),$(foreach group,$(FLOW_LIB_GROUPS),$(FLOW_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT.lib))
+FLOW_LIBS_FF = $(foreach vt,$(FLOW_VTS),$(foreach group,$(FLOW_LIB_GROUPS),$(FLOW_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF.lib))
 FLOW_LEF_TAG_RVT = R
 FLOW_LEF_TAG_LVT = L
 FLOW_LEF_TAG_SLVT = SL
@@ -78,6 +81,74 @@ $(eval $(call FLOW_TILE_STAGE,scan,$(FLOW_TILE_DIR)/floorplan.odb))
 $(eval $(call FLOW_TILE_STAGE,pdn,$(FLOW_TILE_DIR)/scan.odb))
 $(eval $(call FLOW_TILE_STAGE,place,$(FLOW_TILE_DIR)/pdn.odb))
 
+# STAGES AT TWO CORNERS
+# From the clock tree on, a stage times and repairs at SS and FF in one session.
+FLOW_TILE_CORNERS_ENV = FLOW_CORNERS="SS FF" FLOW_LIBS_SS="$(FLOW_LIBS_SS)" FLOW_LIBS_FF="$(FLOW_LIBS_FF)"
+
+define FLOW_TILE_CORNER_STAGE
+$(FLOW_TILE_DIR)/$(1).inputs: $(2) flow-force
+	$$(call FLOW_STAMP,$(2) flow/$(1).tcl $$(FLOW_LAYOUT_SCRIPTS),$$(FLOW_LIBS_SS) $$(FLOW_LIBS_FF))
+
+$(FLOW_TILE_DIR)/$(3).odb: $(FLOW_TILE_DIR)/$(1).inputs | $$(FLOW_LIBS_SS) $$(FLOW_LIBS_FF)
+	@echo "flow: $(1) of ring_tile"
+	@$$(FLOW_TILE_ENV) $$(FLOW_TILE_CORNERS_ENV) $$(TOOLS_PNR) flow/$(1).tcl > $(FLOW_TILE_DIR)/$(1).log 2>&1 \
+		|| { tail -20 $(FLOW_TILE_DIR)/$(1).log; exit 1; }
+	@grep -h "^[a-z_]*: " $(FLOW_TILE_DIR)/$(1).log || true
+endef
+
+# The routing stage leaves the final database, DEF and netlist, the last without taps and fill.
+$(eval $(call FLOW_TILE_CORNER_STAGE,cts,$(FLOW_TILE_DIR)/place.odb,cts))
+$(eval $(call FLOW_TILE_CORNER_STAGE,route,$(FLOW_TILE_DIR)/cts.odb,final))
+
+$(FLOW_TILE_DIR)/final.v: $(FLOW_TILE_DIR)/final.odb flow/netlist.tcl
+	@$(FLOW_TILE_ENV) FLOW_STAGE=final FLOW_OUT=$@ $(TOOLS_PNR) flow/netlist.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+# GDS
+# KLayout streams the final DEF with the kit's cell layouts and the platform's layer map.
+FLOW_KLAYOUT ?= klayout -zz
+FLOW_CELL_GDS = $(foreach vt,$(FLOW_VTS),$(FLOW_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(FLOW_LEF_TAG_$(vt))_220121a.gds)
+
+$(FLOW_TILE_DIR)/final.gds: $(FLOW_TILE_DIR)/final.odb flow/gds.py
+	@echo "flow: GDS of ring_tile"
+	@$(FLOW_KLAYOUT) -r flow/gds.py -rd technology_file=$(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS)" \
+		-rd cell_gds_files="$(FLOW_CELL_GDS)" -rd def_file=$(FLOW_TILE_DIR)/final.def -rd top_name=ring_tile \
+		-rd gds_file=$@ > $@.log 2>&1 || { rm -f $@; tail $@.log; exit 1; }
+	@grep "^gds:" $@.log
+
+# TIMING VIEWS
+# Each corner's Liberty view is written in a session with that corner alone. The SS session also writes
+# the abstract.
+FLOW_TILE_VIEWS = $(FLOW_TILE_DIR)/views
+FLOW_CORNER_ss = SS
+FLOW_CORNER_tt = TT
+FLOW_CORNER_ff = FF
+
+$(FLOW_TILE_VIEWS)/ring_tile_%.lib: $(FLOW_TILE_DIR)/final.odb flow/views.tcl $(FLOW_LAYOUT_SCRIPTS) \
+		| $(FLOW_LIBS_SS) $(FLOW_LIBS_TT) $(FLOW_LIBS_FF)
+	@echo "flow: $(FLOW_CORNER_$*) view of ring_tile"
+	@mkdir -p $(@D)
+	@$(FLOW_TILE_ENV) FLOW_LIBS="$(FLOW_LIBS_$(FLOW_CORNER_$*))" FLOW_SDC=constraints/ring_tile_views.sdc \
+		FLOW_VIEWS=$(@D) FLOW_VIEW_CORNER=$* $(if $(filter ss,$*),FLOW_VIEW_LEF=1) \
+		$(TOOLS_PNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+$(FLOW_TILE_VIEWS)/ring_tile.lef: $(FLOW_TILE_VIEWS)/ring_tile_ss.lib
+
+# ROUTED TIMING BY MODE AND CORNER
+# Each mode and corner is timed on extracted parasitics in a session of its own, as sign-off does.
+FLOW_ROUTED_CORNERS = SS FF
+flow_mode = $(firstword $(subst _, ,$(1)))
+flow_corner = $(lastword $(subst _, ,$(1)))
+
+$(FLOW_TILE_DIR)/final_%.txt: $(FLOW_TILE_DIR)/final.odb flow/final_report.tcl $(FLOW_LAYOUT_SCRIPTS) \
+		| $(FLOW_LIBS_SS) $(FLOW_LIBS_FF)
+	@echo "flow: routed timing of ring_tile in mode $(call flow_mode,$*) at $(call flow_corner,$*)"
+	@$(FLOW_TILE_ENV) FLOW_MODE=$(call flow_mode,$*) FLOW_SDC=constraints/ring_tile_$(call flow_mode,$*).sdc \
+		FLOW_CORNERS=$(call flow_corner,$*) FLOW_LIBS_$(call flow_corner,$*)="$(FLOW_LIBS_$(call flow_corner,$*))" \
+		$(TOOLS_PNR) flow/final_report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@grep "^final " $@.log > $@
+	@cat $@
+
 # TIMING BY MODE
 $(FLOW_TILE_DIR)/report_%.inputs: $(FLOW_TILE_DIR)/place.odb flow-force
 	$(call FLOW_STAMP,$(FLOW_TILE_DIR)/place.odb flow/report.tcl $(FLOW_LAYOUT_SCRIPTS),$*)
@@ -129,16 +200,28 @@ $(FLOW_TILE_DIR)/ring_tile.png: $(FLOW_TILE_DIR)/place.odb flow/picture.tcl
 		FLOW_LEFS="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS)" \
 		$(TOOLS_OPENROAD) flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 
+$(FLOW_TILE_DIR)/ring_tile_final.png: $(FLOW_TILE_DIR)/final.odb flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_TILE_DIR)/final.def FLOW_OUT=$@ FLOW_WIDTH=360 \
+		FLOW_LEFS="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS)" \
+		$(TOOLS_OPENROAD) flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
 # TARGETS
-.PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-report flow-check flow-ci flow-picture
+.PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-cts flow-route flow-gds flow-views flow-report
+.PHONY: flow-final-report flow-check flow-ci flow-picture flow-picture-final
 flow-synth: $(FLOW_TILE_DIR)/synth/ring_tile.v
 flow-floorplan: $(FLOW_TILE_DIR)/floorplan.odb
 flow-scan: $(FLOW_TILE_DIR)/scan.odb
 flow-pdn: $(FLOW_TILE_DIR)/pdn.odb
 flow-place: $(FLOW_TILE_DIR)/place.odb
+flow-cts: $(FLOW_TILE_DIR)/cts.odb
+flow-route: $(FLOW_TILE_DIR)/final.odb $(FLOW_TILE_DIR)/final.v
+flow-gds: $(FLOW_TILE_DIR)/final.gds
+flow-views: $(FLOW_TILE_VIEWS)/ring_tile.lef $(foreach corner,ss tt ff,$(FLOW_TILE_VIEWS)/ring_tile_$(corner).lib)
 flow-report: $(foreach mode,$(FLOW_TILE_MODES),$(FLOW_TILE_DIR)/report_$(mode).txt)
 flow-check: $(FLOW_TILE_DIR)/check_floorplan.txt
+flow-final-report: $(foreach mode,$(FLOW_TILE_MODES),$(foreach corner,$(FLOW_ROUTED_CORNERS),$(FLOW_TILE_DIR)/final_$(mode)_$(corner).txt))
 flow-picture: $(FLOW_TILE_DIR)/ring_tile.png
+flow-picture-final: $(FLOW_TILE_DIR)/ring_tile_final.png
 
 flow-ci: $(foreach mode,$(FLOW_TILE_MODES),$(FLOW_TILE_DIR)/ci_$(mode).txt) flow-check flow-check-bad flow-ci-bad flow-report
 	@echo "flow: the tile passed the checks through global placement"

@@ -45,3 +45,21 @@ set scan_band 2.7                        ;# height that a chain sweeps at a time
 # PLACEMENT
 set placement_density 0.70
 set placement_max_utilization 0.75
+
+# PORT BUFFERS
+set port_buffer BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 40                    ;# ps, half the tile's limit, the rest for routing and corners
+set clock_max_slew 50                    ;# ps at the register pins, under the TT limit of 60
+
+# TIMING REPAIR
+set hold_margin 10                       ;# ps, for what flat timing across the block finds worse
+set setup_margin 10
+
+# ROUTING
+set routing_adjustment 0.25              ;# share of each layer's tracks that global routing keeps back
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

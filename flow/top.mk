@@ -90,6 +90,30 @@ $(TOP_DIR)/ci_%.txt: $(TOP_DIR)/place.odb flow/ci.tcl $(TOP_LAYOUT_SCRIPTS)
 	@grep "^ci:" $@.log > $@
 	@cat $@
 
+# FLOORPLAN AND SCAN CHECK
+# The block's chains are counted through the tile's DEF of the stage that its abstract came from.
+TOP_CHECK = CHECK_LEFS="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS)" CHECK_SETTINGS=$(TOP_SETTINGS) \
+	CHECK_TILE_DEF=$(FLOW_TILE_DIR)/$(TOP_TILE_STAGE).def $(TOOLS_OPENROAD) scripts/check_block_floorplan.tcl
+
+$(TOP_DIR)/check_floorplan.txt: $(TOP_DIR)/place.odb $(FLOW_TILE_DIR)/$(TOP_TILE_STAGE).odb \
+		scripts/check_block_floorplan.tcl $(TOP_SETTINGS)
+	@CHECK_DEF=$(TOP_DIR)/place.def $(TOP_CHECK) > $@.log 2>&1 || { grep "^check" $@.log; exit 1; }
+	@grep "^check" $@.log > $@
+	@cat $@
+
+# The check must refuse a block with a lower tile upright, a west macro unmirrored and a widened channel.
+.PHONY: top-check-bad
+top-check-bad: $(TOP_DIR)/place.odb $(FLOW_TILE_DIR)/$(TOP_TILE_STAGE).odb
+	@tclsh tests/cases/bad_block_floorplan/mutate.tcl $(TOP_DIR)/place.def $(TOP_DIR)/bad_floorplan.def
+	@if CHECK_DEF=$(TOP_DIR)/bad_floorplan.def $(TOP_CHECK) > $(TOP_DIR)/bad_floorplan.log 2>&1; then \
+		echo "flow: the block floorplan check passed a bad floorplan"; exit 1; fi
+	@grep "^check: FAIL" $(TOP_DIR)/bad_floorplan.log
+	@while read -r fault; do \
+		grep -qF "check: FAIL $$fault" $(TOP_DIR)/bad_floorplan.log \
+			|| { echo "flow: the block floorplan check did not report: $$fault"; exit 1; }; \
+	done < tests/cases/bad_block_floorplan/faults.txt
+	@echo "flow: the block floorplan check refused the bad floorplan with the expected faults, as it must"
+
 # PICTURE
 $(TOP_DIR)/monkfish_ring.png: $(TOP_DIR)/place.odb flow/picture.tcl
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP_DIR)/place.def FLOW_OUT=$@ FLOW_WIDTH=800 \
@@ -97,7 +121,7 @@ $(TOP_DIR)/monkfish_ring.png: $(TOP_DIR)/place.odb flow/picture.tcl
 		$(TOOLS_OPENROAD) flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 
 # TARGETS
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-report top-ci top-picture
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-report top-ci top-check top-picture
 top-views: $(TOP_TILE_LIB)
 top-synth: $(TOP_DIR)/synth/monkfish_ring.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
@@ -105,4 +129,5 @@ top-pdn: $(TOP_DIR)/pdn.odb
 top-place: $(TOP_DIR)/place.odb
 top-report: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/report_$(mode).txt)
 top-ci: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/ci_$(mode).txt)
+top-check: $(TOP_DIR)/check_floorplan.txt
 top-picture: $(TOP_DIR)/monkfish_ring.png

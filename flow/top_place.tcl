@@ -84,8 +84,11 @@ puts [format "centre: %d cells of %s in %.1f to %.1f um by %.1f to %.1f um" $mem
 global_placement -timing_driven -density $placement_density
 
 # SCAN CHAINS
+# The lockup latches keep their size, as DLLx1, so that repair cannot trade their half-cycle window
+# for drive.
 source $env(FLOW_DIR)/top_scan.tcl
 global_connect
+set_dont_touch [get_cells scan_lockup_*]
 
 # SECOND PLACEMENT AND REPAIR
 # The scan enable reaches every scan flop and is held by case analysis in the functional constraints,

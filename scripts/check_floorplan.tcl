@@ -42,7 +42,8 @@ foreach {edge gap} [list west [expr {[$core xMin] - [$die xMin]}] south [expr {[
 }
 
 # UTILIZATION
-# The starting figure counts each scan flop at the area of its plain twin, as synthesis had it.
+# The starting figure is the logic's own share of the core, scan flops included and taps left out, as the
+# floorplan sized it. Placement adds only the buffers of repair to it.
 set placed_area 0.0
 set start_area 0.0
 set outside 0
@@ -50,12 +51,6 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     set placed_area [expr {$placed_area + $area}]
-    if {[regexp {^SDF([HL])x(\d)_(ASAP7_75t_\w+)$} [$master getName] -> edge size tail]} {
-        set plain [[ord::get_db] findMaster DFF${edge}QNx${size}_$tail]
-        if {$plain ne "NULL"} {
-            set area [expr {[um [$plain getWidth]] * [um [$plain getHeight]]}]
-        }
-    }
     if {![string match TAPCELL* [$master getName]]} {
         set start_area [expr {$start_area + $area}]
     }

@@ -36,3 +36,26 @@ model = ["rtl/lib/sim/fakeram_256x128.sv"]
 name = "*_rst_n"
 modes = ["shift"]
 input_ns = [0.0, 4.5]
+
+# PORTS OUTSIDE THE LOCKED MODES
+# The scan ports keep 45% of the ring period in the functional modes, and the engine and AHB ports keep
+# their functional budgets in shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.424]
+output_ns = [0.0, 0.424]
+load_ff = 10
+
+[[timing.port]]
+name = "eng*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+load_ff = 10

@@ -1,0 +1,51 @@
+source $env(FLOW_DIR)/setup.tcl
+set ::clock_tree_built 1
+load_stage cts
+add_modes {shift capture}
+bar_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# GLOBAL ROUTE
+# Overflow stops the stage here, before any time is spent in detailed routing. The log keeps the usage of
+# each layer.
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -verbose -congestion_report_file $level_dir/congestion.rpt
+estimate_parasitics -global_routing
+report_corners global_route
+
+# REPAIR ON GLOBAL ROUTES
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route
+estimate_parasitics -global_routing
+report_corners global_route
+report_cells global_route
+
+# DETAILED ROUTE
+# Wires stay on the signal layers, and M1 only leads into the cells' pins. The router's own M1 wires left
+# patches beside the cells' contacts that break the deck's rule on V0 width (V0.M1.AUX.3).
+lassign [split $signal_layers -] bottom_layer top_layer
+set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+detailed_route {*}$route_options -output_drc $level_dir/route_drc.rpt
+puts "route: [detailed_route_num_drvs] violations after detailed routing"
+
+# REPAIR ON EXTRACTED WIRES
+# The routed tree is evened out first, since hold at the registers follows its skew.
+set extract_options [list -ext_model_file $platform/rcx_patterns.rules]
+repair_clock_tree -max_skew $clock_max_skew -route_args $route_options -extract_args $extract_options
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -route_args $route_options \
+    -extract_args $extract_options
+report_corners route
+report_cells route
+puts "route: [detailed_route_num_drvs] violations after repair"
+puts "route: [check_antennas -report_file $level_dir/antenna.rpt] antenna violations"
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_stage final
