@@ -55,3 +55,6 @@ eqcheck-tile: flow-place
 		"report_json: report.json" \
 		"log_file: eqcheck.log" > $(TOOLS_EQ_DIR)/job.yaml
 	@cd $(TOOLS_EQ_DIR) && $(TOOLS_EQUIV) --config job.yaml
+
+# THE BENCH IN THE SIMULATOR
+TB_SIM = $(TOOLS_SIM)
