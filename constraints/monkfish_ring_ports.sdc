@@ -72,6 +72,9 @@ if {$block_mode eq "shift"} {
 } else {
     # Asynchronous reset pins are bounded by one ring_clk period, the fastest clock that they reach.
     set_max_delay 943 -ignore_clock_latency -from $reset_pins
+    # The fabric reset drops ahb_hreadyout without a clock, and the master reads it at its next fab_clk
+    # edge, so that path has one fabric period with the output budget in it.
+    set_max_delay 2500 -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_ports ahb_hreadyout]
     # Asynchronous reset pins have no hold check.
     set_false_path -hold -from $reset_pins
 }

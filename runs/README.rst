@@ -69,6 +69,16 @@ which no run has reached yet. The record of each run gives its paths and its cau
      - not routed
      - 50,296 fixed (tiles and macros)
      - `place-2 <place-2.rst>`_
+   * - place-3
+     - monkfish_ring
+     - placement, ports idle at once in reset
+     - +58.2 (func, capture, mbist), +528.6 (shift)
+     - 0
+     - -5.0
+     - not routed
+     - not routed
+     -
+     - `place-3 <place-3.rst>`_
    * - bench-1
      - monkfish_ring
      - testbench on the RTL
@@ -79,6 +89,26 @@ which no run has reached yet. The record of each run gives its paths and its cau
      -
      -
      - `bench-1 <bench-1.rst>`_
+   * - bench-2
+     - monkfish_ring
+     - testbench on the RTL, both simulators
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench-2 <bench-2.rst>`_
+   * - ci-1
+     - both
+     - CI in a fresh clone
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ci-1 <ci-1.rst>`_
    * - model-1
      - protocol
      - both Murphi models
