@@ -6,7 +6,9 @@ set block [ord::get_db_block]
 
 # PORT BUFFERS
 # A port whose net reaches logic gets a buffer of its own beside its pin, so that the outside meets one
-# known load or driver. The buffers are kept from later repair. The clock port is left to the tree.
+# known load or driver. The port keeps its net, whose name the netlist gives the port, and the cells move
+# to a new net behind the buffer. The buffers are kept from later repair. The clock is left to the tree.
+set core [$block getCoreArea]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -23,19 +25,20 @@ foreach bterm [$block getBTerms] {
     }
     if {!$logic} continue
 
+    set inside [odb::dbNet_create $block port_net_$port_buffers]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inside
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$port_buffers]
-    set outside [odb::dbNet_create $block port_net_$port_buffers]
-    $bterm disconnect
-    $bterm connect $outside
     if {[$bterm getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $outside
-        [$buffer findITerm Y] connect $net
-    } else {
         [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $outside
+        [$buffer findITerm Y] connect $inside
+    } else {
+        [$buffer findITerm A] connect $inside
+        [$buffer findITerm Y] connect $net
     }
     set pin [$bterm getBBox]
-    set core [$block getCoreArea]
     $buffer setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}] \
         [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
     $buffer setPlacementStatus PLACED

@@ -4,7 +4,8 @@ source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 # The session holds one corner alone, since with several loaded a view takes the slow corner's
-# clock-to-output. The constraints have no driving cell, which the model would count into every arc.
+# clock-to-output. The constraints have no driving cell, which the model would count into every arc,
+# and are read after extraction, so that the port budgets count from the clock's extracted arrival.
 set ::clock_tree_built 1
 read_sdc $env(FLOW_SDC)
 

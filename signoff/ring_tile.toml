@@ -1,6 +1,15 @@
 include = "signoff/ring_tile.limits.toml"
 design = "designs/ring_tile.json"
 
+# Built files, under the folder that -D build=FOLDER names.
+[vars]
+build = "build"
+
+[files]
+synth = "$build/ring_tile/synth/ring_tile.v"
+def = "$build/ring_tile/final.def"
+gds = "$build/ring_tile/final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ring_tile_func.sdc"]
@@ -89,3 +98,23 @@ name = "scan_out*"
 modes = ["func", "capture"]
 output_ns = [0.0, 0.200]
 load_ff = 10
+
+# SCAN
+# The flops become scan flops and the chains are stitched during layout, so the netlists are compared
+# with the enable held off and the rewired scan ports left out.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout flow, after synthesis"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["eng_out_tdata[248]", "eng_out_tdata[255]", "spill_data[248]", "spill_data[255]"]
+reason = "the interface defines bits 255 and 248 of a delivered or spilled record as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["eng_in_tdata[248]", "eng_in_tdata[249]", "eng_in_tdata[250]", "eng_in_tdata[251]", "eng_in_tdata[255]", "refill_data[248]", "refill_data[255]", "test_mode"]
+reason = "the stop writes valid, source and reserve itself at ingress and ignores bits 255 and 248 of a refilled record, as the interface says; test_mode has no use inside the tile, whose clock gates take scan_en"
