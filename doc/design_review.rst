@@ -185,7 +185,7 @@ bench-1 are from the RTL as it stood then, with the design's own assertions off,
 fixes of D1 and of the fabric reset's ``ahb_hreadyout`` has been recorded. Flat timing, the hold-buffer
 area check and IR need a clock tree and routing, and none has been run.
 
-The waiting bound is the one that the protocol models note derives, ``AGE_LIMIT`` + (``SLOT_DEPTH`` + 1)
-x 24 x 8 cycles, 1,568 at ``SLOT_DEPTH`` 7. It is an argument, confirmed by the message model at its
+The waiting bound is the one that the protocol models note derives, ``AGE_LIMIT`` + (``SLOT_DEPTH`` + 4)
+x 24 x 8 cycles, 2,144 at ``SLOT_DEPTH`` 7. It is an argument, confirmed by the message model at its
 small size and measured in every bench run. A record that passes its destination for want of a spill
 credit is not covered by it.

@@ -225,9 +225,11 @@ Ordering and bounds
 - No record is lost or duplicated, and a stop's queue never holds more than 128 records.
 - Records from one source to one destination arrive in order, unless one of them went round again under
   rule 1.
-- A record waiting at a stop leaves within ``AGE_LIMIT`` + (``SLOT_DEPTH`` + 1) x 24 x 8 cycles in which it
-  is eligible (1,376 cycles at ``SLOT_DEPTH`` 6 and ``AGE_LIMIT`` 32), while the destinations of the records
-  that pass its stop hold a spill credit and are below class 3. The protocol models note derives it.
+- A record waiting at a stop leaves within ``AGE_LIMIT`` + (``SLOT_DEPTH`` + 4) x 24 x 8 cycles in which it
+  is eligible (2,144 cycles at ``SLOT_DEPTH`` 7 and ``AGE_LIMIT`` 32), while the destinations of the records
+  that pass its stop hold a spill credit and are below class 3. Up to ``SLOT_DEPTH`` + 3 older records
+  for other destinations can stand ahead of it, in the slot buffer and the injection queue, and each
+  takes at most one turn of 24 x 8 cycles. The protocol models note derives the turn.
 - A passing record takes 3 cycles per stop, and a refill at most 6 cycles from its request.
 - The egress delivers one record per cycle and the ingress takes one per cycle. Traffic from each stop to
   the next, with every engine ready, sustains one record per cycle at every stop. Other patterns are bound

@@ -294,8 +294,8 @@ which the interface sets no minimum.
 
 ``neighbour`` is the sustained workload and the saturated ring for power. It prints ``FIGURE
 throughput_pct``, the lowest stop's delivered records per cycle in percent, which must be at least 99.
-bench-1 ran at ``SLOT_DEPTH`` 6 (Monkfish-RING verification, Testbench). The default depth 7 and depth 4
-have not been measured yet.
+bench-2 measured 100% at the default depth 7 (Monkfish-RING verification, Testbench). Depth 4 has not
+been measured yet.
 
 In ``stall_one``, stop e spills every arrival until its fill reaches class 3. Stop e - 1 then keeps
 records for e in its slot buffer, and when that is full its ingress stalls. This is the designed
@@ -306,13 +306,14 @@ and it must return to one record per cycle at every stop.
 Waiting bound
 -------------
 
-A record waiting at a stop leaves within ``AGE_LIMIT`` + (``SLOT_DEPTH`` + 1) x 24 x 8 cycles in which it
+A record waiting at a stop leaves within ``AGE_LIMIT`` + (``SLOT_DEPTH`` + 4) x 24 x 8 cycles in which it
 is eligible, while the destinations of the records that pass its stop hold a spill credit and are below
 class 3. The protocol models note derives it (Wait bound). A starving stop marks every passing record, and
 a stop that takes a reserved slot lets the next 7 pass, so the starving stop gets a slot within 24 x 8
-cycles. Each record ahead of it in its stop takes one such turn, and the ageing adds ``AGE_LIMIT``.
+cycles. Each of up to ``SLOT_DEPTH`` + 3 older records for other destinations in its stop (slot buffer
+and injection queue) takes one such turn, and the ageing adds ``AGE_LIMIT``.
 
-The bound is 1,568 cycles at ``SLOT_DEPTH`` 7 and ``AGE_LIMIT`` 32, and 1,791 cycles at the largest
+The bound is 2,144 cycles at ``SLOT_DEPTH`` 7 and ``AGE_LIMIT`` 32, and 2,367 cycles at the largest
 ``AGE_LIMIT`` of 255. It is an argument, not a proof. The message model confirms it at its own size, where
 the bound is 20 cycles and the largest wait found is 18 (model-1). The largest waits in the testbench were
 103 cycles in ``workload``, 336 in ``random_tready``, 254 under all-to-one traffic in ``starve_ring``

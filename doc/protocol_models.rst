@@ -198,9 +198,11 @@ revolution. Each record ahead of it in its stop takes one such turn, and the age
    W = AGE_LIMIT + P R (H + 1).
 
 This is an argument, not a proof. The model confirms it at its own size, where W is 20
-(2 + 2 x 3 x 3) and the largest wait found is 18. For the real ring, with P = ``SLOT_DEPTH`` + 1,
-R = 24 and H = 7, W is 32 + 7 x 24 x 8 = 1,376 cycles at ``SLOT_DEPTH`` 6 and ``AGE_LIMIT`` 32,
-and 1,568 cycles at ``SLOT_DEPTH`` 7. The bound assumes that the destinations of the marked records
+(2 + 2 x 3 x 3) and the largest wait found is 18. On the real ring P is not ``SLOT_DEPTH`` + 1, as
+first taken, but ``SLOT_DEPTH`` + 4: a record at the tail of a full injection queue has up to
+``SLOT_DEPTH`` + 3 older records for other destinations ahead of it. With R = 24 and H = 7, W is
+32 + 11 x 24 x 8 = 2,144 cycles at ``SLOT_DEPTH`` 7 and ``AGE_LIMIT`` 32. Older records for the
+record's own destination make it ineligible, and those cycles do not count. The bound assumes that the destinations of the marked records
 can take them, so it does not hold while a destination has no spill credit or is at class 3.
 
 We give no closed bound for the return to direct delivery after a short stall. The model finds 17

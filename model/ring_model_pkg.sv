@@ -183,6 +183,14 @@ package ring_model_pkg;
       return count;
     endfunction
 
+    function int pending_from(int source);
+      int count = 0;
+      foreach (outstanding[serial])
+        if (outstanding[serial].source == source)
+          count++;
+      return count;
+    endfunction
+
     function int pending_pair(int source, int dest);
       int count = 0;
       foreach (outstanding[serial])

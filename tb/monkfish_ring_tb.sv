@@ -9,7 +9,7 @@ module monkfish_ring_tb;
   localparam int     RING_RESET_MIN_CYCLES = 32;
   localparam int     FAB_RESET_MIN_CYCLES = 4;
   localparam real    TAP_RESET_MIN_NS = 10.0;
-  localparam int     SLOT_DEPTH = 6;
+  localparam int     SLOT_DEPTH = 7;
   localparam int     INJECTION_ENTRIES = 4;
   localparam int     EGRESS_ENTRIES = 4;
   localparam int     RING_REGISTER_WAIT_MAX = 16;
@@ -368,10 +368,11 @@ module monkfish_ring_tb;
       fail($sformatf("record %0d from %0d to %0d took %0d cycles, bound %0d", data[31:0], source, e, latency,
                      latency_bound[source][e]));
     // The wait to enter the ring is the latency less the hops and the idle pipeline, for records whose
-    // engine took them at once
+    // engine took them at once. Up to SLOT_DEPTH + 3 older records for other destinations can stand
+    // ahead of a record, and each takes at most one turn of 24 x 8 cycles.
     if (latency_base >= 0 && last_stall_cycle[e] < ingress) begin
       int wait_cycles = latency - HOP_CYCLES * hop_count - latency_base;
-      int wait_bound = age_limit_now + (SLOT_DEPTH + 1) * WAIT_PER_RECORD;
+      int wait_bound = age_limit_now + (SLOT_DEPTH + 4) * WAIT_PER_RECORD;
       if (wait_cycles > wait_largest)
         wait_largest = wait_cycles;
       if (wait_check && wait_cycles > wait_bound)
@@ -618,6 +619,21 @@ module monkfish_ring_tb;
     end
     ring_cycles(4);
     model.final_check(what);
+  endtask
+
+  // A lone-record bound holds only for a record with nothing ahead of it at its stop, so the engine stops
+  // offering and every record that it has offered, the one left on its port included, must be delivered
+  // before such a bound is armed.
+  task automatic wait_engine_clear(int e, int limit, string what);
+    int waited = 0;
+    source_on[e] = 1'b0;
+    while ((offer_valid[e] || model.pending_from(e) > 0) && waited < limit) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (offer_valid[e] || model.pending_from(e) > 0)
+      fail($sformatf("engine %0d still has %0d records outstanding %0d cycles into %s", e,
+                     model.pending_from(e) + int'(offer_valid[e]), limit, what));
   endtask
 
   // TRAFFIC SET-UP
@@ -1307,6 +1323,7 @@ module monkfish_ring_tb;
     ring_cycles(200);
 
     // one record at a time from the starved stop, with nothing ahead of it
+    wait_engine_clear(0, 4000, "the lone records");
     latency_bound[0][4] = latency_base + HOP_CYCLES * 4 + AGE_LIMIT_RESET + WAIT_PER_RECORD;
     set_source(0, 100, '{4});
     one_at_a_time[0] = 1'b1;
@@ -1340,13 +1357,13 @@ module monkfish_ring_tb;
     // a shorter AGE_LIMIT shortens the wait
     ahb_write(ADDRESS_AGE_LIMIT, 8);
     fab_cycles(CONFIG_DELAY_MAX);
+    wait_engine_clear(0, 4000, "the lone records at AGE_LIMIT 8");
+    latency_max[0][4] = 0;
+    latency_bound[0][4] = latency_base + HOP_CYCLES * 4 + 8 + WAIT_PER_RECORD;
     set_source(0, 100, '{4});
     one_at_a_time[0] = 1'b1;
     gap_after_delivery[0] = 20;
     offer_budget[0] = 8;
-    ring_cycles(300);
-    latency_max[0][4] = 0;
-    latency_bound[0][4] = latency_base + HOP_CYCLES * 4 + 8 + WAIT_PER_RECORD;
     delivered = model.pair_delivered[0][4];
     for (int i = 0; i < 8 * 400 && model.pair_delivered[0][4] < delivered + 8; i++)
       @(posedge ring_clk);
