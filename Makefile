@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
 include tb/tb.mk
+include scripts/checks.mk
 include protocol/protocol.mk
 
 .DEFAULT_GOAL := help
@@ -16,6 +17,7 @@ help:
 	@echo "model           protocol models (outside CI)"
 	@echo "bench           testbench runs in Verilator"
 	@echo "flow-place      ring_tile through placement; top-place for the block"
+	@echo "checks          own checks: scan shift, MBIST and reset X on netlists, throughput by depth"
 	@echo "ci              what CI runs on every landing"
 
 .PHONY: bench
@@ -23,12 +25,20 @@ bench: bench-verilator
 
 # SIGN-OFF, PARTIAL RUNS
 # Each partial run has its own folder, since a run empties the folder that it writes.
-.PHONY: signoff-function signoff-early-tile signoff-early-top
+.PHONY: signoff-function signoff-mutants-top signoff-mutants-tile signoff-early-tile signoff-early-top
 signoff-function:
 	signoff run signoff/monkfish_ring.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/function_monkfish_ring
 	signoff run signoff/ring_tile.toml --only lock,design -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/function_ring_tile
+
+signoff-mutants-top:
+	signoff run signoff/monkfish_ring.toml --only mutants -j $(SIGNOFF_JOBS) \
+		--out $(SIGNOFF_OUT)/mutants_monkfish_ring
+
+signoff-mutants-tile:
+	signoff run signoff/ring_tile.toml --only mutants -j $(SIGNOFF_JOBS) \
+		--out $(SIGNOFF_OUT)/mutants_ring_tile
 
 signoff-early-tile: $(FLOW_TILE_DIR)/place.odb
 	signoff run signoff/ring_tile.toml --early $(FLOW_TILE_DIR)/place.def -j $(SIGNOFF_JOBS) \
@@ -40,4 +50,5 @@ signoff-early-top: $(TOP_DIR)/place.odb
 
 # CI
 .PHONY: ci
-ci: signoff-function flow-ci top-check top-check-bad eqcheck-tile signoff-early-tile signoff-early-top
+ci: signoff-function signoff-mutants-top signoff-mutants-tile flow-ci top-check top-check-bad eqcheck-tile \
+	signoff-early-tile signoff-early-top
