@@ -48,6 +48,15 @@ signoff-early-top: $(TOP_DIR)/place.odb
 	signoff run signoff/monkfish_ring.toml --early $(TOP_DIR)/place.def -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/early_monkfish_ring
 
+# SIGN-OFF, WHOLE RUNS
+# One whole run at a time, the tile first, since the block's levels check reads the tile's verdict.
+# Run with make -k, so that a failing level still lets the rest run.
+.PHONY: signoff signoff-tile
+signoff: signoff-tile checks
+
+signoff-tile: flow-route flow-gds flow-views flow-final-report
+	signoff run signoff/ring_tile.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(SIGNOFF_OUT)/ring_tile
+
 # CI
 .PHONY: ci
 ci: signoff-function signoff-mutants-top signoff-mutants-tile flow-ci top-check top-check-bad eqcheck-tile \

@@ -4,7 +4,7 @@ Runs
 Each row is a run that decided something. Slack is at the SS corner with 30 ps of setup uncertainty and
 5% derates; before the clock tree the clocks are ideal and the wires are estimated from placement, so the
 hold column shows only what a tree and hold repair still have to mend. Overflow and DRC need routing,
-which no run has reached yet. The record of each run gives its paths and its cause and fix.
+which only the tile has reached. The record of each run gives its paths and its cause and fix.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +79,16 @@ which no run has reached yet. The record of each run gives its paths and its cau
      - not routed
      -
      - `place-3 <place-3.rst>`_
+   * - tile-route-1
+     - ring_tile
+     - routed, GDS, views, whole sign-off
+     - +11.2 (SS), +67.0 (FF), extracted
+     - 0
+     - +17.3 (SS), +10.2 (FF)
+     - 24 tracks at global route, 0 short
+     - 0 (router), drc passes
+     - 2,968
+     - `tile-route-1 <tile-route-1.rst>`_
    * - bench-1
      - monkfish_ring
      - testbench on the RTL
