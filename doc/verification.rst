@@ -44,8 +44,10 @@ tile's ``SLOT_DEPTH``, so the design runs at its default of 7, and the bench tak
 Scoreboard rules
 ----------------
 
-Every record carries a serial number and its source engine in payload bits 34:0, and random bits in the
-rest. The model applies these rules to every transfer.
+Every payload bit of a record is random, since the payload carries no structure that the ring may rely
+on, so a stuck or swapped data bit anywhere shows. Bits 31:0 also name the record in the model, and are
+drawn again until they name no record of the run before. The model applies these rules to every
+transfer.
 
 - A delivered record must have been accepted, and must not have been delivered before.
 - It must reach the engine named in its ``dest`` field, with ``source`` set to the accepting stop, bits
@@ -76,6 +78,17 @@ rest. The model applies these rules to every transfer.
   before it was delivered. An engine that still has records outstanding 4,000 cycles after it stopped
   offering fails the run.
 - Every run prints its largest wait as ``FIGURE wait_max``.
+- Where only the next stop is addressed and every engine is ready, every slot that reaches a stop is
+  free, so each record leaves at the first decision at which it may. Its latency must then equal the
+  idle latency of one hop exactly (``workload``, first window), or that plus ``AGE_LIMIT`` where every
+  stop is at class 2 (``starve_ring``, aging phase). The bench reads the aging rule as follows: in the
+  cycle after ingress a record is the head of an empty queue and meets its first decision at age 0, and
+  it ages by one in that cycle and in each one after, so it is aged ``AGE_LIMIT`` cycles later. To
+  other destinations a record at class 2 may take longer, but never less.
+- ``STOP_STATE`` is checked against the class table. The class field follows the fill one cycle late,
+  so the class of the fill read or of a fill next to it is accepted, and class 3 whenever ``draining``
+  is read. A stop with no record of its own waiting must not read ``starving``, a stop whose engine has
+  been stalled from an empty queue must not read ``draining``, and no stop reads ``draining`` at fill 0.
 
 The ring state seen at the ports is tracked through resets and memory tests. The ring reset asserts
 without a clock edge, so the ports must be idle (every ``eng_in_tready`` and ``eng_out_tvalid`` at 0)
@@ -137,7 +150,8 @@ Runs
        and a 4,000-cycle window. Then engine 4 stalls for 10 cycles (``short_stall``) and a second
        window follows.
      - R10, C1
-     - ``FIGURE throughput_pct`` at least 99 in both windows, strict order, every wait in bound
+     - ``FIGURE throughput_pct`` at least 99 in both windows, strict order, every wait in bound, every
+       latency before the stall equal to the idle latency of one hop
    * - ``random_tready``
      - Six phases of random traffic (every stop, own stop included) with a random ready percentage on
        every egress (0, 15, 50, 90 or 100), then the plan's patterns ``uniform``, ``uniform_self``,
@@ -153,6 +167,18 @@ Runs
      - stop 3 at class 3 with a fill of 102 to 128, stop 2's ingress stalled with 8 to 16 records for
        engine 3 outside the queue (``SLOT_DEPTH`` + 1 to ``SLOT_DEPTH`` + 9), records for 4 not held
        behind them, streams 6, 7 and 0 at 97% or more during the stall, stop 5 drained after it
+   * - ``blocked_engine``, later phases
+     - Every other engine stalled while the stop before it sends to it, first the even stops and then the
+       odd ones (``class3_stops``). Then seven engines send to stalled engine 0 with ``CLASS2_FILL`` and
+       ``AGE_LIMIT`` at 255 (``full_queue``). Then stop 0 is held at class 2 (``CLASS2_FILL`` 4, engine
+       stalled) while the other stops send it bursts at ``AGE_LIMIT`` 200, 255, 231 and 240, stop 7 a
+       burst of ``SLOT_DEPTH`` + 6 that fills its slot buffer and injection queue (``class2_hold``).
+     - R5, R7
+     - every stalled stop at class 3 with a fill of 102 to 128, its fill and ``SPILLED`` unchanged over
+       1,000 more cycles, ``STOP_STATE`` of every stalled, sending and draining stop against the class
+       table, class 3 while draining, nothing lost at the highest fill, no spill at stop 0 before
+       ``AGE_LIMIT`` cycles after a round's first ingress, and every record of the round spilled by
+       2 x ``AGE_LIMIT`` + 300 cycles
    * - ``starve_ring``
      - Streams 7 to 1 and s to s + 1 (the R4 pattern) while stop 0 sends to 4, first 12 records one at
        a time, then continuously for 3,200 cycles, then 8 records one at a time at ``AGE_LIMIT`` 8.
@@ -162,6 +188,14 @@ Runs
      - R4, C2, C3
      - each lone record waits at most ``AGE_LIMIT`` + 192 cycles, stop 0 keeps sending, every stop
        sends under all-to-one, every wait within 2,144 cycles, neighbour traffic back at 99%
+   * - ``starve_ring``, aging phase
+     - ``CLASS2_FILL`` 0, so every stop is at class 2 even when empty. At ``AGE_LIMIT`` 0, 1, 2, 3, 9,
+       40, 41, 127, 128, 129, 200, 223, 224, 225, 254 and 255 every stop sends a burst of 1 to
+       ``SLOT_DEPTH`` + 7 records to the next stop, then at every limit from 127 up bursts to random
+       stops.
+     - R4, aging rule
+     - every record to the next stop exactly ``AGE_LIMIT`` cycles above the idle latency, every other
+       record at least that, all delivered, strict order
    * - ``bank_collision``
      - Stops 0 and 7 (bank 0) with 30% ready while the others send to them, so both spill and refill
        at once. Then both fill and are released in one cycle, then stop 7 fills and drains alone.
@@ -192,9 +226,13 @@ Runs
        doubleword sizes, misaligned and unmapped addresses and ring registers during a ring reset,
        back-to-back transfers with a read in the data phase of a write, counters against the
        scoreboard, ``COUNT_ENABLE`` and ``COUNT_CLEAR``, ``STOP_STATE`` of a stalled stop, and a
-       configuration value in the ring within 16 ``fab_clk`` cycles.
+       configuration value in the ring within 16 ``fab_clk`` cycles. Also 24 back-to-back reads of the
+       counters, each ring read with the next address phase held through its wait states, mixed with
+       ERROR accesses and fabric reads, and 12 reads of ``STOP_STATE`` of an idle stop that other
+       records pass.
      - interface, register block
-     - every value as specified, fabric registers with no wait state, ring registers within 16
+     - every value as specified, fabric registers with no wait state, ring registers within 16,
+       each back-to-back counter read equal to the scoreboard's count, the idle stop at 0
    * - ``trst``
      - Six random TAP walks, each followed by a 10 ns TRST pulse with TCK stopped at a random level and
        IDCODE from the first TCK edge. Then register lengths (IDCODE 32, MBIST_STATUS 74, MBIST_CTRL 1),
@@ -292,10 +330,10 @@ other destinations can stand ahead of a record, in the slot buffer and the injec
 Results
 -------
 
-The sign-off figures come from ``signoff run signoff/monkfish_ring.toml --only bench -j 3 --out
-build/signoff/bench_fix``, which builds the bench in Verilator and runs it from an all-zero start. All
-12 runs and 17 of 17 items passed, in 37 s for the check with its build. The wall times below are the
-simulator's own, 16.2 s for the twelve runs together.
+The sign-off figures come from ``signoff run signoff/monkfish_ring.toml --only bench -j 4 --out
+build/signoff/bench_mut``, which builds the bench in Verilator and runs it from an all-zero start. All
+12 runs and 17 of 17 items passed, in 42 s for the check with its build. The wall times below are the
+simulator's own, 17.9 s for the twelve runs together.
 
 .. list-table::
    :header-rows: 1
@@ -307,57 +345,63 @@ simulator's own, 16.2 s for the twelve runs together.
      - figures
    * - ``workload``
      - pass
-     - 0.9
-     - ``throughput_pct`` 100.00, ``short_stall_pct`` 100.00, ``wait_max`` 95
+     - 1.0
+     - ``throughput_pct`` 100.00, ``short_stall_pct`` 100.00, every latency of the first window 7
+       cycles over one hop, ``wait_max`` 95
    * - ``random_tready``
      - pass
-     - 1.3
-     - uniform 11.20% (bound 25), uniform with the own stop 10.60% (22.22), all to one 4.20%
-       (14.29), hot spot 8.30% (25), ``wait_max`` 396
+     - 1.4
+     - uniform 10.30% (bound 25), uniform with the own stop 10.60% (22.22), all to one 4.20%
+       (14.29), hot spot 9.10% (25), ``wait_max`` 1,025
    * - ``random_tready`` seed 2
      - pass
-     - 1.8
-     - uniform 11.60%, uniform with the own stop 10.70%, all to one 4.20%, hot spot 9.00%,
-       ``wait_max`` 359
+     - 1.3
+     - uniform 11.40%, uniform with the own stop 9.50%, all to one 4.20%, hot spot 9.30%,
+       ``wait_max`` 404
    * - ``blocked_engine``
      - pass
-     - 0.7
+     - 2.0
      - stop 3 at fill 105 and class 3 with 12 records held at stop 2, neighbours 100% before and during
-       the stall of engine 5 (fill 119), its backlog drained in 401 cycles
+       the stall of engine 5 (fill 119), its backlog drained in 401 cycles, every stalled stop of
+       ``class3_stops`` settled at fill 111, ``full_queue_fill`` 126
    * - ``starve_ring``
      - pass
-     - 1.3
+     - 2.3
      - lone-record wait at most 56 cycles at ``AGE_LIMIT`` 32 (bound 224) and 35 at ``AGE_LIMIT`` 8
        (bound 200), stop 0 at 6.23% with the streams at 39.83 to 50.30%, all-to-one wait at most 283
-       with stops 2 to 7 at 8.15 to 4.15%, neighbour traffic back at 100%, ``wait_max`` 283
+       with stops 2 to 7 at 8.15 to 4.15%, neighbour traffic back at 100%, every record of the aging
+       phase exactly ``AGE_LIMIT`` cycles above the idle latency (``aging_exact_misses`` 0)
    * - ``bank_collision``
      - pass
-     - 0.7
-     - 3.02 and 3.00 cycles per refilled record for stops 0 and 7 together, 3.00 for stop 7 alone
+     - 0.6
+     - 3.02 and 3.02 cycles per refilled record for stops 0 and 7 together, 3.00 for stop 7 alone
    * - ``reset``
      - pass
-     - 0.4
-     - ``wait_max`` 152
+     - 0.3
+     - ``wait_max`` 137
    * - ``reset_sweep``
      - pass
      - 2.8
      - 136 sweep points
    * - ``registers``
      - pass
-     - 0.4
+     - 0.5
      -
    * - ``trst``
      - pass
-     - 2.6
+     - 2.1
      -
    * - ``mbist_traffic``
      - pass
-     - 1.8
+     - 1.9
      - ``mbist_cycles`` 4,841, ports held for 2,624 cycles
    * - ``cases``
      - pass
-     - 1.5
+     - 1.8
      - four files; the R4 case waited at most 101 cycles against its 1,376
+
+The four-state and random-start results in the next paragraph were taken before the phases, payloads
+and checks named under "Mutation check" below were added, and have not been repeated since.
 
 ``make bench-sim TOOLS_THREADS=3`` (the four-state simulator, from X) passed all 12 runs in 22.3 s,
 with the same ``starve_ring`` figures (56 and 35 cycles). ``make bench-verilator`` (random start from
@@ -373,7 +417,9 @@ design's assertions off until just after that edge.
 Checks seen to fail
 -------------------
 
-Each check was seen to fail once on a bad design. The faults were put at the ports of a copy of the
+Each check was seen to fail once on a bad design or on a bad copy of the bench. The mutants named
+below are those of the sign-off mutation check, selected in its mutated design, which was built with
+this bench outside the repository and run from the all-ones start that the check uses. The faults were put at the ports of a copy of the
 design, built outside the repository with the design's assertions off, and each row names the run that
 caught it and its first message.
 A behavioural stand-in without a ring, used before the RTL existed, also failed the link capacity check
@@ -433,6 +479,100 @@ the repository and run as ``starve_ring`` (the last two rows).
    * - the bench, total waiting bound cut to ``AGE_LIMIT`` alone
      - ``starve_ring``
      - record 1402 from 0 to 4 waited about 56 cycles to enter the ring, bound 32
+   * - the design with mutant 5 of the sign-off draw (stop 3's injection queue misses a record written
+       behind its head)
+     - ``workload``
+     - record from 3 to 4 took 8 cycles, expected exactly 7
+   * - the design with mutant 18 (the ring read address loads in every cycle without an error)
+     - ``registers``
+     - back-to-back read 0 of 0x100 gave 123, expected 126
+   * - the design with mutant 24 (stop 2's slot-buffer ages stop at 223)
+     - ``starve_ring``
+     - bursts to the next stop at ``AGE_LIMIT`` 225: record never delivered
+   * - the design with mutant 27 (stop 2 writes class 3 as 2)
+     - ``blocked_engine``
+     - stalled stop 2 reads class 2 at fill 128, and class 2 while draining
+   * - the design with mutant 29 (stop 0 never reaches class 3 by its fill)
+     - ``blocked_engine``
+     - stop 0 with seven stops sending to it reads class 2 at fill 128
+   * - the design with mutant 16 (stop 7's injection-queue entry 3 keeps three destination bits)
+     - ``blocked_engine``
+     - stop 0 at class 2 spilled 1 records within 195 cycles at ``AGE_LIMIT`` 240
+   * - the tile with mutant 1 of its draw (an aged flag of the decision stuck at 1)
+     - ``registers``
+     - stop 0 with its engine idle and traffic passing reads ``STOP_STATE`` 0x00010000
+   * - the tile with mutant 4 (bit 31 of egress entry 0 stuck at 0)
+     - ``workload``
+     - unknown record
+   * - the tile with mutant 7 (records aged one cycle late)
+     - ``starve_ring``
+     - record from 7 to 0 took 9 cycles, expected exactly 8 (``AGE_LIMIT`` 1)
+   * - the tile with mutant 24 (bit 7 of the head's next age inverted)
+     - ``starve_ring``
+     - record from 7 to 0 took 9 cycles, expected exactly 10
+   * - the tile with mutant 25 (the record behind the head taken as aged)
+     - ``starve_ring``
+     - record from 7 to 0 took 7 cycles, expected exactly 9
+   * - the bench, the stalled stops of ``class3_stops`` released for 40 cycles between the two reads
+     - ``blocked_engine``
+     - stop 0 at class 3: ``SPILLED`` went from 111 to 111 and fill from 111 to 96
+   * - the bench, a draining stop judged as stalled from an empty queue
+     - ``blocked_engine``
+     - stop 0 reads draining while its engine has been stalled from an empty queue
+   * - the bench, ``starving`` forced into the state of a stop judged to have nothing waiting
+     - ``blocked_engine``
+     - stop 7 reads starving with no record of its own waiting
+   * - the bench, the last ``SPILLED`` read of ``class2_hold`` at ``AGE_LIMIT`` + 5 cycles
+     - ``blocked_engine``
+     - stop 0 at class 2 spilled 2 of 19 aged records at ``AGE_LIMIT`` 200
+   * - the bench, the lower bound to other stops raised by 5 cycles
+     - ``starve_ring``
+     - record from 4 to 5 took 134 cycles, before it was aged (at least 139)
+
+Mutation check
+--------------
+
+``signoff run signoff/monkfish_ring.toml --only mutants -j 2 --out build/signoff/mutants_work`` (823 s)
+and ``signoff run signoff/ring_tile.toml --only mutants -j 2 -D build=/var/cache/monkfish/route --out
+build/signoff/mutants_tile_work`` (204 s) ran together on four cores. Before the phases above were
+added, the block caught 21 of 30 and the tile 24 of 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw "all"
+     - draw "control"
+     - survivors
+   * - ``monkfish_ring``
+     - 27 of 30
+     - 19 of 20 (one proved equivalent and replaced)
+     - 6, 8, 25 (all), 99 (control)
+   * - ``ring_tile``
+     - 29 of 30
+     - 19 of 20 (one proved equivalent and replaced)
+     - 20 (all), 98 (control)
+
+The survivors are hard to reach from the ports, for these reasons.
+
+- Block 6 (the first failing address of a macro never loads): a good macro never fails, and the ports
+  cannot make one fail.
+- Block 8 (the ring's copy of ``CLASS2_FILL`` loads from the crossing's payload in every cycle): the copy
+  then changes a few ring cycles early, and after a ring reset it holds the last value in place of 64
+  until the resend arrives, about a dozen cycles. The specification gives only the upper bound of 16
+  ``fab_clk`` cycles, and in that first dozen cycles no stop has yet spilled a record.
+- Block 25 (reset value of stop 6's link-in destination): it is the destination field of an empty slot,
+  which no stop reads and which leaves the block on no port.
+- Block 99 (stop 4 claims a reserved slot without an aged record): stop 4 may then fill a reserved slot
+  with an eligible record that is not yet aged, and holds off after a reserved slot that it did not
+  fill. Both change only which stop fills a reserved slot and when, which the ports show only as
+  waits, and the bench holds waits to bounds, not to the stop that filled each reserved slot.
+- Tile 20 (the fill limit of 128 lost): a stop's fill grows above 102 only by the records already in
+  the ring when its class 3 spreads, at most one a ring slot, and ``full_queue`` reached 126 at best.
+  The limit is never met, so the change never acts.
+- Tile 98 (the stop may never spill twice in a row): a credit returns at the earliest 4 cycles after
+  its spill, so the rate of 2 spills in 4 cycles holds with or without the change, and only the spacing
+  of spills inside the spine differs.
 
 Limits of the bench
 -------------------
@@ -452,6 +592,10 @@ Limits of the bench
 - The allowances above are the bench's own choice where the specification gives no figure.
 - The check that no stop refills faster than 2 records in 6 cycles has not been seen to fail, because
   no faulty copy of the design was built for it.
+- The queue's limit of 128 is not reached. With seven stops sending to a stalled stop, its fill stopped
+  at 126 (``full_queue_fill``), so spills at a full queue are not exercised.
+- The check that ``SPILLED`` and the fill stay still at class 3 catches only a leak that lasts. A leak
+  that fills the queue to 128 before the first read shows through the class read instead.
 - The ring's copy of the configuration returns to its reset values during a ring reset, which the
   ports cannot show: the copy is seen only through a stop's class, and the reset empties every stop.
   The bench checks that the written value is back after the reset.

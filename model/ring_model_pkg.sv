@@ -49,7 +49,7 @@ package ring_model_pkg;
     ring_record  outstanding[int unsigned];
     bit          retired[int unsigned];
     bit          discarded[int unsigned];
-    int unsigned next_serial;
+    bit          issued[int unsigned];
     int unsigned pair_sent[STOPS][STOPS];
     longint      pair_last[STOPS][STOPS];
     int unsigned accepted_count[STOPS];
@@ -62,7 +62,6 @@ package ring_model_pkg;
     int          max_errors_printed = 20;
 
     function new();
-      next_serial = 1;
       strict_order = 1;
       restarted = 1;
       foreach (pair_last[s, d])
@@ -75,16 +74,20 @@ package ring_model_pkg;
         $display("BENCH ERROR model: %s", text);
     endfunction
 
-    // Engine's tdata for a new record. Header bits that the stop overwrites are filled with noise.
+    // Engine's tdata for a new record. Every payload bit is random, so that a stuck or swapped data bit
+    // anywhere shows, and bits 31:0 are drawn again until they name no record seen before. Header bits
+    // that the stop overwrites are filled with noise.
     function record_t make_tdata(int source, int dest);
-      record_t data;
-      int unsigned serial = next_serial;
-      next_serial++;
+      record_t     data;
+      int unsigned serial;
       for (int w = 0; w < 8; w++)
         data[w * 32 +: 32] = $urandom;
+      do
+        serial = $urandom;
+      while (serial == 0 || issued.exists(serial));
+      issued[serial] = 1'b1;
       data[254:252] = dest[2:0];
       data[31:0] = serial;
-      data[34:32] = source[2:0];
       return data;
     endfunction
 

@@ -285,6 +285,12 @@ module monkfish_ring_tb;
   int            wait_largest = 0;
   int            age_limit_now = AGE_LIMIT_RESET;
   int            case_wait_seen = 0;
+  bit            exact_latency = 0;
+  int            aging_delay = 0;
+  int            aging_delay_min = -1;
+  int            exact_misses = 0;
+  int            aging_seen_min = 0;
+  int            aging_seen_max = 0;
 
   // RING STATE
   typedef enum int {RING_BOOT, RING_RUNNING, RING_GOING_DOWN, RING_DOWN} ring_state_t;
@@ -362,6 +368,26 @@ module monkfish_ring_tb;
     if (hop_count < 0 || discardable)
       return;
     latency = int'(cycle - ingress);
+
+    // Every slot is free where only the next stop is addressed, so each record leaves at the first
+    // decision at which it may, and its latency is the idle one plus the wait to be aged.
+    if (exact_latency && latency_base >= 0) begin
+      int extra = latency - latency_base - HOP_CYCLES * hop_count;
+      if (extra < aging_seen_min)
+        aging_seen_min = extra;
+      if (extra > aging_seen_max)
+        aging_seen_max = extra;
+    end
+    if (exact_latency && latency_base >= 0 &&
+        latency != latency_base + HOP_CYCLES * hop_count + aging_delay) begin
+      exact_misses++;
+      fail($sformatf("record %0d from %0d to %0d took %0d cycles, expected exactly %0d", data[31:0], source, e,
+                     latency, latency_base + HOP_CYCLES * hop_count + aging_delay));
+    end
+    if (aging_delay_min >= 0 && latency_base >= 0 &&
+        latency < latency_base + HOP_CYCLES * hop_count + aging_delay_min)
+      fail($sformatf("record %0d from %0d to %0d took %0d cycles, before it was aged (at least %0d)", data[31:0],
+                     source, e, latency, latency_base + HOP_CYCLES * hop_count + aging_delay_min));
     if (latency > latency_max[source][e])
       latency_max[source][e] = latency;
     if (latency_bound[source][e] > 0 && latency > latency_bound[source][e])
@@ -842,6 +868,7 @@ module monkfish_ring_tb;
         read_data[current] = ahb_hrdata;
         error[current] = ahb_hresp === 1'b1;
       end
+      waits = 0;
       current = next < count ? next : count;
       next++;
       @(negedge fab_clk);
@@ -1092,6 +1119,8 @@ module monkfish_ring_tb;
     for (int e = 0; e < 8; e++)
       set_source(e, 100, '{(e + 1) % 8});
     wait_check = 1'b1;
+    exact_latency = 1'b1;
+    aging_delay = 0;
     ring_cycles(500);
     open_window();
     figure("window_start_ns", $sformatf("%0.1f", $realtime));
@@ -1110,6 +1139,7 @@ module monkfish_ring_tb;
       fail($sformatf("lowest stop delivered %s%% of a record a cycle, specified at least 99", percent_text(lowest)));
 
     // short stall of engine 4, after which every stop returns to one record a cycle
+    exact_latency = 1'b0;
     wait_check = 1'b0;
     model.strict_order = 1'b0;
     stall_engine(4, ring_cycle + 1, ring_cycle + 11);
@@ -1303,6 +1333,190 @@ module monkfish_ring_tb;
     stall_from[3].delete();
     stall_to[3].delete();
     wait_drained(3000, "stall drain");
+    check_class3_stops(0);
+    check_class3_stops(1);
+    check_full_queue();
+    check_class2_hold();
+  endtask
+
+  // STOP STATE AGAINST THE CLASS TABLE
+  // The fill moves by at most one a cycle, and the class follows it a cycle later, so the class read may
+  // be that of the fill next to the one read.
+  task automatic check_stop_state(int stop, logic [31:0] state, bit engine_stalled, bit own_waiting, string when);
+    int fill = state[7:0];
+    int class_read = state[9:8];
+    bit starving = state[16];
+    bit draining = state[17];
+    bit class_ok = 1'b0;
+    for (int f = fill - 1; f <= fill + 1; f++)
+      if (f >= 0 && f <= QUEUE_ENTRIES)
+        class_ok |= class_read == (draining ? 3 : class_of_fill(f, CLASS2_FILL_RESET));
+    if (fill > QUEUE_ENTRIES || state[15:10] != 0 || state[31:18] != 0)
+      fail($sformatf("%s: stop %0d reads STOP_STATE 0x%08h", when, stop, state));
+    if (!class_ok)
+      fail($sformatf("%s: stop %0d reads class %0d at fill %0d%s", when, stop, class_read, fill,
+                     draining ? " while draining" : ""));
+    if (starving && !own_waiting)
+      fail($sformatf("%s: stop %0d reads starving with no record of its own waiting", when, stop));
+    if (draining && engine_stalled)
+      fail($sformatf("%s: stop %0d reads draining while its engine has been stalled from an empty queue", when, stop));
+    if (draining && fill == 0)
+      fail($sformatf("%s: stop %0d reads draining at fill 0", when, stop));
+  endtask
+
+  // CLASS 3 AT EVERY OTHER STOP
+  // Every other engine stalls while the stop before it sends to it, so that each of the four reaches
+  // class 3. Class 3 admits no record, and only the records already in the ring when its token spread
+  // may still spill, so once the fill has settled neither it nor SPILLED may move while the engine
+  // stays stalled. Then the engines resume, and each stop drains at class 3.
+  task automatic check_class3_stops(int first);
+    logic [31:0] state;
+    logic [31:0] spilled [8];
+    int          fill [8];
+    int          stalled [$];
+    for (int s = first; s < 8; s += 2)
+      stalled.push_back(s);
+    model.strict_order = 1'b0;
+    all_ready();
+    foreach (stalled[i]) begin
+      stall_engine(stalled[i], ring_cycle + 1, ring_cycle + 100000);
+      set_source((stalled[i] + 7) % 8, 100, '{stalled[i]});
+    end
+    ring_cycles(1200);
+    foreach (stalled[i]) begin
+      ahb_read_ring(address_stop_state(stalled[i]), state);
+      fill[stalled[i]] = state[7:0];
+      check_stop_state(stalled[i], state, 1'b1, 1'b0, "stalled stop");
+      if (state[7:0] < CLASS3_FILL || state[9:8] != 3)
+        fail($sformatf("stalled stop %0d reads fill %0d and class %0d after 1,200 cycles", stalled[i], state[7:0],
+                       state[9:8]));
+      ahb_read_ring(address_spilled(stalled[i]), spilled[stalled[i]]);
+      ahb_read_ring(address_stop_state((stalled[i] + 7) % 8), state);
+      check_stop_state((stalled[i] + 7) % 8, state, 1'b0, 1'b1, "stop sending to a class 3 stop");
+    end
+    ring_cycles(1000);
+    foreach (stalled[i]) begin
+      logic [31:0] later;
+      ahb_read_ring(address_stop_state(stalled[i]), state);
+      check_stop_state(stalled[i], state, 1'b1, 1'b0, "stalled stop");
+      ahb_read_ring(address_spilled(stalled[i]), later);
+      $display("BENCH NOTE stalled stop %0d at fill %0d, %0d spilled", stalled[i], state[7:0], later);
+      if (later != spilled[stalled[i]] || state[7:0] != fill[stalled[i]])
+        fail($sformatf("stop %0d at class 3: SPILLED went from %0d to %0d and fill from %0d to %0d in 1,000 cycles",
+                       stalled[i], spilled[stalled[i]], later, fill[stalled[i]], state[7:0]));
+    end
+
+    // release, and each stop drains at class 3
+    sources_off();
+    foreach (stalled[i]) begin
+      stall_from[stalled[i]].delete();
+      stall_to[stalled[i]].delete();
+    end
+    ring_cycles(20);
+    foreach (stalled[i]) begin
+      ahb_read_ring(address_stop_state(stalled[i]), state);
+      if (state[7:0] > 20 && (state[17] != 1'b1 || state[9:8] != 3))
+        fail($sformatf("stop %0d at fill %0d after its engine resumed reads class %0d, draining %0d", stalled[i],
+                       state[7:0], state[9:8], state[17]));
+      check_stop_state(stalled[i], state, 1'b0, 1'b0, "draining stop");
+    end
+    wait_drained(3000, "class 3 drain");
+  endtask
+
+  // THE QUEUE'S 128 ENTRIES
+  // Seven engines send to a stalled stop, so that more records are in flight for it when it reaches
+  // class 3 than its queue has room for above 102. Its fill stops at 128, the rest go round, and none
+  // may be lost.
+  task automatic check_full_queue();
+    logic [31:0] state;
+    model.strict_order = 1'b0;
+    all_ready();
+
+    // With class 2 out of reach every record is admitted until the fill reaches 102, and with the largest
+    // AGE_LIMIT no stop starves and reserves slots, so the most records are in flight then.
+    ahb_write(ADDRESS_CLASS2_FILL, 255);
+    ahb_write(ADDRESS_AGE_LIMIT, 255);
+    wait_config_idle();
+    fab_cycles(CONFIG_DELAY_MAX);
+    stall_engine(0, ring_cycle + 1, ring_cycle + 100000);
+    for (int e = 1; e < 8; e++)
+      set_source(e, 100, '{0});
+    ring_cycles(1500);
+    ahb_read_ring(address_stop_state(0), state);
+    if (state[7:0] > QUEUE_ENTRIES || state[9:8] != 3)
+      fail($sformatf("stop 0 with seven stops sending to it reads STOP_STATE 0x%08h", state));
+    figure("full_queue_fill", $sformatf("%0d", state[7:0]));
+    if (state[7:0] < CLASS3_FILL || state[9:8] != 3)
+      fail($sformatf("stalled stop 0 reads fill %0d and class %0d with seven stops sending to it", state[7:0],
+                     state[9:8]));
+    ring_cycles(500);
+    sources_off();
+    stall_from[0].delete();
+    stall_to[0].delete();
+    wait_drained(4000, "full queue drain");
+    ahb_write(ADDRESS_CLASS2_FILL, CLASS2_FILL_RESET);
+    ahb_write(ADDRESS_AGE_LIMIT, AGE_LIMIT_RESET);
+    wait_config_idle();
+    fab_cycles(CONFIG_DELAY_MAX);
+  endtask
+
+  // CLASS 2 HOLDS UNAGED RECORDS
+  // Stop 0 is held at class 2 by a stalled engine and a small CLASS2_FILL. In each round every other stop
+  // sends it a record, and stop 7 sends enough to fill its slot buffer and injection queue, so that its
+  // head waits in the queue, at each of the four entries over the four rounds. Class 2 admits only aged
+  // records, so none may be spilled at stop 0 before AGE_LIMIT cycles after the round's first ingress,
+  // and all must be spilled in the end, also at the age's saturation value of 255.
+  task automatic check_class2_hold();
+    logic [31:0] state;
+    logic [31:0] spilled_before;
+    logic [31:0] spilled;
+    int          limits [4] = '{200, 255, 231, 240};
+    int          burst = SLOT_DEPTH + INJECTION_ENTRIES + 2;
+    longint      first_ingress;
+    model.strict_order = 1'b0;
+    all_ready();
+    ahb_write(ADDRESS_CLASS2_FILL, 4);
+    stall_engine(0, ring_cycle + 1, ring_cycle + 100000);
+    set_source(7, 100, '{0});
+    offer_budget[7] = 12;
+    ring_cycles(300);
+    foreach (limits[i]) begin
+      ahb_write(ADDRESS_AGE_LIMIT, limits[i]);
+      wait_config_idle();
+      fab_cycles(CONFIG_DELAY_MAX);
+      ahb_read_ring(address_stop_state(0), state);
+      if (state[9:8] != 2)
+        fail($sformatf("stop 0 at fill %0d reads class %0d with CLASS2_FILL 4", state[7:0], state[9:8]));
+      ahb_read_ring(address_spilled(0), spilled_before);
+      for (int e = 1; e < 8; e++) begin
+        set_source(e, 100, '{0});
+        offer_budget[e] = e == 7 ? burst : 1;
+      end
+      first_ingress = ring_cycle + 1;
+      ring_cycles(limits[i] - 60);
+      ahb_read_ring(address_spilled(0), spilled);
+      if (ring_cycle >= first_ingress + limits[i])
+        fail("the read of SPILLED before the records were aged came too late");
+      if (spilled != spilled_before)
+        fail($sformatf("stop 0 at class 2 spilled %0d records within %0d cycles at AGE_LIMIT %0d", spilled -
+                       spilled_before, ring_cycle - first_ingress, limits[i]));
+
+      // The last records of stop 7 enter only as the first leave, and are aged AGE_LIMIT cycles later.
+      while (ring_cycle < first_ingress + 2 * limits[i] + 300)
+        @(posedge ring_clk);
+      ahb_read_ring(address_spilled(0), spilled);
+      if (spilled != spilled_before + burst + 6)
+        fail($sformatf("stop 0 at class 2 spilled %0d of %0d aged records at AGE_LIMIT %0d", spilled -
+                       spilled_before, burst + 6, limits[i]));
+    end
+    sources_off();
+    stall_from[0].delete();
+    stall_to[0].delete();
+    wait_drained(4000, "class 2 drain");
+    ahb_write(ADDRESS_CLASS2_FILL, CLASS2_FILL_RESET);
+    ahb_write(ADDRESS_AGE_LIMIT, AGE_LIMIT_RESET);
+    wait_config_idle();
+    fab_cycles(CONFIG_DELAY_MAX);
   endtask
 
   // RUN 4: STARVATION PATTERN AND RESERVED SLOTS
@@ -1408,6 +1622,70 @@ module monkfish_ring_tb;
       fail($sformatf("neighbour traffic after all-to-one runs at %s%% at its lowest stop", percent_text(rate)));
     sources_off();
     wait_drained(4000, "reserve drain");
+    check_aging();
+  endtask
+
+  // AGING AT EVERY STOP
+  // With CLASS2_FILL at 0 every stop is at class 2 even when empty, so a record may leave only once it is
+  // aged. In the cycle after ingress a record is the head of an empty queue and meets its first decision
+  // at age 0, and it ages by one in that cycle and each one after, so it is aged AGE_LIMIT cycles later.
+  // Traffic to the next stop leaves every slot free, so there each record must take exactly AGE_LIMIT
+  // cycles more than idle. To other stops it may take longer but never less. Bursts fill the slot buffer
+  // and the injection queue, and limits of both parities, at the saturation of the age and beside it are
+  // tried.
+  task automatic check_aging();
+    int limits [$] = '{0, 1, 2, 3, 9, 40, 41, 127, 128, 129, 200, 223, 224, 225, 254, 255};
+    int everyone [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int delivered_before;
+    wait_check = 1'b0;
+    model.strict_order = 1'b1;
+    all_ready();
+    ahb_write(ADDRESS_CLASS2_FILL, 0);
+    foreach (limits[i]) begin
+      ahb_write(ADDRESS_AGE_LIMIT, limits[i]);
+      wait_config_idle();
+      fab_cycles(CONFIG_DELAY_MAX);
+      ring_cycles(2 * REVOLUTION);
+      aging_delay = limits[i];
+      aging_seen_min = 1000;
+      aging_seen_max = -1000;
+      exact_latency = 1'b1;
+      for (int e = 0; e < 8; e++) begin
+        set_source(e, 100, '{(e + 1) % 8});
+        offer_budget[e] = $urandom_range(SLOT_DEPTH + INJECTION_ENTRIES + 3, 1);
+      end
+      ring_cycles(4);
+      wait_drained(limits[i] * 2 + 600, $sformatf("bursts to the next stop at AGE_LIMIT %0d", limits[i]));
+      exact_latency = 1'b0;
+      $display("BENCH NOTE AGE_LIMIT %0d: records to the next stop took %0d to %0d cycles beyond the idle latency",
+               limits[i], aging_seen_min, aging_seen_max);
+      sources_off();
+    end
+
+    // random destinations, lower bound only
+    foreach (limits[i]) begin
+      if (limits[i] < 100)
+        continue;
+      ahb_write(ADDRESS_AGE_LIMIT, limits[i]);
+      wait_config_idle();
+      fab_cycles(CONFIG_DELAY_MAX);
+      ring_cycles(2 * REVOLUTION);
+      aging_delay_min = limits[i];
+      model.strict_order = 1'b1;
+      for (int e = 0; e < 8; e++) begin
+        set_source(e, 100, everyone);
+        offer_budget[e] = $urandom_range(2 * SLOT_DEPTH, 1);
+      end
+      ring_cycles(4);
+      wait_drained(limits[i] * 4 + 2000, $sformatf("bursts to every stop at AGE_LIMIT %0d", limits[i]));
+      aging_delay_min = -1;
+      sources_off();
+    end
+    ahb_write(ADDRESS_CLASS2_FILL, CLASS2_FILL_RESET);
+    ahb_write(ADDRESS_AGE_LIMIT, AGE_LIMIT_RESET);
+    wait_config_idle();
+    fab_cycles(CONFIG_DELAY_MAX);
+    figure("aging_exact_misses", $sformatf("%0d", exact_misses));
   endtask
 
   // After the release the egress's few records leave first and the queue follows, so deliveries 8 to fill
@@ -1933,6 +2211,8 @@ module monkfish_ring_tb;
     fab_cycles(8);
     for (int s = 0; s < 8; s++)
       ahb_check(address_delivered(s), model.delivered_count[s], '1, "DELIVERED against the scoreboard");
+    check_ring_reads_back_to_back();
+    check_idle_stop_state();
 
     // COUNT_ENABLE 0 freezes, COUNT_CLEAR clears
     ahb_write(ADDRESS_CONTROL, 32'h0);
@@ -1986,6 +2266,73 @@ module monkfish_ring_tb;
     ahb_check(address_refilled(1), data, '1, "REFILLED after the drain");
     ahb_check(address_delivered(1), 20, '1, "DELIVERED after the drain");
     ahb_write(ADDRESS_CLASS2_FILL, CLASS2_FILL_RESET);
+  endtask
+
+  // Back-to-back reads of the counters, each ring read with the next address phase held on the bus through
+  // its wait states, mixed with ERROR accesses and fabric reads.
+  task automatic check_ring_reads_back_to_back();
+    logic [11:0] address [$];
+    bit          write [$];
+    logic [31:0] write_data [$];
+    logic [31:0] expected [$];
+    bit          expect_error [$];
+    logic [31:0] read_data [$];
+    bit          error [$];
+    for (int s = 0; s < 8; s++) begin
+      address.push_back(address_delivered(s));
+      expected.push_back(model.delivered_count[s]);
+      expect_error.push_back(1'b0);
+      address.push_back(address_delivered((s + 3) % 8));
+      expected.push_back(model.delivered_count[(s + 3) % 8]);
+      expect_error.push_back(1'b0);
+      case (s % 3)
+        0: begin
+          address.push_back(address_delivered(s) + 12'h2);
+          expected.push_back(0);
+          expect_error.push_back(1'b1);
+        end
+        1: begin
+          address.push_back(ADDRESS_AGE_LIMIT);
+          expected.push_back(AGE_LIMIT_RESET);
+          expect_error.push_back(1'b0);
+        end
+        default: begin
+          address.push_back(12'h180);
+          expected.push_back(0);
+          expect_error.push_back(1'b1);
+        end
+      endcase
+    end
+    foreach (address[i]) begin
+      write.push_back(1'b0);
+      write_data.push_back(0);
+    end
+    ahb_pipeline(address, write, write_data, read_data, error);
+    foreach (address[i]) begin
+      if (error[i] != expect_error[i])
+        fail($sformatf("back-to-back read %0d of 0x%03h ended %s", i, address[i], error[i] ? "ERROR" : "OKAY"));
+      else if (!expect_error[i] && read_data[i] !== expected[i])
+        fail($sformatf("back-to-back read %0d of 0x%03h gave %0d, expected %0d", i, address[i], read_data[i],
+                       expected[i]));
+    end
+  endtask
+
+  // A stop whose engine sends nothing, with other records passing it, has no waiting record, so it is
+  // never starving, and with nothing addressed to it its fill and class stay 0.
+  task automatic check_idle_stop_state();
+    logic [31:0] state;
+    int          others [$] = '{1, 2, 3, 4, 5, 6, 7};
+    for (int e = 1; e < 8; e++)
+      set_source(e, 100, others);
+    ring_cycles(200);
+    for (int i = 0; i < 12; i++) begin
+      ahb_read_ring(address_stop_state(0), state);
+      if (state !== 32'h0)
+        fail($sformatf("stop 0 with its engine idle and traffic passing reads STOP_STATE 0x%08h", state));
+      ring_cycles($urandom_range(30, 1));
+    end
+    sources_off();
+    wait_drained(3000, "idle stop drain");
   endtask
 
   // RUN 9: TAP
