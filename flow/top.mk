@@ -11,9 +11,19 @@ TOP_SDC_FILES = $(sort $(wildcard constraints/monkfish_ring_*.sdc))
 TOP_SRAM_LEF = $(FLOW_PLATFORM_DIR)/lef/fakeram_256x128.lef
 TOP_SRAM_LIB = $(FLOW_PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-# The tile's views are written from its placed database until it is routed.
+# The tile's views are written from its placed database until it is routed. With TOP_TILE_STAGE = final
+# the block takes the routed tile's own views, one a corner, and merges its GDS. The placed tile has an
+# SS view alone, which then stands for FF too, and no clock tree inside it.
 TOP_TILE_STAGE ?= place
+ifeq ($(TOP_TILE_STAGE),final)
+TOP_TILE_VIEWS = $(FLOW_TILE_VIEWS)
+TOP_TILE_LIB_FF = $(TOP_TILE_VIEWS)/ring_tile_ff.lib
+TOP_TILE_GDS = $(FLOW_TILE_DIR)/final.gds
+else
 TOP_TILE_VIEWS = $(TOP_DIR)/tile
+TOP_TILE_LIB_FF = $(TOP_TILE_LIB)
+TOP_TILE_GDS =
+endif
 TOP_TILE_LEF = $(TOP_TILE_VIEWS)/ring_tile.lef
 TOP_TILE_LIB = $(TOP_TILE_VIEWS)/ring_tile_ss.lib
 
@@ -27,6 +37,7 @@ TOP_LAYOUT_SCRIPTS = flow/setup.tcl flow/tracks.tcl $(TOP_SETTINGS) $(TOP_SDC_FI
 .PRECIOUS: $(TOP_DIR)/%.inputs $(TOP_DIR)/report_%.inputs $(TOP_DIR)/%.odb
 
 # TILE VIEWS
+ifneq ($(TOP_TILE_STAGE),final)
 $(TOP_TILE_VIEWS)/views.inputs: $(FLOW_TILE_DIR)/$(TOP_TILE_STAGE).odb flow-force
 	$(call FLOW_STAMP,$(FLOW_TILE_DIR)/$(TOP_TILE_STAGE).odb flow/top_tile_views.tcl $(FLOW_LAYOUT_SCRIPTS),$(FLOW_LIBS_SS))
 
@@ -38,6 +49,7 @@ $(TOP_TILE_LIB): $(TOP_TILE_VIEWS)/views.inputs | $(FLOW_LIBS_SS)
 	@grep -h "SIZE" $(TOP_TILE_LEF)
 
 $(TOP_TILE_LEF): $(TOP_TILE_LIB)
+endif
 
 # SYNTHESIS
 # The tiles and the SRAM macros are cells of their own views. The TAP and the reset synchronizers need
@@ -70,6 +82,57 @@ $(TOP_DIR)/%.odb: $(TOP_DIR)/%.inputs | $(FLOW_LIBS_SS)
 	@echo "flow: $* of monkfish_ring"
 	@$(TOP_ENV) $(TOOLS_PNR) flow/top_$*.tcl > $(TOP_DIR)/$*.log 2>&1 || { tail -20 $(TOP_DIR)/$*.log; exit 1; }
 	@grep -h "^outline\|^bumps:\|^scan: [^c]\|Utilization: " $(TOP_DIR)/$*.log || true
+
+# STAGES AT TWO CORNERS
+# From the clock tree on, a stage times and repairs at SS and FF in one session, each corner with its own
+# view of the tile. The routing stage leaves the final database and DEF.
+TOP_LIBS_SS = $(TOP_LIBS)
+TOP_LIBS_FF = $(FLOW_LIBS_FF) $(TOP_SRAM_LIB) $(TOP_TILE_LIB_FF)
+TOP_CORNERS_ENV = FLOW_CORNERS="SS FF" FLOW_LIBS_SS="$(TOP_LIBS_SS)" FLOW_LIBS_FF="$(TOP_LIBS_FF)"
+TOP_CORNER_SCRIPTS = flow/top_timing.tcl $(TOP_LAYOUT_SCRIPTS)
+
+define TOP_CORNER_STAGE
+$(TOP_DIR)/$(1).inputs: $(2) $$(TOP_TILE_LIB) $$(TOP_TILE_LIB_FF) flow-force
+	$$(call FLOW_STAMP,$(2) $$(TOP_TILE_LIB) $$(TOP_TILE_LIB_FF) flow/top_$(1).tcl $$(TOP_CORNER_SCRIPTS),$$(TOP_LIBS) $$(FLOW_LIBS_FF))
+
+$(TOP_DIR)/$(3).odb: $(TOP_DIR)/$(1).inputs | $$(FLOW_LIBS_SS) $$(FLOW_LIBS_FF)
+	@echo "flow: $(1) of monkfish_ring"
+	@$$(TOP_ENV) $$(TOP_CORNERS_ENV) $$(TOOLS_PNR) flow/top_$(1).tcl > $(TOP_DIR)/$(1).log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/$(1).log; exit 1; }
+	@grep -h "^[a-z_]*: " $(TOP_DIR)/$(1).log || true
+endef
+
+$(eval $(call TOP_CORNER_STAGE,cts,$(TOP_DIR)/place.odb,cts))
+$(eval $(call TOP_CORNER_STAGE,global_route,$(TOP_DIR)/cts.odb,global_route))
+$(eval $(call TOP_CORNER_STAGE,route,$(TOP_DIR)/global_route.odb,final))
+
+$(TOP_DIR)/final.v: $(TOP_DIR)/final.odb flow/netlist.tcl
+	@$(TOP_ENV) FLOW_STAGE=final FLOW_OUT=$@ $(TOOLS_PNR) flow/netlist.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+# GDS
+# KLayout streams the final DEF with the kit's cell layouts, the routed tile's GDS and the platform's
+# layer map. The kit has no layout of the SRAM macro, and the placed tile has none either.
+TOP_GDS_EMPTY = fakeram_256x128 $(if $(TOP_TILE_GDS),,ring_tile)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb flow/top_gds.py $(TOP_TILE_GDS)
+	@echo "flow: GDS of monkfish_ring"
+	@$(FLOW_KLAYOUT) -r flow/top_gds.py -rd technology_file=$(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS)" \
+		-rd cell_gds_files="$(FLOW_CELL_GDS) $(TOP_TILE_GDS)" -rd def_file=$(TOP_DIR)/final.def \
+		-rd top_name=monkfish_ring -rd empty_cells="$(TOP_GDS_EMPTY)" -rd merged_cells="$(if $(TOP_TILE_GDS),ring_tile)" \
+		-rd gds_file=$@ > $@.log 2>&1 || { rm -f $@; tail $@.log; exit 1; }
+	@grep "^gds:" $@.log
+
+# ROUTED TIMING BY MODE AND CORNER
+# Each mode and corner is timed on extracted parasitics in a session of its own, as sign-off does.
+$(TOP_DIR)/final_%.txt: $(TOP_DIR)/final.odb flow/top_final_report.tcl $(TOP_CORNER_SCRIPTS) \
+		| $(FLOW_LIBS_SS) $(FLOW_LIBS_FF)
+	@echo "flow: routed timing of monkfish_ring in mode $(call flow_mode,$*) at $(call flow_corner,$*)"
+	@$(TOP_ENV) FLOW_MODE=$(call flow_mode,$*) FLOW_SDC=constraints/monkfish_ring_$(call flow_mode,$*).sdc \
+		FLOW_CORNERS=$(call flow_corner,$*) FLOW_LIBS_$(call flow_corner,$*)="$(TOP_LIBS_$(call flow_corner,$*))" \
+		$(TOOLS_PNR) flow/top_final_report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@grep "^final " $@.log > $@
+	@cat $@
 
 # TIMING BY MODE
 $(TOP_DIR)/report_%.inputs: $(TOP_DIR)/place.odb flow-force
@@ -120,14 +183,26 @@ $(TOP_DIR)/monkfish_ring.png: $(TOP_DIR)/place.odb flow/picture.tcl
 		FLOW_LEFS="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS)" \
 		$(TOOLS_OPENROAD) flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 
+$(TOP_DIR)/monkfish_ring_final.png: $(TOP_DIR)/final.odb flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP_DIR)/final.def FLOW_OUT=$@ FLOW_WIDTH=800 \
+		FLOW_LEFS="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS)" \
+		$(TOOLS_OPENROAD) flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
 # TARGETS
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-report top-ci top-check top-picture
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-cts top-global-route top-route top-report top-ci
+.PHONY: top-gds top-final-report top-check top-picture top-picture-final
 top-views: $(TOP_TILE_LIB)
 top-synth: $(TOP_DIR)/synth/monkfish_ring.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn: $(TOP_DIR)/pdn.odb
 top-place: $(TOP_DIR)/place.odb
+top-cts: $(TOP_DIR)/cts.odb
+top-global-route: $(TOP_DIR)/global_route.odb
+top-route: $(TOP_DIR)/final.odb $(TOP_DIR)/final.v
+top-gds: $(TOP_DIR)/final.gds
+top-final-report: $(foreach mode,$(TOP_MODES),$(foreach corner,$(FLOW_ROUTED_CORNERS),$(TOP_DIR)/final_$(mode)_$(corner).txt))
 top-report: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/report_$(mode).txt)
 top-ci: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/ci_$(mode).txt)
 top-check: $(TOP_DIR)/check_floorplan.txt
 top-picture: $(TOP_DIR)/monkfish_ring.png
+top-picture-final: $(TOP_DIR)/monkfish_ring_final.png

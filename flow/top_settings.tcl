@@ -43,3 +43,25 @@ set scan_band 2.7               ;# rows of flops that one chain sweeps at a time
 set centre_units {u_tap u_registers u_mbist}
 set placement_density 0.60
 set placement_max_utilization 0.75
+
+# PORT BUFFERS
+set port_buffer BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 40           ;# ps, for the tree, the rest of the 100 ps for routing and corners
+set clock_max_slew 50           ;# ps at the register pins, under the TT limit of 60
+set sram_clock_lead 65          ;# ps at SS, by which the macro clock pins lead the mean flop
+set sram_clock_reach 40.0       ;# um from a macro's clock pin to the tree net that it joins
+set fabric_delay_buffer BUFx2_ASAP7_75t_R
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING
+set routing_adjustment 0.25     ;# share of each signal layer's tracks that global routing keeps back
+set tile_pin_strip 1.0          ;# um of M7 blocked inside a tile's west and east edges
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

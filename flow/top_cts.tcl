@@ -1,0 +1,212 @@
+source $env(FLOW_DIR)/setup.tcl
+source $env(FLOW_DIR)/top_timing.tcl
+load_stage place
+bar_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# ENGINE PORTS
+# An engine port faces its tile pin 2 um away and meets the tile's own port buffer there, with no rows
+# between them. Placement timed the tiles against an ideal clock, took their outputs for late and
+# buffered them, and the buffers were legalized into the channels, up to 40 um off. They are taken out,
+# and the nets are kept from later repair, whose hold buffers would land as far. Hold at these ports
+# rests on the tree, which brings each tile's flops to the mean arrival that the budgets count from.
+set detours {}
+foreach bterm [$block getBTerms] {
+    if {![string match eng* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    while {[llength [$net getITerms]] == 1} {
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        lappend detours [$inst getName]
+        set pin [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]
+        set net [[$inst findITerm $pin] getNet]
+    }
+}
+if {[llength $detours]} {
+    remove_buffers {*}$detours
+}
+set engine_nets 0
+foreach bterm [$block getBTerms] {
+    if {[string match eng* [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 1
+        incr engine_nets
+    }
+}
+puts "cts: [llength $detours] buffers taken off the engine ports, $engine_nets engine nets kept from repair"
+
+# PORT BUFFERS
+# Every other port whose net reaches the spine's logic gets a buffer of its own beside its pin, kept from
+# later repair. The clock ports are left to the trees.
+set port_buffers 0
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match eng* [$bterm getName]]} continue
+    set logic 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set logic 0
+            break
+        }
+        if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set logic 1
+        }
+    }
+    if {!$logic} continue
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$port_buffers]
+    set outside [odb::dbNet_create $block port_net_$port_buffers]
+    $bterm disconnect
+    $bterm connect $outside
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $outside
+        [$buffer findITerm Y] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $outside
+    }
+    set pin [$bterm getBBox]
+    $buffer setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}] \
+        [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr port_buffers
+}
+global_connect
+detailed_placement
+puts "cts: $port_buffers ports buffered"
+
+# MACRO CLOCK PINS OFF
+# The tree builder would put the SRAMs on the tiles' macro tree, where they are clocked far from the
+# flops that they talk to. Their clock pins wait off the tree until it is built.
+set ring_clock [[$block findBTerm ring_clk] getNet]
+set macro_clocks {}
+foreach iterm [$ring_clock getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "fakeram_256x128"} {
+        lappend macro_clocks $iterm
+    }
+}
+foreach iterm $macro_clocks {
+    $iterm disconnect
+}
+
+# CLOCK TREES
+# The tiles' views give their own insertion (max_clock_tree_path), so the tree reaches each tile pin
+# early by that much and balances ring_clk at the flops. The wires are estimated on M5, where the trunks
+# run, and not at the platform's clock value, which overstates the insertion by half.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+    -max_slew $clock_max_slew
+report_cts
+
+# Timing from here on is that of the built trees, at both corners, in the stage's own mode.
+set ::clock_tree_built 1
+read_sdc $env(FLOW_SDC)
+estimate_parasitics -placement
+
+proc mean_arrival {pins {clock ring_clk}} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [tcl::mathop::+ {*}[clock_arrival $pin SS $clock]] / 2}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+# MACRO CLOCK PINS ON
+# A macro needs 50 ps of hold on every input and is read through a register a cycle later, so it is
+# clocked about sram_clock_lead ahead of the mean flop. Each macro gets a clock buffer of its own beside
+# its clock pin, fed from the ungated register tree. Each of the tree's nets within reach is tried, and
+# the one whose arrival at the macro comes closest to the aim is kept.
+set top_flops {}
+foreach pin [all_registers -clock ring_clk -edge_triggered -clock_pins] {
+    if {![get_property [$pin instance] is_macro]} {
+        lappend top_flops $pin
+    }
+}
+set flop_arrival [mean_arrival $top_flops]
+set aim [expr {$flop_arrival - $sram_clock_lead}]
+set ungated [get_nets -of_objects [get_pins -of_objects [get_cells clkbuf_*_ring_clk] -filter "direction == output"]]
+set sram_buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 1]]
+foreach iterm $macro_clocks {
+    set macro [$iterm getInst]
+    set box [$iterm getBBox]
+    set candidates {}
+    foreach net $ungated {
+        set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+        lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
+        set distance [ord::dbu_to_microns [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]]
+        if {$distance <= $sram_clock_reach} {
+            lappend candidates [get_full_name $net]
+        }
+    }
+    if {![llength $candidates]} {
+        error "no ring_clk tree net within $sram_clock_reach um of [$macro getName]"
+    }
+
+    set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_macro_[$macro getName]]
+    set output [odb::dbNet_create $block clknet_macro_[$macro getName]]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$sram_buffer_master getWidth])}] \
+        [expr {min([$box yMax] + [ord::microns_to_dbu $macro_halo], [$core yMax])}]
+    $buffer setPlacementStatus PLACED
+    set best ""
+    set best_gap 1e9
+    foreach candidate $candidates {
+        connect_pin $candidate [$buffer getName]/A
+        estimate_parasitics -placement
+        set gap [expr {[mean_arrival [get_pins [$macro getName]/clk]] - $aim}]
+        if {abs($gap) < abs($best_gap)} {
+            set best_gap $gap
+            set best $candidate
+        }
+        disconnect_pin $candidate [$buffer getName]/A
+    }
+    connect_pin $best [$buffer getName]/A
+    set best [$block findNet $best]
+    puts [format "cts: %s clocked from %s, %.1f ps off its aim" [$macro getName] [$best getName] $best_gap]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# FABRIC CLOCK DELAY
+# In shift the tester drives fab_clk with ring_clk as one synchronous pair. A chain of buffers at the
+# root of the fab_clk tree brings its registers to the mean arrival of the ring_clk flops, which the
+# crossings would otherwise need as hold padding. The fab_clk port budgets follow the tree.
+set fabric_flops [all_registers -clock fab_clk -edge_triggered -clock_pins]
+set fabric_port [[$block findBTerm fab_clk] getBBox]
+for {set delay_buffers 0} {$delay_buffers < 20} {incr delay_buffers} {
+    if {[mean_arrival $fabric_flops fab_clk] > $flop_arrival - 10.0} break
+    insert_buffer -net fab_clk -buffer_cell $fabric_delay_buffer -buffer_name fab_clk_delay \
+        -net_name fab_clk_delay -location [list [ord::dbu_to_microns [$fabric_port xMax]] \
+        [ord::dbu_to_microns [$fabric_port yMin]]]
+    estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: fab_clk delayed by %d buffers to %.1f ps, ring_clk flops at %.1f ps (SS)" $delay_buffers \
+    [mean_arrival $fabric_flops fab_clk] $flop_arrival]
+
+# PORT BUDGETS AND MODES AFTER THE TREE
+# The constraints are read again so that the port delays count from the registers' mean clock arrival.
+# The test modes join as scenes, so that hold on the scan paths is repaired too.
+add_block_modes {shift capture mbist}
+estimate_parasitics -placement
+report_clock_arrivals cts
+report_scenes cts
+
+# REPAIR
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_arrivals cts
+report_scenes cts
+report_cells cts
+save_stage cts
