@@ -27,9 +27,9 @@ bench: bench-verilator
 # Each partial run has its own folder, since a run empties the folder that it writes.
 .PHONY: signoff-function signoff-mutants-top signoff-mutants-tile signoff-early-tile signoff-early-top
 signoff-function:
-	signoff run signoff/monkfish_ring.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	signoff run signoff/monkfish_ring.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/function_monkfish_ring
-	signoff run signoff/ring_tile.toml --only lock,design -j $(SIGNOFF_JOBS) \
+	signoff run signoff/ring_tile.toml --only lock,design,coverage -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/function_ring_tile
 
 signoff-mutants-top:

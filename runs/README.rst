@@ -4,7 +4,7 @@ Runs
 Each row is a run that decided something. Slack is at the SS corner with 30 ps of setup uncertainty and
 5% derates; before the clock tree the clocks are ideal and the wires are estimated from placement, so the
 hold column shows only what a tree and hold repair still have to mend. Overflow and DRC need routing,
-which only the tile has reached. The record of each run gives its paths and its cause and fix.
+which tile-route-1 and top-route-1 reached. The record of each run gives its paths and its cause and fix.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +109,36 @@ which only the tile has reached. The record of each run gives its paths and its 
      -
      -
      - `bench-2 <bench-2.rst>`_
+   * - top-route-1
+     - monkfish_ring
+     - routed with the routed tile, GDS
+     - +15.2 (SS), +236.6 (FF), extracted
+     - 0
+     - -15.6 (shift, SS), +2.1 (FF)
+     - 0 after routing
+     - 78 (router)
+     - 5,817 of the block's own cells
+     - `top-route-1 <top-route-1.rst>`_
+   * - bench-3
+     - both
+     - mutants and coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench-3 <bench-3.rst>`_
+   * - signoff-1
+     - ring_tile
+     - whole sign-off run
+     - +36 (sign-off setup)
+     - 0
+     - +9.5
+     -
+     - drc passes
+     -
+     - `signoff-1 <signoff-1.rst>`_
    * - ci-1
      - both
      - CI in a fresh clone

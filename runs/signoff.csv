@@ -1,0 +1,64 @@
+name,figure,value
+ring_tile,bench_aging_exact_misses,0
+ring_tile,bench_all_to_one_bound_pct,14.29
+ring_tile,bench_all_to_one_pct,4.2
+ring_tile,bench_bank_drain_0_cycles_per_record,3.02
+ring_tile,bench_bank_drain_7_cycles_per_record,3.02
+ring_tile,bench_cycles,6020
+ring_tile,bench_full_queue_fill,126
+ring_tile,bench_hot_spot_bound_pct,25
+ring_tile,bench_hot_spot_pct,9.1
+ring_tile,bench_mbist_cycles,4841
+ring_tile,bench_mbist_session_cycles,2624
+ring_tile,bench_neighbour_0_before_pct,100
+ring_tile,bench_neighbour_0_pct,100
+ring_tile,bench_neighbour_6_before_pct,100
+ring_tile,bench_neighbour_6_pct,100
+ring_tile,bench_neighbour_7_before_pct,100
+ring_tile,bench_neighbour_7_pct,100
+ring_tile,bench_reserve_fairness_0_pct,33.25
+ring_tile,bench_reserve_fairness_1_pct,35.15
+ring_tile,bench_reserve_fairness_2_pct,8.15
+ring_tile,bench_reserve_fairness_3_pct,7.1
+ring_tile,bench_reserve_fairness_4_pct,6.2
+ring_tile,bench_reserve_fairness_5_pct,5.45
+ring_tile,bench_reserve_fairness_6_pct,4.75
+ring_tile,bench_reserve_fairness_7_pct,4.15
+ring_tile,bench_reserve_fairness_wait_max,283
+ring_tile,bench_reserve_release_pct,100
+ring_tile,bench_short_stall_pct,100
+ring_tile,bench_single_drain_7_cycles_per_record,3
+ring_tile,bench_spilled_0,460
+ring_tile,bench_spilled_7,602
+ring_tile,bench_stall_drain_cycles,401
+ring_tile,bench_starve_wait_max,56
+ring_tile,bench_starve_wait_max_age8,35
+ring_tile,bench_starved_stop_pct,6.23
+ring_tile,bench_stream_1_pct,39.83
+ring_tile,bench_stream_2_pct,41.97
+ring_tile,bench_stream_3_pct,43.67
+ring_tile,bench_stream_4_pct,50.07
+ring_tile,bench_stream_5_pct,50.07
+ring_tile,bench_stream_6_pct,50.17
+ring_tile,bench_stream_7_pct,50.3
+ring_tile,bench_sweep_points,136
+ring_tile,bench_throughput_pct,100
+ring_tile,bench_uniform_bound_pct,25
+ring_tile,bench_uniform_pct,10.3
+ring_tile,bench_uniform_self_bound_pct,22.22
+ring_tile,bench_uniform_self_pct,10.6
+ring_tile,bench_wait_max,95
+ring_tile,bench_window_end_ns,4549.3
+ring_tile,bench_window_start_ns,777.3
+ring_tile,cell_area_um2,2967.48
+ring_tile,core_area_um2,4513.6
+ring_tile,die_area_um2,4814.53
+ring_tile,excepted_endpoints,0
+ring_tile,exceptions,5
+ring_tile,hold_slack_ns,0.009503
+ring_tile,period_ns,0.943
+ring_tile,power_mw,9.93139
+ring_tile,setup_slack_ns,0.036113
+ring_tile,synth_cells,11708
+ring_tile,timed_endpoints,41624
+ring_tile,wire_length_um,120152
