@@ -10,6 +10,9 @@ TOOLS_EQUIV = eqcheck
 TOOLS_OPENROAD = openroad -threads $(TOOLS_THREADS) -no_splash -exit
 TOOLS_VERSIONS = $(shell gatesyn --version; laypnr --version; poppy --version; eqcheck --version)
 
+# The layout stages call the router's own commands through these procs.
+export FLOW_HOOKS = tools/layout_hooks.tcl
+
 # SYNTHESIS SETTINGS
 # The script reads them from the environment, beside SYNTH_TOP, SYNTH_RTL, SYNTH_SDC and SYNTH_OUT from the caller.
 TOOLS_SYNTH_EFFORT ?= medium

@@ -1,0 +1,38 @@
+# LAYOUT STEPS WITH THE ROUTER'S OWN COMMANDS
+# The flow's scripts call these procs, so that the options that only this router takes stay here.
+
+# CLOCK TREE
+proc build_clock_tree {root_buffer buffers max_skew max_slew} {
+    clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -max_skew $max_skew -max_slew $max_slew
+}
+
+# EXTRACTION
+# Timing-grade extraction of the routed wires, as sign-off extracts them.
+proc extract_routed {rules} {
+    extract_parasitics -ext_model_file $rules -for_timing
+}
+
+# PORT NETS UNDER CASE ANALYSIS
+# Without -case_ports the nets of ports held by set_case_analysis, such as scan_en and test_mode, keep
+# all their loads unbuffered.
+proc repair_port_nets {args} {
+    repair_design -case_ports {*}$args
+}
+
+# ROUTED REPAIR
+# The routed tree is evened out first, since hold at the registers follows its skew. Each round of timing
+# repair routes and extracts again, and a round that makes timing worse is undone.
+proc repair_routed {rules route_options max_skew setup_margin hold_margin} {
+    set extract_options [list -ext_model_file $rules]
+    repair_clock_tree -max_skew $max_skew -route_args $route_options -extract_args $extract_options
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -route_args $route_options \
+        -extract_args $extract_options
+}
+
+# ROUTED ECO
+# Timing and limits repaired on the extracted wires of a routed database, with the clock tree as it is,
+# and slew kept clear of its limits by a margin.
+proc repair_routed_eco {rules route_options setup_margin hold_margin slew_margin} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -route_args $route_options \
+        -extract_args [list -ext_model_file $rules] -design_args [list -slew_margin $slew_margin]
+}
