@@ -54,8 +54,7 @@ puts "cts: $port_buffers ports buffered"
 # which is that of the lower layers and overstates the insertion delay by half.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-    -max_slew $clock_max_slew
+build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew
 report_cts
 
 # CLOCK GATES

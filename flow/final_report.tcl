@@ -4,7 +4,7 @@ source $platform/setRC.tcl
 
 # The wires are extracted before the constraints are read, so that the port budgets count from the
 # clock's extracted mean arrival. The session holds one mode and one corner, as sign-off does.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_routed $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $env(FLOW_SDC)
 set mode $env(FLOW_MODE)

@@ -45,7 +45,7 @@ FLOW_TILE_SDC_FILES = $(sort $(wildcard constraints/ring_tile_*.sdc))
 FLOW_TILE_ENV = FLOW_DIR=flow FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) FLOW_LEVEL=ring_tile \
 	FLOW_LEVEL_DIR=$(FLOW_TILE_DIR) FLOW_SETTINGS=$(FLOW_TILE_SETTINGS) FLOW_CELL_LEFS="$(FLOW_CELL_LEFS)" \
 	FLOW_LIBS="$(FLOW_LIBS_SS)" FLOW_NETLIST=$(FLOW_TILE_DIR)/synth/ring_tile.v FLOW_SDC=constraints/ring_tile_func.sdc
-FLOW_LAYOUT_SCRIPTS = flow/setup.tcl flow/tracks.tcl $(FLOW_TILE_SETTINGS) $(FLOW_TILE_SDC_FILES)
+FLOW_LAYOUT_SCRIPTS = flow/setup.tcl $(FLOW_HOOKS) flow/tracks.tcl $(FLOW_TILE_SETTINGS) $(FLOW_TILE_SDC_FILES)
 
 .PRECIOUS: $(FLOW_TILE_DIR)/report_%.inputs
 
@@ -113,7 +113,7 @@ $(FLOW_TILE_DIR)/final.gds: $(FLOW_TILE_DIR)/final.odb flow/gds.py
 	@$(FLOW_KLAYOUT) -r flow/gds.py -rd technology_file=$(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lef_files="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS)" \
 		-rd cell_gds_files="$(FLOW_CELL_GDS)" -rd def_file=$(FLOW_TILE_DIR)/final.def -rd top_name=ring_tile \
-		-rd gds_file=$@ > $@.log 2>&1 || { rm -f $@; tail $@.log; exit 1; }
+		-rd empty_cells="" -rd merged_cells="" -rd gds_file=$@ > $@.log 2>&1 || { rm -f $@; tail $@.log; exit 1; }
 	@grep "^gds:" $@.log
 
 # TIMING VIEWS

@@ -110,7 +110,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # repair is told to buffer it too.
 global_placement -timing_driven -incremental -density $placement_density
 estimate_parasitics -placement
-repair_design -case_ports -max_utilization [expr {100 * $placement_max_utilization}]
+repair_port_nets -max_utilization [expr {100 * $placement_max_utilization}]
 repair_timing -setup
 detailed_placement
 check_placement -verbose

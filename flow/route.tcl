@@ -33,11 +33,7 @@ detailed_route {*}$route_options -output_drc $level_dir/route_drc.rpt
 puts "route: [detailed_route_num_drvs] violations after detailed routing"
 
 # REPAIR ON EXTRACTED WIRES
-# The routed tree is evened out first, since hold at the registers follows its skew.
-set extract_options [list -ext_model_file $platform/rcx_patterns.rules]
-repair_clock_tree -max_skew $clock_max_skew -route_args $route_options -extract_args $extract_options
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -route_args $route_options \
-    -extract_args $extract_options
+repair_routed $platform/rcx_patterns.rules $route_options $clock_max_skew $setup_margin $hold_margin
 report_corners route
 report_cells route
 puts "route: [detailed_route_num_drvs] violations after repair"

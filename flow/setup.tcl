@@ -3,6 +3,7 @@ set platform $env(FLOW_PLATFORM_DIR)
 set level $env(FLOW_LEVEL)
 set level_dir $env(FLOW_LEVEL_DIR)
 source $env(FLOW_SETTINGS)
+source $env(FLOW_HOOKS)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef $env(FLOW_CELL_LEFS) {

@@ -2,7 +2,7 @@ source $env(FLOW_DIR)/setup.tcl
 source $env(FLOW_DIR)/top_timing.tcl
 read_db $level_dir/final.odb
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_routed $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $env(FLOW_SDC)
 set mode $env(FLOW_MODE)

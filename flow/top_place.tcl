@@ -95,7 +95,7 @@ set_dont_touch [get_cells scan_lockup_*]
 # so repair is told to buffer it too.
 global_placement -timing_driven -incremental -density $placement_density
 estimate_parasitics -placement
-repair_design -case_ports -max_utilization [expr {100 * $placement_max_utilization}]
+repair_port_nets -max_utilization [expr {100 * $placement_max_utilization}]
 repair_timing -setup
 detailed_placement
 check_placement -verbose

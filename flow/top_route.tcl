@@ -24,10 +24,10 @@ global_connect
 check_placement -verbose
 
 # The database and DEF are written before extraction, which drops the router's patches.
-save_stage final
+save_stage route
 
 # ROUTED TIMING
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_routed $platform/rcx_patterns.rules
 report_clock_arrivals route
 report_scenes route
 report_cells route

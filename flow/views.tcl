@@ -1,7 +1,7 @@
 source $env(FLOW_DIR)/setup.tcl
 read_db $level_dir/final.odb
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_routed $platform/rcx_patterns.rules
 
 # The session holds one corner alone, since with several loaded a view takes the slow corner's
 # clock-to-output. The constraints have no driving cell, which the model would count into every arc,
