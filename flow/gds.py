@@ -9,8 +9,9 @@ lefdef = options.lefdef_config
 lefdef.lef_files = lef_files.split()
 lefdef.read_lef_with_def = False
 
-# CELLS FROM THE KIT'S GDS
-# Each cell of the kit comes from its GDS, never from its LEF abstract.
+# CELLS FROM THEIR GDS
+# The kit's cells and a hardened block come from their GDS, never from a LEF abstract. The kit has no
+# layout of fakeram_256x128, so its cell stays empty, as in the kit's own flow, and is named in the log.
 lefdef.macro_resolution_mode = 2
 lefdef.macro_layout_files = cell_gds_files.split()
 
@@ -35,9 +36,22 @@ for index in layout.layer_indexes():
         copied += 1
 print(f"gds: {copied} pin shapes copied to drawn metal")
 
+allowed = set(empty_cells.split())
 empty = [cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and cell.is_empty()]
-if empty:
-    raise RuntimeError(f"{len(empty)} cells have no layout, such as {empty[0]}")
+missing = [name for name in empty if name not in allowed]
+if missing:
+    raise RuntimeError(f"{len(missing)} cells have no layout, such as {missing[0]}")
+for name in empty:
+    print(f"gds: {name} has no layout in the kit and stays an empty cell")
 
-layout.write(gds_file)
+for name in merged_cells.split():
+    cell = layout.cell(name)
+    if cell is None or cell.is_empty():
+        raise RuntimeError(f"{name} was not merged from its GDS")
+    print(f"gds: {name} merged from its GDS")
+
+# The library's time stamps are left out, so that the same database always streams the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"gds: {layout.cells()} cells written to {gds_file}")

@@ -12,8 +12,8 @@ TOP_SRAM_LEF = $(FLOW_PLATFORM_DIR)/lef/fakeram_256x128.lef
 TOP_SRAM_LIB = $(FLOW_PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # The tile's views are written from its placed database until it is routed. With TOP_TILE_STAGE = final
-# the block takes the routed tile's own views, one a corner, and merges its GDS. The placed tile has an
-# SS view alone, which then stands for FF too, and no clock tree inside it.
+# the block takes the routed tile's own views and merges its GDS. The placed tile has no clock tree
+# inside it.
 TOP_TILE_STAGE ?= place
 ifeq ($(TOP_TILE_STAGE),final)
 TOP_TILE_VIEWS = $(FLOW_TILE_VIEWS)
@@ -21,7 +21,7 @@ TOP_TILE_LIB_FF = $(TOP_TILE_VIEWS)/ring_tile_ff.lib
 TOP_TILE_GDS = $(FLOW_TILE_DIR)/final.gds
 else
 TOP_TILE_VIEWS = $(TOP_DIR)/tile
-TOP_TILE_LIB_FF = $(TOP_TILE_LIB)
+TOP_TILE_LIB_FF = $(TOP_TILE_VIEWS)/ring_tile_ff.lib
 TOP_TILE_GDS =
 endif
 TOP_TILE_LEF = $(TOP_TILE_VIEWS)/ring_tile.lef
@@ -32,21 +32,22 @@ TOP_LIBS = $(FLOW_LIBS_SS) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)
 TOP_ENV = FLOW_DIR=flow FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) FLOW_LEVEL=monkfish_ring \
 	FLOW_LEVEL_DIR=$(TOP_DIR) FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_CELL_LEFS="$(TOP_LEFS)" \
 	FLOW_LIBS="$(TOP_LIBS)" FLOW_NETLIST=$(TOP_DIR)/synth/monkfish_ring.v FLOW_SDC=constraints/monkfish_ring_func.sdc
-TOP_LAYOUT_SCRIPTS = flow/setup.tcl flow/tracks.tcl $(TOP_SETTINGS) $(TOP_SDC_FILES)
+TOP_LAYOUT_SCRIPTS = flow/setup.tcl $(FLOW_HOOKS) flow/tracks.tcl $(TOP_SETTINGS) $(TOP_SDC_FILES)
 
 .PRECIOUS: $(TOP_DIR)/%.inputs $(TOP_DIR)/report_%.inputs $(TOP_DIR)/%.odb
 
 # TILE VIEWS
+# Each corner's view of the placed tile is written in a session of its own, the abstract with SS.
 ifneq ($(TOP_TILE_STAGE),final)
 $(TOP_TILE_VIEWS)/views.inputs: $(FLOW_TILE_DIR)/$(TOP_TILE_STAGE).odb flow-force
-	$(call FLOW_STAMP,$(FLOW_TILE_DIR)/$(TOP_TILE_STAGE).odb flow/top_tile_views.tcl $(FLOW_LAYOUT_SCRIPTS),$(FLOW_LIBS_SS))
+	$(call FLOW_STAMP,$(FLOW_TILE_DIR)/$(TOP_TILE_STAGE).odb flow/top_tile_views.tcl $(FLOW_LAYOUT_SCRIPTS),$(FLOW_LIBS_SS) $(FLOW_LIBS_TT) $(FLOW_LIBS_FF))
 
-$(TOP_TILE_LIB): $(TOP_TILE_VIEWS)/views.inputs | $(FLOW_LIBS_SS)
-	@echo "flow: views of the placed ring_tile for monkfish_ring"
-	@$(FLOW_TILE_ENV) FLOW_STAGE=$(TOP_TILE_STAGE) TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
-		$(TOOLS_PNR) flow/top_tile_views.tcl > $(TOP_TILE_VIEWS)/views.log 2>&1 \
-		|| { tail -20 $(TOP_TILE_VIEWS)/views.log; exit 1; }
-	@grep -h "SIZE" $(TOP_TILE_LEF)
+$(TOP_TILE_VIEWS)/ring_tile_%.lib: $(TOP_TILE_VIEWS)/views.inputs | $(FLOW_LIBS_SS) $(FLOW_LIBS_TT) $(FLOW_LIBS_FF)
+	@echo "flow: $(FLOW_CORNER_$*) view of the placed ring_tile for monkfish_ring"
+	@$(FLOW_TILE_ENV) FLOW_LIBS="$(FLOW_LIBS_$(FLOW_CORNER_$*))" FLOW_STAGE=$(TOP_TILE_STAGE) \
+		TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) FLOW_VIEW_CORNER=$* $(if $(filter ss,$*),FLOW_VIEW_LEF=1) \
+		$(TOOLS_PNR) flow/top_tile_views.tcl > $(TOP_TILE_VIEWS)/views_$*.log 2>&1 \
+		|| { tail -20 $(TOP_TILE_VIEWS)/views_$*.log; exit 1; }
 
 $(TOP_TILE_LEF): $(TOP_TILE_LIB)
 endif
@@ -85,7 +86,7 @@ $(TOP_DIR)/%.odb: $(TOP_DIR)/%.inputs | $(FLOW_LIBS_SS)
 
 # STAGES AT TWO CORNERS
 # From the clock tree on, a stage times and repairs at SS and FF in one session, each corner with its own
-# view of the tile. The routing stage leaves the final database and DEF.
+# view of the tile. The ECO stage on the routed database leaves the final database and DEF.
 TOP_LIBS_SS = $(TOP_LIBS)
 TOP_LIBS_FF = $(FLOW_LIBS_FF) $(TOP_SRAM_LIB) $(TOP_TILE_LIB_FF)
 TOP_CORNERS_ENV = FLOW_CORNERS="SS FF" FLOW_LIBS_SS="$(TOP_LIBS_SS)" FLOW_LIBS_FF="$(TOP_LIBS_FF)"
@@ -104,7 +105,8 @@ endef
 
 $(eval $(call TOP_CORNER_STAGE,cts,$(TOP_DIR)/place.odb,cts))
 $(eval $(call TOP_CORNER_STAGE,global_route,$(TOP_DIR)/cts.odb,global_route))
-$(eval $(call TOP_CORNER_STAGE,route,$(TOP_DIR)/global_route.odb,final))
+$(eval $(call TOP_CORNER_STAGE,route,$(TOP_DIR)/global_route.odb,route))
+$(eval $(call TOP_CORNER_STAGE,eco,$(TOP_DIR)/route.odb,final))
 
 $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb flow/netlist.tcl
 	@$(TOP_ENV) FLOW_STAGE=final FLOW_OUT=$@ $(TOOLS_PNR) flow/netlist.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
@@ -114,9 +116,9 @@ $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb flow/netlist.tcl
 # layer map. The kit has no layout of the SRAM macro, and the placed tile has none either.
 TOP_GDS_EMPTY = fakeram_256x128 $(if $(TOP_TILE_GDS),,ring_tile)
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb flow/top_gds.py $(TOP_TILE_GDS)
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb flow/gds.py $(TOP_TILE_GDS)
 	@echo "flow: GDS of monkfish_ring"
-	@$(FLOW_KLAYOUT) -r flow/top_gds.py -rd technology_file=$(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
+	@$(FLOW_KLAYOUT) -r flow/gds.py -rd technology_file=$(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lef_files="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS)" \
 		-rd cell_gds_files="$(FLOW_CELL_GDS) $(TOP_TILE_GDS)" -rd def_file=$(TOP_DIR)/final.def \
 		-rd top_name=monkfish_ring -rd empty_cells="$(TOP_GDS_EMPTY)" -rd merged_cells="$(if $(TOP_TILE_GDS),ring_tile)" \
@@ -190,15 +192,16 @@ $(TOP_DIR)/monkfish_ring_final.png: $(TOP_DIR)/final.odb flow/picture.tcl
 
 # TARGETS
 .PHONY: top-views top-synth top-floorplan top-pdn top-place top-cts top-global-route top-route top-report top-ci
-.PHONY: top-gds top-final-report top-check top-picture top-picture-final
-top-views: $(TOP_TILE_LIB)
+.PHONY: top-eco top-gds top-final-report top-check top-picture top-picture-final
+top-views: $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF) $(TOP_TILE_VIEWS)/ring_tile_tt.lib
 top-synth: $(TOP_DIR)/synth/monkfish_ring.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn: $(TOP_DIR)/pdn.odb
 top-place: $(TOP_DIR)/place.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-global-route: $(TOP_DIR)/global_route.odb
-top-route: $(TOP_DIR)/final.odb $(TOP_DIR)/final.v
+top-route: $(TOP_DIR)/route.odb
+top-eco: $(TOP_DIR)/final.odb $(TOP_DIR)/final.v
 top-gds: $(TOP_DIR)/final.gds
 top-final-report: $(foreach mode,$(TOP_MODES),$(foreach corner,$(FLOW_ROUTED_CORNERS),$(TOP_DIR)/final_$(mode)_$(corner).txt))
 top-report: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/report_$(mode).txt)

@@ -55,16 +55,19 @@ foreach bterm [$block getBTerms] {
     }
     if {!$logic} continue
 
+    # The port keeps its net, whose name the netlist gives the port, and the cells move to a new one.
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$port_buffers]
-    set outside [odb::dbNet_create $block port_net_$port_buffers]
-    $bterm disconnect
-    $bterm connect $outside
+    set inside [odb::dbNet_create $block port_buffer_net_$port_buffers]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inside
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $outside
-        [$buffer findITerm Y] connect $net
-    } else {
         [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $outside
+        [$buffer findITerm Y] connect $inside
+    } else {
+        [$buffer findITerm A] connect $inside
+        [$buffer findITerm Y] connect $net
     }
     set pin [$bterm getBBox]
     $buffer setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}] \
@@ -74,8 +77,13 @@ foreach bterm [$block getBTerms] {
     incr port_buffers
 }
 global_connect
-detailed_placement
 puts "cts: $port_buffers ports buffered"
+
+# A port buffer drives the whole net behind it, which for test_mode spans every tile. Repair buffers
+# those nets, with a margin for the detours that routing adds, and the case-analysed ports too.
+estimate_parasitics -placement
+repair_port_nets -slew_margin $port_slew_margin
+detailed_placement
 
 # MACRO CLOCK PINS OFF
 # The tree builder would put the SRAMs on the tiles' macro tree, where they are clocked far from the
@@ -97,8 +105,7 @@ foreach iterm $macro_clocks {
 # run, and not at the platform's clock value, which overstates the insertion by half.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-    -max_slew $clock_max_slew
+build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew
 report_cts
 
 # Timing from here on is that of the built trees, at both corners, in the stage's own mode.

@@ -60,7 +60,10 @@ add_pdn_connect -grid block -layers {M8 M9} -cut_pitch 0.114
 
 # TILE GRID
 # A tile's supply pins are its M6 straps. The block's M7 straps cross them and drop a via at each crossing.
-define_pdn_grid -macro -cells ring_tile -name tile -voltage_domains CORE
+# The block's M5 and M6 straps stop a halo short of each tile, since a strap that ended beside the tile's
+# edge left its M6 pins there no way in, and the router shorted them to the strap.
+define_pdn_grid -macro -cells ring_tile -name tile -voltage_domains CORE \
+    -halo [list $tile_grid_halo $tile_grid_halo $tile_grid_halo $tile_grid_halo]
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAM GRID

@@ -28,6 +28,7 @@ set grid_pin_layer M9
 set bump_pitch 50.0
 set bump_pad 16.0
 set grid_ir_budget_pct 1.8
+set tile_grid_halo 2.0          ;# um between a tile and the ends of the block's M5 and M6 straps
 
 # ROUTING LAYERS
 set signal_layers M2-M7
@@ -46,6 +47,7 @@ set placement_max_utilization 0.75
 
 # PORT BUFFERS
 set port_buffer BUFx2_ASAP7_75t_R
+set port_slew_margin 30        ;# percent of the slew limit kept in hand behind the port buffers
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -62,6 +64,7 @@ set setup_margin 10
 set hold_margin 10
 
 # ROUTING
+set eco_slew_margin 20         ;# percent of the slew limit kept in hand by the routed repair
 set routing_adjustment 0.25     ;# share of each signal layer's tracks that global routing keeps back
 set tile_pin_strip 1.0          ;# um of M7 blocked inside a tile's west and east edges
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

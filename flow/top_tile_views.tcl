@@ -17,7 +17,11 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # VIEWS
-# The abstract blocks every layer that the tile uses over its whole area, so the top routes over a tile
-# on M7 alone and reaches its pins only from the edges.
-write_abstract_lef -bloat_occupied_layers $views/ring_tile.lef
-write_timing_model -library_name ring_tile_ss -cell_name ring_tile $views/ring_tile_ss.lib
+# The session holds one corner alone, since with several loaded a view takes the slow corner's
+# clock-to-output. The abstract blocks every layer that the tile uses over its whole area, so the top
+# routes over a tile on M7 alone and reaches its pins only from the edges.
+set corner $env(FLOW_VIEW_CORNER)
+write_timing_model -library_name ring_tile_$corner -cell_name ring_tile $views/ring_tile_$corner.lib
+if {[info exists env(FLOW_VIEW_LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $views/ring_tile.lef
+}

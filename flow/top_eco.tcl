@@ -1,0 +1,44 @@
+source $env(FLOW_DIR)/setup.tcl
+source $env(FLOW_DIR)/top_timing.tcl
+set ::clock_tree_built 1
+load_stage route
+bar_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# ROUTED TIMING BEFORE
+# The modes' constraints are read once the wires are extracted, so that the port budgets count from the
+# registers' extracted mean arrival, as sign-off takes it.
+extract_routed $platform/rcx_patterns.rules
+add_block_modes {shift capture mbist}
+report_scenes eco_before
+foreach check {max_slew max_capacitance} {
+    with_output_to_variable text { report_check_types -$check -violators }
+    puts "eco: [regexp -all -line {\(VIOLATED\)} $text] $check violations before"
+}
+
+# REPAIR
+# The last hold misses and the slew of long nets are mended on the extracted wires. Fill is taken out
+# first, so that the new buffers find room, and laid again after.
+remove_fillers
+lassign [split $signal_layers -] lowest_layer highest_layer
+set route_options [list -bottom_routing_layer $lowest_layer -top_routing_layer $highest_layer]
+repair_routed_eco $platform/rcx_patterns.rules $route_options $setup_margin $hold_margin $eco_slew_margin
+puts "eco: [detailed_route_num_drvs] violations after repair"
+puts "eco: [check_antennas -report_file $level_dir/antenna.rpt] antenna violations"
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+save_stage final
+
+# ROUTED TIMING AFTER
+extract_routed $platform/rcx_patterns.rules
+report_clock_arrivals eco
+report_scenes eco
+report_cells eco
+foreach check {max_slew max_capacitance} {
+    with_output_to_variable text { report_check_types -$check -violators }
+    puts "eco: [regexp -all -line {\(VIOLATED\)} $text] $check violations after"
+}
