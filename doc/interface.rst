@@ -300,7 +300,9 @@ Register block
 --------------
 
 Word accesses only (``ahb_hsize`` 2, ``ahb_haddr[1:0]`` 0). Other sizes and unmapped addresses end with an
-ERROR response. Writes to read-only registers are ignored with an OKAY response. Fabric registers answer
+ERROR response. Writes to read-only registers are ignored with an OKAY response. SEQ and NONSEQ
+transfers are served alike, and IDLE and BUSY get a zero-wait OKAY, so only ``ahb_htrans[1]`` is read.
+Write data outside a register's fields is ignored, and no field lies above bit 7. Fabric registers answer
 with no wait state. Ring-domain registers (from 0x100) answer after the read crosses into the ring domain
 and back, in at most 16 ``fab_clk`` cycles.
 

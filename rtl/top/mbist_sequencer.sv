@@ -63,6 +63,7 @@ module mbist_sequencer (
   logic [7:0] step_q;
   logic       second_q;
   logic       done_q;
+  logic       busy_q;       // registered, since it crosses into fab_clk
   logic [7:0] pass_q;
   logic [7:0][7:0] fail_address_q;
   logic       last_step;
@@ -79,6 +80,7 @@ module mbist_sequencer (
       step_q    <= 8'd0;
       second_q  <= 1'b0;
       done_q    <= 1'b0;
+      busy_q    <= 1'b0;
     end else begin
       case (state_q)
         IDLE: begin
@@ -86,6 +88,7 @@ module mbist_sequencer (
             state_q <= HOLD;
             wait_q  <= 3'd0;
             done_q  <= 1'b0;
+            busy_q  <= 1'b1;
           end
         end
 
@@ -120,17 +123,19 @@ module mbist_sequencer (
           if (wait_q == DRAIN_CYCLES) begin
             state_q <= IDLE;
             done_q  <= 1'b1;
+            busy_q  <= 1'b0;
           end
         end
 
         default: begin
           state_q <= IDLE;
+          busy_q  <= 1'b0;
         end
       endcase
     end
   end
 
-  assign busy      = state_q != IDLE;
+  assign busy      = busy_q;
   assign ring_hold = busy;
   assign mbist_own = state_q == RUN || state_q == DRAIN;
 
