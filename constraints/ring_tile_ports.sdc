@@ -17,8 +17,10 @@ set_output_delay {*}$outside -max 560 [get_ports {ring_out_slot* ring_out_token*
 set_output_delay {*}$outside -min -20 [get_ports {ring_out_slot* ring_out_token*}]
 
 # ENGINE
+# The inputs hold 30 ps before the mean arrival, since the block times them from one of its own
+# registers, whose branch of the tree differs from the tile's and gets the derates apart.
 set_input_delay {*}$outside -max 420 [get_ports {eng_in_tdata* eng_in_tvalid eng_out_tready}]
-set_input_delay {*}$outside -min 0 [get_ports {eng_in_tdata* eng_in_tvalid eng_out_tready}]
+set_input_delay {*}$outside -min -30 [get_ports {eng_in_tdata* eng_in_tvalid eng_out_tready}]
 set_output_delay {*}$outside -max 420 [get_ports {eng_in_tready eng_out_tdata* eng_out_tvalid}]
 set_output_delay {*}$outside -min 0 [get_ports {eng_in_tready eng_out_tdata* eng_out_tvalid}]
 

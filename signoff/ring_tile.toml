@@ -44,7 +44,7 @@ output_ns = [-0.020, 0.560]
 
 [[timing.port]]
 name = "eng_*"
-input_ns = [0.0, 0.420]
+input_ns = [-0.030, 0.420]
 output_ns = [0.0, 0.420]
 
 [[timing.port]]
