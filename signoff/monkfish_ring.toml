@@ -1,8 +1,25 @@
-include = "signoff/monkfish_ring.limits.toml"
+# The bumps file is written by the power grid stage, and the committed copy must equal the built one. The
+# logic file lists the block's crossings, scan and allowed structures.
+include = [
+    "signoff/monkfish_ring.limits.toml",
+    "signoff/monkfish_ring_bumps.toml",
+    "signoff/monkfish_ring_logic.toml",
+]
 design = "designs/monkfish_ring.json"
 
+# The block's deck and timing runs take several times a tile's.
+patience = 2
+
+# Built files, under the folder that -D build=FOLDER names. The tile's views are its routed ones; the early
+# run before routing names the placed tile's abstract with -D tile_views=FOLDER.
 [vars]
 build = "build"
+tile_views = "$build/ring_tile/views"
+
+[files]
+synth = "$build/monkfish_ring/synth/monkfish_ring.v"
+def = "$build/monkfish_ring/final.def"
+gds = "$build/monkfish_ring/final.gds"
 
 [[mode]]
 name = "func"
@@ -20,11 +37,12 @@ sdc = ["constraints/monkfish_ring_capture.sdc"]
 name = "mbist"
 sdc = ["constraints/monkfish_ring_mbist.sdc"]
 
-# The tile's abstract comes from its own flow, written from its placed database until it is routed. Its
-# timing views follow with routing, one a corner.
+# Each of the tile's timing views is written in a session with that corner alone.
 [[macro]]
 name = "ring_tile"
-lef = "$build/monkfish_ring/tile/ring_tile.lef"
+lef = "$tile_views/ring_tile.lef"
+gds = "$build/ring_tile/final.gds"
+lib = { slow = "$tile_views/ring_tile_ss.lib", typical = "$tile_views/ring_tile_tt.lib", fast = "$tile_views/ring_tile_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -59,3 +77,8 @@ modes = ["shift"]
 input_ns = [0.0, 1.25]
 output_ns = [0.0, 1.25]
 load_ff = 10
+
+# GENERATED FILES
+[[rebuilt]]
+committed = "signoff/monkfish_ring_bumps.toml"
+built = "$build/monkfish_ring/monkfish_ring.bumps.toml"
