@@ -130,7 +130,10 @@ Between the block pin and the tile pin the top adds its port buffer and a short 
 
 ``eng_out_tready`` is the one data input that is not registered in the tile. It drives the egress pop and
 the load of all 257 output-register bits in the same cycle, so its 493 ps must cover a buffer tree to
-those enables as well as the pop logic. The minimum delays are 0, as at the block.
+those enables as well as the pop logic. The outputs' minimum delay is 0, as at the block. The inputs' is
+-30 ps: the block times its engine ports from one of its own registers, whose branch of the tree is
+derated apart from the tile's, and on the routed block a tile whose clock pin came late missed hold at
+FF by 11.4 ps with a minimum of 0 (top-route-2). The tile keeps that margin inside.
 
 Ring links
 ~~~~~~~~~~
