@@ -113,14 +113,15 @@ $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb flow/netlist.tcl
 
 # GDS
 # KLayout streams the final DEF with the kit's cell layouts, the routed tile's GDS and the platform's
-# layer map. The kit has no layout of the SRAM macro, and the placed tile has none either.
+# layer map. The kit has no layout of the SRAM macro, and the placed tile has none either. The paths are
+# given in full, since KLayout takes a relative one from the DEF's folder and then drops the tile.
 TOP_GDS_EMPTY = fakeram_256x128 $(if $(TOP_TILE_GDS),,ring_tile)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb flow/gds.py $(TOP_TILE_GDS)
 	@echo "flow: GDS of monkfish_ring"
 	@$(FLOW_KLAYOUT) -r flow/gds.py -rd technology_file=$(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
-		-rd lef_files="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS)" \
-		-rd cell_gds_files="$(FLOW_CELL_GDS) $(TOP_TILE_GDS)" -rd def_file=$(TOP_DIR)/final.def \
+		-rd lef_files="$(abspath $(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS))" \
+		-rd cell_gds_files="$(abspath $(FLOW_CELL_GDS) $(TOP_TILE_GDS))" -rd def_file=$(abspath $(TOP_DIR)/final.def) \
 		-rd top_name=monkfish_ring -rd empty_cells="$(TOP_GDS_EMPTY)" -rd merged_cells="$(if $(TOP_TILE_GDS),ring_tile)" \
 		-rd gds_file=$@ > $@.log 2>&1 || { rm -f $@; tail $@.log; exit 1; }
 	@grep "^gds:" $@.log
