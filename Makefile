@@ -10,6 +10,7 @@ include protocol/protocol.mk
 
 .DEFAULT_GOAL := help
 SIGNOFF_JOBS ?= 4
+SIGNOFF_WHOLE_JOBS ?= 10
 SIGNOFF_OUT = $(BUILD)/signoff
 
 .PHONY: help
@@ -44,18 +45,35 @@ signoff-early-tile: $(FLOW_TILE_DIR)/place.odb
 	signoff run signoff/ring_tile.toml --early $(FLOW_TILE_DIR)/place.def -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/early_ring_tile
 
-signoff-early-top: $(TOP_DIR)/place.odb
+signoff-early-top: $(TOP_DIR)/place.odb top-views
 	signoff run signoff/monkfish_ring.toml --early $(TOP_DIR)/place.def -j $(SIGNOFF_JOBS) \
-		--out $(SIGNOFF_OUT)/early_monkfish_ring
+		-D tile_views=$(TOP_TILE_VIEWS) --out $(SIGNOFF_OUT)/early_monkfish_ring
 
 # SIGN-OFF, WHOLE RUNS
-# One whole run at a time, the tile first, since the block's levels check reads the tile's verdict.
-# Run with make -k, so that a failing level still lets the rest run.
-.PHONY: signoff signoff-tile
-signoff: signoff-tile checks
+# make signoff builds both levels to GDS, the block with the routed tile's views and GDS, and runs
+# sign-off on each, the tile first, since the block's levels check reads the tile's verdict. Our own
+# scripts then run on the final netlists and databases. It goes on past a failure (make -k), so that
+# every miss is seen, and fails if anything failed.
+.PHONY: signoff signoff-levels signoff-tile signoff-top signoff-own
+signoff:
+	$(MAKE) -k TOP_TILE_STAGE=final CHECK_TILE_STAGE=final CHECK_TOP_STAGE=final signoff-levels signoff-own \
+		signoff-own-bad
+
+signoff-levels: signoff-tile signoff-top
 
 signoff-tile: flow-route flow-gds flow-views flow-final-report
-	signoff run signoff/ring_tile.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(SIGNOFF_OUT)/ring_tile
+	signoff run signoff/ring_tile.toml -j $(SIGNOFF_WHOLE_JOBS) -D build=$(BUILD) --out $(SIGNOFF_OUT)/ring_tile
+
+signoff-top: signoff-tile top-eco top-gds top-final-report
+	@test "$(TOP_TILE_STAGE)" = final || { echo "signoff-top: the block needs TOP_TILE_STAGE=final"; exit 1; }
+	signoff run signoff/monkfish_ring.toml -j $(SIGNOFF_WHOLE_JOBS) -D build=$(BUILD) \
+		--out $(SIGNOFF_OUT)/monkfish_ring
+
+# Our own checks on the final netlists and databases, and each one seen to refuse a bad input.
+.PHONY: signoff-own-bad
+signoff-own: checks chains check-cell-shares check-ir-shift
+
+signoff-own-bad: checks-bad chains-bad check-cell-shares-bad check-ir-shift-bad
 
 # CI
 .PHONY: ci

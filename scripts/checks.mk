@@ -305,5 +305,162 @@ check-throughput-bad:
 
 # ALL CHECKS
 .PHONY: checks checks-bad
+# FINAL DATABASES
+# The share and drop checks read each level's routed database. Like the other checks, they never build
+# a layout, and a missing database fails them.
+CHECK_FINAL_TILE_DB ?= $(FLOW_TILE_DIR)/final.odb
+CHECK_FINAL_TOP_DB ?= $(TOP_DIR)/final.odb
+
+check-cell-shares check-cell-shares-bad check-ir-shift check-ir-shift-bad $(CHECK_BAD_INPUTS)/ring_tile_slvt.odb: \
+	TOOLS_THREADS = $(CHECK_JOBS)
+
+# CELL SHARES
+# SLVT cells at most 32% of the cells, and hold buffers under 8% of the cell area, at each level. At the
+# block both count the spine's own cells, without the tiles and SRAMs.
+CHECK_SHARES = $(CHECK_DIR)/shares
+
+# $(1) level, $(2) database, $(3) settings, $(4) log name
+define CHECK_SHARES_JUDGE
+( mkdir -p $(CHECK_SHARES) && \
+	SHARES_LEVEL=$(1) SHARES_DB=$(2) $(3) $(TOOLS_PNR) scripts/cell_shares.tcl > $(CHECK_SHARES)/$(4).log 2>&1; \
+	status=$$?; grep '^shares:' $(CHECK_SHARES)/$(4).log || tail -5 $(CHECK_SHARES)/$(4).log; \
+	[ $$status -eq 0 ] && [ "$$(grep -c '^shares: $(1) .* PASS$$' $(CHECK_SHARES)/$(4).log)" = 2 ] )
+endef
+
+.PHONY: check-cell-shares
+check-cell-shares:
+	@echo "checks: SLVT and hold buffer shares of the final databases"
+	@$(call CHECK_SHARES_JUDGE,ring_tile,$(CHECK_FINAL_TILE_DB),,ring_tile); tile=$$?; \
+	$(call CHECK_SHARES_JUDGE,monkfish_ring,$(CHECK_FINAL_TOP_DB),,monkfish_ring); block=$$?; \
+	[ $$tile -eq 0 ] && [ $$block -eq 0 ]
+
+# The bad tile has two in five of its regular-Vt cells swapped to their SLVT twins. The hold share is
+# judged against a limit of 1% instead.
+CHECK_SLVT_LEF = $(FLOW_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(FLOW_LEF_TAG_SLVT)_1x_220121a.lef
+
+$(CHECK_BAD_INPUTS)/ring_tile_slvt.odb: check-force
+	@test -f $(CHECK_FINAL_TILE_DB) || { echo "checks: no database $(CHECK_FINAL_TILE_DB)"; exit 1; }
+	@mkdir -p $(@D)
+	@SHARES_DB=$(CHECK_FINAL_TILE_DB) SHARES_SLVT_LEF=$(CHECK_SLVT_LEF) SHARES_BAD_DB=$@ $(TOOLS_PNR) \
+		scripts/cell_shares_bad.tcl > $@.log 2>&1 || { tail $@.log; echo "checks: no SLVT copy of the tile"; exit 1; }
+	@grep '^shares:' $@.log
+
+.PHONY: check-cell-shares-bad
+check-cell-shares-bad: $(CHECK_BAD_INPUTS)/ring_tile_slvt.odb
+	@if $(call CHECK_SHARES_JUDGE,ring_tile,$<,,ring_tile_slvt); then \
+		echo "checks: the share check passed a tile with SLVT above its limit"; exit 1; fi
+	@grep -q '^shares: ring_tile SLVT .* FAIL$$' $(CHECK_SHARES)/ring_tile_slvt.log \
+		|| { echo "checks: the share check failed the SLVT tile for another reason"; exit 1; }
+	@if $(call CHECK_SHARES_JUDGE,ring_tile,$(CHECK_FINAL_TILE_DB),SHARES_HOLD_MAX_PCT=1,ring_tile_hold); then \
+		echo "checks: the share check passed hold buffers above a limit of 1%"; exit 1; fi
+	@grep -q '^shares: ring_tile hold buffers .* FAIL$$' $(CHECK_SHARES)/ring_tile_hold.log \
+		|| { echo "checks: the share check failed the hold limit of 1% for another reason"; exit 1; }
+	@echo "checks: the share check refused the SLVT tile and the tightened hold limit, as it must"
+
+# IR DROP IN SCAN SHIFT
+# Static drop per rail with every register toggling in each shift cycle, at the corner of sign-off's
+# power. The tile is fed over its M6 straps and the block at its bumps, where each tile instance draws
+# the tile's own shift power. Each level is held to its share of the drop in its sign-off limits.
+CHECK_IR = $(CHECK_DIR)/ir_shift
+CHECK_IR_CORNER ?= TT
+CHECK_IR_VIEW_SS = ss
+CHECK_IR_VIEW_TT = tt
+CHECK_IR_VIEW_FF = ff
+CHECK_IR_TILE_LIBS = $(FLOW_LIBS_$(CHECK_IR_CORNER))
+CHECK_IR_TOP_LIBS = $(FLOW_LIBS_$(CHECK_IR_CORNER)) $(TOP_SRAM_LIB) \
+	$(FLOW_TILE_VIEWS)/ring_tile_$(CHECK_IR_VIEW_$(CHECK_IR_CORNER)).lib
+CHECK_IR_SOURCES = signoff/monkfish_ring_bumps.toml
+
+CHECK_IR_TILE = IR_DB=$(CHECK_FINAL_TILE_DB) IR_SDC=constraints/ring_tile_shift.sdc \
+	IR_LIMITS=signoff/ring_tile.limits.toml IR_LIBS="$(CHECK_IR_TILE_LIBS)"
+
+# $(1) folder of the tile's figures
+CHECK_IR_TOP = IR_DB=$(CHECK_FINAL_TOP_DB) IR_SDC=constraints/monkfish_ring_shift.sdc \
+	IR_LIMITS=signoff/monkfish_ring.limits.toml IR_LIBS="$(CHECK_IR_TOP_LIBS)" IR_TILE=$(1)/ring_tile.figures
+
+# $(1) level, $(2) folder, $(3) settings
+define CHECK_IR_JUDGE
+( mkdir -p $(2) && IR_LEVEL=$(1) IR_OUT=$(2) IR_PLATFORM=$(FLOW_PLATFORM_DIR) $(3) $(TOOLS_PNR) scripts/ir_shift.tcl \
+	> $(2)/$(1).log 2>&1; status=$$?; \
+	grep '^ir_shift:' $(2)/$(1).log || tail -5 $(2)/$(1).log; \
+	[ $$status -eq 0 ] && [ "$$(grep -c '^ir_shift: $(1) V[DS][DS] drop .* PASS$$' $(2)/$(1).log)" = 2 ] )
+endef
+
+.PHONY: check-ir-shift
+check-ir-shift: | $(CHECK_IR_TILE_LIBS)
+	@echo "checks: static drop in scan shift at $(CHECK_IR_CORNER)"
+	@rm -f $(CHECK_IR)/$(CHECK_IR_CORNER)/ring_tile.figures
+	@$(call CHECK_IR_JUDGE,ring_tile,$(CHECK_IR)/$(CHECK_IR_CORNER),$(CHECK_IR_TILE)); tile=$$?; \
+	$(call CHECK_IR_JUDGE,monkfish_ring,$(CHECK_IR)/$(CHECK_IR_CORNER),$(call CHECK_IR_TOP,$(CHECK_IR)/$(CHECK_IR_CORNER)) \
+		IR_SOURCES=$(CHECK_IR_SOURCES)); block=$$?; \
+	[ $$tile -eq 0 ] && [ $$block -eq 0 ]
+
+# The bad tile is held to a twentieth of its limit, and the bad block is fed at the first feed point of
+# each rail alone.
+CHECK_IR_BAD = $(CHECK_IR)/bad
+
+$(CHECK_BAD_INPUTS)/monkfish_ring_one_bump.toml: $(CHECK_IR_SOURCES)
+	@mkdir -p $(@D)
+	@awk '/^sources\./ { print; keep = 1; next } /^ *\[/ { if (keep) print; keep = 0; next } { print }' $< > $@.part
+	@test "$$(grep -c '^ *\["M9"' $@.part)" = 2 || { echo "checks: the sources were not cut to one point a rail"; exit 1; }
+	@mv $@.part $@
+
+.PHONY: check-ir-shift-bad
+check-ir-shift-bad: $(CHECK_BAD_INPUTS)/monkfish_ring_one_bump.toml | $(CHECK_IR_TILE_LIBS)
+	@rm -f $(CHECK_IR_BAD)/ring_tile.figures
+	@if $(call CHECK_IR_JUDGE,ring_tile,$(CHECK_IR_BAD),$(CHECK_IR_TILE) IR_LIMIT_SCALE=0.05); then \
+		echo "checks: the drop check passed the tile at a twentieth of its limit"; exit 1; fi
+	@grep -q '^ir_shift: ring_tile V[DS][DS] drop .* FAIL$$' $(CHECK_IR_BAD)/ring_tile.log \
+		|| { echo "checks: the drop check failed the tile for another reason"; exit 1; }
+	@if $(call CHECK_IR_JUDGE,monkfish_ring,$(CHECK_IR_BAD),$(call CHECK_IR_TOP,$(CHECK_IR_BAD)) IR_SOURCES=$<); then \
+		echo "checks: the drop check passed the block fed at one point a rail"; exit 1; fi
+	@grep -q '^ir_shift: monkfish_ring V[DS][DS] drop .* FAIL$$' $(CHECK_IR_BAD)/monkfish_ring.log \
+		|| { echo "checks: the drop check failed the block for another reason"; exit 1; }
+	@echo "checks: the drop check refused the tile's tightened limit and the block's single feed, as it must"
+
+# SCAN CHAIN HAND-OFF
+# Each level's chains are traced in its final database. The block takes its tiles' segments from the
+# tile's chains file, which must describe the tile that the block was routed with (TOP_TILE_STAGE = final).
+CHAINS_TILE_FILE = $(FLOW_TILE_DIR)/ring_tile_chains.txt
+CHAINS_TOP_FILE = $(TOP_DIR)/monkfish_ring_chains.txt
+CHAINS_BAD_DIR = $(FLOW_BUILD)/chains_bad
+
+$(CHAINS_TILE_FILE) $(CHAINS_TOP_FILE) chains-bad: private TOOLS_THREADS = 1
+
+# $(1) database, $(2) tile chains file or nothing, $(3) chains file
+define CHAINS_WRITE
+	@CHAINS_DB=$(1) $(if $(2),CHAINS_TILE=$(2)) CHAINS_OUT=$(3) $(TOOLS_PNR) scripts/write_chains.tcl > $(3).log 2>&1 \
+		|| { grep '^chains: FAIL' $(3).log; tail -3 $(3).log; exit 1; }
+	@grep '^chains:' $(3).log | grep -v '^chains: chain [0-9]* scan_in '
+endef
+
+$(CHAINS_TILE_FILE): $(FLOW_TILE_DIR)/final.odb scripts/write_chains.tcl
+	$(call CHAINS_WRITE,$<,,$@)
+
+$(CHAINS_TOP_FILE): $(TOP_DIR)/final.odb $(CHAINS_TILE_FILE) scripts/write_chains.tcl
+	@test "$(TOP_TILE_STAGE)" = final \
+		|| { echo "chains: the block holds the tile's $(TOP_TILE_STAGE) views, so its chains need TOP_TILE_STAGE=final"; exit 1; }
+	$(call CHAINS_WRITE,$<,$(CHAINS_TILE_FILE),$@)
+
+.PHONY: chains chains-bad
+chains: $(CHAINS_TILE_FILE) $(CHAINS_TOP_FILE)
+
+# The bad tile has the scan input of one flop cut, so its chain must end early and leave flops on no chain.
+chains-bad: $(FLOW_TILE_DIR)/final.odb
+	@mkdir -p $(CHAINS_BAD_DIR)
+	@CHAINS_DB=$< CHAINS_CUT_DB=$(CHAINS_BAD_DIR)/ring_tile_cut.odb $(TOOLS_PNR) tests/cases/bad_chains/cut_scan_input.tcl \
+		> $(CHAINS_BAD_DIR)/cut.log 2>&1 || { tail -3 $(CHAINS_BAD_DIR)/cut.log; exit 1; }
+	@grep '^cut:' $(CHAINS_BAD_DIR)/cut.log
+	@if CHAINS_DB=$(CHAINS_BAD_DIR)/ring_tile_cut.odb CHAINS_OUT=$(CHAINS_BAD_DIR)/ring_tile_chains.txt $(TOOLS_PNR) \
+		scripts/write_chains.tcl > $(CHAINS_BAD_DIR)/chains.log 2>&1; then \
+		grep '^chains:' $(CHAINS_BAD_DIR)/chains.log | grep -v '^chains: chain [0-9]* scan_in '; echo "chains: the tile with a cut scan input passed"; exit 1; fi
+	@grep '^chains: FAIL' $(CHAINS_BAD_DIR)/chains.log
+	@grep -q '^chains: FAIL chain [0-9]* ends after ' $(CHAINS_BAD_DIR)/chains.log \
+		&& grep -q '^chains: FAIL [0-9]* scan flops or tile chains are on no chain' $(CHAINS_BAD_DIR)/chains.log \
+		&& test ! -e $(CHAINS_BAD_DIR)/ring_tile_chains.txt \
+		|| { echo "chains: the cut tile failed without naming the broken chain and the flops left off"; exit 1; }
+	@rm -f $(CHAINS_BAD_DIR)/ring_tile_cut.odb
+	@echo "chains: the chains of the tile with a cut scan input were refused, as they must be"
+
 checks: check-scan-shift check-mbist-netlist check-reset-x check-throughput
 checks-bad: check-scan-shift-bad check-mbist-netlist-bad check-reset-x-bad check-throughput-bad
