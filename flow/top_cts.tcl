@@ -6,11 +6,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # ENGINE PORTS
-# An engine port faces its tile pin 2 um away and meets the tile's own port buffer there, with no rows
-# between them. Placement timed the tiles against an ideal clock, took their outputs for late and
-# buffered them, and the buffers were legalized into the channels, up to 40 um off. They are taken out,
-# and the nets are kept from later repair, whose hold buffers would land as far. Hold at these ports
-# rests on the tree, which brings each tile's flops to the mean arrival that the budgets count from.
+# Placement timed the tiles against an ideal clock, took their outputs for late and buffered them, and
+# the buffers were legalized into the channels, up to 40 um off. They are taken out, and each engine port
+# gets its own port buffer below, in the band of rows between the block edge and its tile.
 set detours {}
 foreach bterm [$block getBTerms] {
     if {![string match eng* [$bterm getName]]} continue
@@ -26,23 +24,16 @@ foreach bterm [$block getBTerms] {
 if {[llength $detours]} {
     remove_buffers {*}$detours
 }
-set engine_nets 0
-foreach bterm [$block getBTerms] {
-    if {[string match eng* [$bterm getName]]} {
-        [$bterm getNet] setDoNotTouch 1
-        incr engine_nets
-    }
-}
-puts "cts: [llength $detours] buffers taken off the engine ports, $engine_nets engine nets kept from repair"
+puts "cts: [llength $detours] buffers taken off the engine ports"
 
 # PORT BUFFERS
-# Every other port whose net reaches the spine's logic gets a buffer of its own beside its pin, kept from
-# later repair. The clock ports are left to the trees.
+# Every port whose net reaches logic or a tile gets a buffer of its own beside its pin, kept from later
+# repair. The clock ports are left to the trees.
 set port_buffers 0
 set core [$block getCoreArea]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match eng* [$bterm getName]]} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set logic 0
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {

@@ -40,19 +40,46 @@ proc split_even {items parts} {
     return $pieces
 }
 
-# A chain sweeps its flops in bands of scan_band um, east and west in turn, and climbs towards its tile.
-# fab_clk flops come first, so that a chain changes clock at most once before it reaches the tile.
+# A chain takes its flops one clock gate at a time, so that most shift paths stay on one branch of the
+# tree and need no hold buffer. The gates' groups follow each other towards the tile, each swept in bands
+# of scan_band um, east and west in turn. fab_clk flops come last, so that a chain changes clock at most
+# once before it reaches the tile, and every scan input is taken by a ring_clk flop, against whose clock
+# the scan ports are timed.
+proc clock_driver {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    $net getName
+}
+
 proc sweep {flops upwards} {
     global scan_band clock_of
-    set keyed {}
+    set groups [dict create]
     foreach flop $flops {
-        lassign $flop x y inst
-        set band [expr {int($y / $scan_band)}]
-        set first [expr {[dict get $clock_of [$inst getName]] eq "fab_clk" ? 0 : 1}]
-        lappend keyed [list $first [expr {$upwards ? $band : -$band}] [expr {$band % 2 ? -$x : $x}] $inst]
+        set inst [lindex $flop 2]
+        dict lappend groups [list [dict get $clock_of [$inst getName]] [clock_driver $inst]] $flop
     }
-    set keyed [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -index 2 $keyed]]]
-    lmap entry $keyed { lindex $entry 3 }
+    set ordered {}
+    dict for {key members} $groups {
+        set centre [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
+        lappend ordered [list [expr {[lindex $key 0] eq "fab_clk"}] [expr {$upwards ? $centre : -$centre}] $members]
+    }
+    set order {}
+    foreach group [lsort -integer -index 0 [lsort -real -index 1 $ordered]] {
+        set keyed {}
+        foreach flop [lindex $group 2] {
+            lassign $flop x y inst
+            set band [expr {int($y / $scan_band)}]
+            lappend keyed [list [expr {$upwards ? $band : -$band}] [expr {$band % 2 ? -$x : $x}] $inst]
+        }
+        foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+            lappend order [lindex $entry 2]
+        }
+    }
+    return $order
 }
 
 set chains {}

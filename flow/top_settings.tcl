@@ -5,7 +5,7 @@ set tap_distance 25
 set tile_channel 10.0           ;# between tiles, and between a tile row and the spine
 set turn_channel 12.0           ;# outside each end column, for the ring turns and their repeaters
 set spine_height 100.0
-set edge_margin 2.0             ;# tile row to the north or south block edge
+set edge_margin 4.16            ;# tile row to the north or south block edge: the tile's halo and 8 rows
 set centre_width 30.0           ;# TAP, register block and MBIST sequencer
 set macro_halo 2.0
 
@@ -56,7 +56,7 @@ set clock_wire_layer M5
 set clock_max_skew 40           ;# ps, for the tree, the rest of the 100 ps for routing and corners
 set clock_max_slew 50           ;# ps at the register pins, under the TT limit of 60
 set sram_clock_lead 65          ;# ps at SS, by which the macro clock pins lead the mean flop
-set sram_clock_reach 40.0       ;# um from a macro's clock pin to the tree net that it joins
+set sram_clock_reach 80.0       ;# um from a macro's clock pin to the tree net that it joins
 set fabric_delay_buffer BUFx2_ASAP7_75t_R
 
 # TIMING REPAIR
