@@ -71,9 +71,9 @@ signoff-top: signoff-tile top-eco top-gds top-final-report
 
 # Our own checks on the final netlists and databases, and each one seen to refuse a bad input.
 .PHONY: signoff-own-bad
-signoff-own: checks chains check-cell-shares check-ir-shift
+signoff-own: checks chains check-cell-shares check-ir-shift check-flat-timing
 
-signoff-own-bad: checks-bad chains-bad check-cell-shares-bad check-ir-shift-bad
+signoff-own-bad: checks-bad chains-bad check-cell-shares-bad check-ir-shift-bad check-flat-timing-bad
 
 # CI
 .PHONY: ci

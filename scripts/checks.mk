@@ -418,6 +418,50 @@ check-ir-shift-bad: $(CHECK_BAD_INPUTS)/monkfish_ring_one_bump.toml | $(CHECK_IR
 		|| { echo "checks: the drop check failed the block for another reason"; exit 1; }
 	@echo "checks: the drop check refused the tile's tightened limit and the block's single feed, as it must"
 
+# FLAT TIMING
+# The block and its eight tiles are timed as one netlist, from the routed netlists and parasitics that
+# sign-off writes for each level, in one session a mode and corner. A session takes about 3 minutes and
+# 3 GB on one thread, and make -j6 runs six of them at once.
+FLAT_TILE_RUN ?= $(FLOW_BUILD)/signoff/ring_tile
+FLAT_TOP_RUN ?= $(FLOW_BUILD)/signoff/monkfish_ring
+CHECK_FLAT = $(CHECK_DIR)/flat
+CHECK_FLAT_RUNS = $(foreach mode,$(TOP_MODES),$(mode)_SS $(mode)_FF)
+
+# $(1) folder, $(2) mode, $(3) corner, $(4) further environment; the session's log is $(1)/$(2)_$(3).log
+define CHECK_FLAT_RUN
+( mkdir -p $(1) && \
+	$(4) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=constraints/monkfish_ring_$(2).sdc \
+	FLAT_LIBS="$(FLOW_LIBS_$(3)) $(TOP_SRAM_LIB)" FLAT_TILE_RUN=$(FLAT_TILE_RUN) FLAT_TOP_RUN=$(FLAT_TOP_RUN) \
+	FLAT_OUT=$(1) $(TOOLS_PNR) scripts/flat_timing.tcl \
+	> $(1)/$(2)_$(3).log 2>&1; status=$$?; \
+	grep '^flat: \|^detail: ' $(1)/$(2)_$(3).log; \
+	grep -q '^flat: $(2) $(3) \(PASS\|FAIL\)' $(1)/$(2)_$(3).log \
+		|| { tail -5 $(1)/$(2)_$(3).log; echo "checks: flat timing in $(2) at $(3) gave no verdict"; exit 1; }; \
+	[ $$status -eq 0 ] && grep -q '^flat: $(2) $(3) PASS$$' $(1)/$(2)_$(3).log )
+endef
+
+# The sessions run side by side, CHECK_FLAT_JOBS at a time, on one thread each.
+CHECK_FLAT_JOBS ?= 4
+check-flat-timing check-flat-timing-bad $(addprefix check-flat-timing-,$(CHECK_FLAT_RUNS)): TOOLS_THREADS = 1
+
+.PHONY: check-flat-timing $(addprefix check-flat-timing-,$(CHECK_FLAT_RUNS))
+check-flat-timing:
+	@$(MAKE) --no-print-directory -j $(CHECK_FLAT_JOBS) $(addprefix check-flat-timing-,$(CHECK_FLAT_RUNS))
+
+$(addprefix check-flat-timing-,$(CHECK_FLAT_RUNS)): check-flat-timing-%: | $(FLOW_LIBS_SS) $(FLOW_LIBS_FF)
+	@$(call CHECK_FLAT_RUN,$(CHECK_FLAT),$(call flow_mode,$*),$(call flow_corner,$*),)
+
+# The bad run leaves out the parasitics of u_tile3, and must fail on the share of unannotated nets.
+.PHONY: check-flat-timing-bad
+check-flat-timing-bad: | $(FLOW_LIBS_SS)
+	@mkdir -p $(CHECK_FLAT)/bad
+	@if $(call CHECK_FLAT_RUN,$(CHECK_FLAT)/bad,func,SS,FLAT_SPEF_LEFT_OUT=u_tile3) > $(CHECK_FLAT)/bad.log 2>&1; then \
+		cat $(CHECK_FLAT)/bad.log; echo "checks: flat timing passed the block with the parasitics of u_tile3 left out"; exit 1; fi
+	@grep '^flat: func SS annotation: \|^flat: func SS FAIL' $(CHECK_FLAT)/bad.log
+	@grep -q '^flat: func SS annotation: .* FAIL$$' $(CHECK_FLAT)/bad.log \
+		|| { echo "checks: flat timing failed without naming the unannotated nets"; exit 1; }
+	@echo "checks: flat timing refused the block with the parasitics of u_tile3 left out, as it must"
+
 # SCAN CHAIN HAND-OFF
 # Each level's chains are traced in its final database. The block takes its tiles' segments from the
 # tile's chains file, which must describe the tile that the block was routed with (TOP_TILE_STAGE = final).
