@@ -114,6 +114,13 @@ reason = "the path runs through the synchronizer's test_mode bypass, which at te
 
 [[crossing]]
 scheme = "other"
+from = ["ring_rst_n"]
+to = ["u_ring_registers.*", "u_mbist.*"]
+modes = ["func", "mbist"]
+reason = "the path runs through the ring reset synchronizer's test_mode bypass, which at test_mode 0 passes only the synchronizer's output, so the pin acts by clearing the synchronizer without a clock. The ring registers and the MBIST sequencer take that on the next ring_clk edge, inside the minimum reset, and the release comes from the synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "other"
 from = ["ring_rst_n", "trst_n"]
 to = ["u_tap.start_toggle", "u_tap.status_request", "u_tap.waiting_q", "u_tap.status_copy_q", "u_tap.u_ack_sync.*"]
 modes = ["func", "mbist"]
