@@ -111,10 +111,10 @@ first placements, and each names the run that found it.
        280 x 300 um outline was below its own sum.
      - medium
      - Turn channels of 12 um outside the end columns, west macro MY and east macro R0. With the real
-       tile the outline is 281.880 x 293.220 um (place-2).
-     - Global route of the block with no overflow: not run. Flow CI checks (constraints, macro
-       placement and orientation): clean in every mode (place-2). Floorplan check script: not run on
-       the block.
+       tile and the engine port buffers' edge bands the outline is 281.880 x 297.540 um (top-route-3).
+     - The block routes with no overflow and no router violation, and the ring links through the turn
+       channels meet setup at SS (top-route-3). Flow CI checks and the floorplan check script pass on the
+       placed block (ci-1).
    * - C1
      - Neighbour traffic with engine 4 stalled for ten cycles. Stop 4 must spill every arrival until
        its queue is empty, but each arrival is spilled before the record ahead of it is read back, so

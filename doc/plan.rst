@@ -110,7 +110,7 @@ same height from the top of the turned tile, so a turn wire is about 120 + 2h um
 Each bank stands under its column and serves the two stops of that column. Its two macros are
 16.72 x 84 um, with all their signal pins on M4 at the west edge of the LEF, so the west macro is mirrored
 (MY) and the east one is upright (R0). Both pin edges then face the bank logic between them. The spine is
-100 um high (96.51 to 196.51 um), the macros' 84 um plus 8 um above and below for the bank's request,
+100 um high (98.67 to 198.67 um), the macros' 84 um plus 8 um above and below for the bank's request,
 staging and read-data registers. Its middle 30 um holds the TAP, the register block and the MBIST
 sequencer, under the channel between columns 1 and 2, where the clock trunk arrives. Banks 0 and 1 fill
 the spine west of it and banks 2 and 3 east of it, each 56.97 um wide with 23.53 um between its two
@@ -126,11 +126,14 @@ direction               sum                                        size (um)
 ======================  =========================================  ===============================
 width                   2 turn channels of 12,                     281.880 (5,220 sites)
                         4 tiles of 56.97, 3 channels of 10
-height                  2 edge margins of 2, 2 tiles of 84.51,     293.02, rounded up to 293.220
-                        2 channels of 10, spine of 100             (1,086 rows)
+height                  2 edge bands of 4.16, 2 tiles of 84.51,    297.34, rounded up to 297.540
+                        2 channels of 10, spine of 100             (1,102 rows)
 ======================  =========================================  ===============================
 
-The block is 281.880 x 293.220 um (place-2), and the rounding leaves 2.20 um above the upper row. The
+The block is 281.880 x 297.540 um (top-route-3), and the rounding leaves 4.36 um above the upper row.
+Each edge band holds the tile's 2 um halo and 8 rows for the port buffers of the tile's 516 engine ports,
+which need 139 um of row at 0.27 um each, against 456 um in the band. With a margin of 2 um the ports met
+the tile pins with no buffer between, which sign-off's electrical check refuses (signoff-top-2). The
 plan's estimate of 334.7 x 331.0 um was built on a tile of 70.20 x 105.30 um that assumed 19,000 other
 cells. The real tile is 13.23 um narrower and 20.79 um lower, which takes 52.92 um off the width and
 41.58 um off the height. The channels beside the spine are each 1.9 um wider than in the estimate and
@@ -139,22 +142,22 @@ give 3.8 um of the height back.
 ==========================  ====================================  ==========  ===========
 object                      x (um)                                y (um)      orientation
 ==========================  ====================================  ==========  ===========
-column c, upper (stop c)    12 + 66.97 c                          206.51      R0
-column c, lower (stop 7-c)  12 + 66.97 c                          2.00        R180
-bank b, west macro          12 + 56.97 b (banks 0 and 1),         104.51      MY
+column c, upper (stop c)    12 + 66.97 c                          208.67      R0
+column c, lower (stop 7-c)  12 + 66.97 c                          4.16        R180
+bank b, west macro          12 + 56.97 b (banks 0 and 1),         106.67      MY
                             155.94 + 56.97 (b - 2) (banks 2, 3)
-bank b, east macro          west macro + 40.25                    104.51      R0
+bank b, east macro          west macro + 40.25                    106.67      R0
 centre block                125.94 to 155.94                      spine
 ==========================  ====================================  ==========  ===========
 
 These are the nominal origins, from which the placer moves each tile onto the tracks. The block's engine
 pins lie on the north and south edges straight across from the tile pins they feed, on the same layer,
-2.20 um (north) and 2.00 um (south) away. ``ring_clk`` enters on the north edge at x = 140.94 um, the
+4.36 um (north) and 4.16 um (south) away, with each port's buffer in the band between. ``ring_clk`` enters on the north edge at x = 140.94 um, the
 middle of the channel between columns 1 and 2. The ``fab_clk``, ``tck``, AHB, TAP, reset and test pins
 lie on the west edge at spine height, and each scan chain's pins on the edge nearer its tile (stops 0, 1,
 6 and 7 on the west, stops 2 to 5 on the east).
 
-The tiles take 38,516 um2 and the macros 11,236 um2 of the 82,653 um2 outline. The top's own logic came
+The tiles take 38,516 um2 and the macros 11,236 um2 of the 83,871 um2 outline. The top's own logic came
 out at 17,583 cells (tile-synth-1), and after placement it fills 67.3% of the rows left between the tiles
 and macros (place-2).
 
@@ -383,18 +386,27 @@ The chains are ordered by placement.
 ==============================  ==============================================================
 item                            figure
 ==============================  ==============================================================
-tile chain                      1,390 or 1,391 of the tile's 5,561 flops (place-2), the same in
-                                all eight tiles
-top segment                     about 6,300 / 32 = 197 flops (estimate)
-chain length                    about 1,588 flops, all within 2% (31 flops)
-lockup latches                  32 at tile entry, plus one at each clock-domain change in a
-                                top segment
+tile chain                      1,390 or 1,391 of the tile's 5,561 flops, the same in all eight
+                                tiles
+top segment                     207 or 208 of the top's 6,640 scan flops
+chain length                    1,597 to 1,599 scan cells, 0.13% apart
+lockup latches                  32 at tile entry and 2 where chains 22 and 23 change from
+                                ``ring_clk`` to ``fab_clk``
 ==============================  ==============================================================
 
 The tile's four chains differ by at most one flop, and every tile is the same, so the balance is set in
-the top. Its segments are cut so that every chain is within 31 flops of every other. A segment that holds
-``fab_clk`` flops puts them first, followed by a lockup latch, then its ``ring_clk`` flops. The top's
-chains have not been reported yet, so the segment length is still an estimate.
+the top, whose segments differ by at most one flop. A chain takes its flops one clock gate at a time,
+and each gate's group is swept in bands of 2.7 um, so that most shift paths stay on one branch of the
+tree. Taken by location alone, the chains jumped between the bank controllers' gated branches, and
+hold repair put 7,393 buffers on the block, most of them on those paths (top-route-3). A segment that
+holds ``fab_clk`` flops puts them last, after a lockup latch, so that every ``scan_in`` pin feeds a
+``ring_clk`` flop, against whose clock the scan ports are timed.
+
+The ``chains`` target traces each chain in the final database and writes the chain definitions that
+test pattern generation needs, ``ring_tile_chains.txt`` and ``monkfish_ring_chains.txt``. Each file
+gives, for every chain, its ports, length, lockup latches, inversions and clocks, and then its cells in
+shift order with their clock and whether their captured value arrives inverted. The block's file names
+each tile segment by the tile's chain, whose cells the tile's file lists.
 
 The lockup latch (``DLLx1``, open while its clock is low) stands in the top, beside the tile's
 ``scan_in`` pin, on the clock of the flop that drives it. It holds the data for half a shift period, so

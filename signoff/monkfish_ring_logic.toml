@@ -139,3 +139,10 @@ from = ["trst_n"]
 to = ["u_tap.state_q", "u_tap.instruction_q", "u_tap.ir_shift_q", "u_tap.dr_shift_q", "u_tap.tdo", "u_tap.tdo_en"]
 modes = ["func", "mbist"]
 reason = "IEEE 1149.1 resets the TAP asynchronously with TRST and holds TMS at 1 while TRST is released, so the controller stays in Test-Logic-Reset, where each of these registers loads its reset value again"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_tile*.scan_in"]
+modes = ["func", "capture", "mbist"]
+reason = "a chain that ends its top segment on fab_clk flops enters its tile through a fab_clk lockup latch. The tile's flops take their scan input only while scan_en is 1, which is held at 0 in these modes, and in shift fab_clk and ring_clk are one synchronous pair, where the latch holds the bit for half a period"
