@@ -40,5 +40,5 @@ ring link between tiles 5 and 6, which the tiles' link budgets of plus and minus
 Before this run the script timed the older block of signoff-top-1 and found 45 read warnings from a
 netlist that gave each port's name to its buffer's output, and block skew of 109 ps once the SRAM pins
 counted as sinks. The first is mended in the flow (signoff-top-1), and the second led to the definition
-above. The script is seen to fail once on a bad input: with tile 3's parasitics left out, 9.22% of the
-nets are unannotated (8.10% on this block) and the session fails (``make check-flat-timing-bad``).
+above. The script is seen to fail on a bad input: with tile 3's parasitics left out, 8.10% of this
+block's nets are unannotated and the session fails (``make check-flat-timing-bad``).
