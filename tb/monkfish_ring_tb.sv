@@ -1622,7 +1622,59 @@ module monkfish_ring_tb;
       fail($sformatf("neighbour traffic after all-to-one runs at %s%% at its lowest stop", percent_text(rate)));
     sources_off();
     wait_drained(4000, "reserve drain");
+    check_marked_slots();
     check_aging();
+  endtask
+
+  // MARKED SLOTS FREED AT STOP 4
+  // Stop 2 sends a burst to stop 4 through stop 3, whose own record for stop 6 arrives while the burst
+  // passes, so it cannot leave. Once it is aged stop 3 starves and marks every record of the burst that
+  // passes it, so every slot that stop 4 frees from then on is a marked one, and only an aged record may
+  // take it. Stop 4's own record, offered once the marked slots arrive, must therefore leave exactly when
+  // it is aged, AGE_LIMIT cycles above the idle latency, and not at its first decision. The burst ends
+  // before the first reserved slot left by stop 4 comes round to stop 2.
+  task automatic check_marked_slots();
+    localparam int LIMIT = 8;
+    localparam int BURST = 26;
+    localparam int STOP3_OFFSET = 4;
+    localparam int STOP4_OFFSET = 17;
+    longint start;
+    int     expected;
+    sources_off();
+    all_ready();
+    model.strict_order = 1'b1;
+    ahb_write(ADDRESS_AGE_LIMIT, LIMIT);
+    wait_config_idle();
+    fab_cycles(CONFIG_DELAY_MAX);
+    ring_cycles(2 * REVOLUTION);
+    latency_max[4][5] = 0;
+
+    // offers timed from the burst's first ingress
+    start = ring_cycle + 4;
+    set_source(2, 100, '{4});
+    offer_budget[2] = BURST;
+    next_offer_cycle[2] = start;
+    set_source(3, 100, '{6});
+    offer_budget[3] = 1;
+    next_offer_cycle[3] = start + STOP3_OFFSET;
+    set_source(4, 100, '{5});
+    offer_budget[4] = 1;
+    next_offer_cycle[4] = start + STOP4_OFFSET;
+    ring_cycles(BURST + 8);
+    if (last_accept_cycle[2] != start + BURST - 1 || last_accept_cycle[3] != start + STOP3_OFFSET ||
+        last_accept_cycle[4] != start + STOP4_OFFSET)
+      fail($sformatf("marked slots: ingress at %0d, %0d and %0d, expected %0d, %0d and %0d", last_accept_cycle[2] - start,
+                     last_accept_cycle[3] - start, last_accept_cycle[4] - start, BURST - 1, STOP3_OFFSET, STOP4_OFFSET));
+    wait_drained(2000, "the marked slots at stop 4");
+    expected = latency_base + HOP_CYCLES + LIMIT;
+    $display("BENCH NOTE marked slots: stop 4's record took %0d cycles, expected %0d", latency_max[4][5], expected);
+    if (latency_max[4][5] != expected)
+      fail($sformatf("stop 4's record among the marked slots that it freed took %0d cycles, expected exactly %0d",
+                     latency_max[4][5], expected));
+    sources_off();
+    ahb_write(ADDRESS_AGE_LIMIT, AGE_LIMIT_RESET);
+    wait_config_idle();
+    fab_cycles(CONFIG_DELAY_MAX);
   endtask
 
   // AGING AT EVERY STOP
@@ -1805,6 +1857,50 @@ module monkfish_ring_tb;
         fail($sformatf("stop %0d counts %0d spills below its fill %0d", stops[i], spilled, fill[i]));
       ahb_check(address_delivered(stops[i]), model.delivered_count[stops[i]], '1, "DELIVERED");
     end
+    check_spill_pair();
+  endtask
+
+  // TWO SPILLS IN A ROW
+  // Engine 5 stalls and stop 4 sends it records far apart, so that stop 5 spills. Nothing else uses bank 2,
+  // so after 100 quiet cycles both staging credits are back. Two records then reach stop 5 in consecutive
+  // cycles and a third 21 cycles later. Each finds a credit and a fill below 128, so each is spilled and
+  // none goes round, and all leave the queue in their order. A second record sent round instead would come
+  // back 24 cycles later, behind the third.
+  task automatic check_spill_pair();
+    logic [31:0] state;
+    longint      start;
+    model.strict_order = 1'b1;
+    all_ready();
+    stall_engine(5, ring_cycle + 1, ring_cycle + 100000);
+    set_source(4, 100, '{5});
+    for (int i = 0; i < 8; i++) begin
+      offer_budget[4] = 1;
+      next_offer_cycle[4] = ring_cycle + 2;
+      ring_cycles(40);
+    end
+    ahb_read_ring(address_stop_state(5), state);
+    if (state[7:0] == 0)
+      fail("stop 5 has spilled nothing of 8 records for its stalled engine");
+    ring_cycles(100);
+
+    // the pair, then the third record
+    start = ring_cycle + 4;
+    offer_budget[4] = 2;
+    next_offer_cycle[4] = start;
+    ring_cycles(8);
+    if (last_accept_cycle[4] != start + 1)
+      fail($sformatf("spill pair: second record taken %0d cycles after the first", last_accept_cycle[4] - start));
+    offer_budget[4] = 1;
+    next_offer_cycle[4] = start + 21;
+    ring_cycles(30);
+    if (last_accept_cycle[4] != start + 21)
+      fail($sformatf("spill pair: third record taken %0d cycles after the first", last_accept_cycle[4] - start));
+    ring_cycles(60);
+    sources_off();
+    stall_from[5].delete();
+    stall_to[5].delete();
+    wait_drained(2000, "the spill pair");
+    model.strict_order = 1'b0;
   endtask
 
   // RUN 6: EACH RESET ALONE IN MID-TRAFFIC
@@ -1863,6 +1959,57 @@ module monkfish_ring_tb;
       fail("traffic stopped during the TAP reset");
     sources_off();
     wait_drained(4000, "reset drain");
+    check_ring_reset_in_fabric_reset();
+  endtask
+
+  // RING RESET INSIDE A FABRIC RESET
+  // The ring's copy of the configuration returns to its reset values with the ring, and a register block in
+  // reset sends nothing, so the ring runs on CLASS2_FILL 64 until the fabric leaves reset, whatever was
+  // written before. With CLASS2_FILL 0 written, every record to the next stop first waits to be aged. After
+  // a ring reset inside a fabric reset the same traffic leaves at the first decision, at the idle latency.
+  task automatic check_ring_reset_in_fabric_reset();
+    bit saved_order = model.strict_order;
+    model.strict_order = 1'b1;
+    all_ready();
+    ahb_write(ADDRESS_CLASS2_FILL, 0);
+    wait_config_idle();
+    fab_cycles(CONFIG_DELAY_MAX);
+
+    // the written value applies
+    aging_delay = AGE_LIMIT_RESET;
+    exact_latency = 1'b1;
+    for (int e = 0; e < 8; e++) begin
+      set_source(e, 100, '{(e + 1) % 8});
+      offer_budget[e] = 4;
+    end
+    ring_cycles(4);
+    wait_drained(1000, "records at CLASS2_FILL 0");
+    exact_latency = 1'b0;
+    sources_off();
+
+    // ring reset inside the fabric reset, then traffic on the ring's reset values
+    while (ahb_busy)
+      @(posedge fab_clk);
+    #($urandom_range(2400) / 1000.0);
+    fab_rst_n = 1'b0;
+    fab_cycles(FAB_RESET_MIN_CYCLES);
+    pulse_ring_reset(RING_RESET_MIN_CYCLES + 8);
+    wait_ring_up(RING_UP_MAX + 4, "a ring reset inside a fabric reset");
+    aging_delay = 0;
+    exact_latency = 1'b1;
+    for (int e = 0; e < 8; e++)
+      set_source(e, 100, '{(e + 1) % 8});
+    ring_cycles(300);
+    sources_off();
+    wait_drained(1000, "traffic after a ring reset inside a fabric reset");
+    exact_latency = 1'b0;
+    #($urandom_range(2400) / 1000.0);
+    fab_rst_n = 1'b1;
+    fab_cycles(FAB_RESET_SYNC_CYCLES + 1);
+    ahb_check(ADDRESS_CLASS2_FILL, CLASS2_FILL_RESET, 32'hFF, "CLASS2_FILL after the fabric reset");
+    wait_config_idle();
+    fab_cycles(CONFIG_DELAY_MAX);
+    model.strict_order = saved_order;
   endtask
 
   // The address phase is on the pins before the first fab_clk edge after the release. The slave holds it
