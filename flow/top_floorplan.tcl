@@ -124,13 +124,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         lappend west_pins {*}$ports
     }
 }
-set span "[expr {$spine_bottom + $pin_spine_keepout}]-[expr {$spine_top - $pin_spine_keepout}]"
+# The region is narrowed by 0.1 um at each end, so that a pin on its last track keeps its whole width
+# inside the keep-out's limit.
+set span "[expr {$spine_bottom + $pin_spine_keepout + 0.1}]-[expr {$spine_top - $pin_spine_keepout - 0.1}]"
 set_io_pin_constraint -region left:$span -pin_names $west_pins
 set_io_pin_constraint -region right:$span -pin_names $east_pins
 place_pins -hor_layers $pin_layers(west) -ver_layers $pin_layers(north) -min_distance 2 -min_distance_in_tracks
 
 # ROWS AND TAPS
-# The halo keeps rows off the macros' pin edges and the tiles' edges.
+# The rail along the die's north and south edges gets few vias, since most would stand outside the die,
+# so the outermost row on each of those edges is taken out. Port buffers placed there drew their current
+# along that rail alone. The halo keeps rows off the macros' pin edges and the tiles' edges.
+set die [$block getDieArea]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+        odb::dbRow_destroy $row
+    }
+}
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 

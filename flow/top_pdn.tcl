@@ -44,8 +44,11 @@ foreach layer {M5 M6} {
     add_pdn_stripe -grid block -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
         -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
+# The M7 straps run on to the die edge, so that they also cross the M6 straps of the edge bands above and
+# below the tile rows, where the engine ports' buffers stand. Ended at their last crossing over a tile,
+# the VSS straps left those rows fed only from the channels, 57 um apart.
 add_pdn_stripe -grid block -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
-    -pitch $m7_pitch -offset $m7_x
+    -pitch $m7_pitch -offset $m7_x -extend_to_boundary
 add_pdn_stripe -grid block -layer M8 -width $grid_mesh_width -spacing [expr {$half_pitch - $grid_mesh_width}] \
     -pitch $grid_mesh_pitch -offset $mesh_y -starts_with $mesh_y_rail
 add_pdn_stripe -grid block -layer M9 -width $grid_mesh_width -spacing [expr {$half_pitch - $grid_mesh_width}] \
