@@ -184,10 +184,13 @@ Runs
        a time, then continuously for 3,200 cycles, then 8 records one at a time at ``AGE_LIMIT`` 8.
        Before each lone phase, engine 0 stops and every record that it offered is delivered. Then
        engines 1 to 7 send to stop 0 while 0 sends to 1 (``reserve_fairness``), then neighbour traffic
-       (``reserve_release``).
+       (``reserve_release``). Then, at ``AGE_LIMIT`` 8, stop 2 sends a burst of 26 records to stop 4
+       past a record of stop 3 for stop 6, which starves and marks the burst, and stop 4 offers one
+       record for stop 5 once the marked slots reach it (``marked_slots``).
      - R4, C2, C3
      - each lone record waits at most ``AGE_LIMIT`` + 192 cycles, stop 0 keeps sending, every stop
-       sends under all-to-one, every wait within 2,144 cycles, neighbour traffic back at 99%
+       sends under all-to-one, every wait within 2,144 cycles, neighbour traffic back at 99%, stop 4's
+       record among the marked slots exactly ``AGE_LIMIT`` cycles above the idle latency
    * - ``starve_ring``, aging phase
      - ``CLASS2_FILL`` 0, so every stop is at class 2 even when empty. At ``AGE_LIMIT`` 0, 1, 2, 3, 9,
        40, 41, 127, 128, 129, 200, 223, 224, 225, 254 and 255 every stop sends a burst of 1 to
@@ -198,20 +201,27 @@ Runs
        record at least that, all delivered, strict order
    * - ``bank_collision``
      - Stops 0 and 7 (bank 0) with 30% ready while the others send to them, so both spill and refill
-       at once. Then both fill and are released in one cycle, then stop 7 fills and drains alone.
+       at once. Then both fill and are released in one cycle, then stop 7 fills and drains alone. Then
+       engine 5 stalls until stop 5 spills, and after 100 quiet cycles, with both staging credits back,
+       stop 4 sends it two records in consecutive cycles and a third 21 cycles later (``spill_pair``).
      - R1
      - exact scoreboard, 3.0 to 4.0 cycles per record for the pair and 3.0 for the lone stop,
-       ``SPILLED`` equal to ``REFILLED`` and ``DELIVERED`` equal to the scoreboard's count
+       ``SPILLED`` equal to ``REFILLED`` and ``DELIVERED`` equal to the scoreboard's count, the three
+       records of ``spill_pair`` spilled and delivered in their order
    * - ``reset``
      - Each reset alone in mid-traffic. ``ring_rst_n`` for 40 cycles with ring-domain accesses during
        it; ``fab_rst_n`` with an ID read whose address phase is on the pins at the first ``fab_clk``
-       edge after the release; ``trst_n`` with IDCODE shifted from the first TCK edge after it.
+       edge after the release; ``trst_n`` with IDCODE shifted from the first TCK edge after it. Then
+       ``CLASS2_FILL`` 0 is written and a ring reset is given inside a fabric reset, with neighbour
+       traffic before and after the ring reset.
      - R3
      - ports idle as the ring reset falls, a transfer in the first ready cycle, ERROR for ring
        registers and ``STATUS.RING_RESET`` during it, configuration resent (class seen at
        ``CLASS2_FILL`` 2), traffic unbroken by the fabric and TAP resets, ``hreadyout`` low during the
        fabric reset and two cycles after it, the first access taken after those two wait states,
-       reset values afterwards
+       reset values afterwards, records to the next stop exactly ``AGE_LIMIT`` cycles above the idle
+       latency at ``CLASS2_FILL`` 0 and at the idle latency after the ring reset inside the fabric reset
+       (the ring's reset value 64), ``CLASS2_FILL`` 64 once the fabric reset ends
    * - ``reset_sweep``
      - The three resets at their minimum lengths (32 ring cycles, 4 fabric cycles, 10 ns) alone and
        together, from random traffic at random offsets. Then a ring reset swept over each ring cycle of
@@ -236,10 +246,12 @@ Runs
    * - ``trst``
      - Six random TAP walks, each followed by a 10 ns TRST pulse with TCK stopped at a random level and
        IDCODE from the first TCK edge. Then register lengths (IDCODE 32, MBIST_STATUS 74, MBIST_CTRL 1),
-       Capture-IR 0001, BYPASS for five other codes, and Test-Logic-Reset by TMS.
-     - R8
+       Capture-IR 0001, BYPASS for five other codes, and Test-Logic-Reset by TMS. Then a memory test
+       with bit 93 of address 167 of macro 4 (``u_bank2.u_sram_lo``) held at 0 by the SRAM model.
+     - R8, R6
      - IDCODE 0x14D52001 every time, every length and capture as specified, ``tap_tdo_en`` only in
-       the shift states, no session from an update with 0
+       the shift states, no session from an update with 0, ``MBIST_STATUS`` with busy 0, done 1, the
+       pass flag of macro 4 at 0 and the other seven at 1, and 167 as macro 4's first failing address
    * - ``mbist_traffic``
      - A memory test started through the TAP in mid-traffic, a second start during it, the status read
        through the TAP. Then new traffic, a ring reset during a session, and a start during a ring
@@ -289,6 +301,31 @@ The case run replays every ``*.txt`` file in tests/cases, listed in ``+cases`` w
 starts after a ring reset, and its cycles count from the first cycle in which ``eng_in_tready`` is 1.
 A case without stalls is checked in strict order.
 
+The behavioural SRAM model can hold one cell of one macro at a fixed value, so that a memory test fails.
+These plusargs select the cell, and without ``+sram_fault`` the model is fault-free. The bench reads the
+same plusargs and expects exactly that macro to fail. Only ``trst`` gives them, in the make fragment
+and in the block's design file, because it carries no records, which the stuck cell would corrupt. The
+tile's design file runs ``trst`` without them, and its memory test then expects every macro to pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - meaning
+   * - ``+sram_fault=PATH``
+     - the macro whose instance name ends in ``PATH``, one of ``u_bank<b>.u_sram_lo.u_macro`` (macro
+       2b) and ``u_bank<b>.u_sram_hi.u_macro`` (macro 2b + 1)
+   * - ``+sram_fault_address=N``
+     - the cell's address, 0 to 255
+   * - ``+sram_fault_bit=N``
+     - the cell's bit of the word, 0 to 127
+   * - ``+sram_fault_value=N``
+     - 0 or 1, the value that every read of the cell returns
+
+In March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) a cell stuck at 1 is first read
+wrong by the r0 of the second element, and one stuck at 0 by the r1 of the third. Every failing read of
+a single stuck cell is at the cell's own address, so that address is the macro's first failing address.
+
 The figures that the runs print are ``throughput_pct`` and ``short_stall_pct`` (``workload``), the
 window's start and end in ns for the power analysis (``window_start_ns``, ``window_end_ns``), each
 pattern's rate and bound in percent (``random_tready``), the neighbour streams (``blocked_engine``),
@@ -330,10 +367,10 @@ other destinations can stand ahead of a record, in the slot buffer and the injec
 Results
 -------
 
-The sign-off figures come from ``signoff run signoff/monkfish_ring.toml --only bench -j 4 --out
-build/signoff/bench_mut``, which builds the bench in Verilator and runs it from an all-zero start. All
-12 runs and 17 of 17 items passed, in 42 s for the check with its build. The wall times below are the
-simulator's own, 17.9 s for the twelve runs together.
+The sign-off figures come from ``signoff run signoff/monkfish_ring.toml --only design,bench -j 4``,
+which builds the bench in Verilator and runs it from an all-zero start. The design check passed 14 of
+14 items, and the bench all 12 runs and 17 of 17 items, in 68 s for the check with its build. The wall
+times below are the simulator's own, 19.3 s for the twelve runs together.
 
 .. list-table::
    :header-rows: 1
@@ -345,43 +382,45 @@ simulator's own, 17.9 s for the twelve runs together.
      - figures
    * - ``workload``
      - pass
-     - 1.0
+     - 1.1
      - ``throughput_pct`` 100.00, ``short_stall_pct`` 100.00, every latency of the first window 7
        cycles over one hop, ``wait_max`` 95
    * - ``random_tready``
      - pass
-     - 1.4
+     - 1.5
      - uniform 10.30% (bound 25), uniform with the own stop 10.60% (22.22), all to one 4.20%
        (14.29), hot spot 9.10% (25), ``wait_max`` 1,025
    * - ``random_tready`` seed 2
      - pass
-     - 1.3
+     - 1.4
      - uniform 11.40%, uniform with the own stop 9.50%, all to one 4.20%, hot spot 9.30%,
        ``wait_max`` 404
    * - ``blocked_engine``
      - pass
-     - 2.0
+     - 2.2
      - stop 3 at fill 105 and class 3 with 12 records held at stop 2, neighbours 100% before and during
        the stall of engine 5 (fill 119), its backlog drained in 401 cycles, every stalled stop of
        ``class3_stops`` settled at fill 111, ``full_queue_fill`` 126
    * - ``starve_ring``
      - pass
-     - 2.3
+     - 2.6
      - lone-record wait at most 56 cycles at ``AGE_LIMIT`` 32 (bound 224) and 35 at ``AGE_LIMIT`` 8
        (bound 200), stop 0 at 6.23% with the streams at 39.83 to 50.30%, all-to-one wait at most 283
        with stops 2 to 7 at 8.15 to 4.15%, neighbour traffic back at 100%, every record of the aging
-       phase exactly ``AGE_LIMIT`` cycles above the idle latency (``aging_exact_misses`` 0)
+       phase exactly ``AGE_LIMIT`` cycles above the idle latency (``aging_exact_misses`` 0), stop 4's
+       record among the marked slots 15 cycles (the idle 7 and ``AGE_LIMIT`` 8)
    * - ``bank_collision``
      - pass
-     - 0.6
-     - 3.02 and 3.02 cycles per refilled record for stops 0 and 7 together, 3.00 for stop 7 alone
+     - 0.7
+     - 3.02 and 3.02 cycles per refilled record for stops 0 and 7 together, 3.00 for stop 7 alone,
+       the spill pair and the third record delivered in order
    * - ``reset``
      - pass
-     - 0.3
+     - 0.4
      - ``wait_max`` 137
    * - ``reset_sweep``
      - pass
-     - 2.8
+     - 2.7
      - 136 sweep points
    * - ``registers``
      - pass
@@ -389,23 +428,21 @@ simulator's own, 17.9 s for the twelve runs together.
      -
    * - ``trst``
      - pass
-     - 2.1
-     -
+     - 3.2
+     - macro 4 failing at address 167 (``MBIST_STATUS`` pass flags 11101111), the others passing
    * - ``mbist_traffic``
      - pass
-     - 1.9
+     - 1.5
      - ``mbist_cycles`` 4,841, ports held for 2,624 cycles
    * - ``cases``
      - pass
-     - 1.8
+     - 1.4
      - four files; the R4 case waited at most 101 cycles against its 1,376
 
-The four-state and random-start results in the next paragraph were taken before the phases, payloads
-and checks named under "Mutation check" below were added, and have not been repeated since.
-
-``make bench-sim TOOLS_THREADS=3`` (the four-state simulator, from X) passed all 12 runs in 22.3 s,
-with the same ``starve_ring`` figures (56 and 35 cycles). ``make bench-verilator`` (random start from
-seed 1, three build jobs) passed all 12 runs in 24.3 s. No control output was unknown once the resets
+``make bench-sim TOOLS_THREADS=3`` (the four-state simulator, from X) passed all 12 runs in 27.4 s,
+with the same ``starve_ring`` figures (56 and 35 cycles). ``make bench`` (Verilator, random start from
+seed 1, four build jobs) passed all 12 runs in 31.5 s. In both, ``trst`` found macro 4 failing at
+address 167 and the other seven passing. No control output was unknown once the resets
 had acted, and no assertion of the design failed in either simulator. The runs find no fault of the
 design against the specification.
 
@@ -528,14 +565,39 @@ the repository and run as ``starve_ring`` (the last two rows).
    * - the bench, the lower bound to other stops raised by 5 cycles
      - ``starve_ring``
      - record from 4 to 5 took 134 cycles, before it was aged (at least 139)
+   * - the design with mutant 6 (macro 4's failure record never loads)
+     - ``trst``
+     - ``MBIST_STATUS`` after the session: pass 11111111, expected pass 11101111, and 0 as the first
+       failing address of macro 4, expected 167
+   * - a copy of the design in which no macro's failure record loads
+     - ``trst``
+     - the same two messages
+   * - the SRAM model given ``+sram_fault_bit=200``
+     - ``registers``
+     - the model's error: no cell at address 167, bit 200
+   * - the bench given ``+sram_fault=u_bank9.u_sram_lo.u_macro``
+     - ``trst``
+     - ``+sram_fault`` names no macro
+   * - the design with mutant 8 (the ring's copy of ``CLASS2_FILL`` loads in every cycle)
+     - ``reset``
+     - record from 7 to 0 took 39 cycles, expected exactly 7
+   * - the design with mutant 99 (stop 4 claims a marked slot without an aged record)
+     - ``starve_ring``
+     - stop 4's record among the marked slots that it freed took 23 cycles, expected exactly 15
+   * - the tile with mutant 98 (the fill read as almost full in every cycle)
+     - ``bank_collision``
+     - record from 4 to 5 with index 9 delivered after index 10
 
 Mutation check
 --------------
 
-``signoff run signoff/monkfish_ring.toml --only mutants -j 2 --out build/signoff/mutants_work`` (823 s)
-and ``signoff run signoff/ring_tile.toml --only mutants -j 2 -D build=/var/cache/monkfish/route --out
-build/signoff/mutants_tile_work`` (204 s) ran together on four cores. Before the phases above were
-added, the block caught 21 of 30 and the tile 24 of 30.
+The block's figures come from ``signoff run signoff/monkfish_ring.toml --only bench,mutants -j 4``
+(485 s for the mutants), run after the checks of ``marked_slots``, ``spill_pair``, the ring reset
+inside a fabric reset and the stuck SRAM cell were added. The tile's come from ``signoff run
+signoff/ring_tile.toml --only mutants`` (138 s), run after the first three of these and before the
+stuck cell, which the tile's run list does not give. Before the phases of ``blocked_engine`` and
+``starve_ring`` were added, the block caught 21 of 30 and the tile 24 of 30. Before these last checks
+the block caught 27 of 30 and 19 of 20, and the tile 29 of 30 and 19 of 20.
 
 .. list-table::
    :header-rows: 1
@@ -545,34 +607,25 @@ added, the block caught 21 of 30 and the tile 24 of 30.
      - draw "control"
      - survivors
    * - ``monkfish_ring``
-     - 27 of 30
-     - 19 of 20 (one proved equivalent and replaced)
-     - 6, 8, 25 (all), 99 (control)
+     - 29 of 30
+     - 20 of 20 (one proved equivalent and replaced)
+     - 25 (all)
    * - ``ring_tile``
      - 29 of 30
-     - 19 of 20 (one proved equivalent and replaced)
-     - 20 (all), 98 (control)
+     - 20 of 20 (one proved equivalent and replaced)
+     - 20 (all)
 
-The survivors are hard to reach from the ports, for these reasons.
+Both survivors are equivalent to the design, although the check's proof did not replace them.
 
-- Block 6 (the first failing address of a macro never loads): a good macro never fails, and the ports
-  cannot make one fail.
-- Block 8 (the ring's copy of ``CLASS2_FILL`` loads from the crossing's payload in every cycle): the copy
-  then changes a few ring cycles early, and after a ring reset it holds the last value in place of 64
-  until the resend arrives, about a dozen cycles. The specification gives only the upper bound of 16
-  ``fab_clk`` cycles, and in that first dozen cycles no stop has yet spilled a record.
-- Block 25 (reset value of stop 6's link-in destination): it is the destination field of an empty slot,
-  which no stop reads and which leaves the block on no port.
-- Block 99 (stop 4 claims a reserved slot without an aged record): stop 4 may then fill a reserved slot
-  with an eligible record that is not yet aged, and holds off after a reserved slot that it did not
-  fill. Both change only which stop fills a reserved slot and when, which the ports show only as
-  waits, and the bench holds waits to bounds, not to the stop that filled each reserved slot.
-- Tile 20 (the fill limit of 128 lost): a stop's fill grows above 102 only by the records already in
-  the ring when its class 3 spreads, at most one a ring slot, and ``full_queue`` reached 126 at best.
-  The limit is never met, so the change never acts.
-- Tile 98 (the stop may never spill twice in a row): a credit returns at the earliest 4 cycles after
-  its spill, so the rate of 2 spills in 4 cycles holds with or without the change, and only the spacing
-  of spills inside the spine differs.
+- Block 25 (bit 2 of the reset value of stop 6's link-in destination inverted): after reset the link-in
+  register holds an empty slot. It changes only the destination field of that empty slot, which no
+  port reads.
+- Tile 20 (``fill_full`` lost from the spill term of ``full_next``): a spill is taken only while
+  ``spill_allowed`` is 1, and ``spill_allowed`` keeps the fill below 128 (the spill port asserts both).
+  In that term ``fill_full`` is therefore always 0, and the removed term changes nothing.
+
+Block 6, 8 and 99 and tile 98 survived before and are now caught by ``trst``, ``reset``,
+``starve_ring`` and ``bank_collision``, as listed under "Checks seen to fail".
 
 Limits of the bench
 -------------------
@@ -585,8 +638,12 @@ Limits of the bench
 - The R4 case file allows a wait of 1,376 cycles, the total bound before the current interface. It is
   tighter than the 2,144 cycles that the bench applies to the other runs, and the case passes it.
 - ``scan_en`` and ``test_mode`` stay at 0. The chains are checked by the scan shift simulation.
-- A failing macro cannot be made from the ports, so the pass flags are checked only at 1 and the
-  failing addresses are not checked.
+- A failing macro cannot be made from the ports, so ``trst`` makes one in the SRAM model. Only one
+  fault is tried, bit 93 of address 167 of macro 4 stuck at 0. The sequencer keeps a failure record per
+  macro, and only macro 4's is made to load, since the mutation check's draw mutates that one (mutant
+  6). A fault in another macro's record shows only if it also spoils a passing macro's pass flag.
+- A single stuck cell fails only at its own address, so the check does not tell the first failing
+  address from a later one.
 - The AHB master issues no SEQ or BUSY transfers, and ``ahb_hready`` always follows the slave. The
   32-bit counters are not run to their wrap.
 - The allowances above are the bench's own choice where the specification gives no figure.

@@ -2533,6 +2533,45 @@ module monkfish_ring_tb;
       fail($sformatf("MBIST_STATUS before any session reads busy %b done %b", out[0], out[1]));
     tap_to_reset();
     tap_read_idcode("after Test-Logic-Reset by TMS");
+    check_mbist_fault();
+  endtask
+
+  // MEMORY TEST WITH A STUCK CELL
+  // The SRAM model holds the cell that +sram_fault names (the run list gives one), and the bench reads the
+  // same plusargs. March C- first reads a cell stuck at 1 wrong in its r0 of the second element and one
+  // stuck at 0 in its r1 of the third, both at the cell's own address, so that address is the first
+  // failing one. Without the plusarg every macro must pass.
+  task automatic check_mbist_fault();
+    string       fault_path;
+    string       macro_path;
+    int          fault_address = 0;
+    int          fault_macro = -1;
+    logic [7:0]  expected_pass = 8'hFF;
+    logic [73:0] status;
+    if ($value$plusargs("sram_fault=%s", fault_path)) begin
+      void'($value$plusargs("sram_fault_address=%d", fault_address));
+      for (int m = 0; m < 8; m++) begin
+        macro_path = $sformatf("u_bank%0d.u_sram_%s.u_macro", m / 2, m % 2 == 1 ? "hi" : "lo");
+        if (fault_path == macro_path)
+          fault_macro = m;
+      end
+      if (fault_macro < 0) begin
+        fail($sformatf("+sram_fault=%s names no macro", fault_path));
+        return;
+      end
+      expected_pass[fault_macro] = 1'b0;
+      $display("BENCH NOTE macro %0d (%s) has a stuck cell at address %0d", fault_macro, fault_path, fault_address);
+    end
+
+    mbist_start();
+    wait_ring_up(MBIST_SESSION_MAX, "the MBIST start after the TAP checks");
+    tap_read_status(status);
+    if (status[1:0] !== 2'b10 || status[9:2] !== expected_pass)
+      fail($sformatf("MBIST_STATUS after the session: busy %b done %b pass %b, expected pass %b",
+                     status[0], status[1], status[9:2], expected_pass));
+    if (fault_macro >= 0 && status[10 + 8 * fault_macro +: 8] !== fault_address[7:0])
+      fail($sformatf("MBIST_STATUS gives %0d as the first failing address of macro %0d, expected %0d",
+                     status[10 + 8 * fault_macro +: 8], fault_macro, fault_address));
   endtask
 
   // RUN 10: MEMORY TEST IN MID-TRAFFIC
