@@ -187,8 +187,25 @@ the difference of their pins, and 100 - 80 leaves 20 ps for the pins. The top's 
 pins must arrive inside the window that the tile flops span. Because the engines are built to the same
 latency, the engine ports are timed against this same arrival.
 
-These are budgets. No clock tree has been built at either level, so no insertion delay or skew has been
-measured, and the timing of place-2 uses ideal clocks.
+Skew is taken between flops. The SRAM macros' clock pins are clocked ahead of the flops on purpose, by
+an aim of 65 ps at SS, because a macro needs 50 ps of hold on every input and its read data is taken a
+cycle later. They count in the insertion and are left out of the skew. Flat timing through both levels
+measured these figures on the routed block (flat-1):
+
+==========================================  ============  ============  ============
+figure                                      limit         SS            FF
+==========================================  ============  ============  ============
+tile clock pin to the tile's flops          350 ps        200.9 to      
+                                                          204.9 ps
+block pin to any flop or macro clock pin    595 ps        380.2 ps      219.7 ps
+skew between any two flops of the block     100 ps        40.6 ps       22.0 ps
+skew inside a tile                          80 ps         13.8 ps       13.3 ps
+SRAM clock pins ahead of the mean flop      aim 65 ps     56.0 to 68.9
+                                                          ps
+==========================================  ============  ============  ============
+
+The tile pins received the clock within 28 ps of each other with derates at SS (top-route-3), against
+the aim of 20 ps, because the block's tree balances the tiles' flops and not their pins.
 
 ``fab_clk`` and ``tck`` enter on the west edge and feed only the middle of the spine. They are
 asynchronous to ``ring_clk`` in every mode except shift.
@@ -225,11 +242,26 @@ total at saturated-ring power          2.4%
 total at 1.25 times that power         3.0%      the requirement
 =====================================  ========  ===============================
 
-Scan shift runs at 100 MHz, a tenth of the ring clock. Even with every flop toggling in each shift cycle,
-against about half of the datapath in the saturated ring, shift power is estimated at no more than a fifth
-of saturated-ring power, which puts its drop near 0.5%. The sign-off command does not judge shift, so
-our own IR check runs the static analysis with the activity of the scan shift simulation and holds the
-sum over both levels to 3%. No IR analysis has been run yet, so every drop in this section is an estimate.
+Scan shift runs at 100 MHz, a tenth of the ring clock. The sign-off command judges the drop at the
+workload's power, so our own check (``make check-ir-shift``) runs the same static analysis with every
+register's output toggling in each shift cycle, the worst pattern, at TT. It holds each level to its
+share above and prints their sum. The macros count at 4 mW each in both analyses.
+
+=====================================  ============  ============  ===============================
+analysis                               VDD           VSS           run
+=====================================  ============  ============  ===============================
+tile, workload (sign-off)              0.32% for the worst rail    signoff-2
+tile, scan shift (3.15 mW)             0.051%        0.067%        checks-1
+block, scan shift (65.1 mW)            0.300%        0.282%        checks-1
+both levels in scan shift              0.350%        0.349%        checks-1
+=====================================  ============  ============  ===============================
+
+The block's own drop at the workload's power is in signoff-top-4. Two faults of the grid showed only
+once the drop was analysed at the bumps. The M7 straps ended at their last crossing over a tile, so the
+rows of the edge band above the upper tiles got VSS only from the channels, and the rail along the die's
+north and south edges had few vias, since most would have stood outside the die. Sign-off read 5.85%
+on VSS at a port buffer there (signoff-top-3). The M7 straps now run to the die edge, and the outermost
+rows are taken out.
 
 Refill latency
 --------------

@@ -4,7 +4,8 @@ Runs
 Each row is a run that decided something. Slack is at the SS corner with 30 ps of setup uncertainty and
 5% derates; before the clock tree the clocks are ideal and the wires are estimated from placement, so the
 hold column shows only what a tree and hold repair still have to mend. Overflow and DRC need routing,
-which tile-route-1 and top-route-1 reached. The record of each run gives its paths and its cause and fix.
+which tile-route-1 and top-route-1 reached. From the routed runs on, the flow's figures are timed on
+extracted wires, and a sign-off run's are its own, at its worst corner and mode. The record of each run gives its paths and its cause and fix.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +150,116 @@ which tile-route-1 and top-route-1 reached. The record of each run gives its pat
      -
      -
      - `ci-1 <ci-1.rst>`_
+   * - signoff-top-1
+     - monkfish_ring
+     - sign-off without bench, mutants, drc
+     - +25.7 (sign-off)
+     - 0
+     - -16.2 (shift, SS)
+     -
+     - 78 (router), 2 LVS shorts
+     - 5,817
+     - `signoff-top-1 <signoff-top-1.rst>`_
+   * - top-route-2
+     - monkfish_ring
+     - routed clean, ECO stage
+     - +11.1 (SS)
+     - 0
+     - -11.4 (FF, one corner)
+     - 0
+     - 0 (router)
+     - 5,604
+     - `top-route-2 <top-route-2.rst>`_
+   * - tile-route-2
+     - ring_tile
+     - routed, engine inputs with hold margin
+     - +12.6 (SS), +66.1 (FF)
+     - 0
+     - +9.7 / +9.4
+     - 0
+     - 0 (router)
+     - 2,999
+     - `tile-route-2 <tile-route-2.rst>`_
+   * - signoff-2
+     - ring_tile
+     - whole sign-off run, PASS
+     - +47.8 (sign-off)
+     - 0
+     - +8.6
+     -
+     - drc passes
+     - 2,999
+     - `signoff-2 <signoff-2.rst>`_
+   * - signoff-top-2
+     - monkfish_ring
+     - whole sign-off run, 3 checks failed
+     - +12.6 (sign-off)
+     - 0
+     - +10.5
+     -
+     - drc passes
+     - 5,772
+     - `signoff-top-2 <signoff-top-2.rst>`_
+   * - top-route-3
+     - monkfish_ring
+     - engine port buffers, chains by clock gate
+     - +32.8 (SS), +272.3 (FF)
+     - 0
+     - +40.2 / +14.4
+     - 0
+     - 0 (router)
+     - 6,038
+     - `top-route-3 <top-route-3.rst>`_
+   * - signoff-top-3
+     - monkfish_ring
+     - sign-off without the bench
+     - +38.8 (sign-off)
+     - 0
+     - +13.8
+     -
+     - drc passes, ir fails
+     - 6,038
+     - `signoff-top-3 <signoff-top-3.rst>`_
+   * - flat-1
+     - both
+     - flat timing, 4 modes at SS and FF
+     - +52.5 (SS)
+     - 0
+     - +9.8 (FF)
+     -
+     -
+     -
+     - `flat-1 <flat-1.rst>`_
+   * - signoff-3
+     - ring_tile
+     - whole sign-off run, PASS
+     - +47.8 (sign-off)
+     - 0
+     - +8.6
+     -
+     - drc passes
+     - 2,999
+     - `signoff-3 <signoff-3.rst>`_
+   * - checks-1
+     - both
+     - own checks on the final netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     - `checks-1 <checks-1.rst>`_
+   * - rtl-freeze
+     - both
+     - RTL frozen, outlines
+     -
+     -
+     -
+     -
+     -
+     -
+     - `rtl-freeze <rtl-freeze.rst>`_
    * - model-1
      - protocol
      - both Murphi models
@@ -160,4 +271,5 @@ which tile-route-1 and top-route-1 reached. The record of each run gives its pat
      -
      - the protocol models note
 
-Pictures of the placed levels from place-2 are in ``pictures/``.
+Pictures of the placed levels from place-2 and of the routed levels of top-route-3 and tile-route-2
+are in ``pictures/``.

@@ -2,7 +2,7 @@ rtl-freeze: the RTL is frozen
 ==============================
 
 The RTL is frozen at the commit "Register the MBIST busy level before it crosses into fab_clk". Both
-levels have since been taken to GDS and through whole sign-off runs on it (signoff-2, signoff-top-3).
+levels have since been taken to GDS and through whole sign-off runs on it (signoff-3, signoff-top-4).
 From now on an RTL change needs a reason from a report, a review or a failing test, and the record of
 the run that gave it.
 

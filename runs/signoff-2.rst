@@ -29,5 +29,5 @@ mutants caught, all / control                 96.7%, 95.0%
 ===============================  ===========  ===========
 
 The record check compared the figures with runs/signoff.csv from signoff-1 and found them within 2%, so
-the file was not written again. Two mutants survive at the tile, and two more of its own logic at the
-block (signoff-top-2); their tests are being improved in the bench, which the design does not change.
+the file was not written again. Two mutants survived at the tile, and two more of the tile's logic at
+the block (signoff-top-2). The bench got checks for three of the four afterwards (signoff-3).
