@@ -190,22 +190,23 @@ latency, the engine ports are timed against this same arrival.
 Skew is taken between flops. The SRAM macros' clock pins are clocked ahead of the flops on purpose, by
 an aim of 65 ps at SS, because a macro needs 50 ps of hold on every input and its read data is taken a
 cycle later. They count in the insertion and are left out of the skew. Flat timing through both levels
-measured these figures on the routed block (flat-1):
+measured these figures on the signed-off levels (flat-2):
 
 ==========================================  ============  ============  ============
 figure                                      limit         SS            FF
 ==========================================  ============  ============  ============
-tile clock pin to the tile's flops          350 ps        200.9 to      
-                                                          204.9 ps
-block pin to any flop or macro clock pin    595 ps        380.2 ps      219.7 ps
-skew between any two flops of the block     100 ps        40.6 ps       22.0 ps
+tile clock pin to the tile's flops          350 ps        200.0 to      116.4 to
+                                                          202.6 ps      119.0 ps
+block pin to any flop or macro clock pin    595 ps        401.2 ps      254.3 ps
+skew between any two flops of the block     100 ps        49.6 ps       42.4 ps
 skew inside a tile                          80 ps         13.8 ps       13.3 ps
-SRAM clock pins ahead of the mean flop      aim 65 ps     56.0 to 68.9
+SRAM clock pins ahead of the mean flop      aim 65 ps     30.9 to 73.9
                                                           ps
 ==========================================  ============  ============  ============
 
 The tile pins received the clock within 28 ps of each other with derates at SS (top-route-3), against
-the aim of 20 ps, because the block's tree balances the tiles' flops and not their pins.
+the aim of 20 ps, because the block's tree balances the tiles' flops and not their pins. The flat skew
+between any two flops stays within the 100 ps limit all the same.
 
 ``fab_clk`` and ``tck`` enter on the west edge and feed only the middle of the spine. They are
 asynchronous to ``ring_clk`` in every mode except shift.
@@ -256,7 +257,7 @@ block, scan shift (65.1 mW)            0.300%        0.282%        checks-1
 both levels in scan shift              0.350%        0.349%        checks-1
 =====================================  ============  ============  ===============================
 
-The block's own drop at the workload's power is in signoff-top-4. Two faults of the grid showed only
+The block's own drop at the workload's power was 1.03% (signoff-top-4), against its share of 1.8%. Two faults of the grid showed only
 once the drop was analysed at the bumps. The M7 straps ended at their last crossing over a tile, so the
 rows of the edge band above the upper tiles got VSS only from the channels, and the rail along the die's
 north and south edges had few vias, since most would have stood outside the die. Sign-off read 5.85%
@@ -480,35 +481,39 @@ sum                                                         about 4,850
 
 The testbench measured 4,841 ring cycles from the instruction scan to the end of the status read, with
 every macro passing (bench-1), against the 20,000 allowed. A netlist run that starts from power-up adds
-the ring's 32-cycle reset and the TAP's reset, about 160 cycles. bench-1 ran on the RTL, and the
-final-netlist simulation that the requirement names has not been run yet.
+the ring's 32-cycle reset and the TAP's reset, about 160 cycles. On the final netlist the sequence took
+5,239 ring cycles from power-up, with every macro passing (checks-1).
 
 Checks outside the sign-off command
 -----------------------------------
 
+Each runs in ``make signoff`` after the sign-off runs, on the final netlists and databases, and each was
+seen to refuse a bad input (checks-1).
+
 ===========================  ==============================================  ==============================
-check                        what it holds                                   state
+check (make target)          what it holds                                   result
 ===========================  ==============================================  ==============================
-flat timing                  clock insertion and skew above, hold across     not run, needs routed
-                             the levels, from each level's routed netlist    netlists
-                             and parasitics
-floorplan check script       utilization, outline and aspect, channels,      written for the tile, no
-                             keep-outs, pin sides, macro orientation,        result in runs/ yet
-                             routing layers, chains
-shift IR                     static drop in scan shift, both levels          not run
-                             together, within 3%
-chain lengths                32 chains within 2% of each other               tile chains 1,390 and 1,391
-                                                                             (place-2), the block's not
-                                                                             reported
-scan shift simulation        a pattern through every chain                   not run
-four-state reset simulation  no control output unknown after reset           none unknown in the
-                                                                             testbench's four-state runs
-                                                                             on the RTL
-MBIST netlist run            the sequence above on the final netlist,        not run, 4,841 cycles on the
-                             every macro passing                             RTL (bench-1)
-SLVT and hold buffers        SLVT at most 32% of cells, hold buffers under   SLVT 0% in the placed tile
-                             8% of cell area                                 (place-2), hold buffers not
-                                                                             run
+flat timing                  setup and hold over both levels and across the  passes in every mode at SS
+(``check-flat-timing``)      tile pins, insertion and skew above, from each  and FF (flat-2)
+                             level's routed netlist and parasitics
+floorplan check script       utilization, outline and aspect, channels,      passes at both levels after
+(``flow-check``,             keep-outs, pin sides, macro orientation,        placement, in CI
+``top-check``)               routing layers, chains
+scan chain hand-off          every chain traced in the final database,       1,390 to 1,391 and 1,597 to
+(``chains``)                 lengths within 2%, the chain definitions        1,599 cells (checks-1)
+                             written
+scan shift simulation        a pattern through every chain of the final      every chain of both levels
+(``check-scan-shift``)       netlists                                        (checks-1)
+four-state reset simulation  no control output unknown after reset, on the   none unknown (checks-1)
+(``check-reset-x``)          final block netlist
+MBIST netlist run            the sequence above on the final netlist,        5,239 cycles, every macro
+(``check-mbist-netlist``)    every macro passing                             passing (checks-1)
+throughput                   saturated throughput at ``SLOT_DEPTH`` 4 and 7  100% at both (checks-1)
+(``check-throughput``)
+SLVT and hold buffers        SLVT at most 32% of cells, hold buffers under   0%; 6.2% and 2.8% (checks-1)
+(``check-cell-shares``)      8% of cell area, at each level
+shift IR                     static drop in scan shift, each level within    0.067% and 0.300%, 0.35%
+(``check-ir-shift``)         its share                                       together (checks-1)
 ===========================  ==============================================  ==============================
 
 The testbench's runs and what each covers are listed in Monkfish-RING verification. The counterexamples

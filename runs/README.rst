@@ -240,6 +240,26 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - drc passes
      - 2,999
      - `signoff-3 <signoff-3.rst>`_
+   * - signoff-top-4
+     - monkfish_ring
+     - whole sign-off run, PASS
+     - +31.8 (sign-off)
+     - 0
+     - +10.3
+     - 0
+     - drc passes
+     - 6,029
+     - `signoff-top-4 <signoff-top-4.rst>`_
+   * - flat-2
+     - both
+     - flat timing on the signed-off levels
+     - +48.1 (SS)
+     - 0
+     - +9.8 (FF)
+     -
+     -
+     -
+     - `flat-2 <flat-2.rst>`_
    * - checks-1
      - both
      - own checks on the final netlists
