@@ -280,6 +280,16 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      -
      - `rtl-freeze <rtl-freeze.rst>`_
+   * - ci-2
+     - both
+     - CI in a fresh clone, 9 of 9 steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ci-2 <ci-2.rst>`_
    * - model-1
      - protocol
      - both Murphi models
