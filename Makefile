@@ -77,5 +77,5 @@ signoff-own-bad: checks-bad chains-bad check-cell-shares-bad check-ir-shift-bad 
 
 # CI
 .PHONY: ci
-ci: signoff-function signoff-mutants-top signoff-mutants-tile flow-ci top-check top-check-bad eqcheck-tile \
-	signoff-early-tile signoff-early-top
+ci: signoff-function signoff-mutants-top signoff-mutants-tile flow-ci top-check top-check-bad \
+	check-flat-timing-placed eqcheck-tile signoff-early-tile signoff-early-top

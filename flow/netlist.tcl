@@ -23,3 +23,9 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 write_verilog -remove_cells $physical $env(FLOW_OUT)
+
+# Wire estimates of the placement, for flat timing of the placed levels.
+if {[info exists env(FLOW_SPEF)]} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement -spef_file $env(FLOW_SPEF)
+}

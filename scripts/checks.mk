@@ -430,7 +430,7 @@ CHECK_FLAT_RUNS = $(foreach mode,$(TOP_MODES),$(mode)_SS $(mode)_FF)
 # $(1) folder, $(2) mode, $(3) corner, $(4) further environment; the session's log is $(1)/$(2)_$(3).log
 define CHECK_FLAT_RUN
 ( mkdir -p $(1) && \
-	$(4) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=constraints/monkfish_ring_$(2).sdc \
+	$(4) $(if $(FLAT_STAGE),FLAT_STAGE=$(FLAT_STAGE)) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=constraints/monkfish_ring_$(2).sdc \
 	FLAT_LIBS="$(FLOW_LIBS_$(3)) $(TOP_SRAM_LIB)" FLAT_TILE_RUN=$(FLAT_TILE_RUN) FLAT_TOP_RUN=$(FLAT_TOP_RUN) \
 	FLAT_OUT=$(1) $(TOOLS_PNR) scripts/flat_timing.tcl \
 	> $(1)/$(2)_$(3).log 2>&1; status=$$?; \
@@ -461,6 +461,28 @@ check-flat-timing-bad: | $(FLOW_LIBS_SS)
 	@grep -q '^flat: func SS annotation: .* FAIL$$' $(CHECK_FLAT)/bad.log \
 		|| { echo "checks: flat timing failed without naming the unannotated nets"; exit 1; }
 	@echo "checks: flat timing refused the block with the parasitics of u_tile3 left out, as it must"
+
+# FLAT TIMING AT PLACEMENT
+# Each level's placed netlist and the placer's wire estimates stand in a folder laid out as a sign-off
+# run's, so that the flat script reads them as it reads the routed levels. The kit has one set of
+# extraction rules, so the SS estimate serves FF too.
+CHECK_FLAT_PLACED = $(CHECK_DIR)/flat_placed
+
+# $(1) level's environment, $(2) folder
+define CHECK_FLAT_PLACED_INPUTS
+	@mkdir -p $(2)/layout $(2)/parasitics
+	@$(1) FLOW_STAGE=place FLOW_OUT=$(2)/layout/final.v FLOW_SPEF=$(2)/parasitics/SS.spef $(TOOLS_PNR) \
+		flow/netlist.tcl > $(2)/inputs.log 2>&1 || { tail $(2)/inputs.log; exit 1; }
+	@cp $(2)/parasitics/SS.spef $(2)/parasitics/FF.spef
+endef
+
+.PHONY: check-flat-timing-placed
+check-flat-timing-placed: $(FLOW_TILE_DIR)/place.odb $(TOP_DIR)/place.odb
+	$(call CHECK_FLAT_PLACED_INPUTS,$(FLOW_TILE_ENV),$(CHECK_FLAT_PLACED)/ring_tile)
+	$(call CHECK_FLAT_PLACED_INPUTS,$(TOP_ENV),$(CHECK_FLAT_PLACED)/monkfish_ring)
+	@$(MAKE) --no-print-directory -j $(CHECK_FLAT_JOBS) FLAT_STAGE=place CHECK_FLAT=$(CHECK_FLAT_PLACED)/timing \
+		FLAT_TILE_RUN=$(CHECK_FLAT_PLACED)/ring_tile FLAT_TOP_RUN=$(CHECK_FLAT_PLACED)/monkfish_ring \
+		$(addprefix check-flat-timing-,$(CHECK_FLAT_RUNS))
 
 # SCAN CHAIN HAND-OFF
 # Each level's chains are traced in its final database. The block takes its tiles' segments from the

@@ -40,6 +40,21 @@ set setup_uncertainty 30
 set hold_uncertainty 8
 set unannotated_limit_pct 2.0
 
+# STAGE
+# Before the clock tree the clocks are ideal and hold is not yet repaired, so a run on the placed levels
+# judges setup against placement's target of 5% of the ring period and only prints hold, insertion and
+# skew.
+set placed [expr {[info exists env(FLAT_STAGE)] && $env(FLAT_STAGE) eq "place"}]
+set setup_floor [expr {$placed ? -47.0 : 0.0}]
+
+proc clock_judge {text pass} {
+    if {$::placed} {
+        puts "flat: $::mode $::corner $text, not judged before the clock tree"
+    } else {
+        judge $text $pass
+    }
+}
+
 # INPUTS
 set tile_netlist $env(FLAT_TILE_RUN)/layout/final.v
 set top_netlist $env(FLAT_TOP_RUN)/layout/final.v
@@ -105,9 +120,12 @@ judge "parasitics: $spef_warnings warnings from read_spef" [expr {$spef_warnings
 # The SDC sources the sign-off's port budget procedures, which count the ports' delays from the
 # registers' mean clock arrival once the tree is built. Here the mean takes in the tiles' flops too,
 # so the reference register can differ from the one that the block's own timing uses.
-set ::clock_tree_built 1
+# Before the tree the clocks stay ideal, as the placed levels' own timing takes them.
+set ::clock_tree_built [expr {!$placed}]
 read_sdc $sdc
-set_propagated_clock [all_clocks]
+if {!$placed} {
+    set_propagated_clock [all_clocks]
+}
 foreach clock [array names ::clock_arrival::chosen] {
     puts "detail: $mode $corner port budgets of [lindex [split $clock ,] 0] count from [lindex [split $clock ,] 1]"
 }
@@ -204,8 +222,16 @@ proc report_slack {label delay args} {
     set end [get_full_name [get_property $path endpoint]]
     set failing [endpoint_slacks $delay {*}$args]
     set total [tcl::mathop::+ 0.0 {*}[dict values $failing]]
-    judge [format "%s: WNS %.1f ps, TNS %.1f ps, %d failing ends, worst %s -> %s" $label $slack $total \
-        [dict size $failing] $start $end] [expr {$slack >= 0}]
+    set text [format "%s: WNS %.1f ps, TNS %.1f ps, %d failing ends, worst %s -> %s" $label $slack $total \
+        [dict size $failing] $start $end]
+    if {$delay eq "max"} {
+        if {$::placed} {
+            append text " (at least $::setup_floor ps before the clock tree)"
+        }
+        judge $text [expr {$slack >= $::setup_floor}]
+    } else {
+        clock_judge $text [expr {$slack >= 0}]
+    }
 }
 
 set boundary [lmap pin [get_pins [lmap tile $tiles { string cat $tile /* }]] {
@@ -279,7 +305,7 @@ proc extreme {entries index which} {
 set everything [concat {*}[dict values $arrivals]]
 set latest [extreme $everything 2 max]
 set block_insertion [expr {[lindex $latest 2] - $port}]
-judge [format "block insertion: %.1f ps at %s (limit %s ps)" $block_insertion [lindex $latest 0] \
+clock_judge [format "block insertion: %.1f ps at %s (limit %s ps)" $block_insertion [lindex $latest 0] \
     $block_insertion_limit] [expr {$block_insertion <= $block_insertion_limit}]
 set flops [concat {*}[dict values [dict remove $arrivals macros]]]
 set first [extreme $flops 3 min]
@@ -291,7 +317,7 @@ if {[dict exists $arrivals macros]} {
     puts [format "detail: %s %s macro clock pins lead the mean flop (%.1f ps) by %.1f to %.1f ps" $mode $corner \
         $flop_mean [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }
-judge [format "block skew: %.1f ps, %s at %.1f ps to %s at %.1f ps (limit %s ps)" $block_skew \
+clock_judge [format "block skew: %.1f ps, %s at %.1f ps to %s at %.1f ps (limit %s ps)" $block_skew \
     [lindex $first 0] [lindex $first 3] [lindex $last 0] [lindex $last 3] $block_skew_limit] \
     [expr {$block_skew <= $block_skew_limit}]
 
@@ -312,13 +338,13 @@ foreach tile $tiles {
     set flops [dict get $arrivals $tile]
     set latest [extreme $flops 2 max]
     set insertion [expr {[lindex $latest 2] - $pin_arrival}]
-    judge [format "%s insertion: %.1f ps from %s at %.1f ps to %s (limit %s ps)" $tile $insertion \
+    clock_judge [format "%s insertion: %.1f ps from %s at %.1f ps to %s (limit %s ps)" $tile $insertion \
         [get_full_name [lindex $driver 0]] $pin_arrival [lindex $latest 0] $tile_insertion_limit] \
         [expr {$insertion <= $tile_insertion_limit}]
     set first [extreme $flops 3 min]
     set last [extreme $flops 3 max]
     set skew [expr {[lindex $last 3] - [lindex $first 3]}]
-    judge [format "%s skew: %.1f ps over %d flops, %.1f to %.1f ps (limit %s ps)" $tile $skew [llength $flops] \
+    clock_judge [format "%s skew: %.1f ps over %d flops, %.1f to %.1f ps (limit %s ps)" $tile $skew [llength $flops] \
         [lindex $first 3] [lindex $last 3] $tile_skew_limit] [expr {$skew <= $tile_skew_limit}]
 }
 
