@@ -496,6 +496,9 @@ check (make target)          what it holds                                   res
 flat timing                  setup and hold over both levels and across the  passes in every mode at SS
 (``check-flat-timing``)      tile pins, insertion and skew above, from each  and FF (flat-2)
                              level's routed netlist and parasitics
+flat timing at placement     setup over both placed levels with the          +54.7 ps at SS in every
+(``check-flat-timing-        placer's estimates and ideal clocks, against    functional mode, in CI
+placed``)                    -47 ps                                          (flat-placed-1)
 floorplan check script       utilization, outline and aspect, channels,      passes at both levels after
 (``flow-check``,             keep-outs, pin sides, macro orientation,        placement, in CI
 ``top-check``)               routing layers, chains

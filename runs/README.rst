@@ -230,6 +230,16 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      -
      - `flat-1 <flat-1.rst>`_
+   * - flat-placed-1
+     - both
+     - flat timing of the placed levels
+     - +54.7 (SS)
+     - 0
+     - -3.7 (before the tree)
+     -
+     -
+     -
+     - `flat-placed-1 <flat-placed-1.rst>`_
    * - signoff-3
      - ring_tile
      - whole sign-off run, PASS
