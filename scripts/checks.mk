@@ -125,21 +125,14 @@ check-scan-shift-block: $(CHECK_SCAN_BLOCK)/sim
 	@$(call CHECK_SCAN_JUDGE,$(CHECK_SCAN_BLOCK),$$(( $(call check_scan_flops,$(CHECK_TOP_NETLIST)) \
 		+ 8 * $(call check_scan_flops,$(CHECK_TILE_NETLIST)) )))
 
-# The bad tile skips the first flop of chain 0: its scan input goes straight to the second flop.
+# The bad tile leaves one scan flop out of its chain: the flop after it takes the skipped one's scan input.
 CHECK_SCAN_BAD = $(CHECK_DIR)/scan_bad
 CHECK_BAD_INPUTS = $(CHECK_DIR)/bad_inputs
 
-$(CHECK_BAD_INPUTS)/ring_tile.v: $(CHECK_TILE_NETLIST)
+$(CHECK_BAD_INPUTS)/ring_tile.v: $(CHECK_TILE_NETLIST) tests/cases/bad_scan_shift/skip_flop.tcl
 	@mkdir -p $(@D)
-	@first=$$(grep -B4 '^ *\.SI(scan_in\[0\]));' $< | sed -n 's/^ *\.QN(\(.*\)),$$/\1/p'); \
-	test -n "$$first" || { echo "checks: no flop takes scan_in[0]"; exit 1; }; \
-	awk -v net="$$first" '{ \
-		if (match($$0, /^ *\.SI\(/) && substr($$0, RLENGTH + 1) == net "));") { \
-			print "    .SI(scan_in[0]));"; moved++; next } \
-		print } \
-		END { exit moved != 1 }' $< > $@.part \
-		|| { echo "checks: the flop after $$first was not found once"; exit 1; }; \
-	mv $@.part $@
+	@tclsh tests/cases/bad_scan_shift/skip_flop.tcl $< $@.part || { rm -f $@.part; exit 1; }
+	@mv $@.part $@
 
 $(CHECK_SCAN_BAD)/sim: scripts/scan_shift_tb.sv $(CHECK_BAD_INPUTS)/ring_tile.v $(CHECK_CELLS)/models.f
 	$(call CHECK_BUILD,$(@D),scan_shift_tb,scripts/scan_shift_tb.sv $(CHECK_BAD_INPUTS)/ring_tile.v,)
