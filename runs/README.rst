@@ -300,6 +300,26 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      -
      - `ci-2 <ci-2.rst>`_
+   * - release-1
+     - both
+     - make signoff from a fresh clone
+     - +31.8 (sign-off)
+     - 0
+     - +10.3
+     - 0
+     - drc passes
+     - 6,029
+     - `release-1 <release-1.rst>`_
+   * - ci-3
+     - both
+     - CI in a fresh clone, 10 of 10 steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ci-3 <ci-3.rst>`_
    * - model-1
      - protocol
      - both Murphi models
