@@ -15,7 +15,7 @@ scan shift simulation          every chain of the tile (5,561 flops) and of the 
                                block (51,128 flops through the tiles) shifts its
                                pattern with the expected parity
 MBIST through the TAP          5,239 ring cycles, every macro passing                 PASS
-four-state reset (poppy)       no control output unknown from 40.0 to 430.8 ns       PASS
+four-state reset simulation   no control output unknown from 40.0 to 430.8 ns       PASS
 throughput                     100.00% at ``SLOT_DEPTH`` 4 and 7                      PASS
 SLVT share                     0% of cells at both levels (limit 32%)                 PASS
 hold buffers, cell area        tile 6.23%, block 2.83% of its own cells (under 8%)    PASS
