@@ -18,3 +18,6 @@ the tools note, with an empty build folder. All ten steps passed in 8 minutes 19
     ci: signoff-mutants-tile passed
     ci: signoff-mutants-top passed
     10 passed, 0 failed
+
+Run again in a fresh clone at the commit "Record the release run and CI with the placed flat timing",
+after the scan shift check's bad input was mended, CI passed the same ten steps in 7 minutes 37 seconds.
