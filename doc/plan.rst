@@ -31,6 +31,15 @@ estimated (5,561 against 5,400), but the other cells came out at 6,147 instead o
 the wide registers load through clock gates and need no hold multiplexers (tile-synth-1). We neither pad
 the tile nor cut its function.
 
+The planned size follows the design at depth 7, the largest legal depth: 12,000 cells a tile, with the
+size check's ceiling at twice that (24,000). The top's own logic keeps its plan of 17,000 cells (ceiling
+34,000). The requirements' first estimate was 209,000 cells for the placed block. The block has about
+111,000 cells at synthesis (8 x 11,708 in the tiles and 17,583 of the top's own, tile-synth-1) and about
+170,000 routed: a tile 15,830 (signoff-3) and the top's own about 43,000 (signoff-top-4 and its
+successors), taps and fill left out. The gap to the estimate is the tile's, for the reasons above. The
+top's own cells more than double in layout, because every port gets a buffer of its own (4,146), and
+the wires along the spine and to the tiles are repaired for setup and slew (about 19,700 buffers).
+
 Scan insertion replaces every flop with its scan twin, which is larger. Sized from the area before scan,
 the first placement ended at 70.7% (tile-place-1), so the floorplan counts each flop at the area of its
 scan twin. At depth 7 that gives 2,612.3 um2 (place-2), and the outline follows from it:

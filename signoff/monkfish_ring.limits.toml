@@ -77,3 +77,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_throughput_pct"
 min = 99
+
+[[goal]]
+figure = "die_area_um2"
+max = 83871
