@@ -21,6 +21,13 @@ synth = "$build/monkfish_ring/synth/monkfish_ring.v"
 def = "$build/monkfish_ring/final.def"
 gds = "$build/monkfish_ring/final.gds"
 
+# POWER
+# Power and drop are taken over the workload's saturated window of neighbour traffic, which the bench
+# prints, and not over its warm-up and drain.
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/monkfish_ring_func.sdc"]

@@ -10,6 +10,13 @@ synth = "$build/ring_tile/synth/ring_tile.v"
 def = "$build/ring_tile/final.def"
 gds = "$build/ring_tile/final.gds"
 
+# POWER
+# Power and drop are taken over the workload's saturated window of neighbour traffic, which the bench
+# prints, and not over its warm-up and drain.
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ring_tile_func.sdc"]
