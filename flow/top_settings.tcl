@@ -55,7 +55,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 40           ;# ps, for the tree, the rest of the 100 ps for routing and corners
 set clock_max_slew 50           ;# ps at the register pins, under the TT limit of 60
-set sram_clock_lead 65          ;# ps at SS, by which the macro clock pins lead the mean flop
+set sram_clock_lead 35          ;# ps at SS ahead of the mean flop, so that every ring_clk sink fits the skew limit
 set sram_clock_reach 80.0       ;# um from a macro's clock pin to the tree net that it joins
 set fabric_delay_buffer BUFx2_ASAP7_75t_R
 

@@ -252,9 +252,10 @@ report_checks -path_delay min -through $boundary -format full_clock_expanded -di
 # RING_CLK INSERTION AND SKEW
 # A sink is a rising-edge flop or a macro clock pin on ring_clk. Skew is the largest difference in
 # clock arrival between any two flops, of the block or of one tile, taken at each flop midway between
-# its early and late arrival, which is the arrival without derates. The SRAM clock pins are clocked
-# ahead of the flops on purpose, for the macros' hold, so their lead is printed and left out of the
-# skew. Insertion is the latest arrival with derates, over every sink. A tile's pin lies inside its
+# its early and late arrival, which is the arrival without derates. It is judged twice: between flops
+# alone, and over every sink with the SRAM clock pins, which are clocked ahead of the flops for the
+# macros' hold and are registers' clock pins too. Insertion is the latest arrival with derates, over every
+# sink. A tile's pin lies inside its
 # net, so the tile's insertion counts from the top cell that drives that net, which adds the top's share
 # of the wire.
 proc clock_arrival {pin} {
@@ -320,6 +321,12 @@ if {[dict exists $arrivals macros]} {
 clock_judge [format "block skew: %.1f ps, %s at %.1f ps to %s at %.1f ps (limit %s ps)" $block_skew \
     [lindex $first 0] [lindex $first 3] [lindex $last 0] [lindex $last 3] $block_skew_limit] \
     [expr {$block_skew <= $block_skew_limit}]
+set first [extreme $everything 3 min]
+set last [extreme $everything 3 max]
+set sink_skew [expr {[lindex $last 3] - [lindex $first 3]}]
+clock_judge [format "block skew over every sink: %.1f ps, %s at %.1f ps to %s at %.1f ps (limit %s ps)" \
+    $sink_skew [lindex $first 0] [lindex $first 3] [lindex $last 0] [lindex $last 3] $block_skew_limit] \
+    [expr {$sink_skew <= $block_skew_limit}]
 
 foreach tile $tiles {
     set net [get_nets -of_objects [get_pins $tile/ring_clk]]
