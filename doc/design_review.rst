@@ -23,17 +23,19 @@ first placements, and each names the run that found it.
      - high
      - A spill credit returns only when the write is done, and only then is the record refillable. At
        most two refills are in flight per stop, and a refill lands within 6 cycles.
-     - Pipeline model (``make model``, model-1): no error. ``bank_collision`` (bench-1): failed on its
-       refill-rate allowance, 3.02 cycles per record against the 2.5 of the first plan. The interface
-       now gives 2 records in 6 cycles, and the run has not been repeated against it.
+     - Pipeline model (``make model``, model-1): no error. ``bank_collision``: failed in bench-1 on the
+       first plan's rate of 2.5 cycles per record. Against the interface's 2 records in 6 cycles it
+       passes, at 3.02 cycles per record for the pair and 3.00 for the lone stop (bench-2), and it
+       passes in signoff-top-4.
    * - R2
      - With ``eng_out_tready`` registered, the tile sees a transfer a cycle late and either drops or
        repeats a record, or halves the egress rate.
      - high
      - ``eng_out_tready`` drives the egress pop and output load directly, with 493 ps inside the
        tile.
-     - ``random_tready`` (bench-1): pass with seeds 1 and 2. Tile port budgets: every placed path has
-       at least +31.0 ps in func with ideal clocks (place-2). Sign-off timing not run.
+     - ``random_tready`` with seeds 1 and 2: pass (bench-1, signoff-top-4). Tile port budgets: sign-off
+       timing passes in every mode at SS and FF, +47.8 ps setup (signoff-3). Flat timing through both
+       levels: +48.1 ps setup at SS, worst on ``eng3_in_tdata`` into tile 3 (flat-2).
    * - R3
      - A fabric reset alone changes the ring's copy of the configuration by the parity of earlier
        writes, a ring reset leaves AHB reads of ring registers hanging, and a tile accepts and drops a
@@ -42,61 +44,68 @@ first placements, and each names the run that found it.
      - Each reset is synchronized into the other domains, both halves of a handshake are reset
        together, configuration is resent, ring registers answer ERROR during a ring reset, and
        ``ring_rst_early`` drops ``tready``.
-     - ``reset`` (bench-1): failed, because the bench expected ``ahb_hreadyout`` high in the fabric
-       reset. The interface now holds it low, and the bench follows. No passing run is recorded yet.
-       ``reset_sweep`` (bench-1): pass at 136 reset positions. ``registers`` (bench-1): pass.
+     - ``reset``: failed in bench-1, because the bench expected ``ahb_hreadyout`` high in the fabric
+       reset. The interface now holds it low, the bench follows, and the run passes (bench-2,
+       signoff-top-4). ``reset_sweep``: pass at 136 reset positions (bench-1), and in signoff-top-4.
+       ``registers``: pass (bench-1, signoff-top-4).
    * - R4
      - Streams 6 to 7, 7 to 1, 1 to 2 and so on keep every slot at stop 0 full. Displacing records into
        stop 0's queue adds no capacity, so engine 0 is blocked for good with 130 records stranded.
      - high
      - A starving stop marks passing records, and their destinations free the slots as reserved
        (ring stop rules 5 to 8). Displacement is dropped.
-     - Message model (model-1): no error, largest wait 18 against its bound of 20. ``starve_ring``
-       (bench-1): pass, a lone record waited 56 cycles. ``cases`` (bench-1): the R4 case waited at most
-       101 cycles.
+     - Message model (model-1): no error, largest wait 18 against its bound of 20. ``starve_ring``:
+       pass, a lone record waited 56 cycles (bench-1). It failed in bench-2 on a bound that the bench
+       had taken wrongly, and passes again in signoff-top-4. ``cases``: the R4 case waited at most 101
+       cycles (bench-1), pass in signoff-top-4.
    * - R5
      - Engine 0 stalls, six records for it fill the slot buffer, and the injection-queue head for
        engine 6 never ages, so it waits as long as upstream traffic lasts.
      - high
      - Records age from ingress, and an aged head may take a reserved slot. Beyond ``SLOT_DEPTH`` such
        records the ingress stalls, as designed back-pressure.
-     - Message model (model-1): no error with an engine stalled for good. ``blocked_engine`` (bench-1):
-       pass, stop 3 at class 3 with a fill of 104 and 11 records held at stop 2.
+     - Message model (model-1): no error with an engine stalled for good. ``blocked_engine``: pass,
+       stop 3 at class 3 with a fill of 104 and 11 records held at stop 2 (bench-1), and pass in
+       signoff-top-4.
    * - R6
      - MBIST started with 10 records queued at stop 2 rewrites the rows while the pointers still count
        10, so records vanish or false ones appear at stop 7.
      - high
      - The session holds the tiles and bank controllers in reset and ends through that reset, so the
        queues are discarded.
-     - ``mbist_traffic`` (bench-1): pass, ports held for 2,624 cycles, every macro passing, 4,841
-       cycles with the status read.
+     - ``mbist_traffic``: pass, ports held for 2,624 cycles, every macro passing, 4,841 cycles with the
+       status read (bench-1), and pass in signoff-top-4. On the final netlist, without traffic, MBIST
+       through the TAP took 5,239 cycles with every macro passing (checks-1).
    * - R7
      - One tree balanced at its sinks clocks the top's registers about 300 ps before the tile flops, so
        about 2,100 refill bits need 100 ps of hold padding each.
      - high
      - The tree is balanced at the flops, and a delay trunk brings the top's registers and macro clock
        pins to the tile flops' arrival.
-     - Flat timing and the hold-buffer area check: not run, because no clock tree or routing exists
-       yet.
+     - Flat timing on the signed-off levels (flat-2): skew between flops 49.6 ps at SS and 42.4 ps at
+       FF, hold across the tile pins +84.1 ps at SS and +30.9 ps at FF, the macro clock pins 30.9 to
+       73.9 ps ahead of the mean flop. Hold buffers 2.83% of the block's own cell area (checks-1).
    * - R8
      - TRST with TCK held low leaves a synchronously reset TAP in its power-up state, and TDO has no
        enable.
      - medium
      - The ``tck`` registers use asynchronous-reset flops on ``trst_n``, and ``tap_tdo_en`` is added.
-     - ``trst`` (bench-1): pass.
+     - ``trst``: pass (bench-1, signoff-top-4).
    * - R9
      - Refills re-entered the ring without a class check, so a stalled engine's records circulated and
        took about 40% of every link.
      - medium
      - Only a stop's own records are spilled, and refills enter its delivery leg.
-     - ``blocked_engine``, its ``stall_one`` phase (bench-1): pass, neighbour streams at 100% during
-       the 2,000-cycle stall of engine 5, its backlog drained in 395 cycles.
+     - ``blocked_engine``, its ``stall_one`` phase: pass, neighbour streams at 100% during the
+       2,000-cycle stall of engine 5, its backlog drained in 395 cycles (bench-1), and pass in
+       signoff-top-4.
    * - R10
      - No workload reached one record per cycle, because uniform traffic is bounded at 0.25.
      - medium
      - Neighbour traffic is the sustained workload, and the plan bounds each pattern.
-     - ``workload`` (bench-1): pass, ``throughput_pct`` 100.00 at ``SLOT_DEPTH`` 6. Depths 7 and 4
-       not run yet.
+     - ``workload``: pass, ``throughput_pct`` 100.00 at ``SLOT_DEPTH`` 6 (bench-1) and 100% at the
+       default of 7 (signoff-top-4). Throughput check: 100.00% at ``SLOT_DEPTH`` 4 and 7 (checks-1).
+       Depth 5 has not been run, and depth 6 only on the RTL of bench-1.
    * - R11
      - At 63 x 95 um, 5,400 scan flops leave 0.079 um2 for each other cell, less than a NAND2x1, so the
        tile starts near 70% instead of 58%.
@@ -104,17 +113,18 @@ first placements, and each names the run that found it.
      - The tile is sized from its synthesized area at 58%. Sized before scan it still ended at 70.7%
        (tile-place-1), so each flop now counts at its scan twin's area, and the core is 54.810 x
        82.350 um.
-     - place-2: 57.9% at the floorplan and 59.8% after placement. Floorplan check script: runs on the
-       tile, no result in runs/ yet.
+     - place-2: 57.9% at the floorplan and 59.8% after placement. Floorplan check script: passes on the
+       placed tile and block in CI (ci-1, ci-2, ci-3).
    * - R12
      - The 272 turn wires cannot cross a tile and need about 7.5 um of M5 and M7 beside it, and the
        280 x 300 um outline was below its own sum.
      - medium
      - Turn channels of 12 um outside the end columns, west macro MY and east macro R0. With the real
        tile and the engine port buffers' edge bands the outline is 281.880 x 297.540 um (top-route-3).
-     - The block routes with no overflow and no router violation, and the ring links through the turn
-       channels meet setup at SS (top-route-3). Flow CI checks and the floorplan check script pass on the
-       placed block (ci-1).
+     - The block routes with no overflow and no router violation (top-route-3), and passes sign-off
+       with DRC, LVS and timing in every mode (signoff-top-4). Flat timing: hold across the tile pins
+       +30.9 ps at FF, on the link from tile 5 to tile 6 (flat-2). The floorplan check script passes on
+       the placed block (ci-1, ci-2, ci-3).
    * - C1
      - Neighbour traffic with engine 4 stalled for ten cycles. Stop 4 must spill every arrival until
        its queue is empty, but each arrival is spilled before the record ahead of it is read back, so
@@ -124,24 +134,24 @@ first placements, and each names the run that found it.
      - high
      - The draining rule: class 3 from the first delivery while the fill is above 0, until it is 0.
      - Message model (model-1): the fill returns to 0 within 17 cycles, and never without the draining
-       rule. ``workload``, its ``short_stall`` phase (bench-1): pass at 100.00%. ``cases``,
-       ``neighbour_stall`` (bench-1): pass.
+       rule. ``workload``, its ``short_stall`` phase: pass at 100.00% (bench-1, signoff-top-4).
+       ``cases``, ``neighbour_stall``: pass (bench-1, signoff-top-4).
    * - C2
      - Reserved slots were never released, so after congestion all 24 slots could stay reserved, and
        with ``AGE_LIMIT`` 64 each stop sent about 10 records per 64 cycles.
      - high
      - The inserting stop clears the reserve bit, and a freed reserved slot carries its freeing stop's
        number and is released when it comes back untaken (ring stop rules 6 and 8).
-     - Message model (model-1): no error. ``starve_ring``, its ``reserve_release`` phase (bench-1):
-       pass, neighbour traffic back at 100%.
+     - Message model (model-1): no error. ``starve_ring``, its ``reserve_release`` phase: pass,
+       neighbour traffic back at 100% (bench-1), and pass in signoff-top-4.
    * - C3
      - Engines 1 to 7 send to stop 0 with ``AGE_LIMIT`` 32. Reserved slots go to the first aged stop,
        so stops 1 to 3 take 94% of them, stops 5 to 7 get none, and stop 0 cannot send.
      - high
      - The freeing stop may use a marked slot for its own aged record, and a stop that takes a
        reserved slot lets the next seven pass (ring stop rules 6 and 7).
-     - ``starve_ring``, its ``reserve_fairness`` phase (bench-1): pass, waits at most 254 cycles, stops
-       2 to 7 sending at 8.25 to 4.25%.
+     - ``starve_ring``, its ``reserve_fairness`` phase: pass, waits at most 254 cycles, stops 2 to 7
+       sending at 8.25 to 4.25% (bench-1), and pass in signoff-top-4.
    * - D1
      - The ring reset reached the tiles through three clocked distribution stages with no reset of
        their own, so the tiles ran from their power-up state until it arrived, with ready outputs that
@@ -149,8 +159,10 @@ first placements, and each names the run that found it.
      - high
      - The distribution stages assert with the reset synchronizer, without a clock, and release one
        cycle apart. The tile gates ``eng_in_tready`` and ``eng_out_tvalid`` with ``ring_rst_early``.
-     - Every testbench run with the design's assertions on, ``reset`` and ``reset_sweep`` in
-       particular: not repeated since the fix, no result in runs/ yet.
+     - Every testbench run with the design's assertions on, ``reset`` and ``reset_sweep`` among them:
+       all twelve pass from an all-zero start (signoff-top-4, and again in release-1 and ci-3). Four-state
+       reset simulation of the final netlist: no control output unknown (checks-1). No run from a random
+       start state is recorded.
    * - D2
      - With the fill counted only until a refill reached the stop, a record could reach the decision
        stage with fill 0 while the last refill sat in the refill register, and both needed the
@@ -158,7 +170,7 @@ first placements, and each names the run that found it.
      - high
      - The refill register counts in the fill.
      - Pipeline model (model-1): no error, and the old count fails. ``cases``,
-       ``refill_register_fill`` (bench-1): pass.
+       ``refill_register_fill``: pass (bench-1, signoff-top-4).
    * - D3
      - The lower row is turned, so a pin at u lands at x + W - u. With the kit's stock track offsets
        the two layers of one edge could not both meet the block's tracks, and the macro placer refused
@@ -166,8 +178,9 @@ first placements, and each names the run that found it.
      - high
      - One track set for both levels, with M5 at an x offset of 0.015 um and M6 at a y offset of
        0.020 um.
-     - top-place-1: after the fix the placer put every tile on the tracks. place-2: flow CI checks
-       clean. Pin access needs routing, not run.
+     - top-place-1: after the fix the placer put every tile on the tracks. Both levels route with no
+       router violation (tile-route-2, top-route-3) and pass DRC and LVS in sign-off (signoff-3,
+       signoff-top-4).
    * - D4
      - ``STATUS.RING_RESET`` was read straight from a reset synchronizer, and synthesis merged its
        test-mode bypass into the read multiplexer, where case analysis could not cut it. A path ran
@@ -175,15 +188,16 @@ first placements, and each names the run that found it.
      - high
      - ``STATUS.RING_RESET`` is read through a register.
      - place-2: the block has +63.7 ps in func and +543.6 ps in shift with ideal clocks. Sign-off
-       timing not run.
+       timing passes in every mode at SS and FF, +31.8 ps setup and +10.3 ps hold (signoff-top-4).
 
 A high fault loses or corrupts records, breaks a port protocol, blocks a stop or misses a sign-off
 target. A medium fault costs throughput, area or test access without losing data.
 
-The states above come from the run records and Monkfish-RING verification. The testbench results of
-bench-1 are from the RTL as it stood then, with the design's own assertions off, and no run since the
-fixes of D1 and of the fabric reset's ``ahb_hreadyout`` has been recorded. Flat timing, the hold-buffer
-area check and IR need a clock tree and routing, and none has been run.
+The states above come from the run records. The figures marked bench-1 are from the RTL as it stood
+then, before the fixes of D1 and of the fabric reset's ``ahb_hreadyout``. A row that names
+signoff-top-4 for a testbench run means that its whole sign-off ran all twelve runs of the bench on the
+frozen RTL, with the design's assertions on, and passed them (bench, 17 of 17 items). release-1 and ci-3
+passed the same bench again. The sign-off bench starts every flop at 0.
 
 The waiting bound is the one that the protocol models note derives, ``AGE_LIMIT`` + (``SLOT_DEPTH`` + 4)
 x 24 x 8 cycles, 2,144 at ``SLOT_DEPTH`` 7. It is an argument, confirmed by the message model at its

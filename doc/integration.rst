@@ -1,0 +1,643 @@
+Monkfish-RING integration notes
+===============================
+
+``monkfish_ring`` is delivered as one hard block of 281.88 x 297.54 um. It holds eight copies of the ring
+stop ``ring_tile``, eight ``fakeram_256x128`` macros on a spine between the two tile rows, and the TAP,
+register block and MBIST sequencer in the middle of the spine. The chip sees four interfaces: eight
+AXI4-Stream engine pairs on the north and south edges, AHB-Lite on the west edge, the TAP, and the scan
+ports. The ports and registers are specified in the Monkfish-RING interface, and the derivations are in
+the Monkfish-RING plan.
+
+The block was signed off in signoff-top-4, with the tile of signoff-3 inside it, and timed flat through
+both levels in flat-2. The project's checks on the final netlists and databases are recorded in
+checks-1. ``make signoff`` writes the hand-off files into the build folder:
+
+- ``monkfish_ring/final.gds`` and ``monkfish_ring/final.v``
+- the chain definitions ``monkfish_ring/monkfish_ring_chains.txt`` and ``ring_tile/ring_tile_chains.txt``
+- the SPEF of each corner and the SDC of each mode, in the sign-off folder
+- the tile's LEF and its SS, TT and FF Liberty views
+
+We write no abstract LEF or timing model of the block itself.
+
+Outline and pins
+----------------
+
+The die and the core are the same rectangle, 281.880 x 297.540 um (5,220 sites by 1,102 rows). The
+outermost row on the north and south edges is taken out, so no cell stands on the die's edge rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layers
+     - pins
+     - ports
+   * - north
+     - M3, M5
+     - 2,065
+     - engines 0 to 3 (516 each), ``ring_clk``
+   * - south
+     - M3, M5
+     - 2,064
+     - engines 7 to 4 (516 each)
+   * - west
+     - M4, M6
+     - 129
+     - AHB-Lite (86), ``tap_tms``, ``tap_tdi``, ``tap_tdo``, ``tap_tdo_en``, ``tck``, ``trst_n``,
+       ``fab_clk``, ``ring_rst_n``, ``fab_rst_n``, ``scan_en``, ``test_mode``, and ``scan_in`` and
+       ``scan_out`` of chains 0 to 7 and 24 to 31
+   * - east
+     - M4, M6
+     - 32
+     - ``scan_in`` and ``scan_out`` of chains 8 to 23
+
+Each engine port lies on the block edge straight across from the tile pin that it feeds, on that pin's
+layer, 4.36 um from the upper tiles and 4.16 um from the lower ones. A port buffer
+(``BUFx2_ASAP7_75t_R``) stands in the band between. An engine's 516 pins cover its tile's width less
+2 um at each end, bits in order and alternating between M3 and M5: ``eng<e>_in_tdata``, ``in_tvalid``,
+``in_tready``, ``out_tdata``, ``out_tvalid`` and ``out_tready``. In the upper row they run from west to
+east. The lower row is turned by 180 degrees, so there they run from east to west.
+
+``ring_clk`` enters on the north edge on M5 at x = 140.94 um, in the channel between columns 1 and 2.
+The west and east pins are placed by the pin placer at a pitch of at least two tracks between
+y = 102.77 um and 194.57 um, the spine's height less 4 um at each end. Their final positions are in the
+block's DEF.
+
+Halo and keep-outs
+~~~~~~~~~~~~~~~~~~
+
+Inside the block, each tile and macro has a halo of 2 um, and the block's M5 and M6 straps stop 2 um
+short of each tile. The channels between the tiles and the two turn channels carry soft placement
+blockages, which keep the spine logic out and still take the repeaters, clock buffers and hold buffers
+that the later stages add.
+
+The block's signals use M2 to M7, and M8 and M9 carry its power mesh. Since no abstract is written,
+the chip should treat the whole outline as blocked on all layers. The supply straps run to the
+outline, M6 and M8 to the west and east edges and M7 and M9 to the north and south edges. Chip wiring
+on those layers must therefore keep the layer's spacing from the outline. The block's DRC ran on the
+block alone (signoff-top-4), not against any neighbour.
+
+Placement inside the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - x (um)
+     - y (um)
+     - orientation
+   * - upper row, column c, stop c
+     - 12 + 66.97 c
+     - 208.67
+     - R0
+   * - lower row, column c, stop 7 - c
+     - 12 + 66.97 c
+     - 4.16
+     - R180
+   * - bank b, west macro (``u_bank<b>.u_sram_lo``)
+     - 12 + 56.97 b for banks 0 and 1, 155.94 + 56.97 (b - 2) for banks 2 and 3
+     - 106.67
+     - MY
+   * - bank b, east macro (``u_bank<b>.u_sram_hi``)
+     - west macro + 40.25
+     - 106.67
+     - R0
+   * - TAP, register block, MBIST sequencer
+     - 125.94 to 155.94
+     - spine
+     -
+
+These are the nominal origins. The placer then moves each tile by less than a track pitch onto the
+block's tracks. The spine runs from y = 98.67 to 198.67 um, the channels between tiles and beside the
+spine are 10 um wide, and the turn channels outside the end columns are 12 um wide. The ring runs east
+along the upper row, down the east turn channel from stop 3 to stop 4, west along the lower row and up
+the west turn channel from stop 7 to stop 0.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - feeds
+   * - ``ring_clk``
+     - north edge, M5, x = 140.94 um
+     - 943 ps (1.06 GHz)
+     - a trunk to the spine centre, then a tree along the spine to each tile's clock pin, the top's
+       registers and the macros
+   * - ``fab_clk``
+     - west edge, at spine height
+     - 2.5 ns (400 MHz)
+     - the register block in the spine centre
+   * - ``tck``
+     - west edge, at spine height
+     - 20 ns (50 MHz)
+     - the TAP
+
+The tree is balanced at the flops, not at the tile pins. The top's registers and the macros' clock
+pins sit behind a delay trunk that brings them to the tile flops' arrival. The macros' clock pins are
+placed ahead of the flops on purpose, because a macro needs 50 ps of hold on every input and its read
+data is taken a cycle later.
+
+Flat timing through both levels gave these figures (flat-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - SS
+     - FF
+   * - block pin to the latest flop or macro clock pin
+     - 595 ps
+     - 401.2 ps
+     - 254.3 ps
+   * - block pin, mean arrival over the flops of the block and its tiles
+     -
+     - 338.3 ps
+     - 209.6 ps
+   * - tile clock pin to the tile's flops
+     - 350 ps
+     - 200.0 to 202.6 ps
+     - 116.4 to 119.0 ps
+   * - skew between any two flops of the block
+     - 100 ps
+     - 49.6 ps
+     - 42.4 ps
+   * - skew inside a tile
+     - 80 ps
+     - 13.8 ps
+     - 13.3 ps
+   * - macro clock pins ahead of the mean flop
+     - aim 65 ps
+     - 30.9 to 73.9 ps
+     -
+
+Skew is taken between flops only, each at the midpoint of its early and late arrival. The lockup
+latches and the macros' clock pins are left out of it. A skew figure over every ``ring_clk`` sink, the
+macro clock pins included, is being added to the flat timing check. Sign-off measured a skew of 23 ps at
+the block's port registers (signoff-top-4).
+
+The engines are built to the same latency as the block. The port budgets below count from the mean clock
+arrival at the block's registers, so an engine's tree must bring ``ring_clk`` to its port registers at
+that arrival, measured from the block's ``ring_clk`` pin.
+
+Clocks by mode
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``ring_clk``
+     - ``fab_clk``
+     - ``tck``
+     - relation
+   * - func
+     - 943 ps
+     - 2.5 ns
+     - 20 ns
+     - all three asynchronous
+   * - shift
+     - 10 ns
+     - 10 ns
+     - 20 ns
+     - ``ring_clk`` and ``fab_clk`` one synchronous pair, ``tck`` asynchronous with the TAP held in reset
+   * - capture
+     - 943 ps
+     - 2.5 ns
+     - 20 ns
+     - as func
+   * - mbist
+     - 943 ps
+     - 2.5 ns
+     - 20 ns
+     - as func
+
+No clock groups are used. Between asynchronous clocks each crossing is bounded by one ``ring_clk``
+period (``set_max_delay 943 -ignore_clock_latency``) and has no hold check, so that qualified data
+settles before its synchronized toggle. In shift the tester must drive ``ring_clk`` and ``fab_clk`` from
+one source with the same edges at the pins. The block delays its ``fab_clk`` root to match the
+``ring_clk`` flops, and the paths between the two are timed with hold in that mode.
+
+Port budgets
+------------
+
+Every input is driven by ``BUFx4_ASAP7_75t_R``, clocks included. Delays count from the mean clock
+arrival at the block's registers, and all minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - input, max
+     - output, max
+     - load
+     - modes
+   * - engines
+     - ``eng<e>_*``
+     - ``ring_clk``
+     - 380 ps
+     - 380 ps
+     - 5 fF
+     - all
+   * - AHB-Lite
+     - ``ahb_*``
+     - ``fab_clk``
+     - 1,250 ps
+     - 1,250 ps
+     - 10 fF
+     - all
+   * - TAP
+     - ``tap_tms``, ``tap_tdi``, ``tap_tdo``, ``tap_tdo_en``
+     - ``tck``
+     - 9,000 ps (45%)
+     - 9,000 ps (45%)
+     - 10 fF
+     - all
+   * - scan in shift
+     - ``scan_in``, ``scan_en``, ``scan_out``
+     - ``ring_clk`` at 10 ns
+     - 4,500 ps (45%)
+     - 4,500 ps (45%)
+     - 10 fF
+     - shift
+   * - scan at speed
+     - ``scan_in``, ``scan_out``
+     - ``ring_clk``
+     - 424 ps (45%)
+     - 424 ps (45%)
+     - 10 fF
+     - func, capture, mbist
+   * - resets in shift
+     - ``ring_rst_n``, ``fab_rst_n``
+     - ``ring_clk`` at 10 ns
+     - 4,500 ps
+     -
+     -
+     - shift
+
+``tap_tdo`` and ``tap_tdo_en`` change on the falling edge of ``tck`` and are sampled on the next rising
+edge, so their 9,000 ps count from the rising edge. In func and mbist the reset pins are bounded by one
+``ring_clk`` period from the pin and have no hold check, and the path from ``fab_rst_n`` to
+``ahb_hreadyout`` has one ``fab_clk`` period, because the slave drops it without a clock. In capture the
+reset pins are constant, and in shift ``trst_n`` is held at 0.
+
+The spill and refill ports, the configuration and status ports and the ring links are internal. They run
+between the tiles and the spine and have no pin on the block. Their budgets are derived in Timing
+constraints (Tile ports).
+
+Resets
+------
+
+All three resets are active low and assert without a clock. ``ring_rst_n`` and ``fab_rst_n`` are
+released through synchronizers in their domains, and each reset is also synchronized into the other
+domains. In ``test_mode`` the synchronizers are bypassed to the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``ring_rst_n``
+     - 32 ``ring_clk`` cycles
+     - ``eng<e>_in_tready`` and ``eng<e>_out_tvalid`` fall as soon as the pin falls, and all records in
+       the ring, the stops and the queues is discarded. The ring's copy of the configuration returns to
+       its reset values, and AHB accesses to ring registers end with ERROR. Fabric registers keep their
+       values. A running MBIST session ends. The whole ring leaves reset on one ``ring_clk`` cycle, and
+       the register block then sends its configuration again.
+   * - ``fab_rst_n``
+     - 4 ``fab_clk`` cycles
+     - The AHB slave and the configuration registers return to their reset values. ``ahb_hreadyout`` is
+       0 in reset and at the two ``fab_clk`` edges after the release. Traffic goes on, and the ring keeps
+       its copy of the configuration until the register block sends the reset values.
+   * - ``trst_n``
+     - 10 ns
+     - The TAP goes to Test-Logic-Reset with IDCODE selected, also with ``tck`` stopped. A running MBIST
+       session goes on, and its result can be read afterwards.
+
+The interface sets no order between the three. ``ring_clk`` and ``fab_clk`` must run during the minimum
+length of their resets, because the logic behind the synchronizers resets at a clock edge. At power-up
+all three should be asserted before the first clock edge, as the testbench does, so that the engine ports
+are idle from the start. After a release the engine ports accept a transfer in the first cycle in which
+``tready`` is 1, and the AHB slave answers an access presented in the first ``fab_clk`` cycle once the
+two wait states have passed.
+
+A chip that leaves the TAP unconnected should hold ``trst_n`` at 0, so that the TAP stays in
+Test-Logic-Reset.
+
+Power
+-----
+
+The supply bumps lie on a 50 um pitch for each rail, with the VSS grid moved by half a pitch in x and y.
+The VDD grid passes through the block's centre (140.94, 148.77 um). The sign-off IR analysis feeds the
+grid only from the bumps whose centre lies inside the outline, so the chip's bump array must keep this
+pitch and offset over the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps in the outline
+     - x (um)
+     - y (um)
+     - feed points
+   * - VDD
+     - 25 (5 x 5)
+     - 40.94 to 240.94
+     - 48.77 to 248.77
+     - 200
+   * - VSS
+     - 36 (6 x 6)
+     - 15.94 to 265.94
+     - 23.77 to 273.77
+     - 264
+
+A pad of 16 um feeds each M9 strap of its rail that runs under it, at points 4 um apart along the
+strap. The feed points are written by the power grid stage into signoff/monkfish_ring_bumps.toml, which
+is generated. The corners of the block are about 64 um from the nearest VDD bump.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch of one rail (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - one row
+   * - M5
+     - straps everywhere but over the tiles
+     - 0.12
+     - 2.16
+   * - M6
+     - straps everywhere but over the tiles
+     - 0.288
+     - 4.32
+   * - M7
+     - straps over the whole block, to the north and south edges, with a via on each tile M6 strap that
+       they cross
+     - 0.544
+     - 5.0
+   * - M8
+     - mesh, to the west and east edges
+     - 2.0
+     - 10.0
+   * - M9
+     - mesh and the block's supply pins, to the north and south edges
+     - 2.0
+     - 10.0
+
+The M8 and M9 straps of each rail pass through its bump centres, so each bump lands on straps of its
+rail. Each tile takes its supply on its M6 straps. The macros' rails run along M4, and the
+block's M5 straps cross them and join the spine's M6.
+
+The specification allows a static drop of 3% per rail at 1.25 times the saturated-ring power, which is
+2.4% at that power. We share it between the tile and the block, because their drops add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - share at saturated power
+     - measured on the workload
+     - run
+   * - inside a tile, from its M6 straps
+     - 0.6%
+     - 0.32%
+     - signoff-3
+   * - bumps to the tile pins
+     - 1.8%
+     - 1.03%
+     - signoff-top-4
+   * - both levels
+     - 2.4%
+     - 1.35%
+     -
+   * - both levels at 1.25 times that power
+     - 3.0%
+     - 1.69%, scaled
+     -
+
+The two shares take the whole 3%, and the analysis counts from the bumps. The drop in the package and
+above the bumps is therefore the chip's budget and is not part of these figures. In scan shift, with
+every register toggling in each cycle, the tile reached 0.067% and the block 0.300% on the worse rail,
+0.35% together (checks-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - power
+     - figure
+     - run
+   * - block on the saturated workload, averaged over the whole workload run
+     - 147.7 mW
+     - signoff-top-4
+   * - tile on the saturated workload, over its measurement window
+     - 10.09 mW
+     - signoff-3
+   * - block in scan shift
+     - 65.1 mW
+     - checks-1
+   * - tile in scan shift
+     - 3.15 mW
+     - checks-1
+
+The block's figure counts each tile at the power of its sign-off run and each macro at 4 mW. The
+workload is the testbench run ``workload``, neighbour traffic with all engines ready, and its whole run
+includes the warm-up and the drain.
+
+Test
+----
+
+The block has 32 scan chains, balanced mux-D scan with a slow shift and an at-speed capture, and a TAP
+that runs March C- memory BIST on all eight macros. There is no compression and no logic BIST.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``scan_in[31:0]``
+     - in
+     - input of chain k
+   * - ``scan_out[31:0]``
+     - out
+     - output of chain k
+   * - ``scan_en``
+     - in
+     - 1 in shift. It selects the scan input of the scan flops and enables the clock gates.
+   * - ``test_mode``
+     - in
+     - 1 in shift and capture. It bypasses the reset synchronizers to the pins.
+
+Chain k starts with a segment of 207 or 208 of the top's flops, passes a lockup latch and then runs
+through chain k mod 4 of tile k / 4 (rounded down). The chains hold 1,597 to 1,599 scan cells, 0.13%
+apart, with 34 lockup latches: 32 at the tile entries and 2 where chains 22 and 23 change from
+``ring_clk`` to ``fab_clk`` (checks-1). A top segment that holds ``fab_clk`` flops puts them last, so
+every ``scan_in`` pin feeds a ``ring_clk`` flop. The lockup latches are ``DLLx1_ASAP7_75t_R``, open
+while their clock is low.
+
+Left out of the chains are the TAP's ``tck`` registers, the reset synchronizers with the ring reset's
+distribution stages, and the macros. The first two use the kit's asynchronous-reset flop, which has no
+scan version, and the macros are tested by MBIST. Pattern generation must treat the macros' read data as
+unknown or model the macros.
+
+Chain definitions
+~~~~~~~~~~~~~~~~~
+
+``make chains`` traces each chain in each level's final database and writes
+``ring_tile_chains.txt`` and ``monkfish_ring_chains.txt``. A file is written only when every chain of
+its level passes. Each file names its level and its number of chains, and then gives each chain as a
+header line followed by its elements in shift order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - fields
+   * - chain header
+     - ``chain <k> scan_in <port> scan_out <port> length <scan cells> lockup <latches> inversions <count>
+       clocks <clocks in shift order>``
+   * - scan cell
+     - ``<position> <instance> <clock> <edge> <inverted>``, with position 0 next to ``scan_in``
+   * - lockup latch
+     - ``lockup <instance> <clock> open <phase>``
+   * - tile segment (block file only)
+     - ``<first>-<last> <tile instance> ring_tile chain <j>, <cells> cells, inversions after <count>``
+
+The scan flop ``SDFHx1_ASAP7_75t_R`` has only an inverted output, so each flop inverts the data that
+it shifts, and inverting buffers on the path count as well. ``inversions`` is the count from
+``scan_in`` to ``scan_out``. The last field of a scan cell is ``yes`` when the value captured in that
+cell arrives at ``scan_out`` inverted. A tile's cells are listed in the tile's file, and an odd
+``inversions after`` count flips their last field. The start of chain 0 in the block's file reads:
+
+::
+
+    chain 0 scan_in scan_in[0] scan_out scan_out[0] length 1597 lockup 1 inversions 1599 clocks ring_clk
+    0 u_bank0.g_stop\[1\].g_entry\[0\].entry_q\[33\]$_DFF_P_ ring_clk rise yes
+    1 u_bank0.g_stop\[1\].g_entry\[0\].entry_q\[40\]$_DFF_P_ ring_clk rise no
+    ...
+    lockup scan_lockup_0 ring_clk open low
+    207-1596 u_tile0 ring_tile chain 0, 1390 cells, inversions after 0
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - shift
+     - capture
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1, changed in step with the shift clock
+     - 0
+   * - ``ring_clk``
+     - 10 ns (100 MHz)
+     - 943 ps
+   * - ``fab_clk``
+     - 10 ns, with the edges of ``ring_clk``
+     - 2.5 ns, asynchronous
+   * - ``tck``
+     - 20 ns
+     - 20 ns
+   * - ``trst_n``
+     - 0
+     - 1
+   * - ``ring_rst_n``, ``fab_rst_n``
+     - driven in step with the shift clock
+     - 1
+
+``scan_en`` rises and falls while the clocks run slow, since capture holds it at 0. Capture runs
+through the functional inputs of the scan flops with the functional clocks at speed. Its constraints are
+those of func, so a capture path between ``ring_clk`` and ``fab_clk`` is bounded only as an asynchronous
+crossing. Pattern generation must therefore not rely on an at-speed capture across those two clocks.
+Holding ``trst_n`` at 0 through shift keeps the TAP, which is not scanned, and its crossings in reset.
+
+TAP
+~~~
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. Capture-IR loads 0b0001, and
+Test-Logic-Reset selects IDCODE. ``tap_tdo_en`` is 1 in Shift-IR and Shift-DR only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - ``IDCODE``
+     - 0b0001
+     - 32 bits, 0x14D5_2001
+   * - ``MBIST_CTRL``
+     - 0b1000
+     - 1 bit. Update-DR with 1 starts a session, with 0 it does nothing.
+   * - ``MBIST_STATUS``
+     - 0b1001
+     - 74 bits, captured in Capture-DR, bit 0 shifted out first
+   * - ``BYPASS``
+     - 0b1111 and every other code
+     - 1 bit, captures 0
+
+The manufacturer field of IDCODE reads 0x000 and is to be set at integration. It is a constant in the
+TAP's RTL, so setting it is an RTL change.
+
+``MBIST_STATUS`` holds busy in bit 0, done in bit 1, the pass flag of macro m in bit 2 + m and the first
+failing address of macro m in bits 10 + 8 m to 17 + 8 m. Macro 2b is ``u_bank<b>.u_sram_lo.u_macro``,
+with record bits 127:0 of bank b, and macro 2b + 1 is ``u_bank<b>.u_sram_hi.u_macro``, with bits
+255:128.
+
+Memory BIST
+~~~~~~~~~~~
+
+The session runs in mbist with ``test_mode`` and ``scan_en`` at 0 and the functional clocks running. The
+netlist check (``make check-mbist-netlist``) applies this sequence:
+
+#. Release ``ring_rst_n``, ``fab_rst_n`` and ``trst_n``. A start during a ring reset is ignored.
+#. From Run-Test/Idle, scan the instruction ``MBIST_CTRL``. Capture-IR shifts out 0b0001.
+#. Scan one data bit of 1. The session starts at Update-DR. It holds the tiles and bank controllers in
+   reset, so the engine ports stay idle and all queued records are discarded.
+#. Scan the instruction ``MBIST_STATUS``.
+#. Scan the 74 status bits until busy is 0 and done is 1.
+#. Read the pass flags. Every macro passes when bits 9:2 are all 1.
+
+A status scan takes 79 ``tck`` cycles, about 1,676 ring cycles at 50 MHz, so the third scan is normally
+the first to find the session done. On the final netlist the sequence took 5,239 ring cycles from the
+Update-DR that starts the session to the end of the scan that found it done, with every macro passing
+(checks-1). The specification allows 20,000. A second start during a session is ignored, a ring reset
+ends the session with busy and done at 0, and ``trst_n`` leaves it running.
+
+Estimates and what was not run
+------------------------------
+
+These figures rest on estimates:
+
+- The SRAM macro has a typical timing view only. Paths through it are estimates, and the constraints
+  derate the macro by 10% instead of the 5% of the cells.
+- Each macro counts as 4 mW in the power and IR figures, the value of the sign-off power settings.
+- The block's power and drop count each tile at the power of its sign-off run.
+
+These were not run or not checked:
+
+- No abstract LEF or timing model of the block, and no timing of the engine side of its ports.
+- No test pattern generation and no fault coverage. The chains are checked by the scan shift simulation
+  on the final netlists (checks-1), which shifts a pattern through every chain.
+- No dynamic IR drop. The drop figures are static.
+- DRC ran on 174 of the die's 870 windows (signoff-top-4). The kit has no LVS deck, so the GDS's metal
+  and vias were traced to the cells' pins and no device was extracted.
+- The antenna check had nothing to judge at the block (signoff-top-4).
+- The scan shift, MBIST and throughput simulations of the netlists ran in a two-state simulator only.
