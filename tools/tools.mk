@@ -6,6 +6,8 @@ TOOLS_SYNTH = gatesyn tools/synth.tcl
 TOOLS_SYNTH_REF = gatesyn ref --threads $(TOOLS_THREADS)
 TOOLS_PNR = laypnr -threads $(TOOLS_THREADS) -no_splash -exit
 TOOLS_SIM = poppy sim --threads $(TOOLS_THREADS) --build-threads $(TOOLS_THREADS)
+# The netlist checks are zero-delay, so the cell models' specify blocks are left out.
+TOOLS_SIM_NETLIST = $(TOOLS_SIM) -nospecify
 TOOLS_EQUIV = eqcheck
 TOOLS_OPENROAD = openroad -threads $(TOOLS_THREADS) -no_splash -exit
 TOOLS_VERSIONS = $(shell gatesyn --version; laypnr --version; poppy --version; eqcheck --version)
