@@ -169,7 +169,7 @@ $(FLOW_TILE_DIR)/ci_%.txt: $(FLOW_TILE_DIR)/place.odb flow/ci.tcl $(FLOW_LAYOUT_
 	@cat $@
 
 FLOW_CHECK = CHECK_LEFS="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS)" \
-	CHECK_SETTINGS=$(FLOW_TILE_SETTINGS) $(TOOLS_OPENROAD) scripts/check_floorplan.tcl
+	CHECK_SETTINGS=$(FLOW_TILE_SETTINGS) $(TOOLS_PNR) scripts/check_floorplan.tcl
 
 $(FLOW_TILE_DIR)/check_floorplan.txt: $(FLOW_TILE_DIR)/place.odb scripts/check_floorplan.tcl $(FLOW_TILE_SETTINGS)
 	@CHECK_DEF=$(FLOW_TILE_DIR)/place.def $(FLOW_CHECK) > $@.log 2>&1 || { grep "^check" $@.log; exit 1; }

@@ -157,7 +157,9 @@ $(TOP_DIR)/ci_%.txt: $(TOP_DIR)/place.odb flow/ci.tcl $(TOP_LAYOUT_SCRIPTS)
 	@cat $@
 
 # FLOORPLAN AND SCAN CHECK
-# The block's chains are counted through the tile's DEF of the stage that its abstract came from.
+# The block's chains are counted through the tile's DEF of the stage that its abstract came from. The
+# check reads that DEF into a second database, which the layout tool cannot create, so it runs in
+# OpenROAD.
 TOP_CHECK = CHECK_LEFS="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS)" CHECK_SETTINGS=$(TOP_SETTINGS) \
 	CHECK_TILE_DEF=$(FLOW_TILE_DIR)/$(TOP_TILE_STAGE).def $(TOOLS_OPENROAD) scripts/check_block_floorplan.tcl
 

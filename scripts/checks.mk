@@ -14,8 +14,9 @@ CHECK_TOP_STAGE ?= place
 CHECK_SRAM_MODEL = rtl/lib/sim/fakeram_256x128.sv
 
 # The netlist writer and the simulator take their thread counts from the tools' include.
-check-reset-x check-reset-x-bad $(CHECK_DIR)/netlist/ring_tile.v $(CHECK_DIR)/netlist/monkfish_ring.v: \
-	TOOLS_THREADS = $(CHECK_JOBS)
+check-reset-x check-reset-x-bad $(CHECK_DIR)/netlist/ring_tile.v $(CHECK_DIR)/netlist/monkfish_ring.v \
+	check-scan-shift-tile check-scan-shift-block check-scan-shift-bad check-mbist-netlist check-mbist-netlist-bad \
+	check-throughput-depth4 check-throughput-depth7 check-throughput-bad: TOOLS_THREADS = $(CHECK_JOBS)
 
 # CELL MODELS
 # The kit's combinational models are used as they are. Its LVT cells have no models of their own, so
@@ -68,24 +69,24 @@ CHECK_BLOCK_FILES = $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_SRAM_MODE
 check_scan_flops = $$(grep -cE '^ +SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+ ' $(1))
 
 # SIMULATION
-# Verilator builds a testbench and the netlists into its folder. A run starts every flop and memory at
-# random from the seed, is stopped after CHECK_TIMEOUT_S, and must print its verdict line.
-CHECK_VERILATOR = verilator --binary --timing -j $(CHECK_JOBS) --x-initial unique -Wno-fatal -Wno-lint \
-	-Wno-style
-CHECK_START = +verilator+rand+reset+2 +verilator+seed+$(CHECK_SEED)
+# The simulator compiles a testbench with its netlists and runs it in one step, in four states, so that
+# every flop and memory of the netlist starts unknown. The folder's files.f lists the sources, the cell
+# models and the defines. A run is stopped after CHECK_TIMEOUT_S and must print its verdict line.
 
-# $(1) folder, $(2) top, $(3) sources, $(4) defines
-define CHECK_BUILD
+# $(1) folder, $(2) sources, $(3) defines
+define CHECK_FILES
 	@rm -rf $(1)
 	@mkdir -p $(1)
-	@$(CHECK_VERILATOR) $(4) --top-module $(2) --Mdir $(1) -o sim $(3) -f $(CHECK_CELLS)/models.f \
-		> $(1)/build.log 2>&1 || { grep -m 20 '%Error' $(1)/build.log; echo "checks: $(2) did not build"; exit 1; }
+	@printf '%s\n' $(3) $(abspath $(2)) > $(1)/files.f.part
+	@cat $(CHECK_CELLS)/models.f >> $(1)/files.f.part
+	@mv $(1)/files.f.part $(1)/files.f
 endef
 
-# $(1) folder, $(2) verdict word, $(3) plusargs; the run's log is $(1)/run.log. One shell command, like
-# the judges below.
+# $(1) folder, $(2) verdict word, $(3) plusargs, $(4) top; the run's log is $(1)/run.log. One shell
+# command, like the judges below.
 define CHECK_RUN
-timeout $(CHECK_TIMEOUT_S) $(1)/sim $(CHECK_START) $(3) > $(1)/run.log 2>&1; status=$$?; \
+( cd $(1) && timeout $(CHECK_TIMEOUT_S) $(TOOLS_SIM_NETLIST) -f files.f --top $(4) --seed $(CHECK_SEED) $(3) \
+	> run.log 2>&1 ); status=$$?; \
 	if [ $$status -eq 124 ]; then echo "checks: $(1) timed out after $(CHECK_TIMEOUT_S) s"; exit 1; fi; \
 	if [ $$status -ne 0 ]; then tail $(1)/run.log; echo "checks: $(1) exited with $$status"; exit 1; fi; \
 	grep -q '^$(2) \(PASS\|FAIL\)' $(1)/run.log || { tail $(1)/run.log; echo "checks: $(1) gave no verdict"; exit 1; }
@@ -98,15 +99,15 @@ endef
 CHECK_SCAN_TILE = $(CHECK_DIR)/scan_tile
 CHECK_SCAN_BLOCK = $(CHECK_DIR)/scan_block
 
-$(CHECK_SCAN_TILE)/sim: scripts/scan_shift_tb.sv $(CHECK_TILE_NETLIST) $(CHECK_CELLS)/models.f
-	$(call CHECK_BUILD,$(@D),scan_shift_tb,scripts/scan_shift_tb.sv $(CHECK_TILE_NETLIST),)
+$(CHECK_SCAN_TILE)/files.f: scripts/scan_shift_tb.sv $(CHECK_TILE_NETLIST) $(CHECK_CELLS)/models.f
+	$(call CHECK_FILES,$(@D),scripts/scan_shift_tb.sv $(CHECK_TILE_NETLIST),)
 
-$(CHECK_SCAN_BLOCK)/sim: scripts/scan_shift_tb.sv $(CHECK_BLOCK_FILES) $(CHECK_CELLS)/models.f
-	$(call CHECK_BUILD,$(@D),scan_shift_tb,scripts/scan_shift_tb.sv $(CHECK_BLOCK_FILES),-DSCAN_BLOCK)
+$(CHECK_SCAN_BLOCK)/files.f: scripts/scan_shift_tb.sv $(CHECK_BLOCK_FILES) $(CHECK_CELLS)/models.f
+	$(call CHECK_FILES,$(@D),scripts/scan_shift_tb.sv $(CHECK_BLOCK_FILES),-DSCAN_BLOCK)
 
 # $(1) folder, $(2) scan flops expected
 define CHECK_SCAN_JUDGE
-( $(call CHECK_RUN,$(1),SCAN,+flops=$(2)); \
+( $(call CHECK_RUN,$(1),SCAN,+flops=$(2),scan_shift_tb); \
 	grep '^scan: chain' $(1)/run.log | awk '$$4 == "length" { print $$5 }' | sort -n | uniq -c \
 		| awk '{ printf "scan: %d chain%s of %d flops\n", $$1, $$1 == 1 ? "" : "s", $$2 }'; \
 	grep '^SCAN \|^scan: .*FAIL' $(1)/run.log; \
@@ -116,11 +117,11 @@ endef
 .PHONY: check-scan-shift check-scan-shift-tile check-scan-shift-block
 check-scan-shift: check-scan-shift-tile check-scan-shift-block
 
-check-scan-shift-tile: $(CHECK_SCAN_TILE)/sim
+check-scan-shift-tile: $(CHECK_SCAN_TILE)/files.f
 	@echo "checks: scan shift of ring_tile ($(CHECK_TILE_STAGE))"
 	@$(call CHECK_SCAN_JUDGE,$(CHECK_SCAN_TILE),$(call check_scan_flops,$(CHECK_TILE_NETLIST)))
 
-check-scan-shift-block: $(CHECK_SCAN_BLOCK)/sim
+check-scan-shift-block: $(CHECK_SCAN_BLOCK)/files.f
 	@echo "checks: scan shift of monkfish_ring ($(CHECK_TOP_STAGE), tiles $(CHECK_TILE_STAGE))"
 	@$(call CHECK_SCAN_JUDGE,$(CHECK_SCAN_BLOCK),$$(( $(call check_scan_flops,$(CHECK_TOP_NETLIST)) \
 		+ 8 * $(call check_scan_flops,$(CHECK_TILE_NETLIST)) )))
@@ -134,11 +135,11 @@ $(CHECK_BAD_INPUTS)/ring_tile.v: $(CHECK_TILE_NETLIST) tests/cases/bad_scan_shif
 	@tclsh tests/cases/bad_scan_shift/skip_flop.tcl $< $@.part || { rm -f $@.part; exit 1; }
 	@mv $@.part $@
 
-$(CHECK_SCAN_BAD)/sim: scripts/scan_shift_tb.sv $(CHECK_BAD_INPUTS)/ring_tile.v $(CHECK_CELLS)/models.f
-	$(call CHECK_BUILD,$(@D),scan_shift_tb,scripts/scan_shift_tb.sv $(CHECK_BAD_INPUTS)/ring_tile.v,)
+$(CHECK_SCAN_BAD)/files.f: scripts/scan_shift_tb.sv $(CHECK_BAD_INPUTS)/ring_tile.v $(CHECK_CELLS)/models.f
+	$(call CHECK_FILES,$(@D),scripts/scan_shift_tb.sv $(CHECK_BAD_INPUTS)/ring_tile.v,)
 
 .PHONY: check-scan-shift-bad
-check-scan-shift-bad: $(CHECK_SCAN_BAD)/sim
+check-scan-shift-bad: $(CHECK_SCAN_BAD)/files.f
 	@if $(call CHECK_SCAN_JUDGE,$(CHECK_SCAN_BAD),$(call check_scan_flops,$(CHECK_TILE_NETLIST))) \
 		> $(CHECK_SCAN_BAD)/judge.log 2>&1; then \
 		cat $(CHECK_SCAN_BAD)/judge.log; echo "checks: the scan shift check passed a tile with a flop left out"; exit 1; fi
@@ -147,28 +148,39 @@ check-scan-shift-bad: $(CHECK_SCAN_BAD)/sim
 
 # MEMORY BIST THROUGH THE TAP
 # The testbench starts March C- with MBIST_CTRL and polls MBIST_STATUS, with tck at 20 ns and ring_clk at
-# 0.943 ns. It fails on a failing macro and above 20,000 ring cycles.
+# 0.943 ns. It fails on a failing macro and above 20,000 ring cycles. Each session writes a results file
+# with the TAP scans in order, the ring cycles and each macro's pass flag and first failing address. A
+# file without eight macro lines and the run's own verdict fails the judge, so that no stale or cut-off
+# file is handed off.
 CHECK_MBIST = $(CHECK_DIR)/mbist
+CHECK_MBIST_RESULTS = $(CHECK_MBIST)/mbist_results.txt
 
-$(CHECK_MBIST)/sim: scripts/mbist_tb.sv $(CHECK_BLOCK_FILES) $(CHECK_CELLS)/models.f
-	$(call CHECK_BUILD,$(@D),mbist_tb,scripts/mbist_tb.sv $(CHECK_BLOCK_FILES),)
+$(CHECK_MBIST)/files.f: scripts/mbist_tb.sv $(CHECK_BLOCK_FILES) $(CHECK_CELLS)/models.f
+	$(call CHECK_FILES,$(@D),scripts/mbist_tb.sv $(CHECK_BLOCK_FILES),)
 
-# $(1) folder
+# $(1) folder, $(2) results file
 define CHECK_MBIST_JUDGE
-( $(call CHECK_RUN,$(1),MBIST); \
+( rm -f $(2); \
+	$(call CHECK_RUN,$(1),MBIST,+results=$(abspath $(2)),mbist_tb); \
 	grep '^mbist:\|^FIGURE\|^MBIST' $(1)/run.log; \
+	test -f $(2) || { echo "checks: no results file $(2)"; exit 1; }; \
+	test "$$(grep -c '^macro [0-7] \(pass\|FAIL\) first_failing_address ' $(2))" = 8 \
+		&& test "$$(sed -n 's/^verdict //p' $(2))" = "$$(grep '^MBIST \(PASS\|FAIL\)' $(1)/run.log)" \
+		|| { echo "checks: the results file $(2) does not hold the eight macros and the run's verdict"; exit 1; }; \
+	echo "checks: results in $(2)"; \
 	grep -q '^MBIST PASS' $(1)/run.log )
 endef
 
 .PHONY: check-mbist-netlist
-check-mbist-netlist: $(CHECK_MBIST)/sim
+check-mbist-netlist: $(CHECK_MBIST)/files.f
 	@echo "checks: memory BIST through the TAP on monkfish_ring ($(CHECK_TOP_STAGE))"
-	@$(call CHECK_MBIST_JUDGE,$(CHECK_MBIST))
+	@$(call CHECK_MBIST_JUDGE,$(CHECK_MBIST),$(CHECK_MBIST_RESULTS))
 
 # The bad block has macro 5 (bank 2, bits 255:128) replaced by a copy of the model whose bit 77 is
 # stuck at 1. Exactly that macro must fail, first at address 0, whose read of the zero background
 # follows the first write pass.
 CHECK_MBIST_BAD = $(CHECK_DIR)/mbist_bad
+CHECK_MBIST_FAULT_RESULTS = $(CHECK_MBIST_BAD)/mbist_results.txt
 
 $(CHECK_BAD_INPUTS)/monkfish_ring_stuck.v: $(CHECK_TOP_NETLIST) $(CHECK_SRAM_MODEL)
 	@mkdir -p $(@D)
@@ -181,18 +193,21 @@ $(CHECK_BAD_INPUTS)/monkfish_ring_stuck.v: $(CHECK_TOP_NETLIST) $(CHECK_SRAM_MOD
 	@test "$$(grep -c '^ fakeram_256x128_stuck ' $@.part)" = 1 || { echo "checks: macro 5 was not found once"; exit 1; }
 	@mv $@.part $@
 
-$(CHECK_MBIST_BAD)/sim: scripts/mbist_tb.sv $(CHECK_BAD_INPUTS)/monkfish_ring_stuck.v $(CHECK_CELLS)/models.f
-	$(call CHECK_BUILD,$(@D),mbist_tb,scripts/mbist_tb.sv $(CHECK_BAD_INPUTS)/monkfish_ring_stuck.v \
+$(CHECK_MBIST_BAD)/files.f: scripts/mbist_tb.sv $(CHECK_BAD_INPUTS)/monkfish_ring_stuck.v $(CHECK_CELLS)/models.f
+	$(call CHECK_FILES,$(@D),scripts/mbist_tb.sv $(CHECK_BAD_INPUTS)/monkfish_ring_stuck.v \
 		$(CHECK_BAD_INPUTS)/fakeram_256x128_stuck.sv $(CHECK_TILE_NETLIST) $(CHECK_SRAM_MODEL),)
 
 .PHONY: check-mbist-netlist-bad
-check-mbist-netlist-bad: $(CHECK_MBIST_BAD)/sim
-	@if $(call CHECK_MBIST_JUDGE,$(CHECK_MBIST_BAD)) > $(CHECK_MBIST_BAD)/judge.log 2>&1; then \
+check-mbist-netlist-bad: $(CHECK_MBIST_BAD)/files.f
+	@if $(call CHECK_MBIST_JUDGE,$(CHECK_MBIST_BAD),$(CHECK_MBIST_FAULT_RESULTS)) > $(CHECK_MBIST_BAD)/judge.log 2>&1; then \
 		cat $(CHECK_MBIST_BAD)/judge.log; echo "checks: MBIST passed a block with a stuck SRAM bit"; exit 1; fi
 	@cat $(CHECK_MBIST_BAD)/judge.log
 	@test "$$(grep -c '^mbist: macro [0-9] FAIL' $(CHECK_MBIST_BAD)/run.log)" = 1 \
 		&& grep -q '^mbist: macro 5 FAIL, first failing address 0$$' $(CHECK_MBIST_BAD)/run.log \
 		|| { echo "checks: MBIST did not name macro 5 alone, failing at address 0"; exit 1; }
+	@test "$$(grep -c '^macro [0-7] pass first_failing_address none$$' $(CHECK_MBIST_FAULT_RESULTS))" = 7 \
+		&& grep -q '^macro 5 FAIL first_failing_address 0$$' $(CHECK_MBIST_FAULT_RESULTS) \
+		|| { echo "checks: the results file does not show macro 5 alone, failing at address 0"; exit 1; }
 	@echo "checks: MBIST reported macro 5 failing at address 0 and no other macro, as it must"
 
 # RESET FROM X
@@ -246,7 +261,7 @@ check-reset-x-bad: $(CHECK_BAD_INPUTS)/monkfish_ring_open.v $(CHECK_TILE_NETLIST
 
 # THROUGHPUT BY SLOT DEPTH
 # The bench cannot set parameters, so the RTL is copied with the tile's default SLOT_DEPTH changed, and
-# the bench's workload run is built on the copy. Its throughput_pct must reach 99 at every depth, and
+# the bench's workload run is simulated on the copy. Its throughput_pct must reach 99 at every depth, and
 # the run must pass.
 CHECK_DEPTHS ?= 4 7
 CHECK_THROUGHPUT = $(CHECK_DIR)/throughput
@@ -259,10 +274,10 @@ define CHECK_THROUGHPUT_JUDGE
 	grep -q '^ *parameter int SLOT_DEPTH = $(2)$$' $(1)/rtl/tile/ring_tile.sv \
 		|| { echo "checks: SLOT_DEPTH of the copy is not $(2)"; exit 1; }; \
 	$(3) \
-	$(CHECK_VERILATOR) --top-module $(TB_TOP) --Mdir $(1)/obj -o bench $(TB_FILES) \
-		$(patsubst rtl/%,$(1)/rtl/%,$(TB_RTL_FILES)) $(TB_CELL_MODELS) > $(1)/build.log 2>&1 \
-		|| { grep -m 20 '%Error' $(1)/build.log; echo "checks: the bench did not build at depth $(2)"; exit 1; }; \
-	timeout $(CHECK_TIMEOUT_S) $(1)/obj/bench +test=workload +period_ns=$(TB_PERIOD_NS) > $(1)/run.log 2>&1; \
+	printf '%s\n' $(abspath $(TB_FILES)) $(abspath $(patsubst rtl/%,$(1)/rtl/%,$(TB_RTL_FILES))) > $(1)/files.f && \
+	printf -- '-v %s\n' $(TB_CELL_MODELS) >> $(1)/files.f && \
+	( cd $(1) && timeout $(CHECK_TIMEOUT_S) $(TOOLS_SIM) -f files.f --top $(TB_TOP) --seed $(CHECK_SEED) \
+		+test=workload +period_ns=$(TB_PERIOD_NS) > run.log 2>&1 ); \
 	status=$$?; [ $$status -ne 124 ] || { echo "checks: the workload run timed out at depth $(2)"; exit 1; }; \
 	figure=$$(sed -n 's/^FIGURE throughput_pct \([0-9.]*\)$$/\1/p' $(1)/run.log | tail -1); \
 	verdict=$$(grep '^BENCH' $(1)/run.log | tail -1); \

@@ -21,6 +21,8 @@ module mbist_tb;
   wire  tap_tdo;
   wire  tap_tdo_en;
   int   ring_cycles = 0;
+  int   results = 0;                  // results file, +results=PATH
+  int   scans = 0;
 
   // CLOCKS
   // The start offsets keep the three clocks apart.
@@ -92,10 +94,11 @@ module mbist_tb;
     repeat (cycles) tap_step(1'b0, 1'b0, ignored);
   endtask
 
-  // From Run-Test/Idle through Shift-xR and back, bit 0 first.
+  // From Run-Test/Idle through Shift-xR and back, bit 0 first. Every scan goes into the results file.
   task automatic tap_shift(input logic instruction, input int length, input logic [127:0] data_in,
                            output logic [127:0] data_out);
     logic ignored;
+    realtime start_ns = $realtime;
     tap_step(1'b1, 1'b0, ignored);
     if (instruction) tap_step(1'b1, 1'b0, ignored);
     tap_step(1'b0, 1'b0, ignored);
@@ -106,6 +109,9 @@ module mbist_tb;
     end
     tap_step(1'b1, 1'b0, ignored);
     tap_step(1'b0, 1'b0, ignored);
+    scans++;
+    $fdisplay(results, "scan %0d %s %0d bits in 0x%0h out 0x%0h from %.1f ns", scans, instruction ? "IR" : "DR",
+              length, data_in & ((128'd1 << length) - 1), data_out, start_ns);
   endtask
 
   // SESSION
@@ -116,6 +122,20 @@ module mbist_tb;
     int end_cycle;
     int polls = 0;
     int failing = 0;
+    string results_path = "mbist_results.txt";
+    string verdict;
+
+    void'($value$plusargs("results=%s", results_path));
+    results = $fopen(results_path, "w");
+    if (results == 0) begin
+      $display("MBIST FAIL cannot write %s", results_path);
+      $finish;
+    end
+    $fdisplay(results, "mbist results of monkfish_ring, ring_clk %.3f ns, tck %.1f ns", RING_PERIOD_NS,
+              TCK_PERIOD_NS);
+    $fdisplay(results, "tap: trst_n low from 0.1 to 50.1 ns, then Test-Logic-Reset and two cycles of Run-Test/Idle");
+    $fdisplay(results, "tap: IR 0x%0h is MBIST_CTRL and 0x%0h is MBIST_STATUS, values are hex with bit 0 shifted first",
+              MBIST_CTRL, MBIST_STATUS);
 
     #0.1;
     ring_rst_n = 1'b0;
@@ -149,25 +169,32 @@ module mbist_tb;
     end while (!(status[0] === 1'b0 && status[1] === 1'b1));
     end_cycle = ring_cycles;
 
+    $fdisplay(results, "cycles %0d ring_clk cycles from Update-DR of the start to the end of the last scan",
+              end_cycle - start_cycle);
     for (int macro = 0; macro < 8; macro++) begin
       if (status[2 + macro] === 1'b1) begin
         $display("mbist: macro %0d pass", macro);
+        $fdisplay(results, "macro %0d pass first_failing_address none", macro);
       end else begin
         $display("mbist: macro %0d FAIL, first failing address %0d", macro, status[10 + 8 * macro +: 8]);
+        $fdisplay(results, "macro %0d FAIL first_failing_address %0d", macro, status[10 + 8 * macro +: 8]);
         failing++;
       end
     end
     $display("mbist: %0d status scans, from Update-DR of the start to the end of the last scan", polls);
     $display("FIGURE mbist_cycles %0d", end_cycle - start_cycle);
     if ($isunknown(status)) begin
-      $display("MBIST FAIL the status has unknown bits: %b", status);
+      verdict = $sformatf("MBIST FAIL the status has unknown bits: %b", status);
     end else if (failing) begin
-      $display("MBIST FAIL %0d of 8 macros failing", failing);
+      verdict = $sformatf("MBIST FAIL %0d of 8 macros failing", failing);
     end else if (end_cycle - start_cycle > CYCLE_LIMIT) begin
-      $display("MBIST FAIL %0d ring cycles, above %0d", end_cycle - start_cycle, CYCLE_LIMIT);
+      verdict = $sformatf("MBIST FAIL %0d ring cycles, above %0d", end_cycle - start_cycle, CYCLE_LIMIT);
     end else begin
-      $display("MBIST PASS %0d ring cycles", end_cycle - start_cycle);
+      verdict = $sformatf("MBIST PASS %0d ring cycles", end_cycle - start_cycle);
     end
+    $display("%s", verdict);
+    $fdisplay(results, "verdict %s", verdict);
+    $fclose(results);
     $finish;
   end
 
