@@ -627,6 +627,61 @@ Both survivors are equivalent to the design, although the check's proof did not 
 Block 6, 8 and 99 and tile 98 survived before and are now caught by ``trst``, ``reset``,
 ``starve_ring`` and ``bank_collision``, as listed under "Checks seen to fail".
 
+Two more draws, seeds 7 and 11, left 14 survivors between the levels (draws-1). Ten are caught now:
+by the ``CLASS2_FILL`` threshold at every stop in ``registers``, the hold-off at every stop in
+``starve_ring``, class 2 among records for other stops in ``blocked_engine``, the stuck cell in four
+macros in each of ``trst`` and ``mbist_traffic``, and the bound of 2,654 cycles on the ports' hold in a
+memory test. With these checks the default draws still catch 29 of 30 and 20 of 20 at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - seed 7, all and control
+     - seed 11, all and control
+     - survivors left
+   * - ``monkfish_ring``
+     - 27 of 30, 19 of 20
+     - 29 of 30, 20 of 20
+     - 6, 16, 24, 92 (seed 7); 5 (seed 11)
+   * - ``ring_tile``
+     - 30 of 30, 20 of 20
+     - 29 of 30, 19 of 20
+     - 6, 103 (seed 11)
+
+The fill of a stop never passes 127. Let the fill be 101 in some cycle T and at least 102 from T + 1 on.
+The class written into a slot at link-in is that of the fill one cycle before, so every slot that
+passes link-in from T + 2 leaves with class 3 and takes no new record for the stop on its way round.
+Each of the 24 slots can then be spilled at most once more, with the record that it already carries,
+and the slot at link-in in cycle T + 1, which left with a lower class, once before that. That is at most
+25 spills on top of 102. Four survivors follow from this bound and are equivalent.
+
+- Tile 103 and block 92 (``fill_full`` stuck at 0): ``fill_full`` is 1 only at a fill of 128.
+- Block 6 (``fill_almost_full`` decoded at 126 in stop 6): it blocks a spill at a fill of 127 for one
+  cycle, or lets one through at 128. The design never spills at 127, since that would make 128, so the
+  two never part.
+- Tile 6 (the clock of the gate of bits 258:256 of injection entry 0 inverted): those bits are the top
+  three bits of the entry's one-hot destination. They load at the falling edge of the write cycle, with
+  the same data as at the rising edge, because the engine inputs and the write enable change only at
+  rising edges. A ring reset that asserts in that half cycle can leave them loaded where the design's
+  are not. They are read only through the head's destination, masked by the entry's valid bit, which
+  is 0 during the write and after a reset, and the next write loads both copies alike.
+
+Three survivors have no test.
+
+- Block 16 (the status request synchronizer of MBIST resets to 1): after a reset the acknowledge pulses
+  once, so the TAP's copy of ``MBIST_STATUS`` may be taken a few TCK cycles earlier, from the current
+  state. The interface lets the status trail the sequencer by about 4 TCK cycles, so no port check can
+  tell this from the design.
+- Block 5 of seed 11 (the ring read data loads whenever the request toggle is 1): every second counter
+  read returns the count of a later cycle, still before the response, which the interface allows. The
+  data then changes while the fabric side samples it, a crossing fault that a simulation at the ports
+  does not show.
+- Block 24 (slot-buffer entry 1 of stop 1 takes its aged flag as if free): a record that moves into that
+  entry, just after the injection queue's head has changed, counts as aged one cycle early. It shows
+  only when an older record in entry 0 is not eligible, which needs a stop at class 3, AGE_LIMIT 2 and
+  a reserved slot in the next cycle. No run makes that case yet.
+
 Limits of the bench
 -------------------
 

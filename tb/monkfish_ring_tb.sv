@@ -31,7 +31,8 @@ module monkfish_ring_tb;
   // The specification gives no latency from a reset's release or a memory test start to the ports.
   localparam int     RING_UP_MAX = 10;          // ring cycles from ring_rst_n high to tready
   localparam int     MBIST_DOWN_GRACE = 72;     // ring cycles from the Update-DR step to idle ports
-  localparam int     MBIST_SESSION_MAX = 4000;  // ring cycles of the held ring in one session
+  localparam int     MBIST_SESSION_MAX = 4000;  // ring cycles to wait for the ring after a start
+  localparam int     MBIST_HELD_MAX = MARCH_CYCLES + 12 + MBIST_DOWN_GRACE + RING_UP_MAX;
   localparam real    NEIGHBOUR_RATE_MIN = 0.97; // one record going round for good takes 1/24 of each link
   localparam real    RATE_MARGIN = 0.05;        // measured refill rates against their figures
 
@@ -291,6 +292,10 @@ module monkfish_ring_tb;
   int            exact_misses = 0;
   int            aging_seen_min = 0;
   int            aging_seen_max = 0;
+  int            watch_source = -1;
+  int            watch_dest = -1;
+  longint        watch_delivery [$];
+  int            watch_latency [$];
 
   // RING STATE
   typedef enum int {RING_BOOT, RING_RUNNING, RING_GOING_DOWN, RING_DOWN} ring_state_t;
@@ -388,6 +393,10 @@ module monkfish_ring_tb;
         latency < latency_base + HOP_CYCLES * hop_count + aging_delay_min)
       fail($sformatf("record %0d from %0d to %0d took %0d cycles, before it was aged (at least %0d)", data[31:0],
                      source, e, latency, latency_base + HOP_CYCLES * hop_count + aging_delay_min));
+    if (source == watch_source && e == watch_dest) begin
+      watch_delivery.push_back(cycle);
+      watch_latency.push_back(latency);
+    end
     if (latency > latency_max[source][e])
       latency_max[source][e] = latency;
     if (latency_bound[source][e] > 0 && latency > latency_bound[source][e])
@@ -1337,6 +1346,8 @@ module monkfish_ring_tb;
     check_class3_stops(1);
     check_full_queue();
     check_class2_hold();
+    check_class2_mixed(0);
+    check_class2_mixed(4);
   endtask
 
   // STOP STATE AGAINST THE CLASS TABLE
@@ -1519,6 +1530,64 @@ module monkfish_ring_tb;
     fab_cycles(CONFIG_DELAY_MAX);
   endtask
 
+  // CLASS 2 AMONG OTHER DESTINATIONS
+  // The target stop is held at class 2 as above, and every other stop sends it records alternating with
+  // records for a stop at class 0. Those leave at once, while each record for the target must wait in its
+  // stop until it is aged, so the target spills nothing until AGE_LIMIT cycles after the first ingress and
+  // then every record sent to it. The records of both destinations pass through every injection-queue
+  // entry in turn, so a destination of one record that is applied to the next shows as an early spill.
+  task automatic check_class2_mixed(int target);
+    localparam int LIMIT = 200;
+    logic [31:0] state;
+    logic [31:0] spilled_before;
+    logic [31:0] spilled;
+    longint      first_ingress;
+    int          other;
+    model.strict_order = 1'b0;
+    all_ready();
+    ahb_write(ADDRESS_CLASS2_FILL, 4);
+    ahb_write(ADDRESS_AGE_LIMIT, LIMIT);
+    wait_config_idle();
+    fab_cycles(CONFIG_DELAY_MAX);
+    stall_engine(target, ring_cycle + 1, ring_cycle + 100000);
+    set_source((target + 7) % 8, 100, '{target});
+    offer_budget[(target + 7) % 8] = 10;
+    ring_cycles(LIMIT + 300);
+    ahb_read_ring(address_stop_state(target), state);
+    if (state[9:8] != 2)
+      fail($sformatf("stop %0d at fill %0d reads class %0d with CLASS2_FILL 4", target, state[7:0], state[9:8]));
+    ahb_read_ring(address_spilled(target), spilled_before);
+    for (int e = 0; e < 8; e++) begin
+      if (e == target)
+        continue;
+      other = (e + 1) % 8 == target ? (e + 2) % 8 : (e + 1) % 8;
+      set_source(e, 100, '{target, other}, 1'b1);
+      offer_budget[e] = 2 * SLOT_DEPTH;
+    end
+    first_ingress = ring_cycle + 1;
+    ring_cycles(LIMIT - 60);
+    ahb_read_ring(address_spilled(target), spilled);
+    if (ring_cycle >= first_ingress + LIMIT)
+      fail("the read of SPILLED before the records were aged came too late");
+    if (spilled != spilled_before)
+      fail($sformatf("stop %0d at class 2 spilled %0d records within %0d cycles at AGE_LIMIT %0d, among records for other stops",
+                     target, spilled - spilled_before, ring_cycle - first_ingress, LIMIT));
+    while (ring_cycle < first_ingress + 2 * LIMIT + 300)
+      @(posedge ring_clk);
+    ahb_read_ring(address_spilled(target), spilled);
+    if (spilled != spilled_before + 7 * SLOT_DEPTH)
+      fail($sformatf("stop %0d at class 2 spilled %0d of %0d aged records among records for other stops", target,
+                     spilled - spilled_before, 7 * SLOT_DEPTH));
+    sources_off();
+    stall_from[target].delete();
+    stall_to[target].delete();
+    wait_drained(4000, "class 2 among other destinations");
+    ahb_write(ADDRESS_CLASS2_FILL, CLASS2_FILL_RESET);
+    ahb_write(ADDRESS_AGE_LIMIT, AGE_LIMIT_RESET);
+    wait_config_idle();
+    fab_cycles(CONFIG_DELAY_MAX);
+  endtask
+
   // RUN 4: STARVATION PATTERN AND RESERVED SLOTS
   task automatic run_starve_ring();
     int  delivered;
@@ -1623,6 +1692,7 @@ module monkfish_ring_tb;
     sources_off();
     wait_drained(4000, "reserve drain");
     check_marked_slots();
+    check_hold_off();
     check_aging();
   endtask
 
@@ -1672,6 +1742,63 @@ module monkfish_ring_tb;
       fail($sformatf("stop 4's record among the marked slots that it freed took %0d cycles, expected exactly %0d",
                      latency_max[4][5], expected));
     sources_off();
+    ahb_write(ADDRESS_AGE_LIMIT, AGE_LIMIT_RESET);
+    wait_config_idle();
+    fab_cycles(CONFIG_DELAY_MAX);
+  endtask
+
+  // HOLD-OFF AT EVERY STOP
+  // Stop x - 2 streams to x + 1, so every slot that passes stop x carries a record, and stop x offers three
+  // records for x + 2. Its first record is aged at its first decision plus AGE_LIMIT, and from then on stop x
+  // starves and marks every record that passes it. Stop x + 1 frees each marked slot and, with nothing of
+  // its own to send, leaves it reserved, so one revolution later a run of 24 reserved slots reaches stop x.
+  // No stop on the way has an aged record, since the stream's records are younger than AGE_LIMIT. Stop x
+  // takes the first reserved slot, holds off while 7 more pass, and takes the ninth, so its records leave
+  // AGE_LIMIT + 24 cycles late and then 8 cycles apart. Each stop is tried right after a ring reset, which
+  // also checks the hold-off count's reset value.
+  task automatic check_hold_off();
+    localparam int LIMIT = 64;
+    localparam int RECORDS = 3;
+    int expected;
+    sources_off();
+    all_ready();
+    model.strict_order = 1'b1;
+    wait_drained(2000, "drain before the hold-off checks");
+    ahb_write(ADDRESS_AGE_LIMIT, LIMIT);
+    wait_config_idle();
+    for (int x = 0; x < 8; x++) begin
+      pulse_ring_reset(RING_RESET_MIN_CYCLES + 8);
+      wait_ring_up(RING_UP_MAX + 4, "the ring reset before a hold-off check");
+      wait_config_idle();
+      fab_cycles(CONFIG_DELAY_MAX);
+      set_source((x + 6) % 8, 100, '{(x + 1) % 8});
+      ring_cycles(3 * REVOLUTION);
+      watch_source = x;
+      watch_dest = (x + 2) % 8;
+      watch_delivery.delete();
+      watch_latency.delete();
+      set_source(x, 100, '{(x + 2) % 8});
+      offer_budget[x] = RECORDS;
+      for (int i = 0; i < LIMIT + 4 * REVOLUTION && watch_delivery.size() < RECORDS; i++)
+        @(posedge ring_clk);
+      expected = latency_base + HOP_CYCLES * 2 + LIMIT + REVOLUTION;
+      if (watch_delivery.size() < RECORDS)
+        fail($sformatf("hold-off at stop %0d: %0d of %0d records delivered", x, watch_delivery.size(), RECORDS));
+      else begin
+        $display("BENCH NOTE hold-off at stop %0d: first record took %0d cycles, then %0d and %0d cycles apart", x,
+                 watch_latency[0], watch_delivery[1] - watch_delivery[0], watch_delivery[2] - watch_delivery[1]);
+        if (watch_latency[0] != expected)
+          fail($sformatf("hold-off at stop %0d: first record took %0d cycles, expected exactly %0d (the first reserved slot)",
+                         x, watch_latency[0], expected));
+        for (int i = 1; i < RECORDS; i++)
+          if (watch_delivery[i] - watch_delivery[i - 1] != HOLD_OFF_SLOTS + 1)
+            fail($sformatf("hold-off at stop %0d: record %0d left %0d cycles after the one before, expected exactly %0d",
+                           x, i + 1, watch_delivery[i] - watch_delivery[i - 1], HOLD_OFF_SLOTS + 1));
+      end
+      watch_source = -1;
+      sources_off();
+      wait_drained(2000, $sformatf("the hold-off check at stop %0d", x));
+    end
     ahb_write(ADDRESS_AGE_LIMIT, AGE_LIMIT_RESET);
     wait_config_idle();
     fab_cycles(CONFIG_DELAY_MAX);
@@ -2413,6 +2540,90 @@ module monkfish_ring_tb;
     ahb_check(address_refilled(1), data, '1, "REFILLED after the drain");
     ahb_check(address_delivered(1), 20, '1, "DELIVERED after the drain");
     ahb_write(ADDRESS_CLASS2_FILL, CLASS2_FILL_RESET);
+    check_class2_threshold();
+  endtask
+
+  // CLASS 2 THRESHOLD IN EVERY STOP
+  // Every engine stalls and its stop takes 20 records, so each stop holds a steady fill F. A stop reads
+  // class 2 exactly when F is at least CLASS2_FILL, so each value written puts the threshold on one side of
+  // F. The values are chosen so that for every bit of CLASS2_FILL and each of its two levels, one value
+  // lands on the other side of F if only that bit of the stop's copy is wrong.
+  task automatic check_class2_threshold();
+    logic [31:0] state;
+    int          fill [8];
+    int          values [$];
+    int          candidates [2];
+    int          misses = 0;
+    model.strict_order = 1'b0;
+    all_ready();
+    for (int s = 0; s < 8; s++) begin
+      stall_engine(s, ring_cycle + 1, ring_cycle + 100000);
+      set_source((s + 7) % 8, 100, '{s});
+      offer_budget[(s + 7) % 8] = 20;
+    end
+    for (int i = 0; i < 2000 && (offer_budget.or() != 0 || offer_valid.or() != 0); i++)
+      @(posedge ring_clk);
+
+    // the fills are steady once two passes over the stops read the same
+    fill = '{default: -1};
+    for (int pass = 0; pass < 10; pass++) begin
+      int latest [8];
+      for (int s = 0; s < 8; s++) begin
+        ahb_read_ring(address_stop_state(s), state);
+        latest[s] = state[7:0];
+      end
+      if (latest == fill)
+        break;
+      fill = latest;
+    end
+    for (int s = 0; s < 8; s++)
+      if (fill[s] == 0 || fill[s] >= CLASS3_FILL)
+        fail($sformatf("stalled stop %0d holds fill %0d after 20 records", s, fill[s]));
+
+    // values for each fill, bit and level
+    foreach (fill[s])
+      for (int b = 0; b < 8; b++) begin
+        int found_set = -1;
+        int found_clear = -1;
+        for (int v = fill[s] + 1; v <= 255 && found_set < 0; v++)
+          if (v[b] && v - (1 << b) <= fill[s])
+            found_set = v;
+        for (int v = fill[s]; v >= 0 && found_clear < 0; v--)
+          if (!v[b] && v + (1 << b) > fill[s])
+            found_clear = v;
+        if (found_set < 0 || found_clear < 0)
+          misses++;
+        candidates = '{found_set, found_clear};
+        foreach (candidates[i]) begin
+          bit known = 1'b0;
+          foreach (values[k])
+            known |= values[k] == candidates[i];
+          if (candidates[i] >= 0 && !known)
+            values.push_back(candidates[i]);
+        end
+      end
+    $display("BENCH NOTE CLASS2_FILL threshold: fills %p, %0d values, %0d bit levels out of reach", fill, values.size(),
+             misses);
+
+    foreach (values[i]) begin
+      ahb_write(ADDRESS_CLASS2_FILL, values[i]);
+      wait_config_idle();
+      fab_cycles(CONFIG_DELAY_MAX);
+      for (int s = 0; s < 8; s++) begin
+        ahb_read_ring(address_stop_state(s), state);
+        if (state[7:0] != fill[s])
+          fail($sformatf("stalled stop %0d moved from fill %0d to %0d", s, fill[s], state[7:0]));
+        else if (state[9:8] != class_of_fill(fill[s], values[i]))
+          fail($sformatf("stop %0d at fill %0d reads class %0d with CLASS2_FILL %0d, expected %0d", s, fill[s],
+                         state[9:8], values[i], class_of_fill(fill[s], values[i])));
+      end
+    end
+    ahb_write(ADDRESS_CLASS2_FILL, CLASS2_FILL_RESET);
+    wait_config_idle();
+    fab_cycles(CONFIG_DELAY_MAX);
+    sources_off();
+    all_ready();
+    wait_drained(4000, "drain after the class 2 threshold");
   endtask
 
   // Back-to-back reads of the counters, each ring read with the next address phase held on the bus through
@@ -2537,41 +2748,54 @@ module monkfish_ring_tb;
   endtask
 
   // MEMORY TEST WITH A STUCK CELL
-  // The SRAM model holds the cell that +sram_fault names (the run list gives one), and the bench reads the
-  // same plusargs. March C- first reads a cell stuck at 1 wrong in its r0 of the second element and one
-  // stuck at 0 in its r1 of the third, both at the cell's own address, so that address is the first
-  // failing one. Without the plusarg every macro must pass.
-  task automatic check_mbist_fault();
-    string       fault_path;
-    string       macro_path;
-    int          fault_address = 0;
-    int          fault_macro = -1;
-    logic [7:0]  expected_pass = 8'hFF;
-    logic [73:0] status;
-    if ($value$plusargs("sram_fault=%s", fault_path)) begin
-      void'($value$plusargs("sram_fault_address=%d", fault_address));
-      for (int m = 0; m < 8; m++) begin
-        macro_path = $sformatf("u_bank%0d.u_sram_%s.u_macro", m / 2, m % 2 == 1 ? "hi" : "lo");
-        if (fault_path == macro_path)
-          fault_macro = m;
-      end
-      if (fault_macro < 0) begin
-        fail($sformatf("+sram_fault=%s names no macro", fault_path));
-        return;
-      end
-      expected_pass[fault_macro] = 1'b0;
-      $display("BENCH NOTE macro %0d (%s) has a stuck cell at address %0d", fault_macro, fault_path, fault_address);
+  // The SRAM model holds the cell that +sram_fault names in every macro whose instance name ends in it, so
+  // one run can fail one macro, the four of one half (u_sram_lo.u_macro) or all eight (u_macro). The bench
+  // reads the same plusargs. March C- first reads a cell stuck at 1 wrong in its r0 of the second element
+  // and one stuck at 0 in its r1 of the third, both at the cell's own address, so that address is the first
+  // failing one of each faulty macro. Without the plusarg every macro must pass.
+  task automatic mbist_expectation(output logic [7:0] expected_pass, output int fault_address);
+    string fault_path;
+    string macro_path;
+    expected_pass = 8'hFF;
+    fault_address = 0;
+    if (!$value$plusargs("sram_fault=%s", fault_path))
+      return;
+    void'($value$plusargs("sram_fault_address=%d", fault_address));
+    for (int m = 0; m < 8; m++) begin
+      macro_path = $sformatf("u_bank%0d.u_sram_%s.u_macro", m / 2, m % 2 == 1 ? "hi" : "lo");
+      if (macro_path.len() >= fault_path.len() &&
+          macro_path.substr(macro_path.len() - fault_path.len(), macro_path.len() - 1) == fault_path)
+        expected_pass[m] = 1'b0;
     end
+    if (expected_pass == 8'hFF)
+      fail($sformatf("+sram_fault=%s names no macro", fault_path));
+    else
+      $display("BENCH NOTE macros with pass flags %b have a stuck cell at address %0d (%s)", expected_pass,
+               fault_address, fault_path);
+  endtask
 
+  task automatic check_mbist_status(logic [73:0] status, string when);
+    logic [7:0] expected_pass;
+    int         fault_address;
+    mbist_expectation(expected_pass, fault_address);
+    if (status[1:0] !== 2'b10 || status[9:2] !== expected_pass)
+      fail($sformatf("MBIST_STATUS %s: busy %b done %b pass %b, expected pass %b", when, status[0], status[1],
+                     status[9:2], expected_pass));
+    for (int m = 0; m < 8; m++)
+      if (!expected_pass[m] && status[10 + 8 * m +: 8] !== fault_address[7:0])
+        fail($sformatf("MBIST_STATUS %s gives %0d as the first failing address of macro %0d, expected %0d", when,
+                       status[10 + 8 * m +: 8], m, fault_address));
+    if (session_cycles > MBIST_HELD_MAX)
+      fail($sformatf("memory test %s held the ring %0d cycles, expected at most %0d", when, session_cycles,
+                     MBIST_HELD_MAX));
+  endtask
+
+  task automatic check_mbist_fault();
+    logic [73:0] status;
     mbist_start();
     wait_ring_up(MBIST_SESSION_MAX, "the MBIST start after the TAP checks");
     tap_read_status(status);
-    if (status[1:0] !== 2'b10 || status[9:2] !== expected_pass)
-      fail($sformatf("MBIST_STATUS after the session: busy %b done %b pass %b, expected pass %b",
-                     status[0], status[1], status[9:2], expected_pass));
-    if (fault_macro >= 0 && status[10 + 8 * fault_macro +: 8] !== fault_address[7:0])
-      fail($sformatf("MBIST_STATUS gives %0d as the first failing address of macro %0d, expected %0d",
-                     status[10 + 8 * fault_macro +: 8], fault_macro, fault_address));
+    check_mbist_status(status, "after the session");
   endtask
 
   // RUN 10: MEMORY TEST IN MID-TRAFFIC
@@ -2613,15 +2837,12 @@ module monkfish_ring_tb;
     if (!busy_seen)
       fail("STATUS.MBIST_BUSY never read 1 during a session");
     wait_ring_up(MBIST_SESSION_MAX, "the MBIST start");
-    if (session_cycles > MBIST_SESSION_MAX)
-      fail($sformatf("memory test held the ring %0d cycles", session_cycles));
     tap_read_status(status);
     figure("mbist_cycles", $sformatf("%0d", ring_cycle - start_cycle));
     figure("mbist_session_cycles", $sformatf("%0d", session_cycles));
     if (ring_cycle - start_cycle > MBIST_CYCLES_MAX)
       fail($sformatf("memory test with its status read took %0d cycles", ring_cycle - start_cycle));
-    if (status[0] !== 1'b0 || status[1] !== 1'b1 || status[9:2] !== 8'hFF)
-      fail($sformatf("MBIST_STATUS after the session: busy %b done %b pass %b", status[0], status[1], status[9:2]));
+    check_mbist_status(status, "after the session in traffic");
     ahb_check(ADDRESS_STATUS, 32'h0, 32'h4, "STATUS.MBIST_BUSY after the session");
 
     // the ring restarted empty and carries new traffic
