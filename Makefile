@@ -6,11 +6,13 @@ include flow/flow.mk
 include flow/top.mk
 include tb/tb.mk
 include scripts/checks.mk
+include flow/handoff.mk
 include protocol/protocol.mk
 
 .DEFAULT_GOAL := help
 SIGNOFF_JOBS ?= 4
 SIGNOFF_WHOLE_JOBS ?= 10
+SIGNOFF_ARGS ?=
 SIGNOFF_OUT = $(BUILD)/signoff
 
 .PHONY: help
@@ -53,7 +55,8 @@ signoff-early-top: $(TOP_DIR)/place.odb top-views
 # make signoff builds both levels to GDS, the block with the routed tile's views and GDS, and runs
 # sign-off on each, the tile first, since the block's levels check reads the tile's verdict. Our own
 # scripts then run on the final netlists and databases. It goes on past a failure (make -k), so that
-# every miss is seen, and fails if anything failed.
+# every miss is seen, and fails if anything failed. SIGNOFF_ARGS=--release applies the release bars to both
+# whole runs.
 .PHONY: signoff signoff-levels signoff-tile signoff-top signoff-own
 signoff:
 	$(MAKE) -k TOP_TILE_STAGE=final CHECK_TILE_STAGE=final CHECK_TOP_STAGE=final signoff-levels signoff-own \
@@ -62,11 +65,12 @@ signoff:
 signoff-levels: signoff-tile signoff-top
 
 signoff-tile: flow-route flow-gds flow-views flow-final-report
-	signoff run signoff/ring_tile.toml -j $(SIGNOFF_WHOLE_JOBS) -D build=$(BUILD) --out $(SIGNOFF_OUT)/ring_tile
+	signoff run signoff/ring_tile.toml -j $(SIGNOFF_WHOLE_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) \
+		--out $(SIGNOFF_OUT)/ring_tile
 
 signoff-top: signoff-tile top-eco top-gds top-final-report
 	@test "$(TOP_TILE_STAGE)" = final || { echo "signoff-top: the block needs TOP_TILE_STAGE=final"; exit 1; }
-	signoff run signoff/monkfish_ring.toml -j $(SIGNOFF_WHOLE_JOBS) -D build=$(BUILD) \
+	signoff run signoff/monkfish_ring.toml -j $(SIGNOFF_WHOLE_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) \
 		--out $(SIGNOFF_OUT)/monkfish_ring
 
 # Our own checks on the final netlists and databases, and each one seen to refuse a bad input.
