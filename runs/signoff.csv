@@ -50,19 +50,19 @@ monkfish_ring,bench_uniform_self_pct,10.6
 monkfish_ring,bench_wait_max,95
 monkfish_ring,bench_window_end_ns,4549.3
 monkfish_ring,bench_window_start_ns,777.3
-monkfish_ring,cell_area_um2,6028.89
+monkfish_ring,cell_area_um2,5959.76
 monkfish_ring,core_area_um2,83718.4
 monkfish_ring,die_area_um2,83870.6
 monkfish_ring,excepted_endpoints,6120
 monkfish_ring,exceptions,21
-monkfish_ring,hold_slack_ns,0.010315
+monkfish_ring,hold_slack_ns,0.013239
 monkfish_ring,max_delays_ns,3.443
 monkfish_ring,period_ns,0.943
-monkfish_ring,power_mw,147.665
-monkfish_ring,setup_slack_ns,0.03182
+monkfish_ring,power_mw,149.118
+monkfish_ring,setup_slack_ns,0.042858
 monkfish_ring,synth_cells,17598
 monkfish_ring,timed_endpoints,99682
-monkfish_ring,wire_length_um,646866
+monkfish_ring,wire_length_um,645705
 ring_tile,bench_aging_exact_misses,0
 ring_tile,bench_all_to_one_bound_pct,14.29
 ring_tile,bench_all_to_one_pct,4.2
@@ -114,15 +114,15 @@ ring_tile,bench_uniform_self_pct,10.6
 ring_tile,bench_wait_max,95
 ring_tile,bench_window_end_ns,4549.3
 ring_tile,bench_window_start_ns,777.3
-ring_tile,cell_area_um2,2967.48
+ring_tile,cell_area_um2,2999.27
 ring_tile,core_area_um2,4513.6
 ring_tile,die_area_um2,4814.53
 ring_tile,excepted_endpoints,0
 ring_tile,exceptions,5
-ring_tile,hold_slack_ns,0.009503
+ring_tile,hold_slack_ns,0.008596
 ring_tile,period_ns,0.943
-ring_tile,power_mw,9.93139
-ring_tile,setup_slack_ns,0.036113
+ring_tile,power_mw,10.2408
+ring_tile,setup_slack_ns,0.047833
 ring_tile,synth_cells,11708
 ring_tile,timed_endpoints,41624
-ring_tile,wire_length_um,120152
+ring_tile,wire_length_um,121015
