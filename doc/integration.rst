@@ -8,16 +8,23 @@ AXI4-Stream engine pairs on the north and south edges, AHB-Lite on the west edge
 ports. The ports and registers are specified in the Monkfish-RING interface, and the derivations are in
 the Monkfish-RING plan.
 
-The block was signed off in signoff-top-4, with the tile of signoff-3 inside it, and timed flat through
-both levels in flat-2. The project's checks on the final netlists and databases are recorded in
-checks-1. ``make signoff`` writes the hand-off files into the build folder:
+The block was signed off in signoff-top-5, with the tile of signoff-4 inside it, and timed flat through
+both levels in flat-3. The project's checks on the final netlists and databases are recorded in
+checks-2. ``make handoff`` writes one folder of views for each level into the build folder,
+``handoff/ring_tile`` and ``handoff/monkfish_ring``, each with a README.txt that lists its files:
 
-- ``monkfish_ring/final.gds`` and ``monkfish_ring/final.v``
-- the chain definitions ``monkfish_ring/monkfish_ring_chains.txt`` and ``ring_tile/ring_tile_chains.txt``
-- the SPEF of each corner and the SDC of each mode, in the sign-off folder
-- the tile's LEF and its SS, TT and FF Liberty views
+- the GDS and the LEF abstract;
+- Liberty at SS, TT and FF, each written in a session with that corner alone, from the functional
+  constraints without driving cells;
+- the final netlist, the SPEF of each corner (the kit has one set of extraction rules, so the three are
+  equal) and the SDC of each mode, written by the timer so that it stands alone;
+- the chain definitions, and for the block the MBIST results of a clean session and of a session with a
+  stuck cell.
 
-We write no abstract LEF or timing model of the block itself.
+A fresh session reads every view back against the netlist (handoff-1). The block's SS model agrees with
+its routed timing to within 1 ps on the engine, AHB and TAP ports. Its delay arcs carry no derates: a
+parent that applies none of its own reads the outputs 25 to 51 ps early (handoff-1). The model also
+drops the one-period bound from ``fab_rst_n`` to ``ahb_hreadyout``, which the parent must set.
 
 Outline and pins
 ----------------
@@ -71,11 +78,11 @@ short of each tile. The channels between the tiles and the two turn channels car
 blockages, which keep the spine logic out and still take the repeaters, clock buffers and hold buffers
 that the later stages add.
 
-The block's signals use M2 to M7, and M8 and M9 carry its power mesh. Since no abstract is written,
-the chip should treat the whole outline as blocked on all layers. The supply straps run to the
+The block's signals use M2 to M7, and M8 and M9 carry its power mesh. The abstract blocks M1 to M9 over
+the whole outline, with the supply pins on M9. The supply straps run to the
 outline, M6 and M8 to the west and east edges and M7 and M9 to the north and south edges. Chip wiring
 on those layers must therefore keep the layer's spacing from the outline. The block's DRC ran on the
-block alone (signoff-top-4), not against any neighbour.
+block alone (signoff-top-5), not against any neighbour.
 
 Placement inside the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -140,10 +147,10 @@ Clocks
 
 The tree is balanced at the flops, not at the tile pins. The top's registers and the macros' clock
 pins sit behind a delay trunk that brings them to the tile flops' arrival. The macros' clock pins are
-placed ahead of the flops on purpose, because a macro needs 50 ps of hold on every input and its read
+aimed 35 ps ahead of the mean flop at SS, because a macro needs 50 ps of hold on every input and its read
 data is taken a cycle later.
 
-Flat timing through both levels gave these figures (flat-2):
+Flat timing through both levels gave these figures (flat-3):
 
 .. list-table::
    :header-rows: 1
@@ -154,33 +161,36 @@ Flat timing through both levels gave these figures (flat-2):
      - FF
    * - block pin to the latest flop or macro clock pin
      - 595 ps
-     - 401.2 ps
-     - 254.3 ps
+     - 391.3 ps
+     - 239.5 ps
    * - block pin, mean arrival over the flops of the block and its tiles
      -
-     - 338.3 ps
-     - 209.6 ps
+     - 336.5 ps
+     - 208.3 ps
    * - tile clock pin to the tile's flops
      - 350 ps
-     - 200.0 to 202.6 ps
+     - 199.7 to 202.6 ps
      - 116.4 to 119.0 ps
+   * - skew over every ``ring_clk`` sink, macro clock pins included
+     - 100 ps
+     - 62.8 ps
+     - 39.9 ps
    * - skew between any two flops of the block
      - 100 ps
-     - 49.6 ps
-     - 42.4 ps
+     - 42.2 ps
+     - 28.7 ps
    * - skew inside a tile
      - 80 ps
      - 13.8 ps
      - 13.3 ps
    * - macro clock pins ahead of the mean flop
-     - aim 65 ps
-     - 30.9 to 73.9 ps
-     -
+     - aim 35 ps
+     - 20.3 to 33.7 ps
+     - 17.6 to 23.5 ps
 
-Skew is taken between flops only, each at the midpoint of its early and late arrival. The lockup
-latches and the macros' clock pins are left out of it. A skew figure over every ``ring_clk`` sink, the
-macro clock pins included, is being added to the flat timing check. Sign-off measured a skew of 23 ps at
-the block's port registers (signoff-top-4).
+Each sink is taken at the midpoint of its early and late arrival. The skew over every sink counts the
+macros' clock pins, and the skew between flops leaves them out. The lockup latches are left out of both.
+Sign-off measured a skew of 22 ps at the block's port registers (signoff-top-5).
 
 The engines are built to the same latency as the block. The port budgets below count from the mean clock
 arrival at the block's registers, so an engine's tree must bring ``ring_clk`` to its port registers at
@@ -413,25 +423,25 @@ The specification allows a static drop of 3% per rail at 1.25 times the saturate
      - run
    * - inside a tile, from its M6 straps
      - 0.6%
-     - 0.32%
-     - signoff-3
+     - 0.326%
+     - signoff-4
    * - bumps to the tile pins
      - 1.8%
-     - 1.03%
-     - signoff-top-4
+     - 1.45%
+     - signoff-top-5
    * - both levels
      - 2.4%
-     - 1.35%
+     - 1.77%
      -
    * - both levels at 1.25 times that power
      - 3.0%
-     - 1.69%, scaled
+     - 2.22%, scaled
      -
 
 The two shares take the whole 3%, and the analysis counts from the bumps. The drop in the package and
 above the bumps is therefore the chip's budget and is not part of these figures. In scan shift, with
-every register toggling in each cycle, the tile reached 0.067% and the block 0.300% on the worse rail,
-0.35% together (checks-1).
+every register toggling in each cycle, the tile reached 0.067% and the block 0.413% on the worse rail,
+0.480% together (checks-2).
 
 .. list-table::
    :header-rows: 1
@@ -439,22 +449,22 @@ every register toggling in each cycle, the tile reached 0.067% and the block 0.3
    * - power
      - figure
      - run
-   * - block on the saturated workload, averaged over the whole workload run
-     - 147.7 mW
-     - signoff-top-4
-   * - tile on the saturated workload, over its measurement window
-     - 10.09 mW
-     - signoff-3
+   * - block on the saturated workload
+     - 149.1 mW
+     - signoff-top-5
+   * - tile on the saturated workload
+     - 10.24 mW
+     - signoff-4
    * - block in scan shift
-     - 65.1 mW
-     - checks-1
+     - 65.2 mW
+     - checks-2
    * - tile in scan shift
      - 3.15 mW
-     - checks-1
+     - checks-2
 
 The block's figure counts each tile at the power of its sign-off run and each macro at 4 mW. The
-workload is the testbench run ``workload``, neighbour traffic with all engines ready, and its whole run
-includes the warm-up and the drain.
+workload is the testbench run ``workload``, neighbour traffic with all engines ready, and power and drop
+are taken over its saturated window of 4,000 cycles, without the warm-up and the drain (power-1).
 
 Test
 ----
@@ -484,7 +494,7 @@ that runs March C- memory BIST on all eight macros. There is no compression and 
 Chain k starts with a segment of 207 or 208 of the top's flops, passes a lockup latch and then runs
 through chain k mod 4 of tile k / 4 (rounded down). The chains hold 1,597 to 1,599 scan cells, 0.13%
 apart, with 34 lockup latches: 32 at the tile entries and 2 where chains 22 and 23 change from
-``ring_clk`` to ``fab_clk`` (checks-1). A top segment that holds ``fab_clk`` flops puts them last, so
+``ring_clk`` to ``fab_clk`` (checks-2). A top segment that holds ``fab_clk`` flops puts them last, so
 every ``scan_in`` pin feeds a ``ring_clk`` flop. The lockup latches are ``DLLx1_ASAP7_75t_R``, open
 while their clock is low.
 
@@ -618,7 +628,9 @@ netlist check (``make check-mbist-netlist``) applies this sequence:
 A status scan takes 79 ``tck`` cycles, about 1,676 ring cycles at 50 MHz, so the third scan is normally
 the first to find the session done. On the final netlist the sequence took 5,239 ring cycles from the
 Update-DR that starts the session to the end of the scan that found it done, with every macro passing
-(checks-1). The specification allows 20,000. A second start during a session is ignored, a ring reset
+(checks-2). The specification allows 20,000. The simulation writes a results file with the TAP
+scans, the cycle count and each macro's pass flag and first failing address, which the hand-off
+carries with a second session that has a stuck cell in macro 5. A second start during a session is ignored, a ring reset
 ends the session with busy and done at 0, and ``trst_n`` leaves it running.
 
 Estimates and what was not run
@@ -633,11 +645,11 @@ These figures rest on estimates:
 
 These were not run or not checked:
 
-- No abstract LEF or timing model of the block, and no timing of the engine side of its ports.
+- No timing of the engine side of the block's ports.
 - No test pattern generation and no fault coverage. The chains are checked by the scan shift simulation
-  on the final netlists (checks-1), which shifts a pattern through every chain.
+  on the final netlists (checks-2), which shifts a pattern through every chain.
 - No dynamic IR drop. The drop figures are static.
-- DRC ran on 174 of the die's 870 windows (signoff-top-4). The kit has no LVS deck, so the GDS's metal
+- DRC ran on 174 of the die's 870 windows in each of three draws (signoff-top-5, draws-1). The kit has no LVS deck, so the GDS's metal
   and vias were traced to the cells' pins and no device was extracted.
-- The antenna check had nothing to judge at the block (signoff-top-4).
-- The scan shift, MBIST and throughput simulations of the netlists ran in a two-state simulator only.
+- The antenna check had nothing to judge at the block (signoff-top-5).
+- The netlist simulations are zero-delay, in four states from X (checks-2).

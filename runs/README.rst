@@ -310,6 +310,76 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - drc passes
      - 6,029
      - `release-1 <release-1.rst>`_
+   * - flat-3
+     - both
+     - flat timing, skew over every sink, SRAM lead 35 ps
+     - +48.5 (flat)
+     - 0
+     - +9.8 (FF)
+     - 
+     - 
+     - 
+     - `flat-3 <flat-3.rst>`_
+   * - power-1
+     - both
+     - power and drop over the saturated window
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `power-1 <power-1.rst>`_
+   * - draws-1
+     - both
+     - mutants and DRC, seeds 7 and 11
+     - 
+     - 
+     - 
+     - 
+     - drc passes
+     - 
+     - `draws-1 <draws-1.rst>`_
+   * - signoff-4
+     - ring_tile
+     - whole sign-off run, PASS, power window
+     - +47.8 (sign-off)
+     - 0
+     - +8.6
+     - 0
+     - drc passes
+     - 2,999
+     - `signoff-4 <signoff-4.rst>`_
+   * - signoff-top-5
+     - monkfish_ring
+     - whole sign-off run, PASS, SRAM lead 35 ps
+     - +42.9 (sign-off)
+     - 0
+     - +13.2
+     - 0
+     - drc passes
+     - 5,960
+     - `signoff-top-5 <signoff-top-5.rst>`_
+   * - checks-2
+     - both
+     - own checks on signoff-4 and signoff-top-5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `checks-2 <checks-2.rst>`_
+   * - handoff-1
+     - both
+     - hand-off views and their read-back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `handoff-1 <handoff-1.rst>`_
    * - ci-3
      - both
      - CI in a fresh clone, 10 of 10 steps
