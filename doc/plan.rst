@@ -35,8 +35,8 @@ The planned size follows the design at depth 7, the largest legal depth: 12,000 
 size check's ceiling at twice that (24,000). The top's own logic keeps its plan of 17,000 cells (ceiling
 34,000). The requirements' first estimate was 209,000 cells for the placed block. The block has about
 111,000 cells at synthesis (8 x 11,708 in the tiles and 17,583 of the top's own, tile-synth-1) and about
-170,000 routed: a tile 15,830 (signoff-3) and the top's own about 43,000 (signoff-top-4 and its
-successors), taps and fill left out. The gap to the estimate is the tile's, for the reasons above. The
+170,000 routed: a tile 15,830 (signoff-4) and the top's own 43,005 (signoff-top-5), taps and fill left
+out. The gap to the estimate is the tile's, for the reasons above. The
 top's own cells more than double in layout, because every port gets a buffer of its own (4,146), and
 the wires along the spine and to the tiles are repaired for setup and slew (about 19,700 buffers).
 
@@ -196,21 +196,23 @@ the difference of their pins, and 100 - 80 leaves 20 ps for the pins. The top's 
 pins must arrive inside the window that the tile flops span. Because the engines are built to the same
 latency, the engine ports are timed against this same arrival.
 
-Skew is taken between flops. The SRAM macros' clock pins are clocked ahead of the flops on purpose, by
-an aim of 65 ps at SS, because a macro needs 50 ps of hold on every input and its read data is taken a
-cycle later. They count in the insertion and are left out of the skew. Flat timing through both levels
-measured these figures on the signed-off levels (flat-2):
+The SRAM macros' clock pins are clocked ahead of the flops on purpose, by an aim of 35 ps at SS, because
+a macro needs 50 ps of hold on every input and its read data is taken a cycle later. A macro clock pin is
+a register's clock pin too, so the skew is held twice to its 100 ps: between flops, and over every
+``ring_clk`` sink with the macros. At an aim of 65 ps the second figure was 108.9 ps at SS (flat-3). Flat
+timing through both levels measured these figures on the signed-off levels (flat-3):
 
 ==========================================  ============  ============  ============
 figure                                      limit         SS            FF
 ==========================================  ============  ============  ============
-tile clock pin to the tile's flops          350 ps        200.0 to      116.4 to
+tile clock pin to the tile's flops          350 ps        199.7 to      116.4 to
                                                           202.6 ps      119.0 ps
-block pin to any flop or macro clock pin    595 ps        401.2 ps      254.3 ps
-skew between any two flops of the block     100 ps        49.6 ps       42.4 ps
+block pin to any flop or macro clock pin    595 ps        391.3 ps      239.5 ps
+skew over every ring_clk sink, macros too   100 ps        62.8 ps       39.9 ps
+skew between any two flops of the block     100 ps        42.2 ps       28.7 ps
 skew inside a tile                          80 ps         13.8 ps       13.3 ps
-SRAM clock pins ahead of the mean flop      aim 65 ps     30.9 to 73.9
-                                                          ps
+SRAM clock pins ahead of the mean flop      aim 35 ps     20.3 to 33.7  17.6 to 23.5
+                                                          ps            ps
 ==========================================  ============  ============  ============
 
 The tile pins received the clock within 28 ps of each other with derates at SS (top-route-3), against
@@ -260,13 +262,16 @@ share above and prints their sum. The macros count at 4 mW each in both analyses
 =====================================  ============  ============  ===============================
 analysis                               VDD           VSS           run
 =====================================  ============  ============  ===============================
-tile, workload (sign-off)              0.32% for the worst rail    signoff-2
-tile, scan shift (3.15 mW)             0.051%        0.067%        checks-1
-block, scan shift (65.1 mW)            0.300%        0.282%        checks-1
-both levels in scan shift              0.350%        0.349%        checks-1
+tile, workload window (10.24 mW)       0.225%        0.326%        signoff-4
+block, workload window (149.1 mW)      1.043%        1.447%        signoff-top-5
+tile, scan shift (3.15 mW)             0.051%        0.067%        checks-2
+block, scan shift (65.2 mW)            0.301%        0.413%        checks-2
+both levels in scan shift              0.351%        0.480%        checks-2
 =====================================  ============  ============  ===============================
 
-The block's own drop at the workload's power was 1.03% (signoff-top-4), against its share of 1.8%. Two faults of the grid showed only
+Sign-off takes the workload's power over its window of saturated traffic (power-1). The block's drop
+rose from 1.03% (signoff-top-4) to 1.45% with the relayout of flat-3, against its share of 1.8%. Two
+faults of the grid showed only
 once the drop was analysed at the bumps. The M7 straps ended at their last crossing over a tile, so the
 rows of the edge band above the upper tiles got VSS only from the channels, and the rail along the die's
 north and south edges had few vias, since most would have stood outside the die. Sign-off read 5.85%
@@ -491,19 +496,19 @@ sum                                                         about 4,850
 The testbench measured 4,841 ring cycles from the instruction scan to the end of the status read, with
 every macro passing (bench-1), against the 20,000 allowed. A netlist run that starts from power-up adds
 the ring's 32-cycle reset and the TAP's reset, about 160 cycles. On the final netlist the sequence took
-5,239 ring cycles from power-up, with every macro passing (checks-1).
+5,239 ring cycles from power-up, with every macro passing (checks-2).
 
 Checks outside the sign-off command
 -----------------------------------
 
 Each runs in ``make signoff`` after the sign-off runs, on the final netlists and databases, and each was
-seen to refuse a bad input (checks-1).
+seen to refuse a bad input (checks-2).
 
 ===========================  ==============================================  ==============================
 check (make target)          what it holds                                   result
 ===========================  ==============================================  ==============================
 flat timing                  setup and hold over both levels and across the  passes in every mode at SS
-(``check-flat-timing``)      tile pins, insertion and skew above, from each  and FF (flat-2)
+(``check-flat-timing``)      tile pins, insertion and skew above, from each  and FF (flat-3)
                              level's routed netlist and parasitics
 flat timing at placement     setup over both placed levels with the          +54.7 ps at SS in every
 (``check-flat-timing-        placer's estimates and ideal clocks, against    functional mode, in CI
@@ -512,20 +517,20 @@ floorplan check script       utilization, outline and aspect, channels,      pas
 (``flow-check``,             keep-outs, pin sides, macro orientation,        placement, in CI
 ``top-check``)               routing layers, chains
 scan chain hand-off          every chain traced in the final database,       1,390 to 1,391 and 1,597 to
-(``chains``)                 lengths within 2%, the chain definitions        1,599 cells (checks-1)
+(``chains``)                 lengths within 2%, the chain definitions        1,599 cells (checks-2)
                              written
 scan shift simulation        a pattern through every chain of the final      every chain of both levels
-(``check-scan-shift``)       netlists                                        (checks-1)
-four-state reset simulation  no control output unknown after reset, on the   none unknown (checks-1)
+(``check-scan-shift``)       netlists                                        (checks-2)
+four-state reset simulation  no control output unknown after reset, on the   none unknown (checks-2)
 (``check-reset-x``)          final block netlist
 MBIST netlist run            the sequence above on the final netlist,        5,239 cycles, every macro
-(``check-mbist-netlist``)    every macro passing                             passing (checks-1)
-throughput                   saturated throughput at ``SLOT_DEPTH`` 4 and 7  100% at both (checks-1)
+(``check-mbist-netlist``)    every macro passing                             passing (checks-2)
+throughput                   saturated throughput at ``SLOT_DEPTH`` 4 and 7  100% at both (checks-2)
 (``check-throughput``)
-SLVT and hold buffers        SLVT at most 32% of cells, hold buffers under   0%; 6.2% and 2.8% (checks-1)
+SLVT and hold buffers        SLVT at most 32% of cells, hold buffers under   0%; 6.2% and 2.0% (checks-2)
 (``check-cell-shares``)      8% of cell area, at each level
-shift IR                     static drop in scan shift, each level within    0.067% and 0.300%, 0.35%
-(``check-ir-shift``)         its share                                       together (checks-1)
+shift IR                     static drop in scan shift, each level within    0.067% and 0.413%, 0.48%
+(``check-ir-shift``)         its share                                       together (checks-2)
 ===========================  ==============================================  ==============================
 
 The testbench's runs and what each covers are listed in Monkfish-RING verification. The counterexamples
