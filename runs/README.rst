@@ -380,6 +380,26 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - 
      - 
      - `handoff-1 <handoff-1.rst>`_
+   * - release-2
+     - both
+     - Release 1.0: make signoff with the release bars, make handoff
+     - +42.9 (sign-off)
+     - 0
+     - +13.2
+     - 0
+     - drc passes
+     - 5,960
+     - `release-2 <release-2.rst>`_
+   * - ci-4
+     - both
+     - CI on the release commit, 10 of 10 steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ci-4 <ci-4.rst>`_
    * - ci-3
      - both
      - CI in a fresh clone, 10 of 10 steps
