@@ -125,8 +125,9 @@ The specification gives no figure for these, so the bench chooses them.
      - 72 ring cycles
      - half a TCK cycle to Update-DR, up to a TCK cycle to act, the synchronizer and reset stages
    * - ports held by one memory test
-     - at most 4,000 ring cycles
-     - the plan's session of 2,572 cycles with room for the crossing
+     - at most 2,654 ring cycles
+     - the plan's session of 2,572 cycles, the 72-cycle start allowance above and the 10-cycle release
+       allowance
    * - neighbour streams during a stall of engine 5
      - at least 97% of a record per cycle
      - one record going round for good takes 1/24 of every link
@@ -173,12 +174,14 @@ Runs
        ``AGE_LIMIT`` at 255 (``full_queue``). Then stop 0 is held at class 2 (``CLASS2_FILL`` 4, engine
        stalled) while the other stops send it bursts at ``AGE_LIMIT`` 200, 255, 231 and 240, stop 7 a
        burst of ``SLOT_DEPTH`` + 6 that fills its slot buffer and injection queue (``class2_hold``).
+       Then stop 0 and stop 4 in turn are held at class 2 while every other stop sends it records
+       alternating with records for a stop at class 0, at ``AGE_LIMIT`` 200.
      - R5, R7
      - every stalled stop at class 3 with a fill of 102 to 128, its fill and ``SPILLED`` unchanged over
        1,000 more cycles, ``STOP_STATE`` of every stalled, sending and draining stop against the class
        table, class 3 while draining, nothing lost at the highest fill, no spill at stop 0 before
        ``AGE_LIMIT`` cycles after a round's first ingress, and every record of the round spilled by
-       2 x ``AGE_LIMIT`` + 300 cycles
+       2 x ``AGE_LIMIT`` + 300 cycles, also among records for other stops
    * - ``starve_ring``
      - Streams 7 to 1 and s to s + 1 (the R4 pattern) while stop 0 sends to 4, first 12 records one at
        a time, then continuously for 3,200 cycles, then 8 records one at a time at ``AGE_LIMIT`` 8.
@@ -186,19 +189,29 @@ Runs
        engines 1 to 7 send to stop 0 while 0 sends to 1 (``reserve_fairness``), then neighbour traffic
        (``reserve_release``). Then, at ``AGE_LIMIT`` 8, stop 2 sends a burst of 26 records to stop 4
        past a record of stop 3 for stop 6, which starves and marks the burst, and stop 4 offers one
-       record for stop 5 once the marked slots reach it (``marked_slots``).
+       record for stop 5 once the marked slots reach it (``marked_slots``). Then, after a ring reset
+       for each stop x in turn at ``AGE_LIMIT`` 64, stop x - 2 streams to x + 1 and stop x offers three
+       records for x + 2, so that a run of 24 reserved slots made by its own starving reaches it
+       (``hold_off``).
      - R4, C2, C3
      - each lone record waits at most ``AGE_LIMIT`` + 192 cycles, stop 0 keeps sending, every stop
        sends under all-to-one, every wait within 2,144 cycles, neighbour traffic back at 99%, stop 4's
-       record among the marked slots exactly ``AGE_LIMIT`` cycles above the idle latency
+       record among the marked slots exactly ``AGE_LIMIT`` cycles above the idle latency, at every stop
+       the first of the three records ``AGE_LIMIT`` + 24 cycles late in the first reserved slot and the
+       next two 8 cycles apart
    * - ``starve_ring``, aging phase
      - ``CLASS2_FILL`` 0, so every stop is at class 2 even when empty. At ``AGE_LIMIT`` 0, 1, 2, 3, 9,
        40, 41, 127, 128, 129, 200, 223, 224, 225, 254 and 255 every stop sends a burst of 1 to
        ``SLOT_DEPTH`` + 7 records to the next stop, then at every limit from 127 up bursts to random
-       stops.
+       stops. Last, after a ring reset for each stop x in turn at ``AGE_LIMIT`` 2, stop x + 3 is
+       filled and released, so that it drains at class 3, and stop x offers it a record, which waits in
+       the lowest slot-buffer entry. A burst of 24 from x - 3 to x + 1 and a record of x - 1 for x + 4
+       leave a run of reserved slots, and a record of stop x for x + 2 meets its first decision inside
+       it (``reserved_run``).
      - R4, aging rule
      - every record to the next stop exactly ``AGE_LIMIT`` cycles above the idle latency, every other
-       record at least that, all delivered, strict order
+       record at least that, all delivered, strict order, the record for x + 2 exactly ``AGE_LIMIT``
+       cycles above the idle latency
    * - ``bank_collision``
      - Stops 0 and 7 (bank 0) with 30% ready while the others send to them, so both spill and refill
        at once. Then both fill and are released in one cycle, then stop 7 fills and drains alone. Then
@@ -239,27 +252,33 @@ Runs
        configuration value in the ring within 16 ``fab_clk`` cycles. Also 24 back-to-back reads of the
        counters, each ring read with the next address phase held through its wait states, mixed with
        ERROR accesses and fabric reads, and 12 reads of ``STOP_STATE`` of an idle stop that other
-       records pass.
+       records pass. Last, every engine stalls so that each stop holds a steady fill of 16, and nine
+       values of ``CLASS2_FILL`` are written that put the class 2 threshold on either side of it.
      - interface, register block
      - every value as specified, fabric registers with no wait state, ring registers within 16,
-       each back-to-back counter read equal to the scoreboard's count, the idle stop at 0
+       each back-to-back counter read equal to the scoreboard's count, the idle stop at 0, the class of
+       every stop against each ``CLASS2_FILL`` value
    * - ``trst``
      - Six random TAP walks, each followed by a 10 ns TRST pulse with TCK stopped at a random level and
        IDCODE from the first TCK edge. Then register lengths (IDCODE 32, MBIST_STATUS 74, MBIST_CTRL 1),
        Capture-IR 0001, BYPASS for five other codes, and Test-Logic-Reset by TMS. Then a memory test
-       with bit 93 of address 167 of macro 4 (``u_bank2.u_sram_lo``) held at 0 by the SRAM model.
+       with bit 93 of address 167 held at 0 by the SRAM model in the four upper macros
+       (``u_sram_hi``, macros 1, 3, 5 and 7).
      - R8, R6
      - IDCODE 0x14D52001 every time, every length and capture as specified, ``tap_tdo_en`` only in
        the shift states, no session from an update with 0, ``MBIST_STATUS`` with busy 0, done 1, the
-       pass flag of macro 4 at 0 and the other seven at 1, and 167 as macro 4's first failing address
+       pass flags of the upper macros at 0 and of the lower at 1, 167 as the first failing address of
+       each upper macro, ports held at most 2,654 cycles
    * - ``mbist_traffic``
-     - A memory test started through the TAP in mid-traffic, a second start during it, the status read
-       through the TAP. Then new traffic, a ring reset during a session, and a start during a ring
-       reset.
+     - A memory test started through the TAP in mid-traffic, with bit 17 of address 88 held at 1 in
+       the four lower macros (``u_sram_lo``, macros 0, 2, 4 and 6), a second start during it, the
+       status read through the TAP. Then new traffic, a ring reset during a session, and a start
+       during a ring reset. Every engine is ready, so no record is spilled into a stuck cell.
      - R6
-     - ports idle for the whole session, every macro passing, done and not busy after it, ``FIGURE
-       mbist_cycles`` under 20,000, nothing from before delivered after it, busy and done 0 after a
-       reset ends a session or a start meets a reset
+     - ports idle for the whole session and held at most 2,654 cycles, the pass flags of the lower
+       macros at 0 and of the upper at 1, 88 as the first failing address of each lower macro, done and
+       not busy after it, ``FIGURE mbist_cycles`` under 20,000, nothing from before delivered after it,
+       busy and done 0 after a reset ends a session or a start meets a reset
    * - ``cases``
      - Every file in tests/cases, each after a ring reset, with its injections and stalls.
      - protocol model counterexamples
@@ -301,11 +320,15 @@ The case run replays every ``*.txt`` file in tests/cases, listed in ``+cases`` w
 starts after a ring reset, and its cycles count from the first cycle in which ``eng_in_tready`` is 1.
 A case without stalls is checked in strict order.
 
-The behavioural SRAM model can hold one cell of one macro at a fixed value, so that a memory test fails.
-These plusargs select the cell, and without ``+sram_fault`` the model is fault-free. The bench reads the
-same plusargs and expects exactly that macro to fail. Only ``trst`` gives them, in the make fragment
-and in the block's design file, because it carries no records, which the stuck cell would corrupt. The
-tile's design file runs ``trst`` without them, and its memory test then expects every macro to pass.
+The behavioural SRAM model can hold one cell at a fixed value in every macro whose instance name ends
+in ``+sram_fault``, so that a memory test fails. These plusargs select the cell, and without
+``+sram_fault`` the model is fault-free. The bench reads the same plusargs and expects exactly those
+macros to fail, each with the cell's address as its first failing address. At the block, ``trst`` holds
+bit 93 of address 167 at 0 in the four upper macros and ``mbist_traffic`` holds bit 17 of address 88
+(the complement of 167) at 1 in the four lower ones, in the make fragment and in the block's design
+file alike. Every macro therefore fails in one session and passes in the other. A stuck cell would
+corrupt a spilled record, so ``mbist_traffic`` keeps every engine ready. The tile's design file runs
+both without a stuck cell, and its memory tests then expect every macro to pass.
 
 .. list-table::
    :header-rows: 1
@@ -313,8 +336,8 @@ tile's design file runs ``trst`` without them, and its memory test then expects 
    * - plusarg
      - meaning
    * - ``+sram_fault=PATH``
-     - the macro whose instance name ends in ``PATH``, one of ``u_bank<b>.u_sram_lo.u_macro`` (macro
-       2b) and ``u_bank<b>.u_sram_hi.u_macro`` (macro 2b + 1)
+     - every macro whose instance name ends in ``PATH``, for example ``u_bank<b>.u_sram_lo.u_macro``
+       (macro 2b alone), ``u_sram_hi.u_macro`` (the four upper macros 2b + 1) or ``u_macro`` (all eight)
    * - ``+sram_fault_address=N``
      - the cell's address, 0 to 255
    * - ``+sram_fault_bit=N``
@@ -587,6 +610,37 @@ the repository and run as ``starve_ring`` (the last two rows).
    * - the tile with mutant 98 (the fill read as almost full in every cycle)
      - ``bank_collision``
      - record from 4 to 5 with index 9 delivered after index 10
+   * - the tile with mutant 7 of draw 7 (bit 4 of the tile's copy of ``CLASS2_FILL`` stuck at 0)
+     - ``registers``
+     - stop 0 at fill 16 reads class 2 with ``CLASS2_FILL`` 17, expected 1
+   * - the tile with mutant 3 of draw 11 (bit 2 of the hold-off decrement stuck at 0)
+     - ``starve_ring``
+     - hold-off at stop 0: record 2 left 4 cycles after the one before, expected exactly 8
+   * - the block with mutant 97 of draw 7 (stop 6's hold-off count reset to 4)
+     - ``starve_ring``
+     - hold-off at stop 6: first record took 102 cycles, expected exactly 98 (the first reserved slot)
+   * - the block with mutant 104 of draw 7 (stop 1's hold-off count loaded with 6)
+     - ``starve_ring``
+     - hold-off at stop 1: record 2 left 5 cycles after the one before, expected exactly 8
+   * - the block with mutant 7 of draw 11 (stop 7's head destination taken from entry 1)
+     - ``blocked_engine``
+     - stop 0 at class 2 spilled 3 records within 155 cycles at ``AGE_LIMIT`` 200, among records for
+       other stops
+   * - the block with mutant 5 of draw 7 (bit 1 of macro 2's first failing address stuck at 1)
+     - ``mbist_traffic``
+     - ``MBIST_STATUS`` after the session in traffic gives 90 as the first failing address of macro 2,
+       expected 88
+   * - the block with mutant 12 of draw 11 (the hold of bit 1 of macro 7's first failing address lost)
+     - ``trst``
+     - ``MBIST_STATUS`` after the session gives 165 as the first failing address of macro 7, expected
+       167
+   * - the block with mutant 93 of draw 7 (March C-'s last element taken as two operations)
+     - ``mbist_traffic``
+     - memory test after the session in traffic held the ring 2880 cycles, expected at most 2654
+   * - the block with mutant 24 of draw 7 (a record that moves into stop 1's slot-buffer entry 1 counts
+       as aged one cycle early)
+     - ``starve_ring``
+     - reserved run at stop 1: the record for stop 3 took 11 cycles, expected exactly 12
 
 Mutation check
 --------------
@@ -627,11 +681,16 @@ Both survivors are equivalent to the design, although the check's proof did not 
 Block 6, 8 and 99 and tile 98 survived before and are now caught by ``trst``, ``reset``,
 ``starve_ring`` and ``bank_collision``, as listed under "Checks seen to fail".
 
-Two more draws, seeds 7 and 11, left 14 survivors between the levels (draws-1). Ten are caught now:
+Two more draws, seeds 7 and 11, left 14 survivors between the levels (draws-1). Eleven are caught now:
 by the ``CLASS2_FILL`` threshold at every stop in ``registers``, the hold-off at every stop in
 ``starve_ring``, class 2 among records for other stops in ``blocked_engine``, the stuck cell in four
-macros in each of ``trst`` and ``mbist_traffic``, and the bound of 2,654 cycles on the ports' hold in a
-memory test. With these checks the default draws still catch 29 of 30 and 20 of 20 at both levels.
+macros in each of ``trst`` and ``mbist_traffic``, the bound of 2,654 cycles on the ports' hold in a
+memory test, and a record meeting its first decision inside a run of reserved slots in ``starve_ring``
+(``reserved_run``, block 24 of seed 7). With these checks the default draws still catch 29 of 30 and
+20 of 20 at both levels. The block's seed 7 figures below come from ``signoff run
+signoff/monkfish_ring.toml --only mutants --seed 7 -j 6`` (380 s), run after ``reserved_run`` was
+added, and the block's default draw run again with it gave the figures above (343 s). The other
+figures were taken before it, and the tile's draws were not run again.
 
 .. list-table::
    :header-rows: 1
@@ -641,9 +700,9 @@ memory test. With these checks the default draws still catch 29 of 30 and 20 of 
      - seed 11, all and control
      - survivors left
    * - ``monkfish_ring``
-     - 27 of 30, 19 of 20
+     - 28 of 30, 19 of 20
      - 29 of 30, 20 of 20
-     - 6, 16, 24, 92 (seed 7); 5 (seed 11)
+     - 6, 16, 92 (seed 7); 5 (seed 11)
    * - ``ring_tile``
      - 30 of 30, 20 of 20
      - 29 of 30, 19 of 20
@@ -667,7 +726,7 @@ and the slot at link-in in cycle T + 1, which left with a lower class, once befo
   are not. They are read only through the head's destination, masked by the entry's valid bit, which
   is 0 during the write and after a reset, and the next write loads both copies alike.
 
-Three survivors have no test.
+Two survivors have no test.
 
 - Block 16 (the status request synchronizer of MBIST resets to 1): after a reset the acknowledge pulses
   once, so the TAP's copy of ``MBIST_STATUS`` may be taken a few TCK cycles earlier, from the current
@@ -677,10 +736,6 @@ Three survivors have no test.
   read returns the count of a later cycle, still before the response, which the interface allows. The
   data then changes while the fabric side samples it, a crossing fault that a simulation at the ports
   does not show.
-- Block 24 (slot-buffer entry 1 of stop 1 takes its aged flag as if free): a record that moves into that
-  entry, just after the injection queue's head has changed, counts as aged one cycle early. It shows
-  only when an older record in entry 0 is not eligible, which needs a stop at class 3, AGE_LIMIT 2 and
-  a reserved slot in the next cycle. No run makes that case yet.
 
 Limits of the bench
 -------------------
@@ -693,12 +748,18 @@ Limits of the bench
 - The R4 case file allows a wait of 1,376 cycles, the total bound before the current interface. It is
   tighter than the 2,144 cycles that the bench applies to the other runs, and the case passes it.
 - ``scan_en`` and ``test_mode`` stay at 0. The chains are checked by the scan shift simulation.
-- A failing macro cannot be made from the ports, so ``trst`` makes one in the SRAM model. Only one
-  fault is tried, bit 93 of address 167 of macro 4 stuck at 0. The sequencer keeps a failure record per
-  macro, and only macro 4's is made to load, since the mutation check's draw mutates that one (mutant
-  6). A fault in another macro's record shows only if it also spoils a passing macro's pass flag.
+- A failing macro cannot be made from the ports, so the memory tests make them in the SRAM model. Two
+  faults are tried, one in each session: bit 93 of address 167 stuck at 0 in the four upper macros
+  (``trst``) and bit 17 of address 88 stuck at 1 in the four lower ones (``mbist_traffic``). Every
+  macro's failure record is loaded once, and since 88 is the complement of 167, every bit of the
+  records is seen at both levels across the eight macros. A fault that needs another address, another
+  March element or two failing cells in one macro is not tried.
 - A single stuck cell fails only at its own address, so the check does not tell the first failing
   address from a later one.
+- ``reserved_run`` leaves one record waiting in slot-buffer entry 0, so the record inside the run of
+  reserved slots always moves into entry 1. The same early aging of entries 2 to 6 is not tried.
+- A stuck cell in ``mbist_traffic`` would corrupt a spilled record, so that run keeps every engine
+  ready and spills nothing, and no spilled record is judged while a cell is stuck.
 - The AHB master issues no SEQ or BUSY transfers, and ``ahb_hready`` always follows the slave. The
   32-bit counters are not run to their wrap.
 - The allowances above are the bench's own choice where the specification gives no figure.

@@ -20,19 +20,22 @@ tile     default  29 of 30          20 of 20 (1)      29 of 30          20 of 20
 tile     7        29 of 30          20 of 20 (1)      30 of 30          20 of 20 (1)
 tile     11       28 of 30          19 of 20          29 of 30          19 of 20
 block    default  29 of 30          20 of 20 (1)      29 of 30          20 of 20 (1)
-block    7        26 of 30          16 of 20 (1)      27 of 30          19 of 20 (1)
+block    7        26 of 30          16 of 20 (1)      28 of 30          19 of 20 (1)
 block    11       27 of 30          20 of 20          29 of 30          20 of 20
 =======  =======  ================  ================  ================  ================
 
 The default draws' "before" figures are those of the verification note, from signoff-3 and
 signoff-top-4. The runs took 96 s and 142 s for the tile's draws and 569 s and 387 s for the block's
 before the change, and 115 s, 169 s, 126 s (default), 450 s, 296 s and 372 s (default) after it.
+The block's seed 7 "after" figures are those of a later rerun with the ``reserved_run`` phase (380 s,
+below). The first rerun after the other checks gave 27 of 30 and 19 of 20.
 
 ::
 
     tile s11:  note: survivor 3 (all): rtl/tile/ring_decision.sv:132: bit 2 of 'hold_count - 3'd1' stuck at 0
     block s7:  all 86.667 % (at least 85), 26 of 30 caught; control 80 % (at least 70), 16 of 20 caught
     block s7, after:  all 90 % (at least 85), 27 of 30 caught; control 95 % (at least 70), 19 of 20 caught
+    block s7, reserved_run:  all 93.333 % (at least 85), 28 of 30 caught; control 95 % (at least 70), 19 of 20 caught
 
 Survivors
 ---------
@@ -47,7 +50,7 @@ t 11   103   ``fill_full`` stuck at 0                                 equivalent
 b 7    5     bit 1 of macro 2's first failing address stuck at 1      caught by ``mbist_traffic``
 b 7    6     ``fill_almost_full`` decoded at 126 in stop 6            equivalent, argued
 b 7    16    reset value of MBIST's status request synchronizer       not caught
-b 7    24    stop 1's slot entry 1 aged as if free                    not caught
+b 7    24    stop 1's slot entry 1 aged as if free                    caught by ``starve_ring``
 b 7    92    ``fill_full`` stuck at 0 in stop 4                       equivalent, argued
 b 7    93    March C-'s last element taken as two operations          caught by ``mbist_traffic``
 b 7    97    hold-off count of stop 6 reset to 4                      caught by ``starve_ring``
@@ -93,17 +96,50 @@ What is left open
   the TAP may be taken a few TCK cycles earlier after a reset, and a counter read may return the count
   of a later cycle, still before the response. The interface allows both, so no check at the ports
   can tell them from the design. They have no test.
-- Block 24 makes a record that moves into slot-buffer entry 1 of stop 1 count as aged one cycle early,
-  when the injection queue's head changed in the cycle before. It shows only when an older record waits
-  in entry 0 and is not eligible, so a test needs a stop at class 3 (draining will do), AGE_LIMIT 2 and
-  a reserved slot in the cycle after the move. We wrote such a phase for ``starve_ring`` outside the
-  repository, but did not run it through the bench or the draws in the time, so it is not in the
-  bench, and the mutant stands as a survivor without a test.
-- ``tb/tb.mk`` still gives the make targets the old single fault in macro 4 for ``trst`` and none for
-  ``mbist_traffic``, and the runs table, the plusarg notes and the limits of the bench in the
-  verification note still describe that single fault. The design file's runs are those above.
+- The tile's draws were not run again after ``reserved_run`` was added. The phase runs in the tile's
+  bench too (through the block), but its scores above predate it.
+- ``reserved_run`` tries only entry 1 of each stop's slot buffer, so the same fault in entries 2 to 6
+  would still survive.
 - The tile's design file runs ``trst`` and ``mbist_traffic`` without a stuck cell, as before, since the
   tile holds no MBIST logic.
+
+Block mutant 24 of seed 7
+-------------------------
+
+The mutant takes the aged flag of slot-buffer entry 1 in stop 1 from the entry's own age, as if the
+entry were valid, instead of from the injection queue's head. A record that moves into the entry just
+after the head changed therefore counts as aged one cycle early. That shows only when an older record
+waits in entry 0 and is not eligible, so the case needs a stop at class 3, ``AGE_LIMIT`` 2 and a
+reserved slot in the cycle after the move.
+
+``starve_ring`` got a last phase, ``reserved_run``, which makes that case at every stop x after a ring
+reset. Stop x + 3 is filled while its engine stalls and then released, so it drains at class 3, and a
+record of stop x for it waits in entry 0. A burst of 24 records from x - 3 to x + 1, marked by a record
+of x - 1 for x + 4 that ages during it, leaves a run of reserved slots, and a record of stop x for
+x + 2 meets its first decision inside that run. It must leave exactly ``AGE_LIMIT`` cycles above the
+idle latency, 12 cycles in all. The phase runs after the aging phase and prints no figure, so every
+figure of the run is unchanged (``wait_max`` stays 311).
+
+::
+
+    reserved run at stop 1: the record for stop 3 took 11 cycles, expected exactly 12
+    block s7:  all 93.333 % (at least 85), 28 of 30 caught; control 95 % (at least 70), 19 of 20 caught
+
+The phase was first seen to fail on a copy of the RTL, outside the repository, in which entry 1 of
+every stop takes the mutant's aged flag: all eight stops gave 11 cycles against 12. The design gives
+12 at every stop. ``signoff run signoff/monkfish_ring.toml --only mutants --seed 7 -j 6 --out
+/var/cache/monkfish/h5/mut_s7`` then caught mutant 24 in ``starve_ring`` with the message above. The
+survivors left in that draw are 6, 16 and 92. The default draw, run again with the phase (``--only
+mutants -j 6``, 343 s), still caught 29 of 30 and 20 of 20 with one replaced as equivalent, and its
+survivor is again mutant 25, the reset value of an empty slot's destination.
+
+=========================  ==================  ==================
+block, seed 7              before              after
+=========================  ==================  ==================
+all                        27 of 30            28 of 30
+control                    19 of 20 (1)        19 of 20 (1)
+mutant 24                  survived            caught
+=========================  ==================  ==================
 
 Bench check
 -----------
@@ -113,6 +149,13 @@ Bench check
 block with the tile's netlist in all eight places) passed 15 of 15. The twelve runs of the block took
 17.6 s together in the check's build, within the 40 s budget. The figures of the runs did not move
 (``mbist_session_cycles`` 2,624, ``full_queue_fill`` 126, ``starved_stop_pct`` 6.23).
+
+With ``reserved_run`` the same checks ran at ``-j 3`` into ``/var/cache/monkfish/h5/bench`` and
+``/var/cache/monkfish/h5/bench_tile``. Both passed, 17 of 17 and 15 of 15, with every figure equal to
+that of the first check. The twelve runs of the block took 19.0 s together, ``starve_ring`` 3.4 s of
+it against 2.5 s before. ``make bench-verilator``, which now gives ``trst`` and ``mbist_traffic`` the
+design file's stuck cells, passed all twelve runs from the random start of seed 1 (33.7 s for the runs).
+The four-state simulator's ``make bench-sim`` was not run.
 
 DRC windows
 -----------

@@ -1694,6 +1694,7 @@ module monkfish_ring_tb;
     check_marked_slots();
     check_hold_off();
     check_aging();
+    check_reserved_run();
   endtask
 
   // MARKED SLOTS FREED AT STOP 4
@@ -1798,6 +1799,95 @@ module monkfish_ring_tb;
       watch_source = -1;
       sources_off();
       wait_drained(2000, $sformatf("the hold-off check at stop %0d", x));
+    end
+    ahb_write(ADDRESS_AGE_LIMIT, AGE_LIMIT_RESET);
+    wait_config_idle();
+    fab_cycles(CONFIG_DELAY_MAX);
+  endtask
+
+  // A RECORD INSIDE A RUN OF RESERVED SLOTS
+  // At AGE_LIMIT 2, stop x - 3 sends a burst of 24 records to x + 1, one revolution of slots, and stop x - 1
+  // offers a record for x + 4 eight cycles into it. That record is aged from the burst's fifth record on,
+  // so stop x - 1 marks the burst from there, and stop x + 1, with nothing to send, leaves each marked slot
+  // reserved. The first four slots come back free, and stop x - 1 sends its record in the first. A run of
+  // 20 reserved slots then passes stop x, which is not holding off after a ring reset. Stop x first
+  // offers a record for stop x + 3, which is draining and so at class 3, and that record waits in the
+  // lowest slot-buffer entry. A record for x + 2 then meets its first decision inside the run. It can take
+  // a reserved slot only once it is aged, so it must leave exactly AGE_LIMIT cycles above the idle latency.
+  task automatic check_reserved_run();
+    localparam int LIMIT = 2;
+    localparam int BURST = 24;
+    localparam int MARKER_OFFSET = 8;
+    localparam int RECORD_OFFSET = 41;
+    logic [31:0] state;
+    longint      start;
+    int          expected;
+    sources_off();
+    all_ready();
+    model.strict_order = 1'b0;
+    wait_drained(2000, "drain before the reserved runs");
+    ahb_write(ADDRESS_AGE_LIMIT, LIMIT);
+    wait_config_idle();
+    for (int x = 0; x < 8; x++) begin
+      int burst_source = (x + 5) % 8;
+      int marker = (x + 7) % 8;
+      int draining = (x + 3) % 8;
+      pulse_ring_reset(RING_RESET_MIN_CYCLES + 8);
+      wait_ring_up(RING_UP_MAX + 4, "the ring reset before a reserved run");
+      wait_config_idle();
+      fab_cycles(CONFIG_DELAY_MAX);
+
+      // the draining stop, filled while its engine stalls and then released
+      stall_engine(draining, ring_cycle + 1, ring_cycle + 100000);
+      set_source((x + 2) % 8, 100, '{draining});
+      offer_budget[(x + 2) % 8] = 70;
+      ring_cycles(250);
+      ahb_read_ring(address_stop_state(draining), state);
+      if (state[7:0] < 30)
+        fail($sformatf("reserved run at stop %0d: stalled stop %0d holds only fill %0d", x, draining, state[7:0]));
+      stall_from[draining].delete();
+      stall_to[draining].delete();
+      ring_cycles(2 * REVOLUTION);
+      set_source(x, 100, '{draining});
+      offer_budget[x] = 1;
+      ring_cycles(8);
+
+      // the burst, the marking record and the record inside the run, timed from the burst's first ingress
+      watch_source = x;
+      watch_dest = (x + 2) % 8;
+      watch_delivery.delete();
+      watch_latency.delete();
+      start = ring_cycle + 4;
+      set_source(burst_source, 100, '{(x + 1) % 8});
+      offer_budget[burst_source] = BURST;
+      next_offer_cycle[burst_source] = start;
+      set_source(marker, 100, '{(x + 4) % 8});
+      offer_budget[marker] = 1;
+      next_offer_cycle[marker] = start + MARKER_OFFSET;
+      set_source(x, 100, '{(x + 2) % 8});
+      offer_budget[x] = 1;
+      next_offer_cycle[x] = start + RECORD_OFFSET;
+      ring_cycles(RECORD_OFFSET + 8);
+      if (last_accept_cycle[burst_source] != start + BURST - 1 || last_accept_cycle[marker] != start + MARKER_OFFSET ||
+          last_accept_cycle[x] != start + RECORD_OFFSET)
+        fail($sformatf("reserved run at stop %0d: ingress at %0d, %0d and %0d, expected %0d, %0d and %0d", x,
+                       last_accept_cycle[burst_source] - start, last_accept_cycle[marker] - start,
+                       last_accept_cycle[x] - start, BURST - 1, MARKER_OFFSET, RECORD_OFFSET));
+      for (int i = 0; i < 200 && watch_delivery.size() == 0; i++)
+        @(posedge ring_clk);
+      expected = latency_base + HOP_CYCLES * 2 + LIMIT;
+      if (watch_delivery.size() == 0)
+        fail($sformatf("reserved run at stop %0d: the record for stop %0d was not delivered", x, (x + 2) % 8));
+      else begin
+        $display("BENCH NOTE reserved run at stop %0d: the record took %0d cycles, expected %0d", x, watch_latency[0],
+                 expected);
+        if (watch_latency[0] != expected)
+          fail($sformatf("reserved run at stop %0d: the record for stop %0d took %0d cycles, expected exactly %0d", x,
+                         (x + 2) % 8, watch_latency[0], expected));
+      end
+      watch_source = -1;
+      sources_off();
+      wait_drained(3000, $sformatf("the reserved run at stop %0d", x));
     end
     ahb_write(ADDRESS_AGE_LIMIT, AGE_LIMIT_RESET);
     wait_config_idle();

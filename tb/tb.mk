@@ -14,16 +14,17 @@ TB_RTL_FILES ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/lib/sim/*
 
 # RUNS
 # A run is its plusargs joined by '+'. The case run lists every file in tests/cases, so that a new case
-# is replayed without an edit here. The TAP run holds one SRAM cell stuck for its memory test, so that a
-# macro fails.
-TB_FAULT = sram_fault=u_bank2.u_sram_lo.u_macro+sram_fault_address=167+sram_fault_bit=93+sram_fault_value=0
+# is replayed without an edit here. Each memory test holds one SRAM cell stuck in four macros, the upper
+# ones in the TAP run and the lower ones under traffic, so that every macro fails in exactly one of them.
+TB_FAULT_UPPER = sram_fault=u_sram_hi.u_macro+sram_fault_address=167+sram_fault_bit=93+sram_fault_value=0
+TB_FAULT_LOWER = sram_fault=u_sram_lo.u_macro+sram_fault_address=88+sram_fault_bit=17+sram_fault_value=1
 TB_EMPTY :=
 TB_SPACE := $(TB_EMPTY) $(TB_EMPTY)
 TB_COMMA := ,
 TB_CASES = $(subst $(TB_SPACE),$(TB_COMMA),$(strip $(sort $(wildcard tests/cases/*.txt))))
 TB_RUNS = test=workload test=random_tready test=random_tready+seed=2 test=blocked_engine \
-	test=starve_ring test=bank_collision test=reset test=reset_sweep test=registers test=trst+$(TB_FAULT) \
-	test=mbist_traffic test=cases+cases=$(TB_CASES)
+	test=starve_ring test=bank_collision test=reset test=reset_sweep test=registers \
+	test=trst+$(TB_FAULT_UPPER) test=mbist_traffic+$(TB_FAULT_LOWER) test=cases+cases=$(TB_CASES)
 
 # The simulator's command line comes from tools/tools.mk (compile and run in one step, four-state).
 TB_SIM ?=
