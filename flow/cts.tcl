@@ -1,5 +1,5 @@
 source $env(FLOW_DIR)/setup.tcl
-load_stage place
+load_stage spares
 bar_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]

@@ -80,6 +80,7 @@ $(eval $(call FLOW_TILE_STAGE,floorplan,$(FLOW_TILE_DIR)/synth/ring_tile.v))
 $(eval $(call FLOW_TILE_STAGE,scan,$(FLOW_TILE_DIR)/floorplan.odb))
 $(eval $(call FLOW_TILE_STAGE,pdn,$(FLOW_TILE_DIR)/scan.odb))
 $(eval $(call FLOW_TILE_STAGE,place,$(FLOW_TILE_DIR)/pdn.odb))
+$(eval $(call FLOW_TILE_STAGE,spares,$(FLOW_TILE_DIR)/place.odb))
 
 # STAGES AT TWO CORNERS
 # From the clock tree on, a stage times and repairs at SS and FF in one session.
@@ -97,7 +98,7 @@ $(FLOW_TILE_DIR)/$(3).odb: $(FLOW_TILE_DIR)/$(1).inputs | $$(FLOW_LIBS_SS) $$(FL
 endef
 
 # The routing stage leaves the final database, DEF and netlist, the last without taps and fill.
-$(eval $(call FLOW_TILE_CORNER_STAGE,cts,$(FLOW_TILE_DIR)/place.odb,cts))
+$(eval $(call FLOW_TILE_CORNER_STAGE,cts,$(FLOW_TILE_DIR)/spares.odb,cts))
 $(eval $(call FLOW_TILE_CORNER_STAGE,route,$(FLOW_TILE_DIR)/cts.odb,final))
 
 $(FLOW_TILE_DIR)/final.v: $(FLOW_TILE_DIR)/final.odb flow/netlist.tcl
@@ -206,13 +207,14 @@ $(FLOW_TILE_DIR)/ring_tile_final.png: $(FLOW_TILE_DIR)/final.odb flow/picture.tc
 		$(TOOLS_OPENROAD) flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 
 # TARGETS
-.PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-cts flow-route flow-gds flow-views flow-report
+.PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-spares flow-cts flow-route flow-gds flow-views flow-report
 .PHONY: flow-final-report flow-check flow-ci flow-picture flow-picture-final
 flow-synth: $(FLOW_TILE_DIR)/synth/ring_tile.v
 flow-floorplan: $(FLOW_TILE_DIR)/floorplan.odb
 flow-scan: $(FLOW_TILE_DIR)/scan.odb
 flow-pdn: $(FLOW_TILE_DIR)/pdn.odb
 flow-place: $(FLOW_TILE_DIR)/place.odb
+flow-spares: $(FLOW_TILE_DIR)/spares.odb
 flow-cts: $(FLOW_TILE_DIR)/cts.odb
 flow-route: $(FLOW_TILE_DIR)/final.odb $(FLOW_TILE_DIR)/final.v
 flow-gds: $(FLOW_TILE_DIR)/final.gds

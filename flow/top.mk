@@ -74,6 +74,7 @@ $(TOP_DIR)/synth/monkfish_ring.v: $(TOP_DIR)/synth.inputs | $(FLOW_LIBS_SS)
 TOP_STAGE_INPUT_floorplan = $(TOP_DIR)/synth/monkfish_ring.v $(TOP_TILE_LEF)
 TOP_STAGE_INPUT_pdn = $(TOP_DIR)/floorplan.odb flow/top_bumps.tcl
 TOP_STAGE_INPUT_place = $(TOP_DIR)/pdn.odb flow/top_scan.tcl
+TOP_STAGE_INPUT_spares = $(TOP_DIR)/place.odb flow/spares.tcl
 
 .SECONDEXPANSION:
 $(TOP_DIR)/%.inputs: $$(TOP_STAGE_INPUT_$$*) flow-force
@@ -103,7 +104,7 @@ $(TOP_DIR)/$(3).odb: $(TOP_DIR)/$(1).inputs | $$(FLOW_LIBS_SS) $$(FLOW_LIBS_FF)
 	@grep -h "^[a-z_]*: " $(TOP_DIR)/$(1).log || true
 endef
 
-$(eval $(call TOP_CORNER_STAGE,cts,$(TOP_DIR)/place.odb,cts))
+$(eval $(call TOP_CORNER_STAGE,cts,$(TOP_DIR)/spares.odb,cts))
 $(eval $(call TOP_CORNER_STAGE,global_route,$(TOP_DIR)/cts.odb,global_route))
 $(eval $(call TOP_CORNER_STAGE,route,$(TOP_DIR)/global_route.odb,route))
 $(eval $(call TOP_CORNER_STAGE,eco,$(TOP_DIR)/route.odb,final))
@@ -194,13 +195,14 @@ $(TOP_DIR)/monkfish_ring_final.png: $(TOP_DIR)/final.odb flow/picture.tcl
 		$(TOOLS_OPENROAD) flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 
 # TARGETS
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-cts top-global-route top-route top-report top-ci
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-spares top-cts top-global-route top-route top-report top-ci
 .PHONY: top-eco top-gds top-final-report top-check top-picture top-picture-final
 top-views: $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF) $(TOP_TILE_VIEWS)/ring_tile_tt.lib
 top-synth: $(TOP_DIR)/synth/monkfish_ring.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn: $(TOP_DIR)/pdn.odb
 top-place: $(TOP_DIR)/place.odb
+top-spares: $(TOP_DIR)/spares.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-global-route: $(TOP_DIR)/global_route.odb
 top-route: $(TOP_DIR)/route.odb

@@ -1,6 +1,6 @@
 source $env(FLOW_DIR)/setup.tcl
 source $env(FLOW_DIR)/top_timing.tcl
-load_stage place
+load_stage spares
 bar_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -90,6 +90,19 @@ foreach iterm $macro_clocks {
     $iterm disconnect
 }
 
+# SPARE FLOP CLOCKS OFF
+# The spare flops lie in clusters that are spread over the whole spine and its channels. As sinks they
+# lengthened the tree and raised the skew at the flops from 49 to 66 ps, so they join the tree after it
+# is built, each on the ungated leaf net of the nearest register of its own clock.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    lappend spare_clocks [list $pin [[$pin getNet] getName]]
+    $pin disconnect
+}
+
 # CLOCK TREES
 # The tiles' views give their own insertion (max_clock_tree_path), so the tree reaches each tile pin
 # early by that much and balances ring_clk at the flops. The wires are estimated on M5, where the trunks
@@ -169,6 +182,69 @@ foreach iterm $macro_clocks {
 }
 global_connect
 detailed_placement
+estimate_parasitics -placement
+
+# SPARE FLOP CLOCKS ON
+# A leaf net is ungated when the buffers above it lead to the clock port without a clock gate.
+proc ungated_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [$net getName]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+set leaves {}
+set roots [dict create]
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    if {![dict exists $roots [$net getName]]} {
+        dict set roots [$net getName] [ungated_root $net]
+    }
+    set root [dict get $roots [$net getName]]
+    if {$root eq ""} continue
+    lassign [$inst getLocation] x y
+    lappend leaves [list $x $y $root $net]
+}
+set farthest 0
+foreach entry $spare_clocks {
+    lassign $entry pin root
+    lassign [[$pin getInst] getLocation] x y
+    set nearest 1e18
+    set leaf NULL
+    foreach candidate $leaves {
+        lassign $candidate leaf_x leaf_y leaf_root leaf_net
+        if {$leaf_root ne $root} continue
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set leaf $leaf_net
+        }
+    }
+    if {$leaf eq "NULL"} {
+        error "no ungated $root leaf for [[$pin getInst] getName]"
+    }
+    $pin connect $leaf
+    set farthest [expr {max($farthest, $nearest)}]
+}
+puts [format "cts: %d spare flops on the leaf of their nearest register, the farthest %.1f um away" \
+    [llength $spare_clocks] [ord::dbu_to_microns $farthest]]
 estimate_parasitics -placement
 
 # FABRIC CLOCK DELAY

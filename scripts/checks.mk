@@ -65,8 +65,8 @@ CHECK_TILE_NETLIST = $(CHECK_DIR)/netlist/ring_tile.v
 CHECK_TOP_NETLIST = $(CHECK_DIR)/netlist/monkfish_ring.v
 CHECK_BLOCK_FILES = $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_SRAM_MODEL)
 
-# Scan flops in a netlist, one instance a line.
-check_scan_flops = $$(grep -cE '^ +SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+ ' $(abspath $(1)))
+# Scan flops in a netlist, one instance a line. Spare flops are on no chain and are left out.
+check_scan_flops = $$(grep -E '^ +SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+ ' $(abspath $(1)) | grep -cv ' spare_')
 
 # SIMULATION
 # The simulator compiles a testbench with its netlists and runs it in one step, in four states, so that

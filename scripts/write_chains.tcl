@@ -362,12 +362,16 @@ dict for {index chain} $chains {
 }
 
 # COVERAGE AND BALANCE
+# Spare flops are on no chain by design.
 set flops 0
 set stray_flops 0
+set spare_flops 0
 set orphans {}
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
-    if {[regexp {^SDF[HL]x} $cell]} {
+    if {[regexp {^SDF[HL]x} $cell] && [string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } elseif {[regexp {^SDF[HL]x} $cell]} {
         incr flops
         if {![dict exists $used [$inst getName]]} {
             lappend orphans [$inst getName]
@@ -384,7 +388,7 @@ foreach inst [$block getInsts] {
 if {[llength $orphans]} {
     fault "[llength $orphans] scan flops or tile chains are on no chain, such as [join [lrange $orphans 0 4] {, }]"
 }
-puts "chains: $level has $flops scan flops of its own, [expr {$flops - $stray_flops}] of them on a chain"
+puts "chains: $level has $flops scan flops of its own, [expr {$flops - $stray_flops}] of them on a chain, and $spare_flops spare flops"
 
 if {[llength $lengths]} {
     set shortest [tcl::mathfunc::min {*}$lengths]
