@@ -65,11 +65,11 @@ set routing_adjustment 0.25              ;# share of each layer's tracks that gl
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # SPARE CELLS
-set spare_pitch 14.0                     ;# um, side of the square that one cluster serves
-set spare_reach 16.0                     ;# um, from a control register to the nearest spare of each kind
+set spare_pitch 12.0                     ;# um, side of the square that one cluster serves
+set spare_reach 14.0                     ;# um, from a control register to the nearest spare of each kind
 set spare_cluster_width 2.7
 set spare_flavour R
 set spare_gates {INVx2 2 BUFx2 1 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 AO21x1 1 AO22x1 1 XOR2x1 1}
 set spare_flops {SDFHx1 2}
 set spare_reset_flops {}
-set spare_data {{\.g_gate\[\d+\]\.bits\[} {^u_link\.\w+_entry\[}}
+set spare_data {{\.g_gate\\?\[\d+\\?\]\.bits} {^u_link\.\w+_entry}}  ;# data lanes; the database escapes brackets

@@ -70,11 +70,11 @@ set tile_pin_strip 1.0          ;# um of M7 blocked inside a tile's west and eas
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # SPARE CELLS
-set spare_pitch 26.0                     ;# um, side of the square that one cluster serves
-set spare_reach 30.0                     ;# um, from a control register to the nearest spare of each kind
+set spare_pitch 20.0                     ;# um, side of the square that one cluster serves
+set spare_reach 26.0                     ;# um, from a control register to the nearest spare of each kind
 set spare_cluster_width 2.7
 set spare_flavour R
 set spare_gates {INVx2 2 BUFx2 1 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 AO21x1 1 AO22x1 1 XOR2x1 1}
 set spare_flops {SDFHx1 2}
 set spare_reset_flops {DFFASRHQNx1 1}
-set spare_data {{^u_bank\d\.g_stop\[} {^u_bank\d\.refill_data\[}}
+set spare_data {{^u_bank\d\.g_stop} {^u_bank\d\.refill_data}}  ;# staging entries and read data
