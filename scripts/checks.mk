@@ -16,7 +16,8 @@ CHECK_SRAM_MODEL = rtl/lib/sim/fakeram_256x128.sv
 # The netlist writer and the simulator take their thread counts from the tools' include.
 check-reset-x check-reset-x-bad $(CHECK_DIR)/netlist/ring_tile.v $(CHECK_DIR)/netlist/monkfish_ring.v \
 	check-scan-shift-tile check-scan-shift-block check-scan-shift-bad check-mbist-netlist check-mbist-netlist-bad \
-	check-throughput-depth4 check-throughput-depth7 check-throughput-bad: TOOLS_THREADS = $(CHECK_JOBS)
+	check-throughput-depth4 check-throughput-depth5 check-throughput-depth6 check-throughput-depth7 \
+	check-throughput-bad: TOOLS_THREADS = $(CHECK_JOBS)
 
 # CELL MODELS
 # The kit's combinational models are used as they are. Its LVT cells have no models of their own, so
@@ -263,7 +264,7 @@ check-reset-x-bad: $(CHECK_BAD_INPUTS)/monkfish_ring_open.v $(CHECK_TILE_NETLIST
 # The bench cannot set parameters, so the RTL is copied with the tile's default SLOT_DEPTH changed, and
 # the bench's workload run is simulated on the copy. Its throughput_pct must reach 99 at every depth, and
 # the run must pass.
-CHECK_DEPTHS ?= 4 7
+CHECK_DEPTHS ?= 4 5 6 7
 CHECK_THROUGHPUT = $(CHECK_DIR)/throughput
 CHECK_THROUGHPUT_MIN = 99
 
