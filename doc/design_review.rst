@@ -104,8 +104,8 @@ first placements, and each names the run that found it.
      - medium
      - Neighbour traffic is the sustained workload, and the plan bounds each pattern.
      - ``workload``: pass, ``throughput_pct`` 100.00 at ``SLOT_DEPTH`` 6 (bench-1) and 100% at the
-       default of 7 (signoff-top-4). Throughput check: 100.00% at ``SLOT_DEPTH`` 4 and 7 (checks-1).
-       Depth 5 has not been run, and depth 6 only on the RTL of bench-1.
+       default of 7 (signoff-top-4). Throughput check on the frozen RTL: 100.00% at ``SLOT_DEPTH`` 4, 5,
+       6 and 7 (throughput-1), and ``make signoff`` runs all four.
    * - R11
      - At 63 x 95 um, 5,400 scan flops leave 0.079 um2 for each other cell, less than a NAND2x1, so the
        tile starts near 70% instead of 58%.

@@ -744,7 +744,8 @@ Limits of the bench
   the tile, and the bench checks the refill rate that follows from them. The wait to enter the ring is
   estimated from the delivery latency, because the insertion cycle cannot be seen.
 - It runs at ``SLOT_DEPTH`` 7 only, the depth of the block. The throughput script builds the workload
-  run at depths 4 and 7 on a copy of the RTL, where the bench's waiting bound stays that of depth 7.
+  run at every legal depth, 4 to 7, on a copy of the RTL, where the bench's waiting bound stays that of
+  depth 7. The other runs have not been run at depths 4 to 6.
 - The R4 case file allows a wait of 1,376 cycles, the total bound before the current interface. It is
   tighter than the 2,144 cycles that the bench applies to the other runs, and the case passes it.
 - ``scan_en`` and ``test_mode`` stay at 0. The chains are checked by the scan shift simulation.

@@ -410,6 +410,16 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      -
      - `ci-3 <ci-3.rst>`_
+   * - throughput-1
+     - monkfish_ring
+     - throughput, ``SLOT_DEPTH`` 4 to 7
+     -
+     -
+     -
+     -
+     -
+     -
+     - `throughput-1 <throughput-1.rst>`_
    * - model-1
      - protocol
      - both Murphi models
