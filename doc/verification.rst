@@ -687,10 +687,10 @@ by the ``CLASS2_FILL`` threshold at every stop in ``registers``, the hold-off at
 macros in each of ``trst`` and ``mbist_traffic``, the bound of 2,654 cycles on the ports' hold in a
 memory test, and a record meeting its first decision inside a run of reserved slots in ``starve_ring``
 (``reserved_run``, block 24 of seed 7). With these checks the default draws still catch 29 of 30 and
-20 of 20 at both levels. The block's seed 7 figures below come from ``signoff run
-signoff/monkfish_ring.toml --only mutants --seed 7 -j 6`` (380 s), run after ``reserved_run`` was
-added, and the block's default draw run again with it gave the figures above (343 s). The other
-figures were taken before it, and the tile's draws were not run again.
+20 of 20 at both levels, the block's run again with ``reserved_run`` (343 s). The figures below come
+from the four draws run again on the current bench, ``signoff run signoff/ring_tile.toml --only mutants
+--seed 7 -j 4`` and likewise for seed 11 and for the block (draws-2). They equal those taken before,
+and every survivor is the same mutant.
 
 .. list-table::
    :header-rows: 1
@@ -726,16 +726,40 @@ and the slot at link-in in cycle T + 1, which left with a lower class, once befo
   are not. They are read only through the head's destination, masked by the entry's valid bit, which
   is 0 during the write and after a reset, and the next write loads both copies alike.
 
-Two survivors have no test.
+Block 16 of seed 7 (the ring half of MBIST's status request synchronizer resets to 1) is equivalent
+at the ports while the clocks keep the periods of the Monkfish-RING interface (Clocks and resets). Both
+halves of the status crossing are reset from ``trst_n`` and ``ring_rst_n`` together. The mutant's
+synchronizer leaves reset at 1, so the acknowledge toggle rises for one ``ring_clk`` cycle, which
+ends at most four cycles after the pins release. The TAP's acknowledge synchronizer is held in reset
+until the second ``tck`` edge after the release, at least one 20 ns period later, so it never samples
+the pulse. The snapshot that the mutant loads during the reset is loaded again before any real acknowledge. Had the TAP
+seen the pulse, it would have taken its copy of ``MBIST_STATUS`` one handshake early, from the
+sequencer's state at that time. The interface lets the status follow the sequencer within about 4
+``tck`` cycles (TAP and memory BIST), so that cycle is allowed too, and after a ring reset both copies
+are all zeros, the sequencer's reset state.
 
-- Block 16 (the status request synchronizer of MBIST resets to 1): after a reset the acknowledge pulses
-  once, so the TAP's copy of ``MBIST_STATUS`` may be taken a few TCK cycles earlier, from the current
-  state. The interface lets the status trail the sequencer by about 4 TCK cycles, so no port check can
-  tell this from the design.
-- Block 5 of seed 11 (the ring read data loads whenever the request toggle is 1): every second counter
-  read returns the count of a later cycle, still before the response, which the interface allows. The
-  data then changes while the fabric side samples it, a crossing fault that a simulation at the ports
-  does not show.
+A probe outside the repository ran ``trst``, ``reset``, ``reset_sweep``, ``registers`` and
+``mbist_traffic`` on the design and on a copy with this mutant (draws-2). The copy made 122 extra
+acknowledge pulses, and the TAP's acknowledge and every load of its status copy were the same as the
+design's. With ``tck`` at 1.1 ns instead, the TAP took the pulse in ``reset``. The argument therefore
+rests on the ratio of the clocks, and it assumes that ``ring_clk`` runs while a reset is released.
+
+Block 5 of seed 11 (the ring read data loads whenever the synchronized request toggle is 1) is not
+equivalent, but it moves only a cycle that the interface leaves free. The design loads the read data
+once, in the cycle after a request arrives. After a read that sets the toggle, the mutant goes on
+loading until the fabric has taken the data, so the read returns a value from a later ring cycle. After
+a read that clears the toggle, its last load comes one cycle before the design's, with the new address.
+Both cycles lie after the address phase and before the response. A counter read during traffic may
+return the count of any such cycle (Where requests meet), and the interface names no cycle for a read
+of ``STOP_STATE``. In the probe, 7 of 437 ring reads returned another value than the design's and the
+bench passed every run. One was a read of ``STOP_STATE`` that gave 0x10104 (starving, class 1, fill 4)
+where the design gave 0x104.
+
+The mutant is still a fault of the crossing. Its read data changed after the acknowledge had been sent
+in 1,586 ring cycles of the probe, and never in the design, and on a read that clears the toggle it
+samples the address in the cycle in which the address changes. In silicon either can capture bits of two
+different values, which is the count of no cycle. The bench runs without delays and cannot show this, so
+it has no test for the mutant.
 
 Limits of the bench
 -------------------
@@ -777,3 +801,7 @@ Limits of the bench
 - Sign-off runs the bench from an all-zero start, where a power-up fault of the ring ports would not
   show. ``make bench-verilator`` starts from random values, and only from seed 1 in the results above.
 - Verilator's random start reaches the design's flops and memories; the four-state run starts from X.
+- A block with the netlists of both levels has not run the bench, so MBIST under traffic has not run
+  on the whole netlist. Each level's gate-level runs hold the other level in RTL.
+- The bench cannot tell when a value crosses a clock domain within what the interface allows, nor see a
+  value that changes while another clock samples it. Block 5 of seed 11 is such a fault.

@@ -420,6 +420,16 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      -
      - `throughput-1 <throughput-1.rst>`_
+   * - draws-2
+     - both
+     - mutants, seeds 7 and 11, current bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - `draws-2 <draws-2.rst>`_
    * - model-1
      - protocol
      - both Murphi models
