@@ -75,7 +75,11 @@ first placements, and each names the run that found it.
        queues are discarded.
      - ``mbist_traffic``: pass, ports held for 2,624 cycles, every macro passing, 4,841 cycles with the
        status read (bench-1), and pass in signoff-top-4. On the final netlist, without traffic, MBIST
-       through the TAP took 5,239 cycles with every macro passing (checks-1).
+       through the TAP took 5,239 cycles with every macro passing (checks-1). Gate-level simulation in
+       sign-off: ``synth/test=mbist_traffic`` and ``final/test=mbist_traffic`` pass from three random
+       starts and from all ones at both levels, the block's with the lower four macros failing
+       (signoff-4, signoff-top-5, release-2). Each level runs its own netlist with the other level in
+       RTL, so MBIST under traffic has not run on the netlists of both levels together.
    * - R7
      - One tree balanced at its sinks clocks the top's registers about 300 ps before the tile flops, so
        about 2,100 refill bits need 100 ps of hold padding each.
@@ -160,9 +164,14 @@ first placements, and each names the run that found it.
      - The distribution stages assert with the reset synchronizer, without a clock, and release one
        cycle apart. The tile gates ``eng_in_tready`` and ``eng_out_tvalid`` with ``ring_rst_early``.
      - Every testbench run with the design's assertions on, ``reset`` and ``reset_sweep`` among them:
-       all twelve pass from an all-zero start (signoff-top-4, and again in release-1 and ci-3). Four-state
-       reset simulation of the final netlist: no control output unknown (checks-1). No run from a random
-       start state is recorded.
+       all twelve pass from an all-zero start (signoff-top-4, and again in release-1 and ci-3).
+       Gate-level simulation in sign-off: all twelve pass on the synthesized and final netlists of both levels from
+       three random starts and from all ones, ``synth/test=reset``, ``final/test=reset``,
+       ``synth/test=reset_sweep`` and ``final/test=reset_sweep`` among them (24 of 24 items at each
+       level in signoff-4, signoff-top-5 and release-2). On the RTL, ``make bench`` passes all twelve
+       from random starts of seeds 1, 2 and 3 and from all ones (draws-2), outside sign-off and CI.
+       Four-state reset simulation of the final netlist: no control output unknown (checks-1). Sign-off's
+       bench check on the RTL still starts from zeros only, and the gate-level runs start in two states.
    * - D2
      - With the fill counted only until a refill reached the stop, a record could reach the decision
        stage with fill 0 while the last refill sat in the refill register, and both needed the
@@ -197,7 +206,8 @@ The states above come from the run records. The figures marked bench-1 are from 
 then, before the fixes of D1 and of the fabric reset's ``ahb_hreadyout``. A row that names
 signoff-top-4 for a testbench run means that its whole sign-off ran all twelve runs of the bench on the
 frozen RTL, with the design's assertions on, and passed them (bench, 17 of 17 items). release-1 and ci-3
-passed the same bench again. The sign-off bench starts every flop at 0.
+passed the same bench again. The sign-off bench starts every flop of the RTL at 0, and its gate-level
+check runs the same twelve runs on each level's netlists from three random starts and from all ones.
 
 The waiting bound is the one that the protocol models note derives, ``AGE_LIMIT`` + (``SLOT_DEPTH`` + 4)
 x 24 x 8 cycles, 2,144 at ``SLOT_DEPTH`` 7. It is an argument, confirmed by the message model at its

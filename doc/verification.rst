@@ -474,6 +474,51 @@ From the all-zero start, the design's assertion "fill or credit flags out of ste
 fallen, because it judges the state from before the tile's synchronous reset. The bench holds the
 design's assertions off until just after that edge.
 
+On the current bench, ``make bench`` passed all twelve runs from Verilator's random starts of seeds 1, 2
+and 3, from all ones (``TB_START=+verilator+rand+reset+1``) and from zeros (``TB_START=``), and ``make
+bench-sim`` passed them from X (draws-2).
+
+Gate-level runs
+---------------
+
+Sign-off's gate-level check runs every run of the bench on the synthesized and on the final netlist of
+its level, each from three random starts and from all ones, in Verilator without delays. At the block
+the top's own logic is the netlist and the tiles are RTL. At the tile, the tile's netlist stands in all
+eight places and the top is RTL. Each item is named by its netlist and run, for example
+``synth/test=reset``, ``final/test=reset_sweep`` or ``final/test=mbist_traffic``, and in the runs below
+every item reads "passes from seed1, seed2, seed3, ones".
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - items passed
+     - time (s)
+   * - signoff-4
+     - ``ring_tile``
+     - 24 of 24
+     - 282
+   * - signoff-top-5
+     - ``monkfish_ring``
+     - 24 of 24
+     - 222
+   * - release-2
+     - ``ring_tile``
+     - 24 of 24
+     - 313
+   * - release-2
+     - ``monkfish_ring``
+     - 24 of 24
+     - 264
+
+The block's memory tests hold the stuck cells of its design file, so ``final/test=mbist_traffic`` ran a
+session under traffic with four failing macros on the top's final netlist. The tile's design file runs
+them without a stuck cell. These runs used the bench of the release commit, whose ``starve_ring`` has no
+``reserved_run`` phase, and the other eleven runs are those of the current bench. They start in two
+states. The four-state reset simulation and the MBIST netlist run of the own checks take the final
+netlists of both levels together, from X, with benches of their own (checks-2).
+
 Checks seen to fail
 -------------------
 
@@ -798,8 +843,11 @@ Limits of the bench
   ports cannot show: the copy is seen only through a stop's class, and the reset empties every stop.
   The bench checks that the written value is back after the reset.
 - The design's assertions are off until 1.15 ns, after the first edge of each clock in reset.
-- Sign-off runs the bench from an all-zero start, where a power-up fault of the ring ports would not
-  show. ``make bench-verilator`` starts from random values, and only from seed 1 in the results above.
+- Sign-off's bench check runs the RTL from an all-zero start, where a power-up fault of the ring ports
+  would not show. Its gate-level check runs all twelve runs on the netlists from three random starts
+  and from all ones (Gate-level runs). On the RTL, random starts come only from ``make
+  bench-verilator``, which passed from seeds 1, 2 and 3 and from all ones (draws-2), and neither
+  sign-off nor CI runs it.
 - Verilator's random start reaches the design's flops and memories; the four-state run starts from X.
 - A block with the netlists of both levels has not run the bench, so MBIST under traffic has not run
   on the whole netlist. Each level's gate-level runs hold the other level in RTL.
