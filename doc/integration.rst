@@ -499,7 +499,7 @@ every ``scan_in`` pin feeds a ``ring_clk`` flop. The lockup latches are ``DLLx1_
 while their clock is low.
 
 Left out of the chains are the TAP's ``tck`` registers, the reset synchronizers with the ring reset's
-distribution stages, and the macros. The first two use the kit's asynchronous-reset flop, which has no
+distribution stages, the macros and the spare flops. The first two use the kit's asynchronous-reset flop, which has no
 scan version, and the macros are tested by MBIST. Pattern generation must treat the macros' read data as
 unknown or model the macros.
 
@@ -632,6 +632,71 @@ Update-DR that starts the session to the end of the scan that found it done, wit
 scans, the cycle count and each macro's pass flag and first failing address, which the hand-off
 carries with a second session that has a stuck cell in macro 5. A second start during a session is ignored, a ring reset
 ends the session with busy and done at 0, and ``trst_n`` leaves it running.
+
+Spare cells
+-----------
+
+Both levels hold spare cells for metal-only fixes. They sit in clusters beside the control registers,
+the registers of each level other than its data lanes, and are named
+``spare_<column>_<row>_<kind>_<n>``, with the square of the cluster's grid, the kind below and a count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - a cluster
+     - tile
+     - block, own
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - 44
+     - 90
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 22
+     - 45
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - 44 each
+     - 90 each
+   * - ``and2``, ``or2``, ``ao21``, ``ao22``, ``xor2``
+     - ``AND2x2``, ``OR2x2``, ``AO21x1``, ``AO22x1``, ``XOR2x1`` (RVT)
+     - 1 each
+     - 22 each
+     - 45 each
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 44
+     - 90
+   * - ``resetflop``
+     - ``DFFASRHQNx1_ASAP7_75t_R``
+     - 1 (block)
+     - none
+     - 45
+   * - ``low``, ``high``
+     - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+     - 22 each
+     - 45 each
+
+A tile has 352 spare cells in 22 clusters and the block's own logic 765 in 45, 1.56% and 1.85% of the
+standard-cell area after placement. The grid squares are 12 um in the tile and 20 um in the block, and
+every control register has a spare of each kind within 14 um (tile) or 26 um (block), Manhattan. The
+measured worst cases are 11.3 um and 24.0 um.
+
+Every spare input is tied to its cluster's ``TIELOx1`` (net ``spare_<column>_<row>_low``), the reset
+and set pins of ``DFFASRHQNx1`` to its ``TIEHIx1``, and the outputs are open. A spare flop's clock pin
+is on the ungated clock of its neighbours, as a sink of the tile's tree or on the nearest leaf of the
+block's tree, so a fix needs no clock wiring. SE is tied low, and the spares are on no scan chain. The
+spare gates and tie cells are dont_touch in the database.
+
+A fix moves the pins that it uses from the tie net to its own nets and routes only those nets, so that
+every cell stays where it is and only the routing layers change.
 
 Estimates and what was not run
 ------------------------------

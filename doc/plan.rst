@@ -498,6 +498,82 @@ every macro passing (bench-1), against the 20,000 allowed. A netlist run that st
 the ring's 32-cycle reset and the TAP's reset, about 160 cycles. On the final netlist the sequence took
 5,239 ring cycles from power-up, with every macro passing (checks-2).
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fix found after tape-out can be made in metal alone. They are
+placed in clusters beside the logic that a fix is likeliest to touch, which we take to be every register
+of a level except its data lanes. In the tile these control registers are the decision and its copies,
+the token and age accounting of the link and slot buffer, the injection queue's pointers and the spill
+port's state, 494 of its 5,561 flops. The data bits of the slot buffer, injection queue, egress buffer,
+spill and refill registers and the link's record entries are left out. In the block the control
+registers are the bank controllers' pointers and refill state, the register block on both sides of its
+crossing, the TAP, the MBIST sequencer and the reset stages, 1,724 flops. The staging entries and refill
+data of the bank controllers are left out.
+
+One cluster holds the cells below. Together they build the usual fixes: an inverted or added condition
+(INV, NAND2, NOR2, XOR2), a gated enable (AND2, AO21), a 2:1 select (AO22 with an INV), an added register
+stage or a sticky status bit (a flop with an AO21 or OR2), and a changed reset value (the tie cells, with
+an AND2 or OR2 ahead of a flop, or the asynchronous-reset flop at the block). The flops are of the kinds
+that the design uses. The tile resets its registers synchronously through logic, so its flops are all
+``SDFHx1``. The block also uses ``DFFASRHQNx1`` for the TAP and the reset stages, and each of its
+clusters has one.
+
+====================  =====  =====================================================
+cell (RVT)            count  used for
+====================  =====  =====================================================
+``INVx2``             2      an inverted signal, a select's second phase, a delay
+``BUFx2``             1      a load split or a longer wire
+``NAND2x1``           2      an added or inverted condition
+``NOR2x1``            2      an added or inverted condition
+``AND2x2``            1      a gated enable, a synchronous reset
+``OR2x2``             1      a set term, a sticky bit
+``AO21x1``            1      an enable with hold, a sticky bit
+``AO22x1``            1      a 2:1 select
+``XOR2x1``            1      a polarity or a compare
+``SDFHx1``            2      an added register stage or status bit
+``DFFASRHQNx1``       1      a register with an asynchronous reset (block only)
+``TIELOx1``           1      holds the spare inputs low; a constant for a fix
+``TIEHIx1``           1      holds the reset and set pins high; a constant for a fix
+====================  =====  =====================================================
+
+The stage ``spares`` runs after placement at each level (``flow/spares.tcl``). It cuts the core into
+squares, 12 um in the tile and 20 um in the block, and gives each square that holds control registers a
+cluster. The cluster is laid on free sites of the rows around the control register nearest the middle
+of the square's registers, clear of taps, macros and other clusters, and fixed there. Detailed placement
+then moves the logic cells that it covers. The stage measures, for every control register, the distance
+to the nearest spare of each kind, and fails when one is farther than 14 um in the tile or 26 um in the
+block. The tile's are at most 11.3 um away and 4.4 um on average, and the block's at most 24.0 um and
+6.3 um.
+
+Every spare input is tied. Gate inputs and a flop's D, SE and SI pins go to the cluster's ``TIELOx1``,
+and the reset and set pins of ``DFFASRHQNx1`` to its ``TIEHIx1``, so each spare draws only leakage. Gates
+and tie cells are marked dont_touch, so that repair and buffer removal leave them alone. The flops stay
+free, since the clock tree builder must connect their clock pins. A spare flop's clock pin is on the
+ungated clock of the control registers around it (``ring_clk``, ``fab_clk`` or ``tck``), so that a fix
+uses it without any change to the tree. In the tile the spare flops are sinks of the tree. In the block
+they joined the tree as sinks at first and raised its skew at the flops from 49 to 66 ps, because some
+clusters serve a lone register far from the others. They are therefore hung after the tree is built,
+each on the ungated leaf net of the nearest register of its own clock. SE is held low and SI tied, so the
+spares are on no scan chain, capture only 0 in either mode, and leave the chains as long as before.
+
+================  =========  ========  =====  ================  ==================
+level             clusters   cells     area   share of cells    control registers
+================  =========  ========  =====  ================  ==================
+tile (each)       22         352       42.3   1.56%             494
+block, own        45         765       103.7  1.85%             1,724
+================  =========  ========  =====  ================  ==================
+
+The shares are of the standard-cell area at the stage, before the clock tree and hold repair. That is
+within the 1% to 2% of common practice, and enough for the fixes that a metal ECO is meant for, a few
+gates and at most a few flops at one register, with a cluster of each kind within reach of every
+control register. The eight tiles and the block hold 3,581 spare cells in all.
+
+The tile's outline stays at its RTL freeze. Its 58% starting utilization counts the synthesized logic
+alone, since the spares join after placement, and they add 0.9 points to the placed utilization. Both
+outlines and pin plans are unchanged, so each level's abstract is 1.0's. The spares sit under the
+obstructions that already cover every routing layer of the outline.
+
 Checks outside the sign-off command
 -----------------------------------
 
@@ -525,7 +601,7 @@ four-state reset simulation  no control output unknown after reset, on the   non
 (``check-reset-x``)          final block netlist
 MBIST netlist run            the sequence above on the final netlist,        5,239 cycles, every macro
 (``check-mbist-netlist``)    every macro passing                             passing (checks-2)
-throughput                   saturated throughput at ``SLOT_DEPTH`` 4 and 7  100% at both (checks-2)
+throughput                   saturated throughput at ``SLOT_DEPTH`` 4 to 7   100% at each (throughput-1)
 (``check-throughput``)
 SLVT and hold buffers        SLVT at most 32% of cells, hold buffers under   0%; 6.2% and 2.0% (checks-2)
 (``check-cell-shares``)      8% of cell area, at each level
