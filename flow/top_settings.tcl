@@ -29,6 +29,7 @@ set bump_pitch 50.0
 set bump_pad 16.0
 set grid_ir_budget_pct 1.8
 set tile_grid_halo 2.0          ;# um between a tile and the ends of the block's M5 and M6 straps
+set sram_grid_halo {2.0 2.0 2.0 1.9}   ;# um west, south, east and north of a macro to the block's straps
 
 # ROUTING LAYERS
 set signal_layers M2-M7
