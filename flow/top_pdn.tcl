@@ -84,6 +84,49 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# RAIL VIAS
+# A row's rail must reach the M5 straps at least every two strap pitches. check_power_grid passes a rail
+# that hangs from its ends alone, since it is still connected.
+set rail_via_gap [expr {2 * [dict get $grid_strap(M5) pitch]}]
+set rail_faults 0
+foreach net {VDD VSS} {
+    set rails {}
+    set vias [dict create]
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M2"} continue
+                lassign [$box getViaXY] x y
+                dict lappend vias $y $x
+            } elseif {[$box getWireShapeType] eq "FOLLOWPIN" && [[$box getTechLayer] getName] eq "M2"} {
+                lappend rails [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    foreach rail $rails {
+        lassign $rail y x0 x1
+        set points [list $x0]
+        if {[dict exists $vias $y]} {
+            foreach x [lsort -integer [dict get $vias $y]] {
+                if {$x >= $x0 && $x <= $x1} { lappend points $x }
+            }
+        }
+        lappend points $x1
+        foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+            if {[ord::dbu_to_microns [expr {$b - $a}]] > $rail_via_gap} {
+                puts [format "pdn: %s rail at y %.3f um has no via from x %.3f to %.3f um" $net \
+                    [ord::dbu_to_microns $y] [ord::dbu_to_microns $a] [ord::dbu_to_microns $b]]
+                incr rail_faults
+            }
+        }
+    }
+}
+if {$rail_faults} {
+    error "pdn: $rail_faults rail spans without a via to the M5 straps over [format %.2f $rail_via_gap] um"
+}
+puts "pdn: every rail reaches the M5 straps within [format %.2f $rail_via_gap] um"
+
 save_stage pdn
 
 # BUMPS
