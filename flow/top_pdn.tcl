@@ -72,8 +72,10 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 # SRAM GRID
 # The macros' supply rails run along M4. M5 straps cross them, clear of both long edges so that no via
 # lands beside the pins, and the spine's M6 straps join them above.
-define_pdn_grid -macro -cells fakeram_256x128 -name sram -voltage_domains CORE \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# The north halo is 0.1 um under the placement halo. At 2.0 um the block's M5 straps above each macro
+# ended at y 192.759 um, 2 nm short of the via stack of the first VSS rail above the halo (192.78 um), so
+# that rail had no via over any macro and drew its row's current from the straps beside the macros.
+define_pdn_grid -macro -cells fakeram_256x128 -name sram -voltage_domains CORE -halo $sram_grid_halo
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.70
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
@@ -81,6 +83,49 @@ add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# RAIL VIAS
+# A row's rail must reach the M5 straps at least every two strap pitches. check_power_grid passes a rail
+# that hangs from its ends alone, since it is still connected.
+set rail_via_gap [expr {2 * [dict get $grid_strap(M5) pitch]}]
+set rail_faults 0
+foreach net {VDD VSS} {
+    set rails {}
+    set vias [dict create]
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M2"} continue
+                lassign [$box getViaXY] x y
+                dict lappend vias $y $x
+            } elseif {[$box getWireShapeType] eq "FOLLOWPIN" && [[$box getTechLayer] getName] eq "M2"} {
+                lappend rails [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    foreach rail $rails {
+        lassign $rail y x0 x1
+        set points [list $x0]
+        if {[dict exists $vias $y]} {
+            foreach x [lsort -integer [dict get $vias $y]] {
+                if {$x >= $x0 && $x <= $x1} { lappend points $x }
+            }
+        }
+        lappend points $x1
+        foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+            if {[ord::dbu_to_microns [expr {$b - $a}]] > $rail_via_gap} {
+                puts [format "pdn: %s rail at y %.3f um has no via from x %.3f to %.3f um" $net \
+                    [ord::dbu_to_microns $y] [ord::dbu_to_microns $a] [ord::dbu_to_microns $b]]
+                incr rail_faults
+            }
+        }
+    }
+}
+if {$rail_faults} {
+    error "pdn: $rail_faults rail spans without a via to the M5 straps over [format %.2f $rail_via_gap] um"
+}
+puts "pdn: every rail reaches the M5 straps within [format %.2f $rail_via_gap] um"
 
 save_stage pdn
 
