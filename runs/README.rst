@@ -430,6 +430,16 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      -
      - `draws-2 <draws-2.rst>`_
+   * - signoff-5
+     - ring_tile
+     - whole sign-off run, PASS, 352 spare cells
+     - +47.0 (sign-off)
+     - 0
+     - +9.1
+     - 0
+     - drc passes
+     - 3,036
+     - `signoff-5 <signoff-5.rst>`_
    * - model-1
      - protocol
      - both Murphi models
