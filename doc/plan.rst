@@ -543,7 +543,7 @@ cluster. The cluster is laid on free sites of the rows around the control regist
 of the square's registers, clear of taps, macros and other clusters, and fixed there. Detailed placement
 then moves the logic cells that it covers. The stage measures, for every control register, the distance
 to the nearest spare of each kind, and fails when one is farther than 14 um in the tile or 26 um in the
-block. The tile's are at most 11.3 um away and 4.4 um on average, and the block's at most 24.0 um and
+block. The tile's are at most 11.3 um away and 4.4 um on average, and the block's at most 21.7 um and
 6.3 um.
 
 Every spare input is tied. Gate inputs and a flop's D, SE and SI pins go to the cluster's ``TIELOx1``,
@@ -561,13 +561,13 @@ spares are on no scan chain, capture only 0 in either mode, and leave the chains
 level             clusters   cells     area   share of cells    control registers
 ================  =========  ========  =====  ================  ==================
 tile (each)       22         352       42.3   1.56%             494
-block, own        45         765       103.7  1.85%             1,724
+block, own        41         697       94.4   1.74%             1,724
 ================  =========  ========  =====  ================  ==================
 
 The shares are of the standard-cell area at the stage, before the clock tree and hold repair. That is
 within the 1% to 2% of common practice, and enough for the fixes that a metal ECO is meant for, a few
 gates and at most a few flops at one register, with a cluster of each kind within reach of every
-control register. The eight tiles and the block hold 3,581 spare cells in all.
+control register. The eight tiles and the block hold 3,513 spare cells in all.
 
 The tile's outline stays at its RTL freeze. Its 58% starting utilization counts the synthesized logic
 alone, since the spares join after placement, and they add 0.9 points to the placed utilization. Both
