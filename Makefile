@@ -7,6 +7,7 @@ include flow/top.mk
 include tb/tb.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/handoff_release.mk
 include protocol/protocol.mk
 
 .DEFAULT_GOAL := help
