@@ -39,8 +39,8 @@ release-views: $(RELEASE_SRC)/Makefile
 HANDOFF_OBSTRUCTIONS = flow/handoff_obstructions.txt
 HANDOFF_LEF_COMPARE = python3 scripts/compare_lef.py
 
-.PHONY: handoff-lef-compare handoff-lef-compare-bad
-handoff-lef-compare handoff-lef-compare-bad:
+.PHONY: handoff-lef-compare handoff-lef-compare-bad handoff-lib-compare
+handoff-lef-compare handoff-lef-compare-bad handoff-lib-compare:
 	@$(MAKE) --no-print-directory TOP_TILE_STAGE=final CHECK_TILE_STAGE=final CHECK_TOP_STAGE=final $@-levels
 
 ifeq ($(TOP_TILE_STAGE),final)
@@ -95,7 +95,20 @@ handoff-lef-compare-bad-levels: $(HANDOFF_TILE)/ring_tile.lef release-views
 		|| { echo "handoff: the comparison failed the obstruction without naming $$layer alone"; exit 1; }; \
 	echo "handoff: the comparison refused the abstract without its $$layer obstruction, as it must"
 
+# MODEL AGAINST 1.0
+# The block's SS model is listed against 1.0's on the engine, AHB and TAP ports, per port, arc and table.
+HANDOFF_LIB_RELEASE = $(HANDOFF_WORK)/release
+
+.PHONY: handoff-lib-compare-levels
+handoff-lib-compare-levels: $(HANDOFF_TOP)/monkfish_ring_ss.lib release-views
+	@mkdir -p $(HANDOFF_LIB_RELEASE)
+	@python3 scripts/compare_liberty.py --reference $(RELEASE_HANDOFF)/monkfish_ring/monkfish_ring_ss.lib \
+		--candidate $(HANDOFF_TOP)/monkfish_ring_ss.lib --interface engine 'eng*' --interface AHB 'ahb_*' \
+		--interface TAP 'tap_*' tck 'trst*' --out $(HANDOFF_LIB_RELEASE)/monkfish_ring_ss.txt \
+		> $(HANDOFF_LIB_RELEASE)/monkfish_ring_ss_summary.txt; \
+	status=$$?; cat $(HANDOFF_LIB_RELEASE)/monkfish_ring_ss_summary.txt; exit $$status
+	@echo "handoff: the full list is $(HANDOFF_LIB_RELEASE)/monkfish_ring_ss.txt"
 else
-handoff-lef-compare-levels handoff-lef-compare-bad-levels:
+handoff-lef-compare-levels handoff-lef-compare-bad-levels handoff-lib-compare-levels:
 	@echo "handoff: the block's views need TOP_TILE_STAGE=final, which make $(@:-levels=) sets"; exit 1
 endif
