@@ -410,6 +410,16 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      -
      - `ci-3 <ci-3.rst>`_
+   * - abstract-1
+     - both
+     - LEF and SS model against 1.0, built from the release commit
+     -
+     -
+     -
+     -
+     -
+     -
+     - `abstract-1 <abstract-1.rst>`_
    * - model-1
      - protocol
      - both Murphi models
