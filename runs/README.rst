@@ -410,6 +410,16 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      -
      - `ci-3 <ci-3.rst>`_
+   * - drop-1
+     - monkfish_ring
+     - routed, GDS, SRAM grid halo 1.9 um north, drop 1.048%
+     - +32.8 (SS)
+     - 0
+     - +14.5 (FF)
+     -
+     - drc passes
+     - 6,105
+     - `drop-1 <drop-1.rst>`_
    * - model-1
      - protocol
      - both Murphi models
@@ -421,5 +431,5 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      - the protocol models note
 
-Pictures of the placed levels from place-2 and of the routed levels of top-route-3 and tile-route-2
-are in ``pictures/``.
+Pictures of the placed levels from place-2, of the routed levels of top-route-3 and tile-route-2, and
+drop-1's drop maps around the block's worst VSS point are in ``pictures/``.
