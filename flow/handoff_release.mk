@@ -112,3 +112,11 @@ else
 handoff-lef-compare-levels handoff-lef-compare-bad-levels handoff-lib-compare-levels:
 	@echo "handoff: the block's views need TOP_TILE_STAGE=final, which make $(@:-levels=) sets"; exit 1
 endif
+
+# FROZEN PINS
+# The block's west and east pins are placed from 1.0's abstract. make freeze-pins writes them again
+# from the release build.
+.PHONY: freeze-pins
+freeze-pins: release-views
+	python3 scripts/freeze_pins.py --lef $(RELEASE_HANDOFF)/monkfish_ring/monkfish_ring.lef \
+		--source "Release 1.0's abstract of monkfish_ring" --out flow/monkfish_ring_pins.tcl

@@ -71,7 +71,7 @@ $(TOP_DIR)/synth/monkfish_ring.v: $(TOP_DIR)/synth.inputs | $(FLOW_LIBS_SS)
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own, with a DEF. The power grid stage
 # also writes the bumps as power sources (monkfish_ring.bumps.toml).
-TOP_STAGE_INPUT_floorplan = $(TOP_DIR)/synth/monkfish_ring.v $(TOP_TILE_LEF)
+TOP_STAGE_INPUT_floorplan = $(TOP_DIR)/synth/monkfish_ring.v $(TOP_TILE_LEF) flow/monkfish_ring_pins.tcl
 TOP_STAGE_INPUT_pdn = $(TOP_DIR)/floorplan.odb flow/top_bumps.tcl
 TOP_STAGE_INPUT_place = $(TOP_DIR)/pdn.odb flow/top_scan.tcl
 TOP_STAGE_INPUT_spares = $(TOP_DIR)/place.odb flow/spares.tcl

@@ -127,9 +127,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # The region is narrowed by 0.1 um at each end, so that a pin on its last track keeps its whole width
 # inside the keep-out's limit.
 set span "[expr {$spine_bottom + $pin_spine_keepout + 0.1}]-[expr {$spine_top - $pin_spine_keepout - 0.1}]"
-set_io_pin_constraint -region left:$span -pin_names $west_pins
-set_io_pin_constraint -region right:$span -pin_names $east_pins
-place_pins -hor_layers $pin_layers(west) -ver_layers $pin_layers(north) -min_distance 2 -min_distance_in_tracks
+# Once an abstract is handed off, the pins keep the places that it gives them, which the pin placer
+# would otherwise choose again from each new netlist.
+if {[info exists frozen_pins]} {
+    source $frozen_pins
+} else {
+    set_io_pin_constraint -region left:$span -pin_names $west_pins
+    set_io_pin_constraint -region right:$span -pin_names $east_pins
+    place_pins -hor_layers $pin_layers(west) -ver_layers $pin_layers(north) -min_distance 2 -min_distance_in_tracks
+}
 
 # ROWS AND TAPS
 # The rail along the die's north and south edges gets few vias, since most would stand outside the die,

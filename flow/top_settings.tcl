@@ -14,6 +14,7 @@ set pin_layers(west) {M4 M6}
 set pin_layers(east) {M4 M6}
 set pin_layers(north) {M3 M5}
 set pin_layers(south) {M3 M5}
+set frozen_pins flow/monkfish_ring_pins.tcl   ;# west and east pins as Release 1.0's abstract has them
 set pins(west) {ahb_* tap_* fab_clk tck ring_rst_n fab_rst_n trst_n scan_en test_mode}
 set pin_spine_keepout 4.0       ;# west and east pins stay this far inside the spine's height
 
