@@ -7,6 +7,7 @@ include flow/top.mk
 include tb/tb.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
 include protocol/protocol.mk
 
 .DEFAULT_GOAL := help
@@ -20,6 +21,7 @@ help:
 	@echo "model           protocol models (outside CI)"
 	@echo "bench           testbench runs in Verilator"
 	@echo "flow-place      ring_tile through placement; top-place for the block"
+	@echo "eco-trial       the metal-only ECO trials at both levels; signoff-eco-tile, signoff-eco-block"
 	@echo "checks          own checks: scan shift, MBIST and reset X on netlists, throughput by depth"
 	@echo "ci              what CI runs on every landing"
 

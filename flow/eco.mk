@@ -1,0 +1,134 @@
+# METAL-ONLY ECO
+# An ECO starts from the frozen final database that make builds, and writes its own database, DEF,
+# netlist and GDS into its own folder. eco/NAME.tcl describes the change, and eco/NAME/*.patch, if any,
+# the RTL and test change, which is applied to a copy of rtl/ and tb/ and never to the tree itself.
+ECO_TILE ?= tile_inverter_pair
+ECO_BLOCK ?= block_inverter_pair
+ECO_TILE_DIR = $(FLOW_BUILD)/eco/ring_tile
+ECO_BLOCK_DIR = $(FLOW_BUILD)/eco/monkfish_ring
+ECO_SIGNOFF_CHECKS = frozen,equiv,routing,drc,lvs,slack
+ECO_SIGNOFF_OUT = $(FLOW_BUILD)/signoff_eco
+
+# PATCHED COPY
+# The copy is made afresh whenever the patches or the tree change. With no patch the frozen synthesized
+# netlist stays the reference for equivalence. With patches the copy is synthesized as the level is, in a
+# folder of its own, and its netlist becomes the reference.
+define ECO_COPY
+$(1)/tree.stamp: eco/$(2).tcl $$(wildcard eco/$(2)/*.patch) $$(shell find rtl tb -type f)
+	@rm -rf $(1)/tree
+	@mkdir -p $(1)/tree
+	@cp -r rtl tb $(1)/tree/
+	@for patch in $$(sort $$(wildcard eco/$(2)/*.patch)); do \
+		echo "eco: applying $$$$patch"; patch -p1 -d $(1)/tree < $$$$patch || exit 1; done
+	@touch $$@
+endef
+
+$(eval $(call ECO_COPY,$(ECO_TILE_DIR),$(ECO_TILE)))
+$(eval $(call ECO_COPY,$(ECO_BLOCK_DIR),$(ECO_BLOCK)))
+
+ifeq ($(wildcard eco/$(ECO_TILE)/*.patch),)
+$(ECO_TILE_DIR)/synth/ring_tile.v: $(FLOW_TILE_DIR)/synth/ring_tile.v $(ECO_TILE_DIR)/tree.stamp
+	@mkdir -p $(@D)
+	@cp $< $@
+else
+$(ECO_TILE_DIR)/synth/ring_tile.v: $(ECO_TILE_DIR)/tree.stamp
+	@$(MAKE) --no-print-directory FLOW_TILE_DIR=$(ECO_TILE_DIR)/patched \
+		FLOW_TILE_RTL="$(addprefix $(ECO_TILE_DIR)/tree/,$(FLOW_TILE_RTL))" $(ECO_TILE_DIR)/patched/synth/ring_tile.v
+	@mkdir -p $(@D)
+	@cp $(ECO_TILE_DIR)/patched/synth/ring_tile.v $@
+endif
+
+ifeq ($(wildcard eco/$(ECO_BLOCK)/*.patch),)
+$(ECO_BLOCK_DIR)/synth/monkfish_ring.v: $(TOP_DIR)/synth/monkfish_ring.v $(ECO_BLOCK_DIR)/tree.stamp
+	@mkdir -p $(@D)
+	@cp $< $@
+else
+$(ECO_BLOCK_DIR)/synth/monkfish_ring.v: $(ECO_BLOCK_DIR)/tree.stamp
+	@$(MAKE) --no-print-directory TOP_TILE_STAGE=final TOP_DIR=$(ECO_BLOCK_DIR)/patched \
+		TOP_RTL="$(addprefix $(ECO_BLOCK_DIR)/tree/,$(TOP_RTL))" $(ECO_BLOCK_DIR)/patched/synth/monkfish_ring.v
+	@mkdir -p $(@D)
+	@cp $(ECO_BLOCK_DIR)/patched/synth/monkfish_ring.v $@
+endif
+
+# The bench on the patched copy, with the tree's model and cases.
+.PHONY: eco-bench-tile eco-bench-block
+eco-bench-tile: $(ECO_TILE_DIR)/tree.stamp
+	@$(MAKE) --no-print-directory TB_BUILD=$(ECO_TILE_DIR)/tb TB_FILES="model/ring_model_pkg.sv $(ECO_TILE_DIR)/tree/tb/monkfish_ring_tb.sv" \
+		TB_RTL_FILES="$(addprefix $(ECO_TILE_DIR)/tree/,$(TB_RTL_FILES))" bench-verilator
+
+eco-bench-block: $(ECO_BLOCK_DIR)/tree.stamp
+	@$(MAKE) --no-print-directory TB_BUILD=$(ECO_BLOCK_DIR)/tb TB_FILES="model/ring_model_pkg.sv $(ECO_BLOCK_DIR)/tree/tb/monkfish_ring_tb.sv" \
+		TB_RTL_FILES="$(addprefix $(ECO_BLOCK_DIR)/tree/,$(TB_RTL_FILES))" bench-verilator
+
+# TILE
+$(ECO_TILE_DIR)/eco.inputs: $(FLOW_TILE_DIR)/final.odb flow-force
+	$(call FLOW_STAMP,$(FLOW_TILE_DIR)/final.odb eco/$(ECO_TILE).tcl flow/eco_metal.tcl $(FLOW_LAYOUT_SCRIPTS),$(FLOW_LIBS_SS) $(FLOW_LIBS_FF))
+
+$(ECO_TILE_DIR)/final.odb: $(ECO_TILE_DIR)/eco.inputs | $(FLOW_LIBS_SS) $(FLOW_LIBS_FF)
+	@echo "flow: ECO $(ECO_TILE) on ring_tile"
+	@$(FLOW_TILE_ENV) $(FLOW_TILE_CORNERS_ENV) FLOW_LEVEL_DIR=$(ECO_TILE_DIR) ECO_START=$(FLOW_TILE_DIR)/final.odb \
+		ECO_CHANGE=eco/$(ECO_TILE).tcl $(TOOLS_PNR) flow/eco_metal.tcl > $(ECO_TILE_DIR)/eco.log 2>&1 \
+		|| { rm -f $@; grep "^eco:" $(ECO_TILE_DIR)/eco.log; tail -5 $(ECO_TILE_DIR)/eco.log; exit 1; }
+	@grep "^eco:" $(ECO_TILE_DIR)/eco.log
+
+$(ECO_TILE_DIR)/final.v: $(ECO_TILE_DIR)/final.odb flow/netlist.tcl
+	@$(FLOW_TILE_ENV) FLOW_LEVEL_DIR=$(ECO_TILE_DIR) FLOW_STAGE=final FLOW_OUT=$@ $(TOOLS_PNR) flow/netlist.tcl \
+		> $@.log 2>&1 || { tail $@.log; exit 1; }
+
+$(ECO_TILE_DIR)/final.gds: $(ECO_TILE_DIR)/final.odb flow/gds.py
+	@echo "flow: GDS of the ECO on ring_tile"
+	@$(FLOW_KLAYOUT) -r flow/gds.py -rd technology_file=$(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(abspath $(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS))" \
+		-rd cell_gds_files="$(abspath $(FLOW_CELL_GDS))" -rd def_file=$(abspath $(ECO_TILE_DIR)/final.def) \
+		-rd top_name=ring_tile -rd empty_cells="" -rd merged_cells="" -rd gds_file=$@ > $@.log 2>&1 \
+		|| { rm -f $@; tail $@.log; exit 1; }
+	@grep "^gds:" $@.log
+
+# BLOCK
+# The block's ECO reads the routed tile's views and merges its GDS, as the block's final stages do.
+$(ECO_BLOCK_DIR)/eco.inputs: $(TOP_DIR)/final.odb flow-force
+	$(call FLOW_STAMP,$(TOP_DIR)/final.odb eco/$(ECO_BLOCK).tcl flow/eco_metal.tcl $(TOP_LAYOUT_SCRIPTS) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF),$(TOP_LIBS) $(FLOW_LIBS_FF))
+
+$(ECO_BLOCK_DIR)/final.odb: $(ECO_BLOCK_DIR)/eco.inputs | $(FLOW_LIBS_SS) $(FLOW_LIBS_FF)
+	@echo "flow: ECO $(ECO_BLOCK) on monkfish_ring"
+	@$(TOP_ENV) $(TOP_CORNERS_ENV) FLOW_LEVEL_DIR=$(ECO_BLOCK_DIR) ECO_START=$(TOP_DIR)/final.odb \
+		ECO_CHANGE=eco/$(ECO_BLOCK).tcl $(TOOLS_PNR) flow/eco_metal.tcl > $(ECO_BLOCK_DIR)/eco.log 2>&1 \
+		|| { rm -f $@; grep "^eco:" $(ECO_BLOCK_DIR)/eco.log; tail -5 $(ECO_BLOCK_DIR)/eco.log; exit 1; }
+	@grep "^eco:" $(ECO_BLOCK_DIR)/eco.log
+
+$(ECO_BLOCK_DIR)/final.v: $(ECO_BLOCK_DIR)/final.odb flow/netlist.tcl
+	@$(TOP_ENV) FLOW_LEVEL_DIR=$(ECO_BLOCK_DIR) FLOW_STAGE=final FLOW_OUT=$@ $(TOOLS_PNR) flow/netlist.tcl \
+		> $@.log 2>&1 || { tail $@.log; exit 1; }
+
+$(ECO_BLOCK_DIR)/final.gds: $(ECO_BLOCK_DIR)/final.odb flow/gds.py $(TOP_TILE_GDS)
+	@echo "flow: GDS of the ECO on monkfish_ring"
+	@$(FLOW_KLAYOUT) -r flow/gds.py -rd technology_file=$(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(abspath $(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS))" \
+		-rd cell_gds_files="$(abspath $(FLOW_CELL_GDS) $(TOP_TILE_GDS))" -rd def_file=$(abspath $(ECO_BLOCK_DIR)/final.def) \
+		-rd top_name=monkfish_ring -rd empty_cells="$(TOP_GDS_EMPTY)" -rd merged_cells="$(if $(TOP_TILE_GDS),ring_tile)" \
+		-rd gds_file=$@ > $@.log 2>&1 || { rm -f $@; tail $@.log; exit 1; }
+	@grep "^gds:" $@.log
+
+# TARGETS
+# The trials build each level's ECO from its frozen database and sign it off with the ECO's own
+# configuration, in a folder of its own. make signoff leaves them out.
+.PHONY: eco-trial eco-trial-tile eco-trial-block eco-tile-files eco-block-files signoff-eco-tile signoff-eco-block
+eco-trial: eco-trial-tile eco-trial-block
+
+eco-trial-tile: eco-tile-files
+
+eco-tile-files: $(ECO_TILE_DIR)/final.odb $(ECO_TILE_DIR)/final.v $(ECO_TILE_DIR)/final.gds $(ECO_TILE_DIR)/synth/ring_tile.v
+
+eco-trial-block:
+	@$(MAKE) --no-print-directory TOP_TILE_STAGE=final eco-block-files
+
+eco-block-files: $(ECO_BLOCK_DIR)/final.odb $(ECO_BLOCK_DIR)/final.v $(ECO_BLOCK_DIR)/final.gds \
+		$(ECO_BLOCK_DIR)/synth/monkfish_ring.v flow-views
+
+signoff-eco-tile: eco-trial-tile
+	signoff run signoff/ring_tile_eco.toml --only $(ECO_SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) -D build=$(FLOW_BUILD) \
+		--out $(ECO_SIGNOFF_OUT)/ring_tile
+
+signoff-eco-block: eco-trial-block
+	signoff run signoff/monkfish_ring_eco.toml --only $(ECO_SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) -D build=$(FLOW_BUILD) \
+		--out $(ECO_SIGNOFF_OUT)/monkfish_ring
