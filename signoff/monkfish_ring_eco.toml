@@ -1,0 +1,102 @@
+# The bumps file is written by the power grid stage, and the committed copy must equal the built one. The
+# logic file lists the block's crossings, scan and allowed structures.
+include = [
+    "signoff/monkfish_ring.limits.toml",
+    "signoff/monkfish_ring_bumps.toml",
+    "signoff/monkfish_ring_logic.toml",
+]
+design = "designs/monkfish_ring.json"
+
+# The block's deck and timing runs take several times a tile's.
+patience = 2
+
+# Built files, under the folder that -D build=FOLDER names. The tile's views and GDS are those of the frozen
+# tile. The ECO's netlist reference is the frozen synthesized netlist, or that of the patched copy where
+# the ECO changes the RTL.
+[vars]
+build = "build"
+tile_views = "$build/ring_tile/views"
+
+[files]
+synth = "$build/eco/monkfish_ring/synth/monkfish_ring.v"
+def = "$build/eco/monkfish_ring/final.def"
+gds = "$build/eco/monkfish_ring/final.gds"
+
+# FROZEN DESIGN
+# A fix changes metal alone, so the cells stay as they are, fill included. Its changed nets are routed
+# again on the block's signal layers and reach the cells' pins through V1 and M1. The layers listed must
+# stay as they are.
+[frozen]
+start = "$build/monkfish_ring/final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "A fix may change M1 to M7 and V1 to V6, where the block routes its signals and reaches the cells' pins. M8 and M9 carry the power mesh and the supply pins, and must stay as they are with their vias. The check keeps the layers that this list names: with M2 named, the tile's inverter pair failed it on its vias, and with M7 named the tile passed."
+
+# POWER
+# Power and drop are taken over the workload's saturated window of neighbour traffic, which the bench
+# prints, and not over its warm-up and drain.
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/monkfish_ring_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/monkfish_ring_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/monkfish_ring_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/monkfish_ring_mbist.sdc"]
+
+# Each of the tile's timing views is written in a session with that corner alone.
+[[macro]]
+name = "ring_tile"
+lef = "$tile_views/ring_tile.lef"
+gds = "$build/ring_tile/final.gds"
+lib = { slow = "$tile_views/ring_tile_ss.lib", typical = "$tile_views/ring_tile_tt.lib", fast = "$tile_views/ring_tile_ff.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/lib/sim/fakeram_256x128.sv"]
+
+# RESET PINS IN SHIFT
+# The tester drives them in step with the shift clock, as it does the scan ports.
+[[timing.port]]
+name = "*_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+
+# PORTS OUTSIDE THE LOCKED MODES
+# The scan ports keep 45% of the ring period in the functional modes, and the engine and AHB ports keep
+# their functional budgets in shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.424]
+output_ns = [0.0, 0.424]
+load_ff = 10
+
+[[timing.port]]
+name = "eng*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+load_ff = 10
+
+# GENERATED FILES
+[[rebuilt]]
+committed = "signoff/monkfish_ring_bumps.toml"
+built = "$build/monkfish_ring/monkfish_ring.bumps.toml"
