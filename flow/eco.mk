@@ -84,6 +84,17 @@ $(ECO_TILE_DIR)/final.gds: $(ECO_TILE_DIR)/final.odb flow/gds.py
 		|| { rm -f $@; tail $@.log; exit 1; }
 	@grep "^gds:" $@.log
 
+# The stage must refuse a change that asks for a kind of spare that the tile lacks.
+.PHONY: eco-trial-bad
+eco-trial-bad: $(FLOW_TILE_DIR)/final.odb | $(FLOW_LIBS_SS) $(FLOW_LIBS_FF)
+	@mkdir -p $(FLOW_BUILD)/eco/bad
+	@if $(FLOW_TILE_ENV) $(FLOW_TILE_CORNERS_ENV) FLOW_LEVEL_DIR=$(FLOW_BUILD)/eco/bad ECO_START=$(FLOW_TILE_DIR)/final.odb \
+		ECO_CHANGE=tests/cases/bad_eco/change.tcl $(TOOLS_PNR) flow/eco_metal.tcl > $(FLOW_BUILD)/eco/bad/eco.log 2>&1; then \
+		echo "eco: the stage took a change with no spare to map it on"; exit 1; fi
+	@grep -q "no free spare of kind mux2" $(FLOW_BUILD)/eco/bad/eco.log \
+		|| { tail -5 $(FLOW_BUILD)/eco/bad/eco.log; echo "eco: the stage failed for another reason"; exit 1; }
+	@echo "eco: the stage refused a change with no spare of its kind, as it must"
+
 # BLOCK
 # The block's ECO reads the routed tile's views and merges its GDS, as the block's final stages do.
 $(ECO_BLOCK_DIR)/eco.inputs: $(TOP_DIR)/final.odb flow-force

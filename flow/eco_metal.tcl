@@ -295,6 +295,9 @@ foreach net [$block getNets] {
 set others [llength [lmap name $rerouted { if {$name in $touched} continue; set name }]]
 puts "eco: [llength $rerouted] nets rerouted, $others of them not changed by the description"
 puts "eco: layers touched [join [lsort -dictionary -unique $layers_touched] {, }]"
+if {$others > 0} {
+    error "eco: the router moved $others nets that the change does not touch"
+}
 
 # TIMING AFTER
 extract_routed $platform/rcx_patterns.rules
