@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 
 # DESCRIPTION
 # The change file names each gate by its spare kind and its pins' nets, and each pin of a frozen cell that
-# moves to another net. A net that the block lacks is created.
+# moves to another net. A net that the design lacks is created.
 set gates {}
 set moves {}
 
@@ -16,7 +16,11 @@ proc eco_net_of {inst_name pin_name} {
     if {$inst eq "NULL"} {
         error "eco: no instance $inst_name"
     }
-    set net [[$inst findITerm $pin_name] getNet]
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        error "eco: no pin $inst_name/$pin_name"
+    }
+    set net [$iterm getNet]
     if {$net eq "NULL"} {
         error "eco: $inst_name/$pin_name is not connected"
     }
@@ -25,6 +29,9 @@ proc eco_net_of {inst_name pin_name} {
 
 proc eco_gate {kind args} {
     global gates
+    if {![llength $args] || [llength $args] % 2} {
+        error "eco: a $kind gate needs pairs of pin and net"
+    }
     lappend gates [list $kind $args]
 }
 
