@@ -653,3 +653,84 @@ These were not run or not checked:
   and vias were traced to the cells' pins and no device was extracted.
 - The antenna check had nothing to judge at the block (signoff-top-5).
 - The netlist simulations are zero-delay, in four states from X (checks-2).
+
+Metal-only ECO
+--------------
+
+Both levels carry clusters of spare cells with tied inputs, placed by the spares stage after placement.
+A fix after the freeze is made as a metal-only ECO on the frozen final database. The frozen RTL and
+scripts stay as they are, so make rebuilds that database, and the ECO is a script that runs on it. An
+ECO changes wires and the connections of spares only. No cell is added, removed, moved or resized, and
+the fill stays where it is.
+
+An ECO named NAME consists of these files:
+
+- ``eco/NAME.tcl`` describes the change with three commands. ``eco_net_of INSTANCE PIN`` gives the net
+  on a pin of the frozen design. ``eco_gate KIND PIN NET ...`` asks for a gate of one spare kind (``inv``,
+  ``buf``, ``nand2``, ``nor2``, ``and2``, ``or2``, ``ao21``, ``ao22``, ``xor2``, ``flop``, and at the
+  block ``resetflop``) with its pins on the nets given. ``eco_connect INSTANCE PIN NET`` moves a pin of
+  the frozen design to another net. A net that the design lacks is created, and a spare input that the
+  description leaves out stays on its tie net.
+- ``eco/NAME/*.patch``, for a fix that changes the RTL or the tests, made with ``diff -u`` from the
+  repository's root. make copies ``rtl/`` and ``tb/`` into the ECO's build folder, applies the patches
+  there with ``patch -p1`` and synthesizes the copy as the level is synthesized. That netlist is then the
+  reference for equivalence. Without a patch the frozen synthesized netlist is the reference. No tool
+  derives the gates from the patch, so the description must be written by hand to match it, and the
+  equivalence check shows whether it does. ``make eco-bench-tile`` or ``eco-bench-block`` runs the
+  testbench on the patched copy.
+
+``ECO_TILE`` and ``ECO_BLOCK`` name the ECO of each level (by default the two trials below).
+
+The stage ``flow/eco_metal.tcl`` reads the frozen ``final.odb`` of its level and maps the gates in the
+order given. A spare is free while none of its outputs is connected. Each gate takes the free spare of
+its kind that lies nearest to the pins that the change moves onto its nets and to the gates mapped
+before it on those nets. A gate with neither is placed by the frozen pins of its nets. The stage then
+takes the spare pins off their tie nets, connects them and the moved pins, and destroys the wires of
+every net whose pins changed, tie nets included. Only those nets are routed again, by incremental global
+routing and detailed routing on the level's signal layers. The stage fails on a routing violation and
+when any other net's wires have moved. It writes ``final.odb`` and ``final.def`` into
+``build/eco/ring_tile`` or ``build/eco/monkfish_ring``, and make adds the netlist and the GDS. The log
+names the spares used, the nets changed, the distance from each changed pin to its spare, the layers
+touched, the run time, and the setup slack at SS and hold slack at FF of the moved pins in mode func
+before and after the change.
+
+Each level has its own sign-off configuration for ECOs, ``signoff/ring_tile_eco.toml`` and
+``signoff/monkfish_ring_eco.toml``. They include the release's limits files, with the block's bump and
+logic files, and repeat the release configurations' modes, ports and settings, which must be changed
+together with them. Their files point into the ECO's build folder. The ``[frozen]`` table compares the
+ECO's DEF with the frozen DEF. It keeps the base layers, the placement, the pins and their order, the
+outline, the ports and the clock tree, and its ``layers`` entry names the layers that must stay as they
+are. A trial with M2 named failed on the inverter pair's vias and a trial with M7 named passed, so
+``layers`` holds the layers that must not change (eco-trial-1).
+
+=============  =========================================  ========================================
+level          a fix may change                           must stay as it is
+=============  =========================================  ========================================
+ring_tile      M1 to M6, V1 to V5 (signals on M2 to M6)   V6 to V9, M7 to M9, Pad
+monkfish_ring  M1 to M7, V1 to V6 (signals on M2 to M7)   V7 to V9, M8 and M9 (power mesh), Pad
+=============  =========================================  ========================================
+
+M1 changes wherever a rerouted net reaches a cell pin through V1. A rerouted net can change any of
+its level's signal layers, since its wires are routed anew.
+
+===========================  ==========================================================================
+make target                  what it does
+===========================  ==========================================================================
+``eco-trial-tile``           the tile's ECO from its frozen database: database, DEF, netlist, GDS
+``eco-trial-block``          the same for the block, with the routed tile's views and GDS
+``eco-trial``                both of the above
+``signoff-eco-tile``         ``signoff run signoff/ring_tile_eco.toml --only
+                             frozen,equiv,routing,drc,lvs,slack``, into ``build/signoff_eco/ring_tile``
+``signoff-eco-block``        the same for the block, into ``build/signoff_eco/monkfish_ring``
+``eco-trial-bad``            a change that asks for a spare kind that the tile lacks, which the stage
+                             must refuse
+===========================  ==========================================================================
+
+None of these targets writes into a frozen level's folder, and ``make signoff`` does not run them. The
+block's last flow stage, ``flow/top_eco.tcl``, is a timing repair on its routed database inside the
+frozen flow, and not an ECO of this kind.
+
+We tried the stage at each level on a change that keeps the logic: an inverter pair from the nearest
+cluster in front of the D pin of one register, ``u_decision.decision_deliver`` in the tile and
+``u_registers.dirty_q`` in the block. Both passed the six checks that the ``signoff-eco-*`` targets run
+(eco-trial-1). The ECO configurations have not been run whole.

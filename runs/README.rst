@@ -410,6 +410,26 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      -
      - `ci-3 <ci-3.rst>`_
+   * - eco-trial-1
+     - ring_tile
+     - metal-only ECO, an inverter pair from the spares, six ECO checks pass
+     - +47.8 (sign-off)
+     - 0
+     - +9.6
+     -
+     - drc passes
+     - frozen, no cell changed
+     - `eco-trial-1 <eco-trial-1.rst>`_
+   * - eco-trial-1
+     - monkfish_ring
+     - metal-only ECO, an inverter pair from the spares, six ECO checks pass
+     - +25.5 (sign-off)
+     - 0
+     - +14.7
+     -
+     - drc passes
+     - frozen, no cell changed
+     - `eco-trial-1 <eco-trial-1.rst>`_
    * - model-1
      - protocol
      - both Murphi models
