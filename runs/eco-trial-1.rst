@@ -57,8 +57,8 @@ sign-off, six checks               8 min 15 s                                   
 Distances are Manhattan between pin centres. The stage's own time runs from reading the database to
 its last report, timing included. ``make eco-trial-block`` also streamed the tile's GDS again, which
 came out the same as before. The inverters themselves took 29.4 and 19.5 ps in the tile's worst path
-through them and 23.5 and 18.5 ps in the block's, at SS. Each spare cluster lies about 10 um from the
-register, so the new wires add to that.
+through them and 23.5 and 18.5 ps in the block's, at SS, each figure with the wire that the cell
+drives.
 
 Timing at the moved pin, func, from the stage's log (extracted wires, setup at SS, hold at FF):
 
@@ -167,7 +167,8 @@ Open
 - The stage fails when the router moves a net outside the change, and does not yet hold such wires
   (for example as special wires in a session from the DEF). Neither trial needed it.
 - Each gate goes to the nearest free spare, and the nearest cluster lay about 10 um from each register.
-  On the tile that wire cost more setup than the two inverters. A fix on a path with little slack may
-  need its own choice of spare, which the description cannot yet make.
+  Setup at the register fell by 32.0 ps in the tile and 49.2 ps in the block, more than the 15 to 25 ps
+  that a pair beside the register would cost. A fix on a path with little slack may need its own choice
+  of spare, which the description cannot yet make.
 - The ECO configurations repeat the release configurations' modes, ports and settings, so a change to
   one must be made in the other by hand.
