@@ -167,8 +167,8 @@ Open
 - The stage fails when the router moves a net outside the change, and does not yet hold such wires
   (for example as special wires in a session from the DEF). Neither trial needed it.
 - Each gate goes to the nearest free spare, and the nearest cluster lay about 10 um from each register.
-  Setup at the register fell by 32.0 ps in the tile and 49.2 ps in the block, more than the 15 to 25 ps
-  that a pair beside the register would cost. A fix on a path with little slack may need its own choice
-  of spare, which the description cannot yet make.
+  Setup at the register fell by 32.0 ps in the tile and by 49.2 ps in the block, where the driver lay
+  17 um from the spares. We did not try a pair placed nearer. A fix on a path with little slack may need
+  its own choice of spare, which the description cannot yet make.
 - The ECO configurations repeat the release configurations' modes, ports and settings, so a change to
   one must be made in the other by hand.
