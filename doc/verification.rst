@@ -474,6 +474,51 @@ From the all-zero start, the design's assertion "fill or credit flags out of ste
 fallen, because it judges the state from before the tile's synchronous reset. The bench holds the
 design's assertions off until just after that edge.
 
+On the current bench, ``make bench`` passed all twelve runs from Verilator's random starts of seeds 1, 2
+and 3, from all ones (``TB_START=+verilator+rand+reset+1``) and from zeros (``TB_START=``), and ``make
+bench-sim`` passed them from X (draws-2).
+
+Gate-level runs
+---------------
+
+Sign-off's gate-level check runs every run of the bench on the synthesized and on the final netlist of
+its level, each from three random starts and from all ones, in Verilator without delays. At the block
+the top's own logic is the netlist and the tiles are RTL. At the tile, the tile's netlist stands in all
+eight places and the top is RTL. Each item is named by its netlist and run, for example
+``synth/test=reset``, ``final/test=reset_sweep`` or ``final/test=mbist_traffic``, and in the runs below
+every item reads "passes from seed1, seed2, seed3, ones".
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - items passed
+     - time (s)
+   * - signoff-4
+     - ``ring_tile``
+     - 24 of 24
+     - 282
+   * - signoff-top-5
+     - ``monkfish_ring``
+     - 24 of 24
+     - 222
+   * - release-2
+     - ``ring_tile``
+     - 24 of 24
+     - 313
+   * - release-2
+     - ``monkfish_ring``
+     - 24 of 24
+     - 264
+
+The block's memory tests hold the stuck cells of its design file, so ``final/test=mbist_traffic`` ran a
+session under traffic with four failing macros on the top's final netlist. The tile's design file runs
+them without a stuck cell. These runs used the bench of the release commit, whose ``starve_ring`` has no
+``reserved_run`` phase, and the other eleven runs are those of the current bench. They start in two
+states. The four-state reset simulation and the MBIST netlist run of the own checks take the final
+netlists of both levels together, from X, with benches of their own (checks-2).
+
 Checks seen to fail
 -------------------
 
@@ -687,10 +732,10 @@ by the ``CLASS2_FILL`` threshold at every stop in ``registers``, the hold-off at
 macros in each of ``trst`` and ``mbist_traffic``, the bound of 2,654 cycles on the ports' hold in a
 memory test, and a record meeting its first decision inside a run of reserved slots in ``starve_ring``
 (``reserved_run``, block 24 of seed 7). With these checks the default draws still catch 29 of 30 and
-20 of 20 at both levels. The block's seed 7 figures below come from ``signoff run
-signoff/monkfish_ring.toml --only mutants --seed 7 -j 6`` (380 s), run after ``reserved_run`` was
-added, and the block's default draw run again with it gave the figures above (343 s). The other
-figures were taken before it, and the tile's draws were not run again.
+20 of 20 at both levels, the block's run again with ``reserved_run`` (343 s). The figures below come
+from the four draws run again on the current bench, ``signoff run signoff/ring_tile.toml --only mutants
+--seed 7 -j 4`` and likewise for seed 11 and for the block (draws-2). They equal those taken before,
+and every survivor is the same mutant.
 
 .. list-table::
    :header-rows: 1
@@ -726,16 +771,40 @@ and the slot at link-in in cycle T + 1, which left with a lower class, once befo
   are not. They are read only through the head's destination, masked by the entry's valid bit, which
   is 0 during the write and after a reset, and the next write loads both copies alike.
 
-Two survivors have no test.
+Block 16 of seed 7 (the ring half of MBIST's status request synchronizer resets to 1) is equivalent
+at the ports while the clocks keep the periods of the Monkfish-RING interface (Clocks and resets). Both
+halves of the status crossing are reset from ``trst_n`` and ``ring_rst_n`` together. The mutant's
+synchronizer leaves reset at 1, so the acknowledge toggle rises for one ``ring_clk`` cycle, which
+ends at most four cycles after the pins release. The TAP's acknowledge synchronizer is held in reset
+until the second ``tck`` edge after the release, at least one 20 ns period later, so it never samples
+the pulse. The snapshot that the mutant loads during the reset is loaded again before any real acknowledge. Had the TAP
+seen the pulse, it would have taken its copy of ``MBIST_STATUS`` one handshake early, from the
+sequencer's state at that time. The interface lets the status follow the sequencer within about 4
+``tck`` cycles (TAP and memory BIST), so that cycle is allowed too, and after a ring reset both copies
+are all zeros, the sequencer's reset state.
 
-- Block 16 (the status request synchronizer of MBIST resets to 1): after a reset the acknowledge pulses
-  once, so the TAP's copy of ``MBIST_STATUS`` may be taken a few TCK cycles earlier, from the current
-  state. The interface lets the status trail the sequencer by about 4 TCK cycles, so no port check can
-  tell this from the design.
-- Block 5 of seed 11 (the ring read data loads whenever the request toggle is 1): every second counter
-  read returns the count of a later cycle, still before the response, which the interface allows. The
-  data then changes while the fabric side samples it, a crossing fault that a simulation at the ports
-  does not show.
+A probe outside the repository ran ``trst``, ``reset``, ``reset_sweep``, ``registers`` and
+``mbist_traffic`` on the design and on a copy with this mutant (draws-2). The copy made 122 extra
+acknowledge pulses, and the TAP's acknowledge and every load of its status copy were the same as the
+design's. With ``tck`` at 1.1 ns instead, the TAP took the pulse in ``reset``. The argument therefore
+rests on the ratio of the clocks, and it assumes that ``ring_clk`` runs while a reset is released.
+
+Block 5 of seed 11 (the ring read data loads whenever the synchronized request toggle is 1) is not
+equivalent, but it moves only a cycle that the interface leaves free. The design loads the read data
+once, in the cycle after a request arrives. After a read that sets the toggle, the mutant goes on
+loading until the fabric has taken the data, so the read returns a value from a later ring cycle. After
+a read that clears the toggle, its last load comes one cycle before the design's, with the new address.
+Both cycles lie after the address phase and before the response. A counter read during traffic may
+return the count of any such cycle (Where requests meet), and the interface names no cycle for a read
+of ``STOP_STATE``. In the probe, 7 of 437 ring reads returned another value than the design's and the
+bench passed every run. One was a read of ``STOP_STATE`` that gave 0x10104 (starving, class 1, fill 4)
+where the design gave 0x104.
+
+The mutant is still a fault of the crossing. Its read data changed after the acknowledge had been sent
+in 1,586 ring cycles of the probe, and never in the design, and on a read that clears the toggle it
+samples the address in the cycle in which the address changes. In silicon either can capture bits of two
+different values, which is the count of no cycle. The bench runs without delays and cannot show this, so
+it has no test for the mutant.
 
 Limits of the bench
 -------------------
@@ -744,7 +813,8 @@ Limits of the bench
   the tile, and the bench checks the refill rate that follows from them. The wait to enter the ring is
   estimated from the delivery latency, because the insertion cycle cannot be seen.
 - It runs at ``SLOT_DEPTH`` 7 only, the depth of the block. The throughput script builds the workload
-  run at depths 4 and 7 on a copy of the RTL, where the bench's waiting bound stays that of depth 7.
+  run at every legal depth, 4 to 7, on a copy of the RTL, where the bench's waiting bound stays that of
+  depth 7. The other runs have not been run at depths 4 to 6.
 - The R4 case file allows a wait of 1,376 cycles, the total bound before the current interface. It is
   tighter than the 2,144 cycles that the bench applies to the other runs, and the case passes it.
 - ``scan_en`` and ``test_mode`` stay at 0. The chains are checked by the scan shift simulation.
@@ -773,6 +843,13 @@ Limits of the bench
   ports cannot show: the copy is seen only through a stop's class, and the reset empties every stop.
   The bench checks that the written value is back after the reset.
 - The design's assertions are off until 1.15 ns, after the first edge of each clock in reset.
-- Sign-off runs the bench from an all-zero start, where a power-up fault of the ring ports would not
-  show. ``make bench-verilator`` starts from random values, and only from seed 1 in the results above.
+- Sign-off's bench check runs the RTL from an all-zero start, where a power-up fault of the ring ports
+  would not show. Its gate-level check runs all twelve runs on the netlists from three random starts
+  and from all ones (Gate-level runs). On the RTL, random starts come only from ``make
+  bench-verilator``, which passed from seeds 1, 2 and 3 and from all ones (draws-2), and neither
+  sign-off nor CI runs it.
 - Verilator's random start reaches the design's flops and memories; the four-state run starts from X.
+- A block with the netlists of both levels has not run the bench, so MBIST under traffic has not run
+  on the whole netlist. Each level's gate-level runs hold the other level in RTL.
+- The bench cannot tell when a value crosses a clock domain within what the interface allows, nor see a
+  value that changes while another clock samples it. Block 5 of seed 11 is such a fault.

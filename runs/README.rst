@@ -410,6 +410,56 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      -
      - `ci-3 <ci-3.rst>`_
+   * - throughput-1
+     - monkfish_ring
+     - throughput, ``SLOT_DEPTH`` 4 to 7
+     -
+     -
+     -
+     -
+     -
+     -
+     - `throughput-1 <throughput-1.rst>`_
+   * - draws-2
+     - both
+     - mutants, seeds 7 and 11, current bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - `draws-2 <draws-2.rst>`_
+   * - signoff-5
+     - ring_tile
+     - whole sign-off run, PASS, 352 spare cells
+     - +47.0 (sign-off)
+     - 0
+     - +9.1
+     - 0
+     - drc passes
+     - 3,036
+     - `signoff-5 <signoff-5.rst>`_
+   * - abstract-1
+     - both
+     - LEF and SS model against 1.0, built from the release commit
+     -
+     -
+     -
+     -
+     -
+     -
+     - `abstract-1 <abstract-1.rst>`_
+   * - drop-1
+     - monkfish_ring
+     - routed, GDS, SRAM grid halo 1.9 um north, drop 1.048%
+     - +32.8 (SS)
+     - 0
+     - +14.5 (FF)
+     -
+     - drc passes
+     - 6,105
+     - `drop-1 <drop-1.rst>`_
    * - eco-trial-1
      - ring_tile
      - metal-only ECO, an inverter pair from the spares, six ECO checks pass
@@ -441,5 +491,5 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      - the protocol models note
 
-Pictures of the placed levels from place-2 and of the routed levels of top-route-3 and tile-route-2
-are in ``pictures/``.
+Pictures of the placed levels from place-2, of the routed levels of top-route-3 and tile-route-2, and
+drop-1's drop maps around the block's worst VSS point are in ``pictures/``.
