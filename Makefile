@@ -8,6 +8,7 @@ include tb/tb.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include flow/handoff_release.mk
+include flow/eco.mk
 include protocol/protocol.mk
 
 .DEFAULT_GOAL := help
@@ -21,6 +22,7 @@ help:
 	@echo "model           protocol models (outside CI)"
 	@echo "bench           testbench runs in Verilator"
 	@echo "flow-place      ring_tile through placement; top-place for the block"
+	@echo "eco-trial       the metal-only ECO trials at both levels; signoff-eco-tile, signoff-eco-block"
 	@echo "checks          own checks: scan shift, MBIST and reset X on netlists, throughput by depth"
 	@echo "ci              what CI runs on every landing"
 
