@@ -129,8 +129,32 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set span "[expr {$spine_bottom + $pin_spine_keepout + 0.1}]-[expr {$spine_top - $pin_spine_keepout - 0.1}]"
 # Once an abstract is handed off, the pins keep the places that it gives them, which the pin placer
 # would otherwise choose again from each new netlist.
+# Each shape is drawn as the abstract gives it, since a pin placed by its centre moves a shape of odd
+# width by half a grid step.
 if {[info exists frozen_pins]} {
     source $frozen_pins
+    set tech [[ord::get_db] getTech]
+    foreach pin $frozen_pin_shapes {
+        lassign $pin name layer_name x0 y0 x1 y1
+        set bterm [[ord::get_db_block] findBTerm $name]
+        set layer [$tech findLayer $layer_name]
+        if {$bterm eq "NULL" || $layer eq "NULL"} {
+            error "frozen pin $name on $layer_name: no such port or layer"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+        $bpin setPlacementStatus FIRM
+    }
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![llength [$bterm getBPins]]} {
+            error "pin [$bterm getName] is in neither the frozen pin file nor the engine pin plan"
+        }
+    }
+    puts "floorplan: [llength $frozen_pin_shapes] pins placed as the frozen abstract has them"
 } else {
     set_io_pin_constraint -region left:$span -pin_names $west_pins
     set_io_pin_constraint -region right:$span -pin_names $east_pins
