@@ -652,42 +652,42 @@ the registers of each level other than its data lanes, and are named
      - ``INVx2_ASAP7_75t_R``
      - 2
      - 44
-     - 82
+     - 90
    * - ``buf``
      - ``BUFx2_ASAP7_75t_R``
      - 1
      - 22
-     - 41
+     - 45
    * - ``nand2``, ``nor2``
      - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
      - 2 each
      - 44 each
-     - 82 each
+     - 90 each
    * - ``and2``, ``or2``, ``ao21``, ``ao22``, ``xor2``
      - ``AND2x2``, ``OR2x2``, ``AO21x1``, ``AO22x1``, ``XOR2x1`` (RVT)
      - 1 each
      - 22 each
-     - 41 each
+     - 45 each
    * - ``flop``
      - ``SDFHx1_ASAP7_75t_R``
      - 2
      - 44
-     - 82
+     - 90
    * - ``resetflop``
      - ``DFFASRHQNx1_ASAP7_75t_R``
      - 1 (block)
      - none
-     - 41
+     - 45
    * - ``low``, ``high``
      - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
      - 1 each
      - 22 each
-     - 41 each
+     - 45 each
 
-A tile has 352 spare cells in 22 clusters and the block's own logic 697 in 41, 1.56% and 1.74% of the
+A tile has 352 spare cells in 22 clusters and the block's own logic 765 in 45, 1.56% and 1.90% of the
 standard-cell area after placement. The grid squares are 12 um in the tile and 20 um in the block, and
 every control register has a spare of each kind within 14 um (tile) or 26 um (block), Manhattan. The
-measured worst cases are 11.3 um and 21.7 um.
+measured worst cases are 11.3 um and 23.6 um.
 
 Every spare input is tied to its cluster's ``TIELOx1`` (net ``spare_<column>_<row>_low``), the reset
 and set pins of ``DFFASRHQNx1`` to its ``TIEHIx1``, and the outputs are open. A spare flop's clock pin

@@ -543,8 +543,8 @@ cluster. The cluster is laid on free sites of the rows around the control regist
 of the square's registers, clear of taps, macros and other clusters, and fixed there. Detailed placement
 then moves the logic cells that it covers. The stage measures, for every control register, the distance
 to the nearest spare of each kind, and fails when one is farther than 14 um in the tile or 26 um in the
-block. The tile's are at most 11.3 um away and 4.4 um on average, and the block's at most 21.7 um and
-6.3 um.
+block. The tile's are at most 11.3 um away and 3.7 to 4.5 um on average by kind, and the block's at most
+23.6 um and 5.7 to 6.5 um.
 
 Every spare input is tied. Gate inputs and a flop's D, SE and SI pins go to the cluster's ``TIELOx1``,
 and the reset and set pins of ``DFFASRHQNx1`` to its ``TIEHIx1``, so each spare draws only leakage. Gates
@@ -561,18 +561,24 @@ spares are on no scan chain, capture only 0 in either mode, and leave the chains
 level             clusters   cells     area   share of cells    control registers
 ================  =========  ========  =====  ================  ==================
 tile (each)       22         352       42.3   1.56%             494
-block, own        41         697       94.4   1.74%             1,724
+block, own        45         765       103.7  1.90%             1,724
 ================  =========  ========  =====  ================  ==================
 
 The shares are of the standard-cell area at the stage, before the clock tree and hold repair. That is
 within the 1% to 2% of common practice, and enough for the fixes that a metal ECO is meant for, a few
 gates and at most a few flops at one register, with a cluster of each kind within reach of every
-control register. The eight tiles and the block hold 3,513 spare cells in all.
+control register. The eight tiles and the block hold 3,581 spare cells in all.
 
 The tile's outline stays at its RTL freeze. Its 58% starting utilization counts the synthesized logic
 alone, since the spares join after placement, and they add 0.9 points to the placed utilization. Both
-outlines and pin plans are unchanged, so each level's abstract is 1.0's. The spares sit under the
-obstructions that already cover every routing layer of the outline.
+outlines are unchanged. The tile's pins follow its pin plan, which places each pin at a computed spot,
+and came out as 1.0's. The block's engine pins and ``ring_clk`` are placed across from the tile pins, but
+its west and east pins were chosen by the pin placer from the netlist, and with the spares in it moved
+103 of them, which the comparison with 1.0's abstract failed. Since 1.1 the floorplan draws those 161
+pins from a file written from 1.0's abstract (``flow/monkfish_ring_pins.tcl``, by ``make
+freeze-pins``), shape for shape, and stops on a port that neither that file nor the engine pin plan
+places. Each level's abstract is therefore 1.0's (abstract-2). The spares sit under the obstructions that
+already cover every routing layer of the outline, so no obstruction changes.
 
 Checks outside the sign-off command
 -----------------------------------
