@@ -480,6 +480,26 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - drc passes
      - frozen, no cell changed
      - `eco-trial-1 <eco-trial-1.rst>`_
+   * - signoff-top-6
+     - monkfish_ring
+     - whole sign-off run, PASS, 765 spare cells, 1.0's pins; own checks and flat timing pass
+     - +16.2 (sign-off)
+     - 0
+     - +12.1
+     - 0
+     - drc passes
+     - 6,204
+     - `signoff-top-6 <signoff-top-6.rst>`_
+   * - abstract-2
+     - both
+     - 1.1's LEF equal to 1.0's at both levels; SS model listed against 1.0's
+     -
+     -
+     -
+     -
+     -
+     -
+     - `abstract-2 <abstract-2.rst>`_
    * - model-1
      - protocol
      - both Murphi models
@@ -491,5 +511,6 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      - the protocol models note
 
-Pictures of the placed levels from place-2, of the routed levels of top-route-3 and tile-route-2, and
-drop-1's drop maps around the block's worst VSS point are in ``pictures/``.
+Pictures of the placed levels from place-2, of the routed levels of Release 1.1 (signoff-5 and
+signoff-top-6, the spares in), and drop-1's drop maps around the block's worst VSS point are in
+``pictures/``.
