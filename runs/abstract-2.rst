@@ -9,15 +9,11 @@ own worktree and build folder (``build/release-1.0``), on the same machine.
 Runs
 ----
 
-========================================================================  ===========  ===========================================
-command                                                                   wall time    result
-========================================================================  ===========  ===========================================
-``make release-views TOOLS_THREADS=6`` (1.0's tile and block, empty       15 min 45 s  1.0's two LEFs and the block's SS model
-build folder)
-``make handoff TOOLS_THREADS=6``                                          2 min 45 s   every read-back check passed at both levels
-``make handoff-lef-compare handoff-lef-compare-bad handoff-lib-compare    39 s         both levels PASS; both bad abstracts
-TOOLS_THREADS=6``                                                                      refused; 4,220 ports listed
-========================================================================  ===========  ===========================================
+- ``make release-views TOOLS_THREADS=6``, 1.0's tile and block from an empty build folder: 15 min 45 s,
+  1.0's two LEFs and the block's SS model.
+- ``make handoff TOOLS_THREADS=6``: 2 min 45 s, every read-back check passed at both levels.
+- ``make handoff-lef-compare handoff-lef-compare-bad handoff-lib-compare TOOLS_THREADS=6``: 39 s, both
+  levels PASS, both bad abstracts refused, 4,220 ports listed.
 
 ``make handoff`` ran after both levels had been built to their final stages, so its time is that of
 the views, SPEF and read-back alone.

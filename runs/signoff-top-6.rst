@@ -1,5 +1,5 @@
 signoff-top-6: the block's whole sign-off with spare cells and 1.0's pins
-========================================================================
+==========================================================================
 
 The block with 765 spare cells in 45 clusters, the mended SRAM grid of drop-1, and its 161 west and east
 pins drawn from 1.0's abstract (abstract-2), with the tile of signoff-5 inside it, on the tree of the
