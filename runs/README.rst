@@ -500,6 +500,36 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      -
      - `abstract-2 <abstract-2.rst>`_
+   * - eco-trial-2
+     - ring_tile
+     - metal-only ECO on the 1.1 tile, an inverter pair from the spares, six ECO checks pass
+     - +47.0 (sign-off)
+     - 0
+     - +9.1
+     -
+     - drc passes
+     - frozen, no cell changed
+     - `eco-trial-2 <eco-trial-2.rst>`_
+   * - eco-trial-2
+     - monkfish_ring
+     - metal-only ECO on the 1.1 block, an inverter pair from the spares, six ECO checks pass
+     - +16.2 (sign-off)
+     - 0
+     - +12.1
+     -
+     - drc passes
+     - frozen, no cell changed
+     - `eco-trial-2 <eco-trial-2.rst>`_
+   * - ci-5
+     - both
+     - CI on the Release 1.1 commit, 10 of 10
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ci-5 <ci-5.rst>`_
    * - model-1
      - protocol
      - both Murphi models
