@@ -78,7 +78,7 @@ first placements, and each names the run that found it.
        through the TAP took 5,239 cycles with every macro passing (checks-1). Gate-level simulation in
        sign-off: ``synth/test=mbist_traffic`` and ``final/test=mbist_traffic`` pass from three random
        starts and from all ones at both levels, the block's with the lower four macros failing
-       (signoff-4, signoff-top-5, release-2). Each level runs its own netlist with the other level in
+       (signoff-4, signoff-top-5, release-2, and signoff-5 and signoff-top-6). Each level runs its own netlist with the other level in
        RTL, so MBIST under traffic has not run on the netlists of both levels together.
    * - R7
      - One tree balanced at its sinks clocks the top's registers about 300 ps before the tile flops, so
@@ -168,7 +168,8 @@ first placements, and each names the run that found it.
        Gate-level simulation in sign-off: all twelve pass on the synthesized and final netlists of both levels from
        three random starts and from all ones, ``synth/test=reset``, ``final/test=reset``,
        ``synth/test=reset_sweep`` and ``final/test=reset_sweep`` among them (24 of 24 items at each
-       level in signoff-4, signoff-top-5 and release-2). On the RTL, ``make bench`` passes all twelve
+       level in signoff-4, signoff-top-5 and release-2, and in signoff-5 and signoff-top-6 with the spares
+       in). On the RTL, ``make bench`` passes all twelve
        from random starts of seeds 1, 2 and 3 and from all ones (draws-2), outside sign-off and CI.
        Four-state reset simulation of the final netlist: no control output unknown (checks-1). Sign-off's
        bench check on the RTL still starts from zeros only, and the gate-level runs start in two states.
