@@ -530,6 +530,17 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      -
      - `ci-5 <ci-5.rst>`_
+   * - release-3
+     - both
+     - Release 1.1 from a fresh clone: make signoff with the release bars, hand-off, LEF comparison, ECO
+       trial and its sign-off
+     - +47.0 / +16.2 (sign-off)
+     - 0
+     - +9.1 / +12.1
+     - 0
+     - drc passes
+     - 3,036 / 6,204
+     - `release-3 <release-3.rst>`_
    * - model-1
      - protocol
      - both Murphi models
