@@ -3,7 +3,7 @@
 # netlist and GDS into its own folder. eco/NAME.tcl describes the change, and eco/NAME/*.patch, if any,
 # the RTL and test change, which is applied to a copy of rtl/ and tb/ and never to the tree itself.
 ECO_TILE ?= tile_inverter_pair
-ECO_BLOCK ?= block_inverter_pair
+ECO_BLOCK ?= block_revision_id
 ECO_TILE_DIR = $(FLOW_BUILD)/eco/ring_tile
 ECO_BLOCK_DIR = $(FLOW_BUILD)/eco/monkfish_ring
 ECO_SIGNOFF_CHECKS = frozen,equiv,routing,drc,lvs,slack
@@ -50,6 +50,10 @@ $(ECO_BLOCK_DIR)/synth/monkfish_ring.v: $(ECO_BLOCK_DIR)/tree.stamp
 	@cp $(ECO_BLOCK_DIR)/patched/synth/monkfish_ring.v $@
 endif
 
+# The design file of the patched copy, which the block's ECO configuration names.
+$(ECO_BLOCK_DIR)/monkfish_ring.json: designs/monkfish_ring.json $(ECO_BLOCK_DIR)/tree.stamp flow/eco_design.py
+	@python3 flow/eco_design.py $< $(ECO_BLOCK_DIR)/tree $@
+
 # The bench on the patched copy, with the tree's model and cases.
 .PHONY: eco-bench-tile eco-bench-block
 eco-bench-tile: $(ECO_TILE_DIR)/tree.stamp
@@ -60,16 +64,51 @@ eco-bench-block: $(ECO_BLOCK_DIR)/tree.stamp
 	@$(MAKE) --no-print-directory TB_BUILD=$(ECO_BLOCK_DIR)/tb TB_FILES="model/ring_model_pkg.sv $(ECO_BLOCK_DIR)/tree/tb/monkfish_ring_tb.sv" \
 		TB_RTL_FILES="$(addprefix $(ECO_BLOCK_DIR)/tree/,$(TB_RTL_FILES))" bench-verilator
 
+# LAYOUT
+# Four steps, each with its own output. The first maps the change onto spares and reconnects them in the
+# frozen database, and writes it as the patched DEF with the changed nets unrouted. The second routes
+# those nets in a scratch session in which every other net is held, and the third splices their wiring
+# into the patched DEF and fails on any other difference from the start. The last reads the result as
+# the ECO's database and times the moved pins again.
+ECO_TECH_LEF = $(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+ECO_SCRIPTS = flow/eco_metal.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_final.tcl
+
+define ECO_LAYOUT
+$(1)/eco_patched.def: $(1)/eco.inputs | $$(FLOW_LIBS_SS) $$(FLOW_LIBS_FF)
+	@echo "flow: ECO $(2) on $(3)"
+	@$(5) FLOW_LEVEL_DIR=$(1) ECO_START=$(4)/final.odb ECO_CHANGE=eco/$(2).tcl \
+		$$(TOOLS_PNR) flow/eco_metal.tcl > $(1)/eco.log 2>&1 \
+		|| { rm -f $$@; grep "^eco:" $(1)/eco.log; tail -5 $(1)/eco.log; exit 1; }
+	@grep "^eco:" $(1)/eco.log
+
+$(1)/eco_routed.def: $(1)/eco_patched.def
+	@echo "flow: routing of the ECO's nets on $(3), every other net held"
+	@$(5) FLOW_LEVEL_DIR=$(1) ECO_TOP_LAYER=$(6) $$(TOOLS_PNR) flow/eco_route.tcl > $(1)/eco_route.log 2>&1 \
+		|| { rm -f $$@; grep "^eco:" $(1)/eco_route.log; tail -5 $(1)/eco_route.log; exit 1; }
+	@grep "^eco:" $(1)/eco_route.log
+
+$(1)/final.def: $(1)/eco_routed.def
+	@python3 flow/eco_splice.py $(4)/final.def $(1)/eco_patched.def $(1)/eco_routed.def $(1)/eco_nets.txt \
+		$$(ECO_TECH_LEF) $(6) $$@.new $(1)/eco_wiring.txt \
+		|| { rm -f $$@.new; exit 1; }
+	@mv $$@.new $$@
+
+$(1)/final.odb: $(1)/final.def
+	@$(5) FLOW_LEVEL_DIR=$(1) $$(TOOLS_PNR) flow/eco_final.tcl > $(1)/eco_final.log 2>&1 \
+		|| { rm -f $$@; grep "^eco:" $(1)/eco_final.log; tail -5 $(1)/eco_final.log; exit 1; }
+	@grep "^eco:" $(1)/eco_final.log
+endef
+
+# The block's fix keeps to M1 to M4 and V1 to V3, so that it needs the fewest masks. The tile's trial
+# may use every signal layer of the tile.
+ECO_BLOCK_TOP_LAYER = M4
+ECO_TILE_TOP_LAYER = M6
+
 # TILE
 $(ECO_TILE_DIR)/eco.inputs: $(FLOW_TILE_DIR)/final.odb flow-force
-	$(call FLOW_STAMP,$(FLOW_TILE_DIR)/final.odb eco/$(ECO_TILE).tcl flow/eco_metal.tcl $(FLOW_LAYOUT_SCRIPTS),$(FLOW_LIBS_SS) $(FLOW_LIBS_FF))
+	$(call FLOW_STAMP,$(FLOW_TILE_DIR)/final.odb eco/$(ECO_TILE).tcl $(ECO_SCRIPTS) $(FLOW_LAYOUT_SCRIPTS),$(FLOW_LIBS_SS) $(FLOW_LIBS_FF))
 
-$(ECO_TILE_DIR)/final.odb: $(ECO_TILE_DIR)/eco.inputs | $(FLOW_LIBS_SS) $(FLOW_LIBS_FF)
-	@echo "flow: ECO $(ECO_TILE) on ring_tile"
-	@$(FLOW_TILE_ENV) $(FLOW_TILE_CORNERS_ENV) FLOW_LEVEL_DIR=$(ECO_TILE_DIR) ECO_START=$(FLOW_TILE_DIR)/final.odb \
-		ECO_CHANGE=eco/$(ECO_TILE).tcl $(TOOLS_PNR) flow/eco_metal.tcl > $(ECO_TILE_DIR)/eco.log 2>&1 \
-		|| { rm -f $@; grep "^eco:" $(ECO_TILE_DIR)/eco.log; tail -5 $(ECO_TILE_DIR)/eco.log; exit 1; }
-	@grep "^eco:" $(ECO_TILE_DIR)/eco.log
+$(eval $(call ECO_LAYOUT,$(ECO_TILE_DIR),$(ECO_TILE),ring_tile,$(FLOW_TILE_DIR),$(FLOW_TILE_ENV) $(FLOW_TILE_CORNERS_ENV),$(ECO_TILE_TOP_LAYER)))
 
 $(ECO_TILE_DIR)/final.v: $(ECO_TILE_DIR)/final.odb flow/netlist.tcl
 	@$(FLOW_TILE_ENV) FLOW_LEVEL_DIR=$(ECO_TILE_DIR) FLOW_STAGE=final FLOW_OUT=$@ $(TOOLS_PNR) flow/netlist.tcl \
@@ -98,14 +137,9 @@ eco-trial-bad: $(FLOW_TILE_DIR)/final.odb | $(FLOW_LIBS_SS) $(FLOW_LIBS_FF)
 # BLOCK
 # The block's ECO reads the routed tile's views and merges its GDS, as the block's final stages do.
 $(ECO_BLOCK_DIR)/eco.inputs: $(TOP_DIR)/final.odb flow-force
-	$(call FLOW_STAMP,$(TOP_DIR)/final.odb eco/$(ECO_BLOCK).tcl flow/eco_metal.tcl $(TOP_LAYOUT_SCRIPTS) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF),$(TOP_LIBS) $(FLOW_LIBS_FF))
+	$(call FLOW_STAMP,$(TOP_DIR)/final.odb eco/$(ECO_BLOCK).tcl $(ECO_SCRIPTS) $(TOP_LAYOUT_SCRIPTS) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF),$(TOP_LIBS) $(FLOW_LIBS_FF))
 
-$(ECO_BLOCK_DIR)/final.odb: $(ECO_BLOCK_DIR)/eco.inputs | $(FLOW_LIBS_SS) $(FLOW_LIBS_FF)
-	@echo "flow: ECO $(ECO_BLOCK) on monkfish_ring"
-	@$(TOP_ENV) $(TOP_CORNERS_ENV) FLOW_LEVEL_DIR=$(ECO_BLOCK_DIR) ECO_START=$(TOP_DIR)/final.odb \
-		ECO_CHANGE=eco/$(ECO_BLOCK).tcl $(TOOLS_PNR) flow/eco_metal.tcl > $(ECO_BLOCK_DIR)/eco.log 2>&1 \
-		|| { rm -f $@; grep "^eco:" $(ECO_BLOCK_DIR)/eco.log; tail -5 $(ECO_BLOCK_DIR)/eco.log; exit 1; }
-	@grep "^eco:" $(ECO_BLOCK_DIR)/eco.log
+$(eval $(call ECO_LAYOUT,$(ECO_BLOCK_DIR),$(ECO_BLOCK),monkfish_ring,$(TOP_DIR),$(TOP_ENV) $(TOP_CORNERS_ENV),$(ECO_BLOCK_TOP_LAYER)))
 
 $(ECO_BLOCK_DIR)/final.v: $(ECO_BLOCK_DIR)/final.odb flow/netlist.tcl
 	@$(TOP_ENV) FLOW_LEVEL_DIR=$(ECO_BLOCK_DIR) FLOW_STAGE=final FLOW_OUT=$@ $(TOOLS_PNR) flow/netlist.tcl \
@@ -133,7 +167,7 @@ eco-tile-files: $(ECO_TILE_DIR)/final.odb $(ECO_TILE_DIR)/final.v $(ECO_TILE_DIR
 eco-trial-block:
 	@$(MAKE) --no-print-directory TOP_TILE_STAGE=final eco-block-files
 
-eco-block-files: $(ECO_BLOCK_DIR)/final.odb $(ECO_BLOCK_DIR)/final.v $(ECO_BLOCK_DIR)/final.gds \
+eco-block-files: $(ECO_BLOCK_DIR)/monkfish_ring.json $(ECO_BLOCK_DIR)/final.odb $(ECO_BLOCK_DIR)/final.v $(ECO_BLOCK_DIR)/final.gds \
 		$(ECO_BLOCK_DIR)/synth/monkfish_ring.v flow-views
 
 signoff-eco-tile: eco-trial-tile

@@ -27,6 +27,27 @@ proc eco_net_of {inst_name pin_name} {
     return [$net getName]
 }
 
+proc eco_net {net_name} {
+    if {[[ord::get_db_block] findNet $net_name] eq "NULL"} {
+        error "eco: no net $net_name"
+    }
+    return $net_name
+}
+
+# The input pins on a net, each as an instance and pin name.
+proc eco_loads {net_name} {
+    set loads {}
+    foreach iterm [[[ord::get_db_block] findNet [eco_net $net_name]] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+    }
+    if {![llength $loads]} {
+        error "eco: net $net_name has no load"
+    }
+    return $loads
+}
+
 proc eco_gate {kind args} {
     global gates
     if {![llength $args] || [llength $args] % 2} {
@@ -47,39 +68,6 @@ proc eco_connect {inst_name pin_name net_name} {
 source $env(ECO_CHANGE)
 if {![llength $gates] && ![llength $moves]} {
     error "eco: $env(ECO_CHANGE) changes nothing"
-}
-
-# WIRES BEFORE
-# Every net's shapes are kept by layer, so that the end can name each net and layer that routing changed.
-# A via counts on its cut layer and on the two metals of its enclosures.
-set shape_iterator [odb::new_dbWireShapeItr]
-set shape [odb::new_dbShape]
-
-proc wire_layers {net} {
-    global shape_iterator shape
-    set layers [dict create]
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return $layers
-    }
-    $shape_iterator begin $wire
-    while {[$shape_iterator next $shape]} {
-        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            foreach via_box [$via getBoxes] {
-                dict lappend layers [[$via_box getTechLayer] getName] [list [$via getName] {*}$box]
-            }
-        } else {
-            dict lappend layers [[$shape getTechLayer] getName] $box
-        }
-    }
-    return $layers
-}
-
-set wires_before [dict create]
-foreach net [$block getNets] {
-    dict set wires_before [$net getName] [wire_layers $net]
 }
 
 # PLACES
@@ -186,25 +174,14 @@ set ::clock_tree_built 1
 extract_routed $platform/rcx_patterns.rules
 read_sdc $env(FLOW_SDC)
 
-proc report_pins {stage pins} {
-    foreach pin $pins {
-        set setup [find_timing_paths -through [get_pins $pin] -scenes SS -path_delay max]
-        set hold [find_timing_paths -through [get_pins $pin] -scenes FF -path_delay min]
-        if {![llength $setup] || ![llength $hold]} {
-            error "eco: no timed path through $pin"
-        }
-        puts [format "eco: %s %s setup %.1f ps at SS, hold %.1f ps at FF" $stage $pin \
-            [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
-    }
-}
+source $env(FLOW_DIR)/eco_timing.tcl
 
 set moved_pins [lmap move $moves { join [lrange $move 0 1] / }]
 report_pins before $moved_pins
 
 # RECONNECTION
-# The router follows the edits from here on. Each spare pin leaves its tie net, and each moved pin leaves
-# its net, so those nets are routed again too. The spares keep their dont_touch.
-global_route -start_incremental
+# Each spare pin leaves its tie net, and each moved pin leaves its net, so those nets are routed again
+# too. The spares keep their dont_touch.
 set touched {}
 
 proc move_pin {iterm net_name} {
@@ -243,25 +220,19 @@ foreach move $moves {
 }
 set touched [lsort -unique $touched]
 
-# ROUTING OF THE CHANGED NETS
-# Only the touched nets lose their wires. Every other net keeps its wires as they are in the database.
+# PATCHED DATABASE
+# The touched nets lose their wires here and are routed in a session of their own, in which every other
+# net is held as it is. Their names go to that session in a list.
 foreach net_name $touched {
     set wire [[$block findNet $net_name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $level_dir/eco_drc.rpt
-set violations [detailed_route_num_drvs]
-puts "eco: $violations violations after routing"
-if {$violations > 0} {
-    error "eco: routing left $violations violations ($level_dir/eco_drc.rpt)"
-}
-
-save_stage final
+save_stage eco_patched
+set file [open $level_dir/eco_nets.txt w]
+puts $file [join $touched \n]
+close $file
 
 # REPORT
 foreach entry $mapped {
@@ -278,43 +249,7 @@ foreach entry $mapped {
     }
 }
 puts "eco: nets changed [join $touched {, }]"
-
-set rerouted {}
-set layers_touched {}
-foreach net [$block getNets] {
-    set name [$net getName]
-    set before [expr {[dict exists $wires_before $name] ? [dict get $wires_before $name] : {}}]
-    set after [wire_layers $net]
-    set changed {}
-    foreach layer [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
-        set old [expr {[dict exists $before $layer] ? [lsort [dict get $before $layer]] : {}}]
-        set new [expr {[dict exists $after $layer] ? [lsort [dict get $after $layer]] : {}}]
-        if {$old ne $new} {
-            lappend changed $layer
-        }
-    }
-    if {![llength $changed]} continue
-    lappend rerouted $name
-    lappend layers_touched {*}$changed
-    set kind [expr {$name in $touched ? "changed" : "neighbour"}]
-    puts "eco: wires of $kind net $name changed on [join [lsort -dictionary $changed] {, }]"
-}
-set others [llength [lmap name $rerouted { if {$name in $touched} continue; set name }]]
-puts "eco: [llength $rerouted] nets rerouted, $others of them not changed by the description"
-puts "eco: layers touched [join [lsort -dictionary -unique $layers_touched] {, }]"
-if {$others > 0} {
-    error "eco: the router moved $others nets that the change does not touch"
-}
-
-# TIMING AFTER
-extract_routed $platform/rcx_patterns.rules
-report_pins after $moved_pins
-foreach entry $mapped {
-    set spare [lindex $entry 0]
-    foreach iterm [$spare getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            report_checks -through [get_pins [pin_name $iterm]] -scenes SS -path_delay max -format full -digits 1
-        }
-    }
-}
+set file [open $level_dir/eco_pins.txt w]
+puts $file [join $moved_pins \n]
+close $file
 puts [format "eco: run time %.1f s" [expr {([clock milliseconds] - $start_time) / 1000.0}]]
