@@ -5,14 +5,14 @@ include = [
     "signoff/monkfish_ring_bumps.toml",
     "signoff/monkfish_ring_logic.toml",
 ]
-design = "designs/monkfish_ring.json"
+design = "$build/eco/monkfish_ring/monkfish_ring.json"
 
 # The block's deck and timing runs take several times a tile's.
 patience = 2
 
 # Built files, under the folder that -D build=FOLDER names. The tile's views and GDS are those of the frozen
-# tile. The ECO's netlist reference is the frozen synthesized netlist, or that of the patched copy where
-# the ECO changes the RTL.
+# tile. The design file, RTL and bench are the patched copy's, which make writes, and the netlist
+# reference is the patched copy's synthesized netlist.
 [vars]
 build = "build"
 tile_views = "$build/ring_tile/views"
@@ -23,14 +23,32 @@ def = "$build/eco/monkfish_ring/final.def"
 gds = "$build/eco/monkfish_ring/final.gds"
 
 # FROZEN DESIGN
-# A fix changes metal alone, so the cells stay as they are, fill included. Its changed nets are routed
-# again on the block's signal layers and reach the cells' pins through V1 and M1. The layers listed must
-# stay as they are.
+# The revision changes metal alone, so the cells stay as they are, fill included. Its nets are routed on
+# M1 to M4 and reach the cells' pins through V1 and M1, so that only the masks of M1 to M4 and V1 to V3
+# change. Every layer from V4 up must stay as it is.
 [frozen]
 start = "$build/monkfish_ring/final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "A fix may change M1 to M7 and V1 to V6, where the block routes its signals and reaches the cells' pins. M8 and M9 carry the power mesh and the supply pins, and must stay as they are with their vias. The check keeps the layers that this list names: with M2 named, the tile's inverter pair failed it on its vias, and with M7 named the tile passed."
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "The revision is built from spares on the base layers of Release 1.1, and its wires keep to M1 to M4 and V1 to V3, so that it needs the fewest new masks."
+
+# THE FIX'S OWN TARGETS
+# Spares alone: no cell is added, removed, resized or moved.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # POWER
 # Power and drop are taken over the workload's saturated window of neighbour traffic, which the bench
