@@ -55,15 +55,18 @@ signoff-early-top: $(TOP_DIR)/place.odb top-views
 		-D tile_views=$(TOP_TILE_VIEWS) --out $(SIGNOFF_OUT)/early_monkfish_ring
 
 # SIGN-OFF, WHOLE RUNS
-# make signoff builds both levels to GDS, the block with the routed tile's views and GDS, and runs
-# sign-off on each, the tile first, since the block's levels check reads the tile's verdict. Our own
-# scripts then run on the final netlists and databases. It goes on past a failure (make -k), so that
-# every miss is seen, and fails if anything failed. SIGNOFF_ARGS=--release applies the release bars to both
-# whole runs.
+# make signoff builds both levels of Release 1.1 to GDS, the block with the routed tile's views and GDS,
+# applies the revision's metal-only ECO to the block, and runs sign-off on the tile and on the revised
+# block, the tile first, since the block's levels check reads the tile's verdict. Our own scripts then run
+# on the final netlists and databases, the block's being the revision's. It goes on past a failure
+# (make -k), so that every miss is seen, and fails if anything failed. SIGNOFF_ARGS=--release applies the
+# release bars to both whole runs.
 .PHONY: signoff signoff-levels signoff-tile signoff-top signoff-own
+SIGNOFF_REVISION = CHECK_TOP_LEVEL_DIR=$(ECO_BLOCK_DIR) CHECK_IDCODE=24d52001 FLAT_TOP_RUN=$(SIGNOFF_OUT)/monkfish_ring_eco
+
 signoff:
-	$(MAKE) -k TOP_TILE_STAGE=final CHECK_TILE_STAGE=final CHECK_TOP_STAGE=final signoff-levels signoff-own \
-		signoff-own-bad
+	$(MAKE) -k TOP_TILE_STAGE=final CHECK_TILE_STAGE=final CHECK_TOP_STAGE=final $(SIGNOFF_REVISION) \
+		signoff-levels signoff-own signoff-own-bad
 
 signoff-levels: signoff-tile signoff-top
 
@@ -71,16 +74,23 @@ signoff-tile: flow-route flow-gds flow-views flow-final-report
 	signoff run signoff/ring_tile.toml -j $(SIGNOFF_WHOLE_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) \
 		--out $(SIGNOFF_OUT)/ring_tile
 
-signoff-top: signoff-tile top-eco top-gds top-final-report
+signoff-top: signoff-tile top-eco top-gds top-final-report eco-block-files
 	@test "$(TOP_TILE_STAGE)" = final || { echo "signoff-top: the block needs TOP_TILE_STAGE=final"; exit 1; }
+	signoff run signoff/monkfish_ring_eco.toml -j $(SIGNOFF_WHOLE_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) \
+		--out $(SIGNOFF_OUT)/monkfish_ring_eco
+
+# Release 1.1's block alone, as 1.0 and 1.1 signed it off.
+.PHONY: signoff-base
+signoff-base: signoff-tile top-eco top-gds top-final-report
+	@test "$(TOP_TILE_STAGE)" = final || { echo "signoff-base: the block needs TOP_TILE_STAGE=final"; exit 1; }
 	signoff run signoff/monkfish_ring.toml -j $(SIGNOFF_WHOLE_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) \
 		--out $(SIGNOFF_OUT)/monkfish_ring
 
 # Our own checks on the final netlists and databases, and each one seen to refuse a bad input.
 .PHONY: signoff-own-bad
-signoff-own: checks chains check-cell-shares check-ir-shift check-flat-timing
+signoff-own: checks chains chains-revision check-cell-shares check-ir-shift check-flat-timing
 
-signoff-own-bad: checks-bad chains-bad check-cell-shares-bad check-ir-shift-bad check-flat-timing-bad
+signoff-own-bad: checks-bad chains-bad chains-revision-bad check-cell-shares-bad check-ir-shift-bad check-flat-timing-bad
 
 # CI
 .PHONY: ci

@@ -11,6 +11,8 @@ CHECK_SEED ?= 1
 CHECK_TIMEOUT_S ?= 900
 CHECK_TILE_STAGE ?= place
 CHECK_TOP_STAGE ?= place
+CHECK_TOP_LEVEL_DIR ?= $(TOP_DIR)
+CHECK_IDCODE ?= 14d52001
 CHECK_SRAM_MODEL = rtl/lib/sim/fakeram_256x128.sv
 
 # The netlist writer and the simulator take their thread counts from the tools' include.
@@ -42,7 +44,7 @@ $(CHECK_CELLS)/models.f: $(CHECK_KIT_MODELS) scripts/sim_cells.v
 # The checks never build a layout. The netlist is written again on every call and replaces the old one
 # only when it differs, so that the simulations are rebuilt only for a changed netlist.
 CHECK_TILE_DB = $(FLOW_TILE_DIR)/$(CHECK_TILE_STAGE).odb
-CHECK_TOP_DB = $(TOP_DIR)/$(CHECK_TOP_STAGE).odb
+CHECK_TOP_DB = $(CHECK_TOP_LEVEL_DIR)/$(CHECK_TOP_STAGE).odb
 
 .PHONY: check-force
 check-force:
@@ -60,7 +62,7 @@ $(CHECK_DIR)/netlist/ring_tile.v: check-force
 	$(call CHECK_NETLIST,$(CHECK_TILE_DB),$(FLOW_TILE_ENV),$(CHECK_TILE_STAGE),$@)
 
 $(CHECK_DIR)/netlist/monkfish_ring.v: check-force
-	$(call CHECK_NETLIST,$(CHECK_TOP_DB),$(TOP_ENV),$(CHECK_TOP_STAGE),$@)
+	$(call CHECK_NETLIST,$(CHECK_TOP_DB),$(TOP_ENV) FLOW_LEVEL_DIR=$(CHECK_TOP_LEVEL_DIR),$(CHECK_TOP_STAGE),$@)
 
 CHECK_TILE_NETLIST = $(CHECK_DIR)/netlist/ring_tile.v
 CHECK_TOP_NETLIST = $(CHECK_DIR)/netlist/monkfish_ring.v
@@ -149,7 +151,9 @@ check-scan-shift-bad: $(CHECK_SCAN_BAD)/files.f
 
 # MEMORY BIST THROUGH THE TAP
 # The testbench starts March C- with MBIST_CTRL and polls MBIST_STATUS, with tck at 20 ns and ring_clk at
-# 0.943 ns. It fails on a failing macro and above 20,000 ring cycles. Each session writes a results file
+# 0.943 ns. It first reads IDCODE after Test-Logic-Reset, which must be CHECK_IDCODE (0x14D5_2001 in
+# 1.0 and 1.1, 0x24D5_2001 in the revision). It fails on a wrong IDCODE, a failing macro and above 20,000
+# ring cycles. Each session writes a results file
 # with the TAP scans in order, the ring cycles and each macro's pass flag and first failing address. A
 # file without eight macro lines and the run's own verdict fails the judge, so that no stale or cut-off
 # file is handed off.
@@ -159,10 +163,10 @@ CHECK_MBIST_RESULTS = $(CHECK_MBIST)/mbist_results.txt
 $(CHECK_MBIST)/files.f: scripts/mbist_tb.sv $(CHECK_BLOCK_FILES) $(CHECK_CELLS)/models.f
 	$(call CHECK_FILES,$(@D),scripts/mbist_tb.sv $(CHECK_BLOCK_FILES),)
 
-# $(1) folder, $(2) results file
+# $(1) folder, $(2) results file, $(3) the IDCODE that the netlist must read
 define CHECK_MBIST_JUDGE
 ( rm -f $(2); \
-	$(call CHECK_RUN,$(1),MBIST,+results=$(abspath $(2)),mbist_tb); \
+	$(call CHECK_RUN,$(1),MBIST,+results=$(abspath $(2)) +idcode=$(3),mbist_tb); \
 	grep '^mbist:\|^FIGURE\|^MBIST' $(1)/run.log; \
 	test -f $(2) || { echo "checks: no results file $(2)"; exit 1; }; \
 	test "$$(grep -c '^macro [0-7] \(pass\|FAIL\) first_failing_address ' $(2))" = 8 \
@@ -175,7 +179,7 @@ endef
 .PHONY: check-mbist-netlist
 check-mbist-netlist: $(CHECK_MBIST)/files.f
 	@echo "checks: memory BIST through the TAP on monkfish_ring ($(CHECK_TOP_STAGE))"
-	@$(call CHECK_MBIST_JUDGE,$(CHECK_MBIST),$(CHECK_MBIST_RESULTS))
+	@$(call CHECK_MBIST_JUDGE,$(CHECK_MBIST),$(CHECK_MBIST_RESULTS),$(CHECK_IDCODE))
 
 # The bad block has macro 5 (bank 2, bits 255:128) replaced by a copy of the model whose bit 77 is
 # stuck at 1. Exactly that macro must fail, first at address 0, whose read of the zero background
@@ -200,7 +204,7 @@ $(CHECK_MBIST_BAD)/files.f: scripts/mbist_tb.sv $(CHECK_BAD_INPUTS)/monkfish_rin
 
 .PHONY: check-mbist-netlist-bad
 check-mbist-netlist-bad: $(CHECK_MBIST_BAD)/files.f
-	@if $(call CHECK_MBIST_JUDGE,$(CHECK_MBIST_BAD),$(CHECK_MBIST_FAULT_RESULTS)) > $(CHECK_MBIST_BAD)/judge.log 2>&1; then \
+	@if $(call CHECK_MBIST_JUDGE,$(CHECK_MBIST_BAD),$(CHECK_MBIST_FAULT_RESULTS),$(CHECK_IDCODE)) > $(CHECK_MBIST_BAD)/judge.log 2>&1; then \
 		cat $(CHECK_MBIST_BAD)/judge.log; echo "checks: MBIST passed a block with a stuck SRAM bit"; exit 1; fi
 	@cat $(CHECK_MBIST_BAD)/judge.log
 	@test "$$(grep -c '^mbist: macro [0-9] FAIL' $(CHECK_MBIST_BAD)/run.log)" = 1 \
@@ -210,6 +214,23 @@ check-mbist-netlist-bad: $(CHECK_MBIST_BAD)/files.f
 		&& grep -q '^macro 5 FAIL first_failing_address 0$$' $(CHECK_MBIST_FAULT_RESULTS) \
 		|| { echo "checks: the results file does not show macro 5 alone, failing at address 0"; exit 1; }
 	@echo "checks: MBIST reported macro 5 failing at address 0 and no other macro, as it must"
+
+# The same run on the same netlist, told to expect the other release's IDCODE, must fail on it.
+CHECK_MBIST_IDCODE_BAD = $(CHECK_DIR)/mbist_idcode_bad
+CHECK_IDCODE_OTHER = $(if $(filter 14d52001,$(CHECK_IDCODE)),24d52001,14d52001)
+
+$(CHECK_MBIST_IDCODE_BAD)/files.f: scripts/mbist_tb.sv $(CHECK_BLOCK_FILES) $(CHECK_CELLS)/models.f
+	$(call CHECK_FILES,$(@D),scripts/mbist_tb.sv $(CHECK_BLOCK_FILES),)
+
+.PHONY: check-mbist-idcode-bad
+check-mbist-idcode-bad: $(CHECK_MBIST_IDCODE_BAD)/files.f
+	@if $(call CHECK_MBIST_JUDGE,$(CHECK_MBIST_IDCODE_BAD),$(CHECK_MBIST_IDCODE_BAD)/mbist_results.txt,$(CHECK_IDCODE_OTHER)) \
+		> $(CHECK_MBIST_IDCODE_BAD)/judge.log 2>&1; then \
+		cat $(CHECK_MBIST_IDCODE_BAD)/judge.log; echo "checks: MBIST passed a netlist whose IDCODE is not 0x$(CHECK_IDCODE_OTHER)"; exit 1; fi
+	@grep '^mbist: IDCODE\|^MBIST' $(CHECK_MBIST_IDCODE_BAD)/run.log
+	@grep -q '^MBIST FAIL IDCODE reads 0x$(CHECK_IDCODE), expected 0x$(CHECK_IDCODE_OTHER)$$' $(CHECK_MBIST_IDCODE_BAD)/run.log \
+		|| { echo "checks: MBIST failed the wrong IDCODE for another reason"; exit 1; }
+	@echo "checks: MBIST refused the netlist against the other release's IDCODE, as it must"
 
 # RESET FROM X
 # The simulator runs the block from X in four states: the three resets, then a record, a bus read and
@@ -318,7 +339,7 @@ check-throughput-bad:
 # The share and drop checks read each level's routed database. Like the other checks, they never build
 # a layout, and a missing database fails them.
 CHECK_FINAL_TILE_DB ?= $(FLOW_TILE_DIR)/final.odb
-CHECK_FINAL_TOP_DB ?= $(TOP_DIR)/final.odb
+CHECK_FINAL_TOP_DB ?= $(CHECK_TOP_LEVEL_DIR)/final.odb
 
 check-cell-shares check-cell-shares-bad check-ir-shift check-ir-shift-bad $(CHECK_BAD_INPUTS)/ring_tile_slvt.odb: \
 	TOOLS_THREADS = $(CHECK_JOBS)
@@ -497,7 +518,7 @@ check-flat-timing-placed: $(FLOW_TILE_DIR)/place.odb $(TOP_DIR)/place.odb
 # Each level's chains are traced in its final database. The block takes its tiles' segments from the
 # tile's chains file, which must describe the tile that the block was routed with (TOP_TILE_STAGE = final).
 CHAINS_TILE_FILE = $(FLOW_TILE_DIR)/ring_tile_chains.txt
-CHAINS_TOP_FILE = $(TOP_DIR)/monkfish_ring_chains.txt
+CHAINS_TOP_FILE = $(CHECK_TOP_LEVEL_DIR)/monkfish_ring_chains.txt
 CHAINS_BAD_DIR = $(FLOW_BUILD)/chains_bad
 
 $(CHAINS_TILE_FILE) $(CHAINS_TOP_FILE) chains-bad: private TOOLS_THREADS = 1
@@ -512,7 +533,7 @@ endef
 $(CHAINS_TILE_FILE): $(FLOW_TILE_DIR)/final.odb scripts/write_chains.tcl
 	$(call CHAINS_WRITE,$<,,$@)
 
-$(CHAINS_TOP_FILE): $(TOP_DIR)/final.odb $(CHAINS_TILE_FILE) scripts/write_chains.tcl
+$(CHAINS_TOP_FILE): $(CHECK_TOP_LEVEL_DIR)/final.odb $(CHAINS_TILE_FILE) scripts/write_chains.tcl
 	@test "$(TOP_TILE_STAGE)" = final \
 		|| { echo "chains: the block holds the tile's $(TOP_TILE_STAGE) views, so its chains need TOP_TILE_STAGE=final"; exit 1; }
 	$(call CHAINS_WRITE,$<,$(CHAINS_TILE_FILE),$@)
@@ -537,5 +558,22 @@ chains-bad: $(FLOW_TILE_DIR)/final.odb
 	@rm -f $(CHAINS_BAD_DIR)/ring_tile_cut.odb
 	@echo "chains: the chains of the tile with a cut scan input were refused, as they must be"
 
+# CHAINS OF A METAL-ONLY REVISION
+# A revision keeps 1.1's chains, so its chains file must equal the one of the base that it was built on.
+# The bad input is the tile's chains file, which the block's must never equal.
+CHAINS_BASE_FILE = $(TOP_DIR)/monkfish_ring_chains.txt
+
+.PHONY: chains-revision chains-revision-bad
+chains-revision: $(CHAINS_TOP_FILE)
+	@test "$(CHAINS_TOP_FILE)" != "$(CHAINS_BASE_FILE)" || { echo "chains: no revision named (CHECK_TOP_LEVEL_DIR)"; exit 1; }
+	@$(MAKE) --no-print-directory CHECK_TOP_LEVEL_DIR=$(TOP_DIR) $(CHAINS_BASE_FILE)
+	@cmp $(CHAINS_TOP_FILE) $(CHAINS_BASE_FILE) \
+		|| { echo "chains: the revision's chains differ from those of its base"; exit 1; }
+	@echo "chains: the revision's chains equal its base's ($$(grep -c . $(CHAINS_BASE_FILE)) lines)"
+
+chains-revision-bad: $(CHAINS_TILE_FILE) $(CHAINS_TOP_FILE)
+	@if cmp -s $(CHAINS_TILE_FILE) $(CHAINS_TOP_FILE); then echo "chains: the comparison passed the tile's chains"; exit 1; fi
+	@echo "chains: the comparison refused the tile's chains in place of the block's, as it must"
+
 checks: check-scan-shift check-mbist-netlist check-reset-x check-throughput
-checks-bad: check-scan-shift-bad check-mbist-netlist-bad check-reset-x-bad check-throughput-bad
+checks-bad: check-scan-shift-bad check-mbist-netlist-bad check-mbist-idcode-bad check-reset-x-bad check-throughput-bad

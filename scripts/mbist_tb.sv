@@ -124,8 +124,14 @@ module mbist_tb;
     int failing = 0;
     string results_path = "mbist_results.txt";
     string verdict;
+    logic [31:0] idcode_expected;
+    logic [31:0] idcode;
 
     void'($value$plusargs("results=%s", results_path));
+    if (!$value$plusargs("idcode=%h", idcode_expected)) begin
+      $display("MBIST FAIL no +idcode=HEX given");
+      $finish;
+    end
     results = $fopen(results_path, "w");
     if (results == 0) begin
       $display("MBIST FAIL cannot write %s", results_path);
@@ -151,6 +157,13 @@ module mbist_tb;
 
     tap_step(1'b1, 1'b0, captured[0]);
     tap_idle(2);
+
+    // Test-Logic-Reset selects IDCODE, which tells the revisions apart.
+    tap_shift(1'b0, 32, '0, captured);
+    idcode = captured[31:0];
+    $display("mbist: IDCODE 0x%08h, expected 0x%08h", idcode, idcode_expected);
+    $fdisplay(results, "idcode 0x%08h", idcode);
+
     tap_shift(1'b1, 4, 128'(MBIST_CTRL), captured);
     if (captured[3:0] !== 4'b0001) begin
       $display("MBIST FAIL Capture-IR gave %b, expected 0001", captured[3:0]);
@@ -183,7 +196,9 @@ module mbist_tb;
     end
     $display("mbist: %0d status scans, from Update-DR of the start to the end of the last scan", polls);
     $display("FIGURE mbist_cycles %0d", end_cycle - start_cycle);
-    if ($isunknown(status)) begin
+    if (idcode !== idcode_expected) begin
+      verdict = $sformatf("MBIST FAIL IDCODE reads 0x%08h, expected 0x%08h", idcode, idcode_expected);
+    end else if ($isunknown(status)) begin
       verdict = $sformatf("MBIST FAIL the status has unknown bits: %b", status);
     end else if (failing) begin
       verdict = $sformatf("MBIST FAIL %0d of 8 macros failing", failing);
