@@ -730,53 +730,67 @@ the fill stays where it is.
 
 An ECO named NAME consists of these files:
 
-- ``eco/NAME.tcl`` describes the change with three commands. ``eco_net_of INSTANCE PIN`` gives the net
-  on a pin of the frozen design. ``eco_gate KIND PIN NET ...`` asks for a gate of one spare kind (``inv``,
-  ``buf``, ``nand2``, ``nor2``, ``and2``, ``or2``, ``ao21``, ``ao22``, ``xor2``, ``flop``, and at the
-  block ``resetflop``) with its pins on the nets given. ``eco_connect INSTANCE PIN NET`` moves a pin of
-  the frozen design to another net. A net that the design lacks is created, and a spare input that the
-  description leaves out stays on its tie net.
+- ``eco/NAME.tcl`` describes the change. ``eco_net_of INSTANCE PIN`` gives the net on a pin of the
+  frozen design, ``eco_net NAME`` a net of the frozen design by name, and ``eco_loads NET`` the input pins
+  on a net. ``eco_gate KIND PIN NET ...`` asks for a gate of one spare kind (``inv``, ``buf``, ``nand2``,
+  ``nor2``, ``and2``, ``or2``, ``ao21``, ``ao22``, ``xor2``, ``flop``, and at the block ``resetflop``)
+  with its pins on the nets given. ``eco_connect INSTANCE PIN NET`` moves a pin of the frozen design to
+  another net. A net that the design lacks is created, and a spare input that the description leaves
+  out stays on its tie net.
 - ``eco/NAME/*.patch``, for a fix that changes the RTL or the tests, made with ``diff -u`` from the
   repository's root. make copies ``rtl/`` and ``tb/`` into the ECO's build folder, applies the patches
-  there with ``patch -p1`` and synthesizes the copy as the level is synthesized. That netlist is then the
-  reference for equivalence. Without a patch the frozen synthesized netlist is the reference. No tool
-  derives the gates from the patch, so the description must be written by hand to match it, and the
-  equivalence check shows whether it does. ``make eco-bench-tile`` or ``eco-bench-block`` runs the
-  testbench on the patched copy.
+  there with ``patch -p1`` and synthesizes the copy with the frozen synthesis script and settings. That
+  netlist is then the reference for equivalence, and the patched RTL the reference of the RTL check.
+  Without a patch the frozen synthesized netlist is the reference. No tool derives the gates from the
+  patch, so the description is written by hand from the difference between the two synthesized
+  netlists, and the equivalence checks show whether it matches. ``make eco-bench-tile`` or
+  ``eco-bench-block`` runs the testbench on the patched copy.
 
-``ECO_TILE`` and ``ECO_BLOCK`` name the ECO of each level (by default the two trials below).
+``ECO_TILE`` and ``ECO_BLOCK`` name the ECO of each level. The block's is the revision of Release 1.2
+(``block_revision_id``), and the tile's the inverter-pair trial of 1.1.
 
-The stage ``flow/eco_metal.tcl`` reads the frozen ``final.odb`` of its level and maps the gates in the
-order given. A spare is free while none of its outputs is connected. Each gate takes the free spare of
-its kind that lies nearest to the pins that the change moves onto its nets and to the gates mapped
-before it on those nets. A gate with neither is placed by the frozen pins of its nets. The stage then
-takes the spare pins off their tie nets, connects them and the moved pins, and destroys the wires of
-every net whose pins changed, tie nets included. Only those nets are routed again, by incremental global
-routing and detailed routing on the level's signal layers. The stage fails on a routing violation and
-when any other net's wires have moved. It writes ``final.odb`` and ``final.def`` into
-``build/eco/ring_tile`` or ``build/eco/monkfish_ring``, and make adds the netlist and the GDS. The log
-names the spares used, the nets changed, the distance from each changed pin to its spare, the layers
-touched, the run time, and the setup slack at SS and hold slack at FF of the moved pins in mode func
-before and after the change.
+The ECO runs in four steps, each with its own output in ``build/eco/ring_tile`` or
+``build/eco/monkfish_ring``:
+
+#. ``flow/eco_metal.tcl`` reads the frozen ``final.odb`` and maps the gates in the order given. A spare
+   is free while none of its outputs is connected. Each gate takes the free spare of its kind that lies
+   nearest to the pins that the change moves onto its nets and to the gates mapped before it on those
+   nets, and a gate with neither is placed by the frozen pins of its nets. The step then takes the spare
+   pins off their tie nets, connects them and the moved pins, destroys the wires of every net whose
+   pins changed (tie nets included), and writes ``eco_patched.def`` with the list of changed nets. It
+   times the moved pins first, setup at SS and hold at FF in mode func.
+#. ``flow/eco_route.tcl`` reads the patched DEF in a scratch session, makes every other net special
+   with its wires as special shapes, and routes the changed nets alone on the level's ECO layers. The
+   router then sees the other nets' wires as obstructions and cannot move them, which a fixed wire type
+   does not achieve. It writes ``eco_routed.def`` and fails on any routing violation.
+#. ``flow/eco_splice.py`` copies the changed nets' wiring from the scratch DEF into the patched DEF and
+   writes ``final.def``. It fails when the DEF differs from the frozen one outside its nets, when any net
+   outside the change differs, or when the change touches a layer above the level's ECO layer. Its list
+   of every net whose wiring changed, with the layers touched, is ``eco_wiring.txt``.
+#. ``flow/eco_final.tcl`` reads ``final.def`` as the ECO's ``final.odb``, and times the moved pins and
+   the new gates again on the extracted wires. make adds the netlist and the GDS.
+
+A net that keeps some of its pins is routed anew, so its old wires go. Where such a net reaches a layer
+that must stay as it is, the fix must take the signal somewhere else, which is why the revision below
+acts one gate ahead of the registers.
 
 Each level has its own sign-off configuration for ECOs, ``signoff/ring_tile_eco.toml`` and
 ``signoff/monkfish_ring_eco.toml``. They include the release's limits files, with the block's bump and
 logic files, and repeat the release configurations' modes, ports and settings, which must be changed
-together with them. Their files point into the ECO's build folder. The ``[frozen]`` table compares the
-ECO's DEF with the frozen DEF. It keeps the base layers, the placement, the pins and their order, the
-outline, the ports and the clock tree, and its ``layers`` entry names the layers that must stay as they
-are. A trial with M2 named failed on the inverter pair's vias and a trial with M7 named passed, so
-``layers`` holds the layers that must not change (eco-trial-1).
+together with them. Their files point into the ECO's build folder, and the block's names the patched
+copy's design file, which make writes. The ``[frozen]`` table compares the ECO's DEF with the frozen DEF.
+It keeps the base layers, the placement, the pins and their order, the outline, the ports and the clock
+tree, and its ``layers`` entry names the layers that must stay as they are. The block's ``[[goal]]``
+entries hold cells added, removed, resized and moved at 0.
 
-=============  =========================================  ========================================
+=============  =========================================  ==========================================
 level          a fix may change                           must stay as it is
-=============  =========================================  ========================================
+=============  =========================================  ==========================================
 ring_tile      M1 to M6, V1 to V5 (signals on M2 to M6)   V6 to V9, M7 to M9, Pad
-monkfish_ring  M1 to M7, V1 to V6 (signals on M2 to M7)   V7 to V9, M8 and M9 (power mesh), Pad
-=============  =========================================  ========================================
+monkfish_ring  M1 to M4, V1 to V3                         V4 to V9, M5 to M9, Pad
+=============  =========================================  ==========================================
 
-M1 changes wherever a rerouted net reaches a cell pin through V1. A rerouted net can change any of
-its level's signal layers, since its wires are routed anew.
+M1 changes wherever a rerouted net reaches a cell pin through V1.
 
 ===========================  ==========================================================================
 make target                  what it does
@@ -789,13 +803,46 @@ make target                  what it does
 ``signoff-eco-block``        the same for the block, into ``build/signoff_eco/monkfish_ring``
 ``eco-trial-bad``            a change that asks for a spare kind that the tile lacks, which the stage
                              must refuse
+``eco-splice-bad``           the block's splice with M3 as the top layer, and with one other net moved
+                             in the patched DEF, both of which the splice must refuse
 ===========================  ==========================================================================
 
-None of these targets writes into a frozen level's folder, and ``make signoff`` does not run them. The
-block's last flow stage, ``flow/top_eco.tcl``, is a timing repair on its routed database inside the
-frozen flow, and not an ECO of this kind.
+None of these targets writes into a frozen level's folder. ``make signoff`` builds the block's ECO and
+signs it off whole with ``signoff/monkfish_ring_eco.toml``. The block's last flow stage,
+``flow/top_eco.tcl``, is a timing repair on its routed database inside the frozen flow, and not an ECO
+of this kind.
 
-We tried the stage at each level on a change that keeps the logic: an inverter pair from the nearest
-cluster in front of the D pin of one register, ``u_decision.decision_deliver`` in the tile and
-``u_registers.dirty_q`` in the block. Both passed the six checks that the ``signoff-eco-*`` targets run
-(eco-trial-1). The ECO configurations have not been run whole.
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only revision of 1.1's block that reads its own revision codes. Its base layers
+and those of the tile are exactly 1.1's, and only M1 to M4 and V1 to V3 of the block change.
+
+==================  =====================  =====================
+register            Releases 1.0 and 1.1   Release 1.2
+==================  =====================  =====================
+``ID`` (0x000)      0x4D4B_5201            0x4D4B_5202
+TAP ``IDCODE``      0x14D5_2001            0x24D5_2001
+==================  =====================  =====================
+
+The chip's software tells the revisions apart by reading ``ID`` over AHB, and the tester by reading
+IDCODE, which Test-Logic-Reset selects, so that 32 cycles of Shift-DR after a TAP reset give it. Both
+codes change only in their low byte (``ID``) or version field (IDCODE). Nothing else at the ports or
+registers differs, and the chains, the MBIST session and its cycle count are those of 1.1.
+
+The change is ``eco/block_revision_id/rtl.patch`` (the two constants), with the bench's expected values
+in ``eco/block_revision_id/tb.patch``. The gate-level fix ``eco/block_revision_id.tcl`` uses eight spares
+in three clusters and no other cell:
+
+- ``ID`` bits 0 and 1. The ID read's select and its complement (``nor2`` and ``or2`` of two existing
+  decode nets) clear bit 0 (``and2``) and set bit 1 (``or2``) after the bits' output inverters.
+- IDCODE bits 28 and 29. The capture of IDCODE (``nor2`` of the Capture-DR and instruction decodes, with
+  ``instruction_q[3]``) forces bit 28 low through the B input of its OAI21 (``ao21``), and bit 29 high
+  through the inverter in front of it (``nand2`` and ``and2``).
+
+The nets into the IDCODE registers and into the ID bits' output inverters reach M5 and M6. So the fix
+takes the ID bits after those inverters and acts on IDCODE one gate ahead of its registers, on nets that
+stay on M4 and below.
+
+The manufacturer field of IDCODE is still 0x000. It is a constant in the locked RTL, so setting it is a
+further ECO of this kind.

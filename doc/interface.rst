@@ -317,8 +317,8 @@ and back, in at most 16 ``fab_clk`` cycles.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D4B_5201
-     - block identifier and revision
+     - 0x4D4B_5202
+     - block identifier and revision (0x4D4B_5201 in Releases 1.0 and 1.1)
    * - 0x004
      - ``CONTROL``
      - RW
@@ -377,7 +377,8 @@ Capture-IR loads 0b0001, and Test-Logic-Reset selects IDCODE.
      - data register
    * - ``IDCODE``
      - 0b0001
-     - 32 bits, 0x14D5_2001 (version 1, part 0x4D52, manufacturer field 0x000 to be set at integration)
+     - 32 bits, 0x24D5_2001 (version 2, part 0x4D52, manufacturer field 0x000 to be set at integration).
+       Releases 1.0 and 1.1 read 0x14D5_2001 (version 1).
    * - ``MBIST_CTRL``
      - 0b1000
      - 1 bit; Update-DR with 1 starts a session, with 0 does nothing

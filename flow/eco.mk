@@ -177,3 +177,30 @@ signoff-eco-tile: eco-trial-tile
 signoff-eco-block: eco-trial-block
 	signoff run signoff/monkfish_ring_eco.toml --only $(ECO_SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) -D build=$(FLOW_BUILD) \
 		--out $(ECO_SIGNOFF_OUT)/monkfish_ring
+
+# The splice must refuse a fix on a layer above the level's ECO layer, and a patched DEF in which a net
+# outside the change has moved. The second copy shifts the first wire of the first routed net that the
+# change does not touch by one database unit.
+ECO_SPLICE_BAD = $(FLOW_BUILD)/eco/splice_bad
+
+.PHONY: eco-splice-bad
+eco-splice-bad: $(ECO_BLOCK_DIR)/final.def
+	@mkdir -p $(ECO_SPLICE_BAD)
+	@if python3 flow/eco_splice.py $(TOP_DIR)/final.def $(ECO_BLOCK_DIR)/eco_patched.def $(ECO_BLOCK_DIR)/eco_routed.def \
+		$(ECO_BLOCK_DIR)/eco_nets.txt $(ECO_TECH_LEF) M3 $(ECO_SPLICE_BAD)/low.def $(ECO_SPLICE_BAD)/low.txt \
+		> $(ECO_SPLICE_BAD)/low.log 2>&1; then echo "eco: the splice took a fix on M4 with M3 as the top layer"; exit 1; fi
+	@grep -q "^eco: the change touches V3, M4, above M3$$" $(ECO_SPLICE_BAD)/low.log \
+		|| { tail -3 $(ECO_SPLICE_BAD)/low.log; echo "eco: the splice failed for another reason"; exit 1; }
+	@awk -v changed=$(ECO_BLOCK_DIR)/eco_nets.txt 'BEGIN { while ((getline name < changed) > 0) skip[name] = 1 } \
+		/^NETS / { nets = 1 } /^END NETS/ { nets = 0 } \
+		nets && /^ *- / { name = $$2 } \
+		nets && !done && !(name in skip) && /\+ ROUTED M[0-9] \( [0-9]+ / { sub(/\+ ROUTED M[0-9] \( [0-9]+/, "&1"); done = 1; print name > "/dev/stderr" } \
+		{ print }' $(ECO_BLOCK_DIR)/eco_patched.def > $(ECO_SPLICE_BAD)/moved.def 2> $(ECO_SPLICE_BAD)/moved_net.txt
+	@test -s $(ECO_SPLICE_BAD)/moved_net.txt || { echo "eco: no net was moved in the bad copy"; exit 1; }
+	@if python3 flow/eco_splice.py $(TOP_DIR)/final.def $(ECO_SPLICE_BAD)/moved.def $(ECO_BLOCK_DIR)/eco_routed.def \
+		$(ECO_BLOCK_DIR)/eco_nets.txt $(ECO_TECH_LEF) $(ECO_BLOCK_TOP_LAYER) $(ECO_SPLICE_BAD)/moved_out.def \
+		$(ECO_SPLICE_BAD)/moved.txt > $(ECO_SPLICE_BAD)/moved.log 2>&1; then \
+		echo "eco: the splice took a patched DEF with net $$(cat $(ECO_SPLICE_BAD)/moved_net.txt) moved"; exit 1; fi
+	@grep -q "^eco: net $$(cat $(ECO_SPLICE_BAD)/moved_net.txt) outside the change differs from the start$$" $(ECO_SPLICE_BAD)/moved.log \
+		|| { tail -3 $(ECO_SPLICE_BAD)/moved.log; echo "eco: the splice failed for another reason"; exit 1; }
+	@echo "eco: the splice refused the fix above M3 and the moved net $$(cat $(ECO_SPLICE_BAD)/moved_net.txt), as it must"
