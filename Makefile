@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/top.mk
 include tb/tb.mk
 include scripts/checks.mk
+include scripts/clock_tree.mk
 include flow/handoff.mk
 include flow/handoff_release.mk
 include flow/eco.mk
