@@ -551,6 +551,28 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      -
      - the protocol models note
+   * - holdbuf-1
+     - monkfish_ring
+     - the first frozen-pin layout rebuilt to its final database, 7.1% hold buffers; tiles 25 ps ahead of
+       the block's flops at FF
+     - +1.6 (routed)
+     - 0
+     - +12.4
+     -
+     - 0 (router)
+     - 6,328
+     - `holdbuf-1 <holdbuf-1.rst>`_
+   * - holdbuf-1
+     - monkfish_ring
+     - trial, not kept: the same placement with delay cells ahead of the tile clock pins, 2.8% hold
+       buffers
+     - +41.9 (routed)
+     - 0
+     - +14.2
+     -
+     - 0 (router)
+     - 6,087
+     - `holdbuf-1 <holdbuf-1.rst>`_
 
 Pictures of the placed levels from place-2, of the routed levels of Release 1.1 (signoff-5 and
 signoff-top-6, the spares in), and drop-1's drop maps around the block's worst VSS point are in
