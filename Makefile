@@ -7,9 +7,9 @@ include flow/top.mk
 include tb/tb.mk
 include scripts/checks.mk
 include scripts/clock_tree.mk
+include flow/eco.mk
 include flow/handoff.mk
 include flow/handoff_release.mk
-include flow/eco.mk
 include protocol/protocol.mk
 
 .DEFAULT_GOAL := help

@@ -1,6 +1,9 @@
 ifndef CHAINS_TILE_FILE
 include scripts/checks.mk
 endif
+ifndef ECO_BLOCK_DIR
+include flow/eco.mk
+endif
 
 HANDOFF_DIR = $(FLOW_BUILD)/handoff
 HANDOFF_TILE = $(HANDOFF_DIR)/ring_tile
@@ -69,62 +72,93 @@ HANDOFF_TILE_FILES = $(addprefix $(HANDOFF_TILE)/ring_tile,.gds .lef .v _chains.
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(FLOW_TILE_MODES),_$(mode).sdc))
 
 # BLOCK
-# The block's views are written from its final database, each corner's model with the tile's model of
-# the same corner and the SRAM's typical view.
-$(HANDOFF_TOP)/monkfish_ring.gds: $(TOP_DIR)/final.gds
+# The block's views are those of Release 1.2, the metal-only revision of 1.1's base, which the ECO stage
+# writes. HANDOFF_BLOCK_RELEASE = 1.1 writes the base's views instead. Each release's netlist reads its
+# own IDCODE in the MBIST run. The tile is the same in both.
+HANDOFF_BLOCK_RELEASE ?= 1.2
+HANDOFF_BLOCK_DIR_1.1 = $(TOP_DIR)
+HANDOFF_BLOCK_DIR_1.2 = $(ECO_BLOCK_DIR)
+HANDOFF_IDCODE_1.1 = 14d52001
+HANDOFF_IDCODE_1.2 = 24d52001
+HANDOFF_BLOCK_DIR = $(HANDOFF_BLOCK_DIR_$(HANDOFF_BLOCK_RELEASE))
+HANDOFF_IDCODE = $(HANDOFF_IDCODE_$(HANDOFF_BLOCK_RELEASE))
+ifeq ($(HANDOFF_BLOCK_DIR),)
+$(error handoff: HANDOFF_BLOCK_RELEASE is $(HANDOFF_BLOCK_RELEASE), and only 1.1 and 1.2 are known)
+endif
+
+# The copies below take their sources by date, and the base's files are older than the revision's, so a
+# change of release must renew them. This stamp changes only with the release.
+HANDOFF_BLOCK_STAMP = $(HANDOFF_WORK)/stamps/monkfish_ring.release
+
+$(HANDOFF_BLOCK_STAMP): flow-force
+	@mkdir -p $(@D)
+	@echo "$(HANDOFF_BLOCK_RELEASE) $(HANDOFF_BLOCK_DIR) $(HANDOFF_IDCODE)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: block views of Release $(HANDOFF_BLOCK_RELEASE)"; fi
+
+# Each view is written from the release's final database, each corner's model with the tile's model of
+# the same corner and the SRAM's typical view. The sessions take the level's environment with the
+# release's folder as the level's folder, from which every script reads final.odb.
+HANDOFF_BLOCK_ENV = $(TOP_ENV) FLOW_LEVEL_DIR=$(HANDOFF_BLOCK_DIR)
+
+$(HANDOFF_TOP)/monkfish_ring.gds: $(HANDOFF_BLOCK_DIR)/final.gds $(HANDOFF_BLOCK_STAMP)
 	$(HANDOFF_COPY)
 
-$(HANDOFF_TOP)/monkfish_ring.v: $(TOP_DIR)/final.v
+$(HANDOFF_TOP)/monkfish_ring.v: $(HANDOFF_BLOCK_DIR)/final.v $(HANDOFF_BLOCK_STAMP)
 	$(HANDOFF_COPY)
 
-$(HANDOFF_TOP)/monkfish_ring_chains.txt: $(CHAINS_TOP_FILE)
+# The chains file is the one that make chains traces in the release's database, so the check's level
+# folder must be the release's. make handoff sets it.
+$(HANDOFF_TOP)/monkfish_ring_chains.txt: $(CHAINS_TOP_FILE) $(HANDOFF_BLOCK_STAMP)
+	@test "$(CHECK_TOP_LEVEL_DIR)" = "$(HANDOFF_BLOCK_DIR)" \
+		|| { echo "handoff: FAIL the chains are traced in $(CHECK_TOP_LEVEL_DIR), not in $(HANDOFF_BLOCK_DIR)"; exit 1; }
 	$(HANDOFF_COPY)
 
-HANDOFF_TOP_INPUTS = $(TOP_DIR)/final.odb $(TOP_TILE_LEF) $(TOP_LAYOUT_SCRIPTS)
+HANDOFF_TOP_INPUTS = $(HANDOFF_BLOCK_DIR)/final.odb $(TOP_TILE_LEF) $(TOP_LAYOUT_SCRIPTS)
 
-$(HANDOFF_WORK)/stamps/monkfish_ring.lef.inputs: $(TOP_DIR)/final.odb flow-force
+$(HANDOFF_WORK)/stamps/monkfish_ring.lef.inputs: $(HANDOFF_BLOCK_DIR)/final.odb flow-force
 	$(call FLOW_STAMP,$(HANDOFF_TOP_INPUTS) flow/handoff_lef.tcl,$(TOP_LIBS))
 
 $(HANDOFF_TOP)/monkfish_ring.lef: $(HANDOFF_WORK)/stamps/monkfish_ring.lef.inputs | $(FLOW_LIBS_SS)
 	$(HANDOFF_RUN)
-	@$(TOP_ENV) HANDOFF_OUT=$@ $(TOOLS_PNR) flow/handoff_lef.tcl > $(HANDOFF_WORK)/logs/$(@F).log 2>&1 \
+	@$(HANDOFF_BLOCK_ENV) HANDOFF_OUT=$@ $(TOOLS_PNR) flow/handoff_lef.tcl > $(HANDOFF_WORK)/logs/$(@F).log 2>&1 \
 		$(call handoff_fail,$(HANDOFF_WORK)/logs/$(@F).log)
 
 handoff_top_libs = $(FLOW_LIBS_$(FLOW_CORNER_$(1))) $(TOP_SRAM_LIB) $(TOP_TILE_VIEWS)/ring_tile_$(1).lib
 
-$(HANDOFF_WORK)/stamps/monkfish_ring_%.lib.inputs: $(TOP_DIR)/final.odb $(TOP_TILE_VIEWS)/ring_tile_%.lib flow-force
+$(HANDOFF_WORK)/stamps/monkfish_ring_%.lib.inputs: $(HANDOFF_BLOCK_DIR)/final.odb $(TOP_TILE_VIEWS)/ring_tile_%.lib flow-force
 	$(call FLOW_STAMP,$(HANDOFF_TOP_INPUTS) $(TOP_TILE_VIEWS)/ring_tile_$*.lib flow/handoff_liberty.tcl \
 		$(HANDOFF_RULES_$*),$(call handoff_top_libs,$*))
 
 $(HANDOFF_TOP)/monkfish_ring_%.lib: $(HANDOFF_WORK)/stamps/monkfish_ring_%.lib.inputs \
 		| $(FLOW_LIBS_SS) $(FLOW_LIBS_TT) $(FLOW_LIBS_FF)
 	$(HANDOFF_RUN)
-	@$(TOP_ENV) FLOW_LIBS="$(call handoff_top_libs,$*)" FLOW_SDC=constraints/monkfish_ring_func.sdc \
+	@$(HANDOFF_BLOCK_ENV) FLOW_LIBS="$(call handoff_top_libs,$*)" FLOW_SDC=constraints/monkfish_ring_func.sdc \
 		HANDOFF_CORNER=$* HANDOFF_RULES=$(HANDOFF_RULES_$*) HANDOFF_WORK=$(HANDOFF_WORK)/monkfish_ring_$* \
 		HANDOFF_OUT=$@ $(TOOLS_PNR) flow/handoff_liberty.tcl > $(HANDOFF_WORK)/logs/$(@F).log 2>&1 \
 		$(call handoff_fail,$(HANDOFF_WORK)/logs/$(@F).log)
 
-$(HANDOFF_WORK)/stamps/monkfish_ring_%.spef.inputs: $(TOP_DIR)/final.odb flow-force
+$(HANDOFF_WORK)/stamps/monkfish_ring_%.spef.inputs: $(HANDOFF_BLOCK_DIR)/final.odb flow-force
 	$(call FLOW_STAMP,$(HANDOFF_TOP_INPUTS) flow/handoff_spef.tcl $(HANDOFF_RULES_$*),$*)
 
 $(HANDOFF_TOP)/monkfish_ring_%.spef: $(HANDOFF_WORK)/stamps/monkfish_ring_%.spef.inputs | $(FLOW_LIBS_SS)
 	$(HANDOFF_RUN)
-	@$(TOP_ENV) HANDOFF_RULES=$(HANDOFF_RULES_$*) HANDOFF_OUT=$@ $(TOOLS_PNR) flow/handoff_spef.tcl \
+	@$(HANDOFF_BLOCK_ENV) HANDOFF_RULES=$(HANDOFF_RULES_$*) HANDOFF_OUT=$@ $(TOOLS_PNR) flow/handoff_spef.tcl \
 		> $(HANDOFF_WORK)/logs/$(@F).log 2>&1 $(call handoff_fail,$(HANDOFF_WORK)/logs/$(@F).log)
 
-$(HANDOFF_WORK)/stamps/monkfish_ring_%.sdc.inputs: $(TOP_DIR)/final.odb flow-force
+$(HANDOFF_WORK)/stamps/monkfish_ring_%.sdc.inputs: $(HANDOFF_BLOCK_DIR)/final.odb flow-force
 	$(call FLOW_STAMP,$(HANDOFF_TOP_INPUTS) flow/handoff_sdc.tcl,$* $(TOP_LIBS))
 
 $(HANDOFF_TOP)/monkfish_ring_%.sdc: $(HANDOFF_WORK)/stamps/monkfish_ring_%.sdc.inputs | $(FLOW_LIBS_SS)
 	$(HANDOFF_RUN)
-	@$(TOP_ENV) FLOW_SDC=constraints/monkfish_ring_$*.sdc HANDOFF_RULES=$(HANDOFF_RULES_ss) HANDOFF_OUT=$@ \
+	@$(HANDOFF_BLOCK_ENV) FLOW_SDC=constraints/monkfish_ring_$*.sdc HANDOFF_RULES=$(HANDOFF_RULES_ss) HANDOFF_OUT=$@ \
 		$(TOOLS_PNR) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/logs/$(@F).log 2>&1 \
 		$(call handoff_fail,$(HANDOFF_WORK)/logs/$(@F).log)
 
 # MBIST RESULTS
 # The final-netlist simulations of memory BIST write these files, one with every macro sound and one with
-# a stuck bit. Each check runs again on every call, since its netlists are rewritten only when their
-# content changes, and an unset name or a file that the run did not write stops the hand-off.
+# a stuck bit, both on the release's final netlist and expecting its IDCODE. Each check runs again on
+# every call, since its netlists are rewritten only when their content changes, and an unset name, a file
+# that the run did not write or a file with another IDCODE stops the hand-off.
 HANDOFF_MBIST = $(HANDOFF_TOP)/mbist_results.txt $(HANDOFF_TOP)/mbist_fault_results.txt
 HANDOFF_MBIST_SOURCE_mbist_results.txt = $(CHECK_MBIST_RESULTS)
 HANDOFF_MBIST_SOURCE_mbist_fault_results.txt = $(CHECK_MBIST_FAULT_RESULTS)
@@ -134,9 +168,12 @@ HANDOFF_MBIST_CHECK_mbist_fault_results.txt = check-mbist-netlist-bad
 $(HANDOFF_MBIST): $(HANDOFF_TOP)/%: flow-force
 	@test -n "$(HANDOFF_MBIST_SOURCE_$*)" \
 		|| { echo "handoff: FAIL no source for $*: the simulation's results file is not named"; exit 1; }
-	@$(MAKE) --no-print-directory $(HANDOFF_MBIST_CHECK_$*)
+	@$(MAKE) --no-print-directory CHECK_TOP_STAGE=final CHECK_TOP_LEVEL_DIR=$(HANDOFF_BLOCK_DIR) \
+		CHECK_IDCODE=$(HANDOFF_IDCODE) $(HANDOFF_MBIST_CHECK_$*)
 	@test -s $(HANDOFF_MBIST_SOURCE_$*) \
 		|| { echo "handoff: FAIL $(HANDOFF_MBIST_SOURCE_$*) is missing or empty after $(HANDOFF_MBIST_CHECK_$*)"; exit 1; }
+	@grep -qx 'idcode 0x$(HANDOFF_IDCODE)' $(HANDOFF_MBIST_SOURCE_$*) \
+		|| { echo "handoff: FAIL $(HANDOFF_MBIST_SOURCE_$*) does not read Release $(HANDOFF_BLOCK_RELEASE)'s IDCODE 0x$(HANDOFF_IDCODE)"; exit 1; }
 	@mkdir -p $(@D)
 	@cmp -s $(HANDOFF_MBIST_SOURCE_$*) $@ || cp $(HANDOFF_MBIST_SOURCE_$*) $@
 
@@ -146,10 +183,10 @@ HANDOFF_TOP_FILES = $(addprefix $(HANDOFF_TOP)/monkfish_ring,.gds .lef .v _chain
 
 # FILE LISTS
 $(HANDOFF_TILE)/README.txt: $(HANDOFF_TILE_FILES) flow/handoff_readme.tcl
-	@tclsh flow/handoff_readme.tcl ring_tile $(@D)
+	@tclsh flow/handoff_readme.tcl ring_tile $(@D) 1.1
 
-$(HANDOFF_TOP)/README.txt: $(HANDOFF_TOP_FILES) flow/handoff_readme.tcl
-	@tclsh flow/handoff_readme.tcl monkfish_ring $(@D)
+$(HANDOFF_TOP)/README.txt: $(HANDOFF_TOP_FILES) $(HANDOFF_BLOCK_STAMP) flow/handoff_readme.tcl
+	@tclsh flow/handoff_readme.tcl monkfish_ring $(@D) $(HANDOFF_BLOCK_RELEASE)
 
 # READ-BACK
 # Each view is read again in a fresh session of the open tools and held to the netlist: pins and
@@ -168,7 +205,8 @@ HANDOFF_TOP_CHECK = $(HANDOFF_CHECK) --level monkfish_ring --folder $(HANDOFF_TO
 
 .PHONY: handoff handoff-views check-handoff check-handoff-bad
 handoff:
-	@$(MAKE) --no-print-directory TOP_TILE_STAGE=final CHECK_TILE_STAGE=final CHECK_TOP_STAGE=final check-handoff
+	@$(MAKE) --no-print-directory TOP_TILE_STAGE=final CHECK_TILE_STAGE=final CHECK_TOP_STAGE=final \
+		CHECK_TOP_LEVEL_DIR=$(HANDOFF_BLOCK_DIR) CHECK_IDCODE=$(HANDOFF_IDCODE) check-handoff
 
 # The block's views hold the routed tile's, so that a build for the placed tile never reaches them.
 ifeq ($(TOP_TILE_STAGE),final)
@@ -227,7 +265,7 @@ endef
 ifeq ($(TOP_TILE_STAGE),final)
 handoff-compare: $(HANDOFF_TOP)/monkfish_ring_ss.lib $(HANDOFF_TOP)/monkfish_ring.v | $(FLOW_LIBS_SS)
 	@mkdir -p $(HANDOFF_COMPARE)
-	@$(TOP_ENV) CHECK_PART=routed CHECK_PORTS="$(HANDOFF_COMPARE_PORTS)" CHECK_RULES=$(HANDOFF_RULES_ss) \
+	@$(HANDOFF_BLOCK_ENV) CHECK_PART=routed CHECK_PORTS="$(HANDOFF_COMPARE_PORTS)" CHECK_RULES=$(HANDOFF_RULES_ss) \
 		CHECK_SDC=$(HANDOFF_WORK)/monkfish_ring_ss/constraints/monkfish_ring_func.sdc \
 		CHECK_WRITTEN_SDC=$(HANDOFF_COMPARE)/routed.sdc CHECK_OUT=$(HANDOFF_COMPARE)/routed.txt \
 		$(TOOLS_PNR) scripts/check_handoff_timing.tcl > $(HANDOFF_COMPARE)/routed.log 2>&1 \

@@ -1,5 +1,9 @@
-lassign $argv level folder
+lassign $argv level folder release
 set block [expr {$level eq "monkfish_ring"}]
+if {$release ni {1.1 1.2}} {
+    puts stderr "handoff: no description of release '$release'"
+    exit 1
+}
 
 # FILES
 set described [list \
@@ -30,6 +34,22 @@ puts $readme ""
 foreach {name text} $described {
     if {![file exists $folder/$name]} continue
     puts $readme [format "  %-28s %10d  %s" $name [file size $folder/$name] $text]
+}
+puts $readme ""
+
+# RELEASE
+if {!$block} {
+    puts $readme "These are the views of the tile of Release 1.1. Release 1.2 changes wiring in the block alone and"
+    puts $readme "leaves the tile as it is, so the same views serve both releases."
+} elseif {$release eq "1.2"} {
+    puts $readme "These are the views of Release 1.2 of the block, the metal-only revision of Release 1.1's base. It"
+    puts $readme "changes only the values that the ID register and IDCODE read, 0x4D4B_5202 and 0x24D5_2001, by"
+    puts $readme "reconnecting spare cells on M1 to M4. Every cell, pin and supply pin stays where 1.1 has it, and"
+    puts $readme "the chains are 1.1's. The MBIST results come from simulations of the revision's final netlist,"
+    puts $readme "which read IDCODE 0x24D5_2001. The tiles inside the block are Release 1.1's tile, unchanged."
+} else {
+    puts $readme "These are the views of the block of Release 1.1, the base without the metal-only revision. The"
+    puts $readme "MBIST results come from simulations of its final netlist, which read IDCODE 0x14D5_2001."
 }
 puts $readme ""
 
