@@ -216,7 +216,7 @@ def port_text(port):
     return "; ".join([shape_text(shape) for shape in shapes] + [text(statement) for statement in statements])
 
 
-def compare_pin(reference, candidate):
+def compare_pin(reference, candidate, release):
     """The differences of one pin in a phrase, or None."""
     parts = []
     for key, show in (("statements", text), ("ports", port_text)):
@@ -226,7 +226,7 @@ def compare_pin(reference, candidate):
             continue
         old = " | ".join(show(item) for item in sorted((before - after).elements(), key=repr)) or "nothing more"
         new = " | ".join(show(item) for item in sorted((after - before).elements(), key=repr)) or "nothing more"
-        parts.append(f"{'ports' if key == 'ports' else 'statements'} differ, 1.0 has {old}, now {new}")
+        parts.append(f"{'ports' if key == 'ports' else 'statements'} differ, {release} has {old}, now {new}")
     return "; ".join(parts) or None
 
 
@@ -245,13 +245,13 @@ def read_reasons(file_name, level):
     return reasons
 
 
-def compare(level, reference, candidate, reasons):
+def compare(level, release, reference, candidate, reasons):
     """Prints the findings and returns the number of failures."""
     failures = []
     notes = []
     if reference["units"] != candidate["units"]:
-        failures.append(f"units: DATABASE MICRONS {candidate['units']}, 1.0 has {reference['units']}")
-    for lef, which in ((reference, "1.0's"), (candidate, "the new")):
+        failures.append(f"units: DATABASE MICRONS {candidate['units']}, {release} has {reference['units']}")
+    for lef, which in ((reference, f"{release}'s"), (candidate, "the new")):
         if level not in lef["macros"]:
             failures.append(f"macro {level} is not in {which} abstract")
         others = sorted(set(lef["macros"]) - {level})
@@ -268,27 +268,27 @@ def compare(level, reference, candidate, reasons):
         new = after["statements"].get(keyword)
         if old != new:
             failures.append(f"outline {keyword}: {'; '.join(text(s) for s in new or []) or 'none'}, "
-                            f"1.0 has {'; '.join(text(s) for s in old or []) or 'none'}")
+                            f"{release} has {'; '.join(text(s) for s in old or []) or 'none'}")
 
     # PINS
     for name in sorted(set(before["pins"]) - set(after["pins"])):
         failures.append(f"pin {name}: missing")
     for name in sorted(set(after["pins"]) - set(before["pins"])):
-        failures.append(f"pin {name}: not in 1.0")
+        failures.append(f"pin {name}: not in {release}")
     supplies = []
     for name in sorted(set(before["pins"]) & set(after["pins"])):
         kind = "supply pin" if any(statement[:1] == ("USE",) and statement[1:2] and statement[1] in SUPPLY_USES
                                    for statement in before["pins"][name]["statements"]) else "pin"
         if kind == "supply pin":
             supplies.append(name)
-        fault = compare_pin(before["pins"][name], after["pins"][name])
+        fault = compare_pin(before["pins"][name], after["pins"][name], release)
         if fault:
             failures.append(f"{kind} {name}: {fault}")
 
     # OBSTRUCTIONS
     if Counter(before["obstruction_statements"]) != Counter(after["obstruction_statements"]):
         failures.append("obstruction layer options differ: "
-                        f"{'; '.join(text(s) for s in after['obstruction_statements']) or 'none'}, 1.0 has "
+                        f"{'; '.join(text(s) for s in after['obstruction_statements']) or 'none'}, {release} has "
                         f"{'; '.join(text(s) for s in before['obstruction_statements']) or 'none'}")
     old = Counter(before["obstructions"])
     new = Counter(after["obstructions"])
@@ -315,7 +315,8 @@ def compare(level, reference, candidate, reasons):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
-    parser.add_argument("--reference", required=True, help="1.0's abstract")
+    parser.add_argument("--release", required=True, help="the reference's release, for the messages")
+    parser.add_argument("--reference", required=True, help="the reference release's abstract")
     parser.add_argument("--candidate", required=True, help="the abstract of this checkout")
     parser.add_argument("--obstructions", required=True, help="the obstruction layers allowed to change, with reasons")
     args = parser.parse_args()
@@ -327,7 +328,7 @@ def main():
         print(f"lef: {args.level} FAIL {error}")
         return 1
 
-    failures, notes = compare(args.level, reference, candidate, reasons)
+    failures, notes = compare(args.level, args.release, reference, candidate, reasons)
     for line in failures[:SHOWN]:
         print(f"lef: {args.level} FAIL {line}")
     if len(failures) > SHOWN:
@@ -335,9 +336,9 @@ def main():
     for line in notes:
         print(f"lef: {args.level} {line}")
     if failures:
-        print(f"lef: {args.level} FAIL {len(failures)} difference{'s' if len(failures) > 1 else ''} from 1.0's abstract")
+        print(f"lef: {args.level} FAIL {len(failures)} difference{'s' if len(failures) > 1 else ''} from {args.release}'s abstract")
         return 1
-    print(f"lef: {args.level} PASS outline, pins and supply pins equal 1.0's")
+    print(f"lef: {args.level} PASS outline, pins and supply pins equal {args.release}'s")
     return 0
 
 

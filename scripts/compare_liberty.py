@@ -175,12 +175,14 @@ def interface(name, groups):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--reference", required=True, help="1.0's model")
+    parser.add_argument("--release", required=True, help="the reference's release, for the messages")
+    parser.add_argument("--reference", required=True, help="the reference release's model")
     parser.add_argument("--candidate", required=True, help="the model of this checkout")
     parser.add_argument("--interface", nargs="+", action="append", required=True, metavar=("NAME", "PATTERN"),
                         help="an interface's name and the patterns of its ports")
     parser.add_argument("--out", required=True, help="the full list, a line per port and table")
     args = parser.parse_args()
+    release = args.release
     groups = [(words[0], words[1:]) for words in args.interface]
     patterns = [pattern for _, group in groups for pattern in group]
     try:
@@ -190,10 +192,10 @@ def main():
         print(f"liberty: FAIL {error}")
         return 1
     if reference["units"] != candidate["units"]:
-        print(f"liberty: FAIL units differ: {candidate['units']}, 1.0 has {reference['units']}")
+        print(f"liberty: FAIL units differ: {candidate['units']}, {release} has {reference['units']}")
         return 1
     if not reference["ports"]:
-        print("liberty: FAIL no port of 1.0's model matches the patterns")
+        print(f"liberty: FAIL no port of {release}'s model matches the patterns")
         return 1
 
     # FULL LIST
@@ -204,13 +206,13 @@ def main():
     summary = {}
     for name in sorted(set(reference["ports"]) | set(candidate["ports"])):
         if name not in candidate["ports"] or name not in reference["ports"]:
-            only.append(f"{name} only in {'1.0' if name in reference['ports'] else 'the new model'}")
+            only.append(f"{name} only in {release if name in reference['ports'] else 'the new model'}")
             continue
         old = reference["ports"][name]
         new = candidate["ports"][name]
         label = interface(name, groups)
         if old["direction"] != new["direction"]:
-            only.append(f"{name} direction {new['direction']}, 1.0 has {old['direction']}")
+            only.append(f"{name} direction {new['direction']}, {release} has {old['direction']}")
         for attribute in PIN_VALUES:
             if attribute in old["values"] and attribute in new["values"]:
                 change = new["values"][attribute] - old["values"][attribute]
@@ -218,18 +220,18 @@ def main():
                              f"{new['values'][attribute]:10.4f} {change:+9.4f}")
                 summary.setdefault((label, SUMMARY_VALUES.get(attribute, attribute)), []).append((change, change))
             elif attribute in old["values"] or attribute in new["values"]:
-                only.append(f"{name} {attribute} only in {'1.0' if attribute in old['values'] else 'the new model'}")
+                only.append(f"{name} {attribute} only in {release if attribute in old['values'] else 'the new model'}")
         for arc in sorted(set(old["arcs"]) | set(new["arcs"])):
             if arc not in old["arcs"] or arc not in new["arcs"]:
                 only.append(f"{name} arc {arc[1]} from {arc[0]} only in "
-                            f"{'1.0' if arc in old['arcs'] else 'the new model'}")
+                            f"{release if arc in old['arcs'] else 'the new model'}")
                 continue
             for table in TABLES:
                 if table not in old["arcs"][arc] and table not in new["arcs"][arc]:
                     continue
                 if table not in old["arcs"][arc] or table not in new["arcs"][arc]:
                     only.append(f"{name} arc {arc[1]} from {arc[0]} {table} only in "
-                                f"{'1.0' if table in old['arcs'][arc] else 'the new model'}")
+                                f"{release if table in old['arcs'][arc] else 'the new model'}")
                     continue
                 before = old["arcs"][arc][table]
                 after = new["arcs"][arc][table]
@@ -240,7 +242,7 @@ def main():
                              f"{'indices differ' if worst is None else f'{worst:+.2f}'}")
                 summary.setdefault((label, new["kinds"][arc]), []).append((change, worst))
     with open(args.out, "w") as out:
-        out.write(f"{'port':28} {'arc or value':44} {'1.0':>10} {'new':>10} {'change':>9} largest\n")
+        out.write(f"{'port':28} {'arc or value':44} {release:>10} {'new':>10} {'change':>9} largest\n")
         out.write("\n".join(lines + only) + "\n")
 
     # SUMMARY
