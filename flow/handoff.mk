@@ -208,9 +208,16 @@ handoff:
 	@$(MAKE) --no-print-directory TOP_TILE_STAGE=final CHECK_TILE_STAGE=final CHECK_TOP_STAGE=final \
 		CHECK_TOP_LEVEL_DIR=$(HANDOFF_BLOCK_DIR) CHECK_IDCODE=$(HANDOFF_IDCODE) check-handoff
 
-# The block's views hold the routed tile's, so that a build for the placed tile never reaches them.
+# The block's views hold the routed tile's, so that a build for the placed tile never reaches them. The
+# chains file of the block is named by the checks' level folder, which must be the release's.
 ifeq ($(TOP_TILE_STAGE),final)
+ifeq ($(CHECK_TOP_LEVEL_DIR),$(HANDOFF_BLOCK_DIR))
 handoff-views: $(HANDOFF_TILE)/README.txt $(HANDOFF_TOP)/README.txt
+else
+handoff-views:
+	@echo "handoff: the checks read $(CHECK_TOP_LEVEL_DIR), not Release $(HANDOFF_BLOCK_RELEASE)'s $(HANDOFF_BLOCK_DIR), which make handoff sets"
+	@exit 1
+endif
 
 # Both levels are read back before the verdict, so that a fault in the tile hides none in the block.
 check-handoff: handoff-views | $(FLOW_LIBS_SS) $(FLOW_LIBS_TT) $(FLOW_LIBS_FF)
