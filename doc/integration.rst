@@ -10,8 +10,14 @@ the Monkfish-RING plan.
 
 The block was signed off in signoff-top-5, with the tile of signoff-4 inside it, and timed flat through
 both levels in flat-3. The project's checks on the final netlists and databases are recorded in
-checks-2. ``make handoff`` writes one folder of views for each level into the build folder,
-``handoff/ring_tile`` and ``handoff/monkfish_ring``, each with a README.txt that lists its files:
+checks-2.
+
+Hand-off views
+--------------
+
+``make handoff`` writes one folder of views for each level into the build folder,
+``handoff/ring_tile`` and ``handoff/monkfish_ring``, each with a README.txt that lists its files and
+names their release:
 
 - the GDS and the LEF abstract;
 - Liberty at SS, TT and FF, each written in a session with that corner alone, from the functional
@@ -21,10 +27,36 @@ checks-2. ``make handoff`` writes one folder of views for each level into the bu
 - the chain definitions, and for the block the MBIST results of a clean session and of a session with a
   stuck cell.
 
-A fresh session reads every view back against the netlist (handoff-1). The block's SS model agrees with
-its routed timing to within 1 ps on the engine, AHB and TAP ports. Its delay arcs carry no derates: a
-parent that applies none of its own reads the outputs 25 to 51 ps early (handoff-1). The model also
-drops the one-period bound from ``fab_rst_n`` to ``ahb_hreadyout``, which the parent must set.
+The block's views are those of Release 1.2, which the ECO stage writes into ``build/eco/monkfish_ring``
+from 1.1's base (see Release 1.2 below). Release 1.2 leaves the tile as it is, so the tile's views are
+1.1's.
+
+==================  ========================  ==========================================================
+view                ``ring_tile``             ``monkfish_ring``
+==================  ========================  ==========================================================
+GDS, LEF, netlist   1.1                       1.2, from the revision's final database
+Liberty             1.1                       1.2, written with 1.1's tile models of the same corner
+SPEF, SDC           1.1                       1.2, from the revision's final database
+chains              1.1                       1.2, traced in the revision's database and equal to 1.1's
+MBIST results       none                      1.2, from the revision's final netlist, IDCODE 0x24D5_2001
+==================  ========================  ==========================================================
+
+``make handoff HANDOFF_BLOCK_RELEASE=1.1`` writes the views of 1.1's block instead, with MBIST results
+that read IDCODE 0x14D5_2001.
+
+A fresh session reads every view back against the netlist (handoff-1, handoff-2). The block's SS model
+agrees with its routed timing to within 1 ps on the engine, AHB and TAP ports. Its delay arcs carry no
+derates: a parent that applies none of its own reads the outputs 21 to 61 ps early (handoff-2). The model
+also drops the one-period bound from ``fab_rst_n`` to ``ahb_hreadyout``, which the parent must set.
+
+Both of 1.2's abstracts equal 1.1's in outline, in every pin and supply pin, and in every obstruction
+(handoff-2), so a chip floorplan built on 1.1 takes 1.2 unchanged. The SS model differs from 1.1's where
+the revision rewired the ID read and the capture of IDCODE. The clock-to-output of ``ahb_hrdata[1]`` and
+``ahb_hrdata[0]`` is up to 247 ps and 173 ps longer, and that of 18 other ``ahb_hrdata`` bits up to 37 ps
+longer, since the new gates load the read decode. ``tck``'s minimum period rose by 31 ps to 1.06 ns,
+against a ``tck`` period of 20 ns. Every other value on the engine, AHB and TAP ports moved by less than
+2.5 ps. The ECO stage times ``ahb_hrdata[1]`` at 291 ps of setup slack at SS after the change, against
+554 ps before, so the chip must re-time the AHB read data with 1.2's model.
 
 Outline and pins
 ----------------

@@ -541,6 +541,17 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - drc passes
      - 3,036 / 6,204
      - `release-3 <release-3.rst>`_
+   * - handoff-2
+     - both
+     - Release 1.2's hand-off, the block's views from the revision; both LEFs equal 1.1's, SS model
+       listed against 1.1's
+     -
+     -
+     -
+     -
+     -
+     -
+     - `handoff-2 <handoff-2.rst>`_
    * - model-1
      - protocol
      - both Murphi models
