@@ -69,10 +69,9 @@ $(TOP_DIR)/synth/monkfish_ring.v: $(TOP_DIR)/synth.inputs | $(FLOW_LIBS_SS)
 	@grep -h "cells" $(TOP_DIR)/synth/cells.txt | head -1
 
 # LAYOUT STAGES
-# Each stage reads the database of the one before and writes its own, with a DEF. The power grid stage
-# also writes the bumps as power sources (monkfish_ring.bumps.toml).
+# Each stage reads the database of the one before and writes its own, with a DEF.
 TOP_STAGE_INPUT_floorplan = $(TOP_DIR)/synth/monkfish_ring.v $(TOP_TILE_LEF) flow/monkfish_ring_pins.tcl
-TOP_STAGE_INPUT_pdn = $(TOP_DIR)/floorplan.odb flow/top_bumps.tcl
+TOP_STAGE_INPUT_pdn = $(TOP_DIR)/floorplan.odb
 TOP_STAGE_INPUT_place = $(TOP_DIR)/pdn.odb flow/top_scan.tcl
 TOP_STAGE_INPUT_spares = $(TOP_DIR)/place.odb flow/spares.tcl
 
@@ -83,7 +82,18 @@ $(TOP_DIR)/%.inputs: $$(TOP_STAGE_INPUT_$$*) flow-force
 $(TOP_DIR)/%.odb: $(TOP_DIR)/%.inputs | $(FLOW_LIBS_SS)
 	@echo "flow: $* of monkfish_ring"
 	@$(TOP_ENV) $(TOOLS_PNR) flow/top_$*.tcl > $(TOP_DIR)/$*.log 2>&1 || { tail -20 $(TOP_DIR)/$*.log; exit 1; }
-	@grep -h "^outline\|^bumps:\|^scan: [^c]\|Utilization: " $(TOP_DIR)/$*.log || true
+	@grep -h "^outline\|^scan: [^c]\|Utilization: " $(TOP_DIR)/$*.log || true
+
+# BUMPS
+# The bumps are written as power sources from the grid's database in a session of their own, so that a
+# change in how they feed the grid leaves the grid and every later stage as they are.
+TOP_BUMPS = $(TOP_DIR)/monkfish_ring.bumps.toml
+
+$(TOP_BUMPS): $(TOP_DIR)/pdn.odb flow/top_bumps.tcl flow/setup.tcl $(TOP_SETTINGS) | $(FLOW_LIBS_SS)
+	@echo "flow: bumps of monkfish_ring"
+	@$(TOP_ENV) $(TOOLS_PNR) flow/top_bumps.tcl > $(TOP_DIR)/bumps.log 2>&1 \
+		|| { rm -f $@; tail -20 $(TOP_DIR)/bumps.log; exit 1; }
+	@grep -h "^bumps:" $(TOP_DIR)/bumps.log
 
 # STAGES AT TWO CORNERS
 # From the clock tree on, a stage times and repairs at SS and FF in one session, each corner with its own
@@ -200,13 +210,13 @@ $(TOP_DIR)/monkfish_ring_final.png: $(TOP_DIR)/final.odb flow/picture.tcl
 top-views: $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF) $(TOP_TILE_VIEWS)/ring_tile_tt.lib
 top-synth: $(TOP_DIR)/synth/monkfish_ring.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
-top-pdn: $(TOP_DIR)/pdn.odb
+top-pdn: $(TOP_DIR)/pdn.odb $(TOP_BUMPS)
 top-place: $(TOP_DIR)/place.odb
 top-spares: $(TOP_DIR)/spares.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-global-route: $(TOP_DIR)/global_route.odb
 top-route: $(TOP_DIR)/route.odb
-top-eco: $(TOP_DIR)/final.odb $(TOP_DIR)/final.v
+top-eco: $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_BUMPS)
 top-gds: $(TOP_DIR)/final.gds
 top-final-report: $(foreach mode,$(TOP_MODES),$(foreach corner,$(FLOW_ROUTED_CORNERS),$(TOP_DIR)/final_$(mode)_$(corner).txt))
 top-report: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/report_$(mode).txt)

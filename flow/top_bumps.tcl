@@ -1,22 +1,25 @@
-set feed_step 4.0          ;# feed points along each strap under a pad
+source $env(FLOW_DIR)/setup.tcl
+load_stage pdn
+set block [ord::get_db_block]
 
 # BUMP SITES
 # VDD bumps sit on a 50 um grid through the block centre, VSS bumps on the same grid moved by half a pitch
 # in x and y. The chip's bump array runs on over the block edges, so a bump whose centre lies inside the
-# block counts, and it feeds the straps that its pad covers inside the block.
-set block [ord::get_db_block]
+# block counts, and it feeds the straps that its pad covers inside the block. Sites and straps are kept
+# in database units, so that a strap edge and a pad edge compare exactly.
 set die [$block getDieArea]
-set die_width [ord::dbu_to_microns [$die xMax]]
-set die_height [ord::dbu_to_microns [$die yMax]]
+set die_width [$die xMax]
+set die_height [$die yMax]
 set centre_x [expr {$die_width / 2}]
 set centre_y [expr {$die_height / 2}]
+set pitch [ord::microns_to_dbu $bump_pitch]
 set sites [dict create VDD {} VSS {}]
-foreach {net shift} [list VDD 0.0 VSS [expr {$bump_pitch / 2}]] {
-    set reach [expr {int(($die_width + $die_height) / $bump_pitch) + 1}]
+foreach {net shift} [list VDD 0 VSS [expr {$pitch / 2}]] {
+    set reach [expr {($die_width + $die_height) / $pitch + 1}]
     for {set i -$reach} {$i <= $reach} {incr i} {
         for {set j -$reach} {$j <= $reach} {incr j} {
-            set x [expr {$centre_x + $shift + $i * $bump_pitch}]
-            set y [expr {$centre_y + $shift + $j * $bump_pitch}]
+            set x [expr {$centre_x + $shift + $i * $pitch}]
+            set y [expr {$centre_y + $shift + $j * $pitch}]
             if {$x < 0 || $x > $die_width || $y < 0 || $y > $die_height} continue
             dict lappend sites $net [list $x $y]
         }
@@ -24,8 +27,11 @@ foreach {net shift} [list VDD 0.0 VSS [expr {$bump_pitch / 2}]] {
 }
 
 # FEED POINTS
-# A pad feeds every M9 strap of its rail that runs under it, so each strap under the pad gets points
-# along the pad's height rather than one point at the bump centre.
+# A pad feeds each M9 strap of its rail that lies under it, at points along the pad's height over the
+# strap's part under the pad. The mesh lies 1 um off the bump centres, so the next strap of the rail
+# meets the pad's edge. A strap that only touches the edge shares no area with the pad and is no feed.
+set half_pad [ord::microns_to_dbu [expr {$bump_pad / 2}]]
+set step [ord::microns_to_dbu 4.0]
 set m9 [[ord::get_db_tech] findLayer M9]
 set points [dict create VDD {} VSS {}]
 foreach net {VDD VSS} {
@@ -33,8 +39,7 @@ foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [$box getTechLayer] ne $m9} continue
-            lappend straps [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
-                [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+            lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
         }
     }
     foreach site [dict get $sites $net] {
@@ -42,17 +47,20 @@ foreach net {VDD VSS} {
         set found 0
         foreach strap $straps {
             lassign $strap x0 x1 y0 y1
-            if {$x1 < $x - $bump_pad / 2 || $x0 > $x + $bump_pad / 2} continue
-            set middle [expr {($x0 + $x1) / 2}]
-            for {set dy [expr {-$bump_pad / 2 + $feed_step / 2}]} {$dy < $bump_pad / 2} {set dy [expr {$dy + $feed_step}]} {
-                set py [expr {$y + $dy}]
+            set left [expr {max($x0, $x - $half_pad)}]
+            set right [expr {min($x1, $x + $half_pad)}]
+            if {$right <= $left} continue
+            set middle [expr {($left + $right) / 2}]
+            for {set py [expr {$y - $half_pad + $step / 2}]} {$py < $y + $half_pad} {incr py $step} {
                 if {$py < $y0 || $py > $y1} continue
-                dict lappend points $net [format {["M9", %.3f, %.3f]} $middle $py]
+                dict lappend points $net [format {["M9", %.3f, %.3f]} [ord::dbu_to_microns $middle] \
+                    [ord::dbu_to_microns $py]]
                 incr found
             }
         }
         if {!$found} {
-            error "no $net strap on M9 under the bump at $x $y"
+            error [format "no %s strap on M9 under the bump at %.3f %.3f" $net [ord::dbu_to_microns $x] \
+                [ord::dbu_to_microns $y]]
         }
     }
     puts "bumps: [llength [dict get $sites $net]] on $net, [llength [dict get $points $net]] feed points"

@@ -128,6 +128,3 @@ if {$rail_faults} {
 puts "pdn: every rail reaches the M5 straps within [format %.2f $rail_via_gap] um"
 
 save_stage pdn
-
-# BUMPS
-source $env(FLOW_DIR)/top_bumps.tcl
