@@ -15,10 +15,13 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # BLOCK GRID
 # Each rail's bumps stand on a 50 um pitch through the block centre, the two rails half a pitch apart in x
-# and y. The M9 and M8 straps of each rail repeat every 10 um through the bump centres, so every bump
-# lands on a strap of its own rail. M7 straps carry the mesh down to the tiles' M6 straps and to the
-# spine's M6 and M5 straps. A tile draws its whole current through the M7 straps over it, so these
-# repeat twice as often as the mesh above.
+# and y. The M9 and M8 straps of each rail repeat every 10 um. M7 straps carry the mesh down to the tiles'
+# M6 straps and to the spine's M6 and M5 straps. A tile draws its whole current through the M7 straps
+# over it, so these repeat twice as often as the mesh above.
+# The grid generator centres a strap on its offset, so with the half width taken off in first_strap each
+# M9 strap lies 1 um west and each M8 strap 1 um south of its bump centres, which fall on the straps'
+# east and north edges. Each 16 um pad still covers one whole M9 and one whole M8 strap of its rail, and
+# the next strap only meets the pad's edge. The offset stays, since moving the mesh changes the layout.
 set die [$block getDieArea]
 set centre_x [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
 set centre_y [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
