@@ -363,16 +363,20 @@ pitch and offset over the block.
      - 25 (5 x 5)
      - 40.94 to 240.94
      - 48.77 to 248.77
-     - 200
+     - 100
    * - VSS
      - 36 (6 x 6)
      - 15.94 to 265.94
      - 23.77 to 273.77
-     - 264
+     - 144
 
-A pad of 16 um feeds each M9 strap of its rail that runs under it, at points 4 um apart along the
-strap. The feed points are written by the power grid stage into signoff/monkfish_ring_bumps.toml, which
-is generated. The corners of the block are about 64 um from the nearest VDD bump.
+Each rail's M9 straps lie 1 um west of its bump centres and its M8 straps 1 um south of them, so a bump
+centre falls on the east edge of an M9 strap and the north edge of an M8 strap of its rail. A pad of
+16 um therefore covers one whole M9 strap of its rail, and the analysis feeds that strap at four points
+4 um apart along the pad. The next M9 strap of the rail only meets the pad's edge and is not counted as
+a feed. The feed points are written from the power grid's database into
+signoff/monkfish_ring_bumps.toml, which is generated (flow/top_bumps.tcl). The corners of the block are
+about 64 um from the nearest VDD bump.
 
 .. list-table::
    :header-rows: 1
@@ -407,8 +411,7 @@ is generated. The corners of the block are about 64 um from the nearest VDD bump
      - 2.0
      - 10.0
 
-The M8 and M9 straps of each rail pass through its bump centres, so each bump lands on straps of its
-rail. Each tile takes its supply on its M6 straps. The macros' rails run along M4, and the
+Each tile takes its supply on its M6 straps. The macros' rails run along M4, and the
 block's M5 straps cross them and join the spine's M6.
 
 The specification allows a static drop of 3% per rail at 1.25 times the saturated-ring power, which is
@@ -423,25 +426,25 @@ The specification allows a static drop of 3% per rail at 1.25 times the saturate
      - run
    * - inside a tile, from its M6 straps
      - 0.6%
-     - 0.326%
-     - signoff-4
+     - 0.330%
+     - signoff-5
    * - bumps to the tile pins
      - 1.8%
-     - 1.45%
-     - signoff-top-5
+     - 1.187%
+     - drop-2
    * - both levels
      - 2.4%
-     - 1.77%
+     - 1.52%
      -
    * - both levels at 1.25 times that power
      - 3.0%
-     - 2.22%, scaled
+     - 1.90%, scaled
      -
 
 The two shares take the whole 3%, and the analysis counts from the bumps. The drop in the package and
 above the bumps is therefore the chip's budget and is not part of these figures. In scan shift, with
-every register toggling in each cycle, the tile reached 0.067% and the block 0.413% on the worse rail,
-0.480% together (checks-2).
+every register toggling in each cycle, the block reached 0.357% on VDD and the tile 0.068% on VSS, and
+the two levels together 0.411% on VDD (drop-2).
 
 .. list-table::
    :header-rows: 1

@@ -239,7 +239,10 @@ Power
 Each rail's bumps lie on a 50 um grid, the VSS grid moved by half a pitch from the VDD grid, and the chip's
 array runs on past the block's edges. Within that array no point is more than about 35 um from a bump of
 each rail. The block's outline holds 5 x 5 VDD and 6 x 6 VSS bumps, and each tile lies under about two of
-each. The bumps feed an M9 and M8 mesh. Via stacks reach the tiles' M6 straps and the spine's M5 and M6
+each. The bumps feed an M9 and M8 mesh with a 10 um pitch on each rail. Each rail's M9 straps lie 1 um
+west of its bump centres and its M8 straps 1 um south of them, so each 16 um pad covers one whole M9
+strap of its rail. The analysis feeds each bump on that strap alone, at four points along the pad, which
+gives 100 VDD and 144 VSS feed points. Via stacks reach the tiles' M6 straps and the spine's M5 and M6
 grid, which crosses the macros' M4 rails. Each macro is counted at 4 mW.
 
 Static IR drop scales with current. The 3% limit at 1.25 times saturated-ring power is therefore 2.4% at
@@ -263,10 +266,10 @@ share above and prints their sum. The macros count at 4 mW each in both analyses
 analysis                               VDD           VSS           run
 =====================================  ============  ============  ===============================
 tile, workload window (10.24 mW)       0.225%        0.326%        signoff-4
-block, workload window (149.1 mW)      1.043%        1.447%        signoff-top-5
-tile, scan shift (3.15 mW)             0.051%        0.067%        checks-2
-block, scan shift (65.2 mW)            0.301%        0.413%        checks-2
-both levels in scan shift              0.351%        0.480%        checks-2
+block, workload window (149.3 mW)      1.187%        1.042%        drop-2
+tile, scan shift (3.14 mW)             0.054%        0.068%        drop-2
+block, scan shift (65.5 mW)            0.357%        0.283%        drop-2
+both levels in scan shift              0.411%        0.351%        drop-2
 =====================================  ============  ============  ===============================
 
 Sign-off takes the workload's power over its window of saturated traffic (power-1). The block's drop
