@@ -541,6 +541,16 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - drc passes
      - 3,036 / 6,204
      - `release-3 <release-3.rst>`_
+   * - drop-2
+     - monkfish_ring
+     - 1.1's layout rebuilt with every DEF unchanged, each bump fed at the strap under its pad, drop 1.187%
+     - +13.3 (SS)
+     - 0
+     - +12.3 (FF)
+     -
+     - not run, GDS as 1.1
+     - 6,204
+     - `drop-2 <drop-2.rst>`_
    * - model-1
      - protocol
      - both Murphi models
