@@ -10,6 +10,7 @@ include scripts/clock_tree.mk
 include flow/eco.mk
 include flow/handoff.mk
 include flow/handoff_release.mk
+include flow/gds_compare.mk
 include protocol/protocol.mk
 
 .DEFAULT_GOAL := help
@@ -24,6 +25,7 @@ help:
 	@echo "bench           testbench runs in Verilator"
 	@echo "flow-place      ring_tile through placement; top-place for the block"
 	@echo "eco-trial       the metal-only ECO trials at both levels; signoff-eco-tile, signoff-eco-block"
+	@echo "gds-base-compare the layers under M1 of the block's ECO GDS against the frozen block's GDS"
 	@echo "checks          own checks: scan shift, MBIST and reset X on netlists, throughput by depth"
 	@echo "ci              what CI runs on every landing"
 
