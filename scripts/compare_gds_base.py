@@ -7,6 +7,7 @@ import resource
 import sys
 import time
 import xml.etree.ElementTree as ElementTree
+from concurrent.futures import ProcessPoolExecutor
 
 import klayout.db as db
 
@@ -94,7 +95,8 @@ def present_layers(layout):
 # Both files are read once, before the workers are forked, which share them. Each worker compares one
 # layer at a time in deep mode, which keeps the hierarchy, so each distinct cell is compared once in
 # every context that it has. A store's own threads left the comparison on one core, so the layers are
-# spread over processes instead.
+# spread over processes instead. A worker that dies ends the whole comparison with an error, where a
+# plain pool would wait for its result for ever.
 LAYOUTS = {}
 
 
@@ -152,8 +154,8 @@ def main():
     LAYOUTS["old"] = old
     LAYOUTS["new"] = new
     jobs = [(key, old_layers.get(key), new_layers.get(key)) for key in keys]
-    with multiprocessing.get_context("fork").Pool(arguments.jobs) as pool:
-        results = {result[0]: result[1:] for result in pool.imap_unordered(difference, jobs)}
+    with ProcessPoolExecutor(arguments.jobs, mp_context=multiprocessing.get_context("fork")) as pool:
+        results = {result[0]: result[1:] for result in pool.map(difference, jobs)}
 
     expected = set(arguments.expected.split())
     failures = []
