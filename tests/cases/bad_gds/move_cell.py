@@ -34,7 +34,10 @@ name = instance.property(1) or "without a name"
 step = round(arguments.shift / layout.dbu)
 origin = instance.trans.disp.to_dtype(layout.dbu)
 instance.transform(db.Trans(db.Vector(step, 0)))
-print(f"move: {instance.cell.name} {name} at ({origin.x:.3f}, {origin.y:.3f}) um moved by {step * layout.dbu:.3f} um in x")
+if step:
+    print(f"move: {instance.cell.name} {name} at ({origin.x:.3f}, {origin.y:.3f}) um moved by {step * layout.dbu:.3f} um in x")
+else:
+    print(f"move: no cell moved, {arguments.output} is a plain copy")
 
 options = db.SaveLayoutOptions()
 options.gds2_write_timestamps = False
