@@ -824,6 +824,38 @@ monkfish_ring  M1 to M4, V1 to V3                         V4 to V9, M5 to M9, Pa
 
 M1 changes wherever a rerouted net reaches a cell pin through V1.
 
+The ``[frozen]`` table compares DEFs, so it sees neither the cells' own layout nor the tile's layout
+that the block's GDS takes in. ``make gds-base-compare`` therefore compares the block's GDS files, the
+frozen ``build/monkfish_ring/final.gds`` (``GDS_COMPARE_OLD``) with the ECO's
+``build/eco/monkfish_ring/final.gds`` (``GDS_COMPARE_NEW``). It reads both files as they are and builds
+neither, so the ECO is built first. ``scripts/compare_gds_base.py`` takes the XOR of every layer that
+either file holds, in KLayout's deep mode, which keeps the hierarchy, with four layers at a time in
+separate processes (``GDS_COMPARE_JOBS``). The layers are named from the kit's KLayout layer properties,
+and from its LEF/DEF layer map for the few that the properties lack.
+
+- The base layers are the drawing layers of the layer properties other than M1 to M9, V1 to V9 and the
+  text layer. In the block these are well, fin, gate, gate cut, active, N and P select, LIG, LISD, V0,
+  SDT, LVT and the cell boundary. A difference on any of them fails the comparison, with one line per
+  layer that gives the polygons, their area and the box around them. So does a base layer that only one
+  file has.
+- The cell boundary is judged with the base layers because every cell draws it, so a moved cell shows
+  there too.
+- The metal and via layers, all pin and label datatypes, the die area and two layers that the DEF reader
+  adds with no number in the kit's maps (31/0 for placement blockages and 32/0 for regions) are listed
+  with their differences and are not judged. A note names each metal or via layer outside
+  ``GDS_COMPARE_REVISED_LAYERS`` (by default M1 to M4 and V1 to V3) that differs.
+- Labels are compared by position alone, and their strings are not compared.
+- A missing or unreadable file, a file with more than one top cell or a top cell other than
+  ``monkfish_ring``, different database units and any error during the comparison fail it.
+
+The polygon counts are those of deep mode, which counts each piece of a difference in each cell context,
+so they can exceed a flat XOR's. The area and the layers named are the figures to go by.
+
+``make gds-base-compare-bad`` writes two copies of the frozen GDS with the same script, a plain one and
+one with the lowest, leftmost logic cell of the top cell moved by one site (0.054 um) in x. The plain
+copy must pass, and the moved one must fail on base layers that differ and on nothing else
+(gds-compare-1).
+
 ===========================  ==========================================================================
 make target                  what it does
 ===========================  ==========================================================================
@@ -837,6 +869,10 @@ make target                  what it does
                              must refuse
 ``eco-splice-bad``           the block's splice with M3 as the top layer, and with one other net moved
                              in the patched DEF, both of which the splice must refuse
+``gds-base-compare``         the layers under M1 of the block's ECO GDS against those of the frozen
+                             block's GDS, which must be equal
+``gds-base-compare-bad``     a copy of the frozen GDS with one cell moved, which the comparison must
+                             refuse on its base layers
 ===========================  ==========================================================================
 
 None of these targets writes into a frozen level's folder. ``make signoff`` builds the block's ECO and
@@ -849,6 +885,8 @@ Release 1.2
 
 Release 1.2 is a metal-only revision of 1.1's block that reads its own revision codes. Its base layers
 and those of the tile are exactly 1.1's, and only M1 to M4 and V1 to V3 of the block change.
+In the block's GDS, ``make gds-base-compare`` found all 13 base layers equal to 1.1's, and differences
+on M2 to M4 and V1 to V3 alone (gds-compare-1).
 
 ==================  =====================  =====================
 register            Releases 1.0 and 1.1   Release 1.2

@@ -584,6 +584,17 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - 0 (router)
      - 6,087
      - `holdbuf-1 <holdbuf-1.rst>`_
+   * - gds-compare-1
+     - monkfish_ring
+     - Release 1.2's GDS against 1.1's: 13 base layers equal, M2 to M4 and V1 to V3 differ; a moved cell
+       refused
+     -
+     -
+     -
+     -
+     -
+     -
+     - `gds-compare-1 <gds-compare-1.rst>`_
 
 Pictures of the placed levels from place-2, of the routed levels of Release 1.1 (signoff-5 and
 signoff-top-6, the spares in), and drop-1's drop maps around the block's worst VSS point are in
