@@ -97,19 +97,22 @@ def present_layers(layout):
 # every context that it has. A store's own threads left the comparison on one core, so the layers are
 # spread over processes instead. A worker that dies ends the whole comparison with an error, where a
 # plain pool would wait for its result for ever.
-LAYOUTS = {}
+SHARED = {}
 
 
 def difference(job):
-    """Flat count and area of the polygons in either file and not the other, and of the moved labels."""
+    """Pieces and area of what either file has and the other lacks, and the labels moved.
+
+    Deep mode counts each piece of a difference once in each cell context, so the count can exceed that of
+    a flat XOR. The area is the flat area."""
     key, old_index, new_index = job
     start = time.time()
-    if "store" not in LAYOUTS:
-        LAYOUTS["store"] = db.DeepShapeStore()
-    store = LAYOUTS["store"]
+    if "store" not in SHARED:
+        SHARED["store"] = db.DeepShapeStore()
+    store = SHARED["store"]
     regions = []
     labels = []
-    for layout, index in ((LAYOUTS["old"], old_index), (LAYOUTS["new"], new_index)):
+    for layout, index in ((SHARED["old"], old_index), (SHARED["new"], new_index)):
         if index is None:
             regions.append(db.Region())
             labels.append(db.Region())
@@ -151,8 +154,8 @@ def main():
     new_layers = present_layers(new)
     keys = sorted(set(old_layers) | set(new_layers))
 
-    LAYOUTS["old"] = old
-    LAYOUTS["new"] = new
+    SHARED["old"] = old
+    SHARED["new"] = new
     jobs = [(key, old_layers.get(key), new_layers.get(key)) for key in keys]
     with ProcessPoolExecutor(arguments.jobs, mp_context=multiprocessing.get_context("fork")) as pool:
         results = {result[0]: result[1:] for result in pool.map(difference, jobs)}
