@@ -91,9 +91,10 @@ signoff-base: signoff-tile top-eco top-gds top-final-report
 
 # Our own checks on the final netlists and databases, and each one seen to refuse a bad input.
 .PHONY: signoff-own-bad
-signoff-own: checks chains chains-revision check-cell-shares check-ir-shift check-flat-timing
+signoff-own: checks chains chains-revision check-cell-shares check-ir-shift check-flat-timing gds-base-compare
 
-signoff-own-bad: checks-bad chains-bad chains-revision-bad check-cell-shares-bad check-ir-shift-bad check-flat-timing-bad
+signoff-own-bad: checks-bad chains-bad chains-revision-bad check-cell-shares-bad check-ir-shift-bad check-flat-timing-bad \
+	gds-base-compare-bad
 
 # CI
 .PHONY: ci
