@@ -581,6 +581,44 @@ module monkfish_ring_tb;
       fail($sformatf("unknown AHB control output: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
   end
 
+  // RING READ TIMING
+  // The fabric answers a ring read at the fab_clk edge at which the returning acknowledge leaves its
+  // two-flop synchronizer, so the acknowledge was sent by the edge two before the one at which
+  // ahb_hreadyout rises. The read data is held from the acknowledge until the fabric takes it, so the
+  // count that a read returns holds no record taken after that earlier edge. The edge times are taken at
+  // the falling edge, away from the rising edge's updates.
+  localparam int DELIVERY_HISTORY = 64;
+
+  realtime fab_rise_time [3] = '{default: 0.0};
+  realtime ready_rise_time = 0.0;
+  realtime acknowledge_deadline = 0.0;
+  bit      ready_at_fall = 1'b0;
+  realtime delivery_time [8][$];
+  int      reads_against_deadline = 0;
+  int      deadline_margin_min = -1;
+
+  always @(posedge fab_clk) begin
+    fab_rise_time[2] = fab_rise_time[1];
+    fab_rise_time[1] = fab_rise_time[0];
+    fab_rise_time[0] = $realtime;
+  end
+
+  always @(negedge fab_clk) begin
+    if (ahb_hreadyout === 1'b1 && !ready_at_fall) begin
+      ready_rise_time = fab_rise_time[0];
+      acknowledge_deadline = fab_rise_time[2];
+    end
+    ready_at_fall = ahb_hreadyout === 1'b1;
+  end
+
+  always @(posedge ring_clk)
+    for (int e = 0; e < 8; e++)
+      if (out_tvalid[e] === 1'b1 && out_tready[e]) begin
+        delivery_time[e].push_back($realtime);
+        if (delivery_time[e].size() > DELIVERY_HISTORY)
+          void'(delivery_time[e].pop_front());
+      end
+
   typedef enum int {
     TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR, TAP_EXIT2_DR,
     TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR, TAP_PAUSE_IR, TAP_EXIT2_IR,
@@ -927,6 +965,38 @@ module monkfish_ring_tb;
         return;
     end
     fail($sformatf("ring register 0x%03h still answers ERROR with the ring out of reset", address));
+  endtask
+
+  // A DELIVERED read during traffic counts at least the records taken 2 cycles before its start, and no
+  // record taken after the acknowledge's deadline (Ring read timing).
+  task automatic check_delivered_read(int stop, string when);
+    logic [31:0] data;
+    int          at_start = int'(model.delivered_count[stop]);
+    int          late = 0;
+    int          bound;
+    realtime     start = $realtime;
+    ahb_read_ring(address_delivered(stop), data);
+    if (ready_rise_time <= start) begin
+      fail($sformatf("DELIVERED %0d %s: no rise of hreadyout seen at a falling edge of the read", stop, when));
+      return;
+    end
+    if (delivery_time[stop].size() == DELIVERY_HISTORY && delivery_time[stop][0] > acknowledge_deadline) begin
+      fail($sformatf("DELIVERED %0d %s: the delivery history does not reach back to the deadline", stop, when));
+      return;
+    end
+    for (int i = 0; i < delivery_time[stop].size(); i++)
+      if (delivery_time[stop][i] > acknowledge_deadline)
+        late++;
+    bound = int'(model.delivered_count[stop]) - late;
+    reads_against_deadline++;
+    if (int'(data) + 2 < at_start)
+      fail($sformatf("DELIVERED %0d %s read %0d, scoreboard %0d at the read's start", stop, when, data, at_start));
+    else if (int'(data) > bound)
+      fail($sformatf("DELIVERED %0d %s read %0d, above the %0d records taken by the acknowledge's deadline (%s)", stop,
+                     when, data, bound, $sformatf("%0.3f ns, hreadyout rose at %0.3f ns", acknowledge_deadline,
+                                                  ready_rise_time)));
+    else if (bound - int'(data) < deadline_margin_min || deadline_margin_min < 0)
+      deadline_margin_min = bound - int'(data);
   endtask
 
   task automatic wait_config_idle();
@@ -2466,7 +2536,6 @@ module monkfish_ring_tb;
     logic [31:0] data;
     logic [31:0] first;
     logic [31:0] state;
-    int          count_before;
     int          everyone [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
     int          address_phase_count;
     model.strict_order = 1'b1;
@@ -2562,14 +2631,19 @@ module monkfish_ring_tb;
       set_source(e, 60, everyone);
     ring_cycles(800);
 
-    // counter reads during traffic lie between the address phase and the response
-    for (int i = 0; i < 6; i++) begin
-      count_before = model.delivered_count[i];
-      ahb_read_ring(address_delivered(i), data);
-      if (int'(data) + 2 < count_before || int'(data) > model.delivered_count[i])
-        fail($sformatf("DELIVERED %0d read %0d during traffic, scoreboard %0d to %0d", i, data, count_before,
-                       model.delivered_count[i]));
-    end
+    // counter reads during traffic lie between the address phase and the acknowledge's deadline
+    for (int i = 0; i < 6; i++)
+      check_delivered_read(i, "during traffic");
+
+    // With every stop sending to the next at full rate, each stop delivers in every cycle, so a count
+    // loaded after the acknowledge shows in every read that sets the request toggle.
+    for (int e = 0; e < 8; e++)
+      set_source(e, 100, '{(e + 1) % 8});
+    ring_cycles(300);
+    for (int i = 0; i < 16; i++)
+      check_delivered_read(i % 8, "at full rate");
+    $display("BENCH NOTE %0d DELIVERED reads against the acknowledge's deadline, smallest margin %0d records",
+             reads_against_deadline, deadline_margin_min);
     sources_off();
     wait_drained(3000, "register drain");
     fab_cycles(8);
@@ -3153,6 +3227,8 @@ module monkfish_ring_tb;
     endcase
     model.final_check("end of run");
     bench_errors += model.error_count;
+    bench_errors += crossing_hold_pkg::violations;
+    $display("BENCH NOTE crossing holds: %s", crossing_hold_pkg::summary());
     figure("wait_max", $sformatf("%0d", wait_largest));
     $display("BENCH NOTE %0d records delivered, %0d discarded by resets, %0d ring cycles", model.retired.num() -
              model.discarded_count, model.discarded_count, ring_cycle);

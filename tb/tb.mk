@@ -7,7 +7,7 @@ TB_JOBS ?= 3
 
 # SOURCES
 # The kit's sequential cell models give the clock gate's behaviour; both simulators take them as they are.
-TB_FILES = model/ring_model_pkg.sv tb/monkfish_ring_tb.sv
+TB_FILES = model/ring_model_pkg.sv tb/crossing_hold.sv tb/monkfish_ring_tb.sv
 TB_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TB_RTL_FILES ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/lib/sim/*.sv)) \
 	$(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -33,7 +33,10 @@ TB_VERILATOR_FLAGS = --binary --timing --threads $(TB_THREADS) -j $(TB_JOBS) --x
 	-Wno-fatal -Wno-lint -Wno-style --top-module $(TB_TOP)
 
 # One line a run, then the summary. A run passes when it exits 0, prints no BENCH FAIL and its last BENCH
-# line is BENCH PASS, since the simulators add lines of their own after $finish.
+# line is BENCH PASS, since the simulators add lines of their own after $finish. On the RTL every monitor of
+# tb/crossing_hold.sv must be bound, since a bind that finds no module is silently dropped.
+TB_HOLD_MONITORS = 4
+
 define TB_RUN_ALL
 	@mkdir -p $(TB_BUILD)/logs; \
 	passed=0; failed=0; total_start=$$(date +%s%N); \
@@ -46,7 +49,8 @@ define TB_RUN_ALL
 		status=$$?; \
 		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 		last=$$(grep '^BENCH' $$log | tail -n 1); \
-		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log && \
+			grep -q '^BENCH NOTE crossing holds: $(TB_HOLD_MONITORS) monitors' $$log; then \
 			passed=$$((passed + 1)); verdict=PASS; \
 		else \
 			failed=$$((failed + 1)); verdict=FAIL; \

@@ -1,0 +1,106 @@
+`timescale 1ns/1ps
+
+package crossing_hold_pkg;
+  int monitors = 0;
+  int windows [string];
+  int violations = 0;
+
+  function automatic string summary();
+    string text = $sformatf("%0d monitors,", monitors);
+    foreach (windows[name])
+      text = {text, $sformatf(" %s %0d,", name, windows[name])};
+    return $sformatf("%s %0d violations", text, violations);
+  endfunction
+endpackage
+
+// HELD DATA OF A TOGGLE HANDSHAKE
+// A window opens when the sender's toggle changes and closes at the receiver's clock edge that loads the
+// data. The data must not change inside it. The sender may load its data in the same time step as the
+// toggle (or earlier), so a change in the step of the toggle belongs to the send. A reset that clears the
+// toggle, or the receiver's reset rising, closes the window without a load.
+module crossing_hold_check #(
+  parameter int    WIDTH = 1,
+  parameter string NAME = "crossing"
+) (
+  input logic             clk,
+  input logic             reset,
+  input logic             toggle,
+  input logic [WIDTH-1:0] data,
+  input logic             load
+);
+
+  bit               armed = 1'b0;
+  logic [WIDTH-1:0] held;
+  realtime          sent_at;
+
+  initial begin
+    crossing_hold_pkg::monitors++;
+    crossing_hold_pkg::windows[NAME] = 0;
+  end
+
+  always @(toggle) begin
+    if ($isunknown(toggle) || (reset === 1'b1 && toggle === 1'b0)) begin
+      armed = 1'b0;
+    end else begin
+      armed = 1'b1;
+      held = data;
+      sent_at = $realtime;
+      crossing_hold_pkg::windows[NAME]++;
+    end
+  end
+
+  always @(data) begin
+    if (armed && $realtime == sent_at) begin
+      held = data;
+    end else if (armed && data !== held) begin
+      crossing_hold_pkg::violations++;
+      $error("%s changed from 0x%0h to 0x%0h at %0.3f ns, between its toggle at %0.3f ns and the load (%m)", NAME,
+             held, data, $realtime, sent_at);
+      armed = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (armed && reset !== 1'b1 && load === 1'b1)
+      armed = 1'b0;
+  end
+
+  always @(posedge reset)
+    armed = 1'b0;
+
+endmodule
+
+// RECEIVING SIDES
+// Each receiver sees the sender's toggle before its synchronizer, the data and its own load. The block's
+// netlists have none of these modules, so the binds take effect on the RTL alone.
+bind ring_registers crossing_hold_check #(.WIDTH(18), .NAME("config_payload")) u_config_hold (
+  .clk    (clk),
+  .reset  (link_reset),
+  .toggle (config_toggle),
+  .data   (config_payload),
+  .load   (config_load)
+);
+
+bind ring_registers crossing_hold_check #(.WIDTH(5), .NAME("read_address")) u_address_hold (
+  .clk    (clk),
+  .reset  (link_reset),
+  .toggle (read_toggle),
+  .data   (read_address),
+  .load   (read_sync != read_seen_q)
+);
+
+bind register_block crossing_hold_check #(.WIDTH(32), .NAME("ring read_data")) u_read_data_hold (
+  .clk    (clk),
+  .reset  (link_reset),
+  .toggle (read_ack),
+  .data   (read_data),
+  .load   (phase_q == WAIT && !ahb_hready && !link_reset && !waiting)
+);
+
+bind tap_controller crossing_hold_check #(.WIDTH(74), .NAME("status_snapshot")) u_status_hold (
+  .clk    (tck),
+  .reset  (!link_reset_n),
+  .toggle (status_ack),
+  .data   (status_snapshot),
+  .load   (link_reset_n && waiting_q && ack_sync == status_request)
+);
