@@ -59,7 +59,6 @@
     "top": "monkfish_ring_tb",
     "files": [
       "model/ring_model_pkg.sv",
-      "tb/crossing_hold.sv",
       "tb/monkfish_ring_tb.sv"
     ],
     "inc": [],

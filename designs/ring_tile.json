@@ -44,7 +44,6 @@
       "rtl/top/ring_registers.sv",
       "rtl/top/tap_controller.sv",
       "model/ring_model_pkg.sv",
-      "tb/crossing_hold.sv",
       "tb/monkfish_ring_tb.sv"
     ],
     "inc": [],

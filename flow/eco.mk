@@ -54,10 +54,12 @@ endif
 .PHONY: eco-bench-tile eco-bench-block
 eco-bench-tile: $(ECO_TILE_DIR)/tree.stamp
 	@$(MAKE) --no-print-directory TB_BUILD=$(ECO_TILE_DIR)/tb TB_FILES="$(patsubst tb/%,$(ECO_TILE_DIR)/tree/tb/%,$(TB_FILES))" \
+		TB_HOLD_FILES="$(patsubst tb/%,$(ECO_TILE_DIR)/tree/tb/%,$(TB_HOLD_FILES))" \
 		TB_RTL_FILES="$(addprefix $(ECO_TILE_DIR)/tree/,$(TB_RTL_FILES))" bench-verilator
 
 eco-bench-block: $(ECO_BLOCK_DIR)/tree.stamp
 	@$(MAKE) --no-print-directory TB_BUILD=$(ECO_BLOCK_DIR)/tb TB_FILES="$(patsubst tb/%,$(ECO_BLOCK_DIR)/tree/tb/%,$(TB_FILES))" \
+		TB_HOLD_FILES="$(patsubst tb/%,$(ECO_BLOCK_DIR)/tree/tb/%,$(TB_HOLD_FILES))" \
 		TB_RTL_FILES="$(addprefix $(ECO_BLOCK_DIR)/tree/,$(TB_RTL_FILES))" bench-verilator
 
 # TILE

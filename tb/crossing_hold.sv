@@ -1,18 +1,5 @@
 `timescale 1ns/1ps
 
-package crossing_hold_pkg;
-  int monitors = 0;
-  int windows [string];
-  int violations = 0;
-
-  function automatic string summary();
-    string text = $sformatf("%0d monitors,", monitors);
-    foreach (windows[name])
-      text = {text, $sformatf(" %s %0d,", name, windows[name])};
-    return $sformatf("%s %0d violations", text, violations);
-  endfunction
-endpackage
-
 // HELD DATA OF A TOGGLE HANDSHAKE
 // A window opens when the sender's toggle changes and closes at the receiver's clock edge that loads the
 // data. The data must not change inside it. The sender may load its data in the same time step as the
@@ -32,11 +19,9 @@ module crossing_hold_check #(
   bit               armed = 1'b0;
   logic [WIDTH-1:0] held;
   realtime          sent_at;
-
-  initial begin
-    crossing_hold_pkg::monitors++;
-    crossing_hold_pkg::windows[NAME] = 0;
-  end
+  int               windows = 0;
+  int               loads = 0;
+  int               violations = 0;
 
   always @(toggle) begin
     if ($isunknown(toggle) || (reset === 1'b1 && toggle === 1'b0)) begin
@@ -45,7 +30,7 @@ module crossing_hold_check #(
       armed = 1'b1;
       held = data;
       sent_at = $realtime;
-      crossing_hold_pkg::windows[NAME]++;
+      windows++;
     end
   end
 
@@ -53,7 +38,7 @@ module crossing_hold_check #(
     if (armed && $realtime == sent_at) begin
       held = data;
     end else if (armed && data !== held) begin
-      crossing_hold_pkg::violations++;
+      violations++;
       $error("%s changed from 0x%0h to 0x%0h at %0.3f ns, between its toggle at %0.3f ns and the load (%m)", NAME,
              held, data, $realtime, sent_at);
       armed = 1'b0;
@@ -61,18 +46,22 @@ module crossing_hold_check #(
   end
 
   always @(posedge clk) begin
-    if (armed && reset !== 1'b1 && load === 1'b1)
+    if (armed && reset !== 1'b1 && load === 1'b1) begin
       armed = 1'b0;
+      loads++;
+    end
   end
 
   always @(posedge reset)
     armed = 1'b0;
 
+  final
+    $display("HOLD %s: %0d windows, %0d loaded, %0d violations", NAME, windows, loads, violations);
+
 endmodule
 
 // RECEIVING SIDES
-// Each receiver sees the sender's toggle before its synchronizer, the data and its own load. The block's
-// netlists have none of these modules, so the binds take effect on the RTL alone.
+// Each receiver sees the sender's toggle ahead of its synchronizer, the data and its own load.
 bind ring_registers crossing_hold_check #(.WIDTH(18), .NAME("config_payload")) u_config_hold (
   .clk    (clk),
   .reset  (link_reset),
@@ -89,7 +78,7 @@ bind ring_registers crossing_hold_check #(.WIDTH(5), .NAME("read_address")) u_ad
   .load   (read_sync != read_seen_q)
 );
 
-bind register_block crossing_hold_check #(.WIDTH(32), .NAME("ring read_data")) u_read_data_hold (
+bind register_block crossing_hold_check #(.WIDTH(32), .NAME("read_data")) u_read_data_hold (
   .clk    (clk),
   .reset  (link_reset),
   .toggle (read_ack),

@@ -3227,8 +3227,6 @@ module monkfish_ring_tb;
     endcase
     model.final_check("end of run");
     bench_errors += model.error_count;
-    bench_errors += crossing_hold_pkg::violations;
-    $display("BENCH NOTE crossing holds: %s", crossing_hold_pkg::summary());
     figure("wait_max", $sformatf("%0d", wait_largest));
     $display("BENCH NOTE %0d records delivered, %0d discarded by resets, %0d ring cycles", model.retired.num() -
              model.discarded_count, model.discarded_count, ring_cycle);

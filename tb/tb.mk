@@ -6,8 +6,13 @@ TB_THREADS ?= 1
 TB_JOBS ?= 3
 
 # SOURCES
+# The hold monitors look inside the design, which sign-off's benches may not do, so only bench-verilator
+# and bench-sim build them in. Each prints one HOLD line at the end of a run.
+TB_HOLD_FILES = tb/crossing_hold.sv
+TB_HOLD_MONITORS = 4
+
 # The kit's sequential cell models give the clock gate's behaviour; both simulators take them as they are.
-TB_FILES = model/ring_model_pkg.sv tb/crossing_hold.sv tb/monkfish_ring_tb.sv
+TB_FILES = model/ring_model_pkg.sv tb/monkfish_ring_tb.sv
 TB_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TB_RTL_FILES ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/lib/sim/*.sv)) \
 	$(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -33,10 +38,8 @@ TB_VERILATOR_FLAGS = --binary --timing --threads $(TB_THREADS) -j $(TB_JOBS) --x
 	-Wno-fatal -Wno-lint -Wno-style --top-module $(TB_TOP)
 
 # One line a run, then the summary. A run passes when it exits 0, prints no BENCH FAIL and its last BENCH
-# line is BENCH PASS, since the simulators add lines of their own after $finish. On the RTL every monitor of
-# tb/crossing_hold.sv must be bound, since a bind that finds no module is silently dropped.
-TB_HOLD_MONITORS = 4
-
+# line is BENCH PASS, since the simulators add lines of their own after $finish. Every hold monitor must
+# also have reported, because a bind that finds no module is dropped without an error.
 define TB_RUN_ALL
 	@mkdir -p $(TB_BUILD)/logs; \
 	passed=0; failed=0; total_start=$$(date +%s%N); \
@@ -50,7 +53,7 @@ define TB_RUN_ALL
 		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 		last=$$(grep '^BENCH' $$log | tail -n 1); \
 		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log && \
-			grep -q '^BENCH NOTE crossing holds: $(TB_HOLD_MONITORS) monitors' $$log; then \
+			[ "$$(grep -c '^HOLD .*, 0 violations$$' $$log)" = $(TB_HOLD_MONITORS) ]; then \
 			passed=$$((passed + 1)); verdict=PASS; \
 		else \
 			failed=$$((failed + 1)); verdict=FAIL; \
@@ -63,9 +66,9 @@ define TB_RUN_ALL
 endef
 
 # VERILATOR
-$(TB_BUILD)/verilator/V$(TB_TOP): $(TB_FILES) $(TB_RTL_FILES) $(TB_CELL_MODELS)
+$(TB_BUILD)/verilator/V$(TB_TOP): $(TB_FILES) $(TB_HOLD_FILES) $(TB_RTL_FILES) $(TB_CELL_MODELS)
 	@mkdir -p $(TB_BUILD)/verilator
-	verilator $(TB_VERILATOR_FLAGS) --Mdir $(TB_BUILD)/verilator -o V$(TB_TOP) $(TB_FILES) $(TB_RTL_FILES) \
+	verilator $(TB_VERILATOR_FLAGS) --Mdir $(TB_BUILD)/verilator -o V$(TB_TOP) $(TB_FILES) $(TB_HOLD_FILES) $(TB_RTL_FILES) \
 		$(TB_CELL_MODELS) \
 		> $(TB_BUILD)/verilator/build.log 2>&1 || (tail -n 40 $(TB_BUILD)/verilator/build.log; false)
 
@@ -77,9 +80,9 @@ bench-verilator: $(TB_BUILD)/verilator/V$(TB_TOP)
 	$(call TB_RUN_ALL,verilator,$(TB_BUILD)/verilator/V$(TB_TOP) $(TB_START))
 
 # THE SIMULATOR
-$(TB_BUILD)/sim/files.f: $(TB_FILES) $(TB_RTL_FILES) $(TB_CELL_MODELS)
+$(TB_BUILD)/sim/files.f: $(TB_FILES) $(TB_HOLD_FILES) $(TB_RTL_FILES) $(TB_CELL_MODELS)
 	@mkdir -p $(TB_BUILD)/sim
-	@printf '%s\n' $(abspath $(TB_FILES) $(TB_RTL_FILES)) > $@
+	@printf '%s\n' $(abspath $(TB_FILES) $(TB_HOLD_FILES) $(TB_RTL_FILES)) > $@
 	@printf -- '-v %s\n' $(TB_CELL_MODELS) >> $@
 
 .PHONY: bench-sim
