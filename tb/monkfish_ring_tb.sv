@@ -2634,6 +2634,10 @@ module monkfish_ring_tb;
     // counter reads during traffic lie between the address phase and the acknowledge's deadline
     for (int i = 0; i < 6; i++)
       check_delivered_read(i, "during traffic");
+    $display("BENCH NOTE %0d DELIVERED reads in traffic, smallest margin to the deadline %0d records",
+             reads_against_deadline, deadline_margin_min);
+    reads_against_deadline = 0;
+    deadline_margin_min = -1;
 
     // With every stop sending to the next at full rate, each stop delivers in every cycle, so a count
     // loaded after the acknowledge shows in every read that sets the request toggle.
@@ -2642,7 +2646,7 @@ module monkfish_ring_tb;
     ring_cycles(300);
     for (int i = 0; i < 16; i++)
       check_delivered_read(i % 8, "at full rate");
-    $display("BENCH NOTE %0d DELIVERED reads against the acknowledge's deadline, smallest margin %0d records",
+    $display("BENCH NOTE %0d DELIVERED reads at full rate, smallest margin to the deadline %0d records",
              reads_against_deadline, deadline_margin_min);
     sources_off();
     wait_drained(3000, "register drain");
