@@ -9,6 +9,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 include flow/handoff_release.mk
 include flow/eco.mk
+include tb/eco_bench.mk
 include protocol/protocol.mk
 
 .DEFAULT_GOAL := help
@@ -23,6 +24,7 @@ help:
 	@echo "bench           testbench runs in Verilator"
 	@echo "flow-place      ring_tile through placement; top-place for the block"
 	@echo "eco-trial       the metal-only ECO trials at both levels; signoff-eco-tile, signoff-eco-block"
+	@echo "eco-bench-old-netlist  the revision's bench on 1.1's final netlist, which must fail on ID and IDCODE"
 	@echo "checks          own checks: scan shift, MBIST and reset X on netlists, throughput by depth"
 	@echo "ci              what CI runs on every landing"
 
