@@ -107,6 +107,66 @@ cycles. A stop alone (w = 0) therefore refills 2 records in 6 cycles, 3.0 cycles
 the other stop of its bank (w at most 2) it takes at most 4.0 cycles per record, and never fewer than
 3.0. Measured rates are held to these figures within 5%.
 
+Data held across clock crossings
+--------------------------------
+
+Four crossings carry data by a toggle handshake: the configuration payload and the counter read address
+from the register block into the ring domain, the counter read data back into the register block, and the
+MBIST status snapshot into the TAP. The sender loads the data with its request or acknowledge toggle, or a
+cycle before it, and holds it until the receiver, once its synchronizer has passed the toggle, has
+loaded it. The crossings' timing bounds rest on that hold. Data that changes inside the window can be
+taken half old and half new in silicon, while a simulation without delays always takes whole values, so
+such a fault seldom shows at the ports. The bench checks the hold in two ways.
+
+- Hold monitors (``tb/crossing_hold.sv``) are bound into the receiving modules: ``ring_registers`` for
+  the payload and the address, ``register_block`` for the read data and ``tap_controller`` for the
+  snapshot. Each sees the sender's toggle ahead of the synchronizer, the data and the receiver's own
+  load. A window opens when the toggle changes and closes at the receiver's clock edge that loads the
+  data. A change of the data inside it fails the run with ``$error``. A change in the same time step as
+  the toggle belongs to the send, and a reset that clears the toggle, or the receiver's reset, closes the
+  window without a load. At the end of a run each monitor prints a ``HOLD`` line with its windows, loads
+  and violations.
+- At the ports, a read of ``DELIVERED`` s during traffic may count no record that engine s took after
+  the acknowledge's deadline. The register block ends a ring read at the ``fab_clk`` edge at which the
+  returning acknowledge leaves its two-flop synchronizer, so the acknowledge was sent by the rising edge
+  two before the one at which ``ahb_hreadyout`` rises, and the count that it returns was loaded before
+  then. The bench keeps the times of the last three rising edges of ``fab_clk`` and of the last 64
+  transfers at each egress, and finds the edge at which ``ahb_hreadyout`` rose from its value at the next
+  falling edge. A count may lag the port, so the lower bound stays the scoreboard's count at the read's
+  start less 2.
+
+The second check reads only ports, but it sees a late load only while the counter moves. ``registers``
+therefore reads ``DELIVERED`` of every stop twice while every stop sends to the next at full rate, so that
+each stop delivers in every cycle. A count loaded after the acknowledge then exceeds the bound in every
+read that sets the request toggle, by 2 or 3 records for block mutant 5 of seed 11, while the design stays
+5 records under it (draws-3).
+
+The two checks do not run in the same places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 46
+
+   * - check
+     - runs in
+     - does not run in, and why
+   * - hold monitors
+     - ``make bench-verilator`` and ``make bench-sim``, on the RTL
+     - Sign-off's bench, coverage, gate-level and mutation runs, and so CI. Sign-off's design check refuses
+       a bench that reaches inside the design, and it counted each bind as such a place
+       (``bench/inside``), so the design files do not list ``tb/crossing_hold.sv``. The netlists would
+       not take the monitors either. Gate simulation compiles the block's flat netlist ahead of the RTL
+       modules, so ``register_block`` and the others are never instantiated and a bind to them does
+       nothing, and the mutation check simulates a flat netlist of the mutated design with unnamed nets.
+   * - ``DELIVERED`` deadline
+     - every run of ``registers``: the RTL in both make targets and in sign-off's bench, both netlists of
+       either level in gate simulation, and every mutant of the mutation check
+     - nowhere left out, since it reads only ports
+
+``make bench-verilator`` and ``make bench-sim`` compile the monitors with the bench and pass a run only
+if it prints all four ``HOLD`` lines with no violation, because a bind that finds no module is dropped
+without an error.
+
 Bench allowances
 ----------------
 
@@ -249,15 +309,18 @@ Runs
        doubleword sizes, misaligned and unmapped addresses and ring registers during a ring reset,
        back-to-back transfers with a read in the data phase of a write, counters against the
        scoreboard, ``COUNT_ENABLE`` and ``COUNT_CLEAR``, ``STOP_STATE`` of a stalled stop, and a
-       configuration value in the ring within 16 ``fab_clk`` cycles. Also 24 back-to-back reads of the
-       counters, each ring read with the next address phase held through its wait states, mixed with
-       ERROR accesses and fabric reads, and 12 reads of ``STOP_STATE`` of an idle stop that other
-       records pass. Last, every engine stalls so that each stop holds a steady fill of 16, and nine
-       values of ``CLASS2_FILL`` are written that put the class 2 threshold on either side of it.
-     - interface, register block
+       configuration value in the ring within 16 ``fab_clk`` cycles. ``DELIVERED`` is read 6 times
+       during random traffic and 16 times with every stop sending to the next at full rate. Also 24
+       back-to-back reads of the counters, each ring read with the next address phase held through its
+       wait states, mixed with ERROR accesses and fabric reads, and 12 reads of ``STOP_STATE`` of an idle
+       stop that other records pass. Last, every engine stalls so that each stop holds a steady fill of
+       16, and nine values of ``CLASS2_FILL`` are written that put the class 2 threshold on either side
+       of it.
+     - interface, register block, crossings
      - every value as specified, fabric registers with no wait state, ring registers within 16,
-       each back-to-back counter read equal to the scoreboard's count, the idle stop at 0, the class of
-       every stop against each ``CLASS2_FILL`` value
+       each ``DELIVERED`` read in traffic within the acknowledge's deadline, each back-to-back counter
+       read equal to the scoreboard's count, the idle stop at 0, the class of every stop against each
+       ``CLASS2_FILL`` value
    * - ``trst``
      - Six random TAP walks, each followed by a 10 ns TRST pulse with TCK stopped at a random level and
        IDCODE from the first TCK edge. Then register lengths (IDCODE 32, MBIST_STATUS 74, MBIST_CTRL 1),
@@ -292,7 +355,9 @@ Running the bench
 three build jobs) and runs every run, and ``make bench-sim`` runs the same runs in the four-state
 simulator, whose command line comes from ``TB_SIM`` in the tools' make include. Both print one line per
 run with its verdict and wall time, then ``N passed, N failed``. A run passes when it exits with 0,
-prints no ``BENCH FAIL`` and its last ``BENCH`` line is ``BENCH PASS``.
+prints no ``BENCH FAIL``, its last ``BENCH`` line is ``BENCH PASS`` and it has the four ``HOLD`` lines of
+the hold monitors, each with 0 violations. Both targets compile the monitors (``TB_HOLD_FILES``) with the
+bench, and sign-off does not (Data held across clock crossings).
 
 .. list-table::
    :header-rows: 1
@@ -478,6 +543,33 @@ On the current bench, ``make bench`` passed all twelve runs from Verilator's ran
 and 3, from all ones (``TB_START=+verilator+rand+reset+1``) and from zeros (``TB_START=``), and ``make
 bench-sim`` passed them from X (draws-2).
 
+With the checks on held crossing data, sign-off's lock, design, bench and coverage checks passed every
+item, the twelve runs taking 26.3 s together (``registers`` 0.87 s). ``make bench`` (Verilator, seed 1,
+four build jobs) passed all twelve runs in 31.8 s and ``make bench-sim`` in 22.5 s, each run with its
+four ``HOLD`` lines. Over the twelve runs of ``make bench-sim`` the monitors opened and closed these
+windows, none with a violation (draws-3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - windows
+     - loaded
+   * - ``config_payload``
+     - 393
+     - 388
+   * - ``read_address``
+     - 562
+     - 558
+   * - ``read_data``
+     - 557
+     - 546
+   * - ``status_snapshot``
+     - 2,581
+     - 2,466
+
+A window that a reset closes, or that is still open when the run ends, counts as opened and not loaded.
+
 Gate-level runs
 ---------------
 
@@ -518,6 +610,24 @@ them without a stuck cell. These runs used the bench of the release commit, whos
 ``reserved_run`` phase, and the other eleven runs are those of the current bench. They start in two
 states. The four-state reset simulation and the MBIST netlist run of the own checks take the final
 netlists of both levels together, from X, with benches of their own (checks-2).
+
+Revision bench on Release 1.1's netlist
+---------------------------------------
+
+The revision's bench patch (``eco/block_revision_id/tb.patch``) expects ``ID`` 0x4D4B_5202 and
+``IDCODE`` 0x24D5_2001. ``make eco-bench-old-netlist`` applies it to a copy of ``tb/`` in the build
+folder and runs ``registers``, ``reset``, ``reset_sweep`` and ``trst`` (with its stuck cell) in the
+four-state simulator on Release 1.1's final netlists, which still hold 0x4D4B_5201 and 0x14D5_2001. The
+block's netlist, the tile's netlist in its eight places, the SRAM model and the kit's cell models are put
+together as for the own netlist checks. ``ECO_OLD_TOP_NETLIST`` and ``ECO_OLD_TILE_NETLIST`` name the
+netlists, by default each level's ``final.v`` in the build folder.
+
+The target passes only if every run is built, ends with a verdict and fails, if every ``BENCH ERROR``
+line of a run is one of the bench's messages for a read of 1.1's ``ID`` or ``IDCODE``, and if each run
+that reads ``ID`` (``registers``, ``reset``, ``reset_sweep``) or ``IDCODE`` (``trst``, ``reset``,
+``reset_sweep``) shows that failure. A missing netlist fails it at once. ``ECO_OLD_PATCH=`` runs the
+unpatched bench, which passes all four runs on 1.1's netlists, so the target must then fail. eco-bench-1
+records both.
 
 Checks seen to fail
 -------------------
@@ -686,6 +796,26 @@ the repository and run as ``starve_ring`` (the last two rows).
        as aged one cycle early)
      - ``starve_ring``
      - reserved run at stop 1: the record for stop 3 took 11 cycles, expected exactly 12
+   * - the block with mutant 5 of draw 11 (the ring read data loads while the synchronized request
+       toggle is 1)
+     - ``registers``
+     - ``DELIVERED`` 3 during traffic read 100, above the 99 records taken by the acknowledge's deadline
+   * - the same mutant in a copy of the RTL, with the hold monitors, four-state
+     - ``registers``, ``reset``, ``reset_sweep``
+     - ``read_data`` changed from 0x6e to 0x6f between its toggle and the load
+   * - a copy whose configuration payload loads in every cycle of ``config_busy``, four-state
+     - ``registers``, ``reset_sweep``
+     - ``config_payload`` changed from 0x15a40 to 0x15a33 between its toggle and the load
+   * - a copy whose ring read address loads from every NONSEQ read, wait states included, four-state
+     - ``registers``
+     - ``read_address`` changed from 0x4 to 0x10 between its toggle and the load
+   * - a copy whose MBIST status snapshot loads while the synchronized request is 1, four-state
+     - ``trst``, ``mbist_traffic``
+     - ``status_snapshot`` changed from 0x0 to 0x3fd between its toggle and the load
+   * - the revision's patched bench on 1.1's final netlists, and the unpatched bench as its bad input
+     - ``registers``, ``reset``, ``reset_sweep``, ``trst`` (``make eco-bench-old-netlist``)
+     - ``ID (0x000) reads 0x4d4b5201``; with the unpatched bench every run passes and the target fails
+       (eco-bench-1)
 
 Mutation check
 --------------
@@ -735,7 +865,8 @@ memory test, and a record meeting its first decision inside a run of reserved sl
 20 of 20 at both levels, the block's run again with ``reserved_run`` (343 s). The figures below come
 from the four draws run again on the current bench, ``signoff run signoff/ring_tile.toml --only mutants
 --seed 7 -j 4`` and likewise for seed 11 and for the block (draws-2). They equal those taken before,
-and every survivor is the same mutant.
+and every survivor is the same mutant. The block's draw 11 was run again after the checks on held
+crossing data were added, and its last survivor, mutant 5, is now caught (draws-3).
 
 .. list-table::
    :header-rows: 1
@@ -746,8 +877,8 @@ and every survivor is the same mutant.
      - survivors left
    * - ``monkfish_ring``
      - 28 of 30, 19 of 20
-     - 29 of 30, 20 of 20
-     - 6, 16, 92 (seed 7); 5 (seed 11)
+     - 30 of 30, 20 of 20 (29 of 30 before draws-3)
+     - 6, 16, 92 (seed 7)
    * - ``ring_tile``
      - 30 of 30, 20 of 20
      - 29 of 30, 19 of 20
@@ -789,28 +920,25 @@ acknowledge pulses, and the TAP's acknowledge and every load of its status copy 
 design's. With ``tck`` at 1.1 ns instead, the TAP took the pulse in ``reset``. The argument therefore
 rests on the ratio of the clocks, and it assumes that ``ring_clk`` runs while a reset is released.
 
-Block 5 of seed 11 (the ring read data loads whenever the synchronized request toggle is 1) is not
-equivalent, but it moves only a cycle that the interface leaves free. The design loads the read data
-once, in the cycle after a request arrives. After a read that sets the toggle, the mutant goes on
-loading until the fabric has taken the data, so the read returns a value from a later ring cycle. After
-a read that clears the toggle, its last load comes one cycle before the design's, with the new address.
-Both cycles lie after the address phase and before the response. A counter read during traffic may
-return the count of any such cycle (Where requests meet), and the interface names no cycle for a read
-of ``STOP_STATE``. In the probe, 7 of 437 ring reads returned another value than the design's and the
-bench passed every run. One was a read of ``STOP_STATE`` that gave 0x10104 (starving, class 1, fill 4)
-where the design gave 0x104.
-
-The mutant is still a fault of the crossing. Its read data changed after the acknowledge had been sent
-in 1,586 ring cycles of the probe, and never in the design, and on a read that clears the toggle it
-samples the address in the cycle in which the address changes. In silicon either can capture bits of two
-different values, which is the count of no cycle. The bench runs without delays and cannot show this, so
-it has no test for the mutant.
+Block 5 of seed 11 (the ring read data loads whenever the synchronized request toggle is 1) survived
+draws-1 and draws-2. The design loads the read data once, in the cycle after a request arrives. After a
+read that sets the toggle, the mutant goes on loading until the fabric has taken the data, so the read
+data changes after the acknowledge has been sent. Each count that it returns is still that of a cycle
+between the address phase and the response, which the interface allows (Where requests meet), and a
+simulation without delays never takes bits of two counts, so no check at the ports saw it. The checks on
+held crossing data now catch it. In the mutation check, ``registers`` fails on ``DELIVERED`` reads above
+the acknowledge's deadline, in 9 of its 22 reads, and in ``make bench-sim`` the hold monitor of the read
+data fails ``registers``, ``reset`` and ``reset_sweep`` (draws-3). Between reads the mutant also loads
+while the fabric changes the address, and after a read that clears the toggle its last load comes one
+cycle before the design's. Neither check judges these loads, because they come before the acknowledge
+and the address itself is held as it must be. The mutant is caught by the reads that set the toggle.
 
 Limits of the bench
 -------------------
 
-- The bench sees only the ports. The 6-cycle refill bound and the staging credits are asserted inside
-  the tile, and the bench checks the refill rate that follows from them. The wait to enter the ring is
+- The bench sees only the ports, apart from the hold monitors, which sign-off does not run. The
+  6-cycle refill bound and the staging credits are asserted inside the tile, and the bench checks the
+  refill rate that follows from them. The wait to enter the ring is
   estimated from the delivery latency, because the insertion cycle cannot be seen.
 - It runs at ``SLOT_DEPTH`` 7 only, the depth of the block. The throughput script builds the workload
   run at every legal depth, 4 to 7, on a copy of the RTL, where the bench's waiting bound stays that of
@@ -851,5 +979,9 @@ Limits of the bench
 - Verilator's random start reaches the design's flops and memories; the four-state run starts from X.
 - A block with the netlists of both levels has not run the bench, so MBIST under traffic has not run
   on the whole netlist. Each level's gate-level runs hold the other level in RTL.
-- The bench cannot tell when a value crosses a clock domain within what the interface allows, nor see a
-  value that changes while another clock samples it. Block 5 of seed 11 is such a fault.
+- The bench cannot tell when a value crosses a clock domain within what the interface allows. Data that
+  changes while another clock samples it shows at the ports only as a ``DELIVERED`` count above the
+  acknowledge's deadline, while that counter moves. The hold monitors see it on all four crossings, but
+  only on the RTL and only in ``make bench-verilator`` and ``make bench-sim``, which neither sign-off
+  nor CI runs (Data held across clock crossings). A late load of ``SPILLED``, ``REFILLED`` or
+  ``STOP_STATE`` reaches no check that sign-off runs.

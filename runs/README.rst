@@ -541,6 +541,26 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - drc passes
      - 3,036 / 6,204
      - `release-3 <release-3.rst>`_
+   * - draws-3
+     - monkfish_ring
+     - mutants, seed 11, with the checks on held crossing data
+     -
+     -
+     -
+     -
+     -
+     -
+     - `draws-3 <draws-3.rst>`_
+   * - eco-bench-1
+     - monkfish_ring
+     - the revision's bench on 1.1's final netlists, failing on ID and IDCODE alone
+     -
+     -
+     -
+     -
+     -
+     -
+     - `eco-bench-1 <eco-bench-1.rst>`_
    * - model-1
      - protocol
      - both Murphi models
