@@ -603,13 +603,28 @@ every item reads "passes from seed1, seed2, seed3, ones".
      - ``monkfish_ring``
      - 24 of 24
      - 264
+   * - draws-3
+     - ``ring_tile``
+     - 24 of 24
+     - 200
+   * - draws-3
+     - ``monkfish_ring``
+     - 24 of 24
+     - 224
 
 The block's memory tests hold the stuck cells of its design file, so ``final/test=mbist_traffic`` ran a
 session under traffic with four failing macros on the top's final netlist. The tile's design file runs
-them without a stuck cell. These runs used the bench of the release commit, whose ``starve_ring`` has no
-``reserved_run`` phase, and the other eleven runs are those of the current bench. They start in two
-states. The four-state reset simulation and the MBIST netlist run of the own checks take the final
-netlists of both levels together, from X, with benches of their own (checks-2).
+them without a stuck cell. The release-2 runs used the bench of the release commit, whose ``starve_ring``
+has no ``reserved_run`` phase, and the other eleven runs are those of the bench at that time. They start
+in two states. The four-state reset simulation and the MBIST netlist run of the own checks take the
+final netlists of both levels together, from X, with benches of their own (checks-2).
+
+The draws-3 runs used the current bench, with the checks on held crossing data, on Release 1.1's
+synthesized netlists and final databases (``signoff run ... --only gatesim -j 4``). The block's check
+took 221 s on the bench before the change. In every ``registers`` run the design stayed 5 records under
+the acknowledge's deadline at full rate. The hold monitors are not in sign-off's bench. On the block's
+netlists they would have nothing to bind to, since gate simulation compiles the flat netlist ahead of
+the RTL modules and those modules are never instantiated.
 
 Revision bench on Release 1.1's netlist
 ---------------------------------------

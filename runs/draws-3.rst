@@ -107,6 +107,29 @@ design file's bench and failed the design check::
 The monitors therefore stay out of the design files and are compiled only by ``make bench-verilator``
 and ``make bench-sim``.
 
+``make bench TB_JOBS=4`` (Verilator, random start from seed 1) passed 12 of 12 in 31.8 s after a build
+of about 6 minutes, and ``make bench-sim TOOLS_THREADS=4`` (four-state, from X) 12 of 12 in 22.5 s, each
+run with four ``HOLD`` lines and no violation.
+
+Gate simulation ran on copies of Release 1.1's netlists of both levels, with ``-D build`` naming the
+folder of the copies::
+
+    signoff run signoff/monkfish_ring.toml --only gatesim -j 4 -D build=<build>/release11 --out ...
+    signoff run signoff/ring_tile.toml --only gatesim -j 4 -D build=<build>/release11 --out ...
+
+=================  =========================  ==================  ==================
+level              bench                      items               check time
+=================  =========================  ==================  ==================
+``monkfish_ring``  before the change          24 of 24            221 s
+``monkfish_ring``  with the change            24 of 24            224 s
+``ring_tile``      with the change            24 of 24            200 s
+=================  =========================  ==================  ==================
+
+The block's gate simulation compiles the flattened netlist first and every RTL file after it, so the RTL
+of ``register_block`` and the other receivers is read but never instantiated. In every ``registers``
+run on the netlists, from three random starts and all ones, the design stayed 5 records under the
+deadline at full rate, as on the RTL.
+
 What is left open
 -----------------
 

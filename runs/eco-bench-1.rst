@@ -23,13 +23,15 @@ monitors, which have nothing to bind to in a netlist. We ran::
 Patched bench
 -------------
 
-The target passed in 12 s::
+The target passed in 8.2 s. Each run compiles the netlists afresh, and its time below includes that::
 
-    eco-bench: test=registers    exit 0, BENCH FAIL (3 errors), 3 ID and 0 IDCODE of 3 errors,  2445 ms
-    eco-bench: test=reset        exit 0, BENCH FAIL (2 errors), 1 ID and 1 IDCODE of 2 errors,  2137 ms
-    eco-bench: test=reset_sweep  exit 0, BENCH FAIL (7 errors), 2 ID and 5 IDCODE of 7 errors,  3278 ms
-    eco-bench: test=trst+...     exit 0, BENCH FAIL (8 errors), 0 ID and 8 IDCODE of 8 errors,  1955 ms
+    eco-bench: test=registers    exit 0, BENCH FAIL (3 errors), 3 ID and 0 IDCODE of 3 errors,  1616 ms
+    eco-bench: test=reset        exit 0, BENCH FAIL (2 errors), 1 ID and 1 IDCODE of 2 errors,  1595 ms
+    eco-bench: test=reset_sweep  exit 0, BENCH FAIL (7 errors), 2 ID and 5 IDCODE of 7 errors,  3027 ms
+    eco-bench: test=trst+...     exit 0, BENCH FAIL (8 errors), 0 ID and 8 IDCODE of 8 errors,  1845 ms
     eco-bench: every run failed on ID and IDCODE alone, as the revision's bench must on 1.1's netlist
+
+An earlier call of the same target gave the same lines in 12.4 s.
 
 The failing lines, one of each message::
 
@@ -52,7 +54,7 @@ Bad inputs
 With ``ECO_OLD_PATCH=`` the bench runs unpatched. All four runs then passed on the netlist, and the target
 failed, as it must::
 
-    eco-bench: test=registers    exit 0, BENCH PASS, 0 ID and 0 IDCODE of 0 errors,  3396 ms
+    eco-bench: test=registers    exit 0, BENCH PASS, 0 ID and 0 IDCODE of 0 errors,  1130 ms
     eco-bench: test=registers passed on the old netlist
     ...
     eco-bench: not every run was built and failed on ID and IDCODE alone
@@ -65,9 +67,9 @@ not exist it stopped at once with ``eco-bench: no netlist``.
 ============================  ===============  =============  ============
 bench and netlist             runs failing     target         time
 ============================  ===============  =============  ============
-patched, 1.1's netlists       4 of 4           passes         12 s
-unpatched, 1.1's netlists     0 of 4           fails          13 s
-patched, empty tile netlist   4 of 4 unbuilt   fails          2 s
+patched, 1.1's netlists       4 of 4           passes         8.2 s
+unpatched, 1.1's netlists     0 of 4           fails          7.6 s
+patched, empty tile netlist   4 of 4 unbuilt   fails          1.0 s
 ============================  ===============  =============  ============
 
 What is left open

@@ -585,8 +585,8 @@ module monkfish_ring_tb;
   // The fabric answers a ring read at the fab_clk edge at which the returning acknowledge leaves its
   // two-flop synchronizer, so the acknowledge was sent by the edge two before the one at which
   // ahb_hreadyout rises. The read data is held from the acknowledge until the fabric takes it, so the
-  // count that a read returns holds no record taken after that earlier edge. The edge times are taken at
-  // the falling edge, away from the rising edge's updates.
+  // count that a read returns holds no record taken after that earlier edge. The rise of ahb_hreadyout is
+  // looked for at the falling edge, away from the rising edge's updates.
   localparam int DELIVERY_HISTORY = 64;
 
   realtime fab_rise_time [3] = '{default: 0.0};
@@ -967,8 +967,8 @@ module monkfish_ring_tb;
     fail($sformatf("ring register 0x%03h still answers ERROR with the ring out of reset", address));
   endtask
 
-  // A DELIVERED read during traffic counts at least the records taken 2 cycles before its start, and no
-  // record taken after the acknowledge's deadline (Ring read timing).
+  // A DELIVERED read during traffic returns at least the scoreboard's count at its start less 2, since the
+  // counter trails the port, and counts no record taken after the acknowledge's deadline (Ring read timing).
   task automatic check_delivered_read(int stop, string when);
     logic [31:0] data;
     int          at_start = int'(model.delivered_count[stop]);
