@@ -137,9 +137,9 @@ such a fault seldom shows at the ports. The bench checks the hold in two ways.
 
 The second check reads only ports, but it sees a late load only while the counter moves. ``registers``
 therefore reads ``DELIVERED`` of every stop twice while every stop sends to the next at full rate, so that
-each stop delivers in every cycle. A count loaded after the acknowledge then exceeds the bound in every
-read that sets the request toggle, by 2 or 3 records for block mutant 5 of seed 11, while the design stays
-5 records under it (draws-3).
+each stop delivers in every cycle. The count that block mutant 5 of seed 11 loads until the fabric takes
+it then exceeds the bound by 2 or 3 records in every read that sets the request toggle, while the design
+stays 5 records under it (draws-3).
 
 The two checks do not run in the same places.
 
@@ -154,13 +154,14 @@ The two checks do not run in the same places.
      - ``make bench-verilator`` and ``make bench-sim``, on the RTL
      - Sign-off's bench, coverage, gate-level and mutation runs, and so CI. Sign-off's design check refuses
        a bench that reaches inside the design, and it counted each bind as such a place
-       (``bench/inside``), so the design files do not list ``tb/crossing_hold.sv``. The netlists would
-       not take the monitors either. Gate simulation compiles the block's flat netlist ahead of the RTL
-       modules, so ``register_block`` and the others are never instantiated and a bind to them does
-       nothing, and the mutation check simulates a flat netlist of the mutated design with unnamed nets.
+       (``bench/inside``), so the design files do not list ``tb/crossing_hold.sv``. The block's netlists
+       would not take the monitors either. Gate simulation compiles the block's flat netlist ahead of
+       the RTL modules, so ``register_block`` and the others are never instantiated and a bind to them
+       does nothing, and the block's mutation check simulates a flat netlist of the mutated design with
+       unnamed nets. Only the tile's runs keep the top in RTL.
    * - ``DELIVERED`` deadline
      - every run of ``registers``: the RTL in both make targets and in sign-off's bench, both netlists of
-       either level in gate simulation, and every mutant of the mutation check
+       either level in gate simulation, and every mutant of either level's mutation check
      - nowhere left out, since it reads only ports
 
 ``make bench-verilator`` and ``make bench-sim`` compile the monitors with the bench and pass a run only
