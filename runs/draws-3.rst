@@ -130,6 +130,17 @@ of ``register_block`` and the other receivers is read but never instantiated. In
 run on the netlists, from three random starts and all ones, the design stayed 5 records under the
 deadline at full rate, as on the RTL.
 
+The tile's design file runs the same bench. ``signoff run signoff/ring_tile.toml --only
+lock,design,bench,coverage -j 4`` passed every item (bench 15 of 15 in 100 s, coverage 3 of 3). The
+default draws, which CI runs, kept their scores and survivors:
+
+=================  ====================  ====================  ==============  ==========
+level              draw "all"            draw "control"        survivor        check time
+=================  ====================  ====================  ==============  ==========
+``monkfish_ring``  29 of 30              20 of 20 (1 proved)   25              380 s
+``ring_tile``      29 of 30              20 of 20 (1 proved)   20              133 s
+=================  ====================  ====================  ==============  ==========
+
 What is left open
 -----------------
 
@@ -140,4 +151,4 @@ What is left open
   of the other three crossings, shows only in the hold monitors.
 - The faulty copies for the other three monitors were run in the four-state simulator only, from one
   seed, and were not committed.
-- Draw 7 and the tile's draws were not run again.
+- Draw 7 of both levels and the tile's draw 11 were not run again.
