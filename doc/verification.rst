@@ -882,7 +882,8 @@ memory test, and a record meeting its first decision inside a run of reserved sl
 from the four draws run again on the current bench, ``signoff run signoff/ring_tile.toml --only mutants
 --seed 7 -j 4`` and likewise for seed 11 and for the block (draws-2). They equal those taken before,
 and every survivor is the same mutant. The block's draw 11 was run again after the checks on held
-crossing data were added, and its last survivor, mutant 5, is now caught (draws-3).
+crossing data were added, and its last survivor, mutant 5, is now caught. The default draws of both
+levels kept their scores and survivors on that bench (draws-3).
 
 .. list-table::
    :header-rows: 1
