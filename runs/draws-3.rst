@@ -8,7 +8,8 @@ allows, and a simulation without delays never takes bits of two counts. The faul
 changes after the acknowledge has been sent and before the fabric takes it.
 
 The bench now checks the hold of the data on all four handshake crossings (verification note, Data held
-across clock crossings). Hold monitors are bound into the receiving modules, and at the ports a read of
+across clock crossings). Hold monitors are bound into the receiving modules in make's two bench targets,
+and at the ports, in every bench run, a read of
 ``DELIVERED`` may count no record taken after the acknowledge's deadline, the ``fab_clk`` rising edge two
 before the one at which ``ahb_hreadyout`` rises. ``registers`` reads ``DELIVERED`` 6 times in random
 traffic and 16 times while every stop sends to the next at full rate. The RTL is unchanged.
