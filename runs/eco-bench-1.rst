@@ -8,7 +8,8 @@ applies the patch to a copy of ``tb/`` and runs ``registers``, ``reset``, ``rese
 (with its stuck cell) in the four-state simulator on the block's final netlist with the tile's final
 netlist in all eight places, the SRAM model and the kit's cell models, as the own netlist checks
 assemble them. The target passes only if every run is built, gives a verdict and fails, if each
-``BENCH ERROR`` line is one of the bench's messages for a read of 1.1's ``ID`` or ``IDCODE``, and if
+``BENCH ERROR`` line is one of the bench's messages for a read of 1.1's ``ID`` or ``IDCODE`` and the
+run's error count equals those lines (the bench prints only its first 40 errors), and if
 the runs that read ``ID`` (``registers``, ``reset``, ``reset_sweep``) and those that read ``IDCODE``
 (``trst``, ``reset``, ``reset_sweep``) each show it.
 
@@ -58,7 +59,7 @@ failed, as it must::
     eco-bench: test=registers passed on the old netlist
     ...
     eco-bench: not every run was built and failed on ID and IDCODE alone
-    make: *** [tb/eco_bench.mk:32: eco-bench-old-netlist] Error 1
+    make: *** [tb/eco_bench.mk:33: eco-bench-old-netlist] Error 1
 
 With an empty file as the tile's netlist, no run was built (``no module ... is named ring_tile``), and
 the target failed on each run with ``was not built or gave no verdict``. With a netlist path that does

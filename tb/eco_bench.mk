@@ -15,7 +15,8 @@ ECO_OLD_ID_RUNS = test=registers test=reset test=reset_sweep
 ECO_OLD_IDCODE_RUNS = test=trst+$(TB_FAULT_UPPER) test=reset test=reset_sweep
 ECO_OLD_RUNS = $(sort $(ECO_OLD_ID_RUNS) $(ECO_OLD_IDCODE_RUNS))
 
-# The bench's own messages for a read of the old values. Every BENCH ERROR line of a run must be one of them.
+# The bench's own messages for a read of the old values. Every BENCH ERROR line of a run must be one of
+# them, and the run's error count must equal its lines, since the bench prints only its first 40 errors.
 ECO_OLD_ID_MESSAGES = ^BENCH ERROR .*: (ID .*\(0x000\) reads 0x$(ECO_OLD_ID),|read of ID in the first cycle after the fabric reset: 0x$(ECO_OLD_ID),|back-to-back read [0-9]+ of 0x000 gave 0x$(ECO_OLD_ID),)
 ECO_OLD_IDCODE_MESSAGES = ^BENCH ERROR .*: IDCODE .*(reads 0x$(ECO_OLD_IDCODE)$$|gave 0x[0-9a-f]{8}$(ECO_OLD_IDCODE)$$)
 
@@ -47,6 +48,7 @@ eco-bench-old-netlist: $(CHECK_CELLS)/models.f
 		log=$$folder/run.log; \
 		last=$$(grep '^BENCH \(PASS\|FAIL\)' $$log 2>/dev/null | tail -n 1); \
 		errors=$$(grep -c '^BENCH ERROR' $$log 2>/dev/null); \
+		counted=$$(sed -n 's/^BENCH FAIL (\([0-9]*\) errors)$$/\1/p' $$log 2>/dev/null | tail -n 1); \
 		id=$$(grep -cE '$(ECO_OLD_ID_MESSAGES)' $$log 2>/dev/null); \
 		idcode=$$(grep -cE '$(ECO_OLD_IDCODE_MESSAGES)' $$log 2>/dev/null); \
 		printf 'eco-bench: %-44s exit %3d, %s, %s ID and %s IDCODE of %s errors, %6d ms\n' "$$(echo $$run | cut -c1-44)" \
@@ -55,7 +57,7 @@ eco-bench-old-netlist: $(CHECK_CELLS)/models.f
 			echo "eco-bench: $$run was not built or gave no verdict ($$log)"; failed=1; continue; fi; \
 		if [ "$$last" = "BENCH PASS" ] && [ $$status -eq 0 ]; then \
 			echo "eco-bench: $$run passed on the old netlist"; failed=1; continue; fi; \
-		if [ "$$errors" -eq 0 ] || [ $$(( id + idcode )) -ne "$$errors" ]; then \
+		if [ "$$errors" -eq 0 ] || [ $$(( id + idcode )) -ne "$$errors" ] || [ "$${counted:-0}" -ne "$$errors" ]; then \
 			echo "eco-bench: $$run failed on more than ID and IDCODE"; grep '^BENCH ERROR' $$log | head -5; failed=1; fi; \
 		case " $(ECO_OLD_ID_RUNS) " in *" $$run "*) [ "$$id" -gt 0 ] \
 			|| { echo "eco-bench: $$run shows no failure on ID"; failed=1; };; esac; \
