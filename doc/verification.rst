@@ -640,9 +640,8 @@ netlists, by default each level's ``final.v`` in the build folder.
 
 The target passes only if every run is built, ends with a verdict and fails, if every ``BENCH ERROR``
 line of a run is one of the bench's messages for a read of 1.1's ``ID`` or ``IDCODE``, with no error
-left unprinted, and if each run
-that reads ``ID`` (``registers``, ``reset``, ``reset_sweep``) or ``IDCODE`` (``trst``, ``reset``,
-``reset_sweep``) shows that failure. A missing netlist fails it at once. ``ECO_OLD_PATCH=`` runs the
+left unprinted, and if each run that reads ``ID`` (``registers``, ``reset``, ``reset_sweep``) or
+``IDCODE`` (``trst``, ``reset``, ``reset_sweep``) shows that failure. A missing netlist fails it at once. ``ECO_OLD_PATCH=`` runs the
 unpatched bench, which passes all four runs on 1.1's netlists, so the target must then fail. eco-bench-1
 records both.
 
