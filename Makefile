@@ -11,6 +11,7 @@ include flow/eco.mk
 include flow/handoff.mk
 include flow/handoff_release.mk
 include flow/gds_compare.mk
+include tb/eco_bench.mk
 include protocol/protocol.mk
 
 .DEFAULT_GOAL := help
@@ -26,6 +27,7 @@ help:
 	@echo "flow-place      ring_tile through placement; top-place for the block"
 	@echo "eco-trial       the metal-only ECO trials at both levels; signoff-eco-tile, signoff-eco-block"
 	@echo "gds-base-compare the layers under M1 of the block's ECO GDS against the frozen block's GDS"
+	@echo "eco-bench-old-netlist  the revision's bench on 1.1's final netlist, which must fail on ID and IDCODE"
 	@echo "checks          own checks: scan shift, MBIST and reset X on netlists, throughput by depth"
 	@echo "ci              what CI runs on every landing"
 
