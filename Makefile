@@ -100,5 +100,5 @@ signoff-own-bad: checks-bad chains-bad chains-revision-bad check-cell-shares-bad
 
 # CI
 .PHONY: ci
-ci: signoff-function signoff-mutants-top signoff-mutants-tile flow-ci top-check top-check-bad \
+ci: signoff-function bench-sim signoff-mutants-top signoff-mutants-tile flow-ci top-check top-check-bad \
 	check-flat-timing-placed eqcheck-tile signoff-early-tile signoff-early-top
