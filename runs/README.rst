@@ -541,6 +541,26 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - drc passes
      - 3,036 / 6,204
      - `release-3 <release-3.rst>`_
+   * - eco-revision-1
+     - monkfish_ring
+     - the revision's fix on 1.1's spares: eight gates, 20 nets on M1 to M4, no other net changed
+     - +290.9 (fix's paths)
+     - 0
+     - +86.7 (fix's paths)
+     -
+     - 0 router violations
+     - 6,204
+     - `eco-revision-1 <eco-revision-1.rst>`_
+   * - signoff-top-7
+     - both
+     - make signoff of Release 1.2: SIGNOFF PASS for the tile and the revised block, own checks pass
+     - +16.2
+     - 0
+     - +12.1
+     -
+     - drc passes
+     - 3,036 / 6,204
+     - `signoff-top-7 <signoff-top-7.rst>`_
    * - handoff-2
      - both
      - Release 1.2's hand-off, the block's views from the revision; both LEFs equal 1.1's, SS model
