@@ -8,9 +8,10 @@ AXI4-Stream engine pairs on the north and south edges, AHB-Lite on the west edge
 ports. The ports and registers are specified in the Monkfish-RING interface, and the derivations are in
 the Monkfish-RING plan.
 
-The block was signed off in signoff-top-5, with the tile of signoff-4 inside it, and timed flat through
-both levels in flat-3. The project's checks on the final netlists and databases are recorded in
-checks-2.
+These notes describe Release 1.2, a metal-only revision of 1.1's block that reads its own revision codes
+(see Release 1.2 below). The tile and the revised block were signed off in signoff-top-7, which also
+timed both levels flat and ran the project's checks on the final netlists and databases. Figures below
+that name an earlier run are those of 1.1's layout, whose cells, clock tree and base layers 1.2 keeps.
 
 Hand-off views
 --------------
