@@ -561,6 +561,27 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - drc passes
      - 3,036 / 6,204
      - `signoff-top-7 <signoff-top-7.rst>`_
+   * - release-4
+     - both
+     - Release 1.2 from a fresh clone of ad1bd20: make signoff under the release bars, hand-off, LEF
+       comparison with 1.1, GDS base-layer comparison, the revision's bench on 1.1's netlist
+     - +16.2
+     - 0
+     - +12.1
+     -
+     - drc passes
+     - 3,036 / 6,204
+     - `release-4 <release-4.rst>`_
+   * - ci-6
+     - both
+     - CI on the Release 1.2 commit, 11 of 11
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ci-6 <ci-6.rst>`_
    * - handoff-2
      - both
      - Release 1.2's hand-off, the block's views from the revision; both LEFs equal 1.1's, SS model
