@@ -206,3 +206,14 @@ eco-splice-bad: $(ECO_BLOCK_DIR)/final.def
 	@grep -q "^eco: net $$(cat $(ECO_SPLICE_BAD)/moved_net.txt) outside the change differs from the start$$" $(ECO_SPLICE_BAD)/moved.log \
 		|| { tail -3 $(ECO_SPLICE_BAD)/moved.log; echo "eco: the splice failed for another reason"; exit 1; }
 	@echo "eco: the splice refused the fix above M3 and the moved net $$(cat $(ECO_SPLICE_BAD)/moved_net.txt), as it must"
+
+# The block's ECO area, with the changed nets selected over the frozen wiring of M1 to M4.
+ECO_PICTURE_AREA ?= 85 90 175 115
+
+$(ECO_BLOCK_DIR)/monkfish_ring_eco.png: $(ECO_BLOCK_DIR)/final.def flow/picture_eco.tcl
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_OUT=$@ FLOW_WIDTH=1200 FLOW_AREA="$(ECO_PICTURE_AREA)" \
+		ECO_NETS=$(ECO_BLOCK_DIR)/eco_nets.txt FLOW_LEFS="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS)" \
+		$(TOOLS_OPENROAD) flow/picture_eco.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+.PHONY: eco-picture
+eco-picture: $(ECO_BLOCK_DIR)/monkfish_ring_eco.png

@@ -56,6 +56,13 @@ resized, moved
 run time                   4.8 s mapping, 6.4 s routing, 0 violations
 =========================  ===========================================================================
 
+The picture shows the fix's wiring from x = 85 to 175 um and y = 90 to 115 um, with every other net's
+wires left out and M5 and up hidden: the ID select and ID bits on the left, the IDCODE cluster on the
+right. ``make eco-picture ECO_PICTURE_AREA="85 90 175 115"`` wrote it (``flow/picture_eco.tcl``).
+
+.. image:: pictures/monkfish_ring_eco.png
+   :width: 600
+
 Every net whose wiring changed, from ``eco_wiring.txt``:
 
 - New: ``eco_id_read``, ``eco_id_read_n``, ``eco_hrdata_0``, ``eco_hrdata_1``, ``eco_capture_code``,
