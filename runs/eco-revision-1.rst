@@ -57,8 +57,9 @@ run time                   4.8 s mapping, 6.4 s routing, 0 violations
 =========================  ===========================================================================
 
 The picture shows the fix's wiring from x = 85 to 175 um and y = 90 to 115 um, with every other net's
-wires left out and M5 and up hidden: the ID bits' cluster on the left, the ID select in the middle and the IDCODE cluster on the
-right. ``make eco-picture ECO_PICTURE_AREA="85 90 175 115"`` wrote it (``flow/picture_eco.tcl``).
+wires left out and M5 and up hidden: the ID bits' cluster on the left, the ID select in the middle and
+the IDCODE cluster on the right. ``make eco-picture ECO_PICTURE_AREA="85 90 175 115"`` wrote it
+(``flow/picture_eco.tcl``).
 
 .. image:: pictures/monkfish_ring_eco.png
    :width: 600
