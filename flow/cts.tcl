@@ -4,6 +4,11 @@ bar_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
+# HOLD CELLS
+# Hold repair may use the kit's delay cells, which give two to three times the delay of a BUFx2 for their
+# area at FF. Synthesis still keeps them out of the logic.
+unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+
 # PORT BUFFERS
 # A port whose net reaches logic gets a buffer of its own beside its pin, so that the outside meets one
 # known load or driver. The port keeps its net, whose name the netlist gives the port, and the cells move
@@ -70,6 +75,255 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gates clock gates, each driving at most $widest pins"
 
+# SCAN CHAINS IN TREE ORDER
+# The chains are stitched again along the built tree, so that a flop's scan input is fed from a flop on
+# the same leaf branch, or on a neighbouring one, and the shift paths need little hold padding. The tree
+# is walked depth first, and at each branch point the nearest branch is taken next, as is the nearest
+# flop on a leaf. The chains keep their flops, their ports and equal lengths.
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+proc buffer_output {inst} {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        return NULL
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# The pin on a net that leads to the next scan input or to the scan output port, through buffers and
+# inverter pairs, and the scan input or port at the end of that way.
+proc scan_step {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+            return [list $iterm $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            return [list $bterm $bterm]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set next [buffer_output [$iterm getInst]]
+        if {$next ne "NULL"} {
+            set found [scan_step $next]
+            if {[llength $found]} {
+                return [list $iterm [lindex $found 1]]
+            }
+        }
+    }
+    return {}
+}
+
+# The net that a buffer or clock gate of the tree drives.
+proc clock_output {inst} {
+    if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+        return NULL
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Flops under a clock net, leaf nets in the order visited, and each net's centre of flops.
+proc clock_subtree {net} {
+    global chain_flop subtree_flops subtree_centre
+    set key [$net getName]
+    if {[info exists subtree_flops($key)]} {
+        return $subtree_flops($key)
+    }
+    set subtree_flops($key) {}
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[info exists chain_flop([$inst getName])]} {
+            lappend flops $inst
+            continue
+        }
+        set out [clock_output $inst]
+        if {$out ne "NULL"} {
+            lappend flops {*}[clock_subtree $out]
+        }
+    }
+    set subtree_flops($key) $flops
+    if {[llength $flops]} {
+        set x 0.0
+        set y 0.0
+        foreach flop $flops {
+            lassign [centre $flop] fx fy
+            set x [expr {$x + $fx}]
+            set y [expr {$y + $fy}]
+        }
+        set subtree_centre($key) [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+    }
+    return $flops
+}
+
+proc walk_tree {net} {
+    global chain_flop subtree_flops subtree_centre cursor order leaf_of
+    set leaves {}
+    set branches {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[info exists chain_flop([$inst getName])]} {
+            lappend leaves $inst
+            continue
+        }
+        set out [clock_output $inst]
+        if {$out ne "NULL" && [llength $subtree_flops([$out getName])]} {
+            lappend branches $out
+        }
+    }
+    while {[llength $leaves]} {
+        set best 0
+        set best_distance inf
+        for {set i 0} {$i < [llength $leaves]} {incr i} {
+            set d [distance $cursor [centre [lindex $leaves $i]]]
+            if {$d < $best_distance} {
+                set best $i
+                set best_distance $d
+            }
+        }
+        set flop [lindex $leaves $best]
+        set leaves [lreplace $leaves $best $best]
+        lappend order $flop
+        set leaf_of([$flop getName]) [$net getName]
+        set cursor [centre $flop]
+    }
+    while {[llength $branches]} {
+        set best 0
+        set best_distance inf
+        for {set i 0} {$i < [llength $branches]} {incr i} {
+            set d [distance $cursor $subtree_centre([[lindex $branches $i] getName])]
+            if {$d < $best_distance} {
+                set best $i
+                set best_distance $d
+            }
+        }
+        set branch [lindex $branches $best]
+        set branches [lreplace $branches $best $best]
+        walk_tree $branch
+    }
+}
+
+proc release_buffers {net} {
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[buffer_output $inst] ne $net} continue
+        set input [[$inst findITerm A] getNet]
+        puts "scan: removed [$inst getName], which drove only an old scan input"
+        odb::dbInst_destroy $inst
+        release_buffers $input
+    }
+    if {![llength [$net getITerms]]} {
+        odb::dbNet_destroy $net
+    }
+}
+
+# Each chain's first scan input keeps its net, and the pin that leads from its last flop to scan_out
+# is moved to the new last flop, so the port buffers stay as they are.
+array set chain_flop {}
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lassign [scan_step [[$block findBTerm "scan_in\[$chain\]"] getNet]] entry load
+    lappend heads [$load getNet]
+    set count 0
+    while {[string match *dbITerm* $load]} {
+        set flop [$load getInst]
+        set chain_flop([$flop getName]) $chain
+        incr count
+        set step [scan_step [[$flop findITerm QN] getNet]]
+        if {![llength $step]} {
+            error "scan: chain $chain is broken after $count flops"
+        }
+        lassign $step entry load
+    }
+    if {[$load getName] ne "scan_out\[$chain\]"} {
+        error "scan: chain $chain ends on [$load getName]"
+    }
+    lappend tails $entry
+}
+
+set clock_net [[$block findBTerm ring_clk] getNet]
+clock_subtree $clock_net
+set order {}
+set cursor [centre [$block findBTerm "scan_in\[0\]"]]
+walk_tree $clock_net
+set total [array size chain_flop]
+if {[llength $order] != $total} {
+    error "scan: the tree reaches [llength $order] of $total chain flops"
+}
+
+# Restitching moves scan inputs off the buffers that repair put on the old chains. A buffer left with
+# nothing to drive is removed.
+set old_nets {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {$total * $chain / $scan_chains}]
+    set last [expr {$total * ($chain + 1) / $scan_chains - 1}]
+    set net [lindex $heads $chain]
+    set shared 0
+    set previous ""
+    foreach flop [lrange $order $first $last] {
+        set si [$flop findITerm SI]
+        set old [$si getNet]
+        if {[$old getName] ne [$net getName]} {
+            $si disconnect
+            $si connect $net
+            lappend old_nets [$old getName]
+        }
+        if {$previous ne "" && $leaf_of([$previous getName]) eq $leaf_of([$flop getName])} {
+            incr shared
+        }
+        set previous $flop
+        set net [[$flop findITerm QN] getNet]
+    }
+    set tail [lindex $tails $chain]
+    if {[string match *dbITerm* $tail]} {
+        set inst [$tail getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $tail disconnect
+        $tail connect $net
+        $inst setDoNotTouch $kept
+    } else {
+        $tail disconnect
+        $tail connect $net
+    }
+    puts "scan: chain $chain has [expr {$last - $first + 1}] flops, $shared of its links within a leaf branch"
+}
+foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        release_buffers $net
+    }
+}
+
 # PORT BUDGETS AND MODES AFTER THE TREE
 # The constraints are read again so that the port delays count from the registers' mean clock arrival.
 # Shift and capture join as scenes, so that hold on the scan paths is repaired too.
@@ -79,8 +333,10 @@ estimate_parasitics -placement
 report_corners cts
 
 # REPAIR
+# Hold is repaired here only where it fails on the estimated wires. The margin is added on the global
+# routes, where the wires are known well enough to keep the padding from being laid twice.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement -verbose
 

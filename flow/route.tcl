@@ -4,6 +4,11 @@ load_stage cts
 add_modes {shift capture}
 bar_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# HOLD CELLS
+# Hold repair may use the kit's delay cells, which give two to three times the delay of a BUFx2 for their
+# area at FF. Synthesis still keeps them out of the logic.
+unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 set_wire_rc -clock -layer $clock_wire_layer
 
 # GLOBAL ROUTE
