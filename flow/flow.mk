@@ -97,9 +97,11 @@ $(FLOW_TILE_DIR)/$(3).odb: $(FLOW_TILE_DIR)/$(1).inputs | $$(FLOW_LIBS_SS) $$(FL
 	@grep -h "^[a-z_]*: " $(FLOW_TILE_DIR)/$(1).log || true
 endef
 
-# The routing stage leaves the final database, DEF and netlist, the last without taps and fill.
+# The recovery stage takes surplus hold buffers off the routed database and lays the fill. It leaves the
+# final database, DEF and netlist, the last without taps and fill.
 $(eval $(call FLOW_TILE_CORNER_STAGE,cts,$(FLOW_TILE_DIR)/spares.odb,cts))
-$(eval $(call FLOW_TILE_CORNER_STAGE,route,$(FLOW_TILE_DIR)/cts.odb,final))
+$(eval $(call FLOW_TILE_CORNER_STAGE,route,$(FLOW_TILE_DIR)/cts.odb,route))
+$(eval $(call FLOW_TILE_CORNER_STAGE,recover,$(FLOW_TILE_DIR)/route.odb,final))
 
 $(FLOW_TILE_DIR)/final.v: $(FLOW_TILE_DIR)/final.odb flow/netlist.tcl
 	@$(FLOW_TILE_ENV) FLOW_STAGE=final FLOW_OUT=$@ $(TOOLS_PNR) flow/netlist.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
@@ -207,7 +209,8 @@ $(FLOW_TILE_DIR)/ring_tile_final.png: $(FLOW_TILE_DIR)/final.odb flow/picture.tc
 		$(TOOLS_OPENROAD) flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 
 # TARGETS
-.PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-spares flow-cts flow-route flow-gds flow-views flow-report
+.PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-spares flow-cts flow-route flow-recover flow-gds
+.PHONY: flow-views flow-report
 .PHONY: flow-final-report flow-check flow-ci flow-picture flow-picture-final
 flow-synth: $(FLOW_TILE_DIR)/synth/ring_tile.v
 flow-floorplan: $(FLOW_TILE_DIR)/floorplan.odb
@@ -217,6 +220,7 @@ flow-place: $(FLOW_TILE_DIR)/place.odb
 flow-spares: $(FLOW_TILE_DIR)/spares.odb
 flow-cts: $(FLOW_TILE_DIR)/cts.odb
 flow-route: $(FLOW_TILE_DIR)/final.odb $(FLOW_TILE_DIR)/final.v
+flow-recover: $(FLOW_TILE_DIR)/final.odb $(FLOW_TILE_DIR)/final.v
 flow-gds: $(FLOW_TILE_DIR)/final.gds
 flow-views: $(FLOW_TILE_VIEWS)/ring_tile.lef $(foreach corner,ss tt ff,$(FLOW_TILE_VIEWS)/ring_tile_$(corner).lib)
 flow-report: $(foreach mode,$(FLOW_TILE_MODES),$(FLOW_TILE_DIR)/report_$(mode).txt)

@@ -9,6 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Hold repair may use the kit's delay cells, which give two to three times the delay of a BUFx2 for their
 # area at FF. Synthesis still keeps them out of the logic.
 unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+
 set_wire_rc -clock -layer $clock_wire_layer
 
 # GLOBAL ROUTE
@@ -44,9 +45,4 @@ report_cells route
 puts "route: [detailed_route_num_drvs] violations after repair"
 puts "route: [check_antennas -report_file $level_dir/antenna.rpt] antenna violations"
 
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-save_stage final
+save_stage route

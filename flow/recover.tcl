@@ -1,0 +1,109 @@
+source $env(FLOW_DIR)/setup.tcl
+set ::clock_tree_built 1
+load_stage route
+bar_cells
+unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# ROUTED TIMING BEFORE
+# The wires are extracted again once the modes are in, since scenes added after an extraction have no
+# parasitics until the next one.
+extract_routed $platform/rcx_patterns.rules
+add_modes {shift capture}
+extract_routed $platform/rcx_patterns.rules
+report_corners recover_before
+report_cells recover_before
+
+# SURPLUS HOLD BUFFERS
+# Hold was padded on estimated wires, and the delay cells come out slower once their own wires are
+# extracted, so many padded paths keep far more than the margin. A hold buffer is taken out where, in
+# every scene, the worst hold path through it keeps hold_margin and a guard after losing its delay. The
+# buffers with the most slack go first, and each later one is judged on the timing left by those before.
+set hold_guard 2.0                       ;# ps, for the wires that the merged nets gain
+
+proc hold_through {pin scene} {
+    set path [find_timing_paths -through $pin -path_delay min -scenes $scene]
+    if {![llength $path]} {
+        return {}
+    }
+    set arrivals {}
+    foreach point [get_property $path points] {
+        dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    list [get_property $path slack] $arrivals
+}
+
+set candidates {}
+foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set slack [get_property [get_pins [$inst getName]/Y] slack_min]
+    if {$slack > $hold_margin + $hold_guard} {
+        lappend candidates [list $slack [$inst getName]]
+    }
+}
+
+global_route -start_incremental
+set removed 0
+set removed_area 0.0
+set touched {}
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    set name [lindex $candidate 1]
+    set inst [$block findInst $name]
+    set input [get_full_name [get_pins $name/A]]
+    set output [get_full_name [get_pins $name/Y]]
+    set keep 1
+    foreach scene [sta::scenes] {
+        set found [hold_through [get_pins $name/Y] [$scene name]]
+        if {![llength $found]} continue
+        lassign $found slack arrivals
+        if {![dict exists $arrivals $input] || ![dict exists $arrivals $output]} {
+            set keep 0
+            break
+        }
+        set delay [expr {[dict get $arrivals $output] - [dict get $arrivals $input]}]
+        if {$slack - $delay < $hold_margin + $hold_guard} {
+            set keep 0
+            break
+        }
+    }
+    if {!$keep} continue
+    set master [$inst getMaster]
+    set removed_area [expr {$removed_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    lappend touched [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+    remove_buffers $name
+    incr removed
+}
+
+# The nets that lost a buffer are routed again from scratch.
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+puts [format "recover: removed %d hold buffers of %d candidates, %.1f um2" $removed [llength $candidates] $removed_area]
+
+lassign [split $signal_layers -] bottom_layer top_layer
+set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+detailed_route {*}$route_options -output_drc $level_dir/recover_drc.rpt
+puts "recover: [detailed_route_num_drvs] violations after routing"
+
+# REPAIR ON EXTRACTED WIRES
+# Whatever the removal and the new wires cost is mended here, with the clock tree as it is.
+set slew_margin 20                       ;# percent of the slew limit kept in hand
+repair_routed_eco $platform/rcx_patterns.rules $route_options $setup_margin $hold_margin $slew_margin
+puts "recover: [detailed_route_num_drvs] violations after repair"
+puts "recover: [check_antennas -report_file $level_dir/antenna.rpt] antenna violations"
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+save_stage final
+
+# ROUTED TIMING AFTER
+extract_routed $platform/rcx_patterns.rules
+report_corners recover
+report_cells recover
