@@ -336,7 +336,7 @@ report_corners cts
 # Hold is repaired here only where it fails on the estimated wires. The margin is added on the global
 # routes, where the wires are known well enough to keep the padding from being laid twice.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin 0
+repair_hold_misses 0
 detailed_placement
 check_placement -verbose
 

@@ -75,7 +75,46 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     incr removed
 }
 
-# The nets that lost a buffer are routed again from scratch.
+# A hold buffer that must stay is swapped for a smaller delay cell where its paths keep the same margin,
+# and swapped back where they don't.
+set smaller {HB4xp67 HB3xp67 HB2xp67 HB1xp67}
+set resized 0
+set saved_area 0.0
+set kept {}
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        lappend kept [list [get_property [get_pins [$inst getName]/Y] slack_min] $inst]
+    }
+}
+foreach entry [lsort -real -decreasing -index 0 $kept] {
+    set inst [lindex $entry 1]
+    set name [$inst getName]
+    if {![regexp {^(HB[1-4]xp67)_(ASAP7_75t_[RL])$} [[$inst getMaster] getName] -> size flavour]} continue
+    set from [[$inst getMaster] getName]
+    set area_from [expr {[ord::dbu_to_microns [[$inst getMaster] getWidth]] * [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
+    set best $from
+    foreach size [lrange $smaller [expr {[lsearch $smaller $size] + 1}] end] {
+        replace_cell $name ${size}_$flavour
+        set fits 1
+        foreach scene [sta::scenes] {
+            set found [hold_through [get_pins $name/Y] [$scene name]]
+            if {[llength $found] && [lindex $found 0] < $hold_margin + $hold_guard} {
+                set fits 0
+                break
+            }
+        }
+        if {!$fits} break
+        set best ${size}_$flavour
+    }
+    replace_cell $name $best
+    if {$best ne $from} {
+        incr resized
+        set saved_area [expr {$saved_area + $area_from - [ord::dbu_to_microns [[$inst getMaster] getWidth]] * [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
+        lappend touched [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+    }
+}
+
+# The nets that lost or changed a buffer are routed again from scratch.
 foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -84,6 +123,7 @@ foreach name [lsort -unique $touched] {
 }
 global_route -end_incremental
 puts [format "recover: removed %d hold buffers of %d candidates, %.1f um2" $removed [llength $candidates] $removed_area]
+puts [format "recover: gave %d hold buffers a smaller delay cell, %.1f um2" $resized $saved_area]
 
 lassign [split $signal_layers -] bottom_layer top_layer
 set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
@@ -93,7 +133,7 @@ puts "recover: [detailed_route_num_drvs] violations after routing"
 # REPAIR ON EXTRACTED WIRES
 # Whatever the removal and the new wires cost is mended here, with the clock tree as it is.
 set slew_margin 20                       ;# percent of the slew limit kept in hand
-repair_routed_eco $platform/rcx_patterns.rules $route_options $setup_margin $hold_margin $slew_margin
+repair_routed_eco $platform/rcx_patterns.rules $route_options $setup_margin $hold_margin $slew_margin 1
 puts "recover: [detailed_route_num_drvs] violations after repair"
 puts "recover: [check_antennas -report_file $level_dir/antenna.rpt] antenna violations"
 

@@ -22,7 +22,7 @@ report_corners global_route
 
 # REPAIR ON GLOBAL ROUTES
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_misses $hold_margin
 detailed_placement
 check_placement -verbose
 global_route
@@ -39,7 +39,7 @@ detailed_route {*}$route_options -output_drc $level_dir/route_drc.rpt
 puts "route: [detailed_route_num_drvs] violations after detailed routing"
 
 # REPAIR ON EXTRACTED WIRES
-repair_routed $platform/rcx_patterns.rules $route_options $clock_max_skew $setup_margin $hold_margin
+repair_routed $platform/rcx_patterns.rules $route_options $clock_max_skew $setup_margin $hold_margin 1
 report_corners route
 report_cells route
 puts "route: [detailed_route_num_drvs] violations after repair"
