@@ -245,8 +245,8 @@ proc release_buffers {net} {
     }
 }
 
-# Each chain's first scan input keeps its net, and the pin that leads from its last flop to scan_out
-# is moved to the new last flop, so the port buffers stay as they are.
+# Each chain's first scan input keeps its net, and its last flop stays last. The way from that flop to
+# scan_out can pass cells that the logic shares, so it is left as it is.
 array set chain_flop {}
 set heads {}
 set tails {}
@@ -254,6 +254,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lassign [scan_step [[$block findBTerm "scan_in\[$chain\]"] getNet]] entry load
     lappend heads [$load getNet]
     set count 0
+    set flop ""
     while {[string match *dbITerm* $load]} {
         set flop [$load getInst]
         set chain_flop([$flop getName]) $chain
@@ -267,7 +268,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {[$load getName] ne "scan_out\[$chain\]"} {
         error "scan: chain $chain ends on [$load getName]"
     }
-    lappend tails $entry
+    lappend tails $flop
 }
 
 set clock_net [[$block findBTerm ring_clk] getNet]
@@ -279,17 +280,20 @@ set total [array size chain_flop]
 if {[llength $order] != $total} {
     error "scan: the tree reaches [llength $order] of $total chain flops"
 }
+foreach tail $tails {
+    set order [lsearch -all -inline -not -exact $order $tail]
+}
 
 # Restitching moves scan inputs off the buffers that repair put on the old chains. A buffer left with
 # nothing to drive is removed.
 set old_nets {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set first [expr {$total * $chain / $scan_chains}]
-    set last [expr {$total * ($chain + 1) / $scan_chains - 1}]
+    set first [expr {$total * $chain / $scan_chains - $chain}]
+    set last [expr {$total * ($chain + 1) / $scan_chains - $chain - 2}]
     set net [lindex $heads $chain]
     set shared 0
     set previous ""
-    foreach flop [lrange $order $first $last] {
+    foreach flop [concat [lrange $order $first $last] [list [lindex $tails $chain]]] {
         set si [$flop findITerm SI]
         set old [$si getNet]
         if {[$old getName] ne [$net getName]} {
@@ -303,19 +307,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set previous $flop
         set net [[$flop findITerm QN] getNet]
     }
-    set tail [lindex $tails $chain]
-    if {[string match *dbITerm* $tail]} {
-        set inst [$tail getInst]
-        set kept [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $tail disconnect
-        $tail connect $net
-        $inst setDoNotTouch $kept
-    } else {
-        $tail disconnect
-        $tail connect $net
-    }
-    puts "scan: chain $chain has [expr {$last - $first + 1}] flops, $shared of its links within a leaf branch"
+    puts "scan: chain $chain has [expr {$last - $first + 2}] flops, $shared of its links within a leaf branch"
 }
 foreach name [lsort -unique $old_nets] {
     set net [$block findNet $name]
