@@ -114,6 +114,24 @@ foreach entry [lsort -real -decreasing -index 0 $kept] {
     }
 }
 
+# HOLD PADS ON LATE PATHS
+# A hold buffer on a path within late_limit of missing setup at SS usually sits on a stem that a late
+# path shares with short ones (eng_in_tvalid into the injection queue's head decode). It is taken out and
+# its net is kept from the repair below, which then pads the short paths on their own branches.
+set late_limit 100.0                     ;# ps of setup slack
+set shielded {}
+foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set name [$inst getName]
+    if {[get_property [get_pins $name/Y] slack_max] >= $late_limit} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    lappend touched [$input getName] [$output getName]
+    lappend shielded [$input getName] [$output getName]
+    remove_buffers $name
+    puts "recover: took $name off a path with less than $late_limit ps of setup slack"
+}
+
 # The nets that lost or changed a buffer are routed again from scratch.
 foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
@@ -133,7 +151,18 @@ puts "recover: [detailed_route_num_drvs] violations after routing"
 # REPAIR ON EXTRACTED WIRES
 # Whatever the removal and the new wires cost is mended here, with the clock tree as it is.
 set slew_margin 20                       ;# percent of the slew limit kept in hand
+set kept_nets {}
+foreach name [lsort -unique $shielded] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+    }
+}
 repair_routed_eco $platform/rcx_patterns.rules $route_options $setup_margin $hold_margin $slew_margin 1
+foreach net $kept_nets {
+    $net setDoNotTouch 0
+}
 puts "recover: [detailed_route_num_drvs] violations after repair"
 puts "recover: [check_antennas -report_file $level_dir/antenna.rpt] antenna violations"
 
