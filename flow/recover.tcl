@@ -149,8 +149,11 @@ detailed_route {*}$route_options -output_drc $level_dir/recover_drc.rpt
 puts "recover: [detailed_route_num_drvs] violations after routing"
 
 # REPAIR ON EXTRACTED WIRES
-# Whatever the removal and the new wires cost is mended here, with the clock tree as it is.
+# Whatever the removal and the new wires cost is mended here, with the clock tree as it is. Hold is
+# aimed 2 ps over the margin, because sign-off's extraction read the engine inputs' hold 1.5 ps lower
+# than the flow's.
 set slew_margin 20                       ;# percent of the slew limit kept in hand
+set signoff_offset 2.0                   ;# ps
 set kept_nets {}
 foreach name [lsort -unique $shielded] {
     set net [$block findNet $name]
@@ -159,7 +162,8 @@ foreach name [lsort -unique $shielded] {
         lappend kept_nets $net
     }
 }
-repair_routed_eco $platform/rcx_patterns.rules $route_options $setup_margin $hold_margin $slew_margin 1
+repair_routed_eco $platform/rcx_patterns.rules $route_options $setup_margin [expr {$hold_margin + $signoff_offset}] \
+    $slew_margin 1
 foreach net $kept_nets {
     $net setDoNotTouch 0
 }

@@ -50,10 +50,10 @@ set placement_max_utilization 0.75
 set port_buffer BUFx2_ASAP7_75t_R
 
 # CLOCK TREE
-# BUFx12f drives the root alone. Inside the tree its 116 copies drew 1.0 of the 1.6 mW of the clock
-# buffers in sign-off's workload.
+# No BUFx12f: the tree builder also takes the root cell for the head of each gated branch, and its
+# BUFx12f copies drew 1.0 of the 1.6 mW of the clock buffers in sign-off's workload.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx8_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 40                    ;# ps, half the tile's limit, the rest for routing and corners
 set clock_max_slew 50                    ;# ps at the register pins, under the TT limit of 60
