@@ -21,7 +21,9 @@ fan-in to the start points and of its fan-out to the end points, on the final da
 counts them is not in the repository. In 1.2 the buffers fell into three causes.
 
 - Scan shift (802 cells, 58.8 um2). The chains were stitched by place after the first placement, so most
-  shift hops ran from one clock leaf to another and saw its offset.
+  shift hops ran from one clock leaf to another and saw its offset. Clock to QN is not the cause: at FF
+  it is about 37 ps against an SI hold time of about 8 ps and 8 ps of uncertainty, which leaves about
+  21 ps where launch and capture share a leaf.
 - Port budgets (1,674 cells). The engine inputs may change 30 ps before the reference register's clock,
   and the ring and spill inputs 20 ps after it, while their capture flops sit about 20 ps after the mean
   arrival at FF.
