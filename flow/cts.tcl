@@ -102,7 +102,7 @@ proc buffer_output {inst} {
 }
 
 # The pin on a net that leads to the next scan input or to the scan output port, through buffers and
-# inverter pairs, and the scan input or port at the end of that way.
+# inverters, and the scan input or port at the end of that way.
 proc scan_step {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
@@ -140,7 +140,7 @@ proc clock_output {inst} {
     return NULL
 }
 
-# Flops under a clock net, leaf nets in the order visited, and each net's centre of flops.
+# The chain flops under a clock net, and the centre of each net's flops.
 proc clock_subtree {net} {
     global chain_flop subtree_flops subtree_centre
     set key [$net getName]
