@@ -157,10 +157,12 @@ are in.
 What was not run, and what is left
 -----------------------------------
 
-- No whole sign-off run was made, only the checks named above and ``--only
-  equiv,structure,placement,routing,antenna`` (build/signoff/tile_layout_8), whose equivalence,
-  structure and placement checks pass. DRC, LVS, gate-level simulation, mutants and the block are not
-  checked here. The workload of tile_power_8 passes on the final netlist.
+- No whole sign-off run was made. Besides the runs above, ``--only equiv,structure,placement,routing,antenna``
+  (build/signoff/tile_layout_8) and ``--only drc,lvs,grid,sdc,constrained,exceptions,corners,parasitics``
+  (build/signoff/tile_checks_8) passed on the same files, antenna being N/A on this kit. The DRC deck ran
+  on 36 of the die's 54 windows. ``signoff lock`` passes. The bench, coverage, mutants, gate-level
+  simulation, rtl, crossings, frozen, rebuilt, levels, goals and faults checks and the block were not run.
+  The workload of tile_power_8 passes on the final netlist.
 - The tile's clock arrives later than in 1.2 (sign-off latency 199.6 against 182.0 ps). The block must
   balance its own registers to that, and check its paths from the tile outputs, eng_in_tready first.
 - The tree order gives a few flops a long scan input wire on their QN, as at ready_q. Setup repair does
