@@ -178,15 +178,15 @@ ring_tile,bench_uniform_self_pct,10.6
 ring_tile,bench_wait_max,95
 ring_tile,bench_window_end_ns,4549.3
 ring_tile,bench_window_start_ns,777.3
-ring_tile,cell_area_um2,3035.94
+ring_tile,cell_area_um2,2904.2
 ring_tile,core_area_um2,4513.6
 ring_tile,die_area_um2,4814.53
 ring_tile,excepted_endpoints,0
 ring_tile,exceptions,5
-ring_tile,hold_slack_ns,0.009106
+ring_tile,hold_slack_ns,0.009801
 ring_tile,period_ns,0.943
-ring_tile,power_mw,10.1411
-ring_tile,setup_slack_ns,0.047018
+ring_tile,power_mw,9.52163
+ring_tile,setup_slack_ns,0.048284
 ring_tile,synth_cells,11708
 ring_tile,timed_endpoints,41624
-ring_tile,wire_length_um,121702
+ring_tile,wire_length_um,126237
