@@ -35,68 +35,58 @@ help:
 bench: bench-verilator
 
 # SIGN-OFF, PARTIAL RUNS
-# Each partial run has its own folder, since a run empties the folder that it writes.
+# Each partial run has its own folder, since a run empties the folder that it writes. Sign-off reads the
+# revision tree's design files, which make writes.
 .PHONY: signoff-function signoff-mutants-top signoff-mutants-tile signoff-early-tile signoff-early-top
-signoff-function:
+signoff-function: tree
 	signoff run signoff/monkfish_ring.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/function_monkfish_ring
 	signoff run signoff/ring_tile.toml --only lock,design,coverage -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/function_ring_tile
 
-signoff-mutants-top:
+signoff-mutants-top: tree
 	signoff run signoff/monkfish_ring.toml --only mutants -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/mutants_monkfish_ring
 
-signoff-mutants-tile:
+signoff-mutants-tile: tree
 	signoff run signoff/ring_tile.toml --only mutants -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/mutants_ring_tile
 
-signoff-early-tile: $(FLOW_TILE_DIR)/place.odb
+signoff-early-tile: $(FLOW_TILE_DIR)/place.odb tree
 	signoff run signoff/ring_tile.toml --early $(FLOW_TILE_DIR)/place.def -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/early_ring_tile
 
-signoff-early-top: $(TOP_DIR)/place.odb top-views
+signoff-early-top: $(TOP_DIR)/place.odb top-views tree
 	signoff run signoff/monkfish_ring.toml --early $(TOP_DIR)/place.def -j $(SIGNOFF_JOBS) \
 		-D tile_views=$(TOP_TILE_VIEWS) --out $(SIGNOFF_OUT)/early_monkfish_ring
 
 # SIGN-OFF, WHOLE RUNS
-# make signoff builds both levels of Release 1.1 to GDS, the block with the routed tile's views and GDS,
-# applies the revision's metal-only ECO to the block, and runs sign-off on the tile and on the revised
-# block, the tile first, since the block's levels check reads the tile's verdict. Our own scripts then run
-# on the final netlists and databases, the block's being the revision's. It goes on past a failure
-# (make -k), so that every miss is seen, and fails if anything failed. SIGNOFF_ARGS=--release applies the
-# release bars to both whole runs.
+# make signoff builds both levels to GDS from the revision tree, the block with the routed tile's views and
+# GDS, and runs sign-off on the tile and then on the block, the tile first, since the block's levels check
+# reads the tile's verdict. Our own checks then run on the final netlists and databases. It goes on past a
+# failure (make -k), so that every miss is seen, and fails if anything failed. SIGNOFF_ARGS=--release
+# applies the release bars to both whole runs.
 .PHONY: signoff signoff-levels signoff-tile signoff-top signoff-own
-SIGNOFF_REVISION = CHECK_TOP_LEVEL_DIR=$(ECO_BLOCK_DIR) CHECK_IDCODE=24d52001 FLAT_TOP_RUN=$(SIGNOFF_OUT)/monkfish_ring_eco
-
 signoff:
-	$(MAKE) -k TOP_TILE_STAGE=final CHECK_TILE_STAGE=final CHECK_TOP_STAGE=final $(SIGNOFF_REVISION) \
+	$(MAKE) -k TOP_TILE_STAGE=final CHECK_TILE_STAGE=final CHECK_TOP_STAGE=final \
 		signoff-levels signoff-own signoff-own-bad
 
 signoff-levels: signoff-tile signoff-top
 
-signoff-tile: flow-route flow-gds flow-views flow-final-report
+signoff-tile: flow-route flow-gds flow-views flow-final-report tree
 	signoff run signoff/ring_tile.toml -j $(SIGNOFF_WHOLE_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) \
 		--out $(SIGNOFF_OUT)/ring_tile
 
-signoff-top: signoff-tile top-eco top-gds top-final-report eco-block-files
+signoff-top: signoff-tile top-eco top-gds top-final-report tree
 	@test "$(TOP_TILE_STAGE)" = final || { echo "signoff-top: the block needs TOP_TILE_STAGE=final"; exit 1; }
-	signoff run signoff/monkfish_ring_eco.toml -j $(SIGNOFF_WHOLE_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) \
-		--out $(SIGNOFF_OUT)/monkfish_ring_eco
-
-# Release 1.1's block alone, as 1.0 and 1.1 signed it off.
-.PHONY: signoff-base
-signoff-base: signoff-tile top-eco top-gds top-final-report
-	@test "$(TOP_TILE_STAGE)" = final || { echo "signoff-base: the block needs TOP_TILE_STAGE=final"; exit 1; }
 	signoff run signoff/monkfish_ring.toml -j $(SIGNOFF_WHOLE_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) \
 		--out $(SIGNOFF_OUT)/monkfish_ring
 
 # Our own checks on the final netlists and databases, and each one seen to refuse a bad input.
 .PHONY: signoff-own-bad
-signoff-own: checks chains chains-revision check-cell-shares check-ir-shift check-flat-timing gds-base-compare
+signoff-own: checks chains check-cell-shares check-ir-shift check-flat-timing
 
-signoff-own-bad: checks-bad chains-bad chains-revision-bad check-cell-shares-bad check-ir-shift-bad check-flat-timing-bad \
-	gds-base-compare-bad
+signoff-own-bad: checks-bad chains-bad check-cell-shares-bad check-ir-shift-bad check-flat-timing-bad
 
 # CI
 .PHONY: ci

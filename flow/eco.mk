@@ -3,21 +3,21 @@
 # netlist and GDS into its own folder. eco/NAME.tcl describes the change, and eco/NAME/*.patch, if any,
 # the RTL and test change, which is applied to a copy of rtl/ and tb/ and never to the tree itself.
 ECO_TILE ?= tile_inverter_pair
-ECO_BLOCK ?= block_revision_id
+ECO_BLOCK ?= block_inverter_pair
 ECO_TILE_DIR = $(FLOW_BUILD)/eco/ring_tile
 ECO_BLOCK_DIR = $(FLOW_BUILD)/eco/monkfish_ring
 ECO_SIGNOFF_CHECKS = frozen,equiv,routing,drc,lvs,slack
 ECO_SIGNOFF_OUT = $(FLOW_BUILD)/signoff_eco
 
 # PATCHED COPY
-# The copy is made afresh whenever the patches or the tree change. With no patch the frozen synthesized
+# The copy is made afresh from the revision tree whenever the patches or the tree change. With no patch the frozen synthesized
 # netlist stays the reference for equivalence. With patches the copy is synthesized as the level is, in a
 # folder of its own, and its netlist becomes the reference.
 define ECO_COPY
-$(1)/tree.stamp: eco/$(2).tcl $$(wildcard eco/$(2)/*.patch) $$(shell find rtl tb -type f)
+$(1)/tree.stamp: eco/$(2).tcl $$(wildcard eco/$(2)/*.patch) $$(TOP_TREE)/tree.stamp
 	@rm -rf $(1)/tree
 	@mkdir -p $(1)/tree
-	@cp -r rtl tb $(1)/tree/
+	@cp -r $$(TOP_TREE)/rtl $$(TOP_TREE)/tb $(1)/tree/
 	@for patch in $$(sort $$(wildcard eco/$(2)/*.patch)); do \
 		echo "eco: applying $$$$patch"; patch -p1 -d $(1)/tree < $$$$patch || exit 1; done
 	@touch $$@
@@ -45,7 +45,7 @@ $(ECO_BLOCK_DIR)/synth/monkfish_ring.v: $(TOP_DIR)/synth/monkfish_ring.v $(ECO_B
 else
 $(ECO_BLOCK_DIR)/synth/monkfish_ring.v: $(ECO_BLOCK_DIR)/tree.stamp
 	@$(MAKE) --no-print-directory TOP_TILE_STAGE=final TOP_DIR=$(ECO_BLOCK_DIR)/patched \
-		TOP_RTL="$(addprefix $(ECO_BLOCK_DIR)/tree/,$(TOP_RTL))" $(ECO_BLOCK_DIR)/patched/synth/monkfish_ring.v
+		TOP_RTL="$(addprefix $(ECO_BLOCK_DIR)/tree/,$(TOP_RTL_SOURCES))" $(ECO_BLOCK_DIR)/patched/synth/monkfish_ring.v
 	@mkdir -p $(@D)
 	@cp $(ECO_BLOCK_DIR)/patched/synth/monkfish_ring.v $@
 endif

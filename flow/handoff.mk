@@ -72,19 +72,11 @@ HANDOFF_TILE_FILES = $(addprefix $(HANDOFF_TILE)/ring_tile,.gds .lef .v _chains.
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(FLOW_TILE_MODES),_$(mode).sdc))
 
 # BLOCK
-# The block's views are those of Release 1.2, the metal-only revision of 1.1's base, which the ECO stage
-# writes. HANDOFF_BLOCK_RELEASE = 1.1 writes the base's views instead. Each release's netlist reads its
-# own IDCODE in the MBIST run. The tile is the same in both.
-HANDOFF_BLOCK_RELEASE ?= 1.2
-HANDOFF_BLOCK_DIR_1.1 = $(TOP_DIR)
-HANDOFF_BLOCK_DIR_1.2 = $(ECO_BLOCK_DIR)
-HANDOFF_IDCODE_1.1 = 14d52001
-HANDOFF_IDCODE_1.2 = 24d52001
-HANDOFF_BLOCK_DIR = $(HANDOFF_BLOCK_DIR_$(HANDOFF_BLOCK_RELEASE))
-HANDOFF_IDCODE = $(HANDOFF_IDCODE_$(HANDOFF_BLOCK_RELEASE))
-ifeq ($(HANDOFF_BLOCK_DIR),)
-$(error handoff: HANDOFF_BLOCK_RELEASE is $(HANDOFF_BLOCK_RELEASE), and only 1.1 and 1.2 are known)
-endif
+# The block's views are those of the release that this tree builds, whose netlist reads that release's
+# IDCODE in the MBIST run. The tile is the release's too.
+HANDOFF_BLOCK_RELEASE = 1.3
+HANDOFF_BLOCK_DIR = $(TOP_DIR)
+HANDOFF_IDCODE = 24d52001
 
 # The copies below take their sources by date, and the base's files are older than the revision's, so a
 # change of release must renew them. This stamp changes only with the release.
@@ -183,7 +175,7 @@ HANDOFF_TOP_FILES = $(addprefix $(HANDOFF_TOP)/monkfish_ring,.gds .lef .v _chain
 
 # FILE LISTS
 $(HANDOFF_TILE)/README.txt: $(HANDOFF_TILE_FILES) flow/handoff_readme.tcl
-	@tclsh flow/handoff_readme.tcl ring_tile $(@D) 1.1
+	@tclsh flow/handoff_readme.tcl ring_tile $(@D) $(HANDOFF_BLOCK_RELEASE)
 
 $(HANDOFF_TOP)/README.txt: $(HANDOFF_TOP_FILES) $(HANDOFF_BLOCK_STAMP) flow/handoff_readme.tcl
 	@tclsh flow/handoff_readme.tcl monkfish_ring $(@D) $(HANDOFF_BLOCK_RELEASE)

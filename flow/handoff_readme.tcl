@@ -1,6 +1,6 @@
 lassign $argv level folder release
 set block [expr {$level eq "monkfish_ring"}]
-if {$release ni {1.1 1.2}} {
+if {$release ne "1.3"} {
     puts stderr "handoff: no description of release '$release'"
     exit 1
 }
@@ -39,17 +39,14 @@ puts $readme ""
 
 # RELEASE
 if {!$block} {
-    puts $readme "These are the views of the tile of Release 1.1. Release 1.2 changes wiring in the block alone and"
-    puts $readme "leaves the tile as it is, so the same views serve both releases."
-} elseif {$release eq "1.2"} {
-    puts $readme "These are the views of Release 1.2 of the block, the metal-only revision of Release 1.1's base. It"
-    puts $readme "changes only the values that the ID register and IDCODE read, 0x4D4B_5202 and 0x24D5_2001, by"
-    puts $readme "reconnecting spare cells on M1 to M4. Every cell, pin and supply pin stays where 1.1 has it, and"
-    puts $readme "the chains are 1.1's. The MBIST results come from simulations of the revision's final netlist,"
-    puts $readme "which read IDCODE 0x24D5_2001. The tiles inside the block are Release 1.1's tile, unchanged."
+    puts $readme "These are the views of the tile of Release 1.3, laid out anew on the function and abstract of"
+    puts $readme "Release 1.2. Its LEF equals 1.2's, and its chains are ordered after the clock tree, so the chain"
+    puts $readme "definitions are 1.3's."
 } else {
-    puts $readme "These are the views of the block of Release 1.1, the base without the metal-only revision. The"
-    puts $readme "MBIST results come from simulations of its final netlist, which read IDCODE 0x14D5_2001."
+    puts $readme "These are the views of the block of Release 1.3, laid out anew on the function and abstract of"
+    puts $readme "Release 1.2. It reads ID 0x4D4B_5202 and IDCODE 0x24D5_2001, as 1.2 does, and its LEF equals"
+    puts $readme "1.2's. The netlist, parasitics, GDS, chain definitions and MBIST results are 1.3's, and the MBIST"
+    puts $readme "results come from simulations of its final netlist. The tiles inside the block are 1.3's tile."
 }
 puts $readme ""
 

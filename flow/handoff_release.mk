@@ -4,12 +4,13 @@ endif
 
 # EARLIER RELEASES
 # An earlier release's abstracts and block SS model are built from its release commit in a worktree and
-# build folder of their own under this build folder, release-1.0 and release-1.1. The release's make runs
+# build folder of their own under this build folder, such as release-1.2. The release's make runs
 # without this make's flags and BUILD, since both would otherwise reach it through the environment and
 # point it at this checkout's build. A dry run (-n) is passed on by hand, since the flags are not. Only
 # the three views are asked for, not the whole hand-off.
 RELEASE_COMMIT_1.0 = 042cddbaa11b704c7e39e14b45bdbb1f81f99654
 RELEASE_COMMIT_1.1 = 0c97c5733e9db444c32709fe36e852add4854a4d
+RELEASE_COMMIT_1.2 = ad1bd20901d41ca5acf992a50a087b49fac16cca
 RELEASE_DRY_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n)
 
 release_dir = $(abspath $(FLOW_BUILD))/release-$(1)
@@ -39,13 +40,14 @@ endef
 
 $(eval $(call RELEASE_VIEWS,1.0))
 $(eval $(call RELEASE_VIEWS,1.1))
+$(eval $(call RELEASE_VIEWS,1.2))
 
 .PHONY: release-views
-release-views: release-views-1.0 release-views-1.1
+release-views: release-views-1.0 release-views-1.1 release-views-1.2
 
-# The abstracts and the model are compared with those of the release that the hand-off revises: 1.1,
-# the base of the metal-only revision 1.2.
-RELEASE_REFERENCE = 1.1
+# The abstracts and the model are compared with those of the release before this one. Release 1.2's
+# views are its metal-only revision's, which its make builds from 1.1's base.
+RELEASE_REFERENCE = 1.2
 RELEASE_HANDOFF = $(call release_handoff,$(RELEASE_REFERENCE))
 
 # ABSTRACTS AGAINST THE REFERENCE RELEASE
@@ -130,7 +132,7 @@ handoff-lef-compare-levels handoff-lef-compare-bad-levels handoff-lib-compare-le
 endif
 
 # FROZEN PINS
-# The block's west and east pins are placed from 1.0's abstract, which 1.1 and 1.2 keep. make freeze-pins
+# The block's west and east pins are placed from 1.0's abstract, which every later release keeps. make freeze-pins
 # writes them again from 1.0's build.
 .PHONY: freeze-pins
 freeze-pins: release-views-1.0

@@ -3,8 +3,35 @@ include flow/flow.mk
 endif
 
 TOP_DIR = $(FLOW_BUILD)/monkfish_ring
-TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv)) rtl/lib/clock_gate.sv rtl/lib/reset_synchronizer.sv \
+
+# REVISION TREE
+# The block reads ID 0x4D4B_5202 and IDCODE 0x24D5_2001 since Release 1.2, which changed two constants of
+# the locked RTL and the bench's expected values by the patches in eco/block_revision_id/. The patches are
+# applied to a copy of rtl/ and tb/ in the build folder, never to the tree itself, and both levels are
+# synthesized and signed off from the copy. The copy is made again whenever a patch or a file changes, and
+# the stages after it follow the content of its files.
+TOP_REVISION_PATCHES = $(sort $(wildcard eco/block_revision_id/*.patch))
+TOP_TREE = $(FLOW_BUILD)/tree
+TOP_RTL_SOURCES = $(sort $(wildcard rtl/top/*.sv)) rtl/lib/clock_gate.sv rtl/lib/reset_synchronizer.sv \
 	rtl/lib/synchronizer.sv rtl/lib/sram_256x128.sv
+TOP_RTL ?= $(addprefix $(TOP_TREE)/,$(TOP_RTL_SOURCES))
+
+$(TOP_TREE)/tree.stamp: $(TOP_REVISION_PATCHES) $(shell find rtl tb -type f)
+	@rm -rf $(TOP_TREE)/rtl $(TOP_TREE)/tb
+	@mkdir -p $(TOP_TREE)
+	@cp -r rtl tb $(TOP_TREE)/
+	@for patch in $(TOP_REVISION_PATCHES); do \
+		echo "flow: applying $$patch to the copy"; patch -s -p1 -d $(TOP_TREE) < $$patch || exit 1; done
+	@touch $@
+
+$(addprefix $(TOP_TREE)/,$(TOP_RTL_SOURCES)): $(TOP_TREE)/tree.stamp ;
+
+# The design files that sign-off reads name the copy's RTL and bench.
+$(TOP_TREE)/%.json: designs/%.json $(TOP_TREE)/tree.stamp flow/eco_design.py
+	@python3 flow/eco_design.py $< $(TOP_TREE) $@
+
+.PHONY: tree
+tree: $(TOP_TREE)/monkfish_ring.json $(TOP_TREE)/ring_tile.json
 TOP_SETTINGS = flow/top_settings.tcl
 TOP_MODES = func shift capture mbist
 TOP_SDC_FILES = $(sort $(wildcard constraints/monkfish_ring_*.sdc))
@@ -55,7 +82,7 @@ endif
 # SYNTHESIS
 # The tiles and the SRAM macros are cells of their own views. The TAP and the reset synchronizers need
 # the kit's asynchronous-reset flop.
-$(TOP_DIR)/synth.inputs: $(TOP_TILE_LIB) flow-force
+$(TOP_DIR)/synth.inputs: $(TOP_TILE_LIB) $(TOP_RTL) flow-force
 	$(call FLOW_STAMP,$(TOP_RTL) tools/synth.tcl $(TOP_SDC_FILES) $(TOP_TILE_LIB),$(FLOW_LIBS_SS) $(TOOLS_SYNTH_ENV))
 
 $(TOP_DIR)/synth/monkfish_ring.v: $(TOP_DIR)/synth.inputs | $(FLOW_LIBS_SS)

@@ -12,7 +12,7 @@ CHECK_TIMEOUT_S ?= 900
 CHECK_TILE_STAGE ?= place
 CHECK_TOP_STAGE ?= place
 CHECK_TOP_LEVEL_DIR ?= $(TOP_DIR)
-CHECK_IDCODE ?= 14d52001
+CHECK_IDCODE ?= 24d52001
 CHECK_SRAM_MODEL = rtl/lib/sim/fakeram_256x128.sv
 
 # The netlist writer and the simulator take their thread counts from the tools' include.
@@ -152,7 +152,7 @@ check-scan-shift-bad: $(CHECK_SCAN_BAD)/files.f
 # MEMORY BIST THROUGH THE TAP
 # The testbench starts March C- with MBIST_CTRL and polls MBIST_STATUS, with tck at 20 ns and ring_clk at
 # 0.943 ns. It first reads IDCODE after Test-Logic-Reset, which must be CHECK_IDCODE (0x14D5_2001 in
-# 1.0 and 1.1, 0x24D5_2001 in the revision). It fails on a wrong IDCODE, a failing macro and above 20,000
+# 1.0 and 1.1, 0x24D5_2001 from 1.2 on). It fails on a wrong IDCODE, a failing macro and above 20,000
 # ring cycles. Each session writes a results file
 # with the TAP scans in order, the ring cycles and each macro's pass flag and first failing address. A
 # file without eight macro lines and the run's own verdict fails the judge, so that no stale or cut-off
@@ -345,8 +345,9 @@ check-cell-shares check-cell-shares-bad check-ir-shift check-ir-shift-bad $(CHEC
 	TOOLS_THREADS = $(CHECK_JOBS)
 
 # CELL SHARES
-# SLVT cells at most 32% of the cells, and hold buffers under 8% of the cell area, at each level. At the
-# block both count the spine's own cells, without the tiles and SRAMs.
+# SLVT cells at most 32% of the cells, and hold buffers under 8% of the cell area, at each level, and
+# Release 1.3's target of at most 3.0% hold buffers. At the block they count the spine's own cells,
+# without the tiles and SRAMs.
 CHECK_SHARES = $(CHECK_DIR)/shares
 
 # $(1) level, $(2) database, $(3) settings, $(4) log name
@@ -354,7 +355,7 @@ define CHECK_SHARES_JUDGE
 ( mkdir -p $(CHECK_SHARES) && \
 	SHARES_LEVEL=$(1) SHARES_DB=$(2) $(3) $(TOOLS_PNR) scripts/cell_shares.tcl > $(CHECK_SHARES)/$(4).log 2>&1; \
 	status=$$?; grep '^shares:' $(CHECK_SHARES)/$(4).log || tail -5 $(CHECK_SHARES)/$(4).log; \
-	[ $$status -eq 0 ] && [ "$$(grep -c '^shares: $(1) .* PASS$$' $(CHECK_SHARES)/$(4).log)" = 2 ] )
+	[ $$status -eq 0 ] && [ "$$(grep -c '^shares: $(1) .* PASS$$' $(CHECK_SHARES)/$(4).log)" = 3 ] )
 endef
 
 .PHONY: check-cell-shares
@@ -365,7 +366,7 @@ check-cell-shares:
 	[ $$tile -eq 0 ] && [ $$block -eq 0 ]
 
 # The bad tile has two in five of its regular-Vt cells swapped to their SLVT twins. The hold share is
-# judged against a limit of 1% instead.
+# judged against a limit of 1% and a target of 0.5% instead.
 CHECK_SLVT_LEF = $(FLOW_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(FLOW_LEF_TAG_SLVT)_1x_220121a.lef
 
 $(CHECK_BAD_INPUTS)/ring_tile_slvt.odb: check-force
@@ -385,7 +386,11 @@ check-cell-shares-bad: $(CHECK_BAD_INPUTS)/ring_tile_slvt.odb
 		echo "checks: the share check passed hold buffers above a limit of 1%"; exit 1; fi
 	@grep -q '^shares: ring_tile hold buffers .* FAIL$$' $(CHECK_SHARES)/ring_tile_hold.log \
 		|| { echo "checks: the share check failed the hold limit of 1% for another reason"; exit 1; }
-	@echo "checks: the share check refused the SLVT tile and the tightened hold limit, as it must"
+	@if $(call CHECK_SHARES_JUDGE,ring_tile,$(CHECK_FINAL_TILE_DB),SHARES_HOLD_TARGET_PCT=0.5,ring_tile_target); then \
+		echo "checks: the share check passed hold buffers above a target of 0.5%"; exit 1; fi
+	@grep -q '^shares: ring_tile hold target .* FAIL$$' $(CHECK_SHARES)/ring_tile_target.log \
+		|| { echo "checks: the share check failed the hold target of 0.5% for another reason"; exit 1; }
+	@echo "checks: the share check refused the SLVT tile and the tightened hold limit and target, as it must"
 
 # IR DROP IN SCAN SHIFT
 # Static drop per rail with every register toggling in each shift cycle, at the corner of sign-off's

@@ -5,7 +5,7 @@ include = [
     "signoff/monkfish_ring_bumps.toml",
     "signoff/monkfish_ring_logic.toml",
 ]
-design = "designs/monkfish_ring.json"
+design = "$build/tree/monkfish_ring.json"
 
 # The block's deck and timing runs take several times a tile's.
 patience = 2
@@ -20,6 +20,21 @@ tile_views = "$build/ring_tile/views"
 synth = "$build/monkfish_ring/synth/monkfish_ring.v"
 def = "$build/monkfish_ring/final.def"
 gds = "$build/monkfish_ring/final.gds"
+
+# RELEASE 1.3 RECOVERY TARGETS
+# Power in the saturated window (149.25 mW in Release 1.2, 4% less), setup at SS in every mode (+16.2 ps in 1.2) and hold at FF
+# no lower than 1.2's (+12.1 ps in 1.2).
+[[goal]]
+figure = "power_mw"
+max = 143.3
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0121
 
 # POWER
 # Power and drop are taken over the workload's saturated window of neighbour traffic, which the bench

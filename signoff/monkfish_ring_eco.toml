@@ -10,9 +10,10 @@ design = "$build/eco/monkfish_ring/monkfish_ring.json"
 # The block's deck and timing runs take several times a tile's.
 patience = 2
 
-# Built files, under the folder that -D build=FOLDER names. The tile's views and GDS are those of the frozen
-# tile. The design file, RTL and bench are the patched copy's, which make writes, and the netlist
-# reference is the patched copy's synthesized netlist.
+# The block's metal-only ECO, which make eco-trial-block builds from the frozen block. Built files, under
+# the folder that -D build=FOLDER names. The tile's views and GDS are those of the frozen tile. The design
+# file, RTL and bench are the ECO's copy's, which make writes, and the netlist reference is that copy's
+# synthesized netlist.
 [vars]
 build = "build"
 tile_views = "$build/ring_tile/views"
@@ -23,14 +24,14 @@ def = "$build/eco/monkfish_ring/final.def"
 gds = "$build/eco/monkfish_ring/final.gds"
 
 # FROZEN DESIGN
-# The revision changes metal alone, so the cells stay as they are, fill included. Its nets are routed on
+# A metal-only fix changes metal alone, so the cells stay as they are, fill included. Its nets are routed on
 # M1 to M4 and reach the cells' pins through V1 and M1, so that only the masks of M1 to M4 and V1 to V3
 # change. Every layer from V4 up must stay as it is.
 [frozen]
 start = "$build/monkfish_ring/final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "The revision is built from spares on the base layers of Release 1.1, and its wires keep to M1 to M4 and V1 to V3, so that it needs the fewest new masks."
+reason = "A metal-only fix is built from spares on the base layers of the release that it revises, and its wires keep to M1 to M4 and V1 to V3, so that it needs the fewest new masks."
 
 # THE FIX'S OWN TARGETS
 # Spares alone: no cell is added, removed, resized or moved.

@@ -1,5 +1,5 @@
 include = "signoff/ring_tile.limits.toml"
-design = "designs/ring_tile.json"
+design = "$build/tree/ring_tile.json"
 
 # Built files, under the folder that -D build=FOLDER names.
 [vars]
@@ -9,6 +9,21 @@ build = "build"
 synth = "$build/ring_tile/synth/ring_tile.v"
 def = "$build/ring_tile/final.def"
 gds = "$build/ring_tile/final.gds"
+
+# RELEASE 1.3 RECOVERY TARGETS
+# Power in the saturated window (10.14 mW in Release 1.2, 5% less), setup at SS in every mode (+47.0 ps in 1.2) and hold at FF
+# no lower than 1.2's (+9.1 ps in 1.2).
+[[goal]]
+figure = "power_mw"
+max = 9.63
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.047
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0091
 
 # POWER
 # Power and drop are taken over the workload's saturated window of neighbour traffic, which the bench
