@@ -7,6 +7,7 @@ include flow/top.mk
 include tb/tb.mk
 include scripts/checks.mk
 include scripts/clock_tree.mk
+include scripts/breakdown.mk
 include flow/eco.mk
 include flow/handoff.mk
 include flow/handoff_release.mk

@@ -1,0 +1,67 @@
+ifndef TOP_DIR
+include flow/top.mk
+endif
+
+# HOLD CELLS BY CAUSE
+# The breakdown reads a level's final database with its sign-off run's parasitics and builds nothing. The
+# block's database and run default to the full configuration's and can be set to a revision's.
+BREAKDOWN_DIR = $(FLOW_BUILD)/checks/breakdown
+BREAKDOWN_TILE_DB ?= $(FLOW_TILE_DIR)/final.odb
+BREAKDOWN_TOP_DB ?= $(TOP_DIR)/final.odb
+BREAKDOWN_TILE_RUN ?= $(FLOW_BUILD)/signoff/ring_tile
+BREAKDOWN_TOP_RUN ?= $(FLOW_BUILD)/signoff/monkfish_ring
+BREAKDOWN_TILE_VIEWS ?= $(FLOW_TILE_VIEWS)
+BREAKDOWN_JOBS ?= 3
+
+holdbuf-breakdown holdbuf-breakdown-bad $(CHECK_BAD_INPUTS)/ring_tile_hold_renamed.odb: TOOLS_THREADS = $(BREAKDOWN_JOBS)
+
+# HOLD CELLS
+# Every mode at FF, on the extracted parasitics of the level's sign-off run.
+BREAKDOWN_TILE_HOLD = HOLD_LEVEL=ring_tile HOLD_DB=$(BREAKDOWN_TILE_DB) HOLD_SPEF=$(BREAKDOWN_TILE_RUN)/parasitics/FF.spef \
+	HOLD_SETTINGS=$(FLOW_TILE_SETTINGS) HOLD_MODES="$(FLOW_TILE_MODES)" HOLD_LIBS="$(FLOW_LIBS_FF)" \
+	HOLD_LEFS="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS)"
+BREAKDOWN_TOP_HOLD = HOLD_LEVEL=monkfish_ring HOLD_DB=$(BREAKDOWN_TOP_DB) HOLD_SPEF=$(BREAKDOWN_TOP_RUN)/parasitics/FF.spef \
+	HOLD_SETTINGS=$(TOP_SETTINGS) HOLD_MODES="$(TOP_MODES)" \
+	HOLD_LIBS="$(FLOW_LIBS_FF) $(TOP_SRAM_LIB) $(BREAKDOWN_TILE_VIEWS)/ring_tile_ff.lib" \
+	HOLD_LEFS="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS) $(TOP_SRAM_LEF) $(BREAKDOWN_TILE_VIEWS)/ring_tile.lef"
+
+# $(1) level, $(2) folder, $(3) settings
+define BREAKDOWN_HOLD_JUDGE
+( mkdir -p $(2) && $(3) HOLD_SDC_DIR=constraints HOLD_OUT=$(2) $(TOOLS_PNR) scripts/hold_breakdown.tcl \
+	> $(2)/hold.log 2>&1; status=$$?; \
+	grep '^holdbuf: ' $(2)/hold.log || tail -5 $(2)/hold.log; \
+	[ $$status -eq 0 ] && grep -q '^holdbuf: $(1) PASS$$' $(2)/hold.log )
+endef
+
+.PHONY: holdbuf-breakdown holdbuf-breakdown-tile holdbuf-breakdown-block
+holdbuf-breakdown: holdbuf-breakdown-tile holdbuf-breakdown-block
+
+holdbuf-breakdown-tile: | $(FLOW_LIBS_FF)
+	@echo "breakdown: hold cells of ring_tile ($(BREAKDOWN_TILE_DB))"
+	@$(call BREAKDOWN_HOLD_JUDGE,ring_tile,$(BREAKDOWN_DIR)/ring_tile,$(BREAKDOWN_TILE_HOLD))
+
+holdbuf-breakdown-block: | $(FLOW_LIBS_FF)
+	@echo "breakdown: hold cells of monkfish_ring ($(BREAKDOWN_TOP_DB))"
+	@$(call BREAKDOWN_HOLD_JUDGE,monkfish_ring,$(BREAKDOWN_DIR)/monkfish_ring,$(BREAKDOWN_TOP_HOLD))
+
+# The bad tile has a spare buffer renamed as a hold cell. Its inputs are tied and it drives nothing, so
+# no path can place it. The tile is also read once without its parasitics.
+$(CHECK_BAD_INPUTS)/ring_tile_hold_renamed.odb: check-force
+	@test -f $(BREAKDOWN_TILE_DB) || { echo "breakdown: no database $(BREAKDOWN_TILE_DB)"; exit 1; }
+	@mkdir -p $(@D)
+	@BAD_DB=$(BREAKDOWN_TILE_DB) BAD_OUT=$@ $(TOOLS_PNR) tests/cases/bad_holdbuf/rename_spare.tcl > $@.log 2>&1 \
+		|| { tail -3 $@.log; echo "breakdown: no renamed copy of the tile"; exit 1; }
+	@grep '^rename:' $@.log
+
+.PHONY: holdbuf-breakdown-bad
+holdbuf-breakdown-bad: $(CHECK_BAD_INPUTS)/ring_tile_hold_renamed.odb | $(FLOW_LIBS_FF)
+	@if $(call BREAKDOWN_HOLD_JUDGE,ring_tile,$(BREAKDOWN_DIR)/bad_renamed,$(BREAKDOWN_TILE_HOLD) HOLD_DB=$<); then \
+		echo "breakdown: the hold breakdown passed a hold cell that no path passes"; exit 1; fi
+	@grep -q '^holdbuf: ring_tile FAIL, 1 hold cells on no timed path$$' $(BREAKDOWN_DIR)/bad_renamed/hold.log \
+		|| { echo "breakdown: the hold breakdown failed the renamed cell for another reason"; exit 1; }
+	@if $(call BREAKDOWN_HOLD_JUDGE,ring_tile,$(BREAKDOWN_DIR)/bad_spef,$(BREAKDOWN_TILE_HOLD) \
+		HOLD_SPEF=$(BREAKDOWN_DIR)/bad_spef/missing.spef); then \
+		echo "breakdown: the hold breakdown passed without parasitics"; exit 1; fi
+	@grep -q '^holdbuf: ring_tile FAIL, missing .*missing.spef' $(BREAKDOWN_DIR)/bad_spef/hold.log \
+		|| { echo "breakdown: the hold breakdown failed without parasitics for another reason"; exit 1; }
+	@echo "breakdown: the hold breakdown refused the renamed cell and the missing parasitics, as it must"
