@@ -2,9 +2,10 @@ ifndef TOP_DIR
 include flow/top.mk
 endif
 
-# HOLD CELLS BY CAUSE
-# The breakdown reads a level's final database with its sign-off run's parasitics and builds nothing. The
-# block's database and run default to the full configuration's and can be set to a revision's.
+# HOLD CELLS AND POWER BY CAUSE
+# Both read a level's final database or its sign-off run and build nothing. The block's database and run
+# default to the full configuration's and can be set to a revision's. The tile's run is the one whose
+# power the block counts for each tile instance.
 BREAKDOWN_DIR = $(FLOW_BUILD)/checks/breakdown
 BREAKDOWN_TILE_DB ?= $(FLOW_TILE_DIR)/final.odb
 BREAKDOWN_TOP_DB ?= $(TOP_DIR)/final.odb
@@ -65,3 +66,49 @@ holdbuf-breakdown-bad: $(CHECK_BAD_INPUTS)/ring_tile_hold_renamed.odb | $(FLOW_L
 	@grep -q '^holdbuf: ring_tile FAIL, missing .*missing.spef' $(BREAKDOWN_DIR)/bad_spef/hold.log \
 		|| { echo "breakdown: the hold breakdown failed without parasitics for another reason"; exit 1; }
 	@echo "breakdown: the hold breakdown refused the renamed cell and the missing parasitics, as it must"
+
+# POWER
+# The saturated window's power of each level's run by group. The block's groups include its SRAMs at the
+# configuration's figure and each tile at its own run's.
+BREAKDOWN_MACRO_LIMITS = signoff/monkfish_ring.limits.toml
+
+# $(1) folder, $(2) arguments, $(3) log name
+define BREAKDOWN_POWER_JUDGE
+( mkdir -p $(1) && python3 scripts/power_breakdown.py $(2) > $(1)/$(3).log 2>&1; status=$$?; \
+	cat $(1)/$(3).log; [ $$status -eq 0 ] )
+endef
+
+.PHONY: power-breakdown
+power-breakdown:
+	@echo "breakdown: power of ring_tile ($(BREAKDOWN_TILE_RUN)) and monkfish_ring ($(BREAKDOWN_TOP_RUN))"
+	@$(call BREAKDOWN_POWER_JUDGE,$(BREAKDOWN_DIR),--level ring_tile --run $(BREAKDOWN_TILE_RUN),power_ring_tile)
+	@$(call BREAKDOWN_POWER_JUDGE,$(BREAKDOWN_DIR),--level monkfish_ring --run $(BREAKDOWN_TOP_RUN) \
+		--tile-run $(BREAKDOWN_TILE_RUN) --limits $(BREAKDOWN_MACRO_LIMITS),power_monkfish_ring)
+
+# The bad runs are copies of the real ones with one row of the instance table dropped: the tile's costliest
+# clock buffer and one SRAM of the block. Their groups no longer add up to the run's total.
+BREAKDOWN_BAD = $(BREAKDOWN_DIR)/bad_power
+
+# $(1) run, $(2) copy, $(3) awk condition on the row to drop
+define BREAKDOWN_DROP_ROW
+	@rm -rf $(2) && mkdir -p $(2)/power
+	@cp $(1)/report.json $(2)/
+	@cp $(1)/power/clocks.log $(2)/power/
+	@awk -F'\t' 'NR == 1 || dropped || !($(3)) { print; next } { dropped = 1 } END { exit !dropped }' \
+		$(1)/power/instances.tsv > $(2)/power/instances.tsv || { echo "breakdown: no row to drop in $(1)"; exit 1; }
+endef
+
+.PHONY: power-breakdown-bad
+power-breakdown-bad:
+	$(call BREAKDOWN_DROP_ROW,$(BREAKDOWN_TILE_RUN),$(BREAKDOWN_BAD)/ring_tile,$$1 == "clkbuf_0_ring_clk")
+	$(call BREAKDOWN_DROP_ROW,$(BREAKDOWN_TOP_RUN),$(BREAKDOWN_BAD)/monkfish_ring,$$2 ~ /^fakeram/)
+	@if $(call BREAKDOWN_POWER_JUDGE,$(BREAKDOWN_BAD),--level ring_tile --run $(BREAKDOWN_BAD)/ring_tile,ring_tile); then \
+		echo "breakdown: the power breakdown passed a tile table with a row dropped"; exit 1; fi
+	@grep -q '^power: ring_tile FAIL, the groups add up to ' $(BREAKDOWN_BAD)/ring_tile.log \
+		|| { echo "breakdown: the power breakdown failed the tile for another reason"; exit 1; }
+	@if $(call BREAKDOWN_POWER_JUDGE,$(BREAKDOWN_BAD),--level monkfish_ring --run $(BREAKDOWN_BAD)/monkfish_ring \
+		--tile-run $(BREAKDOWN_TILE_RUN) --limits $(BREAKDOWN_MACRO_LIMITS),monkfish_ring); then \
+		echo "breakdown: the power breakdown passed a block table with an SRAM dropped"; exit 1; fi
+	@grep -q '^power: monkfish_ring FAIL, the groups add up to ' $(BREAKDOWN_BAD)/monkfish_ring.log \
+		|| { echo "breakdown: the power breakdown failed the block for another reason"; exit 1; }
+	@echo "breakdown: the power breakdown refused both tables with a row dropped, as it must"
