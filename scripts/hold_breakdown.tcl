@@ -211,6 +211,9 @@ if {$level eq "monkfish_ring"} {
     if {[dict size $insertions] != 8} {
         stop "[dict size $insertions] tile clock pins, not 8"
     }
+    set values [dict values $insertions]
+    puts [format "holdbuf: %s insertion inside the tiles at FF %.1f to %.1f ps" $level [tcl::mathfunc::min {*}$values] \
+        [tcl::mathfunc::max {*}$values]]
 }
 
 # The clock offset of a hold check is its capture clock arrival (late) less its launch clock arrival
