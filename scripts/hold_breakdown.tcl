@@ -232,6 +232,16 @@ proc launch_arrival {scene pin clock} {
     dict get $::arrivals $scene,$pin
 }
 
+# Whether a register's launch and capture clock pins hang from the same clock net, that is one leaf of
+# the tree.
+proc same_leaf {launch capture} {
+    if {[string first / $launch] < 0 || [string first / $capture] < 0} {
+        return -
+    }
+    set nets [lmap pin [list $launch $capture] { get_full_name [get_nets -of_objects [get_pins $pin]] }]
+    expr {[lindex $nets 0] eq [lindex $nets 1]}
+}
+
 proc instance_of {pin} {
     string range $pin 0 [string last / $pin]-1
 }
@@ -261,8 +271,10 @@ foreach scene $scenes {
         }
         set clock ""
         catch { set clock [get_name [get_property $path startpoint_clock]] }
+        set capture_pin ""
+        catch { set capture_pin [get_full_name [[$path target_clk_path] pin]] }
         if {[pin_kind $end] eq "port" && $clock ne ""} {
-            dict set references $clock [get_full_name [[$path target_clk_path] pin]]
+            dict set references $clock $capture_pin
         }
         set padding 0.0
         if {[llength $cells]} {
@@ -280,7 +292,7 @@ foreach scene $scenes {
             }
         }
         lappend entries [dict create end $end slack [get_property $path slack] scene $scene start $start \
-            class [path_class $start $end] cells $cells padding $padding clock $clock launch $launch_pin \
+            class [path_class $start $end] cells $cells padding $padding clock $clock launch $launch_pin capture_pin $capture_pin \
             capture [expr {[$path target_clk_delay] * 1e12}] credit [expr {[$path check_crpr] * 1e12}]]
     }
     foreach entry $entries {
@@ -299,7 +311,8 @@ foreach scene $scenes {
                 }
             }
         }
-        dict set worst $end [dict merge $entry [dict create offset $offset]]
+        dict set worst $end [dict merge $entry [dict create offset $offset leaf [same_leaf [dict get $entry launch] \
+            [dict get $entry capture_pin]]]]
     }
     puts "holdbuf: $level $scene, [llength $entries] hold checks, port references [join [lmap {clock pin} $references { list $clock $pin }] {, }]"
 }
@@ -376,14 +389,14 @@ foreach cell [lsort [dict keys $hold_cells]] {
 close $file
 
 set file [open $out/hold_paths.tsv w]
-puts $file "endpoint\tclass\tscene\tstart\tslack_ps\toffset_ps\thold_cells\tpadding_ps"
+puts $file "endpoint\tclass\tscene\tstart\tslack_ps\toffset_ps\thold_cells\tpadding_ps\tsame_leaf"
 set class_paths [dict create]
 dict for {end entry} $worst {
     set padded [expr {[llength [dict get $entry cells]] > 0}]
     dict lappend class_paths [dict get $entry class],$padded $entry
     puts $file [join [list $end [dict get $entry class] [dict get $entry scene] [dict get $entry start] \
         [format %.1f [dict get $entry slack]] [field [dict get $entry offset]] [llength [dict get $entry cells]] \
-        [format %.1f [dict get $entry padding]]] \t]
+        [format %.1f [dict get $entry padding]] [dict get $entry leaf]] \t]
 }
 close $file
 
@@ -405,10 +418,12 @@ foreach class $names {
     set others [llength $unpadded]
     lassign [stats [lmap entry $unpadded { dict get $entry offset }]] - others_mean others_spread
     lassign [stats [lmap entry $unpadded { dict get $entry slack }]] - others_slack_mean - others_slack_min
-    puts [format "holdbuf: %s %s count %d area %.2f pct %.2f offset_mean_ps %s offset_spread_ps %s padded_paths %d slack_mean_ps %s slack_min_ps %s bare_slack_mean_ps %s bare_slack_min_ps %s zero_offset_slack_mean_ps %s unpadded_paths %d unpadded_offset_mean_ps %s unpadded_offset_spread_ps %s unpadded_slack_mean_ps %s" \
+    set padded_leaf [llength [lmap entry $padded { if {[dict get $entry leaf] ne 1} continue; set entry }]]
+    set unpadded_leaf [llength [lmap entry $unpadded { if {[dict get $entry leaf] ne 1} continue; set entry }]]
+    puts [format "holdbuf: %s %s count %d area %.2f pct %.2f offset_mean_ps %s offset_spread_ps %s padded_paths %d slack_mean_ps %s slack_min_ps %s bare_slack_mean_ps %s bare_slack_min_ps %s zero_offset_slack_mean_ps %s unpadded_paths %d unpadded_offset_mean_ps %s unpadded_offset_spread_ps %s unpadded_slack_mean_ps %s padded_same_leaf %d unpadded_same_leaf %d" \
         $level $class [llength $cells] $area [expr {100 * $area / $cell_area}] [field $offset_mean] [field $offset_spread] \
         $paths [field $slack_mean] [field $slack_min] [field $bare_mean] [field $bare_min] [field $intrinsic_mean] \
-        $others [field $others_mean] [field $others_spread] [field $others_slack_mean]]
+        $others [field $others_mean] [field $others_spread] [field $others_slack_mean] $padded_leaf $unpadded_leaf]
 }
 
 # JUDGEMENT
