@@ -30,6 +30,7 @@ help:
 	@echo "gds-base-compare the layers under M1 of the block's ECO GDS against the frozen block's GDS"
 	@echo "eco-bench-old-netlist  the revision's bench on 1.1's final netlist, which must fail on ID and IDCODE"
 	@echo "checks          own checks: scan shift, MBIST and reset X on netlists, throughput by depth"
+	@echo "holdbuf-breakdown, power-breakdown  hold buffers and power of the final levels by cause"
 	@echo "ci              what CI runs on every landing"
 
 .PHONY: bench

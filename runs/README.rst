@@ -666,6 +666,28 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      -
      - `gds-compare-1 <gds-compare-1.rst>`_
+   * - holdbuf-2
+     - both
+     - Release 1.2's final databases, hold buffers by the path they pad: tile engine inputs 2.58% and scan
+       shift 1.94% of the tile, tile engine outputs 2.58% of the block, unneeded at sign-off
+     -
+     -
+     - +9.1 / +12.1 (FF)
+     -
+     -
+     - 3,036 / 6,204
+     - `holdbuf-2 <holdbuf-2.rst>`_
+   * - power-2
+     - both
+     - Release 1.2's saturated power by group: tile registers 50%, block tiles 54% and SRAMs 37%, each SRAM
+       at its Liberty power and 4 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - `power-2 <power-2.rst>`_
 
 Pictures of the placed levels from place-2, of the routed levels of Release 1.1 (signoff-5 and
 signoff-top-6, the spares in), and drop-1's drop maps around the block's worst VSS point are in
