@@ -72,6 +72,9 @@ holdbuf-breakdown-bad: $(CHECK_BAD_INPUTS)/ring_tile_hold_renamed.odb | $(FLOW_L
 # configuration's figure and each tile at its own run's.
 BREAKDOWN_MACRO_LIMITS = signoff/monkfish_ring.limits.toml
 
+# The hold buffers are split by class when the level's hold breakdown has been run.
+breakdown_hold_cells = $(if $(wildcard $(BREAKDOWN_DIR)/$(1)/hold_cells.tsv),--hold-cells $(BREAKDOWN_DIR)/$(1)/hold_cells.tsv)
+
 # $(1) folder, $(2) arguments, $(3) log name
 define BREAKDOWN_POWER_JUDGE
 ( mkdir -p $(1) && python3 scripts/power_breakdown.py $(2) > $(1)/$(3).log 2>&1; status=$$?; \
@@ -81,9 +84,10 @@ endef
 .PHONY: power-breakdown
 power-breakdown:
 	@echo "breakdown: power of ring_tile ($(BREAKDOWN_TILE_RUN)) and monkfish_ring ($(BREAKDOWN_TOP_RUN))"
-	@$(call BREAKDOWN_POWER_JUDGE,$(BREAKDOWN_DIR),--level ring_tile --run $(BREAKDOWN_TILE_RUN),power_ring_tile)
+	@$(call BREAKDOWN_POWER_JUDGE,$(BREAKDOWN_DIR),--level ring_tile --run $(BREAKDOWN_TILE_RUN) \
+		$(call breakdown_hold_cells,ring_tile),power_ring_tile)
 	@$(call BREAKDOWN_POWER_JUDGE,$(BREAKDOWN_DIR),--level monkfish_ring --run $(BREAKDOWN_TOP_RUN) \
-		--tile-run $(BREAKDOWN_TILE_RUN) --limits $(BREAKDOWN_MACRO_LIMITS),power_monkfish_ring)
+		--tile-run $(BREAKDOWN_TILE_RUN) --limits $(BREAKDOWN_MACRO_LIMITS) $(call breakdown_hold_cells,monkfish_ring),power_monkfish_ring)
 
 # The bad runs are copies of the real ones with one row of the instance table dropped: the tile's costliest
 # clock buffer and one SRAM of the block. Their groups no longer add up to the run's total.

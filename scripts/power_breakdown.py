@@ -86,6 +86,7 @@ def main():
     parser.add_argument("--run", required=True, type=Path, help="sign-off run folder")
     parser.add_argument("--tile-run", type=Path, help="the tile's run, whose power each tile instance counts")
     parser.add_argument("--limits", type=Path, help="limits file with [power] macro_mw")
+    parser.add_argument("--hold-cells", type=Path, help="hold_cells.tsv of the level's hold breakdown")
     args = parser.parse_args()
     level = args.level
 
@@ -104,8 +105,18 @@ def main():
     clocks = read_clock_log(level, args.run / "power" / "clocks.log")
 
     # TABLE
+    # Beside the groups, the registers are summed by the module that their name begins with, and the hold
+    # buffers by the class that the hold breakdown gave them.
     mw = {}
     counts = {}
+    modules = {}
+    hold_classes = {}
+    hold_mw = {}
+    if args.hold_cells:
+        if not args.hold_cells.is_file():
+            fail(level, f"missing {args.hold_cells}")
+        with args.hold_cells.open() as handle:
+            hold_classes = {row["cell"]: row["class"] for row in csv.DictReader(handle, delimiter="\t")}
     columns = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
     with table_path.open() as handle:
         reader = csv.DictReader(handle, delimiter="\t")
@@ -121,6 +132,15 @@ def main():
             key = classify(row, clocks["clock"], clocks["sequential"])
             mw[key] = mw.get(key, 0.0) + power
             counts[key] = counts.get(key, 0) + 1
+            if key[0] == "registers":
+                module = re.match(r"(u_[A-Za-z0-9_]+|[A-Za-z]+)", row["instance"])
+                name = module.group(1) if module else "other"
+                modules[name] = modules.get(name, 0.0) + power
+            if key[0] == "hold" and hold_classes:
+                if row["instance"] not in hold_classes:
+                    fail(level, f"{row['instance']} is not in {args.hold_cells}")
+                hold_class = hold_classes[row["instance"]]
+                hold_mw[hold_class] = hold_mw.get(hold_class, 0.0) + power
     if not rows:
         fail(level, f"{table_path} has no rows")
     if mw.get(("physical", ""), 0.0) != 0.0:
@@ -170,6 +190,13 @@ def main():
             power = mw[(group, subgroup)]
             print(f"power: {level} {group}.{subgroup} mw {power:.3f} share_pct {100 * power / total_mw:.2f} "
                   f"cells {counts.get((group, subgroup), 0)} ({sublabel})")
+    for name, power in sorted(modules.items(), key=lambda item: -item[1]):
+        print(f"power: {level} registers of {name} mw {power:.3f} share_pct {100 * power / total_mw:.2f}")
+    if hold_classes:
+        if sum(counts.get(key, 0) for key in counts if key[0] == "hold") != len(hold_classes):
+            fail(level, f"{args.hold_cells} lists {len(hold_classes)} hold cells, the table another number")
+        for name, power in sorted(hold_mw.items(), key=lambda item: -item[1]):
+            print(f"power: {level} hold buffers of class {name} mw {power:.3f} share_pct {100 * power / total_mw:.2f}")
     if abs(groups_mw - total_mw) > TOLERANCE_MW:
         fail(level, f"the groups add up to {groups_mw:.3f} mW, not the run's {total_mw:.3f} mW")
     print(f"power: {level} groups add up to {groups_mw:.3f} mW, within {TOLERANCE_MW} mW of power_mw")
