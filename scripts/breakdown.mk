@@ -13,16 +13,24 @@ BREAKDOWN_TILE_RUN ?= $(FLOW_BUILD)/signoff/ring_tile
 BREAKDOWN_TOP_RUN ?= $(FLOW_BUILD)/signoff/monkfish_ring
 BREAKDOWN_TILE_VIEWS ?= $(FLOW_TILE_VIEWS)
 BREAKDOWN_JOBS ?= 3
+BREAKDOWN_TILE_PARASITICS ?= $(BREAKDOWN_TILE_RUN)/parasitics/FF.spef
+BREAKDOWN_TOP_PARASITICS ?= $(BREAKDOWN_TOP_RUN)/parasitics/FF.spef
+
+# Stage databases can be read as the stage sees them: BREAKDOWN_*_PARASITICS=global_routing routes a
+# database globally, and BREAKDOWN_WITH_SS=1 holds SS scenes in the session too.
+BREAKDOWN_WITH_SS ?=
 
 holdbuf-breakdown holdbuf-breakdown-bad $(CHECK_BAD_INPUTS)/ring_tile_hold_renamed.odb: TOOLS_THREADS = $(BREAKDOWN_JOBS)
 
 # HOLD CELLS
-# Every mode at FF, on the extracted parasitics of the level's sign-off run.
-BREAKDOWN_TILE_HOLD = HOLD_LEVEL=ring_tile HOLD_DB=$(BREAKDOWN_TILE_DB) HOLD_SPEF=$(BREAKDOWN_TILE_RUN)/parasitics/FF.spef \
+# Every mode at FF, on the extracted parasitics of the level's sign-off run by default.
+BREAKDOWN_TILE_HOLD = HOLD_LEVEL=ring_tile HOLD_DB=$(BREAKDOWN_TILE_DB) HOLD_PARASITICS=$(BREAKDOWN_TILE_PARASITICS) \
 	HOLD_SETTINGS=$(FLOW_TILE_SETTINGS) HOLD_MODES="$(FLOW_TILE_MODES)" HOLD_LIBS="$(FLOW_LIBS_FF)" \
+	$(if $(BREAKDOWN_WITH_SS),HOLD_LIBS_SS="$(FLOW_LIBS_SS)") HOLD_PLATFORM=$(FLOW_PLATFORM_DIR) \
 	HOLD_LEFS="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS)"
-BREAKDOWN_TOP_HOLD = HOLD_LEVEL=monkfish_ring HOLD_DB=$(BREAKDOWN_TOP_DB) HOLD_SPEF=$(BREAKDOWN_TOP_RUN)/parasitics/FF.spef \
-	HOLD_SETTINGS=$(TOP_SETTINGS) HOLD_MODES="$(TOP_MODES)" \
+BREAKDOWN_TOP_HOLD = HOLD_LEVEL=monkfish_ring HOLD_DB=$(BREAKDOWN_TOP_DB) HOLD_PARASITICS=$(BREAKDOWN_TOP_PARASITICS) \
+	HOLD_SETTINGS=$(TOP_SETTINGS) HOLD_MODES="$(TOP_MODES)" HOLD_PLATFORM=$(FLOW_PLATFORM_DIR) \
+	$(if $(BREAKDOWN_WITH_SS),HOLD_LIBS_SS="$(FLOW_LIBS_SS) $(TOP_SRAM_LIB) $(BREAKDOWN_TILE_VIEWS)/ring_tile_ss.lib") \
 	HOLD_LIBS="$(FLOW_LIBS_FF) $(TOP_SRAM_LIB) $(BREAKDOWN_TILE_VIEWS)/ring_tile_ff.lib" \
 	HOLD_LEFS="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS) $(TOP_SRAM_LEF) $(BREAKDOWN_TILE_VIEWS)/ring_tile.lef"
 
@@ -37,11 +45,11 @@ endef
 .PHONY: holdbuf-breakdown holdbuf-breakdown-tile holdbuf-breakdown-block
 holdbuf-breakdown: holdbuf-breakdown-tile holdbuf-breakdown-block
 
-holdbuf-breakdown-tile: | $(FLOW_LIBS_FF)
+holdbuf-breakdown-tile: | $(FLOW_LIBS_FF) $(FLOW_LIBS_SS)
 	@echo "breakdown: hold cells of ring_tile ($(BREAKDOWN_TILE_DB))"
 	@$(call BREAKDOWN_HOLD_JUDGE,ring_tile,$(BREAKDOWN_DIR)/ring_tile,$(BREAKDOWN_TILE_HOLD))
 
-holdbuf-breakdown-block: | $(FLOW_LIBS_FF)
+holdbuf-breakdown-block: | $(FLOW_LIBS_FF) $(FLOW_LIBS_SS)
 	@echo "breakdown: hold cells of monkfish_ring ($(BREAKDOWN_TOP_DB))"
 	@$(call BREAKDOWN_HOLD_JUDGE,monkfish_ring,$(BREAKDOWN_DIR)/monkfish_ring,$(BREAKDOWN_TOP_HOLD))
 
@@ -61,7 +69,7 @@ holdbuf-breakdown-bad: $(CHECK_BAD_INPUTS)/ring_tile_hold_renamed.odb | $(FLOW_L
 	@grep -q '^holdbuf: ring_tile FAIL, 1 hold cells on no timed path$$' $(BREAKDOWN_DIR)/bad_renamed/hold.log \
 		|| { echo "breakdown: the hold breakdown failed the renamed cell for another reason"; exit 1; }
 	@if $(call BREAKDOWN_HOLD_JUDGE,ring_tile,$(BREAKDOWN_DIR)/bad_spef,$(BREAKDOWN_TILE_HOLD) \
-		HOLD_SPEF=$(BREAKDOWN_DIR)/bad_spef/missing.spef); then \
+		HOLD_PARASITICS=$(BREAKDOWN_DIR)/bad_spef/missing.spef); then \
 		echo "breakdown: the hold breakdown passed without parasitics"; exit 1; fi
 	@grep -q '^holdbuf: ring_tile FAIL, missing .*missing.spef' $(BREAKDOWN_DIR)/bad_spef/hold.log \
 		|| { echo "breakdown: the hold breakdown failed without parasitics for another reason"; exit 1; }

@@ -1,7 +1,8 @@
 set level $env(HOLD_LEVEL)
 set database $env(HOLD_DB)
-set spef $env(HOLD_SPEF)
+set parasitics $env(HOLD_PARASITICS)
 set libs $env(HOLD_LIBS)
+set slow_libs [expr {[info exists env(HOLD_LIBS_SS)] ? $env(HOLD_LIBS_SS) : {}}]
 set modes $env(HOLD_MODES)
 set out $env(HOLD_OUT)
 
@@ -12,7 +13,10 @@ proc stop {text} {
 
 # INPUTS
 set sdcs [lmap mode $modes { file join $env(HOLD_SDC_DIR) ${level}_$mode.sdc }]
-set inputs [list $database $spef $env(HOLD_SETTINGS) {*}$env(HOLD_LEFS) {*}$libs {*}$sdcs]
+set inputs [list $database $env(HOLD_SETTINGS) {*}$env(HOLD_LEFS) {*}$libs {*}$slow_libs {*}$sdcs]
+if {$parasitics ne "global_routing"} {
+    lappend inputs $parasitics
+}
 set missing [lmap file $inputs { if {[file readable $file]} continue; set file }]
 if {[llength $missing]} {
     stop "missing [join $missing {, }]"
@@ -27,28 +31,53 @@ if {$level eq "monkfish_ring" && $tile_view eq ""} {
 foreach lef $env(HOLD_LEFS) {
     read_lef $lef
 }
-foreach lib $libs {
+foreach lib [concat $libs $slow_libs] {
     read_liberty $lib
 }
 read_db $database
 set block [ord::get_db_block]
 
 # MODES AT FF
-# The parasitics are read before the constraints, since the port budgets take their reference register
-# from the extracted arrivals, as in sign-off. Every mode is a scene of its own.
-read_spef -name extracted $spef
+# Every mode is a scene of its own. Extracted parasitics are read before the constraints, since the port
+# budgets take their reference register from the arrivals, as in sign-off. With global_routing the level
+# is routed globally after the constraints are read, as the global route stage does. With SS libraries
+# the session also holds an SS scene of each mode, as the flow's stages do, so that the reference
+# registers are chosen over both corners. Only the FF scenes are reported.
 set ::clock_tree_built 1
+set spef_option {}
+if {$parasitics ne "global_routing"} {
+    read_spef -name extracted $parasitics
+    set spef_option {-spef extracted}
+}
 foreach mode $modes {
     set_mode $mode
-    define_scene ${mode}_FF -mode $mode -liberty $libs -spef extracted
+    define_scene ${mode}_FF -mode $mode -liberty $libs {*}$spef_option
+    if {[llength $slow_libs]} {
+        define_scene ${mode}_SS -mode $mode -liberty $slow_libs {*}$spef_option
+    }
     read_sdc -mode $mode [file join $env(HOLD_SDC_DIR) ${level}_$mode.sdc]
 }
 set scenes [lmap mode $modes { format %s_FF $mode }]
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    stop "no parasitic annotation report"
+if {$parasitics eq "global_routing"} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            stop "global_routing needs a database before detailed routing, and [$net getName] is routed"
+        }
+    }
+    source $env(HOLD_PLATFORM)/setRC.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_wire_rc -clock -layer $clock_wire_layer
+    set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+    global_route
+    estimate_parasitics -global_routing
+    puts "holdbuf: $level parasitics from global routing, scenes [join [lmap scene [sta::scenes] { $scene name }] {, }]"
+} else {
+    with_output_to_variable annotation { report_parasitic_annotation }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        stop "no parasitic annotation report"
+    }
+    puts "holdbuf: $level parasitics from $parasitics, $unannotated unannotated drivers, scenes [join [lmap scene [sta::scenes] { $scene name }] {, }]"
 }
-puts "holdbuf: $level parasitics from $spef, $unannotated unannotated drivers"
 
 # CELLS
 # The area basis is that of the share check: taps, fill and decap are left out, and so are the tiles and
@@ -418,12 +447,15 @@ foreach class $names {
     set others [llength $unpadded]
     lassign [stats [lmap entry $unpadded { dict get $entry offset }]] - others_mean others_spread
     lassign [stats [lmap entry $unpadded { dict get $entry slack }]] - others_slack_mean - others_slack_min
+    set padded_under [llength [lmap entry $padded { if {[dict get $entry slack] >= $hold_margin} continue; set entry }]]
+    set unpadded_under [llength [lmap entry $unpadded { if {[dict get $entry slack] >= $hold_margin} continue; set entry }]]
     set padded_leaf [llength [lmap entry $padded { if {[dict get $entry leaf] ne 1} continue; set entry }]]
     set unpadded_leaf [llength [lmap entry $unpadded { if {[dict get $entry leaf] ne 1} continue; set entry }]]
-    puts [format "holdbuf: %s %s count %d area %.2f pct %.2f offset_mean_ps %s offset_spread_ps %s padded_paths %d slack_mean_ps %s slack_min_ps %s bare_slack_mean_ps %s bare_slack_min_ps %s zero_offset_slack_mean_ps %s unpadded_paths %d unpadded_offset_mean_ps %s unpadded_offset_spread_ps %s unpadded_slack_mean_ps %s padded_same_leaf %d unpadded_same_leaf %d" \
+    puts [format "holdbuf: %s %s count %d area %.2f pct %.2f offset_mean_ps %s offset_spread_ps %s padded_paths %d slack_mean_ps %s slack_min_ps %s bare_slack_mean_ps %s bare_slack_min_ps %s zero_offset_slack_mean_ps %s unpadded_paths %d unpadded_offset_mean_ps %s unpadded_offset_spread_ps %s unpadded_slack_mean_ps %s padded_same_leaf %d unpadded_same_leaf %d padded_under_margin %d unpadded_under_margin %d" \
         $level $class [llength $cells] $area [expr {100 * $area / $cell_area}] [field $offset_mean] [field $offset_spread] \
         $paths [field $slack_mean] [field $slack_min] [field $bare_mean] [field $bare_min] [field $intrinsic_mean] \
-        $others [field $others_mean] [field $others_spread] [field $others_slack_mean] $padded_leaf $unpadded_leaf]
+        $others [field $others_mean] [field $others_spread] [field $others_slack_mean] $padded_leaf $unpadded_leaf \
+        $padded_under $unpadded_under]
 }
 
 # JUDGEMENT
