@@ -31,8 +31,9 @@ to the pin after it. The last column adds the offset back, which gives the slack
 with its buffers removed and no clock offset. Where that figure is below the 10 ps repair margin, the
 buffers answer the path itself or its budget, and where it is well above, they answer the offset.
 
-The stage that added each cell was read from the hold cell names in the DEF of each stage of the base
-layout (seed13, from ad1bd20, whose layout files equal 1.2's; the revision added no cell).
+The stage that added each cell was read from the hold cell names in the DEF of each stage, in a
+finished build of the base layout from ad1bd20, whose layout files equal 1.2's. The revision added no
+cell.
 
 The tile
 --------
@@ -101,12 +102,15 @@ Two cells were on no endpoint's worst path and took the class of the worst path 
 - Tile engine outputs (1,990 cells, 2.58%, 61% of the block's hold cells). Every one was added by the
   hold repair on global routes, and at sign-off the padded ends keep at least 50.0 ps. Without the
   buffers they would keep an estimated 25.5 ps at worst, more than twice the margin. Their offset equals
-  that of the unpadded engine outputs, so no branch of the tree stands out. The global route stage reads
-  its constraints before any parasitics, and holdbuf-1 measured the engine output capture clock 23 to
-  34 ps after the mean flop at FF there, against 15 to 17 ps on placement estimates. That stage's view is
-  the likely cause. We did not time the global route database again to confirm it.
+  that of the unpadded engine outputs, so no branch of the tree stands out. The cause is the reference
+  register of the port budgets, which ``at_mean_arrival`` in the constraints chooses near the mean flop
+  at every corner that the session holds. The flow's stages hold SS and FF scenes together, and there the choice falls on a
+  register that is clocked about 15 ps later at FF than the one chosen with FF alone, as sign-off times
+  FF. The stage probes below show it.
 - Tile spill outputs (305 cells). 223 were added on global routes. The padded ends keep at least
-  46.5 ps now and an estimated 13.4 ps without their buffers.
+  46.5 ps now and an estimated 13.4 ps without their buffers. On global routes they needed them with FF
+  alone too (-0.9 ps without), so here the cause is the global routing estimate, which extraction does
+  not bear out.
 - Into the SRAMs (617 cells, 0.79%). The macro asks 50 ps of hold on its inputs. Without the buffers
   the padded inputs would keep 15.1 ps on average and -3.8 ps at worst. Their SRAM is clocked 1.8 ps
   before the launching flop, while the inputs that need no buffer see their SRAM clocked 15.3 ps before
@@ -116,13 +120,40 @@ Two cells were on no endpoint's worst path and took the class of the worst path 
   others. All 170 padded hops cross from one leaf net to another, against 1,125 of the 6,436 unpadded
   ones.
 
+The global route stage, timed again
+-----------------------------------
+
+The block's databases of the clock tree and global route stages, from the same build of ad1bd20, were
+timed on global routes
+made afresh, with the constraints read before the parasitics as those stages read them, once with FF
+alone in the session and once with SS scenes beside it. Engine output figures are for the class "tile
+engine out" (2,046 ends), in ps at FF.
+
+=================================  =========  =============================================  ==========  ======  =============
+database and parasitics            session    ring_clk port reference                        ends under  offset  padded ends,
+                                                                                             10 ps       padded  worst without
+=================================  =========  =============================================  ==========  ======  =============
+clock tree stage, global routes    FF         ``u_bank0.refill_data[128]``                   0
+clock tree stage, global routes    SS and FF  ``u_bank1.g_stop[0].g_entry[0].entry_q[100]``  158
+global route stage, global routes  FF         ``u_bank0.refill_data[128]``                   0           22.0    15.8
+global route stage, global routes  SS and FF  ``u_bank1.g_stop[0].g_entry[0].entry_q[100]``  0           38.9    -2.0
+final, extracted (release-4)       FF         ``u_bank3.g_stop[0].g_entry[0].entry_q[116]``  0           17.7    25.5
+=================================  =========  =============================================  ==========  ======  =============
+
+Only the session's corners move the reference, and with it 158 engine outputs under the margin, which
+the repair then padded at 827 ends. Reading the constraints before the parasitics, which holdbuf-1 held
+likely, moves the engine outputs by about 5 ps on the final database, not enough to matter. The repair
+pads more ends than fall under its margin, as holdbuf-1 also found.
+
 What 1.3 can take back
 ----------------------
 
-- The block's tile engine and spill output buffers (2,295 cells, 2.96% of own area) are not needed on
-  the final parasitics. The global route stage should read its constraints after its parasitics before
-  it repairs hold, or leave hold on those ports to the routed stage. The block's hold buffers would then
-  fall from 4.21% to about 1.3%, if nothing else moves.
+- The block's tile engine output buffers (1,990 cells, 2.58% of own area) follow from the port
+  reference chosen over both corners. If the stages that repair hold chose it as sign-off does at FF
+  (for example by reading the constraints while the session holds FF alone, and adding SS after), those
+  buffers would not be added. The block's hold buffers would fall from 4.21% to about 1.6%, if nothing
+  else moves. The spill output buffers (305 cells, 0.38%) are not needed on the final parasitics either,
+  but the global route estimate asks for them.
 - The tile's engine input budget asks 30 ps of hold that the block does not spend. A budget that keeps
   the block's worst engine input at the margin would save most of the 918 cells (2.58%). It changes the
   tile's constraints, so flat timing across the block must judge it.
@@ -139,11 +170,15 @@ Runs
     make holdbuf-breakdown BREAKDOWN_TOP_DB=build/eco/monkfish_ring/final.odb \
         BREAKDOWN_TOP_RUN=build/signoff/monkfish_ring_eco TOOLS_THREADS=3
     make holdbuf-breakdown-bad
+    make holdbuf-breakdown-block BREAKDOWN_TOP_DB=BASE/monkfish_ring/STAGE.odb \
+        BREAKDOWN_TOP_PARASITICS=global_routing BREAKDOWN_WITH_SS=1 \
+        BREAKDOWN_DIR=build/checks/breakdown_stages/STAGE_ss1 BREAKDOWN_JOBS=2
 
 The build folder held copies of release-4's tile database and views, the revised block's database, and
-the report, power and parasitics folders of release-4's two sign-off runs. The tile took 4 s and the
-block 25 s. The per-cell and per-end tables are ``hold_cells.tsv`` and ``hold_paths.tsv`` under
-``build/checks/breakdown/``. Lines from the block::
+the report, power and parasitics folders of release-4's two sign-off runs. The stage probes ran with
+STAGE set to cts and global_route, with and without BREAKDOWN_WITH_SS, and BASE the build folder of
+ad1bd20. The tile took 4 s, the block 25 s and each probe under 2 minutes. The per-cell and per-end
+tables are ``hold_cells.tsv`` and ``hold_paths.tsv`` under ``build/checks/breakdown/``. Lines from the block::
 
     holdbuf: monkfish_ring 3260 hold cells, 3258 on an endpoint's worst path, 2 placed by the worst path through them
     holdbuf: monkfish_ring tile_out_engine count 1990 area 160.35 pct 2.58 offset_mean_ps 17.7 offset_spread_ps 2.3 padded_paths 827 slack_mean_ps 72.0 slack_min_ps 50.0 bare_slack_mean_ps 37.7 bare_slack_min_ps 25.5 ...
@@ -162,6 +197,12 @@ Not checked
   little low, and the driver's changed load is not modelled.
 - A tile pin's offset uses one insertion for the whole tile, the middle of its view's least and greatest
   clock tree path, which are 21.6 ps apart. The tile's own flop behind each pin was not traced.
-- The cause of the global route stage's repair is taken from holdbuf-1 and not measured again here.
+- The stage probes route the stage's database globally afresh, without the stage's own steps around
+  global routing (pin strips, setup sizing), and read the reference's effect on the engine outputs
+  only. The tile's stages were not probed that way. A probe by hand on the tile's clock tree database
+  found its engine inputs no worse with SS in the session.
+- The claim that "about 5 ps" comes from reading the constraints first rests on a copy of the script
+  with the two reads swapped, run once by hand on the final database (worst padded engine output
+  45.2 ps against 50.0 ps), not on a committed target.
 - A register's launch arrival is the rising edge's. A register behind an inverted clock is taken modulo
   half a period.
