@@ -669,7 +669,8 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
    * - holdbuf-2
      - both
      - Release 1.2's final databases, hold buffers by the path they pad: tile engine inputs 2.58% and scan
-       shift 1.94% of the tile, tile engine outputs 2.58% of the block, unneeded at sign-off
+       shift 1.94% of the tile, tile engine outputs 2.58% of the block, unneeded at sign-off and added
+       for the port reference of the two-corner stages
      -
      -
      - +9.1 / +12.1 (FF)

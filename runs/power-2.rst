@@ -56,8 +56,8 @@ What the tile's power is
 Half of it is the registers. The 832 link registers draw 1.87 mW (2.25 uW each), the egress buffer's
 1,031 draw 1.25 mW, the injection queue's 1,091 draw 0.87 mW, and the slot buffer's 1,915 draw 0.67 mW
 (0.35 uW each, behind their clock gates). The clock tree's 499 buffers draw 1.49 mW. Of the 0.660 mW of
-hold buffers, the engine input buffers draw 0.406 mW and the ring input buffers 0.195 mW, since they
-carry the record data that toggles in every cycle of saturated traffic. The 802 scan shift buffers draw
+hold buffers, the engine input buffers draw 0.406 mW and the ring input buffers 0.195 mW. They sit on
+the record data, which changes in most cycles of saturated traffic. The 802 scan shift buffers draw
 0.044 mW.
 
 Five percent of the tile is 0.51 mW. The groups that could give it back:
@@ -72,8 +72,10 @@ What the block's own power is
 
 The spine's own cells draw 12.27 mW, 8.2% of the block. The 16,607 ``rebuffer*`` cells draw 3.94 mW and
 the 4,147 port buffers 2.94 mW, between them more than half of the spine's own power. Of the 0.793 mW of
-hold buffers, 0.791 mW is in the 1,990 buffers behind the tiles' engine outputs, which holdbuf-2 finds
-unneeded at sign-off. The synthesized logic draws 0.04 mW over 10,622 cells. We did not look into why it
+hold buffers, 0.791 mW is in the 1,990 buffers behind the tiles' engine outputs, which holdbuf-2 traces
+to the port reference of the flow's two-corner stages and finds unneeded at sign-off. Of the 2.174 mW of
+registers, the ring registers draw 1.246 mW and the MBIST 0.289 mW, while each bank controller draws
+under 0.1 mW. The synthesized logic draws 0.04 mW over 10,622 cells. We did not look into why it
 toggles so little.
 
 Four percent of the block is 5.97 mW. A tile saving counts eight times, so the tile's 5% would bring
@@ -86,12 +88,16 @@ Runs
 
 ::
 
+    make holdbuf-breakdown BREAKDOWN_TOP_DB=build/eco/monkfish_ring/final.odb \
+        BREAKDOWN_TOP_RUN=build/signoff/monkfish_ring_eco
     make power-breakdown BREAKDOWN_TOP_RUN=build/signoff/monkfish_ring_eco
     make power-breakdown-bad BREAKDOWN_TOP_RUN=build/signoff/monkfish_ring_eco
 
 The build folder held copies of release-4's sign-off runs of the tile and of the revised block
-(``report.json``, ``power/``). The bad target dropped the tile's root clock buffer (0.023 mW) from one
-copy of the tile's table and one SRAM from a copy of the block's, and the script refused both::
+(``report.json``, ``power/``). With the hold breakdown run first, the script also splits the hold buffers
+by holdbuf-2's classes, and it sums the registers by module in every case. The bad target dropped the
+tile's root clock buffer (0.023 mW) from one copy of the tile's table and one SRAM from a copy of the
+block's, and the script refused both::
 
     power: ring_tile FAIL, the groups add up to 10.118 mW, not the run's 10.141 mW
     power: monkfish_ring FAIL, the groups add up to 142.270 mW, not the run's 149.252 mW
@@ -101,5 +107,5 @@ Not checked
 
 - The power is the sign-off run's, at TT, from a simulation without cell delays, so glitch power is left
   out. The SRAM figures rest on the macro's typical view and ``macro_mw`` and are estimates.
-- The per-module and per-class splits above (link registers, hold buffers by class) were read from the
-  same tables in a session of our own, not by the committed script.
+- The register counts per module (832 link registers and so on) were read from the same table in a
+  session of our own. The script gives each module's power, not its count.
