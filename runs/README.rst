@@ -666,17 +666,6 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      -
      - `gds-compare-1 <gds-compare-1.rst>`_
-   * - tile-recovery-1
-     - ring_tile
-     - routed and recovered from the same placement: scan order along the tree, delay cells, hold repair
-       of the misses alone, a BUFx8 tree; 2.41% hold buffers, 9.52 mW
-     - +48.3 (sign-off)
-     - 0
-     - +9.8 (sign-off)
-     -
-     - 0 (router)
-     - 2,904
-     - `tile-recovery-1 <tile-recovery-1.rst>`_
    * - holdbuf-2
      - both
      - Release 1.2's final databases, hold buffers by the path they pad: tile engine inputs 2.58% and scan
@@ -700,6 +689,17 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      -
      - `power-2 <power-2.rst>`_
+   * - tile-recovery-1
+     - ring_tile
+     - routed and recovered from the same placement: scan order along the tree, delay cells, hold repair
+       of the misses alone, a BUFx8 tree; 2.41% hold buffers, 9.52 mW
+     - +48.3 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     -
+     - 0 (router)
+     - 2,904
+     - `tile-recovery-1 <tile-recovery-1.rst>`_
 
 Pictures of the placed levels from place-2, of the routed levels of Release 1.1 (signoff-5 and
 signoff-top-6, the spares in), and drop-1's drop maps around the block's worst VSS point are in
