@@ -58,7 +58,18 @@ TOP_LEFS = $(FLOW_CELL_LEFS) $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
 TOP_LIBS = $(FLOW_LIBS_SS) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)
 TOP_ENV = FLOW_DIR=flow FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) FLOW_LEVEL=monkfish_ring \
 	FLOW_LEVEL_DIR=$(TOP_DIR) FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_CELL_LEFS="$(TOP_LEFS)" \
-	FLOW_LIBS="$(TOP_LIBS)" FLOW_NETLIST=$(TOP_DIR)/synth/monkfish_ring.v FLOW_SDC=constraints/monkfish_ring_func.sdc
+	FLOW_LIBS="$(TOP_LIBS)" FLOW_NETLIST=$(TOP_DIR)/synth/monkfish_ring.v FLOW_SDC=constraints/monkfish_ring_func.sdc \
+	$(TOP_VARIANT_ENV)
+# PLACEMENT VARIANTS
+# A placer seed other than the default, and the frozen M6 pins of odd width drawn 1 nm narrower (as the
+# pins of the first frozen-pin layout were), give further placements of the same netlist to judge the
+# tree by. Each belongs in a build folder of its own (BUILD). Neither is set for the released layout.
+TOP_PLACE_SEED ?=
+TOP_PIN_VARIANT ?=
+TOP_VARIANT_ENV = $(if $(TOP_PLACE_SEED),TOP_PLACE_SEED=$(TOP_PLACE_SEED)) \
+	$(if $(TOP_PIN_VARIANT),TOP_PIN_VARIANT=$(TOP_PIN_VARIANT))
+TOP_VARIANT_STAMP = $(strip $(if $(TOP_PLACE_SEED),seed $(TOP_PLACE_SEED)) $(if $(TOP_PIN_VARIANT),pins $(TOP_PIN_VARIANT)))
+
 TOP_LAYOUT_SCRIPTS = flow/setup.tcl $(FLOW_HOOKS) flow/tracks.tcl $(TOP_SETTINGS) $(TOP_SDC_FILES)
 
 .PRECIOUS: $(TOP_DIR)/%.inputs $(TOP_DIR)/report_%.inputs $(TOP_DIR)/%.odb
@@ -104,7 +115,7 @@ TOP_STAGE_INPUT_spares = $(TOP_DIR)/place.odb flow/spares.tcl
 
 .SECONDEXPANSION:
 $(TOP_DIR)/%.inputs: $$(TOP_STAGE_INPUT_$$*) flow-force
-	$(call FLOW_STAMP,$(TOP_STAGE_INPUT_$*) flow/top_$*.tcl $(TOP_LAYOUT_SCRIPTS),$(TOP_LIBS))
+	$(call FLOW_STAMP,$(TOP_STAGE_INPUT_$*) flow/top_$*.tcl $(TOP_LAYOUT_SCRIPTS),$(TOP_LIBS)$(if $(TOP_VARIANT_STAMP), $(TOP_VARIANT_STAMP)))
 
 $(TOP_DIR)/%.odb: $(TOP_DIR)/%.inputs | $(FLOW_LIBS_SS)
 	@echo "flow: $* of monkfish_ring"

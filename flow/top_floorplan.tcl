@@ -134,6 +134,14 @@ set span "[expr {$spine_bottom + $pin_spine_keepout + 0.1}]-[expr {$spine_top - 
 if {[info exists frozen_pins]} {
     source $frozen_pins
     set tech [[ord::get_db] getTech]
+
+    # The narrow variant draws the M6 pins of odd width 1 nm narrower at their inner end, as the first
+    # frozen-pin layout had them. It serves only to place the block again for comparison.
+    set narrow_pins [expr {[info exists env(TOP_PIN_VARIANT)] && $env(TOP_PIN_VARIANT) eq "narrow"}]
+    if {[info exists env(TOP_PIN_VARIANT)] && !$narrow_pins} {
+        error "TOP_PIN_VARIANT must be narrow or unset, not $env(TOP_PIN_VARIANT)"
+    }
+    set narrowed 0
     foreach pin $frozen_pin_shapes {
         lassign $pin name layer_name x0 y0 x1 y1
         set bterm [[ord::get_db_block] findBTerm $name]
@@ -144,8 +152,17 @@ if {[info exists frozen_pins]} {
         foreach bpin [$bterm getBPins] {
             odb::dbBPin_destroy $bpin
         }
+        set box [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+        if {$narrow_pins && $layer_name eq "M6" && ([lindex $box 2] - [lindex $box 0]) % 2} {
+            if {[lindex $box 0] == 0} {
+                lset box 2 [expr {[lindex $box 2] - 1}]
+            } else {
+                lset box 0 [expr {[lindex $box 0] + 1}]
+            }
+            incr narrowed
+        }
         set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+        odb::dbBox_create $bpin $layer {*}$box
         $bpin setPlacementStatus FIRM
     }
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -155,6 +172,9 @@ if {[info exists frozen_pins]} {
         }
     }
     puts "floorplan: [llength $frozen_pin_shapes] pins placed as the frozen abstract has them"
+    if {$narrow_pins} {
+        puts "floorplan: $narrowed M6 pins drawn 1 nm narrower"
+    }
 } else {
     set_io_pin_constraint -region left:$span -pin_names $west_pins
     set_io_pin_constraint -region right:$span -pin_names $east_pins

@@ -81,7 +81,8 @@ puts [format "centre: %d cells of %s in %.1f to %.1f um by %.1f to %.1f um" $mem
     $west_edge $east_edge $south_edge $north_edge]
 
 # FIRST PLACEMENT
-global_placement -timing_driven -density $placement_density
+set placement_seed [expr {[info exists env(TOP_PLACE_SEED)] ? $env(TOP_PLACE_SEED) : 1}]
+global_placement -timing_driven -density $placement_density -random_seed $placement_seed
 
 # SCAN CHAINS
 # The lockup latches keep their size, as DLLx1, so that repair cannot trade their half-cycle window
@@ -93,7 +94,7 @@ set_dont_touch [get_cells scan_lockup_*]
 # SECOND PLACEMENT AND REPAIR
 # The scan enable reaches every scan flop and is held by case analysis in the functional constraints,
 # so repair is told to buffer it too.
-global_placement -timing_driven -incremental -density $placement_density
+global_placement -timing_driven -incremental -density $placement_density -random_seed $placement_seed
 estimate_parasitics -placement
 repair_port_nets -max_utilization [expr {100 * $placement_max_utilization}]
 repair_timing -setup
