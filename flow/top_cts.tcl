@@ -247,6 +247,19 @@ puts [format "cts: %d spare flops on the leaf of their nearest register, the far
     [llength $spare_clocks] [ord::dbu_to_microns $farthest]]
 estimate_parasitics -placement
 
+# TILE CLOCK PINS
+# The tree builder balances each tile as one sink that its view's insertion makes early, but where the
+# tiles land against the block's flops follows the trunk, which turns with the placement. One layout put
+# the tiles' flops 25 ps ahead of the block's at FF and doubled the hold buffers behind the engine and
+# spill outputs. Each tile pin is therefore aimed at the block's mean flop at both corners, a little
+# after it, since the tiles launch more paths into the block than they capture from it.
+check_tile_offsets cts_tree $tile_clock_limit 0
+aim_tile_clocks cts $tile_clock_aim $tile_clock_limit $tile_clock_reach $tile_clock_drivers $tile_clock_delays
+global_connect
+detailed_placement
+estimate_parasitics -placement
+check_tile_offsets cts_aim $tile_clock_limit 0
+
 # FABRIC CLOCK DELAY
 # In shift the tester drives fab_clk with ring_clk as one synchronous pair. A chain of buffers at the
 # root of the fab_clk tree brings its registers to the mean arrival of the ring_clk flops, which the
@@ -283,4 +296,5 @@ estimate_parasitics -placement
 report_clock_arrivals cts
 report_scenes cts
 report_cells cts
+check_tile_offsets cts $tile_clock_limit
 save_stage cts

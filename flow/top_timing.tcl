@@ -132,3 +132,274 @@ proc report_own_cells {stage} {
     puts [format "%s: own cells %d, %.1f um2, hold buffers %d, %.1f um2 (%.1f%% of own cell area)" $stage \
         $cells $area $holds $hold_area [expr {100 * $hold_area / $area}]]
 }
+
+# TILE CLOCK OFFSET
+# A tile's flops arrive at its clock pin plus the mean insertion of its view. Their mean is set against
+# the mean arrival of the block's own ring_clk flops, at each corner, and a positive offset means that the
+# tile's flops are clocked after the block's.
+proc own_flop_mean {corner} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock ring_clk -edge_triggered -clock_pins] {
+        set master [get_property [get_lib_cells -of_objects [$pin instance]] name]
+        if {$master eq "ring_tile" || [string match fakeram_* $master]} continue
+        set total [expr {$total + [tcl::mathop::+ {*}[clock_arrival $pin $corner]] / 2}]
+        incr count
+    }
+    if {!$count} {
+        error "no ring_clk flop of the block's own"
+    }
+    expr {$total / $count}
+}
+
+proc tile_flop_mean {pin corner} {
+    lassign [clock_arrival $pin $corner] early late
+    lassign [tile_insertion $corner [get_property $pin slew_max]] inner_early inner_late
+    expr {($early + $late + $inner_early + $inner_late) / 2}
+}
+
+# Every tile's offset at every corner is printed, and the stage stops when one lies further than the
+# limit from the block's own flops.
+proc check_tile_offsets {stage limit {stop 1}} {
+    foreach corner $::env(FLOW_CORNERS) {
+        dict set own $corner [own_flop_mean $corner]
+    }
+    set faults {}
+    foreach pin [lsort -dictionary [lmap pin [get_pins u_tile*/ring_clk] { get_full_name $pin }]] {
+        set tile [lindex [split $pin /] 0]
+        set line "$stage: offset of $tile"
+        foreach corner $::env(FLOW_CORNERS) {
+            set offset [expr {[tile_flop_mean [get_pins $pin] $corner] - [dict get $own $corner]}]
+            append line [format ", %s %+.1f ps" $corner $offset]
+            if {abs($offset) > $limit} {
+                lappend faults [format "%s %+.1f ps at %s" $tile $offset $corner]
+            }
+        }
+        puts $line
+    }
+    if {!$stop} {
+        return
+    }
+    if {[llength $faults]} {
+        error "$stage: tile flops off the block's own flops by more than $limit ps: [join $faults {, }]"
+    }
+    puts "$stage: every tile's flops within $limit ps of the block's own flops"
+}
+
+# TILE CLOCK AIM
+# A tile's pin can stay on its net or take a driver of its own beside the pin, fed from an ungated tree
+# net within reach, and delay buffers can follow ahead of the pin. Each such start is timed, and so is
+# each delay buffer once, on the tile's own net. The delays are taken to add up, and the start and
+# buffers whose sum comes nearest to the aim at the worse of the corners are built and timed again. A
+# leaf buffer that is left without loads is removed.
+proc tile_offsets {pin own} {
+    lmap corner $::env(FLOW_CORNERS) {
+        expr {[tile_flop_mean $pin $corner] - [dict get $own $corner]}
+    }
+}
+
+proc aim_miss {offsets aim} {
+    tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset - $aim)} }]
+}
+
+# The miss, with any offset beyond the limit counted first.
+proc aim_score {offsets aim limit} {
+    set beyond [tcl::mathfunc::max 0 {*}[lmap offset $offsets { expr {abs($offset) - $limit} }]]
+    expr {100 * $beyond + [aim_miss $offsets $aim]}
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc new_clock_cell {master name net x y} {
+    set block [ord::get_db_block]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set output [odb::dbNet_create $block clknet_[string range $name 7 end]]
+    $output setSigType CLOCK
+    [$cell findITerm Y] connect $output
+    return $cell
+}
+
+# Hangs the tile pin behind a chain of cells from the source net and returns its offsets. An empty
+# driver leaves the pin on the source net.
+proc build_tile_chain {iterm source driver delays x y} {
+    set tile [[$iterm getInst] getName]
+    set net $source
+    set cells {}
+    if {$driver ne ""} {
+        lappend cells [new_clock_cell $driver clkbuf_aim_${tile}_0 $net $x $y]
+        set net [[[lindex $cells end] findITerm Y] getNet]
+    }
+    set count 1
+    foreach delay $delays {
+        lappend cells [new_clock_cell $delay clkbuf_aim_${tile}_$count $net $x $y]
+        set net [[[lindex $cells end] findITerm Y] getNet]
+        incr count
+    }
+    $iterm disconnect
+    $iterm connect $net
+    return $cells
+}
+
+proc remove_tile_chain {iterm source cells} {
+    $iterm disconnect
+    $iterm connect $source
+    foreach cell [lreverse $cells] {
+        set output [[$cell findITerm Y] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+    }
+}
+
+proc timed_offsets {iterm own} {
+    estimate_parasitics -placement
+    tile_offsets [get_pins [[$iterm getInst] getName]/ring_clk] $own
+}
+
+proc aim_tile_clocks {stage aim limit reach drivers delays} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    foreach corner $::env(FLOW_CORNERS) {
+        dict set own $corner [own_flop_mean $corner]
+    }
+    set tree_nets {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_*_ring_clk [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend tree_nets [$output getNet]
+        }
+    }
+    set leaves {}
+    foreach tile [lsort [lmap inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne "ring_tile"} continue
+            $inst getName }]] {
+        set iterm [[$block findInst $tile] findITerm ring_clk]
+        set box [$iterm getBBox]
+        set tile_box [[$block findInst $tile] getBBox]
+        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
+        set y [expr {[$box yMin] <= [$tile_box yMin] ? [$tile_box yMin] - 1000 : [$tile_box yMax] + 1000}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1000)}]
+        set source [$iterm getNet]
+        lappend leaves [net_driver $source]
+
+        # Starts: the pin on its own net, or a driver on a tree net whose arrival at the first corner
+        # leaves room for it, the eight nearest to a driver's typical delay.
+        set before [timed_offsets $iterm $own]
+        set starts [list [list {} $source $before [list $x $y]]]
+        set corner [lindex $::env(FLOW_CORNERS) 0]
+        set pin [get_pins $tile/ring_clk]
+        set needed [expr {[tile_flop_mean $pin $corner] - [dict get $own $corner] - $aim}]
+        set pin_arrival [tcl::mathop::+ {*}[clock_arrival $pin $corner]]
+        set nets {}
+        foreach net $tree_nets {
+            set driver [net_driver $net]
+            lassign [$driver getLocation] dx dy
+            if {[ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]] > $reach} continue
+            set arrival [tcl::mathop::+ {*}[clock_arrival [get_pins [$driver getName]/Y] $corner]]
+            set lead [expr {($pin_arrival - $arrival) / 2 - $needed}]
+            if {$lead >= 10 && $lead <= 70} {
+                lappend nets [list [expr {abs($lead - 30)}] $net]
+            }
+        }
+        foreach entry [lrange [lsort -real -index 0 $nets] 0 11] {
+            set net [lindex $entry 1]
+            lassign [[net_driver $net] getLocation] source_x source_y
+            set places [list [list $x $y] [list [expr {($x + $source_x) / 2}] [expr {($y + $source_y) / 2}]]]
+            foreach driver $drivers {
+                foreach place $places {
+                    set cells [build_tile_chain $iterm $net $driver {} {*}$place]
+                    lappend starts [list $driver $net [timed_offsets $iterm $own] $place]
+                    remove_tile_chain $iterm $source $cells
+                }
+            }
+        }
+
+        # A leaf that drives this pin alone can also change its size.
+        set leaf [net_driver $source]
+        set leaf_master ""
+        if {$leaf ne "NULL" && [llength [$source getITerms]] == 2 && [string match clkbuf_* [$leaf getName]]} {
+            set leaf_master [[$leaf getMaster] getName]
+            foreach driver $drivers {
+                if {$driver eq $leaf_master} continue
+                $leaf swapMaster [[ord::get_db] findMaster $driver]
+                lappend starts [list resize:$driver $source [timed_offsets $iterm $own] [list $x $y]]
+            }
+            $leaf swapMaster [[ord::get_db] findMaster $leaf_master]
+        }
+
+        # Each delay buffer once, on the tile's own net.
+        set steps {}
+        foreach delay $delays {
+            set cells [build_tile_chain $iterm $source "" [list $delay] $x $y]
+            set offsets [timed_offsets $iterm $own]
+            lappend steps [list $delay [lmap after $offsets first $before { expr {$after - $first} }]]
+            puts [format "%s: %s behind %s adds %s ps" $stage $tile $delay [join [lmap value [lindex $steps end 1] { format %.1f $value }] " and "]]
+            remove_tile_chain $iterm $source $cells
+        }
+        set chains [list {}]
+        foreach first $steps {
+            lappend chains [list $first]
+            foreach second $steps {
+                lappend chains [list $first $second]
+                foreach third $steps {
+                    lappend chains [list $first $second $third]
+                }
+            }
+        }
+
+        set best ""
+        foreach start $starts {
+            lassign $start driver net offsets place
+            foreach chain $chains {
+                set sum $offsets
+                foreach step $chain {
+                    set sum [lmap value $sum delta [lindex $step 1] { expr {$value + $delta} }]
+                }
+                set miss [aim_score $sum $aim $limit]
+                if {$best eq "" || $miss < [lindex $best 0] - 0.5
+                        || ($miss < [lindex $best 0] + 0.5 && [llength $chain] < [llength [lindex $best 3]])} {
+                    set best [list $miss $driver $net [lmap step $chain { lindex $step 0 }] $place]
+                }
+            }
+        }
+        lassign $best predicted driver net chain place
+        if {[string match resize:* $driver]} {
+            set driver [string range $driver 7 end]
+            $leaf swapMaster [[ord::get_db] findMaster $driver]
+            puts "$stage: [$leaf getName] resized from $leaf_master to $driver"
+            set driver ""
+        }
+        set cells [build_tile_chain $iterm $net $driver {} {*}$place]
+        if {[llength $chain]} {
+            set head [expr {[llength $cells] ? [[[lindex $cells end] findITerm Y] getNet] : $net}]
+            $iterm disconnect
+            $iterm connect $source
+            set tail [build_tile_chain $iterm $head "" $chain $x $y]
+        }
+        set after [timed_offsets $iterm $own]
+        puts [format "%s: %s from %s by %s, %s ps off the aim before, %.1f ps predicted, %.1f ps after" \
+            $stage $tile [$net getName] [expr {[llength $driver$chain] ? [join [concat $driver $chain] " and "] : "its net alone"}] \
+            [format %.1f [aim_miss $before $aim]] $predicted [aim_miss $after $aim]]
+    }
+
+    # Leaves left without loads.
+    foreach leaf [lsort -unique $leaves] {
+        if {$leaf eq "NULL"} continue
+        set net [[$leaf findITerm Y] getNet]
+        if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+            puts "$stage: [$leaf getName] removed, its tiles moved to their own drivers"
+            odb::dbInst_destroy $leaf
+            odb::dbNet_destroy $net
+        }
+    }
+}
