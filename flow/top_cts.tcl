@@ -253,12 +253,18 @@ estimate_parasitics -placement
 # the tiles' flops 25 ps ahead of the block's at FF and doubled the hold buffers behind the engine and
 # spill outputs. Each tile pin is therefore aimed at the block's mean flop at both corners, a little
 # after it, since the tiles launch more paths into the block than they capture from it.
+# The tree is routed globally for the aim, as the next stage will route it.
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route
+estimate_parasitics -global_routing
 check_tile_offsets cts_tree $tile_clock_limit 0
 aim_tile_clocks cts $tile_clock_aim $tile_clock_limit $tile_clock_reach $tile_clock_drivers $tile_clock_delays
 global_connect
 detailed_placement
-estimate_parasitics -placement
+global_route
+estimate_parasitics -global_routing
 check_tile_offsets cts_aim $tile_clock_limit 0
+estimate_parasitics -placement
 
 # FABRIC CLOCK DELAY
 # In shift the tester drives fab_clk with ring_clk as one synchronous pair. A chain of buffers at the
@@ -296,5 +302,7 @@ estimate_parasitics -placement
 report_clock_arrivals cts
 report_scenes cts
 report_cells cts
+global_route
+estimate_parasitics -global_routing
 check_tile_offsets cts $tile_clock_limit
 save_stage cts

@@ -111,6 +111,7 @@ global_route -verbose -congestion_report_file $level_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_clock_arrivals global_route
 report_scenes global_route
+check_tile_offsets global_route_before $tile_clock_limit 0
 
 # REPAIR ON GLOBAL ROUTES
 # Setup repair here sizes cells and adds no buffers. The ends that fail on global routes are the scan
@@ -125,4 +126,5 @@ estimate_parasitics -global_routing
 report_clock_arrivals global_route
 report_scenes global_route
 report_cells global_route
+check_tile_offsets global_route $tile_clock_limit 0
 save_stage global_route

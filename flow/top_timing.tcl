@@ -187,11 +187,12 @@ proc check_tile_offsets {stage limit {stop 1}} {
 }
 
 # TILE CLOCK AIM
-# A tile's pin can stay on its net or take a driver of its own beside the pin, fed from an ungated tree
-# net within reach, and delay buffers can follow ahead of the pin. Each such start is timed, and so is
-# each delay buffer once, on the tile's own net. The delays are taken to add up, and the start and
-# buffers whose sum comes nearest to the aim at the worse of the corners are built and timed again. A
-# leaf buffer that is left without loads is removed.
+# A tile's pin can stay on its net, with its leaf resized if the leaf drives that pin alone, or take a
+# driver of its own beside the pin, fed from an ungated tree net within reach. Delay buffers can follow
+# ahead of the pin. Each start and each delay buffer is timed once on placement estimates, and the
+# delays are taken to add up. Placement estimates put a tile as much as 11 ps off its place on global
+# routes, so the best few sums are built and timed again on global routes, and the best of those is
+# kept. A leaf buffer that is left without loads is removed.
 proc tile_offsets {pin own} {
     lmap corner $::env(FLOW_CORNERS) {
         expr {[tile_flop_mean $pin $corner] - [dict get $own $corner]}
@@ -236,12 +237,12 @@ proc build_tile_chain {iterm source driver delays x y} {
     set net $source
     set cells {}
     if {$driver ne ""} {
-        lappend cells [new_clock_cell $driver clkbuf_aim_${tile}_0 $net $x $y]
+        lappend cells [new_clock_cell $driver clkbuf_aim${::aim_pass}_${tile}_0 $net $x $y]
         set net [[[lindex $cells end] findITerm Y] getNet]
     }
     set count 1
     foreach delay $delays {
-        lappend cells [new_clock_cell $delay clkbuf_aim_${tile}_$count $net $x $y]
+        lappend cells [new_clock_cell $delay clkbuf_aim${::aim_pass}_${tile}_$count $net $x $y]
         set net [[[lindex $cells end] findITerm Y] getNet]
         incr count
     }
@@ -260,14 +261,54 @@ proc remove_tile_chain {iterm source cells} {
     }
 }
 
-proc timed_offsets {iterm own} {
-    estimate_parasitics -placement
+proc timed_offsets {iterm own {parasitics placement}} {
+    estimate_parasitics -$parasitics
     tile_offsets [get_pins [[$iterm getInst] getName]/ring_clk] $own
 }
 
+# A candidate is a driver (or resize:MASTER for the leaf), its source net, delay buffers and the
+# driver's place. It is built and taken back inside an incremental session of the global router.
+proc apply_candidate {iterm source leaf candidate x y} {
+    lassign $candidate driver net chain place
+    global_route -start_incremental
+    if {[string match resize:* $driver]} {
+        $leaf swapMaster [[ord::get_db] findMaster [string range $driver 7 end]]
+        set driver ""
+    }
+    set cells [build_tile_chain $iterm $net $driver {} {*}$place]
+    if {[llength $chain]} {
+        set head [expr {[llength $cells] ? [[[lindex $cells end] findITerm Y] getNet] : $net}]
+        $iterm disconnect
+        $iterm connect $source
+        lappend cells {*}[build_tile_chain $iterm $head "" $chain $x $y]
+    }
+    global_route -end_incremental
+    return $cells
+}
+
+proc undo_candidate {iterm source leaf leaf_master cells} {
+    global_route -start_incremental
+    remove_tile_chain $iterm $source $cells
+    if {$leaf_master ne ""} {
+        $leaf swapMaster [[ord::get_db] findMaster $leaf_master]
+    }
+    global_route -end_incremental
+}
+
 proc aim_tile_clocks {stage aim limit reach drivers delays} {
+    for {set ::aim_pass 1} {$::aim_pass <= 2} {incr ::aim_pass} {
+        aim_tile_pass $stage $aim $limit $reach $drivers $delays
+    }
+}
+
+proc aim_tile_pass {stage aim limit reach drivers delays} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
+    estimate_parasitics -global_routing
+    foreach corner $::env(FLOW_CORNERS) {
+        dict set own_routed $corner [own_flop_mean $corner]
+    }
+    estimate_parasitics -placement
     foreach corner $::env(FLOW_CORNERS) {
         dict set own $corner [own_flop_mean $corner]
     }
@@ -279,7 +320,6 @@ proc aim_tile_clocks {stage aim limit reach drivers delays} {
             lappend tree_nets [$output getNet]
         }
     }
-    set leaves {}
     foreach tile [lsort [lmap inst [$block getInsts] {
             if {[[$inst getMaster] getName] ne "ring_tile"} continue
             $inst getName }]] {
@@ -290,7 +330,6 @@ proc aim_tile_clocks {stage aim limit reach drivers delays} {
         set y [expr {[$box yMin] <= [$tile_box yMin] ? [$tile_box yMin] - 1000 : [$tile_box yMax] + 1000}]
         set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1000)}]
         set source [$iterm getNet]
-        lappend leaves [net_driver $source]
 
         # Starts: the pin on its own net, or a driver on a tree net whose arrival at the first corner
         # leaves room for it, the eight nearest to a driver's typical delay.
@@ -357,49 +396,62 @@ proc aim_tile_clocks {stage aim limit reach drivers delays} {
             }
         }
 
-        set best ""
+        # The trials on placement estimates are ranked with the difference that global routes make to
+        # the tile as it stands, and the best few are built and timed on global routes.
+        set routed_before [timed_offsets $iterm $own_routed global_routing]
+        set bias [lmap routed $routed_before placed $before { expr {$routed - $placed} }]
+        set ranked {}
         foreach start $starts {
             lassign $start driver net offsets place
             foreach chain $chains {
-                set sum $offsets
+                set sum [lmap value $offsets delta $bias { expr {$value + $delta} }]
                 foreach step $chain {
                     set sum [lmap value $sum delta [lindex $step 1] { expr {$value + $delta} }]
                 }
-                set miss [aim_score $sum $aim $limit]
-                if {$best eq "" || $miss < [lindex $best 0] - 0.5
-                        || ($miss < [lindex $best 0] + 0.5 && [llength $chain] < [llength [lindex $best 3]])} {
-                    set best [list $miss $driver $net [lmap step $chain { lindex $step 0 }] $place]
-                }
+                lappend ranked [list [aim_score $sum $aim $limit] [llength $chain] \
+                    [list $driver $net [lmap step $chain { lindex $step 0 }] $place]]
             }
         }
-        lassign $best predicted driver net chain place
+        set ranked [lsort -real -index 0 [lsort -integer -index 1 $ranked]]
+        set best [list [aim_score $routed_before $aim $limit] [list {} $source {} [list $x $y]] $routed_before]
+        foreach entry [lrange $ranked 0 5] {
+            set candidate [lindex $entry 2]
+            set cells [apply_candidate $iterm $source $leaf $candidate $x $y]
+            set offsets [timed_offsets $iterm $own_routed global_routing]
+            undo_candidate $iterm $source $leaf $leaf_master $cells
+            set score [aim_score $offsets $aim $limit]
+            if {$score < [lindex $best 0] - 0.5} {
+                set best [list $score $candidate $offsets]
+            }
+        }
+        lassign $best score candidate after
+        lassign $candidate driver net chain
+        apply_candidate $iterm $source $leaf $candidate $x $y
         if {[string match resize:* $driver]} {
-            set driver [string range $driver 7 end]
-            $leaf swapMaster [[ord::get_db] findMaster $driver]
-            puts "$stage: [$leaf getName] resized from $leaf_master to $driver"
-            set driver ""
+            puts "$stage: [$leaf getName] resized from $leaf_master to [string range $driver 7 end]"
         }
-        set cells [build_tile_chain $iterm $net $driver {} {*}$place]
-        if {[llength $chain]} {
-            set head [expr {[llength $cells] ? [[[lindex $cells end] findITerm Y] getNet] : $net}]
-            $iterm disconnect
-            $iterm connect $source
-            set tail [build_tile_chain $iterm $head "" $chain $x $y]
-        }
-        set after [timed_offsets $iterm $own]
-        puts [format "%s: %s from %s by %s, %s ps off the aim before, %.1f ps predicted, %.1f ps after" \
-            $stage $tile [$net getName] [expr {[llength $driver$chain] ? [join [concat $driver $chain] " and "] : "its net alone"}] \
-            [format %.1f [aim_miss $before $aim]] $predicted [aim_miss $after $aim]]
+        puts [format "%s: %s from %s by %s, %.1f ps off the aim on global routes before, %.1f ps after" \
+            $stage:$::aim_pass $tile [$net getName] [expr {[llength $driver$chain] ? [join [concat $driver $chain] " and "] : "its net alone"}] \
+            [aim_miss $routed_before $aim] [aim_miss $after $aim]]
     }
+    estimate_parasitics -placement
 
-    # Leaves left without loads.
-    foreach leaf [lsort -unique $leaves] {
-        if {$leaf eq "NULL"} continue
-        set net [[$leaf findITerm Y] getNet]
-        if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-            puts "$stage: [$leaf getName] removed, its tiles moved to their own drivers"
-            odb::dbInst_destroy $leaf
-            odb::dbNet_destroy $net
+    # Tree cells left without loads, back along the chains that fed them.
+    global_route -start_incremental
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_* [$inst getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            puts "$stage: [$inst getName] removed, left without loads"
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            set removed 1
         }
     }
+    global_route -end_incremental
 }
