@@ -231,6 +231,38 @@ top-check-bad: $(TOP_DIR)/place.odb $(FLOW_TILE_DIR)/$(TOP_TILE_STAGE).odb
 	done < tests/cases/bad_block_floorplan/faults.txt
 	@echo "flow: the block floorplan check refused the bad floorplan with the expected faults, as it must"
 
+# TILE CLOCK OFFSET CHECK
+# The tree stage's own check of the tiles' flops against the block's, on its database with the tree
+# routed globally. The bad input is a copy of the tile's views whose clock insertion is 30 ps longer, and
+# the check must refuse it.
+TOP_OFFSET_BAD = $(TOP_DIR)/offset_bad
+TOP_OFFSET_CHECK = $(TOP_ENV) $(TOP_CORNERS_ENV) $(TOOLS_PNR) flow/top_cts_offset.tcl
+
+.PHONY: top-cts-offset top-cts-offset-bad
+top-cts-offset: $(TOP_DIR)/cts.odb
+	@$(TOP_OFFSET_CHECK) > $(TOP_DIR)/cts_offset.log 2>&1 || { grep "^cts_check\|rror" $(TOP_DIR)/cts_offset.log; exit 1; }
+	@grep "^cts_check" $(TOP_DIR)/cts_offset.log
+
+top-cts-offset-bad: $(TOP_DIR)/cts.odb
+	@mkdir -p $(TOP_OFFSET_BAD)
+	@for corner in ss ff; do \
+		awk '/_clock_tree_path;/ { shift = 2 } \
+			shift > 0 && /values\("/ { match($$0, /"[^"]*"/); \
+				count = split(substr($$0, RSTART + 1, RLENGTH - 2), values, ","); line = ""; \
+				for (i = 1; i <= count; i++) line = line (i > 1 ? "," : "") (values[i] + 30); \
+				$$0 = substr($$0, 1, RSTART) line substr($$0, RSTART + RLENGTH - 1); shift-- } { print }' \
+			$(TOP_TILE_VIEWS)/ring_tile_$$corner.lib > $(TOP_OFFSET_BAD)/ring_tile_$$corner.lib; done
+	@test "$$(grep -c _clock_tree_path $(TOP_OFFSET_BAD)/ring_tile_ss.lib)" = 2 \
+		|| { echo "flow: the shifted view has no clock tree paths"; exit 1; }
+	@if $(TOP_ENV) FLOW_CORNERS="SS FF" \
+		FLOW_LIBS_SS="$(filter-out $(TOP_TILE_LIB),$(TOP_LIBS_SS)) $(TOP_OFFSET_BAD)/ring_tile_ss.lib" \
+		FLOW_LIBS_FF="$(filter-out $(TOP_TILE_LIB_FF),$(TOP_LIBS_FF)) $(TOP_OFFSET_BAD)/ring_tile_ff.lib" \
+		$(TOOLS_PNR) flow/top_cts_offset.tcl > $(TOP_OFFSET_BAD)/check.log 2>&1; then \
+		echo "flow: the tile offset check passed tile views shifted by 30 ps"; exit 1; fi
+	@grep "tile flops off the block's own flops by more than" $(TOP_OFFSET_BAD)/check.log \
+		|| { echo "flow: the tile offset check failed without its message"; tail -5 $(TOP_OFFSET_BAD)/check.log; exit 1; }
+	@echo "flow: the tile offset check refused tile views shifted by 30 ps, as it must"
+
 # PICTURE
 $(TOP_DIR)/monkfish_ring.png: $(TOP_DIR)/place.odb flow/picture.tcl
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP_DIR)/place.def FLOW_OUT=$@ FLOW_WIDTH=800 \
