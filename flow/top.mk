@@ -135,7 +135,8 @@ $(TOP_BUMPS): $(TOP_DIR)/pdn.odb flow/top_bumps.tcl flow/setup.tcl $(TOP_SETTING
 
 # STAGES AT TWO CORNERS
 # From the clock tree on, a stage times and repairs at SS and FF in one session, each corner with its own
-# view of the tile. The ECO stage on the routed database leaves the final database and DEF.
+# view of the tile. The recovery stage sizes the routed cells down where setup allows, and the ECO stage
+# after it leaves the final database and DEF.
 TOP_LIBS_SS = $(TOP_LIBS)
 TOP_LIBS_FF = $(FLOW_LIBS_FF) $(TOP_SRAM_LIB) $(TOP_TILE_LIB_FF)
 TOP_CORNERS_ENV = FLOW_CORNERS="SS FF" FLOW_LIBS_SS="$(TOP_LIBS_SS)" FLOW_LIBS_FF="$(TOP_LIBS_FF)"
@@ -155,7 +156,8 @@ endef
 $(eval $(call TOP_CORNER_STAGE,cts,$(TOP_DIR)/spares.odb,cts))
 $(eval $(call TOP_CORNER_STAGE,global_route,$(TOP_DIR)/cts.odb,global_route))
 $(eval $(call TOP_CORNER_STAGE,route,$(TOP_DIR)/global_route.odb,route))
-$(eval $(call TOP_CORNER_STAGE,eco,$(TOP_DIR)/route.odb,final))
+$(eval $(call TOP_CORNER_STAGE,recover,$(TOP_DIR)/route.odb,recover))
+$(eval $(call TOP_CORNER_STAGE,eco,$(TOP_DIR)/recover.odb,final))
 
 $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb flow/netlist.tcl
 	@$(TOP_ENV) FLOW_STAGE=final FLOW_OUT=$@ $(TOOLS_PNR) flow/netlist.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
@@ -275,7 +277,8 @@ $(TOP_DIR)/monkfish_ring_final.png: $(TOP_DIR)/final.odb flow/picture.tcl
 		$(TOOLS_OPENROAD) flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 
 # TARGETS
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-spares top-cts top-global-route top-route top-report top-ci
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-spares top-cts top-global-route top-route top-recover
+.PHONY: top-report top-ci
 .PHONY: top-eco top-gds top-final-report top-check top-picture top-picture-final
 top-views: $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF) $(TOP_TILE_VIEWS)/ring_tile_tt.lib
 top-synth: $(TOP_DIR)/synth/monkfish_ring.v
@@ -286,6 +289,7 @@ top-spares: $(TOP_DIR)/spares.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-global-route: $(TOP_DIR)/global_route.odb
 top-route: $(TOP_DIR)/route.odb
+top-recover: $(TOP_DIR)/recover.odb
 top-eco: $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_BUMPS)
 top-gds: $(TOP_DIR)/final.gds
 top-final-report: $(foreach mode,$(TOP_MODES),$(foreach corner,$(FLOW_ROUTED_CORNERS),$(TOP_DIR)/final_$(mode)_$(corner).txt))

@@ -292,6 +292,28 @@ estimate_parasitics -placement
 report_clock_arrivals cts
 report_scenes cts
 
+# FAST ENGINE INPUT BUFFERS
+# An engine input reaches its tile through the port buffer alone, and the buffer is kept from repair, so
+# the late inputs (the valid bits and the top data bits, 10 to 25 ps on global routes) cannot be mended
+# by it. Their port buffers take the faster cell instead.
+set fast_master [[ord::get_db] findMaster $port_buffer_fast]
+set fast_ports {}
+foreach path [find_timing_paths -scenes SS -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $port_buffer_fast_slack] {
+    set start [get_full_name [get_property $path startpoint]]
+    if {![string match eng*_in_* $start]} continue
+    set net [[$block findBTerm $start] getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match port_buffer_* [$inst getName]] && [[$inst getMaster] getName] ne $port_buffer_fast} {
+            $inst swapMaster $fast_master
+            lappend fast_ports $start
+        }
+    }
+}
+estimate_parasitics -placement
+puts "cts: [llength $fast_ports] engine input port buffers made $port_buffer_fast"
+
 # REPAIR
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

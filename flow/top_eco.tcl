@@ -1,7 +1,7 @@
 source $env(FLOW_DIR)/setup.tcl
 source $env(FLOW_DIR)/top_timing.tcl
 set ::clock_tree_built 1
-load_stage route
+load_stage recover
 bar_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]

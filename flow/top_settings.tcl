@@ -50,6 +50,8 @@ set placement_max_utilization 0.75
 # PORT BUFFERS
 set port_buffer BUFx2_ASAP7_75t_R
 set port_slew_margin 30        ;# percent of the slew limit kept in hand behind the port buffers
+set port_buffer_fast BUFx2_ASAP7_75t_L
+set port_buffer_fast_slack 60  ;# ps of setup at SS after the tree, under which an engine input takes it
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -70,6 +72,9 @@ set tile_clock_delays {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 10
+
+# RECOVERY
+set recover_setup_margin 40    ;# ps of setup at SS on extracted wires that sizing down must leave
 
 # ROUTING
 set eco_slew_margin 20         ;# percent of the slew limit kept in hand by the routed repair
