@@ -28,7 +28,9 @@ puts "cts: [llength $detours] buffers taken off the engine ports"
 
 # PORT BUFFERS
 # Every port whose net reaches logic or a tile gets a buffer of its own beside its pin, kept from later
-# repair. The clock ports are left to the trees.
+# repair. The clock ports are left to the trees. An input that reaches several tiles (test_mode) takes
+# a stronger buffer, since its net spans the die and broke the slew limit once routed, which made the
+# routed repair buffer some 3,000 other nets as well.
 set port_buffers 0
 set core [$block getCoreArea]
 foreach bterm [$block getBTerms] {
@@ -56,6 +58,12 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $inside
+        set tiles [llength [lmap iterm [$inside getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] ne "ring_tile"} continue
+            set iterm }]]
+        if {$tiles > 1} {
+            $buffer swapMaster [[ord::get_db] findMaster $port_buffer_wide]
+        }
     } else {
         [$buffer findITerm A] connect $inside
         [$buffer findITerm Y] connect $net
@@ -306,7 +314,9 @@ foreach path [find_timing_paths -scenes SS -path_delay max -group_path_count 100
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[string match port_buffer_* [$inst getName]] && [[$inst getMaster] getName] ne $port_buffer_fast} {
+            $inst setDoNotTouch 0
             $inst swapMaster $fast_master
+            $inst setDoNotTouch 1
             lappend fast_ports $start
         }
     }

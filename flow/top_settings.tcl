@@ -51,6 +51,7 @@ set placement_max_utilization 0.75
 set port_buffer BUFx2_ASAP7_75t_R
 set port_slew_margin 30        ;# percent of the slew limit kept in hand behind the port buffers
 set port_buffer_fast BUFx2_ASAP7_75t_L
+set port_buffer_wide BUFx8_ASAP7_75t_R   ;# for an input that reaches several tiles
 set port_buffer_fast_slack 60  ;# ps of setup at SS after the tree, under which an engine input takes it
 
 # CLOCK TREE

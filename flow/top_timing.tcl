@@ -45,7 +45,10 @@ proc clock_arrival {pin scene {clock ring_clk}} {
 }
 
 proc tile_insertion {corner slew} {
-    set view [lsearch -inline $::env(FLOW_LIBS_$corner) *ring_tile_*.lib]
+    tile_view_insertion [lsearch -inline $::env(FLOW_LIBS_$corner) *ring_tile_*.lib] $slew
+}
+
+proc tile_view_insertion {view slew} {
     set file [open $view]
     set text [read $file]
     close $file
