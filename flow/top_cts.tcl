@@ -330,6 +330,16 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
+# TILE CLOCK TRIM
+# The repair moves and sizes cells near the tree, which moved one tile by 6 ps against the block's
+# flops, so each tile is aimed once more.
+global_route
+estimate_parasitics -global_routing
+aim_tile_clocks cts $tile_clock_aim $tile_clock_limit $tile_clock_reach $tile_clock_drivers $tile_clock_delays 1
+global_connect
+detailed_placement
+check_placement -verbose
+
 estimate_parasitics -placement
 report_clock_arrivals cts
 report_scenes cts

@@ -298,11 +298,13 @@ proc undo_candidate {iterm source leaf leaf_master cells} {
     global_route -end_incremental
 }
 
-proc aim_tile_clocks {stage aim limit reach drivers delays} {
-    for {set ::aim_pass 1} {$::aim_pass <= 2} {incr ::aim_pass} {
+proc aim_tile_clocks {stage aim limit reach drivers delays {passes 2}} {
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        incr ::aim_pass
         aim_tile_pass $stage $aim $limit $reach $drivers $delays
     }
 }
+set ::aim_pass 0
 
 proc aim_tile_pass {stage aim limit reach drivers delays} {
     set block [ord::get_db_block]
