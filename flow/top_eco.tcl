@@ -12,9 +12,12 @@ set block [ord::get_db_block]
 extract_routed $platform/rcx_patterns.rules
 add_block_modes {shift capture mbist}
 report_scenes eco_before
+set violations 0
 foreach check {max_slew max_capacitance} {
     with_output_to_variable text { report_check_types -$check -violators }
-    puts "eco: [regexp -all -line {\(VIOLATED\)} $text] $check violations before"
+    set count [regexp -all -line {\(VIOLATED\)} $text]
+    puts "eco: $count $check violations before"
+    incr violations $count
 }
 
 # REPAIR
@@ -23,7 +26,18 @@ foreach check {max_slew max_capacitance} {
 remove_fillers
 lassign [split $signal_layers -] lowest_layer highest_layer
 set route_options [list -bottom_routing_layer $lowest_layer -top_routing_layer $highest_layer]
-repair_routed_eco $platform/rcx_patterns.rules $route_options $setup_margin $hold_margin $eco_slew_margin
+# The routed repair of slew and capacitance runs only where a pin breaks its limit. With every pin
+# within its limits, it still buffered 2,700 nets (long wires and nets into the tiles), which cost 11 ps
+# of setup and 0.8 mW, so hold alone is repaired then and the touched nets are routed again.
+if {$violations} {
+    repair_routed_eco $platform/rcx_patterns.rules $route_options $setup_margin $hold_margin $eco_slew_margin
+} else {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    detailed_route {*}$route_options -output_drc $level_dir/eco_drc.rpt
+}
 puts "eco: [detailed_route_num_drvs] violations after repair"
 puts "eco: [check_antennas -report_file $level_dir/antenna.rpt] antenna violations"
 

@@ -24,6 +24,44 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# LONG NETS OVER THE SLEW LIMIT
+# test_mode's net reaches every tile, and once routed it broke the slew limit (420 ps against 320, and
+# 480 ps behind a stronger port buffer, since its wire dominates). Each net over the limit has its loads
+# split by quadrant of the die, each group behind a buffer of its own at its centre.
+with_output_to_variable text { report_check_types -max_slew -violators }
+set split_nets {}
+foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+        lappend split_nets [get_full_name [get_nets -of_objects [get_pins $name]]]
+    }
+}
+set die [$block getDieArea]
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set split_buffer BUFx4_ASAP7_75t_R
+set splits 0
+foreach name [lsort -unique $split_nets] {
+    set groups [dict create]
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict lappend groups [list [expr {$x > $middle_x}] [expr {$y > $middle_y}]] [list $iterm $x $y]
+    }
+    dict for {quadrant members} $groups {
+        set loads [lmap member $members { get_pins [[[lindex $member 0] getInst] getName]/[[[lindex $member 0] getMTerm] getName] }]
+        set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
+        insert_buffer -buffer_cell $split_buffer -load_pins $loads -buffer_name split_$splits \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr splits
+    }
+}
+puts "recover: [llength [lsort -unique $split_nets]] nets over the slew limit split behind $splits buffers"
+detailed_placement
+
 repair_timing -recover_power 100 -setup_margin $recover_setup_margin
 detailed_placement
 global_route -end_incremental
@@ -52,6 +90,8 @@ save_stage recover
 
 # ROUTED TIMING AFTER
 extract_routed $platform/rcx_patterns.rules
+with_output_to_variable text { report_check_types -max_slew -violators }
+puts "recover: [regexp -all -line {\(VIOLATED\)} $text] max_slew violations after"
 report_scenes recover
 report_cells recover
 report_clock_arrivals recover
