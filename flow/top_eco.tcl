@@ -50,6 +50,7 @@ save_stage final
 # ROUTED TIMING AFTER
 extract_routed $platform/rcx_patterns.rules
 report_clock_arrivals eco
+check_tile_offsets eco $tile_clock_limit 0
 report_scenes eco
 report_cells eco
 foreach check {max_slew max_capacitance} {
