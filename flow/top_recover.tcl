@@ -28,7 +28,9 @@ global_route -start_incremental
 # LONG NETS OVER THE SLEW LIMIT
 # test_mode's net reaches every tile, and once routed it broke the slew limit (420 ps against 320, and
 # 480 ps behind a stronger port buffer, since its wire dominates). Each net over the limit has its loads
-# split by quadrant of the die, each group behind a buffer of its own at its centre.
+# split by quadrant of the die, each group behind a buffer of its own at its centre, which is fed by a
+# second buffer half way from the net's driver. With the centre buffers alone, sign-off read 365 ps at
+# the farthest of them.
 with_output_to_variable text { report_check_types -max_slew -violators }
 set split_nets {}
 foreach line [split $text \n] {
@@ -42,6 +44,14 @@ set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set split_buffer BUFx4_ASAP7_75t_R
 set splits 0
 foreach name [lsort -unique $split_nets] {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [$iterm getBBox]
+            set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
     set groups [dict create]
     foreach iterm [[$block findNet $name] getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -54,8 +64,15 @@ foreach name [lsort -unique $split_nets] {
         set loads [lmap member $members { get_pins [[[lindex $member 0] getInst] getName]/[[[lindex $member 0] getMTerm] getName] }]
         set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
         set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
-        insert_buffer -buffer_cell $split_buffer -load_pins $loads -buffer_name split_$splits \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set centre [insert_buffer -buffer_cell $split_buffer -load_pins $loads -buffer_name split_$splits \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+        incr splits
+        if {[catch {get_full_name $centre} centre_name]} {
+            set centre_name [$centre getName]
+        }
+        insert_buffer -buffer_cell $split_buffer -load_pins [get_pins $centre_name/A] \
+            -buffer_name split_$splits -location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] \
+            [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]
         incr splits
     }
 }
