@@ -28,7 +28,9 @@ puts "cts: [llength $detours] buffers taken off the engine ports"
 
 # PORT BUFFERS
 # Every port whose net reaches logic or a tile gets a buffer of its own beside its pin, kept from later
-# repair. The clock ports are left to the trees.
+# repair. The clock ports are left to the trees. An input that reaches several tiles (test_mode) takes
+# a stronger buffer, since its net spans the die and broke the slew limit once routed, which made the
+# routed repair buffer some 3,000 other nets as well.
 set port_buffers 0
 set core [$block getCoreArea]
 foreach bterm [$block getBTerms] {
@@ -56,6 +58,12 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $inside
+        set tiles [llength [lmap iterm [$inside getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] ne "ring_tile"} continue
+            set iterm }]]
+        if {$tiles > 1} {
+            $buffer swapMaster [[ord::get_db] findMaster $port_buffer_wide]
+        }
     } else {
         [$buffer findITerm A] connect $inside
         [$buffer findITerm Y] connect $net
@@ -251,7 +259,8 @@ estimate_parasitics -placement
 # The tree builder balances each tile as one sink that its view's insertion makes early, but where the
 # tiles land against the block's flops follows the trunk, which turns with the placement. One layout put
 # the tiles' flops 25 ps ahead of the block's at FF and doubled the hold buffers behind the engine and
-# spill outputs. Each tile pin is therefore aimed at the block's mean flop at both corners.
+# spill outputs. Each tile pin is therefore aimed at the block's mean flop at both corners, a little
+# after it, since the tiles launch more paths into the block than they capture from it.
 # The tree is routed globally for the aim, as the next stage will route it.
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route

@@ -51,6 +51,7 @@ set placement_max_utilization 0.75
 set port_buffer BUFx2_ASAP7_75t_R
 set port_slew_margin 30        ;# percent of the slew limit kept in hand behind the port buffers
 set port_buffer_fast BUFx2_ASAP7_75t_L
+set port_buffer_wide BUFx8_ASAP7_75t_R   ;# for an input that reaches several tiles
 set port_buffer_fast_slack 60  ;# ps of setup at SS after the tree, under which an engine input takes it
 
 # CLOCK TREE
@@ -62,7 +63,7 @@ set clock_max_slew 50           ;# ps at the register pins, under the TT limit o
 set sram_clock_lead 35          ;# ps at SS ahead of the mean flop, so that every ring_clk sink fits the skew limit
 set sram_clock_reach 80.0       ;# um from a macro's clock pin to the tree net that it joins
 set fabric_delay_buffer BUFx2_ASAP7_75t_R
-set tile_clock_aim 0.0          ;# ps, tile flops after the block's own mean flop, at SS and FF
+set tile_clock_aim 3.0          ;# ps, tile flops after the block's own mean flop, at SS and FF
 set tile_clock_limit 10.0       ;# ps, the most that a tile's flops may lie off the block's own
 set tile_clock_reach 80.0       ;# um from a tile's clock pin to the tree net that feeds its driver
 set tile_clock_drivers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
