@@ -666,6 +666,27 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      -
      - `gds-compare-1 <gds-compare-1.rst>`_
+   * - block-recovery-1
+     - monkfish_ring
+     - Release 1.3 layout to the final database: tile clocks aimed at the block's mean flop, recovery
+       stage, hold alone in the ECO stage; sign-off slack, electrical and power subsets, 147.95 mW
+     - +35.5 (sign-off)
+     - 0
+     - +14.2 (FF)
+     - 0
+     - 0
+     - 5,766.0 own
+     - `block-recovery-1 <block-recovery-1.rst>`_
+   * - placements-1
+     - monkfish_ring
+     - the 1 nm pin variant and placer seeds 2 and 3, through global route with the final flow
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     - `placements-1 <placements-1.rst>`_
 
 Pictures of the placed levels from place-2, of the routed levels of Release 1.1 (signoff-5 and
 signoff-top-6, the spares in), and drop-1's drop maps around the block's worst VSS point are in
