@@ -679,9 +679,10 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - `block-recovery-1 <block-recovery-1.rst>`_
    * - placements-1
      - monkfish_ring
-     - the 1 nm pin variant and placer seeds 2 and 3, through global route with the final flow
-     -
-     -
+     - the 1 nm pin variant and placer seeds 2 and 3, through global route with the final flow; narrow
+       passes, seed2 ends 10.1 ps off, seed3 stopped by the tree stage's check
+     - +30.3 / +32.7 / none
+     - 0
      -
      -
      - not routed

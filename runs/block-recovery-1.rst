@@ -1,5 +1,5 @@
 block-recovery-1: the block's tree, hold buffers and setup for Release 1.3
-=========================================================================
+==========================================================================
 
 Release 1.3 lays the block out again on 1.2's function, from the revision tree, with 1.2's routed tile
 views (``TOP_TILE_STAGE=final``). The final build is the folder ``/var/cache/monkfish/b13_block`` of
@@ -181,6 +181,8 @@ tiles' spill and ring outputs) and the port buffers were not reduced.
 What failed or was not checked
 ------------------------------
 
+- Of the three further placements (placements-1), the pin variant passes, seed2 ends 0.1 ps over the
+  10 ps offset on global routes, and the tree stage stops seed3 at 10.7 ps.
 - Power stays over 143.3 mW with 1.2's tile (147.95 mW). The tile's own cut is still to come.
 - The first layout's ECO stage (router's repair of limits) and the single-stage split both failed:
   the first cost 11 ps of setup, the second left 3 pins over the slew limit at sign-off.
