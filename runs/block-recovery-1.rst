@@ -7,8 +7,9 @@ branch ``wip13-block``, made with::
 
     make TOP_TILE_STAGE=final TOOLS_THREADS=4 top-eco top-gds tree
 
-The floorplan, pins, grid, bumps and routing layers are those of 1.2. The pin section of the floorplan
-DEF equals 1.2's, and so does the die.
+The floorplan, pins, grid, bumps and routing layers are those of 1.2. The die and the pin section of
+the floorplan and final DEF equal 1.2's (its base build and its final ECO database). The LEF
+comparison of the hand-off was not run.
 
 The tile clock offset
 ---------------------
