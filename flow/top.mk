@@ -58,7 +58,18 @@ TOP_LEFS = $(FLOW_CELL_LEFS) $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
 TOP_LIBS = $(FLOW_LIBS_SS) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)
 TOP_ENV = FLOW_DIR=flow FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) FLOW_LEVEL=monkfish_ring \
 	FLOW_LEVEL_DIR=$(TOP_DIR) FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_CELL_LEFS="$(TOP_LEFS)" \
-	FLOW_LIBS="$(TOP_LIBS)" FLOW_NETLIST=$(TOP_DIR)/synth/monkfish_ring.v FLOW_SDC=constraints/monkfish_ring_func.sdc
+	FLOW_LIBS="$(TOP_LIBS)" FLOW_NETLIST=$(TOP_DIR)/synth/monkfish_ring.v FLOW_SDC=constraints/monkfish_ring_func.sdc \
+	$(TOP_VARIANT_ENV)
+# PLACEMENT VARIANTS
+# A placer seed other than the default, and the frozen M6 pins of odd width drawn 1 nm narrower (as the
+# pins of the first frozen-pin layout were), give further placements of the same netlist to judge the
+# tree by. Each belongs in a build folder of its own (BUILD). Neither is set for the released layout.
+TOP_PLACE_SEED ?=
+TOP_PIN_VARIANT ?=
+TOP_VARIANT_ENV = $(if $(TOP_PLACE_SEED),TOP_PLACE_SEED=$(TOP_PLACE_SEED)) \
+	$(if $(TOP_PIN_VARIANT),TOP_PIN_VARIANT=$(TOP_PIN_VARIANT))
+TOP_VARIANT_STAMP = $(strip $(if $(TOP_PLACE_SEED),seed $(TOP_PLACE_SEED)) $(if $(TOP_PIN_VARIANT),pins $(TOP_PIN_VARIANT)))
+
 TOP_LAYOUT_SCRIPTS = flow/setup.tcl $(FLOW_HOOKS) flow/tracks.tcl $(TOP_SETTINGS) $(TOP_SDC_FILES)
 
 .PRECIOUS: $(TOP_DIR)/%.inputs $(TOP_DIR)/report_%.inputs $(TOP_DIR)/%.odb
@@ -104,7 +115,7 @@ TOP_STAGE_INPUT_spares = $(TOP_DIR)/place.odb flow/spares.tcl
 
 .SECONDEXPANSION:
 $(TOP_DIR)/%.inputs: $$(TOP_STAGE_INPUT_$$*) flow-force
-	$(call FLOW_STAMP,$(TOP_STAGE_INPUT_$*) flow/top_$*.tcl $(TOP_LAYOUT_SCRIPTS),$(TOP_LIBS))
+	$(call FLOW_STAMP,$(TOP_STAGE_INPUT_$*) flow/top_$*.tcl $(TOP_LAYOUT_SCRIPTS),$(TOP_LIBS)$(if $(TOP_VARIANT_STAMP), $(TOP_VARIANT_STAMP)))
 
 $(TOP_DIR)/%.odb: $(TOP_DIR)/%.inputs | $(FLOW_LIBS_SS)
 	@echo "flow: $* of monkfish_ring"
@@ -124,7 +135,8 @@ $(TOP_BUMPS): $(TOP_DIR)/pdn.odb flow/top_bumps.tcl flow/setup.tcl $(TOP_SETTING
 
 # STAGES AT TWO CORNERS
 # From the clock tree on, a stage times and repairs at SS and FF in one session, each corner with its own
-# view of the tile. The ECO stage on the routed database leaves the final database and DEF.
+# view of the tile. The recovery stage sizes the routed cells down where setup allows, and the ECO stage
+# after it leaves the final database and DEF.
 TOP_LIBS_SS = $(TOP_LIBS)
 TOP_LIBS_FF = $(FLOW_LIBS_FF) $(TOP_SRAM_LIB) $(TOP_TILE_LIB_FF)
 TOP_CORNERS_ENV = FLOW_CORNERS="SS FF" FLOW_LIBS_SS="$(TOP_LIBS_SS)" FLOW_LIBS_FF="$(TOP_LIBS_FF)"
@@ -144,7 +156,8 @@ endef
 $(eval $(call TOP_CORNER_STAGE,cts,$(TOP_DIR)/spares.odb,cts))
 $(eval $(call TOP_CORNER_STAGE,global_route,$(TOP_DIR)/cts.odb,global_route))
 $(eval $(call TOP_CORNER_STAGE,route,$(TOP_DIR)/global_route.odb,route))
-$(eval $(call TOP_CORNER_STAGE,eco,$(TOP_DIR)/route.odb,final))
+$(eval $(call TOP_CORNER_STAGE,recover,$(TOP_DIR)/route.odb,recover))
+$(eval $(call TOP_CORNER_STAGE,eco,$(TOP_DIR)/recover.odb,final))
 
 $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb flow/netlist.tcl
 	@$(TOP_ENV) FLOW_STAGE=final FLOW_OUT=$@ $(TOOLS_PNR) flow/netlist.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
@@ -220,6 +233,38 @@ top-check-bad: $(TOP_DIR)/place.odb $(FLOW_TILE_DIR)/$(TOP_TILE_STAGE).odb
 	done < tests/cases/bad_block_floorplan/faults.txt
 	@echo "flow: the block floorplan check refused the bad floorplan with the expected faults, as it must"
 
+# TILE CLOCK OFFSET CHECK
+# The tree stage's own check of the tiles' flops against the block's, on its database with the tree
+# routed globally. The bad input is a copy of the tile's views whose clock insertion is 30 ps longer, and
+# the check must refuse it.
+TOP_OFFSET_BAD = $(TOP_DIR)/offset_bad
+TOP_OFFSET_CHECK = $(TOP_ENV) $(TOP_CORNERS_ENV) $(TOOLS_PNR) flow/top_cts_offset.tcl
+
+.PHONY: top-cts-offset top-cts-offset-bad
+top-cts-offset: $(TOP_DIR)/cts.odb
+	@$(TOP_OFFSET_CHECK) > $(TOP_DIR)/cts_offset.log 2>&1 || { grep "^cts_check\|rror" $(TOP_DIR)/cts_offset.log; exit 1; }
+	@grep "^cts_check" $(TOP_DIR)/cts_offset.log
+
+top-cts-offset-bad: $(TOP_DIR)/cts.odb
+	@mkdir -p $(TOP_OFFSET_BAD)
+	@for corner in ss ff; do \
+		awk '/_clock_tree_path;/ { shift = 2 } \
+			shift > 0 && /values\("/ { match($$0, /"[^"]*"/); \
+				count = split(substr($$0, RSTART + 1, RLENGTH - 2), values, ","); line = ""; \
+				for (i = 1; i <= count; i++) line = line (i > 1 ? "," : "") (values[i] + 30); \
+				$$0 = substr($$0, 1, RSTART) line substr($$0, RSTART + RLENGTH - 1); shift-- } { print }' \
+			$(TOP_TILE_VIEWS)/ring_tile_$$corner.lib > $(TOP_OFFSET_BAD)/ring_tile_$$corner.lib; done
+	@test "$$(grep -c _clock_tree_path $(TOP_OFFSET_BAD)/ring_tile_ss.lib)" = 2 \
+		|| { echo "flow: the shifted view has no clock tree paths"; exit 1; }
+	@if $(TOP_ENV) FLOW_CORNERS="SS FF" \
+		FLOW_LIBS_SS="$(filter-out $(TOP_TILE_LIB),$(TOP_LIBS_SS)) $(TOP_OFFSET_BAD)/ring_tile_ss.lib" \
+		FLOW_LIBS_FF="$(filter-out $(TOP_TILE_LIB_FF),$(TOP_LIBS_FF)) $(TOP_OFFSET_BAD)/ring_tile_ff.lib" \
+		$(TOOLS_PNR) flow/top_cts_offset.tcl > $(TOP_OFFSET_BAD)/check.log 2>&1; then \
+		echo "flow: the tile offset check passed tile views shifted by 30 ps"; exit 1; fi
+	@grep "tile flops off the block's own flops by more than" $(TOP_OFFSET_BAD)/check.log \
+		|| { echo "flow: the tile offset check failed without its message"; tail -5 $(TOP_OFFSET_BAD)/check.log; exit 1; }
+	@echo "flow: the tile offset check refused tile views shifted by 30 ps, as it must"
+
 # PICTURE
 $(TOP_DIR)/monkfish_ring.png: $(TOP_DIR)/place.odb flow/picture.tcl
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP_DIR)/place.def FLOW_OUT=$@ FLOW_WIDTH=800 \
@@ -232,7 +277,8 @@ $(TOP_DIR)/monkfish_ring_final.png: $(TOP_DIR)/final.odb flow/picture.tcl
 		$(TOOLS_OPENROAD) flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 
 # TARGETS
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-spares top-cts top-global-route top-route top-report top-ci
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-spares top-cts top-global-route top-route top-recover
+.PHONY: top-report top-ci
 .PHONY: top-eco top-gds top-final-report top-check top-picture top-picture-final
 top-views: $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF) $(TOP_TILE_VIEWS)/ring_tile_tt.lib
 top-synth: $(TOP_DIR)/synth/monkfish_ring.v
@@ -243,6 +289,7 @@ top-spares: $(TOP_DIR)/spares.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-global-route: $(TOP_DIR)/global_route.odb
 top-route: $(TOP_DIR)/route.odb
+top-recover: $(TOP_DIR)/recover.odb
 top-eco: $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_BUMPS)
 top-gds: $(TOP_DIR)/final.gds
 top-final-report: $(foreach mode,$(TOP_MODES),$(foreach corner,$(FLOW_ROUTED_CORNERS),$(TOP_DIR)/final_$(mode)_$(corner).txt))

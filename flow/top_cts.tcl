@@ -28,7 +28,9 @@ puts "cts: [llength $detours] buffers taken off the engine ports"
 
 # PORT BUFFERS
 # Every port whose net reaches logic or a tile gets a buffer of its own beside its pin, kept from later
-# repair. The clock ports are left to the trees.
+# repair. The clock ports are left to the trees. An input that reaches several tiles (test_mode) takes
+# a stronger buffer, since its net spans the die and broke the slew limit once routed, which made the
+# routed repair buffer some 3,000 other nets as well.
 set port_buffers 0
 set core [$block getCoreArea]
 foreach bterm [$block getBTerms] {
@@ -56,6 +58,12 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $inside
+        set tiles [llength [lmap iterm [$inside getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] ne "ring_tile"} continue
+            set iterm }]]
+        if {$tiles > 1} {
+            $buffer swapMaster [[ord::get_db] findMaster $port_buffer_wide]
+        }
     } else {
         [$buffer findITerm A] connect $inside
         [$buffer findITerm Y] connect $net
@@ -247,6 +255,25 @@ puts [format "cts: %d spare flops on the leaf of their nearest register, the far
     [llength $spare_clocks] [ord::dbu_to_microns $farthest]]
 estimate_parasitics -placement
 
+# TILE CLOCK PINS
+# The tree builder balances each tile as one sink that its view's insertion makes early, but where the
+# tiles land against the block's flops follows the trunk, which turns with the placement. One layout put
+# the tiles' flops 25 ps ahead of the block's at FF and doubled the hold buffers behind the engine and
+# spill outputs. Each tile pin is therefore aimed at the block's mean flop at both corners, a little
+# after it, since the tiles launch more paths into the block than they capture from it.
+# The tree is routed globally for the aim, as the next stage will route it.
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route
+estimate_parasitics -global_routing
+check_tile_offsets cts_tree $tile_clock_limit 0
+aim_tile_clocks cts $tile_clock_aim $tile_clock_limit $tile_clock_reach $tile_clock_drivers $tile_clock_delays
+global_connect
+detailed_placement
+global_route
+estimate_parasitics -global_routing
+check_tile_offsets cts_aim $tile_clock_limit 0
+estimate_parasitics -placement
+
 # FABRIC CLOCK DELAY
 # In shift the tester drives fab_clk with ring_clk as one synchronous pair. A chain of buffers at the
 # root of the fab_clk tree brings its registers to the mean arrival of the ring_clk flops, which the
@@ -273,9 +300,43 @@ estimate_parasitics -placement
 report_clock_arrivals cts
 report_scenes cts
 
+# FAST ENGINE INPUT BUFFERS
+# An engine input reaches its tile through the port buffer alone, and the buffer is kept from repair, so
+# the late inputs (the valid bits and the top data bits, 10 to 25 ps on global routes) cannot be mended
+# by it. Their port buffers take the faster cell instead.
+set fast_master [[ord::get_db] findMaster $port_buffer_fast]
+set fast_ports {}
+foreach path [find_timing_paths -scenes SS -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $port_buffer_fast_slack] {
+    set start [get_full_name [get_property $path startpoint]]
+    if {![string match eng*_in_* $start]} continue
+    set net [[$block findBTerm $start] getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match port_buffer_* [$inst getName]] && [[$inst getMaster] getName] ne $port_buffer_fast} {
+            $inst setDoNotTouch 0
+            $inst swapMaster $fast_master
+            $inst setDoNotTouch 1
+            lappend fast_ports $start
+        }
+    }
+}
+estimate_parasitics -placement
+puts "cts: [llength $fast_ports] engine input port buffers made $port_buffer_fast"
+
 # REPAIR
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# TILE CLOCK TRIM
+# The repair moves and sizes cells near the tree, which moved one tile by 6 ps against the block's
+# flops, so each tile is aimed once more.
+global_route
+estimate_parasitics -global_routing
+aim_tile_clocks cts $tile_clock_aim $tile_clock_limit $tile_clock_reach $tile_clock_drivers $tile_clock_delays 1
+global_connect
 detailed_placement
 check_placement -verbose
 
@@ -283,4 +344,7 @@ estimate_parasitics -placement
 report_clock_arrivals cts
 report_scenes cts
 report_cells cts
+global_route
+estimate_parasitics -global_routing
+check_tile_offsets cts $tile_clock_limit
 save_stage cts

@@ -45,7 +45,10 @@ proc clock_arrival {pin scene {clock ring_clk}} {
 }
 
 proc tile_insertion {corner slew} {
-    set view [lsearch -inline $::env(FLOW_LIBS_$corner) *ring_tile_*.lib]
+    tile_view_insertion [lsearch -inline $::env(FLOW_LIBS_$corner) *ring_tile_*.lib] $slew
+}
+
+proc tile_view_insertion {view slew} {
     set file [open $view]
     set text [read $file]
     close $file
@@ -131,4 +134,329 @@ proc report_own_cells {stage} {
     }
     puts [format "%s: own cells %d, %.1f um2, hold buffers %d, %.1f um2 (%.1f%% of own cell area)" $stage \
         $cells $area $holds $hold_area [expr {100 * $hold_area / $area}]]
+}
+
+# TILE CLOCK OFFSET
+# A tile's flops arrive at its clock pin plus the mean insertion of its view. Their mean is set against
+# the mean arrival of the block's own ring_clk flops, at each corner, and a positive offset means that the
+# tile's flops are clocked after the block's.
+proc own_flop_mean {corner} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock ring_clk -edge_triggered -clock_pins] {
+        set master [get_property [get_lib_cells -of_objects [$pin instance]] name]
+        if {$master eq "ring_tile" || [string match fakeram_* $master]} continue
+        set total [expr {$total + [tcl::mathop::+ {*}[clock_arrival $pin $corner]] / 2}]
+        incr count
+    }
+    if {!$count} {
+        error "no ring_clk flop of the block's own"
+    }
+    expr {$total / $count}
+}
+
+proc tile_flop_mean {pin corner} {
+    lassign [clock_arrival $pin $corner] early late
+    lassign [tile_insertion $corner [get_property $pin slew_max]] inner_early inner_late
+    expr {($early + $late + $inner_early + $inner_late) / 2}
+}
+
+# Every tile's offset at every corner is printed, and the stage stops when one lies further than the
+# limit from the block's own flops.
+proc check_tile_offsets {stage limit {stop 1}} {
+    foreach corner $::env(FLOW_CORNERS) {
+        dict set own $corner [own_flop_mean $corner]
+    }
+    set faults {}
+    foreach pin [lsort -dictionary [lmap pin [get_pins u_tile*/ring_clk] { get_full_name $pin }]] {
+        set tile [lindex [split $pin /] 0]
+        set line "$stage: offset of $tile"
+        foreach corner $::env(FLOW_CORNERS) {
+            set offset [expr {[tile_flop_mean [get_pins $pin] $corner] - [dict get $own $corner]}]
+            append line [format ", %s %+.1f ps" $corner $offset]
+            if {abs($offset) > $limit} {
+                lappend faults [format "%s %+.1f ps at %s" $tile $offset $corner]
+            }
+        }
+        puts $line
+    }
+    if {!$stop} {
+        return
+    }
+    if {[llength $faults]} {
+        error "$stage: tile flops off the block's own flops by more than $limit ps: [join $faults {, }]"
+    }
+    puts "$stage: every tile's flops within $limit ps of the block's own flops"
+}
+
+# TILE CLOCK AIM
+# A tile's pin can stay on its net, with its leaf resized if the leaf drives that pin alone, or take a
+# driver of its own beside the pin, fed from an ungated tree net within reach. Delay buffers can follow
+# ahead of the pin. Each start and each delay buffer is timed once on placement estimates, and the
+# delays are taken to add up. Placement estimates put a tile as much as 11 ps off its place on global
+# routes, so the best few sums are built and timed again on global routes, and the best of those is
+# kept. A leaf buffer that is left without loads is removed.
+proc tile_offsets {pin own} {
+    lmap corner $::env(FLOW_CORNERS) {
+        expr {[tile_flop_mean $pin $corner] - [dict get $own $corner]}
+    }
+}
+
+proc aim_miss {offsets aim} {
+    tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset - $aim)} }]
+}
+
+# The miss, with any offset beyond the limit counted first.
+proc aim_score {offsets aim limit} {
+    set beyond [tcl::mathfunc::max 0 {*}[lmap offset $offsets { expr {abs($offset) - $limit} }]]
+    expr {100 * $beyond + [aim_miss $offsets $aim]}
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc new_clock_cell {master name net x y} {
+    set block [ord::get_db_block]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set output [odb::dbNet_create $block clknet_[string range $name 7 end]]
+    $output setSigType CLOCK
+    [$cell findITerm Y] connect $output
+    return $cell
+}
+
+# Hangs the tile pin behind a chain of cells from the source net and returns its offsets. An empty
+# driver leaves the pin on the source net.
+proc build_tile_chain {iterm source driver delays x y} {
+    set tile [[$iterm getInst] getName]
+    set net $source
+    set cells {}
+    if {$driver ne ""} {
+        lappend cells [new_clock_cell $driver clkbuf_aim${::aim_pass}_${tile}_0 $net $x $y]
+        set net [[[lindex $cells end] findITerm Y] getNet]
+    }
+    set count 1
+    foreach delay $delays {
+        lappend cells [new_clock_cell $delay clkbuf_aim${::aim_pass}_${tile}_$count $net $x $y]
+        set net [[[lindex $cells end] findITerm Y] getNet]
+        incr count
+    }
+    $iterm disconnect
+    $iterm connect $net
+    return $cells
+}
+
+proc remove_tile_chain {iterm source cells} {
+    $iterm disconnect
+    $iterm connect $source
+    foreach cell [lreverse $cells] {
+        set output [[$cell findITerm Y] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+    }
+}
+
+proc timed_offsets {iterm own {parasitics placement}} {
+    estimate_parasitics -$parasitics
+    tile_offsets [get_pins [[$iterm getInst] getName]/ring_clk] $own
+}
+
+# A candidate is a driver (or resize:MASTER for the leaf), its source net, delay buffers and the
+# driver's place. It is built and taken back inside an incremental session of the global router.
+proc apply_candidate {iterm source leaf candidate x y} {
+    lassign $candidate driver net chain place
+    global_route -start_incremental
+    if {[string match resize:* $driver]} {
+        $leaf swapMaster [[ord::get_db] findMaster [string range $driver 7 end]]
+        set driver ""
+    }
+    set cells [build_tile_chain $iterm $net $driver {} {*}$place]
+    if {[llength $chain]} {
+        set head [expr {[llength $cells] ? [[[lindex $cells end] findITerm Y] getNet] : $net}]
+        $iterm disconnect
+        $iterm connect $source
+        lappend cells {*}[build_tile_chain $iterm $head "" $chain $x $y]
+    }
+    global_route -end_incremental
+    return $cells
+}
+
+proc undo_candidate {iterm source leaf leaf_master cells} {
+    global_route -start_incremental
+    remove_tile_chain $iterm $source $cells
+    if {$leaf_master ne ""} {
+        $leaf swapMaster [[ord::get_db] findMaster $leaf_master]
+    }
+    global_route -end_incremental
+}
+
+proc aim_tile_clocks {stage aim limit reach drivers delays {passes 2}} {
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        incr ::aim_pass
+        aim_tile_pass $stage $aim $limit $reach $drivers $delays
+    }
+}
+set ::aim_pass 0
+
+proc aim_tile_pass {stage aim limit reach drivers delays} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    estimate_parasitics -global_routing
+    foreach corner $::env(FLOW_CORNERS) {
+        dict set own_routed $corner [own_flop_mean $corner]
+    }
+    estimate_parasitics -placement
+    foreach corner $::env(FLOW_CORNERS) {
+        dict set own $corner [own_flop_mean $corner]
+    }
+    set tree_nets {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_*_ring_clk [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend tree_nets [$output getNet]
+        }
+    }
+    foreach tile [lsort [lmap inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne "ring_tile"} continue
+            $inst getName }]] {
+        set iterm [[$block findInst $tile] findITerm ring_clk]
+        set box [$iterm getBBox]
+        set tile_box [[$block findInst $tile] getBBox]
+        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
+        set y [expr {[$box yMin] <= [$tile_box yMin] ? [$tile_box yMin] - 1000 : [$tile_box yMax] + 1000}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1000)}]
+        set source [$iterm getNet]
+
+        # Starts: the pin on its own net, or a driver on a tree net whose arrival at the first corner
+        # leaves room for it, the eight nearest to a driver's typical delay.
+        set before [timed_offsets $iterm $own]
+        set starts [list [list {} $source $before [list $x $y]]]
+        set corner [lindex $::env(FLOW_CORNERS) 0]
+        set pin [get_pins $tile/ring_clk]
+        set needed [expr {[tile_flop_mean $pin $corner] - [dict get $own $corner] - $aim}]
+        set pin_arrival [tcl::mathop::+ {*}[clock_arrival $pin $corner]]
+        set nets {}
+        foreach net $tree_nets {
+            set driver [net_driver $net]
+            lassign [$driver getLocation] dx dy
+            if {[ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]] > $reach} continue
+            set arrival [tcl::mathop::+ {*}[clock_arrival [get_pins [$driver getName]/Y] $corner]]
+            set lead [expr {($pin_arrival - $arrival) / 2 - $needed}]
+            if {$lead >= 10 && $lead <= 70} {
+                lappend nets [list [expr {abs($lead - 30)}] $net]
+            }
+        }
+        foreach entry [lrange [lsort -real -index 0 $nets] 0 11] {
+            set net [lindex $entry 1]
+            lassign [[net_driver $net] getLocation] source_x source_y
+            set places [list [list $x $y] [list [expr {($x + $source_x) / 2}] [expr {($y + $source_y) / 2}]]]
+            foreach driver $drivers {
+                foreach place $places {
+                    set cells [build_tile_chain $iterm $net $driver {} {*}$place]
+                    lappend starts [list $driver $net [timed_offsets $iterm $own] $place]
+                    remove_tile_chain $iterm $source $cells
+                }
+            }
+        }
+
+        # A leaf that drives this pin alone can also change its size.
+        set leaf [net_driver $source]
+        set leaf_master ""
+        if {$leaf ne "NULL" && [llength [$source getITerms]] == 2 && [string match clkbuf_* [$leaf getName]]} {
+            set leaf_master [[$leaf getMaster] getName]
+            foreach driver $drivers {
+                if {$driver eq $leaf_master} continue
+                $leaf swapMaster [[ord::get_db] findMaster $driver]
+                lappend starts [list resize:$driver $source [timed_offsets $iterm $own] [list $x $y]]
+            }
+            $leaf swapMaster [[ord::get_db] findMaster $leaf_master]
+        }
+
+        # Each delay buffer once, on the tile's own net.
+        set steps {}
+        foreach delay $delays {
+            set cells [build_tile_chain $iterm $source "" [list $delay] $x $y]
+            set offsets [timed_offsets $iterm $own]
+            lappend steps [list $delay [lmap after $offsets first $before { expr {$after - $first} }]]
+            puts [format "%s: %s behind %s adds %s ps" $stage $tile $delay [join [lmap value [lindex $steps end 1] { format %.1f $value }] " and "]]
+            remove_tile_chain $iterm $source $cells
+        }
+        set chains [list {}]
+        foreach first $steps {
+            lappend chains [list $first]
+            foreach second $steps {
+                lappend chains [list $first $second]
+                foreach third $steps {
+                    lappend chains [list $first $second $third]
+                }
+            }
+        }
+
+        # The trials on placement estimates are ranked with the difference that global routes make to
+        # the tile as it stands, and the best few are built and timed on global routes.
+        set routed_before [timed_offsets $iterm $own_routed global_routing]
+        set bias [lmap routed $routed_before placed $before { expr {$routed - $placed} }]
+        set ranked {}
+        foreach start $starts {
+            lassign $start driver net offsets place
+            foreach chain $chains {
+                set sum [lmap value $offsets delta $bias { expr {$value + $delta} }]
+                foreach step $chain {
+                    set sum [lmap value $sum delta [lindex $step 1] { expr {$value + $delta} }]
+                }
+                lappend ranked [list [aim_score $sum $aim $limit] [llength $chain] \
+                    [list $driver $net [lmap step $chain { lindex $step 0 }] $place]]
+            }
+        }
+        set ranked [lsort -real -index 0 [lsort -integer -index 1 $ranked]]
+        set best [list [aim_score $routed_before $aim $limit] [list {} $source {} [list $x $y]] $routed_before]
+        foreach entry [lrange $ranked 0 5] {
+            set candidate [lindex $entry 2]
+            set cells [apply_candidate $iterm $source $leaf $candidate $x $y]
+            set offsets [timed_offsets $iterm $own_routed global_routing]
+            undo_candidate $iterm $source $leaf $leaf_master $cells
+            set score [aim_score $offsets $aim $limit]
+            if {$score < [lindex $best 0] - 0.5} {
+                set best [list $score $candidate $offsets]
+            }
+        }
+        lassign $best score candidate after
+        lassign $candidate driver net chain
+        apply_candidate $iterm $source $leaf $candidate $x $y
+        if {[string match resize:* $driver]} {
+            puts "$stage: [$leaf getName] resized from $leaf_master to [string range $driver 7 end]"
+        }
+        puts [format "%s: %s from %s by %s, %.1f ps off the aim on global routes before, %.1f ps after" \
+            $stage:$::aim_pass $tile [$net getName] [expr {[llength $driver$chain] ? [join [concat $driver $chain] " and "] : "its net alone"}] \
+            [aim_miss $routed_before $aim] [aim_miss $after $aim]]
+    }
+    estimate_parasitics -placement
+
+    # Tree cells left without loads, back along the chains that fed them.
+    global_route -start_incremental
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_* [$inst getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            puts "$stage: [$inst getName] removed, left without loads"
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            set removed 1
+        }
+    }
+    global_route -end_incremental
 }

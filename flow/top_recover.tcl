@@ -1,0 +1,114 @@
+source $env(FLOW_DIR)/setup.tcl
+source $env(FLOW_DIR)/top_timing.tcl
+set ::clock_tree_built 1
+load_stage route
+bar_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# ROUTED TIMING BEFORE
+extract_routed $platform/rcx_patterns.rules
+add_block_modes {shift capture mbist}
+report_scenes recover_before
+report_cells recover_before
+
+# RECOVERY
+# Cells are sized down or given a slower threshold only where setup at SS keeps recover_setup_margin,
+# which leaves the sign-off target in hand. The clock tree, port buffers, lockup latches and hold
+# buffers stay as they are. Fill is taken out first and laid again after, and only the nets whose cells
+# changed are routed again.
+remove_fillers
+set_dont_touch [get_cells {clkbuf_* port_buffer_* scan_lockup_* fab_clk_delay* hold*}]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# LONG NETS OVER THE SLEW LIMIT
+# test_mode's net reaches every tile, and once routed it broke the slew limit (420 ps against 320, and
+# 480 ps behind a stronger port buffer, since its wire dominates). Each net over the limit has its loads
+# split by quadrant of the die, each group behind a buffer of its own at its centre, which is fed by a
+# second buffer half way from the net's driver. With the centre buffers alone, sign-off read 365 ps at
+# the farthest of them.
+with_output_to_variable text { report_check_types -max_slew -violators }
+set split_nets {}
+foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+        lappend split_nets [get_full_name [get_nets -of_objects [get_pins $name]]]
+    }
+}
+set die [$block getDieArea]
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set split_buffer BUFx4_ASAP7_75t_R
+set splits 0
+foreach name [lsort -unique $split_nets] {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [$iterm getBBox]
+            set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    set groups [dict create]
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict lappend groups [list [expr {$x > $middle_x}] [expr {$y > $middle_y}]] [list $iterm $x $y]
+    }
+    dict for {quadrant members} $groups {
+        set loads [lmap member $members { get_pins [[[lindex $member 0] getInst] getName]/[[[lindex $member 0] getMTerm] getName] }]
+        set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
+        set centre [insert_buffer -buffer_cell $split_buffer -load_pins $loads -buffer_name split_$splits \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+        incr splits
+        if {[catch {get_full_name $centre} centre_name]} {
+            set centre_name [$centre getName]
+        }
+        insert_buffer -buffer_cell $split_buffer -load_pins [get_pins $centre_name/A] \
+            -buffer_name split_$splits -location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] \
+            [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]
+        incr splits
+    }
+}
+puts "recover: [llength [lsort -unique $split_nets]] nets over the slew limit split behind $splits buffers"
+detailed_placement
+
+repair_timing -recover_power 100 -setup_margin $recover_setup_margin
+detailed_placement
+global_route -end_incremental
+set resized 0
+set removed 0
+foreach {name master} $before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        incr removed
+    } elseif {[[$inst getMaster] getName] ne $master} {
+        incr resized
+    }
+}
+puts "recover: $resized cells resized, $removed removed"
+lassign [split $signal_layers -] lowest_layer highest_layer
+detailed_route -bottom_routing_layer $lowest_layer -top_routing_layer $highest_layer \
+    -output_drc $level_dir/recover_drc.rpt
+puts "recover: [detailed_route_num_drvs] violations after detailed routing"
+unset_dont_touch [get_cells {clkbuf_* fab_clk_delay* hold*}]
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+save_stage recover
+
+# ROUTED TIMING AFTER
+extract_routed $platform/rcx_patterns.rules
+with_output_to_variable text { report_check_types -max_slew -violators }
+puts "recover: [regexp -all -line {\(VIOLATED\)} $text] max_slew violations after"
+report_scenes recover
+report_cells recover
+report_clock_arrivals recover
