@@ -121,14 +121,16 @@ $(FLOW_TILE_DIR)/final.gds: $(FLOW_TILE_DIR)/final.odb flow/gds.py
 
 # TIMING VIEWS
 # Each corner's Liberty view is written in a session with that corner alone. The SS session also writes
-# the abstract.
+# the abstract. The views follow the content of the final database and the scripts, not their dates.
 FLOW_TILE_VIEWS = $(FLOW_TILE_DIR)/views
 FLOW_CORNER_ss = SS
 FLOW_CORNER_tt = TT
 FLOW_CORNER_ff = FF
 
-$(FLOW_TILE_VIEWS)/ring_tile_%.lib: $(FLOW_TILE_DIR)/final.odb flow/views.tcl $(FLOW_LAYOUT_SCRIPTS) \
-		| $(FLOW_LIBS_SS) $(FLOW_LIBS_TT) $(FLOW_LIBS_FF)
+$(FLOW_TILE_VIEWS)/views.inputs: $(FLOW_TILE_DIR)/final.odb flow-force
+	$(call FLOW_STAMP,$(FLOW_TILE_DIR)/final.odb flow/views.tcl $(FLOW_LAYOUT_SCRIPTS),$(FLOW_LIBS_SS) $(FLOW_LIBS_TT) $(FLOW_LIBS_FF))
+
+$(FLOW_TILE_VIEWS)/ring_tile_%.lib: $(FLOW_TILE_VIEWS)/views.inputs | $(FLOW_LIBS_SS) $(FLOW_LIBS_TT) $(FLOW_LIBS_FF)
 	@echo "flow: $(FLOW_CORNER_$*) view of ring_tile"
 	@mkdir -p $(@D)
 	@$(FLOW_TILE_ENV) FLOW_LIBS="$(FLOW_LIBS_$(FLOW_CORNER_$*))" FLOW_SDC=constraints/ring_tile_views.sdc \
