@@ -240,22 +240,27 @@ top-check-bad: $(TOP_DIR)/place.odb $(FLOW_TILE_DIR)/$(TOP_TILE_STAGE).odb
 TOP_OFFSET_BAD = $(TOP_DIR)/offset_bad
 TOP_OFFSET_CHECK = $(TOP_ENV) $(TOP_CORNERS_ENV) $(TOOLS_PNR) flow/top_cts_offset.tcl
 
+# Copies of the tile's SS and FF views into folder $(1), with 30 ps more clock insertion.
+define TOP_SHIFT_VIEWS
+@mkdir -p $(1)
+@for corner in ss ff; do \
+	awk '/_clock_tree_path;/ { shift = 2 } \
+		shift > 0 && /values\("/ { match($$0, /"[^"]*"/); \
+			count = split(substr($$0, RSTART + 1, RLENGTH - 2), values, ","); line = ""; \
+			for (i = 1; i <= count; i++) line = line (i > 1 ? "," : "") (values[i] + 30); \
+			$$0 = substr($$0, 1, RSTART) line substr($$0, RSTART + RLENGTH - 1); shift-- } { print }' \
+		$(TOP_TILE_VIEWS)/ring_tile_$$corner.lib > $(1)/ring_tile_$$corner.lib; done
+@test "$$(grep -c _clock_tree_path $(1)/ring_tile_ss.lib)" = 2 \
+	|| { echo "flow: the shifted view has no clock tree paths"; exit 1; }
+endef
+
 .PHONY: top-cts-offset top-cts-offset-bad
 top-cts-offset: $(TOP_DIR)/cts.odb
 	@$(TOP_OFFSET_CHECK) > $(TOP_DIR)/cts_offset.log 2>&1 || { grep "^cts_check\|rror" $(TOP_DIR)/cts_offset.log; exit 1; }
 	@grep "^cts_check" $(TOP_DIR)/cts_offset.log
 
 top-cts-offset-bad: $(TOP_DIR)/cts.odb
-	@mkdir -p $(TOP_OFFSET_BAD)
-	@for corner in ss ff; do \
-		awk '/_clock_tree_path;/ { shift = 2 } \
-			shift > 0 && /values\("/ { match($$0, /"[^"]*"/); \
-				count = split(substr($$0, RSTART + 1, RLENGTH - 2), values, ","); line = ""; \
-				for (i = 1; i <= count; i++) line = line (i > 1 ? "," : "") (values[i] + 30); \
-				$$0 = substr($$0, 1, RSTART) line substr($$0, RSTART + RLENGTH - 1); shift-- } { print }' \
-			$(TOP_TILE_VIEWS)/ring_tile_$$corner.lib > $(TOP_OFFSET_BAD)/ring_tile_$$corner.lib; done
-	@test "$$(grep -c _clock_tree_path $(TOP_OFFSET_BAD)/ring_tile_ss.lib)" = 2 \
-		|| { echo "flow: the shifted view has no clock tree paths"; exit 1; }
+	$(call TOP_SHIFT_VIEWS,$(TOP_OFFSET_BAD))
 	@if $(TOP_ENV) FLOW_CORNERS="SS FF" \
 		FLOW_LIBS_SS="$(filter-out $(TOP_TILE_LIB),$(TOP_LIBS_SS)) $(TOP_OFFSET_BAD)/ring_tile_ss.lib" \
 		FLOW_LIBS_FF="$(filter-out $(TOP_TILE_LIB_FF),$(TOP_LIBS_FF)) $(TOP_OFFSET_BAD)/ring_tile_ff.lib" \
@@ -264,6 +269,26 @@ top-cts-offset-bad: $(TOP_DIR)/cts.odb
 	@grep "tile flops off the block's own flops by more than" $(TOP_OFFSET_BAD)/check.log \
 		|| { echo "flow: the tile offset check failed without its message"; tail -5 $(TOP_OFFSET_BAD)/check.log; exit 1; }
 	@echo "flow: the tile offset check refused tile views shifted by 30 ps, as it must"
+
+# The recovery stage's own check runs on a copy of the routed database with the shifted views. The trim
+# can take back only part of the 30 ps, so the stage must stop.
+TOP_RECOVER_BAD = $(TOP_DIR)/recover_offset_bad
+
+.PHONY: top-recover-offset-bad
+top-recover-offset-bad: $(TOP_DIR)/route.odb
+	$(call TOP_SHIFT_VIEWS,$(TOP_RECOVER_BAD))
+	@cp $(TOP_DIR)/route.odb $(TOP_RECOVER_BAD)/route.odb
+	@if $(TOP_ENV) FLOW_LEVEL_DIR=$(TOP_RECOVER_BAD) FLOW_CORNERS="SS FF" \
+		FLOW_LIBS_SS="$(filter-out $(TOP_TILE_LIB),$(TOP_LIBS_SS)) $(TOP_RECOVER_BAD)/ring_tile_ss.lib" \
+		FLOW_LIBS_FF="$(filter-out $(TOP_TILE_LIB_FF),$(TOP_LIBS_FF)) $(TOP_RECOVER_BAD)/ring_tile_ff.lib" \
+		$(TOOLS_PNR) flow/top_recover.tcl > $(TOP_RECOVER_BAD)/recover.log 2>&1; then \
+		echo "flow: the recovery stage passed tile views shifted by 30 ps"; exit 1; fi
+	@grep "^recover: offset of" $(TOP_RECOVER_BAD)/recover.log || true
+	@grep "recover: tile flops off the block's own flops by more than" $(TOP_RECOVER_BAD)/recover.log \
+		|| { echo "flow: the recovery stage failed without its message"; tail -5 $(TOP_RECOVER_BAD)/recover.log; exit 1; }
+	@test ! -e $(TOP_RECOVER_BAD)/recover.odb \
+		|| { echo "flow: the recovery stage saved its database despite the offset"; exit 1; }
+	@echo "flow: the recovery stage refused tile views shifted by 30 ps, as it must"
 
 # PICTURE
 $(TOP_DIR)/monkfish_ring.png: $(TOP_DIR)/place.odb flow/picture.tcl

@@ -1,6 +1,64 @@
 source $env(FLOW_DIR)/setup.tcl
 source $env(FLOW_DIR)/top_timing.tcl
 set ::clock_tree_built 1
+
+# TILE CLOCK TRIM
+# The cells between a tile's clock pin and the first tree net that fans out serve that tile alone.
+proc tile_chain {tile} {
+    set block [ord::get_db_block]
+    set net [[[$block findInst $tile] findITerm ring_clk] getNet]
+    set cells {}
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} break
+        if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+        lappend cells $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $cells
+}
+
+# Each step tries every other master on every cell of a tile's own chain, timed on the extracted
+# wires, and keeps the one that brings the tile closest to the aim at both corners.
+proc trim_tile_clocks {stage aim limit masters tolerance steps} {
+    foreach corner $::env(FLOW_CORNERS) {
+        dict set own $corner [own_flop_mean $corner]
+    }
+    set changed {}
+    foreach tile [lsort [lmap pin [get_pins u_tile*/ring_clk] { lindex [split [get_full_name $pin] /] 0 }]] {
+        set pin [get_pins $tile/ring_clk]
+        set offsets [tile_offsets $pin $own]
+        set first $offsets
+        set chain [tile_chain $tile]
+        for {set step 0} {$step < $steps && [aim_miss $offsets $aim] > $tolerance} {incr step} {
+            set best [list [aim_score $offsets $aim $limit] {} {} $offsets]
+            foreach cell $chain {
+                set master [[$cell getMaster] getName]
+                foreach trial $masters {
+                    if {$trial eq $master} continue
+                    $cell swapMaster [[ord::get_db] findMaster $trial]
+                    set trial_offsets [tile_offsets $pin $own]
+                    set score [aim_score $trial_offsets $aim $limit]
+                    if {$score < [lindex $best 0] - 0.5} {
+                        set best [list $score $cell $trial $trial_offsets]
+                    }
+                }
+                $cell swapMaster [[ord::get_db] findMaster $master]
+            }
+            lassign $best score cell trial trial_offsets
+            if {$cell eq ""} break
+            puts [format "%s: %s %s from %s to %s, %s ps" $stage $tile [$cell getName] \
+                [[$cell getMaster] getName] $trial [join [lmap value $trial_offsets { format %+.1f $value }] " / "]]
+            $cell swapMaster [[ord::get_db] findMaster $trial]
+            lappend changed $cell
+            set offsets $trial_offsets
+        }
+        puts [format "%s: %s %.1f ps off the aim before the trim, %.1f ps after" $stage $tile \
+            [aim_miss $first $aim] [aim_miss $offsets $aim]]
+    }
+    return [lsort -unique $changed]
+}
+
 load_stage route
 bar_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -98,6 +156,38 @@ detailed_route -bottom_routing_layer $lowest_layer -top_routing_layer $highest_l
     -output_drc $level_dir/recover_drc.rpt
 puts "recover: [detailed_route_num_drvs] violations after detailed routing"
 unset_dont_touch [get_cells {clkbuf_* fab_clk_delay* hold*}]
+
+# TILE CLOCKS ON EXTRACTED WIRES
+# Extraction makes the block's own flops about 32 ps earlier at SS than the global routes that the tree
+# stage aimed on, and the tiles' pins only 17 to 29 ps earlier, so the tiles end up to 19 ps late. The
+# cells on each tile's own chain are resized or given the other threshold until the tile is back at the
+# aim on the extracted wires, and only the nets of those cells are routed again.
+set trim_masters {}
+foreach drive {2 3 4 4f 5 6f 8 10 12f 16f} {
+    foreach flavour {L R} {
+        lappend trim_masters BUFx${drive}_ASAP7_75t_$flavour
+    }
+}
+set trim_tolerance 2.0          ;# ps off the aim that a tile may keep untrimmed
+for {set round 1} {$round <= 2} {incr round} {
+    extract_routed $platform/rcx_patterns.rules
+    check_tile_offsets recover_trim$round $tile_clock_limit 0
+    global_route -start_incremental
+    set trimmed [trim_tile_clocks recover_trim$round $tile_clock_aim $tile_clock_limit $trim_masters \
+        $trim_tolerance 3]
+    puts "recover_trim$round: [llength $trimmed] clock cells changed"
+    if {![llength $trimmed]} {
+        global_route -end_incremental
+        break
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $lowest_layer -top_routing_layer $highest_layer \
+        -output_drc $level_dir/recover_trim_drc.rpt
+    puts "recover_trim$round: [detailed_route_num_drvs] violations after detailed routing"
+}
+extract_routed $platform/rcx_patterns.rules
+check_tile_offsets recover $tile_clock_limit
 
 # FILL
 filler_placement $fill_cells
