@@ -11,6 +11,10 @@ set block [ord::get_db_block]
 # registers' extracted mean arrival, as sign-off takes it.
 extract_routed $platform/rcx_patterns.rules
 add_block_modes {shift capture mbist}
+# Extraction fills in only the scenes that exist at the time, so the wires are extracted again once the
+# further modes have theirs. Without that, shift, capture and mbist were timed without wires, and the
+# routed hold repair padded about 1,700 ends at FF that keep their margin on the extracted wires.
+extract_routed $platform/rcx_patterns.rules
 report_scenes eco_before
 set violations 0
 foreach check {max_slew max_capacitance} {

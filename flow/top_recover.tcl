@@ -67,6 +67,9 @@ set block [ord::get_db_block]
 # ROUTED TIMING BEFORE
 extract_routed $platform/rcx_patterns.rules
 add_block_modes {shift capture mbist}
+# Extraction fills in only the scenes that exist at the time, so the wires are extracted again once the
+# further modes have theirs, or sizing would judge shift, capture and mbist without wires.
+extract_routed $platform/rcx_patterns.rules
 report_scenes recover_before
 report_cells recover_before
 
