@@ -722,6 +722,17 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - not routed
      -
      - `placements-1 <placements-1.rst>`_
+   * - block-trim-1
+     - monkfish_ring
+     - routed block again through recovery and ECO: tile clock cells trimmed on the extracted wires,
+       every mode timed on the extracted wires; 2.27% hold buffers
+     - +32.8 (flow, extracted)
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0 (router)
+     - 6,038.7 own
+     - `block-trim-1 <block-trim-1.rst>`_
 
 Pictures of the placed levels from place-2, of the routed levels of Release 1.1 (signoff-5 and
 signoff-top-6, the spares in), and drop-1's drop maps around the block's worst VSS point are in
