@@ -725,10 +725,10 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
    * - block-trim-1
      - monkfish_ring
      - routed block again through recovery and ECO: tile clock cells trimmed on the extracted wires,
-       every mode timed on the extracted wires; 2.27% hold buffers
-     - +32.8 (flow, extracted)
+       every mode timed on the extracted wires; 2.27% hold buffers, sign-off slew fails on one net
+     - +36.5 (sign-off)
      - 0
-     - +13.2 (FF)
+     - +13.0 (sign-off)
      - 0
      - 0 (router)
      - 6,038.7 own

@@ -127,7 +127,20 @@ The share is from ``make check-cell-shares CHECK_JOBS=2``, which passes the 3.0%
 the logs' dates. The eight final reports took 33 s. Run 1's logs are kept in ``run1_logs/`` of the
 build.
 
-The sign-off subset of slack and electrical checks on the final database is given below once it ends.
+Sign-off's slack and electrical subsets ran on the final database after ``make tree``::
+
+    signoff run signoff/monkfish_ring.toml --only slack,electrical -j 3 --out build/signoff/trim_slack_1 -D build=build
+
+Slack passed in every mode (90 of 90 items), with setup +36.5 ps and hold +13.0 ps. Electrical failed
+on slew at SS in every mode (21 of 25 items)::
+
+    fail slew/func/SS: 6 pins over; worst _23013_/A1 0.3695 ns (at most 0.32), _28134_/A1 0.3664 ns (at most 0.32)
+
+The six pins are the driver and five loads of net ``_12329_``, an INVx1_ASAP7_75t_R (``_23011_``)
+driving 130 um of wire. The same cell and net stand in the final netlist of ``b13_int``, so they come
+from the stages before recovery and not from this change. That build has no sign-off run to compare
+with. The flow reads 83 ps at ``_23013_/A1`` on its own extracted wires and finds no pin over the
+limit, so neither routed stage repairs the net.
 
 What the tree stage could take from this
 ----------------------------------------
@@ -148,4 +161,13 @@ Not done or open
   its own parasitics.
 - The 285 hold buffers of the ECO stage pad ends that keep the margin. Which ends they are, and
   whether sign-off needs them, was not looked at.
+- Sign-off's electrical subset fails on the slew of net ``_12329_`` (369.5 ps against 320 ps at SS),
+  which the flow's own extraction reads at 83 ps. Why the two differ was not found.
+- The bad input was run twice. The first run, through ``make top-recover-offset-bad``, refused the
+  shifted views as shown above, with the recovery script from before the second extraction. The second run, with
+  the final script, was started with ``TOOLS_THREADS=3``, which changes the synthesis stamps. Make then
+  synthesized the tile and the block again before it ran the stage, and it was stopped. Its
+  orphaned stage session ran to the end and stopped with the same message and without a database. The
+  netlists written again were equal to the old ones byte for byte, and the old synthesis stamps were
+  put back.
 - The GDS was not written again (``top-gds`` was not run), and the tree stage's aim was not changed.
