@@ -137,10 +137,12 @@ on slew at SS in every mode (21 of 25 items)::
     fail slew/func/SS: 6 pins over; worst _23013_/A1 0.3695 ns (at most 0.32), _28134_/A1 0.3664 ns (at most 0.32)
 
 The six pins are the driver and five loads of net ``_12329_``, an INVx1_ASAP7_75t_R (``_23011_``)
-driving 130 um of wire. The same cell and net stand in the final netlist of ``b13_int``, so they come
-from the stages before recovery and not from this change. That build has no sign-off run to compare
-with. The flow reads 83 ps at ``_23013_/A1`` on its own extracted wires and finds no pin over the
-limit, so neither routed stage repairs the net.
+driving 130 um of wire (21.3 fF in the flow's extraction, 20.0 fF in sign-off's). Its input is
+``net40140``, the output of ``split_2``, one of the recovery stage's buffers on ``test_mode``. The
+same cells and nets stand in the final netlist of ``b13_int``, so they do not come from this change.
+That build has no sign-off run to compare with. ``test_mode`` is held by case analysis in every mode,
+so the flow propagates no slew on the inverter's net and reports no pin over the limit. Neither
+routed stage repairs it, while sign-off checks it.
 
 What the tree stage could take from this
 ----------------------------------------
@@ -162,7 +164,9 @@ Not done or open
 - The 285 hold buffers of the ECO stage pad ends that keep the margin. Which ends they are, and
   whether sign-off needs them, was not looked at.
 - Sign-off's electrical subset fails on the slew of net ``_12329_`` (369.5 ps against 320 ps at SS),
-  which the flow's own extraction reads at 83 ps. Why the two differ was not found.
+  a constant net behind ``test_mode`` that the flow does not check. A stronger driver there, or a
+  slew check in the recovery stage that ignores case analysis on the ``test_mode`` tree, was not
+  tried.
 - The bad input was run twice. The first run, through ``make top-recover-offset-bad``, refused the
   shifted views as shown above, with the recovery script from before the second extraction. The second run, with
   the final script, was started with ``TOOLS_THREADS=3``, which changes the synthesis stamps. Make then
