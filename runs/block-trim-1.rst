@@ -140,9 +140,11 @@ The six pins are the driver and five loads of net ``_12329_``, an INVx1_ASAP7_75
 driving 130 um of wire (21.3 fF in the flow's extraction, 20.0 fF in sign-off's). Its input is
 ``net40140``, the output of ``split_2``, one of the recovery stage's buffers on ``test_mode``. The
 same cells and nets stand in the final netlist of ``b13_int``, so they do not come from this change.
-That build has no sign-off run to compare with. ``test_mode`` is held by case analysis in every mode,
-so the flow propagates no slew on the inverter's net and reports no pin over the limit. Neither
-routed stage repairs it, while sign-off checks it.
+That build has no sign-off run to compare with. On its own extracted wires the flow reads 0 ps at
+the inverter's output and 83 ps at ``_23013_/A1``, and reports no pin over the limit, so neither routed
+stage repairs the net. The likely cause is that ``test_mode`` is held by case analysis in every mode,
+so the flow's timer gives the constant net no real transition, while sign-off checks its slew. This
+was not shown by a run without the case analysis.
 
 What the tree stage could take from this
 ----------------------------------------
@@ -164,7 +166,7 @@ Not done or open
 - The 285 hold buffers of the ECO stage pad ends that keep the margin. Which ends they are, and
   whether sign-off needs them, was not looked at.
 - Sign-off's electrical subset fails on the slew of net ``_12329_`` (369.5 ps against 320 ps at SS),
-  a constant net behind ``test_mode`` that the flow does not check. A stronger driver there, or a
+  a constant net behind ``test_mode`` that the flow's own check passes. A stronger driver there, or a
   slew check in the recovery stage that ignores case analysis on the ``test_mode`` tree, was not
   tried.
 - The bad input was run twice. The first run, through ``make top-recover-offset-bad``, refused the
