@@ -18,7 +18,7 @@ The tree stage aims each tile on global routes. On the extracted wires every clo
 but not by the same amount. The block's own flops come about 32 ps earlier at SS, while the tile pins
 come only 17 to 29 ps earlier, because the last 190 ps of a tile's insertion come from its view, which
 extraction does not change. The tiles therefore always end later. Lines of a session on
-``route.odb`` that timed both parasitics in turn, in ps at SS:
+``route.odb`` that timed both parasitics in turn, in ps:
 
 =======  ============  ============  ==================  ==================
 tile     pin arrival,  pin arrival,  offset SS / FF,     offset SS / FF,
