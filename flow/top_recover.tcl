@@ -92,7 +92,13 @@ global_route -start_incremental
 # split by quadrant of the die, each group behind a buffer of its own at its centre, which is fed by a
 # second buffer half way from the net's driver. With the centre buffers alone, sign-off read 365 ps at
 # the farthest of them.
+# Case analysis holds test_mode and scan_en in every mode, and the timer then gives the constant nets
+# behind them no slew, though sign-off checks it (369 ps on an inverter behind test_mode). The case
+# analysis is lifted while the nets over the limit are listed.
+set held_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $held_ports
 with_output_to_variable text { report_check_types -max_slew -violators }
+set_case_analysis 0 $held_ports
 set split_nets {}
 foreach line [split $text \n] {
     if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
