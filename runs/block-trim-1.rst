@@ -179,5 +179,5 @@ Not done or open
   synthesized the tile and the block again before it ran the stage, and it was stopped. Its
   orphaned stage session ran to the end and stopped with the same message and without a database. The
   netlists written again were equal to the old ones byte for byte, and the old synthesis stamps were
-  put back.
+  put back. The bad input was not run again after the slew list changed (run 3).
 - The GDS was not written again (``top-gds`` was not run), and the tree stage's aim was not changed.
