@@ -725,7 +725,8 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
    * - block-trim-1
      - monkfish_ring
      - routed block again through recovery and ECO: tile clock cells trimmed on the extracted wires,
-       every mode timed on the extracted wires; 2.27% hold buffers, sign-off slew fails on one net
+       every mode timed on the extracted wires, slew listed without case analysis; 2.27% hold buffers,
+       sign-off slack and electrical pass
      - +36.5 (sign-off)
      - 0
      - +13.0 (sign-off)

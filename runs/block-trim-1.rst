@@ -152,7 +152,9 @@ case analysis, and splits ``_12329_`` as well as ``test_mode`` (run 3)::
 
     recover: 2 nets over the slew limit split behind 12 buffers
 
-The same sign-off subset on the final database of run 3 went into ``build/signoff/trim_slack_2``.
+The same sign-off subset on the final database of run 3 (``--out build/signoff/trim_slack_2``)
+passed both checks. Slack passed 90 of 90 items, with setup +36.5 ps and hold +13.0 ps. Electrical
+passed 25 of 25 items.
 
 What the tree stage could take from this
 ----------------------------------------
