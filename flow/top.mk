@@ -234,18 +234,21 @@ top-check-bad: $(TOP_DIR)/place.odb $(FLOW_TILE_DIR)/$(TOP_TILE_STAGE).odb
 	@echo "flow: the block floorplan check refused the bad floorplan with the expected faults, as it must"
 
 # TILE CLOCK OFFSET CHECK
-# The tree stage's own check of the tiles' flops against the block's, on its database with the tree
-# routed globally. The bad input is a copy of the tile's views whose clock insertion is 30 ps longer, and
-# the check must refuse it.
+# The tree and global route stages' own check of the tiles' flops against the block's, on the stage's
+# database with the block routed globally again. The bad input is a copy of the tile's views whose clock
+# insertion is 30 ps longer, and the check must refuse it at either stage.
 TOP_OFFSET_BAD = $(TOP_DIR)/offset_bad
-TOP_OFFSET_CHECK = $(TOP_ENV) $(TOP_CORNERS_ENV) $(TOOLS_PNR) flow/top_cts_offset.tcl
+TOP_OFFSET_STAGES = cts global-route
+TOP_OFFSET_ENV = $(TOP_ENV) TOP_OFFSET_STAGE=$(subst -,_,$*)
+TOP_OFFSET_CHECK = $(TOOLS_PNR) flow/top_cts_offset.tcl
 
-.PHONY: top-cts-offset top-cts-offset-bad
-top-cts-offset: $(TOP_DIR)/cts.odb
-	@$(TOP_OFFSET_CHECK) > $(TOP_DIR)/cts_offset.log 2>&1 || { grep "^cts_check\|rror" $(TOP_DIR)/cts_offset.log; exit 1; }
-	@grep "^cts_check" $(TOP_DIR)/cts_offset.log
+.PHONY: $(foreach stage,$(TOP_OFFSET_STAGES),top-$(stage)-offset top-$(stage)-offset-bad)
+$(foreach stage,$(TOP_OFFSET_STAGES),top-$(stage)-offset): top-%-offset: $(TOP_DIR)/$$(subst -,_,$$*).odb
+	@$(TOP_OFFSET_ENV) $(TOP_CORNERS_ENV) $(TOP_OFFSET_CHECK) > $(TOP_DIR)/$(subst -,_,$*)_offset.log 2>&1 \
+		|| { grep "^$(subst -,_,$*)_check\|rror" $(TOP_DIR)/$(subst -,_,$*)_offset.log; exit 1; }
+	@grep "^$(subst -,_,$*)_check" $(TOP_DIR)/$(subst -,_,$*)_offset.log
 
-top-cts-offset-bad: $(TOP_DIR)/cts.odb
+$(foreach stage,$(TOP_OFFSET_STAGES),top-$(stage)-offset-bad): top-%-offset-bad: $(TOP_DIR)/$$(subst -,_,$$*).odb
 	@mkdir -p $(TOP_OFFSET_BAD)
 	@for corner in ss ff; do \
 		awk '/_clock_tree_path;/ { shift = 2 } \
@@ -256,14 +259,14 @@ top-cts-offset-bad: $(TOP_DIR)/cts.odb
 			$(TOP_TILE_VIEWS)/ring_tile_$$corner.lib > $(TOP_OFFSET_BAD)/ring_tile_$$corner.lib; done
 	@test "$$(grep -c _clock_tree_path $(TOP_OFFSET_BAD)/ring_tile_ss.lib)" = 2 \
 		|| { echo "flow: the shifted view has no clock tree paths"; exit 1; }
-	@if $(TOP_ENV) FLOW_CORNERS="SS FF" \
+	@if $(TOP_OFFSET_ENV) FLOW_CORNERS="SS FF" \
 		FLOW_LIBS_SS="$(filter-out $(TOP_TILE_LIB),$(TOP_LIBS_SS)) $(TOP_OFFSET_BAD)/ring_tile_ss.lib" \
 		FLOW_LIBS_FF="$(filter-out $(TOP_TILE_LIB_FF),$(TOP_LIBS_FF)) $(TOP_OFFSET_BAD)/ring_tile_ff.lib" \
-		$(TOOLS_PNR) flow/top_cts_offset.tcl > $(TOP_OFFSET_BAD)/check.log 2>&1; then \
-		echo "flow: the tile offset check passed tile views shifted by 30 ps"; exit 1; fi
-	@grep "tile flops off the block's own flops by more than" $(TOP_OFFSET_BAD)/check.log \
-		|| { echo "flow: the tile offset check failed without its message"; tail -5 $(TOP_OFFSET_BAD)/check.log; exit 1; }
-	@echo "flow: the tile offset check refused tile views shifted by 30 ps, as it must"
+		$(TOP_OFFSET_CHECK) > $(TOP_OFFSET_BAD)/check_$(subst -,_,$*).log 2>&1; then \
+		echo "flow: the $* offset check passed tile views shifted by 30 ps"; exit 1; fi
+	@grep "tile flops off the block's own flops by more than" $(TOP_OFFSET_BAD)/check_$(subst -,_,$*).log \
+		|| { echo "flow: the $* offset check failed without its message"; tail -5 $(TOP_OFFSET_BAD)/check_$(subst -,_,$*).log; exit 1; }
+	@echo "flow: the $* offset check refused tile views shifted by 30 ps, as it must"
 
 # PICTURE
 $(TOP_DIR)/monkfish_ring.png: $(TOP_DIR)/place.odb flow/picture.tcl

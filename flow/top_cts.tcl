@@ -338,6 +338,9 @@ estimate_parasitics -global_routing
 aim_tile_clocks cts $tile_clock_aim $tile_clock_limit $tile_clock_reach $tile_clock_drivers $tile_clock_delays 1
 global_connect
 detailed_placement
+global_route
+settle_tile_clocks cts $tile_clock_aim $tile_clock_limit $tile_clock_settle $tile_clock_reach $tile_clock_drivers \
+    $tile_clock_delays $tile_clock_settle_rounds
 check_placement -verbose
 
 estimate_parasitics -placement

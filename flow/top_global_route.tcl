@@ -113,6 +113,13 @@ report_clock_arrivals global_route
 report_scenes global_route
 check_tile_offsets global_route_before $tile_clock_limit 0
 
+# TILE CLOCK SETTLE
+# These routes differ from the tree stage's, since pins moved and M7 is blocked along the tile edges, and
+# one placement ended here 0.7 ps further off than in the tree stage. A tile beyond the bound is trimmed
+# again before the repair, so that hold is repaired against the clock that stays.
+settle_tile_clocks global_route $tile_clock_aim $tile_clock_limit $tile_clock_settle $tile_clock_reach \
+    $tile_clock_drivers $tile_clock_delays $tile_clock_settle_rounds
+
 # REPAIR ON GLOBAL ROUTES
 # Setup repair here sizes cells and adds no buffers. The ends that fail on global routes are the scan
 # inputs that feed fab_clk registers at the spine centre, 130 um from their pins, which no buffer mends,
@@ -126,5 +133,11 @@ estimate_parasitics -global_routing
 report_clock_arrivals global_route
 report_scenes global_route
 report_cells global_route
-check_tile_offsets global_route $tile_clock_limit 0
+
+# The repair moves cells beside the tree too. A tile that it took beyond the bound is trimmed once more,
+# and its hold is then left to the routed repair.
+settle_tile_clocks global_route $tile_clock_aim $tile_clock_limit $tile_clock_settle $tile_clock_reach \
+    $tile_clock_drivers $tile_clock_delays $tile_clock_settle_rounds
+check_placement -verbose
+check_tile_offsets global_route $tile_clock_limit
 save_stage global_route

@@ -65,6 +65,8 @@ set sram_clock_reach 80.0       ;# um from a macro's clock pin to the tree net t
 set fabric_delay_buffer BUFx2_ASAP7_75t_R
 set tile_clock_aim 3.0          ;# ps, tile flops after the block's own mean flop, at SS and FF
 set tile_clock_limit 10.0       ;# ps, the most that a tile's flops may lie off the block's own
+set tile_clock_settle 7.0       ;# ps, beyond which a tile is trimmed again on full routes
+set tile_clock_settle_rounds 2
 set tile_clock_reach 80.0       ;# um from a tile's clock pin to the tree net that feeds its driver
 set tile_clock_drivers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
     BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}

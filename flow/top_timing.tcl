@@ -306,7 +306,7 @@ proc aim_tile_clocks {stage aim limit reach drivers delays {passes 2}} {
 }
 set ::aim_pass 0
 
-proc aim_tile_pass {stage aim limit reach drivers delays} {
+proc aim_tile_pass {stage aim limit reach drivers delays {only {}}} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     estimate_parasitics -global_routing
@@ -328,6 +328,7 @@ proc aim_tile_pass {stage aim limit reach drivers delays} {
     foreach tile [lsort [lmap inst [$block getInsts] {
             if {[[$inst getMaster] getName] ne "ring_tile"} continue
             $inst getName }]] {
+        if {[llength $only] && $tile ni $only} continue
         set iterm [[$block findInst $tile] findITerm ring_clk]
         set box [$iterm getBBox]
         set tile_box [[$block findInst $tile] getBBox]
@@ -459,4 +460,82 @@ proc aim_tile_pass {stage aim limit reach drivers delays} {
         }
     }
     global_route -end_incremental
+}
+
+# TILE CLOCK SETTLE
+# A trim is chosen on incremental global routes, with its cells where they were put. Legalization and a
+# full global route come after it, and they moved one tile by 5 ps and put another placement 0.7 ps over
+# the limit. The offsets are therefore taken again on full routes of the legalized block, and a tile
+# that lies beyond the bound is trimmed again, for at most a few rounds. Each round logs the offsets as
+# trimmed, once legalized and on full routes, which tells the two causes apart.
+proc own_flop_means {} {
+    set own [dict create]
+    foreach corner $::env(FLOW_CORNERS) {
+        dict set own $corner [own_flop_mean $corner]
+    }
+    return $own
+}
+
+proc all_tile_offsets {} {
+    set own [own_flop_means]
+    set offsets [dict create]
+    foreach pin [lsort -dictionary [lmap pin [get_pins u_tile*/ring_clk] { get_full_name $pin }]] {
+        dict set offsets [lindex [split $pin /] 0] [tile_offsets [get_pins $pin] $own]
+    }
+    return $offsets
+}
+
+proc format_offsets {offsets} {
+    join [lmap offset $offsets { format %+.1f $offset }] " / "
+}
+
+# The trim names its cells by pass, and a later stage goes on from the passes already in the block.
+proc last_aim_pass {} {
+    set last 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clkbuf_aim(\d+)_} [$inst getName] -> pass]} {
+            set last [expr {max($last, $pass)}]
+        }
+    }
+    return $last
+}
+
+proc settle_tile_clocks {stage aim limit bound reach drivers delays rounds} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -global_routing
+        set beyond {}
+        dict for {tile offsets} [all_tile_offsets] {
+            if {[tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]] > $bound} {
+                lappend beyond $tile
+            }
+        }
+        if {![llength $beyond]} {
+            puts "$stage: every tile within $bound ps of the block's own flops on full routes"
+            return
+        }
+        puts "$stage: settle $round, [join $beyond {, }] beyond $bound ps on full routes"
+
+        set ::aim_pass [last_aim_pass]
+        incr ::aim_pass
+        aim_tile_pass $stage $aim $limit $reach $drivers $delays $beyond
+        global_connect
+        estimate_parasitics -global_routing
+        set trimmed [all_tile_offsets]
+
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        set legalized [all_tile_offsets]
+
+        global_route
+        estimate_parasitics -global_routing
+        set full [all_tile_offsets]
+        foreach tile [dict keys $full] {
+            puts [format "%s: settle %d, %s %s ps as trimmed, %s legalized, %s on full routes (SS / FF)" \
+                $stage $round $tile [format_offsets [dict get $trimmed $tile]] \
+                [format_offsets [dict get $legalized $tile]] [format_offsets [dict get $full $tile]]]
+        }
+    }
+    estimate_parasitics -global_routing
 }
