@@ -722,6 +722,18 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - not routed
      -
      - `placements-1 <placements-1.rst>`_
+   * - placements-2
+     - monkfish_ring
+     - the released placement and the three of placements-1 with Release 1.3's tile and a settle step
+       after the trims; the router's drift within a session found, the released global route
+       database 10.9 ps off on a fresh route; released to the final database
+     - +2.4 (final)
+     - 0
+     - +14.3 (FF)
+     -
+     -
+     - 6,335.7 own
+     - `placements-2 <placements-2.rst>`_
 
 Pictures of the placed levels from place-2, of the routed levels of Release 1.1 (signoff-5 and
 signoff-top-6, the spares in), and drop-1's drop maps around the block's worst VSS point are in
