@@ -90,7 +90,7 @@ released, main's flow       6.5 / 5.1    7.3 / 5.2    6.4 / 6.1     6.5 / 4.1   
 released (``b13_steady``)   6.5 / 5.1    7.3 / 5.2    4.2 / 4.7     10.9 / 5.3   1,523 (2.03%)  +29.9
 narrow                      7.4 / 7.2    8.3 / 6.2    7.7 / 6.1     7.5 / 6.1    795 (1.05%)    +34.7
 (``b13_steady_narrow``)
-seed2                       4.2 / 8.6    4.8 / 8.6    pending       pending      pending        pending
+seed2                       4.2 / 8.6    4.8 / 8.6    6.4 / 7.7     6.6 / 6.8    564 (0.78%)    +24.1
 (``b13_steady_seed2``)
 seed3                       5.8 / 9.5    4.3 / 9.2    4.9 / 8.3     4.2 / 9.1    1,249 (1.72%)  +28.2
 (``b13_steady_seed3``)
@@ -102,6 +102,8 @@ u_tile2, u_tile3 and u_tile4 in the narrow tree stage, and two or three tiles in
 and seed3. Where a tile was trimmed in its last round it can end off the bound again (seed3 ended its
 tree stage with u_tile7 at +9.5 ps at FF). Every placement stays far under 3.5% hold buffers at global
 route, and seed3, which the tree stage stopped in placements-1, passes both stages with the new views.
+On a fresh route every database is within 10 ps but the released global route database, which is the
+one that the settle step moved most.
 
 The final database
 ------------------
@@ -137,4 +139,6 @@ What failed or was not checked
 - The global route figure does not foretell the offset on extracted wires with the 1.3 tile (up to
   +20.5 ps at SS), nor the routed hold repair (about 5,260 buffers, 6.6% of own area, against 2.57% in
   block-recovery-1). This shift was not diagnosed further.
+- The first runs of seed2 and seed3 were ended by the kernel when the machine ran out of memory (each
+  tree stage holds about 11 GB), and both were run again from their placed databases.
 - Sign-off was not run on any of these layouts.
