@@ -98,12 +98,11 @@ seed3                       5.8 / 9.5    4.3 / 9.2    4.9 / 8.3     4.2 / 9.1   
 
 The settle step did not act in the released tree stage (every tile within 7 ps), so that stage equals
 main's. It trimmed u_tile4 and u_tile7, then u_tile0 and u_tile7, in the released global route stage,
-u_tile2, u_tile3 and u_tile4 in the narrow tree stage, and two or three tiles in both stages of seed2
-and seed3. Where a tile was trimmed in its last round it can end off the bound again (seed3 ended its
+u_tile2, u_tile3 and u_tile4 in the narrow tree stage, and one to four tiles a round in the other
+stages of the variants. Where a tile was trimmed in its last round it can end off the bound again (seed3 ended its
 tree stage with u_tile7 at +9.5 ps at FF). Every placement stays far under 3.5% hold buffers at global
 route, and seed3, which the tree stage stopped in placements-1, passes both stages with the new views.
-On a fresh route every database is within 10 ps but the released global route database, which is the
-one that the settle step moved most.
+On a fresh route every database is within 10 ps except the released global route database.
 
 The final database
 ------------------
