@@ -55,7 +55,7 @@ layer adjustment set again before each     +10.9 / +1.5     +5.0 / -0.6
 
 The first route of a fresh session repeats exactly. The global route stage's first figures on the
 tree database are those of ``b13_int`` to 0.1 ps, although that build ran at 4 threads and ours at 2.
-Every later route in the session differs from it by up to 6 ps at a tile, and neither the seed nor the
+Every later route in the session differs from it by up to 7 ps at a tile, and neither the seed nor the
 layer adjustment brings it back. The tree stage runs the router many times in one session (a full route
 before and after each trim, and an incremental one for every trial), so its last figures, and those on
 which the trims choose, are not those that the next stage or the offset check will see. This is
