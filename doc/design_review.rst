@@ -5,7 +5,9 @@ Each row is a fault of the plan, shown by working one concrete case through it. 
 and the Monkfish-RING interface carry every fix. No target was relaxed. Rows R1 to R12 come from the
 first revision of the plan, and rows C1 to C3 from the reserve and spill rules of the second, where the
 cases were worked on paper. Rows D1 to D4 were found since by the testbench, the protocol models and the
-first placements, and each names the run that found it.
+first placements, and each names the run that found it. Rows E1 to E8 come from the review of Release
+1.3's clock and scan changes (the tile clock aim, the tile's tree cells and the tile chains stitched
+along the tree), worked on the plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -199,6 +201,75 @@ first placements, and each names the run that found it.
      - ``STATUS.RING_RESET`` is read through a register.
      - place-2: the block has +63.7 ps in func and +543.6 ps in shift with ideal clocks. Sign-off
        timing passes in every mode at SS and FF, +31.8 ps setup and +10.3 ps hold (signoff-top-4).
+   * - E1
+     - Each tile is held within 10 ps of the block's own flops, so two tiles may lie 20 ps apart. The ring
+       link budgets (353 + 167 + 393 + 30 ps) leave nothing for that, and the end turn from stop 3 to stop
+       4 would miss setup at SS by 20 ps with stop 3 at +10 and stop 4 at -10 ps.
+     - high
+     - The plan says that the links must absorb the difference between tiles and that the block's
+       sign-off and flat timing judge them with the tiles' actual arrivals. The final tiles lie +2.0 to
+       +9.6 ps after the block's flops at SS and +1.3 to +4.1 ps at FF, 7.6 and 2.8 ps apart
+       (block-trim-1).
+     - Sign-off slack of the block, which times every link through the tiles' views at their pins'
+       arrivals, and flat timing through both levels at SS and FF (``make check-flat-timing``), in
+       signoff-top-8.
+   * - E2
+     - The engines are built to one latency, but the tiles now sit up to 10 ps off the block's flops. A
+       tile at +10 ps would take 10 ps of the engine's setup at SS or hold at FF, unseen by a check that
+       refers to the tile.
+     - high
+     - None needed in the checks: the block's port budgets count from the top's register nearest the
+       mean arrival at each corner, and the block's timing adds each tile's actual clock arrival, so a
+       late tile shows in the engine ports' slack. The integration notes give the reference and the
+       tiles' offsets.
+     - Sign-off sdc and slack of the block in every mode at SS and FF (signoff-top-8).
+   * - E3
+     - One adjustment per tile pin cannot meet the 3 ps aim at both SS and FF, since the tile's tree and
+       the block's scale differently between corners.
+     - medium
+     - The stage aims at SS and FF together, keeps the trial nearest the aim at both, and stops when
+       either corner lies more than 10 ps off. The final offsets are within 10 ps at both corners.
+     - The tree stage's, global route stage's and recovery stage's offset lines and their bad inputs
+       (``make top-cts-offset-bad top-recover-offset-bad``), block-recovery-1, block-trim-1.
+   * - E4
+     - If the SRAMs' 35 ps lead counted from a mean over every flop, moving the tiles 27 ps later would
+       move the macro clocks too and cut their hold margin.
+     - medium
+     - None needed: the macros' aim counts from the top's own flops, which the tile aim does not move.
+       The plan now says so.
+     - Sign-off hold at FF into the SRAMs (signoff-top-8). The SRAM inputs take 878 hold buffers in the
+       block (block-recovery-1).
+   * - E5
+     - The 10 ps window is judged on global routes alone, so a tile could leave it on the extracted
+       wires and pass.
+     - low
+     - The recovery stage measures each tile on the extracted wires, trims the cells that serve that
+       tile alone, and stops when a tile stays more than 10 ps off. The routes had moved tiles by up to
+       13 ps (block-trim-1).
+     - ``make top-recover-offset-bad`` and the recovery stage's offset lines (block-trim-1).
+   * - E6
+     - Resizing a leaf that drives two tiles' pins for one tile moves the other, and the result follows
+       the order in which the pins are trimmed.
+     - low
+     - Every trim is followed by a measurement of all eight tiles, and the routed trim changes only cells
+       that serve one tile alone.
+     - The stages' offset lines of every tile after each pass (block-recovery-1, block-trim-1).
+   * - E7
+     - The requirements ask for placement-ordered chains, and the tile's chains now follow the clock
+       tree.
+     - low
+     - The order stays one of placement: the tree's leaf clusters are clusters of placed flops, and the
+       stitch takes the nearest branch and then the nearest flop. Lengths, ports and parity are
+       unchanged.
+     - ``make chains`` and the scan shift simulation of both levels' final netlists (signoff-top-8),
+       tile-recovery-1.
+   * - E8
+     - The plan's opening says that no clock tree, routing or extraction has been run, while its clock
+       paragraphs cite measured figures.
+     - low
+     - The opening now says that measured figures name their run and that a figure without one is a
+       budget or an estimate.
+     - The plan.
 
 A high fault loses or corrupts records, breaks a port protocol, blocks a stop or misses a sign-off
 target. A medium fault costs throughput, area or test access without losing data.

@@ -9,9 +9,9 @@ Here we derive the sizes, budgets and bounds behind them.
 
 The tile and block outlines come from synthesis and placement (tile-synth-1, place-2), the refill rate,
 throughput and MBIST figures from the testbench on the RTL (bench-1), and the waiting bound from the
-protocol models (model-1). No clock tree, routing, extraction or FF-corner analysis has been run. The
-clock insertion delays and skews, the IR drops and every figure that depends on a step after placement
-are therefore still estimates or budgets, and they are marked as such below.
+protocol models (model-1). The budgets and aims below were set before any clock tree, routing or
+extraction had been run. The figures measured since, on routed and extracted layouts at SS and FF, name
+the run that made them, and a figure that names no run is a budget or an estimate.
 
 Tile size
 ---------
@@ -178,6 +178,28 @@ spine feeds each tile's clock pin, the top's registers and the macros. The tree 
 not at the tile pins. A tile pin receives the clock earlier by the tile's mean insertion delay, measured
 on the tile's clock tree. The top's registers and the macros' clock pins sit behind a delay trunk that
 adds the same amount, so that every sink of the block is clocked at about the same time.
+
+The tree builder balances each tile as one sink, made early by its view's insertion, but where the tile
+pins land against the block's own flops follows the trunk, which turns with the placement. Left alone,
+it clocked the tiles' flops up to 28 ps ahead of the block's flops at SS (holdbuf-1, block-recovery-1),
+and every path that a tile launches into the block then needed hold padding. The tree stage therefore
+aims each tile clock pin so that the tile's mean flop is clocked 3 ps after the block's mean flop, at SS
+and at FF. A pin keeps its leaf with the leaf resized, takes a driver of its own on an ungated tree net
+nearby, or gets delay buffers, whichever brings it nearest the aim on global routes. The 3 ps favour the
+tiles' launches into the block, which outnumber their captures. The stage stops when any tile's flops
+lie more than 10 ps off the block's own at either corner. The extracted wires move every clock earlier,
+the block's short leaves more than the tiles, whose last 190 ps lie inside their views, so the routes
+left tiles up to 13 ps later than on global routes (block-trim-1). The recovery stage after routing
+therefore measures every tile on the extracted wires again, trims the cells that serve that tile alone,
+and stops in the same way.
+Two tiles may then differ by up to 20 ps, which the ring links between them must absorb. The ring link
+budgets below leave nothing for that, so the block's sign-off and flat timing judge the links with the
+tiles' actual arrivals at SS and FF. The macros' aim counts from the top's own flops, not from the
+tiles'.
+
+Inside the tile the tree is built from ``BUFx4`` and ``BUFx8`` with a ``BUFx8`` root. The tree builder
+puts the root cell at the head of every gated branch too, and ``BUFx12f`` there drew 0.86 mW of the
+tile's 1.49 mW of clock buffers (tile-recovery-1).
 
 ==========================================  ============  ============
 segment                                     limit         aim
@@ -431,7 +453,9 @@ Scan
 
 The block has 32 chains. Each starts at a ``scan_in`` pin, runs through a segment of top flops and a
 lockup latch, then through one of the four chains of a tile, and ends at the matching ``scan_out`` pin.
-The chains are ordered by placement.
+The top's segments are ordered by placement. The tile's chains are stitched by placement first and
+stitched again once the tile's tree is built, along the tree, so that consecutive flops share a leaf
+branch.
 
 ==============================  ==============================================================
 item                            figure
@@ -445,7 +469,12 @@ lockup latches                  32 at tile entry and 2 where chains 22 and 23 ch
 ==============================  ==============================================================
 
 The tile's four chains differ by at most one flop, and every tile is the same, so the balance is set in
-the top, whose segments differ by at most one flop. A chain takes its flops one clock gate at a time,
+the top, whose segments differ by at most one flop. Stitched by place alone, 795 of the tile's 800
+hold-padded shift hops ran from one clock leaf to another (holdbuf-2). The second stitch walks the
+built tree depth first, the nearest branch and then the nearest flop, and keeps each chain's flops,
+ports and length. Each chain's last flop stays last, because the way from it to ``scan_out`` passes
+cells that the logic shares. 5,167 of the 5,557 links then lie inside one leaf branch, and the tile's
+shift paths need 5 hold buffers instead of 802 (tile-recovery-1). A chain takes its flops one clock gate at a time,
 and each gate's group is swept in bands of 2.7 um, so that most shift paths stay on one branch of the
 tree. Taken by location alone, the chains jumped between the bank controllers' gated branches, and
 hold repair put 7,393 buffers on the block, most of them on those paths (top-route-3). A segment that
