@@ -8,7 +8,8 @@ read_db $database
 
 # CELLS
 # Taps, fill and decap are left out, and so are macros: at the block the tiles and SRAMs are counted
-# apart, so both shares are those of the spine's own cells. Hold repair names its buffers hold*.
+# apart, so both shares are those of the spine's own cells. Hold repair names its buffers hold*, and a
+# delay cell counts as a hold buffer under any name.
 set cells 0
 set slvt 0
 set area 0.0
@@ -23,7 +24,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
         incr slvt
     }
-    if {[string match hold* [$inst getName]]} {
+    if {[string match hold* [$inst getName]] || [string match HB* [$master getName]]} {
         incr hold_cells
         set hold_area [expr {$hold_area + $cell_area}]
     }

@@ -13,7 +13,7 @@ GROUPS = [
     ("clock", "clock tree buffers, clock gates and the other cells on clock nets"),
     ("registers", "flops and latches"),
     ("combinational", "port buffers, setup repair buffers, spares and synthesized logic"),
-    ("hold", "hold buffers, hold*"),
+    ("hold", "hold buffers, hold* and delay cells"),
     ("macros", "SRAMs and tiles"),
     ("physical", "taps and fill"),
 ]
@@ -65,7 +65,8 @@ def classify(row, clock_cells, sequential_cells):
         return "macros", "sram_liberty"
     if re.match(r"(TAPCELL|FILLER|DECAP)", cell):
         return "physical", ""
-    if name.startswith("hold"):
+    # A delay cell counts as a hold buffer under any name, as the hold breakdown counts it.
+    if name.startswith("hold") or cell.startswith("HB"):
         return "hold", ""
     if name in clock_cells or name.startswith("clkbuf") or cell.startswith("ICG"):
         return "clock", ""
