@@ -75,7 +75,7 @@ set setup_margin 10
 set hold_margin 10
 
 # RECOVERY
-set recover_setup_margin 40    ;# ps of setup at SS on extracted wires that sizing down must leave
+set recover_setup_margin 32    ;# ps of setup at SS on extracted wires that sizing down must leave, 2 below the worst path
 
 # ROUTING
 set eco_slew_margin 20         ;# percent of the slew limit kept in hand by the routed repair
