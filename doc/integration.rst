@@ -8,10 +8,11 @@ AXI4-Stream engine pairs on the north and south edges, AHB-Lite on the west edge
 ports. The ports and registers are specified in the Monkfish-RING interface, and the derivations are in
 the Monkfish-RING plan.
 
-These notes describe Release 1.2, a metal-only revision of 1.1's block that reads its own revision codes
-(see Release 1.2 below). The tile and the revised block were signed off in signoff-top-7, which also
-timed both levels flat and ran the project's checks on the final netlists and databases. Figures below
-that name an earlier run are those of 1.1's layout, whose cells, clock tree and base layers 1.2 keeps.
+These notes describe Release 1.3, in which both levels are laid out anew on the function and
+abstracts of Release 1.2 (see Release 1.3 below). It reads 1.2's revision codes, and each level's LEF
+equals 1.2's, so a chip built on 1.2 needs new GDS, netlist and timing views and nothing else. Both
+levels were signed off in signoff-top-8, which also timed them flat and ran the project's checks on the
+final netlists and databases. Figures below that name an earlier run are those of an earlier layout.
 
 Hand-off views
 --------------
@@ -28,36 +29,21 @@ names their release:
 - the chain definitions, and for the block the MBIST results of a clean session and of a session with a
   stuck cell.
 
-The block's views are those of Release 1.2, which the ECO stage writes into ``build/eco/monkfish_ring``
-from 1.1's base (see Release 1.2 below). Release 1.2 leaves the tile as it is, so the tile's views are
-1.1's.
-
-==================  ========================  ==========================================================
-view                ``ring_tile``             ``monkfish_ring``
-==================  ========================  ==========================================================
-GDS, LEF, netlist   1.1                       1.2, from the revision's final database
-Liberty             1.1                       1.2, written with 1.1's tile models of the same corner
-SPEF, SDC           1.1                       1.2, from the revision's final database
-chains              1.1                       1.2, traced in the revision's database and equal to 1.1's
-MBIST results       none                      1.2, from the revision's final netlist, IDCODE 0x24D5_2001
-==================  ========================  ==========================================================
-
-``make handoff HANDOFF_BLOCK_RELEASE=1.1`` writes the views of 1.1's block instead, with MBIST results
-that read IDCODE 0x14D5_2001.
+Every view of both levels is Release 1.3's, written from its final databases. The chain definitions
+change, since the tile's chains are now stitched along its clock tree, and so do the netlists,
+parasitics, GDS and MBIST results.
 
 A fresh session reads every view back against the netlist (handoff-1, handoff-2). The block's SS model
 agrees with its routed timing to within 1 ps on the engine, AHB and TAP ports. Its delay arcs carry no
 derates: a parent that applies none of its own reads the outputs 21 to 61 ps early (handoff-2). The model
 also drops the one-period bound from ``fab_rst_n`` to ``ahb_hreadyout``, which the parent must set.
 
-Both of 1.2's abstracts equal 1.1's in outline, in every pin and supply pin, and in every obstruction
-(handoff-2), so a chip floorplan built on 1.1 takes 1.2 unchanged. The SS model differs from 1.1's where
-the revision rewired the ID read and the capture of IDCODE. The clock-to-output of ``ahb_hrdata[1]`` and
-``ahb_hrdata[0]`` is up to 247 ps and 173 ps longer, and that of 18 other ``ahb_hrdata`` bits up to 37 ps
-longer, since the new gates load the read decode. ``tck``'s minimum period rose by 31 ps to 1.06 ns,
-against a ``tck`` period of 20 ns. Every other value on the engine, AHB and TAP ports moved by less than
-2.5 ps. The ECO stage times ``ahb_hrdata[1]`` at 291 ps of setup slack at SS after the change, against
-554 ps before, so the chip must re-time the AHB read data with 1.2's model.
+Both of 1.3's abstracts equal 1.2's in outline, in every pin and supply pin, and in every obstruction
+(handoff-3), so a chip floorplan built on 1.2 takes 1.3 unchanged. The SS model differs from 1.2's
+throughout, since both levels were laid out anew. The AHB read data did not come back to 1.1's timing:
+``ahb_hrdata[1]`` keeps 1.2's clock-to-output of 1,343 ps, and the other bits moved by -113 to +282 ps
+against 1.2, all inside the 1.25 ns budget. The engine setup arcs fell by 54 ps on average. The chip must
+re-time the block with 1.3's model.
 
 Outline and pins
 ----------------
@@ -920,3 +906,15 @@ stay on M4 and below.
 
 The manufacturer field of IDCODE is still 0x000. It is a constant in the locked RTL, so setting it is a
 further ECO of this kind.
+
+Release 1.3
+-----------
+
+Release 1.3 lays both levels out anew on the function and abstracts of 1.2. It reads 1.2's revision
+codes and changes nothing at the ports or registers. The tile's chains are stitched along its clock
+tree, so its chain definitions are new, and the block's tree aims each tile clock pin so that the tile's
+flops are clocked 3 ps after the block's own mean flop at SS and FF. On the final wires the tiles lie
++2.0 to +9.6 ps after the block's flops at SS and +1.3 to +4.1 ps at FF (block-trim-1). The port
+budgets still count from the block's register nearest the mean arrival, so an engine must be built to
+that arrival as before. The plan gives the clock and scan structure, and design review rows E1 to E8 the
+faults found in it.

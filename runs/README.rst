@@ -746,6 +746,37 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      - 6,335.7 own
      - `placements-2 <placements-2.rst>`_
+   * - placements-3
+     - monkfish_ring
+     - released flow on three further placements with 1.3's tile: narrow and seed 2 within 9.1 ps,
+       seed 3 stopped by the tree stage
+     -
+     -
+     -
+     -
+     -
+     -
+     - `placements-3 <placements-3.rst>`_
+   * - signoff-top-8
+     - both
+     - sign-off of 1.3: tile PASS under the release bars, block fails its power goal alone (143.32 mW)
+     - +48.3 / +40.0
+     - 0
+     - +9.8 / +12.7
+     -
+     - 0
+     - 2,904 / 6,018
+     - `signoff-top-8 <signoff-top-8.rst>`_
+   * - handoff-3
+     - both
+     - 1.3's views, each LEF equal to 1.2's, the SS model listed against 1.2's
+     -
+     -
+     -
+     -
+     -
+     -
+     - `handoff-3 <handoff-3.rst>`_
 
 Pictures of the placed levels from place-2, of the routed levels of Release 1.1 (signoff-5 and
 signoff-top-6, the spares in), and drop-1's drop maps around the block's worst VSS point are in

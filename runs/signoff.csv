@@ -50,19 +50,19 @@ monkfish_ring,bench_uniform_self_pct,10.6
 monkfish_ring,bench_wait_max,95
 monkfish_ring,bench_window_end_ns,4549.3
 monkfish_ring,bench_window_start_ns,777.3
-monkfish_ring,cell_area_um2,6204.42
+monkfish_ring,cell_area_um2,6017.75
 monkfish_ring,core_area_um2,83718.4
 monkfish_ring,die_area_um2,83870.6
 monkfish_ring,excepted_endpoints,6120
 monkfish_ring,exceptions,21
-monkfish_ring,hold_slack_ns,0.012111
+monkfish_ring,hold_slack_ns,0.012696
 monkfish_ring,max_delays_ns,3.443
 monkfish_ring,period_ns,0.943
-monkfish_ring,power_mw,149.251
-monkfish_ring,setup_slack_ns,0.016222
-monkfish_ring,synth_cells,17315
+monkfish_ring,power_mw,143.322
+monkfish_ring,setup_slack_ns,0.039975
+monkfish_ring,synth_cells,17550
 monkfish_ring,timed_endpoints,99682
-monkfish_ring,wire_length_um,649663
+monkfish_ring,wire_length_um,647140
 monkfish_ring_eco,bench_aging_exact_misses,0
 monkfish_ring_eco,bench_all_to_one_bound_pct,14.29
 monkfish_ring_eco,bench_all_to_one_pct,4.2
