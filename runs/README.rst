@@ -777,6 +777,17 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      -
      - `handoff-3 <handoff-3.rst>`_
+   * - release-5
+     - both
+     - Release 1.3 from a fresh clone: tile PASS under the release bars, block fails its power goal alone
+       (143.32 mW), every figure as in signoff-top-8
+     - +48.3 / +40.0
+     - 0
+     - +9.8 / +12.7
+     -
+     - 0
+     - 2,904 / 6,018
+     - `release-5 <release-5.rst>`_
 
 Pictures of the placed levels from place-2, of the routed levels of Release 1.1 (signoff-5 and
 signoff-top-6, the spares in), and drop-1's drop maps around the block's worst VSS point are in
