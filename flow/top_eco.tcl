@@ -1,6 +1,60 @@
 source $env(FLOW_DIR)/setup.tcl
 source $env(FLOW_DIR)/top_timing.tcl
 set ::clock_tree_built 1
+# THRESHOLD RECOVERY
+# The cells that routing repair gave the faster threshold draw up to a fifth more internal power than
+# their slower twins, which have the same outline and pins, so the swap needs no new wires. A cell takes
+# its slower twin where setup at SS keeps threshold_setup_margin through it, and hold through it keeps
+# its value or threshold_hold_floor, on the extracted wires. The clock network, port buffers, lockup
+# latches, spares, hold buffers and registers stay as they are.
+set threshold_setup_margin 40.0   ;# ps, 6 above the worst setup end here and 10 above the block's goal
+set threshold_hold_floor 20.0     ;# ps
+proc worst_slack {pins property} {
+    tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin $property }]
+}
+proc recover_thresholds {stage setup_margin hold_floor} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> base]} continue
+        set name [$inst getName]
+        if {[regexp {^(clkbuf_|fab_clk_delay|scan_lockup_|port_buffer_|spare_|hold)} $name]} continue
+        if {[$inst isDoNotTouch] || [$master isSequential] || [$master getType] ne "CORE"} continue
+        set twin [$db findMaster ${base}_ASAP7_75t_R]
+        if {$twin eq "NULL"} continue
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$iterm isOutputSignal]} {
+                lappend outputs [get_pins $name/[[$iterm getMTerm] getName]]
+            }
+        }
+        if {![llength $outputs]} continue
+        if {[llength [concat {*}[lmap pin $outputs { get_property $pin clocks }]]]} continue
+        set setup [worst_slack $outputs slack_max]
+        if {$setup < $setup_margin} continue
+        lappend candidates [list $inst $twin $outputs $setup [worst_slack $outputs slack_min]]
+    }
+    puts "$stage: [llength $candidates] cells of the faster threshold keep $setup_margin ps of setup"
+    set swapped 0
+    set kept 0
+    foreach candidate [lsort -real -decreasing -index 3 $candidates] {
+        lassign $candidate inst twin outputs setup hold
+        set master [$inst getMaster]
+        $inst swapMaster $twin
+        if {[worst_slack $outputs slack_max] < $setup_margin
+            || [worst_slack $outputs slack_min] < min($hold, $hold_floor)} {
+            $inst swapMaster $master
+            incr kept
+        } else {
+            incr swapped
+        }
+    }
+    puts "$stage: $swapped cells take the slower threshold, $kept keep the faster for their setup or hold"
+}
+
 load_stage recover
 bar_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -51,10 +105,13 @@ puts "eco: [check_antennas -report_file $level_dir/antenna.rpt] antenna violatio
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+extract_routed $platform/rcx_patterns.rules
+recover_thresholds eco $threshold_setup_margin $threshold_hold_floor
 save_stage final
 
 # ROUTED TIMING AFTER
-extract_routed $platform/rcx_patterns.rules
+# The threshold recovery changed no wire, so the extraction above still holds.
 report_clock_arrivals eco
 check_tile_offsets eco $tile_clock_limit 0
 report_scenes eco
