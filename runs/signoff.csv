@@ -58,7 +58,7 @@ monkfish_ring,exceptions,21
 monkfish_ring,hold_slack_ns,0.012696
 monkfish_ring,max_delays_ns,3.443
 monkfish_ring,period_ns,0.943
-monkfish_ring,power_mw,143.322
+monkfish_ring,power_mw,143.262
 monkfish_ring,setup_slack_ns,0.039975
 monkfish_ring,synth_cells,17550
 monkfish_ring,timed_endpoints,99682
