@@ -788,6 +788,28 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - 0
      - 2,904 / 6,018
      - `release-5 <release-5.rst>`_
+   * - threshold-1
+     - monkfish_ring
+     - the ECO stage gives routing repair's faster-threshold cells their slower twins where setup keeps
+       40 ps: 1,770 of 2,226 swapped, no wire changed
+     - +33.8 (stage)
+     - 0
+     - +13.0 (stage, FF)
+     -
+     - 0
+     - 6,018
+     - `threshold-1 <threshold-1.rst>`_
+   * - release-6
+     - both
+     - Release 1.3 from a fresh clone of e4956ab: SIGNOFF PASS for the tile and the block under the
+       release bars, block power 143.26 mW, hand-off and LEF comparison PASS
+     - +48.3 / +40.0
+     - 0
+     - +9.8 / +12.7
+     -
+     - 0
+     - 2,904 / 6,018
+     - `release-6 <release-6.rst>`_
 
 Pictures of the placed levels from place-2, of the routed levels of Release 1.1 (signoff-5 and
 signoff-top-6, the spares in), and drop-1's drop maps around the block's worst VSS point are in
