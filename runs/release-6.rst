@@ -33,3 +33,6 @@ lie 53.9 ps under 1.2's at the median. The run ended at 15:58:46 UTC, 57 minutes
 
 Swapped cells most likely lie on AHB paths too, which would explain why those arcs moved against release-5 (not traced); each keeps
 40 ps of setup in the ECO stage's timing, and the block's sign-off setup is unchanged.
+
+CI ran on b6711ab (this record's commit, whose build files equal e4956ab's) in a fresh clone with an empty HOME: 11
+passed, 0 failed, with the expected refusals of its bad inputs.
