@@ -46,10 +46,11 @@ if {$block_mode eq "shift"} {
     set_output_delay {*}$ring_outside -max 4500 [get_ports scan_out*]
     set_output_delay {*}$ring_outside -min 0 [get_ports scan_out*]
 } else {
-    # The scan ports keep 45% of the ring period at speed as well.
-    set_input_delay {*}$ring_outside -max 424 [get_ports scan_in*]
+    # The scan ports keep 45% of the grade's ring period at speed as well (424 ps at 943, 375 at 833).
+    set scan_budget [expr {round(0.45 * $ring_grade_period)}]
+    set_input_delay {*}$ring_outside -max $scan_budget [get_ports scan_in*]
     set_input_delay {*}$ring_outside -min 0 [get_ports scan_in*]
-    set_output_delay {*}$ring_outside -max 424 [get_ports scan_out*]
+    set_output_delay {*}$ring_outside -max $scan_budget [get_ports scan_out*]
     set_output_delay {*}$ring_outside -min 0 [get_ports scan_out*]
 }
 
@@ -71,7 +72,7 @@ if {$block_mode eq "shift"} {
     set_case_analysis 1 $reset_pins
 } else {
     # Asynchronous reset pins are bounded by one ring_clk period, the fastest clock that they reach.
-    set_max_delay 943 -ignore_clock_latency -from $reset_pins
+    set_max_delay $ring_grade_period -ignore_clock_latency -from $reset_pins
     # The fabric reset drops ahb_hreadyout without a clock, and the master reads it at its next fab_clk
     # edge, so that path has one fabric period with the output budget in it.
     set_max_delay 2500 -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_ports ahb_hreadyout]
@@ -86,20 +87,20 @@ if {$block_mode eq "shift"} {
 # has no hold check, as the clocks are asynchronous. In shift the fabric pair is synchronous.
 if {$block_mode ne "shift"} {
     # Configuration requests and their data, fab_clk to ring_clk.
-    set_max_delay 943 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks ring_clk]
+    set_max_delay $ring_grade_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks ring_clk]
     # The same crossing has no hold check between asynchronous clocks.
     set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks ring_clk]
     # Acknowledges, counters and status, ring_clk to fab_clk.
-    set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks fab_clk]
+    set_max_delay $ring_grade_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks fab_clk]
     # The same crossing has no hold check between asynchronous clocks.
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks fab_clk]
 }
 # MBIST start and the ring reset into the TAP side, tck to ring_clk.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks ring_clk]
+set_max_delay $ring_grade_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks ring_clk]
 # The same crossing has no hold check between asynchronous clocks.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks ring_clk]
 # MBIST status and its handshake, ring_clk to tck.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks tck]
+set_max_delay $ring_grade_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks tck]
 # The same crossing has no hold check between asynchronous clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks tck]
 

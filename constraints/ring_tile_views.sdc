@@ -1,7 +1,14 @@
 set tile_mode func
 
+# GRADE
+# The functional ring period of the speed grade: 943 ps in the standard grade. The 1.2 GHz grade's mode
+# files set it to 833 ps and source these files.
+if {![info exists ring_grade_period]} {
+    set ring_grade_period 943
+}
+
 # RING_CLK
-create_clock -name ring_clk -period 943 [get_ports ring_clk]
+create_clock -name ring_clk -period $ring_grade_period [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 

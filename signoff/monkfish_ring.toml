@@ -21,12 +21,13 @@ synth = "$build/monkfish_ring/synth/monkfish_ring.v"
 def = "$build/monkfish_ring/final.def"
 gds = "$build/monkfish_ring/final.gds"
 
-# RELEASE 1.3 RECOVERY TARGETS
-# Power in the saturated window (149.25 mW in Release 1.2, 4% less), setup at SS in every mode (+16.2 ps in 1.2) and hold at FF
-# no lower than 1.2's (+12.1 ps in 1.2).
+# RELEASE 1.4 TARGETS AT 1.06 GHZ
+# The layout is built for the 1.2 GHz grade. At 1.06 GHz its power in the saturated window may be no higher
+# than Release 1.2's (149.25 mW), since the faster grade may spend at most what Release 1.3 took back.
+# Setup at SS in every mode and hold at FF stay at Release 1.3's targets (+30 ps, and +12.1 ps, 1.2's figure).
 [[goal]]
 figure = "power_mw"
-max = 143.3
+max = 149.25
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -1,7 +1,9 @@
 # The bumps file is written by the power grid stage, and the committed copy must equal the built one. The
 # logic file lists the block's crossings, scan and allowed structures.
+# The block's metal-only ECO is judged in the 1.2 GHz grade, the faster of the two that the layout
+# serves.
 include = [
-    "signoff/monkfish_ring.limits.toml",
+    "signoff/monkfish_ring_1200.limits.toml",
     "signoff/monkfish_ring_bumps.toml",
     "signoff/monkfish_ring_logic.toml",
 ]
@@ -60,19 +62,19 @@ to_ns = "window_end_ns"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/monkfish_ring_func.sdc"]
+sdc = ["constraints/monkfish_ring_1200_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/monkfish_ring_shift.sdc"]
+sdc = ["constraints/monkfish_ring_1200_shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/monkfish_ring_capture.sdc"]
+sdc = ["constraints/monkfish_ring_1200_capture.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/monkfish_ring_mbist.sdc"]
+sdc = ["constraints/monkfish_ring_1200_mbist.sdc"]
 
 # Each of the tile's timing views is written in a session with that corner alone.
 [[macro]]
@@ -98,8 +100,8 @@ input_ns = [0.0, 4.5]
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "capture", "mbist"]
-input_ns = [0.0, 0.424]
-output_ns = [0.0, 0.424]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
 load_ff = 10
 
 [[timing.port]]

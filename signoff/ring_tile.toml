@@ -10,12 +10,13 @@ synth = "$build/ring_tile/synth/ring_tile.v"
 def = "$build/ring_tile/final.def"
 gds = "$build/ring_tile/final.gds"
 
-# RELEASE 1.3 RECOVERY TARGETS
-# Power in the saturated window (10.14 mW in Release 1.2, 5% less), setup at SS in every mode (+47.0 ps in 1.2) and hold at FF
-# no lower than 1.2's (+9.1 ps in 1.2).
+# RELEASE 1.4 TARGETS AT 1.06 GHZ
+# The layout is built for the 1.2 GHz grade. At 1.06 GHz its power in the saturated window may be no higher
+# than Release 1.2's (10.14 mW), since the faster grade may spend at most what Release 1.3 took back.
+# Setup at SS in every mode and hold at FF stay at Release 1.3's targets (+47.0 and +9.1 ps, 1.2's figures).
 [[goal]]
 figure = "power_mw"
-max = 9.63
+max = 10.14
 
 [[goal]]
 figure = "setup_slack_ns"
@@ -58,11 +59,11 @@ load_ff = 5
 
 [[timing.port]]
 name = "ring_in_*"
-input_ns = [0.020, 0.520]
+input_ns = [0.010, 0.520]
 
 [[timing.port]]
 name = "ring_out_*"
-output_ns = [-0.020, 0.560]
+output_ns = [-0.010, 0.560]
 
 [[timing.port]]
 name = "eng_*"

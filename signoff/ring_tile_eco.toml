@@ -1,5 +1,6 @@
-include = "signoff/ring_tile.limits.toml"
-design = "designs/ring_tile.json"
+# The tile's metal-only ECO is judged in the 1.2 GHz grade, the faster of the two that the layout serves.
+include = "signoff/ring_tile_1200.limits.toml"
+design = "$build/tree/ring_tile_1200.json"
 
 # Built files, under the folder that -D build=FOLDER names. The ECO's netlist reference is the frozen
 # synthesized netlist, or that of the patched copy where the ECO changes the RTL.
@@ -29,15 +30,15 @@ to_ns = "window_end_ns"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ring_tile_func.sdc"]
+sdc = ["constraints/ring_tile_1200_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ring_tile_shift.sdc"]
+sdc = ["constraints/ring_tile_1200_shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/ring_tile_capture.sdc"]
+sdc = ["constraints/ring_tile_1200_capture.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -53,45 +54,45 @@ load_ff = 5
 
 [[timing.port]]
 name = "ring_in_*"
-input_ns = [0.020, 0.520]
+input_ns = [0.010, 0.590]
 
 [[timing.port]]
 name = "ring_out_*"
-output_ns = [-0.020, 0.560]
+output_ns = [-0.010, 0.613]
 
 [[timing.port]]
 name = "eng_*"
-input_ns = [-0.030, 0.420]
+input_ns = [-0.030, 0.430]
 output_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = "spill_credit"
-input_ns = [0.020, 0.350]
+input_ns = [0.020, 0.400]
 
 [[timing.port]]
 name = "refill_*"
-input_ns = [0.020, 0.350]
-output_ns = [-0.020, 0.563]
+input_ns = [0.020, 0.400]
+output_ns = [-0.020, 0.500]
 
 [[timing.port]]
 name = "spill_*"
-output_ns = [-0.020, 0.563]
+output_ns = [-0.020, 0.500]
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.020, 0.450]
+input_ns = [0.020, 0.500]
 
 [[timing.port]]
 name = "stop_id*"
-input_ns = [0.020, 0.450]
+input_ns = [0.020, 0.500]
 
 [[timing.port]]
 name = "stat_*"
-output_ns = [-0.020, 0.563]
+output_ns = [-0.020, 0.455]
 
 [[timing.port]]
 name = "ring_rst*"
-input_ns = [0.020, 0.350]
+input_ns = [0.020, 0.240]
 
 [[timing.port]]
 name = "scan_in*"
@@ -108,7 +109,7 @@ load_ff = 10
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "capture"]
-input_ns = [0.472, 0.672]
+input_ns = [0.417, 0.617]
 
 [[timing.port]]
 name = "scan_out*"

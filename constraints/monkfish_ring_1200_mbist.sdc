@@ -1,0 +1,5 @@
+# The 1.2 GHz grade, memory test mode: the ring clock at 833 ps.
+# Every other constraint is the standard grade's file, which this one sources.
+set ring_grade_period 833
+source [file join [file dirname [info script]] monkfish_ring_mbist.sdc]
+unset ring_grade_period
