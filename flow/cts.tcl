@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 # HOLD CELLS
 # Hold repair may use the kit's delay cells, which give two to three times the delay of a BUFx2 for their
 # area at FF. Synthesis still keeps them out of the logic.
-unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+free_delay_cells
 
 # PORT BUFFERS
 # A port whose net reaches logic gets a buffer of its own beside its pin, so that the outside meets one
@@ -328,6 +328,7 @@ report_corners cts
 # Hold is repaired here only where it fails on the estimated wires. The margin is added on the global
 # routes, where the wires are known well enough to keep the padding from being laid twice.
 repair_timing -setup -setup_margin $setup_margin
+raise_thresholds cts $slvt_target $slvt_limit_pct 0.5 0.0
 repair_hold_misses 0
 detailed_placement
 check_placement -verbose

@@ -50,9 +50,9 @@ $(ECO_BLOCK_DIR)/synth/monkfish_ring.v: $(ECO_BLOCK_DIR)/tree.stamp
 	@cp $(ECO_BLOCK_DIR)/patched/synth/monkfish_ring.v $@
 endif
 
-# The design file of the patched copy, which the block's ECO configuration names.
+# The design file of the patched copy, in the layout's grade, which the block's ECO configuration names.
 $(ECO_BLOCK_DIR)/monkfish_ring.json: designs/monkfish_ring.json $(ECO_BLOCK_DIR)/tree.stamp flow/eco_design.py
-	@python3 flow/eco_design.py $< $(ECO_BLOCK_DIR)/tree $@
+	@python3 flow/eco_design.py $< $(ECO_BLOCK_DIR)/tree $@ $(FLOW_GRADE)
 
 # The bench on the patched copy, with the tree's model and cases.
 .PHONY: eco-bench-tile eco-bench-block
@@ -172,7 +172,7 @@ eco-trial-block:
 eco-block-files: $(ECO_BLOCK_DIR)/monkfish_ring.json $(ECO_BLOCK_DIR)/final.odb $(ECO_BLOCK_DIR)/final.v $(ECO_BLOCK_DIR)/final.gds \
 		$(ECO_BLOCK_DIR)/synth/monkfish_ring.v flow-views
 
-signoff-eco-tile: eco-trial-tile
+signoff-eco-tile: eco-trial-tile tree
 	signoff run signoff/ring_tile_eco.toml --only $(ECO_SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) -D build=$(FLOW_BUILD) \
 		--out $(ECO_SIGNOFF_OUT)/ring_tile
 

@@ -9,11 +9,15 @@ FLOW_LIB_DIR = $(FLOW_BUILD)/lib
 # LIBRARIES
 # The kit's Liberty files are unpacked into the build folder, SS for synthesis and placement, and FF and TT
 # for the clock tree, routing and the timing views.
-FLOW_VTS ?= RVT LVT
+FLOW_VTS ?= RVT LVT SLVT
 FLOW_LIB_GROUPS = AO INVBUF OA SIMPLE SEQ
 FLOW_LIBS_SS = $(foreach vt,$(FLOW_VTS),$(foreach group,$(FLOW_LIB_GROUPS),$(FLOW_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS.lib))
 FLOW_LIBS_TT = $(foreach vt,$(FLOW_VTS),$(foreach group,$(FLOW_LIB_GROUPS),$(FLOW_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT.lib))
 FLOW_LIBS_FF = $(foreach vt,$(FLOW_VTS),$(foreach group,$(FLOW_LIB_GROUPS),$(FLOW_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF.lib))
+# Synthesis maps to RVT and LVT alone. SLVT is given by the threshold stages to the cones that miss setup,
+# and repair leaves it alone (bar_cells).
+FLOW_SYNTH_VTS = RVT LVT
+FLOW_SYNTH_LIBS = $(foreach vt,$(FLOW_SYNTH_VTS),$(foreach group,$(FLOW_LIB_GROUPS),$(FLOW_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS.lib))
 FLOW_LEF_TAG_RVT = R
 FLOW_LEF_TAG_LVT = L
 FLOW_LEF_TAG_SLVT = SL
@@ -36,15 +40,23 @@ endef
 .PHONY: flow-force
 flow-force:
 
+# SPEED GRADE
+# One layout serves both grades. It is built and timed against the 1.2 GHz grade's constraints, which are
+# the standard grade's with the ring clock at 833 ps and the tile's port budgets of that period. Sign-off
+# times the same layout in both grades. An empty FLOW_GRADE builds against the standard grade's files.
+FLOW_GRADE ?= 1200
+FLOW_GRADE_TAG = $(if $(FLOW_GRADE),_$(FLOW_GRADE))
+
 # TILE
 FLOW_TILE_DIR = $(FLOW_BUILD)/ring_tile
+FLOW_TILE_SDC = constraints/ring_tile$(FLOW_GRADE_TAG)
 FLOW_TILE_RTL ?= $(sort $(wildcard rtl/tile/*.sv)) rtl/lib/clock_gate.sv
 FLOW_TILE_SETTINGS = flow/ring_tile_settings.tcl
 FLOW_TILE_MODES = func shift capture
 FLOW_TILE_SDC_FILES = $(sort $(wildcard constraints/ring_tile_*.sdc))
 FLOW_TILE_ENV = FLOW_DIR=flow FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) FLOW_LEVEL=ring_tile \
 	FLOW_LEVEL_DIR=$(FLOW_TILE_DIR) FLOW_SETTINGS=$(FLOW_TILE_SETTINGS) FLOW_CELL_LEFS="$(FLOW_CELL_LEFS)" \
-	FLOW_LIBS="$(FLOW_LIBS_SS)" FLOW_NETLIST=$(FLOW_TILE_DIR)/synth/ring_tile.v FLOW_SDC=constraints/ring_tile_func.sdc
+	FLOW_LIBS="$(FLOW_LIBS_SS)" FLOW_NETLIST=$(FLOW_TILE_DIR)/synth/ring_tile.v FLOW_SDC=$(FLOW_TILE_SDC)_func.sdc
 FLOW_LAYOUT_SCRIPTS = flow/setup.tcl $(FLOW_HOOKS) flow/tracks.tcl $(FLOW_TILE_SETTINGS) $(FLOW_TILE_SDC_FILES)
 
 .PRECIOUS: $(FLOW_TILE_DIR)/report_%.inputs
@@ -57,8 +69,8 @@ $(FLOW_TILE_DIR)/synth/ring_tile.v: $(FLOW_TILE_DIR)/synth.inputs | $(FLOW_LIBS_
 	@echo "flow: synthesis of ring_tile"
 	@rm -rf $(FLOW_TILE_DIR)/synth
 	@$(TOOLS_SYNTH_ENV) SYNTH_TOP=ring_tile SYNTH_OUT=$(FLOW_TILE_DIR)/synth SYNTH_RTL="$(FLOW_TILE_RTL)" \
-		SYNTH_PARAMETERS="" SYNTH_SDC=constraints/ring_tile_func.sdc SYNTH_ASYNC_FLOPS=0 \
-		SYNTH_LIBS="$(FLOW_LIBS_SS)" SYNTH_MACRO_LIBS="" SYNTH_TECH_LEF=$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		SYNTH_PARAMETERS="" SYNTH_SDC=$(FLOW_TILE_SDC)_func.sdc SYNTH_ASYNC_FLOPS=0 \
+		SYNTH_LIBS="$(FLOW_SYNTH_LIBS)" SYNTH_MACRO_LIBS="" SYNTH_TECH_LEF=$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 		SYNTH_CELL_LEFS="$(FLOW_CELL_LEFS)" $(TOOLS_SYNTH) > $(FLOW_TILE_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(FLOW_TILE_DIR)/synth.log; exit 1; }
 	@grep -h "cells" $(FLOW_TILE_DIR)/synth/cells.txt | head -1
@@ -133,7 +145,7 @@ $(FLOW_TILE_VIEWS)/views.inputs: $(FLOW_TILE_DIR)/final.odb flow-force
 $(FLOW_TILE_VIEWS)/ring_tile_%.lib: $(FLOW_TILE_VIEWS)/views.inputs | $(FLOW_LIBS_SS) $(FLOW_LIBS_TT) $(FLOW_LIBS_FF)
 	@echo "flow: $(FLOW_CORNER_$*) view of ring_tile"
 	@mkdir -p $(@D)
-	@$(FLOW_TILE_ENV) FLOW_LIBS="$(FLOW_LIBS_$(FLOW_CORNER_$*))" FLOW_SDC=constraints/ring_tile_views.sdc \
+	@$(FLOW_TILE_ENV) FLOW_LIBS="$(FLOW_LIBS_$(FLOW_CORNER_$*))" FLOW_SDC=$(FLOW_TILE_SDC)_views.sdc \
 		FLOW_VIEWS=$(@D) FLOW_VIEW_CORNER=$* $(if $(filter ss,$*),FLOW_VIEW_LEF=1) \
 		$(TOOLS_PNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
 
@@ -148,7 +160,7 @@ flow_corner = $(lastword $(subst _, ,$(1)))
 $(FLOW_TILE_DIR)/final_%.txt: $(FLOW_TILE_DIR)/final.odb flow/final_report.tcl $(FLOW_LAYOUT_SCRIPTS) \
 		| $(FLOW_LIBS_SS) $(FLOW_LIBS_FF)
 	@echo "flow: routed timing of ring_tile in mode $(call flow_mode,$*) at $(call flow_corner,$*)"
-	@$(FLOW_TILE_ENV) FLOW_MODE=$(call flow_mode,$*) FLOW_SDC=constraints/ring_tile_$(call flow_mode,$*).sdc \
+	@$(FLOW_TILE_ENV) FLOW_MODE=$(call flow_mode,$*) FLOW_SDC=$(FLOW_TILE_SDC)_$(call flow_mode,$*).sdc \
 		FLOW_CORNERS=$(call flow_corner,$*) FLOW_LIBS_$(call flow_corner,$*)="$(FLOW_LIBS_$(call flow_corner,$*))" \
 		$(TOOLS_PNR) flow/final_report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@grep "^final " $@.log > $@
@@ -160,7 +172,7 @@ $(FLOW_TILE_DIR)/report_%.inputs: $(FLOW_TILE_DIR)/place.odb flow-force
 
 $(FLOW_TILE_DIR)/report_%.txt: $(FLOW_TILE_DIR)/report_%.inputs
 	@echo "flow: timing of ring_tile in mode $*"
-	@$(FLOW_TILE_ENV) FLOW_STAGE=place FLOW_MODE=$* FLOW_SDC=constraints/ring_tile_$*.sdc \
+	@$(FLOW_TILE_ENV) FLOW_STAGE=place FLOW_MODE=$* FLOW_SDC=$(FLOW_TILE_SDC)_$*.sdc \
 		$(TOOLS_PNR) flow/report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@grep "^timing:\|^cells:\|^path:" $@.log > $@
 	@cat $@
@@ -168,7 +180,7 @@ $(FLOW_TILE_DIR)/report_%.txt: $(FLOW_TILE_DIR)/report_%.inputs
 # CHECKS
 $(FLOW_TILE_DIR)/ci_%.txt: $(FLOW_TILE_DIR)/place.odb flow/ci.tcl $(FLOW_LAYOUT_SCRIPTS)
 	@echo "flow: checks of ring_tile in mode $*"
-	@$(FLOW_TILE_ENV) FLOW_STAGE=place FLOW_MODE=$* FLOW_SDC=constraints/ring_tile_$*.sdc \
+	@$(FLOW_TILE_ENV) FLOW_STAGE=place FLOW_MODE=$* FLOW_SDC=$(FLOW_TILE_SDC)_$*.sdc \
 		$(TOOLS_PNR) flow/ci.tcl > $@.log 2>&1 || { grep "^ci:" -A20 $@.log; exit 1; }
 	@grep "^ci:" $@.log > $@
 	@cat $@

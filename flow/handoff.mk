@@ -68,13 +68,16 @@ $(HANDOFF_TILE)/ring_tile_%.sdc: $(HANDOFF_WORK)/stamps/ring_tile_%.sdc.inputs |
 		$(TOOLS_PNR) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/logs/$(@F).log 2>&1 \
 		$(call handoff_fail,$(HANDOFF_WORK)/logs/$(@F).log)
 
+# Each mode's SDC is written for both grades, the 1.2 GHz one as ring_tile_1200_MODE.sdc.
+HANDOFF_GRADE_MODES_TILE = $(FLOW_TILE_MODES) $(addprefix 1200_,$(FLOW_TILE_MODES))
+HANDOFF_GRADE_MODES_TOP = $(TOP_MODES) $(addprefix 1200_,$(TOP_MODES))
 HANDOFF_TILE_FILES = $(addprefix $(HANDOFF_TILE)/ring_tile,.gds .lef .v _chains.txt \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(FLOW_TILE_MODES),_$(mode).sdc))
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_GRADE_MODES_TILE),_$(mode).sdc))
 
 # BLOCK
 # The block's views are those of the release that this tree builds, whose netlist reads that release's
 # IDCODE in the MBIST run. The tile is the release's too.
-HANDOFF_BLOCK_RELEASE = 1.3
+HANDOFF_BLOCK_RELEASE = 1.4
 HANDOFF_BLOCK_DIR = $(TOP_DIR)
 HANDOFF_IDCODE = 24d52001
 
@@ -170,7 +173,7 @@ $(HANDOFF_MBIST): $(HANDOFF_TOP)/%: flow-force
 	@cmp -s $(HANDOFF_MBIST_SOURCE_$*) $@ || cp $(HANDOFF_MBIST_SOURCE_$*) $@
 
 HANDOFF_TOP_FILES = $(addprefix $(HANDOFF_TOP)/monkfish_ring,.gds .lef .v _chains.txt \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(TOP_MODES),_$(mode).sdc)) \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_GRADE_MODES_TOP),_$(mode).sdc)) \
 	$(HANDOFF_MBIST)
 
 # FILE LISTS
@@ -190,9 +193,9 @@ HANDOFF_JOBS ?= 4
 HANDOFF_CHECK = python3 scripts/check_handoff.py --timer "$(HANDOFF_TIMER)" --layout "$(HANDOFF_LAYOUT)" \
 	--tech-lef $(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --jobs $(HANDOFF_JOBS)
 HANDOFF_TILE_CHECK = $(HANDOFF_CHECK) --level ring_tile --folder $(HANDOFF_TILE) --settings $(FLOW_TILE_SETTINGS) \
-	--modes $(FLOW_TILE_MODES) $(foreach corner,$(HANDOFF_CORNERS),--libs $(corner) "$(FLOW_LIBS_$(FLOW_CORNER_$(corner)))")
+	--modes $(HANDOFF_GRADE_MODES_TILE) $(foreach corner,$(HANDOFF_CORNERS),--libs $(corner) "$(FLOW_LIBS_$(FLOW_CORNER_$(corner)))")
 HANDOFF_TOP_CHECK = $(HANDOFF_CHECK) --level monkfish_ring --folder $(HANDOFF_TOP) --settings $(TOP_SETTINGS) \
-	--modes $(TOP_MODES) --extra-files $(notdir $(HANDOFF_MBIST)) $(foreach corner,$(HANDOFF_CORNERS),--libs $(corner) \
+	--modes $(HANDOFF_GRADE_MODES_TOP) --extra-files $(notdir $(HANDOFF_MBIST)) $(foreach corner,$(HANDOFF_CORNERS),--libs $(corner) \
 	"$(FLOW_LIBS_$(FLOW_CORNER_$(corner))) $(TOP_SRAM_LIB) $(HANDOFF_TILE)/ring_tile_$(corner).lib")
 
 .PHONY: handoff handoff-views check-handoff check-handoff-bad

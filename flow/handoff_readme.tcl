@@ -1,6 +1,6 @@
 lassign $argv level folder release
 set block [expr {$level eq "monkfish_ring"}]
-if {$release ne "1.3"} {
+if {$release ne "1.4"} {
     puts stderr "handoff: no description of release '$release'"
     exit 1
 }
@@ -16,10 +16,14 @@ set described [list \
     ${level}_ss.spef "parasitics of the final database, for SS" \
     ${level}_tt.spef "parasitics of the final database, for TT" \
     ${level}_ff.spef "parasitics of the final database, for FF" \
-    ${level}_func.sdc "constraints of the functional mode" \
-    ${level}_shift.sdc "constraints of scan shift" \
-    ${level}_capture.sdc "constraints of at-speed capture" \
-    ${level}_mbist.sdc "constraints of memory BIST" \
+    ${level}_func.sdc "constraints of the functional mode, 1.06 GHz grade" \
+    ${level}_shift.sdc "constraints of scan shift, 1.06 GHz grade" \
+    ${level}_capture.sdc "constraints of at-speed capture, 1.06 GHz grade" \
+    ${level}_mbist.sdc "constraints of memory BIST, 1.06 GHz grade" \
+    ${level}_1200_func.sdc "constraints of the functional mode, 1.2 GHz grade" \
+    ${level}_1200_shift.sdc "constraints of scan shift, 1.2 GHz grade" \
+    ${level}_1200_capture.sdc "constraints of at-speed capture, 1.2 GHz grade" \
+    ${level}_1200_mbist.sdc "constraints of memory BIST, 1.2 GHz grade" \
     ${level}_chains.txt "scan chain definitions, traced in the final database" \
     mbist_results.txt "memory BIST through the TAP on the final netlist" \
     mbist_fault_results.txt "memory BIST on the final netlist with a stuck SRAM bit, which must fail" \
@@ -39,15 +43,26 @@ puts $readme ""
 
 # RELEASE
 if {!$block} {
-    puts $readme "These are the views of the tile of Release 1.3, laid out anew on the function and abstract of"
-    puts $readme "Release 1.2. Its LEF equals 1.2's, and its chains are ordered after the clock tree, so the chain"
-    puts $readme "definitions are 1.3's."
+    puts $readme "These are the views of the tile of Release 1.4, laid out anew for the 1.2 GHz grade on the"
+    puts $readme "function and abstract of Release 1.3. Its LEF equals 1.3's."
 } else {
-    puts $readme "These are the views of the block of Release 1.3, laid out anew on the function and abstract of"
-    puts $readme "Release 1.2. It reads ID 0x4D4B_5202 and IDCODE 0x24D5_2001, as 1.2 does, and its LEF equals"
-    puts $readme "1.2's. The netlist, parasitics, GDS, chain definitions and MBIST results are 1.3's, and the MBIST"
-    puts $readme "results come from simulations of its final netlist. The tiles inside the block are 1.3's tile."
+    puts $readme "These are the views of the block of Release 1.4, laid out anew for the 1.2 GHz grade on the"
+    puts $readme "function and abstract of Release 1.3. It reads ID 0x4D4B_5202 and IDCODE 0x24D5_2001, as 1.3"
+    puts $readme "does, and its LEF equals 1.3's. The netlist, parasitics, GDS, chain definitions and MBIST results"
+    puts $readme "are 1.4's, and the MBIST results come from simulations of its final netlist. The tiles inside the"
+    puts $readme "block are 1.4's tile."
 }
+puts $readme ""
+
+# GRADES
+puts $readme "One layout serves two speed grades, which differ in the ring clock alone: 943 ps (1.06 GHz) and"
+puts $readme "833 ps (1.2 GHz) in the functional, capture and memory BIST modes. Every other clock and the"
+puts $readme "block's port budgets are the same in both. The SDC files without a grade in their name are the"
+puts $readme "1.06 GHz grade's, and the files named ${level}_1200_MODE.sdc are the 1.2 GHz grade's."
+if {!$block} {
+    puts $readme "The tile's port budgets differ between the grades, as the SDC files give."
+}
+puts $readme "The timing models and parasitics serve both grades."
 puts $readme ""
 
 # NOTES

@@ -11,6 +11,7 @@ endif
 RELEASE_COMMIT_1.0 = 042cddbaa11b704c7e39e14b45bdbb1f81f99654
 RELEASE_COMMIT_1.1 = 0c97c5733e9db444c32709fe36e852add4854a4d
 RELEASE_COMMIT_1.2 = ad1bd20901d41ca5acf992a50a087b49fac16cca
+RELEASE_COMMIT_1.3 = e4956ab899f70d39c064aa03c3ff51ebeb2184f0
 RELEASE_DRY_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n)
 
 release_dir = $(abspath $(FLOW_BUILD))/release-$(1)
@@ -41,13 +42,13 @@ endef
 $(eval $(call RELEASE_VIEWS,1.0))
 $(eval $(call RELEASE_VIEWS,1.1))
 $(eval $(call RELEASE_VIEWS,1.2))
+$(eval $(call RELEASE_VIEWS,1.3))
 
 .PHONY: release-views
-release-views: release-views-1.0 release-views-1.1 release-views-1.2
+release-views: release-views-1.0 release-views-1.1 release-views-1.2 release-views-1.3
 
-# The abstracts and the model are compared with those of the release before this one. Release 1.2's
-# views are its metal-only revision's, which its make builds from 1.1's base.
-RELEASE_REFERENCE = 1.2
+# The abstracts and the model are compared with those of the release before this one.
+RELEASE_REFERENCE = 1.3
 RELEASE_HANDOFF = $(call release_handoff,$(RELEASE_REFERENCE))
 
 # ABSTRACTS AGAINST THE REFERENCE RELEASE

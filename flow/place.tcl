@@ -112,6 +112,7 @@ global_placement -timing_driven -incremental -density $placement_density
 estimate_parasitics -placement
 repair_port_nets -max_utilization [expr {100 * $placement_max_utilization}]
 repair_timing -setup
+raise_thresholds place $slvt_target $slvt_limit_pct
 detailed_placement
 check_placement -verbose
 puts "scan: scan_en drives [llength [[[$block findBTerm scan_en] getNet] getITerms]] pins after repair"

@@ -2,7 +2,7 @@ source $env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 load_stage route
 bar_cells
-unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+free_delay_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 extract_routed $platform/rcx_patterns.rules
 add_modes {shift capture}
 extract_routed $platform/rcx_patterns.rules
+settle_mode_references recover {shift capture}
 report_corners recover_before
 report_cells recover_before
 
@@ -117,7 +118,9 @@ foreach entry [lsort -real -decreasing -index 0 $kept] {
 # HOLD PADS ON LATE PATHS
 # A hold buffer on a path within late_limit of missing setup at SS usually sits on a stem that a late
 # path shares with short ones (eng_in_tvalid into the injection queue's head decode). It is taken out and
-# its net is kept from the repair below, which then pads the short paths on their own branches.
+# its net is kept from the repair below, which then pads the short paths on their own branches. A pad
+# that drives one pin has no branches behind it to take its place, and stays: at 833 ps, 67 such pads
+# on the engine inputs were taken out and never put back, and hold at FF fell to -25 ps.
 set late_limit 100.0                     ;# ps of setup slack
 set shielded {}
 foreach inst [$block getInsts] {
@@ -126,6 +129,7 @@ foreach inst [$block getInsts] {
     if {[get_property [get_pins $name/Y] slack_max] >= $late_limit} continue
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getITerms]] + [llength [$output getBTerms]] <= 2} continue
     lappend touched [$input getName] [$output getName]
     lappend shielded [$input getName] [$output getName]
     remove_buffers $name
@@ -154,6 +158,11 @@ puts "recover: [detailed_route_num_drvs] violations after routing"
 # than the flow's.
 set slew_margin 20                       ;# percent of the slew limit kept in hand
 set signoff_offset 2.0                   ;# ps
+# SLVT goes to the late cones first, so that hold repair finds the setup room that its pads take. On
+# the engine inputs the same registers are late from eng_in_tvalid and early from eng_in_tdata, and the
+# pads did not fit until then (head_dest_onehot, -14.9 ps at FF). Both flavours share outline and pins,
+# so a swap needs no new wires.
+raise_thresholds recover $slvt_target $slvt_limit_pct 0.5 0.0
 set kept_nets {}
 foreach name [lsort -unique $shielded] {
     set net [$block findNet $name]
@@ -167,8 +176,19 @@ repair_routed_eco $platform/rcx_patterns.rules $route_options $setup_margin [exp
 foreach net $kept_nets {
     $net setDoNotTouch 0
 }
+
+# A shielded stem cannot be split, so an end that still misses hold behind one is padded once the
+# shields are off, on its own branch where setup allows (eng_in_tdata[252] into head_dest_onehot, -11.3
+# ps at FF, whose stem also feeds a load with 14 ps of setup).
+set hold_worst [get_property [lindex [find_timing_paths -path_delay min] 0] slack]
+if {$hold_worst < $hold_margin} {
+    puts [format "recover: hold %.1f ps after the shielded repair, repaired again without the shields" $hold_worst]
+    repair_routed_eco $platform/rcx_patterns.rules $route_options $setup_margin [expr {$hold_margin + $signoff_offset}] \
+        $slew_margin 1
+}
 puts "recover: [detailed_route_num_drvs] violations after repair"
 puts "recover: [check_antennas -report_file $level_dir/antenna.rpt] antenna violations"
+
 
 # FILL
 filler_placement $fill_cells

@@ -62,9 +62,15 @@ set clock_max_slew 50                    ;# ps at the register pins, under the T
 set hold_margin 10                       ;# ps, for what flat timing across the block finds worse
 set setup_margin 10
 
+# THRESHOLDS
+# SLVT goes to the cells of paths under slvt_target, up to the share below the specification's 32%.
+set slvt_target 15                       ;# ps at SS
+set slvt_limit_pct 25
+
 # ROUTING
 set routing_adjustment 0.25              ;# share of each layer's tracks that global routing keeps back
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
+    FILLERxp5_ASAP7_75t_SL}
 
 # SPARE CELLS
 set spare_pitch 12.0                     ;# um, side of the square that one cluster serves

@@ -8,7 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # HOLD CELLS
 # Hold repair may use the kit's delay cells, which give two to three times the delay of a BUFx2 for their
 # area at FF. Synthesis still keeps them out of the logic.
-unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+free_delay_cells
 
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -22,6 +22,7 @@ report_corners global_route
 
 # REPAIR ON GLOBAL ROUTES
 repair_timing -setup -setup_margin $setup_margin
+raise_thresholds global_route $slvt_target $slvt_limit_pct 0.5 0.0
 repair_hold_misses $hold_margin
 detailed_placement
 check_placement -verbose

@@ -24,9 +24,21 @@ if {[info exists env(FLOW_CORNERS)]} {
     }
 }
 
-# Same bars as synthesis, so that repair keeps every register scannable.
+# Same bars as synthesis, so that repair keeps every register scannable. SLVT comes only from the
+# threshold stages.
 proc bar_cells {} {
-    set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQN* DFFHQN* DFFLQN* ICG* *x1p*_ASAP7* *xp*_ASAP7* TAPCELL* FILLER* DECAP*}
+    set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQN* DFFHQN* DFFLQN* ICG* *x1p*_ASAP7* *xp*_ASAP7* TAPCELL* FILLER* DECAP*
+        *_ASAP7_75t_SL}
+}
+
+# The kit's delay cells serve hold repair in RVT and LVT. An SLVT delay cell buys less delay for more
+# leakage.
+proc free_delay_cells {} {
+    foreach size {1 2 3 4} {
+        foreach flavour {R L} {
+            unset_dont_use HB${size}xp67_ASAP7_75t_$flavour
+        }
+    }
 }
 
 proc save_stage {name} {
@@ -99,6 +111,30 @@ proc report_corners {stage} {
 }
 
 # MODES
+# A mode's file is the stage's functional one with the mode's name in place of func, so that the grade of
+# the stage's constraints carries over to every mode.
+proc mode_sdc {mode} {
+    set sdc [regsub {_func\.sdc$} $::env(FLOW_SDC) _$mode.sdc]
+    if {$sdc eq $::env(FLOW_SDC) || ![file exists $sdc]} {
+        error "no constraints of mode $mode beside $::env(FLOW_SDC)"
+    }
+    return $sdc
+}
+
+# A mode's constraints pick their port reference (at_mean_arrival) from the arrivals of every scene at
+# the time they are read. Once every scene has its extracted wires, each mode's file is read again, so
+# that all modes count their ports from the same register, as func does.
+proc settle_mode_references {stage modes} {
+    set_mode func
+    read_sdc -mode func $::env(FLOW_SDC)
+    foreach mode $modes {
+        set_mode $mode
+        read_sdc -mode $mode [mode_sdc $mode]
+    }
+    set_mode func
+    puts "$stage: every mode counts its ports from [get_full_name [lindex [at_mean_arrival ring_clk] end]]"
+}
+
 # The stage's own constraints become mode func, and each further mode joins it with a scene at every
 # corner, so that repair sees the paths of all modes. Mode func is named first, since the first mode
 # named takes over the constraints of the default one.
@@ -109,7 +145,96 @@ proc add_modes {modes} {
         foreach corner $::env(FLOW_CORNERS) {
             define_scene ${mode}_$corner -mode $mode -liberty $::env(FLOW_LIBS_$corner)
         }
-        read_sdc -mode $mode [file join [file dirname $::env(FLOW_SDC)] ring_tile_$mode.sdc]
+        read_sdc -mode $mode [mode_sdc $mode]
     }
     set_mode func
+}
+
+# SLVT ON LATE CONES
+# Cells on setup paths under the target take their SLVT twin, worst paths first. A swap is kept only where
+# the worst setup slack through the cell gains at least gain ps and hold through it keeps its value or
+# hold_floor, and SLVT stays within limit_pct of the cells. Ahead of a hold repair the floor is 0, since
+# the repair pads the short branches that the swap speeds up, while setup has no such remedy. Clock,
+# scan-lockup, spare and hold cells keep their threshold. Port buffers are kept from repair but may
+# change threshold, since the twin keeps their pins: the tile's through path from ring_rst_early to
+# eng_out_tvalid ends in one.
+proc swap_slack {pins property} {
+    tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin $property }]
+}
+
+proc slvt_share {} {
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} continue
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+        incr cells
+        if {$flavour eq "SL"} {
+            incr slvt
+        }
+    }
+    list $slvt $cells
+}
+
+proc raise_thresholds {stage target limit_pct {gain 0.5} {hold_floor 10.0} {rounds 20}} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    lassign [slvt_share] slvt cells
+    set limit [expr {int($limit_pct * $cells / 100.0)}]
+    set tried [dict create]
+    set kept 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set paths [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
+            -slack_max $target -sort_by_slack]
+        if {![llength $paths]} break
+        set before $kept
+        set names {}
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+                set name [get_full_name [$pin instance]]
+                if {![dict exists $tried $name]} {
+                    dict set tried $name 1
+                    lappend names $name
+                }
+            }
+        }
+        foreach name $names {
+            if {[regexp {^(clkbuf_|fab_clk_delay|scan_lockup_|spare_|hold)} $name]} continue
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ([$inst isDoNotTouch] && ![string match port_buffer_* $name])} continue
+            set master [$inst getMaster]
+            if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base]} continue
+            if {[$master isSequential] || [$master getType] ne "CORE"} continue
+            set twin [$db findMaster ${base}_ASAP7_75t_SL]
+            if {$twin eq "NULL"} continue
+            if {$slvt >= $limit} break
+            set outputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend outputs [get_pins $name/[[$iterm getMTerm] getName]]
+                }
+            }
+            set setup [swap_slack $outputs slack_max]
+            set hold [swap_slack $outputs slack_min]
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst swapMaster $twin
+            if {[swap_slack $outputs slack_max] < $setup + $gain
+                || [swap_slack $outputs slack_min] < min($hold, $hold_floor)} {
+                $inst swapMaster $master
+            } else {
+                incr slvt
+                incr kept
+            }
+            $inst setDoNotTouch $held
+        }
+        puts [format "%s: round %d, %d ends under %.1f ps, %d cells tried, %d kept" $stage $round [llength $paths] \
+            $target [llength $names] [expr {$kept - $before}]]
+        if {$kept == $before || $slvt >= $limit} break
+    }
+    set worst [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0] slack]
+    puts [format "%s: %d cells took SLVT, %d of %d cells SLVT (%.1f%%, limit %.0f%%), worst setup %.1f ps" \
+        $stage $kept $slvt $cells [expr {100.0 * $slvt / $cells}] $limit_pct $worst]
 }

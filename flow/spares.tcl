@@ -59,7 +59,9 @@ puts "spares: [llength $targets] control registers"
 
 # CLUSTERS
 # The core is cut into squares of spare_pitch. Each square that holds control registers gets one cluster,
-# at the register nearest the centre of their bounding box, so that it lands on rows among their logic.
+# at the register whose farthest neighbour in the square is nearest, so that it lands on rows among their
+# logic and the reach below is kept where it is tightest. The register nearest the centre of their
+# bounding box left one register 14.1 um from a tie cell on the 1.2 GHz tile.
 # Its flops take the clock of the registers around them, one domain after the other.
 set core [$block getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
@@ -186,21 +188,19 @@ proc place_cluster {cells x y} {
 set clusters 0
 set cluster_sizes {}
 dict for {key members} $squares {
-    set xs {}
-    set ys {}
     set domains [dict create]
     foreach member $members {
         lassign $member x y clock
-        lappend xs $x
-        lappend ys $y
         dict incr domains $clock
     }
-    set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
     set nearest 1e9
     foreach member $members {
         lassign $member member_x member_y
-        set distance [expr {abs($member_x - $middle_x) + abs($member_y - $middle_y)}]
+        set distance 0.0
+        foreach other $members {
+            lassign $other other_x other_y
+            set distance [expr {max($distance, abs($member_x - $other_x) + abs($member_y - $other_y))}]
+        }
         if {$distance < $nearest} {
             set nearest $distance
             set x $member_x

@@ -30,10 +30,16 @@ $(addprefix $(TOP_TREE)/,$(TOP_RTL_SOURCES)): $(TOP_TREE)/tree.stamp ;
 $(TOP_TREE)/%.json: designs/%.json $(TOP_TREE)/tree.stamp flow/eco_design.py
 	@python3 flow/eco_design.py $< $(TOP_TREE) $@
 
+# The 1.2 GHz grade's design files differ in the ring clock's period and the flow's constraints.
+$(TOP_TREE)/%_1200.json: designs/%.json $(TOP_TREE)/tree.stamp flow/eco_design.py
+	@python3 flow/eco_design.py $< $(TOP_TREE) $@ 1200
+
 .PHONY: tree
-tree: $(TOP_TREE)/monkfish_ring.json $(TOP_TREE)/ring_tile.json
+tree: $(TOP_TREE)/monkfish_ring.json $(TOP_TREE)/ring_tile.json $(TOP_TREE)/monkfish_ring_1200.json \
+	$(TOP_TREE)/ring_tile_1200.json
 TOP_SETTINGS = flow/top_settings.tcl
 TOP_MODES = func shift capture mbist
+TOP_SDC = constraints/monkfish_ring$(FLOW_GRADE_TAG)
 TOP_SDC_FILES = $(sort $(wildcard constraints/monkfish_ring_*.sdc))
 TOP_SRAM_LEF = $(FLOW_PLATFORM_DIR)/lef/fakeram_256x128.lef
 TOP_SRAM_LIB = $(FLOW_PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
@@ -58,7 +64,7 @@ TOP_LEFS = $(FLOW_CELL_LEFS) $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
 TOP_LIBS = $(FLOW_LIBS_SS) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)
 TOP_ENV = FLOW_DIR=flow FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) FLOW_LEVEL=monkfish_ring \
 	FLOW_LEVEL_DIR=$(TOP_DIR) FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_CELL_LEFS="$(TOP_LEFS)" \
-	FLOW_LIBS="$(TOP_LIBS)" FLOW_NETLIST=$(TOP_DIR)/synth/monkfish_ring.v FLOW_SDC=constraints/monkfish_ring_func.sdc \
+	FLOW_LIBS="$(TOP_LIBS)" FLOW_NETLIST=$(TOP_DIR)/synth/monkfish_ring.v FLOW_SDC=$(TOP_SDC)_func.sdc \
 	$(TOP_VARIANT_ENV)
 # PLACEMENT VARIANTS
 # A placer seed other than the default, and the frozen M6 pins of odd width drawn 1 nm narrower (as the
@@ -100,8 +106,8 @@ $(TOP_DIR)/synth/monkfish_ring.v: $(TOP_DIR)/synth.inputs | $(FLOW_LIBS_SS)
 	@echo "flow: synthesis of monkfish_ring"
 	@rm -rf $(TOP_DIR)/synth
 	@$(TOOLS_SYNTH_ENV) SYNTH_TOP=monkfish_ring SYNTH_OUT=$(TOP_DIR)/synth SYNTH_RTL="$(TOP_RTL)" \
-		SYNTH_PARAMETERS="" SYNTH_SDC=constraints/monkfish_ring_func.sdc SYNTH_ASYNC_FLOPS=1 \
-		SYNTH_LIBS="$(FLOW_LIBS_SS)" SYNTH_MACRO_LIBS="$(TOP_SRAM_LIB) $(TOP_TILE_LIB)" \
+		SYNTH_PARAMETERS="" SYNTH_SDC=$(TOP_SDC)_func.sdc SYNTH_ASYNC_FLOPS=1 \
+		SYNTH_LIBS="$(FLOW_SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(TOP_SRAM_LIB) $(TOP_TILE_LIB)" \
 		SYNTH_TECH_LEF=$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SYNTH_CELL_LEFS="$(FLOW_CELL_LEFS)" \
 		$(TOOLS_SYNTH) > $(TOP_DIR)/synth.log 2>&1 || { tail -20 $(TOP_DIR)/synth.log; exit 1; }
 	@grep -h "cells" $(TOP_DIR)/synth/cells.txt | head -1
@@ -182,7 +188,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb flow/gds.py $(TOP_TILE_GDS)
 $(TOP_DIR)/final_%.txt: $(TOP_DIR)/final.odb flow/top_final_report.tcl $(TOP_CORNER_SCRIPTS) \
 		| $(FLOW_LIBS_SS) $(FLOW_LIBS_FF)
 	@echo "flow: routed timing of monkfish_ring in mode $(call flow_mode,$*) at $(call flow_corner,$*)"
-	@$(TOP_ENV) FLOW_MODE=$(call flow_mode,$*) FLOW_SDC=constraints/monkfish_ring_$(call flow_mode,$*).sdc \
+	@$(TOP_ENV) FLOW_MODE=$(call flow_mode,$*) FLOW_SDC=$(TOP_SDC)_$(call flow_mode,$*).sdc \
 		FLOW_CORNERS=$(call flow_corner,$*) FLOW_LIBS_$(call flow_corner,$*)="$(TOP_LIBS_$(call flow_corner,$*))" \
 		$(TOOLS_PNR) flow/top_final_report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@grep "^final " $@.log > $@
@@ -194,7 +200,7 @@ $(TOP_DIR)/report_%.inputs: $(TOP_DIR)/place.odb flow-force
 
 $(TOP_DIR)/report_%.txt: $(TOP_DIR)/report_%.inputs
 	@echo "flow: timing of monkfish_ring in mode $*"
-	@$(TOP_ENV) FLOW_STAGE=place FLOW_MODE=$* FLOW_SDC=constraints/monkfish_ring_$*.sdc \
+	@$(TOP_ENV) FLOW_STAGE=place FLOW_MODE=$* FLOW_SDC=$(TOP_SDC)_$*.sdc \
 		$(TOOLS_PNR) flow/report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@grep "^timing:\|^path:" $@.log > $@
 	@cat $@
@@ -202,7 +208,7 @@ $(TOP_DIR)/report_%.txt: $(TOP_DIR)/report_%.inputs
 # CHECKS
 $(TOP_DIR)/ci_%.txt: $(TOP_DIR)/place.odb flow/ci.tcl $(TOP_LAYOUT_SCRIPTS)
 	@echo "flow: checks of monkfish_ring in mode $*"
-	@$(TOP_ENV) FLOW_STAGE=place FLOW_MODE=$* FLOW_SDC=constraints/monkfish_ring_$*.sdc \
+	@$(TOP_ENV) FLOW_STAGE=place FLOW_MODE=$* FLOW_SDC=$(TOP_SDC)_$*.sdc \
 		$(TOOLS_PNR) flow/ci.tcl > $@.log 2>&1 || { grep "^ci:" -A20 $@.log; exit 1; }
 	@grep "^ci:" $@.log > $@
 	@cat $@

@@ -326,6 +326,7 @@ puts "cts: [llength $fast_ports] engine input port buffers made $port_buffer_fas
 
 # REPAIR
 repair_timing -setup -setup_margin $setup_margin
+raise_thresholds cts $slvt_target $slvt_limit_pct 0.5 0.0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -344,7 +345,18 @@ estimate_parasitics -placement
 report_clock_arrivals cts
 report_scenes cts
 report_cells cts
-global_route
-estimate_parasitics -global_routing
+
+# The aim is judged on incremental routes, and a fresh global route can put a tile several ps further
+# off (u_tile5 +13.9 ps at SS after three passes that left it 1.3 ps off the aim). A tile found off on
+# the fresh routes is aimed again from them, twice at most, before the stage stops.
+for {set check 1} {$check <= 3} {incr check} {
+    global_route
+    estimate_parasitics -global_routing
+    if {$check == 3 || ![catch {check_tile_offsets cts_check$check $tile_clock_limit} message]} break
+    puts $message
+    aim_tile_clocks cts $tile_clock_aim $tile_clock_limit $tile_clock_reach $tile_clock_drivers $tile_clock_delays 1
+    global_connect
+    detailed_placement
+}
 check_tile_offsets cts $tile_clock_limit
 save_stage cts

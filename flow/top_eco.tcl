@@ -69,6 +69,7 @@ add_block_modes {shift capture mbist}
 # further modes have theirs. Without that, shift, capture and mbist were timed without wires, and the
 # routed hold repair padded about 1,700 ends at FF that keep their margin on the extracted wires.
 extract_routed $platform/rcx_patterns.rules
+settle_mode_references eco {shift capture mbist}
 report_scenes eco_before
 set violations 0
 foreach check {max_slew max_capacitance} {
@@ -77,6 +78,10 @@ foreach check {max_slew max_capacitance} {
     puts "eco: $count $check violations before"
     incr violations $count
 }
+
+# SLVT ON THE EXTRACTED WIRES
+# Ahead of the hold repair, which pads the short branches that the swaps speed up.
+raise_thresholds eco $slvt_target $slvt_limit_pct 0.5 0.0
 
 # REPAIR
 # The last hold misses and the slew of long nets are mended on the extracted wires. Fill is taken out

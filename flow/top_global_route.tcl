@@ -118,6 +118,7 @@ check_tile_offsets global_route_before $tile_clock_limit 0
 # inputs that feed fab_clk registers at the spine centre, 130 um from their pins, which no buffer mends,
 # and buffering for them took 9,000 cells and overflowed the routes.
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
+raise_thresholds global_route $slvt_target $slvt_limit_pct 0.5 0.0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

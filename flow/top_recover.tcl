@@ -70,6 +70,7 @@ add_block_modes {shift capture mbist}
 # Extraction fills in only the scenes that exist at the time, so the wires are extracted again once the
 # further modes have theirs, or sizing would judge shift, capture and mbist without wires.
 extract_routed $platform/rcx_patterns.rules
+settle_mode_references recover {shift capture mbist}
 report_scenes recover_before
 report_cells recover_before
 

@@ -74,6 +74,11 @@ set tile_clock_delays {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set setup_margin 10
 set hold_margin 10
 
+# THRESHOLDS
+# SLVT goes to the cells of paths under slvt_target, up to the share below the specification's 32%.
+set slvt_target 15                       ;# ps at SS
+set slvt_limit_pct 25
+
 # RECOVERY
 set recover_setup_margin 32    ;# ps of setup at SS on extracted wires that sizing down must leave, 2 below the worst path
 
@@ -81,7 +86,8 @@ set recover_setup_margin 32    ;# ps of setup at SS on extracted wires that sizi
 set eco_slew_margin 20         ;# percent of the slew limit kept in hand by the routed repair
 set routing_adjustment 0.25     ;# share of each signal layer's tracks that global routing keeps back
 set tile_pin_strip 1.0          ;# um of M7 blocked inside a tile's west and east edges
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
+    FILLERxp5_ASAP7_75t_SL}
 
 # SPARE CELLS
 set spare_pitch 20.0                     ;# um, side of the square that one cluster serves

@@ -9,7 +9,7 @@ proc add_block_modes {modes} {
         foreach corner $::env(FLOW_CORNERS) {
             define_scene ${mode}_$corner -mode $mode -liberty $::env(FLOW_LIBS_$corner)
         }
-        read_sdc -mode $mode [file join [file dirname $::env(FLOW_SDC)] ${::level}_$mode.sdc]
+        read_sdc -mode $mode [mode_sdc $mode]
     }
     set_mode func
 }

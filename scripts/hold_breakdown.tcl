@@ -12,7 +12,7 @@ proc stop {text} {
 }
 
 # INPUTS
-set sdcs [lmap mode $modes { file join $env(HOLD_SDC_DIR) ${level}_$mode.sdc }]
+set sdcs [lmap mode $modes { file join $env(HOLD_SDC_DIR) ${level}$env(HOLD_SDC_TAG)_$mode.sdc }]
 set inputs [list $database $env(HOLD_SETTINGS) {*}$env(HOLD_LEFS) {*}$libs {*}$slow_libs {*}$sdcs]
 if {$parasitics ne "global_routing"} {
     lappend inputs $parasitics
@@ -55,7 +55,7 @@ foreach mode $modes {
     if {[llength $slow_libs]} {
         define_scene ${mode}_SS -mode $mode -liberty $slow_libs {*}$spef_option
     }
-    read_sdc -mode $mode [file join $env(HOLD_SDC_DIR) ${level}_$mode.sdc]
+    read_sdc -mode $mode [file join $env(HOLD_SDC_DIR) ${level}$env(HOLD_SDC_TAG)_$mode.sdc]
 }
 set scenes [lmap mode $modes { format %s_FF $mode }]
 if {$parasitics eq "global_routing"} {
