@@ -8,6 +8,7 @@ include tb/tb.mk
 include scripts/checks.mk
 include scripts/clock_tree.mk
 include scripts/breakdown.mk
+include scripts/path_classes.mk
 include flow/eco.mk
 include flow/handoff.mk
 include flow/handoff_release.mk
@@ -68,21 +69,36 @@ signoff-early-top: $(TOP_DIR)/place.odb top-views tree
 # reads the tile's verdict. Our own checks then run on the final netlists and databases. It goes on past a
 # failure (make -k), so that every miss is seen, and fails if anything failed. SIGNOFF_ARGS=--release
 # applies the release bars to both whole runs.
-.PHONY: signoff signoff-levels signoff-tile signoff-top signoff-own
+.PHONY: signoff signoff-levels signoff-tile signoff-top signoff-own signoff-tile-standard signoff-tile-1200 \
+	signoff-top-standard signoff-top-1200
 signoff:
 	$(MAKE) -k TOP_TILE_STAGE=final CHECK_TILE_STAGE=final CHECK_TOP_STAGE=final \
 		signoff-levels signoff-own signoff-own-bad
 
 signoff-levels: signoff-tile signoff-top
 
-signoff-tile: flow-route flow-gds flow-views flow-final-report tree
-	signoff run signoff/ring_tile.toml -j $(SIGNOFF_WHOLE_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) \
-		--out $(SIGNOFF_OUT)/ring_tile
+# One layout per level serves both grades, so each level is signed off in two configurations: the
+# standard grade (1.06 GHz) and the 1.2 GHz grade, whose block reads the 1.2 GHz tile's verdict. make -k
+# runs the second configuration of a level even where the first fails.
+signoff-tile: signoff-tile-standard signoff-tile-1200
 
-signoff-top: signoff-tile top-eco top-gds top-final-report tree
+signoff-tile-standard signoff-tile-1200: flow-route flow-gds flow-views flow-final-report tree
+	signoff run signoff/$(SIGNOFF_CONFIG_$@).toml -j $(SIGNOFF_WHOLE_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) \
+		--out $(SIGNOFF_OUT)/$(SIGNOFF_CONFIG_$@)
+
+signoff-top: signoff-top-standard signoff-top-1200
+
+signoff-top-standard: signoff-tile-standard
+signoff-top-1200: signoff-tile-1200
+signoff-top-standard signoff-top-1200: top-eco top-gds top-final-report tree
 	@test "$(TOP_TILE_STAGE)" = final || { echo "signoff-top: the block needs TOP_TILE_STAGE=final"; exit 1; }
-	signoff run signoff/monkfish_ring.toml -j $(SIGNOFF_WHOLE_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) \
-		--out $(SIGNOFF_OUT)/monkfish_ring
+	signoff run signoff/$(SIGNOFF_CONFIG_$@).toml -j $(SIGNOFF_WHOLE_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) \
+		--out $(SIGNOFF_OUT)/$(SIGNOFF_CONFIG_$@)
+
+SIGNOFF_CONFIG_signoff-tile-standard = ring_tile
+SIGNOFF_CONFIG_signoff-tile-1200 = ring_tile_1200
+SIGNOFF_CONFIG_signoff-top-standard = monkfish_ring
+SIGNOFF_CONFIG_signoff-top-1200 = monkfish_ring_1200
 
 # Our own checks on the final netlists and databases, and each one seen to refuse a bad input.
 .PHONY: signoff-own-bad

@@ -9,8 +9,8 @@ endif
 BREAKDOWN_DIR = $(FLOW_BUILD)/checks/breakdown
 BREAKDOWN_TILE_DB ?= $(FLOW_TILE_DIR)/final.odb
 BREAKDOWN_TOP_DB ?= $(TOP_DIR)/final.odb
-BREAKDOWN_TILE_RUN ?= $(FLOW_BUILD)/signoff/ring_tile
-BREAKDOWN_TOP_RUN ?= $(FLOW_BUILD)/signoff/monkfish_ring
+BREAKDOWN_TILE_RUN ?= $(FLOW_BUILD)/signoff/ring_tile_1200
+BREAKDOWN_TOP_RUN ?= $(FLOW_BUILD)/signoff/monkfish_ring_1200
 BREAKDOWN_TILE_VIEWS ?= $(FLOW_TILE_VIEWS)
 BREAKDOWN_JOBS ?= 3
 BREAKDOWN_TILE_PARASITICS ?= $(BREAKDOWN_TILE_RUN)/parasitics/FF.spef
@@ -36,7 +36,7 @@ BREAKDOWN_TOP_HOLD = HOLD_LEVEL=monkfish_ring HOLD_DB=$(BREAKDOWN_TOP_DB) HOLD_P
 
 # $(1) level, $(2) folder, $(3) settings
 define BREAKDOWN_HOLD_JUDGE
-( mkdir -p $(2) && $(3) HOLD_SDC_DIR=constraints HOLD_OUT=$(2) $(TOOLS_PNR) scripts/hold_breakdown.tcl \
+( mkdir -p $(2) && $(3) HOLD_SDC_DIR=constraints HOLD_SDC_TAG=$(FLOW_GRADE_TAG) HOLD_OUT=$(2) $(TOOLS_PNR) scripts/hold_breakdown.tcl \
 	> $(2)/hold.log 2>&1; status=$$?; \
 	grep '^holdbuf: ' $(2)/hold.log || tail -5 $(2)/hold.log; \
 	[ $$status -eq 0 ] && grep -q '^holdbuf: $(1) PASS$$' $(2)/hold.log )

@@ -22,8 +22,8 @@ check-reset-x check-reset-x-bad $(CHECK_DIR)/netlist/ring_tile.v $(CHECK_DIR)/ne
 	check-throughput-bad: TOOLS_THREADS = $(CHECK_JOBS)
 
 # CELL MODELS
-# The kit's combinational models are used as they are. Its LVT cells have no models of their own, so
-# the RVT ones are copied under the LVT names, and the UDP tables that several files repeat are dropped
+# The kit's combinational models are used as they are. Its LVT and SLVT cells have no models of their own,
+# so the RVT ones are copied under their names, and the UDP tables that several files repeat are dropped
 # from the copies. The sequential cells come from scripts/sim_cells.v instead of the kit's tables.
 CHECK_KIT_MODELS = $(filter-out %_SEQ_RVT_TT_220101.v,$(wildcard $(FLOW_PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 CHECK_CELLS = $(CHECK_DIR)/cells
@@ -36,6 +36,7 @@ $(CHECK_CELLS)/models.f: $(CHECK_KIT_MODELS) scripts/sim_cells.v
 		name=$$(basename $$model); \
 		awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' $$model > $(@D)/$$name; \
 		sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(@D)/$$name > $(@D)/$$(echo $$name | sed 's/_RVT_/_LVT_/'); \
+		sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(@D)/$$name > $(@D)/$$(echo $$name | sed 's/_RVT_/_SLVT_/'); \
 	done
 	@printf '%s\n' $(abspath $(@D))/*.v $(abspath scripts/sim_cells.v) > $@
 
@@ -406,11 +407,11 @@ CHECK_IR_TOP_LIBS = $(FLOW_LIBS_$(CHECK_IR_CORNER)) $(TOP_SRAM_LIB) \
 	$(FLOW_TILE_VIEWS)/ring_tile_$(CHECK_IR_VIEW_$(CHECK_IR_CORNER)).lib
 CHECK_IR_SOURCES = signoff/monkfish_ring_bumps.toml
 
-CHECK_IR_TILE = IR_DB=$(CHECK_FINAL_TILE_DB) IR_SDC=constraints/ring_tile_shift.sdc \
+CHECK_IR_TILE = IR_DB=$(CHECK_FINAL_TILE_DB) IR_SDC=$(FLOW_TILE_SDC)_shift.sdc \
 	IR_LIMITS=signoff/ring_tile.limits.toml IR_LIBS="$(CHECK_IR_TILE_LIBS)"
 
 # $(1) folder of the tile's figures
-CHECK_IR_TOP = IR_DB=$(CHECK_FINAL_TOP_DB) IR_SDC=constraints/monkfish_ring_shift.sdc \
+CHECK_IR_TOP = IR_DB=$(CHECK_FINAL_TOP_DB) IR_SDC=$(TOP_SDC)_shift.sdc \
 	IR_LIMITS=signoff/monkfish_ring.limits.toml IR_LIBS="$(CHECK_IR_TOP_LIBS)" IR_TILE=$(1)/ring_tile.figures
 
 # $(1) level, $(2) folder, $(3) settings
@@ -457,15 +458,15 @@ check-ir-shift-bad: $(CHECK_BAD_INPUTS)/monkfish_ring_one_bump.toml | $(CHECK_IR
 # The block and its eight tiles are timed as one netlist, from the routed netlists and parasitics that
 # sign-off writes for each level, in one session a mode and corner. A session takes about 3 minutes and
 # 3 GB on one thread, and make -j6 runs six of them at once.
-FLAT_TILE_RUN ?= $(FLOW_BUILD)/signoff/ring_tile
-FLAT_TOP_RUN ?= $(FLOW_BUILD)/signoff/monkfish_ring
+FLAT_TILE_RUN ?= $(FLOW_BUILD)/signoff/ring_tile_1200
+FLAT_TOP_RUN ?= $(FLOW_BUILD)/signoff/monkfish_ring_1200
 CHECK_FLAT = $(CHECK_DIR)/flat
 CHECK_FLAT_RUNS = $(foreach mode,$(TOP_MODES),$(mode)_SS $(mode)_FF)
 
 # $(1) folder, $(2) mode, $(3) corner, $(4) further environment; the session's log is $(1)/$(2)_$(3).log
 define CHECK_FLAT_RUN
 ( mkdir -p $(1) && \
-	$(4) $(if $(FLAT_STAGE),FLAT_STAGE=$(FLAT_STAGE)) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=constraints/monkfish_ring_$(2).sdc \
+	$(4) $(if $(FLAT_STAGE),FLAT_STAGE=$(FLAT_STAGE)) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(TOP_SDC)_$(2).sdc \
 	FLAT_LIBS="$(FLOW_LIBS_$(3)) $(TOP_SRAM_LIB)" FLAT_TILE_RUN=$(FLAT_TILE_RUN) FLAT_TOP_RUN=$(FLAT_TOP_RUN) \
 	FLAT_OUT=$(1) $(TOOLS_PNR) scripts/flat_timing.tcl \
 	> $(1)/$(2)_$(3).log 2>&1; status=$$?; \

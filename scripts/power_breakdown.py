@@ -113,6 +113,8 @@ def main():
     modules = {}
     hold_classes = {}
     hold_mw = {}
+    leakage_mw = {}
+    threshold_cells = {}
     if args.hold_cells:
         if not args.hold_cells.is_file():
             fail(level, f"missing {args.hold_cells}")
@@ -131,6 +133,15 @@ def main():
             except (TypeError, ValueError):
                 fail(level, f"{table_path} row {rows + 1} has no power: {row}")
             key = classify(row, clocks["clock"], clocks["sequential"])
+            flavour = re.search(r"_ASAP7_75t_(R|L|SL)$", row["cell"])
+            if flavour:
+                try:
+                    leakage = float(row["leakage_w"]) * 1e3
+                except (TypeError, ValueError):
+                    fail(level, f"{table_path} row {rows + 1} has no leakage: {row}")
+                threshold = {"R": "RVT", "L": "LVT", "SL": "SLVT"}[flavour.group(1)]
+                leakage_mw[threshold] = leakage_mw.get(threshold, 0.0) + leakage
+                threshold_cells[threshold] = threshold_cells.get(threshold, 0) + 1
             mw[key] = mw.get(key, 0.0) + power
             counts[key] = counts.get(key, 0) + 1
             if key[0] == "registers":
@@ -177,6 +188,12 @@ def main():
               f"power) + {srams} SRAMs x {macro_mw['fakeram_256x128']:.2f} mW + {tiles} tiles x {tile_mw:.3f} mW")
     elif tiles or srams:
         fail(level, f"{tiles} tiles and {srams} SRAMs in a tile's table")
+
+    # LEAKAGE BY THRESHOLD
+    # Standard cells only; the SRAMs and tiles have no threshold of their own here.
+    for threshold in ("RVT", "LVT", "SLVT"):
+        print(f"power: {level} leakage {threshold} mw {leakage_mw.get(threshold, 0.0):.4f} "
+              f"cells {threshold_cells.get(threshold, 0)}")
 
     # JUDGEMENT
     groups_mw = sum(mw.values())
