@@ -185,9 +185,8 @@ proc place_cluster {cells x y} {
     error "spares: no room for a cluster near ($x, $y)"
 }
 
-set clusters 0
-set cluster_sizes {}
-dict for {key members} $squares {
+proc make_cluster {key members} {
+    global block spare_gates spare_flops spare_reset_flops clusters cluster_sizes
     set domains [dict create]
     foreach member $members {
         lassign $member x y clock
@@ -263,12 +262,78 @@ dict for {key members} $squares {
     $high setDoNotTouch 1
     incr clusters
 }
+
+set clusters 0
+set cluster_sizes {}
+dict for {key members} $squares {
+    make_cluster $key $members
+}
 global_connect
 puts "spares: control registers by cluster [lsort -integer $cluster_sizes]"
 
 # LEGALIZATION
 detailed_placement
 check_placement -verbose
+
+# REACH
+# The distance, Manhattan, from each control register to the nearest spare of each kind after
+# legalization. A flop counts only on the register's own clock. A register left beyond spare_reach gets a
+# cluster of its own beside it, since the square's cluster can land up to a row band away from a corner
+# register (15.1 um on one placement of the 1.2 GHz tile).
+proc reach {report} {
+    global spares targets
+    set by_kind [dict create]
+    foreach inst $spares {
+        set master [[$inst getMaster] getName]
+        lassign [centre $inst] x y
+        set kind [regsub {_ASAP7_75t_\w+$} $master {}]
+        dict lappend by_kind $kind [list $x $y]
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL"} {
+            dict lappend by_kind "flop on [[$clock_pin getNet] getName]" [list $x $y]
+        }
+    }
+    set farthest [list 0.0 {}]
+    dict for {kind places} $by_kind {
+        set worst 0.0
+        set total 0.0
+        set counted 0
+        foreach target $targets {
+            lassign $target x y clock
+            if {[string match "flop on *" $kind] && $kind ne "flop on $clock"} continue
+            set nearest 1e9
+            foreach place $places {
+                lassign $place spare_x spare_y
+                set nearest [expr {min($nearest, abs($spare_x - $x) + abs($spare_y - $y))}]
+            }
+            set worst [expr {max($worst, $nearest)}]
+            if {$nearest > [lindex $farthest 0]} {
+                set farthest [list $nearest $target]
+            }
+            set total [expr {$total + $nearest}]
+            incr counted
+        }
+        if {$counted == 0 || !$report} continue
+        puts [format "spares: %-26s %3d placed, nearest to a control register at most %.1f um, mean %.1f um" \
+            $kind [llength $places] $worst [expr {$total / $counted}]]
+    }
+    return $farthest
+}
+
+for {set extra 0} {$extra < 8} {incr extra} {
+    lassign [reach 0] worst target
+    if {$worst <= $spare_reach} break
+    puts [format "spares: %s is %.1f um from a spare of a kind, and gets a cluster beside it" [lindex $target 3] $worst]
+    make_cluster extra$extra [list $target]
+    global_connect
+    detailed_placement
+    check_placement -verbose
+}
+set worst_reach [lindex [reach 1] 0]
+if {$worst_reach > $spare_reach} {
+    error [format "spares: a control register is %.1f um from the nearest spare of a kind, over %.1f um" \
+        $worst_reach $spare_reach]
+}
 
 # SHARE
 set cell_area 0.0
@@ -279,46 +344,5 @@ foreach inst [$block getInsts] {
 }
 puts [format "spares: %d cells in %d clusters, %.1f um2, %.2f%% of standard-cell area" [llength $spares] $clusters \
     $spare_area [expr {100 * $spare_area / $cell_area}]]
-
-# REACH
-# The distance, Manhattan, from each control register to the nearest spare of each kind after
-# legalization. A flop counts only on the register's own clock.
-set by_kind [dict create]
-foreach inst $spares {
-    set master [[$inst getMaster] getName]
-    lassign [centre $inst] x y
-    set kind [regsub {_ASAP7_75t_\w+$} $master {}]
-    dict lappend by_kind $kind [list $x $y]
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin ne "NULL"} {
-        dict lappend by_kind "flop on [[$clock_pin getNet] getName]" [list $x $y]
-    }
-}
-set worst_reach 0.0
-dict for {kind places} $by_kind {
-    set worst 0.0
-    set total 0.0
-    set counted 0
-    foreach target $targets {
-        lassign $target x y clock
-        if {[string match "flop on *" $kind] && $kind ne "flop on $clock"} continue
-        set nearest 1e9
-        foreach place $places {
-            lassign $place spare_x spare_y
-            set nearest [expr {min($nearest, abs($spare_x - $x) + abs($spare_y - $y))}]
-        }
-        set worst [expr {max($worst, $nearest)}]
-        set total [expr {$total + $nearest}]
-        incr counted
-    }
-    if {$counted == 0} continue
-    set worst_reach [expr {max($worst_reach, $worst)}]
-    puts [format "spares: %-26s %3d placed, nearest to a control register at most %.1f um, mean %.1f um" \
-        $kind [llength $places] $worst [expr {$total / $counted}]]
-}
-if {$worst_reach > $spare_reach} {
-    error [format "spares: a control register is %.1f um from the nearest spare of a kind, over %.1f um" \
-        $worst_reach $spare_reach]
-}
 
 save_stage spares

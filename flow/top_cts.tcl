@@ -358,5 +358,5 @@ for {set check 1} {$check <= 3} {incr check} {
     global_connect
     detailed_placement
 }
-check_tile_offsets cts $tile_clock_limit
+check_tile_offsets cts $tile_clock_stop
 save_stage cts

@@ -197,7 +197,7 @@ for {set round 1} {$round <= 2} {incr round} {
     puts "recover_trim$round: [detailed_route_num_drvs] violations after detailed routing"
 }
 extract_routed $platform/rcx_patterns.rules
-check_tile_offsets recover $tile_clock_limit
+check_tile_offsets recover $tile_clock_stop
 
 # FILL
 filler_placement $fill_cells

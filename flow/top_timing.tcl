@@ -337,7 +337,8 @@ proc aim_tile_pass {stage aim limit reach drivers delays} {
         set source [$iterm getNet]
 
         # Starts: the pin on its own net, or a driver on a tree net whose arrival at the first corner
-        # leaves room for it, the eight nearest to a driver's typical delay.
+        # leaves room for it, the twenty nearest to a driver's typical delay. An earlier net with slow delay
+        # buffers behind it moves a tile later at SS than at FF, which a tile on a fast leaf needs.
         set before [timed_offsets $iterm $own]
         set starts [list [list {} $source $before [list $x $y]]]
         set corner [lindex $::env(FLOW_CORNERS) 0]
@@ -351,11 +352,11 @@ proc aim_tile_pass {stage aim limit reach drivers delays} {
             if {[ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]] > $reach} continue
             set arrival [tcl::mathop::+ {*}[clock_arrival [get_pins [$driver getName]/Y] $corner]]
             set lead [expr {($pin_arrival - $arrival) / 2 - $needed}]
-            if {$lead >= 10 && $lead <= 70} {
+            if {$lead >= 10 && $lead <= 90} {
                 lappend nets [list [expr {abs($lead - 30)}] $net]
             }
         }
-        foreach entry [lrange [lsort -real -index 0 $nets] 0 11] {
+        foreach entry [lrange [lsort -real -index 0 $nets] 0 19] {
             set net [lindex $entry 1]
             lassign [[net_driver $net] getLocation] source_x source_y
             set places [list [list $x $y] [list [expr {($x + $source_x) / 2}] [expr {($y + $source_y) / 2}]]]
