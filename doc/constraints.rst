@@ -11,6 +11,21 @@ Port budgets count from the mean clock arrival at the registers (``at_mean_arriv
 balances at the flops, and the top's registers sit behind a delay trunk that brings them to the same
 arrival, so a tile port and the top register at its other end count from the same edge.
 
+Speed grades
+------------
+
+One layout per level serves two grades, which differ in the ring clock alone: 943 ps (1.06 GHz, the
+standard grade) and 833 ps (1.2 GHz) in ``func``, ``capture`` and ``mbist``. Each mode file sets
+``ring_grade_period`` to 943 unless it is already set, and the 1.2 GHz grade's files
+(``<level>_1200_<mode>.sdc``) set it to 833 and source the standard file. The block's port budgets
+are the same in both grades, apart from the scan ports' 45% of the ring period and the bounds of one
+ring period below. The tile's budgets are split again at 833 ps (tile ports). The layout is built
+against the 1.2 GHz files and signed off in both grades, each with its own configuration.
+
+In the flow, a stage reads its modes' files after the wires are extracted, and then once more when
+every scene has its wires, so that every mode counts its ports from the register that ``func``
+chooses. Read earlier, the test modes chose their reference from scenes without wires.
+
 Modes
 -----
 
@@ -23,7 +38,7 @@ Modes
      - held
    * - ``func``
      - block, tile
-     - ``ring_clk`` 943, ``fab_clk`` 2500, ``tck`` 20000
+     - ``ring_clk`` 943 (833 in the 1.2 GHz grade), ``fab_clk`` 2500, ``tck`` 20000
      - ``test_mode`` 0, ``scan_en`` 0
    * - ``shift``
      - block, tile
@@ -75,7 +90,7 @@ Block ports
 
 TDO and its enable leave on the falling edge of ``tck`` and are sampled on the next rising edge, so their
 9000 ps count from the rising edge. Outside ``shift`` the scan ports keep 45% of the ring period (424
-ps), and in ``shift`` the engine and AHB ports keep their functional budgets. The locked limits name
+ps, or 375 ps at 833), and in ``shift`` the engine and AHB ports keep their functional budgets. The locked limits name
 neither case, so the sign-off configuration adds them.
 
 The reset pins are asynchronous in ``func`` and ``mbist`` and bounded there by one ring period. In
@@ -83,8 +98,9 @@ The reset pins are asynchronous in ``func`` and ``mbist`` and bounded there by o
 asserted, which keeps the TAP (not scanned) in Test-Logic-Reset, and drives the other two in step with
 the shift clock, with 45% of its period.
 
-In ``func`` and ``mbist`` each reset pin is bounded by ``set_max_delay 943 -ignore_clock_latency``
-with ``set_false_path -hold``, one period of the fastest clock that it reaches. The crossings between
+In ``func`` and ``mbist`` each reset pin is bounded by ``set_max_delay -ignore_clock_latency`` to one
+ring period (943 or 833 ps) with ``set_false_path -hold``, one period of the fastest clock that it
+reaches. The crossings between
 ``fab_clk`` and ``ring_clk`` (configuration and status handshakes) and between ``tck`` and ``ring_clk``
 (MBIST start and results) are bounded the same way in both directions, so that qualified data settles
 before its synchronized toggle. In ``shift`` the fabric pair is synchronous and has no exception. No
@@ -166,8 +182,91 @@ figure.
 The tile's constraints follow: ``ring_in_*`` arrive at A + W = 520 ps, and ``ring_out_*`` must leave
 W + B = 560 ps before the edge. The top places a repeater within 25 um of each ``ring_out`` pin, so the
 tile's output sees the 5 fF of the port load. For hold, the driving tile guarantees a clock-to-pin time
-of at least 20 ps, so ``ring_in_*`` have a minimum input delay of 20 and ``ring_out_*`` a minimum output
-delay of -20.
+of at least 10 ps, so ``ring_in_*`` have a minimum input delay of 10 and ``ring_out_*`` a minimum output
+delay of -10. With 20 ps, as until Release 1.3, the link-out flops of the 1.2 GHz tile, which sit on a
+short branch of its tree, kept 6.9 ps of hold at FF on their pins, and their 160 ps of setup room left
+no space for pads. The receiving tile pads its pin-to-register paths, which have setup to spare.
+
+At 833 ps
+~~~~~~~~~
+
+At 833 ps the budgets are split again from the top's delays measured on the routed block of Release
+1.3 at SS in ``func`` (its worst 200 paths of each interface, with the tile's own views). The engine's
+block budget of 380 ps is the specification's and stays, so the tile's engine ports lose the whole
+110 ps. The end turn of the ring took 485 ps on 1.3's block, which had 79 ps to spare there and was
+never repaired for speed, so the split assumes 400 ps for it, to be met by the block's repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - top's delay on 1.3 (ps)
+     - tile delay at 943
+     - tile delay at 833
+     - tile keeps at 833
+   * - ``ring_in_*``
+     - driving tile and wire, A + W
+     - 10 and 520
+     - 10 and 590
+     - 213 from pin to register (B)
+   * - ``ring_out_*``
+     - wire 250 to 485, W + B
+     - -10 and 560
+     - -10 and 613
+     - 190 from clock to pin (A)
+   * - ``eng_in_tdata``, ``eng_in_tvalid``, ``eng_out_tready``
+     - port to tile pin 24 to 70, median 30
+     - -30 and 420
+     - -30 and 430
+     - 373
+   * - ``eng_in_tready``, ``eng_out_tdata``, ``eng_out_tvalid``
+     - tile pin to port 42 to 78, median 68
+     - 0 and 420
+     - 0 and 420
+     - 383
+   * - ``spill_credit``, ``refill_valid``, ``refill_data``
+     - up to 474, through the SRAM read
+     - 20 and 350
+     - 20 and 400
+     - 403
+   * - ``spill_valid``, ``spill_data``, ``refill_req``
+     - up to 472 after the pin
+     - -20 and 563
+     - -20 and 500
+     - 303
+   * - ``cfg_*``, ``stop_id``
+     - up to 669
+     - 20 and 450
+     - 20 and 500
+     - 303
+   * - ``stat_*``
+     - up to 371 after the pin
+     - -20 and 563
+     - -20 and 455
+     - 348
+   * - ``ring_rst``, ``ring_rst_early``
+     - up to 186
+     - 20 and 350
+     - 20 and 240
+     - 563
+   * - ``scan_in`` in ``func`` and ``capture``
+     - the falling edge, then 200
+     - 472 and 672
+     - 417 and 617
+     - 186
+
+The engine inputs keep 30 ps for the top's port buffer and wire and 20 ps for the clock. The block
+times them from one of its own registers, behind a gated branch of about 390 ps at SS that shares only
+its first 73 ps with the tile's clock pin, and the 5% derates on the rest cost that much. With 410 ps,
+a tile that met its budget by 10 ps still missed by 7 ps on ``eng_in_tvalid`` in the block.
+
+Each budget at 833 leaves the tile no more room than the one at 943 does, so a tile that meets 833 ps
+meets the standard grade's budgets too. ``ring_rst_early`` reaches ``eng_in_tready`` and
+``eng_out_tvalid`` through three gates, so that path has 833 less 30, 240 and 420, or 143 ps in the tile,
+as at 943 (943 less 30, 350 and 420). The reset budget of 240 ps covers the 186 ps that the top took.
+Where the top took more than its share on 1.3 (the SRAM read into ``refill_data``, the configuration
+and the slowest engine inputs), the block repairs those paths at 833 ps, since it is timed with the
+tile's own views and not with these budgets.
 
 Spine ports
 ~~~~~~~~~~~

@@ -227,7 +227,7 @@ Clocks by mode
      - ``tck``
      - relation
    * - func
-     - 943 ps
+     - 943 ps (833 ps in the 1.2 GHz grade)
      - 2.5 ns
      - 20 ns
      - all three asynchronous
@@ -237,18 +237,18 @@ Clocks by mode
      - 20 ns
      - ``ring_clk`` and ``fab_clk`` one synchronous pair, ``tck`` asynchronous with the TAP held in reset
    * - capture
-     - 943 ps
+     - 943 ps (833 ps)
      - 2.5 ns
      - 20 ns
      - as func
    * - mbist
-     - 943 ps
+     - 943 ps (833 ps)
      - 2.5 ns
      - 20 ns
      - as func
 
 No clock groups are used. Between asynchronous clocks each crossing is bounded by one ``ring_clk``
-period (``set_max_delay 943 -ignore_clock_latency``) and has no hold check, so that qualified data
+period of the grade (``set_max_delay 943`` or ``833 -ignore_clock_latency``) and has no hold check, so that qualified data
 settles before its synchronized toggle. In shift the tester must drive ``ring_clk`` and ``fab_clk`` from
 one source with the same edges at the pins. The block delays its ``fab_clk`` root to match the
 ``ring_clk`` flops, and the paths between the two are timed with hold in that mode.
@@ -918,3 +918,23 @@ flops are clocked 3 ps after the block's own mean flop at SS and FF. On the fina
 budgets still count from the block's register nearest the mean arrival, so an engine must be built to
 that arrival as before. The plan gives the clock and scan structure, and design review rows E1 to E8 the
 faults found in it.
+
+Release 1.4 and its speed grades
+--------------------------------
+
+Release 1.4 adds a 1.2 GHz grade of the same block. Both grades share one layout, one GDS, LEF, netlist,
+SPEF and set of timing models, the function and revision codes of 1.3, and each LEF equals 1.3's. They
+differ in the ring clock alone: 943 ps in the standard grade and 833 ps in the 1.2 GHz grade, in func,
+capture and mbist. ``fab_clk``, ``tck``, the shift clocks and the block's port budgets are the same in
+both, so the engines' 380 ps and the AHB's 1.25 ns stand at either speed. The scan ports outside shift
+keep 45% of the grade's ring period (424 or 375 ps), and the crossings and reset pins are bounded by one
+ring period of the grade. The hand-off holds each mode's SDC for both grades, the 1.2 GHz grade's named
+``monkfish_ring_1200_MODE.sdc``.
+
+The layout was built against the 1.2 GHz grade's constraints and signed off in both. The chip picks the
+grade by the ring clock that it gives the block, and nothing inside the block changes with it.
+
+SLVT cells appear only where a setup path needed them. Synthesis and repair use RVT and LVT, and a
+threshold stage gives the SLVT twin to cells on late paths after placement, the tree, global routing
+and routing. The share of SLVT cells and the leakage of each threshold are in the README.
+

@@ -430,6 +430,26 @@ The AHB-Lite and TAP ports end in the top, so the tile has no budget for them. T
 path runs from ``ring_rst_early`` to ``eng_out_tvalid`` and pays both port budgets, 350 ps in and 420 ps
 out, with 31.0 ps of slack at SS with ideal clocks (place-2).
 
+Speed grades and thresholds
+---------------------------
+
+Since Release 1.4 one layout per level serves two speed grades: the standard grade with ``ring_clk`` at
+943 ps (1.06 GHz) and a 1.2 GHz grade at 833 ps. Every other clock, the block's port budgets and every
+other target are the same in both. The layout is built against the 1.2 GHz grade's constraints, and each
+level is signed off in both grades. At 833 ps the tile's port budgets are split again from the top's
+delays measured on Release 1.3's routed block (Monkfish-RING constraints, At 833 ps). The engine's 380
+ps stay at the block pin, so the tile's engine paths lose the whole 110 ps.
+
+Synthesis maps to RVT and LVT, as before, and runs at 833 ps. SLVT is given by a threshold stage alone,
+never by synthesis or repair. After placement, after the tree's setup repair, on global routes and on
+the extracted wires of the routed tile and block, the cells of every setup path under 15 ps at SS take
+their SLVT twin, worst paths first. A swap is kept only where the worst setup slack through the cell
+gains at least 0.5 ps and hold through the cell stays at its value or above 0 ps, since the hold repair
+that follows pads the short branches. SLVT stays under 25% of a level's cells, inside the
+specification's 32%. Clock cells, lockup latches, spares and hold buffers keep their threshold, and hold
+repair may not use SLVT delay cells. The twins share outline and pins, so a swap on a routed database
+needs no new wires.
+
 Modes
 -----
 
