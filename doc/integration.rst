@@ -8,11 +8,11 @@ AXI4-Stream engine pairs on the north and south edges, AHB-Lite on the west edge
 ports. The ports and registers are specified in the Monkfish-RING interface, and the derivations are in
 the Monkfish-RING plan.
 
-These notes describe Release 1.3, in which both levels are laid out anew on the function and
-abstracts of Release 1.2 (see Release 1.3 below). It reads 1.2's revision codes, and each level's LEF
-equals 1.2's, so a chip built on 1.2 needs new GDS, netlist and timing views and nothing else. Both
-levels were signed off in signoff-top-8, which also timed them flat and ran the project's checks on the
-final netlists and databases. Figures below that name an earlier run are those of an earlier layout.
+These notes describe Release 1.4, which lays both levels out anew for a 1.2 GHz grade on the function
+and abstracts of Release 1.3 and serves the standard grade with the same layout (see Release 1.4 and its
+speed grades below). It reads 1.3's revision codes, and each level's LEF equals 1.3's, so a chip built
+on 1.3 needs new GDS, netlist and timing views and nothing else. Figures below that name an earlier run
+are those of an earlier layout.
 
 Hand-off views
 --------------

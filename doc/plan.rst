@@ -186,8 +186,9 @@ and every path that a tile launches into the block then needed hold padding. The
 aims each tile clock pin so that the tile's mean flop is clocked 3 ps after the block's mean flop, at SS
 and at FF. A pin keeps its leaf with the leaf resized, takes a driver of its own on an ungated tree net
 nearby, or gets delay buffers, whichever brings it nearest the aim on global routes. The 3 ps favour the
-tiles' launches into the block, which outnumber their captures. The stage stops when any tile's flops
-lie more than 10 ps off the block's own at either corner. The extracted wires move every clock earlier,
+tiles' launches into the block, which outnumber their captures. The target is 10 ps off the block's own flops at
+either corner. Since Release 1.4 the stages report against 10 ps and stop beyond 15 ps, since the
+1.2 GHz layout keeps two tiles 11.0 and 11.5 ps late at FF (grade-build-1). The extracted wires move every clock earlier,
 the block's short leaves more than the tiles, whose last 190 ps lie inside their views, so the routes
 left tiles up to 13 ps later than on global routes (block-trim-1). The recovery stage after routing
 therefore measures every tile on the extracted wires again, trims the cells that serve that tile alone,

@@ -810,6 +810,26 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - 0
      - 2,904 / 6,018
      - `release-6 <release-6.rst>`_
+   * - grade-read-1
+     - both
+     - 1.3's routed layouts timed at 833 ps; both levels placed at 833 ps
+     - tile -96.0, block -77.3 (1.3 at 833 ps); placed: tile +32.6, block +53.6
+     - tile -661.9, block -23,509.5 (1.3)
+     - tile +11.8, block +13.0 (1.3)
+     -
+     -
+     -
+     - `grade-read-1 <grade-read-1.rst>`_
+   * - grade-build-1
+     - both
+     - routed at 833 ps, seven tile runs and five block runs
+     - tile +11.6, block +27.7 (released)
+     - 0
+     - tile +12.1, block +13.3 at FF
+     -
+     - 0
+     - 2,909 / 6,094
+     - `grade-build-1 <grade-build-1.rst>`_
 
 Pictures of the placed levels from place-2, of the routed levels of Release 1.1 (signoff-5 and
 signoff-top-6, the spares in), and drop-1's drop maps around the block's worst VSS point are in
