@@ -190,10 +190,10 @@ def main():
         fail(level, f"{tiles} tiles and {srams} SRAMs in a tile's table")
 
     # LEAKAGE BY THRESHOLD
-    # Standard cells only; the SRAMs and tiles have no threshold of their own here.
+    # Standard cells only, taps and fill among them; the SRAMs and tiles have no threshold of their own here.
     for threshold in ("RVT", "LVT", "SLVT"):
         print(f"power: {level} leakage {threshold} mw {leakage_mw.get(threshold, 0.0):.4f} "
-              f"cells {threshold_cells.get(threshold, 0)}")
+              f"instances {threshold_cells.get(threshold, 0)}, taps and fill included")
 
     # JUDGEMENT
     groups_mw = sum(mw.values())

@@ -60,9 +60,12 @@ sdc = ["constraints/monkfish_ring_capture.sdc"]
 name = "mbist"
 sdc = ["constraints/monkfish_ring_mbist.sdc"]
 
-# Each of the tile's timing views is written in a session with that corner alone.
+# Each of the tile's timing views is written in a session with that corner alone. The tile's verdict and
+# power are those of its standard-grade run: left unnamed, the block took the 1.2 GHz tile's run, and
+# counted each tile at 10.85 mW in place of 9.59 mW.
 [[macro]]
 name = "ring_tile"
+report = "$build/signoff/ring_tile/report.json"
 lef = "$tile_views/ring_tile.lef"
 gds = "$build/ring_tile/final.gds"
 lib = { slow = "$tile_views/ring_tile_ss.lib", typical = "$tile_views/ring_tile_tt.lib", fast = "$tile_views/ring_tile_ff.lib" }
