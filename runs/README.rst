@@ -830,6 +830,16 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - 0
      - 2,909 / 6,094
      - `grade-build-1 <grade-build-1.rst>`_
+   * - release-7
+     - both
+     - fresh clone of cc9dd40 signed off in four configurations with ``--record``
+     - tile +12.3, block +35.4 (1.2 GHz); +50.2 and +128.1 (1.06 GHz)
+     - 0
+     - tile +10.9, block +11.8 at FF
+     -
+     - 0
+     - 2,909 / 6,094
+     - `release-7 <release-7.rst>`_
 
 Pictures of the placed levels from place-2, of the routed levels of Release 1.1 (signoff-5 and
 signoff-top-6, the spares in), and drop-1's drop maps around the block's worst VSS point are in

@@ -50,19 +50,83 @@ monkfish_ring,bench_uniform_self_pct,10.6
 monkfish_ring,bench_wait_max,95
 monkfish_ring,bench_window_end_ns,4549.3
 monkfish_ring,bench_window_start_ns,777.3
-monkfish_ring,cell_area_um2,6017.75
+monkfish_ring,cell_area_um2,6093.59
 monkfish_ring,core_area_um2,83718.4
 monkfish_ring,die_area_um2,83870.6
 monkfish_ring,excepted_endpoints,6120
 monkfish_ring,exceptions,21
-monkfish_ring,hold_slack_ns,0.012696
+monkfish_ring,hold_slack_ns,0.011838
 monkfish_ring,max_delays_ns,3.443
 monkfish_ring,period_ns,0.943
-monkfish_ring,power_mw,143.262
-monkfish_ring,setup_slack_ns,0.039975
-monkfish_ring,synth_cells,17550
+monkfish_ring,power_mw,153.859
+monkfish_ring,setup_slack_ns,0.128109
+monkfish_ring,synth_cells,17264
 monkfish_ring,timed_endpoints,99682
-monkfish_ring,wire_length_um,647140
+monkfish_ring,wire_length_um,657705
+monkfish_ring_1200,bench_aging_exact_misses,0
+monkfish_ring_1200,bench_all_to_one_bound_pct,14.29
+monkfish_ring_1200,bench_all_to_one_pct,4.2
+monkfish_ring_1200,bench_bank_drain_0_cycles_per_record,3.02
+monkfish_ring_1200,bench_bank_drain_7_cycles_per_record,3
+monkfish_ring_1200,bench_cycles,6020
+monkfish_ring_1200,bench_full_queue_fill,126
+monkfish_ring_1200,bench_hot_spot_bound_pct,25
+monkfish_ring_1200,bench_hot_spot_pct,9
+monkfish_ring_1200,bench_mbist_cycles,5135
+monkfish_ring_1200,bench_mbist_session_cycles,2630
+monkfish_ring_1200,bench_neighbour_0_before_pct,100
+monkfish_ring_1200,bench_neighbour_0_pct,100
+monkfish_ring_1200,bench_neighbour_6_before_pct,100
+monkfish_ring_1200,bench_neighbour_6_pct,100
+monkfish_ring_1200,bench_neighbour_7_before_pct,100
+monkfish_ring_1200,bench_neighbour_7_pct,100
+monkfish_ring_1200,bench_reserve_fairness_0_pct,33.2
+monkfish_ring_1200,bench_reserve_fairness_1_pct,35.25
+monkfish_ring_1200,bench_reserve_fairness_2_pct,8.1
+monkfish_ring_1200,bench_reserve_fairness_3_pct,7.05
+monkfish_ring_1200,bench_reserve_fairness_4_pct,6.2
+monkfish_ring_1200,bench_reserve_fairness_5_pct,5.45
+monkfish_ring_1200,bench_reserve_fairness_6_pct,4.75
+monkfish_ring_1200,bench_reserve_fairness_7_pct,4.15
+monkfish_ring_1200,bench_reserve_fairness_wait_max,285
+monkfish_ring_1200,bench_reserve_release_pct,100
+monkfish_ring_1200,bench_short_stall_pct,100
+monkfish_ring_1200,bench_single_drain_7_cycles_per_record,3
+monkfish_ring_1200,bench_spilled_0,471
+monkfish_ring_1200,bench_spilled_7,623
+monkfish_ring_1200,bench_stall_drain_cycles,401
+monkfish_ring_1200,bench_starve_wait_max,56
+monkfish_ring_1200,bench_starve_wait_max_age8,37
+monkfish_ring_1200,bench_starved_stop_pct,6.23
+monkfish_ring_1200,bench_stream_1_pct,39.83
+monkfish_ring_1200,bench_stream_2_pct,41.97
+monkfish_ring_1200,bench_stream_3_pct,43.67
+monkfish_ring_1200,bench_stream_4_pct,50.07
+monkfish_ring_1200,bench_stream_5_pct,50.07
+monkfish_ring_1200,bench_stream_6_pct,50.17
+monkfish_ring_1200,bench_stream_7_pct,50.3
+monkfish_ring_1200,bench_sweep_points,136
+monkfish_ring_1200,bench_throughput_pct,100
+monkfish_ring_1200,bench_uniform_bound_pct,25
+monkfish_ring_1200,bench_uniform_pct,11
+monkfish_ring_1200,bench_uniform_self_bound_pct,22.22
+monkfish_ring_1200,bench_uniform_self_pct,10.3
+monkfish_ring_1200,bench_wait_max,95
+monkfish_ring_1200,bench_window_end_ns,4032
+monkfish_ring_1200,bench_window_start_ns,700
+monkfish_ring_1200,cell_area_um2,6093.59
+monkfish_ring_1200,core_area_um2,83718.4
+monkfish_ring_1200,die_area_um2,83870.6
+monkfish_ring_1200,excepted_endpoints,6120
+monkfish_ring_1200,exceptions,21
+monkfish_ring_1200,hold_slack_ns,0.011838
+monkfish_ring_1200,max_delays_ns,3.333
+monkfish_ring_1200,period_ns,0.833
+monkfish_ring_1200,power_mw,158.332
+monkfish_ring_1200,setup_slack_ns,0.035396
+monkfish_ring_1200,synth_cells,17264
+monkfish_ring_1200,timed_endpoints,99682
+monkfish_ring_1200,wire_length_um,657705
 monkfish_ring_eco,bench_aging_exact_misses,0
 monkfish_ring_eco,bench_all_to_one_bound_pct,14.29
 monkfish_ring_eco,bench_all_to_one_pct,4.2
@@ -178,15 +242,78 @@ ring_tile,bench_uniform_self_pct,10.6
 ring_tile,bench_wait_max,95
 ring_tile,bench_window_end_ns,4549.3
 ring_tile,bench_window_start_ns,777.3
-ring_tile,cell_area_um2,2904.2
+ring_tile,cell_area_um2,2909.29
 ring_tile,core_area_um2,4513.6
 ring_tile,die_area_um2,4814.53
 ring_tile,excepted_endpoints,0
 ring_tile,exceptions,5
-ring_tile,hold_slack_ns,0.009801
+ring_tile,hold_slack_ns,0.010858
 ring_tile,period_ns,0.943
-ring_tile,power_mw,9.52163
-ring_tile,setup_slack_ns,0.048284
-ring_tile,synth_cells,11708
+ring_tile,power_mw,9.59111
+ring_tile,setup_slack_ns,0.05023
+ring_tile,synth_cells,11728
 ring_tile,timed_endpoints,41624
-ring_tile,wire_length_um,126237
+ring_tile,wire_length_um,127209
+ring_tile_1200,bench_aging_exact_misses,0
+ring_tile_1200,bench_all_to_one_bound_pct,14.29
+ring_tile_1200,bench_all_to_one_pct,4.2
+ring_tile_1200,bench_bank_drain_0_cycles_per_record,3.02
+ring_tile_1200,bench_bank_drain_7_cycles_per_record,3
+ring_tile_1200,bench_cycles,6020
+ring_tile_1200,bench_full_queue_fill,126
+ring_tile_1200,bench_hot_spot_bound_pct,25
+ring_tile_1200,bench_hot_spot_pct,9
+ring_tile_1200,bench_mbist_cycles,5135
+ring_tile_1200,bench_mbist_session_cycles,2630
+ring_tile_1200,bench_neighbour_0_before_pct,100
+ring_tile_1200,bench_neighbour_0_pct,100
+ring_tile_1200,bench_neighbour_6_before_pct,100
+ring_tile_1200,bench_neighbour_6_pct,100
+ring_tile_1200,bench_neighbour_7_before_pct,100
+ring_tile_1200,bench_neighbour_7_pct,100
+ring_tile_1200,bench_reserve_fairness_0_pct,33.2
+ring_tile_1200,bench_reserve_fairness_1_pct,35.25
+ring_tile_1200,bench_reserve_fairness_2_pct,8.1
+ring_tile_1200,bench_reserve_fairness_3_pct,7.05
+ring_tile_1200,bench_reserve_fairness_4_pct,6.2
+ring_tile_1200,bench_reserve_fairness_5_pct,5.45
+ring_tile_1200,bench_reserve_fairness_6_pct,4.75
+ring_tile_1200,bench_reserve_fairness_7_pct,4.15
+ring_tile_1200,bench_reserve_fairness_wait_max,285
+ring_tile_1200,bench_reserve_release_pct,100
+ring_tile_1200,bench_short_stall_pct,100
+ring_tile_1200,bench_single_drain_7_cycles_per_record,3
+ring_tile_1200,bench_spilled_0,471
+ring_tile_1200,bench_spilled_7,623
+ring_tile_1200,bench_stall_drain_cycles,401
+ring_tile_1200,bench_starve_wait_max,56
+ring_tile_1200,bench_starve_wait_max_age8,37
+ring_tile_1200,bench_starved_stop_pct,6.23
+ring_tile_1200,bench_stream_1_pct,39.83
+ring_tile_1200,bench_stream_2_pct,41.97
+ring_tile_1200,bench_stream_3_pct,43.67
+ring_tile_1200,bench_stream_4_pct,50.07
+ring_tile_1200,bench_stream_5_pct,50.07
+ring_tile_1200,bench_stream_6_pct,50.17
+ring_tile_1200,bench_stream_7_pct,50.3
+ring_tile_1200,bench_sweep_points,136
+ring_tile_1200,bench_throughput_pct,100
+ring_tile_1200,bench_uniform_bound_pct,25
+ring_tile_1200,bench_uniform_pct,11
+ring_tile_1200,bench_uniform_self_bound_pct,22.22
+ring_tile_1200,bench_uniform_self_pct,10.3
+ring_tile_1200,bench_wait_max,95
+ring_tile_1200,bench_window_end_ns,4032
+ring_tile_1200,bench_window_start_ns,700
+ring_tile_1200,cell_area_um2,2909.29
+ring_tile_1200,core_area_um2,4513.6
+ring_tile_1200,die_area_um2,4814.53
+ring_tile_1200,excepted_endpoints,0
+ring_tile_1200,exceptions,5
+ring_tile_1200,hold_slack_ns,0.010858
+ring_tile_1200,period_ns,0.833
+ring_tile_1200,power_mw,10.8539
+ring_tile_1200,setup_slack_ns,0.012303
+ring_tile_1200,synth_cells,11728
+ring_tile_1200,timed_endpoints,41624
+ring_tile_1200,wire_length_um,127209
