@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 # latches, spares, hold buffers and registers stay as they are.
 set threshold_setup_margin 40.0   ;# ps, 6 above the worst setup end here and 10 above the block's goal
 set threshold_hold_floor 20.0     ;# ps
+set eco_hold_margin 16.0          ;# ps, the hold goal of 12.1 and the 2.9 that sign-off read below this stage
 proc worst_slack {pins property} {
     tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin $property }]
 }
@@ -96,9 +97,14 @@ if {$violations} {
     repair_routed_eco $platform/rcx_patterns.rules $route_options $setup_margin $hold_margin $eco_slew_margin
 } else {
     # Plain hold repair also padded 274 ends that met the margin narrowly (285 buffers, 0.06 mW), so only
-    # the ends under 13 ps are padded, which keeps the block's hold goal of 12.1 ps at sign-off.
+    # the ends under eco_hold_margin are padded. The margin keeps the block's hold goal of 12.1 ps at
+    # sign-off, with room for the ports' reference register: in the router the constraints' helper takes
+    # the register nearest the mean arrival of the rising edge, in sign-off the one nearest the mean of
+    # the midpoints between the earliest and latest arrival of either edge, which on the 1.4 layout lay
+    # 2.2 ps earlier at FF. A scan input read at +15.1 ps in a session of FF alone was +12.2 ps in
+    # sign-off.
     global_route -start_incremental
-    repair_hold_misses 13.0
+    repair_hold_misses $eco_hold_margin
     detailed_placement
     global_route -end_incremental
     detailed_route {*}$route_options -output_drc $level_dir/eco_drc.rpt
