@@ -50,19 +50,19 @@ monkfish_ring,bench_uniform_self_pct,10.6
 monkfish_ring,bench_wait_max,95
 monkfish_ring,bench_window_end_ns,4549.3
 monkfish_ring,bench_window_start_ns,777.3
-monkfish_ring,cell_area_um2,6093.59
+monkfish_ring,cell_area_um2,6095.29
 monkfish_ring,core_area_um2,83718.4
 monkfish_ring,die_area_um2,83870.6
 monkfish_ring,excepted_endpoints,6120
 monkfish_ring,exceptions,21
-monkfish_ring,hold_slack_ns,0.011838
+monkfish_ring,hold_slack_ns,0.015366
 monkfish_ring,max_delays_ns,3.443
 monkfish_ring,period_ns,0.943
-monkfish_ring,power_mw,153.859
+monkfish_ring,power_mw,143.757
 monkfish_ring,setup_slack_ns,0.128109
 monkfish_ring,synth_cells,17264
 monkfish_ring,timed_endpoints,99682
-monkfish_ring,wire_length_um,657705
+monkfish_ring,wire_length_um,657722
 monkfish_ring_1200,bench_aging_exact_misses,0
 monkfish_ring_1200,bench_all_to_one_bound_pct,14.29
 monkfish_ring_1200,bench_all_to_one_pct,4.2
