@@ -26,6 +26,14 @@ In the flow, a stage reads its modes' files after the wires are extracted, and t
 every scene has its wires, so that every mode counts its ports from the register that ``func``
 chooses. Read earlier, the test modes chose their reference from scenes without wires.
 
+The flow's timer and sign-off's still choose the reference register differently. In the router the
+helper takes each register's mean of the early and late arrival of the rising edge, over every corner
+loaded. In sign-off, which times one corner a run, it takes the midpoint between each register's
+earliest and latest arrival of either clock edge. On 1.4's block, sign-off's register at FF lay 2.2 ps
+earlier than the one that a session of the router with FF alone chose, and a scan input's hold read
+2.9 ps less in sign-off. The block's ECO stage therefore pads hold to 16 ps, which covers the goal of
+12.1 ps and that difference with 1 ps to spare (block-hold-1).
+
 Modes
 -----
 

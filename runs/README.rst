@@ -840,6 +840,26 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - 0
      - 2,909 / 6,094
      - `release-7 <release-7.rst>`_
+   * - block-hold-1
+     - monkfish_ring
+     - ECO stage again, hold padded to 16 ps; standard block signed off with ``--record``
+     - +128.1 (1.06 GHz)
+     - 0
+     - +15.4 at FF (was +11.8)
+     -
+     - 0
+     - 6,095
+     - `block-hold-1 <block-hold-1.rst>`_
+   * - release-8
+     - both
+     - fresh clone of f63f9f0, the four configurations with ``--release``: SIGNOFF PASS
+     - tile +12.3, block +35.4 (1.2 GHz); +50.2 and +128.1 (1.06 GHz)
+     - 0
+     - tile +10.9, block +15.4 at FF
+     -
+     - 0
+     - 2,909 / 6,095
+     - `release-8 <release-8.rst>`_
 
 Pictures of the placed levels from place-2, of the routed levels of Release 1.1 (signoff-5 and
 signoff-top-6, the spares in), and drop-1's drop maps around the block's worst VSS point are in
