@@ -1,20 +1,20 @@
 release-8: Release 1.4 from a fresh clone, with the release bars
 ================================================================
 
-A fresh clone of f63f9f0 with an empty build folder (``build`` a link to a new, empty folder)
-built both levels to GDS, with their views, final reports and the revision tree
-(``make -j3 TOP_TILE_STAGE=final flow-route flow-gds flow-views flow-final-report top-eco top-gds
-top-final-report tree``, 2,545 s), beside ``make release-views-1.3`` (1.3's views from e4956ab, 1,274 s).
-It started at 23:06:12 UTC on 24 December 2026. The clone was then brought to b18bc04, which adds only the standard block's
-rows of ``runs/signoff.csv`` (block-hold-1), and ran from 23:59:09 UTC:
+A fresh clone of f63f9f0 with an empty build folder (``build`` a link to a new, empty folder) built both
+levels to GDS, with their views, final reports and the revision tree (``make -j3 TOP_TILE_STAGE=final
+flow-route flow-gds flow-views flow-final-report top-eco top-gds top-final-report tree``, 2,545 s),
+beside ``make release-views-1.3`` (1.3's views from e4956ab, 1,274 s). It started at 23:06:12 UTC on 24
+December 2026. The clone was then brought to b18bc04, which adds only the standard block's rows of
+``runs/signoff.csv`` (block-hold-1), and ran from 23:59:09 UTC:
 
 - ``make signoff SIGNOFF_ARGS=--release``: exit 0 after 4,601 s;
 - ``make handoff``: exit 0 after 160 s;
 - ``make handoff-lef-compare`` and ``make handoff-lef-compare-bad``: exit 0;
 - ``make handoff-lib-compare``: exit 0.
 
-The run ended at 01:19:01 UTC on 25 December. Its tile and block DEFs are byte for byte those of the development build
-on which block-hold-1 recorded the standard block.
+The run ended at 01:19:01 UTC on 25 December. Its tile and block DEFs are byte for byte those of the
+development build on which block-hold-1 recorded the standard block.
 
 Verdicts
 --------
