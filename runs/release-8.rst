@@ -247,7 +247,8 @@ CI
 --
 
 ``HOME=<empty folder> nice -n 19 bash .ci/run`` in a fresh clone of b18bc04, beside the release run: 11
-passed, 0 failed, exit 0, in about 700 s.
+passed, 0 failed, exit 0, in about 700 s. The same command on bf1307d, which adds this record, the
+README and a paragraph of the constraints note, gave 11 passed, 0 failed, exit 0.
 
 The layout picture of the routed block (``pictures/monkfish_ring_route.png``) was drawn again from
 this layout (``make top-picture-final`` on the development build, whose DEF equals the release's).
