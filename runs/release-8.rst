@@ -88,6 +88,15 @@ inputs (``eng_in_tvalid`` moved, the M6 obstruction removed) were refused. ``mak
 handoff-lib-compare`` listed the block's SS model against 1.3's: AHB clock-to-output arcs -127.3 to
 +327.9 ps, engine setup arcs -119.3 to +80.3 ps (median +4.8 ps), 4,220 ports in both models.
 
+ECO trials
+----------
+
+On the development build of the same layout (its DEFs equal the release's), ``make signoff-eco-block``
+and ``make signoff-eco-tile`` built the inverter-pair ECOs from the final databases and ran the six ECO
+checks of each level at 833 ps: frozen, equiv, lvs, slack, routing and drc all passed (``SIGNOFF
+PARTIAL``, since the six run alone). Block setup +35.4 ps and hold +15.4 ps; tile setup +12.3 ps and
+hold +10.9 ps.
+
 Worst paths
 -----------
 
