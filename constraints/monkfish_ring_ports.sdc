@@ -7,9 +7,18 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM macros have a typical view only, so they get twice the derate of the cells.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+# The SRAM macros have a typical view only, so they get twice the derate of the cells. The macro is the
+# standard block's fakeram_256x128 unless a derivative's mode file names its own in block_sram. A derate
+# that matches no cell stops here, since it would leave the macro at the cells' derate.
+if {![info exists block_sram]} {
+    set block_sram fakeram_256x128
+}
+set block_sram_cells [get_lib_cells */$block_sram]
+if {![llength $block_sram_cells]} {
+    error "monkfish_ring_ports.sdc: no library cell $block_sram for the SRAM derate"
+}
+set_timing_derate -early -cell_delay 0.90 $block_sram_cells
+set_timing_derate -late -cell_delay 1.10 $block_sram_cells
 
 source /opt/signoff/sdc.tcl
 set ring_outside [at_mean_arrival ring_clk]

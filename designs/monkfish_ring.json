@@ -3,7 +3,6 @@
   "files": [
     "rtl/lib/clock_gate.sv",
     "rtl/lib/reset_synchronizer.sv",
-    "rtl/lib/sram_256x128.sv",
     "rtl/lib/synchronizer.sv",
     "rtl/tile/ring_decision.sv",
     "rtl/tile/ring_egress_buffer.sv",
@@ -20,7 +19,9 @@
     "rtl/top/ring_registers.sv",
     "rtl/top/tap_controller.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/top"
+  ],
   "clocks": [
     {
       "port": "ring_clk",

@@ -35,7 +35,6 @@
     "top": "monkfish_ring_tb",
     "files": [
       "rtl/lib/reset_synchronizer.sv",
-      "rtl/lib/sram_256x128.sv",
       "rtl/lib/synchronizer.sv",
       "rtl/top/bank_controller.sv",
       "rtl/top/mbist_sequencer.sv",
@@ -46,7 +45,9 @@
       "model/ring_model_pkg.sv",
       "tb/monkfish_ring_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl/top"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -23,7 +23,9 @@ def moved(path):
 
 
 design["files"] = [moved(path) for path in design["files"]]
+design["inc"] = [moved(path) for path in design["inc"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
 if grade is not None:
     ring = [clock for clock in design["clocks"] if clock["port"] == "ring_clk"]
     if len(ring) != 1:

@@ -2,6 +2,8 @@ ifndef FLOW_TILE_DIR
 include flow/flow.mk
 endif
 
+# The level: the standard block, monkfish_ring, or its wide-memory derivative, monkfish_ring_wide.
+TOP_LEVEL ?= monkfish_ring
 TOP_DIR = $(FLOW_BUILD)/monkfish_ring
 
 # REVISION TREE
@@ -12,8 +14,10 @@ TOP_DIR = $(FLOW_BUILD)/monkfish_ring
 # the stages after it follow the content of its files.
 TOP_REVISION_PATCHES = $(sort $(wildcard eco/block_revision_id/*.patch))
 TOP_TREE = $(FLOW_BUILD)/tree
-TOP_RTL_SOURCES = $(sort $(wildcard rtl/top/*.sv)) rtl/lib/clock_gate.sv rtl/lib/reset_synchronizer.sv \
-	rtl/lib/synchronizer.sv rtl/lib/sram_256x128.sv
+# Both blocks' top modules share the ports and body in rtl/top/*.svh, and each level reads its own top.
+TOP_RTL_SOURCES = $(sort $(filter-out rtl/top/monkfish_ring%.sv,$(wildcard rtl/top/*.sv)) rtl/top/$(TOP_LEVEL).sv) \
+	rtl/lib/clock_gate.sv rtl/lib/reset_synchronizer.sv rtl/lib/synchronizer.sv
+TOP_RTL_INCLUDES = $(addprefix $(TOP_TREE)/,$(sort $(wildcard rtl/top/*.svh)))
 TOP_RTL ?= $(addprefix $(TOP_TREE)/,$(TOP_RTL_SOURCES))
 
 $(TOP_TREE)/tree.stamp: $(TOP_REVISION_PATCHES) $(shell find rtl tb -type f)
@@ -36,7 +40,7 @@ $(TOP_TREE)/%_1200.json: designs/%.json $(TOP_TREE)/tree.stamp flow/eco_design.p
 
 .PHONY: tree
 tree: $(TOP_TREE)/monkfish_ring.json $(TOP_TREE)/ring_tile.json $(TOP_TREE)/monkfish_ring_1200.json \
-	$(TOP_TREE)/ring_tile_1200.json
+	$(TOP_TREE)/ring_tile_1200.json $(TOP_TREE)/monkfish_ring_wide.json
 TOP_SETTINGS = flow/top_settings.tcl
 TOP_MODES = func shift capture mbist
 TOP_SDC = constraints/monkfish_ring$(FLOW_GRADE_TAG)
@@ -100,7 +104,7 @@ endif
 # The tiles and the SRAM macros are cells of their own views. The TAP and the reset synchronizers need
 # the kit's asynchronous-reset flop.
 $(TOP_DIR)/synth.inputs: $(TOP_TILE_LIB) $(TOP_RTL) flow-force
-	$(call FLOW_STAMP,$(TOP_RTL) tools/synth.tcl $(TOP_SDC_FILES) $(TOP_TILE_LIB),$(FLOW_LIBS_SS) $(TOOLS_SYNTH_ENV))
+	$(call FLOW_STAMP,$(TOP_RTL) $(TOP_RTL_INCLUDES) tools/synth.tcl $(TOP_SDC_FILES) $(TOP_TILE_LIB),$(FLOW_LIBS_SS) $(TOOLS_SYNTH_ENV))
 
 $(TOP_DIR)/synth/monkfish_ring.v: $(TOP_DIR)/synth.inputs | $(FLOW_LIBS_SS)
 	@echo "flow: synthesis of monkfish_ring"

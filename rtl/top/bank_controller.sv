@@ -1,5 +1,10 @@
-// Spill queues of one upper and one lower stop in a pair of SRAM macros.
-module bank_controller (
+// Spill queues of one upper and one lower stop in the bank's SRAM: a pair of 256 x 128 macros, or one
+// 256 x 256 macro where WIDE_BANKS is set. Both hold the same rows: upper stop rows 0 to 127, lower stop
+// rows 128 to 255.
+module bank_controller #(
+  parameter bit WIDE_BANKS = 1'b0,
+  localparam int BANK_MACROS = WIDE_BANKS ? 1 : 2
+) (
   input  logic              clk,
   input  logic              reset,
   input  logic              scan_en,
@@ -18,7 +23,7 @@ module bank_controller (
   input  logic              mbist_write_enable,
   input  logic [7:0]        mbist_address,
   input  logic              mbist_data,
-  output logic [1:0]        mbist_fail       // index 0 macro of bits 127:0
+  output logic [BANK_MACROS-1:0] mbist_fail  // standard: index 0 macro of bits 127:0; wide: the macro
 );
 
   // SPILL STAGING
@@ -168,23 +173,43 @@ module bank_controller (
     end
   end
 
-  sram_256x128 u_sram_lo (
-    .clk          (clk),
-    .chip_enable  (macro_enable),
-    .write_enable (macro_write),
-    .address      (macro_address),
-    .write_data   (macro_data[127:0]),
-    .read_data    (macro_read_data[127:0])
-  );
+  // MACROS
+  // Each macro stands in a generate block named as the wrapper instance that held it before the wide
+  // organisation, with the kit macro inside as u_macro, so that the standard's netlist keeps its names
+  // (u_bankN.u_sram_lo.u_macro). The standard enables both macros of the bank at each access, each with
+  // one half of the record; the wide organisation has the one macro, with the whole record.
+  if (!WIDE_BANKS) begin : u_sram_lo
+    fakeram_256x128 u_macro (
+      .clk     (clk),
+      .ce_in   (macro_enable),
+      .we_in   (macro_write),
+      .addr_in (macro_address),
+      .wd_in   (macro_data[127:0]),
+      .rd_out  (macro_read_data[127:0])
+    );
+  end
 
-  sram_256x128 u_sram_hi (
-    .clk          (clk),
-    .chip_enable  (macro_enable),
-    .write_enable (macro_write),
-    .address      (macro_address),
-    .write_data   (macro_data[255:128]),
-    .read_data    (macro_read_data[255:128])
-  );
+  if (!WIDE_BANKS) begin : u_sram_hi
+    fakeram_256x128 u_macro (
+      .clk     (clk),
+      .ce_in   (macro_enable),
+      .we_in   (macro_write),
+      .addr_in (macro_address),
+      .wd_in   (macro_data[255:128]),
+      .rd_out  (macro_read_data[255:128])
+    );
+  end
+
+  if (WIDE_BANKS) begin : u_sram
+    fakeram7_256x256 u_macro (
+      .clk     (clk),
+      .ce_in   (macro_enable),
+      .we_in   (macro_write),
+      .addr_in (macro_address),
+      .wd_in   (macro_data),
+      .rd_out  (macro_read_data)
+    );
+  end
 
   // READ DATA REGISTER
   // The macro's output is valid only in the cycle after a read, so it is
@@ -226,15 +251,19 @@ module bank_controller (
   assign spill_credit = spill_credit_q;
 
   // MBIST COMPARE STAGE
-  logic [1:0] compare_q;
-  logic [1:0] expect_q;
-  logic [1:0] fail_q;
+  // Each macro's read is compared over its own bits: 128 a macro in the standard, 256 in the wide one.
+  localparam int MACRO_BITS = 256 / BANK_MACROS;
+
+  logic [1:0]             compare_q;
+  logic [1:0]             expect_q;
+  logic [BANK_MACROS-1:0] fail_q;
 
   always_ff @(posedge clk) begin
     compare_q <= {compare_q[0], mbist_own_q && mbist_chip_enable_q && !mbist_write_enable_q};
     expect_q  <= {expect_q[0], mbist_data_q};
-    fail_q[0] <= compare_q[1] && refill_data[127:0] != {128{expect_q[1]}};
-    fail_q[1] <= compare_q[1] && refill_data[255:128] != {128{expect_q[1]}};
+    for (int m = 0; m < BANK_MACROS; m++) begin
+      fail_q[m] <= compare_q[1] && refill_data[MACRO_BITS * m +: MACRO_BITS] != {MACRO_BITS{expect_q[1]}};
+    end
   end
 
   assign mbist_fail = fail_q;

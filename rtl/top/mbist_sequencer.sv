@@ -1,5 +1,9 @@
-// March C- sequencer for the eight spill macros, with the ring half of its TAP crossings.
-module mbist_sequencer (
+// March C- sequencer for the spill macros (eight in the standard organisation, four in the wide one), with
+// the ring half of its TAP crossings. All macros run the same operations at once.
+module mbist_sequencer #(
+  parameter int MACROS = 8,
+  localparam int STATUS_BITS = 9 * MACROS + 2
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        link_reset,
@@ -8,7 +12,7 @@ module mbist_sequencer (
   input  logic        start_toggle,
   input  logic        status_request,
   output logic        status_ack,
-  output logic [73:0] status_snapshot,
+  output logic [STATUS_BITS-1:0] status_snapshot,
 
   // Reset hold of the tiles and bank controllers
   output logic        ring_hold,
@@ -20,7 +24,7 @@ module mbist_sequencer (
   output logic        mbist_write_enable,
   output logic [7:0]  mbist_address,
   output logic        mbist_data,
-  input  logic [7:0]  mbist_fail        // macro 2b + 1 is bank b's bits 255:128
+  input  logic [MACROS-1:0] mbist_fail  // standard: macro 2b + 1 is bank b's bits 255:128; wide: bank b
 );
 
   localparam logic [2:0] HOLD_CYCLES  = 3'd7;  // reset distribution and the tiles' flush
@@ -64,8 +68,8 @@ module mbist_sequencer (
   logic       second_q;
   logic       done_q;
   logic       busy_q;       // registered, since it crosses into fab_clk
-  logic [7:0] pass_q;
-  logic [7:0][7:0] fail_address_q;
+  logic [MACROS-1:0] pass_q;
+  logic [MACROS-1:0][7:0] fail_address_q;
   logic       last_step;
   logic       single_op;
 
@@ -152,7 +156,7 @@ module mbist_sequencer (
 
   // FAILURE RECORD
   logic [FAIL_LATENCY-1:0][7:0] address_delay_q;
-  logic [7:0]                   fail_q;
+  logic [MACROS-1:0]            fail_q;
 
   always_ff @(posedge clk) begin
     address_delay_q <= {address_delay_q[FAIL_LATENCY-2:0], mbist_address};
@@ -161,13 +165,13 @@ module mbist_sequencer (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pass_q         <= 8'h00;
+      pass_q         <= '0;
       fail_address_q <= '0;
     end else if (state_q == IDLE && start_edge) begin
-      pass_q         <= 8'hff;
+      pass_q         <= '1;
       fail_address_q <= '0;
     end else begin
-      for (int m = 0; m < 8; m++) begin
+      for (int m = 0; m < MACROS; m++) begin
         if (fail_q[m] && pass_q[m]) begin
           pass_q[m]         <= 1'b0;
           fail_address_q[m] <= address_delay_q[FAIL_LATENCY-1];

@@ -1,5 +1,7 @@
 // AHB-Lite register block on the fabric clock, with the fabric half of its ring crossings.
-module register_block (
+module register_block #(
+  parameter bit WIDE_BANKS = 1'b0   // the ID follows the banks' memory organisation
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        link_reset,       // fabric or ring reset, seen in this domain
@@ -53,6 +55,10 @@ module register_block (
     .data_in  (mbist_busy),
     .data_out (mbist_busy_sync)
   );
+
+  // ID OF THE WIDE ORGANISATION
+  // ID_VALUE above is the standard's, which the block's revision sets to 0x4D4B_5202.
+  localparam logic [31:0] ID_WIDE_VALUE = 32'h4d4b_5701;
 
   // ADDRESS PHASE DECODE
   logic       access;
@@ -239,7 +245,7 @@ module register_block (
       ahb_hrdata = ring_data_q;
     end else begin
       case (index_q)
-        3'd0:    ahb_hrdata = ID_VALUE;
+        3'd0:    ahb_hrdata = WIDE_BANKS ? ID_WIDE_VALUE : ID_VALUE;
         3'd1:    ahb_hrdata = {31'd0, count_enable_q};
         3'd2:    ahb_hrdata = {24'd0, age_limit_q};
         3'd3:    ahb_hrdata = {24'd0, class2_fill_q};

@@ -1,5 +1,9 @@
-// IEEE 1149.1 test access port with the MBIST instructions.
-module tap_controller (
+// IEEE 1149.1 test access port with the MBIST instructions. The IDCODE and the MBIST_STATUS length follow
+// the banks' memory organisation.
+module tap_controller #(
+  parameter bit WIDE_BANKS  = 1'b0,
+  parameter int STATUS_BITS = 74
+) (
   input  logic        tck,
   input  logic        trst_n,
   input  logic        link_reset_n,     // trst_n or the ring reset, for the crossings
@@ -12,8 +16,10 @@ module tap_controller (
   output logic        start_toggle,
   output logic        status_request,
   input  logic        status_ack,
-  input  logic [73:0] status_snapshot
+  input  logic [STATUS_BITS-1:0] status_snapshot
 );
+
+  localparam logic [31:0] IDCODE_WIDE_VALUE = 32'h14d5_7001;
 
   localparam logic [3:0]  IDCODE       = 4'b0001;
   localparam logic [3:0]  MBIST_CTRL   = 4'b1000;
@@ -95,22 +101,22 @@ module tap_controller (
   // DATA REGISTERS
   // IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS share one shift register,
   // entered by TDI at the top bit of the selected register's length.
-  logic [73:0] status_copy_q;
-  logic [73:0] dr_shift_q;
+  logic [STATUS_BITS-1:0] status_copy_q;
+  logic [STATUS_BITS-1:0] dr_shift_q;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       dr_shift_q <= '0;
     end else if (state_q == CAPTURE_DR) begin
       case (instruction_q)
-        IDCODE:       dr_shift_q <= {42'd0, IDCODE_VALUE};
+        IDCODE:       dr_shift_q <= {{(STATUS_BITS - 32){1'b0}}, WIDE_BANKS ? IDCODE_WIDE_VALUE : IDCODE_VALUE};
         MBIST_STATUS: dr_shift_q <= status_copy_q;
         default:      dr_shift_q <= '0;
       endcase
     end else if (state_q == SHIFT_DR) begin
       case (instruction_q)
         IDCODE:       dr_shift_q[31:0] <= {tdi, dr_shift_q[31:1]};
-        MBIST_STATUS: dr_shift_q       <= {tdi, dr_shift_q[73:1]};
+        MBIST_STATUS: dr_shift_q       <= {tdi, dr_shift_q[STATUS_BITS-1:1]};
         default:      dr_shift_q[0]    <= tdi;
       endcase
     end
