@@ -7,7 +7,10 @@ first revision of the plan, and rows C1 to C3 from the reserve and spill rules o
 cases were worked on paper. Rows D1 to D4 were found since by the testbench, the protocol models and the
 first placements, and each names the run that found it. Rows E1 to E8 come from the review of Release
 1.3's clock and scan changes (the tile clock aim, the tile's tree cells and the tile chains stitched
-along the tree), worked on the plan alone.
+along the tree), worked on the plan alone. Rows W1 to W3 come from the review of the wide-memory
+derivative ``monkfish_ring_wide`` of Release 1.5, worked on the plan alone, and rows W4 and W5 from a
+review of the RTL that brought it in. No run of the derivative has been made yet, so every covering run
+of rows W1 to W5 is still to come.
 
 .. list-table::
    :header-rows: 1
@@ -270,6 +273,67 @@ along the tree), worked on the plan alone.
      - The opening now says that measured figures name their run and that a figure without one is a
        budget or an estimate.
      - The plan.
+   * - W1
+     - One RTL for both blocks edits the five top-level RTL files that were locked since Release 1.1, so
+       CI's lock check fails. The revision patch of Release 1.2 matches the exact lines of ``ID_VALUE``
+       and ``IDCODE_VALUE``. Changing them rejects the patch and neither block builds, and leaving them
+       makes the shared RTL read 0x4D4B_5201, which a proof against the unpatched netlist would not
+       notice. The locked testbench shifts 74 status bits and holds faults at ``u_sram_lo`` and
+       ``u_sram_hi``.
+     - high
+     - rtl/ and tb/ are unlocked for this release. ``ID_VALUE`` and ``IDCODE_VALUE`` keep their lines,
+       so the revision patches still apply (2 and 6 lines lower) and the standard reads 0x4D4B_5202 and
+       0x24D5_2001. The derivative's codes are separate constants that ``WIDE_BANKS`` selects. The
+       standard's macros stand in generate blocks named as their former wrappers, and synthesis of the
+       new RTL gave a netlist equal byte for byte to Release 1.4's release build, a comparison not yet kept
+       as a run record. The testbench's status length and fault paths follow the level.
+     - To come: the equivalence record of both levels against the netlists that Release 1.4's layouts
+       were built from, the four standard configurations at SIGNOFF PASS in the release run, and the
+       testbench's MBIST runs on the derivative (``trst`` with a cell of ``u_bank1.u_sram.u_macro``
+       stuck, ``mbist_traffic`` with one of ``u_bank2.u_sram.u_macro``).
+   * - W2
+     - The standard's limits count ``fakeram_256x128`` at 4 mW and nothing else, so each
+       ``fakeram7_256x256`` would count 2.98 mW in place of 6.98 mW, 16 mW short in power and in the
+       drop's load. The 10% derate of the SRAM's typical-only view names ``fakeram_256x128``, so on the
+       derivative it matches nothing, and the 218 ps read would carry the cells' 5%, 11 ps optimistic.
+     - medium
+     - The derivative's own limits count ``fakeram7_256x256`` at 4 mW and are otherwise the standard
+       grade's. Its mode constraints name their macro for the derate, and the ports' constraints stop
+       with an error when the derate matches no library cell.
+     - To come: the derivative's power breakdown with its macro group at 6.98 mW a macro, and the
+       constraints refusing a bad input. The breakdown script still accepts ``fakeram_256x128`` alone in
+       the limits, so it must learn the derivative's macro first.
+   * - W3
+     - Both macro views draw 2.98 mW, so four fewer macros save 4 x 6.98 = 27.92 mW and the derivative
+       should draw about 115.8 mW. A goal that took off only the four 4 mW counts (127.76 mW) left
+       11.9 mW unexplained, and a derivative whose spine power nearly doubled would have passed.
+     - low
+     - The power goal is 116.5 mW, which leaves 0.67 mW for the new bank wiring. We recomputed the
+       macro figures from both Liberty views (Monkfish-RING plan, Wide-memory derivative).
+     - To come: the power goal in the derivative's sign-off configuration, and its power breakdown by
+       group beside the standard's.
+   * - W4
+     - The final-netlist MBIST check is written for the standard alone. Its testbench instantiates
+       ``monkfish_ring``, scans 74 status bits and reads eight pass flags at 2 + m and addresses at
+       10 + 8 m. Its judge wants eight macro lines, its bad input puts a stuck bit into
+       ``fakeram_256x128`` at ``u_bank2.u_sram_hi.u_macro``, and its wrong-IDCODE case knows only the
+       standard's two codes. On the derivative it does not elaborate. With the module name changed alone,
+       bits 38 to 73 of each scan are the zeros shifted in from ``tap_tdi``, so a clean derivative reads
+       macros 4 to 7 failing at address 0. The requirement's MBIST target cannot then be shown.
+     - high
+     - The check takes the level's top, status length (38), macro count (4) and address field (6 + 8 m),
+       puts its stuck bit into ``fakeram7_256x256`` at ``u_bank2.u_sram.u_macro``, and knows
+       0x14D5_7001. The hand-off's stuck-cell session names a macro from 0 to 3. Not yet made.
+     - To come: ``check-mbist-netlist`` and its bad inputs on the derivative's final netlist.
+   * - W5
+     - The derivative's plan put its MBIST sequence at about 4,500 ring cycles from power-up, the
+       standard's 5,239 less 36 TCK cycles of one shorter status scan. The 5,239 cycles count from the
+       Update-DR that starts the session, not from power-up, and the check polls. The standard needs
+       three scans of 79 TCK cycles, the derivative four of 43, so the count is 3,860 from the start and
+       about 5,210 from power-up. Our own plan also gave the 5,239 cycles as counted from power-up.
+     - low
+     - The plan derives both counts from the check's sequence.
+     - To come: the derivative's MBIST netlist run (W4), which must give 3,860 cycles.
 
 A high fault loses or corrupts records, breaks a port protocol, blocks a stop or misses a sign-off
 target. A medium fault costs throughput, area or test access without losing data.

@@ -12,7 +12,8 @@ These notes describe Release 1.4, which lays both levels out anew for a 1.2 GHz 
 and abstracts of Release 1.3 and serves the standard grade with the same layout (see Release 1.4 and its
 speed grades below). It reads 1.3's revision codes, and each level's LEF equals 1.3's, so a chip built
 on 1.3 needs new GDS, netlist and timing views and nothing else. Figures below that name an earlier run
-are those of an earlier layout.
+are those of an earlier layout. Release 1.5 adds a derivative on wider SRAM macros,
+``monkfish_ring_wide``, for the same slot (see Release 1.5 below).
 
 Hand-off views
 --------------
@@ -614,7 +615,7 @@ Test-Logic-Reset selects IDCODE. ``tap_tdo_en`` is 1 in Shift-IR and Shift-DR on
      - data register
    * - ``IDCODE``
      - 0b0001
-     - 32 bits, 0x14D5_2001
+     - 32 bits, 0x24D5_2001 (0x14D5_2001 in Releases 1.0 and 1.1)
    * - ``MBIST_CTRL``
      - 0b1000
      - 1 bit. Update-DR with 1 starts a session, with 0 it does nothing.
@@ -938,3 +939,57 @@ SLVT cells appear only where a setup path needed them. Synthesis and repair use 
 threshold stage gives the SLVT twin to cells on late paths after placement, the tree, global routing
 and routing. The share of SLVT cells and the leakage of each threshold are in the README.
 
+Release 1.5: the wide-memory derivative
+---------------------------------------
+
+``monkfish_ring_wide`` is a second block for the same slot. Each bank holds whole records in one
+``fakeram7_256x256`` (instance ``u_bank<b>.u_sram.u_macro``) in place of the standard's two
+``fakeram_256x128``, so the spine has four macros in place of eight. It is built from the same RTL and
+checkout as ``monkfish_ring``, which stays as Release 1.4 has it, and is offered at 1.06 GHz only.
+
+The chip sees the same:
+
+- outline (281.88 x 297.54 um), pins with their names, layers and positions, supply pins and bump array;
+- ports, port budgets, clocks and modes at the standard grade, resets and their minimum lengths;
+- function, queue capacity, refill bound, register map but for ``ID``, and the TAP's instructions;
+- the tiles, which are Release 1.4's, and 32 scan chains with their lockup latches at the same ports.
+
+The chip sees these differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``monkfish_ring``
+     - ``monkfish_ring_wide``
+   * - ``ID`` and IDCODE
+     - 0x4D4B_5202, 0x24D5_2001
+     - 0x4D4B_5701, 0x14D5_7001
+   * - ``MBIST_STATUS``
+     - 74 bits, 8 pass flags
+     - 38 bits, 4 pass flags (Monkfish-RING interface, Wide-memory derivative)
+   * - pass test of the MBIST session
+     - bits 9:2 all 1
+     - bits 5:2 all 1
+   * - power on the saturated workload
+     - 143.76 mW (release-8)
+     - about 115.8 mW estimated, goal 116.5 mW
+   * - chains
+     - 1,597 to 1,599 scan cells (checks-2)
+     - 1,595 or 1,596 planned, in the chain definitions of its own hand-off
+   * - timing models
+     - Release 1.4's
+     - its own, from its own layout
+
+The software tells the blocks apart by ``ID``, and the tester by IDCODE. For the MBIST sequence above, a
+status scan is 38 bits (43 ``tck`` cycles), and the plan derives 3,860 ring cycles from the Update-DR of
+the start to the end of the scan that finds the session done. The hand-off's stuck-cell session names
+one of macros 0 to 3.
+
+Every timing arc of the derivative, in particular the AHB clock-to-output and the engine setup arcs,
+comes from its own layout, so the chip must re-time the block with the derivative's models. We give no
+arc figures here. They come from the derivative's hand-off run, which has not been made.
+
+The derivative has not been laid out or signed off yet. Its power figure is an estimate from the macros'
+Liberty views and Release 1.4's breakdown (Monkfish-RING plan, Wide-memory derivative), and no drop,
+timing, chain or MBIST figure of it has been measured.

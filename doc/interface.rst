@@ -9,8 +9,9 @@ block also has an AHB-Lite register block on the fabric clock and an IEEE 1149.1
 BIST.
 
 This document gives what is seen at the ports and registers of both levels, ``monkfish_ring`` (the block)
-and ``ring_tile`` (one ring stop, hardened and placed eight times). The plan and its derivations are in
-the Monkfish-RING plan.
+and ``ring_tile`` (one ring stop, hardened and placed eight times). The wide-memory derivative
+``monkfish_ring_wide`` is the same block on fewer, wider SRAM macros. Everything here holds for it except
+what its own section lists. The plan and its derivations are in the Monkfish-RING plan.
 
 Clocks and resets
 -----------------
@@ -389,9 +390,9 @@ Capture-IR loads 0b0001, and Test-Logic-Reset selects IDCODE.
      - 0b1111 and every other code
      - 1 bit, captures 0
 
-``MBIST_STATUS`` holds [0] busy, [1] done, [9:2] pass flag of macros 7 to 0, and at [10 + 8 m +: 8] the
-first failing address of macro m. Macro 2b holds record bits 127:0 of bank b, and macro 2b+1 bits 255:128.
-Bank b serves upper stop b in rows 0 to 127 and lower stop 7-b in rows 128 to 255.
+In ``monkfish_ring``, ``MBIST_STATUS`` holds [0] busy, [1] done, [9:2] pass flag of macros 7 to 0, and at
+[10 + 8 m +: 8] the first failing address of macro m. Macro 2b holds record bits 127:0 of bank b, and
+macro 2b+1 bits 255:128. Bank b serves upper stop b in rows 0 to 127 and lower stop 7-b in rows 128 to 255.
 
 A session runs March C- (10 operations per address, 2,560 per macro) on all eight macros at once at ring
 speed, with solid all-zero and all-one backgrounds. It holds the tiles and bank controllers in reset from
@@ -400,6 +401,61 @@ ring is in reset, is ignored. A ring reset ends a session, clears done and leave
 ``MBIST_STATUS`` follows the sequencer within about 4 ``tck`` cycles, so a poll waits for busy 0 and done
 1. Started through the TAP at 50 MHz, a whole session with its status read takes about 4,900
 ``ring_clk`` cycles (the plan derives the figure).
+
+Wide-memory derivative
+----------------------
+
+``monkfish_ring_wide`` holds each bank's records whole in one ``fakeram7_256x256`` (256 words of 256 bits)
+in place of two ``fakeram_256x128``. Macro m is bank m, instance ``u_bank<m>.u_sram.u_macro``, and serves
+upper stop m in rows 0 to 127 and lower stop 7 - m in rows 128 to 255. One macro is enabled for each
+access.
+
+The following are the same as in ``monkfish_ring``: every port and pin name, the records, the ring stop
+rules, the queue of 128 records per stop and its rows, the arbiter, the spill credits, the refill stages
+and their bound of 6 cycles, the resets and their minimum lengths, the register map but for ``ID``, the
+TAP's instructions with their codes, and the MBIST session (March C-, 2,560 operations per macro, all macros at
+once) with its behaviour on a second start, a ring reset and ``trst_n``. The ring clock is 0.943 ns only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``monkfish_ring``
+     - ``monkfish_ring_wide``
+   * - ``ID`` (0x000)
+     - 0x4D4B_5202
+     - 0x4D4B_5701
+   * - TAP IDCODE
+     - 0x24D5_2001
+     - 0x14D5_7001 (version 1, part 0x4D57, manufacturer field 0x000 as in ``monkfish_ring``)
+   * - macros
+     - 8, two a bank, each with half of the record
+     - 4, one a bank, each with whole records
+   * - ``MBIST_STATUS``
+     - 74 bits
+     - 38 bits, below
+
+``MBIST_STATUS`` of ``monkfish_ring_wide``, captured in Capture-DR and shifted out bit 0 first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - busy
+   * - 1
+     - done
+   * - 2 + m (5:2)
+     - pass flag of macro m, for m = 0 to 3
+   * - 6 + 8 m to 13 + 8 m (37:6)
+     - first failing address of macro m
+
+A pass flag covers all 256 bits of a word, so a failure is located to a bank and an address, not to a
+half of the record. A session in which every macro passes ends with bits 5:0 at 0b111110. A status scan
+takes 43 ``tck`` cycles, against 79 in ``monkfish_ring``. Polled as the final-netlist check does, a
+session takes 3,860 ``ring_clk`` cycles from the Update-DR that starts it to the end of the scan that
+finds it done (the plan derives the figure).
 
 Tile ports
 ----------

@@ -5,7 +5,8 @@ Monkfish-RING is built at two levels. The ring stop ``ring_tile`` is hardened on
 The block ``monkfish_ring`` places the eight tiles in two rows of four around a spine that holds the four
 bank controllers with their eight ``fakeram_256x128`` macros, the refill arbiters, the MBIST sequencer, the
 TAP and the register block. The ports, records and ring rules are given in the Monkfish-RING interface.
-Here we derive the sizes, budgets and bounds behind them.
+Here we derive the sizes, budgets and bounds behind them. The wide-memory derivative
+``monkfish_ring_wide``, on four wider macros, has a section of its own at the end.
 
 The tile and block outlines come from synthesis and placement (tile-synth-1, place-2), the refill rate,
 throughput and MBIST figures from the testbench on the RTL (bench-1), and the waiting bound from the
@@ -548,8 +549,11 @@ sum                                                         about 4,850
 
 The testbench measured 4,841 ring cycles from the instruction scan to the end of the status read, with
 every macro passing (bench-1), against the 20,000 allowed. A netlist run that starts from power-up adds
-the ring's 32-cycle reset and the TAP's reset, about 160 cycles. On the final netlist the sequence took
-5,239 ring cycles from power-up, with every macro passing (checks-2).
+the ring's 32-cycle reset and the TAP's reset, about 160 cycles. The final-netlist check polls the status
+from the start instead, and its third scan is the first to find the session done. It counts from the
+Update-DR that starts the session to the end of that scan, 10 + 3 x 79 = 247 TCK cycles, and took 5,239
+ring cycles with every macro passing (checks-2). Its resets, IDCODE read and start add about 1,350
+cycles before that.
 
 Spare cells
 -----------
@@ -670,3 +674,173 @@ shift IR                     static drop in scan shift, each level within    0.0
 
 The testbench's runs and what each covers are listed in Monkfish-RING verification. The counterexamples
 of the protocol models and the cases in tests/cases run through the same bench.
+
+Wide-memory derivative
+----------------------
+
+``monkfish_ring_wide`` is the block built again from the same RTL with ``WIDE_BANKS`` set. Each bank holds
+whole records in one ``fakeram7_256x256`` (256 words of 256 bits, 33.25 x 84 um) in place of two
+``fakeram_256x128`` (16.72 x 84 um), and one macro is enabled for each access. The tiles are Release 1.4's,
+and the outline, pins, supply pins, bumps, ports, function, queue capacity, bank rows, arbiter, credits and
+refill stages are the standard's. It runs at 1.06 GHz only.
+
+Its layout has not been run yet. The figures below are plan figures, derived from the two macros' LEF and
+Liberty views, the block's tracks and the standard's runs, which they name. The layout will confirm or
+correct them, and its figures will name their runs.
+
+Macro place and orientation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank keeps its 56.97 um under its column. The macro takes 33.25 um of it, and the bank logic the
+other 23.72 um beside the macro's pin edge. All 523 signal pins of ``fakeram7_256x256`` lie on M4 at the
+west edge of its LEF: ``rd_out`` from y 0.05 to 36.79 um, ``wd_in`` from 39.74 to 76.49 um, ``addr_in``
+at 79.44 to 80.47 um, and ``we_in``, ``ce_in`` and ``clk`` at 83.42 to 83.74 um.
+
+The side of the bank logic follows from the data flow:
+
+- Every record bit goes to or comes from both tiles of the column. The tile's spill pins and refill pins
+  lie in opposite halves of its south edge, and the lower tile is turned, so each side of the column has
+  one tile's spill pins and the other tile's refill pins, 512 record bits on each side.
+- Banks 1 and 2 lie 10 um outward of their columns. With their logic on the side of the centre block, the
+  farthest tile pin is 21.3 um from it (24.7 um in the standard, whose logic stood between the macros),
+  and with the logic on the outer side it would be 41.3 um.
+- For banks 0 and 3 the tiles favour neither side. The MBIST sequencer (12 nets to every bank and one
+  fail bit back) and the clock trunk come from the centre block, so their logic also goes on the centre
+  side.
+
+So the pin edge faces the centre block. Banks 0 and 1 are mirrored (MY, pin edge east), and banks 2 and 3
+are upright (R0, pin edge west). The macros keep the standard's y sense, read data in the lower half of
+the edge and write data in the upper half, so the bank's rows keep their order.
+
+==================  =============================  ==============  ===========  =================
+bank                macro x (um)                   bank logic x    y (um)       orientation
+==================  =============================  ==============  ===========  =================
+0 and 1             12 + 56.97 b                   macro + 33.25   106.67       MY
+                                                   to + 56.97
+2 and 3             179.66 + 56.97 (b - 2)         macro - 23.72   106.67       R0
+                                                   to macro
+==================  =============================  ==============  ===========  =================
+
+The cost lies in banks 0 and 3. The far half of each tile's south edge is up to 31.3 um from the bank
+logic, against 14.7 um in the standard. Over the block, the spill and refill wires grow by about 8 mm of
+horizontal run (10.6 mm more in banks 0 and 3, 2.4 mm less in banks 1 and 2), all on record bits that
+change only on a spill or a refill.
+
+Bank logic rows and the pin edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's cells are the standard's, except that its MBIST compare is one of 256 bits in place of two of
+128, with one fail flop less. Beside the macro the logic has 23.72 um less the 2 um halo at the pin edge,
+and less a second halo where a neighbour macro's back edge faces it:
+
+- banks 0 and 3: 19.72 um, 365 sites of 0.054 um;
+- banks 1 and 2, beside the centre block: 21.72 um, 402 sites;
+- the standard, between its two halos: 19.53 um, 361 sites.
+
+That is 311 rows of 0.27 um over the macro's 84 um, with the 8 um bands above and below as before, so
+each bank has at least the standard's rows.
+
+The pin edge is 84 um long and carries 1,750 M4 tracks at 0.048 um. The pins stand at 0.144 um, on every
+third track, in four groups 2.98 um apart, so two free tracks lie between neighbours and 1,227 tracks of
+the edge are free (70%). The standard's edges have a pin on every sixth track (0.288 um), 267 pins and
+1,483 free tracks each. Every pin leaves on its own M4 track into the bank logic and turns on M3 or M5.
+Across 23.72 um of logic there are 494 M5 tracks at 0.048 um. The block's M5 strap pairs (0.12 um
+straps 0.072 um apart, every 2.16 um) take 8 of every 45, which leaves about 406. The standard's bank had
+about 400 free M5 tracks for 534 pins from two edges, and the derivative has about as many for 523 pins
+from one.
+
+Refill path at 0.943 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The stages are the standard's, so the record is in the tile's refill register at most 6 cycles after its
+request (Refill latency above), and the pipeline model covers the derivative (Monkfish-RING protocol
+models, Wide-memory derivative). The Liberty view of ``fakeram7_256x256`` is that of ``fakeram_256x128``
+but for its names, widths and area: clock to ``rd_out`` 218 ps at every slew and load up to 0.5 pF,
+50 ps of setup and hold on every input, and a minimum period of 157 ps.
+
+- Macro to read-data register. The read is 240 ps with the 10% derate of the typical-only view. With the
+  30 ps of uncertainty, and the macro clocked at least 20.3 ps ahead of the flops (flat-3), about 690 ps
+  are left for the ``rd_out`` wire and the register's setup. The register stands in the bank logic beside
+  its pins, as in the standard, where each of the two macros fed 128 of its bits.
+- Read-data register to the tiles. One register drives both tiles' refill pins, as in the standard. On
+  Release 1.3's routed block these ports arrived at the tile pin up to 474 ps after the clock, against the
+  350 ps budget, with +132.9 ps of block slack at 943 ps (grade-read-1). The derivative's farthest refill
+  pin is at most 17 um farther than the standard's.
+- Macro inputs. ``addr_in``, ``ce_in`` and ``we_in`` each load one macro pin (5 fF) in place of two, and
+  ``wd_in`` takes the same 256 bits. Hold into the macros needed 527 buffers in the standard
+  (release-8), and the derivative has 266 macro inputs a bank against 276.
+
+Clock and grid
+~~~~~~~~~~~~~~
+
+Four macro clock pins replace eight, behind the same delay trunk and with the same lead of 35 ps at SS.
+Each pin is 25 fF, so the macros load the tree with 100 fF in place of 200 fF. Each clock pin stands at
+the north end of its macro's pin edge, within the span of the standard's two pins of that bank.
+
+The SRAM grid puts pairs of M5 straps (0.12 um, 0.072 um apart) every 2.16 um over each macro, from
+0.70 um in. Over 33.25 um that is 15 pairs, the last 2.0 um from the far long edge, against 8 pairs over
+16.72 um, so 60 pairs in all against 64. They cross the macro's 110 VDD and 111 VSS rails on M4 (0.768 um
+apart per rail). The SRAM grid is defined on the macro's cell, so the derivative's must name
+``fakeram7_256x256``. Each bank's counted macro power halves, from 13.96 to 6.98 mW, and the block's
+power falls by about 19%. The standard's worst drop lay on a spine row at a clock buffer, not over a
+macro (power-1), so we expect the derivative's drop at or below the standard's.
+
+Chains
+~~~~~~
+
+The tile chains are unchanged. The top loses 80 scan flops: in the MBIST sequencer 4 pass flags, 32 bits
+of failing address, 4 fail flags and 36 snapshot bits, and one fail flag in each bank. The TAP's status
+copy and shift register lose 72 bits, which use the asynchronous-reset flop and are outside the chains.
+The top's 6,640 scan flops become 6,560, so every top segment holds exactly 205 flops, and a chain holds
+1,595 or 1,596 scan cells (205 and 1,390 or 1,391), 0.06% apart. The 34 lockup latches stay.
+
+Memory BIST
+~~~~~~~~~~~
+
+The session is the standard's, March C- with 2,560 operations on all four macros at once. Only the
+status scan is shorter, 5 + 38 = 43 TCK cycles against 79. The check polls from the start, and a TCK
+cycle is 21.2 ring cycles. The session and the status copy end about 2,700 ring cycles after the start
+(ports held for 2,624 cycles in bench-1, and a few TCK cycles for the copy).
+
+==========================================================  ==========  ===============
+step, counted from Update-DR of the start                   TCK         ring cycles
+==========================================================  ==========  ===============
+instruction ``MBIST_STATUS``                                10          212
+scans 1 to 3, captured at 13, 56 and 99 TCK, busy           3 x 43      2,736
+scan 4, captured at 142 TCK (3,012 cycles), done            43          912
+sum                                                         182         3,860
+==========================================================  ==========  ===============
+
+The third scan captures at 2,100 cycles, well before the session ends, and the fourth at 3,012, well
+after. The count is therefore 3,860 ring cycles, against 5,239 for the standard by the same measure
+(three scans of 79, checks-2), and about 5,210 from power-up. Both lie far under the 20,000 allowed.
+Saving 36 TCK cycles on one scan would give about 4,480, but the check makes four shorter scans in place
+of three longer ones.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The two Liberty views give the same power. Each clock edge costs 1.345 pJ (in the view's units of pF and
+V) at both slews, two edges a cycle, so 2 x 1.345 pJ / 0.943 ns = 2.853 mW, and the leakage is
+128.9 uW. That is 2.981 mW a macro, which is what release-4's eight macros drew at the workload (23.852
+mW, power-2). The inputs cost 0.013 pJ an edge, but the banks hardly work in the saturated window, and the
+eight macros' inputs drew under 0.01 mW together. The derivative's ``wd_in`` carries the same bits, and
+its address and control reach one macro in place of two, so its inputs draw no more. With the 4 mW that
+the limits count, each macro removed takes 6.981 mW, and four take 27.93 mW.
+
+=========================  =============================  =============================
+group                      standard (release-8)           derivative (estimate)
+=========================  =============================  =============================
+tiles                      8 x 9.591 = 76.73 mW           76.73 mW
+SRAMs, Liberty power       8 x 2.981 = 23.85 mW           4 x 2.981 = 11.92 mW
+SRAMs, 4 mW each           32.00 mW                       16.00 mW
+the spine's own cells      11.18 mW, the remainder        11.18 mW and the new wiring
+total                      143.76 mW                      115.83 mW and the new wiring
+=========================  =============================  =============================
+
+The goal of 116.5 mW leaves 0.67 mW for the new bank wiring, 6% of the spine's own 11.18 mW. The wiring
+that grows carries record bits that change only on a spill or a refill, and the 80 flops removed are
+MBIST and status registers that stand still in the workload. Note that the spine's own cells drew
+12.27 mW in Release 1.2's layout (power-2) and 11.18 mW in 1.4's (the remainder above), a change of
+1.09 mW between two layouts of the same RTL. The goal therefore also holds the new layout to the standard's spine power, and
+a miss is read from the power breakdown by group.
