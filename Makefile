@@ -7,6 +7,7 @@ include flow/top.mk
 include tb/tb.mk
 include scripts/checks.mk
 include scripts/clock_tree.mk
+include scripts/clock_offset.mk
 include scripts/breakdown.mk
 include scripts/path_classes.mk
 include flow/eco.mk

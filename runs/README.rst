@@ -860,6 +860,16 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - 0
      - 2,909 / 6,095
      - `release-8 <release-8.rst>`_
+   * - clock-offset-1
+     - monkfish_ring
+     - Release 1.4's released layout and tree stage: the tiles' FF-SS clock split taken apart
+     -
+     -
+     -
+     -
+     -
+     -
+     - `clock-offset-1 <clock-offset-1.rst>`_
 
 Pictures of the placed levels from place-2, of the routed levels of Release 1.1 (signoff-5 and
 signoff-top-6, the spares in), and drop-1's drop maps around the block's worst VSS point are in

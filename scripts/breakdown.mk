@@ -9,8 +9,14 @@ endif
 BREAKDOWN_DIR = $(FLOW_BUILD)/checks/breakdown
 BREAKDOWN_TILE_DB ?= $(FLOW_TILE_DIR)/final.odb
 BREAKDOWN_TOP_DB ?= $(TOP_DIR)/final.odb
-BREAKDOWN_TILE_RUN ?= $(FLOW_BUILD)/signoff/ring_tile_1200
-BREAKDOWN_TOP_RUN ?= $(FLOW_BUILD)/signoff/monkfish_ring_1200
+# The standard block is read in its 1.2 GHz runs, and the derivative, which has one grade, in its own run
+# with the standard tile's.
+BREAKDOWN_TILE_CONFIG_monkfish_ring = ring_tile_1200
+BREAKDOWN_TILE_CONFIG_monkfish_ring_wide = ring_tile
+BREAKDOWN_TOP_CONFIG_monkfish_ring = monkfish_ring_1200
+BREAKDOWN_TOP_CONFIG_monkfish_ring_wide = monkfish_ring_wide
+BREAKDOWN_TILE_RUN ?= $(FLOW_BUILD)/signoff/$(BREAKDOWN_TILE_CONFIG_$(TOP_LEVEL))
+BREAKDOWN_TOP_RUN ?= $(FLOW_BUILD)/signoff/$(BREAKDOWN_TOP_CONFIG_$(TOP_LEVEL))
 BREAKDOWN_TILE_VIEWS ?= $(FLOW_TILE_VIEWS)
 BREAKDOWN_JOBS ?= 3
 BREAKDOWN_TILE_PARASITICS ?= $(BREAKDOWN_TILE_RUN)/parasitics/FF.spef
@@ -28,15 +34,19 @@ BREAKDOWN_TILE_HOLD = HOLD_LEVEL=ring_tile HOLD_DB=$(BREAKDOWN_TILE_DB) HOLD_PAR
 	HOLD_SETTINGS=$(FLOW_TILE_SETTINGS) HOLD_MODES="$(FLOW_TILE_MODES)" HOLD_LIBS="$(FLOW_LIBS_FF)" \
 	$(if $(BREAKDOWN_WITH_SS),HOLD_LIBS_SS="$(FLOW_LIBS_SS)") HOLD_PLATFORM=$(FLOW_PLATFORM_DIR) \
 	HOLD_LEFS="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS)"
-BREAKDOWN_TOP_HOLD = HOLD_LEVEL=monkfish_ring HOLD_DB=$(BREAKDOWN_TOP_DB) HOLD_PARASITICS=$(BREAKDOWN_TOP_PARASITICS) \
+BREAKDOWN_TOP_HOLD = HOLD_LEVEL=$(TOP_LEVEL) HOLD_DB=$(BREAKDOWN_TOP_DB) HOLD_PARASITICS=$(BREAKDOWN_TOP_PARASITICS) \
 	HOLD_SETTINGS=$(TOP_SETTINGS) HOLD_MODES="$(TOP_MODES)" HOLD_PLATFORM=$(FLOW_PLATFORM_DIR) \
 	$(if $(BREAKDOWN_WITH_SS),HOLD_LIBS_SS="$(FLOW_LIBS_SS) $(TOP_SRAM_LIB) $(BREAKDOWN_TILE_VIEWS)/ring_tile_ss.lib") \
 	HOLD_LIBS="$(FLOW_LIBS_FF) $(TOP_SRAM_LIB) $(BREAKDOWN_TILE_VIEWS)/ring_tile_ff.lib" \
 	HOLD_LEFS="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS) $(TOP_SRAM_LEF) $(BREAKDOWN_TILE_VIEWS)/ring_tile.lef"
 
-# $(1) level, $(2) folder, $(3) settings
+# $(1) level, $(2) folder, $(3) settings. The derivative's constraints have no grade in their names.
+BREAKDOWN_SDC_TAG_ring_tile = $(FLOW_GRADE_TAG)
+BREAKDOWN_SDC_TAG_monkfish_ring = $(FLOW_GRADE_TAG)
+BREAKDOWN_SDC_TAG_monkfish_ring_wide =
+
 define BREAKDOWN_HOLD_JUDGE
-( mkdir -p $(2) && $(3) HOLD_SDC_DIR=constraints HOLD_SDC_TAG=$(FLOW_GRADE_TAG) HOLD_OUT=$(2) $(TOOLS_PNR) scripts/hold_breakdown.tcl \
+( mkdir -p $(2) && $(3) HOLD_SDC_DIR=constraints HOLD_SDC_TAG=$(BREAKDOWN_SDC_TAG_$(1)) HOLD_OUT=$(2) $(TOOLS_PNR) scripts/hold_breakdown.tcl \
 	> $(2)/hold.log 2>&1; status=$$?; \
 	grep '^holdbuf: ' $(2)/hold.log || tail -5 $(2)/hold.log; \
 	[ $$status -eq 0 ] && grep -q '^holdbuf: $(1) PASS$$' $(2)/hold.log )
@@ -50,8 +60,8 @@ holdbuf-breakdown-tile: | $(FLOW_LIBS_FF) $(FLOW_LIBS_SS)
 	@$(call BREAKDOWN_HOLD_JUDGE,ring_tile,$(BREAKDOWN_DIR)/ring_tile,$(BREAKDOWN_TILE_HOLD))
 
 holdbuf-breakdown-block: | $(FLOW_LIBS_FF) $(FLOW_LIBS_SS)
-	@echo "breakdown: hold cells of monkfish_ring ($(BREAKDOWN_TOP_DB))"
-	@$(call BREAKDOWN_HOLD_JUDGE,monkfish_ring,$(BREAKDOWN_DIR)/monkfish_ring,$(BREAKDOWN_TOP_HOLD))
+	@echo "breakdown: hold cells of $(TOP_LEVEL) ($(BREAKDOWN_TOP_DB))"
+	@$(call BREAKDOWN_HOLD_JUDGE,$(TOP_LEVEL),$(BREAKDOWN_DIR)/$(TOP_LEVEL),$(BREAKDOWN_TOP_HOLD))
 
 # The bad tile has a spare buffer renamed as a hold cell. Its inputs are tied and it drives nothing, so
 # no path can place it. The tile is also read once without its parasitics.
@@ -78,7 +88,7 @@ holdbuf-breakdown-bad: $(CHECK_BAD_INPUTS)/ring_tile_hold_renamed.odb | $(FLOW_L
 # POWER
 # The saturated window's power of each level's run by group. The block's groups include its SRAMs at the
 # configuration's figure and each tile at its own run's.
-BREAKDOWN_MACRO_LIMITS = signoff/monkfish_ring.limits.toml
+BREAKDOWN_MACRO_LIMITS = signoff/$(TOP_LEVEL).limits.toml
 
 # The hold buffers are split by class when the level's hold breakdown has been run.
 breakdown_hold_cells = $(if $(wildcard $(BREAKDOWN_DIR)/$(1)/hold_cells.tsv),--hold-cells $(BREAKDOWN_DIR)/$(1)/hold_cells.tsv)
@@ -91,11 +101,11 @@ endef
 
 .PHONY: power-breakdown
 power-breakdown:
-	@echo "breakdown: power of ring_tile ($(BREAKDOWN_TILE_RUN)) and monkfish_ring ($(BREAKDOWN_TOP_RUN))"
+	@echo "breakdown: power of ring_tile ($(BREAKDOWN_TILE_RUN)) and $(TOP_LEVEL) ($(BREAKDOWN_TOP_RUN))"
 	@$(call BREAKDOWN_POWER_JUDGE,$(BREAKDOWN_DIR),--level ring_tile --run $(BREAKDOWN_TILE_RUN) \
 		$(call breakdown_hold_cells,ring_tile),power_ring_tile)
-	@$(call BREAKDOWN_POWER_JUDGE,$(BREAKDOWN_DIR),--level monkfish_ring --run $(BREAKDOWN_TOP_RUN) \
-		--tile-run $(BREAKDOWN_TILE_RUN) --limits $(BREAKDOWN_MACRO_LIMITS) $(call breakdown_hold_cells,monkfish_ring),power_monkfish_ring)
+	@$(call BREAKDOWN_POWER_JUDGE,$(BREAKDOWN_DIR),--level $(TOP_LEVEL) --run $(BREAKDOWN_TOP_RUN) \
+		--tile-run $(BREAKDOWN_TILE_RUN) --limits $(BREAKDOWN_MACRO_LIMITS) $(call breakdown_hold_cells,$(TOP_LEVEL)),power_$(TOP_LEVEL))
 
 # The bad runs are copies of the real ones with one row of the instance table dropped: the tile's costliest
 # clock buffer and one SRAM of the block. Their groups no longer add up to the run's total.
@@ -113,14 +123,14 @@ endef
 .PHONY: power-breakdown-bad
 power-breakdown-bad:
 	$(call BREAKDOWN_DROP_ROW,$(BREAKDOWN_TILE_RUN),$(BREAKDOWN_BAD)/ring_tile,$$1 == "clkbuf_0_ring_clk")
-	$(call BREAKDOWN_DROP_ROW,$(BREAKDOWN_TOP_RUN),$(BREAKDOWN_BAD)/monkfish_ring,$$2 ~ /^fakeram/)
+	$(call BREAKDOWN_DROP_ROW,$(BREAKDOWN_TOP_RUN),$(BREAKDOWN_BAD)/$(TOP_LEVEL),$$2 ~ /^fakeram/)
 	@if $(call BREAKDOWN_POWER_JUDGE,$(BREAKDOWN_BAD),--level ring_tile --run $(BREAKDOWN_BAD)/ring_tile,ring_tile); then \
 		echo "breakdown: the power breakdown passed a tile table with a row dropped"; exit 1; fi
 	@grep -q '^power: ring_tile FAIL, the groups add up to ' $(BREAKDOWN_BAD)/ring_tile.log \
 		|| { echo "breakdown: the power breakdown failed the tile for another reason"; exit 1; }
-	@if $(call BREAKDOWN_POWER_JUDGE,$(BREAKDOWN_BAD),--level monkfish_ring --run $(BREAKDOWN_BAD)/monkfish_ring \
-		--tile-run $(BREAKDOWN_TILE_RUN) --limits $(BREAKDOWN_MACRO_LIMITS),monkfish_ring); then \
+	@if $(call BREAKDOWN_POWER_JUDGE,$(BREAKDOWN_BAD),--level $(TOP_LEVEL) --run $(BREAKDOWN_BAD)/$(TOP_LEVEL) \
+		--tile-run $(BREAKDOWN_TILE_RUN) --limits $(BREAKDOWN_MACRO_LIMITS),$(TOP_LEVEL)); then \
 		echo "breakdown: the power breakdown passed a block table with an SRAM dropped"; exit 1; fi
-	@grep -q '^power: monkfish_ring FAIL, the groups add up to ' $(BREAKDOWN_BAD)/monkfish_ring.log \
+	@grep -q '^power: $(TOP_LEVEL) FAIL, the groups add up to ' $(BREAKDOWN_BAD)/$(TOP_LEVEL).log \
 		|| { echo "breakdown: the power breakdown failed the block for another reason"; exit 1; }
 	@echo "breakdown: the power breakdown refused both tables with a row dropped, as it must"

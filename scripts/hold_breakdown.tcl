@@ -24,7 +24,7 @@ if {[llength $missing]} {
 file mkdir $out
 source $env(HOLD_SETTINGS)
 set tile_view [lsearch -inline $libs *ring_tile_*.lib]
-if {$level eq "monkfish_ring" && $tile_view eq ""} {
+if {$level ne "ring_tile" && $tile_view eq ""} {
     stop "no timing view of ring_tile among the libraries"
 }
 
@@ -231,7 +231,7 @@ proc tile_insertion {slew} {
 }
 
 set insertions [dict create]
-if {$level eq "monkfish_ring"} {
+if {$level ne "ring_tile"} {
     set_mode [lindex $modes 0]
     foreach pin [get_pins u_tile*/ring_clk] {
         set name [get_full_name $pin]

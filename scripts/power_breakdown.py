@@ -83,7 +83,7 @@ def classify(row, clock_cells, sequential_cells):
 
 def main():
     parser = argparse.ArgumentParser(description="Power of a sign-off run's saturated window by group")
-    parser.add_argument("--level", required=True, choices=["ring_tile", "monkfish_ring"])
+    parser.add_argument("--level", required=True, choices=["ring_tile", "monkfish_ring", "monkfish_ring_wide"])
     parser.add_argument("--run", required=True, type=Path, help="sign-off run folder")
     parser.add_argument("--tile-run", type=Path, help="the tile's run, whose power each tile instance counts")
     parser.add_argument("--limits", type=Path, help="limits file with [power] macro_mw")
@@ -115,6 +115,7 @@ def main():
     hold_mw = {}
     leakage_mw = {}
     threshold_cells = {}
+    sram_cells = set()
     if args.hold_cells:
         if not args.hold_cells.is_file():
             fail(level, f"missing {args.hold_cells}")
@@ -143,6 +144,8 @@ def main():
                 leakage_mw[threshold] = leakage_mw.get(threshold, 0.0) + leakage
                 threshold_cells[threshold] = threshold_cells.get(threshold, 0) + 1
             mw[key] = mw.get(key, 0.0) + power
+            if key == ("macros", "sram_liberty"):
+                sram_cells.add(row["cell"])
             counts[key] = counts.get(key, 0) + 1
             if key[0] == "registers":
                 module = re.match(r"(u_[A-Za-z0-9_]+|[A-Za-z]+)", row["instance"])
@@ -163,7 +166,7 @@ def main():
     # tile at its own run's power_mw, in place of the table's row.
     tiles = counts.get(("macros", "tiles"), 0)
     srams = counts.get(("macros", "sram_liberty"), 0)
-    if level == "monkfish_ring":
+    if level != "ring_tile":
         if not args.tile_run or not args.limits:
             fail(level, "the block needs --tile-run and --limits")
         for path in (args.tile_run / "report.json", args.limits):
@@ -176,16 +179,21 @@ def main():
         if len(quoted) != 1 or abs(quoted[0] - tile_mw) > 0.005:
             fail(level, f"the run's note on each tile ({quoted}) does not match the tile run's {tile_mw:.3f} mW")
         macro_mw = tomllib.loads(args.limits.read_text()).get("power", {}).get("macro_mw", {})
-        if set(macro_mw) != {"fakeram_256x128"}:
-            fail(level, f"{args.limits} gives macro_mw for {sorted(macro_mw)}, not fakeram_256x128 alone")
+        if len(macro_mw) != 1:
+            fail(level, f"{args.limits} gives macro_mw for {sorted(macro_mw)}, not for one SRAM")
+        sram, sram_mw = next(iter(macro_mw.items()))
+        if sram_cells != {sram}:
+            fail(level, f"the table's SRAMs are {sorted(sram_cells)}, and {args.limits} counts {sram}")
         if mw.get(("macros", "tiles"), 0.0) != 0.0:
             fail(level, "the table gives the tiles power of their own")
         mw[("macros", "tiles")] = tiles * tile_mw
-        mw[("macros", "sram_added")] = srams * macro_mw["fakeram_256x128"]
+        mw[("macros", "sram_added")] = srams * sram_mw
         counts[("macros", "sram_added")] = srams
         table_mw = sum(power for key, power in mw.items() if key[1] not in ("tiles", "sram_added"))
         print(f"power: {level} composition: {table_mw:.3f} mW of the instance table (own cells and SRAMs' Liberty "
-              f"power) + {srams} SRAMs x {macro_mw['fakeram_256x128']:.2f} mW + {tiles} tiles x {tile_mw:.3f} mW")
+              f"power) + {srams} SRAMs x {sram_mw:.2f} mW + {tiles} tiles x {tile_mw:.3f} mW")
+        each_mw = (mw.get(("macros", "sram_liberty"), 0.0) + mw[("macros", "sram_added")]) / srams if srams else 0.0
+        print(f"power: {level} each {sram} mw {each_mw:.3f} ({srams} SRAMs, Liberty power and macro_mw)")
     elif tiles or srams:
         fail(level, f"{tiles} tiles and {srams} SRAMs in a tile's table")
 
