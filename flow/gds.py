@@ -11,7 +11,7 @@ lefdef.read_lef_with_def = False
 
 # CELLS FROM THEIR GDS
 # The kit's cells and a hardened block come from their GDS, never from a LEF abstract. The kit has no
-# layout of fakeram_256x128, so its cell stays empty, as in the kit's own flow, and is named in the log.
+# layout of its SRAM macros, so their cells stay empty, as in the kit's own flow, and are named in the log.
 lefdef.macro_resolution_mode = 2
 lefdef.macro_layout_files = cell_gds_files.split()
 

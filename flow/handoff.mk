@@ -181,7 +181,7 @@ $(HANDOFF_TILE)/README.txt: $(HANDOFF_TILE_FILES) flow/handoff_readme.tcl
 	@tclsh flow/handoff_readme.tcl ring_tile $(@D) $(HANDOFF_BLOCK_RELEASE)
 
 $(HANDOFF_TOP)/README.txt: $(HANDOFF_TOP_FILES) $(HANDOFF_BLOCK_STAMP) flow/handoff_readme.tcl
-	@tclsh flow/handoff_readme.tcl monkfish_ring $(@D) $(HANDOFF_BLOCK_RELEASE)
+	@tclsh flow/handoff_readme.tcl monkfish_ring $(@D) $(HANDOFF_BLOCK_RELEASE) $(TOP_SRAM)
 
 # READ-BACK
 # Each view is read again in a fresh session of the open tools and held to the netlist: pins and

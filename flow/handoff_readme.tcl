@@ -1,5 +1,9 @@
-lassign $argv level folder release
+lassign $argv level folder release sram_macro
 set block [expr {$level eq "monkfish_ring"}]
+if {$block && $sram_macro eq ""} {
+    puts stderr "handoff: the block's description needs its SRAM macro"
+    exit 1
+}
 if {$release ne "1.4"} {
     puts stderr "handoff: no description of release '$release'"
     exit 1
@@ -71,7 +75,7 @@ puts $readme "functional constraints without driving cells, since the model woul
 puts $readme "cell into every arc."
 if {$block} {
     puts $readme "The block's models hold the tile's model of the same corner (ring_tile/ring_tile_CORNER.lib)."
-    puts $readme "The SRAM macro fakeram_256x128 has a typical view only (fakeram_256x128.lib), which every"
+    puts $readme "The SRAM macro $sram_macro has a typical view only ($sram_macro.lib), which every"
     puts $readme "corner uses with a derate of 0.90 early and 1.10 late, so arcs through the macros are estimates."
     puts $readme "The models' setup and hold checks hold the OCV derates that they were written with, but their"
     puts $readme "delay arcs do not. The parent must apply its own derates (0.95 early, 1.05 late) to them, as the"

@@ -2,9 +2,21 @@ ifndef FLOW_TILE_DIR
 include flow/flow.mk
 endif
 
-# The level: the standard block, monkfish_ring, or its wide-memory derivative, monkfish_ring_wide.
+# The level: the standard block, monkfish_ring, or its wide-memory derivative, monkfish_ring_wide. Each
+# is built in a folder of its own, from its own settings and constraints. The derivative's settings
+# source the standard's and change what differs. It has one grade, 1.06 GHz, while the standard's layout
+# is built against the grade that FLOW_GRADE names.
 TOP_LEVEL ?= monkfish_ring
-TOP_DIR = $(FLOW_BUILD)/monkfish_ring
+TOP_DIR = $(FLOW_BUILD)/$(TOP_LEVEL)
+TOP_SETTINGS_monkfish_ring = flow/top_settings.tcl
+TOP_SETTINGS_monkfish_ring_wide = flow/top_wide_settings.tcl
+TOP_SETTINGS_FILES_monkfish_ring = flow/top_settings.tcl
+TOP_SETTINGS_FILES_monkfish_ring_wide = flow/top_settings.tcl flow/top_wide_settings.tcl
+TOP_SDC_monkfish_ring = constraints/monkfish_ring$(FLOW_GRADE_TAG)
+TOP_SDC_monkfish_ring_wide = constraints/monkfish_ring_wide
+ifeq ($(TOP_SETTINGS_$(TOP_LEVEL)),)
+$(error TOP_LEVEL must be monkfish_ring or monkfish_ring_wide, not $(TOP_LEVEL))
+endif
 
 # REVISION TREE
 # The block reads ID 0x4D4B_5202 and IDCODE 0x24D5_2001 since Release 1.2, which changed two constants of
@@ -41,12 +53,19 @@ $(TOP_TREE)/%_1200.json: designs/%.json $(TOP_TREE)/tree.stamp flow/eco_design.p
 .PHONY: tree
 tree: $(TOP_TREE)/monkfish_ring.json $(TOP_TREE)/ring_tile.json $(TOP_TREE)/monkfish_ring_1200.json \
 	$(TOP_TREE)/ring_tile_1200.json $(TOP_TREE)/monkfish_ring_wide.json
-TOP_SETTINGS = flow/top_settings.tcl
+TOP_SETTINGS = $(TOP_SETTINGS_$(TOP_LEVEL))
+TOP_SETTINGS_FILES = $(TOP_SETTINGS_FILES_$(TOP_LEVEL))
 TOP_MODES = func shift capture mbist
-TOP_SDC = constraints/monkfish_ring$(FLOW_GRADE_TAG)
+TOP_SDC = $(TOP_SDC_$(TOP_LEVEL))
 TOP_SDC_FILES = $(sort $(wildcard constraints/monkfish_ring_*.sdc))
-TOP_SRAM_LEF = $(FLOW_PLATFORM_DIR)/lef/fakeram_256x128.lef
-TOP_SRAM_LIB = $(FLOW_PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# The SRAM macro is the last that the level's settings files name.
+TOP_SRAM := $(lastword $(shell sed -n 's/^set sram_macro  *\([A-Za-z0-9_]*\).*/\1/p' $(TOP_SETTINGS_FILES)))
+ifeq ($(TOP_SRAM),)
+$(error the settings of $(TOP_LEVEL) name no sram_macro)
+endif
+TOP_SRAM_LEF = $(FLOW_PLATFORM_DIR)/lef/$(TOP_SRAM).lef
+TOP_SRAM_LIB = $(FLOW_PLATFORM_DIR)/lib/NLDM/$(TOP_SRAM).lib
 
 # The tile's views are written from its placed database until it is routed. With TOP_TILE_STAGE = final
 # the block takes the routed tile's own views and merges its GDS. The placed tile has no clock tree
@@ -66,9 +85,9 @@ TOP_TILE_LIB = $(TOP_TILE_VIEWS)/ring_tile_ss.lib
 
 TOP_LEFS = $(FLOW_CELL_LEFS) $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
 TOP_LIBS = $(FLOW_LIBS_SS) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)
-TOP_ENV = FLOW_DIR=flow FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) FLOW_LEVEL=monkfish_ring \
+TOP_ENV = FLOW_DIR=flow FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) FLOW_LEVEL=$(TOP_LEVEL) \
 	FLOW_LEVEL_DIR=$(TOP_DIR) FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_CELL_LEFS="$(TOP_LEFS)" \
-	FLOW_LIBS="$(TOP_LIBS)" FLOW_NETLIST=$(TOP_DIR)/synth/monkfish_ring.v FLOW_SDC=$(TOP_SDC)_func.sdc \
+	FLOW_LIBS="$(TOP_LIBS)" FLOW_NETLIST=$(TOP_DIR)/synth/$(TOP_LEVEL).v FLOW_SDC=$(TOP_SDC)_func.sdc \
 	$(TOP_VARIANT_ENV)
 # PLACEMENT VARIANTS
 # A placer seed other than the default, and the frozen M6 pins of odd width drawn 1 nm narrower (as the
@@ -80,7 +99,7 @@ TOP_VARIANT_ENV = $(if $(TOP_PLACE_SEED),TOP_PLACE_SEED=$(TOP_PLACE_SEED)) \
 	$(if $(TOP_PIN_VARIANT),TOP_PIN_VARIANT=$(TOP_PIN_VARIANT))
 TOP_VARIANT_STAMP = $(strip $(if $(TOP_PLACE_SEED),seed $(TOP_PLACE_SEED)) $(if $(TOP_PIN_VARIANT),pins $(TOP_PIN_VARIANT)))
 
-TOP_LAYOUT_SCRIPTS = flow/setup.tcl $(FLOW_HOOKS) flow/tracks.tcl $(TOP_SETTINGS) $(TOP_SDC_FILES)
+TOP_LAYOUT_SCRIPTS = flow/setup.tcl $(FLOW_HOOKS) flow/tracks.tcl $(TOP_SETTINGS_FILES) $(TOP_SDC_FILES)
 
 .PRECIOUS: $(TOP_DIR)/%.inputs $(TOP_DIR)/report_%.inputs $(TOP_DIR)/%.odb
 
@@ -91,7 +110,7 @@ $(TOP_TILE_VIEWS)/views.inputs: $(FLOW_TILE_DIR)/$(TOP_TILE_STAGE).odb flow-forc
 	$(call FLOW_STAMP,$(FLOW_TILE_DIR)/$(TOP_TILE_STAGE).odb flow/top_tile_views.tcl $(FLOW_LAYOUT_SCRIPTS),$(FLOW_LIBS_SS) $(FLOW_LIBS_TT) $(FLOW_LIBS_FF))
 
 $(TOP_TILE_VIEWS)/ring_tile_%.lib: $(TOP_TILE_VIEWS)/views.inputs | $(FLOW_LIBS_SS) $(FLOW_LIBS_TT) $(FLOW_LIBS_FF)
-	@echo "flow: $(FLOW_CORNER_$*) view of the placed ring_tile for monkfish_ring"
+	@echo "flow: $(FLOW_CORNER_$*) view of the placed ring_tile for $(TOP_LEVEL)"
 	@$(FLOW_TILE_ENV) FLOW_LIBS="$(FLOW_LIBS_$(FLOW_CORNER_$*))" FLOW_STAGE=$(TOP_TILE_STAGE) \
 		TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) FLOW_VIEW_CORNER=$* $(if $(filter ss,$*),FLOW_VIEW_LEF=1) \
 		$(TOOLS_PNR) flow/top_tile_views.tcl > $(TOP_TILE_VIEWS)/views_$*.log 2>&1 \
@@ -106,10 +125,10 @@ endif
 $(TOP_DIR)/synth.inputs: $(TOP_TILE_LIB) $(TOP_RTL) flow-force
 	$(call FLOW_STAMP,$(TOP_RTL) $(TOP_RTL_INCLUDES) tools/synth.tcl $(TOP_SDC_FILES) $(TOP_TILE_LIB),$(FLOW_LIBS_SS) $(TOOLS_SYNTH_ENV))
 
-$(TOP_DIR)/synth/monkfish_ring.v: $(TOP_DIR)/synth.inputs | $(FLOW_LIBS_SS)
-	@echo "flow: synthesis of monkfish_ring"
+$(TOP_DIR)/synth/$(TOP_LEVEL).v: $(TOP_DIR)/synth.inputs | $(FLOW_LIBS_SS)
+	@echo "flow: synthesis of $(TOP_LEVEL)"
 	@rm -rf $(TOP_DIR)/synth
-	@$(TOOLS_SYNTH_ENV) SYNTH_TOP=monkfish_ring SYNTH_OUT=$(TOP_DIR)/synth SYNTH_RTL="$(TOP_RTL)" \
+	@$(TOOLS_SYNTH_ENV) SYNTH_TOP=$(TOP_LEVEL) SYNTH_OUT=$(TOP_DIR)/synth SYNTH_RTL="$(TOP_RTL)" \
 		SYNTH_PARAMETERS="" SYNTH_SDC=$(TOP_SDC)_func.sdc SYNTH_ASYNC_FLOPS=1 \
 		SYNTH_LIBS="$(FLOW_SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(TOP_SRAM_LIB) $(TOP_TILE_LIB)" \
 		SYNTH_TECH_LEF=$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SYNTH_CELL_LEFS="$(FLOW_CELL_LEFS)" \
@@ -118,7 +137,7 @@ $(TOP_DIR)/synth/monkfish_ring.v: $(TOP_DIR)/synth.inputs | $(FLOW_LIBS_SS)
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own, with a DEF.
-TOP_STAGE_INPUT_floorplan = $(TOP_DIR)/synth/monkfish_ring.v $(TOP_TILE_LEF) flow/monkfish_ring_pins.tcl
+TOP_STAGE_INPUT_floorplan = $(TOP_DIR)/synth/$(TOP_LEVEL).v $(TOP_TILE_LEF) flow/monkfish_ring_pins.tcl
 TOP_STAGE_INPUT_pdn = $(TOP_DIR)/floorplan.odb
 TOP_STAGE_INPUT_place = $(TOP_DIR)/pdn.odb flow/top_scan.tcl
 TOP_STAGE_INPUT_spares = $(TOP_DIR)/place.odb flow/spares.tcl
@@ -128,17 +147,17 @@ $(TOP_DIR)/%.inputs: $$(TOP_STAGE_INPUT_$$*) flow-force
 	$(call FLOW_STAMP,$(TOP_STAGE_INPUT_$*) flow/top_$*.tcl $(TOP_LAYOUT_SCRIPTS),$(TOP_LIBS)$(if $(TOP_VARIANT_STAMP), $(TOP_VARIANT_STAMP)))
 
 $(TOP_DIR)/%.odb: $(TOP_DIR)/%.inputs | $(FLOW_LIBS_SS)
-	@echo "flow: $* of monkfish_ring"
+	@echo "flow: $* of $(TOP_LEVEL)"
 	@$(TOP_ENV) $(TOOLS_PNR) flow/top_$*.tcl > $(TOP_DIR)/$*.log 2>&1 || { tail -20 $(TOP_DIR)/$*.log; exit 1; }
 	@grep -h "^outline\|^scan: [^c]\|Utilization: " $(TOP_DIR)/$*.log || true
 
 # BUMPS
 # The bumps are written as power sources from the grid's database in a session of their own, so that a
 # change in how they feed the grid leaves the grid and every later stage as they are.
-TOP_BUMPS = $(TOP_DIR)/monkfish_ring.bumps.toml
+TOP_BUMPS = $(TOP_DIR)/$(TOP_LEVEL).bumps.toml
 
-$(TOP_BUMPS): $(TOP_DIR)/pdn.odb flow/top_bumps.tcl flow/setup.tcl $(TOP_SETTINGS) | $(FLOW_LIBS_SS)
-	@echo "flow: bumps of monkfish_ring"
+$(TOP_BUMPS): $(TOP_DIR)/pdn.odb flow/top_bumps.tcl flow/setup.tcl $(TOP_SETTINGS_FILES) | $(FLOW_LIBS_SS)
+	@echo "flow: bumps of $(TOP_LEVEL)"
 	@$(TOP_ENV) $(TOOLS_PNR) flow/top_bumps.tcl > $(TOP_DIR)/bumps.log 2>&1 \
 		|| { rm -f $@; tail -20 $(TOP_DIR)/bumps.log; exit 1; }
 	@grep -h "^bumps:" $(TOP_DIR)/bumps.log
@@ -157,7 +176,7 @@ $(TOP_DIR)/$(1).inputs: $(2) $$(TOP_TILE_LIB) $$(TOP_TILE_LIB_FF) flow-force
 	$$(call FLOW_STAMP,$(2) $$(TOP_TILE_LIB) $$(TOP_TILE_LIB_FF) flow/top_$(1).tcl $$(TOP_CORNER_SCRIPTS),$$(TOP_LIBS) $$(FLOW_LIBS_FF))
 
 $(TOP_DIR)/$(3).odb: $(TOP_DIR)/$(1).inputs | $$(FLOW_LIBS_SS) $$(FLOW_LIBS_FF)
-	@echo "flow: $(1) of monkfish_ring"
+	@echo "flow: $(1) of $(TOP_LEVEL)"
 	@$$(TOP_ENV) $$(TOP_CORNERS_ENV) $$(TOOLS_PNR) flow/top_$(1).tcl > $(TOP_DIR)/$(1).log 2>&1 \
 		|| { tail -20 $(TOP_DIR)/$(1).log; exit 1; }
 	@grep -h "^[a-z_]*: " $(TOP_DIR)/$(1).log || true
@@ -176,14 +195,14 @@ $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb flow/netlist.tcl
 # KLayout streams the final DEF with the kit's cell layouts, the routed tile's GDS and the platform's
 # layer map. The kit has no layout of the SRAM macro, and the placed tile has none either. The paths are
 # given in full, since KLayout takes a relative one from the DEF's folder and then drops the tile.
-TOP_GDS_EMPTY = fakeram_256x128 $(if $(TOP_TILE_GDS),,ring_tile)
+TOP_GDS_EMPTY = $(TOP_SRAM) $(if $(TOP_TILE_GDS),,ring_tile)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb flow/gds.py $(TOP_TILE_GDS)
-	@echo "flow: GDS of monkfish_ring"
+	@echo "flow: GDS of $(TOP_LEVEL)"
 	@$(FLOW_KLAYOUT) -r flow/gds.py -rd technology_file=$(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lef_files="$(abspath $(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS))" \
 		-rd cell_gds_files="$(abspath $(FLOW_CELL_GDS) $(TOP_TILE_GDS))" -rd def_file=$(abspath $(TOP_DIR)/final.def) \
-		-rd top_name=monkfish_ring -rd empty_cells="$(TOP_GDS_EMPTY)" -rd merged_cells="$(if $(TOP_TILE_GDS),ring_tile)" \
+		-rd top_name=$(TOP_LEVEL) -rd empty_cells="$(TOP_GDS_EMPTY)" -rd merged_cells="$(if $(TOP_TILE_GDS),ring_tile)" \
 		-rd gds_file=$@ > $@.log 2>&1 || { rm -f $@; tail $@.log; exit 1; }
 	@grep "^gds:" $@.log
 
@@ -191,7 +210,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb flow/gds.py $(TOP_TILE_GDS)
 # Each mode and corner is timed on extracted parasitics in a session of its own, as sign-off does.
 $(TOP_DIR)/final_%.txt: $(TOP_DIR)/final.odb flow/top_final_report.tcl $(TOP_CORNER_SCRIPTS) \
 		| $(FLOW_LIBS_SS) $(FLOW_LIBS_FF)
-	@echo "flow: routed timing of monkfish_ring in mode $(call flow_mode,$*) at $(call flow_corner,$*)"
+	@echo "flow: routed timing of $(TOP_LEVEL) in mode $(call flow_mode,$*) at $(call flow_corner,$*)"
 	@$(TOP_ENV) FLOW_MODE=$(call flow_mode,$*) FLOW_SDC=$(TOP_SDC)_$(call flow_mode,$*).sdc \
 		FLOW_CORNERS=$(call flow_corner,$*) FLOW_LIBS_$(call flow_corner,$*)="$(TOP_LIBS_$(call flow_corner,$*))" \
 		$(TOOLS_PNR) flow/top_final_report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
@@ -203,7 +222,7 @@ $(TOP_DIR)/report_%.inputs: $(TOP_DIR)/place.odb flow-force
 	$(call FLOW_STAMP,$(TOP_DIR)/place.odb flow/report.tcl $(TOP_LAYOUT_SCRIPTS),$*)
 
 $(TOP_DIR)/report_%.txt: $(TOP_DIR)/report_%.inputs
-	@echo "flow: timing of monkfish_ring in mode $*"
+	@echo "flow: timing of $(TOP_LEVEL) in mode $*"
 	@$(TOP_ENV) FLOW_STAGE=place FLOW_MODE=$* FLOW_SDC=$(TOP_SDC)_$*.sdc \
 		$(TOOLS_PNR) flow/report.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@grep "^timing:\|^path:" $@.log > $@
@@ -211,7 +230,7 @@ $(TOP_DIR)/report_%.txt: $(TOP_DIR)/report_%.inputs
 
 # CHECKS
 $(TOP_DIR)/ci_%.txt: $(TOP_DIR)/place.odb flow/ci.tcl $(TOP_LAYOUT_SCRIPTS)
-	@echo "flow: checks of monkfish_ring in mode $*"
+	@echo "flow: checks of $(TOP_LEVEL) in mode $*"
 	@$(TOP_ENV) FLOW_STAGE=place FLOW_MODE=$* FLOW_SDC=$(TOP_SDC)_$*.sdc \
 		$(TOOLS_PNR) flow/ci.tcl > $@.log 2>&1 || { grep "^ci:" -A20 $@.log; exit 1; }
 	@grep "^ci:" $@.log > $@
@@ -225,12 +244,13 @@ TOP_CHECK = CHECK_LEFS="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_
 	CHECK_TILE_DEF=$(FLOW_TILE_DIR)/$(TOP_TILE_STAGE).def $(TOOLS_OPENROAD) scripts/check_block_floorplan.tcl
 
 $(TOP_DIR)/check_floorplan.txt: $(TOP_DIR)/place.odb $(FLOW_TILE_DIR)/$(TOP_TILE_STAGE).odb \
-		scripts/check_block_floorplan.tcl $(TOP_SETTINGS)
+		scripts/check_block_floorplan.tcl $(TOP_SETTINGS_FILES)
 	@CHECK_DEF=$(TOP_DIR)/place.def $(TOP_CHECK) > $@.log 2>&1 || { grep "^check" $@.log; exit 1; }
 	@grep "^check" $@.log > $@
 	@cat $@
 
 # The check must refuse a block with a lower tile upright, a west macro unmirrored and a widened channel.
+# The expected faults are patterns, since the two levels name their macros' wrappers differently.
 .PHONY: top-check-bad
 top-check-bad: $(TOP_DIR)/place.odb $(FLOW_TILE_DIR)/$(TOP_TILE_STAGE).odb
 	@tclsh tests/cases/bad_block_floorplan/mutate.tcl $(TOP_DIR)/place.def $(TOP_DIR)/bad_floorplan.def
@@ -238,7 +258,7 @@ top-check-bad: $(TOP_DIR)/place.odb $(FLOW_TILE_DIR)/$(TOP_TILE_STAGE).odb
 		echo "flow: the block floorplan check passed a bad floorplan"; exit 1; fi
 	@grep "^check: FAIL" $(TOP_DIR)/bad_floorplan.log
 	@while read -r fault; do \
-		grep -qF "check: FAIL $$fault" $(TOP_DIR)/bad_floorplan.log \
+		grep -qE "check: FAIL $$fault" $(TOP_DIR)/bad_floorplan.log \
 			|| { echo "flow: the block floorplan check did not report: $$fault"; exit 1; }; \
 	done < tests/cases/bad_block_floorplan/faults.txt
 	@echo "flow: the block floorplan check refused the bad floorplan with the expected faults, as it must"
@@ -301,12 +321,12 @@ top-recover-offset-bad: $(TOP_DIR)/route.odb
 	@echo "flow: the recovery stage refused tile views shifted by 30 ps, as it must"
 
 # PICTURE
-$(TOP_DIR)/monkfish_ring.png: $(TOP_DIR)/place.odb flow/picture.tcl
+$(TOP_DIR)/$(TOP_LEVEL).png: $(TOP_DIR)/place.odb flow/picture.tcl
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP_DIR)/place.def FLOW_OUT=$@ FLOW_WIDTH=800 \
 		FLOW_LEFS="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS)" \
 		$(TOOLS_OPENROAD) flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 
-$(TOP_DIR)/monkfish_ring_final.png: $(TOP_DIR)/final.odb flow/picture.tcl
+$(TOP_DIR)/$(TOP_LEVEL)_final.png: $(TOP_DIR)/final.odb flow/picture.tcl
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP_DIR)/final.def FLOW_OUT=$@ FLOW_WIDTH=800 \
 		FLOW_LEFS="$(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS)" \
 		$(TOOLS_OPENROAD) flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
@@ -316,7 +336,7 @@ $(TOP_DIR)/monkfish_ring_final.png: $(TOP_DIR)/final.odb flow/picture.tcl
 .PHONY: top-report top-ci
 .PHONY: top-eco top-gds top-final-report top-check top-picture top-picture-final
 top-views: $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF) $(TOP_TILE_VIEWS)/ring_tile_tt.lib
-top-synth: $(TOP_DIR)/synth/monkfish_ring.v
+top-synth: $(TOP_DIR)/synth/$(TOP_LEVEL).v
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn: $(TOP_DIR)/pdn.odb $(TOP_BUMPS)
 top-place: $(TOP_DIR)/place.odb
@@ -331,5 +351,5 @@ top-final-report: $(foreach mode,$(TOP_MODES),$(foreach corner,$(FLOW_ROUTED_COR
 top-report: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/report_$(mode).txt)
 top-ci: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/ci_$(mode).txt)
 top-check: $(TOP_DIR)/check_floorplan.txt
-top-picture: $(TOP_DIR)/monkfish_ring.png
-top-picture-final: $(TOP_DIR)/monkfish_ring_final.png
+top-picture: $(TOP_DIR)/$(TOP_LEVEL).png
+top-picture-final: $(TOP_DIR)/$(TOP_LEVEL)_final.png

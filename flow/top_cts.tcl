@@ -90,7 +90,7 @@ detailed_placement
 set ring_clock [[$block findBTerm ring_clk] getNet]
 set macro_clocks {}
 foreach iterm [$ring_clock getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "fakeram_256x128"} {
+    if {[[[$iterm getInst] getMaster] getName] eq $sram_macro} {
         lappend macro_clocks $iterm
     }
 }

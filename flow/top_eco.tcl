@@ -9,7 +9,6 @@ set ::clock_tree_built 1
 # latches, spares, hold buffers and registers stay as they are.
 set threshold_setup_margin 40.0   ;# ps, 6 above the worst setup end here and 10 above the block's goal
 set threshold_hold_floor 20.0     ;# ps
-set eco_hold_margin 16.0          ;# ps, the hold goal of 12.1 and the 2.9 that sign-off read below this stage
 proc worst_slack {pins property} {
     tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin $property }]
 }
@@ -56,6 +55,9 @@ proc recover_thresholds {stage setup_margin hold_floor} {
     puts "$stage: $swapped cells take the slower threshold, $kept keep the faster for their setup or hold"
 }
 
+if {![info exists eco_hold_margin]} {
+    error "eco: the settings of $level give no eco_hold_margin, measured on its routed layout"
+}
 load_stage recover
 bar_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 # The block is built around the tile's abstract: two rows of four tiles with the macro spine between
 # them, and a turn channel outside each end column.
 set tile_master [[ord::get_db] findMaster ring_tile]
-set sram_master [[ord::get_db] findMaster fakeram_256x128]
+set sram_master [[ord::get_db] findMaster $sram_macro]
 set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
 set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
 set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
@@ -63,24 +63,34 @@ foreach tile [$block getInsts] {
 
 # SRAM MACROS
 # Banks 0 and 1 fill the spine west of the centre block, banks 2 and 3 east of it, each bank under its
-# column. Neighbouring banks meet back to back, and each bank's two pin edges face its logic between them.
+# column. The macros of sram_macro are found in the banks' wrappers, and bank_macros gives each wrapper's
+# side of the bank: a west macro is mirrored and an east one upright, so that every pin edge faces the
+# bank logic beside it. A macro on the outer side stands west in banks 0 and 1 and east in banks 2 and
+# 3, so that its logic lies towards the centre block, where the MBIST port and the clock trunk come from.
+# The column's tiles meet the bank along its whole width and favour neither side.
 set bank_width [expr {($die_width / 2 - $centre_width / 2 - $turn_channel) / 2}]
-set bank_gap [expr {$bank_width - 2 * $sram_width}]
+set bank_macro_width [expr {$sram_width * [dict size $bank_macros]}]
+set bank_gap [expr {$bank_width - $bank_macro_width}]
 set sram_y [expr {$spine_bottom + ($spine_height - $sram_height) / 2}]
-puts [format "outline: bank %.3f um wide, %.3f um between its macros" $bank_width $bank_gap]
+puts [format "outline: bank %.3f um wide, %.3f um of it for the bank logic" $bank_width $bank_gap]
 
+set wrappers [join [dict keys $bank_macros] |]
 foreach sram [$block getInsts] {
     if {[$sram getMaster] ne $sram_master} continue
     set name [$sram getName]
-    if {![regexp {u_bank([0-3])\W+u_sram_(lo|hi)\W+u_macro$} $name -> bank half]} {
-        error "floorplan: macro $name is not in a bank's SRAM wrapper"
+    if {![regexp "u_bank(\[0-3\])\\W+($wrappers)\\W+u_macro\$" $name -> bank wrapper]} {
+        error "floorplan: macro $name is not in a bank's SRAM wrapper ($wrappers)"
     }
     if {$bank < 2} {
         set bank_x [expr {$turn_channel + $bank * $bank_width}]
     } else {
         set bank_x [expr {$die_width / 2 + $centre_width / 2 + ($bank - 2) * $bank_width}]
     }
-    if {$half eq "lo"} {
+    set side [dict get $bank_macros $wrapper]
+    if {$side eq "outer"} {
+        set side [expr {$bank < 2 ? "west" : "east"}]
+    }
+    if {$side eq "west"} {
         place_macro -macro_name $name -location [list $bank_x $sram_y] -orientation MY
     } else {
         place_macro -macro_name $name -location [list [expr {$bank_x + $bank_width - $sram_width}] $sram_y] -orientation R0

@@ -74,12 +74,12 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAM GRID
 # The macros' supply rails run along M4. M5 straps cross them, clear of both long edges so that no via
-# lands beside the pins, and the spine's M6 straps join them above.
+# lands beside the pins (sram_strap_offset from the west edge), and the spine's M6 straps join them above.
 # The north halo is 0.1 um under the placement halo. At 2.0 um the block's M5 straps above each macro
 # ended at y 192.759 um, 2 nm short of the via stack of the first VSS rail above the halo (192.78 um), so
 # that rail had no via over any macro and drew its row's current from the straps beside the macros.
-define_pdn_grid -macro -cells fakeram_256x128 -name sram -voltage_domains CORE -halo $sram_grid_halo
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.70
+define_pdn_grid -macro -cells $sram_macro -name sram -voltage_domains CORE -halo $sram_grid_halo
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset $sram_strap_offset
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

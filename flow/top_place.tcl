@@ -41,27 +41,23 @@ puts "scan: $swapped flops swapped for scan flops, [llength $tck_flops] tck regi
 
 # CENTRE BLOCK
 # The registers of the TAP, the AHB register block and the MBIST sequencer keep to the spine centre,
-# between the macros of banks 1 and 2, where the ring_clk trunk ends. Their logic follows them, and other
-# cells may share the region. The ring-side copy of the registers and its counters stay free, since they
-# take pulses from all eight tiles and the region is too narrow for their carry logic.
-set west_edge 0
-set east_edge 1e9
+# the centre_width between banks 1 and 2, where the ring_clk trunk ends, less the macro halo. Their
+# logic follows them, and other cells may share the region. The ring-side copy of the registers and its
+# counters stay free, since they take pulses from all eight tiles and the region is too narrow for their
+# carry logic.
+set die [$block getDieArea]
+set middle [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set west_edge [expr {$middle - $centre_width / 2 + $macro_halo}]
+set east_edge [expr {$middle + $centre_width / 2 - $macro_halo}]
 set south_edge 0
 set north_edge 1e9
 foreach inst [$block getInsts] {
-    set name [$inst getName]
+    if {[[$inst getMaster] getName] ne "ring_tile"} continue
     set box [$inst getBBox]
-    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }] x0 y0 x1 y1
-    if {[regexp {u_bank1\W+u_sram_hi\W+u_macro$} $name]} {
-        set west_edge [expr {$x1 + $macro_halo}]
-    } elseif {[regexp {u_bank2\W+u_sram_lo\W+u_macro$} $name]} {
-        set east_edge [expr {$x0 - $macro_halo}]
-    } elseif {[[$inst getMaster] getName] eq "ring_tile"} {
-        if {[regexp {^u_tile[0-3]$} $name]} {
-            set north_edge [expr {min($north_edge, $y0 - $macro_halo)}]
-        } else {
-            set south_edge [expr {max($south_edge, $y1 + $macro_halo)}]
-        }
+    if {[regexp {^u_tile[0-3]$} [$inst getName]]} {
+        set north_edge [expr {min($north_edge, [ord::dbu_to_microns [$box yMin]] - $macro_halo)}]
+    } else {
+        set south_edge [expr {max($south_edge, [ord::dbu_to_microns [$box yMax]] + $macro_halo)}]
     }
 }
 set centre_region [odb::dbRegion_create $block centre]

@@ -8,6 +8,10 @@ set spine_height 100.0
 set edge_margin 4.16            ;# tile row to the north or south block edge: the tile's halo and 8 rows
 set centre_width 30.0           ;# TAP, register block and MBIST sequencer
 set macro_halo 2.0
+set sram_macro fakeram_256x128
+# A bank's macros by wrapper and side: the west one mirrored, so that both pin edges face the bank logic
+# between them.
+set bank_macros {u_sram_lo west u_sram_hi east}
 
 # PINS
 set pin_layers(west) {M4 M6}
@@ -31,6 +35,7 @@ set bump_pad 16.0
 set grid_ir_budget_pct 1.8
 set tile_grid_halo 2.0          ;# um between a tile and the ends of the block's M5 and M6 straps
 set sram_grid_halo {2.0 2.0 2.0 1.9}   ;# um west, south, east and north of a macro to the block's straps
+set sram_strap_offset 0.70      ;# um from a macro's west edge to its first M5 strap
 
 # ROUTING LAYERS
 set signal_layers M2-M7
@@ -88,6 +93,9 @@ set recover_setup_margin 32    ;# ps of setup at SS on extracted wires that sizi
 
 # ROUTING
 set eco_slew_margin 20         ;# percent of the slew limit kept in hand by the routed repair
+# The ECO stage pads the hold ends under eco_hold_margin: the hold goal of 12.1 ps, the 2.9 ps by which
+# sign-off read a scan input below a session of the router at FF on the 1.4 layout, and 1 ps to spare.
+set eco_hold_margin 16.0        ;# ps
 set routing_adjustment 0.25     ;# share of each signal layer's tracks that global routing keeps back
 set tile_pin_strip 1.0          ;# um of M7 blocked inside a tile's west and east edges
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL

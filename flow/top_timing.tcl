@@ -90,11 +90,13 @@ proc report_clock_arrivals {stage} {
         }
         foreach pin [all_registers -clock ring_clk -clock_pins] {
             set master [get_property [get_lib_cells -of_objects [$pin instance]] name]
-            switch -glob $master {
-                ring_tile { continue }
-                fakeram_* { set group macro_pins }
-                DLL* { set group lockup_latches }
-                default { set group top_flops }
+            if {$master eq "ring_tile"} continue
+            if {$master eq $::sram_macro} {
+                set group macro_pins
+            } elseif {[string match DLL* $master]} {
+                set group lockup_latches
+            } else {
+                set group top_flops
             }
             dict lappend groups $group [clock_arrival $pin $corner]
         }
@@ -145,7 +147,7 @@ proc own_flop_mean {corner} {
     set count 0
     foreach pin [all_registers -clock ring_clk -edge_triggered -clock_pins] {
         set master [get_property [get_lib_cells -of_objects [$pin instance]] name]
-        if {$master eq "ring_tile" || [string match fakeram_* $master]} continue
+        if {$master in [list ring_tile $::sram_macro]} continue
         set total [expr {$total + [tcl::mathop::+ {*}[clock_arrival $pin $corner]] / 2}]
         incr count
     }

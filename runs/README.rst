@@ -860,6 +860,26 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - 0
      - 2,909 / 6,095
      - `release-8 <release-8.rst>`_
+   * - wide-place-1
+     - both
+     - standard rebuilt equal to release-8; monkfish_ring_wide placed at 943 ps
+     - +55.5 (func)
+     - 0
+     - +37.8
+     - 1 gcell edge at global route of the placement
+     - not routed
+     -
+     - `wide-place-1 <wide-place-1.rst>`_
+   * - wide-route-1
+     - monkfish_ring_wide
+     - routed and recovered at 943 ps, ECO stage not run
+     - +44.6 (SS)
+     - 0
+     - +12.2 at FF
+     - 2 gcell edges
+     - 0 (router)
+     - 6,079
+     - `wide-route-1 <wide-route-1.rst>`_
    * - clock-offset-1
      - monkfish_ring
      - Release 1.4's released layout and tree stage: the tiles' FF-SS clock split taken apart
@@ -871,6 +891,6 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      - `clock-offset-1 <clock-offset-1.rst>`_
 
-Pictures of the placed levels from place-2, of the routed levels of Release 1.1 (signoff-5 and
-signoff-top-6, the spares in), and drop-1's drop maps around the block's worst VSS point are in
-``pictures/``.
+Pictures of the placed levels from place-2 (the derivative's from wide-place-1), of the routed levels of
+Release 1.1 (signoff-5 and signoff-top-6, the spares in), and drop-1's drop maps around the block's worst
+VSS point are in ``pictures/``.

@@ -87,26 +87,38 @@ if {$upper_bottom <= $lower_top} {
 }
 
 # MACRO SPINE
+# Each bank holds one macro of sram_macro for each wrapper of bank_macros, west to east in that order. A
+# west macro is mirrored and an east one upright, so that its pin edge faces the bank logic. An outer
+# macro is a west one in banks 0 and 1 and an east one in banks 2 and 3.
+set wrappers [join [dict keys $bank_macros] |]
 set macros {}
 set macro_count 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-    if {[regexp {^u_bank([0-3])\W+u_sram_(lo|hi)\W+u_macro$} [$inst getName] -> bank half]} {
-        dict set macros $bank $half $inst
+    if {[[$inst getMaster] getName] ne $sram_macro} continue
+    if {[regexp "^u_bank(\[0-3\])\\W+($wrappers)\\W+u_macro\$" [$inst getName] -> bank wrapper]} {
+        dict set macros $bank $wrapper $inst
         incr macro_count
     } else {
         fault "macro [$inst getName] is not in a bank's SRAM wrapper"
     }
 }
-if {$macro_count != 8} {
-    give_up "found $macro_count bank macros, not eight"
+set bank_count [expr {4 * [dict size $bank_macros]}]
+if {$macro_count != $bank_count} {
+    give_up "found $macro_count bank macros of $sram_macro, not $bank_count"
 }
 
 set centres {}
 set previous_x1 0
 for {set bank 0} {$bank < 4} {incr bank} {
-    foreach {half orient} {lo MY hi R0} {
-        set macro [dict get $macros $bank $half]
+    dict for {wrapper side} $bank_macros {
+        if {$side eq "outer"} {
+            set side [expr {$bank < 2 ? "west" : "east"}]
+        }
+        set orient [expr {$side eq "west" ? "MY" : "R0"}]
+        if {![dict exists $macros $bank $wrapper]} {
+            give_up "bank $bank has no macro in $wrapper"
+        }
+        set macro [dict get $macros $bank $wrapper]
         lassign [box [$macro getBBox]] x0 y0 x1 y1
         lappend centres [expr {($y0 + $y1) / 2}]
         if {[$macro getOrient] ne $orient} {

@@ -1,7 +1,8 @@
 # WORST PATHS BY CLASS
 # The worst setup paths of each class of scripts/LEVEL_classes.txt in mode func at SS, with their levels,
 # cell and wire delay, largest fanout and launch clock, on the placed (CLASS_STAGE=place) or routed
-# (CLASS_STAGE=final) database.
+# (CLASS_STAGE=final) database. The block's classes serve both of its levels (TOP_LEVEL), whose macros
+# differ only in their wrapper's name.
 CLASS_STAGE ?= place
 CLASS_PATHS ?= 3
 

@@ -9,7 +9,7 @@ while {[gets $input line] >= 0} {
     regsub {^(\s*- u_tile5 ring_tile \+ \w+ \( -?\d+ -?\d+ \)) S ;} $line {\1 N ;} line
 
     # Bank 1's west macro is not mirrored.
-    regsub {^(\s*- u_bank1\S+u_sram_lo\S+u_macro fakeram_256x128 \+ \w+ \( -?\d+ -?\d+ \)) FN ;} $line {\1 N ;} line
+    regsub {^(\s*- u_bank1\S+u_macro \S+ \+ \w+ \( -?\d+ -?\d+ \)) FN ;} $line {\1 N ;} line
 
     # Stop 1 moves 4 um west, which widens its channel to stop 2.
     if {[regexp {^(\s*- u_tile1 ring_tile \+ \w+ \( )(-?\d+)( .*)$} $line -> head x tail]} {
