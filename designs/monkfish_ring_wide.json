@@ -77,7 +77,7 @@
       "+test=reset",
       "+test=reset_sweep",
       "+test=registers",
-      "+test=trst +sram_fault=u_bank1.u_sram.u_macro +sram_fault_address=167 +sram_fault_bit=93 +sram_fault_value=0",
+      "+test=trst +sram_fault=u_sram.u_macro +sram_fault_address=167 +sram_fault_bit=221 +sram_fault_value=0",
       "+test=mbist_traffic +sram_fault=u_bank2.u_sram.u_macro +sram_fault_address=88 +sram_fault_bit=17 +sram_fault_value=1",
       "+test=cases +cases=tests/cases/engine_stalled.txt,tests/cases/neighbour_stall.txt,tests/cases/r4_starvation.txt,tests/cases/refill_register_fill.txt"
     ],

@@ -156,13 +156,46 @@ check-scan-shift-bad: $(CHECK_SCAN_BAD)/files.f
 # 1.0 and 1.1, 0x24D5_2001 from 1.2 on). It fails on a wrong IDCODE, a failing macro and above 20,000
 # ring cycles. Each session writes a results file
 # with the TAP scans in order, the ring cycles and each macro's pass flag and first failing address. A
-# file without eight macro lines and the run's own verdict fails the judge, so that no stale or cut-off
-# file is handed off.
-CHECK_MBIST = $(CHECK_DIR)/mbist
+# file without a line for every macro and the run's own verdict fails the judge, so that no stale or
+# cut-off file is handed off.
+#
+# CHECK_MBIST_BLOCK = monkfish_ring_wide runs the check on the derivative instead, in folders of its own:
+# four fakeram7_256x256 macros, a 38-bit MBIST_STATUS and IDCODE 0x14D5_7001. Until its layout exists,
+# its netlist is the synthesized one, and CHECK_WIDE_NETLIST names another.
+CHECK_MBIST_BLOCK ?= monkfish_ring
+
+ifeq ($(CHECK_MBIST_BLOCK),monkfish_ring_wide)
+CHECK_WIDE_NETLIST ?= $(FLOW_BUILD)/monkfish_ring_wide/synth/monkfish_ring_wide.v
+CHECK_MBIST_NETLIST = $(CHECK_WIDE_NETLIST)
+CHECK_MBIST_TAG = _wide
+CHECK_MBIST_DEFINES = -DMONKFISH_RING_WIDE
+CHECK_MBIST_SRAM = fakeram7_256x256
+CHECK_MBIST_SRAM_BITS = 256
+CHECK_MBIST_MACROS = 4
+CHECK_MBIST_IDCODE = 14d57001
+CHECK_MBIST_IDCODE_OTHER = 24d52001
+CHECK_MBIST_IDCODE_OTHER_NAME = the standard block's IDCODE
+else ifeq ($(CHECK_MBIST_BLOCK),monkfish_ring)
+CHECK_MBIST_NETLIST = $(CHECK_TOP_NETLIST)
+CHECK_MBIST_TAG =
+CHECK_MBIST_DEFINES =
+CHECK_MBIST_SRAM = fakeram_256x128
+CHECK_MBIST_SRAM_BITS = 128
+CHECK_MBIST_MACROS = 8
+CHECK_MBIST_IDCODE = $(CHECK_IDCODE)
+CHECK_MBIST_IDCODE_OTHER = $(if $(filter 14d52001,$(CHECK_IDCODE)),24d52001,14d52001)
+CHECK_MBIST_IDCODE_OTHER_NAME = the other release's IDCODE
+else
+$(error CHECK_MBIST_BLOCK must be monkfish_ring or monkfish_ring_wide, not $(CHECK_MBIST_BLOCK))
+endif
+
+CHECK_MBIST_SRAM_MODEL = rtl/lib/sim/$(CHECK_MBIST_SRAM).sv
+CHECK_MBIST_FILES = $(CHECK_MBIST_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_MBIST_SRAM_MODEL)
+CHECK_MBIST = $(CHECK_DIR)/mbist$(CHECK_MBIST_TAG)
 CHECK_MBIST_RESULTS = $(CHECK_MBIST)/mbist_results.txt
 
-$(CHECK_MBIST)/files.f: scripts/mbist_tb.sv $(CHECK_BLOCK_FILES) $(CHECK_CELLS)/models.f
-	$(call CHECK_FILES,$(@D),scripts/mbist_tb.sv $(CHECK_BLOCK_FILES),)
+$(CHECK_MBIST)/files.f: scripts/mbist_tb.sv $(CHECK_MBIST_FILES) $(CHECK_CELLS)/models.f
+	$(call CHECK_FILES,$(@D),scripts/mbist_tb.sv $(CHECK_MBIST_FILES),$(CHECK_MBIST_DEFINES))
 
 # $(1) folder, $(2) results file, $(3) the IDCODE that the netlist must read
 define CHECK_MBIST_JUDGE
@@ -170,68 +203,84 @@ define CHECK_MBIST_JUDGE
 	$(call CHECK_RUN,$(1),MBIST,+results=$(abspath $(2)) +idcode=$(3),mbist_tb); \
 	grep '^mbist:\|^FIGURE\|^MBIST' $(1)/run.log; \
 	test -f $(2) || { echo "checks: no results file $(2)"; exit 1; }; \
-	test "$$(grep -c '^macro [0-7] \(pass\|FAIL\) first_failing_address ' $(2))" = 8 \
+	test "$$(grep -c '^macro [0-7] \(pass\|FAIL\) first_failing_address ' $(2))" = $(CHECK_MBIST_MACROS) \
 		&& test "$$(sed -n 's/^verdict //p' $(2))" = "$$(grep '^MBIST \(PASS\|FAIL\)' $(1)/run.log)" \
-		|| { echo "checks: the results file $(2) does not hold the eight macros and the run's verdict"; exit 1; }; \
+		|| { echo "checks: the results file $(2) does not hold the $(CHECK_MBIST_MACROS) macros and the run's verdict"; exit 1; }; \
 	echo "checks: results in $(2)"; \
 	grep -q '^MBIST PASS' $(1)/run.log )
 endef
 
 .PHONY: check-mbist-netlist
 check-mbist-netlist: $(CHECK_MBIST)/files.f
-	@echo "checks: memory BIST through the TAP on monkfish_ring ($(CHECK_TOP_STAGE))"
-	@$(call CHECK_MBIST_JUDGE,$(CHECK_MBIST),$(CHECK_MBIST_RESULTS),$(CHECK_IDCODE))
+	@echo "checks: memory BIST through the TAP on $(CHECK_MBIST_BLOCK) ($(if $(CHECK_MBIST_TAG),$(CHECK_MBIST_NETLIST),$(CHECK_TOP_STAGE)))"
+	@$(call CHECK_MBIST_JUDGE,$(CHECK_MBIST),$(CHECK_MBIST_RESULTS),$(CHECK_MBIST_IDCODE))
 
-# The bad block has macro 5 (bank 2, bits 255:128) replaced by a copy of the model whose bit 77 is
-# stuck at 1. Exactly that macro must fail, first at address 0, whose read of the zero background
-# follows the first write pass.
-CHECK_MBIST_BAD = $(CHECK_DIR)/mbist_bad
+# The bad block has one macro replaced by a copy of the model with one bit stuck at 1: in the standard
+# block macro 5 (bank 2, bits 255:128) with bit 77, in the derivative macro 2 (bank 2) with bit 205.
+# Exactly that macro must fail, first at address 0, whose read of the zero background follows the first
+# write pass.
+ifeq ($(CHECK_MBIST_BLOCK),monkfish_ring_wide)
+CHECK_MBIST_BAD_MACRO = 2
+CHECK_MBIST_BAD_INSTANCE = u_bank2\.u_sram\.u_macro
+CHECK_MBIST_BAD_BIT = 205
+else
+CHECK_MBIST_BAD_MACRO = 5
+CHECK_MBIST_BAD_INSTANCE = u_bank2\.u_sram_hi\.u_macro
+CHECK_MBIST_BAD_BIT = 77
+endif
+
+CHECK_MBIST_BAD = $(CHECK_DIR)/mbist$(CHECK_MBIST_TAG)_bad
 CHECK_MBIST_FAULT_RESULTS = $(CHECK_MBIST_BAD)/mbist_results.txt
+CHECK_MBIST_STUCK = $(CHECK_BAD_INPUTS)/$(CHECK_MBIST_BLOCK)_stuck.v
+CHECK_MBIST_STUCK_SRAM = $(CHECK_BAD_INPUTS)/$(CHECK_MBIST_SRAM)_stuck.sv
+CHECK_MBIST_STUCK_VALUE = $(CHECK_MBIST_SRAM_BITS)'d1 << $(CHECK_MBIST_BAD_BIT)
 
-$(CHECK_BAD_INPUTS)/monkfish_ring_stuck.v: $(CHECK_TOP_NETLIST) $(CHECK_SRAM_MODEL)
+# The synthesized netlist indents its instances by two spaces, the netlists from a database by one.
+$(CHECK_MBIST_STUCK): $(CHECK_MBIST_NETLIST) $(CHECK_MBIST_SRAM_MODEL)
 	@mkdir -p $(@D)
-	@sed -e "s/^module fakeram_256x128 /module fakeram_256x128_stuck /" \
-		-e "s/memory\[addr_in\] <= wd_in;/memory[addr_in] <= wd_in | (128'd1 << 77);/" \
-		$(CHECK_SRAM_MODEL) > $(@D)/fakeram_256x128_stuck.sv
-	@grep -q "128'd1 << 77" $(@D)/fakeram_256x128_stuck.sv && grep -q "^module fakeram_256x128_stuck " \
-		$(@D)/fakeram_256x128_stuck.sv || { echo "checks: the stuck bit did not go into the SRAM model"; exit 1; }
-	@sed 's/^ fakeram_256x128 \(\\u_bank2\.u_sram_hi\.u_macro \)/ fakeram_256x128_stuck \1/' $< > $@.part
-	@test "$$(grep -c '^ fakeram_256x128_stuck ' $@.part)" = 1 || { echo "checks: macro 5 was not found once"; exit 1; }
+	@sed -e "s/^module $(CHECK_MBIST_SRAM) /module $(CHECK_MBIST_SRAM)_stuck /" \
+		-e "s/memory\[addr_in\] <= wd_in;/memory[addr_in] <= wd_in | ($(CHECK_MBIST_STUCK_VALUE));/" \
+		$(CHECK_MBIST_SRAM_MODEL) > $(CHECK_MBIST_STUCK_SRAM)
+	@grep -q "$(CHECK_MBIST_STUCK_VALUE)" $(CHECK_MBIST_STUCK_SRAM) && grep -q "^module $(CHECK_MBIST_SRAM)_stuck " \
+		$(CHECK_MBIST_STUCK_SRAM) || { echo "checks: the stuck bit did not go into the SRAM model"; exit 1; }
+	@sed 's/^\( \+\)$(CHECK_MBIST_SRAM) \(\\$(CHECK_MBIST_BAD_INSTANCE) \)/\1$(CHECK_MBIST_SRAM)_stuck \2/' $< > $@.part
+	@test "$$(grep -c '^ \+$(CHECK_MBIST_SRAM)_stuck ' $@.part)" = 1 \
+		|| { echo "checks: macro $(CHECK_MBIST_BAD_MACRO) was not found once"; exit 1; }
 	@mv $@.part $@
 
-$(CHECK_MBIST_BAD)/files.f: scripts/mbist_tb.sv $(CHECK_BAD_INPUTS)/monkfish_ring_stuck.v $(CHECK_CELLS)/models.f
-	$(call CHECK_FILES,$(@D),scripts/mbist_tb.sv $(CHECK_BAD_INPUTS)/monkfish_ring_stuck.v \
-		$(CHECK_BAD_INPUTS)/fakeram_256x128_stuck.sv $(CHECK_TILE_NETLIST) $(CHECK_SRAM_MODEL),)
+$(CHECK_MBIST_BAD)/files.f: scripts/mbist_tb.sv $(CHECK_MBIST_STUCK) $(CHECK_CELLS)/models.f
+	$(call CHECK_FILES,$(@D),scripts/mbist_tb.sv $(CHECK_MBIST_STUCK) $(CHECK_MBIST_STUCK_SRAM) \
+		$(CHECK_TILE_NETLIST) $(CHECK_MBIST_SRAM_MODEL),$(CHECK_MBIST_DEFINES))
 
 .PHONY: check-mbist-netlist-bad
 check-mbist-netlist-bad: $(CHECK_MBIST_BAD)/files.f
-	@if $(call CHECK_MBIST_JUDGE,$(CHECK_MBIST_BAD),$(CHECK_MBIST_FAULT_RESULTS),$(CHECK_IDCODE)) > $(CHECK_MBIST_BAD)/judge.log 2>&1; then \
+	@if $(call CHECK_MBIST_JUDGE,$(CHECK_MBIST_BAD),$(CHECK_MBIST_FAULT_RESULTS),$(CHECK_MBIST_IDCODE)) > $(CHECK_MBIST_BAD)/judge.log 2>&1; then \
 		cat $(CHECK_MBIST_BAD)/judge.log; echo "checks: MBIST passed a block with a stuck SRAM bit"; exit 1; fi
 	@cat $(CHECK_MBIST_BAD)/judge.log
 	@test "$$(grep -c '^mbist: macro [0-9] FAIL' $(CHECK_MBIST_BAD)/run.log)" = 1 \
-		&& grep -q '^mbist: macro 5 FAIL, first failing address 0$$' $(CHECK_MBIST_BAD)/run.log \
-		|| { echo "checks: MBIST did not name macro 5 alone, failing at address 0"; exit 1; }
-	@test "$$(grep -c '^macro [0-7] pass first_failing_address none$$' $(CHECK_MBIST_FAULT_RESULTS))" = 7 \
-		&& grep -q '^macro 5 FAIL first_failing_address 0$$' $(CHECK_MBIST_FAULT_RESULTS) \
-		|| { echo "checks: the results file does not show macro 5 alone, failing at address 0"; exit 1; }
-	@echo "checks: MBIST reported macro 5 failing at address 0 and no other macro, as it must"
+		&& grep -q '^mbist: macro $(CHECK_MBIST_BAD_MACRO) FAIL, first failing address 0$$' $(CHECK_MBIST_BAD)/run.log \
+		|| { echo "checks: MBIST did not name macro $(CHECK_MBIST_BAD_MACRO) alone, failing at address 0"; exit 1; }
+	@test "$$(grep -c '^macro [0-7] pass first_failing_address none$$' $(CHECK_MBIST_FAULT_RESULTS))" = $$(( $(CHECK_MBIST_MACROS) - 1 )) \
+		&& grep -q '^macro $(CHECK_MBIST_BAD_MACRO) FAIL first_failing_address 0$$' $(CHECK_MBIST_FAULT_RESULTS) \
+		|| { echo "checks: the results file does not show macro $(CHECK_MBIST_BAD_MACRO) alone, failing at address 0"; exit 1; }
+	@echo "checks: MBIST reported macro $(CHECK_MBIST_BAD_MACRO) failing at address 0 and no other macro, as it must"
 
-# The same run on the same netlist, told to expect the other release's IDCODE, must fail on it.
-CHECK_MBIST_IDCODE_BAD = $(CHECK_DIR)/mbist_idcode_bad
-CHECK_IDCODE_OTHER = $(if $(filter 14d52001,$(CHECK_IDCODE)),24d52001,14d52001)
+# The same run on the same netlist, told to expect another IDCODE, must fail on it: the other release's
+# in the standard block, and the standard block's in the derivative.
+CHECK_MBIST_IDCODE_BAD = $(CHECK_DIR)/mbist$(CHECK_MBIST_TAG)_idcode_bad
 
-$(CHECK_MBIST_IDCODE_BAD)/files.f: scripts/mbist_tb.sv $(CHECK_BLOCK_FILES) $(CHECK_CELLS)/models.f
-	$(call CHECK_FILES,$(@D),scripts/mbist_tb.sv $(CHECK_BLOCK_FILES),)
+$(CHECK_MBIST_IDCODE_BAD)/files.f: scripts/mbist_tb.sv $(CHECK_MBIST_FILES) $(CHECK_CELLS)/models.f
+	$(call CHECK_FILES,$(@D),scripts/mbist_tb.sv $(CHECK_MBIST_FILES),$(CHECK_MBIST_DEFINES))
 
 .PHONY: check-mbist-idcode-bad
 check-mbist-idcode-bad: $(CHECK_MBIST_IDCODE_BAD)/files.f
-	@if $(call CHECK_MBIST_JUDGE,$(CHECK_MBIST_IDCODE_BAD),$(CHECK_MBIST_IDCODE_BAD)/mbist_results.txt,$(CHECK_IDCODE_OTHER)) \
+	@if $(call CHECK_MBIST_JUDGE,$(CHECK_MBIST_IDCODE_BAD),$(CHECK_MBIST_IDCODE_BAD)/mbist_results.txt,$(CHECK_MBIST_IDCODE_OTHER)) \
 		> $(CHECK_MBIST_IDCODE_BAD)/judge.log 2>&1; then \
-		cat $(CHECK_MBIST_IDCODE_BAD)/judge.log; echo "checks: MBIST passed a netlist whose IDCODE is not 0x$(CHECK_IDCODE_OTHER)"; exit 1; fi
+		cat $(CHECK_MBIST_IDCODE_BAD)/judge.log; echo "checks: MBIST passed a netlist whose IDCODE is not 0x$(CHECK_MBIST_IDCODE_OTHER)"; exit 1; fi
 	@grep '^mbist: IDCODE\|^MBIST' $(CHECK_MBIST_IDCODE_BAD)/run.log
-	@grep -q '^MBIST FAIL IDCODE reads 0x$(CHECK_IDCODE), expected 0x$(CHECK_IDCODE_OTHER)$$' $(CHECK_MBIST_IDCODE_BAD)/run.log \
+	@grep -q '^MBIST FAIL IDCODE reads 0x$(CHECK_MBIST_IDCODE), expected 0x$(CHECK_MBIST_IDCODE_OTHER)$$' $(CHECK_MBIST_IDCODE_BAD)/run.log \
 		|| { echo "checks: MBIST failed the wrong IDCODE for another reason"; exit 1; }
-	@echo "checks: MBIST refused the netlist against the other release's IDCODE, as it must"
+	@echo "checks: MBIST refused the netlist against $(CHECK_MBIST_IDCODE_OTHER_NAME), as it must"
 
 # RESET FROM X
 # The simulator runs the block from X in four states: the three resets, then a record, a bus read and

@@ -10,6 +10,16 @@ module mbist_tb;
   localparam logic [3:0] MBIST_CTRL = 4'b1000;
   localparam logic [3:0] MBIST_STATUS = 4'b1001;
 
+  // The derivative has one 256-bit macro a bank, so four pass flags and addresses in place of eight.
+`ifdef MONKFISH_RING_WIDE
+  localparam string BLOCK = "monkfish_ring_wide";
+  localparam int    MACROS = 4;
+`else
+  localparam string BLOCK = "monkfish_ring";
+  localparam int    MACROS = 8;
+`endif
+  localparam int    STATUS_BITS = 9 * MACROS + 2;
+
   logic ring_clk = 1'b0;
   logic fab_clk = 1'b0;
   logic tck = 1'b0;
@@ -44,7 +54,11 @@ module mbist_tb;
   always @(posedge ring_clk) ring_cycles <= ring_cycles + 1;
 
   // BLOCK WITH IDLE ENGINES AND BUS
+`ifdef MONKFISH_RING_WIDE
+  monkfish_ring_wide dut (
+`else
   monkfish_ring dut (
+`endif
     .ring_clk        (ring_clk),
     .fab_clk         (fab_clk),
     .tck             (tck),
@@ -117,7 +131,7 @@ module mbist_tb;
   // SESSION
   initial begin
     logic [127:0] captured;
-    logic [73:0]  status;
+    logic [STATUS_BITS-1:0] status;
     int start_cycle;
     int end_cycle;
     int polls = 0;
@@ -137,7 +151,7 @@ module mbist_tb;
       $display("MBIST FAIL cannot write %s", results_path);
       $finish;
     end
-    $fdisplay(results, "mbist results of monkfish_ring, ring_clk %.3f ns, tck %.1f ns", RING_PERIOD_NS,
+    $fdisplay(results, "mbist results of %s, ring_clk %.3f ns, tck %.1f ns", BLOCK, RING_PERIOD_NS,
               TCK_PERIOD_NS);
     $fdisplay(results, "tap: trst_n low from 0.1 to 50.1 ns, then Test-Logic-Reset and two cycles of Run-Test/Idle");
     $fdisplay(results, "tap: IR 0x%0h is MBIST_CTRL and 0x%0h is MBIST_STATUS, values are hex with bit 0 shifted first",
@@ -176,21 +190,21 @@ module mbist_tb;
     tap_shift(1'b1, 4, 128'(MBIST_STATUS), captured);
 
     do begin
-      tap_shift(1'b0, 74, '0, captured);
-      status = captured[73:0];
+      tap_shift(1'b0, STATUS_BITS, '0, captured);
+      status = captured[STATUS_BITS-1:0];
       polls++;
     end while (!(status[0] === 1'b0 && status[1] === 1'b1));
     end_cycle = ring_cycles;
 
     $fdisplay(results, "cycles %0d ring_clk cycles from Update-DR of the start to the end of the last scan",
               end_cycle - start_cycle);
-    for (int macro = 0; macro < 8; macro++) begin
+    for (int macro = 0; macro < MACROS; macro++) begin
       if (status[2 + macro] === 1'b1) begin
         $display("mbist: macro %0d pass", macro);
         $fdisplay(results, "macro %0d pass first_failing_address none", macro);
       end else begin
-        $display("mbist: macro %0d FAIL, first failing address %0d", macro, status[10 + 8 * macro +: 8]);
-        $fdisplay(results, "macro %0d FAIL first_failing_address %0d", macro, status[10 + 8 * macro +: 8]);
+        $display("mbist: macro %0d FAIL, first failing address %0d", macro, status[2 + MACROS + 8 * macro +: 8]);
+        $fdisplay(results, "macro %0d FAIL first_failing_address %0d", macro, status[2 + MACROS + 8 * macro +: 8]);
         failing++;
       end
     end
@@ -201,7 +215,7 @@ module mbist_tb;
     end else if ($isunknown(status)) begin
       verdict = $sformatf("MBIST FAIL the status has unknown bits: %b", status);
     end else if (failing) begin
-      verdict = $sformatf("MBIST FAIL %0d of 8 macros failing", failing);
+      verdict = $sformatf("MBIST FAIL %0d of %0d macros failing", failing, MACROS);
     end else if (end_cycle - start_cycle > CYCLE_LIMIT) begin
       verdict = $sformatf("MBIST FAIL %0d ring cycles, above %0d", end_cycle - start_cycle, CYCLE_LIMIT);
     end else begin

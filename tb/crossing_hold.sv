@@ -86,7 +86,7 @@ bind register_block crossing_hold_check #(.WIDTH(32), .NAME("read_data")) u_read
   .load   (phase_q == WAIT && !ahb_hready && !link_reset && !waiting)
 );
 
-bind tap_controller crossing_hold_check #(.WIDTH(74), .NAME("status_snapshot")) u_status_hold (
+bind tap_controller crossing_hold_check #(.WIDTH(STATUS_BITS), .NAME("status_snapshot")) u_status_hold (
   .clk    (tck),
   .reset  (!link_reset_n),
   .toggle (status_ack),

@@ -36,6 +36,20 @@ module monkfish_ring_tb;
   localparam real    NEIGHBOUR_RATE_MIN = 0.97; // one record going round for good takes 1/24 of each link
   localparam real    RATE_MARGIN = 0.05;        // measured refill rates against their figures
 
+  // BLOCK UNDER TEST
+  // MONKFISH_RING_WIDE selects the derivative, whose banks hold each record in one 256-bit macro. It reads
+  // its own ID and IDCODE, and MBIST_STATUS shrinks with the macro count.
+`ifdef MONKFISH_RING_WIDE
+  localparam int          MACROS = 4;
+  localparam logic [31:0] BLOCK_ID = 32'h4D4B_5701;
+  localparam logic [31:0] BLOCK_IDCODE = 32'h14D5_7001;
+`else
+  localparam int          MACROS = 8;
+  localparam logic [31:0] BLOCK_ID = ID_VALUE;
+  localparam logic [31:0] BLOCK_IDCODE = IDCODE_VALUE;
+`endif
+  localparam int          STATUS_BITS = 9 * MACROS + 2;
+
   // REGISTER MAP
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
@@ -146,7 +160,11 @@ module monkfish_ring_tb;
     foreach (in_tdata[e])
       in_tdata[e] = '0;
 
+`ifdef MONKFISH_RING_WIDE
+  monkfish_ring_wide dut (
+`else
   monkfish_ring dut (
+`endif
     .ring_clk           (ring_clk),
     .fab_clk            (fab_clk),
     .tck                (tck),
@@ -1059,16 +1077,16 @@ module monkfish_ring_tb;
     logic [3:0]   captured;
     tap_instruction(IR_IDCODE, captured);
     tap_scan(1'b0, 32, '0, out);
-    if (out[31:0] !== IDCODE_VALUE)
+    if (out[31:0] !== BLOCK_IDCODE)
       fail($sformatf("IDCODE %s reads 0x%08h", when, out[31:0]));
   endtask
 
-  task automatic tap_read_status(output logic [73:0] status);
+  task automatic tap_read_status(output logic [STATUS_BITS-1:0] status);
     logic [127:0] out;
     logic [3:0]   captured;
     tap_instruction(IR_MBIST_STATUS, captured);
-    tap_scan(1'b0, 74, '0, out);
-    status = out[73:0];
+    tap_scan(1'b0, STATUS_BITS, '0, out);
+    status = out[STATUS_BITS-1:0];
   endtask
 
   // BOOT
@@ -1412,8 +1430,18 @@ module monkfish_ring_tb;
     stall_from[3].delete();
     stall_to[3].delete();
     wait_drained(3000, "stall drain");
-    check_class3_stops(0);
-    check_class3_stops(1);
+    // Each stop writes only its own token field. A stop sending to itself reads its own class from the
+    // token that has gone round the ring, so in the six sets of self-sending stops every destination is at
+    // class 3 once with each other stop at class 0, and a stop that wrote another's field would let
+    // records through.
+    check_class3_stops('{0, 2, 4, 6});
+    check_class3_stops('{1, 3, 5, 7});
+    check_class3_stops('{0, 2, 4, 6}, 1'b1);
+    check_class3_stops('{1, 3, 5, 7}, 1'b1);
+    check_class3_stops('{0, 1, 4, 5}, 1'b1);
+    check_class3_stops('{2, 3, 6, 7}, 1'b1);
+    check_class3_stops('{0, 1, 2, 3}, 1'b1);
+    check_class3_stops('{4, 5, 6, 7}, 1'b1);
     check_full_queue();
     check_class2_hold();
     check_class2_mixed(0);
@@ -1445,23 +1473,20 @@ module monkfish_ring_tb;
       fail($sformatf("%s: stop %0d reads draining at fill 0", when, stop));
   endtask
 
-  // CLASS 3 AT EVERY OTHER STOP
-  // Every other engine stalls while the stop before it sends to it, so that each of the four reaches
-  // class 3. Class 3 admits no record, and only the records already in the ring when its token spread
-  // may still spill, so once the fill has settled neither it nor SPILLED may move while the engine
-  // stays stalled. Then the engines resume, and each stop drains at class 3.
-  task automatic check_class3_stops(int first);
+  // CLASS 3 AT FOUR STOPS
+  // Four engines stall while the stop before each sends to it, or each stalled stop sends to itself, so
+  // that each of the four reaches class 3. Class 3 admits no record, and only the records already in the
+  // ring when its token spread may still spill, so once the fill has settled neither it nor SPILLED may
+  // move while the engine stays stalled. Then the engines resume, and each stop drains at class 3.
+  task automatic check_class3_stops(int stalled [$], bit self_send = 1'b0);
     logic [31:0] state;
     logic [31:0] spilled [8];
     int          fill [8];
-    int          stalled [$];
-    for (int s = first; s < 8; s += 2)
-      stalled.push_back(s);
     model.strict_order = 1'b0;
     all_ready();
     foreach (stalled[i]) begin
       stall_engine(stalled[i], ring_cycle + 1, ring_cycle + 100000);
-      set_source((stalled[i] + 7) % 8, 100, '{stalled[i]});
+      set_source(self_send ? stalled[i] : (stalled[i] + 7) % 8, 100, '{stalled[i]});
     end
     ring_cycles(1200);
     foreach (stalled[i]) begin
@@ -1472,8 +1497,10 @@ module monkfish_ring_tb;
         fail($sformatf("stalled stop %0d reads fill %0d and class %0d after 1,200 cycles", stalled[i], state[7:0],
                        state[9:8]));
       ahb_read_ring(address_spilled(stalled[i]), spilled[stalled[i]]);
-      ahb_read_ring(address_stop_state((stalled[i] + 7) % 8), state);
-      check_stop_state((stalled[i] + 7) % 8, state, 1'b0, 1'b1, "stop sending to a class 3 stop");
+      if (!self_send) begin
+        ahb_read_ring(address_stop_state((stalled[i] + 7) % 8), state);
+        check_stop_state((stalled[i] + 7) % 8, state, 1'b0, 1'b1, "stop sending to a class 3 stop");
+      end
     end
     ring_cycles(1000);
     foreach (stalled[i]) begin
@@ -1765,6 +1792,38 @@ module monkfish_ring_tb;
     check_hold_off();
     check_aging();
     check_reserved_run();
+    check_starving_stops();
+  endtask
+
+  // STARVING AT EVERY STOP
+  // Each stop in turn sends to the stop four ahead while the stop before it sends past it, and every other
+  // stop to its neighbour, so that only marked slots come free at it. Its records then age on passing
+  // records, and STOP_STATE must read starving within a few reads.
+  task automatic check_starving_stops();
+    logic [31:0] state;
+    bit          seen;
+    sources_off();
+    all_ready();
+    model.strict_order = 1'b1;
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 8; k++)
+        if (k == s)
+          set_source(k, 100, '{(s + 4) % 8});
+        else if (k == (s + 7) % 8)
+          set_source(k, 100, '{(s + 1) % 8});
+        else
+          set_source(k, 100, '{(k + 1) % 8});
+      ring_cycles(200);
+      seen = 1'b0;
+      for (int i = 0; i < 16 && !seen; i++) begin
+        ahb_read_ring(address_stop_state(s), state);
+        seen = state[16];
+      end
+      if (!seen)
+        fail($sformatf("stop %0d never read starving with every slot reaching it full", s));
+    end
+    sources_off();
+    wait_drained(4000, "starving drain");
   endtask
 
   // MARKED SLOTS FREED AT STOP 4
@@ -1973,6 +2032,7 @@ module monkfish_ring_tb;
   // and the injection queue, and limits of both parities, at the saturation of the age and beside it are
   // tried.
   task automatic check_aging();
+    localparam int LONG_BURST = 40;
     int limits [$] = '{0, 1, 2, 3, 9, 40, 41, 127, 128, 129, 200, 223, 224, 225, 254, 255};
     int everyone [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
     int delivered_before;
@@ -1989,12 +2049,15 @@ module monkfish_ring_tb;
       aging_seen_min = 1000;
       aging_seen_max = -1000;
       exact_latency = 1'b1;
+      // From 176 on every stop gets a long burst. Its records then pass the injection queue in about 4/11
+      // of AGE_LIMIT, and enter every slot-buffer entry with ages from 64 to 127, not yet aged.
       for (int e = 0; e < 8; e++) begin
         set_source(e, 100, '{(e + 1) % 8});
-        offer_budget[e] = $urandom_range(SLOT_DEPTH + INJECTION_ENTRIES + 3, 1);
+        offer_budget[e] = limits[i] >= 176 ? LONG_BURST : $urandom_range(SLOT_DEPTH + INJECTION_ENTRIES + 3, 1);
       end
       ring_cycles(4);
-      wait_drained(limits[i] * 2 + 600, $sformatf("bursts to the next stop at AGE_LIMIT %0d", limits[i]));
+      wait_drained(limits[i] * (limits[i] >= 176 ? 5 : 2) + 600,
+                   $sformatf("bursts to the next stop at AGE_LIMIT %0d", limits[i]));
       exact_latency = 1'b0;
       $display("BENCH NOTE AGE_LIMIT %0d: records to the next stop took %0d to %0d cycles beyond the idle latency",
                limits[i], aging_seen_min, aging_seen_max);
@@ -2346,7 +2409,7 @@ module monkfish_ring_tb;
     if (address_waits != FAB_RESET_SYNC_CYCLES)
       fail($sformatf("read of ID in the first cycle after the fabric reset held for %0d cycles, expected %0d",
                      address_waits, FAB_RESET_SYNC_CYCLES));
-    if (error || waits != 0 || data !== ID_VALUE)
+    if (error || waits != 0 || data !== BLOCK_ID)
       fail($sformatf("read of ID in the first cycle after the fabric reset: 0x%08h, %0d data-phase waits, %s", data,
                      waits, error ? "ERROR" : "OKAY"));
   endtask
@@ -2378,7 +2441,7 @@ module monkfish_ring_tb;
       tap_step(i == 31, 1'b0, out[i]);
     tap_step(1'b1, 1'b0, ignored);
     tap_step(1'b0, 1'b0, ignored);
-    if (out[31:0] !== IDCODE_VALUE)
+    if (out[31:0] !== BLOCK_IDCODE)
       fail($sformatf("IDCODE after TRST reads 0x%08h", out[31:0]));
   endtask
 
@@ -2413,7 +2476,7 @@ module monkfish_ring_tb;
       ring_cycles($urandom_range(200, 50));
       pulse_fab_reset(FAB_RESET_MIN_CYCLES);
       fab_cycles(2);
-      ahb_check(ADDRESS_ID, ID_VALUE, '1, "ID after a minimum fabric reset");
+      ahb_check(ADDRESS_ID, BLOCK_ID, '1, "ID after a minimum fabric reset");
       ahb_read_ring(address_delivered(1), data);
       tap_reset_first_access(i[0]);
     end
@@ -2542,7 +2605,7 @@ module monkfish_ring_tb;
     all_ready();
 
     // reset values, no wait states
-    ahb_check(ADDRESS_ID, ID_VALUE, '1, "ID");
+    ahb_check(ADDRESS_ID, BLOCK_ID, '1, "ID");
     ahb_check(ADDRESS_CONTROL, 32'h1, 32'h3, "CONTROL");
     ahb_check(ADDRESS_AGE_LIMIT, AGE_LIMIT_RESET, 32'hFF, "AGE_LIMIT");
     ahb_check(ADDRESS_CLASS2_FILL, CLASS2_FILL_RESET, 32'hFF, "CLASS2_FILL");
@@ -2570,7 +2633,7 @@ module monkfish_ring_tb;
                                    ADDRESS_CONTROL};
       bit          write [$] = '{1, 0, 0, 1, 0, 0, 1, 0, 0};
       logic [31:0] write_data [$] = '{32'h11, 0, 0, 32'h22, 0, 0, CLASS2_FILL_RESET, 0, 0};
-      logic [31:0] expected [$] = '{0, 32'h11, ID_VALUE, 0, 0, 32'h22, 0, 0, 32'h1};
+      logic [31:0] expected [$] = '{0, 32'h11, BLOCK_ID, 0, 0, 32'h22, 0, 0, 32'h1};
       bit          expect_error [$] = '{0, 0, 0, 0, 0, 0, 0, 1, 0};
       logic [31:0] read_data [$];
       bit          error [$];
@@ -2588,7 +2651,7 @@ module monkfish_ring_tb;
 
     // read-only registers ignore writes
     ahb_write(ADDRESS_ID, 32'h0);
-    ahb_check(ADDRESS_ID, ID_VALUE, '1, "ID after a write");
+    ahb_check(ADDRESS_ID, BLOCK_ID, '1, "ID after a write");
     ahb_write(ADDRESS_STATUS, 32'h7);
     ahb_check(ADDRESS_STATUS, 32'h0, 32'h5, "STATUS after a write");
     ahb_write(address_delivered(4), 32'h1234);
@@ -2880,7 +2943,7 @@ module monkfish_ring_tb;
     tap_instruction(IR_IDCODE, captured);
     pattern = {$urandom, $urandom, $urandom, $urandom};
     tap_scan(1'b0, 64, pattern, out);
-    if (out[31:0] !== IDCODE_VALUE || out[63:32] !== pattern[31:0])
+    if (out[31:0] !== BLOCK_IDCODE || out[63:32] !== pattern[31:0])
       fail($sformatf("IDCODE scan of 64 bits gave 0x%016h", out[63:0]));
     foreach (bypass_codes[i]) begin
       tap_instruction(bypass_codes[i], captured);
@@ -2902,12 +2965,13 @@ module monkfish_ring_tb;
     if (in_tready !== 8'hFF)
       fail("ring held after MBIST_CTRL was updated with 0");
 
-    // MBIST_STATUS is 74 bits long
+    // MBIST_STATUS is STATUS_BITS long
     tap_instruction(IR_MBIST_STATUS, captured);
     pattern = {$urandom, $urandom, $urandom, $urandom};
-    tap_scan(1'b0, 82, pattern, out);
-    if (out[81:74] !== pattern[7:0])
-      fail($sformatf("MBIST_STATUS scan of 82 bits ends with 0x%02h, expected 0x%02h", out[81:74], pattern[7:0]));
+    tap_scan(1'b0, STATUS_BITS + 8, pattern, out);
+    if (out[STATUS_BITS +: 8] !== pattern[7:0])
+      fail($sformatf("MBIST_STATUS scan of %0d bits ends with 0x%02h, expected 0x%02h", STATUS_BITS + 8,
+                     out[STATUS_BITS +: 8], pattern[7:0]));
     if (out[1:0] !== 2'b00)
       fail($sformatf("MBIST_STATUS before any session reads busy %b done %b", out[0], out[1]));
     tap_to_reset();
@@ -2917,49 +2981,56 @@ module monkfish_ring_tb;
 
   // MEMORY TEST WITH A STUCK CELL
   // The SRAM model holds the cell that +sram_fault names in every macro whose instance name ends in it, so
-  // one run can fail one macro, the four of one half (u_sram_lo.u_macro) or all eight (u_macro). The bench
-  // reads the same plusargs. March C- first reads a cell stuck at 1 wrong in its r0 of the second element
-  // and one stuck at 0 in its r1 of the third, both at the cell's own address, so that address is the first
-  // failing one of each faulty macro. Without the plusarg every macro must pass.
-  task automatic mbist_expectation(output logic [7:0] expected_pass, output int fault_address);
+  // one run can fail one macro, the four of one half (u_sram_lo.u_macro) or all of them (u_macro). The
+  // bench reads the same plusargs. March C- first reads a cell stuck at 1 wrong in its r0 of the second
+  // element and one stuck at 0 in its r1 of the third, both at the cell's own address, so that address is
+  // the first failing one of each faulty macro. Without the plusarg every macro must pass.
+  function automatic string macro_path(int m);
+`ifdef MONKFISH_RING_WIDE
+    return $sformatf("u_bank%0d.u_sram.u_macro", m);
+`else
+    return $sformatf("u_bank%0d.u_sram_%s.u_macro", m / 2, m % 2 == 1 ? "hi" : "lo");
+`endif
+  endfunction
+
+  task automatic mbist_expectation(output logic [MACROS-1:0] expected_pass, output int fault_address);
     string fault_path;
-    string macro_path;
-    expected_pass = 8'hFF;
+    string path;
+    expected_pass = '1;
     fault_address = 0;
     if (!$value$plusargs("sram_fault=%s", fault_path))
       return;
     void'($value$plusargs("sram_fault_address=%d", fault_address));
-    for (int m = 0; m < 8; m++) begin
-      macro_path = $sformatf("u_bank%0d.u_sram_%s.u_macro", m / 2, m % 2 == 1 ? "hi" : "lo");
-      if (macro_path.len() >= fault_path.len() &&
-          macro_path.substr(macro_path.len() - fault_path.len(), macro_path.len() - 1) == fault_path)
+    for (int m = 0; m < MACROS; m++) begin
+      path = macro_path(m);
+      if (path.len() >= fault_path.len() && path.substr(path.len() - fault_path.len(), path.len() - 1) == fault_path)
         expected_pass[m] = 1'b0;
     end
-    if (expected_pass == 8'hFF)
+    if (expected_pass == '1)
       fail($sformatf("+sram_fault=%s names no macro", fault_path));
     else
       $display("BENCH NOTE macros with pass flags %b have a stuck cell at address %0d (%s)", expected_pass,
                fault_address, fault_path);
   endtask
 
-  task automatic check_mbist_status(logic [73:0] status, string when);
-    logic [7:0] expected_pass;
-    int         fault_address;
+  task automatic check_mbist_status(logic [STATUS_BITS-1:0] status, string when);
+    logic [MACROS-1:0] expected_pass;
+    int                fault_address;
     mbist_expectation(expected_pass, fault_address);
-    if (status[1:0] !== 2'b10 || status[9:2] !== expected_pass)
+    if (status[1:0] !== 2'b10 || status[2 +: MACROS] !== expected_pass)
       fail($sformatf("MBIST_STATUS %s: busy %b done %b pass %b, expected pass %b", when, status[0], status[1],
-                     status[9:2], expected_pass));
-    for (int m = 0; m < 8; m++)
-      if (!expected_pass[m] && status[10 + 8 * m +: 8] !== fault_address[7:0])
+                     status[2 +: MACROS], expected_pass));
+    for (int m = 0; m < MACROS; m++)
+      if (!expected_pass[m] && status[2 + MACROS + 8 * m +: 8] !== fault_address[7:0])
         fail($sformatf("MBIST_STATUS %s gives %0d as the first failing address of macro %0d, expected %0d", when,
-                       status[10 + 8 * m +: 8], m, fault_address));
+                       status[2 + MACROS + 8 * m +: 8], m, fault_address));
     if (session_cycles > MBIST_HELD_MAX)
       fail($sformatf("memory test %s held the ring %0d cycles, expected at most %0d", when, session_cycles,
                      MBIST_HELD_MAX));
   endtask
 
   task automatic check_mbist_fault();
-    logic [73:0] status;
+    logic [STATUS_BITS-1:0] status;
     mbist_start();
     wait_ring_up(MBIST_SESSION_MAX, "the MBIST start after the TAP checks");
     tap_read_status(status);
@@ -2975,11 +3046,11 @@ module monkfish_ring_tb;
   endtask
 
   task automatic run_mbist_traffic();
-    logic [73:0] status;
-    logic [31:0] data;
-    longint      start_cycle;
-    bit          busy_seen;
-    int          everyone [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    logic [STATUS_BITS-1:0] status;
+    logic [31:0]            data;
+    longint                 start_cycle;
+    bit                     busy_seen;
+    int                     everyone [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
     model.strict_order = 1'b1;
     all_ready();
     for (int e = 0; e < 8; e++)
@@ -3042,8 +3113,31 @@ module monkfish_ring_tb;
     tap_read_status(status);
     if (status[1:0] !== 2'b00)
       fail($sformatf("MBIST_STATUS after a start during a ring reset: busy %b done %b", status[0], status[1]));
+    check_status_after_ring_reset();
     sources_off();
     wait_drained(3000, "mbist drain");
+  endtask
+
+  // STATUS IN THE TCK CYCLES AFTER A RING RESET
+  // A ring reset of 300 ring cycles (14 tck cycles) ends a running session, and MBIST_STATUS follows the
+  // sequencer within about 4 tck cycles, so a capture in each of the first tck cycles after the release
+  // must read busy 0 and done 0. MBIST_STATUS stays selected across the reset, since only trst_n resets
+  // the instruction.
+  task automatic check_status_after_ring_reset();
+    logic [127:0] out;
+    logic [3:0]   captured;
+    for (int k = 0; k < 6; k++) begin
+      mbist_start();
+      tap_instruction(IR_MBIST_STATUS, captured);
+      pulse_ring_reset(300);
+      repeat (k)
+        @(posedge tck);
+      tap_scan(1'b0, STATUS_BITS, '0, out);
+      if (out[1:0] !== 2'b00)
+        fail($sformatf("MBIST_STATUS captured %0d tck cycles after a ring reset ended a session: busy %b done %b",
+                       k + 2, out[0], out[1]));
+      wait_ring_up(RING_UP_MAX + 4, "a ring reset during a session");
+    end
   endtask
 
   // RUN 11: CASES FROM FILES

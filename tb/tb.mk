@@ -34,8 +34,14 @@ TB_RUNS = test=workload test=random_tready test=random_tready+seed=2 test=blocke
 # The simulator's command line comes from tools/tools.mk (compile and run in one step, four-state).
 TB_SIM ?=
 
+# The block's two tops share their ports and body through include files in rtl/top. TB_DEFINES is set
+# only by the derivative's targets below.
+TB_INCLUDES = rtl/top
+TB_DEFINES ?=
+
 TB_VERILATOR_FLAGS = --binary --timing --threads $(TB_THREADS) -j $(TB_JOBS) --x-initial unique \
-	-Wno-fatal -Wno-lint -Wno-style --top-module $(TB_TOP)
+	-Wno-fatal -Wno-lint -Wno-style --top-module $(TB_TOP) $(addprefix -I,$(TB_INCLUDES)) \
+	$(addprefix -D,$(TB_DEFINES))
 
 # One line a run, then the summary. A run passes when it exits 0, prints no BENCH FAIL and its last BENCH
 # line is BENCH PASS, since the simulators add lines of their own after $finish. Every hold monitor must
@@ -82,10 +88,30 @@ bench-verilator: $(TB_BUILD)/verilator/V$(TB_TOP)
 # THE SIMULATOR
 $(TB_BUILD)/sim/files.f: $(TB_FILES) $(TB_HOLD_FILES) $(TB_RTL_FILES) $(TB_CELL_MODELS)
 	@mkdir -p $(TB_BUILD)/sim
-	@printf '%s\n' $(abspath $(TB_FILES) $(TB_HOLD_FILES) $(TB_RTL_FILES)) > $@
+	@printf '%s\n' $(addprefix -I,$(abspath $(TB_INCLUDES))) $(addprefix -D,$(TB_DEFINES)) > $@
+	@printf '%s\n' $(abspath $(TB_FILES) $(TB_HOLD_FILES) $(TB_RTL_FILES)) >> $@
 	@printf -- '-v %s\n' $(TB_CELL_MODELS) >> $@
 
 .PHONY: bench-sim
 bench-sim: $(TB_BUILD)/sim/files.f
 	@if [ -z "$(TB_SIM)" ]; then echo "bench-sim: TB_SIM (the simulator's command) is not set"; false; fi
 	$(call TB_RUN_ALL,sim,$(TB_SIM) -f $(TB_BUILD)/sim/files.f --top $(TB_TOP) --seed $(TB_SEED))
+
+# THE DERIVATIVE ON THE 256-BIT MACRO
+# MONKFISH_RING_WIDE makes the bench instantiate monkfish_ring_wide, in a build folder of its own. Its
+# runs are the standard's, with the memory tests repeated so that each of the four macros fails alone in
+# a TAP run (address 167, bit 221 stuck at 0) and in a run under traffic (address 88, bit 17 stuck at 1).
+# One TAP run has no fault, so every macro must pass, and one faults all four at once.
+TB_WIDE_BUILD ?= $(TB_BUILD)_wide
+TB_WIDE_MACROS = 0 1 2 3
+tb_wide_fault_upper = sram_fault=$(1)+sram_fault_address=167+sram_fault_bit=221+sram_fault_value=0
+tb_wide_fault_lower = sram_fault=$(1)+sram_fault_address=88+sram_fault_bit=17+sram_fault_value=1
+TB_WIDE_RUNS = $(filter-out test=trst+% test=mbist_traffic+%,$(TB_RUNS)) test=trst \
+	test=trst+$(call tb_wide_fault_upper,u_sram.u_macro) \
+	$(foreach bank,$(TB_WIDE_MACROS),test=trst+$(call tb_wide_fault_upper,u_bank$(bank).u_sram.u_macro)) \
+	$(foreach bank,$(TB_WIDE_MACROS),test=mbist_traffic+$(call tb_wide_fault_lower,u_bank$(bank).u_sram.u_macro))
+
+.PHONY: bench-verilator-wide bench-sim-wide
+bench-verilator-wide bench-sim-wide: bench-%-wide:
+	@$(MAKE) --no-print-directory TB_BUILD=$(TB_WIDE_BUILD) TB_DEFINES=MONKFISH_RING_WIDE TB_RUNS="$(TB_WIDE_RUNS)" \
+		bench-$*
