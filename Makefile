@@ -41,16 +41,23 @@ bench: bench-verilator
 # SIGN-OFF, PARTIAL RUNS
 # Each partial run has its own folder, since a run empties the folder that it writes. Sign-off reads the
 # revision tree's design files, which make writes.
-.PHONY: signoff-function signoff-mutants-top signoff-mutants-tile signoff-early-tile signoff-early-top
+.PHONY: signoff-function signoff-mutants-top signoff-mutants-wide signoff-mutants-tile signoff-early-tile signoff-early-top
+.PHONY: top-check-wide
 signoff-function: tree
 	signoff run signoff/monkfish_ring.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/function_monkfish_ring
 	signoff run signoff/ring_tile.toml --only lock,design,coverage -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/function_ring_tile
+	signoff run signoff/monkfish_ring_wide.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
+		--out $(SIGNOFF_OUT)/function_monkfish_ring_wide
 
 signoff-mutants-top: tree
 	signoff run signoff/monkfish_ring.toml --only mutants -j $(SIGNOFF_JOBS) \
 		--out $(SIGNOFF_OUT)/mutants_monkfish_ring
+
+signoff-mutants-wide: tree
+	signoff run signoff/monkfish_ring_wide.toml --only mutants -j $(SIGNOFF_JOBS) \
+		--out $(SIGNOFF_OUT)/mutants_monkfish_ring_wide
 
 signoff-mutants-tile: tree
 	signoff run signoff/ring_tile.toml --only mutants -j $(SIGNOFF_JOBS) \
@@ -70,11 +77,13 @@ signoff-early-top: $(TOP_DIR)/place.odb top-views tree
 # reads the tile's verdict. Our own checks then run on the final netlists and databases. It goes on past a
 # failure (make -k), so that every miss is seen, and fails if anything failed. SIGNOFF_ARGS=--release
 # applies the release bars to both whole runs.
+# The wide-memory derivative is built and signed off after the standard block, in a make of its own level
+# (TOP_LEVEL=monkfish_ring_wide) with the standard-grade tile's run, and then gets the block's own checks.
 .PHONY: signoff signoff-levels signoff-tile signoff-top signoff-own signoff-tile-standard signoff-tile-1200 \
-	signoff-top-standard signoff-top-1200
+	signoff-top-standard signoff-top-1200 signoff-top-wide signoff-wide-own
+SIGNOFF_FINAL = TOP_TILE_STAGE=final CHECK_TILE_STAGE=final CHECK_TOP_STAGE=final
 signoff:
-	$(MAKE) -k TOP_TILE_STAGE=final CHECK_TILE_STAGE=final CHECK_TOP_STAGE=final \
-		signoff-levels signoff-own signoff-own-bad
+	$(MAKE) -k $(SIGNOFF_FINAL) signoff-levels signoff-own signoff-own-bad signoff-top-wide signoff-wide-own
 
 signoff-levels: signoff-tile signoff-top
 
@@ -96,6 +105,19 @@ signoff-top-standard signoff-top-1200: top-eco top-gds top-final-report tree
 	signoff run signoff/$(SIGNOFF_CONFIG_$@).toml -j $(SIGNOFF_WHOLE_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) \
 		--out $(SIGNOFF_OUT)/$(SIGNOFF_CONFIG_$@)
 
+signoff-top-wide: signoff-tile-standard
+	$(MAKE) -k $(SIGNOFF_FINAL) TOP_LEVEL=monkfish_ring_wide signoff-top-level
+
+.PHONY: signoff-top-level
+signoff-top-level: top-eco top-gds top-final-report tree
+	@test "$(TOP_TILE_STAGE)" = final || { echo "signoff-top: the block needs TOP_TILE_STAGE=final"; exit 1; }
+	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_WHOLE_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) \
+		--out $(SIGNOFF_OUT)/$(TOP_LEVEL)
+
+# The derivative's own checks are the block's, on its final netlist and database, with their bad inputs.
+signoff-wide-own:
+	$(MAKE) -k $(SIGNOFF_FINAL) TOP_LEVEL=monkfish_ring_wide signoff-own-block signoff-own-block-bad
+
 SIGNOFF_CONFIG_signoff-tile-standard = ring_tile
 SIGNOFF_CONFIG_signoff-tile-1200 = ring_tile_1200
 SIGNOFF_CONFIG_signoff-top-standard = monkfish_ring
@@ -103,11 +125,16 @@ SIGNOFF_CONFIG_signoff-top-1200 = monkfish_ring_1200
 
 # Our own checks on the final netlists and databases, and each one seen to refuse a bad input.
 .PHONY: signoff-own-bad
-signoff-own: checks chains check-cell-shares check-ir-shift check-flat-timing
+signoff-own: checks chains check-cell-shares check-ir-shift check-flat-timing check-flat-timing-standard-grade
 
 signoff-own-bad: checks-bad chains-bad check-cell-shares-bad check-ir-shift-bad check-flat-timing-bad
 
+# The derivative's floorplan check, in a make of its level.
+top-check-wide:
+	$(MAKE) --no-print-directory TOP_LEVEL=monkfish_ring_wide top-check
+
 # CI
 .PHONY: ci
-ci: signoff-function bench-sim signoff-mutants-top signoff-mutants-tile flow-ci top-check top-check-bad \
-	check-flat-timing-placed eqcheck-tile signoff-early-tile signoff-early-top
+ci: signoff-function bench-sim bench-sim-wide signoff-mutants-top signoff-mutants-wide signoff-mutants-tile \
+	flow-ci top-check top-check-bad top-check-wide check-flat-timing-placed eqcheck-tile signoff-early-tile \
+	signoff-early-top

@@ -5,7 +5,13 @@ ifndef TB_FILES
 include tb/tb.mk
 endif
 
-CHECK_DIR = $(FLOW_BUILD)/checks
+# LEVEL
+# The standard block's checks and the tile's own write to CHECK_TILE_DIR. A make of the derivative's
+# level (TOP_LEVEL=monkfish_ring_wide) writes the block's checks to a folder of its own below it, and
+# reads the tile's results from the standard's folders, since both blocks hold the same tile.
+CHECK_TILE_DIR = $(FLOW_BUILD)/checks
+CHECK_DIR = $(CHECK_TILE_DIR)$(if $(filter-out monkfish_ring,$(TOP_LEVEL)),/$(TOP_LEVEL))
+CHECK_LEVEL_DEFINES = $(if $(filter monkfish_ring_wide,$(TOP_LEVEL)),-DMONKFISH_RING_WIDE)
 CHECK_JOBS ?= 3
 CHECK_SEED ?= 1
 CHECK_TIMEOUT_S ?= 900
@@ -13,11 +19,14 @@ CHECK_TILE_STAGE ?= place
 CHECK_TOP_STAGE ?= place
 CHECK_TOP_LEVEL_DIR ?= $(TOP_DIR)
 CHECK_IDCODE ?= 24d52001
-CHECK_SRAM_MODEL = rtl/lib/sim/fakeram_256x128.sv
+CHECK_SRAM_MODEL = rtl/lib/sim/$(TOP_SRAM).sv
+CHECK_TILE_NETLIST = $(CHECK_DIR)/netlist/ring_tile.v
+CHECK_TOP_NETLIST = $(CHECK_DIR)/netlist/$(TOP_LEVEL).v
 
 # The netlist writer and the simulator take their thread counts from the tools' include.
-check-reset-x check-reset-x-bad $(CHECK_DIR)/netlist/ring_tile.v $(CHECK_DIR)/netlist/monkfish_ring.v \
-	check-scan-shift-tile check-scan-shift-block check-scan-shift-bad check-mbist-netlist check-mbist-netlist-bad \
+check-reset-x check-reset-x-bad $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) \
+	check-scan-shift-tile check-scan-shift-block check-scan-shift-bad check-scan-shift-block-bad \
+	check-mbist-netlist check-mbist-netlist-bad \
 	check-throughput-depth4 check-throughput-depth5 check-throughput-depth6 check-throughput-depth7 \
 	check-throughput-bad: TOOLS_THREADS = $(CHECK_JOBS)
 
@@ -59,14 +68,12 @@ define CHECK_NETLIST
 	@if cmp -s $(4).new $(4); then rm $(4).new; else mv $(4).new $(4); echo "checks: new netlist $(4)"; fi
 endef
 
-$(CHECK_DIR)/netlist/ring_tile.v: check-force
+$(CHECK_TILE_NETLIST): check-force
 	$(call CHECK_NETLIST,$(CHECK_TILE_DB),$(FLOW_TILE_ENV),$(CHECK_TILE_STAGE),$@)
 
-$(CHECK_DIR)/netlist/monkfish_ring.v: check-force
+$(CHECK_TOP_NETLIST): check-force
 	$(call CHECK_NETLIST,$(CHECK_TOP_DB),$(TOP_ENV) FLOW_LEVEL_DIR=$(CHECK_TOP_LEVEL_DIR),$(CHECK_TOP_STAGE),$@)
 
-CHECK_TILE_NETLIST = $(CHECK_DIR)/netlist/ring_tile.v
-CHECK_TOP_NETLIST = $(CHECK_DIR)/netlist/monkfish_ring.v
 CHECK_BLOCK_FILES = $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_SRAM_MODEL)
 
 # Scan flops in a netlist, one instance a line. Spare flops are on no chain and are left out.
@@ -107,7 +114,7 @@ $(CHECK_SCAN_TILE)/files.f: scripts/scan_shift_tb.sv $(CHECK_TILE_NETLIST) $(CHE
 	$(call CHECK_FILES,$(@D),scripts/scan_shift_tb.sv $(CHECK_TILE_NETLIST),)
 
 $(CHECK_SCAN_BLOCK)/files.f: scripts/scan_shift_tb.sv $(CHECK_BLOCK_FILES) $(CHECK_CELLS)/models.f
-	$(call CHECK_FILES,$(@D),scripts/scan_shift_tb.sv $(CHECK_BLOCK_FILES),-DSCAN_BLOCK)
+	$(call CHECK_FILES,$(@D),scripts/scan_shift_tb.sv $(CHECK_BLOCK_FILES),-DSCAN_BLOCK $(CHECK_LEVEL_DEFINES))
 
 # $(1) folder, $(2) scan flops expected
 define CHECK_SCAN_JUDGE
@@ -126,9 +133,10 @@ check-scan-shift-tile: $(CHECK_SCAN_TILE)/files.f
 	@$(call CHECK_SCAN_JUDGE,$(CHECK_SCAN_TILE),$(call check_scan_flops,$(CHECK_TILE_NETLIST)))
 
 check-scan-shift-block: $(CHECK_SCAN_BLOCK)/files.f
-	@echo "checks: scan shift of monkfish_ring ($(CHECK_TOP_STAGE), tiles $(CHECK_TILE_STAGE))"
-	@$(call CHECK_SCAN_JUDGE,$(CHECK_SCAN_BLOCK),$$(( $(call check_scan_flops,$(CHECK_TOP_NETLIST)) \
-		+ 8 * $(call check_scan_flops,$(CHECK_TILE_NETLIST)) )))
+	@echo "checks: scan shift of $(TOP_LEVEL) ($(CHECK_TOP_STAGE), tiles $(CHECK_TILE_STAGE))"
+	@$(call CHECK_SCAN_JUDGE,$(CHECK_SCAN_BLOCK),$(CHECK_SCAN_BLOCK_FLOPS))
+
+CHECK_SCAN_BLOCK_FLOPS = $$(( $(call check_scan_flops,$(CHECK_TOP_NETLIST)) + 8 * $(call check_scan_flops,$(CHECK_TILE_NETLIST)) ))
 
 # The bad tile leaves one scan flop out of its chain: the flop after it takes the skipped one's scan input.
 CHECK_SCAN_BAD = $(CHECK_DIR)/scan_bad
@@ -150,6 +158,26 @@ check-scan-shift-bad: $(CHECK_SCAN_BAD)/files.f
 	@cat $(CHECK_SCAN_BAD)/judge.log
 	@echo "checks: the scan shift check refused the tile with a flop left out, as it must"
 
+# The bad block leaves one of its own scan flops out of its chain in the same way, with the tiles intact.
+CHECK_SCAN_BLOCK_BAD = $(CHECK_DIR)/scan_block_bad
+CHECK_SCAN_SKIPPED = $(CHECK_BAD_INPUTS)/$(TOP_LEVEL)_skip_flop.v
+
+$(CHECK_SCAN_SKIPPED): $(CHECK_TOP_NETLIST) tests/cases/bad_scan_shift/skip_flop.tcl
+	@mkdir -p $(@D)
+	@tclsh tests/cases/bad_scan_shift/skip_flop.tcl $< $@.part || { rm -f $@.part; exit 1; }
+	@mv $@.part $@
+
+$(CHECK_SCAN_BLOCK_BAD)/files.f: scripts/scan_shift_tb.sv $(CHECK_SCAN_SKIPPED) $(CHECK_TILE_NETLIST) $(CHECK_CELLS)/models.f
+	$(call CHECK_FILES,$(@D),scripts/scan_shift_tb.sv $(CHECK_SCAN_SKIPPED) $(CHECK_TILE_NETLIST) $(CHECK_SRAM_MODEL),\
+		-DSCAN_BLOCK $(CHECK_LEVEL_DEFINES))
+
+.PHONY: check-scan-shift-block-bad
+check-scan-shift-block-bad: $(CHECK_SCAN_BLOCK_BAD)/files.f
+	@if $(call CHECK_SCAN_JUDGE,$(CHECK_SCAN_BLOCK_BAD),$(CHECK_SCAN_BLOCK_FLOPS)) > $(CHECK_SCAN_BLOCK_BAD)/judge.log 2>&1; then \
+		cat $(CHECK_SCAN_BLOCK_BAD)/judge.log; echo "checks: the scan shift check passed $(TOP_LEVEL) with a flop left out"; exit 1; fi
+	@cat $(CHECK_SCAN_BLOCK_BAD)/judge.log
+	@echo "checks: the scan shift check refused $(TOP_LEVEL) with a flop left out, as it must"
+
 # MEMORY BIST THROUGH THE TAP
 # The testbench starts March C- with MBIST_CTRL and polls MBIST_STATUS, with tck at 20 ns and ring_clk at
 # 0.943 ns. It first reads IDCODE after Test-Logic-Reset, which must be CHECK_IDCODE (0x14D5_2001 in
@@ -160,12 +188,14 @@ check-scan-shift-bad: $(CHECK_SCAN_BAD)/files.f
 # cut-off file is handed off.
 #
 # CHECK_MBIST_BLOCK = monkfish_ring_wide runs the check on the derivative instead, in folders of its own:
-# four fakeram7_256x256 macros, a 38-bit MBIST_STATUS and IDCODE 0x14D5_7001. Until its layout exists,
-# its netlist is the synthesized one, and CHECK_WIDE_NETLIST names another.
-CHECK_MBIST_BLOCK ?= monkfish_ring
+# four fakeram7_256x256 macros, a 38-bit MBIST_STATUS and IDCODE 0x14D5_7001. In a make of the
+# standard's level its netlist is the synthesized one, and CHECK_WIDE_NETLIST names another. A make of
+# the derivative's level takes its netlist of CHECK_TOP_STAGE.
+CHECK_MBIST_BLOCK ?= $(TOP_LEVEL)
 
 ifeq ($(CHECK_MBIST_BLOCK),monkfish_ring_wide)
-CHECK_WIDE_NETLIST ?= $(FLOW_BUILD)/monkfish_ring_wide/synth/monkfish_ring_wide.v
+CHECK_WIDE_SYNTH_NETLIST = $(FLOW_BUILD)/monkfish_ring_wide/synth/monkfish_ring_wide.v
+CHECK_WIDE_NETLIST ?= $(if $(filter monkfish_ring_wide,$(TOP_LEVEL)),$(CHECK_TOP_NETLIST),$(CHECK_WIDE_SYNTH_NETLIST))
 CHECK_MBIST_NETLIST = $(CHECK_WIDE_NETLIST)
 CHECK_MBIST_TAG = _wide
 CHECK_MBIST_DEFINES = -DMONKFISH_RING_WIDE
@@ -176,6 +206,9 @@ CHECK_MBIST_IDCODE = 14d57001
 CHECK_MBIST_IDCODE_OTHER = 24d52001
 CHECK_MBIST_IDCODE_OTHER_NAME = the standard block's IDCODE
 else ifeq ($(CHECK_MBIST_BLOCK),monkfish_ring)
+ifneq ($(TOP_LEVEL),monkfish_ring)
+$(error CHECK_MBIST_BLOCK = monkfish_ring needs a make of the standard's level, not of $(TOP_LEVEL))
+endif
 CHECK_MBIST_NETLIST = $(CHECK_TOP_NETLIST)
 CHECK_MBIST_TAG =
 CHECK_MBIST_DEFINES =
@@ -212,7 +245,7 @@ endef
 
 .PHONY: check-mbist-netlist
 check-mbist-netlist: $(CHECK_MBIST)/files.f
-	@echo "checks: memory BIST through the TAP on $(CHECK_MBIST_BLOCK) ($(if $(CHECK_MBIST_TAG),$(CHECK_MBIST_NETLIST),$(CHECK_TOP_STAGE)))"
+	@echo "checks: memory BIST through the TAP on $(CHECK_MBIST_BLOCK) ($(if $(filter $(TOP_LEVEL),$(CHECK_MBIST_BLOCK)),$(CHECK_TOP_STAGE),$(CHECK_MBIST_NETLIST)))"
 	@$(call CHECK_MBIST_JUDGE,$(CHECK_MBIST),$(CHECK_MBIST_RESULTS),$(CHECK_MBIST_IDCODE))
 
 # The bad block has one macro replaced by a copy of the model with one bit stuck at 1: in the standard
@@ -290,7 +323,8 @@ CHECK_RESET_X = $(CHECK_DIR)/reset_x
 # $(1) folder, $(2) block netlist
 define CHECK_RESET_X_JUDGE
 ( rm -rf $(1)/work && mkdir -p $(1)/work && \
-	printf '%s\n' $(abspath scripts/reset_x_tb.sv $(2) $(CHECK_TILE_NETLIST) $(CHECK_SRAM_MODEL)) > $(1)/files.f && \
+	printf '%s\n' $(CHECK_LEVEL_DEFINES) $(abspath scripts/reset_x_tb.sv $(2) $(CHECK_TILE_NETLIST) $(CHECK_SRAM_MODEL)) \
+		> $(1)/files.f && \
 	cat $(CHECK_CELLS)/models.f >> $(1)/files.f && \
 	cd $(1)/work && timeout $(CHECK_TIMEOUT_S) $(TOOLS_SIM) -f ../files.f --top reset_x_tb \
 		--seed $(CHECK_SEED) > ../run.log 2>&1; status=$$?; \
@@ -303,13 +337,15 @@ endef
 
 .PHONY: check-reset-x
 check-reset-x: $(CHECK_BLOCK_FILES) $(CHECK_CELLS)/models.f scripts/reset_x_tb.sv
-	@echo "checks: four-state reset of monkfish_ring ($(CHECK_TOP_STAGE))"
+	@echo "checks: four-state reset of $(TOP_LEVEL) ($(CHECK_TOP_STAGE))"
 	@$(call CHECK_RESET_X_JUDGE,$(CHECK_RESET_X),$(CHECK_TOP_NETLIST))
 
 # The bad block has the input of the cell that drives ahb_hresp left open.
 CHECK_RESET_X_BAD = $(CHECK_DIR)/reset_x_bad
 
-$(CHECK_BAD_INPUTS)/monkfish_ring_open.v: $(CHECK_TOP_NETLIST)
+CHECK_RESET_X_OPEN = $(CHECK_BAD_INPUTS)/$(TOP_LEVEL)_open.v
+
+$(CHECK_RESET_X_OPEN): $(CHECK_TOP_NETLIST)
 	@mkdir -p $(@D)
 	@awk '{ line[NR] = $$0 } /\.Y\(ahb_hresp\)/ { driver = NR; drivers++ } \
 		END { \
@@ -321,9 +357,9 @@ $(CHECK_BAD_INPUTS)/monkfish_ring_open.v: $(CHECK_TOP_NETLIST)
 	@mv $@.part $@
 
 .PHONY: check-reset-x-bad
-check-reset-x-bad: $(CHECK_BAD_INPUTS)/monkfish_ring_open.v $(CHECK_TILE_NETLIST) $(CHECK_CELLS)/models.f scripts/reset_x_tb.sv
+check-reset-x-bad: $(CHECK_RESET_X_OPEN) $(CHECK_TILE_NETLIST) $(CHECK_CELLS)/models.f scripts/reset_x_tb.sv
 	@mkdir -p $(CHECK_RESET_X_BAD)
-	@if $(call CHECK_RESET_X_JUDGE,$(CHECK_RESET_X_BAD),$(CHECK_BAD_INPUTS)/monkfish_ring_open.v) \
+	@if $(call CHECK_RESET_X_JUDGE,$(CHECK_RESET_X_BAD),$(CHECK_RESET_X_OPEN)) \
 		> $(CHECK_RESET_X_BAD)/judge.log 2>&1; then \
 		cat $(CHECK_RESET_X_BAD)/judge.log; echo "checks: the reset check passed an open input on ahb_hresp"; exit 1; fi
 	@cat $(CHECK_RESET_X_BAD)/judge.log
@@ -391,7 +427,9 @@ check-throughput-bad:
 CHECK_FINAL_TILE_DB ?= $(FLOW_TILE_DIR)/final.odb
 CHECK_FINAL_TOP_DB ?= $(CHECK_TOP_LEVEL_DIR)/final.odb
 
-check-cell-shares check-cell-shares-bad check-ir-shift check-ir-shift-bad $(CHECK_BAD_INPUTS)/ring_tile_slvt.odb: \
+check-cell-shares check-cell-shares-bad check-cell-shares-block check-cell-shares-block-bad check-ir-shift \
+	check-ir-shift-bad check-ir-shift-block check-ir-shift-block-bad $(CHECK_BAD_INPUTS)/ring_tile_slvt.odb \
+	$(CHECK_BAD_INPUTS)/$(TOP_LEVEL)_slvt.odb: \
 	TOOLS_THREADS = $(CHECK_JOBS)
 
 # CELL SHARES
@@ -412,8 +450,13 @@ endef
 check-cell-shares:
 	@echo "checks: SLVT and hold buffer shares of the final databases"
 	@$(call CHECK_SHARES_JUDGE,ring_tile,$(CHECK_FINAL_TILE_DB),,ring_tile); tile=$$?; \
-	$(call CHECK_SHARES_JUDGE,monkfish_ring,$(CHECK_FINAL_TOP_DB),,monkfish_ring); block=$$?; \
+	$(call CHECK_SHARES_JUDGE,$(TOP_LEVEL),$(CHECK_FINAL_TOP_DB),,$(TOP_LEVEL)); block=$$?; \
 	[ $$tile -eq 0 ] && [ $$block -eq 0 ]
+
+.PHONY: check-cell-shares-block
+check-cell-shares-block:
+	@echo "checks: SLVT and hold buffer shares of the final $(TOP_LEVEL) database"
+	@$(call CHECK_SHARES_JUDGE,$(TOP_LEVEL),$(CHECK_FINAL_TOP_DB),,$(TOP_LEVEL))
 
 # The bad tile has two in five of its regular-Vt cells swapped to their SLVT twins. The hold share is
 # judged against a limit of 1% and a target of 0.5% instead.
@@ -442,6 +485,31 @@ check-cell-shares-bad: $(CHECK_BAD_INPUTS)/ring_tile_slvt.odb
 		|| { echo "checks: the share check failed the hold target of 0.5% for another reason"; exit 1; }
 	@echo "checks: the share check refused the SLVT tile and the tightened hold limit and target, as it must"
 
+# The block's bad inputs are the same three on the block's own cells.
+$(CHECK_BAD_INPUTS)/$(TOP_LEVEL)_slvt.odb: check-force
+	@test -f $(CHECK_FINAL_TOP_DB) || { echo "checks: no database $(CHECK_FINAL_TOP_DB)"; exit 1; }
+	@mkdir -p $(@D)
+	@SHARES_DB=$(CHECK_FINAL_TOP_DB) SHARES_SLVT_LEF=$(CHECK_SLVT_LEF) SHARES_BAD_DB=$@ $(TOOLS_PNR) \
+		scripts/cell_shares_bad.tcl > $@.log 2>&1 || { tail $@.log; echo "checks: no SLVT copy of $(TOP_LEVEL)"; exit 1; }
+	@grep '^shares:' $@.log
+
+.PHONY: check-cell-shares-block-bad
+check-cell-shares-block-bad: $(CHECK_BAD_INPUTS)/$(TOP_LEVEL)_slvt.odb
+	@if $(call CHECK_SHARES_JUDGE,$(TOP_LEVEL),$<,,$(TOP_LEVEL)_slvt); then \
+		echo "checks: the share check passed $(TOP_LEVEL) with SLVT above its limit"; exit 1; fi
+	@grep -q '^shares: $(TOP_LEVEL) SLVT .* FAIL$$' $(CHECK_SHARES)/$(TOP_LEVEL)_slvt.log \
+		|| { echo "checks: the share check failed the SLVT copy of $(TOP_LEVEL) for another reason"; exit 1; }
+	@if $(call CHECK_SHARES_JUDGE,$(TOP_LEVEL),$(CHECK_FINAL_TOP_DB),SHARES_HOLD_MAX_PCT=1,$(TOP_LEVEL)_hold); then \
+		echo "checks: the share check passed hold buffers of $(TOP_LEVEL) above a limit of 1%"; exit 1; fi
+	@grep -q '^shares: $(TOP_LEVEL) hold buffers .* FAIL$$' $(CHECK_SHARES)/$(TOP_LEVEL)_hold.log \
+		|| { echo "checks: the share check failed the hold limit of 1% for another reason"; exit 1; }
+	@if $(call CHECK_SHARES_JUDGE,$(TOP_LEVEL),$(CHECK_FINAL_TOP_DB),SHARES_HOLD_TARGET_PCT=0.5,$(TOP_LEVEL)_target); then \
+		echo "checks: the share check passed hold buffers of $(TOP_LEVEL) above a target of 0.5%"; exit 1; fi
+	@grep -q '^shares: $(TOP_LEVEL) hold target .* FAIL$$' $(CHECK_SHARES)/$(TOP_LEVEL)_target.log \
+		|| { echo "checks: the share check failed the hold target of 0.5% for another reason"; exit 1; }
+	@rm -f $<
+	@echo "checks: the share check refused the SLVT copy of $(TOP_LEVEL) and the tightened hold limit and target, as it must"
+
 # IR DROP IN SCAN SHIFT
 # Static drop per rail with every register toggling in each shift cycle, at the corner of sign-off's
 # power. The tile is fed over its M6 straps and the block at its bumps, where each tile instance draws
@@ -454,14 +522,14 @@ CHECK_IR_VIEW_FF = ff
 CHECK_IR_TILE_LIBS = $(FLOW_LIBS_$(CHECK_IR_CORNER))
 CHECK_IR_TOP_LIBS = $(FLOW_LIBS_$(CHECK_IR_CORNER)) $(TOP_SRAM_LIB) \
 	$(FLOW_TILE_VIEWS)/ring_tile_$(CHECK_IR_VIEW_$(CHECK_IR_CORNER)).lib
-CHECK_IR_SOURCES = signoff/monkfish_ring_bumps.toml
+CHECK_IR_SOURCES = signoff/$(TOP_LEVEL)_bumps.toml
 
 CHECK_IR_TILE = IR_DB=$(CHECK_FINAL_TILE_DB) IR_SDC=$(FLOW_TILE_SDC)_shift.sdc \
 	IR_LIMITS=signoff/ring_tile.limits.toml IR_LIBS="$(CHECK_IR_TILE_LIBS)"
 
-# $(1) folder of the tile's figures
+# $(1) the tile's figures
 CHECK_IR_TOP = IR_DB=$(CHECK_FINAL_TOP_DB) IR_SDC=$(TOP_SDC)_shift.sdc \
-	IR_LIMITS=signoff/monkfish_ring.limits.toml IR_LIBS="$(CHECK_IR_TOP_LIBS)" IR_TILE=$(1)/ring_tile.figures
+	IR_LIMITS=signoff/$(TOP_LEVEL).limits.toml IR_LIBS="$(CHECK_IR_TOP_LIBS)" IR_TILE=$(1)
 
 # $(1) level, $(2) folder, $(3) settings
 define CHECK_IR_JUDGE
@@ -476,46 +544,79 @@ check-ir-shift: | $(CHECK_IR_TILE_LIBS)
 	@echo "checks: static drop in scan shift at $(CHECK_IR_CORNER)"
 	@rm -f $(CHECK_IR)/$(CHECK_IR_CORNER)/ring_tile.figures
 	@$(call CHECK_IR_JUDGE,ring_tile,$(CHECK_IR)/$(CHECK_IR_CORNER),$(CHECK_IR_TILE)); tile=$$?; \
-	$(call CHECK_IR_JUDGE,monkfish_ring,$(CHECK_IR)/$(CHECK_IR_CORNER),$(call CHECK_IR_TOP,$(CHECK_IR)/$(CHECK_IR_CORNER)) \
-		IR_SOURCES=$(CHECK_IR_SOURCES)); block=$$?; \
+	$(call CHECK_IR_JUDGE,$(TOP_LEVEL),$(CHECK_IR)/$(CHECK_IR_CORNER),\
+		$(call CHECK_IR_TOP,$(CHECK_IR)/$(CHECK_IR_CORNER)/ring_tile.figures) IR_SOURCES=$(CHECK_IR_SOURCES)); block=$$?; \
 	[ $$tile -eq 0 ] && [ $$block -eq 0 ]
+
+# The block alone reads the figures of the tile's own run in the standard's folder. They are made there
+# when they are missing or older than the tile's database. The tile's verdict is that of check-ir-shift.
+CHECK_IR_TILE_FIGURES = $(CHECK_TILE_DIR)/ir_shift/$(CHECK_IR_CORNER)/ring_tile.figures
+
+$(CHECK_IR_TILE_FIGURES): TOOLS_THREADS = $(CHECK_JOBS)
+$(CHECK_IR_TILE_FIGURES): $(CHECK_FINAL_TILE_DB) | $(CHECK_IR_TILE_LIBS)
+	@rm -f $@
+	@$(call CHECK_IR_JUDGE,ring_tile,$(@D),$(CHECK_IR_TILE)) || true
+	@test -f $@ || { echo "checks: the tile's drop run left no figures in $@"; exit 1; }
+
+.PHONY: check-ir-shift-block
+check-ir-shift-block: $(CHECK_IR_TILE_FIGURES) | $(CHECK_IR_TILE_LIBS)
+	@echo "checks: static drop of $(TOP_LEVEL) in scan shift at $(CHECK_IR_CORNER), with the tile's figures of $<"
+	@$(call CHECK_IR_JUDGE,$(TOP_LEVEL),$(CHECK_IR)/$(CHECK_IR_CORNER),$(call CHECK_IR_TOP,$<) IR_SOURCES=$(CHECK_IR_SOURCES))
 
 # The bad tile is held to a twentieth of its limit, and the bad block is fed at the first feed point of
 # each rail alone.
 CHECK_IR_BAD = $(CHECK_IR)/bad
 
-$(CHECK_BAD_INPUTS)/monkfish_ring_one_bump.toml: $(CHECK_IR_SOURCES)
+CHECK_IR_ONE_BUMP = $(CHECK_BAD_INPUTS)/$(TOP_LEVEL)_one_bump.toml
+
+$(CHECK_IR_ONE_BUMP): $(CHECK_IR_SOURCES)
 	@mkdir -p $(@D)
 	@awk '/^sources\./ { print; keep = 1; next } /^ *\[/ { if (keep) print; keep = 0; next } { print }' $< > $@.part
 	@test "$$(grep -c '^ *\["M9"' $@.part)" = 2 || { echo "checks: the sources were not cut to one point a rail"; exit 1; }
 	@mv $@.part $@
 
 .PHONY: check-ir-shift-bad
-check-ir-shift-bad: $(CHECK_BAD_INPUTS)/monkfish_ring_one_bump.toml | $(CHECK_IR_TILE_LIBS)
+check-ir-shift-bad: $(CHECK_IR_ONE_BUMP) | $(CHECK_IR_TILE_LIBS)
 	@rm -f $(CHECK_IR_BAD)/ring_tile.figures
 	@if $(call CHECK_IR_JUDGE,ring_tile,$(CHECK_IR_BAD),$(CHECK_IR_TILE) IR_LIMIT_SCALE=0.05); then \
 		echo "checks: the drop check passed the tile at a twentieth of its limit"; exit 1; fi
 	@grep -q '^ir_shift: ring_tile V[DS][DS] drop .* FAIL$$' $(CHECK_IR_BAD)/ring_tile.log \
 		|| { echo "checks: the drop check failed the tile for another reason"; exit 1; }
-	@if $(call CHECK_IR_JUDGE,monkfish_ring,$(CHECK_IR_BAD),$(call CHECK_IR_TOP,$(CHECK_IR_BAD)) IR_SOURCES=$<); then \
+	@if $(call CHECK_IR_JUDGE,$(TOP_LEVEL),$(CHECK_IR_BAD),$(call CHECK_IR_TOP,$(CHECK_IR_BAD)/ring_tile.figures) \
+		IR_SOURCES=$<); then \
 		echo "checks: the drop check passed the block fed at one point a rail"; exit 1; fi
-	@grep -q '^ir_shift: monkfish_ring V[DS][DS] drop .* FAIL$$' $(CHECK_IR_BAD)/monkfish_ring.log \
+	@grep -q '^ir_shift: $(TOP_LEVEL) V[DS][DS] drop .* FAIL$$' $(CHECK_IR_BAD)/$(TOP_LEVEL).log \
 		|| { echo "checks: the drop check failed the block for another reason"; exit 1; }
 	@echo "checks: the drop check refused the tile's tightened limit and the block's single feed, as it must"
+
+.PHONY: check-ir-shift-block-bad
+check-ir-shift-block-bad: $(CHECK_IR_ONE_BUMP) $(CHECK_IR_TILE_FIGURES) | $(CHECK_IR_TILE_LIBS)
+	@if $(call CHECK_IR_JUDGE,$(TOP_LEVEL),$(CHECK_IR_BAD),$(call CHECK_IR_TOP,$(CHECK_IR_TILE_FIGURES)) IR_SOURCES=$<); then \
+		echo "checks: the drop check passed $(TOP_LEVEL) fed at one point a rail"; exit 1; fi
+	@grep -q '^ir_shift: $(TOP_LEVEL) V[DS][DS] drop .* FAIL$$' $(CHECK_IR_BAD)/$(TOP_LEVEL).log \
+		|| { echo "checks: the drop check failed $(TOP_LEVEL) for another reason"; exit 1; }
+	@echo "checks: the drop check refused $(TOP_LEVEL) fed at one point a rail, as it must"
 
 # FLAT TIMING
 # The block and its eight tiles are timed as one netlist, from the routed netlists and parasitics that
 # sign-off writes for each level, in one session a mode and corner. A session takes about 3 minutes and
-# 3 GB on one thread, and make -j6 runs six of them at once.
-FLAT_TILE_RUN ?= $(FLOW_BUILD)/signoff/ring_tile_1200
-FLAT_TOP_RUN ?= $(FLOW_BUILD)/signoff/monkfish_ring_1200
+# 3 GB on one thread, and make -j6 runs six of them at once. The standard block is timed at the grade
+# that its layout was built for, and the derivative at its one grade, with the standard-grade tile's run.
+FLAT_TILE_RUN_monkfish_ring = $(FLOW_BUILD)/signoff/ring_tile_1200
+FLAT_TOP_RUN_monkfish_ring = $(FLOW_BUILD)/signoff/monkfish_ring_1200
+FLAT_TILE_RUN_monkfish_ring_wide = $(FLOW_BUILD)/signoff/ring_tile
+FLAT_TOP_RUN_monkfish_ring_wide = $(FLOW_BUILD)/signoff/monkfish_ring_wide
+FLAT_TILE_RUN ?= $(FLAT_TILE_RUN_$(TOP_LEVEL))
+FLAT_TOP_RUN ?= $(FLAT_TOP_RUN_$(TOP_LEVEL))
+FLAT_SDC_BASE ?= $(TOP_SDC)
 CHECK_FLAT = $(CHECK_DIR)/flat
 CHECK_FLAT_RUNS = $(foreach mode,$(TOP_MODES),$(mode)_SS $(mode)_FF)
 
 # $(1) folder, $(2) mode, $(3) corner, $(4) further environment; the session's log is $(1)/$(2)_$(3).log
 define CHECK_FLAT_RUN
 ( mkdir -p $(1) && \
-	$(4) $(if $(FLAT_STAGE),FLAT_STAGE=$(FLAT_STAGE)) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(TOP_SDC)_$(2).sdc \
+	$(4) $(if $(FLAT_STAGE),FLAT_STAGE=$(FLAT_STAGE)) FLAT_TOP=$(TOP_LEVEL) FLAT_MODE=$(2) FLAT_CORNER=$(3) \
+	FLAT_SDC=$(FLAT_SDC_BASE)_$(2).sdc \
 	FLAT_LIBS="$(FLOW_LIBS_$(3)) $(TOP_SRAM_LIB)" FLAT_TILE_RUN=$(FLAT_TILE_RUN) FLAT_TOP_RUN=$(FLAT_TOP_RUN) \
 	FLAT_OUT=$(1) $(TOOLS_PNR) scripts/flat_timing.tcl \
 	> $(1)/$(2)_$(3).log 2>&1; status=$$?; \
@@ -527,7 +628,8 @@ endef
 
 # The sessions run side by side, CHECK_FLAT_JOBS at a time, on one thread each.
 CHECK_FLAT_JOBS ?= 4
-check-flat-timing check-flat-timing-bad $(addprefix check-flat-timing-,$(CHECK_FLAT_RUNS)): TOOLS_THREADS = 1
+check-flat-timing check-flat-timing-bad check-flat-timing-standard-grade $(addprefix check-flat-timing-,$(CHECK_FLAT_RUNS)): \
+	TOOLS_THREADS = 1
 
 .PHONY: check-flat-timing $(addprefix check-flat-timing-,$(CHECK_FLAT_RUNS))
 check-flat-timing:
@@ -535,6 +637,18 @@ check-flat-timing:
 
 $(addprefix check-flat-timing-,$(CHECK_FLAT_RUNS)): check-flat-timing-%: | $(FLOW_LIBS_SS) $(FLOW_LIBS_FF)
 	@$(call CHECK_FLAT_RUN,$(CHECK_FLAT),$(call flow_mode,$*),$(call flow_corner,$*),)
+
+# The standard grade's run times the level at 0.943 ns with the constraints and sign-off runs of that
+# grade, in a folder of its own. For the derivative it is the same as check-flat-timing.
+CHECK_FLAT_STANDARD_GRADE = $(CHECK_DIR)/flat_standard_grade
+FLAT_STANDARD_TILE_RUN ?= $(FLOW_BUILD)/signoff/ring_tile
+FLAT_STANDARD_TOP_RUN ?= $(FLOW_BUILD)/signoff/$(TOP_LEVEL)
+
+.PHONY: check-flat-timing-standard-grade
+check-flat-timing-standard-grade:
+	@$(MAKE) --no-print-directory -j $(CHECK_FLAT_JOBS) FLAT_SDC_BASE=constraints/$(TOP_LEVEL) \
+		FLAT_TILE_RUN=$(FLAT_STANDARD_TILE_RUN) FLAT_TOP_RUN=$(FLAT_STANDARD_TOP_RUN) \
+		CHECK_FLAT=$(CHECK_FLAT_STANDARD_GRADE) $(addprefix check-flat-timing-,$(CHECK_FLAT_RUNS))
 
 # The bad run leaves out the parasitics of u_tile3, and must fail on the share of unannotated nets.
 .PHONY: check-flat-timing-bad
@@ -564,22 +678,24 @@ endef
 .PHONY: check-flat-timing-placed
 check-flat-timing-placed: $(FLOW_TILE_DIR)/place.odb $(TOP_DIR)/place.odb
 	$(call CHECK_FLAT_PLACED_INPUTS,$(FLOW_TILE_ENV),$(CHECK_FLAT_PLACED)/ring_tile)
-	$(call CHECK_FLAT_PLACED_INPUTS,$(TOP_ENV),$(CHECK_FLAT_PLACED)/monkfish_ring)
+	$(call CHECK_FLAT_PLACED_INPUTS,$(TOP_ENV),$(CHECK_FLAT_PLACED)/$(TOP_LEVEL))
 	@$(MAKE) --no-print-directory -j $(CHECK_FLAT_JOBS) FLAT_STAGE=place CHECK_FLAT=$(CHECK_FLAT_PLACED)/timing \
-		FLAT_TILE_RUN=$(CHECK_FLAT_PLACED)/ring_tile FLAT_TOP_RUN=$(CHECK_FLAT_PLACED)/monkfish_ring \
+		FLAT_TILE_RUN=$(CHECK_FLAT_PLACED)/ring_tile FLAT_TOP_RUN=$(CHECK_FLAT_PLACED)/$(TOP_LEVEL) \
 		$(addprefix check-flat-timing-,$(CHECK_FLAT_RUNS))
 
 # SCAN CHAIN HAND-OFF
 # Each level's chains are traced in its final database. The block takes its tiles' segments from the
 # tile's chains file, which must describe the tile that the block was routed with (TOP_TILE_STAGE = final).
 CHAINS_TILE_FILE = $(FLOW_TILE_DIR)/ring_tile_chains.txt
-CHAINS_TOP_FILE = $(CHECK_TOP_LEVEL_DIR)/monkfish_ring_chains.txt
+CHAINS_TOP_FILE = $(CHECK_TOP_LEVEL_DIR)/$(TOP_LEVEL)_chains.txt
 CHAINS_BAD_DIR = $(FLOW_BUILD)/chains_bad
+CHAINS_BLOCK_BAD_DIR = $(CHECK_DIR)/chains_bad
 
-$(CHAINS_TILE_FILE) $(CHAINS_TOP_FILE) chains-bad: private TOOLS_THREADS = 1
+$(CHAINS_TILE_FILE) $(CHAINS_TOP_FILE) chains-bad chains-block-bad: private TOOLS_THREADS = 1
 
 # $(1) database, $(2) tile chains file or nothing, $(3) chains file
 define CHAINS_WRITE
+	@mkdir -p $(dir $(3))
 	@CHAINS_DB=$(1) $(if $(2),CHAINS_TILE=$(2)) CHAINS_OUT=$(3) $(TOOLS_PNR) scripts/write_chains.tcl > $(3).log 2>&1 \
 		|| { grep '^chains: FAIL' $(3).log; tail -3 $(3).log; exit 1; }
 	@grep '^chains:' $(3).log | grep -v '^chains: chain [0-9]* scan_in '
@@ -593,8 +709,12 @@ $(CHAINS_TOP_FILE): $(CHECK_TOP_LEVEL_DIR)/final.odb $(CHAINS_TILE_FILE) scripts
 		|| { echo "chains: the block holds the tile's $(TOP_TILE_STAGE) views, so its chains need TOP_TILE_STAGE=final"; exit 1; }
 	$(call CHAINS_WRITE,$<,$(CHAINS_TILE_FILE),$@)
 
-.PHONY: chains chains-bad
+.PHONY: chains chains-bad chains-block chains-block-bad
 chains: $(CHAINS_TILE_FILE) $(CHAINS_TOP_FILE)
+
+chains-block: $(CHAINS_TOP_FILE)
+	@echo "chains: $(TOP_LEVEL) in $<, $$(awk '$$1 == "chain" { chains++; lockup += $$10 } \
+		END { printf "%d chains with %d lockup latches", chains, lockup }' $<)"
 
 # The bad tile has the scan input of one flop cut, so its chain must end early and leave flops on no chain.
 chains-bad: $(FLOW_TILE_DIR)/final.odb
@@ -613,10 +733,30 @@ chains-bad: $(FLOW_TILE_DIR)/final.odb
 	@rm -f $(CHAINS_BAD_DIR)/ring_tile_cut.odb
 	@echo "chains: the chains of the tile with a cut scan input were refused, as they must be"
 
+# The bad block has the scan input of one of its own flops cut, and is traced with the tile's chains.
+chains-block-bad: $(CHECK_TOP_LEVEL_DIR)/final.odb $(CHAINS_TILE_FILE)
+	@mkdir -p $(CHAINS_BLOCK_BAD_DIR)
+	@CHAINS_DB=$< CHAINS_CUT_DB=$(CHAINS_BLOCK_BAD_DIR)/$(TOP_LEVEL)_cut.odb $(TOOLS_PNR) tests/cases/bad_chains/cut_scan_input.tcl \
+		> $(CHAINS_BLOCK_BAD_DIR)/cut.log 2>&1 || { tail -3 $(CHAINS_BLOCK_BAD_DIR)/cut.log; exit 1; }
+	@grep '^cut:' $(CHAINS_BLOCK_BAD_DIR)/cut.log
+	@rm -f $(CHAINS_BLOCK_BAD_DIR)/$(TOP_LEVEL)_chains.txt
+	@if CHAINS_DB=$(CHAINS_BLOCK_BAD_DIR)/$(TOP_LEVEL)_cut.odb CHAINS_TILE=$(CHAINS_TILE_FILE) \
+		CHAINS_OUT=$(CHAINS_BLOCK_BAD_DIR)/$(TOP_LEVEL)_chains.txt $(TOOLS_PNR) scripts/write_chains.tcl \
+		> $(CHAINS_BLOCK_BAD_DIR)/chains.log 2>&1; then \
+		grep '^chains:' $(CHAINS_BLOCK_BAD_DIR)/chains.log | grep -v '^chains: chain [0-9]* scan_in '; \
+		echo "chains: $(TOP_LEVEL) with a cut scan input passed"; exit 1; fi
+	@grep '^chains: FAIL' $(CHAINS_BLOCK_BAD_DIR)/chains.log
+	@grep -q '^chains: FAIL chain [0-9]* ends after ' $(CHAINS_BLOCK_BAD_DIR)/chains.log \
+		&& grep -q '^chains: FAIL [0-9]* scan flops or tile chains are on no chain' $(CHAINS_BLOCK_BAD_DIR)/chains.log \
+		&& test ! -e $(CHAINS_BLOCK_BAD_DIR)/$(TOP_LEVEL)_chains.txt \
+		|| { echo "chains: the cut $(TOP_LEVEL) failed without naming the broken chain and the flops left off"; exit 1; }
+	@rm -f $(CHAINS_BLOCK_BAD_DIR)/$(TOP_LEVEL)_cut.odb
+	@echo "chains: the chains of $(TOP_LEVEL) with a cut scan input were refused, as they must be"
+
 # CHAINS OF A METAL-ONLY REVISION
 # A revision keeps 1.1's chains, so its chains file must equal the one of the base that it was built on.
 # The bad input is the tile's chains file, which the block's must never equal.
-CHAINS_BASE_FILE = $(TOP_DIR)/monkfish_ring_chains.txt
+CHAINS_BASE_FILE = $(TOP_DIR)/$(TOP_LEVEL)_chains.txt
 
 .PHONY: chains-revision chains-revision-bad
 chains-revision: $(CHAINS_TOP_FILE)
@@ -632,3 +772,13 @@ chains-revision-bad: $(CHAINS_TILE_FILE) $(CHAINS_TOP_FILE)
 
 checks: check-scan-shift check-mbist-netlist check-reset-x check-throughput
 checks-bad: check-scan-shift-bad check-mbist-netlist-bad check-mbist-idcode-bad check-reset-x-bad check-throughput-bad
+
+# BLOCK LEVEL
+# The block's own checks of the current level and their bad inputs, without the tile's own checks. A
+# make of the derivative's level runs these after the standard's checks.
+.PHONY: signoff-own-block signoff-own-block-bad
+signoff-own-block: check-scan-shift-block check-mbist-netlist check-reset-x chains-block check-cell-shares-block \
+	check-ir-shift-block check-flat-timing
+
+signoff-own-block-bad: check-scan-shift-block-bad check-mbist-netlist-bad check-mbist-idcode-bad check-reset-x-bad \
+	chains-block-bad check-cell-shares-block-bad check-ir-shift-block-bad check-flat-timing-bad

@@ -74,8 +74,9 @@ foreach lib $env(FLAT_LIBS) {
 }
 read_verilog $tile_netlist
 read_verilog $top_netlist
+set top [expr {[info exists env(FLAT_TOP)] ? $env(FLAT_TOP) : "monkfish_ring"}]
 log_begin $out/${name}_link.log
-link_design monkfish_ring
+link_design $top
 log_end
 set file [open $out/${name}_link.log]
 set unresolved [regexp -all -line {not found} [read $file]]

@@ -46,7 +46,11 @@ module reset_x_tb;
   end
 
   // BLOCK
+`ifdef MONKFISH_RING_WIDE
+  monkfish_ring_wide dut (
+`else
   monkfish_ring dut (
+`endif
     .ring_clk        (ring_clk),
     .fab_clk         (fab_clk),
     .tck             (tck),

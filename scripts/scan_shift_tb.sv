@@ -23,7 +23,11 @@ module scan_shift_tb;
 
   // DESIGN IN SHIFT
 `ifdef SCAN_BLOCK
+`ifdef MONKFISH_RING_WIDE
+  monkfish_ring_wide dut (
+`else
   monkfish_ring dut (
+`endif
     .ring_clk        (clk),
     .fab_clk         (clk),
     .tck             (1'b0),

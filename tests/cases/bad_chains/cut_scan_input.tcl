@@ -3,9 +3,10 @@ set block [ord::get_db_block]
 
 # CUT ONE SCAN INPUT
 # The scan flop that comes first by name loses its SI connection, so the chain through it ends at
-# the flop before, and it and the flops after it are left on no chain.
+# the flop before, and it and the flops after it are left on no chain. Spare flops are on no chain
+# and are passed over.
 set flops [lsort [lmap inst [$block getInsts] {
-    if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} continue
+    if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     $inst getName
 }]]
 if {![llength $flops]} {
