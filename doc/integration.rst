@@ -19,8 +19,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes one folder of views for each level into the build folder,
-``handoff/ring_tile`` and ``handoff/monkfish_ring``, each with a README.txt that lists its files and
-names their release:
+``handoff/ring_tile``, ``handoff/monkfish_ring`` and ``handoff/monkfish_ring_wide``, each with a
+README.txt that lists its files and names their release and, for a block, its SRAM macro:
 
 - the GDS and the LEF abstract;
 - Liberty at SS, TT and FF, each written in a session with that corner alone, from the functional

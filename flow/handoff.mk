@@ -7,7 +7,7 @@ endif
 
 HANDOFF_DIR = $(FLOW_BUILD)/handoff
 HANDOFF_TILE = $(HANDOFF_DIR)/ring_tile
-HANDOFF_TOP = $(HANDOFF_DIR)/monkfish_ring
+HANDOFF_TOP = $(HANDOFF_DIR)/$(TOP_LEVEL)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS = ss tt ff
 
@@ -30,8 +30,8 @@ define HANDOFF_COPY
 endef
 
 .PRECIOUS: $(HANDOFF_WORK)/stamps/ring_tile_%.spef.inputs $(HANDOFF_WORK)/stamps/ring_tile_%.sdc.inputs
-.PRECIOUS: $(HANDOFF_WORK)/stamps/monkfish_ring_%.lib.inputs $(HANDOFF_WORK)/stamps/monkfish_ring_%.spef.inputs
-.PRECIOUS: $(HANDOFF_WORK)/stamps/monkfish_ring_%.sdc.inputs
+.PRECIOUS: $(HANDOFF_WORK)/stamps/$(TOP_LEVEL)_%.lib.inputs $(HANDOFF_WORK)/stamps/$(TOP_LEVEL)_%.spef.inputs
+.PRECIOUS: $(HANDOFF_WORK)/stamps/$(TOP_LEVEL)_%.sdc.inputs
 
 # TILE
 # The tile's abstract and timing models are the flow's own views, which the block was routed and signed
@@ -68,22 +68,35 @@ $(HANDOFF_TILE)/ring_tile_%.sdc: $(HANDOFF_WORK)/stamps/ring_tile_%.sdc.inputs |
 		$(TOOLS_PNR) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/logs/$(@F).log 2>&1 \
 		$(call handoff_fail,$(HANDOFF_WORK)/logs/$(@F).log)
 
-# Each mode's SDC is written for both grades, the 1.2 GHz one as ring_tile_1200_MODE.sdc.
+# Each mode's SDC is written for every grade of the level, the 1.2 GHz one as LEVEL_1200_MODE.sdc. The
+# derivative has the standard grade alone.
+HANDOFF_GRADES_monkfish_ring = 1200
+HANDOFF_GRADES_monkfish_ring_wide =
 HANDOFF_GRADE_MODES_TILE = $(FLOW_TILE_MODES) $(addprefix 1200_,$(FLOW_TILE_MODES))
-HANDOFF_GRADE_MODES_TOP = $(TOP_MODES) $(addprefix 1200_,$(TOP_MODES))
+HANDOFF_GRADE_MODES_TOP = $(TOP_MODES) $(foreach grade,$(HANDOFF_GRADES_$(TOP_LEVEL)),$(addprefix $(grade)_,$(TOP_MODES)))
 HANDOFF_TILE_FILES = $(addprefix $(HANDOFF_TILE)/ring_tile,.gds .lef .v _chains.txt \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_GRADE_MODES_TILE),_$(mode).sdc))
 
 # BLOCK
-# The block's views are those of the release that this tree builds, whose netlist reads that release's
-# IDCODE in the MBIST run. The tile is the release's too.
-HANDOFF_BLOCK_RELEASE = 1.4
+# Each block level is handed off by a make of its own level (TOP_LEVEL), and its views are those of the
+# release that brings it, whose netlist reads that release's IDCODE in the MBIST run: the standard block
+# of Release 1.4, and the wide-memory derivative that Release 1.5 adds. Both hold Release 1.4's tile.
+HANDOFF_TILE_RELEASE = 1.4
+HANDOFF_RELEASE_monkfish_ring = 1.4
+HANDOFF_RELEASE_monkfish_ring_wide = 1.5
+HANDOFF_IDCODE_monkfish_ring = 24d52001
+HANDOFF_IDCODE_monkfish_ring_wide = 14d57001
+HANDOFF_BLOCK_RELEASE = $(HANDOFF_RELEASE_$(TOP_LEVEL))
 HANDOFF_BLOCK_DIR = $(TOP_DIR)
-HANDOFF_IDCODE = 24d52001
+HANDOFF_IDCODE = $(HANDOFF_IDCODE_$(TOP_LEVEL))
+
+# The flags of a make of block level $(1) for its hand-off.
+handoff_level = TOP_LEVEL=$(1) TOP_TILE_STAGE=final CHECK_TILE_STAGE=final CHECK_TOP_STAGE=final \
+	CHECK_TOP_LEVEL_DIR=$(FLOW_BUILD)/$(1) CHECK_IDCODE=$(HANDOFF_IDCODE_$(1))
 
 # The copies below take their sources by date, and the base's files are older than the revision's, so a
 # change of release must renew them. This stamp changes only with the release.
-HANDOFF_BLOCK_STAMP = $(HANDOFF_WORK)/stamps/monkfish_ring.release
+HANDOFF_BLOCK_STAMP = $(HANDOFF_WORK)/stamps/$(TOP_LEVEL).release
 
 $(HANDOFF_BLOCK_STAMP): flow-force
 	@mkdir -p $(@D)
@@ -95,57 +108,57 @@ $(HANDOFF_BLOCK_STAMP): flow-force
 # release's folder as the level's folder, from which every script reads final.odb.
 HANDOFF_BLOCK_ENV = $(TOP_ENV) FLOW_LEVEL_DIR=$(HANDOFF_BLOCK_DIR)
 
-$(HANDOFF_TOP)/monkfish_ring.gds: $(HANDOFF_BLOCK_DIR)/final.gds $(HANDOFF_BLOCK_STAMP)
+$(HANDOFF_TOP)/$(TOP_LEVEL).gds: $(HANDOFF_BLOCK_DIR)/final.gds $(HANDOFF_BLOCK_STAMP)
 	$(HANDOFF_COPY)
 
-$(HANDOFF_TOP)/monkfish_ring.v: $(HANDOFF_BLOCK_DIR)/final.v $(HANDOFF_BLOCK_STAMP)
+$(HANDOFF_TOP)/$(TOP_LEVEL).v: $(HANDOFF_BLOCK_DIR)/final.v $(HANDOFF_BLOCK_STAMP)
 	$(HANDOFF_COPY)
 
 # The chains file is the one that make chains traces in the release's database, so the check's level
 # folder must be the release's. make handoff sets it.
-$(HANDOFF_TOP)/monkfish_ring_chains.txt: $(CHAINS_TOP_FILE) $(HANDOFF_BLOCK_STAMP)
+$(HANDOFF_TOP)/$(TOP_LEVEL)_chains.txt: $(CHAINS_TOP_FILE) $(HANDOFF_BLOCK_STAMP)
 	@test "$(CHECK_TOP_LEVEL_DIR)" = "$(HANDOFF_BLOCK_DIR)" \
 		|| { echo "handoff: FAIL the chains are traced in $(CHECK_TOP_LEVEL_DIR), not in $(HANDOFF_BLOCK_DIR)"; exit 1; }
 	$(HANDOFF_COPY)
 
 HANDOFF_TOP_INPUTS = $(HANDOFF_BLOCK_DIR)/final.odb $(TOP_TILE_LEF) $(TOP_LAYOUT_SCRIPTS)
 
-$(HANDOFF_WORK)/stamps/monkfish_ring.lef.inputs: $(HANDOFF_BLOCK_DIR)/final.odb flow-force
+$(HANDOFF_WORK)/stamps/$(TOP_LEVEL).lef.inputs: $(HANDOFF_BLOCK_DIR)/final.odb flow-force
 	$(call FLOW_STAMP,$(HANDOFF_TOP_INPUTS) flow/handoff_lef.tcl,$(TOP_LIBS))
 
-$(HANDOFF_TOP)/monkfish_ring.lef: $(HANDOFF_WORK)/stamps/monkfish_ring.lef.inputs | $(FLOW_LIBS_SS)
+$(HANDOFF_TOP)/$(TOP_LEVEL).lef: $(HANDOFF_WORK)/stamps/$(TOP_LEVEL).lef.inputs | $(FLOW_LIBS_SS)
 	$(HANDOFF_RUN)
 	@$(HANDOFF_BLOCK_ENV) HANDOFF_OUT=$@ $(TOOLS_PNR) flow/handoff_lef.tcl > $(HANDOFF_WORK)/logs/$(@F).log 2>&1 \
 		$(call handoff_fail,$(HANDOFF_WORK)/logs/$(@F).log)
 
 handoff_top_libs = $(FLOW_LIBS_$(FLOW_CORNER_$(1))) $(TOP_SRAM_LIB) $(TOP_TILE_VIEWS)/ring_tile_$(1).lib
 
-$(HANDOFF_WORK)/stamps/monkfish_ring_%.lib.inputs: $(HANDOFF_BLOCK_DIR)/final.odb $(TOP_TILE_VIEWS)/ring_tile_%.lib flow-force
+$(HANDOFF_WORK)/stamps/$(TOP_LEVEL)_%.lib.inputs: $(HANDOFF_BLOCK_DIR)/final.odb $(TOP_TILE_VIEWS)/ring_tile_%.lib flow-force
 	$(call FLOW_STAMP,$(HANDOFF_TOP_INPUTS) $(TOP_TILE_VIEWS)/ring_tile_$*.lib flow/handoff_liberty.tcl \
 		$(HANDOFF_RULES_$*),$(call handoff_top_libs,$*))
 
-$(HANDOFF_TOP)/monkfish_ring_%.lib: $(HANDOFF_WORK)/stamps/monkfish_ring_%.lib.inputs \
+$(HANDOFF_TOP)/$(TOP_LEVEL)_%.lib: $(HANDOFF_WORK)/stamps/$(TOP_LEVEL)_%.lib.inputs \
 		| $(FLOW_LIBS_SS) $(FLOW_LIBS_TT) $(FLOW_LIBS_FF)
 	$(HANDOFF_RUN)
-	@$(HANDOFF_BLOCK_ENV) FLOW_LIBS="$(call handoff_top_libs,$*)" FLOW_SDC=constraints/monkfish_ring_func.sdc \
-		HANDOFF_CORNER=$* HANDOFF_RULES=$(HANDOFF_RULES_$*) HANDOFF_WORK=$(HANDOFF_WORK)/monkfish_ring_$* \
+	@$(HANDOFF_BLOCK_ENV) FLOW_LIBS="$(call handoff_top_libs,$*)" FLOW_SDC=constraints/$(TOP_LEVEL)_func.sdc \
+		HANDOFF_CORNER=$* HANDOFF_RULES=$(HANDOFF_RULES_$*) HANDOFF_WORK=$(HANDOFF_WORK)/$(TOP_LEVEL)_$* \
 		HANDOFF_OUT=$@ $(TOOLS_PNR) flow/handoff_liberty.tcl > $(HANDOFF_WORK)/logs/$(@F).log 2>&1 \
 		$(call handoff_fail,$(HANDOFF_WORK)/logs/$(@F).log)
 
-$(HANDOFF_WORK)/stamps/monkfish_ring_%.spef.inputs: $(HANDOFF_BLOCK_DIR)/final.odb flow-force
+$(HANDOFF_WORK)/stamps/$(TOP_LEVEL)_%.spef.inputs: $(HANDOFF_BLOCK_DIR)/final.odb flow-force
 	$(call FLOW_STAMP,$(HANDOFF_TOP_INPUTS) flow/handoff_spef.tcl $(HANDOFF_RULES_$*),$*)
 
-$(HANDOFF_TOP)/monkfish_ring_%.spef: $(HANDOFF_WORK)/stamps/monkfish_ring_%.spef.inputs | $(FLOW_LIBS_SS)
+$(HANDOFF_TOP)/$(TOP_LEVEL)_%.spef: $(HANDOFF_WORK)/stamps/$(TOP_LEVEL)_%.spef.inputs | $(FLOW_LIBS_SS)
 	$(HANDOFF_RUN)
 	@$(HANDOFF_BLOCK_ENV) HANDOFF_RULES=$(HANDOFF_RULES_$*) HANDOFF_OUT=$@ $(TOOLS_PNR) flow/handoff_spef.tcl \
 		> $(HANDOFF_WORK)/logs/$(@F).log 2>&1 $(call handoff_fail,$(HANDOFF_WORK)/logs/$(@F).log)
 
-$(HANDOFF_WORK)/stamps/monkfish_ring_%.sdc.inputs: $(HANDOFF_BLOCK_DIR)/final.odb flow-force
+$(HANDOFF_WORK)/stamps/$(TOP_LEVEL)_%.sdc.inputs: $(HANDOFF_BLOCK_DIR)/final.odb flow-force
 	$(call FLOW_STAMP,$(HANDOFF_TOP_INPUTS) flow/handoff_sdc.tcl,$* $(TOP_LIBS))
 
-$(HANDOFF_TOP)/monkfish_ring_%.sdc: $(HANDOFF_WORK)/stamps/monkfish_ring_%.sdc.inputs | $(FLOW_LIBS_SS)
+$(HANDOFF_TOP)/$(TOP_LEVEL)_%.sdc: $(HANDOFF_WORK)/stamps/$(TOP_LEVEL)_%.sdc.inputs | $(FLOW_LIBS_SS)
 	$(HANDOFF_RUN)
-	@$(HANDOFF_BLOCK_ENV) FLOW_SDC=constraints/monkfish_ring_$*.sdc HANDOFF_RULES=$(HANDOFF_RULES_ss) HANDOFF_OUT=$@ \
+	@$(HANDOFF_BLOCK_ENV) FLOW_SDC=constraints/$(TOP_LEVEL)_$*.sdc HANDOFF_RULES=$(HANDOFF_RULES_ss) HANDOFF_OUT=$@ \
 		$(TOOLS_PNR) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/logs/$(@F).log 2>&1 \
 		$(call handoff_fail,$(HANDOFF_WORK)/logs/$(@F).log)
 
@@ -172,16 +185,16 @@ $(HANDOFF_MBIST): $(HANDOFF_TOP)/%: flow-force
 	@mkdir -p $(@D)
 	@cmp -s $(HANDOFF_MBIST_SOURCE_$*) $@ || cp $(HANDOFF_MBIST_SOURCE_$*) $@
 
-HANDOFF_TOP_FILES = $(addprefix $(HANDOFF_TOP)/monkfish_ring,.gds .lef .v _chains.txt \
+HANDOFF_TOP_FILES = $(addprefix $(HANDOFF_TOP)/$(TOP_LEVEL),.gds .lef .v _chains.txt \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_GRADE_MODES_TOP),_$(mode).sdc)) \
 	$(HANDOFF_MBIST)
 
 # FILE LISTS
 $(HANDOFF_TILE)/README.txt: $(HANDOFF_TILE_FILES) flow/handoff_readme.tcl
-	@tclsh flow/handoff_readme.tcl ring_tile $(@D) $(HANDOFF_BLOCK_RELEASE)
+	@tclsh flow/handoff_readme.tcl ring_tile $(@D) $(HANDOFF_TILE_RELEASE)
 
 $(HANDOFF_TOP)/README.txt: $(HANDOFF_TOP_FILES) $(HANDOFF_BLOCK_STAMP) flow/handoff_readme.tcl
-	@tclsh flow/handoff_readme.tcl monkfish_ring $(@D) $(HANDOFF_BLOCK_RELEASE) $(TOP_SRAM)
+	@tclsh flow/handoff_readme.tcl $(TOP_LEVEL) $(@D) $(HANDOFF_BLOCK_RELEASE) $(TOP_SRAM)
 
 # READ-BACK
 # Each view is read again in a fresh session of the open tools and held to the netlist: pins and
@@ -194,53 +207,88 @@ HANDOFF_CHECK = python3 scripts/check_handoff.py --timer "$(HANDOFF_TIMER)" --la
 	--tech-lef $(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --jobs $(HANDOFF_JOBS)
 HANDOFF_TILE_CHECK = $(HANDOFF_CHECK) --level ring_tile --folder $(HANDOFF_TILE) --settings $(FLOW_TILE_SETTINGS) \
 	--modes $(HANDOFF_GRADE_MODES_TILE) $(foreach corner,$(HANDOFF_CORNERS),--libs $(corner) "$(FLOW_LIBS_$(FLOW_CORNER_$(corner)))")
-HANDOFF_TOP_CHECK = $(HANDOFF_CHECK) --level monkfish_ring --folder $(HANDOFF_TOP) --settings $(TOP_SETTINGS) \
+HANDOFF_TOP_CHECK = $(HANDOFF_CHECK) --level $(TOP_LEVEL) --folder $(HANDOFF_TOP) --settings $(TOP_SETTINGS) \
 	--modes $(HANDOFF_GRADE_MODES_TOP) --extra-files $(notdir $(HANDOFF_MBIST)) $(foreach corner,$(HANDOFF_CORNERS),--libs $(corner) \
 	"$(FLOW_LIBS_$(FLOW_CORNER_$(corner))) $(TOP_SRAM_LIB) $(HANDOFF_TILE)/ring_tile_$(corner).lib")
 
-.PHONY: handoff handoff-views check-handoff check-handoff-bad
+.PHONY: handoff handoff-bad handoff-views handoff-block-views check-handoff check-handoff-block
+.PHONY: check-handoff-bad check-handoff-bad-tile check-handoff-bad-block
+
+# A make of the standard level writes and reads back the tile and the standard block, and a make of the
+# derivative's level then does its block. Every level is read back before the verdict, so that a fault in
+# one hides none in another.
 handoff:
-	@$(MAKE) --no-print-directory TOP_TILE_STAGE=final CHECK_TILE_STAGE=final CHECK_TOP_STAGE=final \
-		CHECK_TOP_LEVEL_DIR=$(HANDOFF_BLOCK_DIR) CHECK_IDCODE=$(HANDOFF_IDCODE) check-handoff
+	@status=0; \
+	$(MAKE) --no-print-directory $(call handoff_level,monkfish_ring) check-handoff || status=1; \
+	$(MAKE) --no-print-directory $(call handoff_level,monkfish_ring_wide) check-handoff-block || status=1; \
+	exit $$status
+
+handoff-bad:
+	@status=0; \
+	$(MAKE) --no-print-directory $(call handoff_level,monkfish_ring) check-handoff-bad || status=1; \
+	$(MAKE) --no-print-directory $(call handoff_level,monkfish_ring_wide) check-handoff-bad-block || status=1; \
+	exit $$status
 
 # The block's views hold the routed tile's, so that a build for the placed tile never reaches them. The
-# chains file of the block is named by the checks' level folder, which must be the release's.
+# chains file and the MBIST results of the block are named by the checks' level folder and block, which
+# must be the level's own.
 ifeq ($(TOP_TILE_STAGE),final)
-ifeq ($(CHECK_TOP_LEVEL_DIR),$(HANDOFF_BLOCK_DIR))
+ifneq ($(CHECK_TOP_LEVEL_DIR),$(HANDOFF_BLOCK_DIR))
+HANDOFF_LEVEL_FAULT = the checks read $(CHECK_TOP_LEVEL_DIR), not Release $(HANDOFF_BLOCK_RELEASE)'s $(HANDOFF_BLOCK_DIR)
+else ifneq ($(CHECK_MBIST_BLOCK),$(TOP_LEVEL))
+HANDOFF_LEVEL_FAULT = the MBIST check runs on $(CHECK_MBIST_BLOCK), not on $(TOP_LEVEL)
+endif
+
+ifeq ($(HANDOFF_LEVEL_FAULT),)
 handoff-views: $(HANDOFF_TILE)/README.txt $(HANDOFF_TOP)/README.txt
+handoff-block-views: $(HANDOFF_TOP)/README.txt $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/ring_tile_$(corner).lib)
 else
-handoff-views:
-	@echo "handoff: the checks read $(CHECK_TOP_LEVEL_DIR), not Release $(HANDOFF_BLOCK_RELEASE)'s $(HANDOFF_BLOCK_DIR), which make handoff sets"
+handoff-views handoff-block-views:
+	@echo "handoff: $(HANDOFF_LEVEL_FAULT), which make handoff sets"
 	@exit 1
 endif
 
-# Both levels are read back before the verdict, so that a fault in the tile hides none in the block.
 check-handoff: handoff-views | $(FLOW_LIBS_SS) $(FLOW_LIBS_TT) $(FLOW_LIBS_FF)
 	@status=0; \
 	$(HANDOFF_TILE_CHECK) --work $(HANDOFF_WORK)/check/ring_tile || status=1; \
-	$(HANDOFF_TOP_CHECK) --work $(HANDOFF_WORK)/check/monkfish_ring || status=1; \
+	$(HANDOFF_TOP_CHECK) --work $(HANDOFF_WORK)/check/$(TOP_LEVEL) || status=1; \
 	exit $$status
 
-# The bad abstract is the tile's with one signal pin taken out, which the read-back must name.
+check-handoff-block: handoff-block-views | $(FLOW_LIBS_SS) $(FLOW_LIBS_TT) $(FLOW_LIBS_FF)
+	@$(HANDOFF_TOP_CHECK) --work $(HANDOFF_WORK)/check/$(TOP_LEVEL)
+
+# Each bad abstract is the level's own with one signal pin taken out, which the read-back must name alone.
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 HANDOFF_BAD_PIN = eng_in_tvalid
+HANDOFF_BAD_BLOCK_PIN = eng0_in_tvalid
 
-check-handoff-bad: $(HANDOFF_TILE)/README.txt | $(FLOW_LIBS_SS) $(FLOW_LIBS_TT) $(FLOW_LIBS_FF)
-	@mkdir -p $(HANDOFF_BAD)
-	@awk '$$1 == "PIN" && $$2 == "$(HANDOFF_BAD_PIN)" { skip = 1 } !skip { print } \
-		$$1 == "END" && $$2 == "$(HANDOFF_BAD_PIN)" { skip = 0 }' $(HANDOFF_TILE)/ring_tile.lef > $(HANDOFF_BAD)/ring_tile.lef
-	@test "$$(grep -c 'PIN $(HANDOFF_BAD_PIN)$$' $(HANDOFF_BAD)/ring_tile.lef)" = 0 \
-		&& test "$$(grep -c 'PIN $(HANDOFF_BAD_PIN)$$' $(HANDOFF_TILE)/ring_tile.lef)" = 1 \
-		|| { echo "handoff: the pin $(HANDOFF_BAD_PIN) was not taken out of the abstract once"; exit 1; }
-	@if $(HANDOFF_TILE_CHECK) --work $(HANDOFF_BAD)/check --lef $(HANDOFF_BAD)/ring_tile.lef > $(HANDOFF_BAD)/check.log 2>&1; then \
-		cat $(HANDOFF_BAD)/check.log; echo "handoff: the read-back passed an abstract without $(HANDOFF_BAD_PIN)"; exit 1; fi
-	@grep 'FAIL' $(HANDOFF_BAD)/check.log
-	@grep -q '^handoff: ring_tile lef pins: FAIL missing $(HANDOFF_BAD_PIN)$$' $(HANDOFF_BAD)/check.log \
-		&& test "$$(grep -c ': FAIL' $(HANDOFF_BAD)/check.log)" = 1 \
-		|| { echo "handoff: the read-back failed the bad abstract without naming $(HANDOFF_BAD_PIN) alone"; exit 1; }
-	@echo "handoff: the read-back refused the abstract without $(HANDOFF_BAD_PIN), as it must"
+# $(1) level, $(2) abstract, $(3) read-back, $(4) pin, $(5) folder
+define HANDOFF_BAD_CHECK
+	@mkdir -p $(5)
+	@awk '$$1 == "PIN" && $$2 == "$(4)" { skip = 1 } !skip { print } \
+		$$1 == "END" && $$2 == "$(4)" { skip = 0 }' $(2) > $(5)/$(1).lef
+	@test "$$(grep -c 'PIN $(4)$$' $(5)/$(1).lef)" = 0 \
+		&& test "$$(grep -c 'PIN $(4)$$' $(2))" = 1 \
+		|| { echo "handoff: the pin $(4) was not taken out of the abstract of $(1) once"; exit 1; }
+	@if $(3) --work $(5)/check --lef $(5)/$(1).lef > $(5)/check.log 2>&1; then \
+		cat $(5)/check.log; echo "handoff: the read-back passed an abstract of $(1) without $(4)"; exit 1; fi
+	@grep 'FAIL' $(5)/check.log
+	@grep -q '^handoff: $(1) lef pins: FAIL missing $(4)$$' $(5)/check.log \
+		&& test "$$(grep -c ': FAIL' $(5)/check.log)" = 1 \
+		|| { echo "handoff: the read-back failed the bad abstract of $(1) without naming $(4) alone"; exit 1; }
+	@echo "handoff: the read-back refused the abstract of $(1) without $(4), as it must"
+endef
+
+check-handoff-bad: check-handoff-bad-tile check-handoff-bad-block
+
+check-handoff-bad-tile: $(HANDOFF_TILE)/README.txt | $(FLOW_LIBS_SS) $(FLOW_LIBS_TT) $(FLOW_LIBS_FF)
+	$(call HANDOFF_BAD_CHECK,ring_tile,$(HANDOFF_TILE)/ring_tile.lef,$(HANDOFF_TILE_CHECK),$(HANDOFF_BAD_PIN),$(HANDOFF_BAD))
+
+check-handoff-bad-block: handoff-block-views | $(FLOW_LIBS_SS) $(FLOW_LIBS_TT) $(FLOW_LIBS_FF)
+	$(call HANDOFF_BAD_CHECK,$(TOP_LEVEL),$(HANDOFF_TOP)/$(TOP_LEVEL).lef,$(HANDOFF_TOP_CHECK),$(HANDOFF_BAD_BLOCK_PIN),$(HANDOFF_BAD)/$(TOP_LEVEL))
 else
-handoff-views check-handoff check-handoff-bad:
+handoff-views handoff-block-views check-handoff check-handoff-block check-handoff-bad check-handoff-bad-tile \
+	check-handoff-bad-block:
 	@echo "handoff: the block's views need TOP_TILE_STAGE=final, which make handoff sets"; exit 1
 endif
 
@@ -248,13 +296,13 @@ endif
 # The block's SS model is timed in a wrapper and the routed block in its own session, both with the
 # functional budgets counted from the clock pins, and the slack of every engine, AHB and TAP port is
 # compared: once with the global derates on the model, as a parent times it, and once without.
-HANDOFF_COMPARE = $(HANDOFF_WORK)/compare
+HANDOFF_COMPARE = $(HANDOFF_WORK)/compare_$(TOP_LEVEL)
 HANDOFF_COMPARE_PORTS = eng* ahb_* tap_*
 
 # $(1) name, $(2) derates on the model
 define HANDOFF_MODEL_RUN
-	@CHECK_PART=model CHECK_PORTS="$(HANDOFF_COMPARE_PORTS)" CHECK_TOP=monkfish_ring CHECK_DERATES=$(2) \
-		CHECK_LIBERTY=$(HANDOFF_TOP)/monkfish_ring_ss.lib CHECK_NETLIST=$(HANDOFF_TOP)/monkfish_ring.v \
+	@CHECK_PART=model CHECK_PORTS="$(HANDOFF_COMPARE_PORTS)" CHECK_TOP=$(TOP_LEVEL) CHECK_DERATES=$(2) \
+		CHECK_LIBERTY=$(HANDOFF_TOP)/$(TOP_LEVEL)_ss.lib CHECK_NETLIST=$(HANDOFF_TOP)/$(TOP_LEVEL).v \
 		CHECK_WRAPPER=$(HANDOFF_COMPARE)/wrapper.v CHECK_WRITTEN_SDC=$(HANDOFF_COMPARE)/routed.sdc \
 		CHECK_OUT=$(HANDOFF_COMPARE)/$(1).txt $(TOOLS_PNR) scripts/check_handoff_timing.tcl \
 		> $(HANDOFF_COMPARE)/$(1).log 2>&1 || { tail -20 $(HANDOFF_COMPARE)/$(1).log; exit 1; }
@@ -265,10 +313,10 @@ endef
 
 .PHONY: handoff-compare
 ifeq ($(TOP_TILE_STAGE),final)
-handoff-compare: $(HANDOFF_TOP)/monkfish_ring_ss.lib $(HANDOFF_TOP)/monkfish_ring.v | $(FLOW_LIBS_SS)
+handoff-compare: $(HANDOFF_TOP)/$(TOP_LEVEL)_ss.lib $(HANDOFF_TOP)/$(TOP_LEVEL).v | $(FLOW_LIBS_SS)
 	@mkdir -p $(HANDOFF_COMPARE)
 	@$(HANDOFF_BLOCK_ENV) CHECK_PART=routed CHECK_PORTS="$(HANDOFF_COMPARE_PORTS)" CHECK_RULES=$(HANDOFF_RULES_ss) \
-		CHECK_SDC=$(HANDOFF_WORK)/monkfish_ring_ss/constraints/monkfish_ring_func.sdc \
+		CHECK_SDC=$(HANDOFF_WORK)/$(TOP_LEVEL)_ss/constraints/$(TOP_LEVEL)_func.sdc \
 		CHECK_WRITTEN_SDC=$(HANDOFF_COMPARE)/routed.sdc CHECK_OUT=$(HANDOFF_COMPARE)/routed.txt \
 		$(TOOLS_PNR) scripts/check_handoff_timing.tcl > $(HANDOFF_COMPARE)/routed.log 2>&1 \
 		|| { tail -20 $(HANDOFF_COMPARE)/routed.log; exit 1; }

@@ -5,17 +5,20 @@ extract_routed $env(HANDOFF_RULES)
 
 # CONSTRAINTS WITHOUT DRIVERS
 # The timing model would count the ports' driving cell into every arc, so the view is written from a copy
-# of the level's constraints whose drivers file is empty. They are read after extraction, so that the
-# port budgets count from the clock's extracted arrival.
+# of the constraints whose drivers files are empty. They are read after extraction, so that the port
+# budgets count from the clock's extracted arrival. The whole folder is copied, since the derivative's
+# mode files source the standard block's.
 set constraints $env(HANDOFF_WORK)/constraints
 file delete -force $constraints
 file mkdir $constraints
-foreach sdc [glob [file join [file dirname $env(FLOW_SDC)] ${level}_*.sdc]] {
+foreach sdc [glob [file join [file dirname $env(FLOW_SDC)] *.sdc]] {
     file copy $sdc $constraints
 }
-set drivers [open $constraints/${level}_drivers.sdc w]
-puts $drivers "# The timing views are written without driving cells."
-close $drivers
+foreach sdc [glob $constraints/*_drivers.sdc] {
+    set drivers [open $sdc w]
+    puts $drivers "# The timing views are written without driving cells."
+    close $drivers
+}
 set ::clock_tree_built 1
 read_sdc $constraints/[file tail $env(FLOW_SDC)]
 

@@ -1,11 +1,12 @@
 lassign $argv level folder release sram_macro
-set block [expr {$level eq "monkfish_ring"}]
+set derivative [expr {$level eq "monkfish_ring_wide"}]
+set block [expr {$level eq "monkfish_ring" || $derivative}]
 if {$block && $sram_macro eq ""} {
     puts stderr "handoff: the block's description needs its SRAM macro"
     exit 1
 }
-if {$release ne "1.4"} {
-    puts stderr "handoff: no description of release '$release'"
+if {$release ne [expr {$derivative ? "1.5" : "1.4"}]} {
+    puts stderr "handoff: no description of release '$release' for $level"
     exit 1
 }
 
@@ -49,6 +50,13 @@ puts $readme ""
 if {!$block} {
     puts $readme "These are the views of the tile of Release 1.4, laid out anew for the 1.2 GHz grade on the"
     puts $readme "function and abstract of Release 1.3. Its LEF equals 1.3's."
+} elseif {$derivative} {
+    puts $readme "These are the views of monkfish_ring_wide, the wide-memory derivative of the block that Release"
+    puts $readme "1.5 adds. It is built from the RTL of Release 1.4's monkfish_ring with one $sram_macro"
+    puts $readme "a bank, four in all, in place of two fakeram_256x128, and laid out for the 1.06 GHz grade alone."
+    puts $readme "Its LEF equals Release 1.4's block LEF in outline, pins and supply pins. It reads ID 0x4D4B_5701"
+    puts $readme "and IDCODE 0x14D5_7001, its MBIST_STATUS is 38 bits long, and the MBIST results come from"
+    puts $readme "simulations of its final netlist. The tiles inside the block are Release 1.4's tile."
 } else {
     puts $readme "These are the views of the block of Release 1.4, laid out anew for the 1.2 GHz grade on the"
     puts $readme "function and abstract of Release 1.3. It reads ID 0x4D4B_5202 and IDCODE 0x24D5_2001, as 1.3"
@@ -59,14 +67,19 @@ if {!$block} {
 puts $readme ""
 
 # GRADES
-puts $readme "One layout serves two speed grades, which differ in the ring clock alone: 943 ps (1.06 GHz) and"
-puts $readme "833 ps (1.2 GHz) in the functional, capture and memory BIST modes. Every other clock and the"
-puts $readme "block's port budgets are the same in both. The SDC files without a grade in their name are the"
-puts $readme "1.06 GHz grade's, and the files named ${level}_1200_MODE.sdc are the 1.2 GHz grade's."
-if {!$block} {
-    puts $readme "The tile's port budgets differ between the grades, as the SDC files give."
+if {$derivative} {
+    puts $readme "The block has one speed grade, 1.06 GHz, with the ring clock at 943 ps in the functional,"
+    puts $readme "capture and memory BIST modes. Every other clock and the port budgets are the standard block's."
+} else {
+    puts $readme "One layout serves two speed grades, which differ in the ring clock alone: 943 ps (1.06 GHz) and"
+    puts $readme "833 ps (1.2 GHz) in the functional, capture and memory BIST modes. Every other clock and the"
+    puts $readme "block's port budgets are the same in both. The SDC files without a grade in their name are the"
+    puts $readme "1.06 GHz grade's, and the files named ${level}_1200_MODE.sdc are the 1.2 GHz grade's."
+    if {!$block} {
+        puts $readme "The tile's port budgets differ between the grades, as the SDC files give."
+    }
+    puts $readme "The timing models and parasitics serve both grades."
 }
-puts $readme "The timing models and parasitics serve both grades."
 puts $readme ""
 
 # NOTES

@@ -240,6 +240,10 @@ def read_settings(file_name):
     settings = {}
     with open(file_name) as text:
         for line in text:
+            sourced = re.match(r"^source\s+(\S+)\s*$", line)
+            if sourced:
+                settings.update(read_settings(sourced.group(1)))
+                continue
             match = re.match(r"^set\s+(\S+)\s+(\{[^}]*\}|\S+)", line)
             if match:
                 settings[match.group(1)] = match.group(2).strip("{}")

@@ -245,27 +245,35 @@ def read_reasons(file_name, level):
     return reasons
 
 
-def compare(level, release, reference, candidate, reasons):
+def own_name(statements, name):
+    """FOREIGN statements with the macro's name replaced, since a derivative has a name of its own."""
+    return [("(own name)",) + statement[1:] if statement[:1] == (name,) else statement for statement in statements]
+
+
+def compare(level, release, reference, candidate, reasons, reference_level):
     """Prints the findings and returns the number of failures."""
     failures = []
     notes = []
     if reference["units"] != candidate["units"]:
         failures.append(f"units: DATABASE MICRONS {candidate['units']}, {release} has {reference['units']}")
-    for lef, which in ((reference, f"{release}'s"), (candidate, "the new")):
-        if level not in lef["macros"]:
-            failures.append(f"macro {level} is not in {which} abstract")
-        others = sorted(set(lef["macros"]) - {level})
+    for lef, which, name in ((reference, f"{release}'s", reference_level), (candidate, "the new", level)):
+        if name not in lef["macros"]:
+            failures.append(f"macro {name} is not in {which} abstract")
+        others = sorted(set(lef["macros"]) - {name})
         if others:
             failures.append(f"{which} abstract has other macros: {' '.join(others)}")
-    if level not in reference["macros"] or level not in candidate["macros"]:
+    if reference_level not in reference["macros"] or level not in candidate["macros"]:
         return failures, notes
-    before = reference["macros"][level]
+    before = reference["macros"][reference_level]
     after = candidate["macros"][level]
 
     # OUTLINE
     for keyword in OUTLINE:
         old = before["statements"].get(keyword)
         new = after["statements"].get(keyword)
+        if keyword == "FOREIGN" and old and new:
+            old = own_name(old, reference_level)
+            new = own_name(new, level)
         if old != new:
             failures.append(f"outline {keyword}: {'; '.join(text(s) for s in new or []) or 'none'}, "
                             f"{release} has {'; '.join(text(s) for s in old or []) or 'none'}")
@@ -319,6 +327,7 @@ def main():
     parser.add_argument("--reference", required=True, help="the reference release's abstract")
     parser.add_argument("--candidate", required=True, help="the abstract of this checkout")
     parser.add_argument("--obstructions", required=True, help="the obstruction layers allowed to change, with reasons")
+    parser.add_argument("--reference-level", help="the reference's macro, where another level stands for this one")
     args = parser.parse_args()
     try:
         reasons = read_reasons(args.obstructions, args.level)
@@ -328,7 +337,8 @@ def main():
         print(f"lef: {args.level} FAIL {error}")
         return 1
 
-    failures, notes = compare(args.level, args.release, reference, candidate, reasons)
+    failures, notes = compare(args.level, args.release, reference, candidate, reasons,
+                              args.reference_level or args.level)
     for line in failures[:SHOWN]:
         print(f"lef: {args.level} FAIL {line}")
     if len(failures) > SHOWN:

@@ -181,6 +181,7 @@ def main():
     parser.add_argument("--interface", nargs="+", action="append", required=True, metavar=("NAME", "PATTERN"),
                         help="an interface's name and the patterns of its ports")
     parser.add_argument("--out", required=True, help="the full list, a line per port and table")
+    parser.add_argument("--differing", action="store_true", help="list only the values and tables that differ")
     args = parser.parse_args()
     release = args.release
     groups = [(words[0], words[1:]) for words in args.interface]
@@ -202,6 +203,7 @@ def main():
     # A table's line gives its middle entry in each model and their difference, and the largest difference
     # of any entry where both tables have the same indices ('indices differ' where they have not).
     lines = []
+    differing = []
     only = []
     summary = {}
     for name in sorted(set(reference["ports"]) | set(candidate["ports"])):
@@ -218,6 +220,8 @@ def main():
                 change = new["values"][attribute] - old["values"][attribute]
                 lines.append(f"{name:28} {attribute:44} {old['values'][attribute]:10.4f} "
                              f"{new['values'][attribute]:10.4f} {change:+9.4f}")
+                if old["values"][attribute] != new["values"][attribute]:
+                    differing.append(lines[-1])
                 summary.setdefault((label, SUMMARY_VALUES.get(attribute, attribute)), []).append((change, change))
             elif attribute in old["values"] or attribute in new["values"]:
                 only.append(f"{name} {attribute} only in {release if attribute in old['values'] else 'the new model'}")
@@ -240,10 +244,12 @@ def main():
                 lines.append(f"{name:28} {arc[0] + ' ' + arc[1] + ' ' + table:44} {middle(before):10.2f} "
                              f"{middle(after):10.2f} {change:+9.2f} "
                              f"{'indices differ' if worst is None else f'{worst:+.2f}'}")
+                if before != after:
+                    differing.append(lines[-1])
                 summary.setdefault((label, new["kinds"][arc]), []).append((change, worst))
     with open(args.out, "w") as out:
         out.write(f"{'port':28} {'arc or value':44} {release:>10} {'new':>10} {'change':>9} largest\n")
-        out.write("\n".join(lines + only) + "\n")
+        out.write("\n".join((differing if args.differing else lines) + only) + "\n")
 
     # SUMMARY
     # The change of the middle entry over every port, arc and table of an interface, and the largest of any
@@ -260,6 +266,8 @@ def main():
     ports = len(set(reference["ports"]) & set(candidate["ports"]))
     print(f"liberty: units {' and '.join(f'{unit} {value}' for unit, value in reference['units'].items())}")
     print(f"liberty: {ports} ports in both models, {len(lines)} values compared, {len(only)} in one model only")
+    if args.differing:
+        print(f"liberty: {len(differing)} of the {len(lines)} values differ")
     return 0
 
 
