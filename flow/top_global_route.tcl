@@ -119,7 +119,10 @@ check_tile_offsets global_route_before $tile_clock_limit 0
 # and buffering for them took 9,000 cells and overflowed the routes.
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
 raise_thresholds global_route $slvt_target $slvt_limit_pct 0.5 0.0
-repair_timing -hold -hold_margin $hold_margin
+if {![info exists route_hold_margin]} {
+    set route_hold_margin $hold_margin
+}
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -verbose

@@ -15,9 +15,16 @@ set bank_macros {u_sram outer}
 # clear of either edge.
 set sram_strap_offset 1.40
 
+# TIMING REPAIR
+# On global routes, hold is repaired only where it fails, and the ECO stage pads every end under
+# eco_hold_margin on the extracted wires. The tiles' flops lie 8 to 15 ps before the block's own at FF
+# there, and almost all the padded ends fail outright: 2,918 buffers, against 2,980 with the tree
+# stage's margin (wide-hold-1). A margin of 0 at the tree stage as well moved the tree's last aim, and
+# the stage stopped with u_tile0 20.9 ps early at FF.
+set route_hold_margin 0
+
 # ROUTING
-# The ECO stage's hold margin is the hold goal of 12.1 ps and the amount by which sign-off reads the
-# ports' hold below a session of the router at FF, which follows from the two timers' port reference
-# registers on this layout and must be measured on it with sign-off's timing run. Until it is, the
-# derivative has no margin of its own, and its ECO stage stops.
-unset eco_hold_margin
+# The ECO stage's hold margin is the hold goal of 12.1 ps, the 0.6 ps by which sign-off read the block's
+# worst FF hold below the router's session at FF on its first layout (13.1 against 13.7 ps, wide-so-1), and
+# 1 ps to spare. The ports' reference registers of the two timers lay 0.5 ps apart there.
+set eco_hold_margin 13.7        ;# ps
