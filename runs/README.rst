@@ -890,6 +890,36 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      -
      - `clock-offset-1 <clock-offset-1.rst>`_
+   * - equiv-release-1
+     - both
+     - the standard's synthesized netlists against Release 1.4's, built in a worktree: equivalent and byte-equal
+     -
+     -
+     -
+     -
+     -
+     -
+     - `equiv-release-1 <equiv-release-1.rst>`_
+   * - wide-so-1
+     - monkfish_ring_wide
+     - ECO at a provisional 13.1 ps, sign-off whole: every check passed but the record; ECO margin measured
+     - +47.4 (sign-off)
+     - 0
+     - +13.1 at FF (sign-off)
+     -
+     - 0
+     - 6,079
+     - `wide-so-1 <wide-so-1.rst>`_
+   * - wide-hold-1
+     - monkfish_ring_wide
+     - two attempts at the hold buffers; the second is the current layout, signed off with ``--record``
+     - +40.6 (sign-off)
+     - 0
+     - +12.8 at FF (sign-off)
+     -
+     - 0
+     - 5,757
+     - `wide-hold-1 <wide-hold-1.rst>`_
 
 Pictures of the placed levels from place-2 (the derivative's from wide-place-1), of the routed levels of
 Release 1.1 (signoff-5 and signoff-top-6, the spares in), and drop-1's drop maps around the block's worst

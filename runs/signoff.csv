@@ -191,6 +191,70 @@ monkfish_ring_eco,setup_slack_ns,0.016213
 monkfish_ring_eco,synth_cells,17547
 monkfish_ring_eco,timed_endpoints,99682
 monkfish_ring_eco,wire_length_um,650119
+monkfish_ring_wide,bench_aging_exact_misses,0
+monkfish_ring_wide,bench_all_to_one_bound_pct,14.29
+monkfish_ring_wide,bench_all_to_one_pct,4.2
+monkfish_ring_wide,bench_bank_drain_0_cycles_per_record,3.02
+monkfish_ring_wide,bench_bank_drain_7_cycles_per_record,3.02
+monkfish_ring_wide,bench_cycles,6020
+monkfish_ring_wide,bench_full_queue_fill,126
+monkfish_ring_wide,bench_hot_spot_bound_pct,25
+monkfish_ring_wide,bench_hot_spot_pct,9.1
+monkfish_ring_wide,bench_mbist_cycles,4078
+monkfish_ring_wide,bench_mbist_session_cycles,2624
+monkfish_ring_wide,bench_neighbour_0_before_pct,100
+monkfish_ring_wide,bench_neighbour_0_pct,100
+monkfish_ring_wide,bench_neighbour_6_before_pct,100
+monkfish_ring_wide,bench_neighbour_6_pct,100
+monkfish_ring_wide,bench_neighbour_7_before_pct,100
+monkfish_ring_wide,bench_neighbour_7_pct,100
+monkfish_ring_wide,bench_reserve_fairness_0_pct,33.25
+monkfish_ring_wide,bench_reserve_fairness_1_pct,35.15
+monkfish_ring_wide,bench_reserve_fairness_2_pct,8.15
+monkfish_ring_wide,bench_reserve_fairness_3_pct,7.1
+monkfish_ring_wide,bench_reserve_fairness_4_pct,6.2
+monkfish_ring_wide,bench_reserve_fairness_5_pct,5.45
+monkfish_ring_wide,bench_reserve_fairness_6_pct,4.75
+monkfish_ring_wide,bench_reserve_fairness_7_pct,4.15
+monkfish_ring_wide,bench_reserve_fairness_wait_max,283
+monkfish_ring_wide,bench_reserve_release_pct,100
+monkfish_ring_wide,bench_short_stall_pct,100
+monkfish_ring_wide,bench_single_drain_7_cycles_per_record,3
+monkfish_ring_wide,bench_spilled_0,460
+monkfish_ring_wide,bench_spilled_7,602
+monkfish_ring_wide,bench_stall_drain_cycles,401
+monkfish_ring_wide,bench_starve_wait_max,56
+monkfish_ring_wide,bench_starve_wait_max_age8,35
+monkfish_ring_wide,bench_starved_stop_pct,6.23
+monkfish_ring_wide,bench_stream_1_pct,39.83
+monkfish_ring_wide,bench_stream_2_pct,41.97
+monkfish_ring_wide,bench_stream_3_pct,43.67
+monkfish_ring_wide,bench_stream_4_pct,50.07
+monkfish_ring_wide,bench_stream_5_pct,50.07
+monkfish_ring_wide,bench_stream_6_pct,50.17
+monkfish_ring_wide,bench_stream_7_pct,50.3
+monkfish_ring_wide,bench_sweep_points,136
+monkfish_ring_wide,bench_throughput_pct,100
+monkfish_ring_wide,bench_uniform_bound_pct,25
+monkfish_ring_wide,bench_uniform_pct,10.3
+monkfish_ring_wide,bench_uniform_self_bound_pct,22.22
+monkfish_ring_wide,bench_uniform_self_pct,10.6
+monkfish_ring_wide,bench_wait_max,95
+monkfish_ring_wide,bench_window_end_ns,4549.3
+monkfish_ring_wide,bench_window_start_ns,777.3
+monkfish_ring_wide,cell_area_um2,5757.02
+monkfish_ring_wide,core_area_um2,83718.4
+monkfish_ring_wide,die_area_um2,83870.6
+monkfish_ring_wide,excepted_endpoints,5400
+monkfish_ring_wide,exceptions,21
+monkfish_ring_wide,hold_slack_ns,0.012808
+monkfish_ring_wide,max_delays_ns,3.443
+monkfish_ring_wide,period_ns,0.943
+monkfish_ring_wide,power_mw,115.708
+monkfish_ring_wide,setup_slack_ns,0.040567
+monkfish_ring_wide,synth_cells,16741
+monkfish_ring_wide,timed_endpoints,98370
+monkfish_ring_wide,wire_length_um,641735
 ring_tile,bench_aging_exact_misses,0
 ring_tile,bench_all_to_one_bound_pct,14.29
 ring_tile,bench_all_to_one_pct,4.2
