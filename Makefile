@@ -116,7 +116,8 @@ signoff-top-level: top-eco top-gds top-final-report tree
 
 # The derivative's own checks are the block's, on its final netlist and database, with their bad inputs.
 signoff-wide-own:
-	$(MAKE) -k $(SIGNOFF_FINAL) TOP_LEVEL=monkfish_ring_wide signoff-own-block signoff-own-block-bad
+	$(MAKE) -k $(SIGNOFF_FINAL) TOP_LEVEL=monkfish_ring_wide signoff-own-block signoff-own-block-bad \
+		check-sram-derate check-sram-derate-bad
 
 SIGNOFF_CONFIG_signoff-tile-standard = ring_tile
 SIGNOFF_CONFIG_signoff-tile-1200 = ring_tile_1200

@@ -782,3 +782,26 @@ signoff-own-block: check-scan-shift-block check-mbist-netlist check-reset-x chai
 
 signoff-own-block-bad: check-scan-shift-block-bad check-mbist-netlist-bad check-mbist-idcode-bad check-reset-x-bad \
 	chains-block-bad check-cell-shares-block-bad check-ir-shift-block-bad check-flat-timing-bad
+
+# SRAM DERATE
+# Every mode file of the level reads on its synthesized netlist, with the derate of its typical-only SRAM
+# view on the level's own macro. The bad input is the standard block's func constraints on the
+# derivative, whose derate names a macro that the derivative lacks, so the constraints must stop.
+CHECK_DERATE = $(CHECK_DIR)/derate_$(TOP_LEVEL)
+check_derate = mkdir -p $(CHECK_DERATE) && DERATE_LIBS="$(FLOW_LIBS_SS) $(TOP_SRAM_LIB) $(TOP_TILE_LIB)" \
+	DERATE_NETLIST=$(TOP_DIR)/synth/$(TOP_LEVEL).v DERATE_TOP=$(TOP_LEVEL) DERATE_SRAM=$(TOP_SRAM) \
+	DERATE_SDC="$(1)" $(TOOLS_PNR) scripts/sram_derate.tcl > $(CHECK_DERATE)/$(2).log 2>&1
+
+.PHONY: check-sram-derate check-sram-derate-bad
+check-sram-derate: $(TOP_DIR)/synth/$(TOP_LEVEL).v | $(FLOW_LIBS_SS)
+	@$(call check_derate,$(foreach mode,$(TOP_MODES),$(TOP_SDC)_$(mode).sdc),modes); status=$$?; \
+		grep '^derate:' $(CHECK_DERATE)/modes.log; [ $$status -eq 0 ]
+
+check-sram-derate-bad: $(TOP_DIR)/synth/$(TOP_LEVEL).v | $(FLOW_LIBS_SS)
+	@test "$(TOP_LEVEL)" = monkfish_ring_wide || { echo "checks: the derate's bad input is for the derivative"; exit 1; }
+	@if $(call check_derate,constraints/monkfish_ring_func.sdc,bad); then \
+		echo "checks: the derivative read the standard's derate without stopping"; exit 1; fi
+	@grep '^derate:' $(CHECK_DERATE)/bad.log
+	@grep -q 'no library cell fakeram_256x128 for the SRAM derate' $(CHECK_DERATE)/bad.log \
+		|| { echo "checks: the standard's constraints failed on the derivative for another reason"; exit 1; }
+	@echo "checks: the derivative's libraries refused the standard's SRAM derate, as they must"
