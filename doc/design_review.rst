@@ -9,8 +9,8 @@ first placements, and each names the run that found it. Rows E1 to E8 come from 
 1.3's clock and scan changes (the tile clock aim, the tile's tree cells and the tile chains stitched
 along the tree), worked on the plan alone. Rows W1 to W3 come from the review of the wide-memory
 derivative ``monkfish_ring_wide`` of Release 1.5, worked on the plan alone, and rows W4 and W5 from a
-review of the RTL that brought it in. No run of the derivative has been made yet, so every covering run
-of rows W1 to W5 is still to come.
+review of the RTL that brought it in. Their covering runs are on the development build of Release 1.5;
+the release run of the five configurations is still to come.
 
 .. list-table::
    :header-rows: 1
@@ -287,10 +287,11 @@ of rows W1 to W5 is still to come.
        standard's macros stand in generate blocks named as their former wrappers, and synthesis of the
        new RTL gave a netlist equal byte for byte to Release 1.4's release build, a comparison not yet kept
        as a run record. The testbench's status length and fault paths follow the level.
-     - To come: the equivalence record of both levels against the netlists that Release 1.4's layouts
-       were built from, the four standard configurations at SIGNOFF PASS in the release run, and the
-       testbench's MBIST runs on the derivative (``trst`` with a cell of ``u_bank1.u_sram.u_macro``
-       stuck, ``mbist_traffic`` with one of ``u_bank2.u_sram.u_macro``).
+     - equiv-release-1: both levels' netlists are equivalent and byte-equal to Release 1.4's, and the
+       standard's layout rebuilds byte-equal to 1.4's. The testbench's MBIST runs on the derivative fault
+       each macro in turn (``make bench-verilator-wide``, 20 runs) and, in sign-off's bench, all four and
+       then bank 2 alone. To come: the four standard configurations at SIGNOFF PASS in the release run
+       (the standard tile passed under the release bars on the development build).
    * - W2
      - The standard's limits count ``fakeram_256x128`` at 4 mW and nothing else, so each
        ``fakeram7_256x256`` would count 2.98 mW in place of 6.98 mW, 16 mW short in power and in the
@@ -300,9 +301,8 @@ of rows W1 to W5 is still to come.
      - The derivative's own limits count ``fakeram7_256x256`` at 4 mW and are otherwise the standard
        grade's. Its mode constraints name their macro for the derate, and the ports' constraints stop
        with an error when the derate matches no library cell.
-     - To come: the derivative's power breakdown with its macro group at 6.98 mW a macro, and the
-       constraints refusing a bad input. The breakdown script still accepts ``fakeram_256x128`` alone in
-       the limits, so it must learn the derivative's macro first.
+     - The derivative's power breakdown gives 6.981 mW a macro (wide-so-1), and ``make
+       check-sram-derate-bad`` shows the standard's constraints stopping on the derivative's libraries.
    * - W3
      - Both macro views draw 2.98 mW, so four fewer macros save 4 x 6.98 = 27.92 mW and the derivative
        should draw about 115.8 mW. A goal that took off only the four 4 mW counts (127.76 mW) left
@@ -310,8 +310,9 @@ of rows W1 to W5 is still to come.
      - low
      - The power goal is 116.5 mW, which leaves 0.67 mW for the new bank wiring. We recomputed the
        macro figures from both Liberty views (Monkfish-RING plan, Wide-memory derivative).
-     - To come: the power goal in the derivative's sign-off configuration, and its power breakdown by
-       group beside the standard's.
+     - The goal of 116.5 mW in the derivative's configuration passed at 115.71 mW (wide-hold-1), and
+       wide-so-1 gives the breakdown by group beside the standard's. The hold buffers took 0.57 mW more
+       than the standard's, most of the 0.67 mW.
    * - W4
      - The final-netlist MBIST check is written for the standard alone. Its testbench instantiates
        ``monkfish_ring``, scans 74 status bits and reads eight pass flags at 2 + m and addresses at
@@ -323,8 +324,9 @@ of rows W1 to W5 is still to come.
      - high
      - The check takes the level's top, status length (38), macro count (4) and address field (6 + 8 m),
        puts its stuck bit into ``fakeram7_256x256`` at ``u_bank2.u_sram.u_macro``, and knows
-       0x14D5_7001. The hand-off's stuck-cell session names a macro from 0 to 3. Not yet made.
-     - To come: ``check-mbist-netlist`` and its bad inputs on the derivative's final netlist.
+       0x14D5_7001. The hand-off's stuck-cell session names a macro from 0 to 3.
+     - ``check-mbist-netlist`` on the derivative's final netlist: 3,860 cycles reading 0x14D5_7001, every
+       macro passing, a stuck bit refused in macro 2 alone, and the standard's IDCODE refused.
    * - W5
      - The derivative's plan put its MBIST sequence at about 4,500 ring cycles from power-up, the
        standard's 5,239 less 36 TCK cycles of one shorter status scan. The 5,239 cycles count from the
@@ -333,7 +335,7 @@ of rows W1 to W5 is still to come.
        about 5,210 from power-up. Our own plan also gave the 5,239 cycles as counted from power-up.
      - low
      - The plan derives both counts from the check's sequence.
-     - To come: the derivative's MBIST netlist run (W4), which must give 3,860 cycles.
+     - The derivative's MBIST netlist run gave 3,860 cycles (W4).
 
 A high fault loses or corrupts records, breaks a port protocol, blocks a stop or misses a sign-off
 target. A medium fault costs throughput, area or test access without losing data.

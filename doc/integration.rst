@@ -973,10 +973,10 @@ The chip sees these differ:
      - bits 5:2 all 1
    * - power on the saturated workload
      - 143.76 mW (release-8)
-     - about 115.8 mW estimated, goal 116.5 mW
+     - 115.71 mW, goal 116.5 mW (wide-hold-1, development build)
    * - chains
      - 1,597 to 1,599 scan cells (checks-2)
-     - 1,595 or 1,596 planned, in the chain definitions of its own hand-off
+     - 1,595 or 1,596 scan cells, 34 lockup latches, in the chain definitions of its own hand-off
    * - timing models
      - Release 1.4's
      - its own, from its own layout
@@ -987,9 +987,11 @@ the start to the end of the scan that finds the session done. The hand-off's stu
 one of macros 0 to 3.
 
 Every timing arc of the derivative, in particular the AHB clock-to-output and the engine setup arcs,
-comes from its own layout, so the chip must re-time the block with the derivative's models. We give no
-arc figures here. They come from the derivative's hand-off run, which has not been made.
+comes from its own layout, so the chip must re-time the block with the derivative's models. On the
+derivative's first layout, its SS model against the standard's gave engine clock-to-output arcs from
+-43.7 to +226.3 ps (the large ones on ``eng*_out_tvalid``), engine hold +1.4 to +26.6 ps, engine setup
+-23.6 to +0.5 ps and AHB clock-to-output -267 to +206 ps (``make handoff-wide-lib-compare``). The
+release's hand-off will give the figures of its own layout.
 
-The derivative has not been laid out or signed off yet. Its power figure is an estimate from the macros'
-Liberty views and Release 1.4's breakdown (Monkfish-RING plan, Wide-memory derivative), and no drop,
-timing, chain or MBIST figure of it has been measured.
+The derivative's figures come from its development build and are not yet those of a release run
+(wide-so-1, wide-hold-1). Its hold buffers take 4.5% of its own cell area against the 3.0% target.

@@ -684,9 +684,12 @@ whole records in one ``fakeram7_256x256`` (256 words of 256 bits, 33.25 x 84 um)
 and the outline, pins, supply pins, bumps, ports, function, queue capacity, bank rows, arbiter, credits and
 refill stages are the standard's. It runs at 1.06 GHz only.
 
-Its layout has not been run yet. The figures below are plan figures, derived from the two macros' LEF and
-Liberty views, the block's tracks and the standard's runs, which they name. The layout will confirm or
-correct them, and its figures will name their runs.
+The figures below are plan figures, derived from the two macros' LEF and Liberty views, the block's
+tracks and the standard's runs, which they name. The layout placed the macros as planned here (banks 0
+and 1 mirrored at their west end, banks 2 and 3 upright at their east end, the pin edges facing the
+centre block), and its figures are in wide-place-1, wide-route-1, wide-so-1 and wide-hold-1. Its hold
+buffers, 4.5% of its own cell area, exceed the 3.0% target, since its tiles' flops lie early at FF on
+global routes (wide-hold-1).
 
 Macro place and orientation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
