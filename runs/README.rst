@@ -920,6 +920,16 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - 0
      - 5,757
      - `wide-hold-1 <wide-hold-1.rst>`_
+   * - wide-so-2
+     - monkfish_ring_wide
+     - the second layout signed off with ``--release`` on the development build: SIGNOFF PASS, 31 passed; own checks but the hold target pass
+     - +40.6 (sign-off)
+     - 0
+     - +12.8 at FF (sign-off)
+     -
+     - 0
+     - 5,757
+     - `wide-so-2 <wide-so-2.rst>`_
 
 Pictures of the placed levels from place-2 (the derivative's from wide-place-1), of the routed levels of
 Release 1.1 (signoff-5 and signoff-top-6, the spares in), and drop-1's drop maps around the block's worst
