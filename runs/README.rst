@@ -930,6 +930,16 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - 0
      - 5,757
      - `wide-so-2 <wide-so-2.rst>`_
+   * - ci-7
+     - both
+     - CI in a fresh clone of 7e44cfc: 11 passed, the 3 mutant steps failed on folders of a stopped earlier run and passed when run again
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ci-7 <ci-7.rst>`_
 
 Pictures of the placed levels from place-2 (the derivative's from wide-place-1), of the routed levels of
 Release 1.1 (signoff-5 and signoff-top-6, the spares in), and drop-1's drop maps around the block's worst
