@@ -55,8 +55,12 @@ the SRAM derate all passed, and each refused its bad input. The cell shares fail
 Not done
 --------
 
-- This is not a release run: the build folder holds earlier stages and runs, and the standard block's
-  configurations were not run again here.
+- This is not a release run: the build folder holds earlier stages and runs.
+
+The standard block's configuration at 1.06 GHz was run again afterwards in the same folder, on Release
+1.4's layout with the new RTL, bench and scripts (``signoff run signoff/monkfish_ring.toml -j 10
+--release``, 23 min 8 s): ``SIGNOFF PASS monkfish_ring: 31 passed``, record 66 of 66, setup +128.1 ps,
+hold +15.4 ps, 143.76 mW, drop 1.118% VDD and 0.987% VSS, as in release-8.
 - The hand-off (``make handoff``, its read-back and bad input, the LEF comparisons against the
   standard's LEF and Release 1.4's, and the SS model's listing against the standard's) ran on this
   layout's final database in a build folder of its own, before these sign-off runs.
