@@ -64,3 +64,13 @@ hold +15.4 ps, 143.76 mW, drop 1.118% VDD and 0.987% VSS, as in release-8.
 - The hand-off (``make handoff``, its read-back and bad input, the LEF comparisons against the
   standard's LEF and Release 1.4's, and the SS model's listing against the standard's) ran on this
   layout's final database in a build folder of its own, before these sign-off runs.
+
+The 1.2 GHz tile's configuration, run next (``signoff run signoff/ring_tile_1200.toml -j 10 --release``),
+failed: ``SIGNOFF FAIL ring_tile_1200 (not signed off): 23 passed; failed: bench, coverage, mutants,
+gatesim, record``. Its bench's ``starve_ring`` run at 833 ps reported::
+
+    BENCH ERROR t=24674593 ring cycle 29621: eng_in_tready 11111111 while ring_rst_n is low
+    BENCH ERROR t=24674593 ring cycle 29621: ring came up 581 cycles after ring_rst_n rose
+
+during the reserved runs at stop 4, and the record misses 21 figures that the failed run did not print.
+The same run passes at 943 ps. Its cause was not found.
