@@ -55,8 +55,8 @@ set_output_delay {*}$outside -max [dict get $budget stat_out] [get_ports stat_*]
 set_output_delay {*}$outside -min -20 [get_ports stat_*]
 
 # RESETS
-set_input_delay {*}$outside -max [dict get $budget rst_in] [get_ports {ring_rst ring_rst_early}]
-set_input_delay {*}$outside -min 20 [get_ports {ring_rst ring_rst_early}]
+set_input_delay {*}$outside -max [dict get $budget rst_in] [get_ports {ring_rst ring_rst_early eng_rst_early}]
+set_input_delay {*}$outside -min 20 [get_ports {ring_rst ring_rst_early eng_rst_early}]
 
 # SCAN
 if {$tile_mode eq "shift"} {

@@ -29,6 +29,11 @@
       "port": "ring_rst_early",
       "active": "high",
       "sync": true
+    },
+    {
+      "port": "eng_rst_early",
+      "active": "high",
+      "sync": true
     }
   ],
   "bench": {

@@ -21,7 +21,7 @@ set pin_width(M6) 0.032
 set pins(west) {ring_in_slot ring_in_token}
 set pins(east) {ring_out_slot ring_out_token}
 set pins(north) {eng_in_tdata eng_in_tvalid eng_in_tready eng_out_tdata eng_out_tvalid eng_out_tready}
-set pins(south_west) {spill_valid spill_data spill_credit cfg_age_limit cfg_class2_fill stop_id ring_rst ring_rst_early}
+set pins(south_west) {spill_valid spill_data spill_credit cfg_age_limit cfg_class2_fill stop_id ring_rst ring_rst_early eng_rst_early}
 set pins(south_centre) ring_clk
 set pins(south_east) {scan_en test_mode scan_in scan_out stat_delivered stat_spilled stat_refilled stat_fill stat_class stat_starving stat_draining refill_req refill_valid refill_data}
 

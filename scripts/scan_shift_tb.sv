@@ -66,6 +66,7 @@ module scan_shift_tb;
     .ring_clk        (clk),
     .ring_rst        (1'b0),
     .ring_rst_early  (1'b0),
+    .eng_rst_early   (1'b0),
     .ring_in_slot    ('0),
     .ring_in_token   ('0),
     .ring_out_slot   (),

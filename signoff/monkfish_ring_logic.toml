@@ -110,14 +110,14 @@ scheme = "other"
 from = ["fab_rst_n"]
 to = ["u_registers.phase_q", "u_registers.write_q", "u_registers.ring_q", "u_registers.index_q", "u_registers.ready_q", "u_registers.resp_q", "u_registers.count_enable_q", "u_registers.clear_pending_q", "u_registers.age_limit_q", "u_registers.class2_fill_q", "u_registers.u_busy_sync.*"]
 modes = ["func", "mbist"]
-reason = "the path runs through the synchronizer's test_mode bypass, which at test_mode 0 passes only the synchronizer's output, so the pin acts by clearing the synchronizer without a clock. The register block's synchronous resets take that on the next fab_clk edge, and a flop that misses the edge is reset one cycle later, inside the minimum reset of 4 cycles. The release comes from the synchronizer on fab_clk"
+reason = "the path runs through the synchronizer's test_mode bypass, which at test_mode 0 passes only the synchronizer's output, so the pin acts by clearing the synchronizer without a clock. The fabric reset only clears the data phase and the configuration registers, all together and for at least 4 cycles, so a flop that misses the first edge is cleared at the next. The link reset of the crossing reaches the block only through its own two-flop synchronizer. The release comes from the synchronizer on fab_clk"
 
 [[crossing]]
 scheme = "other"
 from = ["ring_rst_n"]
 to = ["u_ring_registers.*", "u_mbist.*"]
 modes = ["func", "mbist"]
-reason = "the path runs through the ring reset synchronizer's test_mode bypass, which at test_mode 0 passes only the synchronizer's output, so the pin acts by clearing the synchronizer without a clock. The ring registers and the MBIST sequencer take that on the next ring_clk edge, inside the minimum reset, and the release comes from the synchronizer on ring_clk"
+reason = "the path runs through the ring reset synchronizer's test_mode bypass, which at test_mode 0 passes only the synchronizer's output, so the pin acts by clearing the synchronizer without a clock. The ring reset only clears the configuration copy, the counters and the session state, each group together and for at least 4 cycles. The link resets of the crossings reach both units only through their own two-flop synchronizers. The release comes from the synchronizer on ring_clk"
 
 [[crossing]]
 scheme = "other"
@@ -129,9 +129,9 @@ reason = "the path runs through the tck reset synchronizer's test_mode bypass, w
 [[crossing]]
 scheme = "other"
 from = ["ring_rst_n"]
-to = ["reset_hold_q", "reset_early_q", "reset_final_q"]
+to = ["reset_hold_q", "reset_early_q", "reset_final_q", "eng_reset_hold_q", "eng_reset_early_q"]
 modes = ["func", "mbist"]
-reason = "the ring reset's distribution stages are set by the pin without a clock, so that no tile runs from its power-up state. Their set is released while the ring reset synchronizer still holds their inputs at 1, so they cannot go metastable, and they then release one cycle apart on ring_clk"
+reason = "the ring reset's distribution stages, and the engine ports' stages beside them, are set by the pin without a clock, so that no tile runs from its power-up state. Their set is released while the ring reset synchronizer still holds their inputs at 1, so they cannot go metastable, and they then release one cycle apart on ring_clk"
 
 [[crossing]]
 scheme = "other"

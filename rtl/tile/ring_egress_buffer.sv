@@ -5,7 +5,7 @@ module ring_egress_buffer #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
-  input  logic                     rst_early,
+  input  logic                     eng_rst_early,     // ring reset without the MBIST session
   input  logic                     scan_en,
 
   // CLAIMS
@@ -42,6 +42,7 @@ module ring_egress_buffer #(
   logic [RECORD_WIDTH-1:0]                 fifo_head;
   logic                                    output_load;
   logic                                    valid_q;
+  logic                                    valid_next;
   logic [RECORD_WIDTH-1:0]                 output_record;
   logic [2:0]                              claimed;
   logic [2:0]                              claimed_kept;
@@ -50,13 +51,13 @@ module ring_egress_buffer #(
   // CLAIMS
   // A record counts from the decision to deliver it, or from its refill request, until the engine
   // takes it, so a refill never finds the buffer full. eng_out_tready only chooses between two counts
-  // that are formed ahead.
+  // that are formed ahead. A reset leaves the record on offer counted, since an MBIST session keeps it.
   assign claimed_kept = claimed + 3'(claim_deliver) + 3'(claim_refill);
   assign claimed_next = transfer ? claimed_kept - 3'd1 : claimed_kept;
 
   always_ff @(posedge clk)
     if (rst) begin
-      claimed <= 3'd0;
+      claimed <= 3'(valid_next);
       room <= 1'b1;
     end else begin
       claimed <= claimed_next;
@@ -111,29 +112,32 @@ module ring_egress_buffer #(
   assign eng_out_tdata = {1'b0, output_record[253:248], 1'b0, output_record[247:0]};
 
   // CONTROL
+  // An MBIST session resets the tile but leaves the record on offer until the engine takes it, as
+  // AXI4-Stream requires. Only the ring reset itself clears it.
+  assign valid_next = !eng_rst_early && (fifo_ready || (eng_out_tvalid && !eng_out_tready));
+
   always_ff @(posedge clk)
-    if (rst | rst_early)
-      valid_q <= 1'b0;
-    else
-      valid_q <= fifo_ready | (eng_out_tvalid & ~eng_out_tready);
+    valid_q <= valid_next;
 
   // The ring reset asserts without a clock, so valid falls with it at once
-  assign eng_out_tvalid = valid_q & ~rst_early;
+  assign eng_out_tvalid = valid_q & ~eng_rst_early;
 
   always_ff @(posedge clk)
     if (rst) begin
       write_position <= FIFO_DEPTH'(1);
       read_position <= FIFO_DEPTH'(1);
       fifo_valid <= '0;
-      stat_delivered <= 1'b0;
     end else begin
       if (write)
         write_position <= {write_position[FIFO_DEPTH-2:0], write_position[FIFO_DEPTH-1]};
       if (output_load)
         read_position <= {read_position[FIFO_DEPTH-2:0], read_position[FIFO_DEPTH-1]};
       fifo_valid <= (fifo_valid & ~(read_position & {FIFO_DEPTH{output_load}})) | fifo_write;
-      stat_delivered <= transfer;
     end
+
+  // A record that the engine takes during a session is counted too
+  always_ff @(posedge clk)
+    stat_delivered <= transfer;
 
 `ifndef SYNTHESIS
   // CHECKS

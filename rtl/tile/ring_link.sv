@@ -161,10 +161,11 @@ module ring_link #(
 
   assign link_in_header = {link_in_valid, link_in_dest, link_in_source};
 
-  // The reserve bit is left out because a starving stop may set it on a passing record.
+  // The reserve bit is left out because a starving stop may set it on a passing record. A reset at the
+  // edge in between clears the decision stage, so that attempt is left out.
   property passing_record_leaves_in_two_cycles;
     @(posedge clk) disable iff (rst)
-      $past(link_in_valid) && !decision_consumed
+      !$past(rst) && $past(link_in_valid) && !decision_consumed
       |=> ring_out_slot[255:249] == $past(link_in_header, 2) && ring_out_slot[247:0] == $past(link_in_entry[247:0], 2);
   endproperty
 

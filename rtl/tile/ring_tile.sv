@@ -5,6 +5,7 @@ module ring_tile #(
   input  logic         ring_clk,
   input  logic         ring_rst,
   input  logic         ring_rst_early,
+  input  logic         eng_rst_early,    // ring_rst_early without the MBIST session
   input  logic [2:0]   stop_id,
 
   // WEST
@@ -265,7 +266,7 @@ module ring_tile #(
   ) u_egress_buffer (
     .clk             (ring_clk),
     .rst             (ring_rst),
-    .rst_early       (ring_rst_early),
+    .eng_rst_early   (eng_rst_early),
     .scan_en         (scan_en),
     .claim_deliver   (consume_deliver),
     .claim_refill    (claim_refill),

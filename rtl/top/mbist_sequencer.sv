@@ -31,27 +31,45 @@ module mbist_sequencer #(
   localparam logic [2:0] DRAIN_CYCLES = 3'd7;  // last read to its compare result
   localparam int         FAIL_LATENCY = 5;     // operation to mbist_fail register
 
+  // LINK RESET
+  // The link reset asserts without a ring_clk edge, so the followers below take it through a synchronizer
+  // of their own and never see it directly.
+  logic link_reset_sync;
+
+  synchronizer #(.WIDTH(1)) u_link_reset_sync (
+    .clk      (clk),
+    .reset_n  (1'b1),
+    .data_in  (link_reset),
+    .data_out (link_reset_sync)
+  );
+
   // START FOLLOWER
+  // The start takes one stage more than the link reset, because the TAP clears its toggle without a clock
+  // in the same reset. The reset then reaches start_edge first, and the cleared toggle is never taken
+  // as a start.
   logic start_sync;
+  logic start_late_q;
   logic start_seen_q;
   logic start_edge;
 
   synchronizer #(.WIDTH(1)) u_start_sync (
     .clk      (clk),
-    .reset_n  (!link_reset),
+    .reset_n  (!link_reset_sync),
     .data_in  (start_toggle),
     .data_out (start_sync)
   );
 
   always_ff @(posedge clk) begin
-    if (link_reset) begin
+    if (link_reset_sync) begin
+      start_late_q <= 1'b0;
       start_seen_q <= 1'b0;
     end else begin
-      start_seen_q <= start_sync;
+      start_late_q <= start_sync;
+      start_seen_q <= start_late_q;
     end
   end
 
-  assign start_edge = start_sync != start_seen_q && !link_reset;
+  assign start_edge = start_late_q != start_seen_q && !link_reset_sync;
 
   // SESSION STATE
   typedef enum logic [1:0] {
@@ -188,13 +206,13 @@ module mbist_sequencer #(
 
   synchronizer #(.WIDTH(1)) u_request_sync (
     .clk      (clk),
-    .reset_n  (!link_reset),
+    .reset_n  (!link_reset_sync),
     .data_in  (status_request),
     .data_out (request_sync)
   );
 
   always_ff @(posedge clk) begin
-    if (link_reset) begin
+    if (link_reset_sync) begin
       ack_q <= 1'b0;
     end else begin
       ack_q <= request_sync;

@@ -79,6 +79,21 @@
     end
   end
 
+  // The engine ports' reset leaves the MBIST hold out, so that a session keeps each record that a tile
+  // has on offer at eng_out until the engine takes it. It runs beside the first two stages.
+  logic       eng_reset_hold_q;
+  logic [7:0] eng_reset_early_q;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      eng_reset_hold_q  <= 1'b1;
+      eng_reset_early_q <= '1;
+    end else begin
+      eng_reset_hold_q  <= !ring_reset_n;
+      eng_reset_early_q <= {8{eng_reset_hold_q}};
+    end
+  end
+
   // RING
   logic [7:0][255:0] ring_slot;
   logic [7:0][15:0]  ring_token;
@@ -140,6 +155,7 @@
     .ring_clk        (ring_clk),
     .ring_rst        (reset_final_q[0]),
     .ring_rst_early  (reset_early_q[0]),
+    .eng_rst_early   (eng_reset_early_q[0]),
     .scan_in         (scan_in[3:0]),
     .scan_out        (tile_scan_out[0]),
     .scan_en         (scan_en),
@@ -176,6 +192,7 @@
     .ring_clk        (ring_clk),
     .ring_rst        (reset_final_q[1]),
     .ring_rst_early  (reset_early_q[1]),
+    .eng_rst_early   (eng_reset_early_q[1]),
     .scan_in         (scan_in[7:4]),
     .scan_out        (tile_scan_out[1]),
     .scan_en         (scan_en),
@@ -212,6 +229,7 @@
     .ring_clk        (ring_clk),
     .ring_rst        (reset_final_q[2]),
     .ring_rst_early  (reset_early_q[2]),
+    .eng_rst_early   (eng_reset_early_q[2]),
     .scan_in         (scan_in[11:8]),
     .scan_out        (tile_scan_out[2]),
     .scan_en         (scan_en),
@@ -248,6 +266,7 @@
     .ring_clk        (ring_clk),
     .ring_rst        (reset_final_q[3]),
     .ring_rst_early  (reset_early_q[3]),
+    .eng_rst_early   (eng_reset_early_q[3]),
     .scan_in         (scan_in[15:12]),
     .scan_out        (tile_scan_out[3]),
     .scan_en         (scan_en),
@@ -284,6 +303,7 @@
     .ring_clk        (ring_clk),
     .ring_rst        (reset_final_q[4]),
     .ring_rst_early  (reset_early_q[4]),
+    .eng_rst_early   (eng_reset_early_q[4]),
     .scan_in         (scan_in[19:16]),
     .scan_out        (tile_scan_out[4]),
     .scan_en         (scan_en),
@@ -320,6 +340,7 @@
     .ring_clk        (ring_clk),
     .ring_rst        (reset_final_q[5]),
     .ring_rst_early  (reset_early_q[5]),
+    .eng_rst_early   (eng_reset_early_q[5]),
     .scan_in         (scan_in[23:20]),
     .scan_out        (tile_scan_out[5]),
     .scan_en         (scan_en),
@@ -356,6 +377,7 @@
     .ring_clk        (ring_clk),
     .ring_rst        (reset_final_q[6]),
     .ring_rst_early  (reset_early_q[6]),
+    .eng_rst_early   (eng_reset_early_q[6]),
     .scan_in         (scan_in[27:24]),
     .scan_out        (tile_scan_out[6]),
     .scan_en         (scan_en),
@@ -392,6 +414,7 @@
     .ring_clk        (ring_clk),
     .ring_rst        (reset_final_q[7]),
     .ring_rst_early  (reset_early_q[7]),
+    .eng_rst_early   (eng_reset_early_q[7]),
     .scan_in         (scan_in[31:28]),
     .scan_out        (tile_scan_out[7]),
     .scan_en         (scan_en),

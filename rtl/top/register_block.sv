@@ -37,6 +37,20 @@ module register_block #(
 
   localparam logic [31:0] ID_VALUE = 32'h4d4b_5201;
 
+  // LINK RESET
+  // The link reset asserts without a fab_clk edge, so the data phase, the decode and the crossing take it
+  // through a synchronizer of their own and never see it directly. The ring side clears its acknowledges
+  // from its own synchronized copy, at least two ring_clk cycles after the reset asserts, so this copy is
+  // seen no later than a cleared acknowledge, and the data phase gives it priority.
+  logic link_reset_sync;
+
+  synchronizer #(.WIDTH(1)) u_link_reset_sync (
+    .clk      (clk),
+    .reset_n  (1'b1),
+    .data_in  (link_reset),
+    .data_out (link_reset_sync)
+  );
+
   // CROSSING SYNCHRONIZERS
   logic config_ack_sync;
   logic read_ack_sync;
@@ -44,7 +58,7 @@ module register_block #(
 
   synchronizer #(.WIDTH(2)) u_ack_sync (
     .clk      (clk),
-    .reset_n  (!link_reset),
+    .reset_n  (!link_reset_sync),
     .data_in  ({read_ack, config_ack}),
     .data_out ({read_ack_sync, config_ack_sync})
   );
@@ -74,7 +88,7 @@ module register_block #(
     fabric_hit   = ahb_haddr[11:5] == 7'd0 && ahb_haddr[4:2] <= 3'd4;
     ring_hit     = ahb_haddr[11:7] == 5'b00010;
     fabric_index = ahb_haddr[4:2];
-    access_error = !word_access || !(fabric_hit || ring_hit) || (ring_hit && link_reset);
+    access_error = !word_access || !(fabric_hit || ring_hit) || (ring_hit && link_reset_sync);
   end
 
   // DATA PHASE
@@ -129,7 +143,7 @@ module register_block #(
 
         // A ring reset while the read is in the ring domain ends it with ERROR
         WAIT: begin
-          if (link_reset) begin
+          if (link_reset_sync) begin
             phase_q <= ERROR;
             resp_q  <= 1'b1;
           end else if (!waiting) begin
@@ -180,7 +194,7 @@ module register_block #(
       end
       if (write_q && index_q == 3'd1 && ahb_hwdata[1]) begin
         clear_pending_q <= 1'b1;
-      end else if (!link_reset && !config_busy && dirty_q) begin
+      end else if (!link_reset_sync && !config_busy && dirty_q) begin
         clear_pending_q <= 1'b0;
       end
     end
@@ -190,7 +204,7 @@ module register_block #(
   // The whole configuration is sent again after a fabric reset and each time
   // the ring leaves reset, because the ring copy returns to its reset values.
   always_ff @(posedge clk) begin
-    if (link_reset) begin
+    if (link_reset_sync) begin
       config_toggle <= 1'b0;
       dirty_q       <= 1'b1;
     end else if (!config_busy && dirty_q) begin
@@ -202,7 +216,7 @@ module register_block #(
   end
 
   always_ff @(posedge clk) begin
-    if (!link_reset && !config_busy && dirty_q) begin
+    if (!link_reset_sync && !config_busy && dirty_q) begin
       config_payload <= {clear_pending_q, count_enable_q, age_limit_q, class2_fill_q};
     end
   end
@@ -211,7 +225,7 @@ module register_block #(
   logic [31:0] ring_data_q;
 
   always_ff @(posedge clk) begin
-    if (link_reset) begin
+    if (link_reset_sync) begin
       read_toggle <= 1'b0;
     end else if (ahb_hready && access && ring_hit && !ahb_hwrite && !access_error) begin
       read_toggle <= !read_toggle;
@@ -225,18 +239,9 @@ module register_block #(
   end
 
   always_ff @(posedge clk) begin
-    if (phase_q == WAIT && !ahb_hready && !link_reset && !waiting) begin
+    if (phase_q == WAIT && !ahb_hready && !link_reset_sync && !waiting) begin
       ring_data_q <= read_data;
     end
-  end
-
-  // STATUS SAMPLE
-  // The reset seen here comes from a synchronizer that test_mode bypasses to the pin, so it is read
-  // through a register to keep the pin off any path to ahb_hrdata.
-  logic ring_reset_q;
-
-  always_ff @(posedge clk) begin
-    ring_reset_q <= link_reset;
   end
 
   // READ DATA
@@ -249,7 +254,7 @@ module register_block #(
         3'd1:    ahb_hrdata = {31'd0, count_enable_q};
         3'd2:    ahb_hrdata = {24'd0, age_limit_q};
         3'd3:    ahb_hrdata = {24'd0, class2_fill_q};
-        3'd4:    ahb_hrdata = {29'd0, mbist_busy_sync, dirty_q || config_busy, ring_reset_q};
+        3'd4:    ahb_hrdata = {29'd0, mbist_busy_sync, dirty_q || config_busy, link_reset_sync};
         default: ahb_hrdata = 32'd0;
       endcase
     end

@@ -27,6 +27,19 @@ module ring_registers (
   input  logic [7:0]       stat_draining
 );
 
+  // LINK RESET
+  // The link reset asserts without a ring_clk edge, so the followers take it through a synchronizer of
+  // their own and never see it directly. The fabric side clears its toggles from its own synchronized
+  // copy, at least two fab_clk cycles later, so this side is in reset before they change.
+  logic link_reset_sync;
+
+  synchronizer #(.WIDTH(1)) u_link_reset_sync (
+    .clk      (clk),
+    .reset_n  (1'b1),
+    .data_in  (link_reset),
+    .data_out (link_reset_sync)
+  );
+
   // CONFIGURATION FOLLOWER
   logic config_sync;
   logic read_sync;
@@ -37,7 +50,7 @@ module ring_registers (
 
   synchronizer #(.WIDTH(2)) u_request_sync (
     .clk      (clk),
-    .reset_n  (!link_reset),
+    .reset_n  (!link_reset_sync),
     .data_in  ({read_toggle, config_toggle}),
     .data_out ({read_sync, config_sync})
   );
@@ -45,7 +58,7 @@ module ring_registers (
   assign config_load = config_sync != config_seen_q;
 
   always_ff @(posedge clk) begin
-    if (link_reset) begin
+    if (link_reset_sync) begin
       config_seen_q <= 1'b0;
     end else begin
       config_seen_q <= config_sync;
@@ -115,7 +128,7 @@ module ring_registers (
   logic read_ack_q;
 
   always_ff @(posedge clk) begin
-    if (link_reset) begin
+    if (link_reset_sync) begin
       read_seen_q <= 1'b0;
       read_ack_q  <= 1'b0;
     end else begin
