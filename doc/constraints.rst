@@ -252,7 +252,7 @@ never repaired for speed, so the split assumes 400 ps for it, to be met by the b
      - -20 and 563
      - -20 and 455
      - 348
-   * - ``ring_rst``, ``ring_rst_early``
+   * - ``ring_rst``, ``ring_rst_early``, ``eng_rst_early``
      - up to 186
      - 20 and 350
      - 20 and 240
@@ -269,8 +269,8 @@ its first 73 ps with the tile's clock pin, and the 5% derates on the rest cost t
 a tile that met its budget by 10 ps still missed by 7 ps on ``eng_in_tvalid`` in the block.
 
 Each budget at 833 leaves the tile no more room than the one at 943 does, so a tile that meets 833 ps
-meets the standard grade's budgets too. ``ring_rst_early`` reaches ``eng_in_tready`` and
-``eng_out_tvalid`` through three gates, so that path has 833 less 30, 240 and 420, or 143 ps in the tile,
+meets the standard grade's budgets too. ``ring_rst_early`` reaches ``eng_in_tready``, and
+``eng_rst_early`` reaches ``eng_out_tvalid``, through three gates, so that path has 833 less 30, 240 and 420, or 143 ps in the tile,
 as at 943 (943 less 30, 350 and 420). The reset budget of 240 ps covers the 186 ps that the top took.
 Where the top took more than its share on 1.3 (the SRAM read into ``refill_data``, the configuration
 and the slowest engine inputs), the block repairs those paths at 833 ps, since it is timed with the
@@ -298,7 +298,7 @@ on outputs, as on the ring links.
      - in
      - 20 and 350
      - 563 from pin to register
-   * - ``ring_rst``, ``ring_rst_early``
+   * - ``ring_rst``, ``ring_rst_early``, ``eng_rst_early``
      - in
      - 20 and 350
      - 563, for the reset's buffer tree to every register

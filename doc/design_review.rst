@@ -167,7 +167,8 @@ the release run of the five configurations is still to come.
        could be 1 while ``ring_rst_n`` was low (bench-1).
      - high
      - The distribution stages assert with the reset synchronizer, without a clock, and release one
-       cycle apart. The tile gates ``eng_in_tready`` and ``eng_out_tvalid`` with ``ring_rst_early``.
+       cycle apart. The tile gates ``eng_in_tready`` with ``ring_rst_early`` and ``eng_out_tvalid`` with
+       ``eng_rst_early``, its copy without the MBIST hold.
      - Every testbench run with the design's assertions on, ``reset`` and ``reset_sweep`` among them:
        all twelve pass from an all-zero start (signoff-top-4, and again in release-1 and ci-3).
        Gate-level simulation in sign-off: all twelve pass on the synthesized and final netlists of both levels from

@@ -630,9 +630,9 @@ The manufacturer field of IDCODE reads 0x000 and is to be set at integration. It
 TAP's RTL, so setting it is an RTL change.
 
 ``MBIST_STATUS`` holds busy in bit 0, done in bit 1, the pass flag of macro m in bit 2 + m and the first
-failing address of macro m in bits 10 + 8 m to 17 + 8 m. Macro 2b is ``u_bank<b>.u_sram_lo.u_macro``,
-with record bits 127:0 of bank b, and macro 2b + 1 is ``u_bank<b>.u_sram_hi.u_macro``, with bits
-255:128.
+failing address of macro m in bits 10 + 8 m to 17 + 8 m, 0 for a macro that passes. Macro 2b is
+``u_bank<b>.u_sram_lo.u_macro``, with record bits 127:0 of bank b, and macro 2b + 1 is
+``u_bank<b>.u_sram_hi.u_macro``, with bits 255:128.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -643,7 +643,9 @@ netlist check (``make check-mbist-netlist``) applies this sequence:
 #. Release ``ring_rst_n``, ``fab_rst_n`` and ``trst_n``. A start during a ring reset is ignored.
 #. From Run-Test/Idle, scan the instruction ``MBIST_CTRL``. Capture-IR shifts out 0b0001.
 #. Scan one data bit of 1. The session starts at Update-DR. It holds the tiles and bank controllers in
-   reset, so the engine ports stay idle and all queued records are discarded.
+   reset, so ``eng<e>_in_tready`` stays 0 and all queued records are discarded. A record on offer at
+   ``eng<e>_out`` stays offered until the engine takes it, during the session or after it, and is counted
+   in ``DELIVERED``.
 #. Scan the instruction ``MBIST_STATUS``.
 #. Scan the 74 status bits until busy is 0 and done is 1.
 #. Read the pass flags. Every macro passes when bits 9:2 are all 1.

@@ -133,10 +133,13 @@ Tokens and classes
 ------------------
 
 Token field ``d`` (bits ``2d+1:2d`` of the sideband) is rewritten by stop ``d`` in every slot that leaves
-it, with its own occupancy class. Other stops pass the field unchanged, so a field is at most one revolution
-(24 cycles) old. A stop's fill is the number of its records that have been spilled and have not yet
-entered its egress buffer, so staged spills, refills in flight and a record in the refill register count.
-The class written at link-out is that of the fill registered at the start of the cycle.
+it, with its own occupancy class. Other stops pass the field unchanged. A stop's fill is the number of its
+records that have been spilled and have not yet entered its egress buffer, so staged spills, refills in
+flight and a record in the refill register count. The stop's own field on ``ring_out_token`` is the class
+that ``stat_class`` showed in the cycle before, that of the fill and draining state three cycles before. A
+stop h stops downstream reads the field at its decision stage 3h - 2 cycles after it leaves, so the field
+is at most 22 cycles old when another stop reads it, and 25 cycles old when the stop reads its own field a
+revolution later.
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +161,8 @@ The class written at link-out is that of the fill registered at the start of the
      - none
 
 The highest class whose condition holds applies. A stop is draining from the first cycle in which its
-engine takes a record (``eng_out_tvalid`` and ``eng_out_tready`` both high) while its fill is above 0,
-until its fill is 0 again. Draining stops new records for the stop after a stall, so its queue empties at
+engine takes a record (``eng_out_tvalid`` and ``eng_out_tready`` both high) while its fill, as registered
+at the start of that cycle, is above 0, until its fill is 0 again. Draining stops new records for the stop after a stall, so its queue empties at
 the refill rate and direct delivery resumes.
 
 Ring stop rules
@@ -178,7 +181,7 @@ slot at its decision stage, by these rules.
    destination's class, read from the token field of the slot at the decision stage, admits it. The
    inserted record leaves with ``reserve`` 0.
 #. Records age by one each cycle from the cycle after ingress, also in the injection queue, and saturate at
-   ``AGE_LIMIT``. A record is aged when its age is at least ``AGE_LIMIT``.
+   255. A record is aged when its age is at least ``AGE_LIMIT``.
 #. A stop is starving in a cycle when its oldest eligible record is aged and the slot at its decision stage
    is not free for that record. The slot is also not free for it when it is reserved, or is a marked slot
    that the stop freed, while the stop holds off. While starving, the stop sets ``reserve`` in every valid
@@ -189,7 +192,8 @@ slot at its decision stage, by these rules.
 #. A reserved slot may be taken only by an aged eligible record of a stop that is not holding off. A stop
    that takes a reserved slot, or inserts into a marked slot that it freed, then holds off. Its hold-off
    count is loaded with 7 and falls by one for each reserved slot that passes its decision stage untaken,
-   and it holds off while the count is above 0. A reservation cleared under rule 8 does not count.
+   and it holds off while the count is above 0. A reservation cleared under rule 8 does not count. A slot
+   that the stop leaves reserved under rule 6 does not count either.
 #. A reserved slot that comes back to the stop named in its ``source`` field has gone a revolution
    untaken. That stop clears the reservation and treats it as an ordinary free slot.
 
@@ -259,7 +263,9 @@ Where requests meet
      - the first stop along the ring that is not holding off takes it
    * - MBIST started during traffic
      - the session holds the tiles and bank controllers in reset; every record in the ring, its stops and
-       the queues is discarded, and the ring restarts empty when the session ends
+       the queues is discarded, and the ring restarts empty when the session ends. A record on offer at
+       ``eng<e>_out`` stays offered until the engine takes it, during the session or after it, and is
+       counted in ``DELIVERED``
    * - an AHB access to a ring-domain register during a ring reset
      - ERROR response
    * - two AHB writes to configuration in quick succession
@@ -277,8 +283,9 @@ counters. It asserts without a clock edge through the reset synchronizer and its
 is active they stay 0, no transfer is accepted, and all records in flight are discarded. The ring's copy of the configuration returns to its
 reset values. Fabric registers keep their values, and AHB accesses to ring-domain registers end with
 ERROR. When the ring leaves reset, the register block sends its whole configuration again, and the ring
-runs on the reset values until it arrives. The ring leaves reset on one ``ring_clk`` cycle in every tile. The minimum length of
-``ring_rst_n`` is 32 ``ring_clk`` cycles, which covers the synchronizers into both other domains.
+runs on the reset values until it arrives. The ring leaves reset on one ``ring_clk`` cycle in every tile, and
+``eng<e>_in_tready`` rises at the fifth ``ring_clk`` edge after ``ring_rst_n`` rises, and at the third with
+``test_mode`` at 1. The minimum length of ``ring_rst_n`` is 32 ``ring_clk`` cycles, which covers the synchronizers into both other domains.
 
 ``fab_rst_n`` resets the AHB slave and the configuration registers to their reset values. The slave
 holds ``ahb_hreadyout`` at 0 while it is in reset, including the two ``fab_clk`` cycles of its reset
@@ -289,8 +296,9 @@ and the ring keeps its copy of the configuration until the register block sends 
 leaves reset. Its minimum length is 4 ``fab_clk`` cycles.
 
 ``trst_n`` resets the TAP controller to Test-Logic-Reset with IDCODE selected, whether or not ``tck``
-runs. A running MBIST session goes on, and its result can be read after the reset. Its minimum length is
-10 ns.
+runs. A running MBIST session goes on, and its result can be read after the reset. ``trst_n`` within 3
+``ring_clk`` cycles of the ``tck`` edge that leaves Update-DR may cancel that start, and the session then
+does not run. Its minimum length is 10 ns.
 
 Each reset is synchronized into the other domains, and both halves of each crossing are held in reset
 while either side is. An access in the first cycle after a reset ends is served normally: the engine ports
@@ -303,9 +311,10 @@ Register block
 Word accesses only (``ahb_hsize`` 2, ``ahb_haddr[1:0]`` 0). Other sizes and unmapped addresses end with an
 ERROR response. Writes to read-only registers are ignored with an OKAY response. SEQ and NONSEQ
 transfers are served alike, and IDLE and BUSY get a zero-wait OKAY, so only ``ahb_htrans[1]`` is read.
-Write data outside a register's fields is ignored, and no field lies above bit 7. Fabric registers answer
-with no wait state. Ring-domain registers (from 0x100) answer after the read crosses into the ring domain
-and back, in at most 16 ``fab_clk`` cycles.
+Write data outside a register's fields is ignored. Bits outside a register's fields read 0, and no
+writable field lies above bit 7. Fabric registers answer with no wait state. Ring-domain registers (from
+0x100) answer after the read crosses into the ring domain and back, in at most 16 ``fab_clk`` cycles, from
+the address phase to the end of the data phase.
 
 .. list-table::
    :header-rows: 1
@@ -339,8 +348,8 @@ and back, in at most 16 ``fab_clk`` cycles.
      - ``STATUS``
      - RO
      - 
-     - [0] ``RING_RESET``, ring domain in reset; [1] ``CONFIG_BUSY``, configuration crossing in progress;
-       [2] ``MBIST_BUSY``
+     - [0] ``RING_RESET``, ring domain in reset; [1] ``CONFIG_BUSY``, 1 from a configuration write or a
+       reset of either domain until the ring domain has taken the last value; [2] ``MBIST_BUSY``
    * - 0x100 + 16 s
      - ``DELIVERED`` s
      - RO, ring
@@ -362,7 +371,8 @@ and back, in at most 16 ``fab_clk`` cycles.
      - 0
      - [7:0] fill; [9:8] class; [16] starving; [17] draining
 
-Counters are 32 bits, wrap, and count only while ``COUNT_ENABLE`` is 1.
+Counters are 32 bits, wrap, and count only while ``COUNT_ENABLE`` is 1. At ``CLASS2_FILL`` 0 every stop is
+at class 2 and only aged records are inserted. The throughput figures hold for 1 to 255.
 
 TAP and memory BIST
 -------------------
@@ -382,7 +392,8 @@ Capture-IR loads 0b0001, and Test-Logic-Reset selects IDCODE.
        Releases 1.0 and 1.1 read 0x14D5_2001 (version 1).
    * - ``MBIST_CTRL``
      - 0b1000
-     - 1 bit; Update-DR with 1 starts a session, with 0 does nothing
+     - 1 bit, captures 0. A session starts at the rising edge of ``tck`` that leaves Update-DR with 1, and
+       0 does nothing
    * - ``MBIST_STATUS``
      - 0b1001
      - 74 bits, captured in Capture-DR, bit 0 shifted out first
@@ -391,12 +402,14 @@ Capture-IR loads 0b0001, and Test-Logic-Reset selects IDCODE.
      - 1 bit, captures 0
 
 In ``monkfish_ring``, ``MBIST_STATUS`` holds [0] busy, [1] done, [9:2] pass flag of macros 7 to 0, and at
-[10 + 8 m +: 8] the first failing address of macro m. Macro 2b holds record bits 127:0 of bank b, and
+[10 + 8 m +: 8] the first failing address of macro m, 0 for a macro that passes. Macro 2b holds record bits 127:0 of bank b, and
 macro 2b+1 bits 255:128. Bank b serves upper stop b in rows 0 to 127 and lower stop 7-b in rows 128 to 255.
 
 A session runs March C- (10 operations per address, 2,560 per macro) on all eight macros at once at ring
 speed, with solid all-zero and all-one backgrounds. It holds the tiles and bank controllers in reset from
-its start to its end, so every queued record is discarded. A start while a session runs, or while the
+its start to its end, so every queued record is discarded, but a record on offer at ``eng<e>_out`` stays
+offered until the engine takes it. A session holds the engine ports idle for 2,577 ``ring_clk`` cycles,
+but for such a record. A start while a session runs, or while the
 ring is in reset, is ignored. A ring reset ends a session, clears done and leaves busy 0.
 ``MBIST_STATUS`` follows the sequencer within about 4 ``tck`` cycles, so a poll waits for busy 0 and done
 1. Started through the TAP at 50 MHz, a whole session with its status read takes about 4,900
@@ -449,7 +462,7 @@ once) with its behaviour on a second start, a ring reset and ``trst_n``. The rin
    * - 2 + m (5:2)
      - pass flag of macro m, for m = 0 to 3
    * - 6 + 8 m to 13 + 8 m (37:6)
-     - first failing address of macro m
+     - first failing address of macro m, 0 for a macro that passes
 
 A pass flag covers all 256 bits of a word, so a failure is located to a bank and an address, not to a
 half of the record. A session in which every macro passes ends with bits 5:0 at 0b111110. A status scan
@@ -463,8 +476,10 @@ Tile ports
 ``ring_tile`` has a parameter ``SLOT_DEPTH`` (slot-buffer entries, legal 4 to 7). Its default is 7, the
 depth that comes nearest the planned tile size (the plan gives the figures). Every port is registered
 inside the tile, except ``eng_out_tready`` (which drives the egress pop directly), the clock and the
-resets. ``eng_in_tready`` and ``eng_out_tvalid`` leave registers and are gated by ``ring_rst_early``, so
-that they fall as soon as the ring reset asserts. The tile has no asynchronous input.
+resets. ``eng_in_tready`` and ``eng_out_tvalid`` leave registers. ``eng_in_tready`` is gated by
+``ring_rst_early`` and ``eng_out_tvalid`` by ``eng_rst_early``, so that both fall as soon as the ring reset
+asserts. An MBIST session drives ``ring_rst`` and ``ring_rst_early`` but not ``eng_rst_early``, so the
+record on offer at ``eng_out`` stays until the engine takes it. The tile has no asynchronous input.
 
 .. list-table::
    :header-rows: 1
@@ -528,7 +543,8 @@ that they fall as soon as the ring reset asserts. The tile has no asynchronous i
      - ``stat_fill``, ``stat_class``, ``stat_starving``, ``stat_draining``
      - out
      - 8, 2, 1, 1
-     - stop state
+     - stop state; ``stat_starving`` is the starving state for the slot in the decision register, one cycle
+       before that slot is on ``ring_out_slot``
    * - south
      - ``stop_id``
      - in
@@ -539,6 +555,12 @@ that they fall as soon as the ring reset asserts. The tile has no asynchronous i
      - in
      - 1 each
      - clock; synchronous reset, active high; the same reset one cycle earlier
+   * - south
+     - ``eng_rst_early``
+     - in
+     - 1
+     - ``ring_rst_early`` of the ring reset alone, without the MBIST session; it clears the record on offer
+       at ``eng_out``
    * - south
      - ``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``, ``test_mode``
      - in, out, in, in

@@ -252,9 +252,11 @@ Ring reset
 ``ring_rst_n`` goes through the reset synchronizer and three distribution stages. The first stage takes
 the MBIST hold, the second drives each tile's and bank's ``ring_rst_early``, and the third its
 ``ring_rst``. The stages belong to the synchronizer: they assert with it without a clock edge and release
-one cycle apart, so the whole ring leaves reset on one ``ring_clk`` cycle. Each tile gates
-``eng_in_tready`` and ``eng_out_tvalid`` with ``ring_rst_early``, so both fall as soon as the pin falls,
-also at power-up (Monkfish-RING interface, Resets). With clocked stages the tiles ran from their power-up
+one cycle apart, so the whole ring leaves reset on one ``ring_clk`` cycle. Beside the first two stages a
+second pair without the MBIST hold drives each tile's ``eng_rst_early``. Each tile gates ``eng_in_tready``
+with ``ring_rst_early`` and ``eng_out_tvalid`` with ``eng_rst_early``, so both fall as soon as the pin
+falls, also at power-up (Monkfish-RING interface, Resets). A session resets the tiles but leaves the record
+on offer at each engine's output until the engine takes it, as AXI4-Stream requires. With clocked stages the tiles ran from their power-up
 state until the reset reached them (bench-1, design review D1).
 
 Power
@@ -340,9 +342,13 @@ cycles. Each stop's decision stage handles one slot per cycle, so each link carr
 per cycle and the ring at most 8 record-hops per cycle. A pattern is bounded by its most loaded link or
 egress, both at one record per cycle, and by each stop's ingress at one record per cycle.
 
-A stop at class 3 can still receive every record that was admitted before the other stops saw its class.
-A token field is at most one revolution old, so that is at most 24 records, plus 2 staged spills. This is
-why class 3 starts at a fill of 102, with 26 of the 128 entries free.
+A stop at class 3 can still receive every record that the other stops admitted before they saw its
+class. A token field is at most 22 cycles old when another stop reads it, and such records travel in the
+ring's 24 slots, so that is at most 24 records, plus 2 staged spills. This is why class 3 starts at a fill
+of 102, with 26 of the 128 entries free. The stop admits the records that its own engine addresses to
+itself on its own field of a revolution before, which is 25 cycles old (Monkfish-RING interface, Tokens
+and classes), so these are not bounded in the same way. A stalled stop pressed by its own engine and by its
+upstream neighbour can reach a fill of 128, and rule 1 then sends further arrivals round.
 
 The bound is per source stop, in records per cycle, and the measured rates are in percent of a record per
 cycle (bench-1, seed 1, with seed 2 in parentheses where it differs).
@@ -429,7 +435,8 @@ spine ports            350 ps for the top (450 ps for the configuration), 563 ps
 =====================  =================================================================
 
 The AHB-Lite and TAP ports end in the top, so the tile has no budget for them. The tile's worst placed
-path runs from ``ring_rst_early`` to ``eng_out_tvalid`` and pays both port budgets, 350 ps in and 420 ps
+path runs from the reset input that gates ``eng_out_tvalid`` (``eng_rst_early``) to that output and
+pays both port budgets, 350 ps in and 420 ps
 out, with 31.0 ps of slack at SS with ideal clocks (place-2).
 
 Speed grades and thresholds
@@ -531,8 +538,9 @@ Memory BIST
 
 March C- makes 10 operations per address, 2,560 per macro, on all eight macros at once, one operation per
 ring cycle. Around it the session takes the start across to ``ring_clk``, holds the tiles and bank
-controllers in reset, and drains the compare stage before it releases the reset. We estimated the session
-at 2,572 cycles, and the testbench saw the ports held for 2,624 (bench-1). A TCK cycle is 20 / 0.943 =
+controllers in reset, and drains the compare stage before it releases the reset. The sequencer is busy for
+2,576 cycles (8 of hold, 2,560 operations and 8 of drain), and ``eng<e>_in_tready`` is 0 for 2,577 of
+them, from the second edge after busy rises to the third after it falls. A TCK cycle is 20 / 0.943 =
 21.2 ring cycles. An instruction scan from Run-Test/Idle takes 6 TCK cycles plus one per bit, and a data
 scan 5 plus one per bit.
 
@@ -541,10 +549,10 @@ step                                            TCK         ring cycles
 ==============================================  ==========  ===============
 instruction ``MBIST_CTRL`` (4 bits)             10          212
 data 1 into ``MBIST_CTRL``, start on Update-DR  6           127
-MBIST session, ports held (bench-1)                         2,624
+MBIST session, ports held                                   2,577
 instruction ``MBIST_STATUS`` after the session  10          212
 data scan of ``MBIST_STATUS`` (74 bits)         79          1,676
-sum                                                         about 4,850
+sum                                                         about 4,800
 ==============================================  ==========  ===============
 
 The testbench measured 4,841 ring cycles from the instruction scan to the end of the status read, with
@@ -803,7 +811,7 @@ Memory BIST
 The session is the standard's, March C- with 2,560 operations on all four macros at once. Only the
 status scan is shorter, 5 + 38 = 43 TCK cycles against 79. The check polls from the start, and a TCK
 cycle is 21.2 ring cycles. The session and the status copy end about 2,700 ring cycles after the start
-(ports held for 2,624 cycles in bench-1, and a few TCK cycles for the copy).
+(ports held for 2,577 cycles, and a few TCK cycles for the copy).
 
 ==========================================================  ==========  ===============
 step, counted from Update-DR of the start                   TCK         ring cycles

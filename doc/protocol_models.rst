@@ -159,7 +159,7 @@ These choices were open in the plan and are fixed by the models.
   or whose reservation the freeing stop has just cleared (rule 8). A freed marked slot is not free
   to other records of the freeing stop, only to its aged one (rule 6).
 - A record ages by one in every cycle from the cycle after ingress, including its cycles in the
-  injection queue, and saturates at ``AGE_LIMIT``.
+  injection queue, and saturates at 255.
 - The wait of a record counts the cycles in which it is eligible and not inserted. A cycle in
   which it is not eligible (an older record for the same destination, or a class that does not
   admit it) neither counts nor resets the count.
