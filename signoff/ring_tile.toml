@@ -66,7 +66,12 @@ name = "ring_out_*"
 output_ns = [-0.010, 0.560]
 
 [[timing.port]]
-name = "eng_*"
+name = "eng_in_*"
+input_ns = [-0.030, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "eng_out_*"
 input_ns = [-0.030, 0.420]
 output_ns = [0.0, 0.420]
 
@@ -97,6 +102,10 @@ output_ns = [-0.020, 0.563]
 
 [[timing.port]]
 name = "ring_rst*"
+input_ns = [0.020, 0.350]
+
+[[timing.port]]
+name = "eng_rst_early"
 input_ns = [0.020, 0.350]
 
 [[timing.port]]

@@ -52,7 +52,12 @@ name = "ring_out_*"
 output_ns = [-0.010, 0.613]
 
 [[timing.port]]
-name = "eng_*"
+name = "eng_in_*"
+input_ns = [-0.030, 0.430]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "eng_out_*"
 input_ns = [-0.030, 0.430]
 output_ns = [0.0, 0.420]
 
@@ -83,6 +88,10 @@ output_ns = [-0.020, 0.455]
 
 [[timing.port]]
 name = "ring_rst*"
+input_ns = [0.020, 0.240]
+
+[[timing.port]]
+name = "eng_rst_early"
 input_ns = [0.020, 0.240]
 
 [[timing.port]]
