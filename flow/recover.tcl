@@ -187,6 +187,54 @@ if {$hold_worst < $hold_margin} {
         $slew_margin 1
 }
 puts "recover: [detailed_route_num_drvs] violations after repair"
+
+# BRANCH PADS
+# The repair pads an end at its register pin or on a stem, and where setup is tight there it stops under
+# the margin: in the injection queue's head decode, eng_in_tdata and eng_in_tvalid reach the same
+# registers late at SS and early at FF (head_dest_onehot, 5.7 ps of hold at FF with 10 to 20 ps of setup
+# at the pin). Such an end gets a delay cell in front of the one input pin of its path that has the most
+# setup slack, so that only the paths through that pin are slowed. A plain LVT buffer is the pad, since
+# the kit's delay cell took 47 ps at SS for 5 ps at FF there and left setup at 0.1 ps.
+set pad_cell BUFx2_ASAP7_75t_L
+set pad_setup_cost 25.0                  ;# ps at SS with its wire
+set pads 0
+for {set round 1} {$round <= 3} {incr round} {
+    set wanted [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $hold_margin] {
+        set slack [get_property $path slack]
+        set best ""
+        set best_setup -1e9
+        foreach point [lrange [get_property $path points] 1 end-1] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "input"} continue
+            if {[get_property $pin slack_min] > $slack + 0.5} continue
+            set setup [get_property $pin slack_max]
+            if {$setup > $best_setup} {
+                set best [get_full_name $pin]
+                set best_setup $setup
+            }
+        }
+        if {$best eq "" || $best_setup < $pad_setup_cost + $setup_margin} {
+            puts [format "recover: no pad for %s (hold %.1f ps, setup %.1f ps at its best pin)" \
+                [get_full_name [get_property $path endpoint]] $slack $best_setup]
+            continue
+        }
+        dict set wanted $best 1
+    }
+    if {![dict size $wanted]} break
+    global_route -start_incremental
+    foreach name [dict keys $wanted] {
+        insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $name] -buffer_name hold_pad_$pads \
+            -net_name hold_pad_net_$pads
+        incr pads
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route {*}$route_options -output_drc $level_dir/recover_pad_drc.rpt
+    extract_routed $platform/rcx_patterns.rules
+    puts [format "recover: pad round %d, %d pins padded, %d violations, hold %.1f ps" $round [dict size $wanted] \
+        [detailed_route_num_drvs] [get_property [lindex [find_timing_paths -path_delay min] 0] slack]]
+}
 puts "recover: [check_antennas -report_file $level_dir/antenna.rpt] antenna violations"
 
 
