@@ -348,13 +348,18 @@ report_cells cts
 
 # The aim is judged on incremental routes, and a fresh global route can put a tile several ps further
 # off (u_tile5 +13.9 ps at SS after three passes that left it 1.3 ps off the aim). A tile found off on
-# the fresh routes is aimed again from them, twice at most, before the stage stops.
+# the fresh routes is aimed again from them, twice at most, before the stage stops. Only those tiles are
+# aimed again: aiming all eight moved tiles that were within 1 ps to 12 ps off, and left u_tile6 at +24.2
+# ps after two rounds.
 for {set check 1} {$check <= 3} {incr check} {
     global_route
     estimate_parasitics -global_routing
-    if {$check == 3 || ![catch {check_tile_offsets cts_check$check $tile_clock_limit} message]} break
-    puts $message
-    aim_tile_clocks cts $tile_clock_aim $tile_clock_limit $tile_clock_reach $tile_clock_drivers $tile_clock_delays 1
+    check_tile_offsets cts_check$check $tile_clock_limit 0
+    set off [tiles_off $tile_clock_limit]
+    if {$check == 3 || ![llength $off]} break
+    puts "cts_check$check: aimed again: [join $off {, }]"
+    aim_tile_clocks cts $tile_clock_aim $tile_clock_limit $tile_clock_reach $tile_clock_drivers $tile_clock_delays 1 \
+        $off
     global_connect
     detailed_placement
 }

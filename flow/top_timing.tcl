@@ -191,6 +191,23 @@ proc check_tile_offsets {stage limit {stop 1}} {
     puts "$stage: every tile's flops within $limit ps of the block's own flops"
 }
 
+# Tiles whose flops lie more than limit off the block's own at any corner.
+proc tiles_off {limit} {
+    foreach corner $::env(FLOW_CORNERS) {
+        dict set own $corner [own_flop_mean $corner]
+    }
+    set tiles {}
+    foreach pin [lsort -dictionary [lmap pin [get_pins u_tile*/ring_clk] { get_full_name $pin }]] {
+        foreach corner $::env(FLOW_CORNERS) {
+            if {abs([tile_flop_mean [get_pins $pin] $corner] - [dict get $own $corner]) > $limit} {
+                lappend tiles [lindex [split $pin /] 0]
+                break
+            }
+        }
+    }
+    return $tiles
+}
+
 # TILE CLOCK AIM
 # A tile's pin can stay on its net, with its leaf resized if the leaf drives that pin alone, or take a
 # driver of its own beside the pin, fed from an ungated tree net within reach. Delay buffers can follow
@@ -300,15 +317,15 @@ proc undo_candidate {iterm source leaf leaf_master cells} {
     global_route -end_incremental
 }
 
-proc aim_tile_clocks {stage aim limit reach drivers delays {passes 2}} {
+proc aim_tile_clocks {stage aim limit reach drivers delays {passes 2} {only {}}} {
     for {set pass 1} {$pass <= $passes} {incr pass} {
         incr ::aim_pass
-        aim_tile_pass $stage $aim $limit $reach $drivers $delays
+        aim_tile_pass $stage $aim $limit $reach $drivers $delays $only
     }
 }
 set ::aim_pass 0
 
-proc aim_tile_pass {stage aim limit reach drivers delays} {
+proc aim_tile_pass {stage aim limit reach drivers delays {only {}}} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     estimate_parasitics -global_routing
@@ -330,6 +347,7 @@ proc aim_tile_pass {stage aim limit reach drivers delays} {
     foreach tile [lsort [lmap inst [$block getInsts] {
             if {[[$inst getMaster] getName] ne "ring_tile"} continue
             $inst getName }]] {
+        if {[llength $only] && $tile ni $only} continue
         set iterm [[$block findInst $tile] findITerm ring_clk]
         set box [$iterm getBBox]
         set tile_box [[$block findInst $tile] getBBox]
