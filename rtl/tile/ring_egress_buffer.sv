@@ -39,6 +39,7 @@ module ring_egress_buffer #(
   logic [FIFO_DEPTH-1:0][RECORD_WIDTH-1:0] fifo_entry;
   logic [FIFO_DEPTH-1:0]                   fifo_valid;
   logic                                    fifo_ready;
+  logic                                    fifo_pop_ready;
   logic [RECORD_WIDTH-1:0]                 fifo_head;
   logic                                    output_load;
   logic                                    valid_q;
@@ -86,6 +87,9 @@ module ring_egress_buffer #(
 
   assign fifo_ready = |(fifo_valid & read_position);
 
+  // A reset discards what the FIFO holds, so nothing moves to the output register in it
+  assign fifo_pop_ready = fifo_ready & ~rst;
+
   always_comb begin
     fifo_head = '0;
     for (int k = 0; k < FIFO_DEPTH; k++)
@@ -96,7 +100,7 @@ module ring_egress_buffer #(
   // eng_out_tready is not registered. It completes the transfer and loads the next record in the
   // same cycle, as AXI4-Stream requires.
   assign transfer = eng_out_tvalid & eng_out_tready;
-  assign output_load = fifo_ready & (~eng_out_tvalid | eng_out_tready);
+  assign output_load = fifo_pop_ready & (~eng_out_tvalid | eng_out_tready);
 
   ring_gated_register #(
     .WIDTH      (RECORD_WIDTH),
@@ -114,7 +118,7 @@ module ring_egress_buffer #(
   // CONTROL
   // An MBIST session resets the tile but leaves the record on offer until the engine takes it, as
   // AXI4-Stream requires. Only the ring reset itself clears it.
-  assign valid_next = !eng_rst_early && (fifo_ready || (eng_out_tvalid && !eng_out_tready));
+  assign valid_next = !eng_rst_early && (fifo_pop_ready || (eng_out_tvalid && !eng_out_tready));
 
   always_ff @(posedge clk)
     valid_q <= valid_next;
