@@ -15,6 +15,8 @@ include flow/handoff.mk
 include flow/handoff_release.mk
 include flow/gds_compare.mk
 include tb/eco_bench.mk
+include tb/ring_tile_bench.mk
+include tb/reset_split.mk
 include protocol/protocol.mk
 
 .DEFAULT_GOAL := help
@@ -136,6 +138,6 @@ top-check-wide:
 
 # CI
 .PHONY: ci
-ci: signoff-function bench-sim bench-sim-wide signoff-mutants-top signoff-mutants-wide signoff-mutants-tile \
-	flow-ci top-check top-check-bad top-check-wide check-flat-timing-placed eqcheck-tile signoff-early-tile \
-	signoff-early-top
+ci: signoff-function bench-sim bench-sim-wide bench-tile-sim signoff-mutants-top signoff-mutants-wide \
+	signoff-mutants-tile flow-ci top-check top-check-bad top-check-wide reset-split check-flat-timing-placed \
+	eqcheck-tile signoff-early-tile signoff-early-top

@@ -28,7 +28,7 @@ design's own assertions are switched off at time 0 (``$assertoff``) and on again
   bits that the stop overwrites (valid, source, reserve) are random at ingress.
 - Each engine's ``eng_out_tready`` follows a ready percentage and stall windows. The bench checks the
   AXI4-Stream rule on the egress: once ``tvalid`` is high, ``tvalid`` and ``tdata`` hold until the
-  transfer.
+  transfer, through memory tests too. Only ``ring_rst_n`` may drop an offer.
 - The AHB master issues single transfers and back-to-back ones, changes its inputs on the falling edge
   of ``fab_clk``, and checks the two-cycle ERROR response and the wait states.
 - The TAP master changes TMS and TDI on the falling edge of ``tck``. A copy of the TAP state machine in
@@ -93,8 +93,9 @@ transfer.
 The ring state seen at the ports is tracked through resets and memory tests. The ring reset asserts
 without a clock edge, so the ports must be idle (every ``eng_in_tready`` and ``eng_out_tvalid`` at 0)
 10 ps after ``ring_rst_n`` falls, also at power-up, and at every ``ring_clk`` edge while the pin is
-low. All eight ``eng_in_tready`` must rise on one cycle. A memory test must hold the ports idle for at
-least the 2,560 cycles of March C-.
+low. All eight ``eng_in_tready`` must rise on one cycle. A memory test must hold ``eng_in_tready`` at 0
+for at least the 2,560 cycles of March C-, and ``eng_out_tvalid`` too, but for a record that was on offer
+when the session's hold reached the tiles.
 
 The AHB slave must hold ``ahb_hreadyout`` at 0 at every ``fab_clk`` edge while ``fab_rst_n`` is low,
 power-up included, and at the two edges after its release, which its reset synchronizer takes. An
@@ -337,12 +338,16 @@ Runs
      - A memory test started through the TAP in mid-traffic, with bit 17 of address 88 held at 1 in
        the four lower macros (``u_sram_lo``, macros 0, 2, 4 and 6), a second start during it, the
        status read through the TAP. Then new traffic, a ring reset during a session, and a start
-       during a ring reset. Every engine is ready, so no record is spilled into a stuck cell.
+       during a ring reset. Every engine is ready, so no record is spilled into a stuck cell. Last, every
+       engine holds ``tready`` low while stops 1 to 6 each have a record on offer, and a session starts;
+       the odd stops take theirs in the session and the even ones after it (``mbist_offer``, also a run
+       of its own).
      - R6
      - ports idle for the whole session and held at most 2,654 cycles, the pass flags of the lower
        macros at 0 and of the upper at 1, 88 as the first failing address of each lower macro, done and
        not busy after it, ``FIGURE mbist_cycles`` under 20,000, nothing from before delivered after it,
-       busy and done 0 after a reset ends a session or a start meets a reset
+       busy and done 0 after a reset ends a session or a start meets a reset; each record on offer held
+       unchanged until taken, delivered once and counted in ``DELIVERED``
    * - ``cases``
      - Every file in tests/cases, each after a ring reset, with its injections and stalls.
      - protocol model counterexamples
@@ -644,6 +649,45 @@ left unprinted, and if each run that reads ``ID`` (``registers``, ``reset``, ``r
 ``IDCODE`` (``trst``, ``reset``, ``reset_sweep``) shows that failure. A missing netlist fails it at once. ``ECO_OLD_PATCH=`` runs the
 unpatched bench, which passes all four runs on 1.1's netlists, so the target must then fail. eco-bench-1
 records both.
+
+Resets across clock edges
+-------------------------
+
+Two benches of their own cover what a zero-delay run of the block cannot show.
+
+``tb/ring_tile_tb.sv`` drives ``ring_tile`` alone with the design's assertions on (``make
+bench-tile-verilator``, ``make bench-tile-sim``). Its runs are ``link`` (a record for another stop at
+link-in with a reset of one to three cycles at each offset around it), ``traffic`` (seeds 1 to 3, records
+in flight at both ports with random reset pulses of one to three cycles) and ``session`` (seeds 1 and 2,
+the MBIST session's pattern, ``ring_rst`` and ``ring_rst_early`` without ``eng_rst_early``). It checks
+that link-out is empty where the reset requires it, that every record delivered entered after the last
+reset, and that an offer at ``eng_out`` holds until taken unless ``eng_rst_early`` drops it.
+
+``tb/reset_split_tb.sv`` runs the synthesized block, with the tile's synthesized netlist, zero-delay and
+in four states (``make reset-split``). A link reset asserts without a clock, so at the edge where it
+asserts each flop of the receiving domain may or may not take it. The bench holds the link reset's net
+at X for exactly that edge and then settles every synchronizer first stage that took the X to 0 or 1,
+each way in turn. A case passes when no flop is left unknown and its outcome is legal:
+
+- ``read``: ``ring_rst_n`` at each ``fab_clk`` edge from the address phase of a read of ``DELIVERED`` 1
+  (18 runs). The read must end with a two-cycle ERROR or with the value that the ring read for it.
+- ``mbist``: ``trst_n`` at each ``ring_clk`` edge from the Update-DR of an MBIST start, for a first start
+  and a second one, and alone after a session (72 runs). The start must be taken whole or not at all,
+  and a TRST alone must start nothing.
+- ``config``: ``fab_rst_n`` at each ``ring_clk`` edge after a ``COUNT_CLEAR`` sent an odd or an even
+  number of times, and against a configuration in flight (48 runs). The counters and the ring's copy of
+  the configuration must stay as they are.
+
+``SPLIT_SETTLE=all`` also settles every other flop that took X at random, which turns a split into the
+outcome that it causes. The method models only the asserting edge, a first stage that settles within one
+cycle and a fixed phase of the other clock in each run, on the synthesized netlist without delays. It
+reads and sets flops by instance name, so it is not part of sign-off's bench.
+
+Both benches were seen to fail on the RTL before the resets were mended (reset-faults-1): the tile's
+assertion ``passing_record_leaves_in_two_cycles`` stopped ``link``, and ``session`` lost the offer; 10
+of the 18 ``read`` runs, 8 of the 72 ``mbist`` runs (at the edge where the start was taken) and all 48
+``config`` runs failed, with an OKAY carrying the previous read's data, a one-cycle ERROR, busy without a
+session and counters cleared by a fabric reset among the outcomes under ``SPLIT_SETTLE=all``.
 
 Checks seen to fail
 -------------------

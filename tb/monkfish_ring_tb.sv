@@ -83,6 +83,8 @@ module monkfish_ring_tb;
   real  ring_period_ns = 0.943;
   real  ring_high_ns;
   real  ring_low_ns;
+  realtime ring_rise_time = 0.0;
+  realtime fab_edge_time = 0.0;
   logic ring_clk = 1'b0;
   logic fab_clk = 1'b0;
   logic tck = 1'b0;
@@ -98,6 +100,7 @@ module monkfish_ring_tb;
     #0.3;
     forever begin
       ring_clk = 1'b1;
+      ring_rise_time = $realtime;
       #(ring_high_ns);
       ring_clk = 1'b0;
       #(ring_low_ns);
@@ -108,6 +111,7 @@ module monkfish_ring_tb;
     #1.1;
     forever begin
       fab_clk = 1'b1;
+      fab_edge_time = $realtime;
       #(FAB_PERIOD_NS / 2.0);
       fab_clk = 1'b0;
       #(FAB_PERIOD_NS / 2.0);
@@ -287,6 +291,7 @@ module monkfish_ring_tb;
   bit            previous_valid [8] = '{default: 0};
   bit            previous_ready [8] = '{default: 0};
   record_t       previous_data [8] = '{default: 0};
+  logic [7:0]    offer_kept = '0;                 // offers held through a memory test session
 
   // MEASUREMENT
   bit            window_open = 0;
@@ -487,11 +492,17 @@ module monkfish_ring_tb;
       end
     end
 
+    // A memory test session leaves a record on offer at eng_out until the engine takes it, so such a record
+    // is all that its ports may show. The ring reset clears it.
+    for (int e = 0; e < 8; e++)
+      offer_kept[e] = down_reason == DOWN_MBIST && previous_valid[e] && !previous_ready[e] &&
+                      out_tvalid[e] === 1'b1 && out_tdata[e] === previous_data[e];
+
     // ring state
     case (ring_state)
       RING_GOING_DOWN: begin
         if (cycle - going_down_cycle >= down_grace) begin
-          if (in_tready !== 8'h00 || out_tvalid !== 8'h00)
+          if (in_tready !== 8'h00 || (out_tvalid & ~offer_kept) !== 8'h00)
             fail($sformatf("ports not idle %0d cycles after %s (tready %b, tvalid %b)", cycle - going_down_cycle,
                            down_reason == DOWN_RESET ? "ring_rst_n fell" : "the MBIST start", in_tready, out_tvalid));
           ring_state = RING_DOWN;
@@ -499,7 +510,7 @@ module monkfish_ring_tb;
         end
       end
       RING_DOWN: begin
-        if (out_tvalid !== 8'h00)
+        if ((out_tvalid & ~offer_kept) !== 8'h00)
           fail($sformatf("eng_out_tvalid %b while the ring is held in reset", out_tvalid));
         if (in_tready !== 8'h00) begin
           if (ring_rst_n !== 1'b1)
@@ -516,6 +527,9 @@ module monkfish_ring_tb;
           session_cycles = int'(cycle - down_cycle);
           ring_state = RING_RUNNING;
           ring_up_cycle = cycle;
+          for (int e = 0; e < 8; e++)
+            if (offer_kept[e] && model.outstanding.exists(out_tdata[e][31:0]))
+              model.outstanding[out_tdata[e][31:0]].discardable = 1'b0;
           model.restart();
         end
       end
@@ -530,9 +544,11 @@ module monkfish_ring_tb;
       // egress, judged only once the first reset has acted
       if (ring_state != RING_BOOT && out_tvalid[e] === 1'b1 && out_tready[e])
         on_delivery(e, out_tdata[e], cycle);
-      if (previous_valid[e] && !previous_ready[e] && ring_state == RING_RUNNING &&
-          ring_rst_n === 1'b1 && (out_tvalid[e] !== 1'b1 || out_tdata[e] !== previous_data[e]))
-        fail($sformatf("engine %0d: eng_out_tvalid or tdata changed before the transfer", e));
+      // Only ring_rst_n may take back an offer, also in a memory test session.
+      if (previous_valid[e] && !previous_ready[e] && ring_state != RING_BOOT && ring_rst_n === 1'b1 &&
+          (out_tvalid[e] !== 1'b1 || out_tdata[e] !== previous_data[e]))
+        fail($sformatf("engine %0d: eng_out_tvalid or tdata changed before the transfer%s", e,
+                       ring_state != RING_RUNNING && down_reason == DOWN_MBIST ? " in a memory test session" : ""));
       previous_valid[e] = out_tvalid[e] === 1'b1;
       previous_ready[e] = out_tready[e];
       previous_data[e] = out_tdata[e];
@@ -1123,15 +1139,24 @@ module monkfish_ring_tb;
   endtask
 
   // Each pin is held for its length in its own clock's periods, from a random phase.
+  // The ring reset's phase is drawn against ring_clk and is never 0, because the monitor samples the pin
+  // at the rising edge and races it when both move in one time step.
   task automatic pulse_ring_reset(int cycles);
-    #($urandom_range(900) / 1000.0);
+    int period_ps = int'(ring_period_ns * 1000.0);
+    int phase_ps = int'(($realtime - ring_rise_time) * 1000.0) % period_ps;
+    int target_ps = $urandom_range(period_ps - 1, 1);
+    #(real'((target_ps - phase_ps + period_ps) % period_ps) / 1000.0);
     ring_rst_n = 1'b0;
     #(cycles * ring_period_ns);
     ring_rst_n = 1'b1;
   endtask
 
+  // The fabric reset's phase is drawn against fab_clk in the same way.
   task automatic pulse_fab_reset(int cycles);
-    #($urandom_range(2400) / 1000.0);
+    int period_ps = int'(FAB_PERIOD_NS * 1000.0);
+    int phase_ps = int'(($realtime - fab_edge_time) * 1000.0) % period_ps;
+    int target_ps = $urandom_range(period_ps - 1, 1);
+    #(real'((target_ps - phase_ps + period_ps) % period_ps) / 1000.0);
     fab_rst_n = 1'b0;
     #(cycles * FAB_PERIOD_NS);
     fab_rst_n = 1'b1;
@@ -3140,7 +3165,104 @@ module monkfish_ring_tb;
     end
   endtask
 
-  // RUN 11: CASES FROM FILES
+  // RUN 11: RECORDS ON OFFER THROUGH A MEMORY TEST SESSION
+  // It also ends mbist_traffic, since sign-off's bench takes at most 12 runs.
+  // Every engine holds tready low, and stops 1 to 6 each have one record on offer, from the engine before
+  // them. A session starts through the TAP. The odd stops take their record in the session, the even ones
+  // after it. Each record stays offered, unchanged, until it is taken, is delivered once and counts in
+  // DELIVERED.
+  task automatic run_mbist_offer();
+    int                     first_stop = 1;
+    int                     last_stop = 6;
+    logic [STATUS_BITS-1:0] status;
+    logic [31:0]            base [8];
+    logic [31:0]            count;
+    record_t                offered [8];
+    int                     waited;
+    bit                     all_offered;
+    bit                     held;
+    model.strict_order = 1'b1;
+    for (int s = first_stop; s <= last_stop; s++)
+      ahb_read_ring(address_delivered(s), base[s]);
+
+    // one record on offer at each of stops 1 to 6
+    foreach (ready_pct[e])
+      ready_pct[e] = 0;
+    for (int s = first_stop; s <= last_stop; s++) begin
+      set_source(s - 1, 100, '{s});
+      offer_budget[s - 1] = 1;
+    end
+    waited = 0;
+    do begin
+      ring_cycles(1);
+      waited++;
+      all_offered = 1'b1;
+      for (int s = first_stop; s <= last_stop; s++)
+        all_offered &= out_tvalid[s] === 1'b1;
+    end while (!all_offered && waited < 400);
+    if (!all_offered)
+      fail($sformatf("records not on offer at stops %0d to %0d before the session (tvalid %b)", first_stop, last_stop,
+                     out_tvalid));
+    for (int s = first_stop; s <= last_stop; s++)
+      offered[s] = out_tdata[s];
+    sources_off();
+    ring_cycles(20);
+
+    // the session holds the tiles, and the records stay offered
+    mbist_start();
+    waited = 0;
+    while (in_tready !== 8'h00 && waited < MBIST_DOWN_GRACE) begin
+      ring_cycles(1);
+      waited++;
+    end
+    if (in_tready !== 8'h00)
+      fail($sformatf("the session did not hold the tiles (tready %b)", in_tready));
+    ring_cycles(200);
+    for (int s = first_stop; s <= last_stop; s++)
+      if (out_tvalid[s] !== 1'b1 || out_tdata[s] !== offered[s])
+        fail($sformatf("stop %0d: the record on offer was not kept by the session (tvalid %b)", s, out_tvalid[s]));
+
+    // the odd stops take theirs in the session
+    for (int s = first_stop; s <= last_stop; s += 2)
+      ready_pct[s] = 100;
+    ring_cycles(8);
+    held = ring_state != RING_RUNNING && in_tready === 8'h00;
+    for (int s = first_stop; s <= last_stop; s += 2)
+      if (!model.retired.exists(offered[s][31:0]) || model.discarded.exists(offered[s][31:0]))
+        fail($sformatf("stop %0d: the record on offer was not delivered in the session", s));
+    if (!held)
+      fail("the session ended before the odd stops had taken their records");
+
+    // the even stops take theirs once the ring runs again
+    wait_ring_up(MBIST_SESSION_MAX, "the MBIST start with records on offer");
+    for (int s = first_stop + 1; s <= last_stop; s += 2)
+      if (out_tvalid[s] !== 1'b1 || out_tdata[s] !== offered[s])
+        fail($sformatf("stop %0d: the record on offer is gone after the session (tvalid %b)", s, out_tvalid[s]));
+    all_ready();
+    ring_cycles(8);
+    for (int s = first_stop; s <= last_stop; s++)
+      if (!model.retired.exists(offered[s][31:0]) || model.discarded.exists(offered[s][31:0]))
+        fail($sformatf("stop %0d: the record that was on offer through the session was not delivered", s));
+    tap_read_status(status);
+    check_mbist_status(status, "with records on offer");
+
+    // each record counted once
+    for (int s = first_stop; s <= last_stop; s++) begin
+      ahb_read_ring(address_delivered(s), count);
+      if (count !== base[s] + 1)
+        fail($sformatf("DELIVERED %0d reads %0d after the session, %0d before it and one record taken", s, count,
+                       base[s]));
+    end
+
+    // the ring carries traffic again
+    for (int e = 0; e < 8; e++)
+      set_source(e, 40, '{0, 1, 2, 3, 4, 5, 6, 7});
+    ring_cycles(600);
+    sources_off();
+    wait_drained(3000, "traffic after the session with records on offer");
+  endtask
+
+  // RUN 12: CASES FROM FILES
   // Lines are split by hand, because $sscanf's count on a short line differs between simulators.
   function automatic void split_words(string line, ref string words[$]);
     string word = "";
@@ -3319,7 +3441,11 @@ module monkfish_ring_tb;
       "reset_sweep":    run_reset_sweep();
       "registers":      run_registers();
       "trst":           run_trst();
-      "mbist_traffic":  run_mbist_traffic();
+      "mbist_traffic": begin
+        run_mbist_traffic();
+        run_mbist_offer();
+      end
+      "mbist_offer":    run_mbist_offer();
       "cases":          run_cases();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
