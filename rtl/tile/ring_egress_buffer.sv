@@ -5,6 +5,7 @@ module ring_egress_buffer #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     rst_early,
   input  logic                     eng_rst_early,     // ring reset without the MBIST session
   input  logic                     scan_en,
 
@@ -40,6 +41,7 @@ module ring_egress_buffer #(
   logic [FIFO_DEPTH-1:0]                   fifo_valid;
   logic                                    fifo_ready;
   logic                                    fifo_pop_ready;
+  logic                                    in_reset_q;
   logic [RECORD_WIDTH-1:0]                 fifo_head;
   logic                                    output_load;
   logic                                    valid_q;
@@ -87,8 +89,13 @@ module ring_egress_buffer #(
 
   assign fifo_ready = |(fifo_valid & read_position);
 
-  // A reset discards what the FIFO holds, so nothing moves to the output register in it
-  assign fifo_pop_ready = fifo_ready & ~rst;
+  // A reset discards what the FIFO holds, so nothing moves to the output register in it. The tile's reset
+  // is taken from a local copy of rst_early, which equals rst, because rst reaches the clock gate's enable
+  // through the tile's reset tree and left the standard grade 2.2 ps short of its setup goal there.
+  always_ff @(posedge clk)
+    in_reset_q <= rst_early;
+
+  assign fifo_pop_ready = fifo_ready & ~in_reset_q;
 
   always_comb begin
     fifo_head = '0;

@@ -266,6 +266,7 @@ module ring_tile #(
   ) u_egress_buffer (
     .clk             (ring_clk),
     .rst             (ring_rst),
+    .rst_early       (ring_rst_early),
     .eng_rst_early   (eng_rst_early),
     .scan_en         (scan_en),
     .claim_deliver   (consume_deliver),
