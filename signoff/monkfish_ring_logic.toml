@@ -86,23 +86,23 @@ reason = "the snapshot is loaded with the acknowledge toggle and held until the 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset_sync.*", "u_ring_fab_reset_sync.*", "u_ring_tap_reset_sync.*", "u_fab_ring_reset_sync.*", "u_tck_ring_reset_sync.*"]
+to = ["u_ring_reset_sync.*", "u_ring_fab_reset_sync.*", "u_ring_tap_reset_sync.*", "u_fab_ring_reset_sync.*", "u_tck_ring_reset_sync.*", "u_registers.u_link_reset_sync.meta_q"]
 modes = ["func", "mbist"]
-reason = "the ring reset pin clears its own domain's synchronizer and both halves of the ring's crossings into the fabric and tck domains"
+reason = "the ring reset pin clears its own domain's synchronizer and both halves of the ring's crossings into the fabric and tck domains. The fabric half's link reset, which the pin clears without a clock, is taken by the register block through a two-flop synchronizer of fab_clk before any use"
 
 [[crossing]]
 scheme = "reset"
 from = ["fab_rst_n"]
-to = ["u_fab_reset_sync.*", "u_fab_ring_reset_sync.*", "u_ring_fab_reset_sync.*"]
+to = ["u_fab_reset_sync.*", "u_fab_ring_reset_sync.*", "u_ring_fab_reset_sync.*", "u_registers.u_link_reset_sync.meta_q", "u_ring_registers.u_link_reset_sync.meta_q"]
 modes = ["func", "mbist"]
-reason = "the fabric reset pin clears its own domain's synchronizer and both halves of the configuration crossing"
+reason = "the fabric reset pin clears its own domain's synchronizer and both halves of the configuration crossing. The link resets that the pin clears without a clock are taken on each side through a two-flop synchronizer of that side's clock before any use"
 
 [[crossing]]
 scheme = "reset"
 from = ["trst_n"]
-to = ["u_tck_ring_reset_sync.*", "u_ring_tap_reset_sync.*"]
+to = ["u_tck_ring_reset_sync.*", "u_ring_tap_reset_sync.*", "u_mbist.u_link_reset_sync.meta_q"]
 modes = ["func", "mbist"]
-reason = "TRST clears both halves of the MBIST crossing"
+reason = "TRST clears both halves of the MBIST crossing. The ring half's link reset, which TRST clears without a clock, is taken by the MBIST sequencer through a two-flop synchronizer of ring_clk before any use"
 
 # RESET ASSERTION
 [[crossing]]
