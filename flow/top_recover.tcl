@@ -110,6 +110,19 @@ set die [$block getDieArea]
 set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set split_buffer BUFx4_ASAP7_75t_R
+proc nearest_member {members x y} {
+    set best {}
+    set best_distance -1
+    foreach member $members {
+        lassign $member iterm member_x member_y
+        set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best [list $member_x $member_y]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
 set splits 0
 foreach name [lsort -unique $split_nets] {
     set net [$block findNet $name]
@@ -132,15 +145,18 @@ foreach name [lsort -unique $split_nets] {
         set loads [lmap member $members { get_pins [[[lindex $member 0] getInst] getName]/[[[lindex $member 0] getMTerm] getName] }]
         set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
         set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
+        # Each buffer goes to the load nearest its aim, since an aim over a tile or a macro was legalized
+        # 53 um away and left its input at 433 ps of slew at SS.
+        lassign [nearest_member $members $x $y] x y
         set centre [insert_buffer -buffer_cell $split_buffer -load_pins $loads -buffer_name split_$splits \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
         incr splits
         if {[catch {get_full_name $centre} centre_name]} {
             set centre_name [$centre getName]
         }
+        lassign [nearest_member $members [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] middle_x middle_y
         insert_buffer -buffer_cell $split_buffer -load_pins [get_pins $centre_name/A] \
-            -buffer_name split_$splits -location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] \
-            [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]
+            -buffer_name split_$splits -location [list [ord::dbu_to_microns $middle_x] [ord::dbu_to_microns $middle_y]]
         incr splits
     }
 }
