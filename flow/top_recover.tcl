@@ -154,15 +154,21 @@ foreach name [lsort -unique $split_nets] {
         if {[catch {get_full_name $centre} centre_name]} {
             set centre_name [$centre getName]
         }
-        lassign [nearest_member $members [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] middle_x middle_y
+        lassign [nearest_member $members [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] feed_x feed_y
         insert_buffer -buffer_cell $split_buffer -load_pins [get_pins $centre_name/A] \
-            -buffer_name split_$splits -location [list [ord::dbu_to_microns $middle_x] [ord::dbu_to_microns $middle_y]]
+            -buffer_name split_$splits -location [list [ord::dbu_to_microns $feed_x] [ord::dbu_to_microns $feed_y]]
         incr splits
     }
 }
 puts "recover: [llength [lsort -unique $split_nets]] nets over the slew limit split behind $splits buffers"
 detailed_placement
 
+# The split nets are held by case analysis in every mode that the repair times, so it would size their
+# buffers down unseen (one was left a BUFx2 with 445 ps at a load's pin at SS).
+set split_cells [get_cells -quiet split_*]
+if {[llength $split_cells]} {
+    set_dont_touch $split_cells
+}
 repair_timing -recover_power 100 -setup_margin $recover_setup_margin
 detailed_placement
 global_route -end_incremental
@@ -182,6 +188,9 @@ detailed_route -bottom_routing_layer $lowest_layer -top_routing_layer $highest_l
     -output_drc $level_dir/recover_drc.rpt
 puts "recover: [detailed_route_num_drvs] violations after detailed routing"
 unset_dont_touch [get_cells {clkbuf_* fab_clk_delay* hold*}]
+if {[llength $split_cells]} {
+    unset_dont_touch $split_cells
+}
 
 # TILE CLOCKS ON EXTRACTED WIRES
 # Extraction makes the block's own flops about 32 ps earlier at SS than the global routes that the tree
