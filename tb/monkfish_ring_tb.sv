@@ -338,6 +338,24 @@ module monkfish_ring_tb;
   bit            x_check_fab = 0;
   bit            x_check_tap = 0;
 
+  // MEMORY TEST HOLD
+  // The hold is taken as the first cycle of the stretch with every eng_in_tready at 0 that lasts until the
+  // ring runs again or is reset. Under heavy traffic every ingress can be full for a few cycles, and such
+  // a stretch can run straight into the hold, so a stretch is judged only when all eight fell together.
+  // The record on offer at the hold may be taken, and one more only if the offer went in that cycle.
+  longint        hold_cycle = -1;                         // -2 in a stretch that is not judged
+  logic [7:0]    previous_in_tready = '0;
+  longint        last_hold_cycle = -1;
+  longint        last_start_cycle = -1;
+  bit            hold_offer_valid [8] = '{default: 0};
+  record_t       hold_offer [8] = '{default: 0};
+  int            hold_transfers [8] = '{default: 0};
+  int unsigned   hold_delivered [8] = '{default: 0};        // records delivered before the hold
+  longint        hold_first_transfer [8] = '{default: 0};
+  string         hold_fault [8];
+  int            ready_after_start [8] = '{default: -1};  // engine held until this many cycles after a start
+  int            ready_after_hold [8] = '{default: -1};   // engine held until this many cycles after the hold
+
   initial
     foreach (source_on[e]) begin
       offer_pct[e] = 100;
@@ -353,6 +371,14 @@ module monkfish_ring_tb;
     for (int i = 0; i < stall_from[e].size(); i++)
       if (cycle >= stall_from[e][i] && cycle < stall_to[e][i])
         return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit held_for_session(int e, longint cycle);
+    if (ready_after_start[e] >= 0)
+      return last_start_cycle < 0 || cycle < last_start_cycle + ready_after_start[e];
+    if (ready_after_hold[e] >= 0)
+      return last_hold_cycle < 0 || cycle < last_hold_cycle + ready_after_hold[e];
     return 1'b0;
   endfunction
 
@@ -489,6 +515,9 @@ module monkfish_ring_tb;
         going_down_cycle = cycle;
         down_grace = MBIST_DOWN_GRACE;
         down_reason = DOWN_MBIST;
+        hold_cycle = -1;
+        last_hold_cycle = -1;
+        last_start_cycle = cycle;
       end
     end
 
@@ -536,6 +565,32 @@ module monkfish_ring_tb;
       default: ;
     endcase
 
+    // memory test hold, judged once the ring runs again or is reset
+    if ((ring_state == RING_GOING_DOWN || ring_state == RING_DOWN) && down_reason == DOWN_MBIST) begin
+      if (in_tready !== 8'h00) begin
+        hold_cycle = -1;
+      end else if (hold_cycle == -1 && previous_in_tready !== 8'hFF) begin
+        hold_cycle = -2;
+      end else if (hold_cycle == -1) begin
+        hold_cycle = cycle;
+        last_hold_cycle = cycle;
+        for (int e = 0; e < 8; e++) begin
+          hold_offer_valid[e] = out_tvalid[e] === 1'b1;
+          hold_offer[e] = out_tdata[e];
+          hold_transfers[e] = 0;
+          hold_delivered[e] = model.delivered_count[e];
+          hold_fault[e] = "";
+        end
+      end
+    end else begin
+      if (hold_cycle >= 0)
+        for (int e = 0; e < 8; e++)
+          if (hold_fault[e] != "")
+            fail(hold_fault[e]);
+      hold_cycle = -1;
+    end
+    previous_in_tready = in_tready;
+
     // unknown control outputs
     if (x_check_ring && ($isunknown(in_tready) || $isunknown(out_tvalid)))
       fail($sformatf("unknown control output: tready %b tvalid %b", in_tready, out_tvalid));
@@ -544,6 +599,22 @@ module monkfish_ring_tb;
       // egress, judged only once the first reset has acted
       if (ring_state != RING_BOOT && out_tvalid[e] === 1'b1 && out_tready[e])
         on_delivery(e, out_tdata[e], cycle);
+      if (hold_cycle >= 0 && out_tvalid[e] === 1'b1 && out_tready[e]) begin
+        hold_transfers[e]++;
+        if (hold_transfers[e] == 1) begin
+          hold_first_transfer[e] = cycle;
+          if (!hold_offer_valid[e] || out_tdata[e] !== hold_offer[e])
+            hold_fault[e] = $sformatf("engine %0d: record %0d taken in cycle %0d, %0d into the memory test hold, %s",
+                                      e, out_tdata[e][31:0], cycle, cycle - hold_cycle, "was not on offer at its start");
+        end else if (hold_first_transfer[e] != hold_cycle && hold_fault[e] == "") begin
+          hold_fault[e] = $sformatf("engine %0d: record %0d taken in cycle %0d, %0d into the memory test hold, %s %0d", e,
+                                    out_tdata[e][31:0], cycle, cycle - hold_cycle, "after the offer at",
+                                    hold_first_transfer[e] - hold_cycle);
+        end
+        if (hold_transfers[e] > 2)
+          hold_fault[e] = $sformatf("engine %0d: %0d transfers up to cycle %0d, %0d into the memory test hold, at most 2", e,
+                                    hold_transfers[e], cycle, cycle - hold_cycle);
+      end
       // Only ring_rst_n may take back an offer, also in a memory test session.
       if (previous_valid[e] && !previous_ready[e] && ring_state != RING_BOOT && ring_rst_n === 1'b1 &&
           (out_tvalid[e] !== 1'b1 || out_tdata[e] !== previous_data[e]))
@@ -577,7 +648,7 @@ module monkfish_ring_tb;
                                                         $urandom, $urandom};
 
       // next ready
-      if (in_stall(e, cycle + 1))
+      if (in_stall(e, cycle + 1) || held_for_session(e, cycle + 1))
         out_tready[e] <= 1'b0;
       else
         out_tready[e] <= $urandom_range(99) < ready_pct[e];
@@ -1468,6 +1539,7 @@ module monkfish_ring_tb;
     check_class3_stops('{0, 1, 2, 3}, 1'b1);
     check_class3_stops('{4, 5, 6, 7}, 1'b1);
     check_full_queue();
+    check_queue_limit();
     check_class2_hold();
     check_class2_mixed(0);
     check_class2_mixed(4);
@@ -1587,6 +1659,68 @@ module monkfish_ring_tb;
     stall_from[0].delete();
     stall_to[0].delete();
     wait_drained(4000, "full queue drain");
+    ahb_write(ADDRESS_CLASS2_FILL, CLASS2_FILL_RESET);
+    ahb_write(ADDRESS_AGE_LIMIT, AGE_LIMIT_RESET);
+    wait_config_idle();
+    fab_cycles(CONFIG_DELAY_MAX);
+  endtask
+
+  // QUEUE AT ITS LIMIT
+  // Engine 0 addresses its own stop, whose field it reads a revolution late, so with stop 7 sending to it
+  // as well the stalled stop fills to 128 and further arrivals go round. Engine 0 then takes one record
+  // at a time, so that a refill leaves the full queue while records for it circle the ring and one of
+  // them is spilled in its place. The fill must never pass 128.
+  task automatic check_queue_limit();
+    logic [31:0] state;
+    int          fill_max = 0;
+    int          limit_reads = 0;
+    int          circling = 0;
+    longint      take;
+    model.strict_order = 1'b0;
+    all_ready();
+    ahb_write(ADDRESS_CLASS2_FILL, 255);
+    ahb_write(ADDRESS_AGE_LIMIT, 255);
+    wait_config_idle();
+    fab_cycles(CONFIG_DELAY_MAX);
+    stall_engine(0, ring_cycle + 1, ring_cycle + 100000);
+    set_source(0, 100, '{0});
+    set_source(7, 100, '{0});
+
+    // stalled up to the limit, then one record taken every 80 cycles
+    for (int i = 0; i < 30; i++) begin
+      if (i >= 20) begin
+        take = ring_cycle + 20;
+        stall_from[0].delete();
+        stall_to[0].delete();
+        stall_engine(0, ring_cycle + 1, take);
+        stall_engine(0, take + 1, ring_cycle + 100000);
+      end
+      ring_cycles(i < 20 ? 50 : 80);
+      ahb_read_ring(address_stop_state(0), state);
+      if (state[7:0] > fill_max)
+        fill_max = state[7:0];
+      if (i >= 20 && state[7:0] == QUEUE_ENTRIES)
+        limit_reads++;
+      if (state[7:0] > QUEUE_ENTRIES || (state[7:0] >= CLASS3_FILL && state[9:8] != 3))
+        fail($sformatf("stop 0 pressed by its own engine and stop 7 reads STOP_STATE 0x%08h", state));
+      // Records for stop 0 beyond its queue, its egress and the ingress of stops 0 and 7 are in the ring.
+      if (i < 20 && state[7:0] == QUEUE_ENTRIES)
+        circling = model.pending_for(0) - QUEUE_ENTRIES - EGRESS_ENTRIES -
+                   2 * (SLOT_DEPTH + INJECTION_ENTRIES);
+    end
+    figure("queue_limit_fill", $sformatf("%0d", fill_max));
+    $display("BENCH NOTE stop 0 at fill %0d in %0d of 10 reads after a record was taken, %0d records circling",
+             QUEUE_ENTRIES, limit_reads, circling);
+    if (fill_max < QUEUE_ENTRIES || limit_reads == 0)
+      fail($sformatf("stop 0 pressed by its own engine and stop 7 reached fill %0d, %0d times after a take", fill_max,
+                     limit_reads));
+    if (circling <= 0)
+      fail("no record for stop 0 went round while its queue was full");
+
+    // every record delivered once
+    sources_off();
+    all_ready();
+    wait_drained(4000, "queue limit drain");
     ahb_write(ADDRESS_CLASS2_FILL, CLASS2_FILL_RESET);
     ahb_write(ADDRESS_AGE_LIMIT, AGE_LIMIT_RESET);
     wait_config_idle();
@@ -3260,6 +3394,88 @@ module monkfish_ring_tb;
     ring_cycles(600);
     sources_off();
     wait_drained(3000, "traffic after the session with records on offer");
+    check_mbist_queued();
+  endtask
+
+  // RECORDS QUEUED BEHIND THE OFFER AT A MEMORY TEST HOLD
+  // Every engine is stalled with its egress buffer full and more records spilled behind it. Engines 0 to
+  // 3 go ready one to four cycles after the hold, and engines 4 to 7 from two cycles before it to one
+  // after, timed by the delay from start to hold that the previous session showed. The offer is
+  // delivered, and the record behind it only where the offer went in the hold's own cycle. Every other
+  // record is discarded.
+  task automatic check_mbist_queued();
+    int          records_each = 12;
+    int          hold_delay = int'(last_hold_cycle - last_start_cycle);
+    int unsigned queued [8][$];
+    int unsigned before_start [8];
+    logic [STATUS_BITS-1:0] status;
+    logic [31:0] state;
+    int          delivered;
+    int          discarded;
+    int          waited;
+    if (last_hold_cycle < 0 || last_start_cycle < 0)
+      fail("no hold seen in the previous memory test session");
+    model.strict_order = 1'b1;
+    all_ready();
+    last_start_cycle = -1;
+    last_hold_cycle = -1;
+    for (int e = 0; e < 4; e++)
+      ready_after_hold[e] = e + 1;
+    for (int e = 4; e < 8; e++)
+      ready_after_start[e] = hold_delay + e - 6;
+
+    // egress buffers full and records spilled
+    for (int s = 0; s < 8; s++) begin
+      set_source(s, 100, '{(s + 1) % 8});
+      offer_budget[s] = records_each;
+    end
+    waited = 0;
+    while ((model.pending() < 8 * records_each || offer_valid.or() != 0) && waited < 600) begin
+      ring_cycles(1);
+      waited++;
+    end
+    sources_off();
+    ring_cycles(200);
+    for (int s = 0; s < 8; s++) begin
+      ahb_read_ring(address_stop_state(s), state);
+      if (out_tvalid[s] !== 1'b1 || model.pending_for(s) != records_each ||
+          state[7:0] != records_each - EGRESS_ENTRIES)
+        fail($sformatf("stop %0d holds %0d records for its stalled engine at fill %0d, expected %0d at fill %0d", s,
+                       model.pending_for(s), state[7:0], records_each, records_each - EGRESS_ENTRIES));
+    end
+    foreach (model.outstanding[serial])
+      queued[model.outstanding[serial].dest].push_back(serial);
+
+    // session, with the engines going ready around its hold
+    before_start = model.delivered_count;
+    mbist_start();
+    wait_ring_up(MBIST_SESSION_MAX, "the MBIST start with records queued");
+    $display("BENCH NOTE hold %0d cycles after the start (%0d before), transfers in it %0d %0d %0d %0d %0d %0d %0d %0d",
+             last_hold_cycle - last_start_cycle, hold_delay, hold_transfers[0], hold_transfers[1], hold_transfers[2],
+             hold_transfers[3], hold_transfers[4], hold_transfers[5], hold_transfers[6], hold_transfers[7]);
+    ready_after_hold = '{default: -1};
+    ready_after_start = '{default: -1};
+    ring_cycles(20);
+
+    // the offer delivered, the queue behind it discarded
+    for (int e = 0; e < 8; e++) begin
+      delivered = 0;
+      discarded = 0;
+      for (int i = 0; i < queued[e].size(); i++) begin
+        if (model.discarded.exists(queued[e][i]))
+          discarded++;
+        else if (model.retired.exists(queued[e][i]))
+          delivered++;
+      end
+      if (delivered != hold_delivered[e] - before_start[e] + hold_transfers[e] || delivered + discarded != records_each)
+        fail($sformatf("engine %0d: %0d of %0d queued records delivered and %0d discarded, %0d taken before the hold, %0d in it",
+                       e, delivered, records_each, discarded, hold_delivered[e] - before_start[e], hold_transfers[e]));
+      if (e < 4 && hold_transfers[e] != 1)
+        fail($sformatf("engine %0d went ready %0d cycles after the hold and took %0d records in it", e, e + 1,
+                       hold_transfers[e]));
+    end
+    tap_read_status(status);
+    check_mbist_status(status, "with records queued");
   endtask
 
   // RUN 12: CASES FROM FILES
