@@ -940,6 +940,26 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      -
      -
      - `ci-7 <ci-7.rst>`_
+   * - reset-faults-1
+     - both
+     - tests of the three reset faults: fail on 3182638's RTL, pass on the mended tree; the tile bench found the egress follow-up (37d2947)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `reset-faults-1 <reset-faults-1.rst>`_
+   * - so-reset-1
+     - all five configurations
+     - both levels laid out again with the mends and signed off with ``--record`` on the development build: SIGNOFF PASS for both tile configurations and the derivative; the standard block FAIL on electrical (slew at six split-buffer inputs), its 1.2 GHz configuration not run
+     - +30.0 (derivative, sign-off)
+     - 0
+     - +10.2 at FF (tile, sign-off)
+     -
+     - 0
+     - 2,905.9 tile; 5,640.4 derivative
+     - `so-reset-1 <so-reset-1.rst>`_
 
 Pictures of the placed levels from place-2 (the derivative's from wide-place-1), of the routed levels of
 Release 1.1 (signoff-5 and signoff-top-6, the spares in), and drop-1's drop maps around the block's worst

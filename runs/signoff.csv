@@ -9,7 +9,7 @@ monkfish_ring,bench_full_queue_fill,126
 monkfish_ring,bench_hot_spot_bound_pct,25
 monkfish_ring,bench_hot_spot_pct,9.1
 monkfish_ring,bench_mbist_cycles,4841
-monkfish_ring,bench_mbist_session_cycles,2624
+monkfish_ring,bench_mbist_session_cycles,2625
 monkfish_ring,bench_neighbour_0_before_pct,100
 monkfish_ring,bench_neighbour_0_pct,100
 monkfish_ring,bench_neighbour_6_before_pct,100
@@ -50,19 +50,19 @@ monkfish_ring,bench_uniform_self_pct,10.6
 monkfish_ring,bench_wait_max,95
 monkfish_ring,bench_window_end_ns,4549.3
 monkfish_ring,bench_window_start_ns,777.3
-monkfish_ring,cell_area_um2,6095.29
+monkfish_ring,cell_area_um2,5787.24
 monkfish_ring,core_area_um2,83718.4
 monkfish_ring,die_area_um2,83870.6
-monkfish_ring,excepted_endpoints,6120
+monkfish_ring,excepted_endpoints,6168
 monkfish_ring,exceptions,21
-monkfish_ring,hold_slack_ns,0.015366
+monkfish_ring,hold_slack_ns,0.015069
 monkfish_ring,max_delays_ns,3.443
 monkfish_ring,period_ns,0.943
-monkfish_ring,power_mw,143.757
-monkfish_ring,setup_slack_ns,0.128109
-monkfish_ring,synth_cells,17264
-monkfish_ring,timed_endpoints,99682
-monkfish_ring,wire_length_um,657722
+monkfish_ring,power_mw,143.665
+monkfish_ring,setup_slack_ns,0.133669
+monkfish_ring,synth_cells,17281
+monkfish_ring,timed_endpoints,99829
+monkfish_ring,wire_length_um,672429
 monkfish_ring_1200,bench_aging_exact_misses,0
 monkfish_ring_1200,bench_all_to_one_bound_pct,14.29
 monkfish_ring_1200,bench_all_to_one_pct,4.2
@@ -201,7 +201,7 @@ monkfish_ring_wide,bench_full_queue_fill,126
 monkfish_ring_wide,bench_hot_spot_bound_pct,25
 monkfish_ring_wide,bench_hot_spot_pct,9.1
 monkfish_ring_wide,bench_mbist_cycles,4078
-monkfish_ring_wide,bench_mbist_session_cycles,2624
+monkfish_ring_wide,bench_mbist_session_cycles,2625
 monkfish_ring_wide,bench_neighbour_0_before_pct,100
 monkfish_ring_wide,bench_neighbour_0_pct,100
 monkfish_ring_wide,bench_neighbour_6_before_pct,100
@@ -242,19 +242,19 @@ monkfish_ring_wide,bench_uniform_self_pct,10.6
 monkfish_ring_wide,bench_wait_max,95
 monkfish_ring_wide,bench_window_end_ns,4549.3
 monkfish_ring_wide,bench_window_start_ns,777.3
-monkfish_ring_wide,cell_area_um2,5757.02
+monkfish_ring_wide,cell_area_um2,5640.45
 monkfish_ring_wide,core_area_um2,83718.4
 monkfish_ring_wide,die_area_um2,83870.6
-monkfish_ring_wide,excepted_endpoints,5400
+monkfish_ring_wide,excepted_endpoints,5448
 monkfish_ring_wide,exceptions,21
-monkfish_ring_wide,hold_slack_ns,0.012808
+monkfish_ring_wide,hold_slack_ns,0.012562
 monkfish_ring_wide,max_delays_ns,3.443
 monkfish_ring_wide,period_ns,0.943
-monkfish_ring_wide,power_mw,115.708
-monkfish_ring_wide,setup_slack_ns,0.040567
-monkfish_ring_wide,synth_cells,16741
-monkfish_ring_wide,timed_endpoints,98370
-monkfish_ring_wide,wire_length_um,641735
+monkfish_ring_wide,power_mw,115.724
+monkfish_ring_wide,setup_slack_ns,0.030031
+monkfish_ring_wide,synth_cells,17131
+monkfish_ring_wide,timed_endpoints,98517
+monkfish_ring_wide,wire_length_um,646049
 ring_tile,bench_aging_exact_misses,0
 ring_tile,bench_all_to_one_bound_pct,14.29
 ring_tile,bench_all_to_one_pct,4.2
@@ -265,7 +265,7 @@ ring_tile,bench_full_queue_fill,126
 ring_tile,bench_hot_spot_bound_pct,25
 ring_tile,bench_hot_spot_pct,9.1
 ring_tile,bench_mbist_cycles,4841
-ring_tile,bench_mbist_session_cycles,2624
+ring_tile,bench_mbist_session_cycles,2625
 ring_tile,bench_neighbour_0_before_pct,100
 ring_tile,bench_neighbour_0_pct,100
 ring_tile,bench_neighbour_6_before_pct,100
@@ -306,18 +306,18 @@ ring_tile,bench_uniform_self_pct,10.6
 ring_tile,bench_wait_max,95
 ring_tile,bench_window_end_ns,4549.3
 ring_tile,bench_window_start_ns,777.3
-ring_tile,cell_area_um2,2909.29
+ring_tile,cell_area_um2,2905.9
 ring_tile,core_area_um2,4513.6
-ring_tile,die_area_um2,4814.53
+ring_tile,die_area_um2,4814.5
 ring_tile,excepted_endpoints,0
 ring_tile,exceptions,5
-ring_tile,hold_slack_ns,0.010858
+ring_tile,hold_slack_ns,0.010151
 ring_tile,period_ns,0.943
-ring_tile,power_mw,9.59111
-ring_tile,setup_slack_ns,0.05023
-ring_tile,synth_cells,11728
-ring_tile,timed_endpoints,41624
-ring_tile,wire_length_um,127209
+ring_tile,power_mw,9.5795
+ring_tile,setup_slack_ns,0.05906
+ring_tile,synth_cells,11727
+ring_tile,timed_endpoints,41631
+ring_tile,wire_length_um,128520
 ring_tile_1200,bench_aging_exact_misses,0
 ring_tile_1200,bench_all_to_one_bound_pct,14.29
 ring_tile_1200,bench_all_to_one_pct,4.2
@@ -328,7 +328,7 @@ ring_tile_1200,bench_full_queue_fill,126
 ring_tile_1200,bench_hot_spot_bound_pct,25
 ring_tile_1200,bench_hot_spot_pct,9
 ring_tile_1200,bench_mbist_cycles,5135
-ring_tile_1200,bench_mbist_session_cycles,2630
+ring_tile_1200,bench_mbist_session_cycles,2631
 ring_tile_1200,bench_neighbour_0_before_pct,100
 ring_tile_1200,bench_neighbour_0_pct,100
 ring_tile_1200,bench_neighbour_6_before_pct,100
@@ -369,15 +369,15 @@ ring_tile_1200,bench_uniform_self_pct,10.3
 ring_tile_1200,bench_wait_max,95
 ring_tile_1200,bench_window_end_ns,4032
 ring_tile_1200,bench_window_start_ns,700
-ring_tile_1200,cell_area_um2,2909.29
+ring_tile_1200,cell_area_um2,2905.9
 ring_tile_1200,core_area_um2,4513.6
-ring_tile_1200,die_area_um2,4814.53
+ring_tile_1200,die_area_um2,4814.5
 ring_tile_1200,excepted_endpoints,0
 ring_tile_1200,exceptions,5
-ring_tile_1200,hold_slack_ns,0.010858
+ring_tile_1200,hold_slack_ns,0.010151
 ring_tile_1200,period_ns,0.833
-ring_tile_1200,power_mw,10.8539
-ring_tile_1200,setup_slack_ns,0.012303
-ring_tile_1200,synth_cells,11728
-ring_tile_1200,timed_endpoints,41624
-ring_tile_1200,wire_length_um,127209
+ring_tile_1200,power_mw,10.841
+ring_tile_1200,setup_slack_ns,0.016843
+ring_tile_1200,synth_cells,11727
+ring_tile_1200,timed_endpoints,41631
+ring_tile_1200,wire_length_um,128520
