@@ -95,7 +95,12 @@ without a clock edge, so the ports must be idle (every ``eng_in_tready`` and ``e
 10 ps after ``ring_rst_n`` falls, also at power-up, and at every ``ring_clk`` edge while the pin is
 low. All eight ``eng_in_tready`` must rise on one cycle. A memory test must hold ``eng_in_tready`` at 0
 for at least the 2,560 cycles of March C-, and ``eng_out_tvalid`` too, but for a record that was on offer
-when the session's hold reached the tiles.
+when the session's hold reached the tiles. From the first cycle of the hold each engine may take only that
+record and the one that its transfer loads, at most two in all. The rule is judged where all eight
+``eng_in_tready`` fell together from all ready, which holds in ``mbist_offer`` and the sessions after it
+but not always in the busy session of ``mbist_traffic``. ``blocked_engine`` also drives stop 0 to a fill
+of 128 with its own engine and its upstream neighbour, and checks that the fill stays at 128 while
+arrivals go round.
 
 The AHB slave must hold ``ahb_hreadyout`` at 0 at every ``fab_clk`` edge while ``fab_rst_n`` is low,
 power-up included, and at the two edges after its release, which its reset synchronizer takes. An
