@@ -55,9 +55,10 @@ RELEASE_HANDOFF = $(call release_handoff,$(RELEASE_REFERENCE))
 
 # ABSTRACTS AGAINST THE REFERENCE RELEASE
 # Each level's LEF must equal the reference release's in outline and in every pin, supply pins included.
-# An obstruction layer may change only when the list names it with a reason.
+# An obstruction layer may change, and a pin may be added, only when a list names it with a reason.
 HANDOFF_OBSTRUCTIONS = flow/handoff_obstructions.txt
-HANDOFF_LEF_COMPARE = python3 scripts/compare_lef.py --release $(RELEASE_REFERENCE)
+HANDOFF_ADDED_PINS = flow/handoff_pins.txt
+HANDOFF_LEF_COMPARE = python3 scripts/compare_lef.py --release $(RELEASE_REFERENCE) --added-pins $(HANDOFF_ADDED_PINS)
 
 .PHONY: handoff-lef-compare handoff-lef-compare-bad handoff-lib-compare
 handoff-lef-compare handoff-lef-compare-bad handoff-lib-compare:
@@ -76,9 +77,11 @@ handoff-lef-compare-levels: $(HANDOFF_TILE)/ring_tile.lef $(HANDOFF_TOP)/monkfis
 	exit $$status
 
 # The first bad abstract is the tile's with the first shape of one signal pin moved by four M3 tracks in
-# x, which the comparison with the reference release's must name alone. The second has the shape of the
-# last obstruction layer taken out, and is held to the tile's own abstract with no layer listed, so that
-# it fails whatever the list allows.
+# x, which the comparison with the reference release's must name alone. The second is the tile's own
+# abstract held to the reference release's with an empty list of added pins, and the comparison must name
+# each pin that the list gives for the tile, and no other. The third has the shape of the last
+# obstruction layer taken out, and is held to the tile's own abstract with no layer listed, so that it
+# fails whatever the list allows.
 HANDOFF_LEF_BAD = $(HANDOFF_WORK)/lef_bad
 HANDOFF_LEF_BAD_PIN = eng_in_tvalid
 HANDOFF_LEF_BAD_STEP = 0.144
@@ -100,13 +103,27 @@ handoff-lef-compare-bad-levels: $(HANDOFF_TILE)/ring_tile.lef release-views-$(RE
 		&& test "$$(grep -c '^lef: ring_tile FAIL .*pin ' $(HANDOFF_LEF_BAD)/moved_pin.log)" = 1 \
 		|| { echo "handoff: the comparison failed the moved pin without naming $(HANDOFF_LEF_BAD_PIN) alone"; exit 1; }
 	@echo "handoff: the comparison refused the abstract with $(HANDOFF_LEF_BAD_PIN) moved, as it must"
+	@: > $(HANDOFF_LEF_BAD)/no_pins.txt
+	@if python3 scripts/compare_lef.py --release $(RELEASE_REFERENCE) --added-pins $(HANDOFF_LEF_BAD)/no_pins.txt \
+		--level ring_tile --obstructions $(HANDOFF_OBSTRUCTIONS) --reference $(RELEASE_HANDOFF)/ring_tile/ring_tile.lef \
+		--candidate $(HANDOFF_TILE)/ring_tile.lef > $(HANDOFF_LEF_BAD)/added_pin.log 2>&1; then \
+		cat $(HANDOFF_LEF_BAD)/added_pin.log; echo "handoff: the comparison passed the tile's added pins unlisted"; exit 1; fi
+	@grep FAIL $(HANDOFF_LEF_BAD)/added_pin.log
+	@pins=$$(awk '$$1 == "ring_tile" { print $$2 }' $(HANDOFF_ADDED_PINS)); test -n "$$pins" \
+		|| { echo "handoff: $(HANDOFF_ADDED_PINS) lists no pin of the tile to take out"; exit 1; }; \
+	for pin in $$pins; do grep -q "^lef: ring_tile FAIL pin $$pin: not in $(RELEASE_REFERENCE)$$" $(HANDOFF_LEF_BAD)/added_pin.log \
+		|| { echo "handoff: the comparison did not name the unlisted pin $$pin"; exit 1; }; done; \
+	test "$$(grep -c '^lef: ring_tile FAIL .*pin ' $(HANDOFF_LEF_BAD)/added_pin.log)" = "$$(echo $$pins | wc -w)" \
+		|| { echo "handoff: the comparison failed pins other than the unlisted ones"; exit 1; }
+	@echo "handoff: the comparison refused the tile's abstract with its added pins unlisted, as it must"
 	@layer=$$(awk '$$1 == "OBS" { inside = 1 } inside && $$1 == "LAYER" { layer = $$2 } END { print layer }' \
 		$(HANDOFF_TILE)/ring_tile.lef); \
 	test -n "$$layer" || { echo "handoff: the tile's abstract has no obstruction layer"; exit 1; }; \
 	awk -v layer=$$layer '$$1 == "OBS" { inside = 1 } inside && $$1 == "LAYER" { skip = ($$2 == layer) } \
 		skip && $$1 != "END" { next } { print }' $(HANDOFF_TILE)/ring_tile.lef > $(HANDOFF_LEF_BAD)/obstruction.lef; \
 	: > $(HANDOFF_LEF_BAD)/no_reasons.txt; \
-	if $(HANDOFF_LEF_COMPARE) --level ring_tile --obstructions $(HANDOFF_LEF_BAD)/no_reasons.txt \
+	if python3 scripts/compare_lef.py --release $(RELEASE_REFERENCE) --added-pins $(HANDOFF_LEF_BAD)/no_reasons.txt \
+		--level ring_tile --obstructions $(HANDOFF_LEF_BAD)/no_reasons.txt \
 		--reference $(HANDOFF_TILE)/ring_tile.lef --candidate $(HANDOFF_LEF_BAD)/obstruction.lef \
 		> $(HANDOFF_LEF_BAD)/obstruction.log 2>&1; then \
 		cat $(HANDOFF_LEF_BAD)/obstruction.log; echo "handoff: the comparison passed an unlisted change of $$layer"; exit 1; fi; \
@@ -145,7 +162,7 @@ HANDOFF_STANDARD = $(HANDOFF_DIR)/monkfish_ring
 HANDOFF_WIDE = $(HANDOFF_DIR)/monkfish_ring_wide
 HANDOFF_WIDE_RELEASES ?= 1.4
 HANDOFF_WIDE_LEF_COMPARE = python3 scripts/compare_lef.py --level monkfish_ring_wide --reference-level monkfish_ring \
-	--obstructions $(HANDOFF_OBSTRUCTIONS)
+	--obstructions $(HANDOFF_OBSTRUCTIONS) --added-pins $(HANDOFF_ADDED_PINS)
 
 .PHONY: handoff-wide-lef-compare handoff-wide-lef-compare-bad handoff-wide-lib-compare
 handoff-wide-lef-compare handoff-wide-lef-compare-bad:

@@ -239,7 +239,7 @@ def read_reasons(file_name, level):
                 continue
             fields = line.split(None, 2)
             if len(fields) < 3:
-                raise LefError(f"{file_name}, line {number}: a level, a layer and a reason are needed")
+                raise LefError(f"{file_name}, line {number}: a level, a name and a reason are needed")
             if fields[0] == level:
                 reasons[fields[1]] = fields[2]
     return reasons
@@ -250,7 +250,7 @@ def own_name(statements, name):
     return [("(own name)",) + statement[1:] if statement[:1] == (name,) else statement for statement in statements]
 
 
-def compare(level, release, reference, candidate, reasons, reference_level):
+def compare(level, release, reference, candidate, reasons, reference_level, added_pins):
     """Prints the findings and returns the number of failures."""
     failures = []
     notes = []
@@ -281,8 +281,14 @@ def compare(level, release, reference, candidate, reasons, reference_level):
     # PINS
     for name in sorted(set(before["pins"]) - set(after["pins"])):
         failures.append(f"pin {name}: missing")
-    for name in sorted(set(after["pins"]) - set(before["pins"])):
-        failures.append(f"pin {name}: not in {release}")
+    new_pins = set(after["pins"]) - set(before["pins"])
+    for name in sorted(new_pins):
+        if name in added_pins:
+            notes.append(f"pin {name}: not in {release}, allowed: {added_pins[name]}")
+        else:
+            failures.append(f"pin {name}: not in {release}")
+    for name in sorted(set(added_pins) - new_pins):
+        notes.append(f"pin {name} is listed as added but is not new against {release}")
     supplies = []
     for name in sorted(set(before["pins"]) & set(after["pins"])):
         kind = "supply pin" if any(statement[:1] == ("USE",) and statement[1:2] and statement[1] in SUPPLY_USES
@@ -328,9 +334,11 @@ def main():
     parser.add_argument("--candidate", required=True, help="the abstract of this checkout")
     parser.add_argument("--obstructions", required=True, help="the obstruction layers allowed to change, with reasons")
     parser.add_argument("--reference-level", help="the reference's macro, where another level stands for this one")
+    parser.add_argument("--added-pins", required=True, help="the pins added since the reference, with reasons")
     args = parser.parse_args()
     try:
         reasons = read_reasons(args.obstructions, args.level)
+        added_pins = read_reasons(args.added_pins, args.level)
         reference = read_lef(args.reference)
         candidate = read_lef(args.candidate)
     except (LefError, OSError) as error:
@@ -338,7 +346,7 @@ def main():
         return 1
 
     failures, notes = compare(args.level, args.release, reference, candidate, reasons,
-                              args.reference_level or args.level)
+                              args.reference_level or args.level, added_pins)
     for line in failures[:SHOWN]:
         print(f"lef: {args.level} FAIL {line}")
     if len(failures) > SHOWN:
@@ -348,7 +356,9 @@ def main():
     if failures:
         print(f"lef: {args.level} FAIL {len(failures)} difference{'s' if len(failures) > 1 else ''} from {args.release}'s abstract")
         return 1
-    print(f"lef: {args.level} PASS outline, pins and supply pins equal {args.release}'s")
+    added = sum(line.startswith("pin ") and ", allowed: " in line for line in notes)
+    print(f"lef: {args.level} PASS outline, pins and supply pins equal {args.release}'s"
+          + (f", with {added} listed pin{'s' if added > 1 else ''} added" if added else ""))
     return 0
 
 
