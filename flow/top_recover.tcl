@@ -90,9 +90,11 @@ global_route -start_incremental
 # LONG NETS OVER THE SLEW LIMIT
 # test_mode's net reaches every tile, and once routed it broke the slew limit (420 ps against 320, and
 # 480 ps behind a stronger port buffer, since its wire dominates). Each net over the limit has its loads
-# split by quadrant of the die, each group behind a buffer of its own at its centre, which is fed by a
-# second buffer half way from the net's driver. With the centre buffers alone, sign-off read 365 ps at
-# the farthest of them.
+# split by quadrant of the die, each group behind a buffer of its own at its centre. The centre is fed
+# from the net's driver by a chain of repeaters no more than split_pitch apart, the first of them beside
+# the driver, so that no wire of the net is longer than that. With one feed buffer half way instead,
+# the feeds stood beside their centres, the driver's wire still crossed the die, and sign-off read
+# 369 ps at a feed's input at SS.
 # Case analysis holds test_mode and scan_en in every mode, and the timer then gives the constant nets
 # behind them no slew, though sign-off checks it (369 ps on an inverter behind test_mode). The case
 # analysis is lifted while the nets over the limit are listed.
@@ -110,6 +112,7 @@ set die [$block getDieArea]
 set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set split_buffer BUFx4_ASAP7_75t_R
+set split_pitch [ord::microns_to_dbu 50]
 proc nearest_member {members x y} {
     set best {}
     set best_distance -1
@@ -123,6 +126,16 @@ proc nearest_member {members x y} {
     }
     return $best
 }
+# A repeater's aim over a tile or a macro would be legalized far from it (53 um for one), so each goes
+# to the place of the standard cell nearest its aim. The places are kept one for each 5 um square.
+set place_bin [ord::microns_to_dbu 5]
+set cell_places [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    lassign [$inst getLocation] x y
+    dict set cell_places [list [expr {$x / $place_bin}] [expr {$y / $place_bin}]] [list {} $x $y]
+}
+set cell_places [dict values $cell_places]
 set splits 0
 foreach name [lsort -unique $split_nets] {
     set net [$block findNet $name]
@@ -145,19 +158,25 @@ foreach name [lsort -unique $split_nets] {
         set loads [lmap member $members { get_pins [[[lindex $member 0] getInst] getName]/[[[lindex $member 0] getMTerm] getName] }]
         set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
         set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
-        # Each buffer goes to the load nearest its aim, since an aim over a tile or a macro was legalized
-        # 53 um away and left its input at 433 ps of slew at SS.
+        # The centre buffer goes to the load nearest its aim.
         lassign [nearest_member $members $x $y] x y
-        set centre [insert_buffer -buffer_cell $split_buffer -load_pins $loads -buffer_name split_$splits \
+        set buffer [insert_buffer -buffer_cell $split_buffer -load_pins $loads -buffer_name split_$splits \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
         incr splits
-        if {[catch {get_full_name $centre} centre_name]} {
-            set centre_name [$centre getName]
+        # The repeaters are laid from the centre back to the driver, each driving the one before it.
+        set steps [expr {int(ceil(double(abs($x - $driver_x) + abs($y - $driver_y)) / $split_pitch))}]
+        for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
+            if {[catch {get_full_name $buffer} buffer_name]} {
+                set buffer_name [$buffer getName]
+            }
+            set aim_x [expr {$driver_x + ($x - $driver_x) * $step / $steps}]
+            set aim_y [expr {$driver_y + ($y - $driver_y) * $step / $steps}]
+            lassign [nearest_member $cell_places $aim_x $aim_y] place_x place_y
+            set buffer [insert_buffer -buffer_cell $split_buffer -load_pins [get_pins $buffer_name/A] \
+                -buffer_name split_$splits \
+                -location [list [ord::dbu_to_microns $place_x] [ord::dbu_to_microns $place_y]]]
+            incr splits
         }
-        lassign [nearest_member $members [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] feed_x feed_y
-        insert_buffer -buffer_cell $split_buffer -load_pins [get_pins $centre_name/A] \
-            -buffer_name split_$splits -location [list [ord::dbu_to_microns $feed_x] [ord::dbu_to_microns $feed_y]]
-        incr splits
     }
 }
 puts "recover: [llength [lsort -unique $split_nets]] nets over the slew limit split behind $splits buffers"
@@ -234,6 +253,13 @@ save_stage recover
 extract_routed $platform/rcx_patterns.rules
 with_output_to_variable text { report_check_types -max_slew -violators }
 puts "recover: [regexp -all -line {\(VIOLATED\)} $text] max_slew violations after"
+# The nets behind the held ports are counted again with the case analysis lifted, as sign-off counts
+# them.
+unset_case_analysis $held_ports
+with_output_to_variable text { report_check_types -max_slew -violators }
+set_case_analysis 0 $held_ports
+puts "recover: [regexp -all -line {\(VIOLATED\)} $text] max_slew violations after, test_mode and scan_en free"
+puts $text
 report_scenes recover
 report_cells recover
 report_clock_arrivals recover
