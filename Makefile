@@ -17,6 +17,7 @@ include flow/gds_compare.mk
 include tb/eco_bench.mk
 include tb/ring_tile_bench.mk
 include tb/reset_split.mk
+include tests/mutant_proofs/mutant_proofs.mk
 include protocol/protocol.mk
 
 .DEFAULT_GOAL := help
