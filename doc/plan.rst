@@ -533,6 +533,14 @@ Two groups of registers are left out of the chains:
 The clock gates are ``ICGx1`` cells whose SE pin is ``scan_en``, so gated flops shift. The macros are
 outside the chains and are tested by MBIST.
 
+``test_mode`` reaches every tile and every bypassed synchronizer across the whole block. Every timed mode
+holds it by case analysis, so repair sees no slew on it or on its inverted copy, while sign-off checks
+both. The block's recovery stage therefore lists the nets over the slew limit with the case analysis
+lifted, gives each quadrant's loads a buffer of their own, and feeds that buffer from the net's driver
+through repeaters at most 50 um apart. With a single feed buffer half way, the driver's wire still
+crossed the block, and six pins read up to 0.369 ns at SS against the limit of 0.32 (so-reset-1). With
+the repeaters the worst pin of the block reads 0.223 ns (so-split-1).
+
 Memory BIST
 -----------
 

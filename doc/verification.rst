@@ -918,6 +918,27 @@ Both survivors are equivalent to the design, although the check's proof did not 
   ``spill_allowed`` is 1, and ``spill_allowed`` keeps the fill below 128 (the spill port asserts both).
   In that term ``fill_full`` is therefore always 0, and the removed term changes nothing.
 
+``make mutant-proofs`` proves both with Yosys and ABC, in about 3 minutes. Each proof is a miter of the
+original ``ring_tile`` and a mutated copy, run from the reset sequence that the block gives the tile,
+with free inputs. Scan is held off, clock-gated registers are read as load-enabled registers, registers
+without a reset start at 0 in both copies, and the south port answers only spills and refill requests
+sent earlier. ABC merges the registers that stay equal, searches 60 cycles for a difference, and proves
+the rest by PDR. Only a proof or a counterexample is a verdict.
+
+- The original tile never takes a spill while its fill is at 128. The proof needs the record count
+  (fill = spill credits used + refillable + in flight) beside it. With that assumed, ``fill_full`` lost
+  from the spill term changes no output of the tile in any cycle.
+- With ``link_in_dest`` reset to 4, and an empty slot allowed to arrive with any destination, only the
+  destination bits of an empty slot leaving on the ring can differ. The same holds for an unmutated
+  tile, which stands for the other seven stops. That no block output changes then follows from the
+  ring ports, which are registered and connect only tile to tile. This last step is argued, and no
+  block-level miter was run.
+
+``make mutant-proofs-bad`` gives a counterexample for an observable mutant of each line (``fill_full``
+lost from the other term, ``fill_full`` stuck at 1, and ``link_in_valid`` reset to 1). That the bank
+controllers answer the south port as the proof assumes is argued from the RTL and the bench's
+assertions, and was not proved.
+
 Block 6, 8 and 99 and tile 98 survived before and are now caught by ``trst``, ``reset``,
 ``starve_ring`` and ``bank_collision``, as listed under "Checks seen to fail".
 
