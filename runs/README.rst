@@ -960,6 +960,16 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - 0
      - 2,905.9 tile; 5,640.4 derivative
      - `so-reset-1 <so-reset-1.rst>`_
+   * - so-split-1
+     - both blocks, three configurations
+     - the held nets fed through repeaters at most 50 um apart; SIGNOFF PASS with ``--record`` on the development build for ``monkfish_ring`` and ``monkfish_ring_1200``; the derivative FAIL on its setup goal by 0.04 ps
+     - +24.9 (standard at 1.2 GHz, sign-off); derivative +29.96, 0.04 short of its goal
+     - 0
+     - +15.1 at FF (standard, sign-off)
+     -
+     - 0
+     - 5,788.8 standard; 5,642.6 derivative
+     - `so-split-1 <so-split-1.rst>`_
 
 Pictures of the placed levels from place-2 (the derivative's from wide-place-1), of the routed levels of
 Release 1.1 (signoff-5 and signoff-top-6, the spares in), and drop-1's drop maps around the block's worst

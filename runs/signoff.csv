@@ -50,7 +50,7 @@ monkfish_ring,bench_uniform_self_pct,10.6
 monkfish_ring,bench_wait_max,95
 monkfish_ring,bench_window_end_ns,4549.3
 monkfish_ring,bench_window_start_ns,777.3
-monkfish_ring,cell_area_um2,5787.24
+monkfish_ring,cell_area_um2,5788.8
 monkfish_ring,core_area_um2,83718.4
 monkfish_ring,die_area_um2,83870.6
 monkfish_ring,excepted_endpoints,6168
@@ -58,11 +58,11 @@ monkfish_ring,exceptions,21
 monkfish_ring,hold_slack_ns,0.015069
 monkfish_ring,max_delays_ns,3.443
 monkfish_ring,period_ns,0.943
-monkfish_ring,power_mw,143.665
-monkfish_ring,setup_slack_ns,0.133669
+monkfish_ring,power_mw,143.666
+monkfish_ring,setup_slack_ns,0.132795
 monkfish_ring,synth_cells,17281
 monkfish_ring,timed_endpoints,99829
-monkfish_ring,wire_length_um,672429
+monkfish_ring,wire_length_um,672789
 monkfish_ring_1200,bench_aging_exact_misses,0
 monkfish_ring_1200,bench_all_to_one_bound_pct,14.29
 monkfish_ring_1200,bench_all_to_one_pct,4.2
@@ -73,7 +73,7 @@ monkfish_ring_1200,bench_full_queue_fill,126
 monkfish_ring_1200,bench_hot_spot_bound_pct,25
 monkfish_ring_1200,bench_hot_spot_pct,9
 monkfish_ring_1200,bench_mbist_cycles,5135
-monkfish_ring_1200,bench_mbist_session_cycles,2630
+monkfish_ring_1200,bench_mbist_session_cycles,2631
 monkfish_ring_1200,bench_neighbour_0_before_pct,100
 monkfish_ring_1200,bench_neighbour_0_pct,100
 monkfish_ring_1200,bench_neighbour_6_before_pct,100
@@ -114,19 +114,19 @@ monkfish_ring_1200,bench_uniform_self_pct,10.3
 monkfish_ring_1200,bench_wait_max,95
 monkfish_ring_1200,bench_window_end_ns,4032
 monkfish_ring_1200,bench_window_start_ns,700
-monkfish_ring_1200,cell_area_um2,6093.59
+monkfish_ring_1200,cell_area_um2,5788.8
 monkfish_ring_1200,core_area_um2,83718.4
 monkfish_ring_1200,die_area_um2,83870.6
-monkfish_ring_1200,excepted_endpoints,6120
+monkfish_ring_1200,excepted_endpoints,6168
 monkfish_ring_1200,exceptions,21
-monkfish_ring_1200,hold_slack_ns,0.011838
+monkfish_ring_1200,hold_slack_ns,0.015069
 monkfish_ring_1200,max_delays_ns,3.333
 monkfish_ring_1200,period_ns,0.833
-monkfish_ring_1200,power_mw,158.332
-monkfish_ring_1200,setup_slack_ns,0.035396
-monkfish_ring_1200,synth_cells,17264
-monkfish_ring_1200,timed_endpoints,99682
-monkfish_ring_1200,wire_length_um,657705
+monkfish_ring_1200,power_mw,158.229
+monkfish_ring_1200,setup_slack_ns,0.024923
+monkfish_ring_1200,synth_cells,17281
+monkfish_ring_1200,timed_endpoints,99829
+monkfish_ring_1200,wire_length_um,672789
 monkfish_ring_eco,bench_aging_exact_misses,0
 monkfish_ring_eco,bench_all_to_one_bound_pct,14.29
 monkfish_ring_eco,bench_all_to_one_pct,4.2
@@ -242,19 +242,19 @@ monkfish_ring_wide,bench_uniform_self_pct,10.6
 monkfish_ring_wide,bench_wait_max,95
 monkfish_ring_wide,bench_window_end_ns,4549.3
 monkfish_ring_wide,bench_window_start_ns,777.3
-monkfish_ring_wide,cell_area_um2,5640.45
+monkfish_ring_wide,cell_area_um2,5642.59
 monkfish_ring_wide,core_area_um2,83718.4
 monkfish_ring_wide,die_area_um2,83870.6
 monkfish_ring_wide,excepted_endpoints,5448
 monkfish_ring_wide,exceptions,21
-monkfish_ring_wide,hold_slack_ns,0.012562
+monkfish_ring_wide,hold_slack_ns,0.012565
 monkfish_ring_wide,max_delays_ns,3.443
 monkfish_ring_wide,period_ns,0.943
-monkfish_ring_wide,power_mw,115.724
-monkfish_ring_wide,setup_slack_ns,0.030031
+monkfish_ring_wide,power_mw,115.726
+monkfish_ring_wide,setup_slack_ns,0.029961
 monkfish_ring_wide,synth_cells,17131
 monkfish_ring_wide,timed_endpoints,98517
-monkfish_ring_wide,wire_length_um,646049
+monkfish_ring_wide,wire_length_um,646368
 ring_tile,bench_aging_exact_misses,0
 ring_tile,bench_all_to_one_bound_pct,14.29
 ring_tile,bench_all_to_one_pct,4.2
