@@ -83,8 +83,16 @@ foreach check {max_slew max_capacitance} {
 }
 
 # SLVT ON THE EXTRACTED WIRES
-# Ahead of the hold repair, which pads the short branches that the swaps speed up.
-raise_thresholds eco $slvt_target $slvt_limit_pct 0.5 0.0
+# Ahead of the hold repair, which pads the short branches that the swaps speed up. The derivative's ring
+# link from u_tile7 to u_tile0 crosses the block through 17 repeaters and met its setup goal of +30 ps
+# by 0.03 ps (so-reset-1), then missed it by 0.04 ps (so-split-1), while this timer read it at +27.2 ps.
+# Its paths under eco_slvt_target therefore take SLVT here. The target stands here and not in the
+# derivative's settings, which every stage reads, so that only this stage is run again.
+set eco_slvt_target $slvt_target
+if {$level eq "monkfish_ring_wide"} {
+    set eco_slvt_target 34.0    ;# ps at SS
+}
+raise_thresholds eco $eco_slvt_target $slvt_limit_pct 0.5 0.0
 
 # REPAIR
 # The last hold misses and the slew of long nets are mended on the extracted wires. Fill is taken out
