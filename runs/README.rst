@@ -970,6 +970,26 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - 0
      - 5,788.8 standard; 5,642.6 derivative
      - `so-split-1 <so-split-1.rst>`_
+   * - release-9
+     - all five configurations, fresh clone
+     - layouts rebuilt byte for byte from an empty build; the tiles pass every check but ``record`` under the release bars (a bench figure missing from the rows), the block runs left out by ``make -k``; the tile's LEF differs from 1.3's in 215 pin positions
+     - +16.8 (tile at 1.2 GHz, sign-off)
+     - 0
+     - +10.2 at FF (tile, sign-off)
+     -
+     - 0
+     - 2,905.9 tile
+     - `release-9 <release-9.rst>`_
+   * - so-split-2
+     - all five configurations
+     - every configuration recorded with the bench of 00e9e6d on the development build, the derivative with SLVT on its ring links (082e152): SIGNOFF PASS in all five, the derivative +42.7 ps of setup against its goal of +30
+     - +24.9 (standard at 1.2 GHz, sign-off)
+     - 0
+     - +10.2 at FF (tile, sign-off)
+     -
+     - 0
+     - 2,905.9 tile; 5,788.8 standard; 5,642.6 derivative
+     - `so-split-2 <so-split-2.rst>`_
 
 Pictures of the placed levels from place-2 (the derivative's from wide-place-1), of the routed levels of
 Release 1.1 (signoff-5 and signoff-top-6, the spares in), and drop-1's drop maps around the block's worst

@@ -16,6 +16,7 @@ monkfish_ring,bench_neighbour_6_before_pct,100
 monkfish_ring,bench_neighbour_6_pct,100
 monkfish_ring,bench_neighbour_7_before_pct,100
 monkfish_ring,bench_neighbour_7_pct,100
+monkfish_ring,bench_queue_limit_fill,128
 monkfish_ring,bench_reserve_fairness_0_pct,33.25
 monkfish_ring,bench_reserve_fairness_1_pct,35.15
 monkfish_ring,bench_reserve_fairness_2_pct,8.15
@@ -80,6 +81,7 @@ monkfish_ring_1200,bench_neighbour_6_before_pct,100
 monkfish_ring_1200,bench_neighbour_6_pct,100
 monkfish_ring_1200,bench_neighbour_7_before_pct,100
 monkfish_ring_1200,bench_neighbour_7_pct,100
+monkfish_ring_1200,bench_queue_limit_fill,128
 monkfish_ring_1200,bench_reserve_fairness_0_pct,33.2
 monkfish_ring_1200,bench_reserve_fairness_1_pct,35.25
 monkfish_ring_1200,bench_reserve_fairness_2_pct,8.1
@@ -208,6 +210,7 @@ monkfish_ring_wide,bench_neighbour_6_before_pct,100
 monkfish_ring_wide,bench_neighbour_6_pct,100
 monkfish_ring_wide,bench_neighbour_7_before_pct,100
 monkfish_ring_wide,bench_neighbour_7_pct,100
+monkfish_ring_wide,bench_queue_limit_fill,128
 monkfish_ring_wide,bench_reserve_fairness_0_pct,33.25
 monkfish_ring_wide,bench_reserve_fairness_1_pct,35.15
 monkfish_ring_wide,bench_reserve_fairness_2_pct,8.15
@@ -250,8 +253,8 @@ monkfish_ring_wide,exceptions,21
 monkfish_ring_wide,hold_slack_ns,0.012565
 monkfish_ring_wide,max_delays_ns,3.443
 monkfish_ring_wide,period_ns,0.943
-monkfish_ring_wide,power_mw,115.726
-monkfish_ring_wide,setup_slack_ns,0.029961
+monkfish_ring_wide,power_mw,115.731
+monkfish_ring_wide,setup_slack_ns,0.04272
 monkfish_ring_wide,synth_cells,17131
 monkfish_ring_wide,timed_endpoints,98517
 monkfish_ring_wide,wire_length_um,646368
@@ -272,6 +275,7 @@ ring_tile,bench_neighbour_6_before_pct,100
 ring_tile,bench_neighbour_6_pct,100
 ring_tile,bench_neighbour_7_before_pct,100
 ring_tile,bench_neighbour_7_pct,100
+ring_tile,bench_queue_limit_fill,128
 ring_tile,bench_reserve_fairness_0_pct,33.25
 ring_tile,bench_reserve_fairness_1_pct,35.15
 ring_tile,bench_reserve_fairness_2_pct,8.15
@@ -306,18 +310,18 @@ ring_tile,bench_uniform_self_pct,10.6
 ring_tile,bench_wait_max,95
 ring_tile,bench_window_end_ns,4549.3
 ring_tile,bench_window_start_ns,777.3
-ring_tile,cell_area_um2,2905.9
+ring_tile,cell_area_um2,2905.94
 ring_tile,core_area_um2,4513.6
-ring_tile,die_area_um2,4814.5
+ring_tile,die_area_um2,4814.53
 ring_tile,excepted_endpoints,0
 ring_tile,exceptions,5
 ring_tile,hold_slack_ns,0.010151
 ring_tile,period_ns,0.943
-ring_tile,power_mw,9.5795
+ring_tile,power_mw,9.57951
 ring_tile,setup_slack_ns,0.05906
 ring_tile,synth_cells,11727
 ring_tile,timed_endpoints,41631
-ring_tile,wire_length_um,128520
+ring_tile,wire_length_um,128524
 ring_tile_1200,bench_aging_exact_misses,0
 ring_tile_1200,bench_all_to_one_bound_pct,14.29
 ring_tile_1200,bench_all_to_one_pct,4.2
@@ -335,6 +339,7 @@ ring_tile_1200,bench_neighbour_6_before_pct,100
 ring_tile_1200,bench_neighbour_6_pct,100
 ring_tile_1200,bench_neighbour_7_before_pct,100
 ring_tile_1200,bench_neighbour_7_pct,100
+ring_tile_1200,bench_queue_limit_fill,128
 ring_tile_1200,bench_reserve_fairness_0_pct,33.2
 ring_tile_1200,bench_reserve_fairness_1_pct,35.25
 ring_tile_1200,bench_reserve_fairness_2_pct,8.1
@@ -369,15 +374,15 @@ ring_tile_1200,bench_uniform_self_pct,10.3
 ring_tile_1200,bench_wait_max,95
 ring_tile_1200,bench_window_end_ns,4032
 ring_tile_1200,bench_window_start_ns,700
-ring_tile_1200,cell_area_um2,2905.9
+ring_tile_1200,cell_area_um2,2905.94
 ring_tile_1200,core_area_um2,4513.6
-ring_tile_1200,die_area_um2,4814.5
+ring_tile_1200,die_area_um2,4814.53
 ring_tile_1200,excepted_endpoints,0
 ring_tile_1200,exceptions,5
 ring_tile_1200,hold_slack_ns,0.010151
 ring_tile_1200,period_ns,0.833
-ring_tile_1200,power_mw,10.841
+ring_tile_1200,power_mw,10.8406
 ring_tile_1200,setup_slack_ns,0.016843
 ring_tile_1200,synth_cells,11727
 ring_tile_1200,timed_endpoints,41631
-ring_tile_1200,wire_length_um,128520
+ring_tile_1200,wire_length_um,128524

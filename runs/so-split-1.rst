@@ -47,7 +47,11 @@ Sign-off
 --------
 
 One whole run of each block configuration with ``--record``, on the development build (``-j 8``). The
-tile configurations keep their so-reset-1 runs, whose layout is unchanged.
+tile configurations keep their so-reset-1 runs, whose layout is unchanged. These runs read the
+development build's copy of ``rtl/`` and ``tb/``, made at 20:49 UTC on 25 December, because every make
+there had been given ``-o`` for the copy's stamp. Its RTL is the current one, but its bench is
+a183438's, without the session-hold rule and the queue-limit phase of 00e9e6d (found in release-9).
+so-split-2 runs the blocks again on a fresh copy.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +102,15 @@ router's timer read it at +27.2 ps after the ECO stage, whose SLVT step takes on
 no cell of the link was given the faster threshold. Hold (+12.6 ps), power (115.73 mW against 116.5)
 and drop (1.085% and 0.974%) keep their goals.
 
+082e152 gives the derivative's paths under 34 ps at SS the faster threshold in the ECO stage, ahead of
+its hold repair. On the development build 108 cells of the ring links took SLVT (0.2% of the cells),
+the router's timer then read +36.2 ps against +27.2 ps, hold at FF stayed at +13.9 ps, and no wire
+changed. The standard block's ECO stage ran again with the new script and wrote a final database equal
+byte for byte to the signed-off one. Sign-off's slack check alone on that database (``--only slack``, on the old copy of the bench,
+which slack does not read) read +42.7 ps of setup at SS and +12.6 ps of hold at FF.
+
 Not run
 -------
 
 - ``--release`` runs on the development build. The release run (release-9) makes them on the clone.
+- A whole sign-off run of the derivative with 082e152's ECO stage.
