@@ -346,7 +346,7 @@ domains. In ``test_mode`` the synchronizers are bypassed to the pins.
    * - ``fab_rst_n``
      - 4 ``fab_clk`` cycles
      - The AHB slave and the configuration registers return to their reset values. ``ahb_hreadyout`` is
-       0 in reset and at the two ``fab_clk`` edges after the release. Traffic goes on, and the ring keeps
+       0 in reset and at the four ``fab_clk`` edges after the release. Traffic goes on, and the ring keeps
        its copy of the configuration until the register block sends the reset values.
    * - ``trst_n``
      - 10 ns

@@ -287,13 +287,14 @@ runs on the reset values until it arrives. The ring leaves reset on one ``ring_c
 ``eng<e>_in_tready`` rises at the fifth ``ring_clk`` edge after ``ring_rst_n`` rises, and at the third with
 ``test_mode`` at 1. The minimum length of ``ring_rst_n`` is 32 ``ring_clk`` cycles, which covers the synchronizers into both other domains.
 
-``fab_rst_n`` resets the AHB slave and the configuration registers to their reset values. The slave
-holds ``ahb_hreadyout`` at 0 while it is in reset, including the two ``fab_clk`` cycles of its reset
-synchronizer after release, so no transfer is accepted in reset. This departs from the AHB-Lite habit of
-a high HREADYOUT in reset, because no port of the block may accept a transfer while the logic behind it
-is in reset. Traffic goes on,
-and the ring keeps its copy of the configuration until the register block sends its reset values, once it
-leaves reset. Its minimum length is 4 ``fab_clk`` cycles.
+``fab_rst_n`` resets the AHB slave and the configuration registers to their reset values. The slave holds
+``ahb_hreadyout`` at 0 while it is in reset, including four ``fab_clk`` cycles after release, so no
+transfer is accepted in reset. The first two are its reset synchronizer's, and in the other two the
+fabric half of the crossings into the ring domain leaves the reset through a synchronizer of its own.
+This departs from the AHB-Lite habit of a high HREADYOUT in reset, because no port of the block may
+accept a transfer while the logic behind it is in reset. Traffic goes on, and the ring keeps its copy of
+the configuration until the register block sends its reset values, once it leaves reset. Its minimum
+length is 4 ``fab_clk`` cycles.
 
 ``trst_n`` resets the TAP controller to Test-Logic-Reset with IDCODE selected, whether or not ``tck``
 runs. A running MBIST session goes on, and its result can be read after the reset. ``trst_n`` within 3

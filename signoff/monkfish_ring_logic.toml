@@ -93,9 +93,9 @@ reason = "the ring reset pin clears its own domain's synchronizer and both halve
 [[crossing]]
 scheme = "reset"
 from = ["fab_rst_n"]
-to = ["u_fab_reset_sync.*", "u_fab_ring_reset_sync.*", "u_ring_fab_reset_sync.*", "u_registers.u_link_reset_sync.meta_q", "u_ring_registers.u_link_reset_sync.meta_q"]
+to = ["u_fab_reset_sync.*", "u_ring_fab_reset_sync.*", "u_registers.u_reset_sync.meta_q", "u_ring_registers.u_link_reset_sync.meta_q"]
 modes = ["func", "mbist"]
-reason = "the fabric reset pin clears its own domain's synchronizer and both halves of the configuration crossing. The link resets that the pin clears without a clock are taken on each side through a two-flop synchronizer of that side's clock before any use"
+reason = "the fabric reset pin clears its own domain's synchronizer and both halves of the configuration crossing. The resets that the pin clears without a clock are taken by each half of the crossing through a two-flop synchronizer of that side's clock before any use"
 
 [[crossing]]
 scheme = "reset"
@@ -110,7 +110,7 @@ scheme = "other"
 from = ["fab_rst_n"]
 to = ["u_registers.phase_q", "u_registers.write_q", "u_registers.ring_q", "u_registers.index_q", "u_registers.ready_q", "u_registers.resp_q", "u_registers.count_enable_q", "u_registers.clear_pending_q", "u_registers.age_limit_q", "u_registers.class2_fill_q", "u_registers.u_busy_sync.*"]
 modes = ["func", "mbist"]
-reason = "the path runs through the synchronizer's test_mode bypass, which at test_mode 0 passes only the synchronizer's output, so the pin acts by clearing the synchronizer without a clock. The fabric reset only clears the data phase and the configuration registers, all together and for at least 4 cycles, so a flop that misses the first edge is cleared at the next. The link reset of the crossing reaches the block only through its own two-flop synchronizer. The release comes from the synchronizer on fab_clk"
+reason = "the path runs through the synchronizer's test_mode bypass, which at test_mode 0 passes only the synchronizer's output, so the pin acts by clearing the synchronizer without a clock. The fabric reset only clears the data phase and the configuration registers, all together and for at least 4 cycles, so a flop that misses the first edge is cleared at the next. The crossing takes the fabric reset only through its own two-flop synchronizer, and the data phase leaves the reset on the same edge as that synchronizer. The release comes from the synchronizers on fab_clk"
 
 [[crossing]]
 scheme = "other"

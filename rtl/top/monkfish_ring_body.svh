@@ -3,7 +3,9 @@
 
   // RESET SYNCHRONIZERS
   // Each crossing is reset from both of its domains' pins, so that neither
-  // half leaves reset holding a toggle that the other half has cleared.
+  // half leaves reset holding a toggle that the other half has cleared. The
+  // register block takes the fabric pin from its own reset, and the ring
+  // pin alone from u_fab_ring_reset_sync.
   logic ring_reset_n;
   logic ring_fab_reset_n;
   logic ring_tap_reset_n;
@@ -41,7 +43,7 @@
 
   reset_synchronizer u_fab_ring_reset_sync (
     .clk         (fab_clk),
-    .reset_in_n  (fab_rst_n && ring_rst_n),
+    .reset_in_n  (ring_rst_n),
     .test_mode   (test_mode),
     .reset_out_n (fab_ring_reset_n)
   );

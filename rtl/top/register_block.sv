@@ -4,7 +4,7 @@ module register_block #(
 ) (
   input  logic        clk,
   input  logic        reset,
-  input  logic        link_reset,       // fabric or ring reset, seen in this domain
+  input  logic        link_reset,       // ring reset, seen in this domain
 
   // AHB-Lite slave
   input  logic        ahb_hsel,
@@ -37,12 +37,26 @@ module register_block #(
 
   localparam logic [31:0] ID_VALUE = 32'h4d4b_5201;
 
-  // LINK RESET
-  // The link reset asserts without a fab_clk edge, so the data phase, the decode and the crossing take it
-  // through a synchronizer of their own and never see it directly. The ring side clears its acknowledges
-  // from its own synchronized copy, at least two ring_clk cycles after the reset asserts, so this copy is
-  // seen no later than a cleared acknowledge, and the data phase gives it priority.
-  logic link_reset_sync;
+  // CROSSING RESETS
+  // The crossing is reset by either domain's pin. Both resets assert without a fab_clk edge, so the
+  // crossing and the decode take them through synchronizers of their own and never see them directly:
+  // the fabric reset through u_reset_sync and the ring reset alone through u_link_reset_sync, so that a
+  // fabric reset never shows as a ring reset. The ring side clears its acknowledges from its own
+  // synchronized copy, at least two ring_clk cycles after either pin falls, so these copies are seen no
+  // later than a cleared acknowledge, and the data phase gives them priority.
+  // The data phase takes the fabric reset at once and leaves it with u_reset_sync, so the slave takes
+  // its first transfer after a fabric reset only once the crossing has left that reset too.
+  logic reset_sync;       // the fabric reset, two fab_clk edges late
+  logic link_reset_sync;  // the ring reset, two fab_clk edges late
+  logic crossing_reset;
+  logic slave_reset;
+
+  synchronizer #(.WIDTH(1)) u_reset_sync (
+    .clk      (clk),
+    .reset_n  (1'b1),
+    .data_in  (reset),
+    .data_out (reset_sync)
+  );
 
   synchronizer #(.WIDTH(1)) u_link_reset_sync (
     .clk      (clk),
@@ -51,6 +65,9 @@ module register_block #(
     .data_out (link_reset_sync)
   );
 
+  assign crossing_reset = reset_sync || link_reset_sync;
+  assign slave_reset    = reset || reset_sync;
+
   // CROSSING SYNCHRONIZERS
   logic config_ack_sync;
   logic read_ack_sync;
@@ -58,7 +75,7 @@ module register_block #(
 
   synchronizer #(.WIDTH(2)) u_ack_sync (
     .clk      (clk),
-    .reset_n  (!link_reset_sync),
+    .reset_n  (!crossing_reset),
     .data_in  ({read_ack, config_ack}),
     .data_out ({read_ack_sync, config_ack_sync})
   );
@@ -109,7 +126,7 @@ module register_block #(
   assign waiting = read_toggle != read_ack_sync;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (slave_reset) begin
       phase_q     <= IDLE;
       write_q     <= 1'b0;
       ring_q      <= 1'b0;
@@ -160,8 +177,8 @@ module register_block #(
   end
 
   // The fabric reset asserts without a clock, so the slave stops taking
-  // transfers at once and resumes on the first edge after its release.
-  assign ahb_hreadyout = ready_q && !reset;
+  // transfers at once, and resumes on the first edge after u_reset_sync releases.
+  assign ahb_hreadyout = ready_q && !slave_reset;
   assign ahb_hresp     = resp_q;
 
   // CONFIGURATION REGISTERS
@@ -194,7 +211,7 @@ module register_block #(
       end
       if (write_q && index_q == 3'd1 && ahb_hwdata[1]) begin
         clear_pending_q <= 1'b1;
-      end else if (!link_reset_sync && !config_busy && dirty_q) begin
+      end else if (!crossing_reset && !config_busy && dirty_q) begin
         clear_pending_q <= 1'b0;
       end
     end
@@ -204,7 +221,7 @@ module register_block #(
   // The whole configuration is sent again after a fabric reset and each time
   // the ring leaves reset, because the ring copy returns to its reset values.
   always_ff @(posedge clk) begin
-    if (link_reset_sync) begin
+    if (crossing_reset) begin
       config_toggle <= 1'b0;
       dirty_q       <= 1'b1;
     end else if (!config_busy && dirty_q) begin
@@ -216,7 +233,7 @@ module register_block #(
   end
 
   always_ff @(posedge clk) begin
-    if (!link_reset_sync && !config_busy && dirty_q) begin
+    if (!crossing_reset && !config_busy && dirty_q) begin
       config_payload <= {clear_pending_q, count_enable_q, age_limit_q, class2_fill_q};
     end
   end
@@ -225,7 +242,7 @@ module register_block #(
   logic [31:0] ring_data_q;
 
   always_ff @(posedge clk) begin
-    if (link_reset_sync) begin
+    if (crossing_reset) begin
       read_toggle <= 1'b0;
     end else if (ahb_hready && access && ring_hit && !ahb_hwrite && !access_error) begin
       read_toggle <= !read_toggle;
@@ -239,7 +256,7 @@ module register_block #(
   end
 
   always_ff @(posedge clk) begin
-    if (phase_q == WAIT && !ahb_hready && !link_reset_sync && !waiting) begin
+    if (phase_q == WAIT && !ahb_hready && !crossing_reset && !waiting) begin
       ring_data_q <= read_data;
     end
   end
