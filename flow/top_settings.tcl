@@ -74,7 +74,7 @@ set tile_clock_limit 10.0       ;# ps, the most that a tile's flops may lie off 
 # further after the block's own at FF than at SS off the tree, and three attempts left two tiles 11.5
 # and 11.0 ps late at FF on the extracted wires.
 set tile_clock_stop 15.0        ;# ps
-set tile_clock_reach 120.0      ;# um from a tile's clock pin to the tree net that feeds its driver
+set tile_clock_reach {120.0 160.0} ;# um from a tile's clock pin to the tree net that feeds its driver, and the far reach
 set tile_clock_drivers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
     BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set tile_clock_delays {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}

@@ -365,16 +365,25 @@ proc aim_tile_pass {stage aim limit reach drivers delays {only {}}} {
         set pin [get_pins $tile/ring_clk]
         set needed [expr {[tile_flop_mean $pin $corner] - [dict get $own $corner] - $aim}]
         set pin_arrival [tcl::mathop::+ {*}[clock_arrival $pin $corner]]
-        set nets {}
-        foreach net $tree_nets {
-            set driver [net_driver $net]
-            lassign [$driver getLocation] dx dy
-            if {[ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]] > $reach} continue
-            set arrival [tcl::mathop::+ {*}[clock_arrival [get_pins [$driver getName]/Y] $corner]]
-            set lead [expr {($pin_arrival - $arrival) / 2 - $needed}]
-            if {$lead >= 10 && $lead <= 90} {
-                lappend nets [list [expr {abs($lead - 30)}] $net]
+        # A corner tile that the tree leaves late can have no earlier net near it, and only then are the
+        # nets up to the far reach tried.
+        foreach distance $reach {
+            set nets {}
+            set reached 0
+            foreach net $tree_nets {
+                set driver [net_driver $net]
+                lassign [$driver getLocation] dx dy
+                if {[ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]] > $distance} continue
+                incr reached
+                set arrival [tcl::mathop::+ {*}[clock_arrival [get_pins [$driver getName]/Y] $corner]]
+                set lead [expr {($pin_arrival - $arrival) / 2 - $needed}]
+                if {$lead >= 10 && $lead <= 90} {
+                    lappend nets [list [expr {abs($lead - 30)}] $net]
+                }
             }
+            puts [format "%s: %s has %d tree nets within %.0f um, %d of them with 10 to 90 ps of lead" $stage \
+                $tile $reached $distance [llength $nets]]
+            if {[llength $nets]} break
         }
         foreach entry [lrange [lsort -real -index 0 $nets] 0 19] {
             set net [lindex $entry 1]
