@@ -302,7 +302,7 @@ runs. A running MBIST session goes on, and its result can be read after the rese
 does not run. Its minimum length is 10 ns.
 
 Each reset is synchronized into the other domains, and both halves of each crossing are held in reset
-while either side is. An access in the first cycle after a reset ends is served normally: the engine ports
+while either side is, each from the second edge of its own clock after the pin falls. An access in the first cycle after a reset ends is served normally: the engine ports
 accept a transfer in the first cycle in which ``tready`` is 1, and the AHB slave answers an access in the
 first ``fab_clk`` cycle after ``fab_rst_n`` is released once its wait states end.
 

@@ -103,9 +103,15 @@ of 128 with its own engine and its upstream neighbour, and checks that the fill 
 arrivals go round.
 
 The AHB slave must hold ``ahb_hreadyout`` at 0 at every ``fab_clk`` edge while ``fab_rst_n`` is low,
-power-up included, and at the two edges after its release, which its reset synchronizer takes. An
-access presented in the first cycle after the release must be taken at the third edge and answered
-with no further wait state.
+power-up included, and at the four edges after its release, two for its reset synchronizer and two in
+which the fabric half of the crossings leaves the reset. In ``reset`` the bench puts a read on the pins
+in the last cycle of a fabric reset and holds it until the slave takes it, which must be at the fifth
+edge after the release. This is done three times, in traffic and with the ring running. ``ID`` is then
+answered with no further wait state. A fabric reset alone does not reset the ring domain, so a read of
+``DELIVERED`` 3 must end OKAY within 16 ``fab_clk`` cycles of the edge that takes it, with a count
+between the scoreboard's count at that edge less 2 and the records taken by the acknowledge's deadline
+(Data held across clock crossings). A read of ``STATUS`` must end OKAY with no wait state and
+``RING_RESET`` at 0.
 
 Refill rates follow from the specification. A refill is in flight from its request until it enters
 the egress buffer, at most 2 are in flight, and with the read wait w a refill is in flight for 6 + w
@@ -290,15 +296,18 @@ Runs
        records of ``spill_pair`` spilled and delivered in their order
    * - ``reset``
      - Each reset alone in mid-traffic. ``ring_rst_n`` for 40 cycles with ring-domain accesses during
-       it; ``fab_rst_n`` with an ID read whose address phase is on the pins at the first ``fab_clk``
-       edge after the release; ``trst_n`` with IDCODE shifted from the first TCK edge after it. Then
+       it; ``fab_rst_n`` three times, each with a read whose address phase is on the pins from the last
+       cycle of the reset until the slave takes it (``ID``, ``DELIVERED`` 3, ``STATUS``); ``trst_n``
+       with IDCODE shifted from the first TCK edge after it. Then
        ``CLASS2_FILL`` 0 is written and a ring reset is given inside a fabric reset, with neighbour
        traffic before and after the ring reset.
      - R3
      - ports idle as the ring reset falls, a transfer in the first ready cycle, ERROR for ring
        registers and ``STATUS.RING_RESET`` during it, configuration resent (class seen at
        ``CLASS2_FILL`` 2), traffic unbroken by the fabric and TAP resets, ``hreadyout`` low during the
-       fabric reset and two cycles after it, the first access taken after those two wait states,
+       fabric reset and four cycles after it, each held read taken after those four wait states,
+       ``ID`` with no further wait state, ``DELIVERED`` 3 OKAY within 16 cycles with a count inside
+       the bounds of a read in traffic, ``STATUS`` OKAY with ``RING_RESET`` 0,
        reset values afterwards, records to the next stop exactly ``AGE_LIMIT`` cycles above the idle
        latency at ``CLASS2_FILL`` 0 and at the idle latency after the ring reset inside the fabric reset
        (the ring's reset value 64), ``CLASS2_FILL`` 64 once the fabric reset ends
@@ -442,9 +451,9 @@ The bench was brought in line with the current Monkfish-RING interface as follow
   0.05 ns while the design's assertions were already on, and they judged the power-up state.
 - The ring reset asserts without a clock edge, so the ports must be idle 10 ps after the pin falls.
   The bench's allowance of 4 ring cycles is gone.
-- The AHB slave now holds ``ahb_hreadyout`` at 0 in reset and for the two cycles of its reset
-  synchronizer, and the first access after the release is served after those wait states. The bench
-  had wanted ``ahb_hreadyout`` high in reset and no wait state.
+- The AHB slave now holds ``ahb_hreadyout`` at 0 in reset and for four cycles after the release
+  (``FAB_RESET_SYNC_CYCLES``), and the first access after the release is served after those wait
+  states. The bench had wanted ``ahb_hreadyout`` high in reset and no wait state.
 - The refill figures come from the specification's 2 records in 6 cycles. The bench had taken 2 in 5
   cycles from an earlier derivation, and 3.5 cycles per record for a bank pair, which it now derives as
   at most 4.0. A stop that refills faster than 2 in 6 cycles now fails.
@@ -706,7 +715,9 @@ A behavioural stand-in without a ring, used before the RTL existed, also failed 
 (one link carried 1,982 records in 1,500 cycles). The checks added for the current interface were seen
 to fail on the design itself, in an earlier sign-off run (the three rows marked "the design"). The
 lone-record bound and the total waiting bound were seen to fail on a copy of the bench built outside
-the repository and run as ``starve_ring`` (the last two rows).
+the repository and run as ``starve_ring`` (the last two rows). The reads held over a fabric reset were
+seen to fail on the RTL from before the register block kept the fabric reset out of its ring reset, run
+with the current bench in Verilator on a copy of that revision (the row marked "the RTL before").
 
 .. list-table::
    :header-rows: 1
@@ -753,6 +764,12 @@ the repository and run as ``starve_ring`` (the last two rows).
    * - the design, three wait states after the fabric reset
      - ``reset``
      - read of ID in the first cycle after the fabric reset held for 3 cycles, expected 2
+   * - the RTL before the register block kept the fabric reset out of its ring reset (``ahb_hreadyout``
+       back two cycles after the release, the crossing two cycles later)
+     - ``reset``
+     - hreadyout 1 at fab_clk edge 3 after fab_rst_n rose, then read of ``DELIVERED`` 3 in the first
+       cycle after the fabric reset ended with ERROR, and ``STATUS.RING_RESET`` reads 1 in the first
+       cycle after a fabric reset alone (``STATUS`` 0x00000003)
    * - the bench, 5 cycles for engine 0 to clear before the lone records at ``AGE_LIMIT`` 8
      - ``starve_ring``
      - engine 0 still has 13 records outstanding, then record 17538 took 225 cycles against 216
@@ -1047,6 +1064,16 @@ Limits of the bench
   ready and spills nothing, and no spilled record is judged while a cell is stuck.
 - The AHB master issues no SEQ or BUSY transfers, and ``ahb_hready`` always follows the slave. The
   32-bit counters are not run to their wrap.
+- Ring-domain reads use a polling read that repeats a read ended with ERROR, as it must after a ring
+  reset. Only the read of ``DELIVERED`` 3 held over a fabric reset in ``reset`` requires OKAY from the
+  first ring read after a fabric reset alone. The fabric resets of ``reset_sweep`` are followed by
+  polling reads.
+- The polling reads allow 16 data-phase wait states, which is 17 edges from the address phase against
+  the specification's 16 cycles. Only the held read of ``DELIVERED`` 3 counts 16.
+- The hold monitor of the counter read data opens a window when the acknowledge changes inside a reset.
+  From Verilator's start seed 2 (``+verilator+seed+2``) it reports a change during the power-on reset,
+  with the current RTL and with that of 88443a9 alike. ``make bench`` starts from seed 1, where it
+  does not.
 - The allowances above are the bench's own choice where the specification gives no figure.
 - The check that no stop refills faster than 2 records in 6 cycles has not been seen to fail, because
   no faulty copy of the design was built for it.

@@ -80,10 +80,10 @@ bind ring_registers crossing_hold_check #(.WIDTH(5), .NAME("read_address")) u_ad
 
 bind register_block crossing_hold_check #(.WIDTH(32), .NAME("read_data")) u_read_data_hold (
   .clk    (clk),
-  .reset  (link_reset),
+  .reset  (reset || link_reset),
   .toggle (read_ack),
   .data   (read_data),
-  .load   (phase_q == WAIT && !ahb_hready && !link_reset && !waiting)
+  .load   (phase_q == WAIT && !ahb_hready && !crossing_reset && !waiting)
 );
 
 bind tap_controller crossing_hold_check #(.WIDTH(STATUS_BITS), .NAME("status_snapshot")) u_status_hold (

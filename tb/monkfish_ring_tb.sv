@@ -18,7 +18,7 @@ module monkfish_ring_tb;
   localparam int     MBIST_CYCLES_MAX = 20000;
   localparam int     AGE_LIMIT_RESET = 32;
   localparam int     CLASS2_FILL_RESET = 64;
-  localparam int     FAB_RESET_SYNC_CYCLES = 2;   // hreadyout low after the fabric reset's release
+  localparam int     FAB_RESET_SYNC_CYCLES = 4;   // hreadyout low after the fabric reset's release
   localparam int     HOLD_OFF_SLOTS = 7;
   localparam int     WAIT_PER_RECORD = REVOLUTION * (HOLD_OFF_SLOTS + 1);
   localparam int     REFILL_IN_FLIGHT = 2;
@@ -670,7 +670,8 @@ module monkfish_ring_tb;
   always @(negedge fab_rst_n)
     fab_reset_events++;
 
-  // No transfer is taken in the fabric reset, nor in the synchronizer's cycles after its release.
+  // No transfer is taken in the fabric reset, nor at the edges after its release at which the slave and its
+  // crossings are still leaving it.
   always @(posedge fab_clk) begin
     if (fab_rst_n !== 1'b1) begin
       fab_edges_after_release = 0;
@@ -1074,13 +1075,14 @@ module monkfish_ring_tb;
 
   // A DELIVERED read during traffic returns at least the scoreboard's count at its start less 2, since the
   // counter trails the port, and counts no record taken after the acknowledge's deadline (Ring read timing).
-  task automatic check_delivered_read(int stop, string when);
-    logic [31:0] data;
-    int          at_start = int'(model.delivered_count[stop]);
-    int          late = 0;
-    int          bound;
-    realtime     start = $realtime;
-    ahb_read_ring(address_delivered(stop), data);
+  function automatic void check_delivered_count(int stop, logic [31:0] data, int at_start, realtime start,
+                                                string when);
+    int late = 0;
+    int bound;
+    if ($isunknown(data)) begin
+      fail($sformatf("DELIVERED %0d %s read %h", stop, when, data));
+      return;
+    end
     if (ready_rise_time <= start) begin
       fail($sformatf("DELIVERED %0d %s: no rise of hreadyout seen at a falling edge of the read", stop, when));
       return;
@@ -1102,6 +1104,14 @@ module monkfish_ring_tb;
                                                   ready_rise_time)));
     else if (bound - int'(data) < deadline_margin_min || deadline_margin_min < 0)
       deadline_margin_min = bound - int'(data);
+  endfunction
+
+  task automatic check_delivered_read(int stop, string when);
+    logic [31:0] data;
+    int          at_start = int'(model.delivered_count[stop]);
+    realtime     start = $realtime;
+    ahb_read_ring(address_delivered(stop), data);
+    check_delivered_count(stop, data, at_start, start, when);
   endtask
 
   task automatic wait_config_idle();
@@ -2444,6 +2454,7 @@ module monkfish_ring_tb;
       end
     join
     wait_ring_up(RING_UP_MAX + 4, "the ring reset");
+    model.delivered_count = '{default: 0};
     check_first_cycle_accept("the ring reset");
     ahb_read_ring(address_delivered(0), data);
     ring_cycles(300);
@@ -2458,6 +2469,7 @@ module monkfish_ring_tb;
     ahb_check(ADDRESS_CONTROL, 32'h1, 32'h3, "CONTROL after the fabric reset");
     ahb_check(ADDRESS_AGE_LIMIT, AGE_LIMIT_RESET, 32'hFF, "AGE_LIMIT after the fabric reset");
     ahb_check(ADDRESS_CLASS2_FILL, CLASS2_FILL_RESET, 32'hFF, "CLASS2_FILL after the fabric reset");
+    fab_reset_alone_held_reads(3);
     fab_cycles(CONFIG_DELAY_MAX);
     observe_class(6, CLASS2_FILL_RESET, "after the fabric reset");
 
@@ -2521,30 +2533,35 @@ module monkfish_ring_tb;
     model.strict_order = saved_order;
   endtask
 
-  // The address phase is on the pins before the first fab_clk edge after the release. The slave holds it
-  // through the synchronizer's cycles, then answers with no further wait state.
-  task automatic fab_reset_alone_first_access();
-    logic [31:0] data;
-    bit          error;
-    int          address_waits;
-    int          waits;
+  // FABRIC RESET WITH A READ PENDING
+  // The address phase goes on the pins in the last cycle of the fabric reset and stays there until the slave
+  // takes it, as a master outside that reset holds it. The reset lasts at least its minimum length, and
+  // address_waits counts the edges from the release to the one that takes the address.
+  task automatic fab_reset_held_read(input logic [11:0] address, output logic [31:0] data, output bit error,
+                                     output int address_waits, output int waits, output realtime taken_time,
+                                     output int unsigned delivered_taken [8]);
+    int fall_ps = $urandom_range(1000, 100);
     while (ahb_busy)
       @(posedge fab_clk);
     ahb_busy = 1'b1;
     @(posedge fab_clk);
-    #($urandom_range(1000, 100) / 1000.0);
+    #(fall_ps / 1000.0);
     fab_rst_n = 1'b0;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
-    for (int i = 0; i < FAB_RESET_MIN_CYCLES; i++)
+    repeat (FAB_RESET_MIN_CYCLES - 1)
       @(posedge fab_clk);
-    #($urandom_range(1000, 100) / 1000.0);
-    fab_rst_n = 1'b1;
+    @(negedge fab_clk);
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
-    ahb_haddr = ADDRESS_ID;
+    ahb_haddr = address;
     ahb_hwrite = 1'b0;
     ahb_hsize = 3'd2;
+    @(posedge fab_clk);
+    #($urandom_range(1200, fall_ps) / 1000.0);
+    fab_rst_n = 1'b1;
+
+    // address phase
     address_waits = 0;
     forever begin
       @(posedge fab_clk);
@@ -2552,6 +2569,10 @@ module monkfish_ring_tb;
         break;
       address_waits++;
     end
+    taken_time = $realtime;
+    delivered_taken = model.delivered_count;
+
+    // data phase
     @(negedge fab_clk);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
@@ -2565,12 +2586,67 @@ module monkfish_ring_tb;
     data = ahb_hrdata;
     error = ahb_hresp === 1'b1;
     ahb_busy = 1'b0;
+  endtask
+
+  // The slave takes the ID read at the first edge after its hold and answers with no further wait state.
+  task automatic fab_reset_alone_first_access();
+    logic [31:0] data;
+    bit          error;
+    int          address_waits;
+    int          waits;
+    realtime     taken_time;
+    int unsigned delivered_taken [8];
+    fab_reset_held_read(ADDRESS_ID, data, error, address_waits, waits, taken_time, delivered_taken);
     if (address_waits != FAB_RESET_SYNC_CYCLES)
       fail($sformatf("read of ID in the first cycle after the fabric reset held for %0d cycles, expected %0d",
                      address_waits, FAB_RESET_SYNC_CYCLES));
     if (error || waits != 0 || data !== BLOCK_ID)
       fail($sformatf("read of ID in the first cycle after the fabric reset: 0x%08h, %0d data-phase waits, %s", data,
                      waits, error ? "ERROR" : "OKAY"));
+  endtask
+
+  // A fabric reset alone leaves the ring domain running, so a ring register read held over its release ends
+  // OKAY with a count from the read's own window, and STATUS reads RING_RESET 0. Each goes in a reset of
+  // its own, in traffic.
+  task automatic fab_reset_alone_held_reads(int stop);
+    logic [31:0] data;
+    bit          error;
+    int          address_waits;
+    int          waits;
+    realtime     taken_time;
+    int unsigned delivered_taken [8];
+    int unsigned delivered_before = model.delivered_count[stop];
+
+    // DELIVERED of a receiving stop
+    fab_reset_held_read(address_delivered(stop), data, error, address_waits, waits, taken_time, delivered_taken);
+    if (address_waits != FAB_RESET_SYNC_CYCLES)
+      fail($sformatf("read of DELIVERED %0d in the first cycle after the fabric reset held for %0d cycles, %s", stop,
+                     address_waits, $sformatf("expected %0d", FAB_RESET_SYNC_CYCLES)));
+    if (error)
+      fail($sformatf("read of DELIVERED %0d in the first cycle after the fabric reset ended with ERROR", stop));
+    else if (waits + 1 > RING_REGISTER_WAIT_MAX)
+      fail($sformatf("read of DELIVERED %0d in the first cycle after the fabric reset ended %0d cycles after %s", stop,
+                     waits + 1, "its address phase"));
+    else
+      check_delivered_count(stop, data, int'(delivered_taken[stop]), taken_time,
+                            "in the first cycle after the fabric reset");
+    $display("BENCH NOTE DELIVERED %0d held over a fabric reset read %0d, %0d cycles from its address phase, %s", stop,
+             data, waits + 1, $sformatf("scoreboard %0d there and %0d at the end", delivered_taken[stop],
+                                        model.delivered_count[stop]));
+    if (model.delivered_count[stop] == delivered_before)
+      fail($sformatf("no record delivered to engine %0d across the fabric reset", stop));
+    fab_cycles(CONFIG_DELAY_MAX);
+
+    // STATUS
+    fab_reset_held_read(ADDRESS_STATUS, data, error, address_waits, waits, taken_time, delivered_taken);
+    if (address_waits != FAB_RESET_SYNC_CYCLES)
+      fail($sformatf("read of STATUS in the first cycle after the fabric reset held for %0d cycles, expected %0d",
+                     address_waits, FAB_RESET_SYNC_CYCLES));
+    if (error || waits != 0 || $isunknown(data[0]))
+      fail($sformatf("read of STATUS in the first cycle after the fabric reset: 0x%08h, %0d data-phase waits, %s", data,
+                     waits, error ? "ERROR" : "OKAY"));
+    else if (data[0] !== 1'b0)
+      fail($sformatf("STATUS.RING_RESET reads 1 in the first cycle after a fabric reset alone (STATUS 0x%08h)", data));
   endtask
 
   // TRST pulse, with TCK stopped when asked, and IDCODE shifted from the first TCK edge after the release.
@@ -2634,7 +2710,7 @@ module monkfish_ring_tb;
       ahb_read_ring(address_delivered(0), data);
       ring_cycles($urandom_range(200, 50));
       pulse_fab_reset(FAB_RESET_MIN_CYCLES);
-      fab_cycles(2);
+      fab_cycles(FAB_RESET_SYNC_CYCLES);
       ahb_check(ADDRESS_ID, BLOCK_ID, '1, "ID after a minimum fabric reset");
       ahb_read_ring(address_delivered(1), data);
       tap_reset_first_access(i[0]);
@@ -2657,7 +2733,7 @@ module monkfish_ring_tb;
       join
       wait_ring_up(RING_UP_MAX + 4, "three minimum resets");
       check_first_cycle_accept("three minimum resets");
-      fab_cycles(2);
+      fab_cycles(FAB_RESET_SYNC_CYCLES);
       ahb_check(ADDRESS_CLASS2_FILL, CLASS2_FILL_RESET, 32'hFF, "CLASS2_FILL after three resets");
       ahb_read_ring(address_stop_state(0), data);
       wait_config_idle();
@@ -2699,7 +2775,7 @@ module monkfish_ring_tb;
           pulse_fab_reset(FAB_RESET_MIN_CYCLES);
         end
       join
-      fab_cycles(2);
+      fab_cycles(FAB_RESET_SYNC_CYCLES);
       ahb_check(ADDRESS_CLASS2_FILL, CLASS2_FILL_RESET, 32'hFF, "CLASS2_FILL after a fabric reset in its write");
       ahb_read_ring(address_delivered(3), data);
       wait_config_idle();
@@ -2740,7 +2816,7 @@ module monkfish_ring_tb;
           pulse_fab_reset(FAB_RESET_MIN_CYCLES);
         end
       join
-      fab_cycles(2);
+      fab_cycles(FAB_RESET_SYNC_CYCLES);
       ahb_read_ring(address_delivered(5), data);
       ahb_read_ring(address_stop_state(5), data);
       fab_points++;
