@@ -31,6 +31,11 @@ design's own assertions are switched off at time 0 (``$assertoff``) and on again
   transfer, through memory tests too. Only ``ring_rst_n`` may drop an offer.
 - The AHB master issues single transfers and back-to-back ones, changes its inputs on the falling edge
   of ``fab_clk``, and checks the two-cycle ERROR response and the wait states.
+- While a read waits, the master drives IDLE with another valid word address, the read's address XOR
+  0x014 (``SPILLED`` of stop 1 while ``DELIVERED`` of stop 0 waits), so that a slave which takes an
+  address outside a transfer returns another counter. A waiting NONSEQ keeps its address, so in a
+  back-to-back sequence only the last read does this. The cycle that ends the read carries the idle
+  values that the master drives otherwise.
 - The TAP master changes TMS and TDI on the falling edge of ``tck``. A copy of the TAP state machine in
   the bench checks that ``tap_tdo_en`` is high exactly in Shift-IR and Shift-DR.
 - In every run, once the first reset is over, no control output (``eng_in_tready``,
@@ -111,7 +116,10 @@ answered with no further wait state. A fabric reset alone does not reset the rin
 ``DELIVERED`` 3 must end OKAY within 16 ``fab_clk`` cycles of the edge that takes it, with a count
 between the scoreboard's count at that edge less 2 and the records taken by the acknowledge's deadline
 (Data held across clock crossings). A read of ``STATUS`` must end OKAY with no wait state and
-``RING_RESET`` at 0.
+``RING_RESET`` at 0. Traffic must go on through these two resets, so at least one record must be
+delivered between the start of the fabric reset that holds the ``DELIVERED`` read and the end of the
+``STATUS`` read. The count is taken over all eight engines, because a single stop can receive nothing
+in so short a window.
 
 Refill rates follow from the specification. A refill is in flight from its request until it enters
 the egress buffer, at most 2 are in flight, and with the read wait w a refill is in flight for 6 + w
@@ -891,6 +899,11 @@ with the current bench in Verilator on a copy of that revision (the row marked "
    * - a copy whose ring read address loads from every NONSEQ read, wait states included, four-state
      - ``registers``
      - ``read_address`` changed from 0x4 to 0x10 between its toggle and the load
+   * - a copy whose ring read address loads in every cycle whose address decodes without an error (a
+       mutant that survived the sign-off mutation check), four-state
+     - ``registers``, and ``reset`` through the hold monitor alone
+     - ``DELIVERED`` 5 during traffic read 0, scoreboard 98 at the read's start (the wait states
+       carried the address of ``SPILLED`` 4)
    * - a copy whose MBIST status snapshot loads while the synchronized request is 1, four-state
      - ``trst``, ``mbist_traffic``
      - ``status_snapshot`` changed from 0x0 to 0x3fd between its toggle and the load

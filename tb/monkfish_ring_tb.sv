@@ -884,11 +884,24 @@ module monkfish_ring_tb;
   bit   ahb_busy = 1'b0;
   event ahb_address_taken;
 
+  localparam logic [11:0] WAIT_ADDRESS_FLIP = 12'h014;  // low bits of the stop and the counter
+
+  // Through a read's wait states the master drives IDLE with another valid word address (another counter of
+  // the neighbouring stop), so that a slave which takes the address outside a transfer returns a value that
+  // the read's check rejects. The cycle that ends the data phase carries the idle values again.
+  function automatic void drive_idle_address(bit wait_state, logic [11:0] address, logic [11:0] idle_address,
+                                             logic [2:0] idle_size);
+    ahb_haddr = wait_state ? address ^ WAIT_ADDRESS_FLIP : idle_address;
+    ahb_hsize = wait_state ? 3'd2 : idle_size;
+  endfunction
+
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
                               input logic [31:0] write_data, output logic [31:0] read_data, output bit error,
                               output int waits, output bit aborted);
-    int  events;
-    bit  first_error_cycle = 1'b0;
+    int          events;
+    bit          first_error_cycle = 1'b0;
+    logic [11:0] idle_address;
+    logic [2:0]  idle_size;
     while (ahb_busy)
       @(posedge fab_clk);
     ahb_busy = 1'b1;
@@ -913,10 +926,11 @@ module monkfish_ring_tb;
     @(negedge fab_clk);
     ahb_hsel = $urandom_range(1);
     ahb_htrans = 2'b00;
-    ahb_haddr = 12'($urandom);
+    idle_address = 12'($urandom);
     ahb_hwrite = $urandom_range(1);
-    ahb_hsize = 3'($urandom);
+    idle_size = 3'($urandom);
     ahb_hwdata = write ? write_data : $urandom;
+    drive_idle_address(!write && ahb_hreadyout === 1'b0, address, idle_address, idle_size);
     forever begin
       @(posedge fab_clk);
       if (fab_reset_events != events || fab_rst_n !== 1'b1) begin
@@ -933,9 +947,12 @@ module monkfish_ring_tb;
         aborted = 1'b1;
         break;
       end
+      @(negedge fab_clk);
+      drive_idle_address(!write && ahb_hreadyout === 1'b0, address, idle_address, idle_size);
     end
     read_data = ahb_hrdata;
     error = ahb_hresp === 1'b1;
+    drive_idle_address(1'b0, address, idle_address, idle_size);
     if (fab_reset_events != events)
       aborted = 1'b1;
     if (!aborted && error && !first_error_cycle)
@@ -1015,6 +1032,12 @@ module monkfish_ring_tb;
           fail("back-to-back AHB transfers do not end");
           break;
         end
+
+        // A waiting NONSEQ keeps its address, so only the last read gets the IDLE address
+        if (current >= 0 && next >= count && !write[current]) begin
+          @(negedge fab_clk);
+          drive_idle_address(ahb_hreadyout === 1'b0, address[current], address[current], 3'd2);
+        end
         continue;
       end
       if (current >= 0) begin
@@ -1034,6 +1057,8 @@ module monkfish_ring_tb;
       end else begin
         ahb_hsel = 1'b0;
         ahb_htrans = 2'b00;
+        if (current < count)
+          drive_idle_address(!write[current] && ahb_hreadyout === 1'b0, address[current], address[current], 3'd2);
       end
     end
     ahb_busy = 1'b0;
@@ -2605,9 +2630,17 @@ module monkfish_ring_tb;
                      waits, error ? "ERROR" : "OKAY"));
   endtask
 
+  function automatic int unsigned delivered_total();
+    int unsigned total = 0;
+    foreach (model.delivered_count[e])
+      total += model.delivered_count[e];
+    return total;
+  endfunction
+
   // A fabric reset alone leaves the ring domain running, so a ring register read held over its release ends
   // OKAY with a count from the read's own window, and STATUS reads RING_RESET 0. Each goes in a reset of
-  // its own, in traffic.
+  // its own, in traffic. Deliveries are summed over every engine and across both resets, because a single
+  // stop can receive nothing in one read's window of some 20 fab_clk cycles.
   task automatic fab_reset_alone_held_reads(int stop);
     logic [31:0] data;
     bit          error;
@@ -2615,7 +2648,7 @@ module monkfish_ring_tb;
     int          waits;
     realtime     taken_time;
     int unsigned delivered_taken [8];
-    int unsigned delivered_before = model.delivered_count[stop];
+    int unsigned delivered_before = delivered_total();
 
     // DELIVERED of a receiving stop
     fab_reset_held_read(address_delivered(stop), data, error, address_waits, waits, taken_time, delivered_taken);
@@ -2633,8 +2666,6 @@ module monkfish_ring_tb;
     $display("BENCH NOTE DELIVERED %0d held over a fabric reset read %0d, %0d cycles from its address phase, %s", stop,
              data, waits + 1, $sformatf("scoreboard %0d there and %0d at the end", delivered_taken[stop],
                                         model.delivered_count[stop]));
-    if (model.delivered_count[stop] == delivered_before)
-      fail($sformatf("no record delivered to engine %0d across the fabric reset", stop));
     fab_cycles(CONFIG_DELAY_MAX);
 
     // STATUS
@@ -2647,6 +2678,10 @@ module monkfish_ring_tb;
                      waits, error ? "ERROR" : "OKAY"));
     else if (data[0] !== 1'b0)
       fail($sformatf("STATUS.RING_RESET reads 1 in the first cycle after a fabric reset alone (STATUS 0x%08h)", data));
+
+    // traffic across both resets
+    if (delivered_total() == delivered_before)
+      fail("no record delivered to any engine across the fabric resets of the held DELIVERED and STATUS reads");
   endtask
 
   // TRST pulse, with TCK stopped when asked, and IDCODE shifted from the first TCK edge after the release.
