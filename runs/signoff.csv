@@ -51,19 +51,19 @@ monkfish_ring,bench_uniform_self_pct,10.6
 monkfish_ring,bench_wait_max,95
 monkfish_ring,bench_window_end_ns,4549.3
 monkfish_ring,bench_window_start_ns,777.3
-monkfish_ring,cell_area_um2,5788.8
+monkfish_ring,cell_area_um2,5746.5
 monkfish_ring,core_area_um2,83718.4
 monkfish_ring,die_area_um2,83870.6
-monkfish_ring,excepted_endpoints,6168
+monkfish_ring,excepted_endpoints,6172
 monkfish_ring,exceptions,21
-monkfish_ring,hold_slack_ns,0.015069
+monkfish_ring,hold_slack_ns,0.015517
 monkfish_ring,max_delays_ns,3.443
 monkfish_ring,period_ns,0.943
-monkfish_ring,power_mw,143.666
-monkfish_ring,setup_slack_ns,0.132795
-monkfish_ring,synth_cells,17281
-monkfish_ring,timed_endpoints,99829
-monkfish_ring,wire_length_um,672789
+monkfish_ring,power_mw,143.716
+monkfish_ring,setup_slack_ns,0.126457
+monkfish_ring,synth_cells,17272
+monkfish_ring,timed_endpoints,99846
+monkfish_ring,wire_length_um,655247
 monkfish_ring_1200,bench_aging_exact_misses,0
 monkfish_ring_1200,bench_all_to_one_bound_pct,14.29
 monkfish_ring_1200,bench_all_to_one_pct,4.2
@@ -116,19 +116,19 @@ monkfish_ring_1200,bench_uniform_self_pct,10.3
 monkfish_ring_1200,bench_wait_max,95
 monkfish_ring_1200,bench_window_end_ns,4032
 monkfish_ring_1200,bench_window_start_ns,700
-monkfish_ring_1200,cell_area_um2,5788.8
+monkfish_ring_1200,cell_area_um2,5746.5
 monkfish_ring_1200,core_area_um2,83718.4
 monkfish_ring_1200,die_area_um2,83870.6
-monkfish_ring_1200,excepted_endpoints,6168
+monkfish_ring_1200,excepted_endpoints,6172
 monkfish_ring_1200,exceptions,21
-monkfish_ring_1200,hold_slack_ns,0.015069
+monkfish_ring_1200,hold_slack_ns,0.015517
 monkfish_ring_1200,max_delays_ns,3.333
 monkfish_ring_1200,period_ns,0.833
-monkfish_ring_1200,power_mw,158.229
-monkfish_ring_1200,setup_slack_ns,0.024923
-monkfish_ring_1200,synth_cells,17281
-monkfish_ring_1200,timed_endpoints,99829
-monkfish_ring_1200,wire_length_um,672789
+monkfish_ring_1200,power_mw,158.285
+monkfish_ring_1200,setup_slack_ns,0.025302
+monkfish_ring_1200,synth_cells,17272
+monkfish_ring_1200,timed_endpoints,99846
+monkfish_ring_1200,wire_length_um,655247
 monkfish_ring_eco,bench_aging_exact_misses,0
 monkfish_ring_eco,bench_all_to_one_bound_pct,14.29
 monkfish_ring_eco,bench_all_to_one_pct,4.2
@@ -245,19 +245,19 @@ monkfish_ring_wide,bench_uniform_self_pct,10.6
 monkfish_ring_wide,bench_wait_max,95
 monkfish_ring_wide,bench_window_end_ns,4549.3
 monkfish_ring_wide,bench_window_start_ns,777.3
-monkfish_ring_wide,cell_area_um2,5642.59
+monkfish_ring_wide,cell_area_um2,5934.79
 monkfish_ring_wide,core_area_um2,83718.4
 monkfish_ring_wide,die_area_um2,83870.6
-monkfish_ring_wide,excepted_endpoints,5448
+monkfish_ring_wide,excepted_endpoints,5452
 monkfish_ring_wide,exceptions,21
-monkfish_ring_wide,hold_slack_ns,0.012565
+monkfish_ring_wide,hold_slack_ns,0.013631
 monkfish_ring_wide,max_delays_ns,3.443
 monkfish_ring_wide,period_ns,0.943
-monkfish_ring_wide,power_mw,115.731
-monkfish_ring_wide,setup_slack_ns,0.04272
-monkfish_ring_wide,synth_cells,17131
-monkfish_ring_wide,timed_endpoints,98517
-monkfish_ring_wide,wire_length_um,646368
+monkfish_ring_wide,power_mw,115.833
+monkfish_ring_wide,setup_slack_ns,0.046996
+monkfish_ring_wide,synth_cells,17144
+monkfish_ring_wide,timed_endpoints,98534
+monkfish_ring_wide,wire_length_um,634222
 ring_tile,bench_aging_exact_misses,0
 ring_tile,bench_all_to_one_bound_pct,14.29
 ring_tile,bench_all_to_one_pct,4.2
