@@ -972,6 +972,16 @@ assertions, and was not proved.
 Block 6, 8 and 99 and tile 98 survived before and are now caught by ``trst``, ``reset``,
 ``starve_ring`` and ``bank_collision``, as listed under "Checks seen to fail".
 
+The 1.2 GHz configuration draws its own mutants. Its mutants 17 (all) and 92 (control) hold the load
+condition of the register block's ``read_address`` at 1, so that the register takes ``ahb_haddr`` in
+every cycle whose address decodes without an error (fab-reset-1, release-10). The master now drives
+another counter's address through a read's wait states, and at 943 ps a copy with that mutant fails
+``registers`` in the simulator. At 833 ps the same copy passes ``registers``, ``random_tready`` and
+``reset_sweep``, and both survivors are argued equivalent there. The ring side loads the counter at the
+third ``ring_clk`` edge after the request toggle at the latest, which is 2.5 ns at 833 ps, while the
+mutated register can first change at the next ``fab_clk`` edge, a full 2.5 ns period after the toggle.
+The argument holds for any ``fab_clk`` up to the specification's 400 MHz and was not proved.
+
 Two more draws, seeds 7 and 11, left 14 survivors between the levels (draws-1). Eleven are caught now:
 by the ``CLASS2_FILL`` threshold at every stop in ``registers``, the hold-off at every stop in
 ``starve_ring``, class 2 among records for other stops in ``blocked_engine``, the stuck cell in four

@@ -990,6 +990,26 @@ extracted wires, and a sign-off run's are its own, at its worst corner and mode.
      - 0
      - 2,905.9 tile; 5,788.8 standard; 5,642.6 derivative
      - `so-split-2 <so-split-2.rst>`_
+   * - fab-reset-1
+     - both blocks, five configurations
+     - the register block's fabric-reset mend (66c1889); both blocks laid out again from synthesis, the standard's tree stage with the far reach of efd39ae; on the development build SIGNOFF PASS for both tiles, ``monkfish_ring_1200`` and the derivative, the standard block FAIL on ``levels`` alone (its run came before the tiles' runs)
+     - +25.3 (standard at 1.2 GHz, sign-off)
+     - 0
+     - +13.6 at FF (derivative, sign-off)
+     -
+     - 0
+     - 5,746.5 standard; 5,934.8 derivative
+     - `fab-reset-1 <fab-reset-1.rst>`_
+   * - release-10
+     - all five configurations, fresh clone
+     - layouts rebuilt byte for byte from an empty build at 837ec51; at 0f76fc1 ``make signoff SIGNOFF_ARGS=--release`` gave SIGNOFF PASS in all five, every own check passing and refusing its bad input; ``make handoff`` passed at every level
+     - +16.8 (tile at 1.2 GHz, sign-off)
+     - 0
+     - +10.2 at FF (tile, sign-off)
+     -
+     - 0
+     - 2,905.9 tile; 5,746.5 standard; 5,934.8 derivative
+     - `release-10 <release-10.rst>`_
 
 Pictures of the placed levels from place-2 (the derivative's from wide-place-1), of the routed levels of
 Release 1.1 (signoff-5 and signoff-top-6, the spares in), and drop-1's drop maps around the block's worst

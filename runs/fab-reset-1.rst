@@ -1,5 +1,5 @@
 fab-reset-1: the register block keeps a fabric reset out of its ring reset; both blocks laid out again
-=====================================================================================================
+======================================================================================================
 
 After 0381443 the register block took its link reset (fabric or ring) through a two-flop synchronizer,
 and that copy released two ``fab_clk`` cycles after the slave's own reset. A ring-register read taken in
@@ -133,8 +133,12 @@ Its 29 other checks passed and its rows stand. The tiles were then run again, an
 the derivative after them; the standard block's PASS is the release run's (release-10).
 
 Against so-split-2 the standard block lost 6.3 ps of setup at 1.06 GHz and gained 0.4 ps at 1.2 GHz,
-the derivative gained 4.3 ps, and hold moved by under 1 ps. The block's own cell area fell from
-5,788.8 to 5,746.5 um2 and its wire from 672.8 to 655.2 mm.
+the derivative gained 4.3 ps, and hold moved by under 1 ps. The standard block's own cell area fell
+from 5,788.8 to 5,746.5 um2 and its wire from 672.8 to 655.2 mm. The derivative's own cell area rose
+from 5,642.6 to 5,934.8 um2: its recovery stage began at +46.7 ps of setup on the router's timer
+(+95.5 ps in so-split-2), the sizing down passed under its 32 ps margin (+27.3 ps) and was taken back
+whole, so no cell was sized down (6,058 were in so-split-2). Its power still meets the goal, by
+0.67 mW, and its ECO stage found no path under 34 ps for SLVT.
 
 Mutants: the standard block and the derivative caught 29 of 30 and 20 of 20, with ``link_in_dest``'s
 survivor in ``u_tile6`` as before. The 1.2 GHz configuration drew other mutants and caught 28 of 30 and
