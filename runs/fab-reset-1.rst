@@ -33,7 +33,8 @@ Layout
 
 The tile's RTL is unchanged, and its netlist, databases and views are so-split-2's (a fresh clone
 rebuilt them byte for byte, release-10). Both blocks were laid out again from synthesis with the flow of
-efd39ae, each in one run.
+efd39ae. The derivative's final run went through in one make; the standard block's tree stage was tried
+four times from the same placed database, as below, and its run went on from the last trial.
 
 The standard block's tree stage stopped at first. The tree left ``u_tile6`` and ``u_tile7``, the lower
 west tiles, 19 to 29 ps late, and no tree net within 120 um of ``u_tile7``'s pin led it by 10 to 90 ps,
